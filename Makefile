@@ -1,0 +1,35 @@
+# Lancers-OC build
+
+SHELL := /bin/bash
+LEVELS := rf_bank operand_collector lancers_oc
+SIGNOFF_OUT := build/signoff_runs
+
+export TMPDIR := /tmp
+
+.PHONY: all test early ci model signoff views clean help
+
+all: signoff
+
+help:
+	@echo "make test       bench, design and lock checks at every level (the CI test)"
+	@echo "make early      signoff --early at every level on the placed database or netlist"
+	@echo "make ci         what .ci/run runs"
+	@echo "make model      protocol models (Murphi)"
+	@echo "make signoff    every level to GDS, then sign-off and the project's own scripts"
+
+# Run the function checks at each level
+test: $(addprefix test-,$(LEVELS))
+
+test-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$*.toml --only $(TEST_CHECKS) --out $(SIGNOFF_OUT)/$*-test
+
+TEST_CHECKS ?= lock,design,bench
+
+model:
+	bash model/protocol/run.sh
+
+clean:
+	rm -rf build/*
+
+-include mk/*.mk

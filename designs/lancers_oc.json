@@ -1,0 +1,26 @@
+{
+  "top": "lancers_oc",
+  "files": ["rtl/common/*.sv", "rtl/bank/*.sv", "rtl/collector/*.sv", "rtl/top/*.sv", "views/droop_thermal_monitor_stub.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "lancers_oc_tb",
+    "files": ["tb/monitor_stimulus.sv", "model/lancers_oc_model.sv", "tb/lancers_oc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/lancers_oc_model.sv",
+  "macros": ["fakeregfile_64x64", "fakeram_256x64", "droop_thermal_monitor", "rf_bank", "operand_collector"],
+  "platform": "asap7",
+  "flow": {"config": "flow/lancers_oc/config.mk", "sdc": ["constraints/lancers_oc/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

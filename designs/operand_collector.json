@@ -1,0 +1,24 @@
+{
+  "top": "operand_collector",
+  "files": ["rtl/common/*.sv", "rtl/collector/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "lancers_oc_tb",
+    "files": ["rtl/common/*.sv", "rtl/bank/*.sv", "rtl/collector/*.sv", "rtl/top/*.sv", "views/droop_thermal_monitor_stub.sv",
+              "tb/monitor_stimulus.sv", "model/lancers_oc_model.sv", "tb/lancers_oc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_collector",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lancers_oc_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/operand_collector/config.mk", "sdc": ["constraints/operand_collector/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,24 @@
+{
+  "top": "rf_bank",
+  "files": ["rtl/common/*.sv", "rtl/bank/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "lancers_oc_tb",
+    "files": ["rtl/common/*.sv", "rtl/bank/*.sv", "rtl/collector/*.sv", "rtl/top/*.sv", "views/droop_thermal_monitor_stub.sv",
+              "tb/monitor_stimulus.sv", "model/lancers_oc_model.sv", "tb/lancers_oc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_bank0",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lancers_oc_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/rf_bank/config.mk", "sdc": ["constraints/rf_bank/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
