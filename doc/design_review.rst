@@ -1,0 +1,146 @@
+Lancers-OC design review
+========================
+
+The plan of Lancers-OC was reviewed against its requirements before design work began, by working concrete cases
+through it. Rows 1 to 15 are the review's findings, and rows 16 to 19 are cases found later on the plan. Every fix
+is part of the current plan and the Lancers-OC interface. A test named ``+test=NAME`` is a run of the top-level
+testbench, and a flow run is named by its level and stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 40 7 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - With grants decided in the bank, request and grant take a round trip of at least 3 cycles. A half-warp
+       with two sources in one bank, or the first read of the next half-warp, waits for it, and dispatch intervals
+       of 3, 6 and 9 cycles average about 5.1 instead of 4, about 0.79 of the required rate.
+     - serious
+     - Grants are decided in the collector, one arbiter per bank. Reads always take the SRAMs when they arrive,
+       and a bank reserves a cycle for a write by ``rd_hold``.
+     - ``+test=workload``, dispatch interval at most 4 at 563 Gb/s
+   * - 2
+     - Six registers from grant to slot fill the 6-cycle bound, and the alternating dispatch bus adds one, so a
+       read granted in cycle 11 dispatches in cycle 18, 7 cycles later.
+     - serious
+     - SEC-DED correction shares the SRAM data cycle. The slot drives the port from G+5, so dispatch is at G+6
+       at the latest.
+     - ``+test=latency``, read latency at most 6, and ``rf_bank`` sign-off timing of the SRAM to output register
+       path
+   * - 3
+     - The next half-warp's reads, requested from D-6 to an idle bank, load a slot one cycle before its old
+       half-warp is dispatched, so ``dsp_data`` carries a wrong operand under the old ``dsp_id``.
+     - serious
+     - The next half-warp's reads are granted no earlier than D-4, checked by an assertion in the collector unit.
+     - ``+test=latency`` at the D-4 limit with data checked against the model, and the assertion in every run
+   * - 4
+     - A partial write next to a lane with a double error merges the corrupt lane, writes a valid check byte, and
+       later reads return wrong data with no error.
+     - serious
+     - A partly written pair whose old word is uncorrectable is written with its check byte XORed with
+       ``8'b0000_0011``, so that it still reads as a double error.
+     - ``+test=ecc``
+   * - 5
+     - A core reset during an AHB access never acknowledges, so ``hreadyout`` stays low through the reset. A
+       fabric reset alone leaves the handshake out of step, giving a phantom write or a stale OKAY.
+     - serious
+     - Each reset is synchronized into the other domain and clears both ends of the four-phase handshake. A
+       core-domain access while the core is in reset gets ERROR. The minimum reset length covers the round trip.
+     - ``+test=reset_core``, ``+test=reset_fabric``, ``+test=reset_both``
+   * - 6
+     - A read-modify-write's write, two SRAM cycles after its read, meets a read that the arbiter granted for the
+       same cycle on the single-port ``fakeram_256x64``.
+     - serious
+     - The bank reserves the write's cycle by ``rd_hold``. An assertion in the SRAM wrapper checks that no read
+       and write share a cycle.
+     - ``+test=partial`` and the assertion
+   * - 7
+     - Commits of plain writes and read-modify-writes meet in one cycle. With one commit path a tag stops at seven
+       commits and is never released, and two tags that complete together meet at one release port.
+     - serious
+     - Each bank has its own commit notice, the tracker counts up to four per cycle, and a release queue sends one
+       release per cycle. A release that waits counts as contention.
+     - ``+test=workload``, every load released once, and ``+test=latency`` with four banks committing in one
+       cycle
+   * - 8
+     - Two pending loads to one quad, for example with divergent lane masks, commit out of order or reread stale
+       lanes in a read-modify-write, and lanes are lost.
+     - serious
+     - The interface forbids allocating a load to a quad that a pending load will write. The bank asserts that no
+       two writes to one row are in flight.
+     - ``+test=hazards`` with divergent loads, and the assertion
+   * - 9
+     - The read-granted report names the unit and half but not the instruction, so the scheduler can clear a
+       write-after-read hazard for the wrong instruction.
+     - serious
+     - The report carries the instruction's ``op_id`` on ``op_read_id``.
+     - ``+test=hazards``, a load allocated to a source quad in the cycle after the report
+   * - 10
+     - ``lr_ready`` depends on the offered tag and half-row, a path from a 500 ps input to a 500 ps output with
+       909 - 30 - 500 - 500 = -121 ps.
+     - serious
+     - ``lr_ready`` comes from a register and is low only in reset.
+     - ``lancers_oc`` sign-off timing of the ``lr_`` ports
+   * - 11
+     - Nine 16.72 x 42 um SRAMs need 150.5 um in a row before pin channels, against a 150 x 72 um bank, and the
+       logic would sit at 66%.
+     - serious
+     - Utilization counts the macros. The bank is 180 x 90 um with one SRAM row on its outer edge, and the die
+       about 366 x 241 um.
+     - ``rf_bank`` floorplan and placement, utilization script at 53% within 2 points
+   * - 12
+     - The SRAMs block M1 to M4, so every wire along the bank runs in the logic strip. With the pins at one end
+       the cut carries about 1,100 wires, all of the derated tracks.
+     - serious
+     - A logic strip of about 45 um with the pins centred on the band-facing edge. The strip's height comes from
+       a global route of the bank alone.
+     - ``rf_bank`` global route with no overflow, and its run record
+   * - 13
+     - Banks 0 and 2 need about 1,080 pins on a 45 um west edge of the collector that holds 820 at a two-track
+       pitch, and the channels were left at exactly 12 um.
+     - serious
+     - Collector pins are assigned by edge (north banks 0 and 1, west bank 2, east bank 3, south dispatch on
+       148 um), the collector is about 150 x 49 um, and the channels are 6 um.
+     - ``operand_collector`` pin placement and global route, and the channel-width script on the ``lancers_oc``
+       floorplan
+   * - 14
+     - An injection into lane pair 5 is used up by a partial write of lanes 0 to 3, so nothing is stored and the
+       count stays at zero.
+     - minor
+     - Injection applies to the next full-mask write of the chosen bank and stays armed until then.
+     - ``+test=ecc`` with partial writes before the full one
+   * - 15
+     - Static drop judged at the typical corner understates the SRAMs' current at 0.63 V by (0.7/0.63)².
+     - minor
+     - No change. Sign-off judges static drop at the typical corner, and the SRAM figures are fixed powers with
+       no corner, so holding them at 0.63 V is not physical. The monitor's pins are judged at the same corner.
+     - ``lancers_oc`` sign-off ir check and the monitor pin-drop script
+   * - 16
+     - Bank SRAMs hold random values after power-up, so the first partial write reads an uncorrectable word and
+       poisons good lanes, and reads of pairs never written count errors.
+     - serious
+     - After core reset each bank writes zeros with valid check bytes to all 256 rows, and ``ld_ready`` and
+       ``op_ready`` stay low until it is done.
+     - ``+test=reset_core``, ``+test=partial``, and sign-off's netlist simulation from random memory contents
+   * - 17
+     - At the top the IR analysis sees only the top's own cells and macros, and leaves out the partitions'
+       current at its pins.
+     - serious
+     - Each hardened partition draws its own run's power at its supply pins, which is sign-off's default for a
+       hardened block, and the top's power total is checked to include it.
+     - ``lancers_oc`` sign-off power and ir checks, and the monitor pin-drop script
+   * - 18
+     - The assertion of an asynchronous reset reaches registers with a synchronous reset through an untimed path.
+     - serious
+     - Each synchronizer output passes two further flops before it drives a synchronous reset.
+     - ``lancers_oc`` sign-off timing and crossing checks, ``+test=reset_core``, ``+test=reset_fabric``
+   * - 19
+     - Both units report a read-granted half-warp in one cycle, and one report is lost on a single set of
+       ``op_read_`` signals.
+     - serious
+     - One set of ``op_read_`` signals per collector unit, each at G+2.
+     - ``+test=hazards`` and ``+test=workload``
