@@ -9,20 +9,20 @@ edges of ``clk``. A signal "in cycle N" is the value that the receiving register
 Terms
 -----
 
-============= =================================================================================================
-Term          Meaning
-============= =================================================================================================
-warp          0 to 15, 32 lanes of 32 bits
-register      0 to 31 within a warp
-half          0 for lanes 0 to 15, 1 for lanes 16 to 31
-half-row      16 lanes of one register of one warp, 512 bits; lane ``i`` of the half is bits ``32*i+31:32*i``
-quad          four registers ``4q`` to ``4q+3`` of one warp
-load          a 128-bit vector load that writes one quad, identified by its tag (0 to 7)
-half-row index ``{offset[1:0], half}`` of a load, where the load writes register ``base + offset``
-bank          ``(register + warp) mod 4``
-row           ``{warp[3:0], register[4:2], half}`` within a bank, 0 to 255
-lane pair     lanes ``2k`` and ``2k+1`` of a half-row, protected by one (72,64) SEC-DED code word
-============= =================================================================================================
+=============== ====================================================================================================
+Term            Meaning
+=============== ====================================================================================================
+warp            0 to 15, 32 lanes of 32 bits
+register        0 to 31 within a warp
+half            0 for lanes 0 to 15, 1 for lanes 16 to 31
+half-row        16 lanes of one register of one warp, 512 bits, with lane ``i`` of the half in bits ``32*i+31:32*i``
+quad            four registers ``4q`` to ``4q+3`` of one warp
+load            a 128-bit vector load that writes one quad, identified by its tag (0 to 7)
+half-row index  ``{offset[1:0], half}`` of a load, where the load writes register ``base + offset``
+bank            ``(register + warp) mod 4``
+row             ``{warp[3:0], register[4:2], half}`` within a bank, 0 to 255
+lane pair       lanes ``2k`` and ``2k+1`` of a half-row, protected by one (72,64) SEC-DED code word
+=============== ====================================================================================================
 
 Ports
 -----
@@ -56,7 +56,7 @@ zero in every cycle in which their valid signal is low.
    * - ``test_mode``
      - in
      - 1
-     - 0 in functional operation; 1 bypasses the reset synchronizers
+     - 0 in operation, 1 bypasses the reset synchronizers
    * - ``scan_en``
      - in
      - 1
@@ -84,7 +84,7 @@ zero in every cycle in which their valid signal is low.
    * - ``ld_mask``
      - in
      - 32
-     - active lanes of the warp; bit ``l`` is lane ``l``
+     - active lanes of the warp, bit ``l`` for lane ``l``
    * - ``lr_valid``, ``lr_ready``
      - in, out
      - 1, 1
@@ -156,7 +156,7 @@ zero in every cycle in which their valid signal is low.
    * - ``dsp_data``
      - out
      - 1536
-     - operand slot ``s`` in bits ``512*s+511:512*s``; an unused source is zero
+     - operand slot ``s`` in bits ``512*s+511:512*s``, zero for an unused source
    * - ``alarm``
      - out
      - 1
@@ -206,15 +206,15 @@ lanes. The half-row is complete when every expected lane has arrived. These case
    * - Case
      - Outcome
    * - beat for a tag that is not allocated
-     - dropped; ``ERROR_STATUS.BEAT_UNALLOCATED`` is set
+     - dropped, and ``ERROR_STATUS.BEAT_UNALLOCATED`` is set
    * - lane that the load does not expect
-     - that lane is dropped, the others are written; ``ERROR_STATUS.LANE_UNEXPECTED`` is set
+     - that lane is dropped and the others are written, and ``ERROR_STATUS.LANE_UNEXPECTED`` is set
    * - lane that has already arrived
-     - that lane keeps its first value, the others are written; ``ERROR_STATUS.LANE_REPEATED`` is set
+     - that lane keeps its first value and the others are written, and ``ERROR_STATUS.LANE_REPEATED`` is set
    * - beat for a complete half-row
-     - dropped; ``ERROR_STATUS.LANE_REPEATED`` is set
+     - dropped, and ``ERROR_STATUS.LANE_REPEATED`` is set
    * - two beats to one half-row in consecutive cycles
-     - both are merged; the second sees the lanes of the first as arrived
+     - both are merged, and the second sees the lanes of the first as arrived
 
 Write to the banks and release
 ------------------------------
@@ -230,7 +230,8 @@ Operand requests and dispatch
 -----------------------------
 
 An instruction is accepted in a cycle with ``op_valid`` and ``op_ready`` both high. ``op_ready`` comes from a
-register. It is low while the core is in reset and until the banks are initialized. The collector has two units. An
+register. It is low while the core is in reset and until the banks are initialized, and otherwise only while the
+collector has no room for another instruction. The collector has two units. An
 accepted instruction is assigned to a free unit (unit 0 when both are free), which reads the used sources of half 0,
 then those of half 1, and dispatches each half-warp on the ``dsp_`` port.
 
@@ -265,8 +266,8 @@ check byte, a (72,64) Hsiao SEC-DED code. A single error in a code word is corre
 delivered without correction.
 
 After the core reset is released, each bank writes zeros with valid check bytes to all 256 rows, one row per cycle.
-Initialization takes 256 cycles, and ``ld_ready`` and ``op_ready`` rise at most 270 cycles after the core reset
-ends. All registers read zero after initialization.
+Initialization takes 256 cycles, and ``ld_ready`` and ``op_ready`` rise at most 270 cycles after ``rst_n``
+rises. Every register of every warp reads zero after initialization.
 
 Errors are counted per bank in two 16-bit counters that saturate at all ones: the single-error counter adds the
 number of lane pairs with a corrected error, and the double-error counter the number of lane pairs with an
@@ -282,7 +283,7 @@ Alarm
 
 The droop and thermal monitor raises its alarm output register when a reading exceeds its threshold. The alarm
 reaches the ``alarm`` port through two registers, so ``alarm`` follows the monitor's alarm register by 2 cycles.
-``ERROR_STATUS.ALARM`` is set in the same cycle.
+``ERROR_STATUS.ALARM`` is set in the same cycle as ``alarm``.
 
 Control registers
 -----------------
