@@ -44,7 +44,7 @@ collector partition. The top instantiates every partition with no parameter over
      - 24,000
    * - Monitor
      - ``droop_thermal_monitor``
-     - 1
+     - ``u_monitor``
      - the power team's droop and thermal monitor, a black box of 16 x 12 um
      - none
 
@@ -844,7 +844,7 @@ The 6 um channels are not drawn.
      - 186, 0
      - 180 x 90
      - R180
-   * - monitor
+   * - ``u_monitor``
      - 128.1, 108.45
      - 16 x 12
      - R0
