@@ -1,0 +1,1601 @@
+// Lancers-OC top-level testbench
+module lancers_oc_tb;
+  import lancers_oc_model::*;
+
+  // Ports
+  logic clk = 0;
+  logic rst_n = 1;
+  logic hclk = 0;
+  logic hresetn = 1;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [73:0] scan_in = '0;
+  wire [73:0] scan_out;
+  logic ld_valid = 0;
+  wire ld_ready;
+  logic [2:0] ld_tag = '0;
+  logic [3:0] ld_warp = '0;
+  logic [4:0] ld_register = '0;
+  logic [31:0] ld_mask = '0;
+  logic lr_valid = 0;
+  wire lr_ready;
+  logic [2:0] lr_tag = '0;
+  logic [2:0] lr_half_row = '0;
+  logic [15:0] lr_mask = '0;
+  logic [511:0] lr_data = '0;
+  wire sb_valid;
+  wire [2:0] sb_tag;
+  wire [3:0] sb_warp;
+  wire [4:0] sb_register;
+  logic op_valid = 0;
+  wire op_ready;
+  logic [3:0] op_warp = '0;
+  logic [4:0] op_source0 = '0;
+  logic [4:0] op_source1 = '0;
+  logic [4:0] op_source2 = '0;
+  logic [2:0] op_use = '0;
+  logic [5:0] op_id = '0;
+  wire [1:0] op_read_valid;
+  wire [11:0] op_read_id;
+  wire [1:0] op_read_half;
+  wire dsp_valid;
+  wire [5:0] dsp_id;
+  wire dsp_half;
+  wire [1535:0] dsp_data;
+  wire alarm;
+  logic hsel = 0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = '0;
+  logic hwrite = 0;
+  logic [2:0] hsize = '0;
+  logic [2:0] hburst = '0;
+  logic [3:0] hprot = '0;
+  logic [31:0] hwdata = '0;
+  wire hready;
+  wire [31:0] hrdata;
+  wire hreadyout;
+  wire hresp;
+
+  assign hready = hreadyout;
+
+  lancers_oc dut (.*);
+
+  // Clocks
+  real period_ns = 0.909;
+
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1;
+      #(high_ns) clk = 0;
+    end
+  end
+
+  initial begin
+    #0.3;
+    forever #1.0 hclk = ~hclk;
+  end
+
+  // Bench state
+  reference model;
+  random_source random;
+  string test = "workload";
+  longint cycle;
+  int errors;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("[%s] cycle %0d: ERROR %s", test, cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic bit [15:0] readings();
+    return {monitor_stimulus::temp, monitor_stimulus::droop};
+  endfunction
+
+  // Scheduler requests
+  typedef struct packed {
+    bit [2:0] tag;
+    bit [3:0] warp;
+    bit [4:0] base;
+    bit [31:0] mask;
+    bit auto_beats;
+    bit forced;
+  } load_request_t;
+
+  typedef struct packed {
+    bit [2:0] tag;
+    bit [2:0] half_row;
+    bit [15:0] mask;
+    half_row_t data;
+    bit forced;
+  } beat_t;
+
+  typedef struct packed {
+    bit [3:0] warp;
+    bit [2:0][4:0] source;
+    bit [2:0] use_mask;
+  } instruction_request_t;
+
+  typedef struct {
+    instruction_record instruction;
+    bit half;
+    longint granted;
+  } half_warp_t;
+
+  load_request_t load_requests [$];
+  beat_t beats [$];
+  instruction_request_t instruction_requests [$];
+  load_request_t load_offer;
+  instruction_request_t instruction_offer;
+
+  // Scheduler settings
+  bit random_loads;
+  bit random_instructions;
+  int partial_percent;
+  int split_percent;
+  int chase_percent;
+  int full_use_percent = 100;
+  bit distinct_banks;
+  bit distinct_sources;
+  int backlog = 24;
+
+  // Collector and release tracking
+  instruction_record instructions [$];
+  instruction_record last_instruction;
+  instruction_record last_report [2];
+  bit last_report_half [2];
+  half_warp_t unit_queue [2][$];
+  int unit_parity [2] = '{-1, -1};
+  bit [6:0] released_quads [$];
+  bit [6:0] reported_quads [$];
+  longint accepted_count;
+  longint last_completion = -100;
+  bit [5:0] next_id;
+  longint allocation_cycle [8];
+  longint release_cycle [8];
+  int last_release_latency;
+
+  // Reset tracking
+  int reset_edges;
+  int release_edges;
+  bit judging;
+  bit core_up;
+  bit op_ready_seen;
+  int fabric_edges;
+
+  // Alarm tracking
+  bit alarm_checking = 1;
+  int alarm_warmup;
+  bit [3:0] alarm_expect;
+  bit alarm_seen;
+  longint alarm_rise;
+
+  // Statistics and figures
+  longint beats_accepted;
+  longint releases;
+  longint dispatches;
+  longint reports_both;
+  bit measuring;
+  longint window_start;
+  longint window_beats;
+  longint window_idle;
+  longint unit_first [2];
+  longint unit_last [2];
+  longint unit_count [2];
+  int read_latency_max;
+
+  // Tell whether a pending or offered load writes a quad
+  function automatic bit quad_pending(bit [3:0] warp, int quad);
+    foreach (model.loads[t])
+      if (model.loads[t] != null && model.loads[t].writes(warp, quad)) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit quad_written(bit [3:0] warp, int quad);
+    return quad_pending(warp, quad) || ld_valid && ld_warp == warp && ld_register[4:2] == quad;
+  endfunction
+
+  // Tell whether an instruction still waiting for reads uses a quad
+  function automatic bit quad_read(bit [3:0] warp, int quad, instruction_request_t offer, bit offered);
+    foreach (instructions[i])
+      if (instructions[i].reports < 2 && instructions[i].reads(warp, quad)) return 1;
+    if (offered)
+      for (int s = 0; s < 3; s++)
+        if (offer.use_mask[s] && offer.warp == warp && offer.source[s][4:2] == quad) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit load_legal(load_request_t request, instruction_request_t offer, bit offered);
+    if (request.forced) return 1;
+    return model.loads[request.tag] == null && !quad_written(request.warp, request.base[4:2]) &&
+           !quad_read(request.warp, request.base[4:2], offer, offered);
+  endfunction
+
+  function automatic bit instruction_legal(instruction_request_t request);
+    for (int s = 0; s < 3; s++)
+      if (request.use_mask[s] && quad_written(request.warp, request.source[s][4:2])) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit [31:0] random_mask();
+    bit [31:0] mask = '1;
+    if (partial_percent == 0) return mask;
+    if (random.chance(3)) return '0;
+    for (int half = 0; half < 2; half++) begin
+      if (random.chance(5)) mask[16*half +: 16] = '0;
+      else if (random.chance(partial_percent))
+        for (int lane = 0; lane < 16; lane++) mask[16*half + lane] = random.chance(70);
+    end
+    return mask;
+  endfunction
+
+  // Pick a free tag and a quad that no rule blocks
+  function automatic bit random_load(output load_request_t request, input instruction_request_t offer, input bit offered);
+    int tags [$];
+    for (int t = 0; t < 8; t++)
+      if (model.loads[t] == null) tags.push_back(t);
+    if (tags.size() == 0) return 0;
+    request = '0;
+    request.tag = tags[random.below(tags.size())];
+    request.auto_beats = 1;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      bit [6:0] quad = 7'(random.next());
+      if (attempt == 0 && reported_quads.size() && random.chance(chase_percent))
+        quad = reported_quads[random.below(reported_quads.size())];
+      if (!quad_written(quad[6:3], quad[2:0]) && !quad_read(quad[6:3], quad[2:0], offer, offered)) begin
+        request.warp = quad[6:3];
+        request.base = {quad[2:0], 2'b00};
+        request.mask = random_mask();
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Pick sources outside every pending quad
+  function automatic bit random_instruction(output instruction_request_t request);
+    bit chase = released_quads.size() && random.chance(chase_percent);
+    bit [6:0] quad = chase ? released_quads[random.below(released_quads.size())] : 7'(random.next());
+    request.warp = quad[6:3];
+    request.use_mask = random.chance(full_use_percent) ? 3'b111 : 3'(random.next());
+    for (int s = 0; s < 3; s++) begin
+      int attempt;
+      bit [4:0] source;
+      for (attempt = 0; attempt < 32; attempt++) begin
+        bit clash = 0;
+        source = chase && s == 0 && attempt == 0 ? {quad[2:0], 2'(random.next())} : 5'(random.next());
+        for (int earlier = 0; earlier < s; earlier++)
+          if (request.use_mask[earlier] && request.use_mask[s])
+            clash |= distinct_banks && bank_of(request.warp, request.source[earlier]) == bank_of(request.warp, source) ||
+                     distinct_sources && request.source[earlier] == source;
+        if (!clash && !quad_written(request.warp, source[4:2])) break;
+      end
+      if (attempt == 32) return 0;
+      request.source[s] = source;
+    end
+    return 1;
+  endfunction
+
+  // Queue the beats of an allocated load, split and shuffled when asked
+  function automatic void queue_beats(load_record load);
+    for (int h = 0; h < 8; h++) begin
+      bit [15:0] lanes = load.expected(h);
+      bit [15:0] parts [3] = '{default: '0};
+      if (lanes == '0) continue;
+      if (random.chance(split_percent)) begin
+        for (int lane = 0; lane < 16; lane++)
+          if (lanes[lane]) parts[random.below(3)][lane] = 1;
+      end else begin
+        parts[0] = lanes;
+      end
+      foreach (parts[p])
+        if (parts[p] != '0) begin
+          beat_t beat = '{load.tag, h[2:0], parts[p], random.half_row(), 1'b0};
+          int position = beats.size();
+          if (split_percent > 0 && position > 1) position -= random.below(position > 12 ? 12 : position - 1);
+          beats.insert(position, beat);
+        end
+    end
+  endfunction
+
+  function automatic bit [5:0] free_id();
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      bit used = 0;
+      next_id++;
+      foreach (instructions[i]) used |= instructions[i].id == next_id;
+      if (!used) return next_id;
+    end
+    fail("bench ran out of instruction tags");
+    return next_id;
+  endfunction
+
+  // Choose the inputs of the next cycle
+  function automatic void drive();
+    bit op_held = op_valid && !op_ready;
+    bit ld_held = ld_valid && !ld_ready;
+    instruction_request_t instruction = instruction_offer;
+    load_request_t load;
+
+    if (!rst_n || !judging) begin
+      ld_valid <= 0;
+      lr_valid <= 0;
+      op_valid <= 0;
+      return;
+    end
+
+    // Offer the next instruction
+    if (!op_held) begin
+      bit offer = 0;
+      if (instruction_requests.size() && instruction_legal(instruction_requests[0])) begin
+        instruction = instruction_requests.pop_front();
+        offer = 1;
+      end else if (random_instructions) begin
+        offer = random_instruction(instruction);
+      end
+      op_valid <= offer;
+      if (offer) begin
+        instruction_offer = instruction;
+        op_warp <= instruction.warp;
+        op_source0 <= instruction.source[0];
+        op_source1 <= instruction.source[1];
+        op_source2 <= instruction.source[2];
+        op_use <= instruction.use_mask;
+        op_id <= free_id();
+      end
+      op_held = offer;
+    end
+
+    // Offer the next load
+    if (!ld_held) begin
+      bit offer = 0;
+      if (load_requests.size() && load_legal(load_requests[0], instruction, op_held)) begin
+        load = load_requests.pop_front();
+        offer = 1;
+      end else if (random_loads && beats.size() < backlog) begin
+        offer = random_load(load, instruction, op_held);
+      end
+      ld_valid <= offer;
+      if (offer) begin
+        load_offer = load;
+        ld_tag <= load.tag;
+        ld_warp <= load.warp;
+        ld_register <= load.base;
+        ld_mask <= load.mask;
+      end
+    end
+
+    // Offer the next beat
+    if (lr_valid && lr_ready) void'(beats.pop_front());
+    lr_valid <= 0;
+    if (beats.size() && (beats[0].forced || model.loads[beats[0].tag] != null)) begin
+      lr_valid <= 1;
+      lr_tag <= beats[0].tag;
+      lr_half_row <= beats[0].half_row;
+      lr_mask <= beats[0].mask;
+      lr_data <= beats[0].data;
+    end
+  endfunction
+
+  function automatic void clear_scheduler();
+    beats.delete();
+    load_requests.delete();
+    instruction_requests.delete();
+    instructions.delete();
+    released_quads.delete();
+    reported_quads.delete();
+    for (int unit = 0; unit < 2; unit++) begin
+      unit_queue[unit].delete();
+      unit_parity[unit] = -1;
+      last_report[unit] = null;
+    end
+    alarm_warmup = 0;
+  endfunction
+
+  // Check a release against the allocation
+  function automatic void observe_release();
+    load_record load;
+    if (!sb_valid) return;
+    load = model.loads[sb_tag];
+    if (load == null) begin
+      fail($sformatf("release of tag %0d, which is not allocated", sb_tag));
+      return;
+    end
+    if (!load.complete())
+      fail($sformatf("release of tag %0d before all of its lanes arrived", sb_tag));
+    if (sb_warp != load.warp || sb_register != load.base)
+      fail($sformatf("release of tag %0d says warp %0d register %0d, allocated warp %0d register %0d",
+                     sb_tag, sb_warp, sb_register, load.warp, load.base));
+    last_release_latency = int'(cycle - load.last_beat);
+    release_cycle[sb_tag] = cycle;
+    releases++;
+    released_quads.push_back({load.warp, load.base[4:2]});
+    if (released_quads.size() > 4) void'(released_quads.pop_front());
+    model.release_load(sb_tag);
+  endfunction
+
+  function automatic instruction_record find_instruction(bit [5:0] id);
+    foreach (instructions[i])
+      if (instructions[i].id == id) return instructions[i];
+    return null;
+  endfunction
+
+  // Check the read-granted reports against unit order
+  function automatic void observe_reports();
+    if (op_read_valid == 2'b11) reports_both++;
+    for (int unit = 0; unit < 2; unit++) begin
+      bit [5:0] id = op_read_id[6*unit +: 6];
+      bit half = op_read_half[unit];
+      instruction_record record;
+      if (!op_read_valid[unit]) continue;
+      record = find_instruction(id);
+      if (record == null || record.reports == 2) begin
+        fail($sformatf("unit %0d reports id %0d, which has no reads outstanding", unit, id));
+        continue;
+      end
+      if (half != record.reports[0])
+        fail($sformatf("unit %0d reports half %0d of id %0d out of order", unit, half, id));
+      if (last_report[unit] != null && last_report_half[unit] == 0 && last_report[unit] != record)
+        fail($sformatf("unit %0d reports id %0d before half 1 of id %0d", unit, id, last_report[unit].id));
+      if (record.reports == 0) begin
+        if (last_report[unit] != null && last_report[unit].order > record.order)
+          fail($sformatf("unit %0d reports id %0d after a later instruction", unit, id));
+        if (record.first_in_idle && unit != 0)
+          fail($sformatf("id %0d, accepted with both units free, went to unit %0d", id, unit));
+        record.unit = unit;
+      end else if (record.unit != unit) begin
+        fail($sformatf("half 1 of id %0d reported by unit %0d, half 0 by unit %0d", id, unit, record.unit));
+      end
+      record.reports++;
+      record.report_cycle = cycle;
+      unit_queue[unit].push_back('{record, half, cycle - 2});
+      last_report[unit] = record;
+      last_report_half[unit] = half;
+      if (record.reports == 2)
+        for (int s = 0; s < 3; s++)
+          if (record.use_mask[s]) begin
+            reported_quads.push_back({record.warp, record.source[s][4:2]});
+            if (reported_quads.size() > 6) void'(reported_quads.pop_front());
+          end
+    end
+  endfunction
+
+  // Check a dispatch's timing and operands
+  function automatic void observe_dispatch();
+    half_warp_t entry;
+    int unit = -1;
+    int latency;
+    operands_t expected;
+    if (!dsp_valid) return;
+    for (int u = 0; u < 2; u++)
+      if (unit_queue[u].size() && unit_queue[u][0].instruction.id == dsp_id && unit_queue[u][0].half == dsp_half) unit = u;
+    if (unit < 0) begin
+      fail($sformatf("dispatch of id %0d half %0d, which is not the next reported half-warp of a unit", dsp_id, dsp_half));
+      return;
+    end
+    entry = unit_queue[unit].pop_front();
+    latency = int'(cycle - entry.granted);
+    if (latency > read_latency_max) read_latency_max = latency;
+
+    // Check the dispatch cycle against the unit's phase
+    if (unit_parity[unit] < 0) begin
+      if (latency != 5 && latency != 6)
+        fail($sformatf("id %0d half %0d dispatched %0d cycles after its last grant", dsp_id, dsp_half, latency));
+      unit_parity[unit] = int'(cycle % 2);
+    end else if (latency != ((entry.granted + 5) % 2 == unit_parity[unit] ? 5 : 6)) begin
+      fail($sformatf("id %0d half %0d dispatched %0d cycles after its last grant, first free phase is %0d cycles",
+                     dsp_id, dsp_half, latency, (entry.granted + 5) % 2 == unit_parity[unit] ? 5 : 6));
+    end
+    if (unit_parity[1 - unit] == unit_parity[unit])
+      fail("both units dispatch in the same phase");
+    if (unit_queue[unit].size() && unit_queue[unit][0].granted < cycle - 4)
+      fail($sformatf("unit %0d was granted the next half-warp's reads %0d cycles before dispatch", unit,
+                     cycle - unit_queue[unit][0].granted));
+
+    // Compare the operands lane by lane
+    expected = entry.instruction.data[dsp_half];
+    if (dsp_data != expected)
+      for (int lane = 0; lane < 48; lane++)
+        if (dsp_data[32*lane +: 32] != expected[32*lane +: 32]) begin
+          fail($sformatf("id %0d half %0d slot %0d lane %0d (warp %0d register %0d) is %h, expected %h", dsp_id, dsp_half,
+                         lane / 16, lane % 16, entry.instruction.warp, entry.instruction.source[lane / 16], dsp_data[32*lane +: 32],
+                         expected[32*lane +: 32]));
+          break;
+        end
+
+    dispatches++;
+    if (measuring) begin
+      if (unit_count[unit] == 0) unit_first[unit] = cycle;
+      unit_last[unit] = cycle;
+      unit_count[unit]++;
+    end
+    entry.instruction.dispatches++;
+    if (entry.instruction.dispatches == 2) begin
+      foreach (instructions[i])
+        if (instructions[i] == entry.instruction) begin
+          instructions.delete(i);
+          break;
+        end
+      last_completion = cycle;
+    end
+  endfunction
+
+  function automatic void accept_load();
+    if (!load_offer.forced) begin
+      if (model.loads[ld_tag] != null) fail($sformatf("bench allocated tag %0d while in use", ld_tag));
+      foreach (model.loads[t])
+        if (model.loads[t] != null && model.loads[t].writes(ld_warp, ld_register[4:2])) fail("bench broke write after write");
+      foreach (instructions[i])
+        if (instructions[i].reports < 2 && instructions[i].reads(ld_warp, ld_register[4:2])) fail("bench broke write after read");
+    end
+    if (model.loads[ld_tag] != null) begin
+      model.allocate(ld_tag, ld_warp, ld_register, ld_mask, cycle);
+      return;
+    end
+    allocation_cycle[ld_tag] = cycle;
+    model.allocate(ld_tag, ld_warp, ld_register, ld_mask, cycle);
+    if (load_offer.auto_beats) queue_beats(model.loads[ld_tag]);
+  endfunction
+
+  function automatic void accept_instruction();
+    instruction_record record = new;
+    record.id = op_id;
+    record.warp = op_warp;
+    record.source = {op_source2, op_source1, op_source0};
+    record.use_mask = op_use;
+    for (int s = 0; s < 3; s++)
+      if (op_use[s] && quad_pending(op_warp, record.source[s][4:2])) fail("bench broke read after write");
+    record.data[0] = model.operands(op_warp, record.source, op_use, 0);
+    record.data[1] = model.operands(op_warp, record.source, op_use, 1);
+    record.order = accepted_count++;
+    record.accepted = cycle;
+    record.first_in_idle = instructions.size() == 0 && cycle - last_completion >= 4;
+    instructions.push_back(record);
+    last_instruction = record;
+  endfunction
+
+  function automatic void observe();
+    observe_release();
+    observe_reports();
+    observe_dispatch();
+    if (lr_valid && lr_ready) begin
+      model.beat(lr_tag, lr_half_row, lr_mask, lr_data, cycle);
+      beats_accepted++;
+    end
+    if (measuring) begin
+      window_beats += lr_valid && lr_ready;
+      window_idle += !lr_valid;
+    end
+    if (ld_valid && ld_ready) accept_load();
+    if (op_valid && op_ready) accept_instruction();
+  endfunction
+
+  function automatic void check_payloads();
+    if (!sb_valid && (sb_tag != '0 || sb_warp != '0 || sb_register != '0)) fail("sb_ payload not zero while sb_valid is low");
+    if (!dsp_valid && (dsp_id != '0 || dsp_half || dsp_data != '0)) fail("dsp_ payload not zero while dsp_valid is low");
+    for (int unit = 0; unit < 2; unit++)
+      if (!op_read_valid[unit] && (op_read_id[6*unit +: 6] != '0 || op_read_half[unit]))
+        fail($sformatf("op_read_ payload of unit %0d not zero while its valid is low", unit));
+  endfunction
+
+  // Check the ports during a core reset, from the fourth edge on
+  function automatic void check_quiet();
+    if (ld_ready || lr_ready || op_ready) fail("a ready is high during the core reset");
+    if (sb_valid || dsp_valid || op_read_valid != '0) fail("an output is valid during the core reset");
+  endfunction
+
+  // Check the readies after a core reset
+  function automatic void check_readiness();
+    if (release_edges >= 8 && !lr_ready) fail("lr_ready low outside the core reset");
+    if (op_ready) op_ready_seen = 1;
+    if (!op_ready_seen && release_edges == 272) fail("op_ready not high 270 cycles after the core reset");
+    if (core_up && !ld_ready) fail("ld_ready low after the initialization");
+    if (!core_up && ld_ready) core_up = 1;
+    if (!core_up && release_edges == 272) fail("ld_ready not high 270 cycles after the core reset");
+  endfunction
+
+  // Check the alarm port against the monitor's readings three cycles earlier
+  function automatic void check_alarm();
+    bit condition = model.limit[16] && (monitor_stimulus::droop > model.limit[7:0] || monitor_stimulus::temp > model.limit[15:8]);
+    if (alarm && !alarm_seen) alarm_rise = cycle;
+    alarm_seen = alarm;
+    if (alarm) model.error_status[ALARM] = 1;
+    alarm_expect = {alarm_expect[2:0], condition};
+    if (!core_up || !alarm_checking) begin
+      alarm_warmup = 0;
+      return;
+    end
+    if (alarm_warmup < 4) alarm_warmup++;
+    if (alarm_warmup >= 4 && alarm != alarm_expect[3])
+      fail($sformatf("alarm is %0d, readings three cycles earlier give %0d", alarm, alarm_expect[3]));
+  endfunction
+
+  function automatic void check_hangs();
+    foreach (model.loads[t])
+      if (model.loads[t] != null && model.loads[t].complete() && cycle - model.loads[t].last_beat > 400 && !model.loads[t].reported_hang) begin
+        fail($sformatf("tag %0d not released 400 cycles after its last lane", t));
+        model.loads[t].reported_hang = 1;
+      end
+    foreach (instructions[i])
+      if (cycle - instructions[i].accepted > 800 && !instructions[i].reported_hang) begin
+        fail($sformatf("id %0d not dispatched 800 cycles after it was accepted", instructions[i].id));
+        instructions[i].reported_hang = 1;
+      end
+  endfunction
+
+  // Core clock edge
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      reset_edges++;
+      release_edges = 0;
+      if (reset_edges == 4) begin
+        judging = 1;
+        core_up = 0;
+        op_ready_seen = 0;
+        model.reset_core();
+        clear_scheduler();
+      end
+    end else begin
+      reset_edges = 0;
+      release_edges++;
+    end
+
+    if (judging) begin
+      check_payloads();
+      if (!rst_n && reset_edges >= 4) check_quiet();
+      if (rst_n) begin
+        check_readiness();
+        observe();
+        check_alarm();
+        if (cycle % 64 == 0) check_hangs();
+      end
+    end
+    drive();
+
+    if (cycle % 2000 == 0)
+      $display("[%s] %0d cycles, %0d beats, %0d releases, %0d dispatches, %0d errors", test, cycle, beats_accepted,
+               releases, dispatches, errors);
+  end
+
+  // Fabric clock edge
+  always @(posedge hclk) begin
+    if (hresetn) fabric_edges = 0;
+    else fabric_edges++;
+    if (fabric_edges >= 4 && (!hreadyout || hresp)) fail("hreadyout low or ERROR during the fabric reset");
+  end
+
+  // AHB-Lite master
+  typedef enum {AHB_OKAY, AHB_ERROR, AHB_ABORTED} ahb_result_t;
+  event address_taken;
+  int last_wait_states;
+
+  task automatic ahb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data, input bit [2:0] size,
+                              output bit [31:0] read_data, output ahb_result_t result);
+    bit error_first = 0;
+    int waits = 0;
+    result = AHB_ABORTED;
+    read_data = '0;
+
+    // Address phase
+    @(posedge hclk);
+    if (!hresetn) return;
+    hsel <= 1;
+    htrans <= 2'b10;
+    haddr <= address;
+    hwrite <= write;
+    hsize <= size;
+    hburst <= '0;
+    hprot <= 4'b0011;
+    do @(posedge hclk); while (hresetn && !hreadyout);
+    -> address_taken;
+    hsel <= 0;
+    htrans <= '0;
+    hwrite <= 0;
+    hwdata <= write ? data : '0;
+
+    // Data phase
+    while (hresetn) begin
+      @(posedge hclk);
+      if (!hresetn) break;
+      if (error_first && !(hreadyout && hresp)) fail($sformatf("ERROR response to %h is not two cycles long", address));
+      if (hreadyout) begin
+        if (hresp && !error_first) fail($sformatf("ERROR response to %h has no first cycle", address));
+        read_data = hrdata;
+        result = hresp ? AHB_ERROR : AHB_OKAY;
+        break;
+      end
+      error_first = hresp;
+      if (++waits == 300) begin
+        fail($sformatf("AHB transfer to %h hangs", address));
+        break;
+      end
+    end
+    last_wait_states = waits;
+    hwdata <= '0;
+  endtask
+
+  function automatic string result_name(ahb_result_t result);
+    return result == AHB_OKAY ? "OKAY" : result == AHB_ERROR ? "ERROR" : "no response";
+  endfunction
+
+  // Read a register and compare it with the model
+  task automatic expect_read(bit [11:0] address, ahb_result_t expected = AHB_OKAY, bit [2:0] size = 3'd2);
+    bit [31:0] data;
+    ahb_result_t result;
+    ahb_transfer(0, address, '0, size, data, result);
+    if (result == AHB_ABORTED && !hresetn) return;
+    if (result != expected)
+      fail($sformatf("read of %h answered %s, expected %s", address, result_name(result), result_name(expected)));
+    else if (result == AHB_OKAY && data != model.read_register(address, readings()))
+      fail($sformatf("read of %h gives %h, expected %h", address, data, model.read_register(address, readings())));
+  endtask
+
+  task automatic expect_write(bit [11:0] address, bit [31:0] data, ahb_result_t expected = AHB_OKAY, bit [2:0] size = 3'd2);
+    bit [31:0] ignored;
+    ahb_result_t result;
+    ahb_transfer(1, address, data, size, ignored, result);
+    if (result == AHB_ABORTED && !hresetn) return;
+    if (result != expected)
+      fail($sformatf("write of %h answered %s, expected %s", address, result_name(result), result_name(expected)));
+    if (result == AHB_OKAY) model.write_register(address, data);
+  endtask
+
+  task automatic expect_value(bit [11:0] address, bit [31:0] value);
+    bit [31:0] data;
+    ahb_result_t result;
+    ahb_transfer(0, address, '0, 3'd2, data, result);
+    if (result != AHB_OKAY || data != value)
+      fail($sformatf("read of %h gives %h %s, expected %h OKAY", address, data, result_name(result), value));
+  endtask
+
+  // Poll a core-domain register until the core answers, then check it
+  task automatic poll_core_register(bit [11:0] address);
+    bit [31:0] data;
+    ahb_result_t result = AHB_ERROR;
+    for (int attempt = 0; attempt < 60 && result != AHB_OKAY; attempt++)
+      ahb_transfer(0, address, '0, 3'd2, data, result);
+    if (result != AHB_OKAY) fail($sformatf("read of %h still answered %s after the reset", address, result_name(result)));
+    else if (data != model.read_register(address, readings()))
+      fail($sformatf("first read of %h after the reset gives %h, expected %h", address, data, model.read_register(address, readings())));
+  endtask
+
+  // Test steps
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_core_up();
+    for (int i = 0; i < 400 && !core_up; i++) @(negedge clk);
+    if (!core_up) fail("the core did not come out of reset");
+    cycles(2);
+  endtask
+
+  function automatic bit quiet();
+    return load_requests.size() == 0 && beats.size() == 0 && instruction_requests.size() == 0 && !ld_valid && !lr_valid &&
+           !op_valid && model.idle() && instructions.size() == 0;
+  endfunction
+
+  task automatic drain(int limit = 4000);
+    random_loads = 0;
+    random_instructions = 0;
+    for (int i = 0; i < limit && !quiet(); i++) @(negedge clk);
+    if (!quiet()) fail("traffic did not drain");
+    cycles(16);
+  endtask
+
+  task automatic check_counters();
+    expect_read(ERROR_ADDRESS);
+    for (int bank = 0; bank < 4; bank++) expect_read(COUNT_ADDRESS + 12'(4 * bank));
+  endtask
+
+  task automatic clear_counters();
+    expect_write(ERROR_ADDRESS, '1);
+    for (int bank = 0; bank < 4; bank++) expect_write(COUNT_ADDRESS + 12'(4 * bank), random.next());
+    check_counters();
+  endtask
+
+  function automatic bit [2:0] free_tag();
+    for (int t = 0; t < 8; t++) begin
+      bit taken = model.loads[t] != null || ld_valid && ld_tag == t;
+      foreach (load_requests[i]) taken |= load_requests[i].tag == t;
+      if (!taken) return t;
+    end
+    fail("bench found no free tag");
+    return 0;
+  endfunction
+
+  task automatic request_load(bit [3:0] warp, bit [4:0] base, bit [31:0] mask, bit auto_beats = 1, output bit [2:0] tag);
+    tag = free_tag();
+    load_requests.push_back('{tag, warp, base, mask, auto_beats, 1'b0});
+  endtask
+
+  task automatic load_and_wait(bit [3:0] warp, bit [4:0] base, bit [31:0] mask);
+    bit [2:0] tag;
+    request_load(warp, base, mask, 1, tag);
+    drain();
+  endtask
+
+  function automatic void push_beat(bit [2:0] tag, bit [2:0] half_row, bit [15:0] mask, bit forced = 0);
+    beats.push_back('{tag, half_row, mask, random.half_row(), forced});
+  endfunction
+
+  function automatic void request_instruction(bit [3:0] warp, bit [4:0] source0, bit [4:0] source1, bit [4:0] source2,
+                                              bit [2:0] use_mask);
+    instruction_requests.push_back('{warp, {source2, source1, source0}, use_mask});
+  endfunction
+
+  task automatic read_quad(bit [3:0] warp, bit [4:0] base);
+    request_instruction(warp, base, base + 1, base + 2, 3'b111);
+    request_instruction(warp, base + 3, base, base + 1, 3'b001);
+  endtask
+
+  task automatic set_readings(bit [7:0] droop, bit [7:0] temp);
+    @(negedge clk);
+    monitor_stimulus::droop = droop;
+    monitor_stimulus::temp = temp;
+  endtask
+
+  // Resets, asserted and released between clock edges
+  task automatic pause_fraction();
+    #(0.05 + random.below(1800) * 0.001);
+  endtask
+
+  task automatic core_reset(real hold_ns);
+    pause_fraction();
+    rst_n = 0;
+    #(hold_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic both_resets(real hold_ns);
+    pause_fraction();
+    rst_n = 0;
+    hresetn = 0;
+    #(hold_ns);
+    rst_n = 1;
+    hresetn = 1;
+  endtask
+
+  task automatic power_up(real hold_ns = 60.0);
+    #(1.0);
+    both_resets(hold_ns);
+    wait_core_up();
+  endtask
+
+  // Sustained traffic with register accesses beside it
+  bit background_stop;
+  bit background_done;
+  int background_kinds = 7;
+  bit background_vary;
+
+  task automatic alarm_pulse();
+    set_readings(8'hC1 + 8'(random.below(62)), monitor_stimulus::temp);
+    cycles(2 + random.below(8));
+    set_readings(8'(random.below(192)), monitor_stimulus::temp);
+    cycles(8);
+  endtask
+
+  task automatic ahb_background();
+    background_done = 0;
+    while (!background_stop) begin
+      if (!hresetn) begin
+        wait (hresetn);
+        expect_read(CONTROL_ADDRESS);
+        continue;
+      end
+      case (random.below(background_kinds))
+        0: expect_read(ID_ADDRESS);
+        1: expect_read(STATUS_ADDRESS);
+        2: begin
+          expect_write(CONTROL_ADDRESS, background_vary ? random.below(16) : model.control);
+          expect_read(CONTROL_ADDRESS);
+        end
+        3: expect_read(COUNT_ADDRESS + 12'(4 * random.below(4)));
+        4: begin
+          expect_write(LIMIT_ADDRESS, model.limit);
+          expect_read(LIMIT_ADDRESS);
+        end
+        5: begin
+          set_readings(8'(random.below(192)), 8'(random.below(192)));
+          cycles(4);
+          expect_read(MONITOR_ADDRESS);
+        end
+        default: begin
+          alarm_pulse();
+          expect_read(ERROR_ADDRESS);
+          expect_write(ERROR_ADDRESS, 32'h1 << ALARM);
+          expect_read(ERROR_ADDRESS);
+        end
+      endcase
+    end
+    background_done = 1;
+  endtask
+
+  task automatic start_background(int kinds, bit vary);
+    background_kinds = kinds;
+    background_vary = vary;
+    background_stop = 0;
+    background_done = 0;
+    fork
+      ahb_background();
+    join_none
+  endtask
+
+  task automatic stop_background();
+    background_stop = 1;
+    wait (background_done);
+  endtask
+
+  function automatic real worst_interval();
+    real worst = 0.0;
+    for (int unit = 0; unit < 2; unit++) begin
+      real interval = unit_count[unit] > 1 ? real'(unit_last[unit] - unit_first[unit]) / real'(unit_count[unit] - 1) : 1.0e3;
+      $display("[%s] unit %0d: %0d dispatches, mean interval %.2f cycles", test, unit, unit_count[unit], interval);
+      if (interval > worst) worst = interval;
+    end
+    return worst;
+  endfunction
+
+  task automatic traffic_test(bit partial, int window);
+    real gbps;
+    real interval;
+    string prefix = partial ? "partial_" : "";
+    power_up();
+    random_loads = 1;
+    random_instructions = 1;
+    if (partial) begin
+      partial_percent = 40;
+      split_percent = 35;
+      full_use_percent = 70;
+    end
+    start_background(7, partial);
+    cycles(300);
+
+    // Measure over a window with a beat offered in every cycle the bench can
+    measuring = 1;
+    window_start = cycle;
+    cycles(window);
+    measuring = 0;
+    gbps = real'(window_beats) * 512.0 / real'(cycle - window_start) / period_ns;
+    interval = worst_interval();
+    $display("[%s] window of %0d cycles: %0d beats accepted, %0d cycles without a beat offered", test, cycle - window_start,
+             window_beats, window_idle);
+
+    drain();
+    stop_background();
+    cycles(8);
+    check_counters();
+    $display("FIGURE %sreturn_gbps %.1f", prefix, gbps);
+    $display("FIGURE %sdispatch_interval_cycles %.2f", prefix, interval);
+  endtask
+
+  // Contention-free latencies
+  task automatic latency_test();
+    int release_worst = 0;
+    int release_streamed = 0;
+    int alarm_worst = 0;
+    power_up();
+
+    // Read latency, one instruction or a pair on disjoint banks at a time
+    read_latency_max = 0;
+    for (int sample = 0; sample < 12; sample++) begin
+      bit [3:0] warp = 4'(random.below(16));
+      bit [4:0] first = 5'(random.below(32));
+      request_instruction(warp, first, first + 1, first + 2, sample < 4 ? 3'b111 : 3'(sample % 8));
+      if (sample >= 8) request_instruction(warp, first + 3, first + 3, first + 3, 3'b001);
+      drain();
+    end
+    $display("FIGURE read_latency_cycles %0d", read_latency_max);
+
+    // Release latency, from the last beat after a pause, and with the beats streamed
+    for (int sample = 0; sample < 8; sample++) begin
+      bit [2:0] tag;
+      bit [3:0] warp = 4'(random.below(16));
+      bit [4:0] base = 5'(4 * random.below(8));
+      bit [31:0] mask = sample % 2 ? 32'h0F0F_F7FF : '1;
+      int last = random.below(8);
+      request_load(warp, base, mask, 0, tag);
+      for (int h = 0; h < 8; h++) if (h != last) push_beat(tag, 3'(h), h % 2 ? mask[31:16] : mask[15:0]);
+      if (sample >= 4) push_beat(tag, 3'(last), last % 2 ? mask[31:16] : mask[15:0]);
+      else begin
+        for (int i = 0; i < 200 && beats.size(); i++) @(negedge clk);
+        cycles(24);
+        push_beat(tag, 3'(last), last % 2 ? mask[31:16] : mask[15:0]);
+      end
+      drain();
+      $display("[%s] %s load, %s beats: release %0d cycles after the last beat", test, sample % 2 ? "partial" : "full",
+               sample >= 4 ? "streamed" : "paused", last_release_latency);
+      if (sample < 4 && last_release_latency > release_worst) release_worst = last_release_latency;
+      if (sample >= 4 && last_release_latency > release_streamed) release_streamed = last_release_latency;
+    end
+    $display("FIGURE release_latency_cycles %0d", release_worst);
+
+    // Alarm latency from the monitor's alarm register
+    set_readings(8'h20, 8'h20);
+    cycles(8);
+    for (int sample = 0; sample < 4; sample++) begin
+      longint rise;
+      @(negedge clk);
+      if (sample % 2) monitor_stimulus::temp = 8'hC1 + 8'(random.below(60));
+      else monitor_stimulus::droop = 8'hC1 + 8'(random.below(60));
+      rise = cycle + 2;
+      cycles(10);
+      if (alarm_rise < rise) fail("alarm did not rise");
+      else if (alarm_rise - rise > alarm_worst) alarm_worst = int'(alarm_rise - rise);
+      set_readings(8'h20, 8'h20);
+      cycles(10);
+    end
+    $display("FIGURE alarm_latency_cycles %0d", alarm_worst);
+
+    // Threshold and enable
+    set_readings(8'hC0, 8'hC0);
+    cycles(10);
+    if (alarm_seen) fail("alarm raised at a reading equal to its threshold");
+    set_readings(8'h20, 8'h20);
+    expect_write(LIMIT_ADDRESS, 32'h0001_8040);
+    expect_read(LIMIT_ADDRESS);
+    cycles(8);
+    set_readings(8'h41, 8'h20);
+    cycles(10);
+    set_readings(8'h40, 8'h80);
+    cycles(10);
+    set_readings(8'h20, 8'h81);
+    cycles(10);
+    set_readings(8'h20, 8'h20);
+    expect_write(LIMIT_ADDRESS, 32'h0000_C0C0);
+    cycles(8);
+    set_readings(8'hFF, 8'hFF);
+    cycles(10);
+    if (alarm_seen) fail("alarm raised while the monitor is disabled");
+    expect_read(MONITOR_ADDRESS);
+    set_readings(8'h10, 8'h30);
+    expect_write(LIMIT_ADDRESS, LIMIT_RESET);
+    cycles(8);
+    expect_read(MONITOR_ADDRESS);
+    check_counters();
+    expect_write(ERROR_ADDRESS, 32'h1 << ALARM);
+    check_counters();
+    $display("[%s] worst streamed release latency %0d cycles", test, release_streamed);
+  endtask
+
+  // Error correction through injection
+  function automatic bit [31:0] injection(int bank, int pair, int bit0, int bit1, bit double_error);
+    return 32'h1 | bank << 2 | pair << 4 | bit0 << 8 | bit1 << 16 | double_error << 24;
+  endfunction
+
+  task automatic read_register_times(bit [3:0] warp, bit [4:0] register, int times);
+    repeat (times) request_instruction(warp, register, 5'(random.next()), 5'(random.next()), 3'b001);
+    drain();
+  endtask
+
+  task automatic ecc_test();
+    int bank = random.below(4);
+    int pair = random.below(8);
+    bit [3:0] warp = 4'(random.below(16));
+    bit [4:0] base = 5'(4 * random.below(8));
+    bit [4:0] register;
+    bit [31:0] pair_lanes = 32'h3 << 2 * pair;
+    power_up();
+    for (int offset = 0; offset < 4; offset++)
+      if (bank_of(warp, base + offset) == bank) register = base + 5'(offset);
+    $display("[%s] warp %0d register %0d in bank %0d, lane pair %0d", test, warp, register, bank, pair);
+    load_and_wait(warp, base, '1);
+
+    // Single data error, armed through partial writes
+    expect_write(INJECT_ADDRESS, injection(bank, pair, random.below(64), 0, 0));
+    expect_read(INJECT_ADDRESS);
+    load_and_wait(warp, base, 32'hFF7F_FEFF);
+    expect_read(INJECT_ADDRESS);
+    if (!model.inject[0]) fail("bench model disarmed injection on a partial write");
+    load_and_wait(warp, base, 32'h7FFF_FFFF);
+    expect_read(INJECT_ADDRESS);
+    if (model.inject[0]) fail("bench model kept injection armed after a full write");
+    read_register_times(warp, register, 3);
+    check_counters();
+    clear_counters();
+
+    // Single check-bit error kept by a partial write beside it, then merged
+    expect_write(INJECT_ADDRESS, injection(bank, pair, 64 + random.below(8), 0, 0));
+    load_and_wait(warp, base, 32'hF0F0_FFFF);
+    load_and_wait(warp, base, ~pair_lanes);
+    read_register_times(warp, register, 2);
+    check_counters();
+    load_and_wait(warp, base, 32'h1 << 2 * pair);
+    read_register_times(warp, register, 2);
+    check_counters();
+    clear_counters();
+
+    // Single data error corrected by a partial write beside it
+    expect_write(INJECT_ADDRESS, injection(bank, pair, random.below(64), 0, 0));
+    load_and_wait(warp, base, 32'h0000_FFFF);
+    load_and_wait(warp, base, ~pair_lanes & 32'h0000_FFFF);
+    read_register_times(warp, register, 2);
+    check_counters();
+    clear_counters();
+
+    // Double error, one bit in each lane
+    expect_write(INJECT_ADDRESS, injection(bank, pair, random.below(32), 32 + random.below(32), 1));
+    load_and_wait(warp, base, 32'h00FF_FFFF);
+    read_register_times(warp, register, 3);
+    check_counters();
+    clear_counters();
+
+    // Double error in one lane, then a partial write to the other lane of the pair
+    begin
+      int bit0 = random.below(32);
+      int bit1 = (bit0 + 1 + random.below(31)) % 32;
+      expect_write(INJECT_ADDRESS, injection(bank, pair, bit0, bit1, 1));
+      load_and_wait(warp, base, 32'h0000_FFFF);
+      load_and_wait(warp, base, 32'h2 << 2 * pair);
+      check_counters();
+      if (model.double_count[bank] != 1) fail("bench model missed the merged double error");
+      read_register_times(warp, register, 2);
+      check_counters();
+      if (model.double_count[bank] != 3) fail("bench model lost the poisoned double error");
+      load_and_wait(warp, base, '1);
+      read_register_times(warp, register, 1);
+      check_counters();
+      clear_counters();
+    end
+
+    // Double error in the check byte, and counters cleared bank by bank
+    expect_write(INJECT_ADDRESS, injection((bank + 1) % 4, pair, 64, 71, 1));
+    load_and_wait(warp, base, 32'h0000_FFFF);
+    expect_write(INJECT_ADDRESS, injection((bank + 2) % 4, 7 - pair, random.below(72), 64 + random.below(8), 0));
+    load_and_wait(warp, base, 32'hFFFF_0000);
+    read_register_times(warp, base, 1);
+    read_register_times(warp, base + 1, 2);
+    read_register_times(warp, base + 2, 1);
+    read_register_times(warp, base + 3, 2);
+    check_counters();
+    expect_write(COUNT_ADDRESS + 12'(4 * ((bank + 1) % 4)), '0);
+    check_counters();
+
+    // Random traffic over the errors left in place
+    expect_write(INJECT_ADDRESS, '0);
+    distinct_sources = 1;
+    partial_percent = 30;
+    split_percent = 20;
+    full_use_percent = 60;
+    random_loads = 1;
+    random_instructions = 1;
+    cycles(1500);
+    drain();
+    check_counters();
+  endtask
+
+  // Register map, errors and accesses in a core reset
+  task automatic registers_test();
+    bit [11:0] outside [6] = '{12'h02C, 12'h030, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
+    power_up();
+    set_readings(8'h12, 8'h34);
+    cycles(4);
+    for (int address = 0; address <= LIMIT_ADDRESS; address += 4) expect_read(12'(address));
+
+    // Read-write fields
+    repeat (3) begin
+      expect_write(CONTROL_ADDRESS, random.next());
+      expect_read(CONTROL_ADDRESS);
+      expect_write(INJECT_ADDRESS, random.next() & ~32'h1);
+      expect_read(INJECT_ADDRESS);
+      expect_write(LIMIT_ADDRESS, random.next() | 32'h0000_8080);
+      expect_read(LIMIT_ADDRESS);
+    end
+    expect_write(INJECT_ADDRESS, random.next() | 32'h1);
+    expect_read(INJECT_ADDRESS);
+    expect_write(INJECT_ADDRESS, '0);
+    expect_read(INJECT_ADDRESS);
+    expect_write(LIMIT_ADDRESS, LIMIT_RESET);
+    clear_counters();
+
+    // Read-only registers ignore writes
+    repeat (2) begin
+      expect_write(ID_ADDRESS, random.next());
+      expect_write(STATUS_ADDRESS, random.next());
+      expect_write(MONITOR_ADDRESS, random.next());
+      for (int address = 0; address <= LIMIT_ADDRESS; address += 4) expect_read(12'(address));
+    end
+
+    // Other sizes and addresses outside the map
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        expect_write(CONTROL_ADDRESS, random.next(), AHB_ERROR, 3'(size));
+        expect_read(size % 2 ? ID_ADDRESS : CONTROL_ADDRESS, AHB_ERROR, 3'(size));
+      end
+    foreach (outside[i]) begin
+      expect_write(outside[i], random.next(), AHB_ERROR);
+      expect_read(outside[i], AHB_ERROR);
+    end
+    for (int address = 0; address <= LIMIT_ADDRESS; address += 4) expect_read(12'(address));
+
+    // Idle transfers leave the bus ready
+    @(posedge hclk);
+    hsel <= 1;
+    htrans <= 2'b00;
+    haddr <= CONTROL_ADDRESS;
+    hwrite <= 1;
+    hsize <= 3'd2;
+    repeat (4) begin
+      @(posedge hclk);
+      if (!hreadyout || hresp) fail("IDLE transfer not answered with a zero-wait OKAY");
+    end
+    hsel <= 0;
+    hwrite <= 0;
+    expect_read(CONTROL_ADDRESS);
+
+    // Core-domain accesses while the core is in reset
+    @(negedge clk);
+    pause_fraction();
+    rst_n = 0;
+    repeat (20) @(posedge hclk);
+    expect_value(STATUS_ADDRESS, 0);
+    expect_value(ID_ADDRESS, ID_VALUE);
+    for (int address = CONTROL_ADDRESS; address <= LIMIT_ADDRESS; address += 4) begin
+      expect_read(12'(address), AHB_ERROR);
+      expect_write(12'(address), random.next(), AHB_ERROR);
+    end
+    pause_fraction();
+    rst_n = 1;
+    expect_read(CONTROL_ADDRESS, AHB_ERROR);
+    poll_core_register(CONTROL_ADDRESS);
+    wait_core_up();
+    for (int address = 0; address <= LIMIT_ADDRESS; address += 4) expect_read(12'(address));
+  endtask
+
+  // Load-return protocol errors
+  task automatic protocol_test();
+    bit [2:0] tag;
+    bit [2:0] second;
+    bit [3:0] warp = 4'(random.below(16));
+    bit [4:0] base = 5'(4 * random.below(8));
+    power_up();
+    load_and_wait(warp, base, '1);
+
+    // Beat for a tag that is not allocated
+    push_beat(3'd5, 3'd2, 16'hFFFF, 1);
+    drain();
+    check_counters();
+    clear_counters();
+    request_load(warp, base, 32'h00FF_00FF, 0, tag);
+    for (int h = 0; h < 8; h++) push_beat(tag, 3'(h), 16'h00FF);
+    drain();
+    push_beat(tag, 3'd1, 16'h0F0F, 1);
+    drain();
+    check_counters();
+    clear_counters();
+    read_quad(warp, base);
+    drain();
+
+    // Unexpected lanes, repeated lanes and beats to a complete half-row
+    request_load(warp, base, 32'h0FF0_FFF0, 0, tag);
+    push_beat(tag, 3'd0, 16'hFFFF);
+    push_beat(tag, 3'd1, 16'h00F0);
+    push_beat(tag, 3'd1, 16'h0FF8);
+    push_beat(tag, 3'd2, 16'hFFF0);
+    cycles(6);
+    push_beat(tag, 3'd2, 16'h1230);
+    push_beat(tag, 3'd0, 16'h0FF0);
+    for (int h = 3; h < 8; h++) push_beat(tag, 3'(h), h % 2 ? 16'h0FF0 : 16'hFFF0);
+    drain();
+    check_counters();
+    clear_counters();
+    read_quad(warp, base);
+    drain();
+
+    // Load whose mask is all zero
+    request_load(warp, base, '0, 0, tag);
+    request_load(4'(warp + 1), base, 32'h0000_FFFF, 1, second);
+    drain();
+    if (release_cycle[tag] <= allocation_cycle[tag]) fail("zero-mask load not released");
+    read_quad(warp, base);
+    read_quad(4'(warp + 1), base);
+    drain();
+    check_counters();
+
+    // Allocation of a tag in use
+    request_load(warp, base, '1, 0, tag);
+    cycles(4);
+    load_requests.push_back('{tag, 4'(warp + 2), 5'(base ^ 5'h10), 32'hFFFF_0000, 1'b0, 1'b1});
+    cycles(4);
+    for (int h = 0; h < 8; h++) push_beat(tag, 3'(h), 16'hFFFF);
+    drain();
+    read_quad(warp, base);
+    read_quad(4'(warp + 2), 5'(base ^ 5'h10));
+    drain();
+    check_counters();
+    clear_counters();
+  endtask
+
+  // Hazards between loads, reads and releases
+  task automatic hazards_test();
+    bit [2:0] tag;
+    bit [2:0] second;
+    power_up();
+    partial_percent = 30;
+    split_percent = 20;
+
+    // Divergent loads to one quad, the second only after the first's release
+    repeat (3) begin
+      bit [3:0] warp = 4'(random.below(16));
+      bit [4:0] base = 5'(4 * random.below(8));
+      bit [31:0] mask = random.next();
+      request_load(warp, base, mask, 1, tag);
+      cycles(2);
+      request_load(warp, base, ~mask, 1, second);
+      drain();
+      if (allocation_cycle[second] != release_cycle[tag] + 1)
+        fail($sformatf("second load allocated %0d cycles after the first release", allocation_cycle[second] - release_cycle[tag]));
+      read_quad(warp, base);
+      drain();
+    end
+
+    // A load to a source quad in the cycle after the read-granted report
+    repeat (4) begin
+      bit [3:0] warp = 4'(random.below(16));
+      bit [4:0] base = 5'(4 * random.below(8));
+      longint count_before = accepted_count;
+      instruction_record record;
+      request_instruction(warp, base, base + 1, base + 2, 3'b111);
+      request_load(warp, base, '1, 1, tag);
+      for (int i = 0; i < 50 && accepted_count == count_before; i++) @(negedge clk);
+      record = last_instruction;
+      drain();
+      if (record == null || allocation_cycle[tag] != record.report_cycle + 1)
+        fail("load not allocated in the cycle after the last read-granted report");
+      read_quad(warp, base);
+      drain();
+    end
+
+    // An instruction reading a quad in the cycle after its release
+    repeat (4) begin
+      bit [3:0] warp = 4'(random.below(16));
+      bit [4:0] base = 5'(4 * random.below(8));
+      request_load(warp, base, random.next() | 32'h1, 1, tag);
+      cycles(2);
+      request_instruction(warp, base + 3, base + 1, base + 2, 3'b111);
+      drain();
+      if (last_instruction.accepted != release_cycle[tag] + 1)
+        fail("instruction not accepted in the cycle after the release");
+    end
+
+    // Two units reporting in one cycle
+    for (int variant = 0; variant < 12; variant++) begin
+      bit [3:0] warp = 4'(random.below(16));
+      bit [4:0] first = 5'(random.below(32));
+      request_instruction(warp, first, first + 4, first + 8, 3'(variant % 4 == 0 ? 0 : variant % 4 == 1 ? 1 : 7));
+      request_instruction(warp, first + 1, first + 5, first + 2, 3'(variant / 4 == 0 ? 0 : variant / 4 == 1 ? 1 : 3));
+      drain();
+    end
+
+    // Back-to-back half-warps, every source in a different bank
+    distinct_banks = 1;
+    random_instructions = 1;
+    cycles(600);
+    drain();
+    distinct_banks = 0;
+
+    // Last beats of four loads, one per bank, in consecutive cycles, full or partial
+    for (int pattern = 0; pattern < 16; pattern++) begin
+      bit [2:0] tags [4];
+      bit [3:0] warp = 4'(random.below(16));
+      bit [4:0] base = 5'(4 * random.below(8));
+      for (int load = 0; load < 4; load++) begin
+        bit [31:0] mask = pattern[load] ? 32'hFFFF_7FFF : '1;
+        request_load(4'(warp + load), base, mask, 0, tags[load]);
+        for (int h = 1; h < 8; h++) push_beat(tags[load], 3'(h), h % 2 ? mask[31:16] : mask[15:0]);
+      end
+      for (int load = 0; load < 4; load++) push_beat(tags[load], 3'd0, pattern[load] ? 16'h7FFF : 16'hFFFF);
+      if (pattern % 4 == 0) begin
+        random_instructions = 1;
+        cycles(20);
+      end
+      drain();
+    end
+
+    // Two loads in different banks whose last half-rows complete close together
+    for (int gap = 0; gap < 5; gap++) begin
+      bit [3:0] warp = 4'(random.below(16));
+      request_load(warp, 5'd0, 32'h0000_7FFF, 0, tag);
+      request_load(warp, 5'd4, 32'h0000_FFFF, 0, second);
+      for (int h = 2; h < 8; h += 2) push_beat(tag, 3'(h), 16'h7FFF);
+      for (int h = 0; h < 8; h += 2) if (h != 2) push_beat(second, 3'(h), 16'hFFFF);
+      cycles(30);
+      push_beat(tag, 3'd0, 16'h7FFF);
+      cycles(gap);
+      push_beat(second, 3'd2, 16'hFFFF);
+      drain();
+    end
+    check_counters();
+    clear_counters();
+
+    // Random traffic that chases every cleared quad
+    chase_percent = 60;
+    random_loads = 1;
+    random_instructions = 1;
+    cycles(2500);
+    drain();
+    check_counters();
+    if (reports_both == 0) fail("no cycle with reports from both units");
+    $display("[%s] %0d cycles with reports from both units", test, reports_both);
+  endtask
+
+  // Resets of each domain and of both
+  task automatic start_traffic();
+    partial_percent = 30;
+    split_percent = 20;
+    full_use_percent = 80;
+    chase_percent = 20;
+    random_loads = 1;
+    random_instructions = 1;
+  endtask
+
+  task automatic measure_crossing(output int length);
+    expect_read(CONTROL_ADDRESS);
+    length = last_wait_states;
+    $display("[%s] a core-domain read takes %0d wait states", test, length);
+  endtask
+
+  task automatic core_reset_test();
+    int length;
+    power_up();
+    start_traffic();
+
+    // Core reset alone in mid-traffic, with a register access in the first cycle after it
+    for (int round = 0; round < 3; round++) begin
+      cycles(400 + random.below(400));
+      core_reset(round == 0 ? 32.0 : 32.0 + random.below(200));
+      expect_read(CONTROL_ADDRESS, AHB_ERROR);
+      poll_core_register(CONTROL_ADDRESS);
+      wait_core_up();
+      start_traffic();
+    end
+
+    // Core reset in each cycle of a core-domain read
+    measure_crossing(length);
+    for (int start = 0; start <= length + 1; start++) begin
+      bit [31:0] previous;
+      bit [31:0] data;
+      ahb_result_t result;
+      expect_write(CONTROL_ADDRESS, 1 + random.below(15));
+      previous = model.control;
+      cycles(50);
+      fork
+        ahb_transfer(0, CONTROL_ADDRESS, '0, 3'd2, data, result);
+        begin
+          @(address_taken);
+          repeat (start) @(posedge hclk);
+          core_reset(32.0);
+        end
+      join
+
+      if (result == AHB_ABORTED || result == AHB_OKAY && data != previous)
+        fail($sformatf("read cut by a core reset answered %s with %h, expected ERROR or OKAY with %h", result_name(result),
+                       data, previous));
+      expect_read(CONTROL_ADDRESS, AHB_ERROR);
+      poll_core_register(CONTROL_ADDRESS);
+      wait_core_up();
+      start_traffic();
+    end
+    cycles(300);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic fabric_reset_test();
+    int length;
+    power_up();
+    start_traffic();
+
+    // Fabric reset alone in mid-traffic, the background's next access in its first cycle after it
+    start_background(6, 0);
+    for (int round = 0; round < 3; round++) begin
+      cycles(300 + random.below(300));
+      @(negedge hclk);
+      pause_fraction();
+      hresetn = 0;
+      #(round == 0 ? 32.0 : 32.0 + random.below(100));
+      hresetn = 1;
+    end
+    cycles(200);
+    stop_background();
+
+    // Fabric reset in each cycle of a core-domain write
+    measure_crossing(length);
+    for (int start = 0; start <= length + 1; start++) begin
+      bit [31:0] previous = model.inject;
+      bit [31:0] after = (random.next() & INJECT_FIELDS & ~32'h1) ^ 32'h100;
+      bit [31:0] ignored;
+      bit [31:0] data;
+      ahb_result_t result;
+      ahb_result_t reply;
+      fork
+        ahb_transfer(1, INJECT_ADDRESS, after, 3'd2, ignored, result);
+        begin
+          @(address_taken);
+          repeat (start) @(posedge hclk);
+          pause_fraction();
+          hresetn = 0;
+          #(32.0);
+          hresetn = 1;
+        end
+      join
+      ahb_transfer(0, INJECT_ADDRESS, '0, 3'd2, data, reply);
+      if (reply != AHB_OKAY || data != after && (data != previous || result == AHB_OKAY))
+        fail($sformatf("first read after a fabric reset answered %s with %h, write %s %h over %h", result_name(reply), data,
+                       result_name(result), after, previous));
+      model.inject = data;
+      expect_write(INJECT_ADDRESS, random.next() & ~32'h1);
+      expect_read(INJECT_ADDRESS);
+    end
+    cycles(200);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic both_resets_test();
+    // Minimum-length resets from a random start, first with the power-up state
+    #(20.0);
+    both_resets(32.0);
+    expect_read(CONTROL_ADDRESS, AHB_ERROR);
+    poll_core_register(CONTROL_ADDRESS);
+    wait_core_up();
+    for (int round = 0; round < 4; round++) begin
+      start_traffic();
+      cycles(300 + random.below(500));
+      both_resets(32.0);
+      if (round % 2) expect_read(ID_ADDRESS);
+      else expect_read(CONTROL_ADDRESS, AHB_ERROR);
+      poll_core_register(CONTROL_ADDRESS);
+      wait_core_up();
+    end
+    start_traffic();
+    cycles(500);
+    drain();
+    check_counters();
+  endtask
+
+  // Run one test
+  initial begin
+    int unsigned seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(seed);
+    model = new();
+    $display("[%s] seed %0d, clk period %.3f ns", test, seed, period_ns);
+    case (test)
+      "workload": traffic_test(0, 6000);
+      "partial": traffic_test(1, 4000);
+      "latency": latency_test();
+      "ecc": ecc_test();
+      "registers": registers_test();
+      "protocol": protocol_test();
+      "hazards": hazards_test();
+      "core_reset": core_reset_test();
+      "fabric_reset": fabric_reset_test();
+      "both_resets": both_resets_test();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish();
+  end
+
+  // Stop a run that hangs
+  initial begin
+    #(60000.0);
+    fail("watchdog expired");
+    finish();
+  end
+
+  function automatic void finish();
+    $display("[%s] %0d cycles, %0d beats, %0d releases, %0d dispatches", test, cycle, beats_accepted, releases, dispatches);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL after %0d errors", errors);
+    $finish;
+  endfunction
+
+endmodule
