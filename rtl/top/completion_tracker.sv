@@ -77,11 +77,12 @@ module completion_tracker (
   assign staging_write_address = beat_index;
   assign staging_write_lanes = beat_mask & beat_expected & ~beat_arrived;
 
-  // Merge the beat into each half-row's arrival state
+  // Merge the beat into each half-row's arrival state, where lanes that are
+  // not expected may be marked too, since every use masks them
   always_comb begin
     for (int h = 0; h < 64; h++) begin
       beat_hit[h] = beat_valid & (beat_index == 6'(h));
-      arrived_next[16 * h +: 16] = arrived[16 * h +: 16] | (beat_mask & tag_mask[32 * (h / 8) + 16 * (h % 2) +: 16]);
+      arrived_next[16 * h +: 16] = arrived[16 * h +: 16] | beat_mask;
       complete_next[h] = &(arrived_next[16 * h +: 16] | ~tag_mask[32 * (h / 8) + 16 * (h % 2) +: 16]);
     end
   end

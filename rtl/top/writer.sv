@@ -29,10 +29,12 @@ module writer (
   logic [3:0]      credit_available;
   logic [63:0]     candidate;
   logic [63:0]     first_candidate;
-  logic [7:0]      tag_offered;
-  logic [7:0]      upper_offered;
-  logic [7:0]      chosen;
+  logic [23:0]     first_half_row;
   logic [31:0]     first_bank;
+  logic [7:0]      tag_ready;
+  logic [7:0]      tag_writable;
+  logic [7:0]      upper_ready;
+  logic [7:0]      chosen;
   logic [3:0]      pick_bank;
   logic [2:0]      pick_tag;
   logic [2:0]      pick_half_row;
@@ -40,7 +42,7 @@ module writer (
   logic [2:0]      picked_quad;
   logic [31:0]     picked_mask;
 
-  // Offer half-rows whose bank has a credit left after the last pick
+  // Find half-rows whose bank has a credit left after the last pick
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       credit_available[b] = credit[3 * b + 2] | credit[3 * b + 1] | (credit[3 * b] & ~picked_bank[b]);
@@ -52,21 +54,31 @@ module writer (
     end
   end
 
-  // Take the lowest half-row of each tag and note its bank
+  // Take the lowest such half-row of each tag, with its index and bank
   always_comb begin
     for (int t = 0; t < 8; t++) begin
-      tag_offered[t] = |candidate[8 * t +: 8];
+      tag_writable[t] = |candidate[8 * t +: 8];
       first_candidate[8 * t +: 8] = candidate[8 * t +: 8] & (~candidate[8 * t +: 8] + 8'd1);
+      first_half_row[3 * t +: 3] = 3'd0;
       first_bank[4 * t +: 4] = 4'd0;
       for (int i = 0; i < 8; i++) begin
+        first_half_row[3 * t +: 3] = first_half_row[3 * t +: 3] | (first_candidate[8 * t + i] ? 3'(i) : 3'd0);
         first_bank[4 * t +: 4] = first_bank[4 * t +: 4] | (first_candidate[8 * t + i] ? 4'd1 << (2'(i / 2) + tag_warp[4 * t +: 2]) : 4'd0);
       end
     end
   end
 
-  // Choose a tag round robin, starting after the last one chosen
-  assign upper_offered = tag_offered & upper_tags;
-  assign chosen = |upper_offered ? upper_offered & (~upper_offered + 8'd1) : tag_offered & (~tag_offered + 8'd1);
+  // Choose a tag with ready half-rows round robin, after the last one chosen.
+  // Credits are left out of this choice to keep it short; a chosen tag whose
+  // banks have no credit loses the cycle and the pointer moves on.
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      tag_ready[t] = |ready_to_write[8 * t +: 8];
+    end
+  end
+
+  assign upper_ready = tag_ready & upper_tags;
+  assign chosen = |upper_ready ? upper_ready & (~upper_ready + 8'd1) : tag_ready & (~tag_ready + 8'd1);
 
   always_comb begin
     pick_tag = 3'd0;
@@ -75,14 +87,14 @@ module writer (
     for (int t = 0; t < 8; t++) begin
       for (int i = 0; i < 8; i++) begin
         pick_hit[8 * t + i] = chosen[t] & first_candidate[8 * t + i];
-        pick_half_row = pick_half_row | (pick_hit[8 * t + i] ? 3'(i) : 3'd0);
       end
       pick_tag = pick_tag | (chosen[t] ? 3'(t) : 3'd0);
+      pick_half_row = pick_half_row | (chosen[t] ? first_half_row[3 * t +: 3] : 3'd0);
       pick_bank = pick_bank | (chosen[t] ? first_bank[4 * t +: 4] : 4'd0);
     end
   end
 
-  assign pick_valid = |tag_offered;
+  assign pick_valid = |(chosen & tag_writable);
   assign pick_index = {pick_tag, pick_half_row};
 
   // Spend a credit a cycle after each pick, regain one per freed bank entry
@@ -94,7 +106,7 @@ module writer (
       for (int b = 0; b < 4; b++) begin
         credit[3 * b +: 3] <= credit[3 * b +: 3] - 3'(picked_bank[b]) + 3'(wr_credit[b]);
       end
-      if (pick_valid) begin
+      if (|tag_ready) begin
         upper_tags <= ~((chosen << 1) - 8'd1);
       end
     end
