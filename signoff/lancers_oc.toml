@@ -1,11 +1,62 @@
 include = "signoff/lancers_oc.limits.toml"
 design = "designs/lancers_oc.json"
 
-[files]
-synth = "build/lancers_oc/synth.v"
-odb = "build/lancers_oc/final.odb"
-gds = "build/lancers_oc/final.gds"
+[vars]
+abstract = "build/lancers_oc/abstract"
 
+[files]
+synth = "build/lancers_oc/results/asap7/lancers_oc/base/1_2_yosys.v"
+odb = "build/lancers_oc/results/asap7/lancers_oc/base/6_final.odb"
+gds = "build/lancers_oc/results/asap7/lancers_oc/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/lancers_oc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lancers_oc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/lancers_oc/capture.sdc"]
+
+# Crossings between clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request$*"]
+reason = "the four-phase request from the fabric domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_registers.acknowledge$*"]
+reason = "the four-phase acknowledge from the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_address*", "u_ahb_slave.request_write*", "u_ahb_slave.request_data*"]
+reason = "held from before the request rises until its acknowledge has been seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_registers.read_data*"]
+reason = "loaded before the acknowledge rises and held until the request falls"
+
+# Asynchronous resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset synchronizers are bypassed and the tester drives both resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "outside pins, asserted at any time and released through a reset synchronizer in each clock domain"
+
+# Macros
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["views/fakeregfile_64x64.v"]
@@ -19,3 +70,16 @@ name = "droop_thermal_monitor"
 lef = "views/droop_thermal_monitor.lef"
 lib = { slow = "views/droop_thermal_monitor_ss.lib", typical = "views/droop_thermal_monitor_tt.lib", fast = "views/droop_thermal_monitor_ff.lib" }
 model = ["views/droop_thermal_monitor_model.sv"]
+
+# Hardened partitions: abstracts and timing views written from their placed databases, GDS from their flows
+[[macro]]
+name = "rf_bank"
+lef = "$abstract/rf_bank.lef"
+lib = { slow = "$abstract/rf_bank_slow.lib", typical = "$abstract/rf_bank_typical.lib", fast = "$abstract/rf_bank_fast.lib" }
+gds = "build/rf_bank/final.gds"
+
+[[macro]]
+name = "operand_collector"
+lef = "$abstract/operand_collector.lef"
+lib = { slow = "$abstract/operand_collector_slow.lib", typical = "$abstract/operand_collector_typical.lib", fast = "$abstract/operand_collector_fast.lib" }
+gds = "build/operand_collector/final.gds"
