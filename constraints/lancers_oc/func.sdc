@@ -69,15 +69,19 @@ set_output_delay {*}$fabric -min 0 $bus_outputs
 
 # Scan ports, idle in this mode, with the west edge's budgets
 # Scan bit 73 carries the chain of the hclk flops, so it counts from hclk.
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
-set fabric_scan_in [get_ports {scan_in[73]}]
-set_input_delay {*}$core -max 350 [remove_from_collection $test_inputs $fabric_scan_in]
-set_input_delay {*}$core -min 0 [remove_from_collection $test_inputs $fabric_scan_in]
-set_input_delay {*}$fabric -max 350 $fabric_scan_in
-set_input_delay {*}$fabric -min 0 $fabric_scan_in
-set core_scan_out [remove_from_collection [get_ports {scan_out[*]}] [get_ports {scan_out[73]}]]
-set_output_delay {*}$core -max 410 $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 73} {incr bit} {
+  lappend core_scan_in "scan_in\[$bit\]"
+  lappend core_scan_out "scan_out\[$bit\]"
+}
+set test_inputs [get_ports [concat test_mode scan_en $core_scan_in]]
+set_input_delay {*}$core -max 350 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+set_input_delay {*}$fabric -max 350 [get_ports {scan_in[73]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[73]}]
+set_output_delay {*}$core -max 410 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_output_delay {*}$fabric -max 410 [get_ports {scan_out[73]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[73]}]
 

@@ -30,8 +30,19 @@ set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 set fabric_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready scan_in[73]}]
 set fabric_outputs [get_ports {hrdata[*] hreadyout hresp scan_out[73]}]
-set core_inputs [remove_from_collection [all_inputs -no_clocks] $fabric_inputs]
-set core_outputs [remove_from_collection [all_outputs] $fabric_outputs]
+set resets [get_ports {rst_n hresetn}]
+set core_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[lsearch -exact $fabric_inputs $port] < 0 && [lsearch -exact $resets $port] < 0} {
+    lappend core_inputs $port
+  }
+}
+set core_outputs {}
+foreach port [all_outputs] {
+  if {[lsearch -exact $fabric_outputs $port] < 0} {
+    lappend core_outputs $port
+  }
+}
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 3000 $core_outputs
@@ -40,6 +51,12 @@ set_input_delay {*}$fabric -max 3000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# Asynchronous resets
+# In test mode the synchronizers are bypassed, and the tester drives rst_n and hresetn into both clock domains
+# while the clocks stand still. Bound their wires by 900 ps and drop the hold check, as in operation.
+set_max_delay 900 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
 
 # Crossings between clk and hclk
 # The tester runs the two clocks from separate sources, and the functional crossings keep their synchronizers
