@@ -1,0 +1,29 @@
+// Bank SRAM wrapper
+
+module bank_sram (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        read_enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram_256x64 u_ram (
+    .clk     (clk),
+    .ce_in   (read_enable | write_enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+  // Check single port use
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(read_enable && write_enable));
+    end
+  end
+
+endmodule
