@@ -1,0 +1,59 @@
+# Collector partition, functional mode
+
+# Core clock
+create_clock -name clk -period 909 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Test controls
+# Hold test_mode and scan_en at their functional values. The implementation flow leaves them free
+# (FLOW_TEST_CONTROLS_FREE), so that its hold repair also covers the shift paths.
+if {![info exists ::env(FLOW_TEST_CONTROLS_FREE)]} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Instructions from the top's issue interface
+set issue_inputs [get_ports {rst_n req_valid req_warp[*] req_source0[*] req_source1[*] req_source2[*] req_use[*] req_id[*]}]
+set_input_delay {*}$outside -max 400 $issue_inputs
+set_input_delay {*}$outside -min 0 $issue_inputs
+
+# Ready and read-granted reports to the top
+set issue_outputs [get_ports {req_ready read_valid[*] read_id[*] read_half[*]}]
+set_output_delay {*}$outside -max 659 $issue_outputs
+set_output_delay {*}$outside -min 0 $issue_outputs
+
+# Read commands to the four banks
+set command_outputs [get_ports {rd_valid[*] rd_row[*]}]
+set_output_delay {*}$outside -max 659 $command_outputs
+set_output_delay {*}$outside -min 0 $command_outputs
+
+# Read data and holds from the four banks
+set bank_inputs [get_ports {rd_data[*] rd_hold[*]}]
+set_input_delay {*}$outside -max 400 $bank_inputs
+set_input_delay {*}$outside -min 0 $bank_inputs
+
+# Dispatch bus to the south pins
+# The top carries it to its own pins with no register, so it leaves with 450 ps of the cycle outside.
+set dispatch_outputs [get_ports {dsp_valid dsp_id[*] dsp_half dsp_data[*]}]
+set_output_delay {*}$outside -max 450 $dispatch_outputs
+set_output_delay {*}$outside -min 0 $dispatch_outputs
+
+# Scan ports, idle in this mode
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 400 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max 659 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,37 @@
+# Global route of a placed level, with its congestion map
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+source $::env(FASTROUTE_TCL)
+
+# Route, keeping the result even where it overflows, so that the map shows where
+set congestion $::env(REPORTS_DIR)/groute_congestion.rpt
+global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion -verbose
+write_db $::env(GROUTE_ODB)
+
+# Time on the global routes
+estimate_parasitics -global_routing
+set summary [open $::env(GROUTE_SUMMARY) w]
+set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
+set markers 0
+if {[file exists $congestion]} {
+  set channel [open $congestion]
+  set markers [regexp -all {violation} [read $channel]]
+  close $channel
+}
+puts $summary [format "setup at slow on global routes: worst slack %.1f ps, TNS %.1f ps" $setup $total]
+puts $summary "congestion markers: $markers"
+close $summary
+
+# Draw the routing congestion over the placement
+if {[gui::enabled]} {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  gui::set_heatmap Routing ShowLegend 1
+  save_image -resolution 0.12 $::env(GROUTE_IMAGE)
+}

@@ -1,0 +1,16 @@
+# Placement settings shared by every level
+
+# Scan chains
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/place_scan.tcl
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Repair
+# Clock gates are timed 60 ps early until the tree is built, about two buffer stages at the slow corner.
+export POST_RESIZE_TCL = $(COMMON_DIR)/repair_setup.tcl
+export CLOCK_GATE_EARLY_PS = 60
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100

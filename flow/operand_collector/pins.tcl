@@ -1,0 +1,82 @@
+# Collector pins by bus and edge
+
+source $::env(COMMON_DIR)/pins.tcl
+
+# Split a bank's read bus: lane pairs 0 to 3, the bank's command and hold, lane pairs 4 to 7
+# The banks have the same order along their own pins, so each bus meets its bank without crossing itself.
+proc collector_bank_bus {bank} {
+  set base [expr {512 * $bank}]
+  set low [pins_bits rd_data $base [expr {$base + 255}]]
+  set command [concat "rd_valid\[$bank\]" "rd_hold\[$bank\]" [pins_bits rd_row [expr {8 * $bank}] [expr {8 * $bank + 7}]]]
+  set high [pins_bits rd_data [expr {$base + 256}] [expr {$base + 511}]]
+  return [list $low $command $high]
+}
+
+# Place groups one after another from a position, with two free tracks between groups
+proc collector_place_groups {groups layer edge from to} {
+  set position $from
+  foreach names $groups {
+    set last [pins_place_bus $names $layer $edge $position $to]
+    puts [format "pins: %d pins on %s %s from %.3f to %.3f um" [llength $names] $layer $edge $position $last]
+    set position [expr {$last + 0.15}]
+  }
+}
+
+# Find where a run of pins must start so that it ends at a position
+proc collector_start_for_end {count layer edge from to} {
+  set free [pins_free_tracks $layer $edge $from $to]
+  set index [expr {[llength $free] - 2 * $count - 4}]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {[lindex $free $index] / double($units)}]
+}
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {[$die dx] / double($units)}]
+set height [expr {[$die dy] / double($units)}]
+set corner 1.0
+
+# North: bank 0 from the west end, bank 1 to the east end
+# Bank 1 is mirrored at the top, so its bus runs the other way.
+collector_place_groups [collector_bank_bus 0] M5 top $corner [expr {$width - $corner}]
+set bank1 {}
+foreach names [lreverse [collector_bank_bus 1]] {
+  lappend bank1 [lreverse $names]
+}
+set count [llength [concat {*}$bank1]]
+set start [collector_start_for_end $count M5 top $corner [expr {$width - $corner}]]
+collector_place_groups $bank1 M5 top $start [expr {$width - $corner}]
+
+# West: bank 2 on M4 and M6 from the south end, the issue interface, clock, reset and scan at the north end
+lassign [collector_bank_bus 2] low command high
+collector_place_groups [list $low $command] M4 left $corner [expr {$height - $corner}]
+collector_place_groups [list $high] M6 left $corner [expr {$height - $corner}]
+set issue [concat clk rst_n req_valid [pins_bits req_warp 0 3] [pins_bits req_source0 0 4] [pins_bits req_source1 0 4] \
+  [pins_bits req_source2 0 4] [pins_bits req_use 0 2] [pins_bits req_id 0 5] req_ready \
+  [pins_bits read_valid 0 1] [pins_bits read_id 0 11] [pins_bits read_half 0 1] \
+  test_mode scan_en [pins_bits scan_in 0 15] [pins_bits scan_out 0 15]]
+set start [collector_start_for_end [llength $issue] M4 left $corner [expr {$height - $corner}]]
+collector_place_groups [list $issue] M4 left $start [expr {$height - $corner}]
+
+# East: bank 3 on M4 and M6 from the south end
+lassign [collector_bank_bus 3] low command high
+collector_place_groups [list $low $command] M4 right $corner [expr {$height - $corner}]
+collector_place_groups [list $high] M6 right $corner [expr {$height - $corner}]
+
+# South: the dispatch bus, centred
+set dispatch [concat dsp_valid dsp_half [pins_bits dsp_id 0 5] [pins_bits dsp_data 0 1535]]
+set free [pins_free_tracks M5 bottom 0 $width]
+set start [expr {([llength $free] - 2 * [llength $dispatch]) / 2}]
+collector_place_groups [list $dispatch] M5 bottom [expr {[lindex $free $start] / double($units)}] $width
+
+# Check that every signal port got a pin
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  utl::error FLW 923 "pins: no pin for [join $unplaced {, }]"
+}

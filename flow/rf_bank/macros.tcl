@@ -1,0 +1,42 @@
+# Bank SRAM row along the north edge
+
+# Order the SRAMs by lane pair, with the check SRAM in the middle
+# Every decoder reads its check byte from the check SRAM, so the middle keeps the farthest pair closest.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set slots {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {g_data_sram\\?\[([0-9]+)\\?\]} $name -> pair]} {
+    lappend slots [list [expr {$pair < 4 ? $pair : $pair + 1}] $inst]
+  } elseif {[string match *u_check_sram* $name]} {
+    lappend slots [list 4 $inst]
+  } else {
+    utl::error FLW 911 "macros: $name is neither a data nor the check SRAM"
+  }
+}
+if {[llength $slots] != 9} {
+  utl::error FLW 912 "macros: [llength $slots] SRAMs found, 9 expected"
+}
+
+# Stand each SRAM east of its pin channel, its top at the core's top
+# Each channel is at least the set width on the 54 nm site grid. The bottom sits on the 48 nm M4 track grid, so that the M4 pins lie on tracks.
+set core [$block getCoreArea]
+set channel $::env(SRAM_PIN_CHANNEL)
+set track 0.048
+set x [expr {[$core xMin] / double($units)}]
+foreach slot [lsort -integer -index 0 $slots] {
+  lassign $slot index inst
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / double($units)}]
+  set height [expr {[$master getHeight] / double($units)}]
+  set x [expr {ceil(($x + $channel) / 0.054 - 1e-6) * 0.054}]
+  set y [expr {floor(([$core yMax] / double($units) - $height) / $track) * $track}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  puts "macros: [$inst getName] at slot $index, ($x, $y)"
+  set x [expr {$x + $width}]
+}

@@ -1,0 +1,75 @@
+# Partition implementation stages
+
+include flow/common/orfs.mk
+
+# Six threads on six pinned cores for one run; two partitions at once take three each
+PARTITION_CPUS ?= 0-5
+PARTITION_THREADS ?= 6
+
+.PHONY: synth-rf_bank floorplan-rf_bank place-rf_bank groute-rf_bank image-rf_bank check-rf_bank early-rf_bank
+.PHONY: synth-operand_collector floorplan-operand_collector place-operand_collector image-operand_collector check-operand_collector early-operand_collector
+.PHONY: partitions-place
+
+# Stage rules for one level
+# Each stage keeps its database. A stage whose inputs changed clears its own and later results, so ORFS
+# starts again there and nowhere earlier.
+define partition_stages
+$(1)_RESULTS := $(call orfs_results,$(1))
+$(1)_RTL := $(wildcard rtl/common/*.sv) $(wildcard $(2)/*.sv)
+$(1)_SYNTH_INPUTS := $$($(1)_RTL) constraints/$(1)/func.sdc flow/$(1)/config.mk flow/common/asap7.mk flow/common/orfs.mk
+$(1)_FLOORPLAN_INPUTS := flow/$(1)/floorplan.mk $(wildcard flow/$(1)/macros.tcl) flow/$(1)/pdn.tcl \
+  flow/common/floorplan_scan.tcl flow/common/scan.tcl flow/common/pdn.tcl
+$(1)_PLACE_INPUTS := flow/$(1)/place.mk flow/$(1)/pins.tcl flow/common/place.mk flow/common/place_scan.tcl \
+  flow/common/scan.tcl flow/common/repair_setup.tcl flow/common/clock_gates.tcl
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_SYNTH_INPUTS)
+	rm -f $$($(1)_RESULTS)/1_* $$($(1)_RESULTS)/clock_period.txt
+	taskset -c $$(PARTITION_CPUS) $$(call orfs_synth,$(1),$$(PARTITION_THREADS))
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_FLOORPLAN_INPUTS)
+	rm -f $$($(1)_RESULTS)/2_*
+	taskset -c $$(PARTITION_CPUS) $$(call orfs,$(1),$$(PARTITION_THREADS),floorplan)
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_PLACE_INPUTS)
+	rm -f $$($(1)_RESULTS)/3_*
+	taskset -c $$(PARTITION_CPUS) $$(call orfs,$(1),$$(PARTITION_THREADS),place)
+
+build/$(1)/placed.odb: $$($(1)_RESULTS)/3_place.odb flow/common/report.tcl
+	cp $$($(1)_RESULTS)/3_place.odb $$@
+	taskset -c $$(PARTITION_CPUS) $$(call orfs_report,$(1),$$(PARTITION_THREADS),3_place.odb,3_place.sdc,place)
+
+synth-$(1): $$($(1)_RESULTS)/1_synth.odb
+floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
+place-$(1): build/$(1)/placed.odb
+
+# Draw the placed level
+build/$(1)/layout.png: build/$(1)/placed.odb flow/common/image.tcl
+	$$(call orfs_image,$(1),3_place.odb,3_place.sdc,$(CURDIR)/$$@,0.15)
+
+image-$(1): build/$(1)/layout.png
+
+# Hold the placed level to its floorplan and scan targets
+check-$(1): build/$(1)/placed.odb
+	CHECK_LEVEL=$(1) CHECK_ODB=build/$(1)/placed.odb openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+
+# Judge the constraints and taps on the placed level
+early-$(1): build/$(1)/placed.odb
+	signoff run signoff/$(1).toml --early build/$(1)/placed.odb --out build/signoff_early_$(1)
+endef
+
+$(eval $(call partition_stages,rf_bank,rtl/bank))
+$(eval $(call partition_stages,operand_collector,rtl/collector))
+
+# Global route of the placed bank, with its congestion map
+build/rf_bank/groute.odb: build/rf_bank/placed.odb flow/common/groute.tcl
+	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs,rf_bank,$(PARTITION_THREADS),run RUN_SCRIPT=$(CURDIR)/flow/common/groute.tcl \
+	  RUN_LOG_NAME_STEM=groute OR_ARGS=-gui GROUTE_ODB=$(CURDIR)/$@ \
+	  GROUTE_IMAGE=$(CURDIR)/build/rf_bank/congestion.png GROUTE_SUMMARY=$(CURDIR)/build/rf_bank/groute_summary.txt)
+
+groute-rf_bank: build/rf_bank/groute.odb
+
+# Both partitions side by side, three threads each
+partitions-place:
+	$(MAKE) PARTITION_CPUS=0-2 PARTITION_THREADS=3 place-rf_bank & \
+	$(MAKE) PARTITION_CPUS=3-5 PARTITION_THREADS=3 place-operand_collector & \
+	wait
