@@ -193,17 +193,24 @@ package lancers_oc_model;
 
     function half_row_t read_half_row(int warp, int register_number, int half);
       half_row_t data;
-      for (int pair = 0; pair < 8; pair++) begin
+      for (int pair = 0; pair < 8; pair++)
         data[64*pair +: 64] = delivered(warp, register_number, half, pair);
-        count(bank_of(warp, register_number), flips[warp][register_number][half][pair]);
-      end
       return data;
     endfunction
 
+    // Count what a collector read of a row sees in its eight lane pairs
+    function void count_read(int warp, int register_number, int half);
+      for (int pair = 0; pair < 8; pair++)
+        count(bank_of(warp, register_number), flips[warp][register_number][half][pair]);
+    endfunction
+
+    // Operands of a half-warp, with the errors its reads count
     function operands_t operands(bit [3:0] warp, bit [2:0][4:0] source, bit [2:0] use_mask, bit half);
       operands_t data = '0;
       for (int s = 0; s < 3; s++)
         if (use_mask[s]) data[512*s +: 512] = read_half_row(warp, source[s], half);
+      for (int s = 0; s < 3; s++)
+        if (use_mask[s]) count_read(warp, source[s], half);
       return data;
     endfunction
 

@@ -84,11 +84,13 @@ module lancers_oc_tb;
   string test = "workload";
   longint cycle;
   int errors;
+  int error_limit = 20;
+  bit verbose;
 
   function automatic void fail(string message);
     errors++;
     $display("[%s] cycle %0d: ERROR %s", test, cycle, message);
-    if (errors >= 20) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL after %0d errors", errors);
       $finish;
     end
@@ -143,7 +145,9 @@ module lancers_oc_tb;
   int full_use_percent = 100;
   bit distinct_banks;
   bit distinct_sources;
-  int backlog = 24;
+  int backlog = 4;
+  real instruction_interval;
+  real instruction_credit;
 
   // Collector and release tracking
   instruction_record instructions [$];
@@ -185,6 +189,7 @@ module lancers_oc_tb;
   longint window_start;
   longint window_beats;
   longint window_idle;
+  longint window_tags_busy;
   longint unit_first [2];
   longint unit_last [2];
   longint unit_count [2];
@@ -240,12 +245,15 @@ module lancers_oc_tb;
     int tags [$];
     for (int t = 0; t < 8; t++)
       if (model.loads[t] == null) tags.push_back(t);
-    if (tags.size() == 0) return 0;
+    if (tags.size() == 0) begin
+      window_tags_busy += measuring;
+      return 0;
+    end
     request = '0;
     request.tag = tags[random.below(tags.size())];
     request.auto_beats = 1;
-    for (int attempt = 0; attempt < 16; attempt++) begin
-      bit [6:0] quad = 7'(random.next());
+    for (int attempt = 0; attempt < 144; attempt++) begin
+      bit [6:0] quad = attempt < 16 ? 7'(random.next()) : 7'(attempt);
       if (attempt == 0 && reported_quads.size() && random.chance(chase_percent))
         quad = reported_quads[random.below(reported_quads.size())];
       if (!quad_written(quad[6:3], quad[2:0]) && !quad_read(quad[6:3], quad[2:0], offer, offered)) begin
@@ -329,13 +337,19 @@ module lancers_oc_tb;
       return;
     end
 
+    // Pace instructions when asked, with up to two in credit
+    if (instruction_interval > 0.0) begin
+      if (op_valid && op_ready) instruction_credit -= 1.0;
+      if (instruction_credit < 2.0) instruction_credit += 1.0 / instruction_interval;
+    end
+
     // Offer the next instruction
     if (!op_held) begin
       bit offer = 0;
       if (instruction_requests.size() && instruction_legal(instruction_requests[0])) begin
         instruction = instruction_requests.pop_front();
         offer = 1;
-      end else if (random_instructions) begin
+      end else if (random_instructions && (instruction_interval == 0.0 || instruction_credit >= 1.0)) begin
         offer = random_instruction(instruction);
       end
       op_valid <= offer;
@@ -411,6 +425,7 @@ module lancers_oc_tb;
     if (sb_warp != load.warp || sb_register != load.base)
       fail($sformatf("release of tag %0d says warp %0d register %0d, allocated warp %0d register %0d",
                      sb_tag, sb_warp, sb_register, load.warp, load.base));
+    if (verbose) $display("[%s] cycle %0d: release tag %0d warp %0d register %0d", test, cycle, sb_tag, sb_warp, sb_register);
     last_release_latency = int'(cycle - load.last_beat);
     release_cycle[sb_tag] = cycle;
     releases++;
@@ -451,6 +466,7 @@ module lancers_oc_tb;
       end else if (record.unit != unit) begin
         fail($sformatf("half 1 of id %0d reported by unit %0d, half 0 by unit %0d", id, unit, record.unit));
       end
+      if (verbose) $display("[%s] cycle %0d: unit %0d reports id %0d half %0d", test, cycle, unit, id, half);
       record.reports++;
       record.report_cycle = cycle;
       unit_queue[unit].push_back('{record, half, cycle - 2});
@@ -479,6 +495,7 @@ module lancers_oc_tb;
       return;
     end
     entry = unit_queue[unit].pop_front();
+    if (verbose) $display("[%s] cycle %0d: unit %0d dispatches id %0d half %0d", test, cycle, unit, dsp_id, dsp_half);
     latency = int'(cycle - entry.granted);
     if (latency > read_latency_max) read_latency_max = latency;
 
@@ -538,6 +555,8 @@ module lancers_oc_tb;
       return;
     end
     allocation_cycle[ld_tag] = cycle;
+    if (verbose)
+      $display("[%s] cycle %0d: allocate tag %0d warp %0d register %0d mask %h", test, cycle, ld_tag, ld_warp, ld_register, ld_mask);
     model.allocate(ld_tag, ld_warp, ld_register, ld_mask, cycle);
     if (load_offer.auto_beats) queue_beats(model.loads[ld_tag]);
   endfunction
@@ -557,6 +576,9 @@ module lancers_oc_tb;
     record.first_in_idle = instructions.size() == 0 && cycle - last_completion >= 4;
     instructions.push_back(record);
     last_instruction = record;
+    if (verbose)
+      $display("[%s] cycle %0d: accept id %0d warp %0d sources %0d %0d %0d use %b", test, cycle, op_id, op_warp, op_source0,
+               op_source1, op_source2, op_use);
   endfunction
 
   function automatic void observe();
@@ -564,6 +586,7 @@ module lancers_oc_tb;
     observe_reports();
     observe_dispatch();
     if (lr_valid && lr_ready) begin
+      if (verbose) $display("[%s] cycle %0d: beat tag %0d half-row %0d mask %h", test, cycle, lr_tag, lr_half_row, lr_mask);
       model.beat(lr_tag, lr_half_row, lr_mask, lr_data, cycle);
       beats_accepted++;
     end
@@ -603,6 +626,7 @@ module lancers_oc_tb;
   function automatic void check_alarm();
     bit condition = model.limit[16] && (monitor_stimulus::droop > model.limit[7:0] || monitor_stimulus::temp > model.limit[15:8]);
     if (alarm && !alarm_seen) alarm_rise = cycle;
+    if (verbose && alarm != alarm_seen) $display("[%s] cycle %0d: alarm %0d", test, cycle, alarm);
     alarm_seen = alarm;
     if (alarm) model.error_status[ALARM] = 1;
     alarm_expect = {alarm_expect[2:0], condition};
@@ -675,6 +699,10 @@ module lancers_oc_tb;
   event address_taken;
   int last_wait_states;
 
+  function automatic string result_name(ahb_result_t result);
+    return result == AHB_OKAY ? "OKAY" : result == AHB_ERROR ? "ERROR" : "no response";
+  endfunction
+
   task automatic ahb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data, input bit [2:0] size,
                               output bit [31:0] read_data, output ahb_result_t result);
     bit error_first = 0;
@@ -718,11 +746,10 @@ module lancers_oc_tb;
     end
     last_wait_states = waits;
     hwdata <= '0;
+    if (verbose)
+      $display("[%s] cycle %0d: AHB %s %h data %h, %0d wait states, %s", test, cycle, write ? "write" : "read", address,
+               write ? data : read_data, waits, result_name(result));
   endtask
-
-  function automatic string result_name(ahb_result_t result);
-    return result == AHB_OKAY ? "OKAY" : result == AHB_ERROR ? "ERROR" : "no response";
-  endfunction
 
   // Read a register and compare it with the model
   task automatic expect_read(bit [11:0] address, ahb_result_t expected = AHB_OKAY, bit [2:0] size = 3'd2);
@@ -932,6 +959,23 @@ module lancers_oc_tb;
     wait (background_done);
   endtask
 
+  function automatic void open_window();
+    measuring = 1;
+    window_start = cycle;
+    window_beats = 0;
+    window_idle = 0;
+    window_tags_busy = 0;
+    unit_count = '{0, 0};
+  endfunction
+
+  function automatic real close_window();
+    real gbps = real'(window_beats) * 512.0 / real'(cycle - window_start) / period_ns;
+    measuring = 0;
+    $display("[%s] window of %0d cycles: %0d beats accepted (%.1f Gb/s), %0d cycles without a beat offered, %0d waiting for a free tag",
+             test, cycle - window_start, window_beats, gbps, window_idle, window_tags_busy);
+    return gbps;
+  endfunction
+
   function automatic real worst_interval();
     real worst = 0.0;
     for (int unit = 0; unit < 2; unit++) begin
@@ -942,7 +986,7 @@ module lancers_oc_tb;
     return worst;
   endfunction
 
-  task automatic traffic_test(bit partial, int window);
+  task automatic traffic_test(bit partial);
     real gbps;
     real interval;
     string prefix = partial ? "partial_" : "";
@@ -955,17 +999,22 @@ module lancers_oc_tb;
       full_use_percent = 70;
     end
     start_background(7, partial);
-    cycles(300);
 
-    // Measure over a window with a beat offered in every cycle the bench can
-    measuring = 1;
-    window_start = cycle;
-    cycles(window);
-    measuring = 0;
-    gbps = real'(window_beats) * 512.0 / real'(cycle - window_start) / period_ns;
+    // Measure returns at the specified read load, one instruction every fourth cycle
+    instruction_interval = 4.0;
+    cycles(400);
+    open_window();
+    cycles(6000);
+    gbps = close_window();
+    void'(worst_interval());
+
+    // Measure the dispatch rate with both units kept busy
+    instruction_interval = 0.0;
+    cycles(200);
+    open_window();
+    cycles(3000);
+    void'(close_window());
     interval = worst_interval();
-    $display("[%s] window of %0d cycles: %0d beats accepted, %0d cycles without a beat offered", test, cycle - window_start,
-             window_beats, window_idle);
 
     drain();
     stop_background();
@@ -1565,12 +1614,14 @@ module lancers_oc_tb;
     int unsigned seed = 1;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("error_limit=%d", error_limit));
     random = new(seed);
     model = new();
     $display("[%s] seed %0d, clk period %.3f ns", test, seed, period_ns);
     case (test)
-      "workload": traffic_test(0, 6000);
-      "partial": traffic_test(1, 4000);
+      "workload": traffic_test(0);
+      "partial": traffic_test(1);
       "latency": latency_test();
       "ecc": ecc_test();
       "registers": registers_test();
