@@ -80,7 +80,7 @@ package lancers_oc_model;
     half_row_t data [8];
     longint allocated;
     longint last_beat;
-    bit reported_hang;
+    bit reported_hang = 0;
 
     function new(bit [2:0] tag, bit [3:0] warp, bit [4:0] base, bit [31:0] mask, longint cycle);
       this.tag = tag;
@@ -121,12 +121,12 @@ package lancers_oc_model;
     operands_t data [2];
     longint order;
     longint accepted;
-    longint report_cycle;
-    bit first_in_idle;
+    longint report_cycle = 0;
+    bit first_in_idle = 0;
     int unit = -1;
-    int reports;
-    int dispatches;
-    bit reported_hang;
+    int reports = 0;
+    int dispatches = 0;
+    bit reported_hang = 0;
 
     function bit reads(bit [3:0] other_warp, int quad);
       for (int s = 0; s < 3; s++)

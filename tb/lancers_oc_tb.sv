@@ -82,10 +82,10 @@ module lancers_oc_tb;
   reference model;
   random_source random;
   string test = "workload";
-  longint cycle;
-  int errors;
+  longint cycle = 0;
+  int errors = 0;
   int error_limit = 20;
-  bit verbose;
+  bit verbose = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -133,67 +133,67 @@ module lancers_oc_tb;
   load_request_t load_requests [$];
   beat_t beats [$];
   instruction_request_t instruction_requests [$];
-  load_request_t load_offer;
-  instruction_request_t instruction_offer;
+  load_request_t load_offer = '0;
+  instruction_request_t instruction_offer = '0;
 
   // Scheduler settings
-  bit random_loads;
-  bit random_instructions;
-  int partial_percent;
-  int split_percent;
-  int chase_percent;
+  bit random_loads = 0;
+  bit random_instructions = 0;
+  int partial_percent = 0;
+  int split_percent = 0;
+  int chase_percent = 0;
   int full_use_percent = 100;
-  bit distinct_banks;
-  bit distinct_sources;
+  bit distinct_banks = 0;
+  bit distinct_sources = 0;
   int backlog = 4;
-  real instruction_interval;
-  real instruction_credit;
+  real instruction_interval = 0.0;
+  real instruction_credit = 0.0;
 
   // Collector and release tracking
   instruction_record instructions [$];
   instruction_record last_instruction;
   instruction_record last_report [2];
-  bit last_report_half [2];
+  bit last_report_half [2] = '{default: 0};
   half_warp_t unit_queue [2][$];
   int unit_parity [2] = '{-1, -1};
   bit [6:0] released_quads [$];
   bit [6:0] reported_quads [$];
-  longint accepted_count;
+  longint accepted_count = 0;
   longint last_completion = -100;
-  bit [5:0] next_id;
-  longint allocation_cycle [8];
-  longint release_cycle [8];
-  int last_release_latency;
+  bit [5:0] next_id = 0;
+  longint allocation_cycle [8] = '{default: 0};
+  longint release_cycle [8] = '{default: 0};
+  int last_release_latency = 0;
 
   // Reset tracking
-  int reset_edges;
-  int release_edges;
-  bit judging;
-  bit core_up;
-  bit op_ready_seen;
-  int fabric_edges;
+  int reset_edges = 0;
+  int release_edges = 0;
+  bit judging = 0;
+  bit core_up = 0;
+  bit op_ready_seen = 0;
+  int fabric_edges = 0;
 
   // Alarm tracking
   bit alarm_checking = 1;
-  int alarm_warmup;
-  bit [3:0] alarm_expect;
-  bit alarm_seen;
-  longint alarm_rise;
+  int alarm_warmup = 0;
+  bit [3:0] alarm_expect = 0;
+  bit alarm_seen = 0;
+  longint alarm_rise = 0;
 
   // Statistics and figures
-  longint beats_accepted;
-  longint releases;
-  longint dispatches;
-  longint reports_both;
-  bit measuring;
-  longint window_start;
-  longint window_beats;
-  longint window_idle;
-  longint window_tags_busy;
-  longint unit_first [2];
-  longint unit_last [2];
-  longint unit_count [2];
-  int read_latency_max;
+  longint beats_accepted = 0;
+  longint releases = 0;
+  longint dispatches = 0;
+  longint reports_both = 0;
+  bit measuring = 0;
+  longint window_start = 0;
+  longint window_beats = 0;
+  longint window_idle = 0;
+  longint window_tags_busy = 0;
+  longint unit_first [2] = '{default: 0};
+  longint unit_last [2] = '{default: 0};
+  longint unit_count [2] = '{default: 0};
+  int read_latency_max = 0;
 
   // Tell whether a pending or offered load writes a quad
   function automatic bit quad_pending(bit [3:0] warp, int quad);
@@ -697,7 +697,7 @@ module lancers_oc_tb;
   // AHB-Lite master
   typedef enum {AHB_OKAY, AHB_ERROR, AHB_ABORTED} ahb_result_t;
   event address_taken;
-  int last_wait_states;
+  int last_wait_states = 0;
 
   function automatic string result_name(ahb_result_t result);
     return result == AHB_OKAY ? "OKAY" : result == AHB_ERROR ? "ERROR" : "no response";
@@ -896,10 +896,10 @@ module lancers_oc_tb;
   endtask
 
   // Sustained traffic with register accesses beside it
-  bit background_stop;
-  bit background_done;
+  bit background_stop = 0;
+  bit background_done = 0;
   int background_kinds = 7;
-  bit background_vary;
+  bit background_vary = 0;
 
   task automatic alarm_pulse();
     set_readings(8'hC1 + 8'(random.below(62)), monitor_stimulus::temp);
