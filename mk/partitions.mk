@@ -16,15 +16,17 @@ PARTITION_THREADS ?= 6
 define partition_stages
 $(1)_RESULTS := $(call orfs_results,$(1))
 $(1)_RTL := $(wildcard rtl/common/*.sv) $(wildcard $(2)/*.sv)
-$(1)_SYNTH_INPUTS := $$($(1)_RTL) constraints/$(1)/func.sdc flow/$(1)/config.mk flow/common/asap7.mk flow/common/orfs.mk
+$(1)_SYNTH_INPUTS := $$($(1)_RTL) constraints/$(1)/func.sdc flow/$(1)/config.mk flow/common/asap7.mk flow/common/dont_use.mk
 $(1)_FLOORPLAN_INPUTS := flow/$(1)/floorplan.mk $(wildcard flow/$(1)/macros.tcl) flow/$(1)/pdn.tcl \
   flow/common/floorplan_scan.tcl flow/common/scan.tcl flow/common/pdn.tcl
 $(1)_PLACE_INPUTS := flow/$(1)/place.mk flow/$(1)/pins.tcl flow/common/place.mk flow/common/place_scan.tcl \
-  flow/common/scan.tcl flow/common/repair_setup.tcl flow/common/clock_gates.tcl
+  flow/common/scan.tcl flow/common/repair_setup.tcl flow/common/repair_legal.tcl flow/common/clock_gates.tcl \
+  flow/common/pins.tcl
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_SYNTH_INPUTS)
 	rm -f $$($(1)_RESULTS)/1_* $$($(1)_RESULTS)/clock_period.txt
 	taskset -c $$(PARTITION_CPUS) $$(call orfs_synth,$(1),$$(PARTITION_THREADS))
+	cp $$($(1)_RESULTS)/1_2_yosys.v build/$(1)/synth.v
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_FLOORPLAN_INPUTS)
 	rm -f $$($(1)_RESULTS)/2_*
@@ -44,7 +46,7 @@ place-$(1): build/$(1)/placed.odb
 
 # Draw the placed level
 build/$(1)/layout.png: build/$(1)/placed.odb flow/common/image.tcl
-	$$(call orfs_image,$(1),3_place.odb,3_place.sdc,$(CURDIR)/$$@,0.15)
+	$$(call orfs_image,$(1),3_place.odb,3_place.sdc,$(CURDIR)/$$@,900)
 
 image-$(1): build/$(1)/layout.png
 
@@ -63,7 +65,7 @@ $(eval $(call partition_stages,operand_collector,rtl/collector))
 # Global route of the placed bank, with its congestion map
 build/rf_bank/groute.odb: build/rf_bank/placed.odb flow/common/groute.tcl
 	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs,rf_bank,$(PARTITION_THREADS),run RUN_SCRIPT=$(CURDIR)/flow/common/groute.tcl \
-	  RUN_LOG_NAME_STEM=groute OR_ARGS=-gui GROUTE_ODB=$(CURDIR)/$@ \
+	  RUN_LOG_NAME_STEM=groute GROUTE_ODB=$(CURDIR)/$@ \
 	  GROUTE_IMAGE=$(CURDIR)/build/rf_bank/congestion.png GROUTE_SUMMARY=$(CURDIR)/build/rf_bank/groute_summary.txt)
 
 groute-rf_bank: build/rf_bank/groute.odb

@@ -5,3 +5,49 @@ design = "designs/operand_collector.json"
 synth = "build/operand_collector/synth.v"
 odb = "build/operand_collector/final.odb"
 gds = "build/operand_collector/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/operand_collector/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/operand_collector/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/operand_collector/capture.sdc"]
+
+# Port budgets of the one-cycle hops, in the functional mode
+# The dispatch bus has no register at the top, so its budget holds the top's own output delay and wire.
+[[timing.port]]
+name = "dsp_*"
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.659]
+
+# Tester budgets
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Drivers and loads in every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops after the floorplan and stitches the chains after the first placement"

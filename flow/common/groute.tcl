@@ -6,6 +6,7 @@ source $::env(FASTROUTE_TCL)
 
 # Route, keeping the result even where it overflows, so that the map shows where
 set congestion $::env(REPORTS_DIR)/groute_congestion.rpt
+file delete $congestion
 global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion -verbose
 write_db $::env(GROUTE_ODB)
 
@@ -25,13 +26,22 @@ puts $summary "congestion markers: $markers"
 close $summary
 
 # Draw the routing congestion over the placement
-if {[gui::enabled]} {
-  gui::fit
+# The heat map reads the router's data, so the picture is taken in this session, with the GUI opened on it.
+proc congestion_image {file} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set units [$block getDbUnitsPerMicron]
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing ShowLegend 1
-  save_image -resolution 0.12 $::env(GROUTE_IMAGE)
+  set area [list [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
+    [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
+  save_image -area $area -width 1200 $file
+}
+if {[info exists ::env(GROUTE_IMAGE)]} {
+  gui::show "congestion_image $::env(GROUTE_IMAGE)" false
 }

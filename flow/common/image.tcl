@@ -4,11 +4,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(IMAGE_ODB) $::env(IMAGE_SDC)
 
 # Show cells, macros, pins and the supply straps, without signal wires
-gui::fit
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set units [$block getDbUnitsPerMicron]
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)
+set area [list [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
+  [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
+save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)

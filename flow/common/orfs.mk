@@ -5,13 +5,7 @@ ORFS_SHARED := 1
 
 FLOW_HOME ?= /opt/orfs/flow
 
-# Keep DFFHQx4 out, because it has no scan twin. The platform sets DONT_USE_CELLS with '=', so the list goes on
-# make's command line.
-ASAP7_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
-
-# Map without SLVT, which ABC otherwise takes for a third of the cells. Repair then spends the SLVT share (25% at
-# most) on the paths that need it.
-SYNTH_DONT_USE := $(ASAP7_DONT_USE) *_ASAP7_75t_SL
+include $(dir $(lastword $(MAKEFILE_LIST)))dont_use.mk
 
 # Run ORFS targets for a level: $(call orfs,LEVEL,THREADS,TARGETS[,DONT_USE])
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
@@ -30,8 +24,8 @@ orfs_report = $(call orfs,$(1),$(2),run RUN_SCRIPT=$(CURDIR)/flow/common/report.
   REPORT_ODB=$(3) REPORT_SDC=$(4) REPORT_STAGE=$(5) \
   REPORT_SUMMARY=$(CURDIR)/build/$(1)/$(5)_summary.txt REPORT_ROW=$(CURDIR)/build/$(1)/$(5)_row.csv)
 
-# Draw a stage's database: $(call orfs_image,LEVEL,ODB,SDC,PNG,UM_PER_PIXEL)
+# Draw a stage's database: $(call orfs_image,LEVEL,ODB,SDC,PNG,WIDTH_IN_PIXELS)
 orfs_image = xvfb-run -a $(call orfs,$(1),1,run RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=image \
-  OR_ARGS=-gui IMAGE_ODB=$(2) IMAGE_SDC=$(3) IMAGE_FILE=$(4) IMAGE_RESOLUTION=$(5))
+  OR_ARGS=-gui IMAGE_ODB=$(2) IMAGE_SDC=$(3) IMAGE_FILE=$(4) IMAGE_WIDTH=$(5))
 
 endif

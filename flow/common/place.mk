@@ -10,6 +10,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Repair
 # Clock gates are timed 60 ps early until the tree is built, about two buffer stages at the slow corner.
 export POST_RESIZE_TCL = $(COMMON_DIR)/repair_setup.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/repair_legal.tcl
 export CLOCK_GATE_EARLY_PS = 60
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10

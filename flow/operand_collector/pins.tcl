@@ -22,10 +22,11 @@ proc collector_place_groups {groups layer edge from to} {
   }
 }
 
-# Find where a run of pins must start so that it ends at a position
-proc collector_start_for_end {count layer edge from to} {
+# Find where a run of groups must start so that it ends at a position
+# Each group takes two free tracks a pin and four more for the gap that follows it.
+proc collector_start_for_end {groups layer edge from to} {
   set free [pins_free_tracks $layer $edge $from $to]
-  set index [expr {[llength $free] - 2 * $count - 4}]
+  set index [expr {[llength $free] - 2 * [llength [concat {*}$groups]] - 4 * [llength $groups]}]
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   return [expr {[lindex $free $index] / double($units)}]
 }
@@ -44,8 +45,7 @@ set bank1 {}
 foreach names [lreverse [collector_bank_bus 1]] {
   lappend bank1 [lreverse $names]
 }
-set count [llength [concat {*}$bank1]]
-set start [collector_start_for_end $count M5 top $corner [expr {$width - $corner}]]
+set start [collector_start_for_end $bank1 M5 top $corner [expr {$width - $corner}]]
 collector_place_groups $bank1 M5 top $start [expr {$width - $corner}]
 
 # West: bank 2 on M4 and M6 from the south end, the issue interface, clock, reset and scan at the north end
@@ -56,7 +56,7 @@ set issue [concat clk rst_n req_valid [pins_bits req_warp 0 3] [pins_bits req_so
   [pins_bits req_source2 0 4] [pins_bits req_use 0 2] [pins_bits req_id 0 5] req_ready \
   [pins_bits read_valid 0 1] [pins_bits read_id 0 11] [pins_bits read_half 0 1] \
   test_mode scan_en [pins_bits scan_in 0 15] [pins_bits scan_out 0 15]]
-set start [collector_start_for_end [llength $issue] M4 left $corner [expr {$height - $corner}]]
+set start [collector_start_for_end [list $issue] M4 left $corner [expr {$height - $corner}]]
 collector_place_groups [list $issue] M4 left $start [expr {$height - $corner}]
 
 # East: bank 3 on M4 and M6 from the south end
