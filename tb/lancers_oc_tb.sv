@@ -703,6 +703,7 @@ module lancers_oc_tb;
     return result == AHB_OKAY ? "OKAY" : result == AHB_ERROR ? "ERROR" : "no response";
   endfunction
 
+  // Drive and sample between the edges, where a task sees the values that the next edge takes
   task automatic ahb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data, input bit [2:0] size,
                               output bit [31:0] read_data, output ahb_result_t result);
     bit error_first = 0;
@@ -710,27 +711,30 @@ module lancers_oc_tb;
     result = AHB_ABORTED;
     read_data = '0;
 
-    // Address phase
+    // Address phase, taken by the edge at which hreadyout is high
     @(posedge hclk);
+    @(negedge hclk);
     if (!hresetn) return;
-    hsel <= 1;
-    htrans <= 2'b10;
-    haddr <= address;
-    hwrite <= write;
-    hsize <= size;
-    hburst <= '0;
-    hprot <= 4'b0011;
-    do @(posedge hclk); while (hresetn && !hreadyout);
-    -> address_taken;
-    hsel <= 0;
-    htrans <= '0;
-    hwrite <= 0;
-    hwdata <= write ? data : '0;
-
-    // Data phase
-    while (hresetn) begin
+    hsel = 1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    hsize = size;
+    hburst = '0;
+    hprot = 4'b0011;
+    while (hresetn && !hreadyout) @(negedge hclk);
+    if (hresetn) begin
       @(posedge hclk);
-      if (!hresetn) break;
+      -> address_taken;
+      @(negedge hclk);
+    end
+    hsel = 0;
+    htrans = '0;
+    hwrite = 0;
+    hwdata = write ? data : '0;
+
+    // Data phase, ended by the edge at which hreadyout is high
+    while (hresetn) begin
       if (error_first && !(hreadyout && hresp)) fail($sformatf("ERROR response to %h is not two cycles long", address));
       if (hreadyout) begin
         if (hresp && !error_first) fail($sformatf("ERROR response to %h has no first cycle", address));
@@ -743,11 +747,11 @@ module lancers_oc_tb;
         fail($sformatf("AHB transfer to %h hangs", address));
         break;
       end
+      @(negedge hclk);
     end
     last_wait_states = waits;
-    hwdata <= '0;
     if (verbose)
-      $display("[%s] cycle %0d: AHB %s %h data %h, %0d wait states, %s", test, cycle, write ? "write" : "read", address,
+      $display("[%s] cycle %0d: AHB %0s %h data %h, %0d wait states, %s", test, cycle, write ? "write" : "read", address,
                write ? data : read_data, waits, result_name(result));
   endtask
 
@@ -1058,7 +1062,7 @@ module lancers_oc_tb;
         push_beat(tag, 3'(last), last % 2 ? mask[31:16] : mask[15:0]);
       end
       drain();
-      $display("[%s] %s load, %s beats: release %0d cycles after the last beat", test, sample % 2 ? "partial" : "full",
+      $display("[%s] %0s load, %0s beats: release %0d cycles after the last beat", test, sample % 2 ? "partial" : "full",
                sample >= 4 ? "streamed" : "paused", last_release_latency);
       if (sample < 4 && last_release_latency > release_worst) release_worst = last_release_latency;
       if (sample >= 4 && last_release_latency > release_streamed) release_streamed = last_release_latency;
@@ -1264,18 +1268,18 @@ module lancers_oc_tb;
     for (int address = 0; address <= LIMIT_ADDRESS; address += 4) expect_read(12'(address));
 
     // Idle transfers leave the bus ready
-    @(posedge hclk);
-    hsel <= 1;
-    htrans <= 2'b00;
-    haddr <= CONTROL_ADDRESS;
-    hwrite <= 1;
-    hsize <= 3'd2;
+    @(negedge hclk);
+    hsel = 1;
+    htrans = 2'b00;
+    haddr = CONTROL_ADDRESS;
+    hwrite = 1;
+    hsize = 3'd2;
     repeat (4) begin
-      @(posedge hclk);
+      @(negedge hclk);
       if (!hreadyout || hresp) fail("IDLE transfer not answered with a zero-wait OKAY");
     end
-    hsel <= 0;
-    hwrite <= 0;
+    hsel = 0;
+    hwrite = 0;
     expect_read(CONTROL_ADDRESS);
 
     // Core-domain accesses while the core is in reset
@@ -1295,6 +1299,23 @@ module lancers_oc_tb;
     poll_core_register(CONTROL_ADDRESS);
     wait_core_up();
     for (int address = 0; address <= LIMIT_ADDRESS; address += 4) expect_read(12'(address));
+
+    // Resets straight from the ports in test mode, switched only while both are held
+    for (int mode = 1; mode >= 0; mode--) begin
+      pause_fraction();
+      rst_n = 0;
+      hresetn = 0;
+      #(12.0);
+      test_mode = mode[0];
+      #(20.0);
+      rst_n = 1;
+      hresetn = 1;
+      expect_read(ID_ADDRESS);
+      poll_core_register(LIMIT_ADDRESS);
+      wait_core_up();
+      expect_write(CONTROL_ADDRESS, random.next());
+      expect_read(CONTROL_ADDRESS);
+    end
   endtask
 
   // Load-return protocol errors
