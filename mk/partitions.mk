@@ -8,7 +8,7 @@ PARTITION_THREADS ?= 6
 
 .PHONY: synth-rf_bank floorplan-rf_bank place-rf_bank groute-rf_bank image-rf_bank check-rf_bank early-rf_bank
 .PHONY: synth-operand_collector floorplan-operand_collector place-operand_collector image-operand_collector check-operand_collector early-operand_collector
-.PHONY: partitions-place
+.PHONY: partitions-place check-bad-rf_bank
 
 # Stage rules for one level
 # Each stage keeps its database. A stage whose inputs changed clears its own and later results, so ORFS
@@ -61,6 +61,13 @@ endef
 
 $(eval $(call partition_stages,rf_bank,rtl/bank))
 $(eval $(call partition_stages,operand_collector,rtl/collector))
+
+# Show that the floorplan check fails on a damaged bank
+check-bad-rf_bank: build/rf_bank/placed.odb
+	BAD_SOURCE=build/rf_bank/placed.odb BAD_ODB=build/rf_bank/bad_placed.odb \
+	  openroad -no_init -no_splash -exit -threads 1 tests/cases/floorplan_bad_rf_bank.tcl
+	! CHECK_LEVEL=rf_bank CHECK_ODB=build/rf_bank/bad_placed.odb \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
 
 # Global route of the placed bank, with its congestion map
 build/rf_bank/groute.odb: build/rf_bank/placed.odb flow/common/groute.tcl

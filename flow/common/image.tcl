@@ -3,13 +3,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(IMAGE_ODB) $::env(IMAGE_SDC)
 
-# Show cells, macros, pins and the supply straps, without signal wires
+# Show cells, macros, pins and the supply straps, without the rails and signal wires
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set units [$block getDbUnitsPerMicron]
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Layers/M1" visible false
+gui::set_display_controls "Layers/M2" visible false
 gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Misc/Scale bar" visible true

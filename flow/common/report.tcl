@@ -47,7 +47,6 @@ set slvt_share [expr {100.0 * $flavours(SL) / max($cells, 1)}]
 clock_gates_early_latency $::env(CLOCK_GATE_EARLY_PS)
 estimate_parasitics -placement
 set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-set setup_wns [expr {min(0.0, $setup_worst)}]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 
@@ -86,5 +85,5 @@ close $summary
 
 # Keep one row for the run table
 set row [open $::env(REPORT_ROW) w]
-puts $row [format "%.3f,%.3f,%.3f,%.1f,%d,%.2f,%.1f" [expr {$setup_wns / 1000.0}] [expr {$setup_tns / 1000.0}] [expr {$hold_wns / 1000.0}] [expr {$cell_area + $physical_area + $macro_area}] $cells $utilization $slvt_share]
+puts $row [format "%.3f,%.3f,%.3f,%.1f,%d,%.2f,%.1f" [expr {$setup_worst / 1000.0}] [expr {$setup_tns / 1000.0}] [expr {$hold_wns / 1000.0}] [expr {$cell_area + $physical_area + $macro_area}] $cells $utilization $slvt_share]
 close $row

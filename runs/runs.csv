@@ -1,0 +1,13 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,utilization_pct,slvt_pct,note
+rf_bank-1,rf_bank,place,0.032,0.000,-0.061,,,8789.5,15581,54.14,30.5,first bank RTL; 180.04 x 90.18 um; 3.0 um pin channels; SLVT allowed in synthesis
+rf_bank-1,rf_bank,groute,-0.057,-0.239,,6978,,8789.5,15581,54.14,30.5,overflow on M2 and M3 in and beside the SRAM pin channels
+rf_bank-2,rf_bank,place,0.026,0.000,-0.045,,,9103.6,16046,56.07,15.9,bank RTL of 42a0ec0; same floorplan
+rf_bank-2,rf_bank,groute,-0.134,-0.981,,7064,,9103.6,16046,56.07,15.9,overflow M2 3382 M3 3209 M4 279 M5 194
+rf_bank-3,rf_bank,place,0.007,0.000,-0.044,,,9108.0,16163,55.81,0.1,SLVT barred in synthesis; 191.05 x 88.56 um; 4.2 um pin channels
+rf_bank-4,rf_bank,place,-0.002,-0.003,-0.045,,,9123.8,16251,52.16,0.1,191.05 x 94.77 um
+rf_bank-5,rf_bank,place,-0.022,-0.066,-0.045,,,9129.8,16239,52.19,0.0,same on 3 threads; legalization took 33 ps; floorplan check: cells in SRAM 0's channel
+rf_bank-5,rf_bank,groute,-0.043,-0.645,,0,,9129.8,16239,52.19,0.0,no overflow with 4.2 um channels
+rf_bank-6,rf_bank,place,0.008,0.000,-0.045,,,9121.1,16249,52.14,0.0,row halo 4.3 um; setup repair after legalization
+rf_bank-6,rf_bank,groute,-0.015,-0.043,,0,,9121.1,16249,52.14,0.0,no overflow; runs/rf_bank-congestion.png
+operand_collector-1,operand_collector,place,-0.006,-0.014,-0.031,,,4065.3,23363,51.43,0.5,150.01 x 55.62 um die; 147.85 x 53.46 um core
+operand_collector-2,operand_collector,place,0.001,0.000,-0.031,,,4065.4,23363,51.43,0.5,setup repair after legalization

@@ -1,0 +1,61 @@
+# Damaged bank floorplan for the floorplan check
+
+# Run from the project's root with BAD_SOURCE and BAD_ODB in the environment. The check must fail on the result
+# with four findings: an SRAM mirrored, a pin on the north edge, a cell in a pin channel and a broken chain.
+read_db $::env(BAD_SOURCE)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Mirror the check SRAM
+set sram [$block findInst u_check_sram.u_ram]
+$sram setPlacementStatus PLACED
+$sram setOrient MY
+puts "bad: [$sram getName] mirrored"
+
+# Move the clock pin to the north edge
+set die [$block getDieArea]
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set box [lindex [$clock_pin getBoxes] 0]
+set height [expr {[$box yMax] - [$box yMin]}]
+odb::dbBox_destroy $box
+$clock_pin setPlacementStatus PLACED
+odb::dbBox_create $clock_pin [[[ord::get_db] getTech] findLayer M5] [expr {[$die xMin] + 50 * $units}] \
+  [expr {[$die yMax] - $height}] [expr {[$die xMin] + 50 * $units + 24}] [$die yMax]
+puts "bad: clk moved to the north edge"
+
+# Drop a buffer into the first SRAM's pin channel
+set first [$block findInst {g_data_sram\[0\].u_sram.u_ram}]
+set sram_box [$first getBBox]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] bad_channel_buffer]
+$buffer setLocation [expr {[$sram_box xMin] - 2 * $units}] [expr {[$sram_box yMin] + 10 * $units}]
+$buffer setPlacementStatus PLACED
+puts "bad: a buffer in the pin channel of [$first getName]"
+
+# Cut scan chain 5 after its first flop
+set net [[$block findBTerm {scan_in[5]}] getNet]
+foreach iterm [$net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[[$pin getMTerm] getName] eq "Y"} {
+        set net [$pin getNet]
+      }
+    }
+  }
+}
+foreach iterm [$net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    set flop [$iterm getInst]
+    set next [[$flop findITerm QN] getNet]
+    foreach load [$next getITerms] {
+      if {[[$load getMTerm] getName] eq "SI"} {
+        $load disconnect
+        puts "bad: chain 5 cut after [$flop getName]"
+        break
+      }
+    }
+    break
+  }
+}
+
+write_db $::env(BAD_ODB)
