@@ -256,8 +256,9 @@ Banks
 
 Each bank holds 256 rows of 16 lanes in eight data SRAMs and one check SRAM. A read returns the row corrected lane
 pair by lane pair. A write whose lane mask is all ones writes the whole row. Any other write is a read-modify-write:
-the row is read and corrected, the new lanes are merged in, the check bytes are computed again, and the row is written
-back. The check byte of a lane pair that the write does not touch is written back as it was read. A lane pair that is
+the row is read and corrected, the new lanes are merged into the lane pairs that the write touches, their check
+bytes are computed again, and those pairs are written back. A lane pair that the write does not touch is left as it was stored: its data SRAM is not written and its check byte
+is written back exactly as it was read, so an error in it stays and is counted when the row is next read. A lane pair that is
 partly written and whose old word is uncorrectable is written with its new check byte XORed with ``8'b0000_0011``,
 so that it still reads as a double error.
 
@@ -365,7 +366,10 @@ that both edges of each reset are timed.
 
 Each reset must be held low for at least 16 cycles of ``hclk`` (32 ns). That covers the two-flop synchronizer and
 the two further flops in its own domain, and the same four flops in the other domain. The first access after a reset
-can come in the first cycle after the reset's port rises: a core-domain access that arrives before the core has left
-reset gets ERROR.
+can come in the first cycle after the reset's port rises. The AHB-Lite slave leaves its own reset four ``hclk``
+edges after ``hresetn`` rises, and an access whose address phase comes earlier gets wait states until then and is
+carried out as usual. A core-domain access that arrives before the core has left reset gets ERROR. The ready
+outputs ``lr_ready``, ``ld_ready`` and ``op_ready`` fall three ``clk`` edges after ``rst_n`` falls, because the
+core reset reaches them through the synchronizer and its two further flops.
 
 In ``test_mode`` the synchronizers are bypassed and the ports drive the resets directly.
