@@ -221,11 +221,8 @@ package lancers_oc_model;
         bit [71:0] word_flips = flips[warp][register_number][half][pair];
         bit [63:0] word = delivered(warp, register_number, half, pair);
 
-        // Keep an untouched pair, corrected, with its check byte as read
-        if (written == 2'b00) begin
-          if ($countones(word_flips) == 1 && word_flips[63:0] != '0) flips[warp][register_number][half][pair] = '0;
-          continue;
-        end
+        // Leave an untouched pair as stored, errors included
+        if (written == 2'b00) continue;
 
         // Merge a partly written pair, and poison it when uncorrectable
         if (written != 2'b11) count(bank, word_flips);

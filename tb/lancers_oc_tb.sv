@@ -1157,6 +1157,7 @@ module lancers_oc_tb;
     expect_write(INJECT_ADDRESS, injection(bank, pair, 64 + random.below(8), 0, 0));
     load_and_wait(warp, base, 32'hF0F0_FFFF);
     load_and_wait(warp, base, ~pair_lanes);
+    check_counters();
     read_register_times(warp, register, 2);
     check_counters();
     load_and_wait(warp, base, 32'h1 << 2 * pair);
@@ -1164,19 +1165,30 @@ module lancers_oc_tb;
     check_counters();
     clear_counters();
 
-    // Single data error corrected by a partial write beside it
+    // Single data error kept by a partial write beside it, then merged
     expect_write(INJECT_ADDRESS, injection(bank, pair, random.below(64), 0, 0));
     load_and_wait(warp, base, 32'h0000_FFFF);
     load_and_wait(warp, base, ~pair_lanes & 32'h0000_FFFF);
+    check_counters();
+    read_register_times(warp, register, 2);
+    check_counters();
+    if (model.single_count[bank] != 2) fail("bench model did not keep the untouched single error");
+    load_and_wait(warp, base, 32'h2 << 2 * pair);
+    check_counters();
     read_register_times(warp, register, 2);
     check_counters();
     clear_counters();
 
-    // Double error, one bit in each lane
+    // Double error, one bit in each lane, kept by a partial write beside it
     expect_write(INJECT_ADDRESS, injection(bank, pair, random.below(32), 32 + random.below(32), 1));
     load_and_wait(warp, base, 32'h00FF_FFFF);
     read_register_times(warp, register, 3);
     check_counters();
+    load_and_wait(warp, base, ~pair_lanes & 32'h0000_FFFF);
+    check_counters();
+    read_register_times(warp, register, 2);
+    check_counters();
+    if (model.double_count[bank] != 5) fail("bench model did not keep the untouched double error");
     clear_counters();
 
     // Double error in one lane, then a partial write to the other lane of the pair
