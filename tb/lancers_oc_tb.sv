@@ -172,6 +172,7 @@ module lancers_oc_tb;
   bit core_up = 0;
   bit op_ready_seen = 0;
   int fabric_edges = 0;
+  int fabric_up_edges = 0;
 
   // Alarm tracking
   bit alarm_checking = 1;
@@ -606,7 +607,7 @@ module lancers_oc_tb;
         fail($sformatf("op_read_ payload of unit %0d not zero while its valid is low", unit));
   endfunction
 
-  // Check the ports during a core reset, from the fourth edge on
+  // Check the ports from the third edge of a core reset on
   function automatic void check_quiet();
     if (ld_ready || lr_ready || op_ready) fail("a ready is high during the core reset");
     if (sb_valid || dsp_valid || op_read_valid != '0) fail("an output is valid during the core reset");
@@ -658,6 +659,11 @@ module lancers_oc_tb;
     if (!rst_n) begin
       reset_edges++;
       release_edges = 0;
+
+      // Check that the readies stay high until the third edge of the reset
+      if (judging && reset_edges < 4 && core_up && !test_mode && !(lr_ready && ld_ready))
+        fail($sformatf("lr_ready %0d ld_ready %0d after %0d clk edges of the core reset, expected high until the third",
+                       lr_ready, ld_ready, reset_edges - 1));
       if (reset_edges == 4) begin
         judging = 1;
         core_up = 0;
@@ -691,6 +697,8 @@ module lancers_oc_tb;
   always @(posedge hclk) begin
     if (hresetn) fabric_edges = 0;
     else fabric_edges++;
+    if (hresetn) fabric_up_edges++;
+    else fabric_up_edges = 0;
     if (fabric_edges >= 4 && (!hreadyout || hresp)) fail("hreadyout low or ERROR during the fabric reset");
   end
 
@@ -698,6 +706,8 @@ module lancers_oc_tb;
   typedef enum {AHB_OKAY, AHB_ERROR, AHB_ABORTED} ahb_result_t;
   event address_taken;
   int last_wait_states = 0;
+  int last_address_edge = 0;
+  int last_end_edge = 0;
 
   function automatic string result_name(ahb_result_t result);
     return result == AHB_OKAY ? "OKAY" : result == AHB_ERROR ? "ERROR" : "no response";
@@ -705,15 +715,17 @@ module lancers_oc_tb;
 
   // Drive and sample between the edges, where a task sees the values that the next edge takes
   task automatic ahb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data, input bit [2:0] size,
-                              output bit [31:0] read_data, output ahb_result_t result);
+                              output bit [31:0] read_data, output ahb_result_t result, input bit at_once = 0);
     bit error_first = 0;
     int waits = 0;
     result = AHB_ABORTED;
     read_data = '0;
 
     // Address phase, taken by the edge at which hreadyout is high
-    @(posedge hclk);
-    @(negedge hclk);
+    if (!at_once) begin
+      @(posedge hclk);
+      @(negedge hclk);
+    end
     if (!hresetn) return;
     hsel = 1;
     htrans = 2'b10;
@@ -728,6 +740,7 @@ module lancers_oc_tb;
       -> address_taken;
       @(negedge hclk);
     end
+    last_address_edge = fabric_up_edges;
     hsel = 0;
     htrans = '0;
     hwrite = 0;
@@ -740,6 +753,7 @@ module lancers_oc_tb;
         if (hresp && !error_first) fail($sformatf("ERROR response to %h has no first cycle", address));
         read_data = hrdata;
         result = hresp ? AHB_ERROR : AHB_OKAY;
+        last_end_edge = fabric_up_edges + 1;
         break;
       end
       error_first = hresp;
@@ -755,11 +769,23 @@ module lancers_oc_tb;
                write ? data : read_data, waits, result_name(result));
   endtask
 
+  // Check that an access begun as hresetn rose waited until the slave left its reset
+  function automatic void check_leaving_reset(bit [11:0] address, ahb_result_t result);
+    if (last_address_edge != 1)
+      fail($sformatf("address phase of %h offered as hresetn rose was taken at hclk edge %0d, not the first", address,
+                     last_address_edge));
+    else if (!test_mode && result != AHB_ABORTED && last_end_edge < 4)
+      fail($sformatf("access to %h in the first cycle after hresetn rose ended at hclk edge %0d, before the slave left its reset",
+                     address, last_end_edge));
+  endfunction
+
   // Read a register and compare it with the model
-  task automatic expect_read(bit [11:0] address, ahb_result_t expected = AHB_OKAY, bit [2:0] size = 3'd2);
+  task automatic expect_read(bit [11:0] address, ahb_result_t expected = AHB_OKAY, bit [2:0] size = 3'd2, bit at_once = 0);
     bit [31:0] data;
     ahb_result_t result;
-    ahb_transfer(0, address, '0, size, data, result);
+    bit fabric_rose = at_once && fabric_up_edges == 0;
+    ahb_transfer(0, address, '0, size, data, result, at_once);
+    if (fabric_rose) check_leaving_reset(address, result);
     if (result == AHB_ABORTED && !hresetn) return;
     if (result != expected)
       fail($sformatf("read of %h answered %s, expected %s", address, result_name(result), result_name(expected)));
@@ -767,10 +793,13 @@ module lancers_oc_tb;
       fail($sformatf("read of %h gives %h, expected %h", address, data, model.read_register(address, readings())));
   endtask
 
-  task automatic expect_write(bit [11:0] address, bit [31:0] data, ahb_result_t expected = AHB_OKAY, bit [2:0] size = 3'd2);
+  task automatic expect_write(bit [11:0] address, bit [31:0] data, ahb_result_t expected = AHB_OKAY, bit [2:0] size = 3'd2,
+                             bit at_once = 0);
     bit [31:0] ignored;
     ahb_result_t result;
-    ahb_transfer(1, address, data, size, ignored, result);
+    bit fabric_rose = at_once && fabric_up_edges == 0;
+    ahb_transfer(1, address, data, size, ignored, result, at_once);
+    if (fabric_rose) check_leaving_reset(address, result);
     if (result == AHB_ABORTED && !hresetn) return;
     if (result != expected)
       fail($sformatf("write of %h answered %s, expected %s", address, result_name(result), result_name(expected)));
@@ -915,9 +944,17 @@ module lancers_oc_tb;
   task automatic ahb_background();
     background_done = 0;
     while (!background_stop) begin
+      // Access in the first cycle after a fabric reset
       if (!hresetn) begin
         wait (hresetn);
-        expect_read(CONTROL_ADDRESS);
+        case (random.below(3))
+          0: expect_read(CONTROL_ADDRESS, AHB_OKAY, 3'd2, 1);
+          1: expect_read(ID_ADDRESS, AHB_OKAY, 3'd2, 1);
+          default: begin
+            expect_write(CONTROL_ADDRESS, random.below(16), AHB_OKAY, 3'd2, 1);
+            expect_read(CONTROL_ADDRESS);
+          end
+        endcase
         continue;
       end
       case (random.below(background_kinds))
@@ -1307,7 +1344,7 @@ module lancers_oc_tb;
     end
     pause_fraction();
     rst_n = 1;
-    expect_read(CONTROL_ADDRESS, AHB_ERROR);
+    expect_read(CONTROL_ADDRESS, AHB_ERROR, 3'd2, 1);
     poll_core_register(CONTROL_ADDRESS);
     wait_core_up();
     for (int address = 0; address <= LIMIT_ADDRESS; address += 4) expect_read(12'(address));
@@ -1322,7 +1359,7 @@ module lancers_oc_tb;
       #(20.0);
       rst_n = 1;
       hresetn = 1;
-      expect_read(ID_ADDRESS);
+      expect_read(ID_ADDRESS, AHB_OKAY, 3'd2, 1);
       poll_core_register(LIMIT_ADDRESS);
       wait_core_up();
       expect_write(CONTROL_ADDRESS, random.next());
@@ -1532,7 +1569,7 @@ module lancers_oc_tb;
     for (int round = 0; round < 3; round++) begin
       cycles(400 + random.below(400));
       core_reset(round == 0 ? 32.0 : 32.0 + random.below(200));
-      expect_read(CONTROL_ADDRESS, AHB_ERROR);
+      expect_read(CONTROL_ADDRESS, AHB_ERROR, 3'd2, 1);
       poll_core_register(CONTROL_ADDRESS);
       wait_core_up();
       start_traffic();
@@ -1607,7 +1644,8 @@ module lancers_oc_tb;
           hresetn = 1;
         end
       join
-      ahb_transfer(0, INJECT_ADDRESS, '0, 3'd2, data, reply);
+      ahb_transfer(0, INJECT_ADDRESS, '0, 3'd2, data, reply, 1);
+      check_leaving_reset(INJECT_ADDRESS, reply);
       if (reply != AHB_OKAY || data != after && (data != previous || result == AHB_OKAY))
         fail($sformatf("first read after a fabric reset answered %s with %h, write %s %h over %h", result_name(reply), data,
                        result_name(result), after, previous));
@@ -1624,15 +1662,15 @@ module lancers_oc_tb;
     // Minimum-length resets from a random start, first with the power-up state
     #(20.0);
     both_resets(32.0);
-    expect_read(CONTROL_ADDRESS, AHB_ERROR);
+    expect_read(CONTROL_ADDRESS, AHB_ERROR, 3'd2, 1);
     poll_core_register(CONTROL_ADDRESS);
     wait_core_up();
     for (int round = 0; round < 4; round++) begin
       start_traffic();
       cycles(300 + random.below(500));
       both_resets(32.0);
-      if (round % 2) expect_read(ID_ADDRESS);
-      else expect_read(CONTROL_ADDRESS, AHB_ERROR);
+      if (round % 2) expect_read(ID_ADDRESS, AHB_OKAY, 3'd2, 1);
+      else expect_read(CONTROL_ADDRESS, AHB_ERROR, 3'd2, 1);
       poll_core_register(CONTROL_ADDRESS);
       wait_core_up();
     end
