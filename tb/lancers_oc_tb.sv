@@ -1068,7 +1068,6 @@ module lancers_oc_tb;
   // Contention-free latencies
   task automatic latency_test();
     int release_worst = 0;
-    int release_streamed = 0;
     int alarm_worst = 0;
     power_up();
 
@@ -1083,13 +1082,22 @@ module lancers_oc_tb;
     end
     $display("FIGURE read_latency_cycles %0d", read_latency_max);
 
-    // Release latency, from the last beat after a pause, and with the beats streamed
-    for (int sample = 0; sample < 8; sample++) begin
+    // Release latency, from the last beat after a pause, with the beats streamed, and in order with every half-row partial
+    for (int sample = 0; sample < 12; sample++) begin
       bit [2:0] tag;
       bit [3:0] warp = 4'(random.below(16));
       bit [4:0] base = 5'(4 * random.below(8));
       bit [31:0] mask = sample % 2 ? 32'h0F0F_F7FF : '1;
       int last = random.below(8);
+      string kind = sample < 4 ? "paused" : "streamed";
+
+      // Make the last two half-rows, one register in one bank, both read-modify-writes on consecutive cycles
+      if (sample >= 8) begin
+        mask = (random.next() | 32'h0001_0001) & 32'h7FFF_7FFF;
+        last = 7;
+        kind = "in-order";
+      end
+
       request_load(warp, base, mask, 0, tag);
       for (int h = 0; h < 8; h++) if (h != last) push_beat(tag, 3'(h), h % 2 ? mask[31:16] : mask[15:0]);
       if (sample >= 4) push_beat(tag, 3'(last), last % 2 ? mask[31:16] : mask[15:0]);
@@ -1099,10 +1107,9 @@ module lancers_oc_tb;
         push_beat(tag, 3'(last), last % 2 ? mask[31:16] : mask[15:0]);
       end
       drain();
-      $display("[%s] %0s load, %0s beats: release %0d cycles after the last beat", test, sample % 2 ? "partial" : "full",
-               sample >= 4 ? "streamed" : "paused", last_release_latency);
-      if (sample < 4 && last_release_latency > release_worst) release_worst = last_release_latency;
-      if (sample >= 4 && last_release_latency > release_streamed) release_streamed = last_release_latency;
+      $display("[%s] %0s load, %0s beats: release %0d cycles after the last beat", test,
+               sample % 2 || sample >= 8 ? "partial" : "full", kind, last_release_latency);
+      if (last_release_latency > release_worst) release_worst = last_release_latency;
     end
     $display("FIGURE release_latency_cycles %0d", release_worst);
 
@@ -1151,7 +1158,6 @@ module lancers_oc_tb;
     check_counters();
     expect_write(ERROR_ADDRESS, 32'h1 << ALARM);
     check_counters();
-    $display("[%s] worst streamed release latency %0d cycles", test, release_streamed);
   endtask
 
   // Error correction through injection
