@@ -1413,12 +1413,12 @@ module lancers_oc_tb;
     read_quad(warp, base);
     drain();
 
-    // Load whose mask is all zero
-    request_load(warp, base, '0, 0, tag);
+    // Load whose mask is all zero, on a tag that last served another quad
+    request_load(4'(warp + 3), 5'(base ^ 5'h08), '0, 0, tag);
     request_load(4'(warp + 1), base, 32'h0000_FFFF, 1, second);
     drain();
     if (release_cycle[tag] <= allocation_cycle[tag]) fail("zero-mask load not released");
-    read_quad(warp, base);
+    read_quad(4'(warp + 3), 5'(base ^ 5'h08));
     read_quad(4'(warp + 1), base);
     drain();
     check_counters();
