@@ -7,7 +7,8 @@ PARTITION_CPUS ?= 0-5
 PARTITION_THREADS ?= 6
 
 .PHONY: synth-rf_bank floorplan-rf_bank place-rf_bank groute-rf_bank image-rf_bank check-rf_bank early-rf_bank
-.PHONY: synth-operand_collector floorplan-operand_collector place-operand_collector image-operand_collector check-operand_collector early-operand_collector
+.PHONY: synth-operand_collector floorplan-operand_collector place-operand_collector groute-operand_collector image-operand_collector
+.PHONY: check-operand_collector early-operand_collector
 .PHONY: partitions-place check-bad-rf_bank
 
 # Stage rules for one level
@@ -46,9 +47,17 @@ place-$(1): build/$(1)/placed.odb
 
 # Draw the placed level
 build/$(1)/layout.png: build/$(1)/placed.odb flow/common/image.tcl
-	$$(call orfs_image,$(1),3_place.odb,3_place.sdc,$(CURDIR)/$$@,900)
+	taskset -c $$(PARTITION_CPUS) $$(call orfs_image,$(1),3_place.odb,3_place.sdc,$(CURDIR)/$$@,900)
 
 image-$(1): build/$(1)/layout.png
+
+# Route the placed level globally, with its congestion map
+build/$(1)/groute.odb: build/$(1)/placed.odb flow/common/groute.tcl
+	taskset -c $$(PARTITION_CPUS) xvfb-run -a $$(call orfs,$(1),$$(PARTITION_THREADS),run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/groute.tcl RUN_LOG_NAME_STEM=groute GROUTE_ODB=$(CURDIR)/$$@ \
+	  GROUTE_IMAGE=$(CURDIR)/build/$(1)/congestion.png GROUTE_SUMMARY=$(CURDIR)/build/$(1)/groute_summary.txt)
+
+groute-$(1): build/$(1)/groute.odb
 
 # Hold the placed level to its floorplan and scan targets
 check-$(1): build/$(1)/placed.odb
@@ -69,16 +78,8 @@ check-bad-rf_bank: build/rf_bank/placed.odb
 	! CHECK_LEVEL=rf_bank CHECK_ODB=build/rf_bank/bad_placed.odb \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
 
-# Global route of the placed bank, with its congestion map
-build/rf_bank/groute.odb: build/rf_bank/placed.odb flow/common/groute.tcl
-	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs,rf_bank,$(PARTITION_THREADS),run RUN_SCRIPT=$(CURDIR)/flow/common/groute.tcl \
-	  RUN_LOG_NAME_STEM=groute GROUTE_ODB=$(CURDIR)/$@ \
-	  GROUTE_IMAGE=$(CURDIR)/build/rf_bank/congestion.png GROUTE_SUMMARY=$(CURDIR)/build/rf_bank/groute_summary.txt)
-
-groute-rf_bank: build/rf_bank/groute.odb
-
 # Both partitions side by side, three threads each
 partitions-place:
-	$(MAKE) PARTITION_CPUS=0-2 PARTITION_THREADS=3 place-rf_bank & \
-	$(MAKE) PARTITION_CPUS=3-5 PARTITION_THREADS=3 place-operand_collector & \
-	wait
+	$(MAKE) PARTITION_CPUS=0-2 PARTITION_THREADS=3 place-rf_bank & bank=$$!; \
+	$(MAKE) PARTITION_CPUS=3-5 PARTITION_THREADS=3 place-operand_collector; collector=$$?; \
+	wait $$bank && test $$collector -eq 0

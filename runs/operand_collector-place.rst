@@ -40,5 +40,6 @@ repair on the legal placement closed.
      - -30.9 ps
      - 0.5%
 
-The worst path is the dispatch multiplexer, from its registered unit select to ``dsp_data`` (6 levels,
-450 ps outside). The collector was not routed globally in this round.
+The worst path was the dispatch multiplexer, from its registered unit select to ``dsp_data`` (6 levels,
+450 ps outside). The global route of operand_collector-2 then overflowed, and the pins were rearranged into
+lane-pair columns (``runs/operand_collector-groute.rst``).

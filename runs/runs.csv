@@ -11,3 +11,6 @@ rf_bank-6,rf_bank,place,0.008,0.000,-0.045,,,9121.1,16249,52.14,0.0,row halo 4.3
 rf_bank-6,rf_bank,groute,-0.015,-0.043,,0,,9121.1,16249,52.14,0.0,no overflow; runs/rf_bank-congestion.png
 operand_collector-1,operand_collector,place,-0.006,-0.014,-0.031,,,4065.3,23363,51.43,0.5,150.01 x 55.62 um die; 147.85 x 53.46 um core
 operand_collector-2,operand_collector,place,0.001,0.000,-0.031,,,4065.4,23363,51.43,0.5,setup repair after legalization
+operand_collector-2,operand_collector,groute,-0.162,-29.661,,704,,4065.4,23363,51.43,0.5,overflow M2 244 M4 350 M6 110; banks 0 and 1 in halves of the north edge
+operand_collector-3,operand_collector,place,0.010,0.000,-0.032,,,3993.3,22836,50.52,0.0,north and south pins in eight lane-pair columns
+operand_collector-3,operand_collector,groute,0.014,0.000,,0,,3993.3,22836,50.52,0.0,no overflow; runs/operand_collector-congestion.png

@@ -2,8 +2,7 @@
 
 source $::env(COMMON_DIR)/pins.tcl
 
-# Split a bank's read bus: lane pairs 0 to 3, the bank's command and hold, lane pairs 4 to 7
-# The banks have the same order along their own pins, so each bus meets its bank without crossing itself.
+# Split a side bank's read bus: lane pairs 0 to 3 with the bank's command and hold, then lane pairs 4 to 7
 proc collector_bank_bus {bank} {
   set base [expr {512 * $bank}]
   set low [pins_bits rd_data $base [expr {$base + 255}]]
@@ -38,15 +37,53 @@ set width [expr {[$die dx] / double($units)}]
 set height [expr {[$die dy] / double($units)}]
 set corner 1.0
 
-# North: bank 0 from the west end, bank 1 to the east end
-# Bank 1 is mirrored at the top, so its bus runs the other way.
-collector_place_groups [collector_bank_bus 0] M5 top $corner [expr {$width - $corner}]
-set bank1 {}
-foreach names [lreverse [collector_bank_bus 1]] {
-  lappend bank1 [lreverse $names]
+# South: the dispatch bus in eight columns, one for each lane pair, with the dispatch controls in the middle
+# Column k holds lane pair k of slots 0, 1 and 2. The crossbar and slots of one lane pair then stand in one
+# column between its read pins above and its dispatch pins below, and the buses cross the collector upright.
+set columns {}
+for {set pair 0} {$pair < 8} {incr pair} {
+  set names {}
+  for {set slot 0} {$slot < 3} {incr slot} {
+    set first [expr {512 * $slot + 64 * $pair}]
+    lappend names {*}[pins_bits dsp_data $first [expr {$first + 63}]]
+  }
+  lappend columns $names
 }
-set start [collector_start_for_end $bank1 M5 top $corner [expr {$width - $corner}]]
-collector_place_groups $bank1 M5 top $start [expr {$width - $corner}]
+set controls [concat dsp_valid dsp_half [pins_bits dsp_id 0 5]]
+set dispatch [linsert $columns 4 $controls]
+set free [pins_free_tracks M5 bottom 0 $width]
+set start [expr {([llength $free] - 2 * [llength [concat {*}$dispatch]] - 4 * [llength $dispatch]) / 2}]
+set position [expr {[lindex $free $start] / double($units)}]
+set centres {}
+foreach names $dispatch {
+  set last [pins_place_bus $names M5 bottom $position $width]
+  puts [format "pins: %d pins on M5 bottom from %.3f to %.3f um" [llength $names] $position $last]
+  if {$names ne $controls} {
+    lappend centres [expr {($position + $last) / 2}]
+  }
+  set position [expr {$last + 0.15}]
+}
+
+# North: banks 0 and 1 above the same columns, lane pair k of bank 0 beside lane pair k of bank 1
+# The banks' commands and holds follow column 3.
+proc collector_pair {bank pair} {
+  set first [expr {512 * $bank + 64 * $pair}]
+  return [pins_bits rd_data $first [expr {$first + 63}]]
+}
+set commands {}
+foreach bank {0 1} {
+  lappend commands "rd_valid\[$bank\]" "rd_hold\[$bank\]" {*}[pins_bits rd_row [expr {8 * $bank}] [expr {8 * $bank + 7}]]
+}
+for {set pair 0} {$pair < 8} {incr pair} {
+  set names [concat [collector_pair 0 $pair] [collector_pair 1 $pair]]
+  set position [expr {[lindex $centres $pair] - [llength $names] * 0.096 / 2}]
+  set last [pins_place_bus $names M5 top $position [expr {$width - $corner}]]
+  puts [format "pins: %d pins on M5 top from %.3f to %.3f um" [llength $names] $position $last]
+  if {$pair == 3} {
+    set last [pins_place_bus $commands M5 top [expr {$last + 0.15}] [expr {$width - $corner}]]
+    puts [format "pins: %d pins on M5 top to %.3f um" [llength $commands] $last]
+  }
+}
 
 # West: bank 2 on M4 and M6 from the south end, the issue interface, clock, reset and scan at the north end
 lassign [collector_bank_bus 2] low command high
@@ -63,12 +100,6 @@ collector_place_groups [list $issue] M4 left $start [expr {$height - $corner}]
 lassign [collector_bank_bus 3] low command high
 collector_place_groups [list $low $command] M4 right $corner [expr {$height - $corner}]
 collector_place_groups [list $high] M6 right $corner [expr {$height - $corner}]
-
-# South: the dispatch bus, centred
-set dispatch [concat dsp_valid dsp_half [pins_bits dsp_id 0 5] [pins_bits dsp_data 0 1535]]
-set free [pins_free_tracks M5 bottom 0 $width]
-set start [expr {([llength $free] - 2 * [llength $dispatch]) / 2}]
-collector_place_groups [list $dispatch] M5 bottom [expr {[lindex $free $start] / double($units)}] $width
 
 # Check that every signal port got a pin
 set unplaced {}
