@@ -14,7 +14,6 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 909
-export SYNTH_MEMORY_MAX_BITS = 8192
 
 # Corners for repair
 export CORNERS = slow fast

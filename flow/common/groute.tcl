@@ -10,7 +10,9 @@ file delete $congestion
 global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion -verbose
 write_db $::env(GROUTE_ODB)
 
-# Time on the global routes
+# Time on the global routes, clock gates early as after placement
+source $::env(COMMON_DIR)/clock_gates.tcl
+clock_gates_early_latency $::env(CLOCK_GATE_EARLY_PS)
 estimate_parasitics -global_routing
 set summary [open $::env(GROUTE_SUMMARY) w]
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]

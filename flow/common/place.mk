@@ -12,6 +12,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(COMMON_DIR)/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/repair_legal.tcl
 export CLOCK_GATE_EARLY_PS = 60
-export SETUP_SLACK_MARGIN = 0
+
+# Hold repair keeps 10 ps in hand, because a block's hold reads 4 to 6 ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 10
-export TNS_END_PERCENT = 100
