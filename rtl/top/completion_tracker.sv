@@ -118,14 +118,20 @@ module completion_tracker (
 
   assign release_select = |release_pending ? release_ready : finishing_first;
 
+  // Take the payload of a load released in its allocation cycle from the allocation itself
   always_comb begin
     release_tag = 3'd0;
     release_warp = 4'd0;
     release_register = 5'd0;
     for (int t = 0; t < 8; t++) begin
       release_tag = release_tag | (release_select[t] ? 3'(t) : 3'd0);
-      release_warp = release_warp | (release_select[t] ? tag_warp[4 * t +: 4] : 4'd0);
-      release_register = release_register | (release_select[t] ? {tag_quad[3 * t +: 3], tag_register_low[2 * t +: 2]} : 5'd0);
+      if (release_select[t] && allocation_select[t]) begin
+        release_warp = release_warp | allocation_warp;
+        release_register = release_register | allocation_base;
+      end else if (release_select[t]) begin
+        release_warp = release_warp | tag_warp[4 * t +: 4];
+        release_register = release_register | {tag_quad[3 * t +: 3], tag_register_low[2 * t +: 2]};
+      end
     end
   end
 
