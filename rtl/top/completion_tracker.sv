@@ -12,13 +12,14 @@ module completion_tracker (
   input  logic [2:0]   beat_tag,
   input  logic [2:0]   beat_half_row,
   input  logic [15:0]  beat_mask,
-  input  logic [63:0]  pick_hit,
   input  logic [3:0]   commit_valid,
   input  logic [11:0]  commit_tag,
   output logic         staging_write_enable,
   output logic [5:0]   staging_write_address,
   output logic [15:0]  staging_write_lanes,
-  output logic [63:0]  ready_to_write,
+  output logic         ready_valid,
+  output logic [1:0]   ready_bank,
+  output logic [5:0]   ready_index,
   output logic [31:0]  tag_warp,
   output logic [23:0]  tag_quad,
   output logic [255:0] tag_mask,
@@ -36,7 +37,6 @@ module completion_tracker (
   logic [15:0]   tag_register_low;
   logic [31:0]   tag_remaining;
   logic [1023:0] arrived;
-  logic [63:0]   complete;
   logic [31:0]   commit_hit;
   logic [7:0]    release_pending;
   logic [63:0]   release_after;
@@ -48,9 +48,9 @@ module completion_tracker (
   logic [15:0]   beat_arrived;
   logic          beat_complete;
   logic          beat_open;
+  logic          beat_done;
   logic [63:0]   beat_hit;
   logic [1023:0] arrived_next;
-  logic [63:0]   complete_next;
   logic          allocation_accept;
   logic [7:0]    allocation_select;
   logic [3:0]    allocation_remaining;
@@ -69,7 +69,7 @@ module completion_tracker (
   assign beat_tag_mask = tag_mask[32 * beat_tag +: 32];
   assign beat_expected = beat_half_row[0] ? beat_tag_mask[31:16] : beat_tag_mask[15:0];
   assign beat_arrived = arrived[16 * beat_index +: 16];
-  assign beat_complete = complete[beat_index];
+  assign beat_complete = &(beat_arrived | ~beat_expected);
   assign beat_open = beat_valid & beat_busy & ~beat_complete;
 
   // Write the expected lanes that have not arrived
@@ -83,9 +83,11 @@ module completion_tracker (
     for (int h = 0; h < 64; h++) begin
       beat_hit[h] = beat_valid & (beat_index == 6'(h));
       arrived_next[16 * h +: 16] = arrived[16 * h +: 16] | beat_mask;
-      complete_next[h] = &(arrived_next[16 * h +: 16] | ~tag_mask[32 * (h / 8) + 16 * (h % 2) +: 16]);
     end
   end
+
+  // Find a half-row that this beat completes
+  assign beat_done = &(beat_arrived | beat_mask | ~beat_expected);
 
   // Accept an allocation of a free tag
   assign allocation_accept = allocation_valid & ~tag_busy[allocation_tag];
@@ -158,28 +160,29 @@ module completion_tracker (
     end
   end
 
-  // Half-row state, set up at allocation
+  // Arrival state, cleared at allocation
   always_ff @(posedge clk) begin
     for (int h = 0; h < 64; h++) begin
       if (allocation_select[h / 8]) begin
         arrived[16 * h +: 16] <= 16'd0;
-        complete[h] <= ~|allocation_mask[16 * (h % 2) +: 16];
       end else if (beat_hit[h]) begin
         arrived[16 * h +: 16] <= arrived_next[16 * h +: 16];
-        complete[h] <= complete_next[h];
       end
     end
   end
 
-  // Offer newly complete half-rows to the writer
+  // Offer each newly complete half-row to the writer with its bank
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ready_to_write <= 64'd0;
+      ready_valid <= 1'b0;
     end else begin
-      for (int h = 0; h < 64; h++) begin
-        ready_to_write[h] <= (ready_to_write[h] & ~pick_hit[h]) | (beat_hit[h] & tag_busy[h / 8] & ~complete[h] & complete_next[h]);
-      end
+      ready_valid <= beat_open & beat_done;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_bank <= beat_half_row[2:1] + tag_warp[4 * beat_tag +: 2];
+    ready_index <= beat_index;
   end
 
   // Register the commit notices by tag

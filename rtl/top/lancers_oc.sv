@@ -77,13 +77,14 @@ module lancers_oc (
   logic [15:0]      staging_write_lanes;
   logic [511:0]     staging_read_data;
 
-  logic [63:0]      ready_to_write;
+  logic             ready_valid;
+  logic [1:0]       ready_bank;
+  logic [5:0]       ready_index;
   logic [31:0]      tag_warp;
   logic [23:0]      tag_quad;
   logic [255:0]     tag_mask;
   logic             pick_valid;
   logic [5:0]       pick_index;
-  logic [63:0]      pick_hit;
 
   logic [3:0]       wr_valid;
   logic [7:0]       wr_row;
@@ -219,13 +220,14 @@ module lancers_oc (
     .beat_tag              (beat_tag),
     .beat_half_row         (beat_half_row),
     .beat_mask             (beat_mask),
-    .pick_hit              (pick_hit),
     .commit_valid          (commit_valid),
     .commit_tag            (commit_tag),
     .staging_write_enable  (staging_write_enable),
     .staging_write_address (staging_write_address),
     .staging_write_lanes   (staging_write_lanes),
-    .ready_to_write        (ready_to_write),
+    .ready_valid           (ready_valid),
+    .ready_bank            (ready_bank),
+    .ready_index           (ready_index),
     .tag_warp              (tag_warp),
     .tag_quad              (tag_quad),
     .tag_mask              (tag_mask),
@@ -242,7 +244,9 @@ module lancers_oc (
   writer u_writer (
     .clk               (clk),
     .reset_n           (core_reset_n),
-    .ready_to_write    (ready_to_write),
+    .ready_valid       (ready_valid),
+    .ready_bank        (ready_bank),
+    .ready_index       (ready_index),
     .tag_warp          (tag_warp),
     .tag_quad          (tag_quad),
     .tag_mask          (tag_mask),
@@ -250,7 +254,6 @@ module lancers_oc (
     .staging_read_data (staging_read_data),
     .pick_valid        (pick_valid),
     .pick_index        (pick_index),
-    .pick_hit          (pick_hit),
     .wr_valid          (wr_valid),
     .wr_row            (wr_row),
     .wr_mask           (wr_mask),

@@ -3,7 +3,9 @@
 module writer (
   input  logic             clk,
   input  logic             reset_n,
-  input  logic [63:0]      ready_to_write,
+  input  logic             ready_valid,
+  input  logic [1:0]       ready_bank,
+  input  logic [5:0]       ready_index,
   input  logic [31:0]      tag_warp,
   input  logic [23:0]      tag_quad,
   input  logic [255:0]     tag_mask,
@@ -11,7 +13,6 @@ module writer (
   input  logic [511:0]     staging_read_data,
   output logic             pick_valid,
   output logic [5:0]       pick_index,
-  output logic [63:0]      pick_hit,
   output logic [3:0]       wr_valid,
   output logic [7:0]       wr_row,
   output logic [15:0]      wr_mask,
@@ -20,94 +21,148 @@ module writer (
 );
 
   logic [11:0]     credit;
-  logic [7:0]      upper_tags;
+  logic [3:0]      later_banks;
+  logic [3:0]      head_valid;
+  logic [23:0]     head_index;
+  logic [63:0]     waiting;
+  logic [63:0]     later_entries;
   logic            picked;
   logic [2:0]      picked_tag;
   logic            picked_half;
   logic [3:0]      picked_bank;
 
+  logic [3:0]      arrival;
+  logic [15:0]     arrival_entry;
+  logic [23:0]     candidate_index;
   logic [3:0]      credit_available;
-  logic [63:0]     candidate;
-  logic [63:0]     first_candidate;
-  logic [23:0]     first_half_row;
-  logic [31:0]     first_bank;
-  logic [7:0]      tag_ready;
-  logic [7:0]      tag_writable;
-  logic [7:0]      upper_ready;
-  logic [7:0]      chosen;
-  logic [3:0]      pick_bank;
-  logic [2:0]      pick_tag;
-  logic [2:0]      pick_half_row;
+  logic [3:0]      bank_open;
+  logic [3:0]      later_open;
+  logic [3:0]      chosen_bank;
+  logic [3:0]      waiting_any;
+  logic [63:0]     later_waiting;
+  logic [63:0]     first_waiting;
+  logic [63:0]     tag_offset;
+  logic [23:0]     first_index;
+  logic [3:0]      refill;
+  logic [3:0]      from_waiting;
+  logic [3:0]      arrival_to_head;
   logic [3:0]      picked_warp;
   logic [2:0]      picked_quad;
   logic [31:0]     picked_mask;
 
-  // Find half-rows whose bank has a credit left after the last pick
+  // Each bank offers its head half-row, else the one completed in the last cycle.
+  // Entry 2t+s of a bank's waiting set is half s of tag t.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      arrival[b] = ready_valid & (ready_bank == 2'(b));
+      candidate_index[6 * b +: 6] = head_valid[b] ? head_index[6 * b +: 6] : ready_index;
+    end
+    for (int e = 0; e < 16; e++) begin
+      arrival_entry[e] = {ready_index[5:3], ready_index[0]} == 4'(e);
+    end
+  end
+
+  // Find banks with a half-row and a credit left after the last pick
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       credit_available[b] = credit[3 * b + 2] | credit[3 * b + 1] | (credit[3 * b] & ~picked_bank[b]);
     end
-    for (int t = 0; t < 8; t++) begin
-      for (int i = 0; i < 8; i++) begin
-        candidate[8 * t + i] = ready_to_write[8 * t + i] & credit_available[2'(i / 2) + tag_warp[4 * t +: 2]];
+  end
+
+  assign bank_open = (head_valid | arrival) & credit_available;
+
+  // Choose an open bank round robin, after the last one chosen
+  assign later_open = bank_open & later_banks;
+  assign chosen_bank = |later_open ? later_open & (~later_open + 4'd1) : bank_open & (~bank_open + 4'd1);
+
+  always_comb begin
+    pick_index = 6'd0;
+    for (int b = 0; b < 4; b++) begin
+      pick_index = pick_index | (chosen_bank[b] ? candidate_index[6 * b +: 6] : 6'd0);
+    end
+  end
+
+  assign pick_valid = |bank_open;
+
+  // Take each bank's waiting half-rows round robin, after the last one taken.
+  // A half-row's offset in the bank is the bank less its tag's warp.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      waiting_any[b] = |waiting[16 * b +: 16];
+      later_waiting[16 * b +: 16] = waiting[16 * b +: 16] & later_entries[16 * b +: 16];
+      if (|later_waiting[16 * b +: 16]) begin
+        first_waiting[16 * b +: 16] = later_waiting[16 * b +: 16] & (~later_waiting[16 * b +: 16] + 16'd1);
+      end else begin
+        first_waiting[16 * b +: 16] = waiting[16 * b +: 16] & (~waiting[16 * b +: 16] + 16'd1);
+      end
+      for (int t = 0; t < 8; t++) begin
+        tag_offset[16 * b + 2 * t +: 2] = 2'(b) - tag_warp[4 * t +: 2];
       end
     end
   end
 
-  // Take the lowest such half-row of each tag, with its index and bank
   always_comb begin
-    for (int t = 0; t < 8; t++) begin
-      tag_writable[t] = |candidate[8 * t +: 8];
-      first_candidate[8 * t +: 8] = candidate[8 * t +: 8] & (~candidate[8 * t +: 8] + 8'd1);
-      first_half_row[3 * t +: 3] = 3'd0;
-      first_bank[4 * t +: 4] = 4'd0;
-      for (int i = 0; i < 8; i++) begin
-        first_half_row[3 * t +: 3] = first_half_row[3 * t +: 3] | (first_candidate[8 * t + i] ? 3'(i) : 3'd0);
-        first_bank[4 * t +: 4] = first_bank[4 * t +: 4] | (first_candidate[8 * t + i] ? 4'd1 << (2'(i / 2) + tag_warp[4 * t +: 2]) : 4'd0);
+    for (int b = 0; b < 4; b++) begin
+      first_index[6 * b +: 6] = 6'd0;
+      for (int e = 0; e < 16; e++) begin
+        first_index[6 * b +: 6] = first_index[6 * b +: 6] | (first_waiting[16 * b + e] ? {3'(e / 2), tag_offset[16 * b + 2 * (e / 2) +: 2], 1'(e % 2)} : 6'd0);
       end
     end
   end
 
-  // Choose a tag with ready half-rows round robin, after the last one chosen.
-  // Credits are left out of this choice to keep it short; a chosen tag whose
-  // banks have no credit loses the cycle and the pointer moves on.
-  always_comb begin
-    for (int t = 0; t < 8; t++) begin
-      tag_ready[t] = |ready_to_write[8 * t +: 8];
-    end
-  end
+  // Refill a head that is taken or empty, from the waiting set first.
+  // A bank's waiting set is empty while its head is.
+  assign refill = chosen_bank | ~head_valid;
+  assign from_waiting = refill & waiting_any;
+  assign arrival_to_head = refill & ~waiting_any & arrival & ~(chosen_bank & ~head_valid);
 
-  assign upper_ready = tag_ready & upper_tags;
-  assign chosen = |upper_ready ? upper_ready & (~upper_ready + 8'd1) : tag_ready & (~tag_ready + 8'd1);
-
-  always_comb begin
-    pick_tag = 3'd0;
-    pick_half_row = 3'd0;
-    pick_bank = 4'd0;
-    for (int t = 0; t < 8; t++) begin
-      for (int i = 0; i < 8; i++) begin
-        pick_hit[8 * t + i] = chosen[t] & first_candidate[8 * t + i];
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_valid <= 4'd0;
+      waiting <= 64'd0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        head_valid[b] <= (head_valid[b] & ~chosen_bank[b]) | waiting_any[b] | (arrival[b] & ~(chosen_bank[b] & ~head_valid[b]));
+        for (int e = 0; e < 16; e++) begin
+          waiting[16 * b + e] <= (waiting[16 * b + e] & ~(from_waiting[b] & first_waiting[16 * b + e])) | (arrival[b] & head_valid[b] & arrival_entry[e] & ~arrival_to_head[b]);
+        end
       end
-      pick_tag = pick_tag | (chosen[t] ? 3'(t) : 3'd0);
-      pick_half_row = pick_half_row | (chosen[t] ? first_half_row[3 * t +: 3] : 3'd0);
-      pick_bank = pick_bank | (chosen[t] ? first_bank[4 * t +: 4] : 4'd0);
     end
   end
 
-  assign pick_valid = |(chosen & tag_writable);
-  assign pick_index = {pick_tag, pick_half_row};
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      later_entries <= 64'd0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (from_waiting[b]) begin
+          later_entries[16 * b +: 16] <= ~((first_waiting[16 * b +: 16] << 1) - 16'd1);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (from_waiting[b]) begin
+        head_index[6 * b +: 6] <= first_index[6 * b +: 6];
+      end else if (arrival_to_head[b]) begin
+        head_index[6 * b +: 6] <= ready_index;
+      end
+    end
+  end
 
   // Spend a credit a cycle after each pick, regain one per freed bank entry
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit <= {4{3'd4}};
-      upper_tags <= 8'hFF;
+      later_banks <= 4'hF;
     end else begin
       for (int b = 0; b < 4; b++) begin
         credit[3 * b +: 3] <= credit[3 * b +: 3] - 3'(picked_bank[b]) + 3'(wr_credit[b]);
       end
-      if (|tag_ready) begin
-        upper_tags <= ~((chosen << 1) - 8'd1);
+      if (pick_valid) begin
+        later_banks <= ~((chosen_bank << 1) - 4'd1);
       end
     end
   end
@@ -119,13 +174,13 @@ module writer (
       picked_bank <= 4'd0;
     end else begin
       picked <= pick_valid;
-      picked_bank <= pick_bank;
+      picked_bank <= chosen_bank;
     end
   end
 
   always_ff @(posedge clk) begin
-    picked_tag <= pick_tag;
-    picked_half <= pick_half_row[0];
+    picked_tag <= pick_index[5:3];
+    picked_half <= pick_index[0];
   end
 
   assign picked_warp = tag_warp[4 * picked_tag +: 4];
