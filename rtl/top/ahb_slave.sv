@@ -3,6 +3,7 @@
 module ahb_slave (
   input  logic        hclk,
   input  logic        reset_n,
+  input  logic        released,
   input  logic        core_running,
   input  logic        hsel,
   input  logic [11:0] haddr,
@@ -32,8 +33,19 @@ module ahb_slave (
   } state_type;
 
   state_type   state;
+  logic        response_ready;
   logic        acknowledge_sync;
+  logic        held;
+  logic [2:0]  taken;
+  logic [11:0] held_address;
+  logic        held_write;
+  logic [2:0]  held_size;
+  logic        held_core_running;
   logic        transfer;
+  logic [11:0] address;
+  logic        write;
+  logic [2:0]  size;
+  logic        core_seen;
   logic [9:0]  word_index;
   logic        legal;
   logic        fabric_register;
@@ -46,44 +58,75 @@ module ahb_slave (
     .data_out (acknowledge_sync)
   );
 
-  // Decode the address phase
-  assign transfer = hsel & htrans[1] & hready & (state == IDLE);
-  assign word_index = haddr[11:2];
-  assign legal = (hsize == 3'd2) & (haddr[1:0] == 2'b00) & (word_index <= 10'd10);
+  // Hold an address phase that comes while the slave leaves reset.
+  // These registers have no reset, because they keep the transfer across the
+  // end of the slave's reset.
+  always_ff @(posedge hclk) begin
+    if (hready) begin
+      held <= hsel & htrans[1] & ~reset_n;
+      held_address <= haddr;
+      held_write <= hwrite;
+      held_size <= hsize;
+      held_core_running <= core_running;
+    end else if (reset_n) begin
+      held <= 1'b0;
+    end
+  end
+
+  // Mark an address phase taken at any of the last three edges
+  always_ff @(posedge hclk) begin
+    taken <= {taken[1:0], hsel & htrans[1] & hready};
+  end
+
+  // Insert wait states until the slave takes the held transfer.
+  // An address phase that comes with the rise of hresetn is taken two edges
+  // before released rises, or three when the synchronizer's first stage
+  // resolves late, so the taken flags cover those edges. While hresetn is low,
+  // both are low and the idle bus clears held.
+  assign hreadyout = response_ready & ~(held & (|taken | released));
+
+  // Decode the address phase, the held one first
+  assign transfer = (held | (hsel & htrans[1] & hready)) & (state == IDLE);
+  assign address = held ? held_address : haddr;
+  assign write = held ? held_write : hwrite;
+  assign size = held ? held_size : hsize;
+  assign core_seen = core_running & (held_core_running | ~held);
+  assign word_index = address[11:2];
+  assign legal = (size == 3'd2) & (address[1:0] == 2'b00) & (word_index <= 10'd10);
   assign fabric_register = word_index[9:1] == 9'd0;
-  assign refused = ~legal | (~fabric_register & ~core_running);
-  assign fabric_read_data = hwrite ? 32'd0 : (word_index[0] ? {31'd0, core_running} : IDENTIFIER);
+  assign refused = ~legal | (~fabric_register & ~core_seen);
+  assign fabric_read_data = write ? 32'd0 : (word_index[0] ? {31'd0, core_running} : IDENTIFIER);
 
   // Transfer state and response
   always_ff @(posedge hclk) begin
     if (!reset_n) begin
       state <= IDLE;
-      hreadyout <= 1'b1;
+      response_ready <= 1'b1;
       hresp <= 1'b0;
       hrdata <= 32'd0;
       request <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          hreadyout <= 1'b1;
+          response_ready <= 1'b1;
           hresp <= 1'b0;
           hrdata <= 32'd0;
           if (transfer) begin
             if (refused) begin
               state <= ERROR_FIRST;
-              hreadyout <= 1'b0;
+              response_ready <= 1'b0;
               hresp <= 1'b1;
             end else if (fabric_register) begin
               hrdata <= fabric_read_data;
             end else begin
               state <= REQUEST;
-              hreadyout <= 1'b0;
+              response_ready <= 1'b0;
             end
           end
         end
         ERROR_FIRST: begin
           state <= IDLE;
-          hreadyout <= 1'b1;
+          response_ready <= 1'b1;
         end
         REQUEST: begin
           if (!core_running) begin
@@ -101,7 +144,7 @@ module ahb_slave (
             request <= 1'b0;
           end else if (acknowledge_sync) begin
             state <= IDLE;
-            hreadyout <= 1'b1;
+            response_ready <= 1'b1;
             hrdata <= request_write ? 32'd0 : acknowledge_data;
             request <= 1'b0;
           end
@@ -116,8 +159,8 @@ module ahb_slave (
   // Hold the core-domain access while it crosses
   always_ff @(posedge hclk) begin
     if (transfer) begin
-      request_address <= haddr[5:2];
-      request_write <= hwrite;
+      request_address <= address[5:2];
+      request_write <= write;
     end
     if (state == REQUEST) begin
       request_data <= hwdata;

@@ -59,6 +59,7 @@ module lancers_oc (
   logic             core_reset_fabric_n;
   logic             fabric_reset_n;
   logic             fabric_reset_core_n;
+  logic             fabric_released;
 
   logic             beat_valid;
   logic [2:0]       beat_tag;
@@ -157,7 +158,8 @@ module lancers_oc (
     .core_reset_n        (core_reset_n),
     .core_reset_fabric_n (core_reset_fabric_n),
     .fabric_reset_n      (fabric_reset_n),
-    .fabric_reset_core_n (fabric_reset_core_n)
+    .fabric_reset_core_n (fabric_reset_core_n),
+    .fabric_released     (fabric_released)
   );
 
   // Load return and allocation inputs
@@ -451,6 +453,7 @@ module lancers_oc (
   ahb_slave u_ahb_slave (
     .hclk             (hclk),
     .reset_n          (fabric_reset_n),
+    .released         (fabric_released),
     .core_running     (core_reset_fabric_n),
     .hsel             (hsel),
     .haddr            (haddr),

@@ -9,7 +9,8 @@ module reset_control (
   output logic core_reset_n,
   output logic core_reset_fabric_n,
   output logic fabric_reset_n,
-  output logic fabric_reset_core_n
+  output logic fabric_reset_core_n,
+  output logic fabric_released
 );
 
   logic core_sync_n;
@@ -64,5 +65,8 @@ module reset_control (
     core_fabric_delay_n <= core_fabric_sync_n;
     core_reset_fabric_n <= core_fabric_delay_n;
   end
+
+  // Show the fabric release to the AHB slave one edge before its reset ends
+  assign fabric_released = fabric_delay_n;
 
 endmodule
