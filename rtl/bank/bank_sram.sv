@@ -3,6 +3,7 @@
 module bank_sram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        enable,
   input  logic        read_enable,
   input  logic        write_enable,
   input  logic [7:0]  address,
@@ -10,19 +11,21 @@ module bank_sram (
   output logic [63:0] read_data
 );
 
+  // The chip enable comes from the bank, which builds it with the late read command in its last gate
   fakeram_256x64 u_ram (
     .clk     (clk),
-    .ce_in   (read_enable | write_enable),
+    .ce_in   (enable),
     .we_in   (write_enable),
     .addr_in (address),
     .wd_in   (write_data),
     .rd_out  (read_data)
   );
 
-  // Check single port use
+  // Check single port use and the enable
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(read_enable && write_enable));
+      assert (enable == (read_enable || write_enable));
     end
   end
 

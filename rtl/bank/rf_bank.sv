@@ -43,33 +43,42 @@ module rf_bank (
   logic [511:0] beat_data;
   logic [63:0]  beat_checks;
 
-  logic         head_valid;
-  logic [7:0]   head_row;
-  logic [15:0]  head_mask;
-  logic [2:0]   head_tag;
-  logic [511:0] head_data;
-  logic [63:0]  head_checks;
-  logic         head_pop;
-  logic         head_full;
-  logic [7:0]   head_touched;
-  logic [7:0]   head_partial;
+  logic         unused_scan_in;
+
+  logic         entry_valid;
+  logic         entry_full;
+  logic [7:0]   entry_row;
+  logic [15:0]  entry_mask;
+  logic [2:0]   entry_tag;
+  logic [511:0] entry_data;
+  logic [63:0]  entry_checks;
+  logic         entry_start;
+  logic         entry_finish;
+  logic [7:0]   entry_touched;
+  logic [7:0]   entry_partial;
+  logic [15:0]  started_mask;
+  logic [7:0]   started_partial;
 
   logic [7:0]   init_row;
   logic         init_last;
 
-  logic         head_waiting;
-  logic         head_refused;
+  logic         entry_waiting;
+  logic         entry_refused;
   logic         full_write;
   logic         rmw_read;
   logic         rmw_read_phase;
   logic         rmw_write_phase;
   logic         collector_read_done;
-  logic [3:0]   head_age;
+  logic [3:0]   entry_age;
   logic         age_reached;
   logic         age_hold;
 
   logic         sram_read;
   logic         sram_write;
+  logic         write_reserved;
+  logic         write_offered;
+  logic [8:0]   sram_enable;
+  logic [7:0]   data_write;
   logic [7:0]   write_address;
   logic [7:0]   sram_address;
   logic [511:0] sram_data;
@@ -119,6 +128,7 @@ module rf_bank (
 
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
+  assign unused_scan_in = ^scan_in;
 
   // Write bus input and queue
   bank_write_input u_input (
@@ -139,29 +149,40 @@ module rf_bank (
   );
 
   bank_write_queue u_queue (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .push        (beat_valid),
-    .push_row    (beat_row),
-    .push_mask   (beat_mask),
-    .push_tag    (beat_tag),
-    .push_data   (beat_data),
-    .push_checks (beat_checks),
-    .pop         (head_pop),
-    .head_valid  (head_valid),
-    .head_full   (head_full),
-    .head_row    (head_row),
-    .head_mask   (head_mask),
-    .head_tag    (head_tag),
-    .head_data   (head_data),
-    .head_checks (head_checks)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (test_enable),
+    .push         (beat_valid),
+    .push_row     (beat_row),
+    .push_mask    (beat_mask),
+    .push_tag     (beat_tag),
+    .push_data    (beat_data),
+    .push_checks  (beat_checks),
+    .start        (entry_start),
+    .recall       (rmw_read_phase),
+    .finish       (entry_finish),
+    .entry_valid  (entry_valid),
+    .entry_full   (entry_full),
+    .entry_row    (entry_row),
+    .entry_mask   (entry_mask),
+    .entry_tag    (entry_tag),
+    .entry_data   (entry_data),
+    .entry_checks (entry_checks)
   );
 
-  // Decode the head lane mask
-  for (genvar k = 0; k < PAIRS; k++) begin : g_head_pair
-    assign head_touched[k] = |head_mask[2*k +: 2];
-    assign head_partial[k] = ^head_mask[2*k +: 2];
+  // Decode the offered lane mask
+  for (genvar k = 0; k < PAIRS; k++) begin : g_entry_pair
+    assign entry_touched[k] = |entry_mask[2*k +: 2];
+    assign entry_partial[k] = ^entry_mask[2*k +: 2];
+  end
+
+  // Keep the mask of a started read-modify-write for its SRAM data cycle
+  always_ff @(posedge clk) begin
+    started_mask <= entry_mask;
+  end
+
+  for (genvar k = 0; k < PAIRS; k++) begin : g_started_pair
+    assign started_partial[k] = ^started_mask[2*k +: 2];
   end
 
   // Zero every row after reset
@@ -178,17 +199,29 @@ module rf_bank (
   end
 
   // Give the SRAM to a read command first
-  assign head_waiting = ready && head_valid && !rmw_read_phase && !rmw_write_phase;
-  assign head_refused = head_waiting && rd_valid;
-  assign full_write = head_waiting && head_full && !rd_valid;
-  assign rmw_read = head_waiting && !head_full && !rd_valid;
+  // The next write may start in a read-modify-write's SRAM data cycle, but never in its reserved write cycle.
+  assign entry_waiting = ready && entry_valid && !rmw_write_phase;
+  assign entry_refused = entry_waiting && rd_valid;
+  assign write_reserved = !ready || rmw_write_phase;
+  assign write_offered = entry_waiting && entry_full;
+  assign full_write = write_offered && !rd_valid;
+  assign rmw_read = entry_waiting && !entry_full && !rd_valid;
 
   assign sram_read = rd_valid || rmw_read;
-  assign sram_write = !ready || full_write || rmw_write_phase;
-  assign head_pop = full_write || rmw_write_phase;
+  assign sram_write = write_reserved || full_write;
+  assign entry_start = full_write || rmw_read;
+  assign entry_finish = full_write || rmw_write_phase;
+
+  // Put rd_valid in the last gate of each SRAM enable, because it arrives late
+  for (genvar k = 0; k < PAIRS; k++) begin : g_enable
+    assign sram_enable[k] = rd_valid || entry_waiting || (write_reserved && pair_written[k]);
+    assign data_write[k] = (write_reserved && pair_written[k]) || full_write;
+  end
+
+  assign sram_enable[PAIRS] = rd_valid || entry_waiting || write_reserved;
 
   // Only a mux may follow rd_valid and rd_row, because they arrive late
-  assign write_address = ready ? head_row : init_row;
+  assign write_address = ready ? entry_row : init_row;
   assign sram_address = rd_valid ? rd_row : write_address;
 
   // Read-modify-write phases
@@ -204,20 +237,20 @@ module rf_bank (
     end
   end
 
-  // Age the head while reads refuse it
+  // Age the offered write while reads refuse it
   always_ff @(posedge clk) begin
-    if (!rst_n || !head_refused) begin
-      head_age <= '0;
-    end else if (head_age != 4'hF) begin
-      head_age <= head_age + 4'd1;
+    if (!rst_n || !entry_refused) begin
+      entry_age <= '0;
+    end else if (entry_age != 4'hF) begin
+      entry_age <= entry_age + 4'd1;
     end
   end
 
   // Raise no second hold while one is visible, because that one already frees the next cycle
-  assign age_reached = {1'b0, head_age} + 5'd1 >= {1'b0, write_age};
-  assign age_hold = head_refused && !rd_hold && age_reached;
+  assign age_reached = {1'b0, entry_age} + 5'd1 >= {1'b0, write_age};
+  assign age_hold = entry_refused && !rd_hold && age_reached;
 
-  // Hold reads off for init, for the read-modify-write and for an old head
+  // Hold reads off for init, for the read-modify-write and for an old write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_hold <= 1'b1;
@@ -227,13 +260,14 @@ module rf_bank (
   end
 
   // Commit and return the credit
+  // A full-mask write that starts in a read-modify-write's data cycle commits one cycle ahead of it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_valid <= 1'b0;
       commit_tag <= '0;
     end else begin
-      commit_valid <= head_pop;
-      commit_tag <= head_pop ? head_tag : 3'd0;
+      commit_valid <= entry_finish;
+      commit_tag <= entry_finish ? entry_tag : 3'd0;
     end
   end
 
@@ -248,7 +282,7 @@ module rf_bank (
   end
 
   // Inject once per arming, into a full-mask write
-  assign inject_now = inject_armed && !inject_used && head_waiting && head_full;
+  assign inject_now = inject_armed && !inject_used && entry_waiting && entry_full;
   assign inject_apply = inject_now && !rd_valid;
 
   always_ff @(posedge clk) begin
@@ -273,25 +307,25 @@ module rf_bank (
   end
 
   // Select the write data, all zero during init
-  assign pair_written = head_touched | {PAIRS{!rmw_write_phase}};
-  assign new_select = head_mask & {16{ready}};
-  assign old_select = ~head_mask & {16{rmw_write_phase}};
+  assign pair_written = entry_touched | {PAIRS{!rmw_write_phase}};
+  assign new_select = entry_mask & {16{ready}};
+  assign old_select = ~entry_mask & {16{rmw_write_phase}};
   assign new_check_select = pair_written & {PAIRS{ready}};
-  assign kept_check_select = head_partial & {PAIRS{rmw_write_phase}};
-  assign read_check_select = ~head_touched & {PAIRS{rmw_write_phase}};
-  assign poison = pair_double & head_partial & {PAIRS{rmw_write_phase}};
+  assign kept_check_select = entry_partial & {PAIRS{rmw_write_phase}};
+  assign read_check_select = ~entry_touched & {PAIRS{rmw_write_phase}};
+  assign poison = pair_double & entry_partial & {PAIRS{rmw_write_phase}};
 
   // Correct the kept lane's share with the syndrome when the corrected bit lies in that lane
   for (genvar k = 0; k < PAIRS; k++) begin : g_kept_error
-    assign kept_correct_select[k] = kept_check_select[k] && (head_mask[2*k] ? pair_high_error[k] : pair_low_error[k]);
+    assign kept_correct_select[k] = kept_check_select[k] && (entry_mask[2*k] ? pair_high_error[k] : pair_low_error[k]);
   end
 
   bank_write_data u_write_data (
-    .new_data            (head_data),
+    .new_data            (entry_data),
     .old_data            (rd_data),
     .new_select          (new_select),
     .old_select          (old_select),
-    .new_checks          (head_checks),
+    .new_checks          (entry_checks),
     .kept_checks         (kept_share),
     .kept_syndromes      (read_syndrome),
     .read_checks         (stored_check),
@@ -311,8 +345,9 @@ module rf_bank (
     bank_sram u_sram (
       .clk          (clk),
       .rst_n        (rst_n),
+      .enable       (sram_enable[k]),
       .read_enable  (sram_read),
-      .write_enable (sram_write && pair_written[k]),
+      .write_enable (data_write[k]),
       .address      (sram_address),
       .write_data   (write_data_word[64*k +: 64]),
       .read_data    (sram_data[64*k +: 64])
@@ -323,6 +358,7 @@ module rf_bank (
   bank_sram u_check_sram (
     .clk          (clk),
     .rst_n        (rst_n),
+    .enable       (sram_enable[PAIRS]),
     .read_enable  (sram_read),
     .write_enable (sram_write),
     .address      (sram_address),
@@ -358,6 +394,8 @@ module rf_bank (
   end
 
   // Keep the check bytes and the kept lane shares of a read-modify-write
+  // A second read-modify-write started in the first one's data cycle loads these registers at the end of the
+  // first one's write cycle, after that write has used them.
   clock_gate u_rmw_gate (
     .clk         (clk),
     .enable      (rmw_read_phase),
@@ -368,12 +406,12 @@ module rf_bank (
   for (genvar k = 0; k < PAIRS; k++) begin : g_rmw_pair
     always_ff @(posedge rmw_clk) begin
       stored_check[8*k +: 8] <= sram_check[8*k +: 8];
-      kept_share[8*k +: 8] <= head_mask[2*k] ? high_share[8*k +: 8] : low_share[8*k +: 8];
+      kept_share[8*k +: 8] <= started_mask[2*k] ? high_share[8*k +: 8] : low_share[8*k +: 8];
     end
   end
 
   // Count every pair of a collector read and the merged pairs of a read-modify-write
-  assign count_select = collector_read_done ? 8'hFF : (head_partial & {PAIRS{rmw_read_phase}});
+  assign count_select = collector_read_done ? 8'hFF : (started_partial & {PAIRS{rmw_read_phase}});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
