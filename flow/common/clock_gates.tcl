@@ -22,16 +22,24 @@ proc clock_gates_report {} {
 
 # Clock each gate early by the tree that it will drive
 # Before the tree is built, every clock pin sees the ideal clock. The gate stands at the root of its own branch,
-# so its enable loses that branch's insertion delay once the tree exists. Repair sees it now.
+# so its enable loses that branch's insertion delay once the tree exists. Repair sees it now. A latency set on
+# the gate's clock pin would also reach the registers behind it, which the tree balances with the others, so
+# theirs is held at zero.
 proc clock_gates_early_latency {picoseconds} {
-  set pins {}
+  set gates {}
+  set sinks {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend pins [get_pins [$inst getName]/CLK]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
     }
+    set name [$inst getName]
+    lappend gates [get_pins $name/CLK]
+    set gated [get_nets -of_objects [get_pins $name/GCLK]]
+    lappend sinks {*}[get_pins -of_objects $gated -filter "direction == input"]
   }
-  if {[llength $pins] > 0} {
-    set_clock_latency -$picoseconds $pins
+  if {[llength $gates] > 0} {
+    set_clock_latency -$picoseconds $gates
+    set_clock_latency 0 $sinks
   }
-  puts "clock gates: [llength $pins] clocked $picoseconds ps early"
+  puts "clock gates: [llength $gates] clocked $picoseconds ps early, [llength $sinks] pins behind them on time"
 }
