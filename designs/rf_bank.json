@@ -16,7 +16,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/lancers_oc_model.sv",
-  "macros": [],
+  "macros": ["fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": "flow/rf_bank/config.mk", "sdc": ["constraints/rf_bank/func.sdc"]},
   "goal": {"figure": null, "claimed": null},

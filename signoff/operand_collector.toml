@@ -6,6 +6,19 @@ synth = "build/operand_collector/synth.v"
 odb = "build/operand_collector/final.odb"
 gds = "build/operand_collector/final.gds"
 
+# Models of the macros that the top's bench instantiates around this level
+[[macro]]
+name = "fakeram_256x64"
+model = ["views/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["views/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "droop_thermal_monitor"
+model = ["views/droop_thermal_monitor_model.sv"]
+
 # Modes
 [[mode]]
 name = "func"

@@ -10,6 +10,15 @@ gds = "build/rf_bank/final.gds"
 name = "fakeram_256x64"
 model = ["views/fakeram_256x64.v"]
 
+# Models of the macros that the top's bench instantiates around this level
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["views/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "droop_thermal_monitor"
+model = ["views/droop_thermal_monitor_model.sv"]
+
 # Modes
 [[mode]]
 name = "func"
