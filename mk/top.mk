@@ -24,6 +24,7 @@ lancers_oc_SYNTH_INPUTS := $(wildcard rtl/common/*.sv rtl/top/*.sv) constraints/
 lancers_oc_FLOORPLAN_INPUTS := flow/lancers_oc/floorplan.mk flow/lancers_oc/outline.py flow/lancers_oc/macros.tcl \
   flow/lancers_oc/pdn.tcl flow/common/floorplan_scan.tcl flow/common/scan.tcl
 lancers_oc_PLACE_INPUTS := flow/lancers_oc/place.mk flow/lancers_oc/pins.tcl flow/lancers_oc/scan.tcl \
+  flow/lancers_oc/legalize.tcl flow/lancers_oc/off_macros.tcl \
   flow/common/place.mk flow/common/pins.tcl flow/common/scan.tcl flow/common/repair_setup.tcl \
   flow/common/clock_gates.tcl
 
@@ -40,13 +41,14 @@ $(lancers_oc_RESULTS)/3_place.odb: $(lancers_oc_RESULTS)/2_floorplan.odb $(lance
 	$(call top_orfs,place)
 
 # Repair setup once more on the legal placement
-$(lancers_oc_RESULTS)/3_6_place_repair_timing.odb: $(lancers_oc_RESULTS)/3_place.odb
-	$(call top_orfs,place_repair_timing)
+$(lancers_oc_RESULTS)/3_6_place_repair_timing.odb: $(lancers_oc_RESULTS)/3_place.odb flow/lancers_oc/repair.tcl \
+  flow/lancers_oc/off_macros.tcl
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing)
 
 build/lancers_oc/placed.odb: $(lancers_oc_RESULTS)/3_6_place_repair_timing.odb flow/common/report.tcl
 	cp $< $@
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=report_place \
-	  REPORT_ODB=3_6_place_repair_timing.odb REPORT_SDC=3_place.sdc REPORT_STAGE=place \
+	  REPORT_ODB=3_6_place_repair_timing.odb REPORT_SDC=3_6_place_repair_timing.sdc REPORT_STAGE=place \
 	  REPORT_SUMMARY=$(CURDIR)/build/lancers_oc/place_summary.txt REPORT_ROW=$(CURDIR)/build/lancers_oc/place_row.csv)
 
 synth-lancers_oc: $(lancers_oc_RESULTS)/1_synth.odb
@@ -56,3 +58,18 @@ place-lancers_oc: build/lancers_oc/placed.odb
 # Judge the constraints and taps on the placed top
 early-lancers_oc: build/lancers_oc/placed.odb
 	signoff run signoff/lancers_oc.toml --early build/lancers_oc/placed.odb --out build/signoff_early_top
+
+# Abstracts and timing views of the placed partitions, one session a corner
+TOP_ABSTRACT_DIR := build/lancers_oc/abstract
+.PHONY: abstract-lancers_oc
+abstract-lancers_oc:
+	@mkdir -p $(TOP_ABSTRACT_DIR)
+	for level in rf_bank operand_collector; do \
+	  for corner in typical slow fast; do \
+	    ABSTRACT_LEVEL=$$level ABSTRACT_ODB=build/$$level/placed.odb ABSTRACT_CORNER=$$corner \
+	    ABSTRACT_DIR=$(TOP_ABSTRACT_DIR) FLOW_HOME=$(FLOW_HOME) taskset -c $(TOP_CPUS) \
+	    openroad -no_init -no_splash -exit -threads 1 flow/lancers_oc/abstract.tcl \
+	      > $(TOP_ABSTRACT_DIR)/$${level}_$$corner.log 2>&1 || exit 1; \
+	    grep "abstract: wrote" $(TOP_ABSTRACT_DIR)/$${level}_$$corner.log; \
+	  done; \
+	done

@@ -78,12 +78,25 @@ for {set bit 0} {$bit < 73} {incr bit} {
 set test_inputs [get_ports [concat test_mode scan_en $core_scan_in]]
 set_input_delay {*}$core -max 350 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
+# Where the flow leaves the test controls free, they switch only under the tester's 10 ns clock. Give their
+# paths 11 core cycles for setup, as in the shift mode, and keep the hold check on the launching edge.
+if {[info exists ::env(FLOW_TEST_CONTROLS_FREE)]} {
+  set_multicycle_path -setup 11 -from [get_ports {test_mode scan_en}]
+  set_multicycle_path -hold 10 -from [get_ports {test_mode scan_en}]
+}
 set_input_delay {*}$fabric -max 350 [get_ports {scan_in[73]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[73]}]
 set_output_delay {*}$core -max 410 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_output_delay {*}$fabric -max 410 [get_ports {scan_out[73]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[73]}]
+# Only the tester drives the scan inputs and samples the scan outputs, on its 10 ns clock, and the partitions'
+# chains pass through the band between the west edge and their scan pins, whose views know no scan enable.
+# Give those paths 11 core cycles for setup, as in the shift mode, and keep the hold check on the launching edge.
+set_multicycle_path -setup 11 -from [get_ports {scan_in[*]}]
+set_multicycle_path -hold 10 -from [get_ports {scan_in[*]}]
+set_multicycle_path -setup 11 -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold 10 -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets
 # rst_n and hresetn are asserted at any time and released through the reset synchronizers. Bound their wires

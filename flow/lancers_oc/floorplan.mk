@@ -18,8 +18,10 @@ export POST_FLOORPLAN_TCL = $(COMMON_DIR)/floorplan_scan.tcl
 # Macros
 # A row halo of 3 um clears the 5 um pin channel west of each staging SRAM and the channels between banks.
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
-export MACRO_ROWS_HALO_X = 3.0
-export MACRO_ROWS_HALO_Y = 2.0
+export TOP_ROWS_HALO_X = 3.0
+export TOP_ROWS_HALO_Y = 2.0
+export MACRO_ROWS_HALO_X = $(TOP_ROWS_HALO_X)
+export MACRO_ROWS_HALO_Y = $(TOP_ROWS_HALO_Y)
 
 # Power grid
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl

@@ -63,7 +63,6 @@ lassign [master_size [lindex $staging 0]] staging_width staging_height
 # Place the banks in the corners
 # Each bank keeps its SRAM row on the die's outer edge and its pins on the band.
 set band_bottom [expr {$bank_height + $channel}]
-set band_top [expr {$band_bottom + $collector_height}]
 set corners [dict create \
   u_bank0 [list 0.0 [expr {$die_height - $bank_height}] R0] \
   u_bank1 [list [expr {$die_width - $bank_width}] [expr {$die_height - $bank_height}] MY] \
@@ -91,20 +90,18 @@ set collector_x [expr {$monitor_x + $monitor_width + $halo + $channel}]
 place_fixed $collector $collector_x $band_bottom R0
 
 # Place the staging SRAMs along the band's north edge
-# Their pins face west, so each keeps a cell-free pin channel on that side.
+# Their pins face west, so each keeps a pin channel on that side, which the row halos of its two neighbours
+# leave without cells. The row reaches up into the channel under bank 0 until its row halo meets the bank's,
+# and leaves the band below it to the logic. Halos that overlapped there left rows under bank 0 once the tap
+# cells were placed.
 set pin_channel 5.0
 set staging_pitch [expr {$staging_width + $pin_channel}]
 set staging_x [expr {$monitor_x - 4.0 - 2.0 - [llength $staging] * $staging_pitch + $pin_channel}]
-set staging_y [expr {$band_top - $staging_height}]
+set staging_top [expr {$die_height - $bank_height - 2.0 * $::env(TOP_ROWS_HALO_Y)}]
+set staging_y [expr {$staging_top - $staging_height}]
 set index 0
 foreach sram $staging {
-  set x [expr {$staging_x + $index * $staging_pitch}]
-  place_fixed $sram $x $staging_y R0
-  set left [expr {int(($x - $pin_channel) * $micron)}]
-  set right [expr {int($x * $micron)}]
-  set bottom [expr {int($staging_y * $micron)}]
-  set top [expr {int($band_top * $micron)}]
-  odb::dbBlockage_create $block $left $bottom $right $top
+  place_fixed $sram [expr {$staging_x + $index * $staging_pitch}] $staging_y R0
   incr index
 }
 

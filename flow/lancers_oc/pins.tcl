@@ -23,7 +23,7 @@ proc instances_of {master_name} {
 # west of the first SRAM, where the input register's control logic sits.
 set columns {}
 foreach sram [instances_of fakeregfile_64x64] {
-  if {![regexp {g_sram\[([0-9]+)\]} [$sram getName] -> pair]} {
+  if {![regexp {g_sram\\?\[([0-9]+)\\?\]} [$sram getName] -> pair]} {
     utl::error FLW 911 "pins: cannot tell the lane pair of [$sram getName]"
   }
   lappend columns [list $pair [microns [[$sram getBBox] xMin]] [microns [[$sram getBBox] xMax]]]

@@ -11,5 +11,11 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan.tcl
 export SCAN_CHAIN_LIMIT = 400
 
+# Legalization
+export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/legalize.tcl
+
 # Density
-export PLACE_DENSITY = 0.55
+# The band west of the monitor holds nearly all of the top's cells. With fine bins the placer diverged there at
+# an overflow of about 0.3 (both at a density of 0.55 and with smaller steps), so it runs on a 128 x 128 grid.
+export PLACE_DENSITY = 0.65
+export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 128

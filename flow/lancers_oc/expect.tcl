@@ -1,0 +1,63 @@
+# Top floorplan and scan targets
+
+# Utilization
+# The top has no utilization target of its own. The band's cells stay far below the partitions' 53%.
+set target(utilization) 30.0
+set target(tolerance) 30.0
+
+# Macros: master, count, orientation; the partitions' orientations differ by corner, as below
+set target(macros) {
+  rf_bank 4 {R0 MY MX R180}
+  operand_collector 1 R0
+  fakeregfile_64x64 8 R0
+  droop_thermal_monitor 1 R0
+}
+set target(macro_edge_gap) 0.1
+set target(pin_channel) 5.0
+set target(halo) 2.0
+
+# Instances by name: orientation and the die corner or edges that they touch
+set target(instances) {
+  u_bank0 R0 {left top}
+  u_bank1 MY {right top}
+  u_bank2 MX {left bottom}
+  u_bank3 R180 {right bottom}
+  u_collector R0 {}
+}
+
+# Monitor: lower-left corner at a share of the die, its cell-free halo and its M1 to M5 keep-out
+set target(monitor) u_monitor
+set target(monitor_corner) {0.35 0.45}
+set target(monitor_corner_tolerance) 0.2
+set target(monitor_halo) 4.0
+set target(monitor_keepout_layers) {M1 M2 M3 M4 M5}
+set target(monitor_pin_layer) M4
+
+# Channels between the partitions and between them and the band
+set target(channel_min) 5.8
+set target(channel_max) 12.0
+
+# Pins by bus and edge
+set target(pins) {
+  {lr_* * * top M7}
+  {dsp_* * * bottom M7}
+  {alarm * * right {M4 M6}}
+  {ld_* * * left {M4 M6}}
+  {op_* * * left {M4 M6}}
+  {sb_* * * left {M4 M6}}
+  {h* * * left {M4 M6}}
+  {clk * * left {M4 M6}}
+  {rst_n * * left {M4 M6}}
+  {test_mode * * left {M4 M6}}
+  {scan_* * * left {M4 M6}}
+}
+
+# Routing and supply layers
+set target(max_layer) M7
+set target(supply_layer) M9
+
+# Scan chains of the top's own flops on scan bits 64 to 73, bit 73 for the hclk flops
+set target(scan_chains) 10
+set target(scan_first_bit) 64
+set target(scan_fabric_bit) 73
+set target(scan_limit) 400
