@@ -9,8 +9,10 @@ const
   FAULT_NO_CREDIT: 4;
   FAULT_KEEP_READY: 5;
 
-  -- Cycles from the last lane of a load at the ports to the cycle before its release
-  -- The model's worst case is 13: two loads share a bank, every write is partial and refused once.
+  -- Bound on the cycles from the last lane of a load at the ports to the cycle before its release
+  -- A load is released at most RELEASE_LIMIT + 1 cycles after its last lane. The worst case is reached
+  -- when two loads share a bank and their writes are partial and refused once: 15 cycles with two queue
+  -- entries per bank, 21 with one.
   RELEASE_LIMIT: 14;
 
   -- Write queue entries per bank, and so credits per bank
