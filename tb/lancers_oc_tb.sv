@@ -82,6 +82,7 @@ module lancers_oc_tb;
   reference model;
   random_source random;
   string test = "workload";
+  int unsigned seed = 1;
   longint cycle = 0;
   int errors = 0;
   int error_limit = 20;
@@ -1170,6 +1171,65 @@ module lancers_oc_tb;
     drain();
   endtask
 
+  // Inject one error into each of up to 24 rows of a bank, merge a partial write beside it, then read the rows
+  // The partial write writes the other lane of the pair, so the merge uses the corrected kept lane and its check share,
+  // and poisons the pair when the error is double.
+  task automatic ecc_batch(int bank, int pair, int bit0 [$], int bit1 [$], int first, int batch);
+    bit [3:0] warp_base = 4'(8 * (batch % 2));
+    int quad_base = random.below(6);
+    int half = batch % 2;
+    bit [31:0] full = half ? 32'hFFFF_0000 : 32'h0000_FFFF;
+    int count = bit0.size() - first < 24 ? bit0.size() - first : 24;
+
+    for (int i = 0; i < count; i++) begin
+      bit [2:0] tag;
+      bit [3:0] warp = warp_base + 4'(i / 3);
+      bit [4:0] base = 5'(4 * (quad_base + i % 3));
+      int position = bit0[first + i];
+      int lane = 16 * half + 2 * pair + (position < 32 ? 1 : 0);
+
+      // Arm, write the row whole, and wait for the release that follows the injection
+      expect_write(INJECT_ADDRESS, injection(bank, pair, position, bit1[first + i] < 0 ? 0 : bit1[first + i],
+                                             bit1[first + i] >= 0));
+      request_load(warp, base, full, 1, tag);
+      for (int wait_cycles = 0; wait_cycles < 300 && (load_requests.size() || ld_valid || model.loads[tag] != null); wait_cycles++)
+        @(negedge clk);
+
+      // Write the other lane of the pair while the next injection is armed
+      request_load(warp, base, 32'h1 << lane, 1, tag);
+    end
+    drain();
+
+    // Read every row once
+    for (int group = 0; group < (count + 2) / 3; group++) begin
+      bit [3:0] warp = warp_base + 4'(group);
+      bit [4:0] source [3];
+      for (int j = 0; j < 3; j++) source[j] = 5'(4 * (quad_base + j) + (bank + 16 - int'(warp)) % 4);
+      request_instruction(warp, source[0], source[1], source[2], 3'b111);
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // Sweep single errors over every code bit of every lane pair of a bank, and doubles of a data and a check bit
+  task automatic ecc_sweep(int bank);
+    int batch = 0;
+    $display("[%s] sweeping errors over every code bit of bank %0d", test, bank);
+    for (int pair = 0; pair < 8; pair++) begin
+      int bit0 [$];
+      int bit1 [$];
+      for (int position = 0; position < 72; position++) begin
+        bit0.push_back(position);
+        bit1.push_back(-1);
+      end
+      for (int check = 0; check < 8; check++) begin
+        bit0.push_back(random.below(64));
+        bit1.push_back(64 + check);
+      end
+      for (int first = 0; first < bit0.size(); first += 24) ecc_batch(bank, pair, bit0, bit1, first, batch++);
+    end
+  endtask
+
   task automatic ecc_test();
     int bank = random.below(4);
     int pair = random.below(8);
@@ -1264,6 +1324,10 @@ module lancers_oc_tb;
     check_counters();
     expect_write(COUNT_ADDRESS + 12'(4 * ((bank + 1) % 4)), '0);
     check_counters();
+
+    // Every code bit of two banks, the others in the run with the other seed parity
+    ecc_sweep(seed % 2);
+    ecc_sweep(seed % 2 + 2);
 
     // Random traffic over the errors left in place
     expect_write(INJECT_ADDRESS, '0);
@@ -1688,7 +1752,6 @@ module lancers_oc_tb;
 
   // Run one test
   initial begin
-    int unsigned seed = 1;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
@@ -1714,7 +1777,7 @@ module lancers_oc_tb;
 
   // Stop a run that hangs
   initial begin
-    #(60000.0);
+    #(150000.0);
     fail("watchdog expired");
     finish();
   end
