@@ -1587,6 +1587,34 @@ module lancers_oc_tb;
       drain();
     end
 
+    // Reads that keep one bank busy beside a load, whose writes must still reach the bank within the write age
+    for (int round = 0; round < 3; round++) begin
+      bit [3:0] age = round == 0 ? 4'd8 : round == 1 ? 4'd15 : 4'd1;
+      bit [3:0] warp = 4'(random.below(16));
+      int quad = random.below(5);
+      int offset = random.below(4);
+      int bound;
+      expect_write(CONTROL_ADDRESS, 32'(age));
+      repeat (90) request_instruction(warp, 5'(4 * quad + offset), 5'(4 * quad + 4 + offset), 5'(4 * quad + 8 + offset), 3'b111);
+      cycles(40);
+      request_load(4'(warp + random.below(2)), 5'(4 * (quad + 3 + random.below(8 - quad - 3))), '1, 1, tag);
+      for (int i = 0; i < 300 && (load_requests.size() || ld_valid || model.loads[tag] != null); i++) @(negedge clk);
+
+      // Allow each of the bank's two half-rows its write age and a few cycles for the hold
+      bound = 12 + 2 * (age + 4);
+      if (model.loads[tag] != null) begin
+        fail($sformatf("load not released 300 cycles after its allocation while reads keep a bank busy, write age %0d", age));
+      end else begin
+        $display("[%s] write age %0d: release %0d cycles after the last beat, %0d instructions still waiting", test, age,
+                 last_release_latency, instruction_requests.size());
+        if (last_release_latency > bound)
+          fail($sformatf("release %0d cycles after the last beat while reads keep a bank busy, over %0d for write age %0d",
+                         last_release_latency, bound, age));
+      end
+      drain();
+    end
+    expect_write(CONTROL_ADDRESS, CONTROL_RESET);
+
     // Two loads in different banks whose last half-rows complete close together
     for (int gap = 0; gap < 5; gap++) begin
       bit [3:0] warp = 4'(random.below(16));
