@@ -53,7 +53,10 @@ which enter from the side edges, still cross the block.
      - 50.5%
 
 Fewer repair buffers were needed, so utilization after placement fell to 50.5%, within 2 points of the 52%
-target. ``runs/operand_collector-congestion.png`` is the router's map of operand_collector-3.
+target. With the clock gates timed correctly (``runs/partitions-clock-gates.rst``), operand_collector-5 read
+-4 ps on the global routes before repair and +2 ps after it, on ``scan_en`` into a slot's clock gate, which
+the functional mode holds at 0. ``runs/operand_collector-congestion.png`` is the router's map of
+operand_collector-5 after repair.
 
 At the top, each of banks 0 and 1 now meets the collector in eight groups of 64 bits spread over its north
 edge, interleaved with the other bank's. A bank 1 placed MY reverses its own pin order, so its groups must cross

@@ -46,9 +46,30 @@ about 48 um.
      - 0
      - -15 ps
      - -43 ps
+   * - rf_bank-8, before repair
+     - 191.05 x 94.77
+     - 4.2 um
+     - 0
+     - -71 ps
+     - -731 ps
+   * - rf_bank-8, after repair
+     - 191.05 x 94.77
+     - 4.2 um
+     - 0
+     - +7 ps
+     - 0
 
-``runs/rf_bank-congestion.png`` is the router's congestion map of rf_bank-6. The channels are the busiest
-places left, at their lower ends.
+On rf_bank-8 (the bank RTL of commit 780b81e) the global routes of ``rd_valid`` to the address pins of
+SRAMs 0 to 2, the far west end of the row, came out 71 ps late, against +10 ps on the placement's estimate:
+
+::
+
+   -71.0  rd_valid -> g_data_sram[2].u_sram.u_ram/addr_in[2]
+   -65.5  rd_valid -> g_data_sram[1].u_sram.u_ram/addr_in[2]
+
+The global-route step now repairs on the routed parasitics and routes the changes again, as the routing stage
+will, and the same paths then pass with 7 ps to spare. ``runs/rf_bank-congestion.png`` is the router's map of
+rf_bank-8 after repair. The channels are the busiest places left, at their lower ends.
 
 The widening makes each bank 11 um wider than the plan's 180 um, so the die grows by 22 um in width. The top's
 outline is computed from the banks' abstracts. Detailed routing was not run, so the channels' fit is judged on

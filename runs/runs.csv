@@ -14,3 +14,10 @@ operand_collector-2,operand_collector,place,0.001,0.000,-0.031,,,4065.4,23363,51
 operand_collector-2,operand_collector,groute,-0.162,-29.661,,704,,4065.4,23363,51.43,0.5,overflow M2 244 M4 350 M6 110; banks 0 and 1 in halves of the north edge
 operand_collector-3,operand_collector,place,0.010,0.000,-0.032,,,3993.3,22836,50.52,0.0,north and south pins in eight lane-pair columns
 operand_collector-3,operand_collector,groute,0.014,0.000,,0,,3993.3,22836,50.52,0.0,no overflow; runs/operand_collector-congestion.png
+rf_bank-7,rf_bank,place,0.004,0.000,-0.045,,,9121.9,16349,52.15,0.0,bank RTL 780b81e; gated registers still timed 60 ps early
+rf_bank-7,rf_bank,groute,-0.071,-0.793,,0,,9121.9,16349,52.15,0.0,no overflow; rd_valid to the western SRAMs' addresses
+rf_bank-8,rf_bank,place,0.010,0.000,-0.000,,,9121.9,16349,52.15,0.0,gated registers on time before the tree
+rf_bank-8,rf_bank,groute,0.007,0.000,,0,,9121.9,16349,52.15,0.0,-71 ps before repair on the global routes; runs/rf_bank-congestion.png
+operand_collector-4,operand_collector,groute,-0.020,-1.002,,0,,3993.3,22836,50.52,0.0,gated registers still timed 60 ps early
+operand_collector-5,operand_collector,place,0.016,0.000,-0.000,,,3993.3,22836,50.52,0.0,gated registers on time before the tree
+operand_collector-5,operand_collector,groute,0.002,0.000,,0,,3993.3,22836,50.52,0.0,-4 ps before repair on the global routes; runs/operand_collector-congestion.png
