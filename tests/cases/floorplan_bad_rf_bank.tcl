@@ -31,31 +31,28 @@ $buffer setLocation [expr {[$sram_box xMin] - 2 * $units}] [expr {[$sram_box yMi
 $buffer setPlacementStatus PLACED
 puts "bad: a buffer in the pin channel of [$first getName]"
 
-# Cut scan chain 5 after its first flop
-set net [[$block findBTerm {scan_in[5]}] getNet]
-foreach iterm [$net getITerms] {
-  if {[$iterm isInputSignal]} {
-    set inst [$iterm getInst]
-    foreach pin [$inst getITerms] {
-      if {[[$pin getMTerm] getName] eq "Y"} {
-        set net [$pin getNet]
+# Cut scan chain 5 at its first flop, behind the port's buffers
+proc first_scan_input {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set found [first_scan_input [$output getNet]]
+        if {$found ne ""} {
+          return $found
+        }
       }
     }
   }
+  return ""
 }
-foreach iterm [$net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    set flop [$iterm getInst]
-    set next [[$flop findITerm QN] getNet]
-    foreach load [$next getITerms] {
-      if {[[$load getMTerm] getName] eq "SI"} {
-        $load disconnect
-        puts "bad: chain 5 cut after [$flop getName]"
-        break
-      }
-    }
-    break
-  }
-}
+set scan_input [first_scan_input [[$block findBTerm {scan_in[5]}] getNet]]
+$scan_input disconnect
+puts "bad: chain 5 cut at [[$scan_input getInst] getName]"
 
 write_db $::env(BAD_ODB)
