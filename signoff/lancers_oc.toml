@@ -22,6 +22,13 @@ sdc = ["constraints/lancers_oc/shift.sdc"]
 name = "capture"
 sdc = ["constraints/lancers_oc/capture.sdc"]
 
+# Scan ports in the functional mode, idle there, with the west edge's budgets
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.410]
+
 # Crossings between clk and hclk
 [[crossing]]
 scheme = "synchroniser"

@@ -12,6 +12,9 @@ set_timing_derate -late 1.05
 # The staging SRAM has only a typical Liberty view, so its delays take 10% either way.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+# The monitor's views carry the same figures at every corner, so its arcs take 10% too.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */droop_thermal_monitor]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */droop_thermal_monitor]
 
 # Test controls
 # Hold test_mode and scan_en at their functional values. The implementation flow leaves them free
