@@ -179,7 +179,8 @@ is low while the core is in reset and until every bank has finished its initiali
 The scheduler must obey these rules. The block does not check them, except where an error bit is named.
 
 - It allocates only a tag that is free. A tag is free after reset, and again from the cycle after its release is
-  shown on ``sb_valid``. An allocation of a tag that is in use is ignored and sets ``ERROR_STATUS.TAG_IN_USE``.
+  shown on ``sb_valid``. An allocation of a tag that is in use, including one offered in the cycle that shows the
+  tag's release, is ignored and sets ``ERROR_STATUS.TAG_IN_USE``.
 - It allocates no load to a quad that a pending load will write (write after write). Two loads to one register with
   divergent lane masks are therefore never pending together.
 - It allocates no load whose quad holds a source register of an instruction that has not yet had both of its
@@ -194,7 +195,10 @@ Load return
 
 A beat is accepted in a cycle with ``lr_valid`` and ``lr_ready`` both high. ``lr_ready`` comes straight from a
 register. It is low while the core is in reset and high otherwise, so every beat offered outside reset is accepted.
-A beat may be offered from the cycle after its load's allocation was accepted.
+A beat may be offered from the cycle after its load's allocation was accepted, and no later than the cycle that
+shows the load's release on ``sb_valid``. A beat offered in the allocation's own cycle counts as a beat for a tag
+that is not allocated. A beat offered after the release cycle cannot be told apart from a beat of the tag's next
+load, so the memory system must not send one.
 
 A beat writes the lanes of ``lr_mask`` of half-row ``lr_half_row`` of load ``lr_tag`` into the staging buffer. Beats
 of one half-row may come in any order and in any number, and each may carry any subset of the half-row's expected

@@ -34,6 +34,9 @@ module completion_tracker (
 );
 
   logic [7:0]    tag_busy;
+  logic [7:0]    tag_closing;
+  logic [7:0]    tag_closed;
+  logic [7:0]    tag_held;
   logic [15:0]   tag_register_low;
   logic [31:0]   tag_remaining;
   logic [1023:0] arrived;
@@ -65,7 +68,7 @@ module completion_tracker (
 
   // Look up the beat's half-row
   assign beat_index = {beat_tag, beat_half_row};
-  assign beat_busy = tag_busy[beat_tag];
+  assign beat_busy = tag_held[beat_tag];
   assign beat_tag_mask = tag_mask[32 * beat_tag +: 32];
   assign beat_expected = beat_half_row[0] ? beat_tag_mask[31:16] : beat_tag_mask[15:0];
   assign beat_arrived = arrived[16 * beat_index +: 16];
@@ -73,7 +76,7 @@ module completion_tracker (
   assign beat_open = beat_valid & beat_busy & ~beat_complete;
 
   // Write the expected lanes that have not arrived
-  assign staging_write_enable = beat_valid & beat_busy;
+  assign staging_write_enable = beat_open;
   assign staging_write_address = beat_index;
   assign staging_write_lanes = beat_mask & beat_expected & ~beat_arrived;
 
@@ -90,7 +93,7 @@ module completion_tracker (
   assign beat_done = &(beat_arrived | beat_mask | ~beat_expected);
 
   // Accept an allocation of a free tag
-  assign allocation_accept = allocation_valid & ~tag_busy[allocation_tag];
+  assign allocation_accept = allocation_valid & ~tag_held[allocation_tag];
   assign allocation_select = allocation_accept ? 8'(1) << allocation_tag : 8'd0;
   assign allocation_remaining = {1'b0, |allocation_mask[31:16], 2'b00} + {1'b0, |allocation_mask[15:0], 2'b00};
 
@@ -145,6 +148,20 @@ module completion_tracker (
       tag_busy <= (tag_busy | allocation_select) & ~release_select;
     end
   end
+
+  // Hold a released tag through the cycle after sb_valid shows it. The ports reach the tracker a cycle late, so
+  // an allocation or beat offered in the release's own cycle still finds the tag in use.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tag_closing <= 8'd0;
+      tag_closed <= 8'd0;
+    end else begin
+      tag_closing <= release_select;
+      tag_closed <= tag_closing;
+    end
+  end
+
+  assign tag_held = tag_busy | tag_closing | tag_closed;
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 8; t++) begin
@@ -243,7 +260,7 @@ module completion_tracker (
       beat_unallocated <= beat_valid & ~beat_busy;
       lane_unexpected <= beat_open & |(beat_mask & ~beat_expected);
       lane_repeated <= beat_valid & beat_busy & (beat_complete | |(beat_mask & beat_expected & beat_arrived));
-      tag_in_use <= allocation_valid & tag_busy[allocation_tag];
+      tag_in_use <= allocation_valid & tag_held[allocation_tag];
     end
   end
 
