@@ -75,6 +75,7 @@ The halo is now 4.3 um.
      - 40 checks passed
 
 In rf_bank-6 the legal placement met timing without the second repair (legalization cost 10 ps), so the
-new step is untested on the bank's own miss. Runs on three and six threads differ by up to 20 ps. Hold is
--45 ps at the fast corner before the clock tree, mostly the SRAMs' 50 ps hold on their inputs, and is left to
-the clock-tree stage.
+new step is untested on the bank's own miss. Runs on three and six threads differ by up to 20 ps. The slacks
+above were taken with the gated registers clocked 60 ps early, which the clock-gate record
+(``runs/partitions-clock-gates.rst``) corrects: the -45 ps of hold came from that, and the current placement
+(rf_bank-8) has +10 ps of setup and no hold miss before the clock tree.
