@@ -52,7 +52,7 @@ module collector_unit (
 
   logic                 enable;
   logic [2:0]           active;
-  logic [3:0][2:0]      choice;
+  logic [2:0]           choice [4];
   logic [3:0]           grant;
   logic [2:0]           covered;
   logic [2:0]           granted;
@@ -69,7 +69,7 @@ module collector_unit (
   // Map each offered source to its bank
   always_comb begin
     for (int source = 0; source < 3; source++) begin
-      accept_bank_index[source] = accept_source[source][1:0] + accept_warp[1:0];
+      accept_bank_index[source] = 2'(accept_source[source]) + accept_warp[1:0];
       accept_bank[source] = 4'b0001 << accept_bank_index[source];
     end
   end
@@ -106,11 +106,11 @@ module collector_unit (
       choice[bank][2] = active[2] & service_bank[2][bank] & ~choice[bank][0] & ~choice[bank][1];
       request[bank] = |choice[bank];
       request_slot[bank] = choice[bank];
-      request_row[bank][7:4] = service_warp;
-      request_row[bank][3:1] = (service_source[0][4:2] & {3{choice[bank][0]}})
-                             | (service_source[1][4:2] & {3{choice[bank][1]}})
-                             | (service_source[2][4:2] & {3{choice[bank][2]}});
-      request_row[bank][0] = service_half;
+      request_row[bank] = {service_warp,
+                           (service_source[0][4:2] & {3{choice[bank][0]}})
+                           | (service_source[1][4:2] & {3{choice[bank][1]}})
+                           | (service_source[2][4:2] & {3{choice[bank][2]}}),
+                           service_half};
     end
   end
 
