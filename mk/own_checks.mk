@@ -2,8 +2,9 @@
 
 OWN_CPUS ?= 8-10
 OWN_THREADS ?= 3
-OWN_CHECKS := reset-x
+OWN_CHECKS := reset-x scan-shift
 
+.PHONY: own-scan-shift-rf_bank own-scan-shift-operand_collector own-scan-shift-lancers_oc
 .PHONY: own-checks own-checks-bad $(addprefix own-,$(OWN_CHECKS)) $(addsuffix -bad,$(addprefix own-,$(OWN_CHECKS)))
 
 # Run every check, then fail if any failed
@@ -28,3 +29,28 @@ own-reset-x-bad:
 	  bash scripts/own/reset_x.sh > build/own/reset_x_bad.log 2>&1; test $$? -ne 0
 	grep -m 3 "FAIL unknown at clk cycle" build/own/reset_x_bad.log
 	@echo "own-reset-x-bad: the check failed on tests/cases/own_reset_x as it must"
+
+# Scan shift through every chain of each level's netlist
+# The top is simulated with the partitions' netlists in place, so its chains through them are checked whole.
+own-scan-shift:
+	@status=0; \
+	for level in rf_bank operand_collector lancers_oc; do \
+	  $(MAKE) --no-print-directory own-scan-shift-$$level || status=1; \
+	done; \
+	test $$status -eq 0
+
+own-scan-shift-rf_bank own-scan-shift-operand_collector:
+	taskset -c $(OWN_CPUS) bash scripts/own/scan_shift.sh $(patsubst own-scan-shift-%,%,$@)
+
+own-scan-shift-lancers_oc: own-scan-shift-rf_bank own-scan-shift-operand_collector
+	taskset -c $(OWN_CPUS) bash scripts/own/scan_shift.sh lancers_oc
+
+own-scan-shift-bad:
+	mkdir -p build/own/scan_shift_bad
+	BAD_SOURCE=build/rf_bank/placed.odb BAD_ODB=build/own/scan_shift_bad/rf_bank.odb taskset -c $(OWN_CPUS) \
+	  openroad -no_init -no_splash -exit -threads 1 tests/cases/own_scan_shift_bad_rf_bank.tcl
+	OWN_ODB=build/own/scan_shift_bad/rf_bank.odb OWN_OUT=build/own/scan_shift_bad/rf_bank taskset -c $(OWN_CPUS) \
+	  bash scripts/own/scan_shift.sh rf_bank > build/own/scan_shift_bad.log 2>&1; test $$? -ne 0
+	grep -m 3 "scan-shift: FAIL chain 3 " build/own/scan_shift_bad.log
+	test $$(grep -c "scan-shift: FAIL chain" build/own/scan_shift_bad.log) -eq 1
+	@echo "own-scan-shift-bad: the check failed on chain 3 of the damaged bank alone, as it must"
