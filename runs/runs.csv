@@ -21,3 +21,9 @@ rf_bank-8,rf_bank,groute,0.007,0.000,,0,,9121.9,16349,52.15,0.0,-71 ps before re
 operand_collector-4,operand_collector,groute,-0.020,-1.002,,0,,3993.3,22836,50.52,0.0,gated registers still timed 60 ps early
 operand_collector-5,operand_collector,place,0.016,0.000,-0.000,,,3993.3,22836,50.52,0.0,gated registers on time before the tree
 operand_collector-5,operand_collector,groute,0.002,0.000,,0,,3993.3,22836,50.52,0.0,-4 ps before repair on the global routes; runs/operand_collector-congestion.png
+lancers_oc-1,lancers_oc,synth,,,,,,1969.5,14783,,20.4,top's own RTL; partitions monitor and staging SRAMs as blocks; 3295 flops
+lancers_oc-1,lancers_oc,place,,,,,,,,,,placeholder abstracts; 366.2 x 241.1 um; global placement diverged at overflow 0.33 with 512 x 512 bins
+lancers_oc-2,lancers_oc,place,-0.346,-198.305,-0.009,,,77218.5,19579,87.45,13.0,placeholder abstracts; 128 x 128 bins at 0.65; scan_en free at 350 ps into every scan enable
+lancers_oc-3,lancers_oc,place,-0.231,-7.698,-0.405,,,,18360,85.61,10.8,partitions' abstracts; 388.3 x 257.3 um; unbuffered clock net read as their clock tree
+lancers_oc-4,lancers_oc,place,0.015,0.000,-0.008,,,85380.8,17608,85.45,8.2,views without clock tree paths; scan ports on the tester's cycle in the flow
+lancers_oc-5,lancers_oc,place,0.014,0.000,-0.007,,,85393.2,17837,85.46,12.1,monitor derated by 10%; early sign-off PARTIAL with no failure
