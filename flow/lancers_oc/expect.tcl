@@ -1,9 +1,9 @@
 # Top floorplan and scan targets
 
-# Utilization
-# The top has no utilization target of its own. The band's cells stay far below the partitions' 53%.
-set target(utilization) 30.0
-set target(tolerance) 30.0
+# Utilization with the macros counted
+# The top has no target of its own. The macros are 97% of the placed area, so this holds the floorplan as placed.
+set target(utilization) 85.5
+set target(tolerance) 2.0
 
 # Macros: master, count, orientation; the partitions' orientations differ by corner, as below
 set target(macros) {
@@ -25,7 +25,7 @@ set target(instances) {
   u_collector R0 {}
 }
 
-# Monitor: lower-left corner at a share of the die, its cell-free halo and its M1 to M5 keep-out
+# Monitor: lower-left corner at a share of the die within 0.2 um, its cell-free halo and its M1 to M5 keep-out
 set target(monitor) u_monitor
 set target(monitor_corner) {0.35 0.45}
 set target(monitor_corner_tolerance) 0.2
