@@ -2,7 +2,12 @@
 
 OWN_CPUS ?= 8-10
 OWN_THREADS ?= 3
-OWN_CHECKS := reset-x scan-shift
+OWN_CHECKS := reset-x scan-shift slvt utilization
+
+# Run an OpenROAD script as a check: it passes with a zero exit, a PASS line and no FAIL line
+own_openroad = timeout 1800 taskset -c $(OWN_CPUS) openroad -no_init -no_splash -exit -threads 1 $(1) > $(2) 2>&1; \
+  status=$$?; grep -E '^own-' $(2); test $$status -eq 0 && grep -q -E '^own-[a-z-]+: PASS' $(2) && \
+  ! grep -q -E '^own-[a-z-]+: FAIL' $(2)
 
 .PHONY: own-scan-shift-rf_bank own-scan-shift-operand_collector own-scan-shift-lancers_oc
 .PHONY: own-checks own-checks-bad $(addprefix own-,$(OWN_CHECKS)) $(addsuffix -bad,$(addprefix own-,$(OWN_CHECKS)))
@@ -54,3 +59,34 @@ own-scan-shift-bad:
 	grep -m 3 "scan-shift: FAIL chain 3 " build/own/scan_shift_bad.log
 	test $$(grep -c "scan-shift: FAIL chain" build/own/scan_shift_bad.log) -eq 1
 	@echo "own-scan-shift-bad: the check failed on chain 3 of the damaged bank alone, as it must"
+
+# SLVT share of the cells at each level
+own-slvt:
+	@mkdir -p build/own/slvt
+	@status=0; \
+	for level in rf_bank operand_collector lancers_oc; do \
+	  export OWN_LEVEL=$$level; { $(call own_openroad,scripts/own/slvt.tcl,build/own/slvt/$$level.log); } || status=1; \
+	done; \
+	test $$status -eq 0
+
+own-slvt-bad:
+	mkdir -p build/own/slvt_bad
+	BAD_SOURCE=build/operand_collector/placed.odb BAD_ODB=build/own/slvt_bad/operand_collector.odb taskset -c $(OWN_CPUS) \
+	  openroad -no_init -no_splash -exit -threads 1 tests/cases/own_slvt_bad_operand_collector.tcl
+	! (export OWN_LEVEL=operand_collector OWN_ODB=build/own/slvt_bad/operand_collector.odb; \
+	  $(call own_openroad,scripts/own/slvt.tcl,build/own/slvt_bad/operand_collector.log))
+	grep -m 1 "own-slvt: FAIL operand_collector: SLVT is" build/own/slvt_bad/operand_collector.log
+	@echo "own-slvt-bad: the check failed on the collector swapped to SLVT, as it must"
+
+# Utilization of each partition's final database, measured by the floorplan check
+own-utilization:
+	taskset -c $(OWN_CPUS) bash scripts/own/utilization.sh
+
+own-utilization-bad:
+	mkdir -p build/own/utilization_bad
+	BAD_SOURCE=build/rf_bank/placed.odb BAD_ODB=build/own/utilization_bad/rf_bank.odb taskset -c $(OWN_CPUS) \
+	  openroad -no_init -no_splash -exit -threads 1 tests/cases/own_utilization_bad_rf_bank.tcl
+	OWN_OUT=build/own/utilization_bad OWN_STAGE=placed OWN_ODB_LEVEL=rf_bank=build/own/utilization_bad/rf_bank.odb \
+	  taskset -c $(OWN_CPUS) bash scripts/own/utilization.sh > build/own/utilization_bad.log 2>&1; test $$? -ne 0
+	grep -m 1 "own-utilization: FAIL rf_bank .* target 53.0%" build/own/utilization_bad.log
+	@echo "own-utilization-bad: the check failed on the crowded bank, as it must"
