@@ -2,7 +2,7 @@
 
 OWN_CPUS ?= 8-10
 OWN_THREADS ?= 3
-OWN_CHECKS := reset-x scan-shift slvt utilization
+OWN_CHECKS := reset-x scan-shift slvt utilization channels monitor
 
 # Run an OpenROAD script as a check: it passes with a zero exit, a PASS line and no FAIL line
 own_openroad = timeout 1800 taskset -c $(OWN_CPUS) openroad -no_init -no_splash -exit -threads 1 $(1) > $(2) 2>&1; \
@@ -90,3 +90,33 @@ own-utilization-bad:
 	  taskset -c $(OWN_CPUS) bash scripts/own/utilization.sh > build/own/utilization_bad.log 2>&1; test $$? -ne 0
 	grep -m 1 "own-utilization: FAIL rf_bank .* target 53.0%" build/own/utilization_bad.log
 	@echo "own-utilization-bad: the check failed on the crowded bank, as it must"
+
+# Channel widths between the top's partitions
+own-channels:
+	@mkdir -p build/own/channels
+	@$(call own_openroad,scripts/own/channels.tcl,build/own/channels/lancers_oc.log)
+
+own-channels-bad:
+	mkdir -p build/own/channels_bad
+	BAD_SOURCE=build/lancers_oc/placed.odb BAD_ODB=build/own/channels_bad/lancers_oc.odb taskset -c $(OWN_CPUS) \
+	  openroad -no_init -no_splash -exit -threads 1 tests/cases/own_channels_bad_lancers_oc.tcl
+	! (export OWN_ODB=build/own/channels_bad/lancers_oc.odb; \
+	  $(call own_openroad,scripts/own/channels.tcl,build/own/channels_bad/lancers_oc.log))
+	grep -m 1 "own-channels: FAIL horizontal channel u_bank2 to u_collector" build/own/channels_bad/lancers_oc.log
+	@echo "own-channels-bad: the check failed on the moved collector, as it must"
+
+# Monitor keep-out on the top's database and the drop at its supply pins in the sign-off voltage reports
+own-monitor:
+	@mkdir -p build/own/monitor
+	@$(call own_openroad,scripts/own/monitor.tcl,build/own/monitor/lancers_oc.log)
+
+own-monitor-bad:
+	mkdir -p build/own/monitor_bad
+	BAD_SOURCE=build/lancers_oc/placed.odb BAD_ODB=build/own/monitor_bad/lancers_oc.odb taskset -c $(OWN_CPUS) \
+	  openroad -no_init -no_splash -exit -threads 1 tests/cases/own_monitor_bad_lancers_oc.tcl
+	! (export OWN_ODB=build/own/monitor_bad/lancers_oc.odb OWN_IR_DIR=tests/cases/own_monitor_ir; \
+	  $(call own_openroad,scripts/own/monitor.tcl,build/own/monitor_bad/lancers_oc.log))
+	grep -q "own-monitor: FAIL 1 cells in the monitor" build/own/monitor_bad/lancers_oc.log
+	grep -q "own-monitor: FAIL 1 routed signal nets, 1 with wires" build/own/monitor_bad/lancers_oc.log
+	grep -q "own-monitor: FAIL VDD: drop 2.900%" build/own/monitor_bad/lancers_oc.log
+	@echo "own-monitor-bad: the check found the cell, the wire and the drop, as it must"
