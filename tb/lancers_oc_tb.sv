@@ -1211,7 +1211,9 @@ module lancers_oc_tb;
     check_counters();
   endtask
 
-  // Sweep single errors over every code bit of every lane pair of a bank, and doubles of a data and a check bit
+  // Sweep single errors over every code bit of every lane pair of a bank, with doubles of every two check bits and of
+  // data and check bits
+  // The doubles of two check bits give every syndrome of weight two whatever the code's columns are.
   task automatic ecc_sweep(int bank);
     int batch = 0;
     $display("[%s] sweeping errors over every code bit of bank %0d", test, bank);
@@ -1222,12 +1224,43 @@ module lancers_oc_tb;
         bit0.push_back(position);
         bit1.push_back(-1);
       end
-      for (int check = 0; check < 8; check++) begin
+      for (int first = 64; first < 72; first++)
+        for (int second = first + 1; second < 72; second++) begin
+          bit0.push_back(first);
+          bit1.push_back(second);
+        end
+      for (int i = 0; i < 24; i++) begin
         bit0.push_back(random.below(64));
-        bit1.push_back(64 + check);
+        bit1.push_back(64 + i % 8);
       end
       for (int first = 0; first < bit0.size(); first += 24) ecc_batch(bank, pair, bit0, bit1, first, batch++);
     end
+  endtask
+
+  // Saturate a single-error counter and two double-error counters through reads of rows that keep their errors
+  // Each instruction reads two error rows in each of three banks, so each counter passes all ones after 32768.
+  task automatic saturate_counters();
+    bit [3:0] warp = 4'(random.below(16));
+    int bank = random.below(4);
+    int quad = random.below(6);
+    bit [4:0] source [3];
+    $display("[%s] saturating the single-error counter of bank %0d and the double-error counters of the two next", test, bank);
+    for (int s = 0; s < 3; s++) begin
+      int target = (bank + s) % 4;
+      source[s] = 5'(4 * (quad + s) + (target + 16 - int'(warp)) % 4);
+      for (int half = 0; half < 2; half++) begin
+        int bit0 = random.below(72);
+        expect_write(INJECT_ADDRESS, injection(target, random.below(8), bit0, (bit0 + 1 + random.below(71)) % 72, s > 0));
+        load_and_wait(warp, 5'(4 * (quad + s)), half ? 32'hFFFF_0000 : 32'h0000_FFFF);
+      end
+    end
+    clear_counters();
+    repeat (33000) request_instruction(warp, source[0], source[1], source[2], 3'b111);
+    drain(100000);
+    check_counters();
+    if (model.single_count[bank] != '1 || model.double_count[(bank + 1) % 4] != '1 || model.double_count[(bank + 2) % 4] != '1)
+      fail("bench did not saturate the error counters");
+    clear_counters();
   endtask
 
   task automatic ecc_test();
@@ -1328,6 +1361,7 @@ module lancers_oc_tb;
     // Every code bit of two banks, the others in the run with the other seed parity
     ecc_sweep(seed % 2);
     ecc_sweep(seed % 2 + 2);
+    if (seed % 2 == 0) saturate_counters();
 
     // Random traffic over the errors left in place
     expect_write(INJECT_ADDRESS, '0);
@@ -1805,7 +1839,7 @@ module lancers_oc_tb;
 
   // Stop a run that hangs
   initial begin
-    #(150000.0);
+    #(300000.0);
     fail("watchdog expired");
     finish();
   end
