@@ -1707,9 +1707,9 @@ module lancers_oc_tb;
       start_traffic();
     end
 
-    // Core reset in each cycle of a core-domain read
+    // Core reset in each cycle of a core-domain read, and up to four cycles before its address phase
     measure_crossing(length);
-    for (int start = 0; start <= length + 1; start++) begin
+    for (int start = -4; start <= length + 1; start++) begin
       bit [31:0] previous;
       bit [31:0] data;
       ahb_result_t result;
@@ -1717,15 +1717,25 @@ module lancers_oc_tb;
       previous = model.control;
       cycles(50);
       fork
-        ahb_transfer(0, CONTROL_ADDRESS, '0, 3'd2, data, result);
         begin
-          @(address_taken);
-          repeat (start) @(posedge hclk);
+          if (start < 0) repeat (-start - 1) @(posedge hclk);
+          ahb_transfer(0, CONTROL_ADDRESS, '0, 3'd2, data, result);
+        end
+        begin
+          if (start < 0) begin
+            @(posedge hclk);
+          end else begin
+            @(address_taken);
+            repeat (start) @(posedge hclk);
+          end
           core_reset(32.0);
         end
       join
 
-      if (result == AHB_ABORTED || result == AHB_OKAY && data != previous)
+      if (start < 0 && result != AHB_ERROR)
+        fail($sformatf("read whose address phase came %0d cycles after a core reset began answered %s", -start - 1,
+                       result_name(result)));
+      else if (result == AHB_ABORTED || result == AHB_OKAY && data != previous)
         fail($sformatf("read cut by a core reset answered %s with %h, expected ERROR or OKAY with %h", result_name(result),
                        data, previous));
       expect_read(CONTROL_ADDRESS, AHB_ERROR);
