@@ -2,7 +2,7 @@
 
 OWN_CPUS ?= 8-10
 OWN_THREADS ?= 3
-OWN_CHECKS := reset-x scan-shift slvt utilization channels monitor
+OWN_CHECKS := reset-x scan-shift slvt utilization channels monitor flat-timing
 
 # Run an OpenROAD script as a check: it passes with a zero exit, a PASS line and no FAIL line
 own_openroad = timeout 1800 taskset -c $(OWN_CPUS) openroad -no_init -no_splash -exit -threads 1 $(1) > $(2) 2>&1; \
@@ -10,6 +10,7 @@ own_openroad = timeout 1800 taskset -c $(OWN_CPUS) openroad -no_init -no_splash 
   ! grep -q -E '^own-[a-z-]+: FAIL' $(2)
 
 .PHONY: own-scan-shift-rf_bank own-scan-shift-operand_collector own-scan-shift-lancers_oc
+.PHONY: own-flat-timing-placed
 .PHONY: own-checks own-checks-bad $(addprefix own-,$(OWN_CHECKS)) $(addsuffix -bad,$(addprefix own-,$(OWN_CHECKS)))
 
 # Run every check, then fail if any failed
@@ -120,3 +121,22 @@ own-monitor-bad:
 	grep -q "own-monitor: FAIL 1 routed signal nets, 1 with wires" build/own/monitor_bad/lancers_oc.log
 	grep -q "own-monitor: FAIL VDD: drop 2.900%" build/own/monitor_bad/lancers_oc.log
 	@echo "own-monitor-bad: the check found the cell, the wire and the drop, as it must"
+
+# Flat timing of the top with its partitions' netlists, every mode at the slow and fast corners
+own-flat-timing:
+	taskset -c $(OWN_CPUS) bash scripts/own/flat_timing.sh
+
+# The same on the placed databases, with estimated wires and ideal clocks, to try the script before routing
+own-flat-timing-placed:
+	OWN_FLAT_STAGE=placed taskset -c $(OWN_CPUS) bash scripts/own/flat_timing.sh
+
+own-flat-timing-bad:
+	mkdir -p build/own/flat_timing_bad
+	BAD_SOURCE=build/operand_collector/placed.odb BAD_ODB=build/own/flat_timing_bad/operand_collector.odb \
+	  taskset -c $(OWN_CPUS) openroad -no_init -no_splash -exit -threads 1 tests/cases/own_flat_timing_bad_operand_collector.tcl
+	OWN_OUT=build/own/flat_timing_bad OWN_FLAT_STAGE=placed \
+	  OWN_ODB_LEVEL=operand_collector=build/own/flat_timing_bad/operand_collector.odb \
+	  taskset -c $(OWN_CPUS) bash scripts/own/flat_timing.sh > build/own/flat_timing_bad.log 2>&1; test $$? -ne 0
+	grep -m 1 "func slow: setup across u_bank0 -" build/own/flat_timing_bad.log
+	grep -q "func slow: FAIL negative setup slack" build/own/flat_timing_bad.log
+	@echo "own-flat-timing-bad: the check failed on the slow read command into bank 0, as it must"

@@ -140,7 +140,12 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-set liberty views/droop_thermal_monitor_[dict get {typical tt slow ss fast ff} $corner].lib
+set views {typical tt TT tt slow ss SS ss fast ff FF ff}
+if {![dict exists $views $corner]} {
+  puts "own-monitor: FAIL the power corner $corner has no monitor view"
+  exit 1
+}
+set liberty views/droop_thermal_monitor_[dict get $views $corner].lib
 set nominal ""
 if {[file exists $liberty]} {
   set channel [open $liberty]
