@@ -20,7 +20,8 @@ own-checks:
 	  if $(MAKE) --no-print-directory own-$$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$check"; fi; \
 	done; \
-	echo "own-checks: $$passed passed, $$failed failed$${missed:+ (}$${missed# }$${missed:+)}"; \
+	test -z "$$missed" || echo "own-checks: failed:$$missed"; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # Show that each check fails on its bad input
@@ -38,12 +39,8 @@ own-reset-x-bad:
 
 # Scan shift through every chain of each level's netlist
 # The top is simulated with the partitions' netlists in place, so its chains through them are checked whole.
-own-scan-shift:
-	@status=0; \
-	for level in rf_bank operand_collector lancers_oc; do \
-	  $(MAKE) --no-print-directory own-scan-shift-$$level || status=1; \
-	done; \
-	test $$status -eq 0
+# The top needs the partitions' chain tables, so it runs after both of them.
+own-scan-shift: own-scan-shift-lancers_oc
 
 own-scan-shift-rf_bank own-scan-shift-operand_collector:
 	taskset -c $(OWN_CPUS) bash scripts/own/scan_shift.sh $(patsubst own-scan-shift-%,%,$@)
