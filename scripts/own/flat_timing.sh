@@ -55,13 +55,11 @@ for level in $levels; do
     echo "own-flat-timing: $level from $odb, wires estimated from the placement"
     continue
   fi
-  if [ -f build/$level/final.v ]; then
-    netlists="$netlists build/$level/final.v"
-  else
-    OWN_LEVEL=$level OWN_ODB=$odb OWN_DIR=$out timeout 1200 openroad -no_init -no_splash -exit -threads 1 \
-      scripts/own/flat_inputs.tcl > "$out/$level.inputs.log" 2>&1 || fail "could not write the netlist of $level"
-    netlists="$netlists $out/$level.v"
-  fi
+  # Write the netlist from the database, without filler, decap and tap cells, so that its names are the ones
+  # that the parasitics were extracted with
+  OWN_LEVEL=$level OWN_ODB=$odb OWN_DIR=$out timeout 1200 openroad -no_init -no_splash -exit -threads 1 \
+    scripts/own/flat_inputs.tcl > "$out/$level.inputs.log" 2>&1 || fail "could not write the netlist of $level"
+  netlists="$netlists $out/$level.v"
   flow_spef=build/$level/results/asap7/$level/base/6_final.spef
   for corner in SS FF; do
     spef=build/signoff_$level/parasitics/$corner.spef
