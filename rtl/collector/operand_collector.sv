@@ -1,8 +1,6 @@
 // Operand collector partition
 
-module operand_collector #(
-  localparam int NUM_CU = 2
-) (
+module operand_collector (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  test_mode,
@@ -17,9 +15,9 @@ module operand_collector #(
   input  logic [4:0]            req_source2,
   input  logic [2:0]            req_use,
   input  logic [5:0]            req_id,
-  output logic [NUM_CU-1:0]     read_valid,
-  output logic [6*NUM_CU-1:0]   read_id,
-  output logic [NUM_CU-1:0]     read_half,
+  output logic [1:0]            read_valid,
+  output logic [11:0]           read_id,
+  output logic [1:0]            read_half,
   output logic [3:0]            rd_valid,
   output logic [31:0]           rd_row,
   input  logic [2047:0]         rd_data,
@@ -29,6 +27,9 @@ module operand_collector #(
   output logic                  dsp_half,
   output logic [1535:0]         dsp_data
 );
+
+  // Two collector units, the planned size
+  localparam int NUM_CU = 2;
 
   logic                             phase;
   logic [NUM_CU-1:0]                room;
