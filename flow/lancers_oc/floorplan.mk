@@ -25,3 +25,4 @@ export MACRO_ROWS_HALO_Y = $(TOP_ROWS_HALO_Y)
 
 # Power grid
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/pdn_pins.tcl

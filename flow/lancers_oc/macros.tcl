@@ -139,7 +139,9 @@ foreach row [$block getRows] {
 
 # Keep signal wires on M1 to M5 off the halo
 # The pins' own wires enter on M4 through a corridor on the west side, as high
-# as the pin column.
+# as the pin column and 0.3 um more at each end. With 0.1 um the router found no
+# access to the topmost pin (DRT-0073), whose wire would run beside the wide
+# obstruction.
 set pin_low 1e9
 set pin_high -1e9
 foreach term [$monitor getITerms] {
@@ -148,8 +150,8 @@ foreach term [$monitor getITerms] {
   set pin_low [expr {min($pin_low, [$box yMin])}]
   set pin_high [expr {max($pin_high, [$box yMax])}]
 }
-set corridor_low [expr {$pin_low - int(0.1 * $micron)}]
-set corridor_high [expr {$pin_high + int(0.1 * $micron)}]
+set corridor_low [expr {$pin_low - int(0.3 * $micron)}]
+set corridor_high [expr {$pin_high + int(0.3 * $micron)}]
 set body [$monitor getBBox]
 foreach layer_name {M1 M2 M3 M4 M5} {
   set layer [[ord::get_db_tech] findLayer $layer_name]

@@ -11,6 +11,13 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan.tcl
 export SCAN_CHAIN_LIMIT = 400
 
+# Repair
+# The shared setup repair follows resizing. After legalization the top repairs again, moving new cells off
+# the macros before it legalizes them. Each step connects the supplies of the cells that it added.
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/supply.tcl
+export POST_RESIZE_TCL = $(LEVEL_DIR)/resize.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/repair.tcl
+
 # Legalization
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/legalize.tcl
 

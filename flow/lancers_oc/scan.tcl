@@ -108,3 +108,5 @@ puts "scan: stitched [llength $core] clk flops on bits [lindex $core_bits 0] to 
 if {$longest > $::env(SCAN_CHAIN_LIMIT)} {
   utl::error FLW 933 "scan: a chain of $longest flops is over the limit of $::env(SCAN_CHAIN_LIMIT)"
 }
+
+source $::env(TOP_FLOW_DIR)/supply.tcl

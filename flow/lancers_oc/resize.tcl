@@ -1,0 +1,3 @@
+# Setup repair after resizing, with supplies connected
+source $::env(COMMON_DIR)/repair_setup.tcl
+source $::env(TOP_FLOW_DIR)/supply.tcl
