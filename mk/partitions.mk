@@ -9,6 +9,9 @@ PARTITION_THREADS ?= 6
 .PHONY: synth-rf_bank floorplan-rf_bank place-rf_bank groute-rf_bank image-rf_bank check-rf_bank early-rf_bank
 .PHONY: synth-operand_collector floorplan-operand_collector place-operand_collector groute-operand_collector image-operand_collector
 .PHONY: check-operand_collector early-operand_collector
+.PHONY: cts-rf_bank route-rf_bank gds-rf_bank image-routed-rf_bank abstract-rf_bank signoff-rf_bank
+.PHONY: cts-operand_collector route-operand_collector gds-operand_collector image-routed-operand_collector
+.PHONY: abstract-operand_collector signoff-operand_collector partitions-route
 .PHONY: partitions-place check-bad-rf_bank
 
 # Stage rules for one level
@@ -23,6 +26,8 @@ $(1)_FLOORPLAN_INPUTS := flow/$(1)/floorplan.mk $(wildcard flow/$(1)/macros.tcl)
 $(1)_PLACE_INPUTS := flow/$(1)/place.mk flow/$(1)/pins.tcl flow/common/place.mk flow/common/place_scan.tcl \
   flow/common/scan.tcl flow/common/repair_setup.tcl flow/common/repair_legal.tcl flow/common/clock_gates.tcl \
   flow/common/pins.tcl
+$(1)_CTS_INPUTS := flow/$(1)/route.mk flow/common/route.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \
+  flow/common/clock_tree.tcl
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_SYNTH_INPUTS)
 	rm -f $$($(1)_RESULTS)/1_* $$($(1)_RESULTS)/clock_period.txt
@@ -38,7 +43,7 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_PLACE_INP
 	taskset -c $$(PARTITION_CPUS) $$(call orfs,$(1),$$(PARTITION_THREADS),place)
 
 build/$(1)/placed.odb: $$($(1)_RESULTS)/3_place.odb flow/common/report.tcl
-	cp $$($(1)_RESULTS)/3_place.odb $$@
+	CONNECT_IN=$$($(1)_RESULTS)/3_place.odb CONNECT_OUT=$$@ openroad -no_init -no_splash -exit -threads 1 flow/common/connect.tcl
 	taskset -c $$(PARTITION_CPUS) $$(call orfs_report,$(1),$$(PARTITION_THREADS),3_place.odb,3_place.sdc,place)
 
 synth-$(1): $$($(1)_RESULTS)/1_synth.odb
@@ -58,6 +63,65 @@ build/$(1)/groute.odb: build/$(1)/placed.odb flow/common/groute.tcl
 	  GROUTE_IMAGE=$(CURDIR)/build/$(1)/congestion.png GROUTE_SUMMARY=$(CURDIR)/build/$(1)/groute_summary.txt)
 
 groute-$(1): build/$(1)/groute.odb
+
+# Clock tree, with timing repair on the built tree
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_CTS_INPUTS)
+	rm -f $$($(1)_RESULTS)/4_* $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
+	taskset -c $$(PARTITION_CPUS) $$(call orfs_route,$(1),$$(PARTITION_THREADS),do-cts)
+
+# Global route with repair on its parasitics
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
+	rm -f $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
+	taskset -c $$(PARTITION_CPUS) $$(call orfs_route,$(1),$$(PARTITION_THREADS),do-5_1_grt)
+
+# Detailed route and filler cells
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	rm -f $$($(1)_RESULTS)/5_2_* $$($(1)_RESULTS)/5_3_* $$($(1)_RESULTS)/5_route.* $$($(1)_RESULTS)/6_*
+	taskset -c $$(PARTITION_CPUS) $$(call orfs_route,$(1),$$(PARTITION_THREADS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Final database, extraction and GDS
+# The final report saves a picture, so it runs with a display.
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb
+	rm -f $$($(1)_RESULTS)/6_*
+	taskset -c $$(PARTITION_CPUS) xvfb-run -a $$(call orfs_route,$(1),$$(PARTITION_THREADS),do-finish)
+	taskset -c $$(PARTITION_CPUS) $$(call orfs_route,$(1),$$(PARTITION_THREADS),do-gds)
+
+build/$(1)/final.gds: $$($(1)_RESULTS)/6_final.gds flow/common/report.tcl
+	cp $$($(1)_RESULTS)/6_final.odb build/$(1)/final.odb
+	cp $$($(1)_RESULTS)/6_final.gds $$@
+	taskset -c $$(PARTITION_CPUS) $$(call orfs,$(1),$$(PARTITION_THREADS),run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl \
+	  RUN_LOG_NAME_STEM=report_final REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc REPORT_STAGE=final \
+	  REPORT_SPEF=$(CURDIR)/$$($(1)_RESULTS)/6_final.spef \
+	  REPORT_SUMMARY=$(CURDIR)/build/$(1)/final_summary.txt REPORT_ROW=$(CURDIR)/build/$(1)/final_row.csv)
+
+cts-$(1): $$($(1)_RESULTS)/4_cts.odb
+route-$(1): $$($(1)_RESULTS)/5_route.odb
+gds-$(1): build/$(1)/final.gds
+
+# Draw the routed level
+build/$(1)/routed.png: build/$(1)/final.gds flow/common/image.tcl
+	taskset -c $$(PARTITION_CPUS) $$(call orfs_image,$(1),6_final.odb,6_final.sdc,$(CURDIR)/$$@,900)
+
+image-routed-$(1): build/$(1)/routed.png
+
+# Views for the top: the abstract, and one timing view a corner, each corner in a session of its own
+build/$(1)/views/$(1).lef: build/$(1)/final.gds flow/common/views.tcl
+	mkdir -p build/$(1)/views
+	for corner in typical slow fast; do \
+	  VIEW_LEVEL=$(1) VIEW_ODB=build/$(1)/final.odb VIEW_SPEF=$$($(1)_RESULTS)/6_final.spef VIEW_CORNER=$$$$corner \
+	  VIEW_DIR=build/$(1)/views FLOW_HOME=$(FLOW_HOME) taskset -c $$(PARTITION_CPUS) \
+	  openroad -no_init -no_splash -exit -threads 1 flow/common/views.tcl \
+	    > build/$(1)/views/$(1)_$$$$corner.log 2>&1 || exit 1; \
+	  grep "views: wrote" build/$(1)/views/$(1)_$$$$corner.log; \
+	done
+
+abstract-$(1): build/$(1)/views/$(1).lef
+
+# Sign-off of the final layout
+build/signoff_$(1)/report.json: build/$(1)/final.gds
+	taskset -c $$(PARTITION_CPUS) signoff run signoff/$(1).toml -j $$(PARTITION_THREADS) --out build/signoff_$(1)
+
+signoff-$(1): build/signoff_$(1)/report.json
 
 # Hold the placed level to its floorplan and scan targets
 check-$(1): build/$(1)/placed.odb
@@ -82,4 +146,10 @@ check-bad-rf_bank: build/rf_bank/placed.odb
 partitions-place:
 	$(MAKE) PARTITION_CPUS=0-2 PARTITION_THREADS=3 place-rf_bank & bank=$$!; \
 	$(MAKE) PARTITION_CPUS=3-5 PARTITION_THREADS=3 place-operand_collector; collector=$$?; \
+	wait $$bank && test $$collector -eq 0
+
+# Both partitions routed side by side, four threads each
+partitions-route:
+	$(MAKE) PARTITION_CPUS=0-3 PARTITION_THREADS=4 gds-rf_bank & bank=$$!; \
+	$(MAKE) PARTITION_CPUS=4-7 PARTITION_THREADS=4 gds-operand_collector; collector=$$?; \
 	wait $$bank && test $$collector -eq 0

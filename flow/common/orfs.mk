@@ -11,6 +11,17 @@ include $(dir $(lastword $(MAKEFILE_LIST)))dont_use.mk
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(2) 'DONT_USE_CELLS=$(or $(4),$(ASAP7_DONT_USE))' $(3)
 
+# Cells barred from the clock tree on
+# The same as ASAP7_DONT_USE, but with the delay cells HB1xp67 to HB4xp67 free for hold repair. A partition
+# input must be held about 45 ps at the fast corner, which takes four BUFx2 or two delay cells.
+ROUTE_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  AOI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* OAI31xp67_ASAP7* ICG* DFFHQx4*
+
+# Run ORFS targets for a level's clock tree, routing and finishing: $(call orfs_route,LEVEL,THREADS,TARGETS)
+# These stages read the level's route.mk, which adds its settings to config.mk.
+orfs_route = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/route.mk \
+  WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(2) 'DONT_USE_CELLS=$(ROUTE_DONT_USE)' $(3)
+
 # Synthesise a level: $(call orfs_synth,LEVEL,THREADS)
 orfs_synth = $(call orfs,$(1),$(2),synth,$(SYNTH_DONT_USE))
 

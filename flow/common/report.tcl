@@ -44,8 +44,17 @@ set utilization [expr {100.0 * ($cell_area + $physical_area + $macro_area) / $co
 set slvt_share [expr {100.0 * $flavours(SL) / max($cells, 1)}]
 
 # Time at the slow corner for setup and the fast corner for hold
-clock_gates_early_latency $::env(CLOCK_GATE_EARLY_PS)
-estimate_parasitics -placement
+# A routed stage gives its extracted parasitics (REPORT_SPEF) and is timed on its built tree. Before the
+# tree, the clock gates are clocked early as in placement.
+if {[info exists ::env(REPORT_SPEF)]} {
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(REPORT_SPEF)
+  }
+} else {
+  clock_gates_early_latency $::env(CLOCK_GATE_EARLY_PS)
+  estimate_parasitics -placement
+}
 set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]

@@ -51,8 +51,16 @@ for {set pair 0} {$pair < 8} {incr pair} {
 }
 set controls [concat dsp_valid dsp_half [pins_bits dsp_id 0 5]]
 set dispatch [linsert $columns 4 $controls]
+# Centre the columns on the edge's free tracks
+# A column takes every second track, and the next column starts four tracks after its last pin. The first
+# track lies against the die's west edge, where the router finds no way into a pin.
 set free [pins_free_tracks M5 bottom 0 $width]
-set start [expr {([llength $free] - 2 * [llength [concat {*}$dispatch]] - 4 * [llength $dispatch]) / 2}]
+set groups [llength $dispatch]
+set span [expr {2 * [llength [concat {*}$dispatch]] - 2 * $groups + 4 * ($groups - 1) + 1}]
+set start [expr {([llength $free] - $span) / 2}]
+if {$start < 1} {
+  utl::error FLW 924 "pins: the dispatch columns take $span M5 tracks of [llength $free], and none is left at the die's corners"
+}
 set position [expr {[lindex $free $start] / double($units)}]
 set centres {}
 foreach names $dispatch {

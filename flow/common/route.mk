@@ -1,0 +1,19 @@
+# Clock tree, routing and finishing settings shared by the partitions
+
+# Clock tree
+# The tree's clock wires are timed on M5, where the router puts them, and the upper half of its levels get
+# the tree builder's non-default rule. The flow's own repair after the tree is replaced by POST_CTS_TCL, which
+# first reads the constraints again so that the port budgets follow the built tree.
+export PRE_CTS_TCL = $(COMMON_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(COMMON_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC_FILE := $(SDC_FILE)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 40
+export CLOCK_MACRO_BUFFER = BUFx4_ASAP7_75t_L
+
+# Supply drop
+# signoff judges the drop from the real feed points, so the flow's own analysis is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
