@@ -2,7 +2,7 @@ Lancers-OC design review
 ========================
 
 The plan of Lancers-OC was reviewed against its requirements before design work began, by working concrete cases
-through it. Rows 1 to 15 are the review's findings, and rows 16 to 19 are cases found later on the plan. Every fix
+through it. Rows 1 to 15 are the review's findings, and rows 16 to 19 are cases found later on the plan, and rows 20 to 25 were found by the testbench and the protocol models. Every fix
 is part of the current plan and the Lancers-OC interface. A test named ``+test=NAME`` is a run of the top-level
 testbench, and a flow run is named by its level and stage.
 
@@ -50,7 +50,7 @@ testbench, and a flow run is named by its level and stage.
      - serious
      - Each reset is synchronized into the other domain and clears both ends of the four-phase handshake. A
        core-domain access while the core is in reset gets ERROR. The minimum reset length covers the round trip.
-     - ``+test=reset_core``, ``+test=reset_fabric``, ``+test=reset_both``
+     - ``+test=core_reset``, ``+test=fabric_reset``, ``+test=both_resets``
    * - 6
      - A read-modify-write's write, two SRAM cycles after its read, meets a read that the arbiter granted for the
        same cycle on the single-port ``fakeram_256x64``.
@@ -125,7 +125,7 @@ testbench, and a flow run is named by its level and stage.
      - serious
      - After core reset each bank writes zeros with valid check bytes to all 256 rows, and ``ld_ready`` and
        ``op_ready`` stay low until it is done.
-     - ``+test=reset_core``, ``+test=partial``, and sign-off's netlist simulation from random memory contents
+     - ``+test=core_reset``, ``+test=partial``, and sign-off's netlist simulation from random memory contents
    * - 17
      - At the top the IR analysis sees only the top's own cells and macros, and leaves out the partitions'
        current at its pins.
@@ -137,10 +137,49 @@ testbench, and a flow run is named by its level and stage.
      - The assertion of an asynchronous reset reaches registers with a synchronous reset through an untimed path.
      - serious
      - Each synchronizer output passes two further flops before it drives a synchronous reset.
-     - ``lancers_oc`` sign-off timing and crossing checks, ``+test=reset_core``, ``+test=reset_fabric``
+     - ``lancers_oc`` sign-off timing and crossing checks, ``+test=core_reset``, ``+test=fabric_reset``
    * - 19
      - Both units report a read-granted half-warp in one cycle, and one report is lost on a single set of
        ``op_read_`` signals.
      - serious
      - One set of ``op_read_`` signals per collector unit, each at G+2.
      - ``+test=hazards`` and ``+test=workload``
+   * - 20
+     - Both halves of one register map to one bank. A partly masked load whose last two half-rows complete in
+       consecutive cycles makes the second read-modify-write wait for the first, and the release comes 13 cycles
+       after the last beat.
+     - serious
+     - The bank starts the next queued write in a read-modify-write's SRAM data cycle, so two read-modify-writes
+       overlap and the release comes at 11.
+     - ``+test=latency`` (partial loads with beats in order)
+   * - 21
+     - The writer chose a tag before looking at credits and lost the cycle when that tag's banks had none. At 1.5
+       reads per cycle the lost cycles cannot be made up, every tag stays in flight and the return rate falls to
+       553 Gb/s.
+     - serious
+     - The writer picks a bank with a credit and a complete half-row first, so it never idles while one exists.
+     - ``+test=workload``, ``return_gbps`` at the specified read load
+   * - 22
+     - An AHB access whose address phase comes while the slave is still leaving its fabric reset is answered OKAY
+       and dropped.
+     - serious
+     - The address phase is captured by registers without reset, and the slave holds ``hreadyout`` low until it
+       leaves reset and carries the access out.
+     - ``+test=fabric_reset``, ``+test=both_resets``, ``+test=registers``
+   * - 23
+     - A load with an all-zero mask that is released in its allocation cycle carries the tag's previous warp and
+       register.
+     - serious
+     - The release takes the warp and register from the allocation itself.
+     - ``+test=partial``, ``+test=protocol``
+   * - 24
+     - The tracker sees the ports a cycle late and freed a released tag two cycles early, so an allocation in the
+       release cycle was accepted and a beat in it read as unallocated.
+     - minor
+     - A released tag stays in use through the cycle after ``sb_valid`` shows it.
+     - protocol model ``pipeline``; the testbench has no directed case for an allocation in the release cycle yet
+   * - 25
+     - A beat that comes after its load's release cannot be told apart from a beat of the tag's next load.
+     - minor
+     - The interface forbids a beat after the release cycle.
+     - protocol model ``messages``

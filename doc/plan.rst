@@ -1037,18 +1037,18 @@ runs together take less than 40 seconds.
      - single and double injections in every pair and in check bits, partial writes before the full one, a
        partial write over a double error, counter clear and saturation
      -
-   * - ``+test=reset_core``
+   * - ``+test=core_reset``
      - core reset alone in mid-traffic at the minimum length, from a random state, with an access in the first
        cycle after it. Ready within 270 cycles, and reads of rows never written return zeros and count no
        error.
      -
-   * - ``+test=reset_fabric``
+   * - ``+test=fabric_reset``
      - fabric reset alone in mid-traffic, in each cycle of a transfer between the clocks
      -
-   * - ``+test=reset_both``
+   * - ``+test=both_resets``
      - both resets together, and each in each cycle of a transfer between the clocks
      -
-   * - ``+test=ahb``
+   * - ``+test=registers``
      - every register and field, other sizes and addresses outside the map, wait states and ERROR responses
      -
    * - ``+test=hazards``
