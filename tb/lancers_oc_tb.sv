@@ -1621,20 +1621,24 @@ module lancers_oc_tb;
       drain();
     end
 
-    // Reads that keep one bank busy beside a load, whose writes must still reach the bank within the write age
-    for (int round = 0; round < 3; round++) begin
-      bit [3:0] age = round == 0 ? 4'd8 : round == 1 ? 4'd15 : 4'd1;
+    // Reads that keep each bank busy in turn beside a load, whose writes must still reach the bank within the write age
+    for (int round = 0; round < 5; round++) begin
+      bit [3:0] ages [5] = '{4'd8, 4'd15, 4'd12, 4'd10, 4'd1};
+      bit [3:0] age = ages[round];
       bit [3:0] warp = 4'(random.below(16));
       int quad = random.below(5);
-      int offset = random.below(4);
+      int offset = (round + 16 - int'(warp)) % 4;
       int bound;
       expect_write(CONTROL_ADDRESS, 32'(age));
       repeat (90) request_instruction(warp, 5'(4 * quad + offset), 5'(4 * quad + 4 + offset), 5'(4 * quad + 8 + offset), 3'b111);
+      open_window();
       cycles(40);
       request_load(4'(warp + random.below(2)), 5'(4 * (quad + 3 + random.below(8 - quad - 3))), '1, 1, tag);
       for (int i = 0; i < 300 && (load_requests.size() || ld_valid || model.loads[tag] != null); i++) @(negedge clk);
 
       // Allow each of the bank's two half-rows its write age and a few cycles for the hold
+      // A write cannot take the bank before it has waited its write age, so the release comes at least that long and
+      // the write path's five cycles after the last beat.
       bound = 12 + 2 * (age + 4);
       if (model.loads[tag] != null) begin
         fail($sformatf("load not released 300 cycles after its allocation while reads keep a bank busy, write age %0d", age));
@@ -1644,8 +1648,17 @@ module lancers_oc_tb;
         if (last_release_latency > bound)
           fail($sformatf("release %0d cycles after the last beat while reads keep a bank busy, over %0d for write age %0d",
                          last_release_latency, bound, age));
+        if (last_release_latency < age + 5)
+          fail($sformatf("release %0d cycles after the last beat while reads keep a bank busy, before write age %0d ran out",
+                         last_release_latency, age));
       end
       drain();
+
+      // Check that the bank's arbiter shared its reads between the units
+      measuring = 0;
+      if (unit_count[0] - unit_count[1] > 8 || unit_count[1] - unit_count[0] > 8)
+        fail($sformatf("units dispatched %0d and %0d half-warps while both wanted bank %0d in every cycle", unit_count[0],
+                       unit_count[1], round % 4));
     end
     expect_write(CONTROL_ADDRESS, CONTROL_RESET);
 
