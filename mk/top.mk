@@ -6,27 +6,47 @@ include flow/common/orfs.mk
 TOP_CPUS ?= 11-14
 TOP_THREADS ?= 4
 
-# Partition views: the abstracts and timing views of the placed partitions
-TOP_PARTITION_VIEWS ?= $(CURDIR)/build/lancers_oc/abstract
+# Partition views
+# TOP_VIEWS = placed takes the abstracts and timing views written from the placed partitions
+# (abstract-lancers_oc), final those of the routed partitions in build/LEVEL/views, with their GDS.
+TOP_VIEWS ?= placed
+ifeq ($(TOP_VIEWS),final)
+TOP_BANK_VIEWS := $(CURDIR)/build/rf_bank/views
+TOP_COLLECTOR_VIEWS := $(CURDIR)/build/operand_collector/views
+else
+TOP_BANK_VIEWS := $(CURDIR)/build/lancers_oc/abstract
+TOP_COLLECTOR_VIEWS := $(CURDIR)/build/lancers_oc/abstract
+endif
+TOP_PARTITION_GDS := $(wildcard $(CURDIR)/build/rf_bank/final.gds $(CURDIR)/build/operand_collector/final.gds)
+top_views = BANK_VIEWS=$(TOP_BANK_VIEWS) COLLECTOR_VIEWS=$(TOP_COLLECTOR_VIEWS) 'PARTITION_GDS=$(TOP_PARTITION_GDS)'
 
-top_orfs = taskset -c $(TOP_CPUS) $(call orfs,lancers_oc,$(TOP_THREADS),PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) $(1))
+top_orfs = taskset -c $(TOP_CPUS) $(call orfs,lancers_oc,$(TOP_THREADS),$(top_views) $(1))
+top_route = taskset -c $(TOP_CPUS) $(call orfs_route,lancers_oc,$(TOP_THREADS),$(top_views) $(1))
 
 .PHONY: synth-lancers_oc floorplan-lancers_oc place-lancers_oc early-lancers_oc
+.PHONY: cts-lancers_oc route-lancers_oc gds-lancers_oc signoff-lancers_oc image-lancers_oc
+.PHONY: check-lancers_oc check-bad-lancers_oc supply-lancers_oc
 
 # Stage rules
 # Each stage keeps its database. A stage whose inputs changed clears its own and later results, so ORFS
 # starts again there and nowhere earlier.
 lancers_oc_RESULTS := $(call orfs_results,lancers_oc)
-lancers_oc_VIEWS := $(wildcard $(TOP_PARTITION_VIEWS)/*.lef $(TOP_PARTITION_VIEWS)/*.lib) \
-  views/droop_thermal_monitor.lef $(wildcard views/droop_thermal_monitor_*.lib)
+lancers_oc_VIEWS := $(wildcard $(TOP_BANK_VIEWS)/rf_bank* $(TOP_COLLECTOR_VIEWS)/operand_collector*) \
+  build/lancers_oc/views/droop_thermal_monitor.lef $(wildcard views/droop_thermal_monitor_*.lib)
 lancers_oc_SYNTH_INPUTS := $(wildcard rtl/common/*.sv rtl/top/*.sv) constraints/lancers_oc/func.sdc \
   flow/lancers_oc/config.mk flow/common/asap7.mk $(lancers_oc_VIEWS)
 lancers_oc_FLOORPLAN_INPUTS := flow/lancers_oc/floorplan.mk flow/lancers_oc/outline.py flow/lancers_oc/macros.tcl \
-  flow/lancers_oc/pdn.tcl flow/common/floorplan_scan.tcl flow/common/scan.tcl
+  flow/lancers_oc/pdn.tcl flow/lancers_oc/pdn_pins.tcl flow/common/floorplan_scan.tcl flow/common/scan.tcl
 lancers_oc_PLACE_INPUTS := flow/lancers_oc/place.mk flow/lancers_oc/pins.tcl flow/lancers_oc/scan.tcl \
-  flow/lancers_oc/legalize.tcl flow/lancers_oc/off_macros.tcl \
+  flow/lancers_oc/legalize.tcl flow/lancers_oc/off_macros.tcl flow/lancers_oc/repair.tcl flow/lancers_oc/resize.tcl \
+  flow/lancers_oc/supply.tcl \
   flow/common/place.mk flow/common/pins.tcl flow/common/scan.tcl flow/common/repair_setup.tcl \
   flow/common/clock_gates.tcl
+
+# Run-time copy of the monitor's LEF with its pins cleared for the router
+build/lancers_oc/views/droop_thermal_monitor.lef: views/droop_thermal_monitor.lef flow/lancers_oc/monitor_lef.py
+	mkdir -p $(@D)
+	python3 flow/lancers_oc/monitor_lef.py $< $@
 
 $(lancers_oc_RESULTS)/1_synth.odb: $(lancers_oc_SYNTH_INPUTS)
 	rm -f $(lancers_oc_RESULTS)/1_* $(lancers_oc_RESULTS)/clock_period.txt
@@ -40,20 +60,84 @@ $(lancers_oc_RESULTS)/3_place.odb: $(lancers_oc_RESULTS)/2_floorplan.odb $(lance
 	rm -f $(lancers_oc_RESULTS)/3_*
 	$(call top_orfs,place)
 
-# Repair setup once more on the legal placement
-$(lancers_oc_RESULTS)/3_6_place_repair_timing.odb: $(lancers_oc_RESULTS)/3_place.odb flow/lancers_oc/repair.tcl \
-  flow/lancers_oc/off_macros.tcl
-	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing)
-
-build/lancers_oc/placed.odb: $(lancers_oc_RESULTS)/3_6_place_repair_timing.odb flow/common/report.tcl
+build/lancers_oc/placed.odb: $(lancers_oc_RESULTS)/3_place.odb flow/common/report.tcl
 	cp $< $@
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=report_place \
-	  REPORT_ODB=3_6_place_repair_timing.odb REPORT_SDC=3_6_place_repair_timing.sdc REPORT_STAGE=place \
+	  REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc REPORT_STAGE=place \
 	  REPORT_SUMMARY=$(CURDIR)/build/lancers_oc/place_summary.txt REPORT_ROW=$(CURDIR)/build/lancers_oc/place_row.csv)
+
+# Clock tree, with timing repair on the built tree
+lancers_oc_CTS_INPUTS := flow/lancers_oc/route.mk flow/lancers_oc/cts_pre.tcl flow/lancers_oc/cts_post.tcl \
+  flow/lancers_oc/clock_tree.tcl flow/common/route.mk flow/common/clock_tree.tcl
+$(lancers_oc_RESULTS)/4_cts.odb: $(lancers_oc_RESULTS)/3_place.odb $(lancers_oc_CTS_INPUTS)
+	rm -f $(lancers_oc_RESULTS)/4_* $(lancers_oc_RESULTS)/5_* $(lancers_oc_RESULTS)/6_*
+	$(call top_route,do-cts)
+
+# Global route with repair on its parasitics
+$(lancers_oc_RESULTS)/5_1_grt.odb: $(lancers_oc_RESULTS)/4_cts.odb
+	rm -f $(lancers_oc_RESULTS)/5_* $(lancers_oc_RESULTS)/6_*
+	$(call top_route,do-5_1_grt)
+
+# Detailed route, filler cells and their supplies
+$(lancers_oc_RESULTS)/5_route.odb: $(lancers_oc_RESULTS)/5_1_grt.odb flow/common/connect.tcl
+	rm -f $(lancers_oc_RESULTS)/5_2_* $(lancers_oc_RESULTS)/5_3_* $(lancers_oc_RESULTS)/5_route.* $(lancers_oc_RESULTS)/6_*
+	$(call top_route,do-5_2_route do-5_3_fillcell)
+	CONNECT_IN=$(lancers_oc_RESULTS)/5_3_fillcell.odb CONNECT_OUT=$(lancers_oc_RESULTS)/5_3_fillcell.odb \
+	  taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit -threads 1 flow/common/connect.tcl
+	$(call top_route,do-5_route do-5_route.sdc)
+
+# Final database, extraction and GDS
+$(lancers_oc_RESULTS)/6_final.gds: $(lancers_oc_RESULTS)/5_route.odb flow/lancers_oc/final_pre.tcl
+	rm -f $(lancers_oc_RESULTS)/6_*
+	xvfb-run -a $(call top_route,do-finish)
+	$(call top_route,do-gds)
+
+build/lancers_oc/final.gds: $(lancers_oc_RESULTS)/6_final.gds flow/common/report.tcl
+	cp $(lancers_oc_RESULTS)/6_final.odb build/lancers_oc/final.odb
+	cp $(lancers_oc_RESULTS)/1_2_yosys.v build/lancers_oc/synth.v
+	cp $< $@
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=report_final \
+	  REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc REPORT_STAGE=final \
+	  REPORT_SPEF=$(CURDIR)/$(lancers_oc_RESULTS)/6_final.spef \
+	  REPORT_SUMMARY=$(CURDIR)/build/lancers_oc/final_summary.txt REPORT_ROW=$(CURDIR)/build/lancers_oc/final_row.csv)
 
 synth-lancers_oc: $(lancers_oc_RESULTS)/1_synth.odb
 floorplan-lancers_oc: $(lancers_oc_RESULTS)/2_floorplan.odb
 place-lancers_oc: build/lancers_oc/placed.odb
+cts-lancers_oc: $(lancers_oc_RESULTS)/4_cts.odb
+route-lancers_oc: $(lancers_oc_RESULTS)/5_route.odb
+gds-lancers_oc: build/lancers_oc/final.gds
+
+# Sign-off of the final layout
+build/signoff_lancers_oc/report.json: build/lancers_oc/final.gds
+	taskset -c $(TOP_CPUS) signoff run signoff/lancers_oc.toml -j $(TOP_THREADS) --out build/signoff_lancers_oc
+
+signoff-lancers_oc: build/signoff_lancers_oc/report.json
+
+# Draw the routed top for the README
+runs/lancers_oc-layout.png: build/lancers_oc/final.gds flow/common/image.tcl
+	taskset -c $(TOP_CPUS) $(call orfs_image,lancers_oc,6_final.odb,6_final.sdc,$(CURDIR)/$@,600)
+
+image-lancers_oc: runs/lancers_oc-layout.png
+
+# Hold every legal database of the top to its supply connections
+# Before detailed placement the cells stand off the rows, so their rails reach no grid yet.
+supply-lancers_oc: build/lancers_oc/placed.odb
+	for odb in build/lancers_oc/placed.odb $(wildcard $(lancers_oc_RESULTS)/3_5_*.odb $(lancers_oc_RESULTS)/[456]_*.odb) \
+	  $(wildcard build/lancers_oc/final.odb); do \
+	  echo "supply check of $$odb"; \
+	  CHECK_ODB=$$odb openroad -no_init -no_splash -exit -threads 1 scripts/check_supply.tcl || exit 1; \
+	done
+
+# Hold the placed top to its floorplan and scan targets
+check-lancers_oc: build/lancers_oc/placed.odb
+	CHECK_ODB=build/lancers_oc/placed.odb openroad -no_init -no_splash -exit -threads 1 flow/lancers_oc/check_top.tcl
+
+# Show that the top's check fails on a damaged copy
+check-bad-lancers_oc: build/lancers_oc/placed.odb
+	BAD_SOURCE=build/lancers_oc/placed.odb BAD_ODB=build/lancers_oc/bad_placed.odb \
+	  openroad -no_init -no_splash -exit -threads 1 tests/cases/floorplan_bad_lancers_oc.tcl
+	! CHECK_ODB=build/lancers_oc/bad_placed.odb openroad -no_init -no_splash -exit -threads 1 flow/lancers_oc/check_top.tcl
 
 # Judge the constraints and taps on the placed top
 early-lancers_oc: build/lancers_oc/placed.odb

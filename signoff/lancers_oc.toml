@@ -5,9 +5,9 @@ design = "designs/lancers_oc.json"
 abstract = "build/lancers_oc/abstract"
 
 [files]
-synth = "build/lancers_oc/results/asap7/lancers_oc/base/1_2_yosys.v"
-odb = "build/lancers_oc/results/asap7/lancers_oc/base/6_final.odb"
-gds = "build/lancers_oc/results/asap7/lancers_oc/base/6_final.gds"
+synth = "build/lancers_oc/synth.v"
+odb = "build/lancers_oc/final.odb"
+gds = "build/lancers_oc/final.gds"
 
 # Modes
 [[mode]]
@@ -72,9 +72,10 @@ model = ["views/fakeregfile_64x64.v"]
 name = "fakeram_256x64"
 model = ["views/fakeram_256x64.v"]
 
+# The layout reads the monitor's LEF from a run-time copy whose M4 obstructions stand clear of its pins
 [[macro]]
 name = "droop_thermal_monitor"
-lef = "views/droop_thermal_monitor.lef"
+lef = "build/lancers_oc/views/droop_thermal_monitor.lef"
 lib = { slow = "views/droop_thermal_monitor_ss.lib", typical = "views/droop_thermal_monitor_tt.lib", fast = "views/droop_thermal_monitor_ff.lib" }
 model = ["views/droop_thermal_monitor_model.sv"]
 

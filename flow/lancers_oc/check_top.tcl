@@ -158,8 +158,8 @@ foreach inst [$block getInsts] {
 verdict "monitor halo" [expr {[llength $intruders] == 0}] \
   "[llength $intruders] instances within $target(monitor_halo) um of the monitor [lrange $intruders 0 2]"
 
-# Monitor keep-out: every point of the halo ring on M1 to M5 lies under an obstruction, except the M4 corridor
-# to the pins, which spans the pin column and no more than its margin beyond it
+# Monitor keep-out: every point of the halo ring on M1 to M5 lies under an obstruction, except the corridor to
+# the pins on the corridor's layers, which spans the pin column and no more than its margin beyond it
 set pin_low 1e12
 set pin_high -1e12
 set pin_layers {}
@@ -196,7 +196,7 @@ foreach layer_name $target(monitor_keepout_layers) {
       if {$x > [$body xMin] && $x < [$body xMax] && $y > [$body yMin] && $y < [$body yMax]} {
         continue
       }
-      if {$layer_name eq $target(monitor_pin_layer) && $x < [$body xMin] && $y > $corridor_low && $y < $corridor_high} {
+      if {$layer_name in $target(monitor_corridor_layers) && $x < [$body xMin] && $y > $corridor_low && $y < $corridor_high} {
         continue
       }
       set covered 0

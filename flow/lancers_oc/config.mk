@@ -11,18 +11,24 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) $(sor
 export SDC_FILE = $(PROJECT_ROOT)/constraints/lancers_oc/func.sdc
 
 # Partition views
-# PARTITION_VIEWS holds each partition's abstract and one timing view per corner.
-PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/lancers_oc/abstract
-BANK_LEF = $(PARTITION_VIEWS)/rf_bank.lef
-COLLECTOR_LEF = $(PARTITION_VIEWS)/operand_collector.lef
-PARTITION_SLOW_LIBS = $(PARTITION_VIEWS)/rf_bank_slow.lib $(PARTITION_VIEWS)/operand_collector_slow.lib
-PARTITION_FAST_LIBS = $(PARTITION_VIEWS)/rf_bank_fast.lib $(PARTITION_VIEWS)/operand_collector_fast.lib
+# Each views folder holds a partition's abstract and one timing view per corner: those written from the placed
+# partitions (build/lancers_oc/abstract) or the final ones of the routed partitions (build/LEVEL/views).
+BANK_VIEWS ?= $(PROJECT_ROOT)/build/lancers_oc/abstract
+COLLECTOR_VIEWS ?= $(PROJECT_ROOT)/build/lancers_oc/abstract
+BANK_LEF = $(BANK_VIEWS)/rf_bank.lef
+COLLECTOR_LEF = $(COLLECTOR_VIEWS)/operand_collector.lef
+PARTITION_SLOW_LIBS = $(BANK_VIEWS)/rf_bank_slow.lib $(COLLECTOR_VIEWS)/operand_collector_slow.lib
+PARTITION_FAST_LIBS = $(BANK_VIEWS)/rf_bank_fast.lib $(COLLECTOR_VIEWS)/operand_collector_fast.lib
+PARTITION_GDS ?=
 
 # Macro views
 STAGING_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 STAGING_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 MONITOR_VIEWS = $(PROJECT_ROOT)/views/droop_thermal_monitor
-export ADDITIONAL_LEFS = $(STAGING_LEF) $(MONITOR_VIEWS).lef $(BANK_LEF) $(COLLECTOR_LEF)
+# The monitor's LEF is read from a run-time copy whose obstructions clear its pins for the router
+# (monitor_lef.py).
+MONITOR_LEF = $(PROJECT_ROOT)/build/lancers_oc/views/droop_thermal_monitor.lef
+export ADDITIONAL_LEFS = $(STAGING_LEF) $(MONITOR_LEF) $(BANK_LEF) $(COLLECTOR_LEF)
 export ADDITIONAL_LIBS = $(STAGING_LIB) $(MONITOR_VIEWS)_ss.lib $(PARTITION_SLOW_LIBS)
 
 # Corners for repair

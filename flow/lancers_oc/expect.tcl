@@ -32,7 +32,8 @@ set target(monitor_corner_tolerance) 0.2
 set target(monitor_halo) 4.0
 set target(monitor_keepout_layers) {M1 M2 M3 M4 M5}
 set target(monitor_pin_layer) M4
-set target(monitor_corridor_margin) 0.3
+set target(monitor_corridor_margin) 0.1
+set target(monitor_corridor_layers) {M3 M4 M5}
 
 # Channels between the partitions and between them and the band
 set target(channel_min) 5.8

@@ -77,8 +77,11 @@ foreach bank $banks {
 }
 
 # Place the monitor at its specified spot
-# Its origin sits on a multiple of the M4 pitch so that its pins lie on tracks.
-set monitor_x [expr {round(0.35 * $die_width / 0.054) * 0.054}]
+# Its origin sits on a multiple of the M4 pitch so that its pins lie on tracks, and on an M5 track in x.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] m5_origin m5_count m5_pitch
+set m5_origin [expr {$m5_origin / double($micron)}]
+set m5_pitch [expr {$m5_pitch / double($micron)}]
+set monitor_x [expr {$m5_origin + round((0.35 * $die_width - $m5_origin) / $m5_pitch) * $m5_pitch}]
 set monitor_y [expr {round(0.45 * $die_height / 0.048) * 0.048}]
 place_macro -macro_name [$monitor getName] -location [list $monitor_x $monitor_y] -orientation R0 -exact
 puts [format "placed %-24s R0      at %8.3f %8.3f" [$monitor getName] $monitor_x $monitor_y]
@@ -138,10 +141,8 @@ foreach row [$block getRows] {
 }
 
 # Keep signal wires on M1 to M5 off the halo
-# The pins' own wires enter on M4 through a corridor on the west side, as high
-# as the pin column and 0.3 um more at each end. With 0.1 um the router found no
-# access to the topmost pin (DRT-0073), whose wire would run beside the wide
-# obstruction.
+# The pins' own wires enter on M3 to M5 through a corridor on the west side, as
+# high as the pin column.
 set pin_low 1e9
 set pin_high -1e9
 foreach term [$monitor getITerms] {
@@ -150,15 +151,15 @@ foreach term [$monitor getITerms] {
   set pin_low [expr {min($pin_low, [$box yMin])}]
   set pin_high [expr {max($pin_high, [$box yMax])}]
 }
-set corridor_low [expr {$pin_low - int(0.3 * $micron)}]
-set corridor_high [expr {$pin_high + int(0.3 * $micron)}]
+set corridor_low [expr {$pin_low - int(0.1 * $micron)}]
+set corridor_high [expr {$pin_high + int(0.1 * $micron)}]
 set body [$monitor getBBox]
 foreach layer_name {M1 M2 M3 M4 M5} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   odb::dbObstruction_create $block $layer $halo_left $halo_bottom $halo_right [$body yMin]
   odb::dbObstruction_create $block $layer $halo_left [$body yMax] $halo_right $halo_top
   odb::dbObstruction_create $block $layer [$body xMax] [$body yMin] $halo_right [$body yMax]
-  if {$layer_name eq "M4"} {
+  if {$layer_name in {M3 M4 M5}} {
     odb::dbObstruction_create $block $layer $halo_left [$body yMin] [$body xMin] $corridor_low
     odb::dbObstruction_create $block $layer $halo_left $corridor_high [$body xMin] [$body yMax]
   } else {

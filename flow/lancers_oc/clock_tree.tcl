@@ -1,0 +1,242 @@
+# Top clock tree pieces
+
+source $::env(COMMON_DIR)/clock_tree.tcl
+
+# Read a partition's clock insertion delay from its slow view, in ps
+# write_timing_model gives a partition with a built tree a max_clock_tree_path arc on its clock pin. The middle
+# entry of its table, over the clock's input slew, stands for the partition's latency. A view without the arc
+# (a partition before its tree) gives 0.
+proc top_clock_view_latency {lib_file} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set scale 1.0
+  if {[regexp {time_unit\s*:\s*"1ns"} $text]} {
+    set scale 1000.0
+  }
+  set start [string first "max_clock_tree_path" $text]
+  if {$start < 0} {
+    return 0.0
+  }
+  if {![regexp -start $start {values\s*\(([^)]*)\)} $text -> table]} {
+    return 0.0
+  }
+  set numbers [regexp -all -inline {[-0-9.eE+]+} $table]
+  set numbers [lsort -real $numbers]
+  return [expr {$scale * [lindex $numbers [expr {[llength $numbers] / 2}]]}]
+}
+
+# Take the clock pins of the named macros off a clock net before the tree is built
+proc top_clock_detach_macros {clock_net_name masters} {
+  set net [[ord::get_db_block] findNet $clock_net_name]
+  set ::clock_tree_macro_pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    lappend ::clock_tree_macro_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+    $iterm disconnect
+  }
+  puts "clock tree: [llength $::clock_tree_macro_pins] clock pins of $masters taken off $clock_net_name"
+}
+
+# Place a branch buffer just outside a macro, beside its clock pin
+# A staging SRAM's pins face its neighbour's pin channel, so its buffer goes below it. Any other macro gets
+# its buffer beyond the edge that carries the pin, clear of the monitor's 4 um halo and the row halos.
+proc top_clock_place_buffer {buffer inst pin_name} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set pin [[$inst findITerm $pin_name] getBBox]
+  set macro [$inst getBBox]
+  set master [$buffer getMaster]
+  set offset [expr {round(4.5 * $units)}]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set x [expr {[$pin xMin] - 2 * $units}]
+    set y [expr {[$macro yMin] - 3 * $units}]
+  } else {
+    set distances [dict create \
+      bottom [expr {$pin_y - [$macro yMin]}] top [expr {[$macro yMax] - $pin_y}] \
+      left [expr {$pin_x - [$macro xMin]}] right [expr {[$macro xMax] - $pin_x}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+    switch $edge {
+      bottom { set x $pin_x; set y [expr {[$macro yMin] - $offset - [$master getHeight]}] }
+      top { set x $pin_x; set y [expr {[$macro yMax] + $offset}] }
+      left { set x [expr {[$macro xMin] - $offset - [$master getWidth]}]; set y $pin_y }
+      right { set x [expr {[$macro xMax] + $offset}]; set y $pin_y }
+    }
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# List the candidate nets whose drivers lie within a reach (um) of a buffer, or the nearest three
+proc top_clock_nearby {candidates buffer reach} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$buffer getBBox]
+  set by_distance {}
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y
+    set distance [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) / double($units)}]
+    lappend by_distance [list $distance $candidate]
+  }
+  set by_distance [lsort -real -index 0 $by_distance]
+  set found {}
+  foreach entry $by_distance {
+    if {[lindex $entry 0] <= $reach || [llength $found] < 3} {
+      lappend found [lindex $entry 1]
+    }
+  }
+  return $found
+}
+
+# Hang each macro's clock pins on the registers' tree through one buffer beside it
+# The buffer's input joins the net of the tree whose arrival, plus the branch's own delay, comes nearest to
+# the registers' mean arrival at the slow corner. An SRAM or the monitor takes a net driven within
+# CLOCK_MACRO_REACH of it, because a long branch from a trunk comes late and loads the trunk. The branch delay
+# is measured and the choice made again.
+proc top_clock_attach_macros {clock_net_name} {
+  if {[llength $::clock_tree_macro_pins] == 0} {
+    return
+  }
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival $clock_net_name slow]
+
+  # Arrivals and places of the free nets' drivers
+  set candidates {}
+  foreach net [clock_tree_free_nets $clock_net_name] {
+    set driver [clock_tree_net_pins [$net getName] output]
+    set box [[[$net getFirstOutput] getInst] getBBox]
+    lappend candidates [list $net [clock_tree_arrival $driver slow] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $candidates] == 0} {
+    utl::error FLW 951 "clock tree: no buffered net on $clock_net_name to hang the macros on"
+  }
+
+  # Group the pins by macro, one buffer for each, a stronger one for a partition
+  set partitions [lmap lib_file $::env(CLOCK_VIEW_LIBS) {regsub {_slow$} [file rootname [file tail $lib_file]] {}}]
+  set pins_of [dict create]
+  foreach entry $::clock_tree_macro_pins {
+    lassign $entry inst_name pin_name
+    dict lappend pins_of $inst_name $pin_name
+  }
+  set buffers {}
+  set ::clock_tree_macro_nets {}
+  set index 0
+  dict for {inst_name pin_names} $pins_of {
+    set inst [$block findInst $inst_name]
+    set buffer_name $::env(CLOCK_MACRO_BUFFER)
+    if {[[$inst getMaster] getName] in $partitions} {
+      set buffer_name $::env(CLOCK_PARTITION_BUFFER)
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $buffer_name] "clock_macro_buffer_$index"]
+    set net [odb::dbNet_create $block "clock_macro_net_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach pin_name $pin_names {
+      [$inst findITerm $pin_name] connect $net
+    }
+    top_clock_place_buffer $buffer $inst [lindex $pin_names 0]
+    lappend ::clock_tree_macro_nets [$net getName]
+    lappend buffers [list $buffer [$net getName] $mean [lindex $candidates 0 1] \
+      [top_clock_nearby $candidates $buffer $::env(CLOCK_MACRO_REACH)]]
+    incr index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Choose each branch's driver, measuring the branch delay after each choice
+  for {set round 0} {$round < 3} {incr round} {
+    set chosen {}
+    foreach entry $buffers {
+      lassign $entry buffer branch target driver_arrival nearby
+      set delay 25.0
+      if {$round > 0} {
+        set delay [expr {[clock_tree_arrival [lindex [clock_tree_net_pins $branch input] 0] slow] - $driver_arrival}]
+      }
+      set best ""
+      foreach candidate $nearby {
+        lassign $candidate net arrival
+        set error [expr {abs($arrival + $delay - $target)}]
+        if {$best eq "" || $error < $best_error} {
+          set best $candidate
+          set best_error $error
+        }
+      }
+      lassign $best net arrival
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $net
+      lappend chosen [list $buffer $branch $target $arrival $nearby]
+    }
+    set buffers $chosen
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
+  foreach entry $buffers {
+    lassign $entry buffer branch target driver_arrival nearby
+    set pin [lindex [clock_tree_net_pins $branch input] 0]
+    puts [format "clock tree: %s on %s, arrival %.1f ps at slow, target %.1f ps (registers' mean %.1f ps)" \
+      [get_full_name $pin] [[[$buffer findITerm A] getNet] getName] [clock_tree_arrival $pin slow] $target $mean]
+  }
+}
+
+# Report each partition's flops' clock arrival against the top's registers
+# A partition's flops see the clock at its pin's arrival plus the insertion delay that its view gives.
+proc top_clock_partition_report {clock_name file_name} {
+  set channel [open $file_name w]
+  foreach lib_file $::env(CLOCK_VIEW_LIBS) {
+    set cell [regsub {_slow$} [file rootname [file tail $lib_file]] {}]
+    set latency [top_clock_view_latency $lib_file]
+    set mean [mean_clock_arrival $clock_name slow]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $cell} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/$clock_name]
+      set arrival [clock_tree_arrival $pin slow]
+      set line [format "partition %s: pin %.1f ps, view's insertion delay %.1f ps, flops at %.1f ps against the registers' mean %.1f ps at slow" \
+        [$inst getName] $arrival $latency [expr {$arrival + $latency}] $mean]
+      puts $line
+      puts $channel $line
+    }
+  }
+  close $channel
+}
+
+# Report the registers' clock arrivals and each macro branch's at both corners
+proc top_clock_report {clock_name file_name} {
+  set channel [open $file_name w]
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock_name]
+  foreach corner {slow fast} {
+    set times {}
+    dict for {pin corners} $latencies {
+      lappend times [expr {[dict get $corners $corner] * 1e12}]
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set lines [list [format "clock %s at %s: %d register pins, insertion delay %.1f to %.1f ps (mean %.1f), spread %.1f ps" \
+      $clock_name $corner [llength $times] $low $high $mean [expr {$high - $low}]]]
+    if {$clock_name eq "clk"} {
+      foreach branch $::clock_tree_macro_nets {
+        foreach pin [clock_tree_net_pins $branch input] {
+          lappend lines [format "  macro %s at %s: %.1f ps" [get_full_name $pin] $corner [clock_tree_arrival $pin $corner]]
+        }
+      }
+    }
+    foreach line $lines {
+      puts $line
+      puts $channel $line
+    }
+  }
+  close $channel
+}

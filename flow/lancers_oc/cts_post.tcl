@@ -1,0 +1,34 @@
+# Top clock tree completion and timing repair
+
+source $::env(TOP_FLOW_DIR)/clock_tree.tcl
+
+# Read the constraints with the tree built
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC_FILE)
+
+top_clock_attach_macros clk
+
+# Read them again, so that the port budgets count from the registers' mean arrival with the macros on the tree
+source $::env(LEVEL_SDC_FILE)
+estimate_parasitics -placement
+top_clock_report clk $::env(REPORTS_DIR)/clock_tree.txt
+top_clock_report hclk $::env(REPORTS_DIR)/clock_tree_hclk.txt
+report_clock_skew -setup
+top_clock_partition_report clk $::env(REPORTS_DIR)/clock_tree_partitions.txt
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup, then hold, and legalize
+# Setup is judged at the slow corner and hold at the fast one. Every partition input and the staging SRAMs'
+# inputs need hold buffers, so the buffer count may reach 40% of the top's instances.
+repair_timing_helper -setup
+repair_timing_helper -hold -max_buffer_percent 40
+source $::env(TOP_FLOW_DIR)/off_macros.tcl
+top_cells_off_macros
+detailed_placement
+check_placement -verbose
+source $::env(TOP_FLOW_DIR)/supply.tcl
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,33 @@
+# Top clock tree, routing and finishing settings
+
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/config.mk
+include $(COMMON_DIR)/route.mk
+
+# Clock tree
+# The tree builder balances the partitions, by the insertion delay of their views, against the top's
+# registers. The staging SRAMs and the monitor join the registers' tree afterwards, each through a buffer of
+# its own near a tree net within CLOCK_MACRO_REACH um (cts_pre.tcl, cts_post.tcl), and so does a partition
+# whose view has no clock tree yet.
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
+export CLOCK_VIEW_LIBS = $(PARTITION_SLOW_LIBS)
+export CLOCK_MACRO_REACH = 40
+export CLOCK_PARTITION_BUFFER = BUFx12f_ASAP7_75t_L
+
+# Clock wires
+# Clock nets route on M5 to M7. M2 to M4 stay free for the band's signal wiring, and the trunks to the
+# partitions cross the die above the banks' M1 to M5.
+export MIN_CLK_ROUTING_LAYER = M5
+
+# Supplies of the cells that each stage adds
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/supply.tcl
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/supply.tcl
+
+# Final report
+# M8 and M9 carry only the grid, and the platform gives them no resistance.
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl
+
+# Stream
+# The partitions' layouts are merged. The staging SRAMs, the monitor and the banks' SRAMs have none.
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+export GDS_ALLOW_EMPTY = (fakeregfile_64x64|droop_thermal_monitor|fakeram_256x64).*
