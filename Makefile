@@ -29,6 +29,12 @@ TEST_CHECKS ?= lock,design,bench
 model:
 	bash model/protocol/run.sh
 
+# Build every level to GDS, run sign-off at each, then the project's own checks
+signoff:
+	$(MAKE) signoff-rf_bank signoff-operand_collector
+	$(MAKE) signoff-lancers_oc
+	$(MAKE) own-checks
+
 clean:
 	rm -rf build/*
 

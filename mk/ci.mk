@@ -1,6 +1,6 @@
 # Continuous integration
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 TOP_SYNTH_NETLIST = $(call orfs_results,lancers_oc)/1_2_yosys.v
 
 .PHONY: ci ci-function ci-flow ci-early supply-%

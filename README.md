@@ -42,8 +42,8 @@ needs Debian's `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `make test` | design, lock and bench checks of `signoff` at each level (the CI test command) |
-| `make ci` | what `.ci/run` runs: `make test`, the placement of both partitions with the floorplan, scan and supply checks, and `signoff run --early` at every level |
+| `make test` | design, lock and bench checks of `signoff` at each level (`TEST_CHECKS` adds more) |
+| `make ci` | the CI test command, run by `.ci/run`: `make test` with coverage and mutants, the placement of both partitions with the floorplan, scan and supply checks, and `signoff run --early` at every level |
 | `make model` | the Murphi protocol models |
 | `make place-rf_bank`, `place-operand_collector`, `place-lancers_oc` | a level through global placement |
 | `make signoff` | every level to GDS, sign-off and the project's own checks |
