@@ -108,7 +108,7 @@ image-routed-$(1): build/$(1)/routed.png
 build/$(1)/views/$(1).lef: build/$(1)/final.gds flow/common/views.tcl
 	mkdir -p build/$(1)/views
 	for corner in typical slow fast; do \
-	  VIEW_LEVEL=$(1) VIEW_ODB=build/$(1)/final.odb VIEW_SPEF=$$($(1)_RESULTS)/6_final.spef VIEW_CORNER=$$$$corner \
+	  VIEW_LEVEL=$(1) VIEW_ODB=build/$(1)/final.odb VIEW_CORNER=$$$$corner \
 	  VIEW_DIR=build/$(1)/views FLOW_HOME=$(FLOW_HOME) taskset -c $$(PARTITION_CPUS) \
 	  openroad -no_init -no_splash -exit -threads 1 flow/common/views.tcl \
 	    > build/$(1)/views/$(1)_$$$$corner.log 2>&1 || exit 1; \

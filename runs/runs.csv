@@ -27,3 +27,9 @@ lancers_oc-2,lancers_oc,place,-0.346,-198.305,-0.009,,,77218.5,19579,87.45,13.0,
 lancers_oc-3,lancers_oc,place,-0.231,-7.698,-0.405,,,,18360,85.61,10.8,partitions' abstracts; 388.3 x 257.3 um; unbuffered clock net read as their clock tree
 lancers_oc-4,lancers_oc,place,0.015,0.000,-0.008,,,85380.8,17608,85.45,8.2,views without clock tree paths; scan ports on the tester's cycle in the flow
 lancers_oc-5,lancers_oc,place,0.014,0.000,-0.007,,,85393.2,17837,85.46,12.1,monitor derated by 10%; early sign-off PARTIAL with no failure
+rf_bank-9,rf_bank,cts,0.001,0.000,0.010,,,,,,,SRAM clocks hung on the register tree; spread 48 ps at SS and 31 ps at FF; 2059 BUFx2 hold buffers
+rf_bank-9,rf_bank,groute,0.000,0.000,-0.000,0,,,,,,repair on the global routes; 224791 um
+rf_bank-9,rf_bank,route,-0.028,-0.248,0.003,0,0,9576.6,21975,54.74,0.3,0 router violations after 30.7 min; write data to SRAM 1 lost 28 ps in detailed routing
+rf_bank-9,rf_bank,signoff,-0.028,-0.248,0.003,0,0,9576.6,21975,54.74,0.3,FAIL on slack; SE slew; gatesim (collector assertion at 0 ns); record; IR 0.25%; 71.4 mW
+rf_bank-10,rf_bank,cts,,,,,,,,,,BUFx12f for the SRAM clocks put them at 165 to 273 ps against a 210 ps mean; stopped
+rf_bank-11,rf_bank,groute,0.030,0.000,-0.041,0,,,,,,30 ps setup margin left SRAM 2 addr_in[7] 41 ps short of hold; stopped

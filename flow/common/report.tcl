@@ -28,8 +28,12 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+  # Count taps, and leave fill and decap out of utilization as the plan does
+  if {[regexp {^TAPCELL} [$master getName]]} {
     set physical_area [expr {$physical_area + $area}]
+    continue
+  }
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
     continue
   }
   incr cells

@@ -11,6 +11,9 @@ export LEVEL_SDC_FILE := $(SDC_FILE)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_size 16 -sink_clustering_max_diameter 40
+# An SRAM's clock pin is 25 fF at the end of a 45 um climb up its pin channel, which BUFx4 drives with 190 ps
+# of slew at the slow corner. BUFx12f drives it faster, but its input loads the tree's net that it joins, and
+# nine of them moved the registers' arrivals by up to 10 ps and the SRAMs' by up to 60.
 export CLOCK_MACRO_BUFFER = BUFx4_ASAP7_75t_L
 
 # Supply drop

@@ -1,5 +1,5 @@
 # Partition views for the top
-# Run from the project's root with VIEW_LEVEL, VIEW_ODB, VIEW_SPEF, VIEW_CORNER (slow, typical or fast) and
+# Run from the project's root with VIEW_LEVEL, VIEW_ODB, VIEW_CORNER (slow, typical or fast) and
 # VIEW_DIR in the environment. Each corner runs in a session of its own, because with several corners loaded
 # write_timing_model gives every view the slow corner's clock to output.
 
@@ -42,7 +42,9 @@ rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
 
 # Time the routed layout on its extracted parasitics and built tree
-read_spef $::env(VIEW_SPEF)
+# ASAP7 has one set of extraction rules for every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 report_clock_properties
