@@ -133,6 +133,17 @@ module lancers_oc_tb;
 
   load_request_t load_requests [$];
   beat_t beats [$];
+
+  // Release boundary cases: one tag's beat or allocation offered in every cycle up to its release
+  int boundary_tag = -1;
+  bit boundary_allocated = 0;
+  bit boundary_beats = 0;
+  bit boundary_beat_after = 0;
+  bit boundary_reallocate = 0;
+  bit boundary_beat_offered = 0;
+  bit [2:0] boundary_half_row = '0;
+  bit [15:0] boundary_mask = '0;
+  load_request_t boundary_load = '0;
   instruction_request_t instruction_requests [$];
   load_request_t load_offer = '0;
   instruction_request_t instruction_offer = '0;
@@ -331,6 +342,7 @@ module lancers_oc_tb;
     bit ld_held = ld_valid && !ld_ready;
     instruction_request_t instruction = instruction_offer;
     load_request_t load;
+    bit boundary_released;
 
     if (!rst_n || !judging) begin
       ld_valid <= 0;
@@ -367,10 +379,17 @@ module lancers_oc_tb;
       op_held = offer;
     end
 
+    // Follow the boundary tag from its allocation to its release
+    if (boundary_tag >= 0 && model.loads[boundary_tag] != null) boundary_allocated = 1;
+    boundary_released = boundary_tag >= 0 && boundary_allocated && model.loads[boundary_tag] == null;
+
     // Offer the next load
     if (!ld_held) begin
       bit offer = 0;
-      if (load_requests.size() && load_legal(load_requests[0], instruction, op_held)) begin
+      if (boundary_tag >= 0 && boundary_reallocate && boundary_allocated) begin
+        load = boundary_load;
+        offer = 1;
+      end else if (load_requests.size() && load_legal(load_requests[0], instruction, op_held)) begin
         load = load_requests.pop_front();
         offer = 1;
       end else if (random_loads && beats.size() < backlog) begin
@@ -386,20 +405,32 @@ module lancers_oc_tb;
       end
     end
 
-    // Offer the next beat
-    if (lr_valid && lr_ready) void'(beats.pop_front());
+    // Offer the next beat, or the boundary tag's beat again
+    if (lr_valid && lr_ready && !boundary_beat_offered) void'(beats.pop_front());
+    boundary_beat_offered = 0;
     lr_valid <= 0;
-    if (beats.size() && (beats[0].forced || model.loads[beats[0].tag] != null)) begin
+    if (boundary_tag >= 0 && boundary_beats && boundary_allocated && (!boundary_released || boundary_beat_after)) begin
+      lr_valid <= 1;
+      lr_tag <= 3'(boundary_tag);
+      lr_half_row <= boundary_half_row;
+      lr_mask <= boundary_mask;
+      lr_data <= random.half_row();
+      boundary_beat_offered = 1;
+    end else if (beats.size() && (beats[0].forced || model.loads[beats[0].tag] != null)) begin
       lr_valid <= 1;
       lr_tag <= beats[0].tag;
       lr_half_row <= beats[0].half_row;
       lr_mask <= beats[0].mask;
       lr_data <= beats[0].data;
     end
+
+    // End the boundary case once the release has been seen
+    if (boundary_released) boundary_tag = -1;
   endfunction
 
   function automatic void clear_scheduler();
     beats.delete();
+    boundary_tag = -1;
     load_requests.delete();
     instruction_requests.delete();
     instructions.delete();
@@ -583,8 +614,9 @@ module lancers_oc_tb;
                op_source1, op_source2, op_use);
   endfunction
 
+  // Take the beat and the allocation of a cycle before its release, because a tag is in use until the cycle after
+  // the one that shows its release
   function automatic void observe();
-    observe_release();
     observe_reports();
     observe_dispatch();
     if (lr_valid && lr_ready) begin
@@ -597,6 +629,7 @@ module lancers_oc_tb;
       window_idle += !lr_valid;
     end
     if (ld_valid && ld_ready) accept_load();
+    observe_release();
     if (op_valid && op_ready) accept_instruction();
   endfunction
 
@@ -1471,6 +1504,27 @@ module lancers_oc_tb;
     end
   endtask
 
+  // Follow one tag up to its release with a beat, once more after it, or its allocation in every cycle
+  function automatic void start_boundary(bit [2:0] tag, bit beats_on, bit beat_after, bit reallocate);
+    boundary_half_row = 3'(random.below(8));
+    boundary_mask = 16'(random.next()) | 16'h1;
+    boundary_allocated = 0;
+    boundary_beats = beats_on;
+    boundary_beat_after = beat_after;
+    boundary_reallocate = reallocate;
+    boundary_tag = tag;
+  endfunction
+
+  task automatic wait_for_boundary();
+    for (int i = 0; i < 500 && boundary_tag >= 0; i++) @(negedge clk);
+    if (boundary_tag >= 0) fail("boundary tag not released");
+    boundary_tag = -1;
+  endtask
+
+  task automatic wait_for_beats(bit [2:0] tag);
+    for (int i = 0; i < 500 && (model.loads[tag] == null || beats.size()); i++) @(negedge clk);
+  endtask
+
   // Load-return protocol errors
   task automatic protocol_test();
     bit [2:0] tag;
@@ -1496,6 +1550,7 @@ module lancers_oc_tb;
     drain();
 
     // Unexpected lanes, repeated lanes and beats to a complete half-row
+    $display("[%s] case repeated_lanes", test);
     request_load(warp, base, 32'h0FF0_FFF0, 0, tag);
     push_beat(tag, 3'd0, 16'hFFFF);
     push_beat(tag, 3'd1, 16'h00F0);
@@ -1533,6 +1588,109 @@ module lancers_oc_tb;
     drain();
     check_counters();
     clear_counters();
+
+    // Repeated beats up to the release, and a beat for the free tag in the next cycle
+    $display("[%s] case release_boundary", test);
+    request_load(warp, base, '1, 1, tag);
+    wait_for_beats(tag);
+    start_boundary(tag, 1, 1, 0);
+    wait_for_boundary();
+    check_counters();
+    clear_counters();
+
+    // Allocate the free tag again to the same quad with other lanes
+    load_requests.push_back('{tag, warp, base, 32'h0F0F_F0F0, 1'b1, 1'b0});
+    drain();
+    read_quad(warp, base);
+    drain();
+
+    // A beat and an allocation of the tag in every cycle up to the one that shows its release, and the tag
+    // allocated in the next cycle, for a zero-mask load and a full one
+    for (int variant = 0; variant < 2; variant++) begin
+      $display("[%s] case beat_in_release_cycle, %0s load", test, variant ? "full" : "zero-mask");
+      tag = free_tag();
+      boundary_load = '{tag, 4'(warp + 1), base, 32'hFFFF_00FF, 1'b1, 1'b1};
+      start_boundary(tag, 0, 0, 1);
+      load_requests.push_back('{tag, warp, base, variant ? '1 : '0, 1'b1, 1'b0});
+      if (variant) wait_for_beats(tag);
+      boundary_beats = 1;
+      wait_for_boundary();
+      drain();
+      check_counters();
+      clear_counters();
+      read_quad(warp, base);
+      read_quad(4'(warp + 1), base);
+      drain();
+    end
+
+    // A beat in its tag's allocation cycle is dropped, and its lanes arrive again
+    $display("[%s] case beat_in_allocation_cycle", test);
+    tag = free_tag();
+    push_beat(tag, 3'd3, 16'hFFFF, 1);
+    load_requests.push_back('{tag, warp, base, '1, 1'b1, 1'b0});
+    drain();
+    check_counters();
+    clear_counters();
+    read_quad(warp, base);
+    drain();
+
+    // Repeats of a completed half-row's lanes with other data in the next cycles
+    $display("[%s] case repeat_after_completion", test);
+    request_load(warp, base, 32'hFFFF_7FFE, 0, tag);
+    for (int h = 0; h < 8; h++) begin
+      bit [15:0] lanes = h % 2 ? 16'hFFFF : 16'h7FFE;
+      push_beat(tag, 3'(h), lanes);
+      if (h == 2 || h == 7) begin
+        push_beat(tag, 3'(h), lanes & 16'h00F0);
+        push_beat(tag, 3'(h), lanes);
+        push_beat(tag, 3'(h), lanes & 16'h4002);
+      end
+    end
+    drain();
+    check_counters();
+    clear_counters();
+    read_quad(warp, base);
+    drain();
+
+    // Half-rows of two loads that complete close together in different banks, the higher tag's last one partial
+    $display("[%s] case commits_together", test);
+    for (int gap = 0; gap < 5; gap++) begin
+      bit [2:0] low;
+      bit [2:0] high;
+      request_load(4'(warp + 1), base, 32'h0000_FFFF, 0, low);
+      request_load(warp, base, 32'h0000_7FFF, 0, high);
+      for (int h = 2; h < 8; h += 2) push_beat(high, 3'(h), 16'h7FFF);
+      for (int h = 2; h < 8; h += 2) push_beat(low, 3'(h), 16'hFFFF);
+      cycles(30);
+      push_beat(high, 3'd0, 16'h7FFF);
+      cycles(gap);
+      push_beat(low, 3'd0, 16'hFFFF);
+      drain();
+    end
+    read_quad(warp, base);
+    read_quad(4'(warp + 1), base);
+    drain();
+
+    // Partial half-rows of four loads sent to one bank back to back, so that the writer runs out of credits
+    $display("[%s] case credit_stall", test);
+    begin
+      bit [2:0] tags [4];
+      bit [31:0] masks [4];
+      int bank = random.below(4);
+      for (int load = 0; load < 4; load++) begin
+        masks[load] = (random.next() | 32'h0001_0001) & 32'h7FFF_7FFF;
+        request_load(4'(warp + 4 + load), base, masks[load], 0, tags[load]);
+      end
+      for (int last = 0; last < 2; last++)
+        for (int load = 0; load < 4; load++)
+          for (int h = 0; h < 8; h++)
+            if ((bank_of(4'(warp + 4 + load), base + h / 2) == bank) == last[0])
+              push_beat(tags[load], 3'(h), h % 2 ? masks[load][31:16] : masks[load][15:0]);
+      drain();
+      for (int load = 0; load < 4; load++) read_quad(4'(warp + 4 + load), base);
+      drain();
+    end
+    check_counters();
   endtask
 
   // Hazards between loads, reads and releases
@@ -1559,6 +1717,7 @@ module lancers_oc_tb;
     end
 
     // A load to a source quad in the cycle after the read-granted report
+    $display("[%s] case war_after_report", test);
     repeat (4) begin
       bit [3:0] warp = 4'(random.below(16));
       bit [4:0] base = 5'(4 * random.below(8));
@@ -1576,6 +1735,7 @@ module lancers_oc_tb;
     end
 
     // An instruction reading a quad in the cycle after its release
+    $display("[%s] case raw_after_release", test);
     repeat (4) begin
       bit [3:0] warp = 4'(random.below(16));
       bit [4:0] base = 5'(4 * random.below(8));
