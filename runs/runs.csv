@@ -35,7 +35,7 @@ rf_bank-10,rf_bank,cts,,,,,,,,,,BUFx12f for the SRAM clocks put them at 165 to 2
 rf_bank-11,rf_bank,groute,0.030,0.000,-0.041,0,,,,,,30 ps setup margin left SRAM 2 addr_in[7] 41 ps short of hold; stopped
 lancers_oc-6,lancers_oc,place,0.017,0.000,,,,,,,,supplies connected at every step; monitor on an M5 track; slack from the legalization repair's log
 lancers_oc-6,lancers_oc,cts,-0.129,-0.859,0.005,,,,,,,placed partitions' views; SRAMs 15 to 82 ps and partitions 74 to 269 ps after the registers' mean; 1668 hold buffers
-lancers_oc-6,lancers_oc,groute,,,,268481,,,,,,stopped; M6 and M7 blocked over the banks by their macro grid; M6 177295
+lancers_oc-6,lancers_oc,groute,,,,268481,,,,,,stopped; M6 177295; wires over the collector and the mirrored banks 1 and 3
 operand_collector-6,operand_collector,cts,,,-0.009,,,,,,,RTL of ab5765a; BUFx2 hold repair stopped at RSZ-0060 after 4839 buffers
 operand_collector-6,operand_collector,cts,0.001,0.000,0.010,,,,,58.36,,HB delay cells free; 5245 HB4xp67 hold cells
 operand_collector-6,operand_collector,route,,,,0,,,,,,DRT-0255 on dsp_data[0] at the die's corner track; stopped
