@@ -111,12 +111,44 @@ router took wires over the macros, where the partitions' abstracts block M1 to M
      - MX
      - 456
 
-The two banks mirrored left to right (MY, R180) carry two to three times the overflow of the others. A mirrored
-bank presents its read and write bus pins in the reverse order along the channel, while the collector's lane-pair
-columns keep one order, so every bit of those buses would cross the 6 um channel sideways, where M2, M4 and M6 give
-a few hundred horizontal tracks. This is the likely cause and has not been tested. Matching the pin order to each
-bank's orientation (the collector's columns for banks 1 and 3 reversed, or the bank's pins written for its
-mirror) is the next change. A first guess, that the banks' macro grid blocks M6 and M7 over the banks
+The pins of the read buses on ``3_place.odb`` show why (x in um of a bank's ``rd_data`` pin and of the collector
+pin on its net):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Orientation
+     - Bit 0
+     - Bit 256
+     - Bit 511
+   * - u_bank0
+     - R0
+     - 46.1 to 165.0
+     - 107.3 to 240.2
+     - 151.1 to 302.0
+   * - u_bank1
+     - MY
+     - 342.0 to a buffer
+     - 280.8 to 246.3
+     - 237.0 to 308.1
+   * - u_bank2
+     - MX
+     - 46.1 to 161.9
+     - 107.3 to 161.9
+     - 151.1 to 161.9
+   * - u_bank3
+     - R180
+     - 342.0 to 311.8
+     - 280.8 to 311.8
+     - 237.0 to 311.8
+
+Banks 0 and 1 share the collector's north edge, where bank 0's bus arrives shifted 120 to 150 um east and bank 1's
+in the reverse order, so most of their 1,024 wires run sideways in the 6 um channel. Banks 2 and 3 enter the
+collector's west and east edges, 10 to 115 um beside their own pins. A channel gives a few hundred horizontal
+tracks. The top cannot route until the collector's pin columns follow the banks' pins as they are placed and
+mirrored, or the banks' pins follow the columns; both are the partitions' pin plans.
+A first guess, that the banks' macro grid blocks M6 and M7 over the banks
 (``-obstructions {M6 M7 M8}``), was wrong: with every M6 and M7 obstruction removed from ``4_cts.odb`` there were
 none to remove, and M6 loses only 28% of its resource to blockages.
 
