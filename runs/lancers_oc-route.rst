@@ -19,7 +19,8 @@ ORFS connects the supplies of cells added after the floorplan only in its final 
 The scan, resize, legalization and clock tree hooks and every routing stage now run ``global_connect`` before
 their database is written (``flow/lancers_oc/supply.tcl``). ``3_5_place_dp.odb``, ``3_place.odb`` and
 ``4_cts.odb`` pass ``scripts/check_supply.tcl``. The databases before detailed placement keep every supply pin on
-its net but fail the grid part of the check, because their cells stand off the rows.
+its net but fail the grid part of the check, because their cells stand off the rows. ``make supply-lancers_oc``
+checks the legal databases.
 
 pdngen had also made supply pins of the M1 and M2 rails and the banks' M8 straps where they reach the die's edge.
 ``flow/lancers_oc/pdn_pins.tcl`` keeps the 48 VDD and 49 VSS pin shapes on M9 and drops the 496 others of each net.
@@ -39,6 +40,15 @@ obstruction strips between the monitor's pins in its LEF are 0.048 um wide, whic
 The flow now reads a run-time copy of the LEF (``flow/lancers_oc/monitor_lef.py``) that moves the 71 facing edges
 back to 0.072 um, and the signoff configuration names that copy. The pins' corridor through the halo is open on
 M3 to M5, and the monitor's origin sits on an M5 track (135.900 um, 0.010 um from 35% of the width).
+
+Floorplan check
+---------------
+
+``make check-lancers_oc`` (``flow/lancers_oc/check_top.tcl``) holds the placed top to its floorplan and scan targets:
+the partitions' orientations and corners, the macro masters and counts, the monitor's spot within 0.2 um, its halo,
+keep-out and wires, the six channels (6.03 to 6.12 um, at most 12), the M9 supply pins and the top's chains on scan
+bits 64 to 73. All 29 checks pass on ``build/lancers_oc/placed.odb``. ``make check-bad-lancers_oc`` damages a copy
+(``tests/cases/floorplan_bad_lancers_oc.tcl``) and 15 checks fail on it, as they must.
 
 Clock tree
 ----------

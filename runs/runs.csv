@@ -33,7 +33,7 @@ rf_bank-9,rf_bank,route,-0.028,-0.248,0.003,0,0,9576.6,21975,54.74,0.3,0 router 
 rf_bank-9,rf_bank,signoff,-0.028,-0.248,0.003,0,0,9576.6,21975,54.74,0.3,FAIL on slack; SE slew; gatesim (collector assertion at 0 ns); record; IR 0.25%; 71.4 mW
 rf_bank-10,rf_bank,cts,,,,,,,,,,BUFx12f for the SRAM clocks put them at 165 to 273 ps against a 210 ps mean; stopped
 rf_bank-11,rf_bank,groute,0.030,0.000,-0.041,0,,,,,,30 ps setup margin left SRAM 2 addr_in[7] 41 ps short of hold; stopped
-lancers_oc-6,lancers_oc,place,0.017,0.000,,,,,,,,supplies connected at every step; monitor on an M5 track; slack from the legalization repair's log
+lancers_oc-6,lancers_oc,place,0.017,0.000,-0.008,,,85388.5,17814,85.46,12.1,supplies connected at every step; monitor on an M5 track
 lancers_oc-6,lancers_oc,cts,-0.129,-0.859,0.005,,,,,,,placed partitions' views; SRAMs 15 to 82 ps and partitions 74 to 269 ps after the registers' mean; 1668 hold buffers
 lancers_oc-6,lancers_oc,groute,,,,268481,,,,,,stopped; M6 177295; wires over the collector and the mirrored banks 1 and 3
 operand_collector-6,operand_collector,cts,,,-0.009,,,,,,,RTL of ab5765a; BUFx2 hold repair stopped at RSZ-0060 after 4839 buffers
