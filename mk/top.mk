@@ -8,8 +8,10 @@ TOP_THREADS ?= 4
 
 # Partition views
 # TOP_VIEWS = placed takes the abstracts and timing views written from the placed partitions
-# (abstract-lancers_oc), final those of the routed partitions in build/LEVEL/views, with their GDS.
-TOP_VIEWS ?= placed
+# (abstract-lancers_oc), final those of the routed partitions in build/LEVEL/views, with their GDS. The final
+# views are the default once both partitions have written them.
+TOP_FINAL_VIEWS := $(and $(wildcard build/rf_bank/views/rf_bank.lef),$(wildcard build/operand_collector/views/operand_collector.lef))
+TOP_VIEWS ?= $(if $(TOP_FINAL_VIEWS),final,placed)
 ifeq ($(TOP_VIEWS),final)
 TOP_BANK_VIEWS := $(CURDIR)/build/rf_bank/views
 TOP_COLLECTOR_VIEWS := $(CURDIR)/build/operand_collector/views
@@ -110,7 +112,8 @@ gds-lancers_oc: build/lancers_oc/final.gds
 
 # Sign-off of the final layout
 build/signoff_lancers_oc/report.json: build/lancers_oc/final.gds
-	taskset -c $(TOP_CPUS) signoff run signoff/lancers_oc.toml -j $(TOP_THREADS) --out build/signoff_lancers_oc
+	taskset -c $(TOP_CPUS) signoff run signoff/lancers_oc.toml -j $(TOP_THREADS) --out build/signoff_lancers_oc \
+	  -D bank_views=$(TOP_BANK_VIEWS:$(CURDIR)/%=%) -D collector_views=$(TOP_COLLECTOR_VIEWS:$(CURDIR)/%=%)
 
 signoff-lancers_oc: build/signoff_lancers_oc/report.json
 

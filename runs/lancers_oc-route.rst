@@ -204,4 +204,8 @@ none to remove, and M6 loses only 28% of its resource to blockages.
 Not run
 -------
 
-Detailed routing, fill, GDS, the final views' switch and the top's sign-off were not reached.
+The routed partitions' views appeared in ``build/rf_bank/views`` and ``build/operand_collector/views`` after this
+run had placed the top. ``TOP_VIEWS`` now defaults to them, so the next ``make gds-lancers_oc`` starts again from
+synthesis, and ``make signoff-lancers_oc`` passes them to the signoff configuration. The collector's slow view
+gives 176.6 ps of clock insertion delay, which the tree builder will read. Detailed routing, fill, GDS and the
+top's sign-off were not reached.

@@ -1,8 +1,11 @@
 include = "signoff/lancers_oc.limits.toml"
 design = "designs/lancers_oc.json"
 
+# Partition views: those of the placed partitions for the early runs, and the routed partitions' own
+# (build/LEVEL/views), which make signoff-lancers_oc passes with -D, for the final top
 [vars]
-abstract = "build/lancers_oc/abstract"
+bank_views = "build/lancers_oc/abstract"
+collector_views = "build/lancers_oc/abstract"
 
 [files]
 synth = "build/lancers_oc/synth.v"
@@ -79,15 +82,15 @@ lef = "build/lancers_oc/views/droop_thermal_monitor.lef"
 lib = { slow = "views/droop_thermal_monitor_ss.lib", typical = "views/droop_thermal_monitor_tt.lib", fast = "views/droop_thermal_monitor_ff.lib" }
 model = ["views/droop_thermal_monitor_model.sv"]
 
-# Hardened partitions: abstracts and timing views written from their placed databases, GDS from their flows
+# Hardened partitions: their views, one timing view a corner, and their GDS
 [[macro]]
 name = "rf_bank"
-lef = "$abstract/rf_bank.lef"
-lib = { slow = "$abstract/rf_bank_slow.lib", typical = "$abstract/rf_bank_typical.lib", fast = "$abstract/rf_bank_fast.lib" }
+lef = "$bank_views/rf_bank.lef"
+lib = { slow = "$bank_views/rf_bank_slow.lib", typical = "$bank_views/rf_bank_typical.lib", fast = "$bank_views/rf_bank_fast.lib" }
 gds = "build/rf_bank/final.gds"
 
 [[macro]]
 name = "operand_collector"
-lef = "$abstract/operand_collector.lef"
-lib = { slow = "$abstract/operand_collector_slow.lib", typical = "$abstract/operand_collector_typical.lib", fast = "$abstract/operand_collector_fast.lib" }
+lef = "$collector_views/operand_collector.lef"
+lib = { slow = "$collector_views/operand_collector_slow.lib", typical = "$collector_views/operand_collector_typical.lib", fast = "$collector_views/operand_collector_fast.lib" }
 gds = "build/operand_collector/final.gds"
