@@ -156,8 +156,12 @@ pin on its net):
 Banks 0 and 1 share the collector's north edge, where bank 0's bus arrives shifted 120 to 150 um east and bank 1's
 in the reverse order, so most of their 1,024 wires run sideways in the 6 um channel. Banks 2 and 3 enter the
 collector's west and east edges, 10 to 115 um beside their own pins. A channel gives a few hundred horizontal
-tracks. The top cannot route until the collector's pin columns follow the banks' pins as they are placed and
-mirrored, or the banks' pins follow the columns; both are the partitions' pin plans.
+tracks. To weigh the mirroring, banks 1 and 3 were turned to R0 and MX in place on ``4_cts.odb``, with every cell left
+where it stood, and routed globally as above. The total overflow fell only from 268,481 to 242,417 (M6 from
+177,295 to 147,417), so the reversed order is a tenth of it. The rest comes from the buses that must run sideways
+to reach the collector's columns and side edges, and from the 6 um channels that carry them. The top cannot route
+until the collector's pin columns lie over the banks' pins as placed, or the channels are widened toward the
+specification's 12 um with the buses given M6 and M7 over the partitions; the pin plans are the partitions'.
 A first guess, that the banks' macro grid blocks M6 and M7 over the banks
 (``-obstructions {M6 M7 M8}``), was wrong: with every M6 and M7 obstruction removed from ``4_cts.odb`` there were
 none to remove, and M6 loses only 28% of its resource to blockages.
