@@ -43,7 +43,6 @@ module rf_bank (
   logic [511:0] beat_data;
   logic [63:0]  beat_checks;
 
-  logic         unused_scan_in;
 
   logic         entry_valid;
   logic         entry_full;
@@ -128,7 +127,6 @@ module rf_bank (
 
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
-  assign unused_scan_in = ^scan_in;
 
   // Write bus input and queue
   bank_write_input u_input (

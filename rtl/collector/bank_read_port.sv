@@ -3,7 +3,7 @@
 module bank_read_port (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            scan_en,
+  input  logic            test_enable,
   input  logic [1:0]      grant,
   input  logic [1:0][7:0] unit_row,
   input  logic [1:0][2:0] unit_slot,
@@ -53,7 +53,7 @@ module bank_read_port (
   clock_gate u_gate (
     .clk         (clk),
     .enable      (|data_target),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gated_clk   (capture_clk)
   );
 

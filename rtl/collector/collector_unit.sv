@@ -3,7 +3,7 @@
 module collector_unit (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   scan_en,
+  input  logic                   test_enable,
   input  logic                   accept,
   input  logic [3:0]             accept_warp,
   input  logic [2:0][4:0]        accept_source,
@@ -216,7 +216,7 @@ module collector_unit (
   for (genvar slot = 0; slot < 3; slot++) begin : g_slot
     operand_slot u_slot (
       .clk     (clk),
-      .scan_en (scan_en),
+      .test_enable (test_enable),
       .select  (slot_select[slot]),
       .operand (operand),
       .value   (slot_value[slot])

@@ -50,11 +50,13 @@ module operand_collector (
   logic [NUM_CU-1:0][5:0]           head_id;
   logic [NUM_CU-1:0]                head_half;
   logic [NUM_CU-1:0][2:0]           head_use;
-  logic                             unused_test_pins;
+  logic                             test_enable;
 
   // Scan chains are stitched by the flow
   assign scan_out = '0;
-  assign unused_test_pins = ^{test_mode, scan_in};
+
+  // Open the clock gates in the test modes
+  assign test_enable = scan_en | test_mode;
 
   // Dispatch bus phase
   always_ff @(posedge clk) begin
@@ -90,7 +92,7 @@ module operand_collector (
     collector_unit u_unit (
       .clk             (clk),
       .rst_n           (rst_n),
-      .scan_en         (scan_en),
+      .test_enable     (test_enable),
       .accept          (accept[unit]),
       .accept_warp     (req_warp),
       .accept_source   ({req_source2, req_source1, req_source0}),
@@ -138,7 +140,7 @@ module operand_collector (
     bank_read_port u_port (
       .clk       (clk),
       .rst_n     (rst_n),
-      .scan_en   (scan_en),
+      .test_enable (test_enable),
       .grant     (bank_grant[bank]),
       .unit_row  ({unit_row[1][bank], unit_row[0][bank]}),
       .unit_slot ({unit_slot[1][bank], unit_slot[0][bank]}),

@@ -2,7 +2,7 @@
 
 module operand_slot (
   input  logic              clk,
-  input  logic              scan_en,
+  input  logic              test_enable,
   input  logic [3:0]        select,
   input  logic [3:0][511:0] operand,
   output logic [511:0]      value
@@ -15,7 +15,7 @@ module operand_slot (
   clock_gate u_gate (
     .clk         (clk),
     .enable      (|select),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gated_clk   (load_clk)
   );
 
