@@ -10,8 +10,10 @@ logic, the staging SRAMs and the droop and thermal monitor. The four banks (`rf_
 
 ![Placed top level](runs/lancers_oc-layout.png)
 
-The design is **not signed off**. Every level is placed on its designed floorplan at 0.909 ns. Clock trees, routing,
-GDS and the sign-off runs are the work now in progress, and every known miss is listed in `signoff/pending`.
+The design is **not signed off**, and the RTL is not frozen. Both partitions are routed to GDS with no router or
+DRC markers and miss setup by 28.5 and 35.6 ps. The top is placed and has a clock tree, but its global route
+overflows, because the banks' read buses reach the collector's pins sideways through the 6 um channels. Every known
+miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -22,17 +24,24 @@ GDS and the sign-off runs are the work now in progress, and every known miss is 
 | Granted read to operand in its slot | 6 cycles at most | 6 cycles | bench `+test=latency` |
 | Last beat to scoreboard release | 12 cycles at most | 11 cycles | bench `+test=latency` |
 | Monitor alarm register to east pin | 3 cycles at most | 2 cycles | bench `+test=latency` |
-| Core clock, setup at SS after placement | 0.909 ns | bank +10.1 ps, collector +16.1 ps, top +14.5 ps | runs rf_bank-6, operand_collector-3, lancers_oc place |
-| Bank utilization | 53% | 52.2% after placement | run rf_bank-6 |
-| Collector utilization | 52% | 50.5% after placement | run operand_collector-3 |
-| Channels between partitions | 12 um at most | 6.0 to 6.1 um | top floorplan |
-| SLVT share | 25% at most per level | bank 0.0%, collector 0.0%, top 12.1% after placement | placement runs |
-| Static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | not run yet | |
-| Setup with OCV at SS, hold at FF, every mode | 0 ps slack or better | not run yet (no clock tree) | |
-| Sign-off at every level | SIGNOFF PASS | not run yet | |
+| Coverage, lines and branches | 90% | 100% at every level | `make test TEST_CHECKS=coverage` |
+| Mutants caught, all and control | 85% and 70% | top 97% and 100%, bank 90% and 95%, collector 97% and 90% | `make test TEST_CHECKS=mutants` |
+| Setup at SS, func, routed | 0 ps or better | bank -28.5 ps, collector -35.6 ps, top not routed | sign-off rf_bank-9, route operand_collector-7 |
+| Hold at FF, routed | 0 ps or better | bank +3.1 ps, collector +6 ps | same runs |
+| Setup at SS after placement | within 45 ps of 0 | bank +10.1 ps, collector +16.1 ps, top +17.4 ps | rf_bank-6, operand_collector-3, lancers_oc-6 |
+| Bank utilization | 53% (51 to 55) | 52.2% placed, 54.7% routed | rf_bank-6, rf_bank-9 |
+| Collector utilization | 52% (50 to 54) | 50.5% placed, 58.6% routed (5,195 hold cells) | operand_collector-3, -7 |
+| Channels between partitions | 12 um at most | 6.0 to 6.1 um | top floorplan, `make own-channels` |
+| SLVT share | 25% at most per level | bank 0.3%, collector 0.1% routed, top 12.1% placed | routed and placed runs |
+| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%, others not run | sign-off rf_bank-9 |
+| Router and DRC markers | none beyond a stock block's | bank 0, collector 0 router markers | rf_bank-9, operand_collector-7 |
+| Sign-off at every level | SIGNOFF PASS | bank FAIL on four listed items, others not run | sign-off rf_bank-9 |
 
-Cells after placement: 16,349 per bank, 22,836 in the collector and 17,837 of the top's own, about 106,000 in all,
-with 44 SRAMs. The die is 388.31 x 257.31 um.
+Figures from the bench come from `signoff run --only design,bench,coverage,mutants` at each level. Cells after
+placement: 16,349 per bank, 22,836 in the collector and 17,837 of the top's own, about 106,000 in all, with 44
+SRAMs (`NUM_CU` = 2). The die is 388.31 x 257.31 um. Timing figures of the top rest on views of the placed
+partitions and are estimates. The SRAMs have only a typical timing view, so every figure that involves them is an
+estimate too.
 
 ## Using the repository
 
@@ -47,7 +56,19 @@ needs Debian's `rumur` package.
 | `make model` | the Murphi protocol models |
 | `make place-rf_bank`, `place-operand_collector`, `place-lancers_oc` | a level through global placement |
 | `make signoff` | every level to GDS, sign-off and the project's own checks |
+| `make own-checks` | the project's own checks of what `signoff` does not measure: four-state reset simulation, scan shift through every chain, SLVT share, utilization, channel widths, the monitor's keep-out and pin drop, and flat timing across the levels |
 
 Build results go to `build/`. The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the design review (`doc/design_review.rst`), the protocol models and the integration note.
 Run records are in `runs/`.
+
+## Open work
+
+- Pin plan between the banks and the collector: the collector's north columns must lie over the banks' read
+  pins as placed, or the banks' pins must follow the columns, before the top can route.
+- Setup of the bank's SRAM write data and the collector's dispatch bus after detailed routing, and the scan-enable
+  and hold-cell slews, need a setup and slew margin at global route.
+- The collector's utilization rose to 58.6% with hold repair and needs its outline reviewed.
+- Gate-level simulation stops on RTL assertions that are evaluated before the first reset has reached the
+  partitions.
+- RTL freeze, the die outline at freeze, the top's sign-off, IR drop and flat timing on routed views.
