@@ -3,7 +3,8 @@ Collector sign-off
 
 The routed collector of operand_collector-7 (``runs/operand_collector-route.rst``) was signed off in full with
 ``signoff run signoff/operand_collector.toml -j 4 --record --out build/signoff_operand_collector`` on four
-cores.
+cores, in 30.9 minutes. The verdict is FAIL: 22 checks passed, four failed, and eight had nothing to judge.
+The run wrote its figures to ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -13,7 +14,13 @@ cores.
    * - Setup worst slack, func at SS
      - -35.6 ps (31 of 1,613 endpoints, -390 ps in all)
    * - Hold worst slack at FF
-     - +5.5 ps on the flow's extraction
+     - +5.5 ps
+   * - Clock latency and port skew at SS
+     - 241 ps, 12.4 ps (limit 45.5 ps)
+   * - Clock-pin slew at TT
+     - 46.3 ps (limit 60 ps)
+   * - Power at TT, workload
+     - 14.5 mW, of which leakage 0.03 mW
    * - Utilization
      - 58.6%
    * - IR drop
@@ -32,4 +39,4 @@ The failures, each now a row of ``signoff/pending``:
 - ``gatesim``: every run stops at 0 ns on the bank SRAM wrapper's assertion, which the collector's bench
   simulates as RTL around the collector's netlist, when the registers start from random values or ones.
 
-Equivalence, LVS, routing, DRC, power, drop, the bench and the mutants passed.
+Equivalence, LVS, routing, DRC, clocks, constraints, power, drop, the bench and the mutants passed.

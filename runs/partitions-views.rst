@@ -41,5 +41,9 @@ the level, with the clock port driven by BUFx4:
      - 145 ps
      - 116 ps
 
-The collector's tree measured 250 ps at SS and 142 ps at FF in the flow (registers 240.6 to 260.9 ps and 135.5
-to 150.3 ps). Its views' clock tree paths run from 75 ps (FF, the earliest clock gate) to 177 ps (SS).
+   * - ``operand_collector`` (operand_collector-7)
+     - 241 ps
+     - 174 ps
+     - 139 ps
+
+The collector's views' clock tree paths run from 75 ps (FF, the earliest clock gate) to 177 ps (SS).
