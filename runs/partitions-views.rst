@@ -40,7 +40,6 @@ the level, with the clock port driven by BUFx4:
      - 200 ps
      - 145 ps
      - 116 ps
-
    * - ``operand_collector`` (operand_collector-7)
      - 241 ps
      - 174 ps
