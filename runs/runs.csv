@@ -45,3 +45,4 @@ operand_collector-7,operand_collector,groute,0.001,0.000,,0,,,,,,repair on the g
 operand_collector-7,operand_collector,route,-0.037,-0.424,0.006,0,0,4630.4,28732,58.58,0.1,0 router violations after 62.9 min; dispatch bus lost 38 ps in detailed routing
 lancers_oc-6,lancers_oc,groute,,,,242417,,,,,,diagnostic: banks 1 and 3 turned to R0 and MX in place; M6 147417
 operand_collector-7,operand_collector,signoff,-0.036,-0.390,0.006,0,0,4630.4,28732,58.58,0.1,FAIL on slack (dispatch outputs); slew; structure (test_mode unread); gatesim (bank SRAM assertion at 0 ns); IR 0.34%; 14.5 mW
+operand_collector-8,operand_collector,place,0.002,0.000,0.000,,,3961.0,22551,51.15,0.0,clean CI clone on RTL 0042f0a; core lowered to 194 rows after 49.95% on 198 rows

@@ -1,11 +1,11 @@
 # Collector floorplan settings
 
 # Outline
-# The dispatch bus needs 3,087 M5 tracks at a two-track pitch, so the die is 150 um wide. The height puts the
-# placed cells at 50% to 52% of the core, with their port buffers. The core stands 1.08 um inside the die, so
+# The dispatch bus needs 3,087 M5 tracks at a two-track pitch, so the die is 150 um wide. The height of 194 rows
+# puts the placed cells at about 51% of the core, with their port buffers. The core stands 1.08 um inside the die, so
 # that the supply straps end short of the pins on every edge.
-export DIE_AREA = 0 0 150.012 55.62
-export CORE_AREA = 1.08 1.08 148.932 54.54
+export DIE_AREA = 0 0 150.012 54.54
+export CORE_AREA = 1.08 1.08 148.932 53.46
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
