@@ -28,9 +28,9 @@ miss is listed in `signoff/pending`.
 | Mutants caught, all and control | 85% and 70% | top 97% and 100%, bank 90% and 95%, collector 97% and 90% | `make test TEST_CHECKS=mutants` |
 | Setup at SS, func, routed | 0 ps or better | bank -28.5 ps, collector -35.6 ps, top not routed | sign-off rf_bank-9, route operand_collector-7 |
 | Hold at FF, routed | 0 ps or better | bank +3.1 ps, collector +6 ps | same runs |
-| Setup at SS after placement | within 45 ps of 0 | bank +10.1 ps, collector +16.1 ps, top +17.4 ps | rf_bank-6, operand_collector-3, lancers_oc-6 |
+| Setup at SS after placement | within 45 ps of 0 | bank +10.1 ps, collector +1.6 ps, top +17.4 ps | rf_bank-6, operand_collector-8, lancers_oc-6 |
 | Bank utilization | 53% (51 to 55) | 52.2% placed, 54.7% routed | rf_bank-6, rf_bank-9 |
-| Collector utilization | 52% (50 to 54) | 50.5% placed, 58.6% routed (5,195 hold cells) | operand_collector-3, -7 |
+| Collector utilization | 52% (50 to 54) | 51.2% placed (194 rows), 58.6% routed on 198 rows (5,195 hold cells) | operand_collector-8, -7 |
 | Channels between partitions | 12 um at most | 6.0 to 6.1 um | top floorplan, `make own-channels` |
 | SLVT share | 25% at most per level | bank 0.3%, collector 0.1% routed, top 12.1% placed | routed and placed runs |
 | Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%, others not run | sign-off rf_bank-9 |
@@ -38,7 +38,7 @@ miss is listed in `signoff/pending`.
 | Sign-off at every level | SIGNOFF PASS | bank FAIL on four listed items, others not run | sign-off rf_bank-9 |
 
 Figures from the bench come from `signoff run --only design,bench,coverage,mutants` at each level. Cells after
-placement: 16,349 per bank, 22,836 in the collector and 17,837 of the top's own, about 106,000 in all, with 44
+placement: 16,349 per bank, 22,551 in the collector and 17,837 of the top's own, about 106,000 in all, with 44
 SRAMs (`NUM_CU` = 2). The die is 388.31 x 257.31 um. Timing figures of the top rest on views of the placed
 partitions and are estimates. The SRAMs have only a typical timing view, so every figure that involves them is an
 estimate too.
