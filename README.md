@@ -39,7 +39,7 @@ miss is listed in `signoff/pending`.
 
 Figures from the bench come from `signoff run --only design,bench,coverage,mutants` at each level. Cells after
 placement: 16,349 per bank, 22,551 in the collector and 17,837 of the top's own, about 106,000 in all, with 44
-SRAMs (`NUM_CU` = 2). The die is 388.31 x 257.31 um. Timing figures of the top rest on views of the placed
+SRAMs (`NUM_CU` = 2). The die was 388.31 x 257.31 um in run lancers_oc-6, before the collector was lowered by 1.08 um. Timing figures of the top rest on views of the placed
 partitions and are estimates. The SRAMs have only a typical timing view, so every figure that involves them is an
 estimate too.
 
