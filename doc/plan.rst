@@ -1094,8 +1094,11 @@ models with Rumur outside CI. The message model covers allocation, partial and r
 commits, release, tag reuse and the read-granted rule, at the smallest size at which requests collide (two tags,
 two quads, two banks, two lanes). A message that a state does not expect is an error. The pipeline model follows
 the tracker, writer, bank queue, commit and release queue cycle by cycle, with only the stalls that this plan
-states (credits, holds and the release queue). Both check tag ownership, data, order and deadlock. The models have
-not been run yet, so this section records no finding.
+states (credits, holds and the release queue). Both check tag ownership, data, order and deadlock. The models
+found that a beat coming after its load's release cannot be told apart from the tag's next load, and that a
+released tag must stay in use through the cycle after ``sb_valid`` shows it. Both rules are in the Lancers-OC
+interface. The protocol models document gives the state counts, what the models leave out and the directed
+testbench cases that came from them.
 
 Coverage, mutants and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
