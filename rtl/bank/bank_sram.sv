@@ -21,9 +21,20 @@ module bank_sram (
     .rd_out  (read_data)
   );
 
+  // Hold the checks until a reset has been seen
+  // A gate-level run starts the registers at random values, and the reset takes two cycles to reach a
+  // partition, so a check before then would judge a state that no reset has set. The flag drives no logic.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check single port use and the enable
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(read_enable && write_enable));
       assert (enable == (read_enable || write_enable));
     end

@@ -93,15 +93,26 @@ module bank_write_queue (
   assign entry_valid = |(occupied & entry_select);
   assign {entry_full, entry_row, entry_mask, entry_tag, entry_data, entry_checks} = selected_word;
 
+  // Hold the checks until a reset has been seen
+  // A gate-level run starts the registers at random values, and the reset takes two cycles to reach a
+  // partition, so a check before then would judge a state that no reset has set. The flag drives no logic.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check credits and rows in flight
   // A write finished ahead of an older read-modify-write frees its entry early. The older one finishes in the next
   // cycle, long before the freed credit can bring a beat back, so the tail never reaches an occupied entry.
   always_ff @(posedge clk) begin
-    if (rst_n && push) begin
+    if (rst_n && reset_seen && push) begin
       assert (!(|(occupied & tail_select)));
       assert (!(|row_conflict));
     end
-    if (rst_n && (start || finish)) begin
+    if (rst_n && reset_seen && (start || finish)) begin
       assert (entry_valid);
     end
   end

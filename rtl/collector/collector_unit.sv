@@ -223,10 +223,21 @@ module collector_unit (
     );
   end
 
+  // Hold the checks until a reset has been seen
+  // A gate-level run starts the registers at random values, and the reset takes two cycles to reach a
+  // partition, so a check before then would judge a state that no reset has set. The flag drives no logic.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the slot reuse rule and the unit's capacity
   // A valid stage 0 means that the last dispatch is more than four cycles ahead.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(|grant && stage_valid[0]));
       assert (!(accept && held == 2'd2));
       assert (held != 2'd3);
