@@ -208,6 +208,26 @@ if {[llength $target(centred)] == 2} {
     [expr {$low eq "" ? 0 : [microns [expr {$high - $low}]]}] $offset $tolerance]
 }
 
+# Give the layer and box of every wire segment of a net, vias left out
+# A routed net's wire is read path by path, as dbWire getShapes stops on routed databases.
+proc wire_segments {wire} {
+  set segments {}
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      lappend segments [list [$path_shape cget -layer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $segments
+}
+
 # Routing layers in the flow settings and on the pins
 set max_layer [flow_setting $level MAX_ROUTING_LAYER]
 verdict "routing layers" [expr {$max_layer eq $target(max_layer)}] "MAX_ROUTING_LAYER $max_layer, $target(max_layer) expected"
@@ -220,8 +240,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
+    foreach segment [wire_segments $wire] {
+      set layer [lindex $segment 0]
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
         lappend high [$net getName]
         break

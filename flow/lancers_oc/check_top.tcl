@@ -31,6 +31,26 @@ proc instances_of {master_name} {
   return $found
 }
 
+# Give the layer and box of every wire segment of a net, vias left out
+# A routed net's wire is read path by path, as dbWire getShapes stops on routed databases.
+proc wire_segments {wire} {
+  set segments {}
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      lappend segments [list [$path_shape cget -layer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $segments
+}
+
 # Load the top and its targets
 if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
   puts "FAIL setup: set CHECK_ODB to an existing database"
@@ -238,14 +258,12 @@ foreach net [$block getNets] {
   if {$own} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {[$shape isVia]} {
+  foreach segment [wire_segments [$net getWire]] {
+    lassign $segment layer x_min y_min x_max y_max
+    if {$layer eq "NULL" || [$layer getRoutingLevel] ni $keepout_levels} {
       continue
     }
-    if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getRoutingLevel] ni $keepout_levels} {
-      continue
-    }
-    if {[$shape xMin] < $halo_right && [$shape xMax] > $halo_left && [$shape yMin] < $halo_top && [$shape yMax] > $halo_bottom} {
+    if {$x_min < $halo_right && $x_max > $halo_left && $y_min < $halo_top && $y_max > $halo_bottom} {
       lappend crossing [$net getName]
       break
     }
