@@ -1,30 +1,28 @@
-# Bank pins on the south edge, by lane pair
+# Bank pins on the south edge, read window at the east end
 
 source $::env(COMMON_DIR)/pins.tcl
 
-# Lane pair groups
-# Each pair's mask, write and read bits stand together, pairs 0 to 3 west of the controls and 4 to 7 east, in
-# the order of the SRAM row above them.
-set groups {}
-for {set pair 0} {$pair < 8} {incr pair} {
-  set first [expr {64 * $pair}]
-  set last [expr {64 * $pair + 63}]
-  lappend groups [concat [pins_bits wr_mask [expr {2 * $pair}] [expr {2 * $pair + 1}]] \
-    [pins_bits wr_data $first $last] [pins_bits rd_data $first $last]]
-}
+# Read window
+# The collector's read pins face the bank's east corner, so the whole read port stands there in the
+# collector's order, and its wires drop straight into the channel.
+set read_pins [concat rd_valid rd_hold [pins_bits rd_row 0 7] [pins_bits rd_data 0 511]]
 
-# Controls in the middle: write, read, clock and reset, status, test
+# Write and control window, by lane pair with the controls in the middle
+set pairs {}
+for {set pair 0} {$pair < 8} {incr pair} {
+  lappend pairs [concat [pins_bits wr_mask [expr {2 * $pair}] [expr {2 * $pair + 1}]] \
+    [pins_bits wr_data [expr {64 * $pair}] [expr {64 * $pair + 63}]]]
+}
 set controls [concat wr_valid [pins_bits wr_row 0 7] [pins_bits wr_tag 0 2] wr_credit commit_valid [pins_bits commit_tag 0 2] \
-  rd_valid [pins_bits rd_row 0 7] rd_hold \
-  clk rst_n \
   ready inject_arm [pins_bits inject_pair 0 2] [pins_bits inject_bit0 0 6] [pins_bits inject_bit1 0 6] inject_double inject_done \
+  rst_n clk test_mode scan_en \
   count_clear [pins_bits single_count 0 15] [pins_bits double_count 0 15] [pins_bits write_age 0 3] \
-  test_mode scan_en [pins_bits scan_in 0 11] [pins_bits scan_out 0 11]]
-set groups [linsert $groups 4 $controls]
+  [pins_bits scan_in 0 11] [pins_bits scan_out 0 11]]
+set write_pins [concat {*}[lrange $pairs 0 3] $controls {*}[lrange $pairs 4 7]]
 
 # Check that every signal port is placed once
 set block [ord::get_db_block]
-set placed [lsort [concat {*}$groups]]
+set placed [lsort [concat $read_pins $write_pins]]
 set ports {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -32,19 +30,29 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$placed ne [lsort $ports]} {
-  utl::error FLW 922 "pins: the groups and the ports differ"
+  utl::error FLW 922 "pins: the windows and the ports differ"
 }
 
-# Centre the groups on the free M5 tracks, with one free track between groups
+# Find the windows' first tracks
+# The read window's last pin takes the last free track at least 1 um from the east edge, every pin takes
+# every second free track, and the write window ends 4 free tracks west of the read window.
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set free [pins_free_tracks M5 bottom [expr {[$die xMin] / double($units)}] [expr {[$die xMax] / double($units)}]]
-set needed [expr {2 * [llength $placed] + 2 * [llength $groups]}]
-set start [expr {([llength $free] - $needed) / 2}]
-set position [expr {[lindex $free $start] / double($units)}]
-set end [expr {[$die xMax] / double($units)}]
-foreach names $groups {
-  set last [pins_place_bus $names M5 bottom $position $end]
+set west [expr {[$die xMin] / double($units)}]
+set east [expr {[$die xMax] / double($units)}]
+set free [pins_free_tracks M5 bottom $west [expr {$east - 1.0}]]
+set read_last [expr {[llength $free] - 1}]
+set read_first [expr {$read_last - 2 * ([llength $read_pins] - 1)}]
+set write_last [expr {$read_first - 4}]
+set write_first [expr {$write_last - 2 * ([llength $write_pins] - 1)}]
+if {$write_first < 0} {
+  utl::error FLW 923 "pins: [llength $free] free M5 tracks on the south edge are too few for both windows"
+}
+
+# Place both windows
+foreach names [list $write_pins $read_pins] first [list $write_first $read_first] {
+  set position [expr {[lindex $free $first] / double($units)}]
+  pins_place_bus $names M5 bottom $position $east
+  set last [expr {[lindex $free [expr {$first + 2 * ([llength $names] - 1)}]] / double($units)}]
   puts [format "pins: %d pins from %.3f to %.3f um" [llength $names] $position $last]
-  set position [expr {$last + 0.1}]
 }

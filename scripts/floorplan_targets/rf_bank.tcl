@@ -10,11 +10,25 @@ set target(macro_edge_gap) 0.1
 set target(pin_channel) 4.2
 set target(halo) 2.0
 
-# Every signal pin on the south edge on M5, the pins' span centred on the edge within 2 um
+# Every signal pin on the south edge on M5, in two windows
 set target(pins) {
   {* * * bottom M5}
 }
-set target(centred) {bottom 2.0}
+set target(centred) {}
+
+# Read window at the east end, in this order from west to east, its last pin 1.0 to 1.1 um from the east edge
+set target(read_window) [list rd_valid rd_hold]
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend target(read_window) "rd_row\[$bit\]"
+}
+for {set bit 0} {$bit < 512} {incr bit} {
+  lappend target(read_window) "rd_data\[$bit\]"
+}
+set target(read_window_east) {1.0 1.1}
+
+# Every other signal pin in one window that ends 4 tracks west of the read window, one pin every 2 tracks
+set target(window_pitch) 0.096
+set target(window_gap) 0.192
 
 # Routing and supply layers
 set target(max_layer) M5
@@ -23,3 +37,84 @@ set target(supply_layer) M5
 # Scan chains on scan_in and scan_out
 set target(scan_chains) 12
 set target(scan_limit) 400
+
+# Check the pin windows
+# The shared check knows edges and layers only, so the windows are checked here, ahead of its summary.
+proc pin_windows_check {} {
+  global target
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set pitch [expr {round($target(window_pitch) * $units)}]
+  set gap [expr {round($target(window_gap) * $units)}]
+
+  # Gather the signal pins' centres along the edge
+  set centres {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] == 0} {
+      dict set centres [$bterm getName] ""
+      continue
+    }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    dict set centres [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+
+  # Read window: order, pitch and distance from the east edge
+  set faults {}
+  set previous ""
+  foreach name $target(read_window) {
+    if {![dict exists $centres $name] || [dict get $centres $name] eq ""} {
+      lappend faults "$name missing"
+      continue
+    }
+    set x [dict get $centres $name]
+    if {$previous ne "" && $x - $previous != $pitch} {
+      lappend faults [format "%s %.3f um after the pin before it" $name [expr {($x - $previous) / double($units)}]]
+    }
+    set previous $x
+  }
+  set first_read [dict get $centres [lindex $target(read_window) 0]]
+  set east [expr {$previous eq "" ? 0 : ([$die xMax] - $previous) / double($units)}]
+  lassign $target(read_window_east) nearest farthest
+  if {$east < $nearest || $east > $farthest} {
+    lappend faults [format "last read pin %.3f um from the east edge" $east]
+  }
+  verdict "read window" [expr {[llength $faults] == 0}] \
+    [format "%d pins in order, last %.3f um from the east edge, %d faults %s" [llength $target(read_window)] $east \
+    [llength $faults] [lrange $faults 0 2]]
+
+  # Write window: every other pin, contiguous, ending the set gap west of the read window
+  set others {}
+  dict for {name x} $centres {
+    if {$name ni $target(read_window)} {
+      lappend others [list $name $x]
+    }
+  }
+  set faults {}
+  set previous ""
+  foreach entry [lsort -integer -index 1 [lsearch -all -inline -not -exact -index 1 $others ""]] {
+    lassign $entry name x
+    if {$previous ne "" && $x - $previous != $pitch} {
+      lappend faults [format "%s %.3f um after the pin before it" $name [expr {($x - $previous) / double($units)}]]
+    }
+    set previous $x
+  }
+  foreach entry [lsearch -all -inline -exact -index 1 $others ""] {
+    lappend faults "[lindex $entry 0] missing"
+  }
+  if {$previous eq "" || $first_read eq "" || $first_read - $previous != $gap} {
+    lappend faults "the window does not end $target(window_gap) um west of the read window"
+  }
+  verdict "write window" [expr {[llength $faults] == 0}] \
+    [format "%d pins at a %.3f um pitch, %d faults %s" [llength $others] $target(window_pitch) [llength $faults] \
+    [lrange $faults 0 2]]
+}
+rename finish floorplan_summary
+proc finish {} {
+  pin_windows_check
+  floorplan_summary
+}

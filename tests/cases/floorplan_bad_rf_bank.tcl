@@ -1,7 +1,8 @@
 # Damaged bank floorplan for the floorplan check
 
 # Run from the project's root with BAD_SOURCE and BAD_ODB in the environment. The check must fail on the result
-# with four findings: an SRAM mirrored, a pin on the north edge, a cell in a pin channel and a broken chain.
+# with four kinds of finding: an SRAM mirrored, a pin on the north edge (which also breaks the write window),
+# a cell in a pin channel and a broken chain.
 read_db $::env(BAD_SOURCE)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
