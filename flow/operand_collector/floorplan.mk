@@ -1,15 +1,18 @@
 # Collector floorplan settings
 
 # Outline
-# The dispatch bus needs 3,087 M5 tracks at a two-track pitch, so the die is 150 um wide. The height of 194 rows
-# puts the placed cells at about 51% of the core, with their port buffers. The core stands 1.08 um inside the die, so
-# that the supply straps end short of the pins on every edge.
-export DIE_AREA = 0 0 150.012 54.54
-export CORE_AREA = 1.08 1.08 148.932 53.46
+# The banks' read windows take the west part of the north and south edges, 1,044 pins each at two M5 tracks
+# (100.4 um from x = 1.0). The dispatch bus takes the rest of the south edge, the east edge on M4 and M6, and the
+# north-east corner, so the die is 136.08 um (2,520 sites) wide. Its 222 rows (59.94 um) leave a core of
+# 133.92 x 57.78 um (214 rows), where the placed cells stand at about 51%. The core stands 1.08 um inside the die,
+# so that the supply straps end short of the pins on every edge.
+export DIE_AREA = 0 0 136.08 59.94
+export CORE_AREA = 1.08 1.08 135.0 58.86
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 
 # Scan flops
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/floorplan_scan.tcl

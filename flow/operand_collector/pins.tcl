@@ -2,34 +2,6 @@
 
 source $::env(COMMON_DIR)/pins.tcl
 
-# Split a side bank's read bus: lane pairs 0 to 3 with the bank's command and hold, then lane pairs 4 to 7
-proc collector_bank_bus {bank} {
-  set base [expr {512 * $bank}]
-  set low [pins_bits rd_data $base [expr {$base + 255}]]
-  set command [concat "rd_valid\[$bank\]" "rd_hold\[$bank\]" [pins_bits rd_row [expr {8 * $bank}] [expr {8 * $bank + 7}]]]
-  set high [pins_bits rd_data [expr {$base + 256}] [expr {$base + 511}]]
-  return [list $low $command $high]
-}
-
-# Place groups one after another from a position, with two free tracks between groups
-proc collector_place_groups {groups layer edge from to} {
-  set position $from
-  foreach names $groups {
-    set last [pins_place_bus $names $layer $edge $position $to]
-    puts [format "pins: %d pins on %s %s from %.3f to %.3f um" [llength $names] $layer $edge $position $last]
-    set position [expr {$last + 0.15}]
-  }
-}
-
-# Find where a run of groups must start so that it ends at a position
-# Each group takes two free tracks a pin and four more for the gap that follows it.
-proc collector_start_for_end {groups layer edge from to} {
-  set free [pins_free_tracks $layer $edge $from $to]
-  set index [expr {[llength $free] - 2 * [llength [concat {*}$groups]] - 4 * [llength $groups]}]
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  return [expr {[lindex $free $index] / double($units)}]
-}
-
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -37,77 +9,109 @@ set width [expr {[$die dx] / double($units)}]
 set height [expr {[$die dy] / double($units)}]
 set corner 1.0
 
-# South: the dispatch bus in eight columns, one for each lane pair, with the dispatch controls in the middle
-# Column k holds lane pair k of slots 0, 1 and 2. The crossbar and slots of one lane pair then stand in one
-# column between its read pins above and its dispatch pins below, and the buses cross the collector upright.
-set columns {}
-for {set pair 0} {$pair < 8} {incr pair} {
-  set names {}
-  for {set slot 0} {$slot < 3} {incr slot} {
-    set first [expr {512 * $slot + 64 * $pair}]
-    lappend names {*}[pins_bits dsp_data $first [expr {$first + 63}]]
+# Place groups one after another from a position, with four free tracks between groups
+proc collector_place_groups {groups layer edge from to} {
+  set position $from
+  foreach names $groups {
+    set last [pins_place_bus $names $layer $edge $position $to]
+    puts [format "pins: %d pins on %s %s from %.3f to %.3f um" [llength $names] $layer $edge $position $last]
+    set position [expr {$last + 0.15}]
   }
-  lappend columns $names
-}
-set controls [concat dsp_valid dsp_half [pins_bits dsp_id 0 5]]
-set dispatch [linsert $columns 4 $controls]
-# Centre the columns on the edge's free tracks
-# A column takes every second track, and the next column starts four tracks after its last pin. The first
-# track lies against the die's west edge, where the router finds no way into a pin.
-set free [pins_free_tracks M5 bottom 0 $width]
-set groups [llength $dispatch]
-set span [expr {2 * [llength [concat {*}$dispatch]] - 2 * $groups + 4 * ($groups - 1) + 1}]
-set start [expr {([llength $free] - $span) / 2}]
-if {$start < 1} {
-  utl::error FLW 924 "pins: the dispatch columns take $span M5 tracks of [llength $free], and none is left at the die's corners"
-}
-set position [expr {[lindex $free $start] / double($units)}]
-set centres {}
-foreach names $dispatch {
-  set last [pins_place_bus $names M5 bottom $position $width]
-  puts [format "pins: %d pins on M5 bottom from %.3f to %.3f um" [llength $names] $position $last]
-  if {$names ne $controls} {
-    lappend centres [expr {($position + $last) / 2}]
-  }
-  set position [expr {$last + 0.15}]
+  return $position
 }
 
-# North: banks 0 and 1 above the same columns, lane pair k of bank 0 beside lane pair k of bank 1
-# The banks' commands and holds follow column 3.
-proc collector_pair {bank pair} {
-  set first [expr {512 * $bank + 64 * $pair}]
-  return [pins_bits rd_data $first [expr {$first + 63}]]
+# Read windows
+# Each window lies under its bank's own read window, whose pins run in the bank's own order. Banks 1 and 3 are
+# mirrored at the top, so their windows run in reverse.
+proc collector_window {bank} {
+  set names [list "rd_valid\[$bank\]" "rd_hold\[$bank\]"]
+  lappend names {*}[pins_bits rd_row [expr {8 * $bank}] [expr {8 * $bank + 7}]]
+  lappend names {*}[pins_bits rd_data [expr {512 * $bank}] [expr {512 * $bank + 511}]]
+  if {$bank % 2 == 1} {
+    set names [lreverse $names]
+  }
+  return $names
 }
-set commands {}
-foreach bank {0 1} {
-  lappend commands "rd_valid\[$bank\]" "rd_hold\[$bank\]" {*}[pins_bits rd_row [expr {8 * $bank}] [expr {8 * $bank + 7}]]
-}
+
+# North: banks 0 and 1 from the west corner
+set north_end [collector_place_groups [list [collector_window 0] [collector_window 1]] M5 top $corner [expr {$width - $corner}]]
+
+# South: banks 2 and 3 from the west corner
+set south_end [collector_place_groups [list [collector_window 2] [collector_window 3]] M5 bottom $corner [expr {$width - $corner}]]
+
+# Dispatch order
+# Lane pair k of the three slots leaves together, bit by bit (dsp_data[j], [512 + j], [1024 + j]), so that each
+# bit's slot registers and multiplexer stay beside the bank ports of that bit. Lane pairs follow the edges from
+# the south-east round to the north-east in the order 0 to 7, the order of their bank 1 and 3 ports from east to
+# west, and the dispatch controls sit in the middle of the east edge.
+set dispatch {}
 for {set pair 0} {$pair < 8} {incr pair} {
-  set names [concat [collector_pair 0 $pair] [collector_pair 1 $pair]]
-  set position [expr {[lindex $centres $pair] - [llength $names] * 0.096 / 2}]
-  set last [pins_place_bus $names M5 top $position [expr {$width - $corner}]]
-  puts [format "pins: %d pins on M5 top from %.3f to %.3f um" [llength $names] $position $last]
+  for {set bit [expr {64 * $pair}]} {$bit < 64 * $pair + 64} {incr bit} {
+    foreach slot {0 1 2} {
+      lappend dispatch "dsp_data\[[expr {512 * $slot + $bit}]\]"
+    }
+  }
   if {$pair == 3} {
-    set last [pins_place_bus $commands M5 top [expr {$last + 0.15}] [expr {$width - $corner}]]
-    puts [format "pins: %d pins on M5 top to %.3f um" [llength $commands] $last]
+    lappend dispatch dsp_valid dsp_half {*}[pins_bits dsp_id 0 5]
   }
 }
 
-# West: bank 2 on M4 and M6 from the south end, the issue interface, clock, reset and scan at the north end
-lassign [collector_bank_bus 2] low command high
-collector_place_groups [list $low $command] M4 left $corner [expr {$height - $corner}]
-collector_place_groups [list $high] M6 left $corner [expr {$height - $corner}]
+# South-east: from the end of bank 3's window to the east corner
+set free [pins_free_tracks M5 bottom $south_end [expr {$width - $corner}]]
+set count [expr {[llength $free] / 2}]
+set names [lrange $dispatch 0 [expr {$count - 1}]]
+set dispatch [lrange $dispatch $count end]
+set last [pins_place_bus $names M5 bottom $south_end [expr {$width - $corner}]]
+puts [format "pins: %d dispatch pins on M5 bottom from %.3f to %.3f um" [llength $names] $south_end $last]
+
+# East: M4 and M6 together from the south corner, one pin on every second free track of each
+# The two layers' tracks are merged by height, so that a bit's neighbours stay near it on either layer.
+set layer_tracks {}
+foreach layer_name {M4 M6} {
+  set index 0
+  foreach track [pins_free_tracks $layer_name right $corner [expr {$height - $corner}]] {
+    if {$index % 2 == 0} {
+      lappend layer_tracks [list $track $layer_name]
+    }
+    incr index
+  }
+}
+set layer_tracks [lsort -integer -index 0 $layer_tracks]
+set count [expr {min([llength $layer_tracks], [llength $dispatch])}]
+set placed {M4 0 M6 0}
+for {set index 0} {$index < $count} {incr index} {
+  lassign [lindex $layer_tracks $index] track layer_name
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set layer_width [expr {[$layer getWidth] / double($units)}]
+  set depth [expr {max(2 * $layer_width, ceil([$layer getArea] / $layer_width / 0.004) * 0.004 + 0.008)}]
+  set location [list [expr {$width - $depth / 2}] [expr {$track / double($units)}]]
+  place_pin -pin_name [lindex $dispatch $index] -layer $layer_name -location $location -pin_size [list $depth $layer_width]
+  dict incr placed $layer_name
+}
+puts [format "pins: %d dispatch pins on M4 and %d on M6 right from %.3f to %.3f um" [dict get $placed M4] \
+  [dict get $placed M6] $corner [expr {[lindex $layer_tracks [expr {$count - 1}] 0] / double($units)}]]
+set dispatch [lrange $dispatch $count end]
+
+# North-east: the rest, from the east corner westward, clear of bank 1's window
+if {[llength $dispatch] > 0} {
+  set free [pins_free_tracks M5 top $north_end [expr {$width - $corner}]]
+  set first [expr {[llength $free] - 2 * [llength $dispatch]}]
+  if {$first < 0} {
+    utl::error FLW 925 "pins: [llength $dispatch] dispatch pins do not fit east of bank 1's window"
+  }
+  set start [expr {[lindex $free $first] / double($units)}]
+  set last [pins_place_bus [lreverse $dispatch] M5 top $start [expr {$width - $corner}]]
+  puts [format "pins: %d dispatch pins on M5 top from %.3f to %.3f um" [llength $dispatch] $start $last]
+}
+
+# West: the issue interface, clock, reset and scan at the north end, clear of the monitor's halo further south
 set issue [concat clk rst_n req_valid [pins_bits req_warp 0 3] [pins_bits req_source0 0 4] [pins_bits req_source1 0 4] \
   [pins_bits req_source2 0 4] [pins_bits req_use 0 2] [pins_bits req_id 0 5] req_ready \
   [pins_bits read_valid 0 1] [pins_bits read_id 0 11] [pins_bits read_half 0 1] \
   test_mode scan_en [pins_bits scan_in 0 15] [pins_bits scan_out 0 15]]
-set start [collector_start_for_end [list $issue] M4 left $corner [expr {$height - $corner}]]
+set free [pins_free_tracks M4 left $corner [expr {$height - $corner}]]
+set start [expr {[lindex $free [expr {[llength $free] - 2 * [llength $issue]}]] / double($units)}]
 collector_place_groups [list $issue] M4 left $start [expr {$height - $corner}]
-
-# East: bank 3 on M4 and M6 from the south end
-lassign [collector_bank_bus 3] low command high
-collector_place_groups [list $low $command] M4 right $corner [expr {$height - $corner}]
-collector_place_groups [list $high] M6 right $corner [expr {$height - $corner}]
 
 # Check that every signal port got a pin
 set unplaced {}

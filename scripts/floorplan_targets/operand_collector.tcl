@@ -10,28 +10,46 @@ set target(macro_edge_gap) 0.0
 set target(pin_channel) 0.0
 set target(halo) 0.0
 
-# Pins by bus: banks 0 and 1 north, bank 2 and the issue interface west, bank 3 east, dispatch south
+# Read windows: banks 0 and 1 north, banks 2 and 3 south
 set target(pins) {
   {rd_data 0 1023 top M5}
   {rd_valid 0 1 top M5}
   {rd_hold 0 1 top M5}
   {rd_row 0 15 top M5}
-  {rd_data 1024 1535 left {M4 M6}}
-  {rd_valid 2 2 left M4}
-  {rd_hold 2 2 left M4}
-  {rd_row 16 23 left M4}
-  {rd_data 1536 2047 right {M4 M6}}
-  {rd_valid 3 3 right M4}
-  {rd_hold 3 3 right M4}
-  {rd_row 24 31 right M4}
-  {dsp_* * * bottom M5}
-  {req_* * * left M4}
-  {read_* * * left M4}
-  {clk * * left M4}
-  {rst_n * * left M4}
-  {test_mode * * left M4}
-  {scan_* * * left M4}
+  {rd_data 1024 2047 bottom M5}
+  {rd_valid 2 3 bottom M5}
+  {rd_hold 2 3 bottom M5}
+  {rd_row 16 31 bottom M5}
+  {dsp_valid * * right {M4 M6}}
+  {dsp_half * * right {M4 M6}}
+  {dsp_id * * right {M4 M6}}
 }
+
+# Dispatch: lane pair by lane pair, each bit's three slots together, from the south-east round to the north-east
+# The first 349 bits fill the south edge east of bank 3's window, and the next 1,057 pins the east edge.
+set order {}
+for {set pair 0} {$pair < 8} {incr pair} {
+  for {set bit [expr {64 * $pair}]} {$bit < 64 * $pair + 64} {incr bit} {
+    foreach slot {0 1 2} {
+      lappend order [expr {512 * $slot + $bit}]
+    }
+  }
+}
+set south_east 349
+set east [expr {1057 - 8}]
+foreach bit [lrange $order 0 [expr {$south_east - 1}]] {
+  lappend target(pins) [list dsp_data $bit $bit bottom M5]
+}
+foreach bit [lrange $order $south_east [expr {$south_east + $east - 1}]] {
+  lappend target(pins) [list dsp_data $bit $bit right {M4 M6}]
+}
+foreach bit [lrange $order [expr {$south_east + $east}] end] {
+  lappend target(pins) [list dsp_data $bit $bit top M5]
+}
+
+# Issue interface, clock, reset and scan on the west edge
+lappend target(pins) {req_* * * left M4} {read_* * * left M4} {clk * * left M4} {rst_n * * left M4} \
+  {test_mode * * left M4} {scan_* * * left M4}
 set target(centred) {}
 
 # Routing and supply layers
