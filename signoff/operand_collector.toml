@@ -42,7 +42,7 @@ output_ns = [0.0, 0.450]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.015, 0.400]
 output_ns = [0.0, 0.659]
 
 # Tester budgets

@@ -25,10 +25,15 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Shortest hop into the collector
+# Every functional input leaves a bank's or the top's SDFHx1 output register, whose clock to output is at least
+# 25 ps at FF. Of that, 10 ps is left for clock skew between the levels.
+set hop_min 15
+
 # Instructions from the top's issue interface
 set issue_inputs [get_ports {rst_n req_valid req_warp[*] req_source0[*] req_source1[*] req_source2[*] req_use[*] req_id[*]}]
 set_input_delay {*}$outside -max 400 $issue_inputs
-set_input_delay {*}$outside -min 0 $issue_inputs
+set_input_delay {*}$outside -min $hop_min $issue_inputs
 
 # Ready and read-granted reports to the top
 set issue_outputs [get_ports {req_ready read_valid[*] read_id[*] read_half[*]}]
@@ -43,7 +48,7 @@ set_output_delay {*}$outside -min 0 $command_outputs
 # Read data and holds from the four banks
 set bank_inputs [get_ports {rd_data[*] rd_hold[*]}]
 set_input_delay {*}$outside -max 400 $bank_inputs
-set_input_delay {*}$outside -min 0 $bank_inputs
+set_input_delay {*}$outside -min $hop_min $bank_inputs
 
 # Dispatch bus to the south pins
 # The top carries it to its own pins with no register, so it leaves with 450 ps of the cycle outside.
