@@ -22,8 +22,12 @@ if {[llength $slots] != 9} {
   utl::error FLW 912 "macros: [llength $slots] SRAMs found, 9 expected"
 }
 
-# Stand each SRAM east of its pin channel, its top at the core's top
-# Each channel is at least the set width on the 54 nm site grid. The bottom sits on the 48 nm M4 track grid, so that the M4 pins lie on tracks.
+# Stand each SRAM east of its pin channel, its top at the core's top, mirrored
+# The clock, enable and address pins are at the top of the SRAM's west edge. Mirrored, they face the logic
+# strip, so the clock branch is 4 um long instead of a 45 um climb that the global router took around the
+# SRAM on M2 and M3 (91 ps of wire at the fast corner, in rf_bank-12), and the read address climbs no channel.
+# Each channel is at least the set width on the 54 nm site grid. Mirrored, the pins lie on the M4 tracks
+# (48 nm pitch, 12 nm offset) when the bottom is 24 nm off that grid.
 set core [$block getCoreArea]
 set channel $::env(SRAM_PIN_CHANNEL)
 set track 0.048
@@ -34,8 +38,8 @@ foreach slot [lsort -integer -index 0 $slots] {
   set width [expr {[$master getWidth] / double($units)}]
   set height [expr {[$master getHeight] / double($units)}]
   set x [expr {ceil(($x + $channel) / 0.054 - 1e-6) * 0.054}]
-  set y [expr {floor(([$core yMax] / double($units) - $height) / $track) * $track}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  set y [expr {floor(([$core yMax] / double($units) - $height - $track / 2) / $track) * $track + $track / 2}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MX -exact
   $inst setPlacementStatus FIRM
   puts "macros: [$inst getName] at slot $index, ($x, $y)"
   set x [expr {$x + $width}]

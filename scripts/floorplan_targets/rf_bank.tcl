@@ -5,7 +5,7 @@ set target(utilization) 53.0
 set target(tolerance) 2.0
 
 # SRAM row: master, count, orientation; flush with the north edge, each with its pin channel and halo clear
-set target(macros) {fakeram_256x64 9 R0}
+set target(macros) {fakeram_256x64 9 MX}
 set target(macro_edge_gap) 0.1
 set target(pin_channel) 4.2
 set target(halo) 2.0
