@@ -60,33 +60,59 @@ proc clock_tree_free_nets {clock_net_name} {
   return $found
 }
 
-# Hang each macro's clock pin on the registers' tree through a buffer beside it
-# The buffer's input joins the free net of the tree whose arrival, plus the branch's own delay, comes nearest
-# to the registers' mean arrival at the slow corner. The branch delay is measured and the choice made again.
-proc clock_tree_attach_macros {clock_net_name buffer_name} {
+# Give the mean arrival at the macro pins of some branch nets at the slow corner, in ps
+proc clock_tree_mean_arrival {branch_nets} {
+  set sum 0.0
+  foreach branch $branch_nets {
+    set sum [expr {$sum + [clock_tree_arrival [clock_tree_net_pins $branch input] slow]}]
+  }
+  return [expr {$sum / [llength $branch_nets]}]
+}
+
+# Hang the macros' clock pins on the registers' tree through trunks
+# Each macro gets a buffer below its clock pin. The macros are taken in groups along the row, and each group's
+# buffers hang on one trunk buffer. The trunk stands beside the driver of the tree net that it joins, so that
+# its long wire to the group loads the trunk and not the tree. That net drives only buffers and no clock gate.
+# The candidates are ranked by their arrival at the slow corner, plus the trunk's and the branch's delay and
+# twice the wire's Elmore delay on the clock layer, against the registers' mean arrival. The best few are
+# tried, and the one whose mean arrival at the group's pins comes nearest the registers' mean is kept.
+proc clock_tree_attach_macros {clock_net_name buffer_name trunk_name {groups 3} {trials 5}} {
   if {[llength $::clock_tree_macro_pins] == 0} {
     return
   }
   set db [ord::get_db]
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set master [$db findMaster $buffer_name]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set target [mean_clock_arrival $clock_net_name slow]
 
-  # Arrivals at the free nets' drivers
+  # Clock wire per um at the slow corner, in ohms and fF, and the trunk's input in fF
+  set scene [sta::find_scene slow]
+  set resistance [expr {[est::wire_clk_resistance $scene] * 1e-6}]
+  set capacitance [expr {[est::wire_clk_capacitance $scene] * 1e9}]
+  set load [get_property [lindex [get_lib_pins */$trunk_name/A] 0] capacitance]
+
+  # Free nets that drive only buffers, with their drivers' places
   set candidates {}
   foreach net [clock_tree_free_nets $clock_net_name] {
-    set driver [clock_tree_net_pins [$net getName] output]
-    lappend candidates [list $net [clock_tree_arrival $driver slow]]
+    set buffers_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set location [[$iterm getInst] getLocation]
+      } elseif {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffers_only 0
+      }
+    }
+    if {$buffers_only} {
+      lappend candidates [list $net [clock_tree_net_pins [$net getName] output] {*}$location]
+    }
   }
   if {[llength $candidates] == 0} {
     utl::error FLW 941 "clock tree: no buffered net on $clock_net_name to hang the macros on"
   }
 
   # Place one buffer a macro below its clock pin, at the top of the logic
-  set buffers {}
+  set branches {}
   set ::clock_tree_macro_nets {}
   set index 0
   foreach entry $::clock_tree_macro_pins {
@@ -94,7 +120,7 @@ proc clock_tree_attach_macros {clock_net_name buffer_name} {
     set inst [$block findInst $inst_name]
     set box [[$inst findITerm $pin_name] getBBox]
     set macro_box [$inst getBBox]
-    set buffer [odb::dbInst_create $block $master "clock_macro_buffer_$index"]
+    set buffer [odb::dbInst_create $block [$db findMaster $buffer_name] "clock_macro_buffer_$index"]
     set net [odb::dbNet_create $block "clock_macro_net_$index"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
@@ -102,46 +128,85 @@ proc clock_tree_attach_macros {clock_net_name buffer_name} {
     $buffer setLocation [expr {[$box xMin] - 2 * $units}] [expr {[$macro_box yMin] - 3 * $units}]
     $buffer setPlacementStatus PLACED
     lappend ::clock_tree_macro_nets [$net getName]
-    lappend buffers [list $buffer [$net getName] [lindex $candidates 0 1]]
+    lappend branches [list $buffer $net [$buffer getLocation]]
     incr index
   }
 
-  # Choose each branch's driver, measuring the branch delay after each choice
-  set delay 25.0
-  for {set round 0} {$round < 3} {incr round} {
-    set chosen {}
-    foreach entry $buffers {
-      lassign $entry buffer branch driver_arrival
-      if {$round > 0} {
-        set delay [expr {[clock_tree_arrival [clock_tree_net_pins $branch input] slow] - $driver_arrival}]
+  # Gather the branches into groups along the row, each on a trunk
+  set branches [lsort -integer -index {2 0} $branches]
+  set size [expr {int(ceil([llength $branches] / double($groups)))}]
+  set trunks {}
+  for {set group 0} {$group * $size < [llength $branches]} {incr group} {
+    set members [lrange $branches [expr {$group * $size}] [expr {$group * $size + $size - 1}]]
+    set trunk [odb::dbInst_create $block [$db findMaster $trunk_name] "clock_macro_trunk_$group"]
+    set net [odb::dbNet_create $block "clock_macro_trunk_net_$group"]
+    $net setSigType CLOCK
+    [$trunk findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      [[lindex $member 0] findITerm A] connect $net
+      incr sum_x [lindex $member 2 0]
+      incr sum_y [lindex $member 2 1]
+    }
+    $trunk setPlacementStatus PLACED
+    lappend trunks [list $trunk [lmap member $members {[lindex $member 1] getName}] \
+      [expr {$sum_x / [llength $members] / double($units)}] [expr {$sum_y / [llength $members] / double($units)}]]
+  }
+
+  # Choose each trunk's net, twice, so that the second choice sees the loads of the first
+  for {set round 0} {$round < 2} {incr round} {
+    set target [mean_clock_arrival $clock_net_name slow]
+    foreach entry $trunks {
+      lassign $entry trunk branch_nets x y
+      set input [$trunk findITerm A]
+      set delay 50.0
+      if {[$input getNet] ne "NULL"} {
+        set delay [expr {[clock_tree_mean_arrival $branch_nets] - [clock_tree_arrival [get_pins [$trunk getName]/A] slow]}]
       }
-      set best ""
+
+      # Rank the candidates by the estimate
+      set ranked {}
       foreach candidate $candidates {
-        lassign $candidate net arrival
-        set error [expr {abs($arrival + $delay - $target)}]
+        lassign $candidate net driver driver_x driver_y
+        set distance [expr {(abs($driver_x - $x * $units) + abs($driver_y - $y * $units)) / double($units)}]
+        set wire [expr {2e-3 * $resistance * $distance * ($capacitance * $distance / 2 + $load)}]
+        lappend ranked [list $candidate [expr {abs([clock_tree_arrival $driver slow] + $wire + $delay - $target)}]]
+      }
+
+      # Try the best of them, the trunk beside the net's driver
+      set best ""
+      foreach trial [lrange [lsort -real -index 1 $ranked] 0 [expr {$trials - 1}]] {
+        lassign [lindex $trial 0] net driver driver_x driver_y
+        if {[$input getNet] ne "NULL"} {
+          $input disconnect
+        }
+        $input connect $net
+        $trunk setLocation $driver_x $driver_y
+        estimate_parasitics -placement
+        set error [expr {abs([clock_tree_mean_arrival $branch_nets] - $target)}]
         if {$best eq "" || $error < $best_error} {
-          set best $candidate
+          set best [lindex $trial 0]
           set best_error $error
         }
       }
-      lassign $best net arrival
-      set input [$buffer findITerm A]
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
-      }
+      lassign $best net driver driver_x driver_y
+      $input disconnect
       $input connect $net
-      lappend chosen [list $buffer $branch $arrival]
+      $trunk setLocation $driver_x $driver_y
+      estimate_parasitics -placement
     }
-    set buffers $chosen
-    detailed_placement
-    estimate_parasitics -placement
   }
+  detailed_placement
+  estimate_parasitics -placement
 
-  foreach entry $buffers {
-    lassign $entry buffer branch driver_arrival
-    set pin [clock_tree_net_pins $branch input]
-    puts [format "clock tree: %s on %s, arrival %.1f ps at slow against the registers' mean %.1f ps" \
-      [get_full_name $pin] [[[$buffer findITerm A] getNet] getName] [clock_tree_arrival $pin slow] $target]
+  foreach entry $trunks {
+    lassign $entry trunk branch_nets
+    foreach branch $branch_nets {
+      set pin [clock_tree_net_pins $branch input]
+      puts [format "clock tree: %s on %s, arrival %.1f ps at slow against the registers' mean %.1f ps" \
+        [get_full_name $pin] [[[$trunk findITerm A] getNet] getName] [clock_tree_arrival $pin slow] $target]
+    }
   }
 }
 

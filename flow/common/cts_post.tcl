@@ -6,7 +6,7 @@ source $::env(COMMON_DIR)/clock_tree.tcl
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC_FILE)
 
-clock_tree_attach_macros clk $::env(CLOCK_MACRO_BUFFER)
+clock_tree_attach_macros clk $::env(CLOCK_MACRO_BUFFER) $::env(CLOCK_MACRO_TRUNK)
 
 # Read them again, so that the port budgets count from the registers' mean arrival with the macros on the tree
 source $::env(LEVEL_SDC_FILE)

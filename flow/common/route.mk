@@ -15,6 +15,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half \
 # of slew at the slow corner. BUFx12f drives it faster, but its input loads the tree's net that it joins, and
 # nine of them moved the registers' arrivals by up to 10 ps and the SRAMs' by up to 60.
 export CLOCK_MACRO_BUFFER = BUFx4_ASAP7_75t_L
+# Each group of macro buffers hangs on a BUFx12f trunk beside the tree net that it joins, so that its long
+# wire loads the trunk and not the registers' tree.
+export CLOCK_MACRO_TRUNK = BUFx12f_ASAP7_75t_L
 
 # Supply drop
 # signoff judges the drop from the real feed points, so the flow's own analysis is left out.
