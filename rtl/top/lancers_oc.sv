@@ -88,10 +88,10 @@ module lancers_oc (
   logic [5:0]       pick_index;
 
   logic [3:0]       wr_valid;
-  logic [7:0]       wr_row;
-  logic [15:0]      wr_mask;
-  logic [2:0]       wr_tag;
-  logic [511:0]     wr_data;
+  logic [15:0]      wr_row;
+  logic [31:0]      wr_mask;
+  logic [5:0]       wr_tag;
+  logic [1023:0]    wr_data;
   logic [3:0]       wr_credit;
   logic [3:0]       commit_valid;
   logic [11:0]      commit_tag;
@@ -272,10 +272,10 @@ module lancers_oc (
     .scan_in       (scan_in[11:0]),
     .scan_out      (scan_out[11:0]),
     .wr_valid      (wr_valid[0]),
-    .wr_row        (wr_row),
-    .wr_mask       (wr_mask),
-    .wr_tag        (wr_tag),
-    .wr_data       (wr_data),
+    .wr_row        (wr_row[7:0]),
+    .wr_mask       (wr_mask[15:0]),
+    .wr_tag        (wr_tag[2:0]),
+    .wr_data       (wr_data[511:0]),
     .wr_credit     (wr_credit[0]),
     .commit_valid  (commit_valid[0]),
     .commit_tag    (commit_tag[2:0]),
@@ -304,10 +304,10 @@ module lancers_oc (
     .scan_in       (scan_in[23:12]),
     .scan_out      (scan_out[23:12]),
     .wr_valid      (wr_valid[1]),
-    .wr_row        (wr_row),
-    .wr_mask       (wr_mask),
-    .wr_tag        (wr_tag),
-    .wr_data       (wr_data),
+    .wr_row        (wr_row[7:0]),
+    .wr_mask       (wr_mask[15:0]),
+    .wr_tag        (wr_tag[2:0]),
+    .wr_data       (wr_data[511:0]),
     .wr_credit     (wr_credit[1]),
     .commit_valid  (commit_valid[1]),
     .commit_tag    (commit_tag[5:3]),
@@ -336,10 +336,10 @@ module lancers_oc (
     .scan_in       (scan_in[35:24]),
     .scan_out      (scan_out[35:24]),
     .wr_valid      (wr_valid[2]),
-    .wr_row        (wr_row),
-    .wr_mask       (wr_mask),
-    .wr_tag        (wr_tag),
-    .wr_data       (wr_data),
+    .wr_row        (wr_row[15:8]),
+    .wr_mask       (wr_mask[31:16]),
+    .wr_tag        (wr_tag[5:3]),
+    .wr_data       (wr_data[1023:512]),
     .wr_credit     (wr_credit[2]),
     .commit_valid  (commit_valid[2]),
     .commit_tag    (commit_tag[8:6]),
@@ -368,10 +368,10 @@ module lancers_oc (
     .scan_in       (scan_in[47:36]),
     .scan_out      (scan_out[47:36]),
     .wr_valid      (wr_valid[3]),
-    .wr_row        (wr_row),
-    .wr_mask       (wr_mask),
-    .wr_tag        (wr_tag),
-    .wr_data       (wr_data),
+    .wr_row        (wr_row[15:8]),
+    .wr_mask       (wr_mask[31:16]),
+    .wr_tag        (wr_tag[5:3]),
+    .wr_data       (wr_data[1023:512]),
     .wr_credit     (wr_credit[3]),
     .commit_valid  (commit_valid[3]),
     .commit_tag    (commit_tag[11:9]),

@@ -14,10 +14,10 @@ module writer (
   output logic             pick_valid,
   output logic [5:0]       pick_index,
   output logic [3:0]       wr_valid,
-  output logic [7:0]       wr_row,
-  output logic [15:0]      wr_mask,
-  output logic [2:0]       wr_tag,
-  output logic [511:0]     wr_data
+  output logic [15:0]      wr_row,
+  output logic [31:0]      wr_mask,
+  output logic [5:0]       wr_tag,
+  output logic [1023:0]    wr_data
 );
 
   logic [11:0]     credit;
@@ -26,7 +26,7 @@ module writer (
   logic [23:0]     head_index;
   logic [63:0]     waiting;
   logic [63:0]     later_entries;
-  logic            picked;
+  logic [1:0]      side_picked;
   logic [2:0]      picked_tag;
   logic            picked_half;
   logic [3:0]      picked_bank;
@@ -170,10 +170,8 @@ module writer (
   // Hold the pick while staging reads
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      picked <= 1'b0;
       picked_bank <= 4'd0;
     end else begin
-      picked <= pick_valid;
       picked_bank <= chosen_bank;
     end
   end
@@ -187,23 +185,33 @@ module writer (
   assign picked_quad = tag_quad[3 * picked_tag +: 3];
   assign picked_mask = tag_mask[32 * picked_tag +: 32];
 
-  // Drive the shared write bus
+  // Drive the write bus, one copy for banks 0 and 1 and one for banks 2 and 3
+  // The two copies keep the bus from crossing the collector between banks 1 and 3, and each loads only for a
+  // write to its own banks, so the other half of the bus stays still.
+  assign side_picked = {|picked_bank[3:2], |picked_bank[1:0]};
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       wr_valid <= 4'd0;
-      wr_row <= 8'd0;
-      wr_mask <= 16'd0;
-      wr_tag <= 3'd0;
+      wr_row <= 16'd0;
+      wr_mask <= 32'd0;
+      wr_tag <= 6'd0;
     end else begin
       wr_valid <= picked_bank;
-      wr_row <= picked ? {picked_warp, picked_quad, picked_half} : 8'd0;
-      wr_mask <= picked ? (picked_half ? picked_mask[31:16] : picked_mask[15:0]) : 16'd0;
-      wr_tag <= picked ? picked_tag : 3'd0;
+      for (int s = 0; s < 2; s++) begin
+        wr_row[8 * s +: 8] <= side_picked[s] ? {picked_warp, picked_quad, picked_half} : 8'd0;
+        wr_mask[16 * s +: 16] <= side_picked[s] ? (picked_half ? picked_mask[31:16] : picked_mask[15:0]) : 16'd0;
+        wr_tag[3 * s +: 3] <= side_picked[s] ? picked_tag : 3'd0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    wr_data <= staging_read_data;
+    for (int s = 0; s < 2; s++) begin
+      if (side_picked[s]) begin
+        wr_data[512 * s +: 512] <= staging_read_data;
+      end
+    end
   end
 
 endmodule
