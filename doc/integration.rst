@@ -97,7 +97,7 @@ Pins by side
      - memory system, far neighbour
    * - west
      - ``ld_``, ``op_``, ``sb_``, AHB-Lite, ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``test_mode``, ``scan_en``,
-       ``scan_in[73:0]``, ``scan_out[73:0]``
+       ``scan_in[74:0]``, ``scan_out[74:0]``
      - 352
      - issue scheduler, fabric, clock and reset, tester
    * - south

@@ -683,12 +683,12 @@ replaces the flops by scan flops and stitches the chains. The SRAMs and the moni
      - 5,300
      - 6,400
    * - top's own logic
-     - 10, one of them for the ``hclk`` flops
-     - 73 to 64
-     - 3,000
-     - 4,000
+     - 11, bit 74 for the ``hclk`` flops
+     - 74 to 64
+     - 3,700
+     - 4,400
 
-The 74 chains are the top's ``scan_in`` and ``scan_out`` ports. The estimates count the write queue, output and
+The 75 chains are the top's ``scan_in`` and ``scan_out`` ports. The estimates count the write queue, output and
 encode registers in a bank, the input and slot registers in the collector, and the input, write-bus and tracker
 registers at the top.
 

@@ -71,10 +71,10 @@ set_output_delay {*}$fabric -max 1000 $bus_outputs
 set_output_delay {*}$fabric -min 0 $bus_outputs
 
 # Scan ports, idle in this mode, with the west edge's budgets
-# Scan bit 73 carries the chain of the hclk flops, so it counts from hclk.
+# Scan bit 74 carries the chain of the hclk flops, so it counts from hclk.
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 73} {incr bit} {
+for {set bit 0} {$bit < 74} {incr bit} {
   lappend core_scan_in "scan_in\[$bit\]"
   lappend core_scan_out "scan_out\[$bit\]"
 }
@@ -87,12 +87,12 @@ if {[info exists ::env(FLOW_TEST_CONTROLS_FREE)]} {
   set_multicycle_path -setup 11 -from [get_ports {test_mode scan_en}]
   set_multicycle_path -hold 10 -from [get_ports {test_mode scan_en}]
 }
-set_input_delay {*}$fabric -max 350 [get_ports {scan_in[73]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[73]}]
+set_input_delay {*}$fabric -max 350 [get_ports {scan_in[74]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[74]}]
 set_output_delay {*}$core -max 410 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_output_delay {*}$fabric -max 410 [get_ports {scan_out[73]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[73]}]
+set_output_delay {*}$fabric -max 410 [get_ports {scan_out[74]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[74]}]
 # Only the tester drives the scan inputs and samples the scan outputs, on its 10 ns clock, and the partitions'
 # chains pass through the band between the west edge and their scan pins, whose views know no scan enable.
 # Give those paths 11 core cycles for setup, as in the shift mode, and keep the hold check on the launching edge.

@@ -27,12 +27,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Tester budgets from the mean clock arrival at the registers
-# The AHB-Lite ports and scan bit 73, which carries the chain of the hclk flops, count from hclk.
+# The AHB-Lite ports and scan bit 74, which carries the chain of the hclk flops, count from hclk.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
-set fabric_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready scan_in[73]}]
-set fabric_outputs [get_ports {hrdata[*] hreadyout hresp scan_out[73]}]
+set fabric_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready scan_in[74]}]
+set fabric_outputs [get_ports {hrdata[*] hreadyout hresp scan_out[74]}]
 set resets [get_ports {rst_n hresetn}]
 set core_inputs {}
 foreach port [all_inputs -no_clocks] {

@@ -18,9 +18,9 @@ set target(halo) 2.0
 
 # Instances by name: orientation and the die corner or edges that they touch
 set target(instances) {
-  u_bank0 R0 {left top}
+  u_bank0 R0 {top}
   u_bank1 MY {right top}
-  u_bank2 MX {left bottom}
+  u_bank2 MX {bottom}
   u_bank3 R180 {right bottom}
   u_collector R0 {}
 }
@@ -58,8 +58,8 @@ set target(pins) {
 set target(max_layer) M7
 set target(supply_layer) M9
 
-# Scan chains of the top's own flops on scan bits 64 to 73, bit 73 for the hclk flops
-set target(scan_chains) 10
+# Scan chains of the top's own flops on scan bits 64 to 74, bit 74 for the hclk flops
+set target(scan_chains) 11
 set target(scan_first_bit) 64
-set target(scan_fabric_bit) 73
+set target(scan_fabric_bit) 74
 set target(scan_limit) 400

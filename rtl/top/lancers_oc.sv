@@ -7,8 +7,8 @@ module lancers_oc (
   input  logic          hresetn,
   input  logic          test_mode,
   input  logic          scan_en,
-  input  logic [73:0]   scan_in,
-  output logic [73:0]   scan_out,
+  input  logic [74:0]   scan_in,
+  output logic [74:0]   scan_out,
   input  logic          ld_valid,
   output logic          ld_ready,
   input  logic [2:0]    ld_tag,
@@ -529,6 +529,6 @@ module lancers_oc (
   );
 
   // The flow stitches the top's own chain
-  assign scan_out[73:64] = 10'd0;
+  assign scan_out[74:64] = 11'd0;
 
 endmodule
