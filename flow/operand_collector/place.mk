@@ -14,10 +14,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/place_scan.tcl
 # Density
 export PLACE_DENSITY = 0.60
 
-# Margins
-# Detailed routing cost the dispatch outputs 38 ps against the global route, and left the slowest hold cells'
-# loads at 355 ps of slew, so repair keeps setup and slew margins from placement on.
+# Setup margin
+# Detailed routing cost the dispatch outputs 38 ps against the global route, so repair keeps a margin from
+# placement on.
 export SETUP_SLACK_MARGIN = 40
 export PLACE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export POST_RESIZE_TCL = $(LEVEL_DIR)/place_margin.tcl
-export SLEW_MARGIN = 20
