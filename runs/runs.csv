@@ -46,3 +46,12 @@ operand_collector-7,operand_collector,route,-0.037,-0.424,0.006,0,0,4630.4,28732
 lancers_oc-6,lancers_oc,groute,,,,242417,,,,,,diagnostic: banks 1 and 3 turned to R0 and MX in place; M6 147417
 operand_collector-7,operand_collector,signoff,-0.036,-0.390,0.006,0,0,4630.4,28732,58.58,0.1,FAIL on slack (dispatch outputs); slew; structure (test_mode unread); gatesim (bank SRAM assertion at 0 ns); IR 0.34%; 14.5 mW
 operand_collector-8,operand_collector,place,0.002,0.000,0.000,,,3961.0,22551,51.15,0.0,clean CI clone on RTL 0042f0a; core lowered to 194 rows after 49.95% on 198 rows
+rf_bank-12,rf_bank,place,0.000,0.000,-0.000,,,2835.1,16855,52.50,1.1,new pin windows at the east end; SRAMs R0; repair with 20 ps setup and 20% slew margins
+rf_bank-12,rf_bank,groute,0.020,0.000,,0,,2835.1,16855,52.50,1.1,placement routed globally; -64.1 ps before repair on scan_en to SE pins
+rf_bank-12,rf_bank,cts,-0.001,-0.003,-0.016,,,,,,,spread 34 ps at SS; hold left only on scan_en to SE pins
+rf_bank-12,rf_bank,groute,0.003,0.000,-0.029,0,,,,,,clock branches of SRAMs 1 and 7 routed around the SRAM on M2 and M3 and 84 ps late at FF; stopped
+rf_bank-13,rf_bank,place,0.000,0.000,-0.000,,,2836.6,16917,52.51,1.5,SRAMs mirrored (MX)
+rf_bank-13,rf_bank,cts,-0.000,-0.001,0.001,,,,,,,SRAM clocks on BUFx12f trunks within 0 to 7 ps of the registers' mean at SS; spread 26 ps
+rf_bank-13,rf_bank,groute,0.010,0.000,0.009,0,,,,,,30 ps setup margin then hold; 279497 um
+rf_bank-13,rf_bank,route,0.013,0.000,0.003,0,0,3228.3,20309,54.75,4.5,0 router violations after 21.2 min; 2989 hold cells
+rf_bank-13,rf_bank,signoff,0.011,0.000,0.002,0,0,3228.3,20309,54.75,4.5,FAIL only on stale pending rows; record open; IR 0.25%; 71.7 mW
