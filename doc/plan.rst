@@ -758,76 +758,75 @@ must lie within 2 points of the target on the final layout.
 Bank
 ~~~~
 
-The nine SRAMs stand in one row along the bank's outer edge, each with a pin channel of 3 um on its west side,
-because all their signal pins are on that edge. The row is 9 x (16.72 + 3) = 177.5 um, so the bank is 180 um
-wide. Across the row no wire can run below M5, so every wire along the bank runs in the logic strip. The strip
-faces the band and is about 45 um high, and with the 42 um row and 3 um between them the bank is 90 um high. The
-strip's height is set by a global route of the bank alone before the floorplan is fixed.
+The nine SRAMs stand in one row along the bank's outer edge, each with a pin channel of 4.2 um on its west side,
+because all their signal pins are on that edge. They are mirrored (MX), so that their clock, enable and address
+pins lie next to the logic strip. Across the row no wire can run below M5, so every wire along the bank runs in
+the logic strip, which faces the band. The bank is 191.052 x 94.77 um, with its core 1.08 um inside the die so
+that rails and straps end short of the pins.
 
-The bank holds 6,320 um² of SRAMs and 1,800 to 2,500 um² of cells, 50% to 55% of 180 x 90 um. Its 1,153 signal
-pins are centred on the band-facing edge on M5. At a two-track pitch (96 nm) they take 111 um of the 180 um. The
-supply pins are the M5 straps. The abstract allows flipping in X and Y, because the four copies are placed in
-four orientations.
+The bank's 1,153 signal pins are on the band-facing edge on M5, at a two-track pitch (96 nm), in two windows. The
+read window holds ``rd_valid``, ``rd_hold``, ``rd_row[0..7]`` and ``rd_data[0..511]`` in that order and ends
+1 um from the bank's east edge, the corner nearest the die's centre in every orientation. The write and control
+window holds the other 631 pins and ends four tracks west of it. The read data therefore runs up to 185 um inside
+the bank, from SRAM 0 to the window, within the bank's 659 ps output budget. The supply pins are the M5 straps.
+The abstract allows flipping in X and Y, because the four copies are placed in four orientations.
 
 Collector
 ~~~~~~~~~
 
-The collector has 3,714 signal pins, so its edges are assigned by bus.
+The collector is 136.08 x 59.94 um. Its edges are assigned by bus so that each bank's read window drops almost
+straight onto its own pins, and the dispatch bus leaves towards the south pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Buses
-     - Pins
      - Layers
    * - north
-     - read buses of banks 0 and 1
-     - 1,044
+     - read buses of bank 0 (from the west corner, in the bank's order) and bank 1 (mirrored, so in reverse order),
+       then the part of the dispatch bus that does not fit elsewhere
      - M5
-   * - west
-     - read bus of bank 2, issue interface, clock, reset and scan
-     - 604
-     - M4, M6
-   * - east
-     - read bus of bank 3
-     - 522
-     - M4, M6
    * - south
-     - dispatch
-     - 1,544
+     - read buses of bank 2 and bank 3 (in reverse order), then dispatch
      - M5
+   * - east
+     - dispatch
+     - M4, M6
+   * - west
+     - issue interface, clock, reset and scan, at the north end clear of the monitor
+     - M4
 
-The dispatch pins need 148 um at a two-track M5 pitch, so the collector is 150 um wide. At 52% the 150 x 49 um
-outline holds 3,820 um² of cells, 0.16 um² per cell, which is above the estimate. If the synthesized area is
-smaller, the height shrinks at RTL freeze, down to about 35 um, where the west edge's pins fill M4 and M6 at a
-two-track pitch. The supply pins are the M6 straps.
+The banks' read data enter at the west part and the dispatch bus leaves at the east part, so about 1,540 wires
+cross the collector from west to east inside it. The supply pins are the M6 straps.
 
 Die
 ~~~
 
-The die is two banks wide and two banks high with a band between them, at the monitor's height. With 6 um
-channels the die is 180 + 6 + 180 = 366 um wide and 90 + 6 + 49 + 6 + 90 = 241 um high, a ratio of 1.52. Both
-figures are first estimates, and the outline is fixed at RTL freeze from measured partition sizes.
+The die is 413.80 x 272.70 um, a ratio of 1.52, fixed at RTL freeze from the measured partitions. Two banks side by
+side make 2 x 191.052 um with an 11.5 um channel between them. A strip of 20 um of the top's own area lies west of
+banks 0 and 2. The monitor and the collector are tied to 35% of the width, so the strip moves the banks' read
+windows 13 um further east than the collector, and bank 0's and bank 2's read pins stand 8 um short of the
+collector's instead of 21. The height is two banks, the collector's band and two 11.5 um channels.
 
 ::
 
                           north: lr_* over bank 0
-         0                128 154                       304        366
-     241 +---------------------------------+---------------------------------+
-         | u_bank0 (R0)      SRAM row      | u_bank1 (MY)      SRAM row      |
-         |     logic strip, pins centred   |     logic strip, pins centred   |
-     145 +----------------+---+------------+-----------------+---------------+
-         | staging SRAMs, |MON| u_collector (R0)             | alarm output, |
-  west   | tracker,       |   | N banks 0, 1   W bank 2      | bank 3 bus    |  east: alarm
-         | writer, issue  |   | E bank 3       S dispatch    |               |
-      96 +----------------+---+------------+-----------------+---------------+
-         |     pins centred                |     pins centred                |
-         | u_bank2 (MX)      SRAM row      | u_bank3 (R180)    SRAM row      |
-       0 +---------------------------------+---------------------------------+
-                                            south: dsp_* below the collector
+         0  20                     211   223                       414
+     273 +--+-----------------------+-----+-------------------------+
+         |  | u_bank0 (R0) SRAM row |     | u_bank1 (MY)   SRAM row |
+         |  |    write pins  read   |     |  read  write pins       |
+     178 +--+---------------+-+-+---+-----+-----------------+-------+
+         | staging SRAMs,   |M| | u_collector (R0)          | alarm,|
+  west   | tracker, writer, |O| | N banks 0, 1  S banks 2, 3| dispatch  east: alarm
+         | issue, AHB       |N| | E and S dispatch          | bus   |
+     106 +--+---------------+-+-+---+-----+-----------------+-------+
+         |  |    write pins  read   |     |  read  write pins       |
+         |  | u_bank2 (MX) SRAM row |     | u_bank3 (R180) SRAM row |
+       0 +--+-----------------------+-----+-------------------------+
+                                   south: dsp_* under the collector's east part and the band east of it
 
-The 6 um channels are not drawn.
+The 11.5 um channels are not drawn.
 
 .. list-table::
    :header-rows: 1
@@ -837,39 +836,38 @@ The 6 um channels are not drawn.
      - Size (um)
      - Orientation
    * - ``u_bank2``
-     - 0, 0
-     - 180 x 90
+     - 20.016, 0
+     - 191.052 x 94.77
      - MX
    * - ``u_bank3``
-     - 186, 0
-     - 180 x 90
+     - 222.588, 0
+     - 191.052 x 94.77
      - R180
    * - ``u_monitor``
-     - 128.1, 108.45
+     - 144.828, 122.736
      - 16 x 12
      - R0
    * - ``u_collector``
-     - 154, 96
-     - 150 x 49
+     - 166.848, 106.368
+     - 136.08 x 59.94
      - R0
    * - ``u_bank0``
-     - 0, 151
-     - 180 x 90
+     - 20.016, 177.93
+     - 191.052 x 94.77
      - R0
    * - ``u_bank1``
-     - 186, 151
-     - 180 x 90
+     - 222.588, 177.93
+     - 191.052 x 94.77
      - MY
 
 The monitor's lower-left corner is at 35% of the width and 45% of the height. It has a halo of 4 um in which no cell
-is placed, and no signal wire runs on M1 to M5 over the monitor or its halo except the wires to its pins. Its halo
-ends at x = 148.1 um, and the collector starts about one channel further east. Channels are 6 um, and none may be
-wider than 12 um.
+is placed, and no signal wire runs on M1 to M5 over the monitor or its halo except the wires to its pins. The
+collector stands 2 um east of the halo, as far west as the monitor allows.
 
-The top's own logic fills the band west of the monitor (the staging SRAMs near the drop of the load-return bus,
-then the tracker and writer, with the issue and AHB interfaces at the west edge) and the 62 um east of the
-collector. The top places no cell over a partition, so its repeaters stand in the band and the channels. Its
-signals cross the banks on M6 and M7 and the collector on M7.
+The top's own logic fills the band west of the monitor (the staging SRAMs along its north edge near the drop of the
+load-return bus, then the tracker and writer, with the issue and AHB interfaces at the west edge), the west strip
+and the band east of the collector. The top places no cell over a partition, so its repeaters stand in the band,
+the strip and the channels. Its signals cross the banks on M6 and M7 and the collector on M7.
 
 .. list-table::
    :header-rows: 1
@@ -877,24 +875,21 @@ signals cross the banks on M6 and M7 and the collector on M7.
    * - Bus
      - Route
    * - write bus
-     - from the writer west of the monitor to the four banks' centred pins, over the monitor's keep-out on M6 and
-       M7. The farthest pins, of banks 1 and 3, lie about 220 um to the east (estimate).
-   * - bank 0 read bus
-     - east over the logic strips on M6 to the collector's north edge
-   * - bank 1 read bus
-     - down to the collector's north edge
-   * - bank 2 read bus
-     - up into the band and east on M6 over the keep-out to the collector's west edge
-   * - bank 3 read bus
-     - east over bank 3 on M6, up on M7 east of the collector, and west into its east edge
+     - registered twice. The copy for banks 0 and 1 stands along the north channel and runs over bank 0's logic
+       strip to both banks' write windows, and the copy for banks 2 and 3 does the same along the south channel.
+       One tree for all four banks would join banks 1 and 3 straight across the collector.
+   * - read buses
+     - straight from each bank's read window through the channel onto the collector's north or south edge, with
+       jogs of up to 8 um along the channel
    * - dispatch
-     - down from the collector's south edge over bank 3 on M7 to the south pins
+     - from the collector's south edge straight down over bank 3 on M7, and from its east edge east into the band
+       and then down, to the south pins in the same order
 
 Top pins
 ~~~~~~~~
 
 Pins on M4 and M5 stand only where the band or a channel meets the die edge. Over a partition the top's pins use
-M6 and M7.
+M7.
 
 .. list-table::
    :header-rows: 1
@@ -906,15 +901,16 @@ M6 and M7.
    * - north
      - ``lr_``
      - 536
-     - over bank 0 near the staging SRAMs, M7
+     - over bank 0 above the staging SRAMs, M7
    * - west
      - ``ld_``, ``op_``, ``sb_``, AHB-Lite, clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 352
+     - 354
      - at the band, M4 and M6
    * - south
      - ``dsp_``
      - 1,544
-     - from below the collector's west edge eastward, M7 at a two-track pitch (198 um)
+     - spread evenly over the free M7 tracks from just west of the collector's first south dispatch pin to 1 um
+       short of the die's south-east corner, in the order in which the bus leaves the collector
    * - east
      - ``alarm``
      - 1

@@ -25,7 +25,7 @@ top_views = BANK_VIEWS=$(TOP_BANK_VIEWS) COLLECTOR_VIEWS=$(TOP_COLLECTOR_VIEWS) 
 top_orfs = taskset -c $(TOP_CPUS) $(call orfs,lancers_oc,$(TOP_THREADS),$(top_views) $(1))
 top_route = taskset -c $(TOP_CPUS) $(call orfs_route,lancers_oc,$(TOP_THREADS),$(top_views) $(1))
 
-.PHONY: synth-lancers_oc floorplan-lancers_oc place-lancers_oc early-lancers_oc
+.PHONY: synth-lancers_oc floorplan-lancers_oc place-lancers_oc groute-lancers_oc early-lancers_oc
 .PHONY: cts-lancers_oc route-lancers_oc gds-lancers_oc signoff-lancers_oc image-lancers_oc
 .PHONY: check-lancers_oc check-bad-lancers_oc supply-lancers_oc
 
@@ -37,7 +37,7 @@ lancers_oc_VIEWS := $(wildcard $(TOP_BANK_VIEWS)/rf_bank* $(TOP_COLLECTOR_VIEWS)
   build/lancers_oc/views/droop_thermal_monitor.lef $(wildcard views/droop_thermal_monitor_*.lib)
 lancers_oc_SYNTH_INPUTS := $(wildcard rtl/common/*.sv rtl/top/*.sv) constraints/lancers_oc/func.sdc \
   flow/lancers_oc/config.mk flow/common/asap7.mk $(lancers_oc_VIEWS)
-lancers_oc_FLOORPLAN_INPUTS := flow/lancers_oc/floorplan.mk flow/lancers_oc/outline.py flow/lancers_oc/macros.tcl \
+lancers_oc_FLOORPLAN_INPUTS := flow/lancers_oc/floorplan.mk flow/lancers_oc/fastroute.tcl flow/lancers_oc/outline.py flow/lancers_oc/macros.tcl \
   flow/lancers_oc/pdn.tcl flow/lancers_oc/pdn_pins.tcl flow/common/floorplan_scan.tcl flow/common/scan.tcl
 lancers_oc_PLACE_INPUTS := flow/lancers_oc/place.mk flow/lancers_oc/pins.tcl flow/lancers_oc/scan.tcl \
   flow/lancers_oc/legalize.tcl flow/lancers_oc/off_macros.tcl flow/lancers_oc/repair.tcl flow/lancers_oc/resize.tcl \
@@ -67,6 +67,14 @@ build/lancers_oc/placed.odb: $(lancers_oc_RESULTS)/3_place.odb flow/common/repor
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=report_place \
 	  REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc REPORT_STAGE=place \
 	  REPORT_SUMMARY=$(CURDIR)/build/lancers_oc/place_summary.txt REPORT_ROW=$(CURDIR)/build/lancers_oc/place_row.csv)
+
+# Route the placed top globally, with its congestion map, to judge a floorplan before the clock tree
+build/lancers_oc/groute.odb: build/lancers_oc/placed.odb flow/common/groute.tcl
+	xvfb-run -a $(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/groute.tcl RUN_LOG_NAME_STEM=groute \
+	  GROUTE_ODB=$(CURDIR)/$@ GROUTE_IMAGE=$(CURDIR)/build/lancers_oc/congestion.png \
+	  GROUTE_SUMMARY=$(CURDIR)/build/lancers_oc/groute_summary.txt)
+
+groute-lancers_oc: build/lancers_oc/groute.odb
 
 # Clock tree, with timing repair on the built tree
 lancers_oc_CTS_INPUTS := flow/lancers_oc/route.mk flow/lancers_oc/cts_pre.tcl flow/lancers_oc/cts_post.tcl \

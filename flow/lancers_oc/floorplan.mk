@@ -2,13 +2,20 @@
 
 # Outline
 # The die is two banks wide and two banks high, with the collector's band and two channels between the rows.
-export TOP_CHANNEL = 6.0
-export DIE_AREA := $(shell python3 $(LEVEL_DIR)/outline.py $(BANK_LEF) $(COLLECTOR_LEF) $(TOP_CHANNEL))
+# Channels of 11.5 um, under the specification's 12, carry the read buses' jogs between the banks' pins and the
+# collector's, and the write bus on its way to banks 1 and 3.
+export TOP_CHANNEL = 11.5
+# A strip of 20 um west of banks 0 and 2 moves them 13 um further east than the monitor and the collector, which
+# the 35% rule ties to the width, so bank 0's and bank 2's read pins stand 8 um short of the collector's instead
+# of 21. The die becomes 3:2.
+export TOP_WEST_STRIP = 20.0
+export DIE_AREA := $(shell python3 $(LEVEL_DIR)/outline.py $(BANK_LEF) $(COLLECTOR_LEF) $(TOP_CHANNEL) $(TOP_WEST_STRIP))
 export CORE_AREA = $(DIE_AREA)
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 
 # Scan flops
 # The first stage of each synchronizer stays a plain flop.

@@ -5,6 +5,7 @@ set micron [$block getDefUnits]
 set die_width [expr {[$die dx] / double($micron)}]
 set die_height [expr {[$die dy] / double($micron)}]
 set channel $::env(TOP_CHANNEL)
+set west_strip $::env(TOP_WEST_STRIP)
 
 proc instances_of {master_name} {
   set found {}
@@ -64,9 +65,9 @@ lassign [master_size [lindex $staging 0]] staging_width staging_height
 # Each bank keeps its SRAM row on the die's outer edge and its pins on the band.
 set band_bottom [expr {$bank_height + $channel}]
 set corners [dict create \
-  u_bank0 [list 0.0 [expr {$die_height - $bank_height}] R0] \
+  u_bank0 [list $west_strip [expr {$die_height - $bank_height}] R0] \
   u_bank1 [list [expr {$die_width - $bank_width}] [expr {$die_height - $bank_height}] MY] \
-  u_bank2 [list 0.0 0.0 MX] \
+  u_bank2 [list $west_strip 0.0 MX] \
   u_bank3 [list [expr {$die_width - $bank_width}] 0.0 R180]]
 foreach bank $banks {
   set name [$bank getName]
@@ -86,10 +87,12 @@ set monitor_y [expr {round(0.45 * $die_height / 0.048) * 0.048}]
 place_macro -macro_name [$monitor getName] -location [list $monitor_x $monitor_y] -orientation R0 -exact
 puts [format "placed %-24s R0      at %8.3f %8.3f" [$monitor getName] $monitor_x $monitor_y]
 
-# Place the collector one channel east of the monitor's halo
-# The band east of it holds the alarm output and carries bank 3's read bus up to the collector's east edge.
+# Place the collector 2 um east of the monitor's halo
+# The banks' read buses leave from the banks' corners nearest the die's centre, so the collector stands as far
+# west as the monitor allows and their pins drop almost straight onto its north and south edges. The band east
+# of it holds the alarm output and carries the dispatch bus that leaves its east edge.
 set halo 4.0
-set collector_x [expr {$monitor_x + $monitor_width + $halo + $channel}]
+set collector_x [expr {$monitor_x + $monitor_width + $halo + 2.0}]
 place_fixed $collector $collector_x $band_bottom R0
 
 # Place the staging SRAMs along the band's north edge
@@ -166,3 +169,4 @@ foreach layer_name {M1 M2 M3 M4 M5} {
     odb::dbObstruction_create $block $layer $halo_left [$body yMin] [$body xMin] [$body yMax]
   }
 }
+

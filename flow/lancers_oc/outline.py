@@ -13,13 +13,15 @@ def size(lef, macro):
     return float(width), float(height)
 
 
-bank_lef, collector_lef, channel = sys.argv[1], sys.argv[2], float(sys.argv[3])
+bank_lef, collector_lef = sys.argv[1], sys.argv[2]
+channel, west_strip = float(sys.argv[3]), float(sys.argv[4])
 bank_width, bank_height = size(bank_lef, "rf_bank")
 collector_width, collector_height = size(collector_lef, "operand_collector")
 
-# Two banks side by side, a band of the collector's height between the two rows
+# Two banks side by side behind a strip of the top's own on the west, and a band of the collector's height
+# between the two rows
 # One M5 track pitch of four lets the east banks snap their pins to the tracks.
-width = 2 * bank_width + channel + 0.192
+width = west_strip + 2 * bank_width + channel + 0.192
 height = 2 * bank_height + collector_height + 2 * channel
 
 # Round up to the placement site and the row height

@@ -20,8 +20,12 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Banks
+# Each M8 strap over a bank stands on a row of via stacks down to the bank's M5 straps, 5.4 um apart, and no
+# long M6 wire passes such a row. At the mesh's own pitch of 21.6 um the rows take 15% of M6 over the banks,
+# which the write bus and the read buses' jogs need along the channels. The first row stands 10.8 um in from a
+# bank's edge, so that the strip along each channel stays clear.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells rf_bank -obstructions {M6 M7 M8}
-add_pdn_stripe -grid banks -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid banks -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 10.8
 add_pdn_connect -grid banks -layers {M5 M8}
 add_pdn_connect -grid banks -layers {M8 M9} -cut_pitch 0.114
 
