@@ -49,7 +49,7 @@ output_ns = [0.0, 0.659]
 [[timing.port]]
 name = "*"
 modes = ["shift", "capture"]
-input_ns = [0.0, 3.0]
+input_ns = [0.015, 3.0]
 output_ns = [0.0, 3.0]
 
 # Drivers and loads in every mode
