@@ -55,3 +55,19 @@ rf_bank-13,rf_bank,cts,-0.000,-0.001,0.001,,,,,,,SRAM clocks on BUFx12f trunks w
 rf_bank-13,rf_bank,groute,0.010,0.000,0.009,0,,,,,,30 ps setup margin then hold; 279497 um
 rf_bank-13,rf_bank,route,0.013,0.000,0.003,0,0,3228.3,20309,54.75,4.5,0 router violations after 21.2 min; 2989 hold cells
 rf_bank-13,rf_bank,signoff,0.011,0.000,0.002,0,0,3228.3,20309,54.75,4.5,FAIL only on stale pending rows; record open; IR 0.25%; 71.7 mW
+operand_collector-9,operand_collector,place,0.039,0.000,0.002,,,4053.1,23667,52.38,0.3,136.08 x 59.94 um die; read windows NW/SW; dispatch SE/E/NE by lane pair; chains by clock branch
+operand_collector-9,operand_collector,groute,,,,382,,4053.1,23667,52.38,0.3,stopped; M2 157 M4 168 M6 57 between x 80 and 100 um; M5 38% used
+operand_collector-10,operand_collector,place,0.032,0.000,0.001,,,4053.0,23693,52.38,0.3,M4 and M6 keep 10% in global routing
+operand_collector-10,operand_collector,groute,0.040,0.000,,0,,4053.0,23693,52.38,0.3,-110 ps on the dispatch bus before repair on the global routes
+operand_collector-10,operand_collector,cts,0.040,0.000,0.010,,,,25260,53.82,,read-data port buffers made delay cells: hold cells 1874 -> 118
+operand_collector-10,operand_collector,groute,-0.002,,,0,,4196.1,25509,54.23,,stopped over the 54% bound
+operand_collector-11,operand_collector,place,0.032,0.000,0.001,,,4050.7,23675,52.35,0.4,slew margin from global routing on
+operand_collector-11,operand_collector,cts,0.041,0.000,0.005,,,,25140,53.55,,select registers 31 to 33 ps early at SS; hold margin 5 ps; 17 hold cells
+operand_collector-11,operand_collector,groute,0.006,,0.004,0,,4174.3,25382,53.95,,repair reached +40 ps; +6.4 ps after the incremental route
+operand_collector-11,operand_collector,route,-0.019,-0.746,0.002,0,0,4174.3,24414,53.95,1.1,0 violations after 51.2 min; flow SDC with test controls free (scan_en to SE); dispatch -5.5 ps
+operand_collector-11,operand_collector,signoff,-0.010,-0.070,-0.002,0,0,4174.3,24414,53.95,1.1,FAIL on dispatch setup, slew (7 to 12 pins), rst_n hold in test modes, record; IR 0.44%; 16.48 mW
+lancers_oc-7,lancers_oc,groute,,,,86704,,,,,,trial on placed views: new pin windows, 10 um channels
+lancers_oc-7,lancers_oc,groute,,,,60972,,,,,,trial: write bus registered twice, 11.5 um channels, 20 um west strip; die 413.80 x 272.70 um
+lancers_oc-7,lancers_oc,groute,,,,47545,,,,,,trial: M6/M7 adjustments, dispatch pins spread, write-bus registers along the channels
+lancers_oc-7,lancers_oc,place,0.035,0.000,-0.007,,,2944.0,20515,75.99,10.2,routed partitions' views; write-bus drivers along the channels
+lancers_oc-7,lancers_oc,cts,-0.054,-3.875,0.006,,,,,,,registers 366 to 396 ps at SS (spread 30 ps); partitions' flops -11 to +31 ps from their mean; 1073 hold buffers

@@ -6,16 +6,16 @@ top_cells_off_macros
 # The copy for banks 0 and 1 goes to the strip between the band's north edge and bank 0, and the copy for banks
 # 2 and 3 to the strip between bank 2 and the band's south edge, each register with the inverters and buffers
 # between it and the banks' pins. A driver in the middle of the band would join its bank pins by a tree across the
-# collector, where only M7 is free. The north strip reaches below the staging SRAMs, which fill most of the band's
-# north edge. Detailed placement then legalizes the cells there.
+# collector, where only M7 is free. Each strip is the channel itself, so that the tree from the strip runs along
+# the channel. Detailed placement then legalizes the cells there.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set collector_box [[$block findInst u_collector] getBBox]
 set left [expr {int(round($::env(TOP_WEST_STRIP) * $micron))}]
 set right [expr {[$collector_box xMin] - 2 * $micron}]
 set strips [dict create \
-  north [list [expr {[$collector_box yMax] - 28 * $micron}] [[[$block findInst u_bank0] getBBox] yMin]] \
-  south [list [[[$block findInst u_bank2] getBBox] yMax] [expr {[$collector_box yMin] + 12 * $micron}]]]
+  north [list [$collector_box yMax] [[[$block findInst u_bank0] getBBox] yMin]] \
+  south [list [[[$block findInst u_bank2] getBBox] yMax] [$collector_box yMin]]]
 set banks [dict create u_bank0 north u_bank1 north u_bank2 south u_bank3 south]
 set moved {}
 dict for {bank side} $banks {

@@ -97,13 +97,12 @@ place_fixed $collector $collector_x $band_bottom R0
 
 # Place the staging SRAMs along the band's north edge
 # Their pins face west, so each keeps a pin channel on that side, which the row halos of its two neighbours
-# leave without cells. The row reaches up into the channel under bank 0 until its row halo meets the bank's,
-# and leaves the band below it to the logic. Halos that overlapped there left rows under bank 0 once the tap
-# cells were placed.
+# leave without cells. The row ends at the band's north edge, so that the channel above it stays free for the
+# registers of the write bus to banks 0 and 1.
 set pin_channel 5.0
 set staging_pitch [expr {$staging_width + $pin_channel}]
 set staging_x [expr {$monitor_x - 4.0 - 2.0 - [llength $staging] * $staging_pitch + $pin_channel}]
-set staging_top [expr {$die_height - $bank_height - 2.0 * $::env(TOP_ROWS_HALO_Y)}]
+set staging_top [expr {$die_height - $bank_height - $channel}]
 set staging_y [expr {$staging_top - $staging_height}]
 set index 0
 foreach sram $staging {
