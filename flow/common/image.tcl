@@ -17,6 +17,11 @@ gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+
+# Hide the layers that IMAGE_HIDE_LAYERS names, such as a top's mesh that covers its partitions
+foreach layer [env_var_or_empty IMAGE_HIDE_LAYERS] {
+  gui::set_display_controls "Layers/$layer" visible false
+}
 set area [list [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
   [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
 save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)

@@ -8,12 +8,16 @@ instruction from the banks through a crossbar and dispatch 1,536 bits per half-w
 logic, the staging SRAMs and the droop and thermal monitor. The four banks (`rf_bank`) and the collector
 (`operand_collector`) are hardened partitions.
 
-![Placed top level](runs/lancers_oc-layout.png)
+![Top level after its clock tree: banks, collector, staging SRAMs and monitor](runs/lancers_oc-layout.png)
 
-The design is **not signed off**, and the RTL is not frozen. Both partitions are routed to GDS with no router or
-DRC markers and miss setup by 28.5 and 35.6 ps. The top is placed and has a clock tree, but its global route
-overflows, because the banks' read buses reach the collector's pins sideways through the 6 um channels. Every known
-miss is listed in `signoff/pending`.
+The design is **not signed off**. Both partitions are routed to GDS with no router or DRC markers. The bank passes
+every layout check of its sign-off (run rf_bank-13), and the collector misses dispatch setup by 9.6 ps (run
+operand_collector-11). The top is placed and has its clock tree on the routed partitions' views, and its global
+route was under way when this state was recorded. Every known miss is listed in `signoff/pending`.
+
+The RTL is frozen at commit 18a40ee. After the freeze an RTL change needs a reason from a report, a review finding
+or a failing test. The die outline is fixed at 413.80 x 272.70 um (ratio 1.52), as derived in the plan's floorplan
+section.
 
 ## Targets and results
 
@@ -24,24 +28,21 @@ miss is listed in `signoff/pending`.
 | Granted read to operand in its slot | 6 cycles at most | 6 cycles | bench `+test=latency` |
 | Last beat to scoreboard release | 12 cycles at most | 11 cycles | bench `+test=latency` |
 | Monitor alarm register to east pin | 3 cycles at most | 2 cycles | bench `+test=latency` |
-| Coverage, lines and branches | 90% | 100% at every level | `make test TEST_CHECKS=coverage` |
-| Mutants caught, all and control | 85% and 70% | top 97% and 100%, bank 90% and 95%, collector 97% and 90% | `make test TEST_CHECKS=mutants` |
-| Setup at SS, func, routed | 0 ps or better | bank -28.5 ps, collector -35.6 ps, top not routed | sign-off rf_bank-9, route operand_collector-7 |
-| Hold at FF, routed | 0 ps or better | bank +3.1 ps, collector +6 ps | same runs |
-| Setup at SS after placement | within 45 ps of 0 | bank +10.1 ps, collector +1.6 ps, top +17.4 ps | rf_bank-6, operand_collector-8, lancers_oc-6 |
-| Bank utilization | 53% (51 to 55) | 52.2% placed, 54.7% routed | rf_bank-6, rf_bank-9 |
-| Collector utilization | 52% (50 to 54) | 51.2% placed (194 rows), 58.6% routed on 198 rows (5,195 hold cells) | operand_collector-8, -7 |
-| Channels between partitions | 12 um at most | 6.0 to 6.1 um | top floorplan, `make own-channels` |
-| SLVT share | 25% at most per level | bank 0.3%, collector 0.1% routed, top 12.1% placed | routed and placed runs |
-| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%, others not run | sign-off rf_bank-9 |
-| Router and DRC markers | none beyond a stock block's | bank 0, collector 0 router markers | rf_bank-9, operand_collector-7 |
-| Sign-off at every level | SIGNOFF PASS | bank FAIL on four listed items, others not run | sign-off rf_bank-9 |
+| Coverage, lines and branches | 90% | 100% at every level | `make test TEST_CHECKS=coverage` on commit 24a0e4d |
+| Mutants caught, all and control | 85% and 70% | top 97% and 100%, bank 90% and 95%, collector 97% and 90% | `make test TEST_CHECKS=mutants` on commit 24a0e4d |
+| Setup at SS, func, routed | 0 ps or better | bank +10.7 ps, collector -9.6 ps, top not routed | sign-off rf_bank-13, operand_collector-11 |
+| Hold at FF, routed | 0 ps or better | bank +1.9 ps, collector +2 ps in func, -1.7 ps in the test modes | same runs |
+| Bank utilization | 53% (51 to 55) | 54.75% routed | rf_bank-13 |
+| Collector utilization | 52% (50 to 54) | 53.95% routed | operand_collector-11 |
+| Channels between partitions | 12 um at most | 11.5 um | top floorplan, lancers_oc-7 |
+| SLVT share | 25% at most per level | bank 4.5%, collector 1.1% routed, top 10.2% placed | rf_bank-13, operand_collector-11, lancers_oc-7 |
+| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%, collector 0.44%, top not run | sign-off rf_bank-13, operand_collector-11 |
+| Router and DRC markers | none beyond a stock block's | bank 0, collector 0 | rf_bank-13, operand_collector-11 |
+| Sign-off at every level | SIGNOFF PASS | bank: only the record was open; collector FAIL on 4 listed items; top not run | sign-off runs above |
 
-Figures from the bench come from `signoff run --only design,bench,coverage,mutants` at each level. Cells after
-placement: 16,349 per bank, 22,551 in the collector and 17,837 of the top's own, about 106,000 in all, with 44
-SRAMs (`NUM_CU` = 2). The die was 388.31 x 257.31 um in run lancers_oc-6, before the collector was lowered by 1.08 um. Timing figures of the top rest on views of the placed
-partitions and are estimates. The SRAMs have only a typical timing view, so every figure that involves them is an
-estimate too.
+Figures from the bench come from `signoff run --only design,bench` at each level. Cells: 20,309 per routed bank,
+24,414 in the routed collector and 20,515 of the top's own after placement, about 126,000 in all, with 44 SRAMs
+(`NUM_CU` = 2). The SRAMs have only a typical timing view, so every figure that involves them is an estimate.
 
 ## Using the repository
 
@@ -64,11 +65,9 @@ Run records are in `runs/`.
 
 ## Open work
 
-- Pin plan between the banks and the collector: the collector's north columns must lie over the banks' read
-  pins as placed, or the banks' pins must follow the columns, before the top can route.
-- Setup of the bank's SRAM write data and the collector's dispatch bus after detailed routing, and the scan-enable
-  and hold-cell slews, need a setup and slew margin at global route.
-- The collector's utilization rose to 58.6% with hold repair and needs its outline reviewed.
-- Gate-level simulation stops on RTL assertions that are evaluated before the first reset has reached the
-  partitions.
-- RTL freeze, the die outline at freeze, the top's sign-off, IR drop and flat timing on routed views.
+- The top's route to GDS, its sign-off in every mode, the IR drop at the monitor's pins and flat timing across
+  both levels on the routed views (`make own-checks`).
+- The collector's dispatch bus after detailed routing (the multiplexers stand far from the east-edge pins), its
+  slew misses and the reset's hold in the test modes.
+- One rule for the partitions' minimum input delays: the collector takes 15 ps (a driving flop's 25 ps less 10 ps
+  of skew between the levels), while the bank keeps 0 ps.
