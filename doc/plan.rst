@@ -656,6 +656,13 @@ signal to the south pin by 559 ps, which leaves the top's 320 ps and 30 ps of un
 In ``func``, ``test_mode`` and ``scan_en`` are held at 0 by case analysis, and the scan ports take the budgets of
 the hop (400 ps in, 659 ps out). Drivers and loads are as for the top.
 
+The collector's inputs from a bank's or the top's register have a minimum input delay of 15 ps in every mode
+(``rst_n`` and ``scan_in`` only in ``func``, since the tester drives them in the test modes). That is the driving
+``SDFHx1``'s smallest clock to output at FF, 25.5 ps on the routed bank with the 5% early derate, less 10 ps for
+the clock skew between the levels, which the top's tree must keep and flat timing confirms. The bank's inputs
+keep a minimum of 0, because the top's write-bus registers may be clocked up to 45 ps ahead of the bank's
+registers' mean.
+
 Scan
 ----
 
@@ -734,23 +741,26 @@ estimate).
      - Utilization target
      - Outline
    * - ``rf_bank``
-     - 18,000
-     - 1,800 to 2,500 um²
+     - 18,000 (20,309 routed)
+     - 2,836 um² placed, 3,228 um² routed
      - 6,320 um²
-     - 53%
-     - 180 x 90 um
+     - 53% (54.75% routed)
+     - 191.052 x 94.77 um
    * - ``operand_collector``
-     - 24,000
-     - 2,400 to 3,400 um²
+     - 24,000 (24,414 routed)
+     - 4,051 um² placed, 4,174 um² routed
      - 0
-     - 52%
-     - 150 x 49 um
+     - 52% (53.95% routed)
+     - 136.08 x 59.94 um
    * - ``lancers_oc`` own
-     - 13,000
-     - 1,300 to 1,800 um²
+     - 13,000 (20,515 placed)
+     - 2,944 um² placed
      - 1,873 um²
      - none
-     - die 366 x 241 um
+     - die 413.80 x 272.70 um
+
+The figures in brackets are measured, on runs rf_bank-13, operand_collector-11 and lancers_oc-7. The top holds
+more cells than planned because it registers the write bus twice and buffers the buses between the partitions.
 
 Utilization is the area of standard cells, taps and macros over the core area, fill and decap excluded, and it
 must lie within 2 points of the target on the final layout.
