@@ -2,8 +2,9 @@ Lancers-OC design review
 ========================
 
 The plan of Lancers-OC was reviewed against its requirements before design work began, by working concrete cases
-through it. Rows 1 to 15 are the review's findings, and rows 16 to 19 are cases found later on the plan, and rows 20 to 25 were found by the testbench and the protocol models. Every fix
-is part of the current plan and the Lancers-OC interface. A test named ``+test=NAME`` is a run of the top-level
+through it. Rows 1 to 15 are the review's findings, and rows 16 to 19 are cases found later on the plan, and rows 20 to 25 were found by the testbench and the protocol models. Rows 26 to 30 review the replanned
+floorplan with its corner read windows and two write-bus copies. Every fix is part of the current plan and the
+Lancers-OC interface, except where the row says open. A test named ``+test=NAME`` is a run of the top-level
 testbench, and a flow run is named by its level and stage.
 
 .. list-table::
@@ -183,3 +184,52 @@ testbench, and a flow run is named by its level and stage.
      - minor
      - The interface forbids a beat after the release cycle.
      - protocol model ``messages``
+   * - 26
+     - Row 13's fix did not route. With the banks' read buses entering the collector's north, west and east edges
+       through 6 um channels, run lancers_oc-6 overflowed 268,481 in global routing. The replanned floorplan
+       (corner read windows, 11.5 um channels, a 20 um west strip, two write-bus copies) still overflows 46,741
+       in the last trial that finished, where a write-bus tree from drivers up to 12 um inside the band crosses
+       the collector's lower rows.
+     - serious
+     - Open. The top needs a global route without overflow on the routed partitions' views, with the write-bus
+       drivers kept in the channels. The flow's own global route of the last placement has not finished.
+     - ``lancers_oc`` global route, run lancers_oc-7
+   * - 27
+     - The dispatch budget gives the top 130 ps for a drop of about 106 um over bank 3, which fits the 349 bits
+       that leave the collector's south edge. The other 1,195 bits leave its east edge (1,057) and the east end of
+       its north edge (138), and reach their south pins after 262 um (east pin at y 165.3 um to the pin at about
+       x 399.3 um) and 292 um (north pin at x 288.7 um to the pin at x 412.75 um). The last 95 um, over bank 3, can
+       take no repeater. With BUFx12f repeaters and the flow's layer RC these wires take about 157 and 186 ps at
+       SS with the 5% derate (estimate), 27 to 56 ps over the 130 ps, while the collector already misses its
+       429 ps by 9.6 ps.
+     - serious
+     - Open. Time the east and north bits on the top's routes and split the 909 ps from those figures. A register
+       at the top is not possible, because the 6-cycle read latency has no cycle left.
+     - ``lancers_oc`` sign-off timing of ``dsp_*`` and the flat-timing script, neither run on this floorplan
+   * - 28
+     - The collector routed at 53.95% of its 7,737 um² core, 3.9 um² (about 38 BUFx4) under the 54% bound of its
+       target. Its sign-off still fails on 12 dispatch endpoints (-9.6 ps), on 7 to 12 pins over the slew limit
+       on three nets and on 3 ``rst_n`` hold endpoints in the test modes, and each repair adds cells. The repair
+       of the same dispatch paths in run operand_collector-10 ended at 54.23%.
+     - serious
+     - Open. Make the repairs without net area, for example by sizing down cells off the critical paths, and check
+       the utilization after each, or widen the collector into the band east of it and place the top again.
+     - utilization script on the routed collector, ``operand_collector`` sign-off
+   * - 29
+     - The scan table gives the top's 11 chains room for 4,400 flops, but the chain on bit 74 takes only ``hclk``
+       flops, so the ``clk`` flops have 10 chains and 4,000 places. The placed top stitches 3,729 ``clk`` flops,
+       373 a chain, and 94 ``hclk`` flops, 3,823 against the estimate of 3,700. Another 272 ``clk`` flops put a
+       chain over 400.
+     - minor
+     - Open. State the room as 4,000 ``clk`` flops on bits 64 to 73 beside the ``hclk`` chain, with the measured
+       counts.
+     - scan length check of ``make check-lancers_oc`` (373 of 400)
+   * - 30
+     - The Power section says the mesh is densest over the banks and the monitor. Since the M8 rows over the banks
+       went from 10.8 to 21.6 um, M8 and M9 have one pitch over the whole die (21.6 and 8.0 um). Each bank draws
+       71.7 mW (run rf_bank-13), 3.96 uW per um² against the collector's 2.02, and the top's drop has not been
+       computed on the sparser rows.
+     - minor
+     - Open. Run the top's static drop on this grid against its 1.5% and the monitor's 1.5%, and correct the
+       Power section.
+     - ``lancers_oc`` sign-off ir check and the monitor pin-drop script, neither run on this grid
