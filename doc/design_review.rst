@@ -221,7 +221,7 @@ testbench, and a flow run is named by its level and stage.
        373 a chain, and 94 ``hclk`` flops, 3,823 against the estimate of 3,700. Another 272 ``clk`` flops put a
        chain over 400.
      - minor
-     - Open. State the room as 4,000 ``clk`` flops on bits 64 to 73 beside the ``hclk`` chain, with the measured
+     - The scan table now states 4,000 ``clk`` places on bits 64 to 73 beside the ``hclk`` chain, with the measured
        counts.
      - scan length check of ``make check-lancers_oc`` (373 of 400)
    * - 30
@@ -230,6 +230,6 @@ testbench, and a flow run is named by its level and stage.
        71.7 mW (run rf_bank-13), 3.96 uW per um² against the collector's 2.02, and the top's drop has not been
        computed on the sparser rows.
      - minor
-     - Open. Run the top's static drop on this grid against its 1.5% and the monitor's 1.5%, and correct the
-       Power section.
+     - The Power section now states the single pitch. Open: run the top's static drop on this grid against its
+       1.5% and the monitor's 1.5%.
      - ``lancers_oc`` sign-off ir check and the monitor pin-drop script, neither run on this grid

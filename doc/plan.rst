@@ -692,8 +692,8 @@ replaces the flops by scan flops and stitches the chains. The SRAMs and the moni
    * - top's own logic
      - 11, bit 74 for the ``hclk`` flops
      - 74 to 64
-     - 3,700
-     - 4,400
+     - 3,729 ``clk`` and 94 ``hclk`` (placed, lancers_oc-7)
+     - 4,000 ``clk`` on bits 64 to 73, 400 ``hclk``
 
 The 75 chains are the top's ``scan_in`` and ``scan_out`` ports. The estimates count the write queue, output and
 encode registers in a bank, the input and slot registers in the collector, and the input, write-bus and tracker
@@ -950,7 +950,7 @@ Power
        stacks
      - M9 straps
 
-The monitor's supply pins are on M8 and join the mesh directly. The mesh is densest over the banks and the monitor.
+The monitor's supply pins are on M8 and join the mesh directly. The mesh has one pitch over the whole die, 21.6 um on M8 and 8.0 um on M9, and over the banks its M8 rows stand on via stacks to their M5 straps. The banks draw about twice the collector's power per area, so the top's drop is judged over them first.
 
 The static drop of 2.5% per rail is shared out as 1.0% inside each partition and 1.5% at the top, 7.0 mV and
 10.5 mV of the typical corner's 0.70 V. The drop is judged at the typical corner, with each ``fakeram_256x64``
