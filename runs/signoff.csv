@@ -6,15 +6,34 @@ operand_collector,bench_partial_return_gbps,563.3
 operand_collector,bench_read_latency_cycles,6
 operand_collector,bench_release_latency_cycles,11
 operand_collector,bench_return_gbps,563.3
-operand_collector,cell_area_um2,4604.33
-operand_collector,core_area_um2,7904.17
-operand_collector,die_area_um2,8343.67
+operand_collector,cell_area_um2,4146.11
+operand_collector,core_area_um2,7737.9
+operand_collector,die_area_um2,8156.64
 operand_collector,excepted_endpoints,0
 operand_collector,exceptions,6
-operand_collector,hold_slack_ns,0.0055
+operand_collector,hold_slack_ns,-0.001729
 operand_collector,period_ns,0.909
-operand_collector,power_mw,14.5481
-operand_collector,setup_slack_ns,-0.035624
-operand_collector,synth_cells,19424
+operand_collector,power_mw,16.4831
+operand_collector,setup_slack_ns,-0.009606
+operand_collector,synth_cells,19422
 operand_collector,timed_endpoints,38181
-operand_collector,wire_length_um,306398
+operand_collector,wire_length_um,383700
+rf_bank,bench_alarm_latency_cycles,2
+rf_bank,bench_dispatch_interval_cycles,2.8
+rf_bank,bench_partial_dispatch_interval_cycles,2.6
+rf_bank,bench_partial_return_gbps,563.3
+rf_bank,bench_read_latency_cycles,6
+rf_bank,bench_release_latency_cycles,11
+rf_bank,bench_return_gbps,563.3
+rf_bank,cell_area_um2,3228.27
+rf_bank,core_area_um2,17493.3
+rf_bank,die_area_um2,18106
+rf_bank,excepted_endpoints,0
+rf_bank,exceptions,6
+rf_bank,hold_slack_ns,0.001936
+rf_bank,period_ns,0.909
+rf_bank,power_mw,71.7311
+rf_bank,setup_slack_ns,0.010739
+rf_bank,synth_cells,15075
+rf_bank,timed_endpoints,26475
+rf_bank,wire_length_um,240117
