@@ -185,10 +185,11 @@ module writer (
   assign picked_quad = tag_quad[3 * picked_tag +: 3];
   assign picked_mask = tag_mask[32 * picked_tag +: 32];
 
-  // Drive the write bus, one copy for banks 0 and 1 and one for banks 2 and 3
-  // The two copies keep the bus from crossing the collector between banks 1 and 3, and each loads only for a
-  // write to its own banks, so the other half of the bus stays still.
-  assign side_picked = {|picked_bank[3:2], |picked_bank[1:0]};
+  // Drive the write bus, one copy for the west banks 0 and 2 and one for the east banks 1 and 3
+  // Each copy stands between its two banks, whose write pins face each other across the band at the same x, so
+  // only the east copy's inputs cross the collector. Each loads only for a write to its own banks, so the other
+  // half of the bus stays still.
+  assign side_picked = {picked_bank[3] | picked_bank[1], picked_bank[2] | picked_bank[0]};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
