@@ -885,9 +885,12 @@ the strip and the channels. Its signals cross the banks on M6 and M7 and the col
    * - Bus
      - Route
    * - write bus
-     - registered twice. The copy for banks 0 and 1 stands along the north channel and runs over bank 0's logic
-       strip to both banks' write windows, and the copy for banks 2 and 3 does the same along the south channel.
-       One tree for all four banks would join banks 1 and 3 straight across the collector.
+     - registered twice, once for each column of banks. Bank 2 is flipped in y from bank 0 and bank 3 from bank 1,
+       so each bit's two write pins in a column stand at the same x. The west copy for banks 0 and 2 stands in the
+       channels under its pins, alternate bits north and south, and its branches run straight up and down. The east
+       copy for banks 1 and 3 is spread over the band east of the collector in the order of its pins, and only its
+       512 data inputs cross the collector's columns, over the banks on M6 or along the channels. A copy per row of
+       banks instead ran every bit the length of the channels, because bank 1 is flipped in x from bank 0.
    * - read buses
      - straight from each bank's read window through the channel onto the collector's north or south edge, with
        jogs of up to 8 um along the channel

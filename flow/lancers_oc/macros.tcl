@@ -98,7 +98,7 @@ place_fixed $collector $collector_x $band_bottom R0
 # Place the staging SRAMs along the band's north edge
 # Their pins face west, so each keeps a pin channel on that side, which the row halos of its two neighbours
 # leave without cells. The row ends at the band's north edge, so that the channel above it stays free for the
-# registers of the write bus to banks 0 and 1.
+# write bus's registers.
 set pin_channel 5.0
 set staging_pitch [expr {$staging_width + $pin_channel}]
 set staging_x [expr {$monitor_x - 4.0 - 2.0 - [llength $staging] * $staging_pitch + $pin_channel}]

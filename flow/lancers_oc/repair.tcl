@@ -4,7 +4,10 @@ source $::env(COMMON_DIR)/clock_gates.tcl
 source $::env(TOP_FLOW_DIR)/off_macros.tcl
 
 # Repair with the clock gates clocked early, as after resizing
+# The write bus's cells moved after the resizer had buffered their nets, so the long nets are buffered again first.
 clock_gates_early_latency $::env(CLOCK_GATE_EARLY_PS)
+estimate_parasitics -placement
+repair_design_helper
 estimate_parasitics -placement
 report_worst_slack -max
 repair_timing_helper -setup

@@ -31,3 +31,11 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl
 # The partitions' layouts are merged. The staging SRAMs, the monitor and the banks' SRAMs have none.
 export ADDITIONAL_GDS = $(PARTITION_GDS)
 export GDS_ALLOW_EMPTY = (fakeregfile_64x64|droop_thermal_monitor|fakeram_256x64).*
+
+# Global and detailed route
+# The top's global route keeps an overflow at the collector's north-east and south-east corners, where the
+# dispatch bus, the east write-bus copy's jogs to the pins over the collector and the staging data meet (about
+# 8,000 after ten extra iterations on lancers_oc-8). It is kept, so that the repair, the detailed route and
+# sign-off show the failures by class, and the detailed route stops after a bounded number of passes.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 20
