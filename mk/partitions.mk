@@ -19,6 +19,8 @@ PARTITION_THREADS ?= 6
 # starts again there and nowhere earlier.
 define partition_stages
 $(1)_RESULTS := $(call orfs_results,$(1))
+$(1)_FINAL_VARIANT ?= base
+$(1)_FINAL_RESULTS := build/$(1)/results/asap7/$(1)/$$($(1)_FINAL_VARIANT)
 $(1)_RTL := $(wildcard rtl/common/*.sv) $(wildcard $(2)/*.sv)
 $(1)_SYNTH_INPUTS := $$($(1)_RTL) constraints/$(1)/func.sdc flow/$(1)/config.mk flow/common/asap7.mk flow/common/dont_use.mk
 $(1)_FLOORPLAN_INPUTS := flow/$(1)/floorplan.mk $(wildcard flow/$(1)/macros.tcl) flow/$(1)/pdn.tcl \
@@ -86,12 +88,13 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb
 	taskset -c $$(PARTITION_CPUS) xvfb-run -a $$(call orfs_route,$(1),$$(PARTITION_THREADS),do-finish)
 	taskset -c $$(PARTITION_CPUS) $$(call orfs_route,$(1),$$(PARTITION_THREADS),do-gds)
 
-build/$(1)/final.gds: $$($(1)_RESULTS)/6_final.gds flow/common/report.tcl
-	cp $$($(1)_RESULTS)/6_final.odb build/$(1)/final.odb
-	cp $$($(1)_RESULTS)/6_final.gds $$@
-	taskset -c $$(PARTITION_CPUS) $$(call orfs,$(1),$$(PARTITION_THREADS),run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl \
+build/$(1)/final.gds: $$($(1)_FINAL_RESULTS)/6_final.gds flow/common/report.tcl
+	cp $$($(1)_FINAL_RESULTS)/6_final.odb build/$(1)/final.odb
+	cp $$($(1)_FINAL_RESULTS)/6_final.gds $$@
+	taskset -c $$(PARTITION_CPUS) $$(call orfs,$(1),$$(PARTITION_THREADS),run FLOW_VARIANT=$$($(1)_FINAL_VARIANT) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl \
 	  RUN_LOG_NAME_STEM=report_final REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc REPORT_STAGE=final \
-	  REPORT_SPEF=$(CURDIR)/$$($(1)_RESULTS)/6_final.spef \
+	  REPORT_SPEF=$(CURDIR)/$$($(1)_FINAL_RESULTS)/6_final.spef \
 	  REPORT_SUMMARY=$(CURDIR)/build/$(1)/final_summary.txt REPORT_ROW=$(CURDIR)/build/$(1)/final_row.csv)
 
 cts-$(1): $$($(1)_RESULTS)/4_cts.odb
@@ -132,8 +135,34 @@ early-$(1): build/$(1)/placed.odb
 	signoff run signoff/$(1).toml --early build/$(1)/placed.odb --out build/signoff_early_$(1)
 endef
 
+# The collector's final database comes from its timing ECO
+operand_collector_FINAL_VARIANT := eco
+
 $(eval $(call partition_stages,rf_bank,rtl/bank))
 $(eval $(call partition_stages,operand_collector,rtl/collector))
+
+# Timing ECO on the routed collector
+# Faster twins of the same footprint close the dispatch outputs' setup and repair slew where they can, and
+# slower twins give the reset's endpoints the 15 ps of hold that the test modes' 0 ps minimum delay on rst_n
+# takes from the functional mode. The result is the fill stage of its own flow variant, which the flow's final
+# report and GDS steps finish.
+COLLECTOR_ECO := build/operand_collector/results/asap7/operand_collector/eco
+COLLECTOR_BASE := $(operand_collector_RESULTS)
+
+$(COLLECTOR_ECO)/6_1_fill.odb: $(COLLECTOR_BASE)/6_final.gds flow/operand_collector/eco.tcl
+	mkdir -p $(COLLECTOR_ECO)
+	rm -f $(COLLECTOR_ECO)/6_*
+	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO)/6_1_fill.sdc
+	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO)/6_final.sdc
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco \
+	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_BASE)/6_final.odb ECO_SDC=$(CURDIR)/constraints/operand_collector/func.sdc \
+	  ECO_SETUP_MARGIN=8 ECO_SLEW_MARGIN=5 ECO_MAX_SLEW_PS=320 ECO_RESET_MIN_DELAY=15)
+
+$(COLLECTOR_ECO)/6_final.gds: $(COLLECTOR_ECO)/6_1_fill.odb
+	rm -f $(COLLECTOR_ECO)/6_final.odb $(COLLECTOR_ECO)/6_final.gds $(COLLECTOR_ECO)/6_final.def
+	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco do-6_report)
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco do-gds)
 
 # Show that the floorplan check fails on a damaged bank
 check-bad-rf_bank: build/rf_bank/placed.odb
