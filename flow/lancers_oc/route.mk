@@ -34,8 +34,9 @@ export GDS_ALLOW_EMPTY = (fakeregfile_64x64|droop_thermal_monitor|fakeram_256x64
 
 # Global and detailed route
 # The top's global route keeps an overflow at the collector's north-east and south-east corners, where the
-# dispatch bus, the east write-bus copy's jogs to the pins over the collector and the staging data meet (about
-# 8,000 after ten extra iterations on lancers_oc-8). It is kept, so that the repair, the detailed route and
-# sign-off show the failures by class, and the detailed route stops after a bounded number of passes.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# dispatch bus, the east write-bus copy's jogs to the pins over the collector and the staging data meet (9,236
+# after five extra iterations and 8,165 after ten on lancers_oc-8, while each iteration grew from one to five
+# minutes). It is kept after five iterations, so that the repair, the detailed route and sign-off show the
+# failures by class, and the detailed route stops after a bounded number of passes.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
