@@ -191,9 +191,15 @@ testbench, and a flow run is named by its level and stage.
        in the last trial that finished, where a write-bus tree from drivers up to 12 um inside the band crosses
        the collector's lower rows.
      - serious
-     - Open. The top needs a global route without overflow on the routed partitions' views, with the write-bus
-       drivers kept in the channels. The flow's own global route of the last placement has not finished.
-     - ``lancers_oc`` global route, run lancers_oc-7
+     - Open. The flow's global route of lancers_oc-7 ended at 2,555 after sixty extra iterations, most of it on
+       write-bus nets whose two pins stood up to 235 um apart on one channel. The bus is now registered once per
+       column of banks, so that a bit's two pins share one x (commit 0b26f03), and the east copy is spread over
+       the band east of the collector. The overflow left by lancers_oc-8 (8,165 after ten iterations, 13,371 after
+       the flow's five and five more with a clock rule dropped) sits at the collector's north-east and south-east
+       corners, where the jogs to bank 1's and bank 3's write pins over the collector, the staging data and the
+       dispatch bus meet. A fix moves bank 1's and bank 3's write windows clear of the collector or the dispatch
+       pins off those corners, which changes the signed-off partitions.
+     - ``lancers_oc`` global route, runs lancers_oc-7 and lancers_oc-8
    * - 27
      - The dispatch budget gives the top 130 ps for a drop of about 106 um over bank 3, which fits the 349 bits
        that leave the collector's south edge. The other 1,195 bits leave its east edge (1,057) and the east end of

@@ -73,3 +73,7 @@ lancers_oc-7,lancers_oc,place,0.035,0.000,-0.007,,,2944.0,20515,75.99,10.2,route
 lancers_oc-7,lancers_oc,cts,-0.054,-3.875,0.006,,,,,,,registers 366 to 396 ps at SS (spread 30 ps); partitions' flops -11 to +31 ps from their mean; 1073 hold buffers
 operand_collector-12,operand_collector,eco,0.008,,0.002,,,4175.1,24421,53.96,,placed and routed ECO stopped: incremental global route guided all 26455 nets and detailed route reached 1232637 violations
 operand_collector-12,operand_collector,signoff,-0.002,-0.002,0.002,0,0,4174.3,24414,53.95,1.2,same-footprint ECO (26 Vt twins); dispatch setup -1.5 ps on one endpoint; rst_n hold met in shift and capture; slew 5 to 12 pins; IR 0.44%; LEF unchanged
+lancers_oc-8,lancers_oc,groute,,,,8206,,,,,,trial: write bus by column; east copy spread over the band east of the collector (five extra iterations)
+lancers_oc-8,lancers_oc,place,-0.085,-3.136,-0.008,,,3129.2,21728,76.15,8.5,write bus by column; long nets buffered again after the write-bus moves
+lancers_oc-8,lancers_oc,cts,-0.057,-3.605,-0.001,,,,,,,738 hold buffers
+lancers_oc-8,lancers_oc,groute,,,,13371,,,,,,five extra iterations and five more with a clock rule dropped; kept with its overflow at the collector's east corners

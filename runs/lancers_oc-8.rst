@@ -1,0 +1,92 @@
+Top run lancers_oc-8, write bus by column
+=========================================
+
+The flow's global route of ``lancers_oc-7`` ran its thirty extra iterations twice (about three hours) and ended
+at 2,555 overflow, 2,162 of it on M6. Most overflowing cells held write-bus nets. Bank 1 is flipped in x from
+bank 0, so a bit's two write pins on the north channel stood 114 to 235 um apart, and all 1,080 nets of the two
+copies ran the length of the channels or over the banks on M6.
+
+The writer now registers the bus once for each column of banks (commit 0b26f03): the west copy drives banks 0 and
+2, the east copy banks 1 and 3. Bank 2 is flipped in y from bank 0 and bank 3 from bank 1, so a bit's two pins
+share one x, and only the east copy's 512 data inputs cross the collector's columns. The placement script
+``flow/lancers_oc/legalize.tcl`` then moves each register with its load multiplexer and the buffers and inverters
+between it and the pins before legalization.
+
+Trials
+------
+
+Each trial is a global route of the placed database with the top's layer adjustments and five extra iterations,
+read by net and by place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement of the write-bus cells
+     - Overflow
+     - Where it stood
+   * - registers at their pins' x, alternate bits in the north and south channels; multiplexers left where the
+       placer put them
+     - 41,735
+     - each east bit's feedback through a NOR gate in the west band crossed the collector three times
+   * - the same with each register's multiplexer cone (up to three gates that feed only it)
+     - 15,339 (13,812 after ten)
+     - drops to the south pins over the collector on M7, and both corners of the collector's east edge
+   * - east copy clamped 2 um east of the collector, in the channels
+     - 15,792 (17,877 after ten)
+     - a column of registers at the channels' east mouths
+   * - east copy spread over the band east of the collector in the order of its pins, north and south halves
+     - 8,206
+     - only the corners of the collector's east edge, where the jogs to the pins over the collector, the staging
+       data and the dispatch bus meet
+   * - the same with M2 to M5 at 0.15 and M6 and M7 at 0.05
+     - 8,537
+     - the same corners; more capacity elsewhere does not help
+   * - east copy spread only for pins beyond the collector, the rest at their pins' x in the channels
+     - 18,261
+     - drops over the collector on M7 again
+
+The spread east copy was kept. Its moves stretch nets that the resizer had buffered, so the post-legalization
+repair now buffers long nets before it repairs setup (``flow/lancers_oc/repair.tcl``): setup after placement
+-85 ps instead of -257 ps.
+
+Flow
+----
+
+``make place-lancers_oc cts-lancers_oc`` on cores 4 to 11 with 8 threads, then the flow's global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - place
+     - 21,728 cells, setup -85.0 ps at SS (the east copy's load enable, 12 levels), TNS -3.1 ns, SLVT 8.5%
+   * - clock tree
+     - setup -57.2 ps, TNS -3.6 ns, hold -1.0 ps, 738 hold buffers
+   * - global route, thirty extra iterations
+     - 9,236 overflow after five and 8,165 after ten, while each iteration grew from one to five minutes; stopped
+       after seventeen
+   * - global route, five extra iterations, overflow kept
+     - 13,371 (M6 7,641, M3 2,235, M2 2,062) after five iterations and five more with the clock root's
+       non-default rule dropped
+
+The final global route reads, in part:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              829230        316076           38.12%             6 /  2 / 2062
+   M3              990027        317663           32.09%             1 /  4 / 2235
+   M6             1327281        217809           16.41%            13 /  1 / 7641
+   Total          7172294       1890986           26.37%            26 / 16 / 13371
+
+Cause and what remains
+----------------------
+
+Every trial that routed well elsewhere left its overflow at the north-east and south-east corners of the
+collector. Bank 1's and bank 3's write windows (x 273.8 to 334.2 um) stand half over the collector, whose east edge
+is at 302.9 um, so about 260 bits of each window must reach their pins along the channels' east ends. The dispatch
+bus leaves the collector's north-east, east and south-east edges at the same corners, and the east copy's staging
+data arrive there from the west. A clean route needs bank 1's and bank 3's write windows clear of the collector
+(west of the read windows, or further east) or the dispatch pins off its east corners. Both change the signed-off
+partitions, so the top is taken on with its overflow kept, to show the failures by class.

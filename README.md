@@ -11,12 +11,16 @@ logic, the staging SRAMs and the droop and thermal monitor. The four banks (`rf_
 ![Top level after its clock tree: banks, collector, staging SRAMs and monitor](runs/lancers_oc-layout.png)
 
 The design is **not signed off**. Both partitions are routed to GDS with no router or DRC markers. The bank passes
-every layout check of its sign-off (run rf_bank-13), and the collector misses dispatch setup by 9.6 ps (run
-operand_collector-11). The top is placed and has its clock tree on the routed partitions' views, and its global
-route was under way when this state was recorded. Every known miss is listed in `signoff/pending`.
+every check of its sign-off (SIGNOFF PASS, run rf_bank-13). The collector, after a timing ECO on its routed layout
+(run operand_collector-12), misses dispatch setup by 1.5 ps on one endpoint and the slew limit on 5 to 12 pins. The
+top is placed with its clock tree on the routed partitions' views, but its global route keeps an overflow at the
+collector's east corners (run lancers_oc-8), so it has no clean route yet. Every known miss is listed in
+`signoff/pending`.
 
 The RTL is frozen at commit 18a40ee. After the freeze an RTL change needs a reason from a report, a review finding
-or a failing test. The die outline is fixed at 413.80 x 272.70 um (ratio 1.52), as derived in the plan's floorplan
+or a failing test. One such change followed: the write bus is registered once per column of banks instead of once
+per row (commit 0b26f03), because the top's global route of lancers_oc-7 ran every write-bus bit the length of
+the channels. The die outline is fixed at 413.80 x 272.70 um (ratio 1.52), as derived in the plan's floorplan
 section.
 
 ## Targets and results
@@ -30,18 +34,18 @@ section.
 | Monitor alarm register to east pin | 3 cycles at most | 2 cycles | bench `+test=latency` |
 | Coverage, lines and branches | 90% | 100% at every level | `make test TEST_CHECKS=coverage` on commit 24a0e4d |
 | Mutants caught, all and control | 85% and 70% | top 97% and 100%, bank 90% and 95%, collector 97% and 90% | `make test TEST_CHECKS=mutants` on commit 24a0e4d |
-| Setup at SS, func, routed | 0 ps or better | bank +10.7 ps, collector -9.6 ps, top not routed | sign-off rf_bank-13, operand_collector-11 |
-| Hold at FF, routed | 0 ps or better | bank +1.9 ps, collector +2 ps in func, -1.7 ps in the test modes | same runs |
+| Setup at SS, func, routed | 0 ps or better | bank +10.7 ps, collector -1.5 ps (1 endpoint), top not routed | sign-off rf_bank-13, operand_collector-12 |
+| Hold at FF, routed | 0 ps or better | bank +1.9 ps, collector +1.5 ps in every mode | same runs |
 | Bank utilization | 53% (51 to 55) | 54.75% routed | rf_bank-13 |
-| Collector utilization | 52% (50 to 54) | 53.95% routed | operand_collector-11 |
-| Channels between partitions | 12 um at most | 11.5 um | top floorplan, lancers_oc-7 |
-| SLVT share | 25% at most per level | bank 4.5%, collector 1.1% routed, top 10.2% placed | rf_bank-13, operand_collector-11, lancers_oc-7 |
-| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%, collector 0.44%, top not run | sign-off rf_bank-13, operand_collector-11 |
-| Router and DRC markers | none beyond a stock block's | bank 0, collector 0 | rf_bank-13, operand_collector-11 |
-| Sign-off at every level | SIGNOFF PASS | bank: only the record was open; collector FAIL on 4 listed items; top not run | sign-off runs above |
+| Collector utilization | 52% (50 to 54) | 53.95% routed | operand_collector-12 |
+| Channels between partitions | 12 um at most | 11.5 um | top floorplan, lancers_oc-8 |
+| SLVT share | 25% at most per level | bank 4.5%, collector 1.2% routed, top 8.5% placed | rf_bank-13, operand_collector-12, lancers_oc-8 |
+| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%, collector 0.44%, top not run | sign-off rf_bank-13, operand_collector-12 |
+| Router and DRC markers | none beyond a stock block's | bank 0, collector 0 | rf_bank-13, operand_collector-12 |
+| Sign-off at every level | SIGNOFF PASS | bank PASS; collector misses setup and slew; top not run | sign-off runs above |
 
 Figures from the bench come from `signoff run --only design,bench` at each level. Cells: 20,309 per routed bank,
-24,414 in the routed collector and 20,515 of the top's own after placement, about 126,000 in all, with 44 SRAMs
+24,414 in the routed collector and 21,728 of the top's own after placement, about 127,000 in all, with 44 SRAMs
 (`NUM_CU` = 2). The SRAMs have only a typical timing view, so every figure that involves them is an estimate.
 
 ## Using the repository
@@ -65,9 +69,11 @@ Run records are in `runs/`.
 
 ## Open work
 
-- The top's route to GDS, its sign-off in every mode, the IR drop at the monitor's pins and flat timing across
-  both levels on the routed views (`make own-checks`).
-- The collector's dispatch bus after detailed routing (the multiplexers stand far from the east-edge pins), its
-  slew misses and the reset's hold in the test modes.
+- The top's route: its global route keeps about 13,000 overflow at the collector's north-east and south-east
+  corners (lancers_oc-8), where bank 1's and bank 3's write pins stand over the collector and the dispatch bus
+  leaves it. A clean route needs those write windows or dispatch pins moved, which reopens the partitions.
+- The top's GDS, its sign-off in every mode, the IR drop at the monitor's pins and flat timing across both
+  levels on the routed views (`make own-checks`), all of which wait for that route.
+- The collector's last dispatch endpoint and slew misses, which need an ECO that places and routes new buffers.
 - One rule for the partitions' minimum input delays: the collector takes 15 ps (a driving flop's 25 ps less 10 ps
   of skew between the levels), while the bank keeps 0 ps.
