@@ -11,10 +11,10 @@ operand_collector,core_area_um2,7737.9
 operand_collector,die_area_um2,8156.64
 operand_collector,excepted_endpoints,0
 operand_collector,exceptions,6
-operand_collector,hold_slack_ns,-0.001729
+operand_collector,hold_slack_ns,0.001496
 operand_collector,period_ns,0.909
-operand_collector,power_mw,16.4831
-operand_collector,setup_slack_ns,-0.009606
+operand_collector,power_mw,16.4854
+operand_collector,setup_slack_ns,-0.001549
 operand_collector,synth_cells,19422
 operand_collector,timed_endpoints,38181
 operand_collector,wire_length_um,383700
