@@ -32,8 +32,8 @@ section.
 | Granted read to operand in its slot | 6 cycles at most | 6 cycles | bench `+test=latency` |
 | Last beat to scoreboard release | 12 cycles at most | 11 cycles | bench `+test=latency` |
 | Monitor alarm register to east pin | 3 cycles at most | 2 cycles | bench `+test=latency` |
-| Coverage, lines and branches | 90% | 100% at every level | `make test TEST_CHECKS=coverage` on commit 24a0e4d |
-| Mutants caught, all and control | 85% and 70% | top 97% and 100%, bank 90% and 95%, collector 97% and 90% | `make test TEST_CHECKS=mutants` on commit 24a0e4d |
+| Coverage, lines and branches | 90% | 100% at every level | `make ci` on a clean clone of commit 89a1a91 |
+| Mutants caught, all and control | 85% and 70% | top 97% and 100%, bank 90% and 95%, collector 97% and 90% | `make ci` on a clean clone of commit 89a1a91 |
 | Setup at SS, func, routed | 0 ps or better | bank +10.7 ps, collector -1.5 ps (1 endpoint), top not routed | sign-off rf_bank-13, operand_collector-12 |
 | Hold at FF, routed | 0 ps or better | bank +1.9 ps, collector +1.5 ps in every mode | same runs |
 | Bank utilization | 53% (51 to 55) | 54.75% routed | rf_bank-13 |
