@@ -39,4 +39,7 @@ export GDS_ALLOW_EMPTY = (fakeregfile_64x64|droop_thermal_monitor|fakeram_256x64
 # minutes). It is kept after five iterations, so that the repair, the detailed route and sign-off show the
 # failures by class, and the detailed route stops after a bounded number of passes.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+# With the overflow kept, the flow's incremental global route after its repair had not ended after 45 minutes, so
+# the route keeps the clock tree's repair (setup -57 ps, hold -1 ps on lancers_oc-8).
+export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 20
