@@ -36,10 +36,8 @@ export GDS_ALLOW_EMPTY = (fakeregfile_64x64|droop_thermal_monitor|fakeram_256x64
 # The top's global route keeps an overflow at the collector's north-east and south-east corners, where the
 # dispatch bus, the east write-bus copy's jogs to the pins over the collector and the staging data meet (9,236
 # after five extra iterations and 8,165 after ten on lancers_oc-8, while each iteration grew from one to five
-# minutes). It is kept after five iterations, so that the detailed route and sign-off show the failures by class,
-# and the detailed route stops after a bounded number of passes. The flow's incremental routes after the first one
-# stop on any overflow, even with -allow_congestion on the first, so the stage writes its database where the first
-# route ends, with the routes and the clock tree's repair (setup -57 ps, hold -1 ps on lancers_oc-8).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
-export GENERATE_ARTIFACTS_ON_FAILURE = 1
+# minutes). It is kept after five iterations (flow/lancers_oc/global_route.tcl, in place of the flow's stage, whose
+# incremental routes stop on any overflow), so that the detailed route and sign-off show the failures by class,
+# and the detailed route stops after a bounded number of passes. The route keeps the clock tree's repair (setup
+# -57 ps, hold -1 ps on lancers_oc-8).
 export DETAILED_ROUTE_END_ITERATION = 20
