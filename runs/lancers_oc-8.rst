@@ -80,6 +80,17 @@ The final global route reads, in part:
    M6             1327281        217809           16.41%            13 /  1 / 7641
    Total          7172294       1890986           26.37%            26 / 16 / 13371
 
+Route stage
+-----------
+
+The flow's global-route stage cannot keep an overflow. With ``-allow_congestion`` on its first route, its
+incremental route after the repair had not ended after 45 minutes, and with the repair skipped, the incremental
+route around power recovery stopped on the overflow (``[ERROR GRT-0116] Global routing finished with
+congestion``). A database written after a failed first route (``GENERATE_ARTIFACTS_ON_FAILURE``) holds no routes,
+and the detailed route stopped on it (``Global routing failed``). The top now routes globally with its own stage
+script (``flow/lancers_oc/global_route.tcl``), which keeps the routes and the clock tree's repair, and the
+detailed route stops after 20 passes.
+
 Cause and what remains
 ----------------------
 
