@@ -91,6 +91,16 @@ and the detailed route stopped on it (``Global routing failed``). The top now ro
 script (``flow/lancers_oc/global_route.tcl``), which keeps the routes and the clock tree's repair, and the
 detailed route stops after 20 passes.
 
+Detailed route
+--------------
+
+The detailed route on this global route (``make route-lancers_oc``, 11 threads on cores 0 to 10) started with
+36,382 violations after its first pass and fell to 11,730, 7,825, 4,272, 3,781, 3,524, 3,295, 3,181 and 3,002
+after the next eight, about 8 minutes a pass. Of the 3,524 after the fifth pass, 2,246 stand at the collector's
+east corners, 530 between the staging SRAMs and the monitor and 748 elsewhere, mostly shorts on M6 (586), M4,
+M3 and M2 and end-of-line keep-outs on M2 to M5. The route was still running when this record was written, so
+the top has no GDS, no DRC count from sign-off and no sign-off run.
+
 Cause and what remains
 ----------------------
 
