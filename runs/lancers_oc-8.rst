@@ -89,17 +89,36 @@ route around power recovery stopped on the overflow (``[ERROR GRT-0116] Global r
 congestion``). A database written after a failed first route (``GENERATE_ARTIFACTS_ON_FAILURE``) holds no routes,
 and the detailed route stopped on it (``Global routing failed``). The top now routes globally with its own stage
 script (``flow/lancers_oc/global_route.tcl``), which keeps the routes and the clock tree's repair, and the
-detailed route stops after 20 passes.
+detailed route stops after a bounded number of passes.
 
 Detailed route
 --------------
 
-The detailed route on this global route (``make route-lancers_oc``, 11 threads on cores 0 to 10) started with
-36,382 violations after its first pass and fell to 11,730, 7,825, 4,272, 3,781, 3,524, 3,295, 3,181 and 3,002
-after the next eight, about 8 minutes a pass. Of the 3,524 after the fifth pass, 2,246 stand at the collector's
-east corners, 530 between the staging SRAMs and the monitor and 748 elsewhere, mostly shorts on M6 (586), M4,
-M3 and M2 and end-of-line keep-outs on M2 to M5. The route was still running when this record was written, so
-the top has no GDS, no DRC count from sign-off and no sign-off run.
+The first detailed route on this global route (``make route-lancers_oc``, 11 threads on cores 0 to 10, twenty
+passes allowed) gave these violation counts after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passes
+     - Violations after each
+     - Minutes a pass
+   * - 1 to 4
+     - 36,382, 11,730, 7,825, 4,272
+     - 21 (with pin access), then 8 to 10
+   * - 5 to 8
+     - 3,781, 3,524, 3,295, 3,181
+     - 7 to 8
+   * - 9 to 11
+     - 3,002, 2,869, 2,585
+     - 6, 11 and 12
+
+Of the 3,524 after the sixth pass, 2,246 stand at the collector's east corners, 530 between the staging SRAMs and
+the monitor and 748 elsewhere, mostly shorts on M6 (586), M4, M3 and M2 and end-of-line keep-outs on M2 to M5. The
+twelfth pass had run 15 minutes at 70%, almost all of it in the workers at those corners, when the route was
+stopped. The top's detailed route now stops after five passes (``DETAILED_ROUTE_END_ITERATION``), since the passes
+after the fifth took a third off the count in over an hour, and skips the flow's antenna repair after the route,
+each round of which would route the whole top again.
 
 Cause and what remains
 ----------------------
