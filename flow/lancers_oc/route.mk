@@ -40,8 +40,9 @@ export GDS_ALLOW_EMPTY = (fakeregfile_64x64|droop_thermal_monitor|fakeram_256x64
 # incremental routes stop on any overflow), so that the detailed route and sign-off show the failures by class,
 # and the detailed route stops after a bounded number of passes. The route keeps the clock tree's repair (setup
 # -57 ps, hold -1 ps on lancers_oc-8).
-# The detailed route stops after five passes. With twenty allowed on lancers_oc-8, passes six to eleven took the
-# violations only from 3,781 to 2,585, while each pass grew from 8 to 12 minutes, most of it in the hot spots.
+# The detailed route stops after its sixth pass (the iterations count from 0). With twenty allowed on lancers_oc-8,
+# passes seven to eleven took the violations only from 3,524 to 2,585, while each pass grew from 8 to 12 minutes,
+# most of it in the hot spots.
 export DETAILED_ROUTE_END_ITERATION = 5
 
 # Skip the antenna repair after the detailed route
