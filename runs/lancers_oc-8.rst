@@ -117,7 +117,7 @@ Of the 3,524 after the sixth pass, 2,246 stand at the collector's east corners, 
 the monitor and 748 elsewhere, mostly shorts on M6 (586), M4, M3 and M2 and end-of-line keep-outs on M2 to M5. The
 twelfth pass had run 15 minutes at 70%, almost all of it in the workers at those corners, when the route was
 stopped. The top's detailed route now stops after its sixth pass (``DETAILED_ROUTE_END_ITERATION = 5``, the last
-pass's index), since the five passes after it took only a quarter off the count in 47 minutes, and skips the flow's
+pass's index), since the five passes after it took only a quarter off the count in 45 minutes, and skips the flow's
 antenna repair after the route, each round of which would route the whole top again. Run again so, the route ended
 with 3,524 violations, as the first had after its sixth pass.
 
