@@ -77,3 +77,4 @@ lancers_oc-8,lancers_oc,groute,,,,8206,,,,,,trial: write bus by column; east cop
 lancers_oc-8,lancers_oc,place,-0.085,-3.136,-0.008,,,3129.2,21728,76.15,8.5,write bus by column; long nets buffered again after the write-bus moves
 lancers_oc-8,lancers_oc,cts,-0.057,-3.605,-0.001,,,,,,,738 hold buffers
 lancers_oc-8,lancers_oc,groute,,,,13371,,,,,,five extra iterations and five more with a clock rule dropped; kept with its overflow at the collector's east corners
+operand_collector-13,operand_collector,eco,,,,,81,,,,,placed and routed ECO (6 BUFx12f buffers on 6 nets); changed nets routed alone: 481 to 81 violations in four passes (57 clock non-default spacing away from the changes); reroute of the 22 named nets unfinished; no database

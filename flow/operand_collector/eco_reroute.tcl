@@ -62,15 +62,21 @@ puts "eco: [llength $nets] nets to route again, $kept violations away from the c
 # nets), so three passes are run.
 set rerouted $changed
 if {[llength $nets]} {
+  foreach net $nets {
+    lappend rerouted [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # Give those nets alone guides
+  # The global router leaves a net that still has wires without guides, so the wires go first.
   global_route -allow_congestion
   foreach net [$block getNets] {
     if {[lsearch -exact $nets $net] < 0} {
       $net clearGuides
-    } else {
-      lappend rerouted [$net getName]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    } elseif {![llength [$net getGuides]]} {
+      error "eco: [$net getName] has no guides"
     }
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_reroute_drc.rpt -droute_end_iter 3 -verbose 1
