@@ -95,8 +95,9 @@ not routed, and the stage stopped on them:
    [INFO DRT-0199]   Number of violations = 59.
    eco: 16 nets without wires and 2 violations against routed nets
 
-The stage now removes the wires before the global route, and the 22 nets read 1,854 guides. That reroute was
-not finished, so this run has no routed database, GDS, abstract or sign-off. The first reroute also ran 64
+The stage now removes the wires before the global route, and the 22 nets read 1,854 guides. That reroute
+began with 813 violations after its first pass and was stopped in its second, so this run has no routed
+database, GDS, abstract or sign-off. The first reroute also ran 64
 iterations by default and was stopped at the fifth, because the clock nets' spacing reports never clear. The
 stage now runs three.
 
