@@ -94,3 +94,21 @@ name = "operand_collector"
 lef = "$collector_views/operand_collector.lef"
 lib = { slow = "$collector_views/operand_collector_slow.lib", typical = "$collector_views/operand_collector_typical.lib", fast = "$collector_views/operand_collector_fast.lib" }
 gds = "build/operand_collector/final.gds"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops after the floorplan and stitches the chains after the first placement"
+
+# Bus inputs that the register slave does not read
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hburst", "hprot"]
+reason = "the slave answers sequential and non-sequential transfers alike, and every burst and protection type the same way"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[23]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no control register has a writable bit at 23 or 25 to 31, so synthesis removes the flops that would hold them"
