@@ -54,6 +54,28 @@ with_output_to_variable annotation {
 }
 set missing {}
 set expected 0
+set unloaded 0
+set output_ports {}
+foreach port [all_outputs] {
+  dict set output_ports [get_full_name $port] 1
+}
+
+# Count the input pins and output ports on a driver's net
+proc driven_pins {pin} {
+  global output_ports
+  set count 0
+  foreach net [get_nets -quiet -of_objects $pin] {
+    if {$net eq "NULL"} {
+      continue
+    }
+    incr count [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    if {[dict exists $output_ports [get_full_name $net]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 foreach line [split $annotation "\n"] {
   if {![regexp {^ (\S+)$} $line -> driver]} {
     continue
@@ -67,9 +89,15 @@ foreach line [split $annotation "\n"] {
     incr expected
     continue
   }
+
+  # Skip outputs that drive nothing, such as the clock tree's dummy loads
+  if {[llength $pin] > 0 && ![catch {driven_pins $pin} count] && $count == 0} {
+    incr unloaded
+    continue
+  }
   lappend missing $driver
 }
-puts "$tag $expected ports and tie cells without parasitics"
+puts "$tag $expected ports and tie cells and $unloaded outputs without loads have no parasitics"
 if {[llength $missing] > 0} {
   stop "[llength $missing] drivers without parasitics: [lrange $missing 0 4]"
 }
