@@ -126,8 +126,9 @@ build/signoff_lancers_oc/report.json: build/lancers_oc/final.gds
 signoff-lancers_oc: build/signoff_lancers_oc/report.json
 
 # Draw the routed top for the README
+# The supply mesh on M7 to M9 covers the die, so it is left out, and the signal wires are drawn.
 runs/lancers_oc-layout.png: build/lancers_oc/final.gds flow/common/image.tcl
-	taskset -c $(TOP_CPUS) $(call orfs_image,lancers_oc,6_final.odb,6_final.sdc,$(CURDIR)/$@,600)
+	IMAGE_HIDE_LAYERS='M7 M8 M9' IMAGE_SIGNALS=1 taskset -c $(TOP_CPUS) $(call orfs_image,lancers_oc,6_final.odb,6_final.sdc,$(CURDIR)/$@,600)
 
 image-lancers_oc: runs/lancers_oc-layout.png
 

@@ -18,6 +18,12 @@ gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# Show the signal wires where IMAGE_SIGNALS is set, for a routed level
+if {[env_var_equals IMAGE_SIGNALS 1]} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
+
 # Hide the layers that IMAGE_HIDE_LAYERS names, such as a top's mesh that covers its partitions
 foreach layer [env_var_or_empty IMAGE_HIDE_LAYERS] {
   gui::set_display_controls "Layers/$layer" visible false
