@@ -82,18 +82,21 @@ lef = "build/lancers_oc/views/droop_thermal_monitor.lef"
 lib = { slow = "views/droop_thermal_monitor_ss.lib", typical = "views/droop_thermal_monitor_tt.lib", fast = "views/droop_thermal_monitor_ff.lib" }
 model = ["views/droop_thermal_monitor_model.sv"]
 
-# Hardened partitions: their views, one timing view a corner, and their GDS
+# Hardened partitions: their views, one timing view a corner, their GDS, and the sign-off run that passed DRC
+# and LVS on that GDS
 [[macro]]
 name = "rf_bank"
 lef = "$bank_views/rf_bank.lef"
 lib = { slow = "$bank_views/rf_bank_slow.lib", typical = "$bank_views/rf_bank_typical.lib", fast = "$bank_views/rf_bank_fast.lib" }
 gds = "build/rf_bank/final.gds"
+report = "build/signoff_rf_bank/report.json"
 
 [[macro]]
 name = "operand_collector"
 lef = "$collector_views/operand_collector.lef"
 lib = { slow = "$collector_views/operand_collector_slow.lib", typical = "$collector_views/operand_collector_typical.lib", fast = "$collector_views/operand_collector_fast.lib" }
 gds = "build/operand_collector/final.gds"
+report = "build/signoff_operand_collector/report.json"
 
 # Scan
 [[inserted]]
