@@ -97,10 +97,13 @@ $(lancers_oc_RESULTS)/5_route.odb: $(lancers_oc_RESULTS)/5_1_grt.odb flow/common
 	$(call top_route,do-5_route do-5_route.sdc)
 
 # Final database, extraction and GDS
-$(lancers_oc_RESULTS)/6_final.gds: $(lancers_oc_RESULTS)/5_route.odb flow/lancers_oc/final_pre.tcl
+# The merge draws the cells that the partitions share two or three times over, so they are drawn once again.
+$(lancers_oc_RESULTS)/6_final.gds: $(lancers_oc_RESULTS)/5_route.odb flow/lancers_oc/final_pre.tcl flow/lancers_oc/gds_single.py
 	rm -f $(lancers_oc_RESULTS)/6_*
 	xvfb-run -a $(call top_route,do-finish)
 	$(call top_route,do-gds)
+	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
+	  operand_collector=build/operand_collector/final.gds
 
 build/lancers_oc/final.gds: $(lancers_oc_RESULTS)/6_final.gds flow/common/report.tcl
 	cp $(lancers_oc_RESULTS)/6_final.odb build/lancers_oc/final.odb
