@@ -198,8 +198,10 @@ testbench, and a flow run is named by its level and stage.
        the flow's five and five more with a clock rule dropped) sits at the collector's north-east and south-east
        corners, where the jogs to bank 1's and bank 3's write pins over the collector, the staging data and the
        dispatch bus meet. A fix moves bank 1's and bank 3's write windows clear of the collector or the dispatch
-       pins off those corners, which changes the signed-off partitions.
-     - ``lancers_oc`` global route, runs lancers_oc-7 and lancers_oc-8
+       pins off those corners, which changes the signed-off partitions. Routed with that overflow kept, the top's
+       detailed route ended at 3,524 violations after six passes, and its sign-off found 4,706 routing markers,
+       most at those corners.
+     - ``lancers_oc`` global and detailed route and sign-off, runs lancers_oc-7 and lancers_oc-8
    * - 27
      - The dispatch budget gives the top 130 ps for a drop of about 106 um over bank 3, which fits the 349 bits
        that leave the collector's south edge. The other 1,195 bits leave its east edge (1,057) and the east end of

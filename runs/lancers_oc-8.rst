@@ -121,6 +121,75 @@ pass's index), since the five passes after it took only a quarter off the count 
 antenna repair after the route, each round of which would route the whole top again. Run again so, the route ended
 with 3,524 violations, as the first had after its sixth pass.
 
+GDS and sign-off
+----------------
+
+After the six route passes, the flow's filler, final report and GDS steps (``make gds-lancers_oc``) wrote
+``build/lancers_oc/final.gds`` with the four banks' and the collector's GDS merged. The project's final report on
+the flow's own extraction reads:
+
+::
+
+   cells 23631 (3357.3 um2), macros 14 (82645.3 um2), taps 159.8 um2
+   core 413.80 x 272.70 um, utilization 76.36%
+   threshold voltages: LVT 9021, RVT 12709, SLVT 1901 (8.0%)
+   setup at slow: worst slack -213.3 ps, TNS -19826.1 ps; hold at fast: worst slack -92.4 ps
+
+``signoff run signoff/lancers_oc.toml -j 11 --record`` with the routed partitions' views (``-D bank_views=...``)
+gave SIGNOFF FAIL with 17 checks passed, among them bench, coverage, mutants, gatesim, crossings, power, sdc,
+constrained and exceptions. The failures by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - structure, equiv, rtl
+     - unread ``htrans[0]``, ``hburst``, ``hprot`` and eight ``hwdata`` bits; scan flops compared as functional
+     - the top's configuration lacked its ``[[allow]]`` and ``[[inserted]]`` entries; with them, the three checks
+       pass on this layout (``--only structure,equiv`` and ``--only rtl``)
+   * - lvs, and gds/cells of drc
+     - ``rf_bank`` and ``operand_collector`` "not drawn as in its library"
+     - the flow's merge had drawn every standard cell and via that the partitions share two or three times over
+       (KLayout adds the shapes of a cell read again to the first copy); ``flow/lancers_oc/gds_single.py`` now
+       draws them once, as in the partitions' own GDS
+   * - routing
+     - 4,706 markers in 33 rules, 944 shorts
+     - the kept overflow and the six-pass route
+   * - drc
+     - 48,541 markers; 35,870 of V6.S.1-2-3 and 8,002 of M4.W.3
+     - the grid's via stacks to M7 and M8 without a cut pitch for V6; the rest at the routing hot spots
+   * - grid
+     - 31 VSS pins and shapes cut off
+     - the bottom rail of the west strip lies on the die's edge and gets no via
+   * - ir
+     - VDD 7.75% at the banks' current points, 2.15% at the top's own cells; VSS not judged
+     - not yet traced; VSS waits for the grid
+   * - slack
+     - setup -213.3 ps, hold -90.4 ps at SS and -92.4 ps at FF
+     - no repair on routed wires
+   * - electrical
+     - 914 pins over the slew limit at SS
+     - the same
+   * - clocks
+     - port skew 143 ps at the load-return input registers, clock slew 80.5 ps at TT on 4 pins
+     - not yet traced
+   * - levels
+     - the collector's run is OPEN, and the bank's run predated the last top RTL change
+     - the bank's full sign-off was run again on the current sources: SIGNOFF PASS
+
+Flat timing across both levels (``make own-flat-timing``, the partitions' sign-off parasitics) times every mode
+at both corners. In func it finds the same worst paths as sign-off, and across the boundaries setup of -125.1 ps
+from the collector's dispatch select to ``dsp_data[1152]`` at SS and hold of -16.0 ps into bank 2 at FF. The
+monitor check finds no cell in its halo, a drop of 0.094% at its VDD pin, and 43 foreign nets on M3 to M5 over
+its keep-out, which pass through the corridor left open on its west side for its own pin wires.
+
+.. image:: lancers_oc-layout.png
+
+The picture shows the routed top with the M7 to M9 mesh left out: the write bus and staging data on M6 (light
+blue) fill the band between the bank rows and run over the banks to their write windows.
+
 Cause and what remains
 ----------------------
 
