@@ -136,8 +136,19 @@ the flow's own extraction reads:
    setup at slow: worst slack -213.3 ps, TNS -19826.1 ps; hold at fast: worst slack -92.4 ps
 
 ``signoff run signoff/lancers_oc.toml -j 11 --record`` with the routed partitions' views (``-D bank_views=...``)
-gave SIGNOFF FAIL with 17 checks passed, among them bench, coverage, mutants, gatesim, crossings, power, sdc,
-constrained and exceptions. The failures by class:
+first gave SIGNOFF FAIL with 17 checks passed. Three of its failures were the project's own: the configuration
+lacked the top's scan ``[[inserted]]`` entry and the ``[[allow]]`` entries for the bus inputs that the register
+slave does not read (``structure``, ``equiv`` and ``rtl`` then failed), and the flow's GDS merge had drawn every
+standard cell and via that the partitions share two or three times over, since KLayout adds the shapes of a cell
+read again to the first copy. LVS and DRC therefore found both partitions "not drawn as in its library", and the
+repeated shapes gave 8,002 M4.W.3 markers and most of the M4 spacing and bend markers.
+``flow/lancers_oc/gds_single.py``, now part of the top's GDS rule, draws the shared cells as in the partitions'
+GDS and gives the partitions their own copy of the one via that the top draws with a larger M4 enclosure
+(``VIA_VIA45_1_2_58_58``). The bank's full sign-off was also run again on the current sources (SIGNOFF PASS),
+since the top's ``levels`` check had found its run older than the last top RTL change.
+
+The full run on the corrected GDS and configuration gave SIGNOFF OPEN, with 20 checks passed and every miss
+listed in ``signoff/pending``. The misses by class:
 
 .. list-table::
    :header-rows: 1
@@ -145,21 +156,15 @@ constrained and exceptions. The failures by class:
    * - Check
      - Result
      - Cause
-   * - structure, equiv, rtl
-     - unread ``htrans[0]``, ``hburst``, ``hprot`` and eight ``hwdata`` bits; scan flops compared as functional
-     - the top's configuration lacked its ``[[allow]]`` and ``[[inserted]]`` entries; with them, the three checks
-       pass on this layout (``--only structure,equiv`` and ``--only rtl``)
-   * - lvs, and gds/cells of drc
-     - ``rf_bank`` and ``operand_collector`` "not drawn as in its library"
-     - the flow's merge had drawn every standard cell and via that the partitions share two or three times over
-       (KLayout adds the shapes of a cell read again to the first copy); ``flow/lancers_oc/gds_single.py`` now
-       draws them once, as in the partitions' own GDS
    * - routing
-     - 4,706 markers in 33 rules, 944 shorts
+     - 3,762 markers in 33 rules, 944 shorts
      - the kept overflow and the six-pass route
+   * - lvs
+     - 160 shorts, VSS open
+     - the route's shorts; the VSS rail of the grid row
    * - drc
-     - 48,541 markers; 35,870 of V6.S.1-2-3 and 8,002 of M4.W.3
-     - the grid's via stacks to M7 and M8 without a cut pitch for V6; the rest at the routing hot spots
+     - 36,401 markers in 23 rules, 35,870 of them V6.S.1-2-3
+     - the grid's via stacks to M7 and M8 without a cut pitch for V6; the other 531 at the routing hot spots
    * - grid
      - 31 VSS pins and shapes cut off
      - the bottom rail of the west strip lies on the die's edge and gets no via
@@ -176,8 +181,12 @@ constrained and exceptions. The failures by class:
      - port skew 143 ps at the load-return input registers, clock slew 80.5 ps at TT on 4 pins
      - not yet traced
    * - levels
-     - the collector's run is OPEN, and the bank's run predated the last top RTL change
-     - the bank's full sign-off was run again on the current sources: SIGNOFF PASS
+     - the collector's own run is OPEN
+     - the collector's dispatch setup and slew rows
+
+Bench, coverage, mutants, gate-level simulation, equivalence, RTL match, structure, crossings, power, macros,
+corners, parasitics, constraints and exceptions pass. The top draws 401.9 mW at the workload, 375.1 mW of it in its
+macros (partitions, SRAMs and monitor).
 
 Flat timing across both levels (``make own-flat-timing``, the partitions' sign-off parasitics) times every mode
 at both corners. In func it finds the same worst paths as sign-off, and across the boundaries setup of -125.1 ps

@@ -79,4 +79,4 @@ lancers_oc-8,lancers_oc,cts,-0.057,-3.605,-0.001,,,,,,,738 hold buffers
 lancers_oc-8,lancers_oc,groute,,,,13371,,,,,,five extra iterations and five more with a clock rule dropped; kept with its overflow at the collector's east corners
 operand_collector-13,operand_collector,eco,,,,,81,,,,,placed and routed ECO (6 BUFx12f buffers on 6 nets); changed nets routed alone: 481 to 81 violations in four passes (57 clock non-default spacing away from the changes); reroute of the 22 named nets unfinished; no database
 lancers_oc-8,lancers_oc,route,,,,,3524,,,,,detailed route stopped after its sixth pass on the kept global route; an earlier route reached 2585 after eleven
-lancers_oc-8,lancers_oc,final,-0.213,-7.457,-0.092,,48541,3357.3,23631,76.36,8.0,sign-off FAIL with 17 checks passed; timing and DRC markers from sign-off (TNS of func at SS); 35870 of the markers are V6 spacing at the grid's via stacks
+lancers_oc-8,lancers_oc,final,-0.213,-7.457,-0.092,,36401,3357.3,23631,76.36,8.0,sign-off on the corrected GDS; timing and DRC markers from sign-off (TNS of func at SS); 35870 of the markers are V6 spacing at the grid's via stacks

@@ -15,9 +15,9 @@ every check of its sign-off (SIGNOFF PASS, run rf_bank-13). The collector, after
 (run operand_collector-12), misses dispatch setup by 1.5 ps on one endpoint and the slew limit on 5 to 12 pins. The
 top is routed to GDS on the routed partitions' views (run lancers_oc-8), but not cleanly: its global route keeps an
 overflow at the collector's east corners, and its detailed route stops after six passes with 3,524 violations. Its
-full sign-off run fails by class on routing, DRC, the supply grid and IR drop, timing, slew and clock skew, while
-the bench, coverage, mutants, gate-level simulation, crossings, power and constraint checks pass. Every known miss
-is listed in `signoff/pending`.
+full sign-off run is OPEN: it misses on routing, DRC, LVS shorts, the supply grid and IR drop, timing, slew and
+clock skew, each listed, while the bench, coverage, mutants, gate-level simulation, equivalence, crossings, power
+and constraint checks pass (20 checks). Every known miss is listed in `signoff/pending`.
 
 The RTL is frozen at commit 18a40ee. After the freeze an RTL change needs a reason from a report, a review finding
 or a failing test. One such change followed: the write bus is registered once per column of banks instead of once
@@ -43,8 +43,8 @@ section.
 | Channels between partitions | 12 um at most | 11.5 um | `make own-channels` on the routed top, lancers_oc-8 |
 | SLVT share | 25% at most per level | bank 4.5%, collector 1.2%, top 8.0%, all routed | rf_bank-13, operand_collector-12, lancers_oc-8 |
 | Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%, collector 0.44%, top 7.75% (VDD) | sign-off rf_bank-13, operand_collector-12, lancers_oc-8 |
-| Router and DRC markers | none beyond a stock block's | bank 0, collector 0, top 3,524 router and 48,541 DRC | rf_bank-13, operand_collector-12, lancers_oc-8 |
-| Sign-off at every level | SIGNOFF PASS | bank PASS; collector misses setup and slew; top FAIL, 17 checks passed | sign-off runs above |
+| Router and DRC markers | none beyond a stock block's | bank 0, collector 0, top 3,524 router and 36,401 DRC | rf_bank-13, operand_collector-12, lancers_oc-8 |
+| Sign-off at every level | SIGNOFF PASS | bank PASS; collector misses setup and slew; top OPEN, 20 checks passed | sign-off runs above |
 
 Figures from the bench come from `signoff run --only design,bench` at each level. Cells: 20,309 per routed bank,
 24,414 in the routed collector and 21,728 of the top's own after placement, about 127,000 in all, with 44 SRAMs
