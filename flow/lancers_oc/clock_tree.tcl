@@ -92,6 +92,25 @@ proc top_clock_nearby {candidates buffer reach} {
   return $found
 }
 
+# Mean clock arrival of the registers that capture a macro's outputs
+# The monitor's outputs are registered with 140 ps of clock to output, so its hold at the capturing registers
+# depends on their arrival alone, and the mean over the whole tree left it 90 ps short.
+proc top_clock_receiver_mean {inst_name corner} {
+  set outputs [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"]
+  set total 0.0
+  set count 0
+  foreach endpoint [all_fanout -from $outputs -endpoints_only -flat] {
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $endpoint]]/CLK]
+    if {$clock_pin eq ""} continue
+    set total [expr {$total + [clock_tree_arrival $clock_pin $corner]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 952 "clock tree: no register captures the outputs of $inst_name"
+  }
+  return [expr {$total / $count}]
+}
+
 # Hang each macro's clock pins on the registers' tree through one buffer beside it
 # The buffer's input joins the net of the tree whose arrival, plus the branch's own delay, comes nearest to
 # the registers' mean arrival at the slow corner. An SRAM or the monitor takes a net driven within
@@ -143,7 +162,11 @@ proc top_clock_attach_macros {clock_net_name} {
     }
     top_clock_place_buffer $buffer $inst [lindex $pin_names 0]
     lappend ::clock_tree_macro_nets [$net getName]
-    lappend buffers [list $buffer [$net getName] $mean [lindex $candidates 0 1] \
+    set target $mean
+    if {[[$inst getMaster] getName] eq "droop_thermal_monitor"} {
+      set target [top_clock_receiver_mean $inst_name slow]
+    }
+    lappend buffers [list $buffer [$net getName] $target [lindex $candidates 0 1] \
       [top_clock_nearby $candidates $buffer $::env(CLOCK_MACRO_REACH)]]
     incr index
   }

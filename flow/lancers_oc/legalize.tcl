@@ -6,13 +6,10 @@ top_cells_off_macros
 # The writer registers the bus twice: the west copy for banks 0 and 2, the east copy for banks 1 and 3. The two
 # banks of a copy face each other across the band, bank 2 flipped in y from bank 0 and bank 3 from bank 1, so each
 # bit's two write pins stand at the same x. Each register, with its load multiplexer and the inverters and buffers
-# between it and the banks' pins, moves to the x of its pins, into the channel along the band's north edge (even
-# bits) or its south edge (odd bits), so that its two branches run straight up and down. A cell on one branch only
-# goes to that branch's channel. Only the east copy's inputs then cross the collector's columns. The east copy's
-# cells spread over the band east of the collector instead, in the order of their pins: a column of them under the
-# pins, and drops over the collector to the south pins on M7, the only layer free there, both jammed the channels at
-# the collector's corners harder (short global routes on the placement). Detailed placement then legalizes the
-# cells there.
+# between it and the banks' pins, moves to the x of its pins. The west copy goes into the channel along the band's
+# north edge (even bits) or its south edge (odd bits), so that its two branches run straight up and down. The banks'
+# write windows stand at their outer ends, so the east copy's pins lie east of the collector, and its cells spread
+# over the band there at their pins' x, north or south half. Detailed placement then legalizes the cells.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die_box [$block getDieArea]
@@ -87,10 +84,6 @@ foreach position $positions {
   dict set rank $position $index
   incr index
 }
-set east_pins [lmap position $positions {expr {$position > [$collector_box xMin] ? $position : [continue]}}]
-set east_low [tcl::mathfunc::min {*}$east_pins]
-set east_high [tcl::mathfunc::max {*}$east_pins]
-set east_right [expr {[$die_box xMax] - 6 * $micron}]
 set band_bottom [[[$block findInst u_bank2] getBBox] yMax]
 set band_top [[[$block findInst u_bank0] getBBox] yMin]
 set shared 0
@@ -109,9 +102,8 @@ dict for {inst xs} $pin_x {
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [$box getDX] / 2}]
   set y [expr {min(max([$box yMin], $bottom), $top - [$box getDY])}]
   if {$x > [$collector_box xMin]} {
-    # Spread the east copy over the band east of the collector, in the order of its pins, north or south half
-    set fraction [expr {double([lindex $xs 0] - $east_low) / max(1, $east_high - $east_low)}]
-    set x [expr {int($east + $fraction * ($east_right - $east))}]
+    # Spread the east copy over the band east of the collector, north or south half
+    set x [expr {max($x, $east)}]
     set row [expr {([dict get $rank [lindex $xs 0]] / 2) % 8}]
     set half [expr {($band_top - $band_bottom) / 2}]
     set y [expr {int($band_bottom + ($side eq "north" ? $half : 0) + ($row + 0.5) * $half / 8)}]
