@@ -776,9 +776,14 @@ that rails and straps end short of the pins.
 
 The bank's 1,153 signal pins are on the band-facing edge on M5, at a two-track pitch (96 nm), in two windows. The
 read window holds ``rd_valid``, ``rd_hold``, ``rd_row[0..7]`` and ``rd_data[0..511]`` in that order and ends
-1 um from the bank's east edge, the corner nearest the die's centre in every orientation. The write and control
-window holds the other 631 pins and ends four tracks west of it. The read data therefore runs up to 185 um inside
-the bank, from SRAM 0 to the window, within the bank's 659 ps output budget. The supply pins are the M5 straps.
+1 um from the bank's east edge, the corner nearest the die's centre in every orientation. The read data therefore
+runs up to 185 um inside the bank, from SRAM 0 to the window, within the bank's 659 ps output budget. The write and
+control window holds the other 631 pins, lane pairs 0 to 7 in SRAM order and then the controls, clock, reset and
+scan pins, and starts 1 um from the bank's west edge (1.0 to 61.5 um). That is the bank's outer half in every
+orientation, so no write pin stands over the collector: banks 0 and 2 have their write pins at x 21.0 to 81.5 um
+on the die, and banks 1 and 3 at x 352.1 to 412.6 um. The write data enter at the end away from the read window.
+Each lane pair's input and queue registers are placed near its SRAM, so the wire to the far SRAMs is paid
+between the pins and the input registers, within the 450 ps input budget. The supply pins are the M5 straps.
 The abstract allows flipping in X and Y, because the four copies are placed in four orientations.
 
 Collector

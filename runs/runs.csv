@@ -80,3 +80,5 @@ lancers_oc-8,lancers_oc,groute,,,,13371,,,,,,five extra iterations and five more
 operand_collector-13,operand_collector,eco,,,,,81,,,,,placed and routed ECO (6 BUFx12f buffers on 6 nets); changed nets routed alone: 481 to 81 violations in four passes (57 clock non-default spacing away from the changes); reroute of the 22 named nets unfinished; no database
 lancers_oc-8,lancers_oc,route,,,,,3524,,,,,detailed route stopped after its sixth pass on the kept global route; an earlier route reached 2585 after eleven
 lancers_oc-8,lancers_oc,final,-0.213,-7.457,-0.092,,36401,3357.3,23631,76.36,8.0,sign-off on the corrected GDS; timing and DRC markers from sign-off (TNS of func at SS); 35870 of the markers are V6 spacing at the grid's via stacks
+rf_bank-14,rf_bank,place,0.000,0.000,-0.000,,,2878.1,16640,52.75,0.7,write window at the bank's west end (1.0 to 61.5 um); netlist of rf_bank-13
+rf_bank-14,rf_bank,groute,0.019,0.000,,0,,,,,,-33.1 ps before repair on SRAM 1 read data; M2 44% M4 41%; runs/rf_bank-14-congestion.png

@@ -1,13 +1,17 @@
-# Bank pins on the south edge, read window at the east end
+# Bank pins on the south edge, write window at the west end, read window at the east end
 
 source $::env(COMMON_DIR)/pins.tcl
 
 # Read window
 # The collector's read pins face the bank's east corner, so the whole read port stands there in the
-# collector's order, and its wires drop straight into the channel.
+# collector's order, and its wires drop straight into the channel. rd_hold goes with it, because the
+# collector's arbiters use it in the cycle it arrives.
 set read_pins [concat rd_valid rd_hold [pins_bits rd_row 0 7] [pins_bits rd_data 0 511]]
 
-# Write and control window, by lane pair with the controls in the middle
+# Write and control window, by lane pair in SRAM order with the controls at its east end
+# The window stands at the bank's west end, the outer half in every orientation, so that no write pin of a
+# mirrored bank stands over the collector. The controls, clock and reset face the bank's middle, which keeps
+# the clock's trunk short to the read registers at the east end.
 set pairs {}
 for {set pair 0} {$pair < 8} {incr pair} {
   lappend pairs [concat [pins_bits wr_mask [expr {2 * $pair}] [expr {2 * $pair + 1}]] \
@@ -18,7 +22,7 @@ set controls [concat wr_valid [pins_bits wr_row 0 7] [pins_bits wr_tag 0 2] wr_c
   rst_n clk test_mode scan_en \
   count_clear [pins_bits single_count 0 15] [pins_bits double_count 0 15] [pins_bits write_age 0 3] \
   [pins_bits scan_in 0 11] [pins_bits scan_out 0 11]]
-set write_pins [concat {*}[lrange $pairs 0 3] $controls {*}[lrange $pairs 4 7]]
+set write_pins [concat {*}$pairs $controls]
 
 # Check that every signal port is placed once
 set block [ord::get_db_block]
@@ -34,18 +38,18 @@ if {$placed ne [lsort $ports]} {
 }
 
 # Find the windows' first tracks
-# The read window's last pin takes the last free track at least 1 um from the east edge, every pin takes
-# every second free track, and the write window ends 4 free tracks west of the read window.
+# Every pin takes every second free track. The write window's first pin takes the first free track at least
+# 1 um from the west edge, and the read window's last pin the last free track at least 1 um from the east edge.
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set west [expr {[$die xMin] / double($units)}]
 set east [expr {[$die xMax] / double($units)}]
-set free [pins_free_tracks M5 bottom $west [expr {$east - 1.0}]]
+set free [pins_free_tracks M5 bottom [expr {$west + 1.0}] [expr {$east - 1.0}]]
+set write_first 0
+set write_last [expr {2 * ([llength $write_pins] - 1)}]
 set read_last [expr {[llength $free] - 1}]
 set read_first [expr {$read_last - 2 * ([llength $read_pins] - 1)}]
-set write_last [expr {$read_first - 4}]
-set write_first [expr {$write_last - 2 * ([llength $write_pins] - 1)}]
-if {$write_first < 0} {
+if {$read_first <= $write_last} {
   utl::error FLW 923 "pins: [llength $free] free M5 tracks on the south edge are too few for both windows"
 }
 

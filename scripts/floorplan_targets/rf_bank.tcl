@@ -26,9 +26,13 @@ for {set bit 0} {$bit < 512} {incr bit} {
 }
 set target(read_window_east) {1.0 1.1}
 
-# Every other signal pin in one window that ends 4 tracks west of the read window, one pin every 2 tracks
+# Every other signal pin in one window at the west end, its first pin 1.0 to 1.1 um from the west edge, one pin
+# every 2 tracks
+# The last write pin stands at most 73.6 um from the west edge. The mirrored banks' west edges lie at x 413.64 um
+# on the die, so their write pins then stay east of x 340 um, clear of the collector and its dispatch pins.
 set target(window_pitch) 0.096
-set target(window_gap) 0.192
+set target(write_window_west) {1.0 1.1}
+set target(write_window_extent) 73.6
 
 # Routing and supply layers
 set target(max_layer) M5
@@ -46,7 +50,6 @@ proc pin_windows_check {} {
   set units [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set pitch [expr {round($target(window_pitch) * $units)}]
-  set gap [expr {round($target(window_gap) * $units)}]
 
   # Gather the signal pins' centres along the edge
   set centres {}
@@ -87,7 +90,7 @@ proc pin_windows_check {} {
     [format "%d pins in order, last %.3f um from the east edge, %d faults %s" [llength $target(read_window)] $east \
     [llength $faults] [lrange $faults 0 2]]
 
-  # Write window: every other pin, contiguous, ending the set gap west of the read window
+  # Write window: every other pin, contiguous, from the set distance off the west edge to its limit
   set others {}
   dict for {name x} $centres {
     if {$name ni $target(read_window)} {
@@ -95,23 +98,36 @@ proc pin_windows_check {} {
     }
   }
   set faults {}
+  set first ""
   set previous ""
   foreach entry [lsort -integer -index 1 [lsearch -all -inline -not -exact -index 1 $others ""]] {
     lassign $entry name x
     if {$previous ne "" && $x - $previous != $pitch} {
       lappend faults [format "%s %.3f um after the pin before it" $name [expr {($x - $previous) / double($units)}]]
     }
+    if {$first eq ""} {
+      set first $x
+    }
     set previous $x
   }
   foreach entry [lsearch -all -inline -exact -index 1 $others ""] {
     lappend faults "[lindex $entry 0] missing"
   }
-  if {$previous eq "" || $first_read eq "" || $first_read - $previous != $gap} {
-    lappend faults "the window does not end $target(window_gap) um west of the read window"
+  set start [expr {$first eq "" ? -1 : ($first - [$die xMin]) / double($units)}]
+  set extent [expr {$previous eq "" ? 1e9 : ($previous - [$die xMin]) / double($units)}]
+  lassign $target(write_window_west) nearest farthest
+  if {$start < $nearest || $start > $farthest} {
+    lappend faults [format "first write pin %.3f um from the west edge" $start]
+  }
+  if {$extent > $target(write_window_extent)} {
+    lappend faults [format "last write pin %.3f um from the west edge, over %.1f" $extent $target(write_window_extent)]
+  }
+  if {$first_read ne "" && $previous ne "" && $previous >= $first_read} {
+    lappend faults "the window reaches into the read window"
   }
   verdict "write window" [expr {[llength $faults] == 0}] \
-    [format "%d pins at a %.3f um pitch, %d faults %s" [llength $others] $target(window_pitch) [llength $faults] \
-    [lrange $faults 0 2]]
+    [format "%d pins at a %.3f um pitch from %.3f to %.3f um, %d faults %s" [llength $others] $target(window_pitch) \
+    $start $extent [llength $faults] [lrange $faults 0 2]]
 }
 rename finish floorplan_summary
 proc finish {} {

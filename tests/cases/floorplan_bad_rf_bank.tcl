@@ -1,8 +1,8 @@
 # Damaged bank floorplan for the floorplan check
 
 # Run from the project's root with BAD_SOURCE and BAD_ODB in the environment. The check must fail on the result
-# with four kinds of finding: an SRAM mirrored, a pin on the north edge (which also breaks the write window),
-# a cell in a pin channel and a broken chain.
+# with five kinds of finding: an SRAM mirrored, a pin on the north edge (which also breaks the write window),
+# a write pin moved past the write window's limit, a cell in a pin channel and a broken chain.
 read_db $::env(BAD_SOURCE)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -23,6 +23,16 @@ $clock_pin setPlacementStatus PLACED
 odb::dbBox_create $clock_pin [[[ord::get_db] getTech] findLayer M5] [expr {[$die xMin] + 50 * $units}] \
   [expr {[$die yMax] - $height}] [expr {[$die xMin] + 50 * $units + 24}] [$die yMax]
 puts "bad: clk moved to the north edge"
+
+# Move the last data pin of the write window 60 um east, between the windows
+set data_pin [lindex [[$block findBTerm {wr_data[511]}] getBPins] 0]
+set box [lindex [$data_pin getBoxes] 0]
+set layer [$box getTechLayer]
+lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+odb::dbBox_destroy $box
+$data_pin setPlacementStatus PLACED
+odb::dbBox_create $data_pin $layer [expr {$left + 60 * $units}] $bottom [expr {$right + 60 * $units}] $top
+puts "bad: wr_data\[511\] moved 60 um east"
 
 # Drop a buffer into the first SRAM's pin channel
 set first [$block findInst {g_data_sram\[0\].u_sram.u_ram}]
