@@ -3,9 +3,11 @@ Partition views for the top
 
 Each routed partition has an abstract and one Liberty view a corner, written by ``flow/common/views.tcl``
 (``make abstract-rf_bank``, ``make abstract-operand_collector``) from ``build/LEVEL/final.odb``. Each corner
-runs in an OpenROAD session of its own on parasitics extracted in that session, and reads the functional
-constraints with the test controls free and without a driving cell on ``clk``, because
-``write_timing_model`` would otherwise count that cell into every arc.
+runs in an OpenROAD session of its own on parasitics extracted in that session, with the kit's via resistances,
+and read back as ``build/LEVEL/views/LEVEL_CORNER.spef``. It reads the functional constraints with the test
+controls free and without driving cells, because ``write_timing_model`` would otherwise count each port's driver
+into that port's arcs. Views written before the SPEF was read back had no wire delay in any arc
+(``runs/rf_bank-views.rst``).
 
 .. list-table::
    :header-rows: 1
