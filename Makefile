@@ -16,6 +16,9 @@ help:
 	@echo "make ci         what .ci/run runs"
 	@echo "make model      protocol models (Murphi)"
 	@echo "make signoff    every level to GDS, then sign-off and the project's own scripts"
+	@echo "make handoff    every level to GDS and sign-off, then the hand-off views in build/handoff, each read by its tool"
+	@echo "                (HANDOFF_SOURCE=DIR collects them from another build folder and builds nothing)"
+	@echo "make handoff-bad  the hand-off check on a damaged collector timing view, which it must reject"
 
 # Run the function checks at each level
 test: $(addprefix test-,$(LEVELS))
