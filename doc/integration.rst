@@ -1,88 +1,64 @@
 Lancers-OC integration
 ======================
 
-Lancers-OC is the load-return writer, register file and operand collector of one GPU processing block, delivered as
-a hardened block. The chip places 528 of them, four per SM. The block is a rectangle of about 3:2, first estimated
-at 366 x 241 um, with four bank partitions, one collector partition and the power team's droop and thermal monitor
-inside. Its ports and registers are specified in the Lancers-OC interface, and its floorplan, budgets and power grid
-in the Lancers-OC plan.
+Lancers-OC is the load-return writer, register file and operand collector of one GPU processing block, delivered
+as a hardened block for ASAP7 at 1.1 GHz at the SS corner (0.63 V, 100 C). The chip places 528 of them, four per
+SM. The block holds four bank partitions (``rf_bank``), one collector partition (``operand_collector``), eight
+staging SRAMs and the power team's droop and thermal monitor. Its ports and registers are specified in the
+Lancers-OC interface, and its floorplan, budgets and power grid in the Lancers-OC plan.
 
-Nothing of the block has been built or signed off yet. The outline is fixed at RTL freeze, and every figure below
-is planned, not measured.
+This note gives what you need to place the block, power it, clock it and drive it. Every measured figure stands
+once, in the table of the section `Current figures`_, with the run that made it. The other sections give fixed
+facts and bounds.
+
+The block is **not signed off**. Its top-level route, power grid and timing miss their targets, as listed in
+`What is not signed off`_.
 
 Hand-off views
 --------------
 
-The Makefile will build these views from the repository.
+``make handoff`` builds every level to GDS, writes the partitions' views, runs sign-off at every level and then
+collects the views in ``build/handoff``. ``make handoff HANDOFF_SOURCE=DIR`` collects them from an existing build
+folder instead and builds nothing there.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - Folder
      - Contents
-     - Status
-   * - Top GDS
-     - ``lancers_oc`` with its partitions placed
-     - not built yet
-   * - Partition GDS
-     - ``rf_bank`` and ``operand_collector``
-     - not built yet
-   * - Partition abstracts
-     - LEF and Liberty of ``rf_bank`` and ``operand_collector``
-     - not built yet
-   * - Monitor views
-     - LEF and Liberty (slow, typical, fast) of ``droop_thermal_monitor``, written from the power team's figures
-     - written, not yet checked by sign-off
-   * - Budgets
-     - SDC of every level and mode, with the port budgets
-     - not built yet
-   * - Netlists
-     - final Verilog netlist of every level
-     - not built yet
-   * - Parasitics
-     - SPEF of every level at each corner
-     - not built yet
+   * - ``gds``
+     - GDS of ``lancers_oc``, ``rf_bank`` and ``operand_collector``. The top's GDS holds the partitions' layouts and
+       refers to the monitor by its cell name only, so you merge the power team's monitor layout at the chip.
+   * - ``lef``
+     - abstracts of ``rf_bank`` and ``operand_collector`` (flips in X and Y allowed), and of
+       ``droop_thermal_monitor``
+   * - ``lib``
+     - Liberty of the partitions and of the monitor at SS, TT and FF (``NAME_ss.lib`` and so on). The partitions'
+       views are written from their routed layouts, one corner a session, with the clock port undriven.
+   * - ``netlist``
+     - final Verilog netlist of every level, without filler, tap and decap cells
+   * - ``spef``
+     - parasitics of every level at SS, TT and FF, as sign-off extracted them
+   * - ``sdc``
+     - constraints of every level in ``func``, ``shift`` and ``capture``
+   * - ``budgets``
+     - port budgets of each partition in each mode, generated from the plan by ``scripts/handoff/budgets.py``
 
-The block's GDS refers to the monitor by its cell name and holds no layout for it. The power team's layout of the
-monitor is merged at the chip.
+Each view is read by the tool that uses it, and ``make handoff`` fails on any view that does not load. KLayout
+reads the GDS, checks that each has one top cell of its level's name, that each partition's layout has the size
+of its abstract and that the top places four banks, one collector and the monitor. OpenROAD reads the kit's and
+the blocks' LEF and Liberty with each netlist and its parasitics, checks that every driven net is annotated and
+that each block's abstract and timing view have the same pins, reads every SDC and times each level. The
+partitions are timed on their budgets at each corner, and the top on the partitions' and the monitor's views, as
+in the flat timing, in ``func`` at every corner and in ``shift`` and ``capture`` at SS and FF. Timing slack does
+not fail the hand-off check. It is judged by sign-off.
 
-Instantiating the block
------------------------
+Placing the block
+-----------------
 
-Instantiate ``lancers_oc`` with no parameter override. The block holds its own SRAMs and the monitor, so it
-needs no other macro around it. It uses every metal layer, M1 to M7 for signals and M8 and M9 for power, so the
-chip routes nothing across it.
-
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Functional
-     - Shift and capture
-   * - ``clk``
-     - 1.1 GHz (0.909 ns)
-     - 100 MHz (10 ns)
-   * - ``hclk``
-     - 500 MHz (2.0 ns), asynchronous to ``clk``
-     - 100 MHz (10 ns)
-
-The port budgets count from the mean clock arrival at the block's registers. The block's clock insertion delay is
-not known until its clock tree is built.
-
-Resets
-------
-
-``rst_n`` and ``hresetn`` are active low and may be asserted asynchronously. Each must be held low for at least
-16 ``hclk`` cycles (32 ns). ``ld_ready``, ``lr_ready`` and ``op_ready`` stay low while the core is in reset, and
-``ld_ready`` and ``op_ready`` rise at most 270 ``clk`` cycles after ``rst_n`` rises, once the banks are
-initialized. Hold ``test_mode`` and ``scan_en`` at 0 in operation. With ``test_mode`` at 1 the resets bypass their
-synchronizers.
-
-Pins by side
-------------
+The block is a rectangle of 413.80 x 272.70 um. Instantiate ``lancers_oc`` with no parameter override. It holds
+its own SRAMs and the monitor, so it needs no other macro around it. It uses M1 to M7 for signals and M8 and M9
+for power, so route nothing of the chip across it.
 
 .. list-table::
    :header-rows: 1
@@ -90,41 +66,299 @@ Pins by side
    * - Side
      - Ports
      - Pins
+     - Layer
      - Neighbour
    * - north
      - ``lr_``
      - 536
+     - M7, over bank 0
      - memory system, far neighbour
    * - west
-     - ``ld_``, ``op_``, ``sb_``, AHB-Lite, ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``test_mode``, ``scan_en``,
-       ``scan_in[74:0]``, ``scan_out[74:0]``
-     - 352
+     - ``ld_``, ``op_``, ``sb_``, AHB-Lite, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 354
+     - M4 and M6, at the band between the bank rows
      - issue scheduler, fabric, clock and reset, tester
    * - south
      - ``dsp_``
      - 1,544
+     - M7, from just west of the collector to the die's south-east corner
      - execution units, adjacent
    * - east
      - ``alarm``
      - 1
+     - M6, at the band
      - clock-stretch controller
 
-Pin layers and positions are planned in the Lancers-OC plan (section Top pins), and the port budgets in its
-section Port budgets. Once it is built, the block's LEF is the reference.
+The block's LEF is not part of the hand-off, so take the exact pin positions from its GDS or its final database.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are the block's M9 straps across the whole die, and the chip's grid must join
-them there. The block's static drop is budgeted at 2.5% from these pins to its cells, at the typical corner, so the
-chip's own drop adds to it. The monitor's supply pins join the block's M8/M9 mesh directly, and its calibration
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps across the whole die. Join your grid to them there.
+The block's static drop is budgeted at 2.5% per rail from these pins to its cells, at the typical corner
+(0.70 V), with 1.0% inside each partition and 1.5% in the top's grid. Your own grid's drop comes on top of that.
+The current is the block's power at the workload over 0.70 V, both given in `Current figures`_.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``func``
+     - ``shift`` and ``capture``
+   * - ``clk``
+     - 0.909 ns (1.1 GHz)
+     - 10 ns (100 MHz)
+   * - ``hclk``
+     - 2.0 ns (500 MHz), asynchronous to ``clk``
+     - 10 ns (100 MHz)
+
+The block times with 30 ps of setup and 8 ps of hold uncertainty in every mode. Its port budgets count from the
+mean clock arrival at its registers, so balance your clock tree to that insertion delay.
+
+``rst_n`` and ``hresetn`` are active low and may be asserted asynchronously. Hold each low for at least 16
+``hclk`` cycles (32 ns). ``lr_ready``, ``ld_ready`` and ``op_ready`` fall three ``clk`` edges after ``rst_n``
+falls, and ``ld_ready`` and ``op_ready`` rise at most 270 ``clk`` cycles after ``rst_n`` rises, once the banks
+are initialized.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - operation
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift at 100 MHz
+   * - ``capture``
+     - 1
+     - 0
+     - stuck-at capture
+
+With ``test_mode`` at 1 the reset synchronizers are bypassed, and the tester drives the resets from the ports.
+The block has 75 scan chains between ``scan_in[74:0]`` and ``scan_out[74:0]``. Every chain but bit 74 is clocked
+by ``clk``. The SRAMs and the monitor are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Chains through
+   * - ``12b+11`` to ``12b``
+     - bank ``b``
+   * - 63 to 48
+     - the collector
+   * - 73 to 64
+     - the top's own ``clk`` flops
+   * - 74
+     - the top's ``hclk`` flops
+
+Port budgets
+------------
+
+The block was timed with these budgets outside it, counted from the mean clock arrival at its registers. Setup is
+timed at SS with maximum RC, hold at SS and FF, with 5% early and late derates and 10% on the SRAMs and the
+monitor. Inputs are driven by ``BUFx4_ASAP7_75t_R``, outputs drive 5 fF, and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``lr_``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``ld_``, ``op_``
+     - ``clk``
+     - 350 ps
+     - 410 ps
+   * - ``sb_``
+     - ``clk``
+     -
+     - 410 ps
+   * - ``dsp_``
+     - ``clk``
+     -
+     - 320 ps
+   * - ``alarm``
+     - ``clk``
+     -
+     - 450 ps
+   * - AHB-Lite
+     - ``hclk``
+     - 1.0 ns
+     - 1.0 ns
+   * - ``test_mode``, ``scan_en``, ``scan_in[73:0]`` in ``func``
+     - ``clk``
+     - 350 ps
+     -
+   * - ``scan_out[73:0]`` in ``func``
+     - ``clk``
+     -
+     - 410 ps
+   * - every port in ``shift`` and ``capture``
+     - ``clk``
+     - 3.0 ns
+     - 3.0 ns
+
+``scan_in[74]`` and ``scan_out[74]`` take the same budgets on ``hclk``. ``rst_n`` and ``hresetn`` have no input
+delay. Their wires to the reset synchronizers are bounded to 900 ps. The scan ports in ``func`` have 11 ``clk``
+cycles for setup, since only the tester's 10 ns clock drives them.
+
+Monitor
+-------
+
+``u_monitor`` stands at (144.828, 122.736) um, R0, 16 x 12 um, west of the collector in the band between the bank
+rows. No cell is placed in its halo of 4 um, and no signal wire but those to its pins may run on M1 to M5 over
+the monitor or its halo. Its supply pins are on M8 and join the block's M8 and M9 mesh directly. Its calibration
 assumes at most 1.5% drop at those pins.
 
-Still open
-----------
+Latencies for the issue scheduler
+---------------------------------
 
-- The RTL, the testbench, the flow and sign-off of every level.
-- The outline, fixed at RTL freeze from the partitions' measured sizes.
-- The block's power at its workload, and therefore its current at the supply pins.
-- Timing that rests on the SRAMs' typical-only views, which stays an estimate.
-- The monitor's views, which follow the power team's figures and have not been checked against its layout.
+These bounds hold without contention and are fixed by the Lancers-OC interface. Cycles count rising edges of
+``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - read-granted report on ``op_read_valid`` for a half-warp whose last read is granted in G
+     - G+2
+   * - dispatch of that half-warp on ``dsp_valid``
+     - G+5 or G+6, so at most 6 cycles from grant to operand
+   * - earliest grant of the unit's next half-warp
+     - D-4, for a dispatch in D
+   * - scoreboard release on ``sb_valid`` after the load's last beat is accepted
+     - at most 12 cycles
+   * - tag free for a new allocation
+     - from the cycle after ``sb_valid`` shows its release
+   * - ``alarm`` after the monitor's alarm register rises
+     - 2 cycles, at most 3
+
+What is not signed off
+----------------------
+
+Each miss stands in the project's list of pending sign-off items with its figure. The figures are those of the
+table below.
+
+- The collector misses setup on one dispatch endpoint and the slew limit on a few pins.
+- The top's route keeps an overflow at the collector's east corners, so its detailed route ends with violations,
+  DRC markers and LVS shorts.
+- The top's grid leaves one VSS rail cut off, has V6 via stacks without their cut pitch, and its drop to the
+  banks is over its share. VSS has not been judged for drop.
+- The top misses setup, hold, slew and port skew on routed wires, and flat timing across the levels fails on
+  the same paths.
+- Foreign nets cross the monitor's keep-out through the corridor left for its pin wires.
+
+Timing that involves the SRAMs rests on their typical-only views and stays an estimate. The monitor's views
+follow the power team's figures and have not been checked against its layout.
+
+Current figures
+---------------
+
+Runs rf_bank-13, operand_collector-12 and lancers_oc-8 are the last full pass. Each figure is taken from the run
+named beside it, as recorded in the project's run table and run notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Bound
+     - Figure
+     - Run
+   * - GDS extent
+     - the outline
+     - from (0, -0.026) to (413.802, 272.727) um, so shapes reach 26 nm below the south edge and 27 nm above
+       the north edge
+     - lancers_oc-8, read by ``make handoff``
+   * - Power at the workload
+     -
+     - 401.9 mW, 375.1 mW of it in the partitions, SRAMs and monitor, so about 574 mA at 0.70 V
+     - lancers_oc-8
+   * - Static drop, VDD
+     - 1.0% per partition, 1.5% top
+     - bank 0.25%, collector 0.44%, top 7.75% (54.3 mV) at the banks' current points and 2.15% at its own cells
+     - rf_bank-13, operand_collector-12, lancers_oc-8
+   * - Static drop, VSS
+     - as VDD
+     - not judged, since one VSS rail is cut off (31 pins and shapes)
+     - lancers_oc-8
+   * - Mean clock arrival at the registers
+     -
+     - ``clk`` 391 ps at SS, 310 ps at TT, 265 ps at FF. ``hclk`` 80 ps, 59 ps and 48 ps
+     - lancers_oc-8
+   * - Port skew at the port registers
+     - 45.5 ps
+     - 143 ps at SS at the load-return input registers, 216 of 660 over
+     - lancers_oc-8
+   * - Setup, ``func``
+     - 0 ps or better
+     - -213.3 ps at SS (222 of 13,249 endpoints), output setup -106.4 ps on ``alarm``
+     - lancers_oc-8
+   * - Hold, every mode
+     - 0 ps or better
+     - -90.4 ps at SS, -92.4 ps at FF (489 endpoints)
+     - lancers_oc-8
+   * - Setup, ``shift`` and ``capture``
+     - 0 ps or better
+     - +234.2 ps at SS
+     - lancers_oc-8
+   * - Slew
+     - 320 ps
+     - 914 pins over at SS in the top, 5 to 12 in the collector
+     - lancers_oc-8, operand_collector-12
+   * - Collector dispatch setup
+     - 0 ps or better
+     - -1.5 ps at SS on one of 1,613 endpoints
+     - operand_collector-12
+   * - Flat timing across the levels, ``func``
+     - 0 ps or better
+     - setup -125.1 ps from the collector's dispatch select to ``dsp_data[1152]`` at SS, hold -16.0 ps into bank 2
+       at FF
+     - lancers_oc-8
+   * - Top route
+     - no violation
+     - 3,762 markers in 33 rules, 944 shorts, after an overflow of 13,371 was kept
+     - lancers_oc-8
+   * - DRC and LVS of the top
+     - clean
+     - 36,401 DRC markers, 35,870 of them V6 spacing at the grid's via stacks, and 160 LVS shorts and one open net
+     - lancers_oc-8
+   * - Monitor keep-out
+     - no foreign cell or wire
+     - no cell, 43 foreign nets on M3 to M5
+     - lancers_oc-8
+   * - Drop at the monitor's VDD pins
+     - 1.5%
+     - 0.094%
+     - lancers_oc-8
+   * - Read, release and alarm latency
+     - 6, 12 and 3 cycles
+     - 6, 11 and 2 cycles (bench ``+test=latency``)
+     - lancers_oc-8
+   * - Scan chain lengths
+     - 400 flops
+     - bank 316 or 317, collector 347, top 372 or 373 on ``clk`` and 94 on ``hclk``, traced by the scan-shift
+       check's netlist step
+     - rf_bank-13, operand_collector-12, lancers_oc-8
+   * - Inverting scan chains
+     -
+     - bits 5, 11, 17, 23, 29, 35, 41, 47, 48 to 63 and 65 to 73 come out inverted
+     - rf_bank-13, operand_collector-12, lancers_oc-8
