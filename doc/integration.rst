@@ -45,13 +45,14 @@ folder instead and builds nothing there.
      - port budgets of each partition in each mode, generated from the plan by ``scripts/handoff/budgets.py``
 
 Each view is read by the tool that uses it, and ``make handoff`` fails on any view that does not load. KLayout
-reads the GDS, checks that each has one top cell of its level's name, that each partition's layout has the size
+reads the GDS and checks that each has one top cell of its level's name, that each partition's layout has the size
 of its abstract and that the top places four banks, one collector and the monitor. OpenROAD reads the kit's and
-the blocks' LEF and Liberty with each netlist and its parasitics, checks that every driven net is annotated and
-that each block's abstract and timing view have the same pins, reads every SDC and times each level. The
-partitions are timed on their budgets at each corner, and the top on the partitions' and the monitor's views, as
-in the flat timing, in ``func`` at every corner and in ``shift`` and ``capture`` at SS and FF. Timing slack does
-not fail the hand-off check. It is judged by sign-off.
+the blocks' LEF and Liberty with each netlist and its parasitics. It checks that every driven net is annotated,
+that each partition's abstract has the ports of its netlist and the pins of its timing view, and that every
+partition port has a budget. It reads every SDC and times each level. The partitions are timed on their budgets
+at each corner. The top is timed on the partitions' and the monitor's views, as in the flat timing, in ``func``
+at every corner and in ``shift`` and ``capture`` at SS and FF. Timing slack does not fail the hand-off check,
+since sign-off judges it.
 
 Placing the block
 -----------------

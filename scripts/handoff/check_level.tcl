@@ -45,6 +45,8 @@ if {$level eq "lancers_oc"} {
   foreach block [concat $partitions droop_thermal_monitor] {
     load read_lef $handoff/lef/$block.lef
   }
+} else {
+  load read_lef $handoff/lef/$level.lef
 }
 
 # Read the timing views of the corner
@@ -69,6 +71,27 @@ if {[catch {link_design $level} error]} {
 }
 set block [ord::get_db_block]
 puts "$tag linked [llength [$block getInsts]] instances and [llength [$block getBTerms]] ports"
+
+# Stop when two lists of pins differ
+proc compare {what first_name first second_name second} {
+  if {[lsort $first] eq [lsort $second]} {
+    return
+  }
+  set only_first {}
+  foreach pin $first {
+    if {$pin ni $second} {
+      lappend only_first $pin
+    }
+  }
+  set only_second {}
+  foreach pin $second {
+    if {$pin ni $first} {
+      lappend only_second $pin
+    }
+  }
+  stop "$what: $first_name and $second_name differ, only in the $first_name [lrange $only_first 0 4],\
+    only in the $second_name [lrange $only_second 0 4]"
+}
 
 # Compare each block's abstract with its timing view and count its instances
 proc signal_pins {master} {
@@ -115,22 +138,7 @@ if {$level eq "lancers_oc"} {
       puts "$tag $name: the timing view lists the supplies [join $supplies_as_inputs { and }] as signal pins"
     }
     set abstract_pins [signal_pins $master]
-    if {$abstract_pins ne [lsort $timing_pins]} {
-      set only_abstract {}
-      foreach pin $abstract_pins {
-        if {$pin ni $timing_pins} {
-          lappend only_abstract $pin
-        }
-      }
-      set only_timing {}
-      foreach pin $timing_pins {
-        if {$pin ni $abstract_pins} {
-          lappend only_timing $pin
-        }
-      }
-      stop "$name: abstract and timing view differ, only in the abstract [lrange $only_abstract 0 4],\
-        only in the timing view [lrange $only_timing 0 4]"
-    }
+    compare $name abstract $abstract_pins "timing view" $timing_pins
     set placed 0
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] eq $name} {
@@ -144,6 +152,23 @@ if {$level eq "lancers_oc"} {
       [llength $abstract_pins] [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]] \
       $placed]
   }
+}
+
+# Compare a partition's abstract with its netlist's ports
+if {$level ne "lancers_oc"} {
+  set master [[ord::get_db] findMaster $level]
+  if {$master eq "NULL" || ![$master isBlock]} {
+    stop "the abstract of $level holds no block macro"
+  }
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      lappend ports [$bterm getName]
+    }
+  }
+  compare $level abstract [signal_pins $master] netlist $ports
+  puts [format "%s %s: %d pins in the abstract and the netlist, %.3f x %.3f um" $tag $level [llength $ports] \
+    [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
 # Read the parasitics and check that every driven net has them
