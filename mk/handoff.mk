@@ -9,7 +9,7 @@ HANDOFF_PARTITIONS := rf_bank operand_collector
 HANDOFF_LEVELS := $(HANDOFF_PARTITIONS) lancers_oc
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := ss tt ff
-MONITOR := droop_thermal_monitor
+HANDOFF_MONITOR := droop_thermal_monitor
 
 .PHONY: handoff handoff-views handoff-check handoff-bad
 
@@ -25,8 +25,8 @@ endif
 
 # Source of each view
 handoff_gds := $(HANDOFF_LEVELS:%=$(HANDOFF_DIR)/gds/%.gds)
-handoff_lef := $(HANDOFF_PARTITIONS:%=$(HANDOFF_DIR)/lef/%.lef) $(HANDOFF_DIR)/lef/$(MONITOR).lef
-handoff_lib := $(foreach level,$(HANDOFF_PARTITIONS) $(MONITOR),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lib/$(level)_%.lib))
+handoff_lef := $(HANDOFF_PARTITIONS:%=$(HANDOFF_DIR)/lef/%.lef) $(HANDOFF_DIR)/lef/$(HANDOFF_MONITOR).lef
+handoff_lib := $(foreach level,$(HANDOFF_PARTITIONS) $(HANDOFF_MONITOR),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lib/$(level)_%.lib))
 handoff_netlists := $(HANDOFF_LEVELS:%=$(HANDOFF_DIR)/netlist/%.v)
 handoff_spef := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/spef/$(level)_%.spef))
 handoff_sdc := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_MODES:%=$(HANDOFF_DIR)/sdc/$(level)_%.sdc))
@@ -58,11 +58,11 @@ endef
 $(foreach level,$(HANDOFF_PARTITIONS),$(eval $(call handoff_partition_views,$(level))))
 
 # Monitor views as the power team's figures give them
-$(HANDOFF_DIR)/lef/$(MONITOR).lef: views/$(MONITOR).lef
+$(HANDOFF_DIR)/lef/$(HANDOFF_MONITOR).lef: views/$(HANDOFF_MONITOR).lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lib/$(MONITOR)_%.lib): $(HANDOFF_DIR)/lib/$(MONITOR)_%.lib: views/$(MONITOR)_%.lib
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lib/$(HANDOFF_MONITOR)_%.lib): $(HANDOFF_DIR)/lib/$(HANDOFF_MONITOR)_%.lib: views/$(HANDOFF_MONITOR)_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
