@@ -14,7 +14,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1", "+test=partial +seed=2", "+test=latency +seed=3", "+test=ecc +seed=4", "+test=ecc +seed=11", "+test=registers +seed=5", "+test=protocol +seed=6", "+test=hazards +seed=7", "+test=core_reset +seed=8", "+test=fabric_reset +seed=9", "+test=both_resets +seed=10"]
+    "plusargs": ["+test=workload +seed=1", "+test=partial +seed=2", "+test=latency +seed=3", "+test=ecc +seed=4", "+test=ecc +seed=11", "+test=registers +seed=5", "+test=protocol +seed=6", "+test=hazards +seed=7", "+test=core_reset +seed=8", "+test=fabric_reset +seed=9", "+test=both_resets +seed=10", "+test=dispatch +seed=12"]
   },
   "spec": "doc/interface.rst",
   "model": "model/lancers_oc_model.sv",

@@ -126,6 +126,7 @@ package lancers_oc_model;
     int unit = -1;
     int reports = 0;
     int dispatches = 0;
+    longint dispatch_cycle [2] = '{-1, -1};
     bit reported_hang = 0;
 
     function bit reads(bit [3:0] other_warp, int quad);

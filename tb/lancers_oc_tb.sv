@@ -177,6 +177,21 @@ module lancers_oc_tb;
   longint release_cycle [8] = '{default: 0};
   int last_release_latency = 0;
 
+  // Dispatch ledger: every accepted half-warp is dispatched once, or lost in a core reset
+  instruction_record latest_by_id [64];
+  bit [1:0] lost_in_reset [64];
+  longint halves_accepted = 0;
+  longint halves_dispatched = 0;
+  longint halves_lost = 0;
+  longint accepted_since_reset = 0;
+  int bus_unit = -1;
+  int bus_idle = 0;
+  bit pair_open = 0;
+  longint pairs_then_idle = 0;
+
+  // Payload faults past the first few are counted, so that one fault does not hide the rest of a run
+  int payload_faults = 0;
+
   // Reset tracking
   int reset_edges = 0;
   int release_edges = 0;
@@ -441,6 +456,8 @@ module lancers_oc_tb;
       unit_parity[unit] = -1;
       last_report[unit] = null;
     end
+    bus_unit = -1;
+    pair_open = 0;
     alarm_warmup = 0;
   endfunction
 
@@ -514,20 +531,55 @@ module lancers_oc_tb;
     end
   endfunction
 
-  // Check a dispatch's timing and operands
-  function automatic void observe_dispatch();
+  // Name what a dispatch that no unit has due is
+  function automatic void reject_dispatch();
+    instruction_record record = latest_by_id[dsp_id];
+    if (lost_in_reset[dsp_id][dsp_half])
+      fail($sformatf("dispatch of id %0d half %0d, a half-warp lost in the last core reset", dsp_id, dsp_half));
+    else if (record != null && record.dispatch_cycle[dsp_half] >= 0)
+      fail($sformatf("id %0d half %0d dispatched again, first in cycle %0d", dsp_id, dsp_half,
+                     record.dispatch_cycle[dsp_half]));
+    else if (accepted_since_reset == 0)
+      fail($sformatf("dsp_valid high with id %0d half %0d before any instruction was accepted after the core reset", dsp_id,
+                     dsp_half));
+    else
+      fail($sformatf("dispatch of id %0d half %0d, which is not the next reported half-warp of a unit", dsp_id, dsp_half));
+  endfunction
+
+  // Count dispatches of both units in consecutive cycles that idle cycles follow
+  function automatic void follow_bus(int unit);
+    if (unit >= 0) begin
+      pair_open = bus_unit >= 0 && bus_unit != unit;
+      bus_idle = 0;
+    end else begin
+      bus_idle++;
+      if (bus_idle == 4 && pair_open) begin
+        pairs_then_idle++;
+        pair_open = 0;
+      end
+    end
+    bus_unit = unit;
+  endfunction
+
+  // Check a dispatch's timing and operands, and return its unit
+  function automatic int observe_dispatch();
     half_warp_t entry;
     int unit = -1;
     int latency;
     operands_t expected;
-    if (!dsp_valid) return;
+    if (!dsp_valid) return -1;
     for (int u = 0; u < 2; u++)
       if (unit_queue[u].size() && unit_queue[u][0].instruction.id == dsp_id && unit_queue[u][0].half == dsp_half) unit = u;
     if (unit < 0) begin
-      fail($sformatf("dispatch of id %0d half %0d, which is not the next reported half-warp of a unit", dsp_id, dsp_half));
-      return;
+      reject_dispatch();
+      return -1;
     end
     entry = unit_queue[unit].pop_front();
+    if (entry.instruction.dispatch_cycle[dsp_half] >= 0)
+      fail($sformatf("id %0d half %0d dispatched again, first in cycle %0d", dsp_id, dsp_half,
+                     entry.instruction.dispatch_cycle[dsp_half]));
+    entry.instruction.dispatch_cycle[dsp_half] = cycle;
+    halves_dispatched++;
     if (verbose) $display("[%s] cycle %0d: unit %0d dispatches id %0d half %0d", test, cycle, unit, dsp_id, dsp_half);
     latency = int'(cycle - entry.granted);
     if (latency > read_latency_max) read_latency_max = latency;
@@ -573,6 +625,39 @@ module lancers_oc_tb;
         end
       last_completion = cycle;
     end
+    return unit;
+  endfunction
+
+  // Drop the half-warps that a core reset loses, and remember them so that none may appear after it
+  function automatic void lose_half_warps();
+    int lost = 0;
+    foreach (lost_in_reset[id]) lost_in_reset[id] = '0;
+    foreach (instructions[i])
+      for (int half = 0; half < 2; half++)
+        if (instructions[i].dispatch_cycle[half] < 0) begin
+          lost_in_reset[instructions[i].id][half] = 1;
+          lost++;
+        end
+    halves_lost += lost;
+    accepted_since_reset = 0;
+    if (lost > 0) $display("[%s] cycle %0d: core reset loses %0d half-warps", test, cycle, lost);
+  endfunction
+
+  // Check that every accepted half-warp was dispatched exactly once
+  function automatic void close_ledger();
+    longint missing = 0;
+    foreach (instructions[i])
+      for (int half = 0; half < 2; half++)
+        if (instructions[i].dispatch_cycle[half] < 0) begin
+          missing++;
+          if (missing <= 4)
+            fail($sformatf("id %0d half %0d, accepted in cycle %0d, was never dispatched", instructions[i].id, half,
+                           instructions[i].accepted));
+        end
+    $display("[%s] dispatch ledger: %0d half-warps accepted, %0d dispatched, %0d lost in core resets, %0d never dispatched",
+             test, halves_accepted, halves_dispatched, halves_lost, missing);
+    if (halves_accepted != halves_dispatched + halves_lost + missing)
+      fail("dispatch ledger does not balance: a half-warp was dispatched twice or not counted");
   endfunction
 
   function automatic void accept_load();
@@ -608,6 +693,10 @@ module lancers_oc_tb;
     record.accepted = cycle;
     record.first_in_idle = instructions.size() == 0 && cycle - last_completion >= 4;
     instructions.push_back(record);
+    latest_by_id[op_id] = record;
+    lost_in_reset[op_id] = '0;
+    halves_accepted += 2;
+    accepted_since_reset++;
     last_instruction = record;
     if (verbose)
       $display("[%s] cycle %0d: accept id %0d warp %0d sources %0d %0d %0d use %b", test, cycle, op_id, op_warp, op_source0,
@@ -618,7 +707,7 @@ module lancers_oc_tb;
   // the one that shows its release
   function automatic void observe();
     observe_reports();
-    observe_dispatch();
+    follow_bus(observe_dispatch());
     if (lr_valid && lr_ready) begin
       if (verbose) $display("[%s] cycle %0d: beat tag %0d half-row %0d mask %h", test, cycle, lr_tag, lr_half_row, lr_mask);
       model.beat(lr_tag, lr_half_row, lr_mask, lr_data, cycle);
@@ -633,12 +722,18 @@ module lancers_oc_tb;
     if (op_valid && op_ready) accept_instruction();
   endfunction
 
+  function automatic void payload_fault(string message);
+    payload_faults++;
+    if (payload_faults <= 3) fail(message);
+  endfunction
+
   function automatic void check_payloads();
-    if (!sb_valid && (sb_tag != '0 || sb_warp != '0 || sb_register != '0)) fail("sb_ payload not zero while sb_valid is low");
-    if (!dsp_valid && (dsp_id != '0 || dsp_half || dsp_data != '0)) fail("dsp_ payload not zero while dsp_valid is low");
+    if (!sb_valid && (sb_tag != '0 || sb_warp != '0 || sb_register != '0)) payload_fault("sb_ payload not zero while sb_valid is low");
+    if (!dsp_valid && (dsp_id != '0 || dsp_half)) payload_fault("dsp_id or dsp_half not zero while dsp_valid is low");
+    if (!dsp_valid && dsp_data != '0) payload_fault("dsp_data not zero while dsp_valid is low");
     for (int unit = 0; unit < 2; unit++)
       if (!op_read_valid[unit] && (op_read_id[6*unit +: 6] != '0 || op_read_half[unit]))
-        fail($sformatf("op_read_ payload of unit %0d not zero while its valid is low", unit));
+        payload_fault($sformatf("op_read_ payload of unit %0d not zero while its valid is low", unit));
   endfunction
 
   // Check the ports from the third edge of a core reset on
@@ -699,6 +794,7 @@ module lancers_oc_tb;
         fail($sformatf("lr_ready %0d ld_ready %0d after %0d clk edges of the core reset, expected high until the third",
                        lr_ready, ld_ready, reset_edges - 1));
       if (reset_edges == 4) begin
+        if (judging) lose_half_warps();
         judging = 1;
         core_up = 0;
         op_ready_seen = 0;
@@ -713,6 +809,9 @@ module lancers_oc_tb;
     if (judging) begin
       check_payloads();
       if (!rst_n && reset_edges >= 4) check_quiet();
+
+      // Follow the transfers of the three edges that the core logic still runs after rst_n falls
+      if (!rst_n && reset_edges < 4) observe();
       if (rst_n) begin
         check_readiness();
         observe();
@@ -1145,6 +1244,7 @@ module lancers_oc_tb;
                sample % 2 || sample >= 8 ? "partial" : "full", kind, last_release_latency);
       if (last_release_latency > release_worst) release_worst = last_release_latency;
     end
+
     $display("FIGURE release_latency_cycles %0d", release_worst);
 
     // Alarm latency from the monitor's alarm register
@@ -1849,6 +1949,80 @@ module lancers_oc_tb;
     $display("[%s] %0d cycles with reports from both units", test, reports_both);
   endtask
 
+  // Dispatch port around idle cycles and core resets
+  task automatic wait_for_dispatch();
+    for (int i = 0; i < 200 && !dsp_valid; i++) @(negedge clk);
+    if (!dsp_valid) fail("no dispatch within 200 cycles of traffic");
+  endtask
+
+  // Write every register of two warps, so that the operands differ from one dispatch to the next
+  task automatic fill_warps(bit [3:0] warps [2]);
+    bit [2:0] tag;
+    foreach (warps[w]) begin
+      for (int quad = 0; quad < 8; quad++) request_load(warps[w], 5'(4 * quad), '1, 1, tag);
+      drain();
+    end
+  endtask
+
+  task automatic dispatch_test();
+    bit [2:0] uses [4] = '{3'b111, 3'b001, 3'b000, 3'b110};
+    bit [3:0] warps [2];
+    power_up();
+    warps[0] = 4'(random.below(16));
+    warps[1] = warps[0] + 4'(1 + random.below(15));
+    fill_warps(warps);
+
+    // Offer bursts of instructions long enough to reach both units, so that their dispatches meet in consecutive
+    // cycles, then leave the bus idle
+    $display("[%s] case pairs_then_idle", test);
+    for (int burst = 3; burst < 7; burst++)
+      for (int variant = 0; variant < 5; variant++) begin
+        bit [3:0] warp = warps[random.below(2)];
+        for (int i = 0; i < burst; i++) begin
+          bit [4:0] first = 5'(random.below(32));
+          request_instruction(warp, first, first + 1 + 5'(4 * random.below(2)), first + 2, uses[(variant + i) % 4]);
+        end
+        cycles(40);
+      end
+    drain();
+
+    // Keep both units dispatching back to back, then stop
+    $display("[%s] case train_then_idle", test);
+    distinct_banks = 1;
+    random_instructions = 1;
+    cycles(300);
+    drain();
+    cycles(40);
+    $display("[%s] %0d dispatches of both units in consecutive cycles followed by idle cycles", test, pairs_then_idle);
+    if (pairs_then_idle < 4) fail("bench drove fewer than four dispatch pairs followed by idle cycles");
+
+    // Reset the core in each cycle around a dispatch while both units are busy
+    // After each reset the bus stays idle until new instructions are accepted.
+    $display("[%s] case core_reset_in_dispatch", test);
+    for (int offset = 0; offset < 8; offset++) begin
+      longint lost_before = halves_lost;
+      distinct_banks = offset % 2;
+      random_instructions = 1;
+      cycles(40);
+      wait_for_dispatch();
+      cycles(offset);
+      #(0.1);
+      rst_n = 0;
+      random_instructions = 0;
+      #(32.0);
+      rst_n = 1;
+      if (halves_lost == lost_before) fail($sformatf("core reset %0d cycles after a dispatch lost no half-warp", offset));
+      wait_core_up();
+      cycles(40);
+      for (int i = 0; i < 4; i++) begin
+        bit [3:0] warp = warps[i % 2];
+        bit [4:0] first = 5'(random.below(32));
+        request_instruction(warp, first, first + 1, first + 2, uses[i]);
+      end
+      drain();
+    end
+  endtask
+
   // Resets of each domain and of both
   task automatic start_traffic();
     partial_percent = 30;
@@ -2012,6 +2186,7 @@ module lancers_oc_tb;
       "registers": registers_test();
       "protocol": protocol_test();
       "hazards": hazards_test();
+      "dispatch": dispatch_test();
       "core_reset": core_reset_test();
       "fabric_reset": fabric_reset_test();
       "both_resets": both_resets_test();
@@ -2029,6 +2204,8 @@ module lancers_oc_tb;
 
   function automatic void finish();
     $display("[%s] %0d cycles, %0d beats, %0d releases, %0d dispatches", test, cycle, beats_accepted, releases, dispatches);
+    close_ledger();
+    if (payload_faults > 3) fail($sformatf("%0d more cycles with a payload not zero while its valid is low", payload_faults - 3));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL after %0d errors", errors);
     $finish;
