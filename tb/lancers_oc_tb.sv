@@ -189,6 +189,14 @@ module lancers_oc_tb;
   bit pair_open = 0;
   longint pairs_then_idle = 0;
 
+  // Beats of the last few cycles, for checking a directed beat order
+  typedef struct packed {
+    longint cycle;
+    bit [2:0] tag;
+    bit [2:0] half_row;
+  } accepted_beat_t;
+  accepted_beat_t beat_log [$];
+
   // Payload faults past the first few are counted, so that one fault does not hide the rest of a run
   int payload_faults = 0;
 
@@ -712,6 +720,8 @@ module lancers_oc_tb;
       if (verbose) $display("[%s] cycle %0d: beat tag %0d half-row %0d mask %h", test, cycle, lr_tag, lr_half_row, lr_mask);
       model.beat(lr_tag, lr_half_row, lr_mask, lr_data, cycle);
       beats_accepted++;
+      beat_log.push_back('{cycle, lr_tag, lr_half_row});
+      if (beat_log.size() > 8) void'(beat_log.pop_front());
     end
     if (measuring) begin
       window_beats += lr_valid && lr_ready;
@@ -1198,6 +1208,27 @@ module lancers_oc_tb;
     $display("FIGURE %sdispatch_interval_cycles %.2f", prefix, interval);
   endtask
 
+  // Check a contention-free release against the specification's bound
+  function automatic void check_release_bound();
+    if (last_release_latency > 12)
+      fail($sformatf("release %0d cycles after the last beat without contention, over the bound of 12", last_release_latency));
+  endfunction
+
+  // Check that the last three beats accepted were a tag's given half-rows in consecutive cycles
+  function automatic void check_beat_order(bit [2:0] tag, bit [2:0] order [3]);
+    int first = beat_log.size() - 3;
+    if (first < 0) begin
+      fail("bench accepted fewer than three beats for the directed order");
+      return;
+    end
+    for (int i = 0; i < 3; i++)
+      if (beat_log[first + i].tag != tag || beat_log[first + i].half_row != order[i] ||
+          beat_log[first + i].cycle != beat_log[first].cycle + i)
+        fail($sformatf("bench drove half-row %0d of tag %0d in cycle %0d as beat %0d of the directed order %0d, %0d, %0d",
+                       beat_log[first + i].half_row, beat_log[first + i].tag, beat_log[first + i].cycle, i, order[0],
+                       order[1], order[2]));
+  endfunction
+
   // Contention-free latencies
   task automatic latency_test();
     int release_worst = 0;
@@ -1242,9 +1273,38 @@ module lancers_oc_tb;
       drain();
       $display("[%s] %0s load, %0s beats: release %0d cycles after the last beat", test,
                sample % 2 || sample >= 8 ? "partial" : "full", kind, last_release_latency);
+      check_release_bound();
       if (last_release_latency > release_worst) release_worst = last_release_latency;
     end
 
+    // Send a register's two partial half-rows to its bank back to back, the other register's half-row between them
+    // Beats {3,0}, {2,1}, {3,1} end the load, or {3,1}, {2,0}, {3,0} in the mirror, so that the second
+    // read-modify-write in the bank must wait for the first one's write cycle.
+    for (int sample = 0; sample < 8; sample++) begin
+      bit [2:0] tag;
+      bit [3:0] warp = 4'(random.below(16));
+      bit [4:0] base = 5'(4 * random.below(8));
+      bit mirror = sample[0];
+      bit streamed = sample >= 4;
+      bit [2:0] order [3];
+      bit [31:0] mask = 32'h7FFF_7FFF;
+      order = mirror ? '{3'd7, 3'd4, 3'd6} : '{3'd6, 3'd5, 3'd7};
+      request_load(warp, base, mask, 0, tag);
+      for (int h = 0; h < 8; h++)
+        if (h != order[0] && h != order[1] && h != order[2]) push_beat(tag, 3'(h), mask[15:0]);
+      if (!streamed) begin
+        for (int i = 0; i < 200 && beats.size(); i++) @(negedge clk);
+        cycles(24);
+      end
+      foreach (order[i]) push_beat(tag, order[i], mask[15:0]);
+      drain();
+      check_beat_order(tag, order);
+      $display("[%s] half-rows %0d, %0d, %0d last in consecutive cycles (bank %0d, bank %0d), %0s: release %0d cycles after the last beat",
+               test, order[0], order[1], order[2], bank_of(warp, base + 3), bank_of(warp, base + 2),
+               streamed ? "streamed" : "after a pause", last_release_latency);
+      check_release_bound();
+      if (last_release_latency > release_worst) release_worst = last_release_latency;
+    end
     $display("FIGURE release_latency_cycles %0d", release_worst);
 
     // Alarm latency from the monitor's alarm register
