@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unknown control outputs after reset
+# Control outputs after reset
 
 # Run from the project's root. OWN_REPLACE may name a folder whose files replace the RTL files of the same name.
 set -u
@@ -60,6 +60,6 @@ if [ -n "$unparsed" ]; then
 fi
 last=$(grep -E '^reset-x: (PASS|FAIL)' "$out/sim.log" | tail -1)
 if [[ "$last" != "reset-x: PASS"* ]] || grep -q '^reset-x: FAIL' "$out/sim.log"; then
-  fail "control outputs unknown after reset, see $out/sim.log"
+  fail "control outputs unknown after reset, or valid outputs not zero in or after it, see $out/sim.log"
 fi
 echo "own-reset-x: PASS"

@@ -1,4 +1,4 @@
-// Unknown control outputs after reset
+// Control outputs after reset
 
 `timescale 1ns/1ps
 
@@ -6,12 +6,14 @@ module reset_x_bench;
 
   // Both resets are held for 20 hclk cycles, above the minimum of 16. Every control output must be known from
   // settle_cycles clk cycles after their release and stay known for watch_cycles more, which covers the banks'
-  // initialization of 256 rows.
+  // initialization of 256 rows. The valid outputs and the dispatch port must also be zero from the
+  // reset_settle_cycles-th clk edge of the reset on, since no input offers a transfer.
   localparam real CLK_PERIOD_NS = 0.909;
   localparam real HCLK_PERIOD_NS = 2.0;
   localparam real RESET_NS = 40.0;
   localparam int SETTLE_CYCLES = 8;
   localparam int WATCH_CYCLES = 600;
+  localparam int RESET_SETTLE_CYCLES = 8;
 
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
@@ -80,6 +82,8 @@ module reset_x_bench;
   int cycle = -1;
   int first_known = -1;
   int unknown_samples = 0;
+  int busy_samples = 0;
+  int reset_cycle = 0;
   bit released = 1'b0;
 
   initial begin
@@ -115,6 +119,28 @@ module reset_x_bench;
     return names;
   endfunction
 
+  // Name the valid and dispatch outputs that are not zero
+  function automatic string busy_ports();
+    string names = "";
+    if (dsp_valid !== 1'b0) names = {names, " dsp_valid"};
+    if (dsp_id !== '0) names = {names, " dsp_id"};
+    if (dsp_half !== 1'b0) names = {names, " dsp_half"};
+    if (sb_valid !== 1'b0) names = {names, " sb_valid"};
+    if (op_read_valid !== '0) names = {names, " op_read_valid"};
+    return names;
+  endfunction
+
+  task automatic sample_busy(string when);
+    string names;
+    names = busy_ports();
+    if (names != "") begin
+      busy_samples++;
+      if (busy_samples <= 10) begin
+        $display("reset-x: FAIL not zero %s:%s", when, names);
+      end
+    end
+  endtask
+
   // Sample between the edges of either clock
   task automatic sample(string clock_name);
     string names;
@@ -133,9 +159,16 @@ module reset_x_bench;
   endtask
 
   always @(negedge clk) begin
+    if (!released) begin
+      reset_cycle++;
+      if (reset_cycle >= RESET_SETTLE_CYCLES) begin
+        sample_busy($sformatf("at clk edge %0d of the reset", reset_cycle));
+      end
+    end
     if (released) begin
       cycle++;
       sample("clk");
+      sample_busy($sformatf("at clk cycle %0d", cycle));
       if (cycle % 100 == 0) begin
         $display("reset-x: clk cycle %0d, ld_ready %b lr_ready %b op_ready %b", cycle, ld_ready, lr_ready, op_ready);
       end
@@ -146,11 +179,14 @@ module reset_x_bench;
         end else begin
           $display("reset-x: control outputs still unknown at clk cycle %0d", cycle);
         end
-        if (unknown_samples == 0 && first_known >= 0 && first_known <= SETTLE_CYCLES && ld_ready === 1'b1) begin
+        $display("reset-x: valid and dispatch outputs zero from clk edge %0d of the reset, %0d samples not zero",
+                 RESET_SETTLE_CYCLES, busy_samples);
+        if (unknown_samples == 0 && busy_samples == 0 && first_known >= 0 && first_known <= SETTLE_CYCLES &&
+            ld_ready === 1'b1) begin
           $display("reset-x: PASS, 16 control outputs known for %0d cycles", WATCH_CYCLES);
         end else begin
-          $display("reset-x: FAIL, %0d samples with an unknown control output, ld_ready %b at the end", unknown_samples,
-                   ld_ready);
+          $display("reset-x: FAIL, %0d samples with an unknown control output, %0d with a valid or dispatch output not zero, ld_ready %b at the end",
+                   unknown_samples, busy_samples, ld_ready);
         end
         $finish;
       end
