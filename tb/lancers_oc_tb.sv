@@ -1299,7 +1299,7 @@ module lancers_oc_tb;
       foreach (order[i]) push_beat(tag, order[i], mask[15:0]);
       drain();
       check_beat_order(tag, order);
-      $display("[%s] half-rows %0d, %0d, %0d last in consecutive cycles (bank %0d, bank %0d), %0s: release %0d cycles after the last beat",
+      $display("[%s] half-rows %0d, %0d, %0d last in consecutive cycles (offset 3 in bank %0d, offset 2 in bank %0d), %0s: release %0d cycles after the last beat",
                test, order[0], order[1], order[2], bank_of(warp, base + 3), bank_of(warp, base + 2),
                streamed ? "streamed" : "after a pause", last_release_latency);
       check_release_bound();
