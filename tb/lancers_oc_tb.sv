@@ -539,7 +539,7 @@ module lancers_oc_tb;
     end
   endfunction
 
-  // Name what a dispatch that no unit has due is
+  // Explain a dispatch that no unit has due
   function automatic void reject_dispatch();
     instruction_record record = latest_by_id[dsp_id];
     if (lost_in_reset[dsp_id][dsp_half])
