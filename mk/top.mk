@@ -37,7 +37,7 @@ lancers_oc_VIEWS := $(wildcard $(TOP_BANK_VIEWS)/rf_bank* $(TOP_COLLECTOR_VIEWS)
   build/lancers_oc/views/droop_thermal_monitor.lef $(wildcard views/droop_thermal_monitor_*.lib)
 lancers_oc_SYNTH_INPUTS := $(wildcard rtl/common/*.sv rtl/top/*.sv) constraints/lancers_oc/func.sdc \
   flow/lancers_oc/config.mk flow/common/asap7.mk $(lancers_oc_VIEWS)
-lancers_oc_FLOORPLAN_INPUTS := flow/lancers_oc/floorplan.mk flow/lancers_oc/fastroute.tcl flow/lancers_oc/outline.py flow/lancers_oc/macros.tcl \
+lancers_oc_FLOORPLAN_INPUTS := flow/lancers_oc/floorplan.mk flow/lancers_oc/fastroute.tcl flow/lancers_oc/set_rc.tcl flow/lancers_oc/outline.py flow/lancers_oc/macros.tcl \
   flow/lancers_oc/pdn.tcl flow/lancers_oc/pdn_pins.tcl flow/common/floorplan_scan.tcl flow/common/scan.tcl
 lancers_oc_PLACE_INPUTS := flow/lancers_oc/place.mk flow/lancers_oc/pins.tcl flow/lancers_oc/scan.tcl \
   flow/lancers_oc/legalize.tcl flow/lancers_oc/off_macros.tcl flow/lancers_oc/repair.tcl flow/lancers_oc/resize.tcl \
