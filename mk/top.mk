@@ -83,10 +83,10 @@ $(lancers_oc_RESULTS)/4_cts.odb: $(lancers_oc_RESULTS)/3_place.odb $(lancers_oc_
 	rm -f $(lancers_oc_RESULTS)/4_* $(lancers_oc_RESULTS)/5_* $(lancers_oc_RESULTS)/6_*
 	$(call top_route,do-cts)
 
-# Global route, its overflow kept
-$(lancers_oc_RESULTS)/5_1_grt.odb: $(lancers_oc_RESULTS)/4_cts.odb flow/lancers_oc/global_route.tcl
+# Global route with repair on its parasitics
+$(lancers_oc_RESULTS)/5_1_grt.odb: $(lancers_oc_RESULTS)/4_cts.odb flow/lancers_oc/fastroute.tcl
 	rm -f $(lancers_oc_RESULTS)/5_* $(lancers_oc_RESULTS)/6_*
-	$(call top_route,run RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt)
+	$(call top_route,do-5_1_grt)
 
 # Detailed route, filler cells and their supplies
 $(lancers_oc_RESULTS)/5_route.odb: $(lancers_oc_RESULTS)/5_1_grt.odb flow/common/connect.tcl

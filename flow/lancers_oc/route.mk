@@ -32,20 +32,7 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl
 export ADDITIONAL_GDS = $(PARTITION_GDS)
 export GDS_ALLOW_EMPTY = (fakeregfile_64x64|droop_thermal_monitor|fakeram_256x64).*
 
-# Global and detailed route
-# The top's global route keeps an overflow at the collector's north-east and south-east corners, where the
-# dispatch bus, the east write-bus copy's jogs to the pins over the collector and the staging data meet (9,236
-# after five extra iterations and 8,165 after ten on lancers_oc-8, while each iteration grew from one to five
-# minutes). It is kept after five iterations (flow/lancers_oc/global_route.tcl, in place of the flow's stage, whose
-# incremental routes stop on any overflow), so that the detailed route and sign-off show the failures by class,
-# and the detailed route stops after a bounded number of passes. The route keeps the clock tree's repair (setup
-# -57 ps, hold -1 ps on lancers_oc-8).
-# The detailed route stops after its sixth pass (the iterations count from 0). With twenty allowed on lancers_oc-8,
-# passes seven to eleven took the violations only from 3,524 to 2,585, while each pass grew from 8 to 12 minutes,
-# most of it in the hot spots.
-export DETAILED_ROUTE_END_ITERATION = 5
-
-# Skip the antenna repair after the detailed route
-# With the overflow kept, the route ends with violations left, and each round of that repair would route the whole
-# top again (five rounds at most). Antennas then stand as sign-off's antenna check finds them.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Global route
+# The top takes the flow's own stage, which repairs slew, capacitance, setup and hold on the global routes and
+# routes the changes incrementally. It stops on any overflow, which the floorplan must leave none of.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
