@@ -24,13 +24,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 3000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
-
-# Shortest hop into the collector
-# The banks' read data and holds and the top's requests leave the same SDFHx1 output registers in every mode, so
-# they keep the functional mode's minimum of 25 ps less 10 ps of skew. The reset and scan inputs come from the
-# tester's pins.
-set hop_inputs [get_ports {rd_data[*] rd_hold[*] req_valid req_warp[*] req_source0[*] req_source1[*] req_source2[*] req_use[*] req_id[*]}]
-set_input_delay {*}$outside -min 15 $hop_inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Shortest hop into the collector
+# The functional inputs leave the same scan flops as in operation, so they keep its minimum of 11 ps. The tester
+# drives test_mode, scan_en and scan_in from the top's pins, at the top's mean clock arrival, 10 ps ahead at most.
+set hop_inputs [get_ports {rst_n rd_data[*] rd_hold[*] req_valid req_warp[*] req_source0[*] req_source1[*] req_source2[*] req_use[*] req_id[*]}]
+set_input_delay {*}$outside -min -10 $inputs
+set_input_delay {*}$outside -min 11 $hop_inputs

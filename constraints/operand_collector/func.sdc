@@ -26,9 +26,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Shortest hop into the collector
-# Every functional input leaves a bank's or the top's SDFHx1 output register, whose clock to output is at least
-# 25 ps at FF. Of that, 10 ps is left for clock skew between the levels.
-set hop_min 15
+# Every input but the test controls and scan inputs leaves a scan flop of the top or of a bank, whose clock to output
+# is at least 22.9 ps at FF (SDFHx1_ASAP7_75t_SL), 21.8 ps after the early derate. The top's tree clocks that flop at
+# most 10 ps ahead of the collector's registers, which leaves 11 ps. The tester's inputs start at the top's mean
+# clock arrival, which may lead the collector's by the same 10 ps.
+set hop_min 11
+set tester_min -10
 
 # Instructions from the top's issue interface
 set issue_inputs [get_ports {rst_n req_valid req_warp[*] req_source0[*] req_source1[*] req_source2[*] req_use[*] req_id[*]}]
@@ -59,6 +62,6 @@ set_output_delay {*}$outside -min 0 $dispatch_outputs
 # Scan ports, idle in this mode
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 400 $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
+set_input_delay {*}$outside -min $tester_min $test_inputs
 set_output_delay {*}$outside -max 659 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -28,10 +28,18 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Shortest hop into the bank
+# Every input but the test controls and scan inputs leaves a scan flop of the top or of the collector, whose clock to
+# output is at least 22.9 ps at FF (SDFHx1_ASAP7_75t_SL), 21.8 ps after the early derate. The top's tree clocks that
+# flop at most 10 ps ahead of the bank's registers, which leaves 11 ps. The tester's inputs start at the top's mean
+# clock arrival, which may lead the bank's by the same 10 ps.
+set hop_min 11
+set tester_min -10
+
 # Write bus from the top's write register
 set write_inputs [get_ports {wr_valid wr_row[*] wr_mask[*] wr_tag[*] wr_data[*]}]
 set_input_delay {*}$outside -max 450 $write_inputs
-set_input_delay {*}$outside -min 0 $write_inputs
+set_input_delay {*}$outside -min $hop_min $write_inputs
 
 # Write credits and commits back to the top
 set write_outputs [get_ports {wr_credit commit_valid commit_tag[*]}]
@@ -41,7 +49,7 @@ set_output_delay {*}$outside -min 0 $write_outputs
 # Read port from the collector's command register
 set read_inputs [get_ports {rd_valid rd_row[*]}]
 set_input_delay {*}$outside -max 400 $read_inputs
-set_input_delay {*}$outside -min 0 $read_inputs
+set_input_delay {*}$outside -min $hop_min $read_inputs
 
 # Read data and hold to the collector
 set read_outputs [get_ports {rd_data[*] rd_hold}]
@@ -51,7 +59,7 @@ set_output_delay {*}$outside -min 0 $read_outputs
 # Control and status with the top's registers
 set control_inputs [get_ports {rst_n inject_arm inject_pair[*] inject_bit0[*] inject_bit1[*] inject_double count_clear write_age[*]}]
 set_input_delay {*}$outside -max 400 $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -min $hop_min $control_inputs
 set status_outputs [get_ports {ready inject_done single_count[*] double_count[*]}]
 set_output_delay {*}$outside -max 659 $status_outputs
 set_output_delay {*}$outside -min 0 $status_outputs
@@ -59,6 +67,6 @@ set_output_delay {*}$outside -min 0 $status_outputs
 # Scan ports, idle in this mode
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 400 $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
+set_input_delay {*}$outside -min $tester_min $test_inputs
 set_output_delay {*}$outside -max 659 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

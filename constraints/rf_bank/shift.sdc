@@ -27,6 +27,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 3000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Shortest hop into the bank
+# The functional inputs leave the same scan flops as in operation, so they keep its minimum of 11 ps. The tester
+# drives test_mode, scan_en and scan_in from the top's pins, at the top's mean clock arrival, 10 ps ahead at most.
+set hop_inputs [get_ports {rst_n wr_valid wr_row[*] wr_mask[*] wr_tag[*] wr_data[*] rd_valid rd_row[*] inject_arm inject_pair[*] inject_bit0[*] inject_bit1[*] inject_double count_clear write_age[*]}]
+set_input_delay {*}$outside -min -10 $inputs
+set_input_delay {*}$outside -min 11 $hop_inputs
