@@ -656,12 +656,125 @@ signal to the south pin by 559 ps, which leaves the top's 320 ps and 30 ps of un
 In ``func``, ``test_mode`` and ``scan_en`` are held at 0 by case analysis, and the scan ports take the budgets of
 the hop (400 ps in, 659 ps out). Drivers and loads are as for the top.
 
-The collector's inputs from a bank's or the top's register have a minimum input delay of 15 ps in every mode
-(``rst_n`` and ``scan_in`` only in ``func``, since the tester drives them in the test modes). That is the driving
-``SDFHx1``'s smallest clock to output at FF, 25.5 ps on the routed bank with the 5% early derate, less 10 ps for
-the clock skew between the levels, which the top's tree must keep and flat timing confirms. The bank's inputs
-keep a minimum of 0, because the top's write-bus registers may be clocked up to 45 ps ahead of the bank's
-registers' mean.
+Minimum input delays
+~~~~~~~~~~~~~~~~~~~~
+
+Both partitions take one rule for their minimum input delays, in every mode. New data reaches a partition pin no
+earlier than its driver's clock arrival plus the driver's clock to output, while the partition counts its input
+delays from the mean clock arrival at its own registers. The minimum input delay is therefore the driver's smallest
+clock to output at FF, reduced by the 5% early derate, less the time by which the driver's clock may lead the
+partition's mean arrival. The wire between them is taken as zero.
+
+Every partition input except ``test_mode``, ``scan_en`` and ``scan_in`` is driven by a scan flop of the top or of
+the other partition, in every mode. That includes ``rst_n``, which comes from the top's reset flops after the
+synchronizers and their test-mode bypass. The fastest scan flop at FF is ``SDFHx1_ASAP7_75t_SL``, with 22.9 ps from
+``CLK`` to ``QN`` at the smallest slew and load of its table, and 21.8 ps after the derate. The top's tree must
+clock each flop that drives a partition input at most 10 ps ahead of the mean arrival at that partition's
+registers, at FF, and flat timing confirms it. The tester drives ``test_mode``, ``scan_en`` and ``scan_in`` from the
+top's pins with a minimum delay of 0 from the top's mean arrival, so for them only the skew remains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition inputs
+     - Driver
+     - Minimum input delay
+   * - every input but ``test_mode``, ``scan_en`` and ``scan_in``
+     - scan flop, 21.8 ps at FF after the derate
+     - 21.8 - 10 ps, rounded down to 11 ps
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - tester, 0 ps at the top's pins
+     - 0 - 10 ps = -10 ps
+
+The rule replaces the collector's 15 ps and the bank's 0 ps. On the routed databases of runs rf_bank-13 and
+operand_collector-12, with their sign-off parasitics at FF, hold under the rule is as follows, the same in every
+mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Worst hold at FF
+     - Worst path from an input
+     - Before the rule
+   * - ``rf_bank``
+     - +1.6 ps
+     - ``scan_in[6]`` to the ``SI`` pin of ``u_double_counter.count[14]``, no input endpoint short of hold
+     - +1.9 ps
+   * - ``operand_collector``
+     - -2.5 ps
+     - ``rd_data[33]`` to ``g_bank[0].u_port.operand[33]``, 3 of 2,396 input endpoints short of hold
+     - +1.5 ps
+
+The bank's register inputs gain 11 ps of hold and its scan inputs lose 10 ps, and it needs no repair. The collector's
+read data lose 4 ps, so the collector must repair hold on those three endpoints by 2.5 ps. The figures come from
+``HOP_BUILD=<build folder> scripts/hop_hold.sh``, which times each partition alone in OpenROAD in each mode.
+
+Timing exceptions
+-----------------
+
+The partitions' constraints hold no multicycle or false path. Their only exceptions are the case analysis of
+``test_mode`` and ``scan_en``. The top's multicycle and false paths are listed below. Sign-off counts 28 exceptions at
+the top: ten path exceptions in ``func``, six each in ``shift`` and ``capture``, and six case analyses. Its figure
+``multicycles`` (21) is the sum of the distinct multipliers, 11 and 10, and not a count. Sign-off reads four
+``set_multicycle_path`` commands, all in ``func``, and the flow reads two more, which only
+``FLOW_TEST_CONTROLS_FREE`` sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Paths and clocks
+     - Reason
+     - Proof or check, and result
+   * - ``func``: ``set_multicycle_path -setup 11`` and ``-hold 10`` from ``scan_in[*]``
+     - ``scan_in`` to the first flop of each of the top's chains, and through the band to the partitions' ``scan_in``
+       pins, inside ``clk`` (inside ``hclk`` for bit 74)
+     - With ``test_mode`` and ``scan_en`` at 0 no register takes ``scan_in``, so these paths are false in operation.
+       The tester changes ``scan_in`` only in ``shift``, which times the same paths against its 10 ns clock.
+     - Formal proof at every level, below. It passes on the routed netlists of rf_bank-13, operand_collector-12
+       and lancers_oc-8. Without the multicycle the paths would also meet ``func`` setup at SS, by 23.9 ps at worst
+       on lancers_oc-8.
+   * - ``func``: ``set_multicycle_path -setup 11`` and ``-hold 10`` to ``scan_out[*]``
+     - the last flop of each chain to ``scan_out``, inside ``clk`` (``hclk`` for bit 74)
+     - Only the tester samples ``scan_out``, with ``scan_en`` at 1 on its 10 ns strobe, and ``shift`` times the same
+       paths with 3.0 ns of output delay.
+     - No proof in the design, because the receiver is outside it. Without the multicycle, 2 of the 75 paths miss
+       ``func`` setup at SS by 11.5 ps at worst on lancers_oc-8.
+   * - ``func`` with ``FLOW_TEST_CONTROLS_FREE`` set, in the flow only: ``set_multicycle_path -setup 11`` and
+       ``-hold 10`` from ``test_mode`` and ``scan_en``
+     - the test controls to every scan enable, clock gate and reset bypass, inside ``clk``
+     - Both are held at 0 in operation. The tester changes them only between shift and capture, with the clocks
+       at 10 ns.
+     - Reason only. Sign-off never reads these lines, since its ``func`` holds both controls at 0 by case analysis
+       and its test modes hold them at their test values.
+   * - every mode: ``set_max_delay 900 -ignore_clock_latency`` and ``set_false_path -hold`` from ``rst_n`` and
+       ``hresetn``
+     - the reset ports to the reset synchronizers, and in the test modes through their bypass, from no clock
+     - The resets are asynchronous inputs, asserted at any time and released through two-flop synchronizers. In the
+       test modes the tester changes them while the clocks stand still.
+     - Reason: asynchronous input. The 900 ps bound is checked by sign-off.
+   * - every mode: ``set_max_delay 900 -ignore_clock_latency`` and ``set_false_path -hold`` between ``clk`` and
+       ``hclk``, both ways
+     - the four-phase handshake of the control registers and the reset crossings, between the two clocks
+     - Every path ends at a two-flop synchronizer, or at a register that the handshake holds stable until its
+       synchronized request or acknowledge arrives.
+     - Reason: synchronizer and handshake. Sign-off's crossing check finds each synchronizer.
+
+The scan input proof runs with ``formal/scan_ports/proof.sh LEVEL`` (``PROOF_ODB`` names the database) for
+``rf_bank``, ``operand_collector`` and ``lancers_oc``. It writes the level's routed netlist, models the standard cells
+from their Liberty functions and holds ``test_mode`` and ``scan_en`` at 0. Each SRAM, the monitor, each clock gate
+and, at the top, each partition becomes a stub that registers its inputs, except a partition's ``scan_in``, and
+drives its outputs from free registers. Every register is then cut into a free present state and a next state.
+Yosys builds two copies, one with ``scan_in`` free and one with ``scan_in`` at 0, and a SAT proof shows that no next
+state, no output and no stub input differs between them, for every state and input. At the top, a second SAT proof
+shows that each partition sees ``test_mode`` and ``scan_en`` at 0. The partitions' proofs then cover their own
+registers, so together they cover every register of the design. The proof fails as it must on
+``tests/cases/scan_proof_bad_rf_bank.tcl``, a bank whose one scan flop has its scan enable on ``scan_in[0]``.
+
+The slack of the scan ports without their multicycles comes from ``SCAN_BUILD=<build folder> openroad -exit
+scripts/scan_port_timing.tcl``, which times the routed top in ``func`` at SS with sign-off's parasitics and the
+partitions' slow views.
 
 Scan
 ----
