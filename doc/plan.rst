@@ -665,13 +665,14 @@ delays from the mean clock arrival at its own registers. The minimum input delay
 clock to output at FF, reduced by the 5% early derate, less the time by which the driver's clock may lead the
 partition's mean arrival. The wire between them is taken as zero.
 
-Every partition input except ``test_mode``, ``scan_en`` and ``scan_in`` is driven by a scan flop of the top or of
-the other partition, in every mode. That includes ``rst_n``, which comes from the top's reset flops after the
+Every partition input except ``test_mode``, ``scan_en`` and ``scan_in`` is driven by a scan flop of the top or of the
+other partition, in every mode. That includes ``rst_n``, which comes from the top's reset flops after the
 synchronizers and their test-mode bypass. The fastest scan flop at FF is ``SDFHx1_ASAP7_75t_SL``, with 22.9 ps from
-``CLK`` to ``QN`` at the smallest slew and load of its table, and 21.8 ps after the derate. The top's tree must
-clock each flop that drives a partition input at most 10 ps ahead of the mean arrival at that partition's
-registers, at FF, and flat timing confirms it. The tester drives ``test_mode``, ``scan_en`` and ``scan_in`` from the
-top's pins with a minimum delay of 0 from the top's mean arrival, so for them only the skew remains.
+``CLK`` to ``QN`` at the smallest slew and load of its table, and 21.8 ps after the derate. The top's tree must clock
+each flop that drives a partition input at most 10 ps ahead of the mean arrival at that partition's registers, at FF,
+which ``scripts/hop_skew.sh`` measures on the flat layout. The tester drives ``test_mode``, ``scan_en`` and
+``scan_in`` from the top's pins with a minimum delay of 0 from the top's mean arrival, so for them only the skew
+remains. The same script names any other partition input that no register drives, and finds none on lancers_oc-8.
 
 .. list-table::
    :header-rows: 1
@@ -687,28 +688,62 @@ top's pins with a minimum delay of 0 from the top's mean arrival, so for them on
      - 0 - 10 ps = -10 ps
 
 The rule replaces the collector's 15 ps and the bank's 0 ps. On the routed databases of runs rf_bank-13 and
-operand_collector-12, with their sign-off parasitics at FF, hold under the rule is as follows, the same in every
-mode.
+operand_collector-12, with their sign-off parasitics, hold under the rule is as follows, the same in every mode.
 
 .. list-table::
    :header-rows: 1
 
    * - Partition
      - Worst hold at FF
-     - Worst path from an input
-     - Before the rule
+     - Worst path from an input at FF
+     - Worst hold at SS
+     - At FF before the rule
    * - ``rf_bank``
      - +1.6 ps
      - ``scan_in[6]`` to the ``SI`` pin of ``u_double_counter.count[14]``, no input endpoint short of hold
+     - +19.9 ps
      - +1.9 ps
    * - ``operand_collector``
      - -2.5 ps
      - ``rd_data[33]`` to ``g_bank[0].u_port.operand[33]``, 3 of 2,396 input endpoints short of hold
+     - 0.0 ps
      - +1.5 ps
 
 The bank's register inputs gain 11 ps of hold and its scan inputs lose 10 ps, and it needs no repair. The collector's
 read data lose 4 ps, so the collector must repair hold on those three endpoints by 2.5 ps. The figures come from
-``HOP_BUILD=<build folder> scripts/hop_hold.sh``, which times each partition alone in OpenROAD in each mode.
+``HOP_BUILD=<build folder> scripts/hop_hold.sh``, with ``HOP_CORNER=SS`` for the slow corner, which times each
+partition alone in OpenROAD in each mode.
+
+The routed top of lancers_oc-8 does not keep the 10 ps yet. At FF a flop that drives a partition input leads the
+mean of that partition's registers by up to the following, measured flat with ``SKEW_BUILD=<build folder>
+scripts/hop_skew.sh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Largest lead
+     - Driver and input
+   * - ``u_bank0``
+     - 78.8 ps
+     - ``u_writer.wr_data[149]`` to ``wr_data[149]``
+   * - ``u_bank1``
+     - 67.9 ps
+     - ``u_control_registers.inject_bit0[1]`` to ``inject_bit0[1]``
+   * - ``u_bank2``
+     - 90.1 ps
+     - ``u_writer.wr_data[149]`` to ``wr_data[149]``
+   * - ``u_bank3``
+     - 142.1 ps
+     - ``u_control_registers.count_clear[3]`` to ``count_clear``
+   * - ``u_collector``
+     - 56.0 ps
+     - ``u_reset_control.core_reset_n`` to ``rst_n``
+
+The top's tree must therefore be balanced toward the partitions' registers. Each picosecond of skew beyond 10 ps
+costs every partition input a picosecond of hold. With 45 ps, for example, the rule would give -24 ps and -45 ps, and
+the worst hold at FF would be -33.4 ps in the bank (69 of 757 input endpoints short) and -37.5 ps in the collector
+(1,923 of 2,396).
 
 Timing exceptions
 -----------------

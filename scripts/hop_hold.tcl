@@ -1,9 +1,9 @@
 # Partition hold under its minimum input delays
 
-# Run from the project's root in openroad, with HOP_LEVEL, HOP_MODE, HOP_ODB, HOP_SPEF, HOP_LIBERTY and HOP_SDC in
-# the environment. It times one routed partition alone at one corner and prints its worst hold slack, the worst
-# from its inputs and the count of input endpoints short of hold.
-set tag "hop-hold: $::env(HOP_LEVEL) $::env(HOP_MODE):"
+# Run from the project's root in openroad, with HOP_LEVEL, HOP_MODE, HOP_CORNER, HOP_ODB, HOP_SPEF, HOP_LIBERTY and
+# HOP_SDC in the environment. It times one routed partition alone at one corner and prints its worst hold slack, the
+# worst from its inputs and the count of input endpoints short of hold.
+set tag "hop-hold: $::env(HOP_LEVEL) $::env(HOP_MODE) $::env(HOP_CORNER):"
 
 proc stop {message} {
   global tag
