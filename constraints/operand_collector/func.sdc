@@ -27,8 +27,8 @@ set outside [at_mean_arrival clk]
 
 # Shortest hop into the collector
 # Every input but the test controls and scan inputs leaves a scan flop of the top or of a bank, whose clock to output
-# is at least 22.9 ps at FF (SDFHx1_ASAP7_75t_SL), 21.8 ps after the early derate. The top's tree clocks that flop at
-# most 10 ps ahead of the collector's registers, which leaves 11 ps. The tester's inputs start at the top's mean
+# is at least 22.9 ps at FF (SDFHx1_ASAP7_75t_SL), 21.8 ps after the early derate. The top's tree must clock that flop
+# at most 10 ps ahead of the collector's registers, which leaves 11 ps. The tester's inputs start at the top's mean
 # clock arrival, which may lead the collector's by the same 10 ps.
 set hop_min 11
 set tester_min -10
