@@ -36,19 +36,19 @@ sdc = ["constraints/rf_bank/capture.sdc"]
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.011, 0.450]
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.011, 0.400]
 output_ns = [0.0, 0.659]
 
 # Tester budgets
 [[timing.port]]
 name = "*"
 modes = ["shift", "capture"]
-input_ns = [0.0, 3.0]
+input_ns = [0.011, 3.0]
 output_ns = [0.0, 3.0]
 
 # Drivers and loads in every mode
