@@ -18,7 +18,7 @@ module collector_unit (
   input  logic [3:0]             hold,
   input  logic [3:0][511:0]      operand,
   input  logic [2:0][3:0]        slot_select,
-  output logic [2:0][511:0]      slot_value,
+  output logic [2:0][511:0]      slot_next,
   output logic                   read_valid,
   output logic [5:0]             read_id,
   output logic                   read_half,
@@ -215,11 +215,11 @@ module collector_unit (
   // Operand slots
   for (genvar slot = 0; slot < 3; slot++) begin : g_slot
     operand_slot u_slot (
-      .clk     (clk),
+      .clk         (clk),
       .test_enable (test_enable),
-      .select  (slot_select[slot]),
-      .operand (operand),
-      .value   (slot_value[slot])
+      .select      (slot_select[slot]),
+      .operand     (operand),
+      .next_value  (slot_next[slot])
     );
   end
 

@@ -1,59 +1,94 @@
-// Dispatch multiplexer
+// Dispatch multiplexer and register
 
 module dispatch_mux (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic [1:0]            head_valid,
-  input  logic [1:0][5:0]       head_id,
-  input  logic [1:0]            head_half,
-  input  logic [1:0][2:0]       head_use,
-  input  logic [1:0][2:0][511:0] slot_value,
-  output logic                  dsp_valid,
-  output logic [5:0]            dsp_id,
-  output logic                  dsp_half,
-  output logic [1535:0]         dsp_data
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   test_enable,
+  input  logic [1:0]             head_valid,
+  input  logic [1:0][5:0]        head_id,
+  input  logic [1:0]             head_half,
+  input  logic [1:0][2:0]        head_use,
+  input  logic [1:0][2:0][511:0] slot_next,
+  output logic                   dsp_valid,
+  output logic [5:0]             dsp_id,
+  output logic                   dsp_half,
+  output logic [1535:0]          dsp_data
 );
 
+  logic [1:0]      due;
   logic [1:0][2:0] select;
+  logic [1535:0]   data_next;
+  logic            data_enable;
+  logic            data_clk;
 
-  // Dispatch register
+  // Name the unit that owns the bus in the next cycle
+  assign due = head_valid & {2{rst_n}};
+
+  // Dispatch controls
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dsp_valid <= 1'b0;
       dsp_id <= '0;
       dsp_half <= 1'b0;
-      select <= '0;
     end else begin
       dsp_valid <= |head_valid;
       dsp_id <= (head_id[0] & {6{head_valid[0]}}) | (head_id[1] & {6{head_valid[1]}});
       dsp_half <= (head_half[0] & head_valid[0]) | (head_half[1] & head_valid[1]);
-      select[0] <= head_use[0] & {3{head_valid[0]}};
-      select[1] <= head_use[1] & {3{head_valid[1]}};
     end
   end
 
-  // Select the dispatching unit's slots
+  // Select the unit's used slots, each as it will hold in the next cycle
   always_comb begin
-    for (int slot = 0; slot < 3; slot++) begin
-      dsp_data[512*slot +: 512] = (slot_value[0][slot] & {512{select[0][slot]}}) | (slot_value[1][slot] & {512{select[1][slot]}});
+    for (int unit = 0; unit < 2; unit++) begin
+      select[unit] = head_use[unit] & {3{due[unit]}};
     end
+    for (int slot = 0; slot < 3; slot++) begin
+      data_next[512*slot +: 512] = (slot_next[0][slot] & {512{select[0][slot]}})
+                                   | (slot_next[1][slot] & {512{select[1][slot]}});
+    end
+  end
+
+  // Gate the data register
+  // Besides a dispatch in the next cycle, the register also loads in reset and in the cycle after each dispatch,
+  // where it takes zeros, so that dsp_data is zero whenever dsp_valid is low, from the first reset on.
+  assign data_enable = |head_valid | dsp_valid | ~rst_n;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  // Data register
+  always_ff @(posedge data_clk) begin
+    dsp_data <= data_next;
   end
 
   // Hold the checks until a reset has been seen
   // A gate-level run starts the registers at random values, and the reset takes two cycles to reach a
-  // partition, so a check before then would judge a state that no reset has set. The flag drives no logic.
+  // partition, so a check before then would judge a state that no reset has set. The flags drive no logic.
   logic reset_seen = 1'b0;
+  logic reset_before;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
+    reset_before <= ~rst_n;
   end
 
   // Check one unit per dispatch cycle
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert (!(head_valid[0] & head_valid[1]));
+    end
+  end
+
+  // Check that no half-warp is shown in the cycle after a reset
+  always_ff @(posedge clk) begin
+    if (reset_before && reset_seen) begin
+      assert (!dsp_valid);
     end
   end
 

@@ -45,7 +45,7 @@ module operand_collector (
   logic [3:0][511:0]                operand;
   logic [3:0][3*NUM_CU-1:0]         arrival;
   logic [NUM_CU-1:0][2:0][3:0]      slot_select;
-  logic [NUM_CU-1:0][2:0][511:0]    slot_value;
+  logic [NUM_CU-1:0][2:0][511:0]    slot_next;
   logic [NUM_CU-1:0]                head_valid;
   logic [NUM_CU-1:0][5:0]           head_id;
   logic [NUM_CU-1:0]                head_half;
@@ -107,7 +107,7 @@ module operand_collector (
       .hold            (rd_hold),
       .operand         (operand),
       .slot_select     (slot_select[unit]),
-      .slot_value      (slot_value[unit]),
+      .slot_next       (slot_next[unit]),
       .read_valid      (read_valid[unit]),
       .read_id         (read_id[6*unit +: 6]),
       .read_half       (read_half[unit]),
@@ -152,19 +152,20 @@ module operand_collector (
     );
   end
 
-  // Dispatch multiplexer
+  // Dispatch multiplexer and register
   dispatch_mux u_dispatch (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .head_valid (head_valid),
-    .head_id    (head_id),
-    .head_half  (head_half),
-    .head_use   (head_use),
-    .slot_value (slot_value),
-    .dsp_valid  (dsp_valid),
-    .dsp_id     (dsp_id),
-    .dsp_half   (dsp_half),
-    .dsp_data   (dsp_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .head_valid  (head_valid),
+    .head_id     (head_id),
+    .head_half   (head_half),
+    .head_use    (head_use),
+    .slot_next   (slot_next),
+    .dsp_valid   (dsp_valid),
+    .dsp_id      (dsp_id),
+    .dsp_half    (dsp_half),
+    .dsp_data    (dsp_data)
   );
 
 endmodule

@@ -5,11 +5,12 @@ module operand_slot (
   input  logic              test_enable,
   input  logic [3:0]        select,
   input  logic [3:0][511:0] operand,
-  output logic [511:0]      value
+  output logic [511:0]      next_value
 );
 
   logic         load_clk;
   logic [511:0] selected;
+  logic [511:0] value;
 
   // Gate the clock on a load
   clock_gate u_gate (
@@ -31,5 +32,8 @@ module operand_slot (
   always_ff @(posedge load_clk) begin
     value <= selected;
   end
+
+  // Show what the slot holds in the next cycle
+  assign next_value = (|select) ? selected : value;
 
 endmodule
