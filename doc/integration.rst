@@ -97,8 +97,8 @@ Pins by side
      - memory system, far neighbour
    * - west
      - ``ld_``, ``op_``, ``sb_``, AHB-Lite, ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``test_mode``, ``scan_en``,
-       ``scan_in[74:0]``, ``scan_out[74:0]``
-     - 352
+       ``scan_in[76:0]``, ``scan_out[76:0]``
+     - 358
      - issue scheduler, fabric, clock and reset, tester
    * - south
      - ``dsp_``

@@ -63,8 +63,8 @@ zero in every cycle in which their valid signal is low.
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 75 each
-     - scan chains (12 per bank, 16 in the collector, 11 in the top's own logic)
+     - 77 each
+     - scan chains (12 per bank, 18 in the collector, 11 in the top's own logic)
    * - ``ld_valid``, ``ld_ready``
      - in, out
      - 1, 1

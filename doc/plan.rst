@@ -437,7 +437,7 @@ Collector partition
      - as for the bank
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 16 each
+     - 18 each
      - scan chains, as for the bank
    * - ``req_valid``, ``req_ready``
      - in, out
@@ -685,17 +685,18 @@ replaces the flops by scan flops and stitches the chains. The SRAMs and the moni
      - 3,400 each
      - 4,800
    * - ``u_collector``
-     - 16
-     - 63 to 48
-     - 5,300
-     - 6,400
+     - 18
+     - 63 to 48, then 75 and 76
+     - 7,082 (synthesized)
+     - 7,200
    * - top's own logic
      - 11, bit 74 for the ``hclk`` flops
      - 74 to 64
      - 3,729 ``clk`` and 94 ``hclk`` (placed, lancers_oc-7)
      - 4,000 ``clk`` on bits 64 to 73, 400 ``hclk``
 
-The 75 chains are the top's ``scan_in`` and ``scan_out`` ports. The estimates count the write queue, output and
+The 77 chains are the top's ``scan_in`` and ``scan_out`` ports. The collector's last two chains came with its
+dispatch register and take the bits after the top's own, so that those keep bits 64 to 74. The estimates count the write queue, output and
 encode registers in a bank, the input and slot registers in the collector, and the input, write-bus and tracker
 registers at the top.
 
@@ -917,7 +918,7 @@ M7.
      - over bank 0 above the staging SRAMs, M7
    * - west
      - ``ld_``, ``op_``, ``sb_``, AHB-Lite, clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 354
+     - 358
      - at the band, M4 and M6
    * - south
      - ``dsp_``

@@ -7,8 +7,8 @@ module lancers_oc (
   input  logic          hresetn,
   input  logic          test_mode,
   input  logic          scan_en,
-  input  logic [74:0]   scan_in,
-  output logic [74:0]   scan_out,
+  input  logic [76:0]   scan_in,
+  output logic [76:0]   scan_out,
   input  logic          ld_valid,
   output logic          ld_ready,
   input  logic [2:0]    ld_tag,
@@ -421,13 +421,14 @@ module lancers_oc (
     .op_read_half  (op_read_half)
   );
 
+  // The collector's last two chains take scan bits 75 and 76, after the top's own chains on 64 to 74.
   operand_collector u_collector (
     .clk         (clk),
     .rst_n       (core_reset_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[63:48]),
-    .scan_out    (scan_out[63:48]),
+    .scan_in     ({scan_in[76:75], scan_in[63:48]}),
+    .scan_out    ({scan_out[76:75], scan_out[63:48]}),
     .req_valid   (req_valid),
     .req_ready   (req_ready),
     .req_warp    (req_warp),

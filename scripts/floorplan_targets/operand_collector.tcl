@@ -57,5 +57,5 @@ set target(max_layer) M6
 set target(supply_layer) M6
 
 # Scan chains on scan_in and scan_out
-set target(scan_chains) 16
+set target(scan_chains) 18
 set target(scan_limit) 400
