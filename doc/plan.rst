@@ -194,16 +194,19 @@ Read path
      - collector input register
    * - G+4
      - collector
-     - crossbar
-     - slot register
+     - crossbar, and the dispatch multiplexer when D is G+5
+     - slot register, and the dispatch register when D is G+5
    * - G+5
      - collector, top
-     - slot drives the dispatch multiplexer and the south pins
-     - none
+     - dispatch register drives the south pins when D is G+5, and otherwise the slot feeds the dispatch
+       multiplexer
+     - dispatch register when D is G+6
 
 The read-granted report is in the collector's register in G+1 and in the top's register in G+2, where it is
 seen on ``op_read_valid``. A unit dispatches in cycle D, the first cycle at or after G+5 in which the dispatch bus
 belongs to it. The bus alternates between the units, so D is G+5 or G+6 and the read latency is at most 6 cycles.
+The collector's dispatch register is loaded at the end of D-1 and drives the south pins in D. When D is G+5, the
+operand reaches the register from the crossbar in the cycle in which it enters its slot.
 The next half-warp's reads are granted no earlier than D-4, so no operand reaches a slot before the slot's
 previous half-warp has left.
 
@@ -294,7 +297,7 @@ Partition ports
 ---------------
 
 Every partition port is synchronous to ``clk``. ``rst_n`` at a partition is the top's synchronized core reset,
-active low and synchronous. Every partition output comes from a register, except the collector's dispatch outputs.
+active low and synchronous. Every partition output comes from a register.
 
 Bank partition
 ~~~~~~~~~~~~~~
@@ -494,11 +497,17 @@ Collector partition
      - 1, 6, 1, 1536
      - dispatch, straight to the top's south pins and zero when ``dsp_valid`` is low
 
-Each bank's arbiter uses ``rd_hold`` directly, so the bank's hold register, the hop and the arbiter fit in one
-cycle before the command register. The dispatch outputs come from the slot registers through an AND-OR
-multiplexer whose select and use bits are registered. The dispatch bus belongs to unit 0 in even and to unit 1 in
-odd cycles of a phase bit that is 0 in the first cycle after reset. Each unit keeps one instruction in service and
-one waiting. An assertion in the unit checks that the next half-warp's reads are granted no earlier than D-4.
+Each bank's arbiter uses ``rd_hold`` directly, so the bank's hold register, the hop and the arbiter fit in one cycle
+before the command register. The dispatch outputs come from the dispatch register. At the end of D-1 it loads the
+half-warp of the unit that owns the bus in D, each used operand from its slot, or from the crossbar when the operand
+enters its slot in that cycle, and zeros for the unused ones. ``dsp_valid``, ``dsp_id`` and ``dsp_half`` are loaded
+in every cycle and reset, so that a half-warp is shown once and ``dsp_valid`` is low in and after reset. The 1,536
+data flops are clock-gated. They load before each dispatch, and load zeros in reset and in the cycle after a
+dispatch that no other follows, so that ``dsp_data`` is zero whenever ``dsp_valid`` is low. The dispatch bus belongs
+to unit 0 in even and to unit 1 in odd cycles of a phase bit that is 0 in the first cycle after reset. Each unit
+keeps one instruction in service and one waiting. An assertion in the unit checks that the next half-warp's reads
+are granted no earlier than D-4, and one in the dispatch multiplexer that ``dsp_valid`` is low in the cycle after a
+reset.
 
 Top level
 ~~~~~~~~~
@@ -613,9 +622,10 @@ the rest, less 30 ps of uncertainty, which is 479 ps (429 ps after the write bus
 channel's 150 ps, the receiver's 479 ps and the receiver's 30 ps of uncertainty. Both partitions' constraints
 subtract the 30 ps of uncertainty, so the pair of budgets leaves 30 ps for the flat timing.
 
-The collector's dispatch outputs have no register at the top. They get the top's 320 ps plus 130 ps for the top's
-wire over bank 3, 450 ps in all. The collector must then reach its pin within 429 ps of the clock, and the wire brings the
-signal to the south pin by 559 ps, which leaves the top's 320 ps and 30 ps of uncertainty.
+The collector's dispatch outputs leave its dispatch register and have no register at the top. The top's output
+delay of 320 ps and 30 ps of uncertainty leave 559 ps from the clock to the south pins. The collector takes 150 ps
+of them from its clock to its own pins, and the top's wire over bank 3 has the other 409 ps. The collector's output
+delay is therefore 729 ps, which is the top's wire and the top's output delay together.
 
 .. list-table::
    :header-rows: 1
@@ -647,7 +657,7 @@ signal to the south pin by 559 ps, which leaves the top's 320 ps and 30 ps of un
    * - ``operand_collector``
      - ``dsp_*``
      - 
-     - 450 ps
+     - 729 ps
    * - both
      - every port in ``shift`` and ``capture``
      - 3.0 ns

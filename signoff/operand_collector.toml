@@ -33,11 +33,12 @@ name = "capture"
 sdc = ["constraints/operand_collector/capture.sdc"]
 
 # Port budgets of the one-cycle hops, in the functional mode
-# The dispatch bus has no register at the top, so its budget holds the top's own output delay and wire.
+# The dispatch bus leaves the collector's own register, so its budget holds the top's wire over bank 3 and the
+# top's own output delay.
 [[timing.port]]
 name = "dsp_*"
 modes = ["func"]
-output_ns = [0.0, 0.450]
+output_ns = [0.0, 0.729]
 
 [[timing.port]]
 name = "*"

@@ -51,9 +51,10 @@ set_input_delay {*}$outside -max 400 $bank_inputs
 set_input_delay {*}$outside -min $hop_min $bank_inputs
 
 # Dispatch bus to the south pins
-# The top carries it to its own pins with no register, so it leaves with 450 ps of the cycle outside.
+# The collector's dispatch register reaches its pins within 150 ps of the clock. The other 729 ps after the
+# uncertainty are the top's, 409 ps to carry the bus over bank 3 and its own output budget of 320 ps.
 set dispatch_outputs [get_ports {dsp_valid dsp_id[*] dsp_half dsp_data[*]}]
-set_output_delay {*}$outside -max 450 $dispatch_outputs
+set_output_delay {*}$outside -max 729 $dispatch_outputs
 set_output_delay {*}$outside -min 0 $dispatch_outputs
 
 # Scan ports, idle in this mode
