@@ -16,8 +16,12 @@ module dispatch_mux (
 );
 
   logic [1:0]      due;
+  logic            valid_inverted;
+  logic [5:0]      id_inverted;
+  logic            half_inverted;
   logic [1:0][2:0] select;
   logic [1535:0]   data_next;
+  logic [1535:0]   data_inverted;
   logic            data_enable;
   logic            data_clk;
 
@@ -25,17 +29,23 @@ module dispatch_mux (
   assign due = head_valid & {2{rst_n}};
 
   // Dispatch controls
+  // The whole dispatch register holds its bits inverted. The kit's scan flops have only an inverted output, so
+  // the pins take it with no inverter of their own in the 150 ps between the clock and the pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dsp_valid <= 1'b0;
-      dsp_id <= '0;
-      dsp_half <= 1'b0;
+      valid_inverted <= 1'b1;
+      id_inverted <= '1;
+      half_inverted <= 1'b1;
     end else begin
-      dsp_valid <= |head_valid;
-      dsp_id <= (head_id[0] & {6{head_valid[0]}}) | (head_id[1] & {6{head_valid[1]}});
-      dsp_half <= (head_half[0] & head_valid[0]) | (head_half[1] & head_valid[1]);
+      valid_inverted <= ~|head_valid;
+      id_inverted <= ~((head_id[0] & {6{head_valid[0]}}) | (head_id[1] & {6{head_valid[1]}}));
+      half_inverted <= ~((head_half[0] & head_valid[0]) | (head_half[1] & head_valid[1]));
     end
   end
+
+  assign dsp_valid = ~valid_inverted;
+  assign dsp_id = ~id_inverted;
+  assign dsp_half = ~half_inverted;
 
   // Select the unit's used slots, each as it will hold in the next cycle
   always_comb begin
@@ -49,8 +59,8 @@ module dispatch_mux (
   end
 
   // Gate the data register
-  // Besides a dispatch in the next cycle, the register also loads in reset and in the cycle after each dispatch,
-  // where it takes zeros, so that dsp_data is zero whenever dsp_valid is low, from the first reset on.
+  // Besides before each dispatch, the register also loads in reset and in the cycle after a dispatch, so that it
+  // takes zeros whenever no dispatch is due. dsp_data is then zero whenever dsp_valid is low, from the first reset on.
   assign data_enable = |head_valid | dsp_valid | ~rst_n;
 
   clock_gate u_gate (
@@ -62,8 +72,10 @@ module dispatch_mux (
 
   // Data register
   always_ff @(posedge data_clk) begin
-    dsp_data <= data_next;
+    data_inverted <= ~data_next;
   end
+
+  assign dsp_data = ~data_inverted;
 
   // Hold the checks until a reset has been seen
   // A gate-level run starts the registers at random values, and the reset takes two cycles to reach a
