@@ -15,18 +15,15 @@ module dispatch_mux (
   output logic [1535:0]          dsp_data
 );
 
-  logic [1:0]      due;
   logic            valid_inverted;
   logic [5:0]      id_inverted;
   logic            half_inverted;
   logic [1:0][2:0] select;
   logic [1535:0]   data_next;
   logic [1535:0]   data_inverted;
+  logic            shown;
   logic            data_enable;
   logic            data_clk;
-
-  // Name the unit that owns the bus in the next cycle
-  assign due = head_valid & {2{rst_n}};
 
   // Dispatch controls
   // The whole dispatch register holds its bits inverted. The kit's scan flops have only an inverted output, so
@@ -47,10 +44,20 @@ module dispatch_mux (
   assign dsp_id = ~id_inverted;
   assign dsp_half = ~half_inverted;
 
+  // Note a dispatch for the data register's gate
+  // This copy of dsp_valid drives the gate's enable, so that the flop behind the pin can stand at the pin.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shown <= 1'b0;
+    end else begin
+      shown <= |head_valid;
+    end
+  end
+
   // Select the unit's used slots, each as it will hold in the next cycle
   always_comb begin
     for (int unit = 0; unit < 2; unit++) begin
-      select[unit] = head_use[unit] & {3{due[unit]}};
+      select[unit] = head_use[unit] & {3{head_valid[unit]}};
     end
     for (int slot = 0; slot < 3; slot++) begin
       data_next[512*slot +: 512] = (slot_next[0][slot] & {512{select[0][slot]}})
@@ -61,7 +68,7 @@ module dispatch_mux (
   // Gate the data register
   // Besides before each dispatch, the register also loads in reset and in the cycle after a dispatch, so that it
   // takes zeros whenever no dispatch is due. dsp_data is then zero whenever dsp_valid is low, from the first reset on.
-  assign data_enable = |head_valid | dsp_valid | ~rst_n;
+  assign data_enable = |head_valid | shown | ~rst_n;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -71,8 +78,10 @@ module dispatch_mux (
   );
 
   // Data register
+  // The reset clears each bit at the register rather than through the selects. On the selects, the reset's late
+  // arrival had to pass each select's fan-out of 512 and the wire across the collector within the cycle.
   always_ff @(posedge data_clk) begin
-    data_inverted <= ~data_next;
+    data_inverted <= ~(data_next & {1536{rst_n}});
   end
 
   assign dsp_data = ~data_inverted;
