@@ -758,11 +758,11 @@ estimate).
      - 53% (54.75% routed)
      - 191.052 x 94.77 um
    * - ``operand_collector``
-     - 24,000 (24,414 routed)
-     - 4,051 um² placed, 4,174 um² routed
+     - 24,000 (30,605 placed)
+     - 5,177 um² placed
      - 0
-     - 52% (53.95% routed)
-     - 136.08 x 59.94 um
+     - 52% (51.93% placed)
+     - 175.77 x 59.94 um
    * - ``lancers_oc`` own
      - 13,000 (20,515 placed)
      - 2,944 um² placed
@@ -770,8 +770,10 @@ estimate).
      - none
      - die 413.80 x 272.70 um
 
-The figures in brackets are measured, on runs rf_bank-13, operand_collector-11 and lancers_oc-7. The top holds
-more cells than planned because it registers the write bus twice and buffers the buses between the partitions.
+The figures in brackets are measured, on runs rf_bank-13, operand_collector-14 and lancers_oc-7. The top holds
+more cells than planned because it registers the write bus twice and buffers the buses between the partitions. The
+collector holds more because of its dispatch register, 1,536 scan flops with a multiplexer in front of each bit
+that takes the operand from its slot or from the crossbar.
 
 Utilization is the area of standard cells, taps and macros over the core area, fill and decap excluded, and it
 must lie within 2 points of the target on the final layout.
@@ -795,8 +797,10 @@ The abstract allows flipping in X and Y, because the four copies are placed in f
 Collector
 ~~~~~~~~~
 
-The collector is 136.08 x 59.94 um. Its edges are assigned by bus so that each bank's read window drops almost
-straight onto its own pins, and the dispatch bus leaves towards the south pins.
+The collector is 175.77 x 59.94 um. Its edges are assigned by bus so that each bank's read window drops almost
+straight onto its own pins, and the dispatch bus leaves towards the south pins. Its width is set by its cells at
+the utilization target, and leaves the dispatch bus the south edge east of the read windows and the whole east
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -805,21 +809,22 @@ straight onto its own pins, and the dispatch bus leaves towards the south pins.
      - Buses
      - Layers
    * - north
-     - read buses of bank 0 (from the west corner, in the bank's order) and bank 1 (mirrored, so in reverse order),
-       then the part of the dispatch bus that does not fit elsewhere
+     - read buses of bank 0 (from the west corner, in the bank's order) and bank 1 (mirrored, so in reverse order)
      - M5
    * - south
-     - read buses of bank 2 and bank 3 (in reverse order), then dispatch
+     - read buses of bank 2 and bank 3 (in reverse order), then 763 dispatch pins at a two-track pitch to the
+       east corner
      - M5
    * - east
-     - dispatch
+     - the other 781 dispatch pins, spread over the whole edge
      - M4, M6
    * - west
      - issue interface, clock, reset and scan, at the north end clear of the monitor
      - M4
 
 The banks' read data enter at the west part and the dispatch bus leaves at the east part, so about 1,540 wires
-cross the collector from west to east inside it. The supply pins are the M6 straps.
+cross the collector from west to east inside it. The dispatch register stands at the dispatch pins, so these wires
+end at its inputs and have the whole cycle. The supply pins are the M6 straps.
 
 Die
 ~~~
@@ -870,7 +875,7 @@ The 11.5 um channels are not drawn.
      - R0
    * - ``u_collector``
      - 166.848, 106.368
-     - 136.08 x 59.94
+     - 175.77 x 59.94
      - R0
    * - ``u_bank0``
      - 20.016, 177.93

@@ -12,7 +12,7 @@ PARTITION_THREADS ?= 6
 .PHONY: cts-rf_bank route-rf_bank gds-rf_bank image-routed-rf_bank abstract-rf_bank signoff-rf_bank
 .PHONY: cts-operand_collector route-operand_collector gds-operand_collector image-routed-operand_collector
 .PHONY: abstract-operand_collector signoff-operand_collector partitions-route
-.PHONY: partitions-place check-bad-rf_bank
+.PHONY: partitions-place check-bad-rf_bank check-bad-operand_collector
 
 # Stage rules for one level
 # Each stage keeps its database. A stage whose inputs changed clears its own and later results, so ORFS
@@ -206,6 +206,14 @@ check-bad-rf_bank: build/rf_bank/placed.odb
 	  openroad -no_init -no_splash -exit -threads 1 tests/cases/floorplan_bad_rf_bank.tcl
 	! CHECK_LEVEL=rf_bank CHECK_ODB=build/rf_bank/bad_placed.odb \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+
+# Show that the floorplan check fails on a damaged collector
+check-bad-operand_collector: build/operand_collector/placed.odb
+	BAD_SOURCE=build/operand_collector/placed.odb BAD_ODB=build/operand_collector/bad_placed.odb \
+	  openroad -no_init -no_splash -exit -threads 1 tests/cases/floorplan_bad_operand_collector.tcl
+	! CHECK_LEVEL=operand_collector CHECK_ODB=build/operand_collector/bad_placed.odb \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl > build/operand_collector/check_bad.log 2>&1
+	grep -m 1 "^FAIL pins: .*{dsp_data\[0\] on top M5} {rd_data\[2047\] on right M4}" build/operand_collector/check_bad.log
 
 # Both partitions side by side, three threads each
 partitions-place:

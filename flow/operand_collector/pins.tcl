@@ -34,16 +34,16 @@ proc collector_window {bank} {
 }
 
 # North: banks 0 and 1 from the west corner
-set north_end [collector_place_groups [list [collector_window 0] [collector_window 1]] M5 top $corner [expr {$width - $corner}]]
+collector_place_groups [list [collector_window 0] [collector_window 1]] M5 top $corner [expr {$width - $corner}]
 
 # South: banks 2 and 3 from the west corner
 set south_end [collector_place_groups [list [collector_window 2] [collector_window 3]] M5 bottom $corner [expr {$width - $corner}]]
 
 # Dispatch order
 # Lane pair k of the three slots leaves together, bit by bit (dsp_data[j], [512 + j], [1024 + j]), so that each
-# bit's slot registers and multiplexer stay beside the bank ports of that bit. Lane pairs follow the edges from
-# the south-east round to the north-east in the order 0 to 7, the order of their bank 1 and 3 ports from east to
-# west, and the dispatch controls sit in the middle of the east edge.
+# bit's slot registers, multiplexer and dispatch register stay beside the bank ports of that bit. Lane pairs
+# follow the edges from the south-east round to the east in the order 0 to 7, the order of their bank 1 and 3
+# ports from east to west, and the dispatch controls sit in the middle of the bus.
 set dispatch {}
 for {set pair 0} {$pair < 8} {incr pair} {
   for {set bit [expr {64 * $pair}]} {$bit < 64 * $pair + 64} {incr bit} {
@@ -64,8 +64,10 @@ set dispatch [lrange $dispatch $count end]
 set last [pins_place_bus $names M5 bottom $south_end [expr {$width - $corner}]]
 puts [format "pins: %d dispatch pins on M5 bottom from %.3f to %.3f um" [llength $names] $south_end $last]
 
-# East: M4 and M6 together from the south corner, one pin on every second free track of each
-# The two layers' tracks are merged by height, so that a bit's neighbours stay near it on either layer.
+# East: the rest on M4 and M6 together, spread evenly over the edge from the south corner
+# Each layer offers every second free track, and the two layers' tracks are merged by height, so that a bit's
+# neighbours stay near it on either layer. The east edge has more tracks than the bus needs, so the pins are
+# spread over all of it, which thins out the dispatch registers in the south-east corner.
 set layer_tracks {}
 foreach layer_name {M4 M6} {
   set index 0
@@ -77,38 +79,29 @@ foreach layer_name {M4 M6} {
   }
 }
 set layer_tracks [lsort -integer -index 0 $layer_tracks]
-set count [expr {min([llength $layer_tracks], [llength $dispatch])}]
+set count [llength $dispatch]
+if {$count > [llength $layer_tracks]} {
+  utl::error FLW 925 "pins: $count dispatch pins do not fit on the east edge's [llength $layer_tracks] tracks"
+}
 set placed {M4 0 M6 0}
 for {set index 0} {$index < $count} {incr index} {
-  lassign [lindex $layer_tracks $index] track layer_name
+  lassign [lindex $layer_tracks [expr {$index * [llength $layer_tracks] / $count}]] track layer_name
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
   set layer_width [expr {[$layer getWidth] / double($units)}]
   set depth [expr {max(2 * $layer_width, ceil([$layer getArea] / $layer_width / 0.004) * 0.004 + 0.008)}]
   set location [list [expr {$width - $depth / 2}] [expr {$track / double($units)}]]
   place_pin -pin_name [lindex $dispatch $index] -layer $layer_name -location $location -pin_size [list $depth $layer_width]
   dict incr placed $layer_name
+  set last [expr {$track / double($units)}]
 }
 puts [format "pins: %d dispatch pins on M4 and %d on M6 right from %.3f to %.3f um" [dict get $placed M4] \
-  [dict get $placed M6] $corner [expr {[lindex $layer_tracks [expr {$count - 1}] 0] / double($units)}]]
-set dispatch [lrange $dispatch $count end]
-
-# North-east: the rest, from the east corner westward, clear of bank 1's window
-if {[llength $dispatch] > 0} {
-  set free [pins_free_tracks M5 top $north_end [expr {$width - $corner}]]
-  set first [expr {[llength $free] - 2 * [llength $dispatch]}]
-  if {$first < 0} {
-    utl::error FLW 925 "pins: [llength $dispatch] dispatch pins do not fit east of bank 1's window"
-  }
-  set start [expr {[lindex $free $first] / double($units)}]
-  set last [pins_place_bus [lreverse $dispatch] M5 top $start [expr {$width - $corner}]]
-  puts [format "pins: %d dispatch pins on M5 top from %.3f to %.3f um" [llength $dispatch] $start $last]
-}
+  [dict get $placed M6] $corner $last]
 
 # West: the issue interface, clock, reset and scan at the north end, clear of the monitor's halo further south
 set issue [concat clk rst_n req_valid [pins_bits req_warp 0 3] [pins_bits req_source0 0 4] [pins_bits req_source1 0 4] \
   [pins_bits req_source2 0 4] [pins_bits req_use 0 2] [pins_bits req_id 0 5] req_ready \
   [pins_bits read_valid 0 1] [pins_bits read_id 0 11] [pins_bits read_half 0 1] \
-  test_mode scan_en [pins_bits scan_in 0 15] [pins_bits scan_out 0 15]]
+  test_mode scan_en [pins_bits scan_in 0 17] [pins_bits scan_out 0 17]]
 set free [pins_free_tracks M4 left $corner [expr {$height - $corner}]]
 set start [expr {[lindex $free [expr {[llength $free] - 2 * [llength $issue]}]] / double($units)}]
 collector_place_groups [list $issue] M4 left $start [expr {$height - $corner}]

@@ -25,8 +25,8 @@ set target(pins) {
   {dsp_id * * right {M4 M6}}
 }
 
-# Dispatch: lane pair by lane pair, each bit's three slots together, from the south-east round to the north-east
-# The first 349 bits fill the south edge east of bank 3's window, and the next 1,057 pins the east edge.
+# Dispatch: lane pair by lane pair, each bit's three slots together, from the south-east round to the east
+# The first 763 bits fill the south edge east of bank 3's window, and the other 781 pins the east edge.
 set order {}
 for {set pair 0} {$pair < 8} {incr pair} {
   for {set bit [expr {64 * $pair}]} {$bit < 64 * $pair + 64} {incr bit} {
@@ -35,16 +35,12 @@ for {set pair 0} {$pair < 8} {incr pair} {
     }
   }
 }
-set south_east 349
-set east [expr {1057 - 8}]
+set south_east 763
 foreach bit [lrange $order 0 [expr {$south_east - 1}]] {
   lappend target(pins) [list dsp_data $bit $bit bottom M5]
 }
-foreach bit [lrange $order $south_east [expr {$south_east + $east - 1}]] {
+foreach bit [lrange $order $south_east end] {
   lappend target(pins) [list dsp_data $bit $bit right {M4 M6}]
-}
-foreach bit [lrange $order [expr {$south_east + $east}] end] {
-  lappend target(pins) [list dsp_data $bit $bit top M5]
 }
 
 # Issue interface, clock, reset and scan on the west edge
