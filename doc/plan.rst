@@ -502,12 +502,12 @@ before the command register. The dispatch outputs come from the dispatch registe
 half-warp of the unit that owns the bus in D, each used operand from its slot, or from the crossbar when the operand
 enters its slot in that cycle, and zeros for the unused ones. ``dsp_valid``, ``dsp_id`` and ``dsp_half`` are loaded
 in every cycle and reset, so that a half-warp is shown once and ``dsp_valid`` is low in and after reset. The 1,536
-data flops are clock-gated. They load before each dispatch, and load zeros in reset and in the cycle after a
-dispatch that no other follows, so that ``dsp_data`` is zero whenever ``dsp_valid`` is low. The dispatch bus belongs
-to unit 0 in even and to unit 1 in odd cycles of a phase bit that is 0 in the first cycle after reset. Each unit
-keeps one instruction in service and one waiting. An assertion in the unit checks that the next half-warp's reads
-are granted no earlier than D-4, and one in the dispatch multiplexer that ``dsp_valid`` is low in the cycle after a
-reset.
+data flops are clock-gated, by one gate for each lane pair of the three slots, whose pins stand together. They load
+before each dispatch, and load zeros in reset and in the cycle after a dispatch that no other follows, so that
+``dsp_data`` is zero whenever ``dsp_valid`` is low. The dispatch bus belongs to unit 0 in even and to unit 1 in odd
+cycles of a phase bit that is 0 in the first cycle after reset. Each unit keeps one instruction in service and one
+waiting. An assertion in the unit checks that the next half-warp's reads are granted no earlier than D-4, and one in
+the dispatch multiplexer that ``dsp_valid`` is low in the cycle after a reset.
 
 Top level
 ~~~~~~~~~

@@ -20,10 +20,8 @@ module dispatch_mux (
   logic            half_inverted;
   logic [1:0][2:0] select;
   logic [1535:0]   data_next;
-  logic [1535:0]   data_inverted;
   logic            shown;
   logic            data_enable;
-  logic            data_clk;
 
   // Dispatch controls
   // The whole dispatch register holds its bits inverted. The kit's scan flops have only an inverted output, so
@@ -65,26 +63,36 @@ module dispatch_mux (
     end
   end
 
-  // Gate the data register
+  // Open the data register's gates
   // Besides before each dispatch, the register also loads in reset and in the cycle after a dispatch, so that it
   // takes zeros whenever no dispatch is due. dsp_data is then zero whenever dsp_valid is low, from the first reset on.
   assign data_enable = |head_valid | shown | ~rst_n;
 
-  clock_gate u_gate (
-    .clk         (clk),
-    .enable      (data_enable),
-    .test_enable (test_enable),
-    .gated_clk   (data_clk)
-  );
+  // Data register, one clock gate per lane pair of the three slots
+  // A lane pair's pins stand together, so each gate can stand beside its own 192 flops. The reset clears each bit
+  // at the register rather than through the selects, where its late arrival had to pass each select's fan-out of
+  // 512 and the wire across the collector within the cycle.
+  for (genvar pair = 0; pair < 8; pair++) begin : g_pair
+    logic             pair_clk;
+    logic [2:0][63:0] pair_inverted;
 
-  // Data register
-  // The reset clears each bit at the register rather than through the selects. On the selects, the reset's late
-  // arrival had to pass each select's fan-out of 512 and the wire across the collector within the cycle.
-  always_ff @(posedge data_clk) begin
-    data_inverted <= ~(data_next & {1536{rst_n}});
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (data_enable),
+      .test_enable (test_enable),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        pair_inverted[slot] <= ~(data_next[512*slot + 64*pair +: 64] & {64{rst_n}});
+      end
+    end
+
+    for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+      assign dsp_data[512*slot + 64*pair +: 64] = ~pair_inverted[slot];
+    end
   end
-
-  assign dsp_data = ~data_inverted;
 
   // Hold the checks until a reset has been seen
   // A gate-level run starts the registers at random values, and the reset takes two cycles to reach a
