@@ -76,8 +76,8 @@ for power, so route nothing of the chip across it.
      - memory system, far neighbour
    * - west
      - ``ld_``, ``op_``, ``sb_``, AHB-Lite, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``test_mode``,
-       ``scan_en``, ``scan_in``, ``scan_out``
-     - 354
+       ``scan_en``, ``scan_in[76:0]``, ``scan_out[76:0]``
+     - 358
      - M4 and M6, at the band between the bank rows
      - issue scheduler, fabric, clock and reset, tester
    * - south

@@ -194,16 +194,19 @@ Read path
      - collector input register
    * - G+4
      - collector
-     - crossbar
-     - slot register
+     - crossbar, and the dispatch multiplexer when D is G+5
+     - slot register, and the dispatch register when D is G+5
    * - G+5
      - collector, top
-     - slot drives the dispatch multiplexer and the south pins
-     - none
+     - dispatch register drives the south pins when D is G+5, and otherwise the slot feeds the dispatch
+       multiplexer
+     - dispatch register when D is G+6
 
 The read-granted report is in the collector's register in G+1 and in the top's register in G+2, where it is
 seen on ``op_read_valid``. A unit dispatches in cycle D, the first cycle at or after G+5 in which the dispatch bus
 belongs to it. The bus alternates between the units, so D is G+5 or G+6 and the read latency is at most 6 cycles.
+The collector's dispatch register is loaded at the end of D-1 and drives the south pins in D. When D is G+5, the
+operand reaches the register from the crossbar in the cycle in which it enters its slot.
 The next half-warp's reads are granted no earlier than D-4, so no operand reaches a slot before the slot's
 previous half-warp has left.
 
@@ -294,7 +297,7 @@ Partition ports
 ---------------
 
 Every partition port is synchronous to ``clk``. ``rst_n`` at a partition is the top's synchronized core reset,
-active low and synchronous. Every partition output comes from a register, except the collector's dispatch outputs.
+active low and synchronous. Every partition output comes from a register.
 
 Bank partition
 ~~~~~~~~~~~~~~
@@ -437,7 +440,7 @@ Collector partition
      - as for the bank
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 16 each
+     - 18 each
      - scan chains, as for the bank
    * - ``req_valid``, ``req_ready``
      - in, out
@@ -494,11 +497,17 @@ Collector partition
      - 1, 6, 1, 1536
      - dispatch, straight to the top's south pins and zero when ``dsp_valid`` is low
 
-Each bank's arbiter uses ``rd_hold`` directly, so the bank's hold register, the hop and the arbiter fit in one
-cycle before the command register. The dispatch outputs come from the slot registers through an AND-OR
-multiplexer whose select and use bits are registered. The dispatch bus belongs to unit 0 in even and to unit 1 in
-odd cycles of a phase bit that is 0 in the first cycle after reset. Each unit keeps one instruction in service and
-one waiting. An assertion in the unit checks that the next half-warp's reads are granted no earlier than D-4.
+Each bank's arbiter uses ``rd_hold`` directly, so the bank's hold register, the hop and the arbiter fit in one cycle
+before the command register. The dispatch outputs come from the dispatch register. At the end of D-1 it loads the
+half-warp of the unit that owns the bus in D, each used operand from its slot, or from the crossbar when the operand
+enters its slot in that cycle, and zeros for the unused ones. ``dsp_valid``, ``dsp_id`` and ``dsp_half`` are loaded
+in every cycle and reset, so that a half-warp is shown once and ``dsp_valid`` is low in and after reset. The 1,536
+data flops are clock-gated, by one gate for each lane pair of the three slots, whose pins stand together. They load
+before each dispatch, and load zeros in reset and in the cycle after a dispatch that no other follows, so that
+``dsp_data`` is zero whenever ``dsp_valid`` is low. The dispatch bus belongs to unit 0 in even and to unit 1 in odd
+cycles of a phase bit that is 0 in the first cycle after reset. Each unit keeps one instruction in service and one
+waiting. An assertion in the unit checks that the next half-warp's reads are granted no earlier than D-4, and one in
+the dispatch multiplexer that ``dsp_valid`` is low in the cycle after a reset.
 
 Top level
 ~~~~~~~~~
@@ -613,9 +622,10 @@ the rest, less 30 ps of uncertainty, which is 479 ps (429 ps after the write bus
 channel's 150 ps, the receiver's 479 ps and the receiver's 30 ps of uncertainty. Both partitions' constraints
 subtract the 30 ps of uncertainty, so the pair of budgets leaves 30 ps for the flat timing.
 
-The collector's dispatch outputs have no register at the top. They get the top's 320 ps plus 130 ps for the top's
-wire over bank 3, 450 ps in all. The collector must then reach its pin within 429 ps of the clock, and the wire brings the
-signal to the south pin by 559 ps, which leaves the top's 320 ps and 30 ps of uncertainty.
+The collector's dispatch outputs leave its dispatch register and have no register at the top. The top's output
+delay of 320 ps and 30 ps of uncertainty leave 559 ps from the clock to the south pins. The collector takes 150 ps
+of them from its clock to its own pins, and the top's wire over bank 3 has the other 409 ps. The collector's output
+delay is therefore 729 ps, which is the top's wire and the top's output delay together.
 
 .. list-table::
    :header-rows: 1
@@ -647,7 +657,7 @@ signal to the south pin by 559 ps, which leaves the top's 320 ps and 30 ps of un
    * - ``operand_collector``
      - ``dsp_*``
      - 
-     - 450 ps
+     - 729 ps
    * - both
      - every port in ``shift`` and ``capture``
      - 3.0 ns
@@ -833,17 +843,18 @@ replaces the flops by scan flops and stitches the chains. The SRAMs and the moni
      - 3,400 each
      - 4,800
    * - ``u_collector``
-     - 16
-     - 63 to 48
-     - 5,300
-     - 6,400
+     - 18
+     - 63 to 48, then 75 and 76
+     - 7,082 (synthesized)
+     - 7,200
    * - top's own logic
      - 11, bit 74 for the ``hclk`` flops
      - 74 to 64
      - 3,729 ``clk`` and 94 ``hclk`` (placed, lancers_oc-7)
      - 4,000 ``clk`` on bits 64 to 73, 400 ``hclk``
 
-The 75 chains are the top's ``scan_in`` and ``scan_out`` ports. The estimates count the write queue, output and
+The 77 chains are the top's ``scan_in`` and ``scan_out`` ports. The collector's last two chains came with its
+dispatch register and take the bits after the top's own, so that those keep bits 64 to 74. The estimates count the write queue, output and
 encode registers in a bank, the input and slot registers in the collector, and the input, write-bus and tracker
 registers at the top.
 
@@ -895,11 +906,11 @@ estimate).
      - 53% (54.75% routed)
      - 191.052 x 94.77 um
    * - ``operand_collector``
-     - 24,000 (24,414 routed)
-     - 4,051 um² placed, 4,174 um² routed
+     - 24,000 (30,605 placed)
+     - 5,177 um² placed
      - 0
-     - 52% (53.95% routed)
-     - 136.08 x 59.94 um
+     - 52% (51.93% placed)
+     - 175.77 x 59.94 um
    * - ``lancers_oc`` own
      - 13,000 (20,515 placed)
      - 2,944 um² placed
@@ -907,8 +918,10 @@ estimate).
      - none
      - die 413.80 x 272.70 um
 
-The figures in brackets are measured, on runs rf_bank-13, operand_collector-11 and lancers_oc-7. The top holds
-more cells than planned because it registers the write bus twice and buffers the buses between the partitions.
+The figures in brackets are measured, on runs rf_bank-13, operand_collector-14 and lancers_oc-7. The top holds
+more cells than planned because it registers the write bus twice and buffers the buses between the partitions. The
+collector holds more because of its dispatch register, 1,536 scan flops with a multiplexer in front of each bit
+that takes the operand from its slot or from the crossbar.
 
 Utilization is the area of standard cells, taps and macros over the core area, fill and decap excluded, and it
 must lie within 2 points of the target on the final layout.
@@ -937,8 +950,10 @@ The abstract allows flipping in X and Y, because the four copies are placed in f
 Collector
 ~~~~~~~~~
 
-The collector is 136.08 x 59.94 um. Its edges are assigned by bus so that each bank's read window drops almost
-straight onto its own pins, and the dispatch bus leaves towards the south pins.
+The collector is 175.77 x 59.94 um. Its edges are assigned by bus so that each bank's read window drops almost
+straight onto its own pins, and the dispatch bus leaves towards the south pins. Its width is set by its cells at
+the utilization target, and leaves the dispatch bus the south edge east of the read windows and the whole east
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -947,21 +962,22 @@ straight onto its own pins, and the dispatch bus leaves towards the south pins.
      - Buses
      - Layers
    * - north
-     - read buses of bank 0 (from the west corner, in the bank's order) and bank 1 (mirrored, so in reverse order),
-       then the part of the dispatch bus that does not fit elsewhere
+     - read buses of bank 0 (from the west corner, in the bank's order) and bank 1 (mirrored, so in reverse order)
      - M5
    * - south
-     - read buses of bank 2 and bank 3 (in reverse order), then dispatch
+     - read buses of bank 2 and bank 3 (in reverse order), then 763 dispatch pins at a two-track pitch to the
+       east corner
      - M5
    * - east
-     - dispatch
+     - the other 781 dispatch pins, spread over the whole edge
      - M4, M6
    * - west
      - issue interface, clock, reset and scan, at the north end clear of the monitor
      - M4
 
 The banks' read data enter at the west part and the dispatch bus leaves at the east part, so about 1,540 wires
-cross the collector from west to east inside it. The supply pins are the M6 straps.
+cross the collector from west to east inside it. The dispatch register stands at the dispatch pins, so these wires
+end at its inputs and have the whole cycle. The supply pins are the M6 straps.
 
 Die
 ~~~
@@ -1012,7 +1028,7 @@ The 11.5 um channels are not drawn.
      - R0
    * - ``u_collector``
      - 166.848, 106.368
-     - 136.08 x 59.94
+     - 175.77 x 59.94
      - R0
    * - ``u_bank0``
      - 20.016, 177.93
@@ -1070,7 +1086,7 @@ M7.
      - over bank 0 above the staging SRAMs, M7
    * - west
      - ``ld_``, ``op_``, ``sb_``, AHB-Lite, clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 354
+     - 358
      - at the band, M4 and M6
    * - south
      - ``dsp_``
