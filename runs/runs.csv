@@ -83,5 +83,5 @@ lancers_oc-8,lancers_oc,final,-0.213,-7.457,-0.092,,36401,3357.3,23631,76.36,8.0
 rf_bank-14,rf_bank,place,0.000,0.000,-0.000,,,2878.1,16640,52.75,0.7,write window at the bank's west end (1.0 to 61.5 um); netlist of rf_bank-13
 rf_bank-14,rf_bank,groute,0.019,0.000,,0,,,,,,-33.1 ps before repair on SRAM 1 read data; M2 44% M4 41%; runs/rf_bank-14-congestion.png
 lancers_oc-9,lancers_oc,place,-0.081,-2.934,-0.006,,,3426.8,23417,78.52,7.9,trial on placed views: banks' write windows at their outer ends; collector 175.77 um with its dispatch register
-lancers_oc-9,lancers_oc,groute,0.002,0.000,,8092,,,,,,trial with signals on M2 to M7: horizontal overflow across the band (staging data)
+lancers_oc-9,lancers_oc,groute,,,,8092,,,,,,trial with signals on M2 to M7: horizontal overflow across the band (staging data)
 lancers_oc-9,lancers_oc,groute,0.002,0.000,,0,,,,,,trial with signals up to M8: no overflow; -224.1 ps before repair and +1.8 ps after
