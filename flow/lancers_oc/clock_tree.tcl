@@ -96,18 +96,45 @@ proc top_clock_nearby {candidates buffer reach} {
 # The monitor's outputs are registered with 140 ps of clock to output, so its hold at the capturing registers
 # depends on their arrival alone, and the mean over the whole tree left it 90 ps short.
 proc top_clock_receiver_mean {inst_name corner} {
-  set outputs [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"]
+  set block [ord::get_db_block]
+  set nets {}
+  foreach term [[$block findInst $inst_name] getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      lappend nets [$term getNet]
+    }
+  }
+
+  # Follow each output through buffers and gates to the registers that take it
   set total 0.0
   set count 0
-  foreach endpoint [all_fanout -from $outputs -endpoints_only -flat] {
-    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $endpoint]]/CLK]
-    if {$clock_pin eq ""} continue
-    set total [expr {$total + [clock_tree_arrival $clock_pin $corner]}]
-    incr count
+  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+          set clock_pin [get_pins -quiet "[string map {\[ \\\[ \] \\\]} [$inst getName]]/CLK"]
+          if {$clock_pin eq ""} continue
+          set total [expr {$total + [clock_tree_arrival $clock_pin $corner]}]
+          incr count
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
   }
   if {$count == 0} {
     utl::error FLW 952 "clock tree: no register captures the outputs of $inst_name"
   }
+  puts [format "clock tree: %d registers capture the outputs of %s" $count $inst_name]
   return [expr {$total / $count}]
 }
 
