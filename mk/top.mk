@@ -34,7 +34,7 @@ top_route = taskset -c $(TOP_CPUS) $(call orfs_route,lancers_oc,$(TOP_THREADS),$
 # starts again there and nowhere earlier.
 lancers_oc_RESULTS := $(call orfs_results,lancers_oc)
 lancers_oc_VIEWS := $(wildcard $(TOP_BANK_VIEWS)/rf_bank* $(TOP_COLLECTOR_VIEWS)/operand_collector*) \
-  build/lancers_oc/views/droop_thermal_monitor.lef $(wildcard views/droop_thermal_monitor_*.lib)
+  views/droop_thermal_monitor.lef $(wildcard views/droop_thermal_monitor_*.lib)
 lancers_oc_SYNTH_INPUTS := $(wildcard rtl/common/*.sv rtl/top/*.sv) constraints/lancers_oc/func.sdc \
   flow/lancers_oc/config.mk flow/common/asap7.mk $(lancers_oc_VIEWS)
 lancers_oc_FLOORPLAN_INPUTS := flow/lancers_oc/floorplan.mk flow/lancers_oc/fastroute.tcl flow/lancers_oc/outline.py flow/lancers_oc/macros.tcl \
@@ -44,11 +44,6 @@ lancers_oc_PLACE_INPUTS := flow/lancers_oc/place.mk flow/lancers_oc/pins.tcl flo
   flow/lancers_oc/supply.tcl \
   flow/common/place.mk flow/common/pins.tcl flow/common/scan.tcl flow/common/repair_setup.tcl \
   flow/common/clock_gates.tcl
-
-# Run-time copy of the monitor's LEF with its pins cleared for the router
-build/lancers_oc/views/droop_thermal_monitor.lef: views/droop_thermal_monitor.lef flow/lancers_oc/monitor_lef.py
-	mkdir -p $(@D)
-	python3 flow/lancers_oc/monitor_lef.py $< $@
 
 $(lancers_oc_RESULTS)/1_synth.odb: $(lancers_oc_SYNTH_INPUTS)
 	rm -f $(lancers_oc_RESULTS)/1_* $(lancers_oc_RESULTS)/clock_period.txt

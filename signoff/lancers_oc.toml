@@ -75,10 +75,9 @@ model = ["views/fakeregfile_64x64.v"]
 name = "fakeram_256x64"
 model = ["views/fakeram_256x64.v"]
 
-# The layout reads the monitor's LEF from a run-time copy whose M4 obstructions stand clear of its pins
 [[macro]]
 name = "droop_thermal_monitor"
-lef = "build/lancers_oc/views/droop_thermal_monitor.lef"
+lef = "views/droop_thermal_monitor.lef"
 lib = { slow = "views/droop_thermal_monitor_ss.lib", typical = "views/droop_thermal_monitor_tt.lib", fast = "views/droop_thermal_monitor_ff.lib" }
 model = ["views/droop_thermal_monitor_model.sv"]
 

@@ -28,8 +28,13 @@ TRACK_OFFSET = 0.012
 PIN_PITCH_TRACKS = 4
 PIN_WIDTH = 0.024
 PIN_LENGTH = 0.384
-PIN_CLEARANCE = 0.060
 PIN_STRIP = 0.500
+
+# The obstruction around each pin's end is wider than 0.024 um, which makes it
+# wide metal on M4, so every obstruction edge that faces a pin stands the
+# 0.072 um that wide metal needs. Closer, the router finds no access point to
+# the pins (DRT-0073).
+PIN_CLEARANCE = 0.072
 
 # Supply bars on M8, alternating from the bottom edge
 SUPPLY_BARS = [("VDD", 0.8), ("VSS", 3.8), ("VDD", 6.8), ("VSS", 9.8)]

@@ -25,9 +25,7 @@ PARTITION_GDS ?=
 STAGING_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 STAGING_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 MONITOR_VIEWS = $(PROJECT_ROOT)/views/droop_thermal_monitor
-# The monitor's LEF is read from a run-time copy whose obstructions clear its pins for the router
-# (monitor_lef.py).
-MONITOR_LEF = $(PROJECT_ROOT)/build/lancers_oc/views/droop_thermal_monitor.lef
+MONITOR_LEF = $(MONITOR_VIEWS).lef
 export ADDITIONAL_LEFS = $(STAGING_LEF) $(MONITOR_LEF) $(BANK_LEF) $(COLLECTOR_LEF)
 export ADDITIONAL_LIBS = $(STAGING_LIB) $(MONITOR_VIEWS)_ss.lib $(PARTITION_SLOW_LIBS)
 
