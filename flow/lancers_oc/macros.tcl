@@ -143,35 +143,42 @@ foreach row [$block getRows] {
 }
 
 # Keep signal wires on M1 to M5 off the halo
-# Only the monitor's own pin wires may enter, each on its pin's M4 track, through the halo's west side. Every
-# other M4 track there is obstructed by a strip as narrow as a wire, so the pin wires keep the plain spacing to
-# their neighbours, and no other wire fits between.
+# Only the monitor's own pin wires may enter, each on its pin's M4 track, through the halo's west side beside
+# the pin column. Every other M4 track there is obstructed by a strip as narrow as a wire, so the pin wires keep
+# the plain spacing to their neighbours, and no other wire fits between.
+set m4 [[ord::get_db_tech] findLayer M4]
+set pin_tracks {}
+set pin_low 1e9
+set pin_high -1e9
+foreach term [$monitor getITerms] {
+  if {[[$term getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+  set box [$term getBBox]
+  lappend pin_tracks [expr {([$box yMin] + [$box yMax]) / 2}]
+  set pin_low [expr {min($pin_low, [$box yMin])}]
+  set pin_high [expr {max($pin_high, [$box yMax])}]
+}
+set corridor_low [expr {$pin_low - int(0.1 * $micron)}]
+set corridor_high [expr {$pin_high + int(0.1 * $micron)}]
 set body [$monitor getBBox]
 foreach layer_name {M1 M2 M3 M4 M5} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   odb::dbObstruction_create $block $layer $halo_left $halo_bottom $halo_right [$body yMin]
   odb::dbObstruction_create $block $layer $halo_left [$body yMax] $halo_right $halo_top
   odb::dbObstruction_create $block $layer [$body xMax] [$body yMin] $halo_right [$body yMax]
-  if {$layer_name ne "M4"} {
+  if {$layer_name eq "M4"} {
+    odb::dbObstruction_create $block $layer $halo_left [$body yMin] [$body xMin] $corridor_low
+    odb::dbObstruction_create $block $layer $halo_left $corridor_high [$body xMin] [$body yMax]
+  } else {
     odb::dbObstruction_create $block $layer $halo_left [$body yMin] [$body xMin] [$body yMax]
   }
 }
 
-# Find the pins' tracks on M4
-set m4 [[ord::get_db_tech] findLayer M4]
-set pin_tracks {}
-foreach term [$monitor getITerms] {
-  if {[[$term getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
-  set box [$term getBBox]
-  lappend pin_tracks [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+# Obstruct the other M4 tracks beside the pin column
 lassign [[$block findTrackGrid $m4] getGridPatternY 0] track_origin track_count track_pitch
 set strip_half [expr {[$m4 getWidth] / 2}]
-
-# Obstruct the west side's other M4 tracks
 set strips 0
-set track [expr {$track_origin + int(ceil(double([$body yMin] - $track_origin) / $track_pitch)) * $track_pitch}]
-for {} {$track < [$body yMax]} {incr track $track_pitch} {
+set track [expr {$track_origin + int(ceil(double($corridor_low - $track_origin) / $track_pitch)) * $track_pitch}]
+for {} {$track < $corridor_high} {incr track $track_pitch} {
   if {$track in $pin_tracks} continue
   odb::dbObstruction_create $block $m4 $halo_left [expr {$track - $strip_half}] [$body xMin] [expr {$track + $strip_half}]
   incr strips
