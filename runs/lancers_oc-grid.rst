@@ -111,11 +111,13 @@ rows of the west strip and of the gap between banks 2 and 3 included.
    ir-trace: u_collector, 1.84, 1.84, 0.00, 1.84, 0.00, M1 234.888 135.345
    ir-trace: u_staging_buffer.g_sram[0].u_sram, 5.48, 5.48, 0.54, 1.01, 3.93, M1 41.128 152.352
 
-The kit's KLayout deck (``platforms/asap7/drc/asap7.lydrc``) ran on a GDS of the grid alone (no cells or macros)
-in nine windows: both bank halves around the middle group and its break, the collector's west and east edges, a
-staging SRAM, the monitor and the die's corners. It found no V6.S, V7.S or M8.S marker. The markers left are of
-classes the old grid shows in the same windows too (V5.M6.AUX.2, V7.M8.AUX.2, M4.W.3 at the staging SRAMs' V4
-pads, M5.W.2, M6.W.2), or stand on the windows' cut edges.
+The kit's KLayout deck (``platforms/asap7/drc/asap7.lydrc``) ran on a GDS of the grid alone (no cells or macros),
+written from the floorplan's DEF in windows: first nine windows of an earlier state of the grid (outer bank rows
+1.6 um wide, staging grid with a 2 um halo), then five of the committed one (both halves of a bank's middle group
+and its break, the outer rows, a staging SRAM, the collector's east edge, the die's bottom corner). Neither found
+a V6.S, V7.S or M8.S marker, nor any other spacing marker. The markers left are of classes the old grid shows in
+the same windows too (V5.M6.AUX.2, V7.M8.AUX.2, M4.W.3 at the staging SRAMs' V4 pads, M5.W.2, M6.W.2), or
+stand on the windows' cut edges (V1.W.1, V7.W.1, V8.W.1).
 
 Monitor
 -------
@@ -142,7 +144,8 @@ Open
   Their rows begin at the collector's edge, up to 10 um from the next M7 strap, and the output buffers there
   draw most of their current through the M1 and M2 rails. A trial that gave the collector's grid a 3 um halo
   with an M7 pair on each side (and an M2 to M7 connection there) read 2.01%, and it moved the collector's
-  middle pair off its straps (0.94%), so it was not kept.
+  middle pair off its straps (0.94%), so it was not kept. Another that set the mesh's M7 offset so that a pair
+  stood next to the collector's east edge read 1.97% on VDD. Neither trial was traced further.
 - The placed and routed top was not built on this grid, so the sign-off's grid, ir and drc checks have not run
   on it, and the monitor's keep-out has not been checked on routed wires.
 - The sign-off draws a bank's current at its straps' middle. The distributed current of a real bank loads the
