@@ -290,3 +290,62 @@ proc top_clock_report {clock_name file_name} {
   }
   close $channel
 }
+
+# Clock the east write-bus copy late
+# Its inputs cross the band from the writer and the staging SRAMs, about 300 um, while its outputs reach banks 1
+# and 3 right above and below it with over 250 ps to spare. Each leaf net's east-copy sinks move behind a buffer
+# of their own at their centroid, one more level while the added delay falls short of the target. The copy's
+# registers drive partition pins, not ports, so the port skew rule does not bind them.
+proc top_clock_delay_registers {name_pattern target_ps buffer_name} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set clock_terms {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || ![regexp $name_pattern [$inst getName]]} continue
+    set term [$inst findITerm CLK]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+      lappend clock_terms $term
+    }
+  }
+  if {[llength $clock_terms] == 0} {
+    utl::error FLW 953 "clock tree: no register matches $name_pattern"
+  }
+  set names [lmap term $clock_terms {string map {[ \\[ ] \\]} "[[$term getInst] getName]/CLK"}]
+  set start [clock_tree_mean_pins $names]
+  set added 0.0
+  for {set level 0} {$level < 3 && $added < $target_ps - 10.0} {incr level} {
+    set by_net [dict create]
+    foreach term $clock_terms {
+      dict lappend by_net [[$term getNet] getName] $term
+    }
+    set index 0
+    dict for {net_name terms} $by_net {
+      set x 0
+      set y 0
+      foreach term $terms {
+        set box [[$term getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set location [list [expr {double($x) / [llength $terms] / $micron}] [expr {double($y) / [llength $terms] / $micron}]]
+      set pins [get_pins [lmap term $terms {string map {[ \\[ ] \\]} "[[$term getInst] getName]/CLK"}]]
+      insert_buffer -buffer_cell $buffer_name -net [get_nets $net_name] -load_pins $pins -location $location \
+        -buffer_name clock_late_${level}_$index -net_name clock_late_net_${level}_$index
+      incr index
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set added [expr {[clock_tree_mean_pins $names] - $start}]
+    puts [format "clock tree: level %d of late buffers on %d nets, %d registers %.1f ps later than the tree's" \
+      $level $index [llength $clock_terms] $added]
+  }
+}
+
+# Mean slow arrival at a list of clock pins
+proc clock_tree_mean_pins {names} {
+  set total 0.0
+  foreach name $names {
+    set total [expr {$total + [clock_tree_arrival [get_pins $name] slow]}]
+  }
+  return [expr {$total / [llength $names]}]
+}
