@@ -116,7 +116,7 @@ proc top_clock_receiver_mean {inst_name corner} {
         set master [$inst getMaster]
         if {[$master isBlock]} continue
         if {[$master isSequential]} {
-          set clock_pin [get_pins -quiet "[string map {\[ \\\[ \] \\\]} [$inst getName]]/CLK"]
+          set clock_pin [get_pins -quiet "[$inst getName]/CLK"]
           if {$clock_pin eq ""} continue
           set total [expr {$total + [clock_tree_arrival $clock_pin $corner]}]
           incr count
@@ -301,7 +301,7 @@ proc top_clock_delay_registers {name_pattern target_ps buffer_name} {
   set micron [$block getDbUnitsPerMicron]
   set clock_terms {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential] || ![regexp $name_pattern [$inst getName]]} continue
+    if {![[$inst getMaster] isSequential] || ![regexp $name_pattern [string map {\\ {}} [$inst getName]]]} continue
     set term [$inst findITerm CLK]
     if {$term ne "NULL" && [$term getNet] ne "NULL"} {
       lappend clock_terms $term
@@ -310,7 +310,7 @@ proc top_clock_delay_registers {name_pattern target_ps buffer_name} {
   if {[llength $clock_terms] == 0} {
     utl::error FLW 953 "clock tree: no register matches $name_pattern"
   }
-  set names [lmap term $clock_terms {string map {[ \\[ ] \\]} "[[$term getInst] getName]/CLK"}]
+  set names [lmap term $clock_terms {string cat [[$term getInst] getName] /CLK}]
   set start [clock_tree_mean_pins $names]
   set added 0.0
   for {set level 0} {$level < 3 && $added < $target_ps - 10.0} {incr level} {
@@ -328,7 +328,7 @@ proc top_clock_delay_registers {name_pattern target_ps buffer_name} {
         incr y [expr {([$box yMin] + [$box yMax]) / 2}]
       }
       set location [list [expr {double($x) / [llength $terms] / $micron}] [expr {double($y) / [llength $terms] / $micron}]]
-      set pins [get_pins [lmap term $terms {string map {[ \\[ ] \\]} "[[$term getInst] getName]/CLK"}]]
+      set pins [get_pins [lmap term $terms {string cat [[$term getInst] getName] /CLK}]]
       insert_buffer -buffer_cell $buffer_name -net [get_nets $net_name] -load_pins $pins -location $location \
         -buffer_name clock_late_${level}_$index -net_name clock_late_net_${level}_$index
       incr index
