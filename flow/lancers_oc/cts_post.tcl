@@ -7,7 +7,6 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC_FILE)
 
 top_clock_attach_macros clk
-top_clock_delay_registers $::env(CLOCK_LATE_REGISTERS) $::env(CLOCK_LATE_PS) $::env(CLOCK_LATE_BUFFER)
 
 # Read them again, so that the port budgets count from the registers' mean arrival with the macros on the tree
 source $::env(LEVEL_SDC_FILE)

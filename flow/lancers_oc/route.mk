@@ -13,12 +13,6 @@ export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 export CLOCK_VIEW_LIBS = $(PARTITION_SLOW_LIBS)
 export CLOCK_MACRO_REACH = 40
 export CLOCK_PARTITION_BUFFER = BUFx12f_ASAP7_75t_L
-# The east write-bus copy's registers (bits of banks 1 and 3) are clocked about 35 ps late. On the replanned
-# floorplan their inputs from the writer's tag table missed by 26.5 ps after repair on the global routes (run
-# lancers_oc-10), while their outputs to banks 1 and 3 keep over 250 ps.
-export CLOCK_LATE_REGISTERS = ^u_writer\.wr_(data\[(51[2-9]|5[2-9][0-9]|[6-9][0-9][0-9]|10[0-2][0-9])\]|mask\[(1[6-9]|2[0-9]|3[01])\]|row\[(8|9|1[0-5])\]|tag\[[3-5]\]|valid\[[13]\])
-export CLOCK_LATE_PS = 35
-export CLOCK_LATE_BUFFER = BUFx4_ASAP7_75t_L
 
 # Clock wires
 # Clock nets route on M5 to M7. M2 to M4 stay free for the band's signal wiring, and the trunks to the
