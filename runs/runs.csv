@@ -85,3 +85,6 @@ rf_bank-14,rf_bank,groute,0.019,0.000,,0,,,,,,-33.1 ps before repair on SRAM 1 r
 lancers_oc-9,lancers_oc,place,-0.081,-2.934,-0.006,,,3426.8,23417,78.52,7.9,trial on placed views: banks' write windows at their outer ends; collector 175.77 um with its dispatch register
 lancers_oc-9,lancers_oc,groute,,,,8092,,,,,,trial with signals on M2 to M7: horizontal overflow across the band (staging data)
 lancers_oc-9,lancers_oc,groute,0.002,0.000,,0,,,,,,trial with signals up to M8: no overflow; -224.1 ps before repair and +1.8 ps after
+lancers_oc-10,lancers_oc,place,-0.095,-2.005,-0.006,,,3435.0,23308,78.53,7.9,new grid and monitor keep-out; bank view from its clock tree; collector placed view
+lancers_oc-10,lancers_oc,groute,-0.027,-0.063,,0,,,,,,no overflow with the new grid; tag-table paths to the east copy -26.5 ps after repair
+lancers_oc-10,lancers_oc,cts,-0.111,-18.785,0.002,,,,,,,registers 384.0 to 538.5 ps at SS (spread 154.5 ps); TNS mostly the flow-only scan_en paths
