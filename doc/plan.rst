@@ -1189,7 +1189,7 @@ Verification
 
 The specification and a transaction-level reference model in SystemVerilog come before the RTL. The self-checking
 testbench is written from the specification, at the top, and tests the partitions where they stand. It checks
-every release and every dispatch against the model. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and all
+every release and every dispatch against the model, and that every accepted half-warp is dispatched exactly once. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and all
 runs together take less than 40 seconds.
 
 .. list-table::
@@ -1209,8 +1209,15 @@ runs together take less than 40 seconds.
      - ``partial_return_gbps``, ``partial_dispatch_interval_cycles``
    * - ``+test=latency``
      - contention-free reads of both units in both dispatch phases, back-to-back half-warps at the D-4 limit,
-       full and partial writes, a load whose four banks commit in one cycle, and the alarm
+       full and partial writes, a load whose four banks commit in one cycle, and the alarm. A partial load
+       (lane mask 0x7FFF7FFF) with beats {3,0}, {2,1}, {3,1} in consecutive cycles, and its mirror, makes a
+       register's two half-rows reach one bank back to back, so the second read-modify-write waits for the first.
      - ``read_latency_cycles``, ``release_latency_cycles``, ``alarm_latency_cycles``
+   * - ``+test=dispatch``
+     - bursts of both units whose dispatches meet in consecutive cycles and then idle, a back-to-back train, and a
+       core reset in each of eight cycles around a dispatch. No half-warp from before a reset may appear after it,
+       and ``dsp_valid`` stays low from the reset until new work dispatches.
+     -
    * - ``+test=ecc``
      - single and double injections in every pair and in check bits, partial writes before the full one, a
        partial write over a double error, counter clear and saturation
