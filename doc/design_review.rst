@@ -3,7 +3,8 @@ Lancers-OC design review
 
 The plan of Lancers-OC was reviewed against its requirements before design work began, by working concrete cases
 through it. Rows 1 to 15 are the review's findings, and rows 16 to 19 are cases found later on the plan, and rows 20 to 25 were found by the testbench and the protocol models. Rows 26 to 30 review the replanned
-floorplan with its corner read windows and two write-bus copies. Every fix is part of the current plan and the
+floorplan with its corner read windows and two write-bus copies, and rows 31 to 39 the replan that followed the first
+full pass (runs rf_bank-13, operand_collector-12 and lancers_oc-8). Every fix is part of the current plan and the
 Lancers-OC interface, except where the row says open. A test named ``+test=NAME`` is a run of the top-level
 testbench, and a flow run is named by its level and stage.
 
@@ -200,8 +201,11 @@ testbench, and a flow run is named by its level and stage.
        dispatch bus meet. A fix moves bank 1's and bank 3's write windows clear of the collector or the dispatch
        pins off those corners, which changes the signed-off partitions. Routed with that overflow kept, the top's
        detailed route ended at 3,524 violations after six passes, and its sign-off found 4,706 routing markers,
-       most at those corners.
-     - ``lancers_oc`` global and detailed route and sign-off, runs lancers_oc-7 and lancers_oc-8
+       most at those corners. The replan (rows 31 and 33) moves the write windows and registers the dispatch
+       port. Its trial still overflowed 8,092 across the band, where the collector and the monitor leave no
+       horizontal track below M7 for the staging data, and routes with none once signals may use M8 (runs
+       lancers_oc-9 and lancers_oc-10). The top is not yet detail-routed on this floorplan.
+     - ``lancers_oc`` global and detailed route and sign-off, runs lancers_oc-7 to lancers_oc-10
    * - 27
      - The dispatch budget gives the top 130 ps for a drop of about 106 um over bank 3, which fits the 349 bits
        that leave the collector's south edge. The other 1,195 bits leave its east edge (1,057) and the east end of
@@ -211,8 +215,8 @@ testbench, and a flow run is named by its level and stage.
        SS with the 5% derate (estimate), 27 to 56 ps over the 130 ps, while the collector already misses its
        429 ps by 9.6 ps.
      - serious
-     - Open. Time the east and north bits on the top's routes and split the 909 ps from those figures. A register
-       at the top is not possible, because the 6-cycle read latency has no cycle left.
+     - Fixed by row 31: the dispatch register stands at the collector's boundary, inside the 6-cycle read
+       latency, and the top has 409 ps for the route to the south pins.
      - ``lancers_oc`` sign-off timing of ``dsp_*`` and the flat-timing script, neither run on this floorplan
    * - 28
      - The collector routed at 53.95% of its 7,737 um² core, 3.9 um² (about 38 BUFx4) under the 54% bound of its
@@ -220,8 +224,8 @@ testbench, and a flow run is named by its level and stage.
        on three nets and on 3 ``rst_n`` hold endpoints in the test modes, and each repair adds cells. The repair
        of the same dispatch paths in run operand_collector-10 ended at 54.23%.
      - serious
-     - Open. Make the repairs without net area, for example by sizing down cells off the critical paths, and check
-       the utilization after each, or widen the collector into the band east of it and place the top again.
+     - The collector widens into the band east of it to 175.77 x 59.94 um with its dispatch register and is
+       placed at 52.11% (30,813 cells).
      - utilization script on the routed collector, ``operand_collector`` sign-off
    * - 29
      - The scan table gives the top's 11 chains room for 4,400 flops, but the chain on bit 74 takes only ``hclk``
@@ -238,6 +242,97 @@ testbench, and a flow run is named by its level and stage.
        71.7 mW (run rf_bank-13), 3.96 uW per um² against the collector's 2.02, and the top's drop has not been
        computed on the sparser rows.
      - minor
-     - The Power section now states the single pitch. Open: run the top's static drop on this grid against its
-       1.5% and the monitor's 1.5%.
-     - ``lancers_oc`` sign-off ir check and the monitor pin-drop script, neither run on this grid
+     - Superseded by row 38: the rows over the banks now follow each bank's strap middles, and the drop was run on
+       the new grid (monitor 0.09% VDD, 0.02% VSS on the floorplan).
+     - run lancers_oc-grid; the sign-off ir check and ``own-monitor`` on the routed top, not yet run
+   * - 31
+     - The dispatch left the collector through its 1,536-bit unit and slot multiplexer, which took 429 ps of the
+       559 ps, so the top kept 130 ps for 262 to 292 um of wire to the south pins. Flat timing of lancers_oc-8 read
+       -125.1 ps from the collector's dispatch select to ``dsp_data[1152]``, and the collector's own sign-off
+       -1.5 ps with 5 to 12 select buffers over the slew limit.
+     - serious
+     - The dispatch port is registered at the collector's boundary. The register loads at the end of D-1 the
+       half-warp of the unit that owns the bus in D, each operand from its slot or from the crossbar when it
+       enters its slot in that cycle, so the read latency stays at 6 and the alternation is unchanged. The
+       collector's dispatch budget is its clock to output and the wire to its pin (150 ps), and the top keeps
+       409 ps for the route over bank 3. The collector widens to 175.77 um.
+     - ``+test=latency`` (read latency 6), ``+test=dispatch``; the placed collector (setup +30.1 ps at SS with
+       the dispatch outputs at 150 ps)
+   * - 32
+     - A clock-gated dispatch register holds ``dsp_valid`` after the last dispatch (unit 0 in cycle 20, unit 1 in
+       21, nothing in 22, and the flops keep showing unit 1's half-warp), and stays high through reset, since the
+       gate never opens there.
+     - serious
+     - ``dsp_valid``, ``dsp_id`` and ``dsp_half`` are ungated flops with a synchronous reset, loaded every cycle.
+       Only the 1,536 data flops are gated, eight gates of 192 flops, and their data are cleared in reset so that
+       the payload is zero while ``dsp_valid`` is low. An assertion holds ``dsp_valid`` low in the cycle after a
+       reset.
+     - the bench's exactly-once ledger in every run, ``+test=dispatch`` (back-to-back dispatches of both units, idle
+       cycles, a core reset in each of eight cycles around a dispatch), ``own-reset-x`` (``dsp_valid``, ``dsp_id``
+       and ``dsp_half`` zero from the eighth ``clk`` edge of reset). A dispatch valid that holds was seen to fail
+       the ledger.
+   * - 33
+     - Bank 1's and bank 3's write windows (x 273.8 to 334.2 um) stood half over the collector, whose east edge
+       was at 302.9 um, where the dispatch bus also left it. The top's global route kept 13,371 overflow at the
+       collector's east corners (run lancers_oc-8).
+     - serious
+     - The write-and-control window moves to the bank's outer end (1.0 to 61.5 um in the bank's frame), so banks 0
+       and 2 take their write pins at x 21.0 to 81.5 um and banks 1 and 3 at 352.1 to 412.6 um, clear of the
+       collector. The west write-bus copy stands under banks 0 and 2's windows, the east copy under banks 1 and
+       3's. The bank's floorplan check holds the window to its outer end.
+     - ``make check-rf_bank`` and its bad input; run rf_bank-14 (no global-route overflow, routed with 0
+       violations); the top's trial lancers_oc-9 (no overflow)
+   * - 34
+     - A register's two half-rows share a bank, so every load writes two half-rows per bank. With lane mask
+       0x7FFF7FFF and beats {3,0}, {2,1}, {3,1} in the last three cycles, the second read-modify-write waits for
+       the first one's write. A staging read register would release that case at L+13.
+     - serious
+     - The crossing from the staging SRAMs to the east copy closes in its cycle by buffering: +1.8 ps (trial
+       lancers_oc-9) and +1.3 ps (lancers_oc-10) at global route after repair, so no staging read register is
+       added and the release stays at L+12.
+     - ``+test=latency`` with that order and its mirror: ``release_latency_cycles`` 12, the bound. A release one
+       cycle later was seen to fail it.
+   * - 35
+     - If ``rd_hold`` moved with the write window to the bank's outer end, its same-cycle path to the collector's
+       arbiters would grow by up to 100 um.
+     - minor
+     - ``rd_hold`` stays in the read window at the bank's inner corner.
+     - the bank's floorplan check of the read window; the bank's sign-off (run rf_bank-14)
+   * - 36
+     - The monitor's keep-out was obstructed on M3 to M5 except a full-height corridor on its west side, and open
+       on M1 and M2. On lancers_oc-8, 43 foreign nets crossed the keep-out through that corridor.
+     - serious
+     - M1, M2, M3 and M5 are obstructed over the whole halo, and M4 over every track of the west halo except the
+       35 tracks of the pins' own wires. The committed monitor LEF is the one the layout is made with, so the
+       flow reads it directly.
+     - ``make check-lancers_oc`` keep-out sampling on M1 to M5 (passes on the placed top of lancers_oc-10);
+       ``own-monitor`` on the routed top, not run on this floorplan
+   * - 37
+     - The bottom row of the west strip lay on the die's edge, where the grid places no via, so its VSS rail, taps
+       and edge cells hung on nothing (31 pins in the grid check of lancers_oc-8). The die leaves 0.22 um of
+       height beyond the banks, band and channels, so the partitions cannot move.
+     - minor
+     - The rows on the die's bottom and top edges are removed with their edge cells, so the top's cells start one
+       row in.
+     - ``check_power_grid`` on the floorplan (every VDD and VSS shape connected); the top's sign-off grid check,
+       not run on this floorplan
+   * - 38
+     - The top's drop was 7.75% at the banks on lancers_oc-8. Traced by segment, 97% of it lies on the banks'
+       0.12 um M5 straps between the nearest via stack and the straps' middle, where the drop analysis draws each
+       strap's current. The grid's via stacks also broke V6 spacing 35,870 times.
+     - serious
+     - Over each bank a group of four M8 rows crosses the straps' middle, VDD over it for half the straps and VSS
+       for the other half, with pairs at 18 um beyond, and every connection that places V6 or V7 keeps a cut pitch
+       of 0.078 um. On the floorplan the drop falls to 1.20% at the banks, 0.35% at the collector, 0.80% at the
+       staging SRAMs and 0.09% at the monitor, on both rails. The top's own cells at the collector's east edge
+       still read 2.12% on VDD (1.70% VSS) on the previous placement.
+     - run lancers_oc-grid (OpenROAD's drop analysis as the sign-off runs it; KLayout deck on five grid windows,
+       no spacing marker); the sign-off's ir and drc checks, not run on this grid
+   * - 39
+     - The partitions' timing views were written without their extracted wires read back, so every arc missed its
+       wire delay: the bank's ``rd_data[185]`` clock to output read 238 ps against the sign-off's 414 ps, and the
+       view session read setup +36.9 ps where sign-off read +10.7 ps.
+     - serious
+     - The view script sets the kit's via resistances, writes and reads back the SPEF, drives no port and reads the
+       constraints after the wires. The arcs then lie within 5 ps of sign-off without derates.
+     - run rf_bank-views; the views carry no on-chip variation derate, which flat timing covers
