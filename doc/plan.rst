@@ -705,10 +705,10 @@ replaces the flops by scan flops and stitches the chains. The SRAMs and the moni
      - 3,729 ``clk`` and 94 ``hclk`` (placed, lancers_oc-7)
      - 4,000 ``clk`` on bits 64 to 73, 400 ``hclk``
 
-The 77 chains are the top's ``scan_in`` and ``scan_out`` ports. The collector's last two chains came with its
-dispatch register and take the bits after the top's own, so that those keep bits 64 to 74. The estimates count the write queue, output and
-encode registers in a bank, the input and slot registers in the collector, and the input, write-bus and tracker
-registers at the top.
+The 77 chains are the top's ``scan_in`` and ``scan_out`` ports. The collector's last two chains hold its dispatch
+register's share and take the bits after the top's own, so that those keep bits 64 to 74. The estimates count the
+write queue, output and encode registers in a bank, the input and slot registers in the collector, and the input,
+write-bus and tracker registers at the top.
 
 Floorplan
 ---------

@@ -80,3 +80,5 @@ lancers_oc-8,lancers_oc,groute,,,,13371,,,,,,five extra iterations and five more
 operand_collector-13,operand_collector,eco,,,,,81,,,,,placed and routed ECO (6 BUFx12f buffers on 6 nets); changed nets routed alone: 481 to 81 violations in four passes (57 clock non-default spacing away from the changes); reroute of the 22 named nets unfinished; no database
 lancers_oc-8,lancers_oc,route,,,,,3524,,,,,detailed route stopped after its sixth pass on the kept global route; an earlier route reached 2585 after eleven
 lancers_oc-8,lancers_oc,final,-0.213,-7.457,-0.092,,36401,3357.3,23631,76.36,8.0,sign-off on the corrected GDS; timing and DRC markers from sign-off (TNS of func at SS); 35870 of the markers are V6 spacing at the grid's via stacks
+operand_collector-14,operand_collector,place,0.030,0.000,0.006,,,5196.3,30813,52.11,1.2,dispatch register (1536 flops in 8 lane-pair gates); 175.77 x 59.94 um; 18 scan chains of at most 394
+operand_collector-14,operand_collector,groute,,,,159,,5196.3,30813,52.11,,first route: M2 85 M4 51 M6 23 in the strip x 76 to 94 um at the windows' east end; 2562 nets across x = 85 um against 2245 in operand_collector-11

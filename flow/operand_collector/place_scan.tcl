@@ -4,8 +4,9 @@ source $::env(COMMON_DIR)/scan.tcl
 
 # Stitch the scan flops clock branch by clock branch, each branch by location
 # Each bit's bank ports, slots and dispatch flop stand together here, under eleven different clock gates, so
-# chaining neighbours on the die made most links cross between far branches of the tree. Such a link missed hold by up to 10 ps at
-# FF, and repair gave it a delay cell. Chained within one gated clock, neighbours share most of their tree.
+# chaining neighbours on the die made most links cross between far branches of the tree. Such a link missed
+# hold by up to 10 ps at FF, and repair gave it a delay cell. Chained within one gated clock, neighbours share
+# most of their tree.
 proc collector_stitch_by_clock {in_port out_port report_file} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
