@@ -158,4 +158,6 @@ What was tried on this placement, each judged by the global route or by the cros
      - peak 2,517 nets, and ``dsp_half`` -35.7 ps, because a chain link pulled its flop from its pin
 
 None was kept. The global route of the collector alone is therefore not clean, and the collector was not taken
-to its clock tree.
+to its clock tree. After the first route, the stage's repair inserted its buffers, and its incremental reroute was
+still working on the overflow after 36 minutes, when it was stopped. So there is no ``groute.odb``, congestion
+picture or timing on global routes from this run.
