@@ -135,8 +135,9 @@ early-$(1): build/$(1)/placed.odb
 	signoff run signoff/$(1).toml --early build/$(1)/placed.odb --out build/signoff_early_$(1)
 endef
 
-# The collector's final database comes from its timing ECO
+# The collector's and the bank's final databases come from their timing ECOs
 operand_collector_FINAL_VARIANT := eco
+rf_bank_FINAL_VARIANT := eco
 
 $(eval $(call partition_stages,rf_bank,rtl/bank))
 $(eval $(call partition_stages,operand_collector,rtl/collector))
@@ -163,6 +164,29 @@ $(COLLECTOR_ECO)/6_final.gds: $(COLLECTOR_ECO)/6_1_fill.odb
 	rm -f $(COLLECTOR_ECO)/6_final.odb $(COLLECTOR_ECO)/6_final.gds $(COLLECTOR_ECO)/6_final.def
 	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco do-6_report)
 	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco do-gds)
+
+# Timing ECO on the routed bank
+# The read registers' outputs lost 17 ps of the global route's repair in detailed routing, and four read data
+# outputs missed setup at SS by up to 6.5 ps at sign-off. Faster twins of the same footprint take that back
+# with no wire moved. The reset has the same 11 ps minimum delay in every mode, so its hold needs no more
+# than the flow's margin.
+BANK_ECO := build/rf_bank/results/asap7/rf_bank/eco
+BANK_BASE := $(rf_bank_RESULTS)
+
+$(BANK_ECO)/6_1_fill.odb: $(BANK_BASE)/6_final.gds flow/operand_collector/eco.tcl
+	mkdir -p $(BANK_ECO)
+	rm -f $(BANK_ECO)/6_*
+	cp $(BANK_BASE)/6_final.sdc $(BANK_ECO)/6_1_fill.sdc
+	cp $(BANK_BASE)/6_final.sdc $(BANK_ECO)/6_final.sdc
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,rf_bank,$(PARTITION_THREADS),run FLOW_VARIANT=eco \
+	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_INPUT_ODB=$(CURDIR)/$(BANK_BASE)/6_final.odb ECO_SDC=$(CURDIR)/constraints/rf_bank/func.sdc \
+	  ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=5 ECO_MAX_SLEW_PS=320 ECO_RESET_MIN_DELAY=0)
+
+$(BANK_ECO)/6_final.gds: $(BANK_ECO)/6_1_fill.odb
+	rm -f $(BANK_ECO)/6_final.odb $(BANK_ECO)/6_final.gds $(BANK_ECO)/6_final.def
+	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs_route,rf_bank,$(PARTITION_THREADS),FLOW_VARIANT=eco do-6_report)
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,rf_bank,$(PARTITION_THREADS),FLOW_VARIANT=eco do-gds)
 
 # Placed and routed timing ECO on the collector
 # New buffers take the far loads of the nets that still miss the slew limit, and of the longest wire on each
