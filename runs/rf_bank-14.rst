@@ -2,9 +2,9 @@ Bank run rf_bank-14, write window in the outer half
 ===================================================
 
 The bank of rf_bank-13 was placed again with its write and control window moved to the bank's west end, and
-then routed globally. The RTL, the floorplan, the SRAM row and the repair settings are those of rf_bank-13, and
-synthesis was taken from that run, whose netlist and inputs are unchanged. The run stops at global route: no
-clock tree and no detailed route were built.
+routed globally as a trial for the top (run lancers_oc-9). The RTL, the floorplan, the SRAM row and the repair
+settings are those of rf_bank-13. The placement was then taken to GDS, written as views and signed off, after
+the minimum input delays of 11 ps on the hops and -10 ps on the tester's inputs had reached the constraints.
 
 ::
 
@@ -134,12 +134,174 @@ was taken after its clock tree. ``runs/rf_bank-14-congestion.png`` shows the map
 recovers every endpoint to 19 ps or more, about what rf_bank-13 kept after the repair on its global routes
 (+16.5 ps).
 
-What was not changed or not run
--------------------------------
+Synthesis again for the new minimum delays
+------------------------------------------
 
-No placement setting was changed. Nothing in the pins or in ``flow/rf_bank/place.mk`` moves the write wires off
-the read data's horizontal tracks, because both buses must cross the whole strip, and the repair closes what they
-cost. The placement's setup repair runs without a margin: ORFS passes ``SETUP_SLACK_MARGIN`` to the floorplan,
-tree and global route stages only, so the 20 ps that ``flow/rf_bank/place.mk`` sets reaches the repair of
-``groute-rf_bank`` but not the placement's own, as in rf_bank-13. The clock tree, detailed route, views and sign-off of this placement were not run,
-and the top has not been placed on it.
+The functional constraints are an input of synthesis, so the new minimum input delays made synthesis run again
+(``make PARTITION_CPUS=6-10 PARTITION_THREADS=5 place-rf_bank``). Yosys reads only the clock period from them
+(909 ps before and after). The netlist equals rf_bank-13's but for the source paths in its attributes, and the
+floorplan and placement came out byte for byte as before, so the trial of lancers_oc-9 stands on this placement.
+Hold at FF on the placement moved from -0.1 ps to -8.6 ps, as the tester's inputs may now switch 10 ps ahead
+of the clock. Its endpoint was not read, and the tree's repair covers it.
+
+Clock tree and routing
+----------------------
+
+::
+
+   make PARTITION_CPUS=6-10 PARTITION_THREADS=5 gds-rf_bank
+
+The clock now enters at the west window, so the tree is longer than in rf_bank-13. The SRAMs land 23 ps before to
+4 ps after the registers' mean at the slow corner.
+
+::
+
+   clock clk at slow: 3794 register pins, insertion delay 246.1 to 277.2 ps (mean 257.2), spread 31.1 ps
+   clock clk at fast: 3794 register pins, insertion delay 138.5 to 165.8 ps (mean 147.0), spread 27.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS
+     - Hold at FF
+     - Note
+   * - Tree, after repair
+     - 0.0 ps
+     - +4.7 ps
+     - 719 hold buffers, SRAM 4's ``addr_in[0]`` left under the 10 ps margin
+   * - Global route, before repair
+     - -72.2 ps
+     - +3.5 ps
+     - 327,005 um, no overflow (M2 47.0%, M3 44.2%, M4 43.1%, M5 12.1%)
+   * - Global route, setup repaired
+     - +17.2 ps
+     -
+     - 30 ps margin, not reached on the read data outputs
+   * - Global route, hold repaired
+     - +17.1 ps
+     - +10.0 ps
+     - 30 hold buffers
+   * - Detailed route and fill
+     - -0.3 ps
+     - +4.1 ps
+     - 0 violations after 7 iterations, 27.7 min, 286,313 um, 247,600 vias
+   * - Timing ECO (same footprints)
+     - +1.6 ps
+     - +4.1 ps
+     - 34 cells to faster twins
+
+Detailed routing took 17 ps from the read data outputs, which the global route's repair had left nearest its
+margin. Sign-off of the routed layout read -6.5 ps at SS there (``rd_data[48]``, 4 of 564 output endpoints).
+Each of these read registers stands beside its SRAM, 45 to 65 um west of its pin, and its SDFHx1 drives that
+whole wire into an INVx1 beside the output buffer (``rd_data[152]``: flop at x 85.9 um, inverter at 133.9 um,
+13.8 fF on the flop's output, 156 ps of slew).
+
+The timing ECO of the collector (``flow/operand_collector/eco.tcl``) now runs on the bank too, as the flow
+variant ``eco``. On the extracted layout it took setup at SS from -6.9 to -5.0 ps. The worst path left is
+``rd_data[152]``, whose flop, inverter and buffer were SLVT already, so no cell of the same footprint is
+faster. The reset step found every reset endpoint at 10 ps of hold or more. No wire moved.
+
+Views
+-----
+
+As soon as the tree was built, placed-style views were written from its database for the top
+(``flow/lancers_oc/abstract.tcl`` with ``ABSTRACT_ODB`` on ``4_cts.odb``, one session a corner, in
+``build/rf_bank/cts_views``). The script finds the tree by its buffers, so it propagates the clock and keeps the
+clock tree paths. It estimates the wires from the placement, clock wires included. Their clock tree path reads
+208.9 ps at SS and 122.5 ps at FF.
+
+The final views (``make abstract-rf_bank``, in ``build/rf_bank/views``) were written from the ECO's database,
+one session a corner, on the extracted wires.
+
+Sign-off
+--------
+
+``signoff run signoff/rf_bank.toml -j 5 --out build/signoff_rf_bank`` on cores 6 to 10 took 14.7 minutes on the
+routed layout and 13.3 on the ECO's. On the routed layout it failed on the read data outputs (-6.5 ps at SS, 4
+of 564 endpoints) and on the record, whose bench release latency (now 12 cycles, from the back-to-back
+read-modify-write order of the latency test) and wire length had moved. On the ECO's layout every check that
+judges the layout passed except the output setup below, which now stands in ``signoff/pending``.
+``runs/signoff.csv`` holds this run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rf_bank-13
+     - rf_bank-14, routed
+     - rf_bank-14, after the ECO
+   * - Setup, func at SS
+     - +10.7 ps
+     - -6.5 ps (``rd_data[48]`` output)
+     - -4.6 ps (``rd_data[152]`` output, 2 endpoints); +12.8 ps inside the bank
+   * - Hold, func at SS
+     -
+     - +13.8 ps
+     - +13.8 ps (``wr_data[367]`` to its input register)
+   * - Setup, func at FF
+     -
+     - +91.7 ps
+     - +91.7 ps
+   * - Hold, func at FF
+     - +1.9 ps
+     - +0.8 ps
+     - +0.8 ps (``rd_row[0]`` to SRAM 4 ``addr_in[0]``)
+   * - Shift and capture at SS and FF
+     -
+     - setup +6,524 ps, hold +13.8 and +0.8 ps
+     - the same
+   * - Worst slew (limit 320 ps)
+     - 288 ps
+     - 276 ps
+     - 276 ps
+   * - Clock latency, skew and port skew at SS
+     - 205 ps, 28.6 ps, 15.7 ps
+     - 252 ps, 36.4 ps, 21.8 ps
+     - the same
+   * - Clock-pin slew at TT (limit 60 ps)
+     - 39.3 ps
+     - 51.9 ps
+     - the same
+   * - Cells, cell area
+     - 20,309, 3,228.3 um2
+     - 19,921, 3,254.4 um2
+     - the same
+   * - Hold cells
+     - 2,986 HB4xp67 and 3 buffers
+     - 2,814 HB4xp67 and 1 HB1xp67
+     - the same
+   * - Utilization, SLVT share
+     - 54.75%, 4.5%
+     - 54.90%, 3.8%
+     - 54.90%, 3.9% (785 cells)
+   * - Power at TT, leakage
+     - 71.7 mW, 1.2 mW
+     - 72.2 mW, 1.2 mW
+     - the same
+   * - IR drop (limit 1%)
+     - 0.25%
+     - VDD 0.250%, VSS 0.253%
+     - the same
+   * - DRC and router markers
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+
+Gate simulation, the mutants, LVS, equivalence, clocks, power and drop pass as well.
+
+What is open
+------------
+
+The read data outputs miss setup at SS by 4.6 ps on ``rd_data[152]`` and 0.7 ps on one more, so the bank is not
+signed off. The cause is the read register's weak flop driving the long wire to its pin's inverter. A buffer at
+the flop, placed and routed as the collector's second ECO does (``flow/operand_collector/eco_timing.tcl`` and
+the scripts after it), or a placement that puts the inverter beside the flop, would close it. Neither was run.
+
+Hold at FF is +0.8 ps on the read row inputs into SRAM 4's address, less than the 4 to 6 ps that flat timing
+has taken from a block's hold. The tree's repair could not give that endpoint its 10 ps margin.
+
+The views written from the tree's database carry a clock tree path of 208.9 ps at SS and 122.5 ps at FF, against
+250.5 and 161.5 ps in the final views, about 40 ps early at both corners. A top balanced to the early views must
+be balanced again on the final ones. In the final views' own sessions, which drive no port, hold reads -3.2 ps
+at SS and -5.0 ps at FF on the write and read row inputs, since their ports switch with no slew.

@@ -82,6 +82,12 @@ lancers_oc-8,lancers_oc,route,,,,,3524,,,,,detailed route stopped after its sixt
 lancers_oc-8,lancers_oc,final,-0.213,-7.457,-0.092,,36401,3357.3,23631,76.36,8.0,sign-off on the corrected GDS; timing and DRC markers from sign-off (TNS of func at SS); 35870 of the markers are V6 spacing at the grid's via stacks
 rf_bank-14,rf_bank,place,0.000,0.000,-0.000,,,2878.1,16640,52.75,0.7,write window at the bank's west end (1.0 to 61.5 um); netlist of rf_bank-13
 rf_bank-14,rf_bank,groute,0.019,0.000,,0,,,,,,-33.1 ps before repair on SRAM 1 read data; M2 44% M4 41%; runs/rf_bank-14-congestion.png
+rf_bank-14,rf_bank,cts,0.000,0.000,0.005,,,,,,,clock enters at the west window; mean 257 ps at SS; SRAMs 23 ps before to 4 ps after it; 719 hold buffers
+rf_bank-14,rf_bank,groute,0.017,0.000,0.010,0,,,,,,-72.2 ps before repair; 30 ps margin not reached on the read data outputs; 327005 um
+rf_bank-14,rf_bank,route,-0.000,-0.000,0.004,0,0,3254.4,19921,54.90,3.8,0 router violations after 7 iterations and 27.7 min; read data outputs lost 17 ps
+rf_bank-14,rf_bank,signoff,-0.007,-0.018,0.001,0,0,3254.4,19921,54.90,3.8,FAIL on rd_data[48] output setup (4 of 564) and the record
+rf_bank-14,rf_bank,eco,0.002,0.000,0.004,0,0,3254.4,19921,54.90,3.9,34 cells to faster twins of the same footprint; flow variant eco
+rf_bank-14,rf_bank,signoff,-0.005,-0.005,0.001,0,0,3254.4,19921,54.90,3.9,rd_data[152] output setup -4.6 ps (2 of 564) listed in signoff/pending; IR 0.25%; 72.2 mW
 lancers_oc-9,lancers_oc,place,-0.081,-2.934,-0.006,,,3426.8,23417,78.52,7.9,trial on placed views: banks' write windows at their outer ends; collector 175.77 um with its dispatch register
 lancers_oc-9,lancers_oc,groute,,,,8092,,,,,,trial with signals on M2 to M7: horizontal overflow across the band (staging data)
 lancers_oc-9,lancers_oc,groute,0.002,0.000,,0,,,,,,trial with signals up to M8: no overflow; -224.1 ps before repair and +1.8 ps after
