@@ -221,8 +221,9 @@ Sign-off
 routed layout and 13.3 on the ECO's. On the routed layout it failed on the read data outputs (-6.5 ps at SS, 4
 of 564 endpoints) and on the record, whose bench release latency (now 12 cycles, from the back-to-back
 read-modify-write order of the latency test) and wire length had moved. On the ECO's layout every check that
-judges the layout passed except the output setup below, which now stands in ``signoff/pending``.
-``runs/signoff.csv`` holds this run's figures.
+judges the layout passed except the output setup below, which now stands in ``signoff/pending``. Run again
+with that row and this run's figures in ``runs/signoff.csv`` (12.1 minutes), it ends SIGNOFF OPEN, with the
+record passing and the slack check open on that row alone.
 
 .. list-table::
    :header-rows: 1

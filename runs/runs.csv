@@ -87,7 +87,7 @@ rf_bank-14,rf_bank,groute,0.017,0.000,0.010,0,,,,,,-72.2 ps before repair; 30 ps
 rf_bank-14,rf_bank,route,-0.000,-0.000,0.004,0,0,3254.4,19921,54.90,3.8,0 router violations after 7 iterations and 27.7 min; read data outputs lost 17 ps
 rf_bank-14,rf_bank,signoff,-0.007,-0.018,0.001,0,0,3254.4,19921,54.90,3.8,FAIL on rd_data[48] output setup (4 of 564) and the record
 rf_bank-14,rf_bank,eco,0.002,0.000,0.004,0,0,3254.4,19921,54.90,3.9,34 cells to faster twins of the same footprint; flow variant eco
-rf_bank-14,rf_bank,signoff,-0.005,-0.005,0.001,0,0,3254.4,19921,54.90,3.9,rd_data[152] output setup -4.6 ps (2 of 564) listed in signoff/pending; IR 0.25%; 72.2 mW
+rf_bank-14,rf_bank,signoff,-0.005,-0.005,0.001,0,0,3254.4,19921,54.90,3.9,OPEN only on rd_data[152] output setup -4.6 ps (2 of 564), listed in signoff/pending; IR 0.25%; 72.2 mW
 lancers_oc-9,lancers_oc,place,-0.081,-2.934,-0.006,,,3426.8,23417,78.52,7.9,trial on placed views: banks' write windows at their outer ends; collector 175.77 um with its dispatch register
 lancers_oc-9,lancers_oc,groute,,,,8092,,,,,,trial with signals on M2 to M7: horizontal overflow across the band (staging data)
 lancers_oc-9,lancers_oc,groute,0.002,0.000,,0,,,,,,trial with signals up to M8: no overflow; -224.1 ps before repair and +1.8 ps after
