@@ -58,8 +58,8 @@ Placing the block
 -----------------
 
 The block is a rectangle of 413.80 x 272.70 um. Instantiate ``lancers_oc`` with no parameter override. It holds
-its own SRAMs and the monitor, so it needs no other macro around it. It uses M1 to M7 for signals and M8 and M9
-for power, so route nothing of the chip across it.
+its own SRAMs and the monitor, so it needs no other macro around it. It uses M1 to M8 for signals and M8 and M9
+for its supply mesh, so route nothing of the chip across it.
 
 .. list-table::
    :header-rows: 1
@@ -259,14 +259,13 @@ What is not signed off
 Each miss stands in the project's list of pending sign-off items with its figure. The figures are those of the
 table below.
 
-- The collector misses setup on one dispatch endpoint and the slew limit on a few pins.
-- The top's route keeps an overflow at the collector's east corners, so its detailed route ends with violations,
-  DRC markers and LVS shorts.
-- The top's grid leaves one VSS rail cut off, has V6 via stacks without their cut pitch, and its drop to the
-  banks is over its share. VSS has not been judged for drop.
-- The top misses setup, hold, slew and port skew on routed wires, and flat timing across the levels fails on
-  the same paths.
-- Foreign nets cross the monitor's keep-out through the corridor left for its pin wires.
+- The design was replanned after its first full pass. The collector, with its dispatch register, is placed but
+  not routed, since its global route keeps an overflow at the east end of its read windows.
+- The bank is routed and signed off except for two read-data outputs that miss setup by a few picoseconds.
+- The top is placed and its clock tree built on the replanned floorplan, with no global-route overflow, but the
+  tree is not balanced and the top is not routed. Its grid, drop, DRC, LVS, timing and the monitor's keep-out have
+  been judged on the floorplan only.
+- Flat timing across the levels has not run on the replanned design.
 
 Timing that involves the SRAMs rests on their typical-only views and stays an estimate. The monitor's views
 follow the power team's figures and have not been checked against its layout.
@@ -274,8 +273,10 @@ follow the power team's figures and have not been checked against its layout.
 Current figures
 ---------------
 
-Runs rf_bank-13, operand_collector-12 and lancers_oc-8 are the last full pass. Each figure is taken from the run
-named beside it, as recorded in the project's run table and run notes.
+Runs rf_bank-13, operand_collector-12 and lancers_oc-8 are the first full pass, on the floorplan before the
+replan. Runs rf_bank-14, operand_collector-14, lancers_oc-grid and lancers_oc-10 are the replanned design, which
+is not yet routed at the collector and the top, so the routed top's figures below still come from the first
+pass. Each figure is taken from the run named beside it, as recorded in the project's run table and run notes.
 
 .. list-table::
    :header-rows: 1
@@ -297,6 +298,14 @@ named beside it, as recorded in the project's run table and run notes.
      - 1.0% per partition, 1.5% top
      - bank 0.25%, collector 0.44%, top 7.75% (54.3 mV) at the banks' current points and 2.15% at its own cells
      - rf_bank-13, operand_collector-12, lancers_oc-8
+   * - Static drop on the replanned grid, both rails
+     - 1.5% top
+     - 1.20% at the banks, 0.35% at the collector, 0.80% at the staging SRAMs, 0.09% at the monitor, on the floorplan
+     - lancers_oc-grid
+   * - Bank sign-off
+     - SIGNOFF PASS
+     - OPEN: output setup -4.6 ps at SS on two read-data outputs, hold +0.8 ps at FF, drop 0.25% on both rails
+     - rf_bank-14
    * - Static drop, VSS
      - as VDD
      - not judged, since one VSS rail is cut off (31 pins and shapes)
@@ -352,8 +361,8 @@ named beside it, as recorded in the project's run table and run notes.
      - lancers_oc-8
    * - Read, release and alarm latency
      - 6, 12 and 3 cycles
-     - 6, 11 and 2 cycles (bench ``+test=latency``)
-     - lancers_oc-8
+     - 6, 12 and 2 cycles (bench ``+test=latency``, with the back-to-back read-modify-write order)
+     - the bench on the replanned RTL
    * - Scan chain lengths
      - 400 flops
      - bank 316 or 317, collector 347, top 372 or 373 on ``clk`` and 94 on ``hclk``, traced by the scan-shift

@@ -8,22 +8,32 @@ instruction from the banks through a crossbar and dispatch 1,536 bits per half-w
 logic, the staging SRAMs and the droop and thermal monitor. The four banks (`rf_bank`) and the collector
 (`operand_collector`) are hardened partitions.
 
-![Routed top level with its M7 to M9 mesh left out: banks, collector, staging SRAMs, monitor and signal wires](runs/lancers_oc-layout.png)
+![Placed top on the replanned floorplan (run lancers_oc-10): banks, collector, staging SRAMs s0 to s7, the monitor with its halo, standard cells (registers dark blue) and pins in red](runs/lancers_oc-10-placed.png)
 
-The design is **not signed off**. Both partitions are routed to GDS with no router or DRC markers. The bank passes
-every check of its sign-off (SIGNOFF PASS, run rf_bank-13). The collector, after a timing ECO on its routed layout
-(run operand_collector-12), misses dispatch setup by 1.5 ps on one endpoint and the slew limit on 5 to 12 pins. The
-top is routed to GDS on the routed partitions' views (run lancers_oc-8), but not cleanly: its global route keeps an
-overflow at the collector's east corners, and its detailed route stops after six passes with 3,524 violations. Its
-full sign-off run is OPEN: it misses on routing, DRC, LVS shorts, the supply grid and IR drop, timing, slew and
-clock skew, each listed, while the bench, coverage, mutants, gate-level simulation, equivalence, crossings, power
-and constraint checks pass (20 checks). Every known miss is listed in `signoff/pending`.
+The design is **not signed off**. After the first full pass (runs rf_bank-13, operand_collector-12, lancers_oc-8)
+showed that the top could not close on its floorplan, the design was replanned, and the figures below come from the
+replanned design at the commit that carries this text. What is closed and what is open:
 
-The RTL is frozen at commit 18a40ee. After the freeze an RTL change needs a reason from a report, a review finding
-or a failing test. One such change followed: the write bus is registered once per column of banks instead of once
-per row (commit 0b26f03), because the top's global route of lancers_oc-7 ran every write-bus bit the length of
-the channels. The die outline is fixed at 413.80 x 272.70 um (ratio 1.52), as derived in the plan's floorplan
-section.
+- **Closed.** The collector's dispatch port is registered at its boundary, with `dsp_valid`, `dsp_id` and `dsp_half`
+  ungated and reset and the 1,536 data flops clock-gated. The banks' write and control windows stand at their outer
+  ends, clear of the collector. The bench checks that every half-warp is dispatched exactly once and drives the
+  back-to-back read-modify-write order, which releases at 12 cycles, the bound. The top's global route has no
+  overflow with signals up to M8, and the crossing from the staging SRAMs to the east write-bus copy closes in its
+  cycle. The top's grid follows the macros' supply pins, with the drop on the floorplan at 1.20% or less at every
+  macro on both rails and no V6 spacing marker in the windows checked. The monitor's keep-out is closed on M1 to M5
+  except on its pins' own tracks, and its committed LEF is the one the layout is made with. The partitions' timing
+  views are written on extracted wires. One rule sets the partitions' minimum input delays.
+- **Open.** The bank is routed with no router or DRC marker, and its sign-off is OPEN on two read-data outputs
+  (-4.6 ps at SS, run rf_bank-14). The collector is placed at 52.11% but its global route keeps 159 overflow at the
+  east end of its read windows, so it is not routed (run operand_collector-14). The top is placed and its clock tree
+  built, but the tree spreads the registers over 154.5 ps at SS, so it is not routed (run lancers_oc-10). Sign-off
+  and the project's own layout checks have not run on the replanned collector and top. Every open item stands in
+  `signoff/pending` with its figure and cause.
+
+The RTL was frozen at commit 18a40ee. Changes after the freeze need a reason from a report, a review finding or a
+failing test: the write bus registered once per column of banks (commit 0b26f03, design review row 26), and the
+dispatch register at the collector's boundary with its scan chains (commits 7ed0612 to b3a6173, design review rows
+31 and 32). The die outline is fixed at 413.80 x 272.70 um (ratio 1.52).
 
 ## Targets and results
 
@@ -32,23 +42,22 @@ section.
 | Load-return throughput | 563 Gb/s | 563.3 Gb/s | bench `+test=workload` |
 | Dispatch interval per collector unit | 4 cycles at most | 2.8 cycles (2.6 with inactive lanes) | bench `+test=workload`, `+test=partial` |
 | Granted read to operand in its slot | 6 cycles at most | 6 cycles | bench `+test=latency` |
-| Last beat to scoreboard release | 12 cycles at most | 11 cycles | bench `+test=latency` |
+| Last beat to scoreboard release | 12 cycles at most | 12 cycles (back-to-back read-modify-writes) | bench `+test=latency` |
 | Monitor alarm register to east pin | 3 cycles at most | 2 cycles | bench `+test=latency` |
-| Coverage, lines and branches | 90% | 100% at every level | `make ci` on a clean clone of commit fa31695 |
-| Mutants caught, all and control | 85% and 70% | top 97% and 100%, bank 90% and 95%, collector 97% and 90% | `make ci` on a clean clone of commit fa31695 |
-| Setup at SS, func, routed | 0 ps or better | bank +10.7 ps, collector -1.5 ps (1 endpoint), top -213.3 ps | sign-off rf_bank-13, operand_collector-12, lancers_oc-8 |
-| Hold at FF, routed | 0 ps or better | bank +1.9 ps, collector +1.5 ps in every mode, top -92.4 ps | same runs |
-| Bank utilization | 53% (51 to 55) | 54.75% routed | rf_bank-13 |
-| Collector utilization | 52% (50 to 54) | 53.95% routed | operand_collector-12 |
-| Channels between partitions | 12 um at most | 11.5 um | `make own-channels` on the routed top, lancers_oc-8 |
-| SLVT share | 25% at most per level | bank 4.5%, collector 1.2%, top 8.0%, all routed | rf_bank-13, operand_collector-12, lancers_oc-8 |
-| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%, collector 0.44%, top 7.75% (VDD) | sign-off rf_bank-13, operand_collector-12, lancers_oc-8 |
-| Router and DRC markers | none beyond a stock block's | bank 0, collector 0, top 3,524 router and 36,401 DRC | rf_bank-13, operand_collector-12, lancers_oc-8 |
-| Sign-off at every level | SIGNOFF PASS | bank PASS; collector misses setup and slew; top OPEN, 20 checks passed | sign-off runs above |
+| Coverage, lines and branches | 90% | 100% lines (703) and branches (253) at the top | `signoff run --only coverage` on the bench commit 384757b |
+| Setup at SS, func | 0 ps or better | bank -4.6 ps at two outputs (+12.8 ps inside), collector +30.1 ps placed, top -26.5 ps at global route | rf_bank-14 sign-off, operand_collector-14, lancers_oc-10 |
+| Hold at FF | 0 ps or better | bank +0.8 ps, collector +5.5 ps placed, top +1.6 ps after the clock tree's repair | same runs |
+| Bank utilization | 53% (51 to 55) | 54.90% routed | rf_bank-14 |
+| Collector utilization | 52% (50 to 54) | 52.11% placed | operand_collector-14 |
+| Channels between partitions | 12 um at most | 11.5 um | the top's floorplan (`TOP_CHANNEL`), lancers_oc-10 |
+| SLVT share | 25% at most per level | bank 3.9% routed, collector 1.2% and top 7.9% placed | rf_bank-14, operand_collector-14, lancers_oc-10 |
+| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25% VDD, 0.25% VSS; top on the floorplan 1.20% at the banks, 2.12% VDD at the top's cells by the collector's east edge | rf_bank-14 sign-off, lancers_oc-grid |
+| Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector and top not routed | rf_bank-14 |
+| Sign-off at every level | SIGNOFF PASS | bank OPEN (26 checks pass, output setup pending); collector and top not run | rf_bank-14 |
 
-Figures from the bench come from `signoff run --only design,bench` at each level. Cells: 20,309 per routed bank,
-24,414 in the routed collector and 21,728 of the top's own after placement, about 127,000 in all, with 44 SRAMs
-(`NUM_CU` = 2). The SRAMs have only a typical timing view, so every figure that involves them is an estimate.
+Figures from the bench come from `signoff run --only bench` at the top. Cells: 19,921 in the routed bank, 30,813 in
+the placed collector and 23,308 of the top's own after placement, about 134,000 in all, with 44 SRAMs (`NUM_CU` = 2).
+The SRAMs have only a typical timing view, so every figure that involves them is an estimate.
 
 ## Using the repository
 
@@ -63,25 +72,37 @@ needs Debian's `rumur` package.
 | `make model` | the Murphi protocol models |
 | `make place-rf_bank`, `place-operand_collector`, `place-lancers_oc` | a level through global placement |
 | `make signoff` | every level to GDS, sign-off and the project's own checks |
+| `make handoff` | the hand-off views in `build/handoff`, each read by its tool |
+| `make handoff-bad` | shows the hand-off check rejecting a damaged collector timing view and a plan without a dispatch budget |
 | `make own-checks` | the project's own checks of what `signoff` does not measure: four-state reset simulation, scan shift through every chain, SLVT share, utilization, channel widths, the monitor's keep-out and pin drop, and flat timing across the levels |
 
 Build results go to `build/`. The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the design review (`doc/design_review.rst`), the protocol models and the integration note.
 Run records are in `runs/`.
 
+## Hand-off
+
+`make handoff` builds every level to GDS with its views and sign-off, then collects in `build/handoff` what the chip
+team takes: the GDS of the top and both partitions, the partitions' abstracts and their Liberty at SS, TT and FF,
+the monitor's LEF and Liberty, the final netlist and the SPEF at SS, TT and FF of every level, the constraints of
+every level in func, shift and capture, and the partitions' port budgets, which `scripts/handoff/budgets.py` writes
+from the plan. Each view is then read by the tool that uses it: KLayout reads the GDS, and OpenROAD reads the rest
+and times the top on the partitions' views. A view that does not load fails the target. `make handoff
+HANDOFF_SOURCE=DIR` collects the views from a finished build folder and builds nothing there. The budget SDCs source
+the sign-off tool's `sdc.tcl` for the registers' mean clock arrival. The integration note (`doc/integration.rst`)
+tells the chip team how to place, power, clock and drive the block.
+
 ## Open work
 
-- The top's route: its global route keeps about 13,000 overflow at the collector's north-east and south-east
-  corners (lancers_oc-8), where bank 1's and bank 3's write pins stand over the collector and the dispatch bus
-  leaves it. A clean route needs those write windows or dispatch pins moved, which reopens the partitions. The
-  top's detailed route stops after six passes and skips the flow's antenna repair after it (the kit has no antenna
-  rules in sign-off).
-- The top's supply grid: via stacks to M7 and M8 without the cut pitch that V6 needs, the bottom rail of the west
-  strip on the die's edge, and the drop to the banks (7.75% against 1.5%).
-- The top's timing on routed wires (setup -213.3 ps, hold -92.4 ps, 914 slew pins, 143 ps of port skew), which
-  needs a repair or ECO stage on the routed top, and flat timing, which fails on the same paths.
-- The monitor's keep-out, which 43 foreign nets cross through the corridor left open for its own pin wires.
-- The collector's last dispatch endpoint and slew misses, which need an ECO that places and routes new buffers. A
-  scripted stage for it exists (flow variant `eco2`, run operand_collector-13) but has not yet routed cleanly.
-- One rule for the partitions' minimum input delays: the collector takes 15 ps (a driving flop's 25 ps less 10 ps
-  of skew between the levels), while the bank keeps 0 ps.
+- The collector's global route: 159 overflow in the strip at the east end of its read windows, where the crossbars
+  and slots now feed the dispatch register at the east pins (run operand_collector-14). Guiding the slots and
+  crossbars by lane pair is the next attempt.
+- The top's clock tree: the registers spread over 154.5 ps at SS, the east write-bus copy on one long branch and the
+  load-return input registers, which are port registers, up to 100 ps from the mean (run lancers_oc-10). An own
+  trunk to the east band is the next attempt. Then the route, its repair on routed wires and an ECO stage, sign-off
+  and flat timing.
+- The writer's tag-table paths to the east copy: -26.5 ps after repair at global route (run lancers_oc-10).
+- The top's own cells at the collector's east edge: 2.12% VDD drop on the previous placement (run lancers_oc-grid).
+- The bank's two read-data outputs (-4.6 ps at SS) need a buffer placed and routed at the flop (run rf_bank-14).
+- The multicycle to `scan_out` has a written reason but no proof (the plan, section "Timing exceptions"); the scan
+  proof of the multicycle from `scan_in` (`formal/scan_ports/proof.sh LEVEL`) is not yet in `make`.
