@@ -2,7 +2,7 @@
 
 OWN_CPUS ?= 8-10
 OWN_THREADS ?= 3
-OWN_CHECKS := reset-x scan-shift slvt utilization channels monitor flat-timing
+OWN_CHECKS := reset-x scan-shift scan-proof slvt utilization channels monitor flat-timing
 
 # Run an OpenROAD script as a check: it passes with a zero exit, a PASS line and no FAIL line
 own_openroad = timeout 1800 taskset -c $(OWN_CPUS) openroad -no_init -no_splash -exit -threads 1 $(1) > $(2) 2>&1; \
@@ -10,7 +10,7 @@ own_openroad = timeout 1800 taskset -c $(OWN_CPUS) openroad -no_init -no_splash 
   ! grep -q -E '^own-[a-z-]+: FAIL' $(2)
 
 .PHONY: own-scan-shift-rf_bank own-scan-shift-operand_collector own-scan-shift-lancers_oc
-.PHONY: own-flat-timing-placed
+.PHONY: own-flat-timing-placed own-scan-proof own-scan-proof-bad
 .PHONY: own-checks own-checks-bad $(addprefix own-,$(OWN_CHECKS)) $(addsuffix -bad,$(addprefix own-,$(OWN_CHECKS)))
 
 # Run every check, then fail if any failed
@@ -36,6 +36,22 @@ own-reset-x-bad:
 	  bash scripts/own/reset_x.sh > build/own/reset_x_bad.log 2>&1; test $$? -ne 0
 	grep -m 3 "FAIL unknown at clk cycle" build/own/reset_x_bad.log
 	@echo "own-reset-x-bad: the check failed on tests/cases/own_reset_x as it must"
+
+# Prove at each level that scan_in reaches nothing in the functional mode
+# The top's multicycle from scan_in rests on this proof.
+own-scan-proof:
+	for level in rf_bank operand_collector lancers_oc; do \
+	  timeout 1800 taskset -c $(OWN_CPUS) bash formal/scan_ports/proof.sh $$level || exit 1; \
+	done
+
+own-scan-proof-bad:
+	mkdir -p build/own/scan_proof_bad
+	BAD_SOURCE=build/rf_bank/final.odb BAD_ODB=build/own/scan_proof_bad/rf_bank.odb taskset -c $(OWN_CPUS) \
+	  openroad -no_init -no_splash -exit -threads 1 tests/cases/scan_proof_bad_rf_bank.tcl
+	PROOF_ODB=build/own/scan_proof_bad/rf_bank.odb PROOF_OUT=build/own/scan_proof_bad/rf_bank taskset -c $(OWN_CPUS) \
+	  bash formal/scan_ports/proof.sh rf_bank > build/own/scan_proof_bad.log 2>&1; test $$? -ne 0
+	grep -m 1 "scan-proof: rf_bank FAIL" build/own/scan_proof_bad.log
+	@echo "own-scan-proof-bad: the proof failed on the damaged bank, as it must"
 
 # Scan shift through every chain of each level's netlist
 # The top is simulated with the partitions' netlists in place, so its chains through them are checked whole.

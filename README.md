@@ -74,7 +74,7 @@ needs Debian's `rumur` package.
 | `make signoff` | every level to GDS, sign-off and the project's own checks |
 | `make handoff` | the hand-off views in `build/handoff`, each read by its tool |
 | `make handoff-bad` | shows the hand-off check rejecting a damaged collector timing view and a plan without a dispatch budget |
-| `make own-checks` | the project's own checks of what `signoff` does not measure: four-state reset simulation, scan shift through every chain, SLVT share, utilization, channel widths, the monitor's keep-out and pin drop, and flat timing across the levels |
+| `make own-checks` | the project's own checks of what `signoff` does not measure: four-state reset simulation, scan shift through every chain, the proof that `scan_in` reaches nothing in the functional mode, SLVT share, utilization, channel widths, the monitor's keep-out and pin drop, and flat timing across the levels |
 
 Build results go to `build/`. The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the design review (`doc/design_review.rst`), the protocol models and the integration note.
@@ -104,5 +104,5 @@ tells the chip team how to place, power, clock and drive the block.
 - The writer's tag-table paths to the east copy: -26.5 ps after repair at global route (run lancers_oc-10).
 - The top's own cells at the collector's east edge: 2.12% VDD drop on the previous placement (run lancers_oc-grid).
 - The bank's two read-data outputs (-4.6 ps at SS) need a buffer placed and routed at the flop (run rf_bank-14).
-- The multicycle to `scan_out` has a written reason but no proof (the plan, section "Timing exceptions"); the scan
-  proof of the multicycle from `scan_in` (`formal/scan_ports/proof.sh LEVEL`) is not yet in `make`.
+- The multicycle to `scan_out` has a written reason but no proof (the plan, section "Timing exceptions"). The
+  multicycle from `scan_in` is proved at each level by `make own-scan-proof`.
