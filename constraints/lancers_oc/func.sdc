@@ -74,7 +74,8 @@ set_output_delay {*}$fabric -min 0 $bus_outputs
 # Scan bit 74 carries the chain of the hclk flops, so it counts from hclk.
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 74} {incr bit} {
+for {set bit 0} {$bit < 77} {incr bit} {
+  if {$bit == 74} continue
   lappend core_scan_in "scan_in\[$bit\]"
   lappend core_scan_out "scan_out\[$bit\]"
 }
