@@ -40,11 +40,12 @@ dispatch register at the collector's boundary with its scan chains (commits 7ed0
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Load-return throughput | 563 Gb/s | 563.3 Gb/s | bench `+test=workload` |
+| Mutants caught, all and control | 85% and 70% | top 97% and 100%, bank 90% and 95%, collector 97% and 90% | `make ci` on a clean clone of commit a4f445d |
 | Dispatch interval per collector unit | 4 cycles at most | 2.8 cycles (2.6 with inactive lanes) | bench `+test=workload`, `+test=partial` |
 | Granted read to operand in its slot | 6 cycles at most | 6 cycles | bench `+test=latency` |
 | Last beat to scoreboard release | 12 cycles at most | 12 cycles (back-to-back read-modify-writes) | bench `+test=latency` |
 | Monitor alarm register to east pin | 3 cycles at most | 2 cycles | bench `+test=latency` |
-| Coverage, lines and branches | 90% | 100% lines (703) and branches (253) at the top | `signoff run --only coverage` on the bench commit 384757b |
+| Coverage, lines and branches | 90% | 100% lines and branches at every level | `make ci` on a clean clone of commit a4f445d |
 | Setup at SS, func | 0 ps or better | bank -4.6 ps at two outputs (+12.8 ps inside), collector +30.1 ps placed, top -26.5 ps at global route | rf_bank-14 sign-off, operand_collector-14, lancers_oc-10 |
 | Hold at FF | 0 ps or better | bank +0.8 ps, collector +5.5 ps placed, top +1.6 ps after the clock tree's repair | same runs |
 | Bank utilization | 53% (51 to 55) | 54.90% routed | rf_bank-14 |
