@@ -75,8 +75,27 @@ Most of the flow's remaining setup TNS is on ``scan_en`` to the ``hclk`` registe
 path that exists only in the flow's constraints, where the test controls are left free. Sign-off holds
 ``scan_en`` constant in every mode.
 
+Route on the tree
+-----------------
+
+Since the spread is the east copy's late branch, which the timing can take, the top was routed on this tree with
+the flow's own global route stage, still on the collector's placed view (``make .../5_route.odb``, eight threads).
+
+.. code-block:: text
+
+   Layer   Resource   Demand    Usage   Overflow
+   M6      1280042    213298   16.66%          0
+   M7      2485973    489415   19.69%          0
+   M8      1194617     66143    5.54%          0
+   Total   8220127   1770493   21.54%          0
+   [INFO RSZ-0032] Inserted 1179 hold buffers.   (hold +0.185 ps left, within the 10 ps margin at 1 endpoint)
+
+The global route has no overflow. After its repair the flow's worst setup is -133.7 ps on ``scan_en`` to the
+``hclk`` registers' scan enables, the path that exists only in the flow's constraints. The detailed route's first
+pass ended with 13,602 violations, against 36,382 on lancers_oc-8.
+
 Still open
 ----------
 
 The load-return input registers need the tree to hold them closer to the mean, and the east copy's late branch
-must be judged on routed wires. The top's route on this tree follows in this run's route section, where it was made.
+must be judged on routed wires.
