@@ -92,7 +92,26 @@ the flow's own global route stage, still on the collector's placed view (``make 
 
 The global route has no overflow. After its repair the flow's worst setup is -133.7 ps on ``scan_en`` to the
 ``hclk`` registers' scan enables, the path that exists only in the flow's constraints. The detailed route's first
-pass ended with 13,602 violations, against 36,382 on lancers_oc-8.
+passes ended as follows, against lancers_oc-8 on the previous floorplan with its overflow kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - lancers_oc-10
+     - lancers_oc-8
+   * - 1
+     - 13,602
+     - 36,382
+   * - 2
+     - 4,088
+     - 11,730
+   * - 3
+     - 3,377
+     - 7,825
+
+The route was still running (fourth pass, about 12 minutes a pass at eight threads) when this record was written.
+No timing has been read on its wires, and no GDS can be made until the collector is routed.
 
 Still open
 ----------

@@ -26,7 +26,9 @@ replanned design at the commit that carries this text. What is closed and what i
 - **Open.** The bank is routed with no router or DRC marker, and its sign-off is OPEN on two read-data outputs
   (-4.6 ps at SS, run rf_bank-14). The collector is placed at 52.11% but its global route keeps 159 overflow at the
   east end of its read windows, so it is not routed (run operand_collector-14). The top is placed and its clock tree
-  built, but the tree spreads the registers over 154.5 ps at SS, so it is not routed (run lancers_oc-10). Sign-off
+  built; the registers spread over 154.5 ps at SS, nearly all of it the east write-bus copy's late branch. Its
+  global route on that tree has no overflow, and its detailed route, on the collector's placed view, left 3,377
+  violations after three passes and was still running (run lancers_oc-10). Sign-off
   and the project's own layout checks have not run on the replanned collector and top. Every open item stands in
   `signoff/pending` with its figure and cause.
 
@@ -98,10 +100,10 @@ tells the chip team how to place, power, clock and drive the block.
 - The collector's global route: 159 overflow in the strip at the east end of its read windows, where the crossbars
   and slots now feed the dispatch register at the east pins (run operand_collector-14). Guiding the slots and
   crossbars by lane pair is the next attempt.
-- The top's clock tree: the registers spread over 154.5 ps at SS, the east write-bus copy on one long branch and the
-  load-return input registers, which are port registers, up to 100 ps from the mean (run lancers_oc-10). An own
-  trunk to the east band is the next attempt. Then the route, its repair on routed wires and an ECO stage, sign-off
-  and flat timing.
+- The top's clock tree: the east write-bus copy hangs on one long branch (up to 538.5 ps at SS against a mean of
+  430.3 ps), and the load-return input registers, which are port registers, lie at the port-skew rule's edge (run
+  lancers_oc-10). Then the top's route to completion on the routed collector's views, its repair on routed wires
+  and an ECO stage, sign-off and flat timing.
 - The writer's tag-table paths to the east copy: -26.5 ps after repair at global route (run lancers_oc-10).
 - The top's own cells at the collector's east edge: 2.12% VDD drop on the previous placement (run lancers_oc-grid).
 - The bank's two read-data outputs (-4.6 ps at SS) need a buffer placed and routed at the flop (run rf_bank-14).
