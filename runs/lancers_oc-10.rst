@@ -92,26 +92,16 @@ the flow's own global route stage, still on the collector's placed view (``make 
 
 The global route has no overflow. After its repair the flow's worst setup is -133.7 ps on ``scan_en`` to the
 ``hclk`` registers' scan enables, the path that exists only in the flow's constraints. The detailed route's first
-passes ended as follows, against lancers_oc-8 on the previous floorplan with its overflow kept:
+passes ended as follows (the router's ``DRT-0199`` count after each pass; lancers_oc-8, on the previous
+floorplan with its overflow kept, reached 36,382, 11,730 and 7,825 after its first three and 2,585 after eleven):
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - Pass
-     - lancers_oc-10
-     - lancers_oc-8
-   * - 1
-     - 13,602
-     - 36,382
-   * - 2
-     - 4,088
-     - 11,730
-   * - 3
-     - 3,377
-     - 7,825
+   pass      1      2      3    4    5    6    7   8   9  10  11  12  13
+   lancers_oc-10  17128   4265   3550  553  218  151  113  89  80  68  65  63  63
 
-The route was still running (fourth pass, about 12 minutes a pass at eight threads) when this record was written.
-No timing has been read on its wires, and no GDS can be made until the collector is routed.
+The route was still running its stubborn-tile passes at 63 violations when this record was written (the first
+three passes took about 12 minutes each at eight threads, the later ones a few minutes). No timing has been read on its wires, and no GDS can be made until the collector is routed.
 
 Still open
 ----------

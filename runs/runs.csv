@@ -97,4 +97,4 @@ lancers_oc-10,lancers_oc,cts,-0.111,-18.785,0.002,,,,,,,registers 384.0 to 538.5
 operand_collector-14,operand_collector,place,0.030,0.000,0.006,,,5196.3,30813,52.11,1.2,dispatch register (1536 flops in 8 lane-pair gates); 175.77 x 59.94 um; 18 scan chains of at most 394
 operand_collector-14,operand_collector,groute,,,,159,,5196.3,30813,52.11,,first route: M2 85 M4 51 M6 23 in the strip x 76 to 94 um at the windows' east end; 2562 nets across x = 85 um against 2245 in operand_collector-11
 lancers_oc-10,lancers_oc,groute,-0.134,,0.000,0,,,,,,flow's global route stage on the tree: no overflow; worst setup on the flow-only scan_en paths to hclk registers; 1179 hold buffers
-lancers_oc-10,lancers_oc,route,,,,,3377,,,,,detailed route on the collector's placed view: 13602 4088 3377 violations after passes 1 to 3; still running when recorded
+lancers_oc-10,lancers_oc,route,,,,,63,,,,,detailed route on the collector's placed view: 17128 after pass 1 and 63 after pass 13 (DRT-0199); still running when recorded

@@ -27,8 +27,8 @@ replanned design at the commit that carries this text. What is closed and what i
   (-4.6 ps at SS, run rf_bank-14). The collector is placed at 52.11% but its global route keeps 159 overflow at the
   east end of its read windows, so it is not routed (run operand_collector-14). The top is placed and its clock tree
   built; the registers spread over 154.5 ps at SS, nearly all of it the east write-bus copy's late branch. Its
-  global route on that tree has no overflow, and its detailed route, on the collector's placed view, left 3,377
-  violations after three passes and was still running (run lancers_oc-10). Sign-off
+  global route on that tree has no overflow, and its detailed route, on the collector's placed view, left 63
+  violations after thirteen passes and was still running (run lancers_oc-10). Sign-off
   and the project's own layout checks have not run on the replanned collector and top. Every open item stands in
   `signoff/pending` with its figure and cause.
 
