@@ -19,5 +19,5 @@ foreach inst [$block getInsts] {
     set area [expr {$area + double([$box getDX]) * [$box getDY] / $units / $units}]
   }
 }
-set strip_area [expr {($x_max - $x_min) * [$core getDY] / double($units)}]
+set strip_area [expr {($x_max - $x_min) * [$core dy] / double($units)}]
 puts [format "place strip: cells fill %.1f%% of the strip after global placement" [expr {100.0 * $area / $strip_area}]]
