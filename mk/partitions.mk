@@ -74,7 +74,7 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_CTS_INPUTS)
 	taskset -c $$(PARTITION_CPUS) $$(call orfs_route,$(1),$$(PARTITION_THREADS),do-cts)
 
 # Global route with repair on its parasitics
-$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $(wildcard flow/$(1)/fastroute.tcl)
 	rm -f $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
 	taskset -c $$(PARTITION_CPUS) $$(call orfs_route,$(1),$$(PARTITION_THREADS),do-5_1_grt)
 
