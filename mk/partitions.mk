@@ -25,7 +25,7 @@ $(1)_RTL := $(wildcard rtl/common/*.sv) $(wildcard $(2)/*.sv)
 $(1)_SYNTH_INPUTS := $$($(1)_RTL) constraints/$(1)/func.sdc flow/$(1)/config.mk flow/common/asap7.mk flow/common/dont_use.mk
 $(1)_FLOORPLAN_INPUTS := flow/$(1)/floorplan.mk $(wildcard flow/$(1)/macros.tcl) flow/$(1)/pdn.tcl \
   flow/common/floorplan_scan.tcl flow/common/scan.tcl flow/common/pdn.tcl
-$(1)_PLACE_INPUTS := flow/$(1)/place.mk flow/$(1)/pins.tcl $(wildcard flow/$(1)/place_scan.tcl flow/$(1)/place_margin.tcl flow/$(1)/place_strip.tcl flow/$(1)/place_strip_end.tcl) \
+$(1)_PLACE_INPUTS := flow/$(1)/place.mk flow/$(1)/pins.tcl $(wildcard flow/$(1)/place_scan.tcl flow/$(1)/place_margin.tcl flow/$(1)/place_strip.tcl flow/$(1)/place_strip_end.tcl flow/$(1)/place_pre.tcl flow/$(1)/place_controls.tcl) \
   flow/common/place.mk flow/common/place_scan.tcl \
   flow/common/scan.tcl flow/common/repair_setup.tcl flow/common/repair_legal.tcl flow/common/clock_gates.tcl \
   flow/common/pins.tcl

@@ -14,14 +14,16 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/place_scan.tcl
 # Density
 export PLACE_DENSITY = 0.60
 
-# Crossing strip
+# Crossing strip and dispatch controls
+# place_pre.tcl adds the strip's blockage (place_strip.tcl) and holds the eight dispatch control flops beside
+# their pins (place_controls.tcl) during global placement; place_strip_end.tcl undoes both.
 # Global placement holds the strip at the east end of the read windows (x 72 to 98 um) to 30% (place_strip.tcl),
 # and the blockage is removed before legalization (place_strip_end.tcl). On the placement of run
 # operand_collector-14 the global route overflowed there (159 on M2, M4 and M6); with the strip the cells there
 # filled 17% of it and the global route had no overflow with the same layer adjustments. A strip from 68 to
 # 102 um at 22% also routed, with more wire on M2 and M4.
 export COLLECTOR_STRIP = 72 98 30
-export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_strip.tcl
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_strip_end.tcl
 
 # Setup margin

@@ -21,3 +21,13 @@ foreach inst [$block getInsts] {
 }
 set strip_area [expr {($x_max - $x_min) * [$core dy] / double($units)}]
 puts [format "place strip: cells fill %.1f%% of the strip after global placement" [expr {100.0 * $area / $strip_area}]]
+
+# Free the dispatch controls' flops that place_controls.tcl held beside their pins, so that legalization and
+# repair may still move and size them
+if {![info exists ::collector_control_flops] || [llength $::collector_control_flops] != 8} {
+  utl::error FLW 964 "place strip: the eight dispatch control flops were not held"
+}
+foreach inst $::collector_control_flops {
+  $inst setPlacementStatus PLACED
+}
+puts "place strip: [llength $::collector_control_flops] dispatch control flops freed"
