@@ -10,9 +10,9 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set ::collector_control_flops {}
-set taken {}
 
 # The row that holds a height, and the free stretch of it nearest the core's east end
+# The flow sources this hook inside a procedure, so the held flops are kept in a global list.
 proc controls_row {y} {
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
@@ -24,14 +24,14 @@ proc controls_row {y} {
 }
 
 proc controls_free {row width} {
-  global taken block
+  set block [ord::get_db_block]
   set box [$row getBBox]
   set site [[$row getSite] getWidth]
   set x [expr {[$box xMax] - $width - 4 * $site}]
   while {$x > [$box xMin]} {
     set clear 1
     foreach inst [$block getInsts] {
-      if {![$inst isFixed] && [lsearch -exact $taken $inst] < 0} {
+      if {![$inst isFixed] && [lsearch -exact $::collector_control_flops $inst] < 0} {
         continue
       }
       set other [$inst getBBox]
@@ -102,7 +102,6 @@ foreach port $ports {
   $driver setOrient [$row getOrient]
   $driver setLocation $x [[$row getBBox] yMin]
   $driver setPlacementStatus FIRM
-  lappend taken $driver
   lappend ::collector_control_flops $driver
   puts [format "place controls: %s at (%.2f, %.2f) for %s" [$driver getName] [expr {double($x) / $units}] \
     [expr {double([[$row getBBox] yMin]) / $units}] $port]
