@@ -190,6 +190,35 @@ $(BANK_ECO)/6_final.gds: $(BANK_ECO)/6_1_fill.odb
 	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs_route,rf_bank,$(PARTITION_THREADS),FLOW_VARIANT=eco do-6_report)
 	taskset -c $(PARTITION_CPUS) $(call orfs_route,rf_bank,$(PARTITION_THREADS),FLOW_VARIANT=eco do-gds)
 
+# Resize ECO on the routed bank (make eco-resize-rf_bank), not the final variant
+# Two read data outputs still missed setup at SS by up to 4.6 ps after the same-footprint swaps (run rf_bank-14),
+# on paths whose cells were all SLVT already: a flop's inverted output through a one-finger inverter and the
+# output buffer. Larger cells of the same function take the rest; they are placed and routed again
+# (flow/common/eco_resize_plan.tcl, flow/common/eco_resize.tcl), and the flow's final report and GDS steps
+# finish the variant. Its plan took the seven misses to +10.0 ps, but the detailed route of the changed nets did
+# not converge against the wires that it may not move (run rf_bank-15), so the final variant stays eco.
+BANK_ECO2 := build/rf_bank/results/asap7/rf_bank/eco2
+.PHONY: eco-resize-rf_bank
+eco-resize-rf_bank: $(BANK_ECO2)/6_final.gds
+
+$(BANK_ECO2)/6_1_fill.odb: $(BANK_ECO)/6_1_fill.odb flow/common/eco_resize_plan.tcl flow/common/eco_resize.tcl
+	mkdir -p $(BANK_ECO2)
+	rm -f $(BANK_ECO2)/6_* $(BANK_ECO2)/eco_*
+	cp $(BANK_BASE)/6_final.sdc $(BANK_ECO2)/6_1_fill.sdc
+	cp $(BANK_BASE)/6_final.sdc $(BANK_ECO2)/6_final.sdc
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,rf_bank,$(PARTITION_THREADS),run FLOW_VARIANT=eco2 \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_resize_plan.tcl RUN_LOG_NAME_STEM=eco_plan \
+	  ECO_INPUT_ODB=$(CURDIR)/$(BANK_ECO)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(BANK_ECO2)/eco_before.spef \
+	  ECO_PLAN=$(CURDIR)/$(BANK_ECO2)/eco_plan.tcl ECO_SDC=$(CURDIR)/constraints/rf_bank/func.sdc ECO_SETUP_MARGIN=10)
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,rf_bank,$(PARTITION_THREADS),run FLOW_VARIANT=eco2 \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_resize.tcl RUN_LOG_NAME_STEM=eco_resize \
+	  ECO_INPUT_ODB=$(CURDIR)/$(BANK_ECO)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$(BANK_ECO2)/eco_plan.tcl)
+
+$(BANK_ECO2)/6_final.gds: $(BANK_ECO2)/6_1_fill.odb
+	rm -f $(BANK_ECO2)/6_final.odb $(BANK_ECO2)/6_final.gds $(BANK_ECO2)/6_final.def
+	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs_route,rf_bank,$(PARTITION_THREADS),FLOW_VARIANT=eco2 do-6_report)
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,rf_bank,$(PARTITION_THREADS),FLOW_VARIANT=eco2 do-gds)
+
 # Placed and routed timing ECO on the collector
 # New buffers take the far loads of the nets that still miss the slew limit, and of the longest wire on each
 # dispatch path under the setup margin. The plan comes from the extracted layout of the first ECO, and a

@@ -1,0 +1,155 @@
+# Resize ECO on a routed level: place and route the plan of flow/common/eco_resize_plan.tcl
+# Each planned cell takes its larger master, the resized cells alone are legalized (every other cell locked),
+# and the nets on their pins lose their wires and are routed again, globally and in detail. Nets that the
+# detailed router still names in a violation lose their wires too and are routed again, up to four times.
+# The result is the fill stage (6_1_fill.odb) of the ECO's flow variant, which the flow's final report and GDS
+# steps finish.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+
+# Route every net globally, as a map of the routed layout's congestion, so that the incremental route below
+# steers the changed nets around the others
+global_route -allow_congestion
+global_route -start_incremental -allow_congestion
+
+# Resize the planned cells
+set resized {}
+proc eco_resize {name old new} {
+  global block resized
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  if {[[$inst getMaster] getName] ne $old} {
+    error "eco: $name is [[$inst getMaster] getName], the plan expects $old"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $new]
+  lappend resized $inst
+  puts "eco: $name $old -> $new"
+}
+source $::env(ECO_PLAN)
+if {![llength $resized]} {
+  puts "eco: the plan is empty"
+}
+
+# Legalize the resized cells alone
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $resized $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets on a list of instances' signal pins
+proc signal_nets {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Nets named in a detailed router's violation report
+proc violation_nets {file} {
+  global block
+  set nets {}
+  if {![file exists $file]} {
+    return $nets
+  }
+  set channel [open $file]
+  foreach {match sources} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $channel]] {
+    foreach {item name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  close $channel
+  return $nets
+}
+
+# Route a set of nets again in detail, the other nets' guides cleared, so that the detailed router routes them
+# alone. The first round takes the guides of the incremental global route, which gives new guides to the nets
+# whose pins changed. Later rounds route every net globally again for guides, since the incremental route does
+# not take nets whose pins stayed.
+proc route_alone {nets report} {
+  global block
+  set guided 0
+  foreach net [$block getNets] {
+    if {[lsearch -exact $nets $net] < 0} {
+      $net clearGuides
+    } elseif {![llength [$net getGuides]]} {
+      error "eco: [$net getName] has no guides"
+    } else {
+      incr guided
+    }
+  }
+  puts "eco: routing $guided nets in detail"
+  file delete $report
+  detailed_route -output_drc $report -droute_end_iter 2 -verbose 1
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+set nets [signal_nets $resized]
+set report $::env(REPORTS_DIR)/eco_resize_drc.rpt
+destroy_wires $nets
+global_route -end_incremental -allow_congestion
+route_alone $nets $report
+for {set round 1} {$round <= 4} {incr round} {
+  set named [violation_nets $report]
+  if {![llength $named]} {
+    break
+  }
+  puts "eco: round $round routes again [llength $named] nets named in violations"
+  destroy_wires $named
+  global_route -allow_congestion
+  route_alone $named $report
+}
+set left [llength [violation_nets $report]]
+if {$left} {
+  error "eco: the detailed router leaves violations on $left nets"
+}
+
+# Every signal net with two or more pins has wires
+set open 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    puts "eco: [$net getName] has no wires"
+    incr open
+  }
+}
+if {$open} {
+  error "eco: $open nets without wires"
+}
+
+# Fill the rows and connect the supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "eco: [llength $resized] cells resized, [llength $nets] nets routed again"
