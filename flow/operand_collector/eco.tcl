@@ -270,9 +270,20 @@ eco_report "after"
 set routed [odb::dbDatabase_create]
 odb::read_db $routed $::env(ECO_INPUT_ODB)
 set routed_block [[$routed getChip] getBlock]
-foreach name [lsort -unique $changed] {
+# The timer's names carry bare brackets, the database's escaped ones.
+proc eco_find_inst {block name} {
   set inst [$block findInst $name]
-  [$routed_block findInst $name] swapMaster [$routed findMaster [[$inst getMaster] getName]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+foreach name [lsort -unique $changed] {
+  set inst [eco_find_inst $block $name]
+  [eco_find_inst $routed_block $name] swapMaster [$routed findMaster [[$inst getMaster] getName]]
 }
 puts "eco: [llength [lsort -unique $changed]] cells changed"
 odb::write_db $routed $::env(RESULTS_DIR)/6_1_fill.odb
