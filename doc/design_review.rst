@@ -3,8 +3,9 @@ Lancers-OC design review
 
 The plan of Lancers-OC was reviewed against its requirements before design work began, by working concrete cases
 through it. Rows 1 to 15 are the review's findings, and rows 16 to 19 are cases found later on the plan, and rows 20 to 25 were found by the testbench and the protocol models. Rows 26 to 30 review the replanned
-floorplan with its corner read windows and two write-bus copies, and rows 31 to 39 the replan that followed the first
-full pass (runs rf_bank-13, operand_collector-12 and lancers_oc-8). Every fix is part of the current plan and the
+floorplan with its corner read windows and two write-bus copies, rows 31 to 39 the replan that followed the first
+full pass (runs rf_bank-13, operand_collector-12 and lancers_oc-8), and rows 40 to 43 what the routes of the
+replanned design found (runs operand_collector-15, rf_bank-15 and lancers_oc-11). Every fix is part of the current plan and the
 Lancers-OC interface, except where the row says open. A test named ``+test=NAME`` is a run of the top-level
 testbench, and a flow run is named by its level and stage.
 
@@ -336,3 +337,43 @@ testbench, and a flow run is named by its level and stage.
      - The view script sets the kit's via resistances, writes and reads back the SPEF, drives no port and reads the
        constraints after the wires. The arcs then lie within 5 ps of sign-off without derates.
      - run rf_bank-views; the views carry no on-chip variation derate, which flat timing covers
+   * - 40
+     - Every operand bit crosses the line at the east end of the read windows on its way to the dispatch register,
+       and the crossbars of banks 1 and 3, whose bits enter mirrored there, cross it westward: 2,562 nets across
+       x = 85 um. With the cells at the die's average density there, the collector's global route kept 159
+       overflow on M2, M4 and M6 in the strip x 76 to 94 um (run operand_collector-14).
+     - serious
+     - Global placement holds the strip x 72 to 98 um to 30% by a partial blockage, removed before legalization,
+       and the route stage keeps 20% of M2 (it read the floorplan's 25% before, since the flow keeps the
+       adjustments in the database).
+     - run operand_collector-15: global route with no overflow after the tree, detailed route to 0 violations
+   * - 41
+     - The eight ungated dispatch control flops (``dsp_valid``, ``dsp_half``, ``dsp_id``) load every cycle from the
+       units' queue heads, and global placement drew them there, up to 155 um from their pins at the south end of
+       the east edge. The tree builder hung all eight on one leaf across the die (126 ps), and ``dsp_half``
+       missed its 150 ps by 62.3 ps after the global route's repair.
+     - serious
+     - Each control flop is fixed beside its pin during global placement and freed after it, so its leaf and its
+       wire to the pin stay short; its inputs have a cycle of their own.
+     - run operand_collector-15: setup after the tree -3.0 ps (-22.4 ps without), the controls off the worst
+       paths
+   * - 42
+     - The requirements give the top M2 to M7 for signals and M8/M9 to power. The collector takes M1 to M6 and
+       the monitor's keep-out M1 to M5, so the band between the bank rows has no horizontal layer below M8 for
+       the staging data and bank 2's read bus that cross it. With M7 the highest layer they crowded the two
+       11.5 um channels (8,092 overflow, trial lancers_oc-9); routed on M8 instead, 957 nets break the
+       requirement (run lancers_oc-11).
+     - serious
+     - Open. With 100 congestion iterations in place of three, the global route with M7 the highest layer
+       converged to no overflow after 47 (run lancers_oc-11, trial on its tree), detouring over the banks on M6;
+       the top is to be routed so and timed on those wires.
+     - the sign-off's routing check (``top_layer``) on run lancers_oc-11
+   * - 43
+     - Two of the bank's read-data outputs missed setup at SS by up to 4.6 ps: each read register stands beside its
+       SRAM and drives 45 to 65 um of wire into a one-finger inverter beside its output buffer, and the
+       same-footprint ECO found no faster twin on those paths (run rf_bank-14).
+     - minor
+     - Open. A resize ECO planned seven larger inverters from extracted timing (+10.0 ps in its own timing), but
+       the detailed route of their nets did not converge against the wires that it may not move (run
+       rf_bank-15).
+     - the bank's sign-off, output setup at SS

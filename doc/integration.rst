@@ -58,8 +58,9 @@ Placing the block
 -----------------
 
 The block is a rectangle of 413.80 x 272.70 um. Instantiate ``lancers_oc`` with no parameter override. It holds
-its own SRAMs and the monitor, so it needs no other macro around it. It uses M1 to M8 for signals and M8 and M9
-for its supply mesh, so route nothing of the chip across it.
+its own SRAMs and the monitor, so it needs no other macro around it. Its signals are specified to M7, with M8 and
+M9 for its supply mesh; the present layout also routes 957 signal nets on M8 (run lancers_oc-11), which is not
+signed off. Route nothing of the chip across it.
 
 .. list-table::
    :header-rows: 1

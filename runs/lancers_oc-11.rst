@@ -85,5 +85,27 @@ What the reports say
 - **Hold.** Twelve scan links inside the writer's write-data register miss hold at FF by up to 13.3 ps.
 - **Slew.** 273 pins over 320 ps at SS, worst 452.6 ps.
 
-None of these was repaired here: the routing-layer item needs the floorplan again, and the top's timing is judged
-again on the routed collector's views.
+None of these was repaired here, and the top's timing is judged again on the routed collector's views.
+
+Global route with M7 the highest layer
+--------------------------------------
+
+Trial lancers_oc-9 judged M7 as the highest layer after three extra iterations of a separate global route (8,092
+overflow). The same trial on this run's built tree (``4_cts.odb``), with the flow's layer adjustments and
+``global_route -congestion_iterations 100``, converged:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:   (after 47 extra iterations, about 35 minutes)
+   M2   764011   285449   37.36%   0 / 0 / 0
+   M3   916274   285638   31.17%   0 / 0 / 0
+   M4   741576   275031   37.09%   0 / 0 / 0
+   M5   709613   274623   38.70%   0 / 0 / 0
+   M6  1270848   207857   16.36%   0 / 0 / 0
+   M7  2403002   503144   20.94%   0 / 0 / 0
+   Total 6805324 1831742  26.92%   0 / 0 / 0
+   [INFO GRT-0018] Total wirelength: 1130313 um
+
+So the band's crossing fits below M8 once the router may detour it over the banks on M6 and through the channels;
+the flow's global route stage stops after 30 extra iterations (``GLOBAL_ROUTE_ARGS``), and the trial of
+lancers_oc-9 after three. The global route is 5% longer than the flow's on M8 (1,076,021 um before repair). Its timing is judged next.

@@ -98,3 +98,14 @@ operand_collector-14,operand_collector,place,0.030,0.000,0.006,,,5196.3,30813,52
 operand_collector-14,operand_collector,groute,,,,159,,5196.3,30813,52.11,,first route: M2 85 M4 51 M6 23 in the strip x 76 to 94 um at the windows' east end; 2562 nets across x = 85 um against 2245 in operand_collector-11
 lancers_oc-10,lancers_oc,groute,-0.134,,0.000,0,,,,,,flow's global route stage on the tree: no overflow; worst setup on the flow-only scan_en paths to hclk registers; 1179 hold buffers
 lancers_oc-10,lancers_oc,route,,,,,63,,,,,detailed route on the collector's placed view: 17128 after pass 1 and 63 after pass 13 (DRT-0199); still running when recorded
+operand_collector-15,operand_collector,place,0.017,0.000,-0.005,,,5149.2,30391,51.64,1.3,crossing strip x 72 to 98 um held to 30% in global placement; eight dispatch control flops held at their pins
+operand_collector-15,operand_collector,cts,-0.003,,0.005,,,,,,,registers 313.7 to 363.1 ps at SS (spread 49.4 ps)
+operand_collector-15,operand_collector,groute,-0.010,-0.020,0.005,0,,,,,,M2 kept 20% in the route stage; worst dsp_data[1036]
+operand_collector-15,operand_collector,route,-0.103,,-0.003,,0,,,53.95,,extracted before the timing ECO: the dispatch register's selects from bank 3's arrival flag and unit 0's slot use; 131 pins over the slew limit
+operand_collector-15,operand_collector,eco,-0.052,,-0.003,,0,,,53.95,,same-footprint timing ECO; 139 pins over the slew limit
+rf_bank-15,rf_bank,eco,,,,,154,,,,,resize ECO (7 inverters to INVx2, +10.0 ps planned); detailed route of the changed nets did not converge (213/59/57 then 235/107/106 then 284/156/154); stopped; final variant stays eco
+lancers_oc-11,lancers_oc,place,-0.100,-1.396,,,,,,,,bank's final views and collector's placed views; flow-only scan_en setup exception into hclk
+lancers_oc-11,lancers_oc,cts,0.005,,0.002,,,,,,,registers 455.8 to 611.0 ps at SS (spread 155.2 ps) on the bank's final view (insertion 250.5 ps)
+lancers_oc-11,lancers_oc,groute,0.001,,0.002,0,,,,,,M6 16.9% M7 20.0% M8 6.3%
+lancers_oc-11,lancers_oc,route,-0.130,,-0.013,,2,3776.4,26247,78.83,,sign-off timing and layout groups on the collector's placed views; 957 nets on M8 (requirements: M7); port skew 52.4 ps; 273 slew pins; 2 M5 shorts at the monitor's pins
+lancers_oc-12,lancers_oc,groute,0.000,,0.002,0,,,,,,trial: M7 pairs at 5.4 um for the top's cells; detailed route not run (memory)
