@@ -94,14 +94,38 @@ proc setup_shortfall {margin} {
 # The Vt flavours of a cell share its layout, and a delay cell or buffer may become a buffer of the same width.
 proc same_footprint {master names} {
   set found {}
-  set width [[[ord::get_db] findMaster $master] getWidth]
+  set cell [[ord::get_db] findMaster $master]
   foreach name $names {
     set other [[ord::get_db] findMaster $name]
-    if {$name ne $master && $other ne "NULL" && [$other getWidth] == $width} {
+    if {$name ne $master && $other ne "NULL" && [$other getWidth] == [$cell getWidth] && [same_pins $cell $other]} {
       lappend found $name
     }
   }
   return $found
+}
+
+# The signal pins of two masters have the same names and the same shapes, so that the routed wires still reach
+# them. A BUFx4f has the width of a BUFx5 but its output elsewhere, and that swap left one net open (run
+# operand_collector-15).
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [list [$mterm getName] [lsort $boxes]]
+  }
+  return [lsort -index 0 $shapes]
+}
+
+proc same_pins {cell other} {
+  return [expr {[pin_shapes $cell] eq [pin_shapes $other]}]
 }
 
 # Faster cells: the SLVT twin, then SLVT buffers
