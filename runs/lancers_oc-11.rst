@@ -87,6 +87,28 @@ What the reports say
 
 None of these was repaired here, and the top's timing is judged again on the routed collector's views.
 
+Sign-off on the routed collector's views
+----------------------------------------
+
+Once the collector was routed (run operand_collector-15; its abstract equals the placed one), the timing, power
+and drop checks ran again on the same top with the collector's routed views and GDS
+(``-D collector_views=build/operand_collector/views``):
+
+.. code-block:: text
+
+   PASS  power, parasitics, corners
+   OPEN  slack        hold/func/SS: -0.14431 ns, u_bank1/rd_data[122] to u_collector/rd_data[634]; 1561 of 13247 endpoints miss
+                      hold/func/FF: -0.1085 ns, u_issue_interface.req_valid/QN to u_collector/req_valid; 1938 endpoints
+                      output_setup/func/SS: -0.05674 ns, u_collector/dsp_data[1511] to dsp_data[1511]; 88 of 1688 endpoints
+   OPEN  electrical   slew/func/SS: 296 pins over; worst hold16215/Y 0.6155 ns; capacitance: 8 pins over, 26.93 fF (at most 23.04)
+   OPEN  ir           drop/VDD: 2.0374 % (at most 1.5), 14.3 mV at output1883 (299.619, 101.79)
+                      drop/VSS: 1.7723 % (at most 1.5), 12.4 mV at output1790 (276.993, 102.06)
+
+The top's tree hung the collector's clock pin at the registers' mean on its placed view, which has no insertion
+delay, so on the routed view (about 340 ps inside) every collector input misses hold by up to 144 ps: the top's
+tree has to be built again on the routed collector's views. The drop at the top's output buffers by the
+collector's south-east corner is 2.04% on VDD, on an earlier placement it was 2.12% (run lancers_oc-grid).
+
 Global route with M7 the highest layer
 --------------------------------------
 

@@ -103,3 +103,56 @@ Stages of the kept run
      -
      -
      - 28,847, 8,344, 7,287, 537, 96, 44, 37 violations after the first passes (``DRT-0199``)
+   * - detailed route, end
+     -
+     -
+     - 0 violations after 1 h 39 min of detailed routing on six threads
+   * - extracted, before the ECO
+     - -102.6 ps
+     - -3.2 ps
+     - 131 pins over the slew limit, 53.95%
+   * - after the same-footprint ECO (eco variant)
+     - -51.5 ps
+     - -3.2 ps
+     - 159 cells changed, 139 pins over the slew limit
+
+Detailed routing cost the dispatch register's selects about 90 ps against the global route:
+
+.. code-block:: text
+
+   g_bank[3].u_port.arrival[5]/QN (SDFHx4_ASAP7_75t_L)   26 loads  40.5 fF   98.1 ps
+   place8898/Y (BUFx5_ASAP7_75t_L)                      24 loads  43.2 fF  116.0 ps
+   place8897/Y (BUFx3_ASAP7_75t_SL)                     27 loads  33.4 fF  188.5 ps
+   place8894/Y (BUFx5_ASAP7_75t_L)                      51 loads  55.7 fF  103.4 ps
+   _22122_/Y (OA22x2_ASAP7_75t_R)                                          174.3 ps
+   ... u_dispatch.g_pair[4].pair_inverted[155]/D   slack -102.6 ps
+
+The arrival flag of bank 3 chooses, for every bit of lane pairs 3 and 4, between the slot and the crossbar, and
+unit 0's slot use chooses the slot; both trees run through the crossing strip, whose detours lengthened them.
+
+Sign-off
+--------
+
+``make signoff-operand_collector`` (``signoff run signoff/operand_collector.toml -j 6``) on the eco variant:
+
+.. code-block:: text
+
+   PASS  placement, size, structure, design, equiv, rtl, crossings, corners, power, coverage, bench, gatesim, mutants
+   PASS  grid, ir, drc    (each failed only on its stale pending row; DRC: 21,445 markers in 14 rules that stock blocks break too)
+   OPEN  slack        setup/func/SS: -0.051313 ns, rst_n to u_dispatch.g_pair[0].pair_inverted[7]/D; 25 of 14184 endpoints miss
+                      output_setup/func/SS: -0.029653 ns, u_dispatch.g_pair[0].pair_inverted[14]/QN to dsp_data[14]; 11 endpoints
+                      hold/func/FF: -0.00357 ns, scan_in[13] to g_unit[1].u_unit.g_slot[2].u_slot.value[55]/SI; 14 endpoints
+   OPEN  electrical   slew/func/SS: 76 pins over; worst _25812_/A2 0.491 ns (at most 0.32)
+   OPEN  routing, lvs, parasitics
+                      opens: 1 of 33482 nets open: net8875 (place8894/Y on M1 at 138.060 39.186 um does not reach _21562_/A1)
+
+Final figures: 31,555 cells (5,380.7 um2), 53.95% of the core, SLVT 4.8%.
+
+The open net is the ECO's: it swapped ``place8894`` from BUFx5 to a BUFx4f of the same width, whose output pin lies
+elsewhere, so the routed wire no longer reaches it. ``flow/operand_collector/eco.tcl`` now takes a twin only when
+its pin shapes are equal to the cell's (BUFx5 L to SL passes, BUFx5 to BUFx4f does not); the ECO was not run again
+before this record. The bank's eco variant of run rf_bank-14 came from the same script, and its sign-off found no
+open net.
+
+Still open: setup at SS on the reset and select trees into the dispatch data register and on eleven dispatch
+outputs, 76 slew pins on the same trees, and 14 scan-input hold misses of up to 3.6 ps at FF.

@@ -17,20 +17,24 @@ replanned design at the commit that carries this text. What is closed and what i
 - **Closed.** The collector's dispatch port is registered at its boundary, with `dsp_valid`, `dsp_id` and `dsp_half`
   ungated and reset and the 1,536 data flops clock-gated. The banks' write and control windows stand at their outer
   ends, clear of the collector. The bench checks that every half-warp is dispatched exactly once and drives the
-  back-to-back read-modify-write order, which releases at 12 cycles, the bound. The top's global route has no
-  overflow with signals up to M8, and the crossing from the staging SRAMs to the east write-bus copy closes in its
-  cycle. The top's grid follows the macros' supply pins, with the drop on the floorplan at 1.20% or less at every
-  macro on both rails and no V6 spacing marker in the windows checked. The monitor's keep-out is closed on M1 to M5
-  except on its pins' own tracks, and its committed LEF is the one the layout is made with. The partitions' timing
-  views are written on extracted wires. One rule sets the partitions' minimum input delays.
-- **Open.** The bank is routed with no router or DRC marker, and its sign-off is OPEN on two read-data outputs
-  (-4.6 ps at SS, run rf_bank-14). The collector is placed at 52.11% but its global route keeps 159 overflow at the
-  east end of its read windows, so it is not routed (run operand_collector-14). The top is placed and its clock tree
-  built; the registers spread over 154.5 ps at SS, nearly all of it the east write-bus copy's late branch. Its
-  global route on that tree has no overflow, and its detailed route, on the collector's placed view, left 63
-  violations after thirteen passes and was still running (run lancers_oc-10). Sign-off
-  and the project's own layout checks have not run on the replanned collector and top. Every open item stands in
-  `signoff/pending` with its figure and cause.
+  back-to-back read-modify-write order, which releases at 12 cycles, the bound. The collector's crossing strip is
+  thinned in placement and its dispatch controls held at their pins, so it routes with no global-route overflow
+  and no router violation (run operand_collector-15). The top routes to 2 router violations on the bank's final
+  views, and its grid, placement, parasitics, macros and constraints checks pass on the routed top (run
+  lancers_oc-11). The monitor's keep-out is closed on M1 to M5 except on its pins' own tracks, and its committed
+  LEF is the one the layout is made with. The partitions' timing views are written on extracted wires. One rule
+  sets the partitions' minimum input delays.
+- **Open.** The top routes signals on M8 (957 nets), where the requirements give it M2 to M7 (run lancers_oc-11).
+  With M7 the highest layer the global route converges to no overflow after 47 congestion iterations on the
+  same tree, which the earlier trial stopped after three (lancers_oc-9), so the top is to be routed again that
+  way. The routed collector misses setup at SS on the
+  reset and select trees into its dispatch register (-51.3 ps after its timing ECO, run operand_collector-15),
+  which detailed routing lengthened through the strip, and its ECO left one net open (fixed in the ECO script,
+  not run again). The bank's sign-off is OPEN on two read-data outputs
+  (-4.6 ps at SS, run rf_bank-14); a resize ECO did not route clean (run rf_bank-15). The top misses input setup
+  and the port-skew rule at the load-return registers, which the east write-bus copy's late branch leaves early
+  against the mean, its tree was balanced on the collector's placed view and misses hold by up to 144 ps on the
+  routed one, and its output buffers by the collector drop 2.04% (run lancers_oc-11). Every open item stands in `signoff/pending` with its figure and cause.
 
 The RTL was frozen at commit 18a40ee. Changes after the freeze need a reason from a report, a review finding or a
 failing test: the write bus registered once per column of banks (commit 0b26f03, design review row 26), and the
@@ -48,18 +52,19 @@ dispatch register at the collector's boundary with its scan chains (commits 7ed0
 | Last beat to scoreboard release | 12 cycles at most | 12 cycles (back-to-back read-modify-writes) | bench `+test=latency` |
 | Monitor alarm register to east pin | 3 cycles at most | 2 cycles | bench `+test=latency` |
 | Coverage, lines and branches | 90% | 100% lines and branches at every level | `make ci` on a clean clone of commit a4f445d |
-| Setup at SS, func | 0 ps or better | bank -4.6 ps at two outputs (+12.8 ps inside), collector +30.1 ps placed, top -26.5 ps at global route | rf_bank-14 sign-off, operand_collector-14, lancers_oc-10 |
-| Hold at FF | 0 ps or better | bank +0.8 ps, collector +5.5 ps placed, top +1.6 ps after the clock tree's repair | same runs |
+| Setup at SS, func | 0 ps or better | bank -4.6 ps at two outputs (+12.8 ps inside), collector -51.3 ps routed, top -129.9 ps routed (collector's placed view) | rf_bank-14 sign-off, operand_collector-15 sign-off, lancers_oc-11 |
+| Hold at FF | 0 ps or better | bank +0.8 ps, collector -3.6 ps routed, top -108.5 ps routed on the routed collector's views (-13.3 ps on its placed views) | same runs |
 | Bank utilization | 53% (51 to 55) | 54.90% routed | rf_bank-14 |
-| Collector utilization | 52% (50 to 54) | 52.11% placed | operand_collector-14 |
+| Collector utilization | 52% (50 to 54) | 53.95% routed (51.64% placed) | operand_collector-15 |
 | Channels between partitions | 12 um at most | 11.5 um | the top's floorplan (`TOP_CHANNEL`), lancers_oc-10 |
-| SLVT share | 25% at most per level | bank 3.9% routed, collector 1.2% and top 7.9% placed | rf_bank-14, operand_collector-14, lancers_oc-10 |
-| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25% VDD, 0.25% VSS; top on the floorplan 1.20% at the banks, 2.12% VDD at the top's cells by the collector's east edge | rf_bank-14 sign-off, lancers_oc-grid |
-| Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector and top not routed | rf_bank-14 |
-| Sign-off at every level | SIGNOFF PASS | bank OPEN (26 checks pass, output setup pending); collector and top not run | rf_bank-14 |
+| SLVT share | 25% at most per level | bank 3.9% routed, collector 4.8% routed, top 7.9% placed | rf_bank-14, operand_collector-15, lancers_oc-10 |
+| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25% VDD, 0.25% VSS; collector within its 1.0% (sign-off ir passes); top routed 2.04% VDD and 1.77% VSS at its output buffers by the collector | rf_bank-14 and operand_collector-15 sign-off, lancers_oc-11 |
+| Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 router violations and no DRC marker beyond a stock block's, but one net left open by its timing ECO; top 2 router violations (M5 shorts at the monitor's pins), DRC not run | rf_bank-14, operand_collector-15, lancers_oc-11 |
+| Top signal layers | M2 to M7, M8 and M9 for power | 957 nets on M8 | lancers_oc-11 sign-off, routing check |
+| Sign-off at every level | SIGNOFF PASS | bank OPEN (26 checks pass, output setup pending); collector OPEN or FAIL (see operand_collector-15); top not run in full (timing and layout groups on lancers_oc-11) | rf_bank-14, operand_collector-15, lancers_oc-11 |
 
-Figures from the bench come from `signoff run --only bench` at the top. Cells: 19,921 in the routed bank, 30,813 in
-the placed collector and 23,308 of the top's own after placement, about 134,000 in all, with 44 SRAMs (`NUM_CU` = 2).
+Figures from the bench come from `signoff run --only bench` at the top. Cells: 19,921 in the routed bank, 31,555 in
+the routed collector and 26,247 placed in the routed top by the sign-off's count, about 137,000 in all, with 44 SRAMs (`NUM_CU` = 2).
 The SRAMs have only a typical timing view, so every figure that involves them is an estimate.
 
 ## Using the repository
@@ -97,15 +102,23 @@ tells the chip team how to place, power, clock and drive the block.
 
 ## Open work
 
-- The collector's global route: 159 overflow in the strip at the east end of its read windows, where the crossbars
-  and slots now feed the dispatch register at the east pins (run operand_collector-14). Guiding the slots and
-  crossbars by lane pair is the next attempt.
-- The top's clock tree: the east write-bus copy hangs on one long branch (up to 538.5 ps at SS against a mean of
-  430.3 ps), and the load-return input registers, which are port registers, lie at the port-skew rule's edge (run
-  lancers_oc-10). Then the top's route to completion on the routed collector's views, its repair on routed wires
-  and an ECO stage, sign-off and flat timing.
-- The writer's tag-table paths to the east copy: -26.5 ps after repair at global route (run lancers_oc-10).
-- The top's own cells at the collector's east edge: 2.12% VDD drop on the previous placement (run lancers_oc-grid).
-- The bank's two read-data outputs (-4.6 ps at SS) need a buffer placed and routed at the flop (run rf_bank-14).
+- The top's signal layers: 957 nets on M8, where the requirements allow M7 (run lancers_oc-11). The global route
+  with M7 the highest layer converges after 47 congestion iterations on lancers_oc-11's tree (0 overflow, 5% more
+  wire), so the next top run routes to M7 with the route stage's congestion iterations raised, and is timed on
+  those wires.
+- The routed collector's setup at SS: the selects of the dispatch register (bank 3's arrival flag and unit 0's
+  slot use) fan out over the crossing strip, and detailed routing lengthened their buffer trees (run
+  operand_collector-15: -10.0 ps at global route, -102.6 ps routed, -51.3 ps after the timing ECO, now on `rst_n` into the same register).
+- The top's clock tree and input budgets: the load-return input registers sit up to 60 ps before the registers'
+  mean, raised by the east write-bus copy's late branch, so their inputs miss setup (-129.9 ps) and the port-skew
+  rule (52.4 ps against 45.45 ps), run lancers_oc-11. Then the top's repair on routed wires and an ECO stage,
+  slew (273 pins), hold (-13.3 ps on scan links), sign-off and flat timing.
+- The top's tree and timing on the routed collector's views: built on the collector's placed view, which has no
+  insertion delay, the tree leaves every collector input short of hold by up to 144 ps at SS (run lancers_oc-11).
+- The top's output buffers by the collector's south-east corner: 2.04% VDD and 1.77% VSS drop on the routed top
+  (run lancers_oc-11), lost on the 18 nm rails; M7 pairs at 5.4 um in place of 10.8 um reached a global route with no overflow and
+  setup +0.43 ps (trial lancers_oc-12) but were not routed or judged for drop.
+- The bank's two read-data outputs (-4.6 ps at SS, run rf_bank-14): the resize ECO's detailed route did not
+  converge (run rf_bank-15); a full detailed route with the resized cells is the next attempt.
 - The multicycle to `scan_out` has a written reason but no proof (the plan, section "Timing exceptions"). The
   multicycle from `scan_in` is proved at each level by `make own-scan-proof`.
