@@ -130,4 +130,4 @@ overflow). The same trial on this run's built tree (``4_cts.odb``), with the flo
 
 So the band's crossing fits below M8 once the router may detour it over the banks on M6 and through the channels;
 the flow's global route stage stops after 30 extra iterations (``GLOBAL_ROUTE_ARGS``), and the trial of
-lancers_oc-9 after three. The global route is 5% longer than the flow's on M8 (1,076,021 um before repair). Its timing is judged next.
+lancers_oc-9 after three. The global route is 5% longer than the flow's on M8 (1,076,021 um before repair). Its timing on those routes was started (the same route again, then the timer on the global routes) and had not finished when this record was written.

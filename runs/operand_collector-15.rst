@@ -138,13 +138,17 @@ Sign-off
 .. code-block:: text
 
    PASS  placement, size, structure, design, equiv, rtl, crossings, corners, power, coverage, bench, gatesim, mutants
-   PASS  grid, ir, drc    (each failed only on its stale pending row; DRC: 21,445 markers in 14 rules that stock blocks break too)
+   PASS  constrained, exceptions, sdc
+   FAIL  grid, ir, drc    (each failed only on its stale pending row, since removed; DRC: 21,445 markers in 14 rules that stock blocks break too)
    OPEN  slack        setup/func/SS: -0.051313 ns, rst_n to u_dispatch.g_pair[0].pair_inverted[7]/D; 25 of 14184 endpoints miss
                       output_setup/func/SS: -0.029653 ns, u_dispatch.g_pair[0].pair_inverted[14]/QN to dsp_data[14]; 11 endpoints
                       hold/func/FF: -0.00357 ns, scan_in[13] to g_unit[1].u_unit.g_slot[2].u_slot.value[55]/SI; 14 endpoints
    OPEN  electrical   slew/func/SS: 76 pins over; worst _25812_/A2 0.491 ns (at most 0.32)
+   OPEN  clocks       port_skew/func/SS/clk: 0.062114 ns (at most 0.04545), u_dispatch.half_inverted/CLK at 0.4026, mean 0.3405; 8 of 3929 port registers over
    OPEN  routing, lvs, parasitics
                       opens: 1 of 33482 nets open: net8875 (place8894/Y on M1 at 138.060 39.186 um does not reach _21562_/A1)
+   FAIL  record       the figures of runs/signoff.csv were those of the first pass's collector (brought up to date with this record)
+   SIGNOFF FAIL operand_collector: 16 passed; failed: grid, ir, drc, record; open: routing, lvs, parasitics, slack, clocks, electrical
 
 Final figures: 31,555 cells (5,380.7 um2), 53.95% of the core, SLVT 4.8%.
 
@@ -154,5 +158,9 @@ its pin shapes are equal to the cell's (BUFx5 L to SL passes, BUFx5 to BUFx4f do
 before this record. The bank's eco variant of run rf_bank-14 came from the same script, and its sign-off found no
 open net.
 
+The dispatch control flops now sit beside their pins, 10 to 15 um from the rest of the dispatch register, and the
+tree clocks them 62 ps after the port registers' mean, over the port-skew rule's 45.45 ps.
+
 Still open: setup at SS on the reset and select trees into the dispatch data register and on eleven dispatch
-outputs, 76 slew pins on the same trees, and 14 scan-input hold misses of up to 3.6 ps at FF.
+outputs, 76 slew pins on the same trees, 14 scan-input hold misses of up to 3.6 ps at FF, the control flops' clock
+(port skew 62.1 ps), and the ECO's rerun with the pin-shape rule.

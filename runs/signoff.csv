@@ -25,20 +25,20 @@ operand_collector,bench_dispatch_interval_cycles,2.8
 operand_collector,bench_partial_dispatch_interval_cycles,2.6
 operand_collector,bench_partial_return_gbps,563.3
 operand_collector,bench_read_latency_cycles,6
-operand_collector,bench_release_latency_cycles,11
+operand_collector,bench_release_latency_cycles,12
 operand_collector,bench_return_gbps,563.3
-operand_collector,cell_area_um2,4146.11
-operand_collector,core_area_um2,7737.9
-operand_collector,die_area_um2,8156.64
+operand_collector,cell_area_um2,5380.66152
+operand_collector,core_area_um2,10031.1858
+operand_collector,die_area_um2,10535.6538
 operand_collector,excepted_endpoints,0
 operand_collector,exceptions,6
-operand_collector,hold_slack_ns,0.001496
+operand_collector,hold_slack_ns,-0.00357
 operand_collector,period_ns,0.909
-operand_collector,power_mw,16.4854
-operand_collector,setup_slack_ns,-0.001549
-operand_collector,synth_cells,19422
-operand_collector,timed_endpoints,38181
-operand_collector,wire_length_um,383700
+operand_collector,power_mw,24.684558
+operand_collector,setup_slack_ns,-0.051313
+operand_collector,synth_cells,26070
+operand_collector,timed_endpoints,47397
+operand_collector,wire_length_um,488899.719
 rf_bank,bench_alarm_latency_cycles,2
 rf_bank,bench_dispatch_interval_cycles,2.8
 rf_bank,bench_partial_dispatch_interval_cycles,2.6

@@ -61,7 +61,7 @@ dispatch register at the collector's boundary with its scan chains (commits 7ed0
 | Static IR drop | 1.0% per partition, 1.5% top | bank 0.25% VDD, 0.25% VSS; collector within its 1.0% (sign-off ir passes); top routed 2.04% VDD and 1.77% VSS at its output buffers by the collector | rf_bank-14 and operand_collector-15 sign-off, lancers_oc-11 |
 | Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 router violations and no DRC marker beyond a stock block's, but one net left open by its timing ECO; top 2 router violations (M5 shorts at the monitor's pins), DRC not run | rf_bank-14, operand_collector-15, lancers_oc-11 |
 | Top signal layers | M2 to M7, M8 and M9 for power | 957 nets on M8 | lancers_oc-11 sign-off, routing check |
-| Sign-off at every level | SIGNOFF PASS | bank OPEN (26 checks pass, output setup pending); collector OPEN or FAIL (see operand_collector-15); top not run in full (timing and layout groups on lancers_oc-11) | rf_bank-14, operand_collector-15, lancers_oc-11 |
+| Sign-off at every level | SIGNOFF PASS | bank OPEN (26 checks pass, output setup pending); collector FAIL (16 checks pass; fails on stale pending rows and the record, open on slack, clocks, slew and the ECO's open net); top not run in full (timing and layout groups on lancers_oc-11) | rf_bank-14, operand_collector-15, lancers_oc-11 |
 
 Figures from the bench come from `signoff run --only bench` at the top. Cells: 19,921 in the routed bank, 31,555 in
 the routed collector and 26,247 placed in the routed top by the sign-off's count, about 137,000 in all, with 44 SRAMs (`NUM_CU` = 2).
