@@ -72,7 +72,7 @@ build/lancers_oc/groute.odb: build/lancers_oc/placed.odb flow/common/groute.tcl
 groute-lancers_oc: build/lancers_oc/groute.odb
 
 # Clock tree, with timing repair on the built tree
-lancers_oc_CTS_INPUTS := flow/lancers_oc/route.mk flow/lancers_oc/cts_pre.tcl flow/lancers_oc/cts_post.tcl \
+lancers_oc_CTS_INPUTS := flow/lancers_oc/route.mk flow/lancers_oc/cts_pre.tcl flow/lancers_oc/cts_post.tcl flow/lancers_oc/off_macros.tcl \
   flow/lancers_oc/clock_tree.tcl flow/common/route.mk flow/common/clock_tree.tcl
 $(lancers_oc_RESULTS)/4_cts.odb: $(lancers_oc_RESULTS)/3_place.odb $(lancers_oc_CTS_INPUTS)
 	rm -f $(lancers_oc_RESULTS)/4_* $(lancers_oc_RESULTS)/5_* $(lancers_oc_RESULTS)/6_*

@@ -291,3 +291,125 @@ proc top_clock_report {clock_name file_name} {
   close $channel
 }
 
+
+# List the clock pins of the registers on port paths
+# These are the registers that an input reaches or an output comes from without passing another register. The
+# test controls reach every scan flop, and sign-off holds them constant in the functional mode, so they are left
+# out, as are the clocks.
+proc top_clock_port_registers {} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+
+  # Walk forward from the inputs and back from the outputs through the logic
+  set registers [dict create]
+  foreach direction {INPUT OUTPUT} {
+    set nets {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getIoType] ne $direction || $name in $clock_ports || [regexp {^(scan_|test_mode)} $name]} {
+        continue
+      }
+      if {[$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+      set next {}
+      foreach net $nets {
+        if {[dict exists $seen [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        dict set seen [$net getName] 1
+        foreach term [$net getITerms] {
+          if {$direction eq "INPUT" ? ![$term isInputSignal] : ![$term isOutputSignal]} {
+            continue
+          }
+          set inst [$term getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+          }
+          if {[$master isSequential]} {
+            dict set registers [$inst getName] 1
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set wanted [expr {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]}]
+            if {$wanted && [$other getNet] ne "NULL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+
+  set pins {}
+  foreach name [dict keys $registers] {
+    set pin [get_pins -quiet "$name/CLK"]
+    if {$pin ne ""} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Delay the leaves whose port registers are clocked well before the mean
+# Sign-off holds the registers on port paths within 5% of the period of the registers' mean arrival. The tree
+# builder balances the partitions' insertion delay against the registers and leaves some leaves of port
+# registers tens of picoseconds early. Each such leaf net gets a buffer between its driver and its sinks, in
+# up to three rounds, until its port registers lie within the window below the mean. Late registers are only
+# reported.
+proc top_clock_delay_port_leaves {clock_name window buffer_name} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach pin [top_clock_port_registers] {
+    sta::worst_slack_cmd max
+    if {$clock_name in [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]]} {
+      lappend pins $pin
+    }
+  }
+  puts "clock tree: [llength $pins] clock pins of port registers on $clock_name"
+  set added 0
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival $clock_name slow]
+    set early [dict create]
+    set late 0
+    foreach pin $pins {
+      set arrival [clock_tree_arrival $pin slow]
+      if {$arrival < $mean - $window} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict set early [$net getName] $net
+      } elseif {$arrival > $mean + $window} {
+        incr late
+      }
+    }
+    puts [format "clock tree: round %d, mean %.1f ps, %d early leaf nets, %d late port registers" \
+      $round $mean [dict size $early] $late]
+    if {[dict size $early] == 0} {
+      break
+    }
+
+    # Put a buffer after each early leaf's driver
+    dict for {name net} $early {
+      set buffer "clock_port_buffer_$added"
+      insert_buffer -buffer_cell $buffer_name -net [get_nets $name] -buffer_name $buffer \
+        -net_name "clock_port_net_$added"
+      foreach candidate [list [$block findNet "clock_port_net_$added"] $net] {
+        if {$candidate ne "NULL"} {
+          $candidate setSigType CLOCK
+        }
+      }
+      incr added
+    }
+  }
+  puts "clock tree: $added buffers put on early port-register leaves"
+}

@@ -8,6 +8,9 @@ source $::env(LEVEL_SDC_FILE)
 
 top_clock_attach_macros clk
 
+# Bring the early port registers toward the mean
+top_clock_delay_port_leaves clk $::env(CLOCK_PORT_WINDOW) $::env(CLOCK_PORT_BUFFER)
+
 # Read them again, so that the port budgets count from the registers' mean arrival with the macros on the tree
 source $::env(LEVEL_SDC_FILE)
 estimate_parasitics -placement

@@ -13,12 +13,12 @@ export DIE_AREA := $(shell python3 $(LEVEL_DIR)/outline.py $(BANK_LEF) $(COLLECT
 export CORE_AREA = $(DIE_AREA)
 
 # Routing layers
-# Signals route up to M8. Across the band the staging data, the read buses and the east write-bus copy's
-# controls need more horizontal tracks than the channels and M6 over the banks hold, since the monitor and the
-# collector block M1 to M6 over most of it. With M7 the highest layer the placed trial kept 8,092 overflow in the
-# band. M8 runs over everything between the mesh's straps.
+# Signals route on M2 to M7, and M8 and M9 carry only the grid. Across the band the staging data, the read
+# buses and the east write-bus copy's controls find too few horizontal tracks in the channels and on M6 over
+# the banks, since the monitor and the collector block M1 to M6 over most of it, so the global router needs
+# many more congestion iterations than the stock 30 to spread them over the banks (GLOBAL_ROUTE_ARGS).
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M8
+export MAX_ROUTING_LAYER = M7
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/set_rc.tcl
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 
