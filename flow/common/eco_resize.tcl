@@ -1,7 +1,6 @@
 # Resize ECO on a routed level: place and route the plan of flow/common/eco_resize_plan.tcl
 # Each planned cell takes its larger master, the resized cells alone are legalized (every other cell locked),
-# and the nets on their pins lose their wires and are routed again, globally and in detail. Nets that the
-# detailed router still names in a violation lose their wires too and are routed again, up to four times.
+# and the nets on their pins lose their wires and are routed again, globally and in detail.
 # The result is the fill stage (6_1_fill.odb) of the ECO's flow variant, which the flow's final report and GDS
 # steps finish.
 
@@ -86,50 +85,20 @@ proc violation_nets {file} {
   return $nets
 }
 
-# Route a set of nets again in detail, the other nets' guides cleared, so that the detailed router routes them
-# alone. The first round takes the guides of the incremental global route, which gives new guides to the nets
-# whose pins changed. Later rounds route every net globally again for guides, since the incremental route does
-# not take nets whose pins stayed.
-proc route_alone {nets report} {
-  global block
-  set guided 0
-  foreach net [$block getNets] {
-    if {[lsearch -exact $nets $net] < 0} {
-      $net clearGuides
-    } elseif {![llength [$net getGuides]]} {
-      error "eco: [$net getName] has no guides"
-    } else {
-      incr guided
-    }
-  }
-  puts "eco: routing $guided nets in detail"
-  file delete $report
-  detailed_route -output_drc $report -droute_end_iter 2 -verbose 1
-}
-
-proc destroy_wires {nets} {
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
+# Route the changed nets again in detail, with every other net's guides and wires in place
+# Routed alone against wires that it could not move, the changed nets kept 57 violations after three rounds
+# (run rf_bank-15). The whole layout's detailed route, which may move the neighbours' wires and runs to its own
+# end, starts from the incremental global route's guides for the changed nets.
 set nets [signal_nets $resized]
 set report $::env(REPORTS_DIR)/eco_resize_drc.rpt
-destroy_wires $nets
-global_route -end_incremental -allow_congestion
-route_alone $nets $report
-for {set round 1} {$round <= 4} {incr round} {
-  set named [violation_nets $report]
-  if {![llength $named]} {
-    break
+file delete $report
+foreach net $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  puts "eco: round $round routes again [llength $named] nets named in violations"
-  destroy_wires $named
-  global_route -allow_congestion
-  route_alone $named $report
 }
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $report -verbose 1
 set left [llength [violation_nets $report]]
 if {$left} {
   error "eco: the detailed router leaves violations on $left nets"
