@@ -110,3 +110,5 @@ lancers_oc-11,lancers_oc,groute,0.001,,0.002,0,,,,,,M6 16.9% M7 20.0% M8 6.3%
 lancers_oc-11,lancers_oc,route,-0.130,,-0.013,,2,3776.4,26247,78.83,,sign-off timing and layout groups on the collector's placed views; 957 nets on M8 (requirements: M7); port skew 52.4 ps; 273 slew pins; 2 M5 shorts at the monitor's pins
 lancers_oc-12,lancers_oc,groute,0.000,,0.002,0,,,,,,trial: M7 pairs at 5.4 um for the top's cells; detailed route not run (memory)
 operand_collector-15,operand_collector,signoff,-0.051,,-0.004,,0,5380.7,31555,53.95,4.8,SIGNOFF FAIL (stale pending rows and record); open net8875 from the ECO's BUFx4f swap; port skew 62.1 ps at the control flops; 76 slew pins
+rf_bank-16,rf_bank,eco,0.010,,0.001,,0,3254.5,19921,54.90,3.9,resize plan of rf_bank-15 routed in one whole-layout detailed route: 131 58 58 1 1 0 violations in 19.5 min
+rf_bank-16,rf_bank,signoff,0.005,,0.001,,0,3254.5,19921,54.90,3.9,SIGNOFF PASS; output setup +5.2 ps at SS; IR 0.25%; 72.2 mW
