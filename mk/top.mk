@@ -41,7 +41,7 @@ lancers_oc_FLOORPLAN_INPUTS := flow/lancers_oc/floorplan.mk flow/lancers_oc/fast
   flow/lancers_oc/pdn.tcl flow/lancers_oc/pdn_pins.tcl flow/common/floorplan_scan.tcl flow/common/scan.tcl
 lancers_oc_PLACE_INPUTS := flow/lancers_oc/place.mk flow/lancers_oc/pins.tcl flow/lancers_oc/scan.tcl \
   flow/lancers_oc/legalize.tcl flow/lancers_oc/off_macros.tcl flow/lancers_oc/repair.tcl flow/lancers_oc/resize.tcl \
-  flow/lancers_oc/supply.tcl \
+  flow/lancers_oc/supply.tcl flow/lancers_oc/derate.tcl \
   flow/common/place.mk flow/common/pins.tcl flow/common/scan.tcl flow/common/repair_setup.tcl \
   flow/common/clock_gates.tcl
 

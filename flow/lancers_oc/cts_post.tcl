@@ -13,6 +13,7 @@ top_clock_delay_port_leaves clk $::env(CLOCK_PORT_WINDOW) $::env(CLOCK_PORT_BUFF
 
 # Read them again, so that the port budgets count from the registers' mean arrival with the macros on the tree
 source $::env(LEVEL_SDC_FILE)
+source $::env(TOP_FLOW_DIR)/derate.tcl
 estimate_parasitics -placement
 top_clock_report clk $::env(REPORTS_DIR)/clock_tree.txt
 top_clock_report hclk $::env(REPORTS_DIR)/clock_tree_hclk.txt

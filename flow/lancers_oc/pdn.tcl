@@ -71,11 +71,12 @@ proc supply_span {inst layer_name} {
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The M7 pairs stand 5.4 um apart. The sign-off reads M1 at 1.268 and M2 at 0.832 ohm a square, so the two
-# 18 nm rails have about 28 ohm/um together, and with pairs 10.8 um apart the top's cells at the collector's east
-# edge, where the dispatch bus's buffers stand close, lost 12.6 of their 14.8 mV on the rails (2.12%, run
-# lancers_oc-grid). Half the pitch quarters the rails' share.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+# The M7 pairs stand 10.8 um apart. With signals on M2 to M7 only, pairs 5.4 um apart, whose stacks take 7% of
+# M3 and M5, left the global route with 137 overflowed edges after 45 extra iterations in the channel below the
+# collector's south-east corner (run lancers_oc-13), where the dispatch bus's output buffers stand. Those
+# buffers also take the top's worst drop, most of it on the 18 nm M1 and M2 rails between pairs (2.04%, run
+# lancers_oc-11).
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 

@@ -16,6 +16,8 @@ export SCAN_CHAIN_LIMIT = 400
 # the macros before it legalizes them. Each step connects the supplies of the cells that it added.
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/supply.tcl
 export POST_RESIZE_TCL = $(LEVEL_DIR)/resize.tcl
+# Repair times the staging read nets 1.4 times late (derate.tcl), as their routed wires came out.
+export STAGING_NET_DERATE = 1.4
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/repair.tcl
 
 # Legalization

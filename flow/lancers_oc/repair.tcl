@@ -2,6 +2,7 @@
 
 source $::env(COMMON_DIR)/clock_gates.tcl
 source $::env(TOP_FLOW_DIR)/off_macros.tcl
+source $::env(TOP_FLOW_DIR)/derate.tcl
 
 # Repair with the clock gates clocked early, as after resizing
 # The write bus's cells moved after the resizer had buffered their nets, so the long nets are buffered again first.
