@@ -112,3 +112,5 @@ lancers_oc-12,lancers_oc,groute,0.000,,0.002,0,,,,,,trial: M7 pairs at 5.4 um fo
 operand_collector-15,operand_collector,signoff,-0.051,,-0.004,,0,5380.7,31555,53.95,4.8,SIGNOFF FAIL (stale pending rows and record); open net8875 from the ECO's BUFx4f swap; port skew 62.1 ps at the control flops; 76 slew pins
 rf_bank-16,rf_bank,eco,0.010,,0.001,,0,3254.5,19921,54.90,3.9,resize plan of rf_bank-15 routed in one whole-layout detailed route: 131 58 58 1 1 0 violations in 19.5 min
 rf_bank-16,rf_bank,signoff,0.005,,0.001,,0,3254.5,19921,54.90,3.9,SIGNOFF PASS; output setup +5.2 ps at SS; IR 0.25%; 72.2 mW
+lancers_oc-13,lancers_oc,cts,-0.011,-0.016,0.008,,,,,,,routed collector views (insertion 361.5 ps); 28 port-leaf buffers; hold buffers off macros beside their loads (-297.8 ps before)
+lancers_oc-13,lancers_oc,groute,,,,137,,,,,,signals M2 to M7 with M7 pairs at 5.4 um: 137 edges over after 45 extra iterations; stopped
