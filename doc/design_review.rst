@@ -373,7 +373,31 @@ testbench, and a flow run is named by its level and stage.
        SRAM and drives 45 to 65 um of wire into a one-finger inverter beside its output buffer, and the
        same-footprint ECO found no faster twin on those paths (run rf_bank-14).
      - minor
-     - Open. A resize ECO planned seven larger inverters from extracted timing (+10.0 ps in its own timing), but
-       the detailed route of their nets did not converge against the wires that it may not move (run
-       rf_bank-15).
-     - the bank's sign-off, output setup at SS
+     - Closed. A resize ECO plans seven larger inverters from extracted timing (+10.0 ps in its own timing).
+       Routed alone against wires that it could not move, their nets kept 57 violations (run rf_bank-15); routed
+       in one detailed route of the whole layout, which may move the neighbours, they reached 0 in 19.5 min.
+     - run rf_bank-16: SIGNOFF PASS, output setup +5.2 ps at SS
+   * - 44
+     - Hold repair after the top's tree put delay cells on ``lr_data`` between the north-edge ports and their input
+       buffers in the west strip, on the straight line over bank 0. The step that moves cells off a macro moved
+       them toward the band, 95 um down bank 0's edge, and each then drove 23 fF back to the strip: -297.8 ps of
+       setup after the tree's repair (run lancers_oc-13).
+     - serious
+     - A hold buffer that stands on a macro moves beside its nearest load off the macros instead.
+     - run lancers_oc-13: -11.5 ps of setup after the tree's repair
+   * - 45
+     - The load-return input registers were clocked up to 60 ps before the registers' mean, from which their input
+       budgets count, and broke the port-skew rule (52.4 ps against 45.45 ps, run lancers_oc-11).
+     - serious
+     - After the tree, each leaf whose port registers lie more than 25 ps before the mean gets a BUFx4 after its
+       driver, up to three rounds.
+     - run lancers_oc-13: 0 early leaves after the third round (28 buffers); sign-off's port skew on the routed top
+   * - 46
+     - The staging SRAMs' read data cross the band to the east write-bus copy on wires of about 500 um, driven by an
+       SRAM model with no drive resistance, so repair saw no slew miss and the estimates timed the wires at about
+       540 ps where the extracted layout gave about 750 ps: +0.56 ps at global route, -101.6 ps at sign-off (run
+       lancers_oc-11).
+     - serious
+     - The flow times the 512 staging read nets and their repeater chains 1.4 times late, so that repair splits
+       them; sign-off reads the constraints without it.
+     - run lancers_oc-14 and its sign-off
