@@ -37,6 +37,7 @@ export ADDITIONAL_GDS = $(PARTITION_GDS)
 export GDS_ALLOW_EMPTY = (fakeregfile_64x64|droop_thermal_monitor|fakeram_256x64).*
 
 # Global route
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/groute_layers.tcl
 # The top takes the flow's own stage, which repairs slew, capacitance, setup and hold on the global routes and
 # routes the changes incrementally. It stops on any overflow, which the floorplan must leave none of. With
 # signals up to M7 the band's crossing converged after 47 extra iterations.
