@@ -14,7 +14,8 @@ The design is **not signed off**. After the first full pass (runs rf_bank-13, op
 showed that the top could not close on its floorplan, the design was replanned, and the figures below come from the
 replanned design at the commit that carries this text. What is closed and what is open:
 
-- **Closed.** The collector's dispatch port is registered at its boundary, with `dsp_valid`, `dsp_id` and `dsp_half`
+- **Closed.** The bank is signed off: SIGNOFF PASS after a resize ECO on its two slowest read outputs, routed
+  in one detailed route of the whole layout (run rf_bank-16). The collector's dispatch port is registered at its boundary, with `dsp_valid`, `dsp_id` and `dsp_half`
   ungated and reset and the 1,536 data flops clock-gated. The banks' write and control windows stand at their outer
   ends, clear of the collector. The bench checks that every half-warp is dispatched exactly once and drives the
   back-to-back read-modify-write order, which releases at 12 cycles, the bound. The collector's crossing strip is
@@ -30,8 +31,7 @@ replanned design at the commit that carries this text. What is closed and what i
   way. The routed collector misses setup at SS on the
   reset and select trees into its dispatch register (-51.3 ps after its timing ECO, run operand_collector-15),
   which detailed routing lengthened through the strip, and its ECO left one net open (fixed in the ECO script,
-  not run again). The bank's sign-off is OPEN on two read-data outputs
-  (-4.6 ps at SS, run rf_bank-14); a resize ECO did not route clean (run rf_bank-15). The top misses input setup
+  not run again). The top misses input setup
   and the port-skew rule at the load-return registers, which the east write-bus copy's late branch leaves early
   against the mean, its tree was balanced on the collector's placed view and misses hold by up to 144 ps on the
   routed one, and its output buffers by the collector drop 2.04% (run lancers_oc-11). Every open item stands in `signoff/pending` with its figure and cause.
@@ -52,16 +52,16 @@ dispatch register at the collector's boundary with its scan chains (commits 7ed0
 | Last beat to scoreboard release | 12 cycles at most | 12 cycles (back-to-back read-modify-writes) | bench `+test=latency` |
 | Monitor alarm register to east pin | 3 cycles at most | 2 cycles | bench `+test=latency` |
 | Coverage, lines and branches | 90% | 100% lines and branches at every level | `make ci` on a clean clone of commit a4f445d |
-| Setup at SS, func | 0 ps or better | bank -4.6 ps at two outputs (+12.8 ps inside), collector -51.3 ps routed, top -129.9 ps routed (collector's placed view) | rf_bank-14 sign-off, operand_collector-15 sign-off, lancers_oc-11 |
-| Hold at FF | 0 ps or better | bank +0.8 ps, collector -3.6 ps routed, top -108.5 ps routed on the routed collector's views (-13.3 ps on its placed views) | same runs |
-| Bank utilization | 53% (51 to 55) | 54.90% routed | rf_bank-14 |
+| Setup at SS, func | 0 ps or better | bank +5.2 ps, collector -51.3 ps routed, top -129.9 ps routed (collector's placed view) | rf_bank-16 sign-off, operand_collector-15 sign-off, lancers_oc-11 |
+| Hold at FF | 0 ps or better | bank +1.0 ps, collector -3.6 ps routed, top -108.5 ps routed on the routed collector's views (-13.3 ps on its placed views) | same runs |
+| Bank utilization | 53% (51 to 55) | 54.90% routed | rf_bank-16 |
 | Collector utilization | 52% (50 to 54) | 53.95% routed (51.64% placed) | operand_collector-15 |
 | Channels between partitions | 12 um at most | 11.5 um | the top's floorplan (`TOP_CHANNEL`), lancers_oc-10 |
-| SLVT share | 25% at most per level | bank 3.9% routed, collector 4.8% routed, top 7.9% placed | rf_bank-14, operand_collector-15, lancers_oc-10 |
-| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25% VDD, 0.25% VSS; collector within its 1.0% (sign-off ir passes); top routed 2.04% VDD and 1.77% VSS at its output buffers by the collector | rf_bank-14 and operand_collector-15 sign-off, lancers_oc-11 |
-| Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 router violations and no DRC marker beyond a stock block's, but one net left open by its timing ECO; top 2 router violations (M5 shorts at the monitor's pins), DRC not run | rf_bank-14, operand_collector-15, lancers_oc-11 |
+| SLVT share | 25% at most per level | bank 3.9% routed, collector 4.8% routed, top 7.9% placed | rf_bank-16, operand_collector-15, lancers_oc-10 |
+| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%; collector within its 1.0% (sign-off ir passes); top routed 2.04% VDD and 1.77% VSS at its output buffers by the collector | rf_bank-16 and operand_collector-15 sign-off, lancers_oc-11 |
+| Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 router violations and no DRC marker beyond a stock block's, but one net left open by its timing ECO; top 2 router violations (M5 shorts at the monitor's pins), DRC not run | rf_bank-16, operand_collector-15, lancers_oc-11 |
 | Top signal layers | M2 to M7, M8 and M9 for power | 957 nets on M8 | lancers_oc-11 sign-off, routing check |
-| Sign-off at every level | SIGNOFF PASS | bank OPEN (26 checks pass, output setup pending); collector FAIL (16 checks pass; fails on stale pending rows and the record, open on slack, clocks, slew and the ECO's open net); top not run in full (timing and layout groups on lancers_oc-11) | rf_bank-14, operand_collector-15, lancers_oc-11 |
+| Sign-off at every level | SIGNOFF PASS | bank SIGNOFF PASS (27 checks); collector FAIL (16 checks pass; fails on stale pending rows and the record, open on slack, clocks, slew and the ECO's open net); top not run in full (timing and layout groups on lancers_oc-11) | rf_bank-16, operand_collector-15, lancers_oc-11 |
 
 Figures from the bench come from `signoff run --only bench` at the top. Cells: 19,921 in the routed bank, 31,555 in
 the routed collector and 26,247 placed in the routed top by the sign-off's count, about 137,000 in all, with 44 SRAMs (`NUM_CU` = 2).
@@ -118,7 +118,5 @@ tells the chip team how to place, power, clock and drive the block.
 - The top's output buffers by the collector's south-east corner: 2.04% VDD and 1.77% VSS drop on the routed top
   (run lancers_oc-11), lost on the 18 nm rails; M7 pairs at 5.4 um in place of 10.8 um reached a global route with no overflow and
   setup +0.43 ps (trial lancers_oc-12) but were not routed or judged for drop.
-- The bank's two read-data outputs (-4.6 ps at SS, run rf_bank-14): the resize ECO's detailed route did not
-  converge (run rf_bank-15); a full detailed route with the resized cells is the next attempt.
 - The multicycle to `scan_out` has a written reason but no proof (the plan, section "Timing exceptions"). The
   multicycle from `scan_in` is proved at each level by `make own-scan-proof`.
