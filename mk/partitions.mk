@@ -220,40 +220,42 @@ $(BANK_ECO2)/6_final.gds: $(BANK_ECO2)/6_1_fill.odb
 	taskset -c $(PARTITION_CPUS) $(call orfs_route,rf_bank,$(PARTITION_THREADS),FLOW_VARIANT=eco2 do-gds)
 
 # Placed and routed timing ECO on the collector
-# New buffers take the far loads of the nets that still miss the slew limit, and of the longest wire on each
-# dispatch path under the setup margin. The plan comes from the extracted layout of the first ECO, and a
-# second session places and routes it, since extraction rewrites the wires of its own session. A third
-# session routes again the nets named in the router's remaining violations, and a fourth reports the timing.
-COLLECTOR_ECO2 := build/operand_collector/results/asap7/operand_collector/eco2
+# The plan comes from the extracted layout of the first ECO, timed as sign-off does. Larger cells take the
+# setup paths and the slew misses that they can, new buffers the far loads of the nets that still miss, the
+# eight dispatch control flops get a leaf buffer of their own on an earlier tree net, and hold misses take
+# slower buffers or delay cells. A second session places the changes, removes the changed nets' wires, routes
+# them globally, and routes the whole layout in detail with every other net's guides and wires kept. A third
+# extracts the result and reports its timing. Extraction rewrites the wires of its own session, hence the
+# separate sessions.
+COLLECTOR_ECO3 := build/operand_collector/results/asap7/operand_collector/eco3
 COLLECTOR_ECO_SETTINGS := ECO_SDC=$(CURDIR)/constraints/operand_collector/func.sdc ECO_SETUP_MARGIN=8 \
-  ECO_SLEW_MARGIN=5 ECO_MAX_SLEW_PS=320
+  ECO_SLEW_MARGIN=5 ECO_MAX_SLEW_PS=320 ECO_HOLD_MARGIN=4
+.PHONY: eco-plan-operand_collector
+eco-plan-operand_collector: $(COLLECTOR_ECO3)/eco_plan.tcl
 
-$(COLLECTOR_ECO2)/6_1_fill.odb: $(COLLECTOR_ECO)/6_1_fill.odb flow/operand_collector/eco_timing.tcl \
-  flow/operand_collector/eco_route.tcl flow/operand_collector/eco_reroute.tcl
-	mkdir -p $(COLLECTOR_ECO2)
-	rm -f $(COLLECTOR_ECO2)/6_* $(COLLECTOR_ECO2)/eco_*
-	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO2)/6_1_fill.sdc
-	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO2)/6_final.sdc
-	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco2 \
+$(COLLECTOR_ECO3)/eco_plan.tcl: $(COLLECTOR_ECO)/6_1_fill.odb flow/operand_collector/eco_timing.tcl
+	mkdir -p $(COLLECTOR_ECO3)
+	rm -f $(COLLECTOR_ECO3)/6_* $(COLLECTOR_ECO3)/eco_*
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco3 \
 	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_timing.tcl RUN_LOG_NAME_STEM=eco_plan ECO_LABEL=before \
-	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(COLLECTOR_ECO2)/eco_before.spef \
-	  ECO_PLAN=$(CURDIR)/$(COLLECTOR_ECO2)/eco_plan.tcl $(COLLECTOR_ECO_SETTINGS))
-	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco2 \
-	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$(COLLECTOR_ECO2)/eco_plan.tcl \
-	  ECO_BUFFER=BUFx12f_ASAP7_75t_SL)
-	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco2 \
-	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_reroute.tcl RUN_LOG_NAME_STEM=eco_reroute \
-	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO2)/eco_routed.odb \
-	  ECO_DRC_REPORT=$(CURDIR)/build/operand_collector/reports/asap7/operand_collector/eco2/eco_route_drc.rpt)
-	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco2 \
-	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check ECO_LABEL=after \
-	  ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(COLLECTOR_ECO2)/eco_after.spef $(COLLECTOR_ECO_SETTINGS))
+	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(COLLECTOR_ECO3)/eco_before.spef \
+	  ECO_PLAN=$(CURDIR)/$@ $(COLLECTOR_ECO_SETTINGS))
 
-$(COLLECTOR_ECO2)/6_final.gds: $(COLLECTOR_ECO2)/6_1_fill.odb
-	rm -f $(COLLECTOR_ECO2)/6_final.odb $(COLLECTOR_ECO2)/6_final.gds $(COLLECTOR_ECO2)/6_final.def
-	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco2 do-6_report)
-	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco2 do-gds)
+$(COLLECTOR_ECO3)/6_1_fill.odb: $(COLLECTOR_ECO3)/eco_plan.tcl flow/operand_collector/eco_route.tcl
+	rm -f $(COLLECTOR_ECO3)/6_* $(COLLECTOR_ECO3)/eco_routed.odb $(COLLECTOR_ECO3)/eco_after.spef
+	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO3)/6_1_fill.sdc
+	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO3)/6_final.sdc
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco3 \
+	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$<)
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco3 \
+	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check ECO_LABEL=after \
+	  ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(COLLECTOR_ECO3)/eco_after.spef $(COLLECTOR_ECO_SETTINGS))
+
+$(COLLECTOR_ECO3)/6_final.gds: $(COLLECTOR_ECO3)/6_1_fill.odb
+	rm -f $(COLLECTOR_ECO3)/6_final.odb $(COLLECTOR_ECO3)/6_final.gds $(COLLECTOR_ECO3)/6_final.def
+	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco3 do-6_report)
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco3 do-gds)
 
 # Show that the floorplan check fails on a damaged bank
 check-bad-rf_bank: build/rf_bank/placed.odb

@@ -8,21 +8,45 @@ source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Route every net globally, as a map of the routed layout's congestion
-# The incremental route below then steers the changed nets around the other nets' global routes. Detailed
-# routing still began with a few hundred violations against wires that stay (410 without this route, 481 with
-# it and one more buffer), and the next stage routes the nets that they name again.
-global_route -allow_congestion
+# Count the nets that keep their guides from the flow's global route
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    incr guided
+  }
+}
+puts "eco: $guided nets have guides"
+
+# Start the incremental global route
+# In a fresh session it routes only the nets whose pins change below, and every other net keeps its guides and
+# wires.
 global_route -start_incremental -allow_congestion
 
-# Buffer the far loads of each planned net
-set buffers {}
-proc eco_buffer {name net_name x y loads} {
-  global block dbu buffers
-  set master [[ord::get_db] findMaster $::env(ECO_BUFFER)]
+# Apply the plan
+set changed {}
+proc eco_resize {name old new} {
+  global block changed
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  if {[[$inst getMaster] getName] ne $old} {
+    error "eco: $name is [[$inst getMaster] getName], the plan expects $old"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $new]
+  lappend changed $inst
+}
+
+# A buffer whose input joins a net and whose output takes some loads from the nets they sit on
+# A net whose loads all go to the buffer keeps them, and its driver moves to the buffer's input net, so that
+# a port keeps its own net.
+set touched {}
+proc eco_buffer {name master net_name x y loads} {
+  global block dbu changed touched
   set net [$block findNet $net_name]
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set other [odb::dbNet_create $block ${name}_net]
+  $other setSigType [$net getSigType]
   set terms {}
   foreach load $loads {
     if {[regexp {^(.*)/([^/]+)$} $load -> inst_name pin]} {
@@ -33,14 +57,11 @@ proc eco_buffer {name net_name x y loads} {
   }
   set count [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm getIoType] eq "INPUT"} {
       incr count
     }
   }
-
-  # Repeat a net whose loads all go to the buffer
-  # The driver moves to the new net, so that ports keep their own net.
-  if {$count == [llength $terms]} {
+  if {[llength $terms] == $count && [lindex $terms 0] ne "" && [[[lindex $terms 0] getNet] getName] eq $net_name} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm disconnect
@@ -51,25 +72,33 @@ proc eco_buffer {name net_name x y loads} {
     [$inst findITerm Y] connect $net
   } else {
     foreach term $terms {
+      set old [$term getNet]
+      if {[lsearch -exact $touched $old] < 0} {
+        lappend touched $old
+      }
       $term disconnect
       $term connect $other
     }
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $other
   }
-  $inst setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] [expr {round($y * $dbu) - [$master getHeight] / 2}]
+  if {[lsearch -exact $touched $net] < 0} {
+    lappend touched $net
+  }
+  $inst setLocation [expr {round($x * $dbu) - [[$inst getMaster] getWidth] / 2}] \
+    [expr {round($y * $dbu) - [[$inst getMaster] getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  lappend buffers $inst
-  puts "eco: $name ($::env(ECO_BUFFER)) at ([format %.1f $x], [format %.1f $y]) takes [llength $loads] loads of $net_name"
+  lappend changed $inst
 }
 source $::env(ECO_PLAN)
+puts "eco: [llength [lsort -unique $changed]] cells placed or resized"
 
-# Legalize the new cells alone
+# Legalize the new and resized cells alone
 # Every other cell is locked, so that no routed cell moves.
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $buffers $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -80,47 +109,59 @@ foreach inst $locked {
 }
 check_placement
 
-# Route the changed nets globally
-# The global router marks each net whose pins changed or moved. Those nets lose their wires, and they alone
-# have guides for the detailed router.
-set changed {}
-foreach inst $buffers {
+# Remove the wires of every net whose pins changed or moved
+# A clock net that lost sinks to the new leaf buffer still reaches their pins with its old wires, so it goes
+# too.
+set nets $touched
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $changed $net] < 0} {
-      lappend changed $net
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
     }
   }
 }
-foreach net $changed {
+foreach net $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+puts "eco: [llength $nets] nets lose their wires"
 global_route -end_incremental -allow_congestion
-
-# Keep the guides of the changed nets alone
-# The routed database keeps guides for every net, and the detailed router routes each net that has guides
-# again over its wires (1.2 million violations).
-set guided 0
-foreach net [$block getNets] {
-  if {[lsearch -exact $changed $net] < 0} {
-    $net clearGuides
-  } elseif {![llength [$net getGuides]]} {
+foreach net $nets {
+  if {![llength [$net getGuides]]} {
     error "eco: [$net getName] has no guides"
-  } else {
-    incr guided
   }
 }
-puts "eco: [llength $buffers] buffers, $guided nets to route"
+set guided 0
+set wired 0
+foreach net [$block getNets] {
+  incr guided [expr {[llength [$net getGuides]] > 0}]
+  incr wired [expr {[$net getWire] ne "NULL"}]
+}
+puts "eco: $guided nets have guides and $wired have wires before detailed routing"
 
-# Route the changed nets in detail
-# Violations against nets that keep their wires stay open here (481 after the first pass and 81 from the
-# fourth on), so four passes are enough before the next stage routes those nets again.
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 4 -verbose 1
+# Route the whole layout in detail
+# Every other net keeps its guides and wires, and the router may move them where the new wires need room. The
+# routed database is kept for a look at what is left.
+set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+file delete $report
+detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1 \
+  -drc_report_iter_step 5
+write_db $::env(RESULTS_DIR)/eco_routed.odb
+set channel [open $report]
+set violations [regexp -all {violation type} [read $channel]]
+close $channel
+puts "eco: $violations violations after detailed routing"
+if {$violations} {
+  error "eco: the detailed route leaves $violations violations"
+}
+
+# Every signal net with two or more pins has wires
 set open 0
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     puts "eco: [$net getName] has no wires"
     incr open
   }
@@ -133,4 +174,4 @@ if {$open} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-write_db $::env(RESULTS_DIR)/eco_routed.odb
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,4 +1,4 @@
-# Collector ECO timing and buffer plan
+# Collector ECO timing and plan
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -6,6 +6,7 @@ read_db $::env(ECO_INPUT_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
 
 # Extract the routed layout as sign-off does
 # The extraction rules carry no via resistance, so the cuts take the platform's values (kilohms in setRC.tcl).
@@ -55,16 +56,59 @@ proc eco_utilization {} {
   return [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
 }
 
+# Clock arrival at a pin, in ps
+proc clock_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict size $arrivals]} {
+    error "eco: no clock arrives at [get_full_name $pin]"
+  }
+  return [expr {[dict get $arrivals [lindex [dict keys $arrivals] 0] $corner] * 1e12}]
+}
+
+# A timer name as a pattern that matches it alone
+proc exact {name} {
+  return [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+}
+
+# The dispatch control flops, which the port-skew rule holds to the registers' mean clock arrival
+set controls [get_cells {u_dispatch.valid_inverted* u_dispatch.half_inverted* u_dispatch.id_inverted*}]
+if {[llength $controls] != 8} {
+  error "eco: [llength $controls] dispatch control flops found, 8 expected"
+}
+
+# Farthest arrival of the control flops from the mean, at each corner
+proc control_skew {} {
+  set skews {}
+  foreach corner {slow fast} {
+    set mean [mean_clock_arrival clk $corner]
+    set worst 0.0
+    foreach inst $::controls {
+      set offset [expr {[clock_arrival [get_pins [exact [get_full_name $inst]]/CLK] $corner] - $mean}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+    lappend skews [format "%s %+.1f ps from the mean %.1f ps" $corner $worst $mean]
+  }
+  return [join $skews {, }]
+}
+
 # Report the figures
 set max_slew $::env(ECO_MAX_SLEW_PS)
 set setup_margin $::env(ECO_SETUP_MARGIN)
-set worst_setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-set worst_hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-set near [llength [find_timing_paths -path_delay max -corner slow -group_path_count 10000 -endpoint_path_count 1 \
-  -slack_max $setup_margin]]
-set over [llength [slew_violators $max_slew]]
-puts [format "eco %s: setup at slow %.1f ps (%d endpoints under %g ps), hold at fast %.1f ps, %d pins over %g ps, utilization %.3f%%" \
-  $::env(ECO_LABEL) $worst_setup $near $setup_margin $worst_hold $over $max_slew [eco_utilization]]
+proc eco_report {label} {
+  set worst_setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  set worst_hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+  set near [llength [find_timing_paths -path_delay max -corner slow -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $::setup_margin]]
+  set failing [llength [find_timing_paths -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max 0]]
+  set over [llength [slew_violators $::max_slew]]
+  puts [format "eco %s: setup at slow %.1f ps (%d endpoints under %g ps), hold at fast %.1f ps (%d endpoints under 0), %d pins over %g ps, controls %s, utilization %.3f%%" \
+    $label $worst_setup $near $::setup_margin $worst_hold $failing $over $::max_slew [control_skew] [eco_utilization]]
+}
+eco_report $::env(ECO_LABEL)
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -violators
@@ -73,28 +117,215 @@ if {![info exists ::env(ECO_PLAN)]} {
   return
 }
 
-# Loads over the slew limit less its margin, by net
-# A driver with no stronger cell of its footprint, or a long net, loses its far loads to a new buffer.
-# Names are compared without the escapes that the database keeps before brackets.
-proc plain {name} {
-  return [string map {\\ {}} $name]
+# The plan holds database names, whose brackets are escaped
+set plan {}
+proc db_inst {inst} {
+  return [sta::sta_to_db_inst $inst]
 }
 
-set far_loads [dict create]
-set slew_limit [expr {(1.0 - $::env(ECO_SLEW_MARGIN) / 100.0) * $max_slew}]
-foreach name [slew_violators $slew_limit] {
-  set port [get_ports -quiet $name]
-  if {$port ne ""} {
-    if {[get_property $port direction] eq "output"} {
-      dict lappend far_loads [[[$block findBTerm $name] getNet] getName] [plain $name]
+proc center {box} {
+  global dbu
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Place of a timer pin or port in microns
+proc pin_place {pin} {
+  if {[get_property $pin is_port]} {
+    return [center [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]]
+  }
+  return [center [[db_inst [get_cells -of_objects $pin]] getBBox]]
+}
+
+proc db_pin_name {pin} {
+  if {[get_property $pin is_port]} {
+    return [get_full_name $pin]
+  }
+  return "[[db_inst [get_cells -of_objects $pin]] getName]/[get_property $pin lib_pin_name]"
+}
+
+# Setup shortfall below the margin, summed over the endpoints
+proc setup_shortfall {} {
+  set total 0.0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $::setup_margin] {
+    set total [expr {$total + [get_property $path slack] - $::setup_margin}]
+  }
+  return $total
+}
+
+proc worst_hold {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+}
+
+# Cells on a path's data side, nearest the endpoint first
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
     }
-  } elseif {[get_property [sta::find_pin $name] direction] eq "input"} {
-    dict lappend far_loads [get_full_name [get_nets -of_objects [sta::find_pin $name]]] [plain $name]
+    set cells [linsert $cells 0 [get_cells -of_objects $pin]]
+  }
+  return $cells
+}
+
+# Masters of one function in every size and threshold voltage
+# A name splits into its function, its size and its threshold voltage (NAND2x1p5_ASAP7_75t_SL: NAND2, 1p5, SL).
+# Cells barred from the route stages are left out.
+proc cell_size {name} {
+  if {![regexp {^(.*)x(\d*)p?(\d*)(f?)_ASAP7_75t_(L|R|SL)$} $name -> stem whole fraction fast vt]} {
+    return {}
+  }
+  return [list $stem [expr {[scan "0[set whole]" %d] + ($fraction eq "" ? 0.0 : "0.$fraction")}] $fast $vt]
+}
+
+set masters_of [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    set size [cell_size $name]
+    if {!$barred && [llength $size] && ![$master isSequential]} {
+      dict lappend masters_of [lindex $size 0] $name
+    }
   }
 }
 
+# Larger or faster cells of an instance's function, SLVT, smallest first
+proc larger {name} {
+  lassign [cell_size $name] stem size fast vt
+  if {$stem eq "" || $stem in {HB1 HB2 HB3 HB4 TIEHI TIELO} || ![dict exists $::masters_of $stem]} {
+    return {}
+  }
+  set found {}
+  foreach other [dict get $::masters_of $stem] {
+    lassign [cell_size $other] - other_size other_fast other_vt
+    if {$other ne $name && $other_vt eq "SL" && $other_size >= $size} {
+      lappend found [list $other_size $other]
+    }
+  }
+  return [lmap entry [lsort -real -index 0 $found] {lindex $entry 1}]
+}
+
+# Slower buffers for a hold path: the RVT twin of a buffer, then the delay cells from the next slower up
+proc slower {name} {
+  lassign [cell_size $name] stem size fast vt
+  set found {}
+  if {$stem eq "BUF" && $vt ne "R"} {
+    lappend found [regsub {_(L|SL)$} $name _R]
+  }
+  set rank [lsearch -exact {BUF HB1 HB2 HB3} $stem]
+  if {$rank >= 0} {
+    foreach other [lrange {HB1 HB2 HB3 HB4} $rank end] {
+      lappend found ${other}xp67_ASAP7_75t_R
+    }
+  }
+  return $found
+}
+
+# Try each master in place of an instance and keep the best that the judge accepts
+# The judge returns a score, higher is better, or an empty string to refuse.
+proc try_masters {inst masters judge} {
+  set old [get_property $inst ref_name]
+  set best ""
+  set best_score [uplevel #0 $judge]
+  if {$best_score eq ""} {
+    set best_score -1e30
+  }
+  foreach master $masters {
+    replace_cell $inst $master
+    set score [uplevel #0 $judge]
+    if {$score ne "" && $score > $best_score + 0.1} {
+      set best $master
+      set best_score $score
+    }
+  }
+  replace_cell $inst [expr {$best eq "" ? $old : $best}]
+  if {$best ne ""} {
+    set db [db_inst $inst]
+    lappend ::plan [list eco_resize [$db getName] $old $best]
+    puts "eco: [$db getName] $old -> $best"
+  }
+  return [expr {$best ne ""}]
+}
+
+# Repair setup by larger cells along the worst paths
+# A change stays only if it lowers the shortfall under the margin over all endpoints, since the dispatch
+# multiplexers share their select buffers, and if hold keeps its margin.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set resized {}
+foreach round {1 2} {
+  set cell_lists {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin] {
+    lappend cell_lists [path_cells $path]
+  }
+  foreach cells $cell_lists {
+    foreach inst $cells {
+      set name [get_full_name $inst]
+      if {[lsearch -exact $resized $name] >= 0} {
+        continue
+      }
+      set ::eco_hold [expr {min([worst_hold], $hold_margin)}]
+      if {[try_masters $inst [larger [get_property $inst ref_name]] {
+          expr {[worst_hold] >= $::eco_hold ? [setup_shortfall] : ""}}]} {
+        lappend resized $name
+      }
+    }
+  }
+  eco_report "setup round $round"
+}
+
+# Repair slew by larger drivers
+# Each net over the limit less its margin takes the driver that leaves it with the fewest pins over, without a
+# new setup shortfall or hold below its margin.
+proc net_slew_over {net} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -net $net
+  return [regexp -all {VIOLATED} [sta::redirect_string_end]]
+}
+
+set slew_limit [expr {(1.0 - $::env(ECO_SLEW_MARGIN) / 100.0) * $max_slew}]
+set far_loads [dict create]
+foreach name [slew_violators $slew_limit] {
+  set pin [get_pins -quiet [exact $name]]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  if {[dict exists $far_loads $net] || ![net_slew_over $net]} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq "" || [get_property $driver is_port]} {
+    puts "eco: slew at $name has no cell driver"
+    continue
+  }
+  set inst [get_cells -of_objects $driver]
+  set ::eco_net $net
+  set ::eco_shortfall [setup_shortfall]
+  set ::eco_hold [expr {min([worst_hold], $hold_margin)}]
+  try_masters $inst [larger [get_property $inst ref_name]] {
+    expr {[setup_shortfall] >= $::eco_shortfall - 0.1 && [worst_hold] >= $::eco_hold ? -[net_slew_over $::eco_net] : ""}}
+  if {[net_slew_over $net]} {
+    set over [slew_violators $slew_limit]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[lsearch -exact $over [get_full_name $load]] >= 0} {
+        dict lappend far_loads $net $load
+      }
+    }
+  }
+}
+set slew_nets [dict keys $far_loads]
+eco_report "slew"
+
 # Loads at the end of each setup path's longest wire
-# On the dispatch paths under the margin this is a select buffer's net, whose loads spread over 40 um.
+# On the dispatch outputs this is the wire from the register's buffer to the output buffer, 90 um along the
+# south edge.
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
   -slack_max $setup_margin] {
   set longest 0.0
@@ -109,15 +340,12 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1
     }
     set driven [expr {[get_property $pin is_port] || [get_property $pin direction] ne "output" ? "" : $arrival}]
   }
-  if {$load ne ""} {
-    dict lappend far_loads [get_full_name [get_nets -of_objects $load]] [plain [get_full_name $load]]
+  if {$load ne "" && $longest > 25.0} {
+    set net [get_nets -of_objects $load]
+    if {![dict exists $far_loads $net] || [lsearch -exact [dict get $far_loads $net] $load] < 0} {
+      dict lappend far_loads $net $load
+    }
   }
-}
-
-# Centre of a box in microns
-proc center {box} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
 proc distance {a b} {
@@ -129,53 +357,106 @@ proc median {values} {
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
+# Wire estimate of a new or changed net, from its pins' places
+# A star from the driver, each load 0.6 fF, with the resistance and capacitance of the platform's signal wire scaled to the
+# extraction: the dispatch outputs' wires along the south edge read 0.31 fF/um extracted, against 0.17.
+set wire_r [expr {1.5 * 3.23151e-02}]
+set wire_c [expr {1.8 * 1.73323e-01}]
+proc estimate_net {driver} {
+  global wire_r wire_c
+  set source [pin_place $driver]
+  set total 0.0
+  set loads {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set length [distance $source [pin_place $load]]
+    set total [expr {$total + $length}]
+    lappend loads $load $length
+  }
+  set cap [expr {$wire_c * $total}]
+  sta::set_pi_model $driver [expr {$cap / 6.0}] [expr {0.48 * $wire_r * $total}] [expr {$cap * 5.0 / 6.0}]
+  foreach {load length} $loads {
+    sta::set_elmore $driver $load [expr {$wire_r * $length * ($wire_c * $length / 2.0 + 0.6)}]
+  }
+}
+
+# Insert a buffer between a net and some of its loads, here and in the plan
+# Loads may sit on another net, as the control flops do: they move to the buffer's net, and its input joins the
+# given net. The edits go through the database, which the timer follows.
+proc db_iterm {pin} {
+  return [[db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+}
+
+proc plan_buffer {name master net x y loads} {
+  global block dbu
+  set db_net [sta::sta_to_db_net $net]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu) - [[$inst getMaster] getWidth] / 2}] \
+    [expr {round($y * $dbu) - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set other [odb::dbNet_create $block ${name}_net]
+  $other setSigType [$db_net getSigType]
+  set db_loads {}
+  foreach load $loads {
+    set iterm [db_iterm $load]
+    lappend db_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    $iterm disconnect
+    $iterm connect $other
+  }
+  [$inst findITerm A] connect $db_net
+  [$inst findITerm Y] connect $other
+  estimate_net [get_pins $name/Y]
+  lappend ::plan [list eco_buffer $name $master [$db_net getName] $x $y $db_loads]
+  puts [format "eco: %s (%s) at (%.1f, %.1f) takes %d loads of %s" $name $master $x $y [llength $loads] \
+    [get_full_name $net]]
+}
+
+# Take the last planned buffer out again, its loads back on its input net
+proc remove_buffer {name} {
+  global block
+  set inst [$block findInst $name]
+  set other [$block findNet ${name}_net]
+  set net [[$inst findITerm A] getNet]
+  foreach iterm [$other getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $other
+  set ::plan [lrange $::plan 0 end-1]
+}
+
 # Split each net between its driver and a buffer among the far loads
 # The loads fall into two groups about two centres, one started at the median of the selected loads and the
 # other at the median of the rest. The selected loads' group goes to a buffer at its median, or halfway along
-# the net if it holds a single load.
-set plan [open $::env(ECO_PLAN) w]
+# the net if it holds a single load. The buffer is the smallest that leaves the fewest pins over the slew limit
+# less its margin and then the lowest setup shortfall, and a net without a slew miss takes it only if it
+# lowers the shortfall.
+set_max_transition $slew_limit [current_design]
 set index 0
-dict for {net_name seeds} $far_loads {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [plain $net_name]]
-  }
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads [list [$iterm getName /] [center [[$iterm getInst] getBBox]]]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend loads [list [$bterm getName] [center [$bterm getBBox]]]
-    }
-  }
-  if {$driver eq "" || [$net getSigType] ne "SIGNAL"} {
+dict for {net seeds} $far_loads {
+  set net_name [get_full_name $net]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq "" || [get_property $driver is_port]} {
     puts "eco: $net_name has no cell driver, left"
     continue
   }
-  set source [center [[$driver getInst] getBBox]]
+  set source [pin_place $driver]
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    lappend loads [list $load [pin_place $load]]
+  }
   set groups {{} {}}
   foreach load $loads {
-    set side [expr {[lsearch -exact $seeds [plain [lindex $load 0]]] >= 0 ? 0 : 1}]
+    set side [expr {[lsearch -exact $seeds [lindex $load 0]] >= 0 ? 0 : 1}]
     lset groups $side [concat [lindex $groups $side] [list $load]]
-  }
-  if {![llength [lindex $groups 0]]} {
-    error "eco: no selected load of $net_name is on it"
   }
   foreach pass {1 2 3 4 5 6} {
     set centers {}
     foreach group $groups {
-      set xs {}
-      set ys {}
-      foreach load $group {
-        lappend xs [lindex $load 1 0]
-        lappend ys [lindex $load 1 1]
-      }
+      set xs [lmap load $group {lindex $load 1 0}]
+      set ys [lmap load $group {lindex $load 1 1}]
       lappend centers [expr {[llength $group] ? [list [median $xs] [median $ys]] : [list 1e9 1e9]}]
     }
     set groups {{} {}}
@@ -184,22 +465,185 @@ dict for {net_name seeds} $far_loads {
       lset groups $side [concat [lindex $groups $side] [list $load]]
     }
   }
-  set group {}
-  set xs {}
-  set ys {}
-  foreach load [lindex $groups 0] {
-    lappend group [lindex $load 0]
-    lappend xs [lindex $load 1 0]
-    lappend ys [lindex $load 1 1]
-  }
-  set center [list [median $xs] [median $ys]]
+  set group [lmap load [lindex $groups 0] {lindex $load 0}]
+  set center [list [median [lmap load [lindex $groups 0] {lindex $load 1 0}]] \
+    [median [lmap load [lindex $groups 0] {lindex $load 1 1}]]]
   if {[llength $group] == 1} {
     set center [list [expr {([lindex $source 0] + [lindex $center 0]) / 2.0}] \
       [expr {([lindex $source 1] + [lindex $center 1]) / 2.0}]]
   }
-  puts [format "eco: %s from %s (%s), %d of %d loads to a buffer at (%.1f, %.1f)" $net_name [$driver getName /] \
-    [[[$driver getInst] getMaster] getName] [llength $group] [llength $loads] {*}$center]
-  puts $plan [list eco_buffer eco_far_buffer_$index [$net getName] {*}$center $group]
+  set name eco_far_buffer_$index
+  set before [setup_shortfall]
+  set slew_net [expr {[lsearch -exact $slew_nets $net] >= 0}]
+  set best ""
+  foreach master {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
+    plan_buffer $name $master $net {*}$center $group
+    set score [expr {[setup_shortfall] - 100.0 * $slew_net * ([net_slew_over $net] + [net_slew_over [get_nets ${name}_net]])}]
+    remove_buffer $name
+    if {$best eq "" || $score > $best_score + 0.1} {
+      set best $master
+      set best_score $score
+    }
+  }
+  if {!$slew_net && $best_score <= $before + 0.1} {
+    puts [format "eco: %s left, a buffer gains no setup (%.1f ps shortfall)" $net_name $before]
+    continue
+  }
+  plan_buffer $name $best $net {*}$center $group
   incr index
+  puts [format "eco: %s, setup shortfall %.1f ps before, %.1f ps after" $name $before $best_score]
 }
-close $plan
+eco_report "far loads"
+
+# Clock the dispatch control flops near the registers' mean
+# A new leaf buffer beside them takes their clock pins, and its input joins a tree net nearby. Each pair of a
+# net whose driver is within 60 um and a buffer is measured, with the wire to the net's driver added, and the
+# pair that lands nearest the mean at the slow corner is kept. No ungated register sits near the flops, so
+# the nets in reach are the tree's upper levels and its delay chain.
+set mean [mean_clock_arrival clk slow]
+set xs {}
+set ys {}
+set sinks {}
+foreach inst $controls {
+  lassign [center [[db_inst $inst] getBBox]] x y
+  lappend xs $x
+  lappend ys $y
+  lappend sinks [get_pins [exact [get_full_name $inst]]/CLK]
+}
+set place [list [median $xs] [expr {[median $ys] + 1.5}]]
+set old_leaf [sta::sta_to_db_net [get_nets -of_objects [lindex $sinks 0]]]
+
+# Nets of the tree that no clock gate stands above
+set free {}
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]] &&
+        [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend free [[$inst findITerm Y] getNet]
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+}
+
+proc wire_delay {length} {
+  return [expr {$::wire_r * $length * ($::wire_c * $length / 2.0 + 1.0)}]
+}
+
+proc move_sinks {net} {
+  foreach sink $::sinks {
+    set iterm [db_iterm $sink]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Each net and leaf buffer is tried alone and behind one or two BUFx4 of its own, whose delay the flops need
+# when every net in reach arrives too early.
+proc try_clock {net master stages reach} {
+  plan_buffer control_clock_buffer $master $net {*}$::place $::sinks
+  set load control_clock_buffer
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    plan_buffer control_clock_driver_$stage BUFx4_ASAP7_75t_L $net {*}$::place [get_pins $load/A]
+    set load control_clock_driver_$stage
+  }
+  return [expr {[clock_arrival [lindex $::sinks 0] slow] + [wire_delay $reach]}]
+}
+
+proc undo_clock {stages} {
+  for {set stage [expr {$stages - 1}]} {$stage >= 1} {incr stage -1} {
+    remove_buffer control_clock_driver_$stage
+  }
+  move_sinks $::old_leaf
+  remove_buffer control_clock_buffer
+}
+
+set best ""
+foreach db_net $free {
+  if {$db_net eq $old_leaf} {
+    continue
+  }
+  set net [get_nets [exact [string map {\\ {}} [$db_net getName]]]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set reach [distance [pin_place $driver] $place]
+  if {$reach > 60.0} {
+    continue
+  }
+  foreach stages {1 2 3} {
+    foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+      set arrival [try_clock $net $master $stages $reach]
+      undo_clock $stages
+      puts [format "eco: control flops on %s by %s in %d stages, %.0f um from its driver: %.1f ps against the mean %.1f ps" \
+        [get_full_name $net] $master $stages $reach $arrival $mean]
+      if {$best eq "" || abs($arrival - $mean) < abs([lindex $best 3] - $mean)} {
+        set best [list $net $master $stages $arrival $reach]
+      }
+    }
+  }
+}
+if {$best eq ""} {
+  error "eco: no tree net within 60 um of the control flops"
+}
+lassign $best net master stages arrival reach
+try_clock $net $master $stages $reach
+report_checks -from [lindex $sinks 0] -path_delay max -corner slow -format full_clock_expanded -fields {slew cap} -digits 1
+eco_report "controls"
+
+# Repair hold by slower buffers, then delay cells
+# Each endpoint under the hold margin takes a slower twin of the buffer that drives it alone, or else delay
+# cells beside its pin, each the smallest that reaches the margin, without a new setup shortfall.
+proc endpoint_hold {pin} {
+  set paths [find_timing_paths -to $pin -path_delay min -corner fast]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+}
+# The endpoints are listed first, since an edit frees the timer's paths.
+set_max_transition $slew_limit [current_design]
+set delay_index 0
+set endpoints [lmap path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
+  -slack_max $hold_margin] {get_property $path endpoint}]
+foreach endpoint $endpoints {
+  if {[get_property $endpoint is_port] || [endpoint_hold $endpoint] >= $hold_margin} {
+    continue
+  }
+  set ::eco_endpoint $endpoint
+  set ::eco_shortfall [setup_shortfall]
+  set driver [get_pins -of_objects [get_nets -of_objects $endpoint] -filter "direction == output"]
+  set ::eco_net [get_nets -of_objects $endpoint]
+  if {$driver ne "" && ![get_property $driver is_port] &&
+      [llength [get_pins -of_objects $::eco_net -filter "direction == input"]] == 1} {
+    try_masters [get_cells -of_objects $driver] [slower [get_property [get_cells -of_objects $driver] ref_name]] {
+      expr {[setup_shortfall] >= $::eco_shortfall - 0.1 && ![net_slew_over $::eco_net] ?
+        min([endpoint_hold $::eco_endpoint], $::hold_margin) : ""}}
+  }
+  lassign [pin_place $endpoint] x y
+  for {set cell 0} {$cell < 3 && [endpoint_hold $endpoint] < $hold_margin} {incr cell} {
+    set name eco_hold_delay_$delay_index
+    incr delay_index
+    foreach master {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
+      plan_buffer $name $master [get_nets -of_objects $endpoint] $x [expr {$y + 0.5}] [list $endpoint]
+      if {([endpoint_hold $endpoint] >= $hold_margin && ![net_slew_over [get_nets ${name}_net]]) ||
+          [setup_shortfall] < $::eco_shortfall - 0.1 || $master eq "HB4xp67_ASAP7_75t_R"} {
+        break
+      }
+      remove_buffer $name
+    }
+    if {[setup_shortfall] < $::eco_shortfall - 0.1} {
+      remove_buffer $name
+      break
+    }
+  }
+  puts [format "eco: hold at %s %.1f ps" [get_full_name $endpoint] [endpoint_hold $endpoint]]
+}
+
+eco_report "planned"
+report_check_types -max_slew -violators
+
+# Write the plan
+set channel [open $::env(ECO_PLAN) w]
+foreach command $plan {
+  puts $channel $command
+}
+close $channel
+puts "eco: [llength $plan] changes planned"
