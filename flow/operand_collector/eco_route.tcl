@@ -141,13 +141,76 @@ foreach net [$block getNets] {
 }
 puts "eco: $guided nets have guides and $wired have wires before detailed routing"
 
+# Nets named in a detailed router's violation report
+proc violation_nets {file} {
+  set nets {}
+  set channel [open $file]
+  foreach {match sources} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $channel]] {
+    foreach {item name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  close $channel
+  return $nets
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 # Route the whole layout in detail
-# Every other net keeps its guides and wires, and the router may move them where the new wires need room. The
-# routed database is kept for a look at what is left.
+# Every other net keeps its guides and wires, and the router may move them where the new wires need room. A net
+# that the router rips up with the wires it read from the database can find no access point at a pin
+# (DRT-1231), although it routes from scratch. That net and the nets of the last pass's violations then lose
+# their wires, and the route starts again, at most three times. The nets so named are kept in a list that a
+# later run reads first.
+set no_access $::env(RESULTS_DIR)/eco_no_access.txt
+if {[file exists $no_access]} {
+  set channel [open $no_access]
+  set named {}
+  foreach name [split [string trim [read $channel]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend named $net
+    }
+  }
+  close $channel
+  destroy_wires $named
+  puts "eco: [llength $named] nets that an earlier route found without an access point lose their wires"
+}
 set report $::env(REPORTS_DIR)/eco_route_drc.rpt
-file delete $report
-detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1 \
-  -drc_report_iter_step 5
+for {set attempt 1} {1} {incr attempt} {
+  file delete {*}[glob -nocomplain $report $report-*.rpt]
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin]} {
+    error $message
+  }
+  set named [list [[[$block findInst $inst_name] findITerm $pin] getNet]]
+  set passes [lsort -dictionary [glob -nocomplain $report-*.rpt]]
+  if {[llength $passes]} {
+    set named [concat $named [violation_nets [lindex $passes end]]]
+  }
+  destroy_wires $named
+  set channel [open $no_access a]
+  foreach net $named {
+    puts $channel [$net getName]
+  }
+  close $channel
+  puts "eco: attempt $attempt stopped at $inst_name/$pin, [llength $named] nets lose their wires"
+}
 write_db $::env(RESULTS_DIR)/eco_routed.odb
 set channel [open $report]
 set violations [regexp -all {violation type} [read $channel]]
