@@ -113,8 +113,10 @@ report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -violators
 
+# A check of a result ends here
+# The flow sources this script at the top level, where only exit ends it.
 if {![info exists ::env(ECO_PLAN)]} {
-  return
+  exit
 }
 
 # The plan holds database names, whose brackets are escaped
