@@ -138,7 +138,10 @@ early-$(1): build/$(1)/placed.odb
 endef
 
 # The collector's and the bank's final databases come from their timing ECOs
-operand_collector_FINAL_VARIANT := eco
+# The collector's placed and routed ECO routed clean and, extracted, takes the worst setup at SS from -51.5 to
+# -41.9 ps, hold at FF from -3.2 to +2.2 ps and the dispatch control flops from 62.1 to 1.0 ps off the mean,
+# though 55 endpoints miss setup against 35 before.
+operand_collector_FINAL_VARIANT := eco3
 rf_bank_FINAL_VARIANT := eco
 
 $(eval $(call partition_stages,rf_bank,rtl/bank))
