@@ -114,3 +114,5 @@ rf_bank-16,rf_bank,eco,0.010,,0.001,,0,3254.5,19921,54.90,3.9,resize plan of rf_
 rf_bank-16,rf_bank,signoff,0.005,,0.001,,0,3254.5,19921,54.90,3.9,SIGNOFF PASS; output setup +5.2 ps at SS; IR 0.25%; 72.2 mW
 lancers_oc-13,lancers_oc,cts,-0.011,-0.016,0.008,,,,,,,routed collector views (insertion 361.5 ps); 28 port-leaf buffers; hold buffers off macros beside their loads (-297.8 ps before)
 lancers_oc-13,lancers_oc,groute,,,,137,,,,,,signals M2 to M7 with M7 pairs at 5.4 um: 137 edges over after 45 extra iterations; stopped
+operand_collector-16,operand_collector,eco,-0.042,-0.726,0.002,,0,5388.2,31593,54.03,,placed and routed ECO eco3: 139 resized, 14 far-load buffers, 3 control-clock buffers, 21 hold cells; whole-layout route 2809 252 170 7 4 4 1 0 in 44 min
+operand_collector-16,operand_collector,signoff,-0.041,,0.001,,0,5388.2,31593,54.03,,FAIL on four stale pending rows; open on setup (-40.6 ps rst_n, -40.9 ps dsp_data[1035]) and slew (2 pins at SS); port skew 25.1 ps; IR 0.51%

@@ -27,18 +27,18 @@ operand_collector,bench_partial_return_gbps,563.3
 operand_collector,bench_read_latency_cycles,6
 operand_collector,bench_release_latency_cycles,12
 operand_collector,bench_return_gbps,563.3
-operand_collector,cell_area_um2,5380.66152
+operand_collector,cell_area_um2,5388.21
 operand_collector,core_area_um2,10031.1858
 operand_collector,die_area_um2,10535.6538
 operand_collector,excepted_endpoints,0
 operand_collector,exceptions,6
-operand_collector,hold_slack_ns,-0.00357
+operand_collector,hold_slack_ns,0.000567
 operand_collector,period_ns,0.909
-operand_collector,power_mw,24.684558
-operand_collector,setup_slack_ns,-0.051313
+operand_collector,power_mw,24.7273
+operand_collector,setup_slack_ns,-0.040931
 operand_collector,synth_cells,26070
 operand_collector,timed_endpoints,47397
-operand_collector,wire_length_um,488899.719
+operand_collector,wire_length_um,489495
 rf_bank,bench_alarm_latency_cycles,2
 rf_bank,bench_dispatch_interval_cycles,2.8
 rf_bank,bench_partial_dispatch_interval_cycles,2.6
