@@ -52,14 +52,14 @@ dispatch register at the collector's boundary with its scan chains (commits 7ed0
 | Last beat to scoreboard release | 12 cycles at most | 12 cycles (back-to-back read-modify-writes) | bench `+test=latency` |
 | Monitor alarm register to east pin | 3 cycles at most | 2 cycles | bench `+test=latency` |
 | Coverage, lines and branches | 90% | 100% lines and branches at every level | `make ci` on a clean clone of commit a4f445d |
-| Setup at SS, func | 0 ps or better | bank +5.2 ps, collector -51.3 ps routed, top -129.9 ps routed (collector's placed view) | rf_bank-16 sign-off, operand_collector-15 sign-off, lancers_oc-11 |
-| Hold at FF | 0 ps or better | bank +1.0 ps, collector -3.6 ps routed, top -108.5 ps routed on the routed collector's views (-13.3 ps on its placed views) | same runs |
+| Setup at SS, func | 0 ps or better | bank +5.2 ps, collector -40.9 ps routed, top -129.9 ps routed (collector's placed view) | rf_bank-16 sign-off, operand_collector-16 sign-off, lancers_oc-11 |
+| Hold at FF | 0 ps or better | bank +1.0 ps, collector +0.6 ps routed, top -108.5 ps routed on the routed collector's views (-13.3 ps on its placed views) | same runs |
 | Bank utilization | 53% (51 to 55) | 54.90% routed | rf_bank-16 |
-| Collector utilization | 52% (50 to 54) | 53.95% routed (51.64% placed) | operand_collector-15 |
+| Collector utilization | 52% (50 to 54) | 54.03% routed (51.64% placed) | operand_collector-16 |
 | Channels between partitions | 12 um at most | 11.5 um | the top's floorplan (`TOP_CHANNEL`), lancers_oc-10 |
-| SLVT share | 25% at most per level | bank 3.9% routed, collector 4.8% routed, top 7.9% placed | rf_bank-16, operand_collector-15, lancers_oc-10 |
-| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%; collector within its 1.0% (sign-off ir passes); top routed 2.04% VDD and 1.77% VSS at its output buffers by the collector | rf_bank-16 and operand_collector-15 sign-off, lancers_oc-11 |
-| Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 router violations and no DRC marker beyond a stock block's, but one net left open by its timing ECO; top 2 router violations (M5 shorts at the monitor's pins), DRC not run | rf_bank-16, operand_collector-15, lancers_oc-11 |
+| SLVT share | 25% at most per level | bank 3.9% routed, collector 4.8% routed, top 7.9% placed | rf_bank-16, operand_collector-16, lancers_oc-10 |
+| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%; collector 0.51%; top routed 2.04% VDD and 1.77% VSS at its output buffers by the collector | rf_bank-16 and operand_collector-16 sign-off, lancers_oc-11 |
+| Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 and no DRC marker beyond a stock block's; top 2 router violations (M5 shorts at the monitor's pins), DRC not run | rf_bank-16, operand_collector-15, lancers_oc-11 |
 | Top signal layers | M2 to M7, M8 and M9 for power | 957 nets on M8 | lancers_oc-11 sign-off, routing check |
 | Sign-off at every level | SIGNOFF PASS | bank SIGNOFF PASS (27 checks); collector FAIL (16 checks pass; fails on stale pending rows and the record, open on slack, clocks, slew and the ECO's open net); top not run in full (timing and layout groups on lancers_oc-11) | rf_bank-16, operand_collector-15, lancers_oc-11 |
 
