@@ -116,3 +116,6 @@ lancers_oc-13,lancers_oc,cts,-0.011,-0.016,0.008,,,,,,,routed collector views (i
 lancers_oc-13,lancers_oc,groute,,,,137,,,,,,signals M2 to M7 with M7 pairs at 5.4 um: 137 edges over after 45 extra iterations; stopped
 operand_collector-16,operand_collector,eco,-0.042,-0.726,0.002,,0,5388.2,31593,54.03,,placed and routed ECO eco3: 139 resized, 14 far-load buffers, 3 control-clock buffers, 21 hold cells; whole-layout route 2809 252 170 7 4 4 1 0 in 44 min
 operand_collector-16,operand_collector,signoff,-0.041,,0.001,,0,5388.2,31593,54.03,,FAIL on four stale pending rows; open on setup (-40.6 ps rst_n, -40.9 ps dsp_data[1035]) and slew (2 pins at SS); port skew 25.1 ps; IR 0.51%
+lancers_oc-14,lancers_oc,cts,-0.001,,-0.000,,,,,,,M7 pairs 10.8 um; staging read nets derated 1.4 in repair; 46 port-leaf buffers; registers 508.9 to 662.1 ps
+lancers_oc-14,lancers_oc,groute,-0.013,,-0.081,0,,,,,,route stage keeps 20% of M2 to M5 and 10% of M6: 0 overflow after 25 extra iterations; 1120469 um
+lancers_oc-14,lancers_oc,route,,,,0,0,3870.1,26648,78.91,9.4,0 router violations after 43 passes (1 h 37 min); no wire on M8

@@ -1,0 +1,78 @@
+Top run lancers_oc-14: routed with signals on M2 to M7
+======================================================
+
+Run lancers_oc-14 builds the top from the floorplan to the merged GDS on the routed bank's views (run rf_bank-14,
+eco variant) and the routed collector's views (run operand_collector-15), with signals on M2 to M7 only. Against
+lancers_oc-13 it keeps the M7 pairs 10.8 um apart, times the staging read nets 1.4 times late in repair
+(``flow/lancers_oc/derate.tcl``), and gives the global route stage 20% of M2 to M5 and 10% of M6 in place of the
+floorplan's 25% and 15% (``flow/lancers_oc/groute_layers.tcl``). Eight threads on cores 7 to 14, commits ab9acca
+and bf290ff. A trial with the floorplan's adjustments at the route stage (the same netlist and grid, four
+threads) read 727, 248, 188, 109, 109 and 128 overflowed edges after 5 to 30 extra iterations and was stopped.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold
+     - Other
+   * - placement, after repair
+     - -35.8 ps (TNS -1,399 ps)
+     -
+     - staging read nets derated; 23,185 cells before the tree
+   * - clock tree, after the tree's repair
+     - -1.4 ps
+     - -0.13 ps
+     - registers 508.9 to 662.1 ps at SS (mean 554.9 ps); 46 port-leaf buffers; 72 hold buffers; 698 staging
+       read nets and repeaters derated
+   * - global route
+     - -13.4 ps (estimate from the guides)
+     - -81.0 ps at SS on ``lr_data`` (same estimate)
+     - 0 overflow after 20 to 25 extra iterations (3 edges after 20); 1,120,469 um; repair from -640.3 ps (the
+       derated staging paths) to -177.8 ps on 3 endpoints; 577 hold buffers; 36 min
+   * - detailed route
+     -
+     -
+     - 18,908, 4,298, 3,941, 723 ... 14, 4, 3, 0 violations (43 passes), 1 h 37 min, 27.3 GB peak
+   * - final
+     - -248.1 ps (derated staging path), -199.6 ps (reset into bank 1)
+     - -12.0 ps at FF
+     - 26,648 cells, 78.91% of the core with the macros, SLVT 9.4%
+
+Wire by layer after the detailed route: M2 157,804 um, M3 164,203, M4 164,304, M5 155,608, M6 120,905, M7 284,289,
+M8 and M9 none; 424,656 vias.
+
+Sign-off
+--------
+
+``signoff run signoff/lancers_oc.toml -j 8`` on the merged GDS, with the bank's views of run rf_bank-16 and the
+collector's of run operand_collector-16 (the layout was made on rf_bank-14's and operand_collector-15's; the
+abstracts are the same, and the collector's insertion delay moved from 361.5 to 356.1 ps). Results as the checks
+ended:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, grid, design, equiv, crossings, parasitics, corners, bench, coverage, power
+   OPEN  slack   setup/func/SS: -0.19959 ns, u_reset_control.core_reset_n to u_bank1/rst_n; 89 of 13251 endpoints miss
+                 hold/func/SS: -0.030434 ns, lr_data[64] to u_load_return_input.beat_data[64]; 130 endpoints
+                 hold/func/FF: -0.028732 ns, lr_data[119]; 156 endpoints
+   OPEN  electrical  slew/func/SS: 365 pins over; worst rebuffer16207/A 1.079 ns (at most 0.32)
+
+Setup at TT and FF passes, so the staging reads into the east write-bus copy, -78.2 ps at TT on lancers_oc-11,
+now meet with their repeaters.
+
+What the reports say
+--------------------
+
+- **Reset into the banks.** ``core_reset_n`` reaches bank 1 through a hold delay cell (``hold16441``,
+  HB4xp67, 210 ps) that the hold repair put on the shared stem, and a BUFx6f that drives 64 fF to the bank's pin
+  with 546 ps of slew; the bank's ``rst_n`` needs 128 ps of setup. Banks 3 and 2 follow (-192.5 and -83.3 ps).
+- **Load-return inputs.** The port-register step put BUFx4 buffers on the early leaves at the tree's estimate;
+  on the routed clock the load-return registers stand later than the reference register, and ``lr_data``, with
+  a minimum input delay of 0, misses hold by up to 30 ps.
+- **Slew.** 365 pins over 320 ps at SS, the worst at setup repair's rebuffers on long nets.
+
+These are left for an ECO stage on the routed database.
