@@ -15,26 +15,24 @@ showed that the top could not close on its floorplan, the design was replanned, 
 replanned design at the commit that carries this text. What is closed and what is open:
 
 - **Closed.** The bank is signed off: SIGNOFF PASS after a resize ECO on its two slowest read outputs, routed
-  in one detailed route of the whole layout (run rf_bank-16). The collector's dispatch port is registered at its boundary, with `dsp_valid`, `dsp_id` and `dsp_half`
-  ungated and reset and the 1,536 data flops clock-gated. The banks' write and control windows stand at their outer
-  ends, clear of the collector. The bench checks that every half-warp is dispatched exactly once and drives the
-  back-to-back read-modify-write order, which releases at 12 cycles, the bound. The collector's crossing strip is
-  thinned in placement and its dispatch controls held at their pins, so it routes with no global-route overflow
-  and no router violation (run operand_collector-15). The top routes to 2 router violations on the bank's final
-  views, and its grid, placement, parasitics, macros and constraints checks pass on the routed top (run
-  lancers_oc-11). The monitor's keep-out is closed on M1 to M5 except on its pins' own tracks, and its committed
-  LEF is the one the layout is made with. The partitions' timing views are written on extracted wires. One rule
-  sets the partitions' minimum input delays.
-- **Open.** The top routes signals on M8 (957 nets), where the requirements give it M2 to M7 (run lancers_oc-11).
-  With M7 the highest layer the global route converges to no overflow after 47 congestion iterations on the
-  same tree, which the earlier trial stopped after three (lancers_oc-9), so the top is to be routed again that
-  way. The routed collector misses setup at SS on the
-  reset and select trees into its dispatch register (-51.3 ps after its timing ECO, run operand_collector-15),
-  which detailed routing lengthened through the strip, and its ECO left one net open (fixed in the ECO script,
-  not run again). The top misses input setup
-  and the port-skew rule at the load-return registers, which the east write-bus copy's late branch leaves early
-  against the mean, its tree was balanced on the collector's placed view and misses hold by up to 144 ps on the
-  routed one, and its output buffers by the collector drop 2.04% (run lancers_oc-11). Every open item stands in `signoff/pending` with its figure and cause.
+  in one detailed route of the whole layout (run rf_bank-16). The top routes its signals on M2 to M7 only, as the
+  requirements give them, with no router violation and no wire on M8, and its placement, grid, equivalence,
+  crossings, parasitics, LVS, routing, macros, constraints, power, bench, coverage and gate-level simulation checks
+  pass on the merged layout (run lancers_oc-14). The collector's dispatch port is registered at its boundary, with
+  `dsp_valid`, `dsp_id` and `dsp_half` ungated and reset and the 1,536 data flops clock-gated; its crossing strip
+  is thinned in placement and its dispatch controls held at their pins, and after its placed and routed ECO it
+  meets hold, port skew and drop (run operand_collector-16). The banks' write and control windows stand at their
+  outer ends, clear of the collector. The bench checks that every half-warp is dispatched exactly once and drives
+  the back-to-back read-modify-write order, which releases at 12 cycles, the bound. The monitor's keep-out is
+  closed on M1 to M5 except on its pins' own tracks, and its committed LEF is the one the layout is made with. The
+  partitions' timing views are written on extracted wires, one corner a session. One rule sets the partitions'
+  minimum input delays.
+- **Open.** The collector misses setup at SS on its reset and select trees into the dispatch register and on
+  eight dispatch outputs (-40.9 ps, run operand_collector-16). The routed top misses setup at SS on the reset into
+  the banks (-199.6 ps, a hold delay cell on the reset's stem and a weak driver on each bank's wire), hold on
+  `lr_data` (-30.4 ps), port skew at a late leaf of the issue interface (92.9 ps), slew (365 pins) and drop
+  (1.97% VDD, 1.85% VSS against 1.5%), run lancers_oc-14. None of these was repaired on the routed wires yet.
+  Every open item stands in `signoff/pending` with its figure and cause.
 
 The RTL was frozen at commit 18a40ee. Changes after the freeze need a reason from a report, a review finding or a
 failing test: the write bus registered once per column of banks (commit 0b26f03, design review row 26), and the
@@ -52,15 +50,15 @@ dispatch register at the collector's boundary with its scan chains (commits 7ed0
 | Last beat to scoreboard release | 12 cycles at most | 12 cycles (back-to-back read-modify-writes) | bench `+test=latency` |
 | Monitor alarm register to east pin | 3 cycles at most | 2 cycles | bench `+test=latency` |
 | Coverage, lines and branches | 90% | 100% lines and branches at every level | `make ci` on a clean clone of commit a4f445d |
-| Setup at SS, func | 0 ps or better | bank +5.2 ps, collector -40.9 ps routed, top -129.9 ps routed (collector's placed view) | rf_bank-16 sign-off, operand_collector-16 sign-off, lancers_oc-11 |
-| Hold at FF | 0 ps or better | bank +1.0 ps, collector +0.6 ps routed, top -108.5 ps routed on the routed collector's views (-13.3 ps on its placed views) | same runs |
+| Setup at SS, func | 0 ps or better | bank +5.2 ps, collector -40.9 ps routed, top -199.6 ps routed | rf_bank-16, operand_collector-16 and lancers_oc-14 sign-off |
+| Hold at FF | 0 ps or better | bank +1.0 ps, collector +0.6 ps routed, top -28.7 ps routed (-30.4 ps at SS) | same runs |
 | Bank utilization | 53% (51 to 55) | 54.90% routed | rf_bank-16 |
 | Collector utilization | 52% (50 to 54) | 54.03% routed (51.64% placed) | operand_collector-16 |
 | Channels between partitions | 12 um at most | 11.5 um | the top's floorplan (`TOP_CHANNEL`), lancers_oc-10 |
-| SLVT share | 25% at most per level | bank 3.9% routed, collector 4.8% routed, top 7.9% placed | rf_bank-16, operand_collector-16, lancers_oc-10 |
-| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%; collector 0.51%; top routed 2.04% VDD and 1.77% VSS at its output buffers by the collector | rf_bank-16 and operand_collector-16 sign-off, lancers_oc-11 |
+| SLVT share | 25% at most per level | bank 3.9% routed, collector 4.8% routed, top 9.4% routed | rf_bank-16, operand_collector-16, lancers_oc-14 |
+| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%; collector 0.51%; top routed 1.97% VDD and 1.85% VSS | rf_bank-16, operand_collector-16 and lancers_oc-14 sign-off |
 | Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 and no DRC marker beyond a stock block's; top 2 router violations (M5 shorts at the monitor's pins), DRC not run | rf_bank-16, operand_collector-15, lancers_oc-11 |
-| Top signal layers | M2 to M7, M8 and M9 for power | 957 nets on M8 | lancers_oc-11 sign-off, routing check |
+| Top signal layers | M2 to M7, M8 and M9 for power | M2 to M7, no wire on M8 | lancers_oc-14 sign-off, routing check |
 | Sign-off at every level | SIGNOFF PASS | bank SIGNOFF PASS (27 checks); collector FAIL (16 checks pass; fails on stale pending rows and the record, open on slack, clocks, slew and the ECO's open net); top not run in full (timing and layout groups on lancers_oc-11) | rf_bank-16, operand_collector-15, lancers_oc-11 |
 
 Figures from the bench come from `signoff run --only bench` at the top. Cells: 19,921 in the routed bank, 31,555 in
