@@ -57,12 +57,12 @@ dispatch register at the collector's boundary with its scan chains (commits 7ed0
 | Channels between partitions | 12 um at most | 11.5 um | the top's floorplan (`TOP_CHANNEL`), lancers_oc-10 |
 | SLVT share | 25% at most per level | bank 3.9% routed, collector 4.8% routed, top 9.4% routed | rf_bank-16, operand_collector-16, lancers_oc-14 |
 | Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%; collector 0.51%; top routed 1.97% VDD and 1.85% VSS | rf_bank-16, operand_collector-16 and lancers_oc-14 sign-off |
-| Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 and no DRC marker beyond a stock block's; top 2 router violations (M5 shorts at the monitor's pins), DRC not run | rf_bank-16, operand_collector-15, lancers_oc-11 |
+| Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 and none beyond a stock block's; top 0 router violations, 188 DRC markers in two rules that stock blocks do not break (M6.W.2, V7.M7.EN.1) beside the staging SRAMs | rf_bank-16, operand_collector-16, lancers_oc-14 |
 | Top signal layers | M2 to M7, M8 and M9 for power | M2 to M7, no wire on M8 | lancers_oc-14 sign-off, routing check |
-| Sign-off at every level | SIGNOFF PASS | bank SIGNOFF PASS (27 checks); collector FAIL (16 checks pass; fails on stale pending rows and the record, open on slack, clocks, slew and the ECO's open net); top not run in full (timing and layout groups on lancers_oc-11) | rf_bank-16, operand_collector-15, lancers_oc-11 |
+| Sign-off at every level | SIGNOFF PASS | bank SIGNOFF PASS (27 checks); collector OPEN (25 checks pass; open on setup and slew); top open on slack, clocks, slew, drop, DRC and levels | rf_bank-16, operand_collector-16, lancers_oc-14 |
 
-Figures from the bench come from `signoff run --only bench` at the top. Cells: 19,921 in the routed bank, 31,555 in
-the routed collector and 26,247 placed in the routed top by the sign-off's count, about 137,000 in all, with 44 SRAMs (`NUM_CU` = 2).
+Figures from the bench come from `signoff run --only bench` at the top. Cells: 19,921 in the routed bank, 31,593 in
+the routed collector and 26,648 in the routed top by the sign-off's count, about 138,000 in all, with 44 SRAMs (`NUM_CU` = 2).
 The SRAMs have only a typical timing view, so every figure that involves them is an estimate.
 
 ## Using the repository
@@ -100,21 +100,18 @@ tells the chip team how to place, power, clock and drive the block.
 
 ## Open work
 
-- The top's signal layers: 957 nets on M8, where the requirements allow M7 (run lancers_oc-11). The global route
-  with M7 the highest layer converges after 47 congestion iterations on lancers_oc-11's tree (0 overflow, 5% more
-  wire), so the next top run routes to M7 with the route stage's congestion iterations raised, and is timed on
-  those wires.
-- The routed collector's setup at SS: the selects of the dispatch register (bank 3's arrival flag and unit 0's
-  slot use) fan out over the crossing strip, and detailed routing lengthened their buffer trees (run
-  operand_collector-15: -10.0 ps at global route, -102.6 ps routed, -51.3 ps after the timing ECO, now on `rst_n` into the same register).
-- The top's clock tree and input budgets: the load-return input registers sit up to 60 ps before the registers'
-  mean, raised by the east write-bus copy's late branch, so their inputs miss setup (-129.9 ps) and the port-skew
-  rule (52.4 ps against 45.45 ps), run lancers_oc-11. Then the top's repair on routed wires and an ECO stage,
-  slew (273 pins), hold (-13.3 ps on scan links), sign-off and flat timing.
-- The top's tree and timing on the routed collector's views: built on the collector's placed view, which has no
-  insertion delay, the tree leaves every collector input short of hold by up to 144 ps at SS (run lancers_oc-11).
-- The top's output buffers by the collector's south-east corner: 2.04% VDD and 1.77% VSS drop on the routed top
-  (run lancers_oc-11), lost on the 18 nm rails; M7 pairs at 5.4 um in place of 10.8 um reached a global route with no overflow and
-  setup +0.43 ps (trial lancers_oc-12) but were not routed or judged for drop.
+- The top's ECO stage on the routed database (run lancers_oc-14): the reset into the banks (-199.6 ps at SS; the
+  hold delay cell on the reset's stem moves to the branch that needs it, and each bank's wire gets a stronger
+  driver), hold on `lr_data` (-30.4 ps; the load-return leaves' delay buffers, sized at the tree's estimate, came
+  out later than the reference register), the issue interface's late leaf (port skew 92.9 ps, clock slew 70.7 ps
+  at TT), and 365 slew pins on setup repair's rebuffers across the band.
+- The top's drop: 1.97% VDD and 1.85% VSS against 1.5% (run lancers_oc-14), mostly on the 18 nm M1 and M2 rails
+  between M7 pairs 10.8 um apart. Denser pairs cost the tracks that the channel below the collector needs
+  (run lancers_oc-13); spreading the dispatch bus's output buffers there is the next attempt.
+- The top's DRC: 185 M6.W.2 and 3 V7.M7.EN.1 markers beside the staging SRAMs, not traced yet.
+- The collector's setup at SS (-40.9 ps, run operand_collector-16): its ECO sized new repeaters on an estimate
+  that left out the wire ahead of them, and resized drivers' nets came back longer; a second round sized on the
+  extracted wire, keeping long nets' wires where their drivers' pins do not move.
+- Flat timing and the monitor's checks on the routed top (`make own-flat-timing`, `make own-monitor`).
 - The multicycle to `scan_out` has a written reason but no proof (the plan, section "Timing exceptions"). The
   multicycle from `scan_in` is proved at each level by `make own-scan-proof`.
