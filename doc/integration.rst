@@ -58,9 +58,8 @@ Placing the block
 -----------------
 
 The block is a rectangle of 413.80 x 272.70 um. Instantiate ``lancers_oc`` with no parameter override. It holds
-its own SRAMs and the monitor, so it needs no other macro around it. Its signals are specified to M7, with M8 and
-M9 for its supply mesh; the present layout also routes 957 signal nets on M8 (run lancers_oc-11), which is not
-signed off. Route nothing of the chip across it.
+its own SRAMs and the monitor, so it needs no other macro around it. Its signals use M2 to M7, and M8 and M9 carry
+its supply mesh (run lancers_oc-14). Route nothing of the chip across it.
 
 .. list-table::
    :header-rows: 1
@@ -274,10 +273,10 @@ follow the power team's figures and have not been checked against its layout.
 Current figures
 ---------------
 
-Runs rf_bank-13, operand_collector-12 and lancers_oc-8 are the first full pass, on the floorplan before the
-replan. Runs rf_bank-14, operand_collector-14, lancers_oc-grid and lancers_oc-10 are the replanned design, which
-is not yet routed at the collector and the top, so the routed top's figures below still come from the first
-pass. Each figure is taken from the run named beside it, as recorded in the project's run table and run notes.
+Runs rf_bank-16, operand_collector-16 and lancers_oc-14 are the replanned design, routed and run through sign-off at every
+level. Runs rf_bank-13, operand_collector-12 and lancers_oc-8 are the first full pass, on the floorplan before the
+replan; a figure from them stands only where the replanned design has not measured it yet. Each figure is taken
+from the run named beside it, as recorded in the project's run table and run notes.
 
 .. list-table::
    :header-rows: 1
@@ -293,52 +292,53 @@ pass. Each figure is taken from the run named beside it, as recorded in the proj
      - lancers_oc-8, read by ``make handoff``
    * - Power at the workload
      -
-     - 401.9 mW, 375.1 mW of it in the partitions, SRAMs and monitor, so about 574 mA at 0.70 V
-     - lancers_oc-8
+     - 415.2 mW, so about 593 mA at 0.70 V
+     - lancers_oc-14
    * - Static drop, VDD
      - 1.0% per partition, 1.5% top
-     - bank 0.25%, collector 0.44%, top 7.75% (54.3 mV) at the banks' current points and 2.15% at its own cells
-     - rf_bank-13, operand_collector-12, lancers_oc-8
+     - bank 0.25%, collector 0.51%, top 1.97% (13.8 mV) at its own cells by the monitor
+     - rf_bank-16, operand_collector-16, lancers_oc-14
    * - Static drop on the replanned grid, both rails
      - 1.5% top
      - 1.20% at the banks, 0.35% at the collector, 0.80% at the staging SRAMs, 0.09% at the monitor, on the floorplan
      - lancers_oc-grid
    * - Bank sign-off
      - SIGNOFF PASS
-     - OPEN: output setup -4.6 ps at SS on two read-data outputs, hold +0.8 ps at FF, drop 0.25% on both rails
-     - rf_bank-14
+     - SIGNOFF PASS: setup +5.2 ps at SS, hold +1.0 ps at FF, drop 0.25%
+     - rf_bank-16
+   * - Collector sign-off
+     - SIGNOFF PASS
+     - OPEN: setup -40.6 ps at SS into the dispatch register, output setup -40.9 ps on ``dsp_data[1035]``, 2 slew
+       pins at SS; hold +0.6 ps, port skew 25.1 ps, drop 0.51%
+     - operand_collector-16
    * - Static drop, VSS
      - as VDD
-     - not judged, since one VSS rail is cut off (31 pins and shapes)
-     - lancers_oc-8
+     - top 1.85% (12.9 mV) among the dispatch bus's output buffers below the collector
+     - lancers_oc-14
    * - Mean clock arrival at the registers
      -
-     - ``clk`` 391 ps at SS, 310 ps at TT, 265 ps at FF. ``hclk`` 80 ps, 59 ps and 48 ps
-     - lancers_oc-8
+     - ``clk`` 559.5 ps at SS, 432.4 ps at TT, 362.0 ps at FF
+     - lancers_oc-14
    * - Port skew at the port registers
      - 45.5 ps
-     - 143 ps at SS at the load-return input registers, 216 of 660 over
-     - lancers_oc-8
+     - 92.9 ps at SS at the issue interface's ``op_read_id`` registers, 13 of 661 over
+     - lancers_oc-14
    * - Setup, ``func``
      - 0 ps or better
-     - -213.3 ps at SS (222 of 13,249 endpoints), output setup -106.4 ps on ``alarm``
-     - lancers_oc-8
+     - -199.6 ps at SS from the core reset into bank 1 (89 of 13,251 endpoints); TT and FF met
+     - lancers_oc-14
    * - Hold, every mode
      - 0 ps or better
-     - -90.4 ps at SS, -92.4 ps at FF (489 endpoints)
-     - lancers_oc-8
+     - -30.4 ps at SS, -28.7 ps at FF, from ``lr_data`` (130 and 156 endpoints)
+     - lancers_oc-14
    * - Setup, ``shift`` and ``capture``
      - 0 ps or better
      - +234.2 ps at SS
      - lancers_oc-8
    * - Slew
      - 320 ps
-     - 914 pins over at SS in the top, 5 to 12 in the collector
-     - lancers_oc-8, operand_collector-12
-   * - Collector dispatch setup
-     - 0 ps or better
-     - -1.5 ps at SS on one of 1,613 endpoints
-     - operand_collector-12
+     - 365 pins over at SS in the top, 2 in the collector
+     - lancers_oc-14, operand_collector-16
    * - Flat timing across the levels, ``func``
      - 0 ps or better
      - setup -125.1 ps from the collector's dispatch select to ``dsp_data[1152]`` at SS, hold -16.0 ps into bank 2
@@ -346,12 +346,12 @@ pass. Each figure is taken from the run named beside it, as recorded in the proj
      - lancers_oc-8
    * - Top route
      - no violation
-     - 3,762 markers in 33 rules, 944 shorts, after an overflow of 13,371 was kept
-     - lancers_oc-8
+     - 0 violations, signals on M2 to M7 only
+     - lancers_oc-14
    * - DRC and LVS of the top
      - clean
-     - 36,401 DRC markers, 35,870 of them V6 spacing at the grid's via stacks, and 160 LVS shorts and one open net
-     - lancers_oc-8
+     - LVS passes; 185 M6.W.2 and 3 V7.M7.EN.1 DRC markers beside the staging SRAMs, beyond a stock block's
+     - lancers_oc-14
    * - Monitor keep-out
      - no foreign cell or wire
      - no cell, 43 foreign nets on M3 to M5
