@@ -364,10 +364,11 @@ testbench, and a flow run is named by its level and stage.
        11.5 um channels (8,092 overflow, trial lancers_oc-9); routed on M8 instead, 957 nets break the
        requirement (run lancers_oc-11).
      - serious
-     - Open. With 100 congestion iterations in place of three, the global route with M7 the highest layer
-       converged to no overflow after 47 (run lancers_oc-11, trial on its tree), detouring over the banks on M6;
-       the top is to be routed so and timed on those wires.
-     - the sign-off's routing check (``top_layer``) on run lancers_oc-11
+     - Closed. Signals route on M2 to M7 with 100 congestion iterations, and the route stage keeps 20% of M2 to M5
+       and 10% of M6 (25% and 15% at the floorplan), since one track was missing on about a hundred edges in the
+       channel south-west of the collector with the floorplan's figures (runs lancers_oc-13 and lancers_oc-14). The
+       top's grid keeps its M7 pairs 10.8 um apart, since 5.4 um left the route unconverged.
+     - run lancers_oc-14: 0 overflow, 0 router violations, no wire on M8; the sign-off's routing check passes
    * - 43
      - Two of the bank's read-data outputs missed setup at SS by up to 4.6 ps: each read register stands beside its
        SRAM and drives 45 to 65 um of wire into a one-finger inverter beside its output buffer, and the
@@ -391,7 +392,9 @@ testbench, and a flow run is named by its level and stage.
      - serious
      - After the tree, each leaf whose port registers lie more than 25 ps before the mean gets a BUFx4 after its
        driver, up to three rounds.
-     - run lancers_oc-13: 0 early leaves after the third round (28 buffers); sign-off's port skew on the routed top
+     - run lancers_oc-14: the load-return registers no longer lead the port-skew check, but on the routed clock
+       their delayed leaves stand later than the reference register and ``lr_data`` misses hold by 30.4 ps, and a
+       late leaf of the issue interface gives 92.9 ps of port skew. Open.
    * - 46
      - The staging SRAMs' read data cross the band to the east write-bus copy on wires of about 500 um, driven by an
        SRAM model with no drive resistance, so repair saw no slew miss and the estimates timed the wires at about
@@ -400,4 +403,5 @@ testbench, and a flow run is named by its level and stage.
      - serious
      - The flow times the 512 staging read nets and their repeater chains 1.4 times late, so that repair splits
        them; sign-off reads the constraints without it.
-     - run lancers_oc-14 and its sign-off
+     - run lancers_oc-14: setup at TT and FF met (-78.2 ps at TT on lancers_oc-11), and no staging path among the
+       sign-off's failing endpoints at SS
