@@ -403,5 +403,6 @@ testbench, and a flow run is named by its level and stage.
      - serious
      - The flow times the 512 staging read nets and their repeater chains 1.4 times late, so that repair splits
        them; sign-off reads the constraints without it.
-     - run lancers_oc-14: setup at TT and FF met (-78.2 ps at TT on lancers_oc-11), and no staging path among the
-       sign-off's failing endpoints at SS
+     - run lancers_oc-14: setup at TT and FF met (-78.2 ps at TT on lancers_oc-11); at SS the sign-off's worst
+       paths are the reset into the banks and the issue interface, and the staging paths' own slack at SS was not
+       listed
