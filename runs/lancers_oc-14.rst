@@ -76,3 +76,16 @@ What the reports say
 - **Slew.** 365 pins over 320 ps at SS, the worst at setup repair's rebuffers on long nets.
 
 These are left for an ECO stage on the routed database.
+
+Monitor check
+-------------
+
+``make own-monitor`` on the final database with this sign-off's drop reports:
+
+.. code-block:: text
+
+   own-monitor: 0 cells in the monitor or its 4.0 um halo
+   own-monitor: 31633 routed signal nets, 0 with wires on M1 to M5 over the keep-out
+   own-monitor: VDD: drop 0.094% at the monitor's pin VDD on M1 at 152.8280 127.3360, 0.699344 V, at most 1.5%
+   own-monitor: VSS: drop 0.015% at the monitor's pin VSS on M1 at 152.8280 130.3360, 0.000108 V, at most 1.5%
+   own-monitor: PASS
