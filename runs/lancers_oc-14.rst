@@ -89,3 +89,33 @@ Monitor check
    own-monitor: VDD: drop 0.094% at the monitor's pin VDD on M1 at 152.8280 127.3360, 0.699344 V, at most 1.5%
    own-monitor: VSS: drop 0.015% at the monitor's pin VSS on M1 at 152.8280 130.3360, 0.000108 V, at most 1.5%
    own-monitor: PASS
+
+Flat timing
+-----------
+
+``make own-flat-timing`` on the final databases of every level with the sign-off's parasitics at SS and FF
+(the bank of rf_bank-16, the collector of operand_collector-16). It fails:
+
+.. code-block:: text
+
+   flat-timing: func slow: setup WNS -272.1 ps from u_reset_control.core_reset_n$_DFF_P_/QN to u_bank1/commit_tag[1]$_SDFF_PN0_/D
+   flat-timing: func slow: setup across u_bank2 -109.7 ps, u_bank3 -269.2 ps, u_collector -59.8 ps (all from core_reset_n)
+   flat-timing: func slow: hold WNS -28.0 ps from lr_data[64] to u_load_return_input.beat_data[64]$_DFF_P_/D
+   flat-timing: func fast: setup WNS 14.2 ps from u_staging_buffer.g_sram[2].u_sram/rdata_out[57] to u_writer.wr_data[697]$_DFFE_PP_/D
+   flat-timing: func fast: hold WNS -12.2 ps from u_bank2/u_queue.g_entry[2].word[576]$_DFF_P_/QN to u_bank2/commit_tag[0]$_SDFF_PN0_/D
+   flat-timing: func fast: hold across u_collector -6.0 ps from u_collector/g_unit[1].u_unit.read_valid$_SDFF_PN0_/QN to u_issue_interface.op_read_id[10]$_SDFF_PN0_/D
+   flat-timing: shift slow: setup WNS 234.8 ps; hold WNS -27.8 ps (lr_data); shift fast: hold WNS -21.1 ps (lr_data)
+
+The reset into the banks is worse flat than through the banks' views (-199.6 ps), since flat timing follows the
+reset to the banks' own registers. The hold miss inside bank 2 at FF (-12.2 ps) is the bank's own path seen with
+the top's clock at its pin; the bank alone meets it.
+
+Second sign-off pass
+--------------------
+
+With the pending rows and ``runs/signoff.csv`` brought to this run (the signal-layer, router-short and LVS rows
+removed, since those checks pass), ``signoff run signoff/lancers_oc.toml -j 8`` again:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lancers_oc (not signed off): 24 passed; open: ir, drc, slack, clocks, electrical, levels

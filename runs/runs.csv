@@ -119,3 +119,4 @@ operand_collector-16,operand_collector,signoff,-0.041,,0.001,,0,5388.2,31593,54.
 lancers_oc-14,lancers_oc,cts,-0.001,,-0.000,,,,,,,M7 pairs 10.8 um; staging read nets derated 1.4 in repair; 46 port-leaf buffers; registers 508.9 to 662.1 ps
 lancers_oc-14,lancers_oc,groute,-0.013,,-0.081,0,,,,,,route stage keeps 20% of M2 to M5 and 10% of M6: 0 overflow after 25 extra iterations; 1120469 um
 lancers_oc-14,lancers_oc,route,,,,0,0,3870.1,26648,78.91,9.4,0 router violations after 43 passes (1 h 37 min); no wire on M8
+lancers_oc-14,lancers_oc,signoff,-0.200,-3.173,-0.030,0,188,3870.1,26648,78.91,9.4,SIGNOFF OPEN (24 passed); reset into bank 1 -199.6 ps; lr_data hold; port skew 92.9 ps; 365 slew pins; drop 1.97%/1.85%; DRC M6.W.2 185 and V7.M7.EN.1 3; flat timing fails; own-monitor passes
