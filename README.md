@@ -112,6 +112,9 @@ tells the chip team how to place, power, clock and drive the block.
 - The collector's setup at SS (-40.9 ps, run operand_collector-16): its ECO sized new repeaters on an estimate
   that left out the wire ahead of them, and resized drivers' nets came back longer; a second round sized on the
   extracted wire, keeping long nets' wires where their drivers' pins do not move.
-- Flat timing and the monitor's checks on the routed top (`make own-flat-timing`, `make own-monitor`).
+- Flat timing on the routed levels (`make own-flat-timing`, run lancers_oc-14) fails on the same reset into the
+  banks (-272.1 ps at SS) and `lr_data` hold (-28.0 ps), and at FF on a hold path inside bank 2 (-12.2 ps) and
+  the collector's `read_valid` into the issue interface (-6.0 ps). The monitor's check passes on the routed top:
+  no cell or foreign wire in its keep-out, 0.094% and 0.015% drop at its pins (`make own-monitor`).
 - The multicycle to `scan_out` has a written reason but no proof (the plan, section "Timing exceptions"). The
   multicycle from `scan_in` is proved at each level by `make own-scan-proof`.
