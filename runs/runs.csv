@@ -65,10 +65,10 @@ operand_collector-11,operand_collector,place,0.032,0.000,0.001,,,4050.7,23675,52
 operand_collector-11,operand_collector,cts,0.041,0.000,0.005,,,,25140,53.55,,select registers 31 to 33 ps early at SS; hold margin 5 ps; 17 hold cells
 operand_collector-11,operand_collector,groute,0.006,,0.004,0,,4174.3,25382,53.95,,repair reached +40 ps; +6.4 ps after the incremental route
 operand_collector-11,operand_collector,route,-0.019,-0.746,0.002,0,0,4174.3,24414,53.95,1.1,0 violations after 51.2 min; flow SDC with test controls free (scan_en to SE); dispatch -5.5 ps
-operand_collector-11,operand_collector,signoff,-0.010,-0.070,-0.002,0,0,4174.3,24414,53.95,1.1,FAIL on dispatch setup, slew (7 to 12 pins), rst_n hold in test modes, record; IR 0.44%; 16.48 mW
-lancers_oc-7,lancers_oc,groute,,,,86704,,,,,,trial on placed views: new pin windows, 10 um channels
-lancers_oc-7,lancers_oc,groute,,,,60972,,,,,,trial: write bus registered twice, 11.5 um channels, 20 um west strip; die 413.80 x 272.70 um
-lancers_oc-7,lancers_oc,groute,,,,47545,,,,,,trial: M6/M7 adjustments, dispatch pins spread, write-bus registers along the channels
+operand_collector-11,operand_collector,signoff,-0.010,-0.070,-0.002,0,0,4174.3,24414,53.95,1.1,"FAIL on dispatch setup, slew (7 to 12 pins), rst_n hold in test modes, record; IR 0.44%; 16.48 mW"
+lancers_oc-7,lancers_oc,groute,,,,86704,,,,,,"trial on placed views: new pin windows, 10 um channels"
+lancers_oc-7,lancers_oc,groute,,,,60972,,,,,,"trial: write bus registered twice, 11.5 um channels, 20 um west strip; die 413.80 x 272.70 um"
+lancers_oc-7,lancers_oc,groute,,,,47545,,,,,,"trial: M6/M7 adjustments, dispatch pins spread, write-bus registers along the channels"
 lancers_oc-7,lancers_oc,place,0.035,0.000,-0.007,,,2944.0,20515,75.99,10.2,routed partitions' views; write-bus drivers along the channels
 lancers_oc-7,lancers_oc,cts,-0.054,-3.875,0.006,,,,,,,registers 366 to 396 ps at SS (spread 30 ps); partitions' flops -11 to +31 ps from their mean; 1073 hold buffers
 operand_collector-12,operand_collector,eco,0.008,,0.002,,,4175.1,24421,53.96,,placed and routed ECO stopped: incremental global route guided all 26455 nets and detailed route reached 1232637 violations
@@ -87,7 +87,7 @@ rf_bank-14,rf_bank,groute,0.017,0.000,0.010,0,,,,,,-72.2 ps before repair; 30 ps
 rf_bank-14,rf_bank,route,-0.000,-0.000,0.004,0,0,3254.4,19921,54.90,3.8,0 router violations after 7 iterations and 27.7 min; read data outputs lost 17 ps
 rf_bank-14,rf_bank,signoff,-0.007,-0.018,0.001,0,0,3254.4,19921,54.90,3.8,FAIL on rd_data[48] output setup (4 of 564) and the record
 rf_bank-14,rf_bank,eco,0.002,0.000,0.004,0,0,3254.4,19921,54.90,3.9,34 cells to faster twins of the same footprint; flow variant eco
-rf_bank-14,rf_bank,signoff,-0.005,-0.005,0.001,0,0,3254.4,19921,54.90,3.9,OPEN only on rd_data[152] output setup -4.6 ps (2 of 564), listed in signoff/pending; IR 0.25%; 72.2 mW
+rf_bank-14,rf_bank,signoff,-0.005,-0.005,0.001,0,0,3254.4,19921,54.90,3.9,"OPEN only on rd_data[152] output setup -4.6 ps (2 of 564), listed in signoff/pending; IR 0.25%; 72.2 mW"
 lancers_oc-9,lancers_oc,place,-0.081,-2.934,-0.006,,,3426.8,23417,78.52,7.9,trial on placed views: banks' write windows at their outer ends; collector 175.77 um with its dispatch register
 lancers_oc-9,lancers_oc,groute,,,,8092,,,,,,trial with signals on M2 to M7: horizontal overflow across the band (staging data)
 lancers_oc-9,lancers_oc,groute,0.002,0.000,,0,,,,,,trial with signals up to M8: no overflow; -224.1 ps before repair and +1.8 ps after
@@ -103,7 +103,7 @@ operand_collector-15,operand_collector,cts,-0.003,,0.005,,,,,,,registers 313.7 t
 operand_collector-15,operand_collector,groute,-0.010,-0.020,0.005,0,,,,,,M2 kept 20% in the route stage; worst dsp_data[1036]
 operand_collector-15,operand_collector,route,-0.103,,-0.003,,0,,,53.95,,extracted before the timing ECO: the dispatch register's selects from bank 3's arrival flag and unit 0's slot use; 131 pins over the slew limit
 operand_collector-15,operand_collector,eco,-0.052,,-0.003,,0,,,53.95,,same-footprint timing ECO; 139 pins over the slew limit
-rf_bank-15,rf_bank,eco,,,,,154,,,,,resize ECO (7 inverters to INVx2, +10.0 ps planned); detailed route of the changed nets did not converge (213/59/57 then 235/107/106 then 284/156/154); stopped; final variant stays eco
+rf_bank-15,rf_bank,eco,,,,,154,,,,,"resize ECO (7 inverters to INVx2, +10.0 ps planned); detailed route of the changed nets did not converge (213/59/57 then 235/107/106 then 284/156/154); stopped; final variant stays eco"
 lancers_oc-11,lancers_oc,place,-0.100,-1.396,,,,,,,,bank's final views and collector's placed views; flow-only scan_en setup exception into hclk
 lancers_oc-11,lancers_oc,cts,0.005,,0.002,,,,,,,registers 455.8 to 611.0 ps at SS (spread 155.2 ps) on the bank's final view (insertion 250.5 ps)
 lancers_oc-11,lancers_oc,groute,0.001,,0.002,0,,,,,,M6 16.9% M7 20.0% M8 6.3%
@@ -114,8 +114,8 @@ rf_bank-16,rf_bank,eco,0.010,,0.001,,0,3254.5,19921,54.90,3.9,resize plan of rf_
 rf_bank-16,rf_bank,signoff,0.005,,0.001,,0,3254.5,19921,54.90,3.9,SIGNOFF PASS; output setup +5.2 ps at SS; IR 0.25%; 72.2 mW
 lancers_oc-13,lancers_oc,cts,-0.011,-0.016,0.008,,,,,,,routed collector views (insertion 361.5 ps); 28 port-leaf buffers; hold buffers off macros beside their loads (-297.8 ps before)
 lancers_oc-13,lancers_oc,groute,,,,137,,,,,,signals M2 to M7 with M7 pairs at 5.4 um: 137 edges over after 45 extra iterations; stopped
-operand_collector-16,operand_collector,eco,-0.042,-0.726,0.002,,0,5388.2,31593,54.03,,placed and routed ECO eco3: 139 resized, 14 far-load buffers, 3 control-clock buffers, 21 hold cells; whole-layout route 2809 252 170 7 4 4 1 0 in 44 min
-operand_collector-16,operand_collector,signoff,-0.041,,0.001,,0,5388.2,31593,54.03,,FAIL on four stale pending rows; open on setup (-40.6 ps rst_n, -40.9 ps dsp_data[1035]) and slew (2 pins at SS); port skew 25.1 ps; IR 0.51%
+operand_collector-16,operand_collector,eco,-0.042,-0.726,0.002,,0,5388.2,31593,54.03,,"placed and routed ECO eco3: 139 resized, 14 far-load buffers, 3 control-clock buffers, 21 hold cells; whole-layout route 2809 252 170 7 4 4 1 0 in 44 min"
+operand_collector-16,operand_collector,signoff,-0.041,,0.001,,0,5388.2,31593,54.03,,"FAIL on four stale pending rows; open on setup (-40.6 ps rst_n, -40.9 ps dsp_data[1035]) and slew (2 pins at SS); port skew 25.1 ps; IR 0.51%"
 lancers_oc-14,lancers_oc,cts,-0.001,,-0.000,,,,,,,M7 pairs 10.8 um; staging read nets derated 1.4 in repair; 46 port-leaf buffers; registers 508.9 to 662.1 ps
 lancers_oc-14,lancers_oc,groute,-0.013,,-0.081,0,,,,,,route stage keeps 20% of M2 to M5 and 10% of M6: 0 overflow after 25 extra iterations; 1120469 um
 lancers_oc-14,lancers_oc,route,,,,0,0,3870.1,26648,78.91,9.4,0 router violations after 43 passes (1 h 37 min); no wire on M8
