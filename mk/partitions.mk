@@ -103,11 +103,15 @@ cts-$(1): $$($(1)_RESULTS)/4_cts.odb
 route-$(1): $$($(1)_RESULTS)/5_route.odb
 gds-$(1): build/$(1)/final.gds
 
-# Draw the routed level
-build/$(1)/routed.png: build/$(1)/final.gds flow/common/image.tcl
-	taskset -c $$(PARTITION_CPUS) $$(call orfs_image,$(1),6_final.odb,6_final.sdc,$(CURDIR)/$$@,900)
+# Draw the routed level for its run notes
+# flow/common/picture.py generates the picture from the final database, with the signal wires in one colour a
+# layer and without the supply grid, which is special wiring. $(1)_PICTURE_ODB draws another database.
+$(1)_PICTURE_ODB ?= build/$(1)/final.odb
+runs/$(1)-routed.png: build/$(1)/final.gds flow/common/picture.py
+	taskset -c $$(PARTITION_CPUS) $$(PYTHON_EXE) flow/common/picture.py --odb $$($(1)_PICTURE_ODB) --png $$@ \
+	  --title 'Routed $$($(1)_PICTURE_NAME), run $$($(1)_PICTURE_RUN)' $$($(1)_PICTURE_ARGS)
 
-image-routed-$(1): build/$(1)/routed.png
+image-routed-$(1): runs/$(1)-routed.png
 
 # Views for the top: the abstract, and one timing view a corner, each corner in a session of its own
 build/$(1)/views/$(1).lef: build/$(1)/final.gds flow/common/views.tcl
@@ -143,6 +147,16 @@ endef
 # though 55 endpoints miss setup against 35 before.
 operand_collector_FINAL_VARIANT := eco3
 rf_bank_FINAL_VARIANT := eco2
+
+# Pictures of the routed levels
+# The caption names the run that made the final database. The bank's SRAMs are labelled, and the collector's
+# dispatch registers are marked, along its east and south edges.
+rf_bank_PICTURE_NAME := bank
+rf_bank_PICTURE_RUN ?= rf_bank-16
+rf_bank_PICTURE_ARGS := --region 'data SRAMs=g_data_sram[*].u_sram.u_ram' --region 'check SRAM=u_check_sram.u_ram'
+operand_collector_PICTURE_NAME := collector
+operand_collector_PICTURE_RUN ?= operand_collector-16
+operand_collector_PICTURE_ARGS := --mark 'dispatch registers=u_dispatch.*'
 
 $(eval $(call partition_stages,rf_bank,rtl/bank))
 $(eval $(call partition_stages,operand_collector,rtl/collector))

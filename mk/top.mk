@@ -124,9 +124,17 @@ build/signoff_lancers_oc/report.json: build/lancers_oc/final.gds
 signoff-lancers_oc: build/signoff_lancers_oc/report.json
 
 # Draw the routed top for the README
-# The supply mesh on M7 to M9 covers the die, so it is left out, and the signal wires are drawn.
-runs/lancers_oc-layout.png: build/lancers_oc/final.gds flow/common/image.tcl
-	IMAGE_HIDE_LAYERS='M7 M8 M9' IMAGE_SIGNALS=1 taskset -c $(TOP_CPUS) $(call orfs_image,lancers_oc,6_final.odb,6_final.sdc,$(CURDIR)/$@,600)
+# flow/common/picture.py generates the picture from the routed database. It shows the partitions, staging SRAMs
+# and monitor as labelled boxes and the top's signal wires in one colour a layer. The supply mesh is special
+# wiring and stays out of the picture. TOP_PICTURE_ODB draws another database, and the caption names the run.
+TOP_PICTURE_ODB ?= build/lancers_oc/final.odb
+TOP_PICTURE_RUN ?= lancers_oc-14
+runs/lancers_oc-layout.png: build/lancers_oc/final.gds flow/common/picture.py
+	taskset -c $(TOP_CPUS) $(PYTHON_EXE) flow/common/picture.py --odb $(TOP_PICTURE_ODB) --png $@ \
+	  --title 'Routed top, run $(TOP_PICTURE_RUN)' \
+	  --region 'bank 0=u_bank0' --region 'bank 1=u_bank1' --region 'bank 2=u_bank2' --region 'bank 3=u_bank3' \
+	  --region 'collector=u_collector' --region 'staging SRAMs=u_staging_buffer.g_sram[*].u_sram' \
+	  --region 'monitor=u_monitor'
 
 image-lancers_oc: runs/lancers_oc-layout.png
 
