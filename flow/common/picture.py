@@ -220,13 +220,12 @@ def place_label(canvas, box, size, obstacles):
     for index, (x, y) in enumerate(choices):
         plate = [x - width // 2, y - height // 2, x + width // 2, y + height // 2]
         if index == 0:
-            if plate[0] >= box[0] and plate[2] <= box[2] and plate[1] >= box[1] and plate[3] <= box[3]:
-                return plate
-            continue
-        inside_die = plate[0] >= die[0] and plate[2] <= die[2] and plate[1] >= die[1] and plate[3] <= die[3]
+            inside = plate[0] >= box[0] and plate[2] <= box[2] and plate[1] >= box[1] and plate[3] <= box[3]
+        else:
+            inside = plate[0] >= die[0] and plate[2] <= die[2] and plate[1] >= die[1] and plate[3] <= die[3]
         clear = all(plate[2] <= other[0] or plate[0] >= other[2] or plate[3] <= other[1] or plate[1] >= other[3]
                     for other in obstacles)
-        if inside_die and clear:
+        if inside and clear:
             return plate
     x, y = choices[0]
     return [x - width // 2, y - height // 2, x + width // 2, y + height // 2]
@@ -309,14 +308,15 @@ def draw(layout, regions, marks, title, png):
     # Label each region on a plate
     plates = canvas.layer(0xffffff, frame=0x404040)
     words = canvas.layer(TEXT_COLOUR)
-    taken = [bbox for label, bbox, boxes in region_boxes]
+    placed = []
     for label, bbox, boxes in region_boxes:
         size = canvas.text_size(label, LABEL_HEIGHT)
-        plate = place_label(canvas, bbox, size, [other for other in taken if other is not bbox])
+        others = [other for _, _, other_boxes in region_boxes if other_boxes is not boxes for other in other_boxes]
+        plate = place_label(canvas, bbox, size, others + placed)
         plates.insert(kdb.Box(*plate))
         canvas.text(words, label, LABEL_HEIGHT, (plate[0] + plate[2]) // 2, (plate[1] + plate[3] - size[1]) // 2,
                     anchor="centre")
-        taken.append(plate)
+        placed.append(plate)
 
     # Write the title and die size, the scale bar and the legend below the die
     line_one = MARGIN + round((die[3] - die[1]) / canvas.pixel) + MARGIN + 8
