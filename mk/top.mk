@@ -100,13 +100,55 @@ $(lancers_oc_RESULTS)/6_final.gds: $(lancers_oc_RESULTS)/5_route.odb flow/lancer
 	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
 	  operand_collector=build/operand_collector/final.gds
 
-build/lancers_oc/final.gds: $(lancers_oc_RESULTS)/6_final.gds flow/common/report.tcl
-	cp $(lancers_oc_RESULTS)/6_final.odb build/lancers_oc/final.odb
+# ECO on the routed top (make eco-lancers_oc), the top's final variant
+# The plan comes from the extracted layout, timed as sign-off does: branch buffers of the tree that stand far
+# from their leaves move toward them where that brings the port registers nearer the mean, delay cells leave
+# the setup paths where hold allows, larger cells take setup paths and slew misses, new buffers split the nets
+# whose far loads still miss, and hold misses take slower buffers or delay cells. A second session places the
+# changes, cuts the grid's via stacks from M5 to M8 to eight rows (grid_stacks.tcl), removes the changed nets'
+# wires and routes the whole layout in detail with every other net's guides and wires kept. A third extracts
+# the result and reports its timing. Extraction rewrites the wires of its own session, hence the separate
+# sessions.
+lancers_oc_FINAL_VARIANT := eco
+lancers_oc_FINAL_RESULTS := build/lancers_oc/results/asap7/lancers_oc/$(lancers_oc_FINAL_VARIANT)
+TOP_ECO := build/lancers_oc/results/asap7/lancers_oc/eco
+TOP_ECO_SETTINGS := ECO_SDC=$(CURDIR)/constraints/lancers_oc/func.sdc ECO_MAX_SLEW_PS=320 ECO_SETUP_MARGIN=10 \
+  ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5 ECO_PORT_WINDOW=30 ECO_WIRE_R_SCALE=1.5 ECO_WIRE_C_SCALE=1.8
+.PHONY: eco-plan-lancers_oc eco-lancers_oc
+eco-plan-lancers_oc: $(TOP_ECO)/eco_plan.tcl
+eco-lancers_oc: $(TOP_ECO)/6_final.gds
+
+$(TOP_ECO)/eco_plan.tcl: $(lancers_oc_RESULTS)/6_final.gds flow/lancers_oc/eco_timing.tcl flow/common/eco_plan.tcl
+	mkdir -p $(TOP_ECO)
+	rm -f $(TOP_ECO)/6_* $(TOP_ECO)/eco_*
+	$(call top_route,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_plan \
+	  ECO_LABEL=before ECO_INPUT_ODB=$(CURDIR)/$(lancers_oc_RESULTS)/6_1_fill.odb \
+	  ECO_SPEF=$(CURDIR)/$(TOP_ECO)/eco_before.spef ECO_PLAN=$(CURDIR)/$@ $(TOP_ECO_SETTINGS))
+
+$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO)/eco_plan.tcl flow/common/eco_route.tcl flow/lancers_oc/grid_stacks.tcl
+	rm -f $(TOP_ECO)/6_* $(TOP_ECO)/eco_routed.odb $(TOP_ECO)/eco_after.spef
+	cp $(lancers_oc_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
+	cp $(lancers_oc_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc
+	$(call top_route,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_INPUT_ODB=$(CURDIR)/$(lancers_oc_RESULTS)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$< \
+	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/lancers_oc/grid_stacks.tcl)
+	$(call top_route,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
+	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO)/eco_after.spef $(TOP_ECO_SETTINGS))
+
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb flow/lancers_oc/final_pre.tcl flow/lancers_oc/gds_single.py
+	rm -f $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_final.def
+	xvfb-run -a $(call top_route,FLOW_VARIANT=eco do-6_report)
+	$(call top_route,FLOW_VARIANT=eco do-gds)
+	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
+	  operand_collector=build/operand_collector/final.gds
+
+build/lancers_oc/final.gds: $(lancers_oc_FINAL_RESULTS)/6_final.gds flow/common/report.tcl
+	cp $(lancers_oc_FINAL_RESULTS)/6_final.odb build/lancers_oc/final.odb
 	cp $(lancers_oc_RESULTS)/1_2_yosys.v build/lancers_oc/synth.v
 	cp $< $@
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=report_final \
-	  REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc REPORT_STAGE=final \
-	  REPORT_SPEF=$(CURDIR)/$(lancers_oc_RESULTS)/6_final.spef \
+	  REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc REPORT_STAGE=final FLOW_VARIANT=$(lancers_oc_FINAL_VARIANT) \
+	  REPORT_SPEF=$(CURDIR)/$(lancers_oc_FINAL_RESULTS)/6_final.spef \
 	  REPORT_SUMMARY=$(CURDIR)/build/lancers_oc/final_summary.txt REPORT_ROW=$(CURDIR)/build/lancers_oc/final_row.csv)
 
 synth-lancers_oc: $(lancers_oc_RESULTS)/1_synth.odb

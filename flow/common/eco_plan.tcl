@@ -1,0 +1,726 @@
+# ECO planning procedures
+
+# A level's ECO plan sources this file in a session that has read the routed database, its extracted parasitics
+# at the slow and fast corners and the functional constraints. Each edit goes through the database, which the
+# timer follows, and is written to ::plan as a command that the route session replays (eco_route.tcl).
+set ::plan {}
+set ::eco_block [ord::get_db_block]
+set ::eco_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Pins over a slew limit at either corner
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    if {[lsearch -exact $pins $pin] < 0} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc net_slew_over {net} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -net $net
+  return [regexp -all {VIOLATED} [sta::redirect_string_end]]
+}
+
+# Utilization as the floorplan check counts it
+proc eco_utilization {} {
+  set area 0.0
+  set macros 0.0
+  foreach inst [$::eco_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + double([$master getWidth]) * [$master getHeight]}]
+    } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set core [$::eco_block getCoreArea]
+  return [expr {100.0 * $area / ([$core dx] * double([$core dy]) - $macros)}]
+}
+
+# Clock arrival at a pin at one corner, in ps
+proc clock_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict size $arrivals]} {
+    error "eco: no clock arrives at [get_full_name $pin]"
+  }
+  return [expr {[dict get $arrivals [lindex [dict keys $arrivals] 0] $corner] * 1e12}]
+}
+
+# A timer name as a pattern that matches it alone
+proc exact {name} {
+  return [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+}
+
+proc db_inst {inst} {
+  return [sta::sta_to_db_inst $inst]
+}
+
+proc db_iterm {pin} {
+  return [[db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+}
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::eco_dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::eco_dbu}]]
+}
+
+# Place of a timer pin or port in microns
+# A macro's pin stands at its own shapes, a cell's at the cell's centre.
+proc pin_place {pin} {
+  if {[get_property $pin is_port]} {
+    return [center [[$::eco_block findBTerm [get_full_name $pin]] getBBox]]
+  }
+  set inst [db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock]} {
+    return [center [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]]
+  }
+  return [center [$inst getBBox]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Setup shortfall below the margin at the slow corner, summed over the endpoints
+proc setup_shortfall {} {
+  set total 0.0
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::setup_margin] {
+    set total [expr {$total + [get_property $path slack] - $::setup_margin}]
+  }
+  return $total
+}
+
+proc worst_setup {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+}
+
+# Worst hold slack over both corners
+proc worst_hold {} {
+  return [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]],
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]])}]
+}
+
+# Hold shortfall below the margin over both corners on the paths through some pins
+# A resize or a bypass changes hold only on the paths through the cell or its net, which keeps the judge quick.
+proc hold_shortfall_through {pins} {
+  set total 0.0
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -through $pins -path_delay min -corner $corner -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max $::hold_margin] {
+      set total [expr {$total + [get_property $path slack] - $::hold_margin}]
+    }
+  }
+  return $total
+}
+
+proc output_pins {inst} {
+  return [get_pins -of_objects $inst -filter "direction == output"]
+}
+
+proc endpoint_hold {pin} {
+  set worst 1e9
+  foreach corner {fast slow} {
+    set paths [find_timing_paths -to $pin -path_delay min -corner $corner]
+    if {[llength $paths]} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $worst
+}
+
+# Cells on a path's data side, nearest the endpoint first
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {![[[db_inst $cell] getMaster] isBlock]} {
+      set cells [linsert $cells 0 $cell]
+    }
+  }
+  return $cells
+}
+
+# Masters of one function in every size and threshold voltage
+# A name splits into its function, its size and its threshold voltage (NAND2x1p5_ASAP7_75t_SL: NAND2, 1p5, SL).
+# Cells barred from the route stages are left out.
+proc cell_size {name} {
+  if {![regexp {^(.*)x(\d*)p?(\d*)(f?)_ASAP7_75t_(L|R|SL)$} $name -> stem whole fraction fast vt]} {
+    return {}
+  }
+  return [list $stem [expr {[scan "0[set whole]" %d] + ($fraction eq "" ? 0.0 : "0.$fraction")}] $fast $vt]
+}
+
+set ::masters_of [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    set size [cell_size $name]
+    if {!$barred && [llength $size] && ![$master isSequential]} {
+      dict lappend ::masters_of [lindex $size 0] $name
+    }
+  }
+}
+
+# Larger or faster cells of an instance's function, SLVT, smallest first
+proc larger {name} {
+  lassign [cell_size $name] stem size fast vt
+  if {$stem eq "" || $stem in {HB1 HB2 HB3 HB4 TIEHI TIELO} || ![dict exists $::masters_of $stem]} {
+    return {}
+  }
+  set found {}
+  foreach other [dict get $::masters_of $stem] {
+    lassign [cell_size $other] - other_size other_fast other_vt
+    if {$other ne $name && $other_vt eq "SL" && $other_size >= $size} {
+      lappend found [list $other_size $other]
+    }
+  }
+  return [lrange [lmap entry [lsort -real -index 0 $found] {lindex $entry 1}] 0 3]
+}
+
+# Slower buffers for a hold path: the RVT twin of a buffer, then the delay cells from the next slower up
+proc slower {name} {
+  lassign [cell_size $name] stem size fast vt
+  set found {}
+  if {$stem eq "BUF" && $vt ne "R"} {
+    lappend found [regsub {_(L|SL)$} $name _R]
+  }
+  set rank [lsearch -exact {BUF HB1 HB2 HB3} $stem]
+  if {$rank >= 0} {
+    foreach other [lrange {HB1 HB2 HB3 HB4} $rank end] {
+      lappend found ${other}xp67_ASAP7_75t_R
+    }
+  }
+  return $found
+}
+
+# Faster stand-ins for a delay cell, the next faster first
+proc faster {name} {
+  lassign [cell_size $name] stem
+  set rank [lsearch -exact {HB1 HB2 HB3 HB4} $stem]
+  if {$rank < 0} {
+    return {}
+  }
+  set found {}
+  foreach other [lreverse [lrange {HB1 HB2 HB3} 0 [expr {$rank - 1}]]] {
+    lappend found ${other}xp67_ASAP7_75t_R
+  }
+  return [concat $found BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L]
+}
+
+# Try each master in place of an instance and keep the best that the judge accepts
+# The judge returns a score, higher is better, or an empty string to refuse.
+proc try_masters {inst masters judge} {
+  set old [get_property $inst ref_name]
+  set best ""
+  set best_score [uplevel #0 $judge]
+  if {$best_score eq ""} {
+    set best_score -1e30
+  }
+  foreach master $masters {
+    replace_cell $inst $master
+    set score [uplevel #0 $judge]
+    if {$score ne "" && $score > $best_score + 0.1} {
+      set best $master
+      set best_score $score
+    }
+  }
+  replace_cell $inst [expr {$best eq "" ? $old : $best}]
+  if {$best ne ""} {
+    set db [db_inst $inst]
+    lappend ::plan [list eco_resize [$db getName] $old $best]
+    puts "eco: [$db getName] $old -> $best"
+  }
+  return [expr {$best ne ""}]
+}
+
+# Wire estimate of a net from its pins' places
+# A star from the driver, each load 0.6 fF, with the platform's signal wire scaled by ECO_WIRE_R_SCALE and
+# ECO_WIRE_C_SCALE to what the extraction gives. A new net or a moved cell's nets take this estimate.
+set ::wire_r [expr {$::env(ECO_WIRE_R_SCALE) * 3.23151e-02}]
+set ::wire_c [expr {$::env(ECO_WIRE_C_SCALE) * 1.73323e-01}]
+proc estimate_net {net} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq "" || [llength $driver] != 1} {
+    return
+  }
+  set source [pin_place $driver]
+  set total 0.0
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set length [distance $source [pin_place $load]]
+    set total [expr {$total + $length}]
+    lappend loads $load $length
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    set length [distance $source [pin_place $port]]
+    set total [expr {$total + $length}]
+  }
+  set cap [expr {$::wire_c * $total}]
+  sta::set_pi_model $driver [expr {$cap / 6.0}] [expr {0.48 * $::wire_r * $total}] [expr {$cap * 5.0 / 6.0}]
+  foreach {load length} $loads {
+    sta::set_elmore $driver $load [expr {$::wire_r * $length * ($::wire_c * $length / 2.0 + 0.6)}]
+  }
+}
+
+# Extracted wire model of a net: its driver's pi model and each load's Elmore delay, in the session's units
+# An edit drops a net's extracted wires, so the changed net takes this model back for the wire that stays.
+proc net_model {net} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || [get_property $driver is_port]} {
+    return {}
+  }
+  set pi [sta::find_pi_elmore $driver rise max]
+  if {[llength $pi] != 3} {
+    return {}
+  }
+  lassign $pi c2 rpi c1
+  set elmores [dict create]
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    dict set elmores [get_full_name $load] [expr {1e12 * [sta::find_elmore $driver $load rise max]}]
+  }
+  return [list [get_full_name $driver] [list [expr {$c2 * 1e15}] [expr {$rpi / 1000.0}] [expr {$c1 * 1e15}]] $elmores]
+}
+
+# Put a net model back on a net, with extra loads and their Elmore delays
+proc apply_model {model {extra {}}} {
+  lassign $model driver_name pi elmores
+  set driver [get_pins [exact $driver_name]]
+  sta::set_pi_model $driver {*}$pi
+  set net [get_nets -of_objects $driver]
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set name [get_full_name $load]
+    if {[dict exists $extra $name]} {
+      sta::set_elmore $driver $load [dict get $extra $name]
+    } elseif {[dict exists $elmores $name]} {
+      sta::set_elmore $driver $load [dict get $elmores $name]
+    }
+  }
+}
+
+# Insert a buffer between a net and some of its loads, here and in the plan
+# The loads move to the buffer's net and its input joins the given net. Both nets take the star estimate.
+proc plan_buffer {name master net x y loads} {
+  set db_net [sta::sta_to_db_net $net]
+  set model [net_model $net]
+  set inst [odb::dbInst_create $::eco_block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::eco_dbu) - [[$inst getMaster] getWidth] / 2}] \
+    [expr {round($y * $::eco_dbu) - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set other [odb::dbNet_create $::eco_block ${name}_net]
+  $other setSigType [$db_net getSigType]
+  set db_loads {}
+  set nearest 1e9
+  foreach load $loads {
+    if {[llength $model] && [dict exists [lindex $model 2] [get_full_name $load]]} {
+      set nearest [expr {min($nearest, [dict get [lindex $model 2] [get_full_name $load]])}]
+    }
+    set iterm [db_iterm $load]
+    lappend db_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    $iterm disconnect
+    $iterm connect $other
+  }
+  [$inst findITerm A] connect $db_net
+  [$inst findITerm Y] connect $other
+  estimate_net [get_nets ${name}_net]
+
+  # Keep the extracted wire on the input net, the buffer at the nearest moved load's delay
+  if {[llength $model] && $nearest < 1e9} {
+    apply_model $model [dict create $name/A $nearest]
+  } else {
+    estimate_net $net
+  }
+  set ::eco_models($name) $model
+  lappend ::plan [list eco_buffer $name $master [$db_net getName] $x $y $db_loads]
+}
+
+# Take the last planned buffer out again, its loads back on its input net
+proc remove_buffer {name} {
+  set inst [$::eco_block findInst $name]
+  set other [$::eco_block findNet ${name}_net]
+  set net [[$inst findITerm A] getNet]
+  foreach iterm [$other getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $other
+  if {[llength $::eco_models($name)]} {
+    apply_model $::eco_models($name)
+  } else {
+    estimate_net [get_nets [exact [$net getName]]]
+  }
+  set ::plan [lrange $::plan 0 end-1]
+}
+
+# Take a buffer or delay cell out of its net, its loads onto its input net
+# Returns the loads, for bypass_undo, or an empty list where the output drives a port.
+proc bypass {name} {
+  set inst [$::eco_block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getBTerms]]} {
+    return {}
+  }
+  set input_model [net_model [get_nets [exact [$input getName]]]]
+  set output_model [net_model [get_nets [exact [$output getName]]]]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+
+  # Join the two wires: their capacitances add, and a moved load's delay is the sum along the way
+  if {[llength $input_model] && [llength $output_model]} {
+    lassign $input_model driver input_pi input_elmores
+    lassign $output_model - output_pi output_elmores
+    set cell_elmore [expr {[dict exists $input_elmores $name/A] ? [dict get $input_elmores $name/A] : 0.0}]
+    set extra [dict create]
+    dict for {load elmore} $output_elmores {
+      dict set extra $load [expr {$cell_elmore + $elmore}]
+    }
+    set pi [list [expr {[lindex $input_pi 0] + [lindex $output_pi 0]}] \
+      [expr {max([lindex $input_pi 1], [lindex $output_pi 1])}] [expr {[lindex $input_pi 2] + [lindex $output_pi 2]}]]
+    apply_model [list $driver $pi $input_elmores] $extra
+  } else {
+    estimate_net [get_nets [exact [$input getName]]]
+  }
+  return [list $inst $input $output $loads $input_model $output_model]
+}
+
+proc bypass_undo {undo} {
+  lassign $undo inst input output loads input_model output_model
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  foreach model [list $input_model $output_model] net [list $input $output] {
+    if {[llength $model]} {
+      apply_model $model
+    } else {
+      estimate_net [get_nets [exact [$net getName]]]
+    }
+  }
+}
+
+# Keep a bypass in the plan
+proc bypass_keep {undo} {
+  lassign $undo inst input output loads
+  lappend ::plan [list eco_remove [$inst getName] [[$inst getMaster] getName]]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Move a cell, here and in the plan
+proc plan_move {name x y} {
+  set inst [$::eco_block findInst $name]
+  $inst setLocation [expr {round($x * $::eco_dbu) - [[$inst getMaster] getWidth] / 2}] \
+    [expr {round($y * $::eco_dbu) - [[$inst getMaster] getHeight] / 2}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      estimate_net [get_nets [exact [$net getName]]]
+    }
+  }
+  lappend ::plan [list eco_move $name $x $y]
+}
+
+# Repair setup by taking delay cells out of failing paths
+# Each hold buffer or delay cell on a path under the setup margin is bypassed, or else takes a faster stand-in,
+# where the hold shortfall over both corners does not grow and the setup shortfall falls.
+proc eco_remove_delay_cells {} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $::setup_margin] {
+    foreach cell [path_cells $path] {
+      set name [[db_inst $cell] getName]
+      if {[regexp {^HB\d} [get_property $cell ref_name]] && [lsearch -exact $cells $name] < 0} {
+        lappend cells $name
+      }
+    }
+  }
+  foreach name $cells {
+    set before [setup_shortfall]
+    set cell [get_cells [exact $name]]
+    set ::eco_pins [output_pins $cell]
+    set hold [hold_shortfall_through $::eco_pins]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]] \
+      -filter "direction == output"]
+    set undo [bypass $name]
+    if {[llength $undo]} {
+      set after [expr {$driver eq "" ? 0.0 : [hold_shortfall_through $driver]}]
+      if {$after >= $hold - 0.1 && [setup_shortfall] > $before + 0.1} {
+        bypass_keep $undo
+        puts [format "eco: %s taken out, setup shortfall %.1f to %.1f ps" $name $before [setup_shortfall]]
+        continue
+      }
+      bypass_undo $undo
+    }
+    set ::eco_hold $hold
+    try_masters $cell [faster [get_property $cell ref_name]] {
+      expr {[hold_shortfall_through $::eco_pins] >= $::eco_hold - 0.1 ? [setup_shortfall] : ""}}
+  }
+}
+
+# Repair setup by larger cells along the worst paths, a given number of them a round
+# A change stays only if it lowers the setup shortfall over all endpoints and the hold shortfall does not grow.
+proc eco_resize_setup {rounds paths} {
+  set resized {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set cell_lists {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $paths -endpoint_path_count 1 \
+      -slack_max $::setup_margin] {
+      lappend cell_lists [path_cells $path]
+    }
+    foreach cells $cell_lists {
+      foreach inst $cells {
+        set name [get_full_name $inst]
+        if {[lsearch -exact $resized $name] >= 0} {
+          continue
+        }
+        set ::eco_pins [output_pins $inst]
+        set ::eco_hold [hold_shortfall_through $::eco_pins]
+        if {[try_masters $inst [larger [get_property $inst ref_name]] {
+            expr {[hold_shortfall_through $::eco_pins] >= $::eco_hold - 0.1 ? [setup_shortfall] : ""}}]} {
+          lappend resized $name
+        }
+      }
+    }
+    eco_report "setup round $round"
+  }
+}
+
+# Repair slew by larger drivers
+# Each net over the limit less its margin takes the driver that leaves it with the fewest pins over, without a
+# new setup shortfall or hold below its margin. Returns the nets still over with their loads over the limit.
+proc eco_resize_slew {limit} {
+  set far_loads [dict create]
+  foreach name [slew_violators $limit] {
+    set pin [get_pins -quiet [exact $name]]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[dict exists $far_loads $net] || ![net_slew_over $net]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq "" || [get_property $driver is_port]} {
+      puts "eco: slew at $name has no cell driver"
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    if {![[[db_inst $inst] getMaster] isBlock]} {
+      set ::eco_net $net
+      set ::eco_shortfall [setup_shortfall]
+      set ::eco_pins [output_pins $inst]
+      set ::eco_hold [hold_shortfall_through $::eco_pins]
+      try_masters $inst [larger [get_property $inst ref_name]] {
+        expr {[setup_shortfall] >= $::eco_shortfall - 0.1 && [hold_shortfall_through $::eco_pins] >= $::eco_hold - 0.1 ?
+          -[net_slew_over $::eco_net] : ""}}
+    }
+    if {[net_slew_over $net]} {
+      set over [slew_violators $limit]
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[lsearch -exact $over [get_full_name $load]] >= 0} {
+          dict lappend far_loads $net $load
+        }
+      }
+    }
+  }
+  return $far_loads
+}
+
+# Add the loads at the end of each setup path's longest wire
+proc eco_setup_far_loads {far_loads} {
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::setup_margin] {
+    set longest 0.0
+    set load ""
+    set driven ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$driven ne "" && $arrival - $driven > $longest} {
+        set longest [expr {$arrival - $driven}]
+        set load $pin
+      }
+      set driven [expr {[get_property $pin is_port] || [get_property $pin direction] ne "output" ? "" : $arrival}]
+    }
+    if {$load ne "" && $longest > 25.0 && ![get_property $load is_port]} {
+      set net [get_nets -of_objects $load]
+      if {![dict exists $far_loads $net] || [lsearch -exact [dict get $far_loads $net] $load] < 0} {
+        dict lappend far_loads $net $load
+      }
+    }
+  }
+  return $far_loads
+}
+
+# Split each net between its driver and a buffer among the far loads
+# The loads fall into two groups about two centres, one started at the median of the selected loads and the
+# other at the median of the rest. The selected loads' group goes to a buffer at its median, or halfway along
+# the net if it holds a single load. The buffer is the one that leaves the fewest pins over the slew limit and
+# then the lowest setup shortfall, and a net without a slew miss takes it only if it lowers the shortfall.
+proc eco_split_far_loads {far_loads slew_nets limit prefix} {
+  set_max_transition $limit [current_design]
+  set index 0
+  dict for {net seeds} $far_loads {
+    set net_name [get_full_name $net]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq "" || [get_property $driver is_port]} {
+      puts "eco: $net_name has no cell driver, left"
+      continue
+    }
+    set source [pin_place $driver]
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lappend loads [list $load [pin_place $load]]
+    }
+    set groups {{} {}}
+    foreach load $loads {
+      set side [expr {[lsearch -exact $seeds [lindex $load 0]] >= 0 ? 0 : 1}]
+      lset groups $side [concat [lindex $groups $side] [list $load]]
+    }
+    foreach pass {1 2 3 4 5 6} {
+      set centers {}
+      foreach group $groups {
+        set xs [lmap load $group {lindex $load 1 0}]
+        set ys [lmap load $group {lindex $load 1 1}]
+        lappend centers [expr {[llength $group] ? [list [median $xs] [median $ys]] : [list 1e9 1e9]}]
+      }
+      set groups {{} {}}
+      foreach load $loads {
+        set side [expr {[distance [lindex $load 1] [lindex $centers 0]] <= [distance [lindex $load 1] [lindex $centers 1]] ? 0 : 1}]
+        lset groups $side [concat [lindex $groups $side] [list $load]]
+      }
+    }
+    set group [lmap load [lindex $groups 0] {lindex $load 0}]
+    if {![llength $group]} {
+      continue
+    }
+    set center [list [median [lmap load [lindex $groups 0] {lindex $load 1 0}]] \
+      [median [lmap load [lindex $groups 0] {lindex $load 1 1}]]]
+    if {[llength $group] == 1} {
+      set center [list [expr {([lindex $source 0] + [lindex $center 0]) / 2.0}] \
+        [expr {([lindex $source 1] + [lindex $center 1]) / 2.0}]]
+    }
+    set name ${prefix}_$index
+    set before [setup_shortfall]
+    set hold [hold_shortfall_through $driver]
+    set slew_net [expr {[lsearch -exact $slew_nets $net] >= 0}]
+    set best ""
+    foreach master {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
+      plan_buffer $name $master $net {*}$center $group
+      set over [expr {[net_slew_over $net] + [net_slew_over [get_nets ${name}_net]]}]
+      set score [expr {[hold_shortfall_through $driver] < $hold - 0.1 ? -1e9 : [setup_shortfall] - 100.0 * $slew_net * $over}]
+      remove_buffer $name
+      if {$best eq "" || $score > $best_score + 0.1} {
+        set best $master
+        set best_score $score
+      }
+    }
+    if {$best_score < -1e8 || (!$slew_net && $best_score <= $before + 0.1)} {
+      puts [format "eco: %s left, a buffer gains nothing (%.1f ps shortfall)" $net_name $before]
+      continue
+    }
+    plan_buffer $name $best $net {*}$center $group
+    puts [format "eco: %s (%s) at (%.1f, %.1f) takes %d loads of %s, shortfall %.1f to %.1f ps" $name $best \
+      {*}$center [llength $group] $net_name $before [setup_shortfall]]
+    incr index
+  }
+}
+
+# Repair hold by slower buffers, then delay cells
+# Each endpoint under the hold margin takes a slower twin of the buffer that drives it alone, or else delay
+# cells beside its pin, each the smallest that reaches the margin, without a new setup shortfall.
+proc eco_repair_hold {limit prefix} {
+  set_max_transition $limit [current_design]
+  set delay_index 0
+  set endpoints {}
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::hold_margin] {
+      set endpoint [get_property $path endpoint]
+      if {[lsearch -exact $endpoints $endpoint] < 0} {
+        lappend endpoints $endpoint
+      }
+    }
+  }
+  puts "eco: [llength $endpoints] endpoints under the hold margin"
+  foreach endpoint $endpoints {
+    if {[get_property $endpoint is_port] || [endpoint_hold $endpoint] >= $::hold_margin} {
+      continue
+    }
+    set ::eco_endpoint $endpoint
+    set ::eco_shortfall [setup_shortfall]
+    set ::eco_net [get_nets -of_objects $endpoint]
+    set driver [get_pins -of_objects $::eco_net -filter "direction == output"]
+    if {$driver ne "" && ![get_property $driver is_port] &&
+        ![[[db_inst [get_cells -of_objects $driver]] getMaster] isBlock] &&
+        [llength [get_pins -of_objects $::eco_net -filter "direction == input"]] == 1} {
+      try_masters [get_cells -of_objects $driver] [slower [get_property [get_cells -of_objects $driver] ref_name]] {
+        expr {[setup_shortfall] >= $::eco_shortfall - 0.1 && ![net_slew_over $::eco_net] ?
+          min([endpoint_hold $::eco_endpoint], $::hold_margin) : ""}}
+    }
+    lassign [pin_place $endpoint] x y
+    for {set cell 0} {$cell < 3 && [endpoint_hold $endpoint] < $::hold_margin} {incr cell} {
+      set name ${prefix}_$delay_index
+      incr delay_index
+      foreach master {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
+        plan_buffer $name $master [get_nets -of_objects $endpoint] $x [expr {$y + 0.5}] [list $endpoint]
+        if {([endpoint_hold $endpoint] >= $::hold_margin && ![net_slew_over [get_nets ${name}_net]]) ||
+            [setup_shortfall] < $::eco_shortfall - 0.1 || $master eq "HB4xp67_ASAP7_75t_R"} {
+          break
+        }
+        remove_buffer $name
+      }
+      if {[setup_shortfall] < $::eco_shortfall - 0.1} {
+        remove_buffer $name
+        break
+      }
+    }
+    puts [format "eco: hold at %s %.1f ps" [get_full_name $endpoint] [endpoint_hold $endpoint]]
+  }
+}
+
+# Write the plan
+proc eco_write_plan {file} {
+  set channel [open $file w]
+  foreach command $::plan {
+    puts $channel $command
+  }
+  close $channel
+  puts "eco: [llength $::plan] changes planned"
+}

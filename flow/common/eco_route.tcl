@@ -1,0 +1,284 @@
+# ECO placement and routing
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+# Take the route stage's layer settings where a level has them
+if {[info exists ::env(ECO_GROUTE_TCL)]} {
+  source $::env(ECO_GROUTE_TCL)
+} else {
+  source $::env(FASTROUTE_TCL)
+}
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Count the nets that keep their guides from the flow's global route
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    incr guided
+  }
+}
+puts "eco: $guided nets have guides"
+
+# Start the incremental global route
+# In a fresh session it routes only the nets whose pins change below, and every other net keeps its guides and
+# wires.
+global_route -start_incremental -allow_congestion
+
+# Apply the plan
+set changed {}
+proc eco_resize {name old new} {
+  global block changed
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  if {[[$inst getMaster] getName] ne $old} {
+    error "eco: $name is [[$inst getMaster] getName], the plan expects $old"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $new]
+  lappend changed $inst
+}
+
+# A buffer whose input joins a net and whose output takes some loads from the nets they sit on
+# A net whose loads all go to the buffer keeps them, and its driver moves to the buffer's input net, so that
+# a port keeps its own net.
+set touched {}
+proc eco_buffer {name master net_name x y loads} {
+  global block dbu changed touched
+  set net [$block findNet $net_name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set other [odb::dbNet_create $block ${name}_net]
+  $other setSigType [$net getSigType]
+  set terms {}
+  foreach load $loads {
+    if {[regexp {^(.*)/([^/]+)$} $load -> inst_name pin]} {
+      lappend terms [[$block findInst $inst_name] findITerm $pin]
+    } else {
+      lappend terms [$block findBTerm $load]
+    }
+  }
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  if {[llength $terms] == $count && [lindex $terms 0] ne "" && [[[lindex $terms 0] getNet] getName] eq $net_name} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $other
+      }
+    }
+    [$inst findITerm A] connect $other
+    [$inst findITerm Y] connect $net
+  } else {
+    foreach term $terms {
+      set old [$term getNet]
+      if {[lsearch -exact $touched $old] < 0} {
+        lappend touched $old
+      }
+      $term disconnect
+      $term connect $other
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $other
+  }
+  if {[lsearch -exact $touched $net] < 0} {
+    lappend touched $net
+  }
+  $inst setLocation [expr {round($x * $dbu) - [[$inst getMaster] getWidth] / 2}] \
+    [expr {round($y * $dbu) - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  lappend changed $inst
+}
+# A buffer or delay cell taken out, its loads on its input net
+proc eco_remove {inst_name master} {
+  global block touched
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+    error "eco: no instance $inst_name of $master"
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  if {[lsearch -exact $touched $input] < 0} {
+    lappend touched $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# A cell moved
+proc eco_move {name x y} {
+  global block dbu changed
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  $inst setLocation [expr {round($x * $dbu) - [[$inst getMaster] getWidth] / 2}] \
+    [expr {round($y * $dbu) - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  lappend changed $inst
+}
+source $::env(ECO_PLAN)
+puts "eco: [llength [lsort -unique $changed]] cells placed or resized"
+
+# Run the level's own edits of the layout
+if {[info exists ::env(ECO_PRE_ROUTE_TCL)]} {
+  source $::env(ECO_PRE_ROUTE_TCL)
+}
+
+# Legalize the new and resized cells alone
+# Every other cell is locked, so that no routed cell moves.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Remove the wires of every net whose pins changed or moved
+# A clock net that lost sinks to the new leaf buffer still reaches their pins with its old wires, so it goes
+# too.
+set nets $touched
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+}
+foreach net $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $nets] nets lose their wires"
+global_route -end_incremental -allow_congestion
+foreach net $nets {
+  if {![llength [$net getGuides]]} {
+    error "eco: [$net getName] has no guides"
+  }
+}
+set guided 0
+set wired 0
+foreach net [$block getNets] {
+  incr guided [expr {[llength [$net getGuides]] > 0}]
+  incr wired [expr {[$net getWire] ne "NULL"}]
+}
+puts "eco: $guided nets have guides and $wired have wires before detailed routing"
+
+# Nets named in a detailed router's violation report
+proc violation_nets {file} {
+  set nets {}
+  set channel [open $file]
+  foreach {match sources} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $channel]] {
+    foreach {item name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  close $channel
+  return $nets
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Route the whole layout in detail
+# Every other net keeps its guides and wires, and the router may move them where the new wires need room. A net
+# that the router rips up with the wires it read from the database can find no access point at a pin
+# (DRT-1231), although it routes from scratch. That net and the nets of the last pass's violations then lose
+# their wires, and the route starts again, at most three times. The nets so named are kept in a list that a
+# later run reads first.
+set no_access $::env(RESULTS_DIR)/eco_no_access.txt
+if {[file exists $no_access]} {
+  set channel [open $no_access]
+  set named {}
+  foreach name [split [string trim [read $channel]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend named $net
+    }
+  }
+  close $channel
+  destroy_wires $named
+  puts "eco: [llength $named] nets that an earlier route found without an access point lose their wires"
+}
+set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  file delete {*}[glob -nocomplain $report $report-*.rpt]
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin]} {
+    error $message
+  }
+  set named [list [[[$block findInst $inst_name] findITerm $pin] getNet]]
+  set passes [lsort -dictionary [glob -nocomplain $report-*.rpt]]
+  if {[llength $passes]} {
+    set named [concat $named [violation_nets [lindex $passes end]]]
+  }
+  destroy_wires $named
+  set channel [open $no_access a]
+  foreach net $named {
+    puts $channel [$net getName]
+  }
+  close $channel
+  puts "eco: attempt $attempt stopped at $inst_name/$pin, [llength $named] nets lose their wires"
+}
+write_db $::env(RESULTS_DIR)/eco_routed.odb
+set channel [open $report]
+set violations [regexp -all {violation type} [read $channel]]
+close $channel
+puts "eco: $violations violations after detailed routing"
+if {$violations} {
+  error "eco: the detailed route leaves $violations violations"
+}
+
+# Every signal net with two or more pins has wires
+set open 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    puts "eco: [$net getName] has no wires"
+    incr open
+  }
+}
+if {$open} {
+  error "eco: $open nets without wires"
+}
+
+# Fill the rows and connect the supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

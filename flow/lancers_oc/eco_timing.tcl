@@ -1,0 +1,204 @@
+# Top ECO timing and plan
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Extract the routed layout as sign-off does
+# The extraction rules carry no via resistance, so the cuts take the platform's values (kilohms in setRC.tcl).
+# Extraction rewrites this session's wires, so this session writes no database.
+set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach {line via kilohms} [regexp -all -inline -line {set_layer_rc -via (V\d) -resistance (\S+)} [read $channel]] {
+  [$tech findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+}
+close $channel
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+# Time the functional mode as sign-off does
+unset -nocomplain ::env(FLOW_TEST_CONTROLS_FREE)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source [file dirname $::env(TOP_FLOW_DIR)]/common/eco_plan.tcl
+source [file dirname $::env(TOP_FLOW_DIR)]/common/clock_tree.tcl
+source $::env(TOP_FLOW_DIR)/clock_tree.tcl
+
+# Port registers' clock pins
+# Sign-off holds them within 5% of the period of the registers' mean arrival.
+set port_pins {}
+foreach pin [top_clock_port_registers] {
+  sta::worst_slack_cmd max
+  if {[dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk]} {
+    lappend port_pins $pin
+  }
+}
+
+# Farthest port register from the mean at the slow corner, in ps, with its pin
+proc port_skew {} {
+  set mean [mean_clock_arrival clk slow]
+  set worst 0.0
+  set worst_pin ""
+  foreach pin $::port_pins {
+    set offset [expr {[clock_arrival $pin slow] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+# Report the figures
+set max_slew $::env(ECO_MAX_SLEW_PS)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+proc eco_report {label} {
+  set near [llength [find_timing_paths -path_delay max -corner slow -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $::setup_margin]]
+  set failing [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max 0]]
+  set over [llength [slew_violators $::max_slew]]
+  lassign [port_skew] skew pin
+  puts [format "eco %s: setup at slow %.1f ps (%d endpoints under %g ps), hold %.1f ps (%d endpoints under 0), %d pins over %g ps, port skew %+.1f ps at %s, utilization %.3f%%" \
+    $label [worst_setup] $near $::setup_margin [worst_hold] $failing $over $::max_slew $skew $pin [eco_utilization]]
+}
+eco_report $::env(ECO_LABEL)
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner slow -fields {slew cap fanout} -digits 1
+
+# A check of a result ends here
+# The flow sources this script at the top level, where only exit ends it.
+if {![info exists ::env(ECO_PLAN)]} {
+  exit
+}
+
+# Give each partition's clock pin a buffer of its own
+# The tree drives the partitions' clock pins from two BUFx24 over long wires, which reach the pins with
+# 200 to 350 ps of slew at the slow corner. Inside a partition the clock port fans out to branches whose
+# first buffers see that slow edge at the end of the long wire, which the partition's own sign-off does not
+# see, and flat timing found hold misses inside every bank from it. A BUFx12f beside each pin takes the slow
+# edge instead. Flat timing with such buffers modelled gave +5.5 ps on the worst pair in each bank.
+foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_collector} {
+  set pin [get_pins $partition/clk]
+  set before [clock_arrival $pin slow]
+  set box [[db_inst [get_cells $partition]] getBBox]
+  lassign [pin_place $pin] x y
+  set edges [list [expr {abs($x - [$box xMin] / $eco_dbu)}] [expr {abs($x - [$box xMax] / $eco_dbu)}] \
+    [expr {abs($y - [$box yMin] / $eco_dbu)}] [expr {abs($y - [$box yMax] / $eco_dbu)}]]
+  set side [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+  set x [expr {$x + [lindex {-2.0 2.0 0.0 0.0} $side]}]
+  set y [expr {$y + [lindex {0.0 0.0 -1.5 1.5} $side]}]
+  set name [string map {u_ {}} $partition]_clock_buffer
+  plan_buffer $name BUFx12f_ASAP7_75t_L [get_nets -of_objects $pin] $x $y [list $pin]
+  puts [format "eco: %s takes %s at (%.1f, %.1f), arrival %.1f to %.1f ps, slew %.1f ps" $partition $name $x $y \
+    $before [clock_arrival $pin slow] [get_property $pin slew_max]]
+}
+eco_report "partition clocks"
+
+# Bring late branches of port registers to their loads
+# The tree builder left some branch buffers tens of microns from the leaf buffers that they drive, whose port
+# registers then stand far after the mean. Each such branch buffer moves to the middle of its loads, and stays
+# there if the port registers come nearer the mean.
+set window $::env(ECO_PORT_WINDOW)
+set mean [mean_clock_arrival clk slow]
+set branches {}
+foreach pin $port_pins {
+  if {[clock_arrival $pin slow] < $mean + $window} {
+    continue
+  }
+  set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set branch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $leaf \
+    -filter "direction == input"]] -filter "direction == output"]]
+  set name [get_full_name $branch]
+  if {[lsearch -exact $branches $name] < 0} {
+    lappend branches $name
+  }
+}
+foreach name $branches {
+  set inst [$block findInst $name]
+  set xs {}
+  set ys {}
+  set dummies {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [center [[$iterm getInst] getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+    } else {
+      lappend dummies [[$iterm getInst] getName]
+    }
+  }
+  lassign [center [$inst getBBox]] old_x old_y
+  set target [list [median $xs] [median $ys]]
+  if {[distance [list $old_x $old_y] $target] < 20.0} {
+    continue
+  }
+
+  # Move the buffer and the tree's dummy loads on its net
+  # It stops at the fraction of the way that leaves the port registers nearest the mean. The moved cells' nets
+  # take the star estimate at every place, the first one too.
+  set cells [concat [list $name] $dummies]
+  set origins [lmap cell $cells {center [[$block findInst $cell] getBBox]}]
+  foreach cell $cells origin $origins {
+    plan_move $cell {*}$origin
+  }
+  set ::plan [lrange $::plan 0 end-[llength $cells]]
+  set before [port_skew]
+  set best 0.0
+  set best_skew [lindex $before 0]
+  foreach fraction {0.2 0.4 0.6 0.8 1.0} {
+    set x [expr {$old_x + $fraction * ([lindex $target 0] - $old_x)}]
+    set y [expr {$old_y + $fraction * ([lindex $target 1] - $old_y)}]
+    foreach cell $cells {
+      plan_move $cell $x $y
+    }
+    set skew [lindex [port_skew] 0]
+    puts [format "eco: %s %.0f%% of the way to its loads, port skew %+.1f ps" $name [expr {100 * $fraction}] $skew]
+    if {abs($skew) < abs($best_skew) - 0.1} {
+      set best $fraction
+      set best_skew $skew
+    }
+  }
+  foreach cell $cells origin $origins {
+    plan_move $cell {*}$origin
+  }
+  set ::plan [lrange $::plan 0 end-[expr {6 * [llength $cells]}]]
+  if {$best > 0.0} {
+    set x [expr {$old_x + $best * ([lindex $target 0] - $old_x)}]
+    set y [expr {$old_y + $best * ([lindex $target 1] - $old_y)}]
+    foreach cell $cells {
+      plan_move $cell $x $y
+    }
+    puts [format "eco: %s and %d dummy loads move from (%.1f, %.1f) to (%.1f, %.1f), port skew %+.1f to %+.1f ps" \
+      $name [llength $dummies] $old_x $old_y $x $y [lindex $before 0] $best_skew]
+  }
+}
+eco_report "clock"
+
+# Repair setup, slew and hold
+eco_remove_delay_cells
+eco_report "delay cells"
+eco_resize_setup 2 60
+set slew_limit [expr {(1.0 - $::env(ECO_SLEW_MARGIN) / 100.0) * $max_slew}]
+set far_loads [eco_resize_slew $slew_limit]
+set slew_nets [dict keys $far_loads]
+eco_report "slew"
+set far_loads [eco_setup_far_loads $far_loads]
+eco_split_far_loads $far_loads $slew_nets $slew_limit eco_far_buffer
+eco_report "far loads"
+eco_repair_hold $slew_limit eco_hold_delay
+eco_report "planned"
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -violators
+eco_write_plan $::env(ECO_PLAN)
