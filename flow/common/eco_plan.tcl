@@ -301,14 +301,14 @@ proc net_model {net} {
   foreach load [get_pins -of_objects $net -filter "direction == input"] {
     dict set elmores [get_full_name $load] [expr {1e12 * [sta::find_elmore $driver $load rise max]}]
   }
-  return [list [get_full_name $driver] [list [expr {$c2 * 1e15}] [expr {$rpi / 1000.0}] [expr {$c1 * 1e15}]] $elmores]
+  return [list $driver [list [expr {$c2 * 1e15}] [expr {$rpi / 1000.0}] [expr {$c1 * 1e15}]] $elmores]
 }
 
-# Put a net model back on a net, with extra loads and their Elmore delays
-proc apply_model {model {extra {}}} {
-  lassign $model driver_name pi elmores
-  set driver [get_pins [exact $driver_name]]
-  sta::set_pi_model $driver {*}$pi
+# Put a net model back on a net, with extra loads and their Elmore delays, its capacitance scaled by a factor
+proc apply_model {model {extra {}} {scale 1.0}} {
+  lassign $model driver pi elmores
+  lassign $pi c2 rpi c1
+  sta::set_pi_model $driver [expr {$scale * $c2}] $rpi [expr {$scale * $c1}]
   set net [get_nets -of_objects $driver]
   foreach load [get_pins -of_objects $net -filter "direction == input"] {
     set name [get_full_name $load]
@@ -325,6 +325,28 @@ proc apply_model {model {extra {}}} {
 proc plan_buffer {name master net x y loads} {
   set db_net [sta::sta_to_db_net $net]
   set model [net_model $net]
+
+  # Measure the wire that the moved loads leave, by distance from the driver
+  # The buffer's Elmore delay is the nearest moved load's, scaled by the square of their distances, and the
+  # input net keeps the share of its capacitance that leads to the loads that stay and to the buffer.
+  set nearest ""
+  if {[llength $model]} {
+    set source [pin_place [lindex $model 0]]
+    set reach [distance $source [list $x $y]]
+    set total 0.0
+    set beyond 0.0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set length [distance $source [pin_place $load]]
+      set total [expr {$total + $length}]
+      if {[lsearch -exact $loads $load] >= 0} {
+        set beyond [expr {$beyond + max(0.0, $length - $reach)}]
+        set elmore [dict get [lindex $model 2] [get_full_name $load]]
+        if {$nearest eq "" || $length < [lindex $nearest 0]} {
+          set nearest [list $length $elmore]
+        }
+      }
+    }
+  }
   set inst [odb::dbInst_create $::eco_block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x * $::eco_dbu) - [[$inst getMaster] getWidth] / 2}] \
     [expr {round($y * $::eco_dbu) - [[$inst getMaster] getHeight] / 2}]
@@ -332,11 +354,7 @@ proc plan_buffer {name master net x y loads} {
   set other [odb::dbNet_create $::eco_block ${name}_net]
   $other setSigType [$db_net getSigType]
   set db_loads {}
-  set nearest 1e9
   foreach load $loads {
-    if {[llength $model] && [dict exists [lindex $model 2] [get_full_name $load]]} {
-      set nearest [expr {min($nearest, [dict get [lindex $model 2] [get_full_name $load]])}]
-    }
     set iterm [db_iterm $load]
     lappend db_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     $iterm disconnect
@@ -345,10 +363,11 @@ proc plan_buffer {name master net x y loads} {
   [$inst findITerm A] connect $db_net
   [$inst findITerm Y] connect $other
   estimate_net [get_nets ${name}_net]
-
-  # Keep the extracted wire on the input net, the buffer at the nearest moved load's delay
-  if {[llength $model] && $nearest < 1e9} {
-    apply_model $model [dict create $name/A $nearest]
+  if {$nearest ne ""} {
+    lassign $nearest length elmore
+    set ratio [expr {$length > 0.0 ? min(1.0, $reach / $length) : 1.0}]
+    set scale [expr {$total > 0.0 ? max(0.1, 1.0 - $beyond / $total) : 1.0}]
+    apply_model $model [dict create $name/A [expr {$elmore * $ratio * $ratio}]] $scale
   } else {
     estimate_net $net
   }
@@ -358,6 +377,7 @@ proc plan_buffer {name master net x y loads} {
 
 # Take the last planned buffer out again, its loads back on its input net
 proc remove_buffer {name} {
+  set input_net [get_nets -of_objects [get_pins $name/A]]
   set inst [$::eco_block findInst $name]
   set other [$::eco_block findNet ${name}_net]
   set net [[$inst findITerm A] getNet]
@@ -372,22 +392,25 @@ proc remove_buffer {name} {
   if {[llength $::eco_models($name)]} {
     apply_model $::eco_models($name)
   } else {
-    estimate_net [get_nets [exact [$net getName]]]
+    estimate_net $input_net
   }
   set ::plan [lrange $::plan 0 end-1]
 }
 
 # Take a buffer or delay cell out of its net, its loads onto its input net
-# Returns the loads, for bypass_undo, or an empty list where the output drives a port.
-proc bypass {name} {
-  set inst [$::eco_block findInst $name]
+# Returns what bypass_undo needs, or an empty list where the output drives a port.
+proc bypass {cell} {
+  set inst [db_inst $cell]
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
   if {[llength [$output getBTerms]]} {
     return {}
   }
-  set input_model [net_model [get_nets [exact [$input getName]]]]
-  set output_model [net_model [get_nets [exact [$output getName]]]]
+  set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  set output_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  set input_model [net_model $input_net]
+  set output_model [net_model $output_net]
+  set cell_pin [get_full_name [get_pins -of_objects $cell -filter "direction == input"]]
   set loads {}
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] ne $inst} {
@@ -403,7 +426,7 @@ proc bypass {name} {
   if {[llength $input_model] && [llength $output_model]} {
     lassign $input_model driver input_pi input_elmores
     lassign $output_model - output_pi output_elmores
-    set cell_elmore [expr {[dict exists $input_elmores $name/A] ? [dict get $input_elmores $name/A] : 0.0}]
+    set cell_elmore [expr {[dict exists $input_elmores $cell_pin] ? [dict get $input_elmores $cell_pin] : 0.0}]
     set extra [dict create]
     dict for {load elmore} $output_elmores {
       dict set extra $load [expr {$cell_elmore + $elmore}]
@@ -412,24 +435,24 @@ proc bypass {name} {
       [expr {max([lindex $input_pi 1], [lindex $output_pi 1])}] [expr {[lindex $input_pi 2] + [lindex $output_pi 2]}]]
     apply_model [list $driver $pi $input_elmores] $extra
   } else {
-    estimate_net [get_nets [exact [$input getName]]]
+    estimate_net $input_net
   }
-  return [list $inst $input $output $loads $input_model $output_model]
+  return [list $inst $input $output $loads $input_model $output_model $input_net $output_net]
 }
 
 proc bypass_undo {undo} {
-  lassign $undo inst input output loads input_model output_model
+  lassign $undo inst input output loads input_model output_model input_net output_net
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output
   }
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
-  foreach model [list $input_model $output_model] net [list $input $output] {
+  foreach model [list $input_model $output_model] net [list $input_net $output_net] {
     if {[llength $model]} {
       apply_model $model
     } else {
-      estimate_net [get_nets [exact [$net getName]]]
+      estimate_net $net
     }
   }
 }
@@ -447,10 +470,10 @@ proc plan_move {name x y} {
   set inst [$::eco_block findInst $name]
   $inst setLocation [expr {round($x * $::eco_dbu) - [[$inst getMaster] getWidth] / 2}] \
     [expr {round($y * $::eco_dbu) - [[$inst getMaster] getHeight] / 2}]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      estimate_net [get_nets [exact [$net getName]]]
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] in {SIGNAL CLOCK}} {
+      estimate_net $net
     }
   }
   lappend ::plan [list eco_move $name $x $y]
@@ -460,24 +483,22 @@ proc plan_move {name x y} {
 # Each hold buffer or delay cell on a path under the setup margin is bypassed, or else takes a faster stand-in,
 # where the hold shortfall over both corners does not grow and the setup shortfall falls.
 proc eco_remove_delay_cells {} {
-  set cells {}
+  set cells [dict create]
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
     -slack_max $::setup_margin] {
     foreach cell [path_cells $path] {
-      set name [[db_inst $cell] getName]
-      if {[regexp {^HB\d} [get_property $cell ref_name]] && [lsearch -exact $cells $name] < 0} {
-        lappend cells $name
+      if {[regexp {^HB\d} [get_property $cell ref_name]]} {
+        dict set cells [get_full_name $cell] $cell
       }
     }
   }
-  foreach name $cells {
+  dict for {name cell} $cells {
     set before [setup_shortfall]
-    set cell [get_cells [exact $name]]
     set ::eco_pins [output_pins $cell]
     set hold [hold_shortfall_through $::eco_pins]
     set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]] \
       -filter "direction == output"]
-    set undo [bypass $name]
+    set undo [bypass $cell]
     if {[llength $undo]} {
       set after [expr {$driver eq "" ? 0.0 : [hold_shortfall_through $driver]}]
       if {$after >= $hold - 0.1 && [setup_shortfall] > $before + 0.1} {
