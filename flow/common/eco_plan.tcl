@@ -470,11 +470,13 @@ proc plan_move {name x y} {
   set inst [$::eco_block findInst $name]
   $inst setLocation [expr {round($x * $::eco_dbu) - [[$inst getMaster] getWidth] / 2}] \
     [expr {round($y * $::eco_dbu) - [[$inst getMaster] getHeight] / 2}]
-  foreach pin [get_pins -of_objects [get_cells $name]] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] in {SIGNAL CLOCK}} {
-      estimate_net $net
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
     }
+    set pin [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
+    estimate_net [get_nets -of_objects $pin]
   }
   lappend ::plan [list eco_move $name $x $y]
 }
