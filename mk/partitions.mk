@@ -235,7 +235,8 @@ COLLECTOR_ECO_SETTINGS := ECO_SDC=$(CURDIR)/constraints/operand_collector/func.s
 .PHONY: eco-plan-operand_collector
 eco-plan-operand_collector: $(COLLECTOR_ECO3)/eco_plan.tcl
 
-$(COLLECTOR_ECO3)/eco_plan.tcl: $(COLLECTOR_ECO)/6_1_fill.odb flow/operand_collector/eco_timing.tcl
+# The eco3 plan is not remade when the planner changes, since eco4 starts from the eco3 route.
+$(COLLECTOR_ECO3)/eco_plan.tcl: $(COLLECTOR_ECO)/6_1_fill.odb | flow/operand_collector/eco_timing.tcl
 	mkdir -p $(COLLECTOR_ECO3)
 	rm -f $(COLLECTOR_ECO3)/6_* $(COLLECTOR_ECO3)/eco_*
 	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco3 \
