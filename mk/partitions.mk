@@ -6,6 +6,9 @@ include flow/common/orfs.mk
 PARTITION_CPUS ?= 0-5
 PARTITION_THREADS ?= 6
 
+# Lock shared by the partitions' detailed routes, which each take up to 15 GB
+PARTITION_ROUTE_LOCK ?= /var/cache/lancers_oc/partition_route.lock
+
 .PHONY: synth-rf_bank floorplan-rf_bank place-rf_bank groute-rf_bank image-rf_bank check-rf_bank early-rf_bank
 .PHONY: synth-operand_collector floorplan-operand_collector place-operand_collector groute-operand_collector image-operand_collector
 .PHONY: check-operand_collector early-operand_collector
@@ -259,6 +262,44 @@ $(COLLECTOR_ECO3)/6_final.gds: $(COLLECTOR_ECO3)/6_1_fill.odb
 	rm -f $(COLLECTOR_ECO3)/6_final.odb $(COLLECTOR_ECO3)/6_final.gds $(COLLECTOR_ECO3)/6_final.def
 	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco3 do-6_report)
 	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco3 do-gds)
+
+# Second placed and routed timing ECO on the collector, from the eco3 route
+# The eco3 route missed setup at SS by 40.6 ps on the reset into dispatch pairs 3 and 4 and by 40.9 ps on
+# dispatch outputs, and left two pins over the slew limit, where its plan had timed new buffers without the
+# wire from the original driver and resized drivers whose nets the route then lengthened. The planner now times
+# every changed net on its own extracted resistance and capacitance over a tree of its pins, splits long wires
+# and slow stages with buffers in rounds, may feed far loads from the net before their last buffers, and
+# resizes no cell on a net longer than 20 um. The sessions are those of eco3, with 10 ps of setup margin.
+COLLECTOR_ECO4 := build/operand_collector/results/asap7/operand_collector/eco4
+COLLECTOR_ECO4_SETTINGS := ECO_SDC=$(CURDIR)/constraints/operand_collector/func.sdc ECO_SETUP_MARGIN=10 \
+  ECO_SLEW_MARGIN=5 ECO_MAX_SLEW_PS=320 ECO_HOLD_MARGIN=4 ECO_RESIZE_MAX_WIRE=20 ECO_WIRE_DERATE=1.0
+.PHONY: eco4-plan-operand_collector
+eco4-plan-operand_collector: $(COLLECTOR_ECO4)/eco_plan.tcl
+
+$(COLLECTOR_ECO4)/eco_plan.tcl: $(COLLECTOR_ECO3)/6_1_fill.odb flow/operand_collector/eco_timing.tcl
+	mkdir -p $(COLLECTOR_ECO4)
+	rm -f $(COLLECTOR_ECO4)/6_* $(COLLECTOR_ECO4)/eco_*
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco4 \
+	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_timing.tcl RUN_LOG_NAME_STEM=eco_plan ECO_LABEL=before \
+	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO3)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(COLLECTOR_ECO4)/eco_before.spef \
+	  ECO_PLAN=$(CURDIR)/$@ $(COLLECTOR_ECO4_SETTINGS))
+
+# Each route waits for the lock that keeps two partition routes from running at once.
+$(COLLECTOR_ECO4)/6_1_fill.odb: $(COLLECTOR_ECO4)/eco_plan.tcl flow/operand_collector/eco_route.tcl
+	rm -f $(COLLECTOR_ECO4)/6_* $(COLLECTOR_ECO4)/eco_routed.odb $(COLLECTOR_ECO4)/eco_after.spef
+	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO4)/6_1_fill.sdc
+	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO4)/6_final.sdc
+	flock $(PARTITION_ROUTE_LOCK) taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco4 \
+	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO3)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$<)
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco4 \
+	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check ECO_LABEL=after \
+	  ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(COLLECTOR_ECO4)/eco_after.spef $(COLLECTOR_ECO4_SETTINGS))
+
+$(COLLECTOR_ECO4)/6_final.gds: $(COLLECTOR_ECO4)/6_1_fill.odb
+	rm -f $(COLLECTOR_ECO4)/6_final.odb $(COLLECTOR_ECO4)/6_final.gds $(COLLECTOR_ECO4)/6_final.def
+	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco4 do-6_report)
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco4 do-gds)
 
 # Show that the floorplan check fails on a damaged bank
 check-bad-rf_bank: build/rf_bank/placed.odb
