@@ -93,6 +93,39 @@ proc eco_buffer {name master net_name x y loads} {
 source $::env(ECO_PLAN)
 puts "eco: [llength [lsort -unique $changed]] cells placed or resized"
 
+# Remove the buffers left without a load
+# A new buffer may take every load of a buffer behind it, feeding them from that buffer's input net. The
+# bypassed buffer and its empty net go, and its input net is routed again.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach net $touched {
+    set loads [llength [$net getBTerms]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] ||
+        [lsearch -exact $changed $driver] >= 0} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    puts "eco: [$driver getName] lost every load and goes with [$net getName]"
+    set touched [lsearch -all -inline -not -exact $touched $net]
+    if {[lsearch -exact $touched $input] < 0} {
+      lappend touched $input
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set removed 1
+    break
+  }
+}
+
 # Legalize the new and resized cells alone
 # Every other cell is locked, so that no routed cell moves.
 remove_fillers
