@@ -238,7 +238,8 @@ COLLECTOR_ECO_SETTINGS := ECO_SDC=$(CURDIR)/constraints/operand_collector/func.s
 .PHONY: eco-plan-operand_collector
 eco-plan-operand_collector: $(COLLECTOR_ECO3)/eco_plan.tcl
 
-# The eco3 plan is not remade when the planner changes, since eco4 starts from the eco3 route.
+# The eco3 plan and route are not remade when the planner or the route script changes, since eco4 starts from
+# the eco3 route.
 $(COLLECTOR_ECO3)/eco_plan.tcl: $(COLLECTOR_ECO)/6_1_fill.odb | flow/operand_collector/eco_timing.tcl
 	mkdir -p $(COLLECTOR_ECO3)
 	rm -f $(COLLECTOR_ECO3)/6_* $(COLLECTOR_ECO3)/eco_*
@@ -247,7 +248,7 @@ $(COLLECTOR_ECO3)/eco_plan.tcl: $(COLLECTOR_ECO)/6_1_fill.odb | flow/operand_col
 	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(COLLECTOR_ECO3)/eco_before.spef \
 	  ECO_PLAN=$(CURDIR)/$@ $(COLLECTOR_ECO_SETTINGS))
 
-$(COLLECTOR_ECO3)/6_1_fill.odb: $(COLLECTOR_ECO3)/eco_plan.tcl flow/operand_collector/eco_route.tcl
+$(COLLECTOR_ECO3)/6_1_fill.odb: $(COLLECTOR_ECO3)/eco_plan.tcl | flow/operand_collector/eco_route.tcl
 	rm -f $(COLLECTOR_ECO3)/6_* $(COLLECTOR_ECO3)/eco_routed.odb $(COLLECTOR_ECO3)/eco_after.spef
 	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO3)/6_1_fill.sdc
 	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO3)/6_final.sdc
@@ -270,6 +271,9 @@ $(COLLECTOR_ECO3)/6_final.gds: $(COLLECTOR_ECO3)/6_1_fill.odb
 # every changed net on its own extracted resistance and capacitance over a tree of its pins, splits long wires
 # and slow stages with buffers in rounds, may feed far loads from the net before their last buffers, and
 # resizes no cell on a net longer than 20 um. The sessions are those of eco3, with 10 ps of setup margin.
+# Routed and extracted, eco4 takes the reset from -39.7 to -16.1 ps and the slew pins to none, but its new
+# wires along the south edge came out twice the plan's capacitance and the dispatch outputs fell from -41.9 to
+# -60.0 ps (run operand_collector-17), so eco3 stays the final variant.
 COLLECTOR_ECO4 := build/operand_collector/results/asap7/operand_collector/eco4
 COLLECTOR_ECO4_SETTINGS := ECO_SDC=$(CURDIR)/constraints/operand_collector/func.sdc ECO_SETUP_MARGIN=10 \
   ECO_SLEW_MARGIN=5 ECO_MAX_SLEW_PS=320 ECO_HOLD_MARGIN=4 ECO_RESIZE_MAX_WIRE=20 ECO_WIRE_DERATE=1.0
