@@ -798,8 +798,9 @@ if {abs($offset) <= 20.0} {
     }
   }
 
+  # Delay of a wire from the tree net's driver, on the estimate's default values per micron
   proc wire_delay {length} {
-    return [expr {$::wire_r * $length * ($::wire_c * $length / 2.0 + 1.0)}]
+    return [expr {0.0485 * $length * (0.31 * $length / 2.0 + 1.0)}]
   }
 
   proc move_sinks {net} {
