@@ -623,9 +623,19 @@ channel's 150 ps, the receiver's 479 ps and the receiver's 30 ps of uncertainty.
 subtract the 30 ps of uncertainty, so the pair of budgets leaves 30 ps for the flat timing.
 
 The collector's dispatch outputs leave its dispatch register and have no register at the top. The top's output
-delay of 320 ps and 30 ps of uncertainty leave 559 ps from the clock to the south pins. The collector takes 150 ps
-of them from its clock to its own pins, and the top's wire over bank 3 has the other 409 ps. The collector's output
-delay is therefore 729 ps, which is the top's wire and the top's output delay together.
+delay of 320 ps and 30 ps of uncertainty leave 559 ps from the clock to the south pins. The collector takes 250 ps
+of them from its clock to its own pins, and the top's wire over bank 3 has the other 309 ps. The collector's output
+delay is therefore 629 ps, which is the top's wire and the top's output delay together. The split was 150 ps and
+409 ps at first. On the routed top the bus took at most 224 ps from the collector's pins to the south pins, 185 ps
+inside its 409 ps, while the collector's own 150 ps was 41 ps short on its south-edge outputs after three ECO
+rounds (runs lancers_oc-14, operand_collector-16 and operand_collector-17), so the split moved 100 ps to the
+collector. The top's sign-off and the flat timing still time the whole path from the dispatch register to the
+south pins.
+
+The collector's ``rst_n`` comes straight from the top's reset register through buffers, with no partition's clock
+to output and no channel in between, so the top has 300 ps of the cycle for it and the collector the rest. The top
+reaches the pin within that after its ECO (run lancers_oc-15), and the collector's far dispatch pairs need the
+rest.
 
 .. list-table::
    :header-rows: 1
@@ -647,8 +657,12 @@ delay is therefore 729 ps, which is the top's wire and the top's output delay to
      - 
      - 659 ps
    * - ``operand_collector``
-     - ``req_*``, ``rd_data``, ``rd_hold``, ``rst_n``
+     - ``req_*``, ``rd_data``, ``rd_hold``
      - 400 ps
+     - 
+   * - ``operand_collector``
+     - ``rst_n``
+     - 300 ps
      - 
    * - ``operand_collector``
      - ``req_ready``, ``read_*``, ``rd_valid``, ``rd_row``
@@ -657,7 +671,7 @@ delay is therefore 729 ps, which is the top's wire and the top's output delay to
    * - ``operand_collector``
      - ``dsp_*``
      - 
-     - 729 ps
+     - 629 ps
    * - both
      - every port in ``shift`` and ``capture``
      - 3.0 ns

@@ -34,9 +34,15 @@ set hop_min 11
 set tester_min -10
 
 # Instructions from the top's issue interface
-set issue_inputs [get_ports {rst_n req_valid req_warp[*] req_source0[*] req_source1[*] req_source2[*] req_use[*] req_id[*]}]
+set issue_inputs [get_ports {req_valid req_warp[*] req_source0[*] req_source1[*] req_source2[*] req_use[*] req_id[*]}]
 set_input_delay {*}$outside -max 400 $issue_inputs
 set_input_delay {*}$outside -min $hop_min $issue_inputs
+
+# Core reset from the top's reset register
+# The top drives this pin straight from its reset register through buffers, with no partition's clock to output
+# and no channel of the hop, so the reset has 300 ps of the cycle at the top and the rest here.
+set_input_delay {*}$outside -max 300 [get_ports rst_n]
+set_input_delay {*}$outside -min $hop_min [get_ports rst_n]
 
 # Ready and read-granted reports to the top
 set issue_outputs [get_ports {req_ready read_valid[*] read_id[*] read_half[*]}]
@@ -54,10 +60,10 @@ set_input_delay {*}$outside -max 400 $bank_inputs
 set_input_delay {*}$outside -min $hop_min $bank_inputs
 
 # Dispatch bus to the south pins
-# The collector's dispatch register reaches its pins within 150 ps of the clock. The other 729 ps after the
-# uncertainty are the top's, 409 ps to carry the bus over bank 3 and its own output budget of 320 ps.
+# The collector's dispatch register reaches its pins within 250 ps of the clock. The other 629 ps after the
+# uncertainty are the top's, 309 ps to carry the bus over bank 3 and its own output budget of 320 ps.
 set dispatch_outputs [get_ports {dsp_valid dsp_id[*] dsp_half dsp_data[*]}]
-set_output_delay {*}$outside -max 729 $dispatch_outputs
+set_output_delay {*}$outside -max 629 $dispatch_outputs
 set_output_delay {*}$outside -min 0 $dispatch_outputs
 
 # Scan ports, idle in this mode
