@@ -711,8 +711,10 @@ remains. The same script names any other partition input that no register drives
      - tester, 0 ps at the top's pins
      - 0 - 10 ps = -10 ps
 
-The rule replaces the collector's 15 ps and the bank's 0 ps. On the routed databases of runs rf_bank-13 and
-operand_collector-12, with their sign-off parasitics, hold under the rule is as follows, the same in every mode.
+In every mode, each partition therefore has a minimum input delay of 11 ps on every input but ``test_mode``,
+``scan_en`` and ``scan_in``, and of -10 ps on those three. The rule replaces the collector's 15 ps and the bank's
+0 ps. On the routed databases of runs rf_bank-13 and operand_collector-12, with their sign-off parasitics, hold
+under the rule is as follows, the same in every mode.
 
 .. list-table::
    :header-rows: 1

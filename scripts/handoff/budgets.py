@@ -1,9 +1,9 @@
 """Partition port budgets as SDC
 
 Writes one SDC per partition and mode from the plan: the ports, directions and widths from its section
-"Partition ports", the delays, drivers and loads from its section "Port budgets", and the clock, uncertainty and
-test controls of each mode from its section "Clocks and modes". Every port of a partition but its clock must get
-a budget in every mode, or nothing is written.
+"Partition ports", the delays, drivers and loads from its section "Port budgets" and the minimum input delays from
+its subsection "Minimum input delays", and the clock, uncertainty and test controls of each mode from its section
+"Clocks and modes". Every port of a partition but its clock must get a budget in every mode, or nothing is written.
 
     python3 scripts/handoff/budgets.py doc/plan.rst OUTPUT_DIR
 """
@@ -99,10 +99,10 @@ def delay_ps(cell):
     return int(value) if value == int(value) else value
 
 
-def sentence(text, pattern, what):
+def sentence(text, pattern, what, title="Port budgets"):
     found = re.search(pattern, " ".join(text.split()))
     if not found:
-        raise PlanError(f'no sentence that gives {what} in "Port budgets"')
+        raise PlanError(f'no sentence that gives {what} in "{title}"')
     return found.groups()
 
 
@@ -116,24 +116,33 @@ def modes(plan):
         mode = names(row[0])[0]
         found[mode] = {"period": delay_ps(row[1]), "test_mode": int(row[3]), "scan_en": int(row[4])}
     setup, hold = sentence(body, r"Uncertainty is (\d+) ps for setup and (\d+) ps for hold in every mode",
-                           "the uncertainty")
+                           "the uncertainty", "Clocks and modes")
     return found, int(setup), int(hold)
+
+
+def minimum_inputs(plan):
+    """Return the minimum input delay of the inputs that registers drive, the tester's inputs and theirs."""
+    body = section(plan, "Minimum input delays", "~")
+    register_minimum, tester_cell, tester_minimum = sentence(
+        body, r"In every mode, each partition therefore has a minimum input delay of (-?\d+) ps on every input but "
+        r"(.+?), and of (-?\d+) ps on those \w+\.", "the partitions' minimum input delays", "Minimum input delays")
+    tester_inputs = names(tester_cell)
+    if not tester_inputs:
+        raise PlanError(f"no tester inputs in {tester_cell}")
+    return int(register_minimum), tester_inputs, int(tester_minimum)
 
 
 def budgets(plan):
     """Return {partition: {mode: [(ports, kind, side, delay)]}} and the drivers and loads."""
     body = section(plan, "Port budgets", "-")
     tables = list_tables(body)
-    table = next(rows for rows in tables if rows[0][0] == "Partition")
+    table = next(rows for rows in tables if rows[0][:2] == ["Partition", "Ports"])
     driver, = sentence(body, r"Inputs are driven by ``(\w+)``", "the driving cell")
     load, = sentence(body, r"outputs drive (\d+) fF", "the load")
-    minimum, = sentence(body, r"minimum delays are (\d+)", "the minimum delays")
+    output_minimum, = sentence(body, r"minimum delays are (\d+)", "the minimum delays")
     hop_in, hop_out = sentence(body, r"the scan ports take the budgets of the hop \((\d+) ps in, (\d+) ps out\)",
                                "the scan ports' budgets in func")
-    hop_min, first, second = sentence(
-        body, r"The collector's inputs from a bank's or the top's register have a minimum input delay of (\d+) ps "
-        r"in every mode \(``(\w+)`` and ``(\w+)`` only in ``func``", "the collector's minimum input delay")
-    func_only = (first, second)
+    register_minimum, tester_names, tester_minimum = minimum_inputs(plan)
     test_controls = ("test_mode", "scan_en")
 
     found = {}
@@ -178,19 +187,16 @@ def budgets(plan):
                              int(hop_in)))
         rows["func"].append(([name for name in scan_out if name not in given], "output", "max", int(hop_out)))
 
-        # Add the minimum delays
+        # Add the minimum delays, the same in every mode
+        unknown = [name for name in tester_names if name not in inputs]
+        if unknown:
+            raise PlanError(f"{partition}: tester input {', '.join(unknown)} names no input")
+        tester_inputs = [name for name in inputs if name in tester_names]
+        register_inputs = [name for name in inputs if name not in tester_names]
         for mode in MODES:
-            if partition == "operand_collector":
-                register_inputs = [name for name in inputs if name not in test_controls and name not in scan_in
-                                   and name not in func_only]
-                if mode == "func":
-                    register_inputs += [name for name in func_only if name in ports]
-                other_inputs = [name for name in inputs if name not in register_inputs]
-                rows[mode].append((register_inputs, "input", "min", int(hop_min)))
-                rows[mode].append((other_inputs, "input", "min", int(minimum)))
-            else:
-                rows[mode].append((inputs, "input", "min", int(minimum)))
-            rows[mode].append((outputs, "output", "min", int(minimum)))
+            rows[mode].append((register_inputs, "input", "min", register_minimum))
+            rows[mode].append((tester_inputs, "input", "min", tester_minimum))
+            rows[mode].append((outputs, "output", "min", int(output_minimum)))
 
         # Require a maximum and a minimum on every port but the clock
         for mode in MODES:
