@@ -367,7 +367,24 @@ proc plan_buffer {name master net x y loads} {
     lassign $nearest length elmore
     set ratio [expr {$length > 0.0 ? min(1.0, $reach / $length) : 1.0}]
     set scale [expr {$total > 0.0 ? max(0.1, 1.0 - $beyond / $total) : 1.0}]
-    apply_model $model [dict create $name/A [expr {$elmore * $ratio * $ratio}]] $scale
+    set buffer_elmore [expr {$elmore * $ratio * $ratio}]
+    apply_model $model [dict create $name/A $buffer_elmore] $scale
+
+    # Give the buffer's own net the rest of the extracted wire
+    # The wire beyond the buffer keeps its share of the capacitance, and a moved load's extracted delay scales
+    # with the square of the share of its distance that lies beyond the buffer, as on a uniform line.
+    if {$beyond > 0.0} {
+      lassign [lindex $model 1] c2 rpi c1
+      set share [expr {$beyond / $total}]
+      set driver [get_pins $name/Y]
+      sta::set_pi_model $driver [expr {$share * $c2}] [expr {$share * $rpi}] [expr {$share * $c1}]
+      foreach load $loads {
+        set extracted [dict get [lindex $model 2] [get_full_name $load]]
+        set length [distance $source [pin_place $load]]
+        set rest [expr {$length > 0.0 ? max(0.0, 1.0 - $reach / $length) : 0.0}]
+        sta::set_elmore $driver $load [expr {max(0.1, $extracted * $rest * $rest)}]
+      }
+    }
   } else {
     estimate_net $net
   }
@@ -555,7 +572,7 @@ proc eco_resize_slew {limit} {
       continue
     }
     set net [get_nets -of_objects $pin]
-    if {[dict exists $far_loads $net] || ![net_slew_over $net]} {
+    if {[dict exists $far_loads $net] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" || ![net_slew_over $net]} {
       continue
     }
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -613,14 +630,19 @@ proc eco_setup_far_loads {far_loads} {
 
 # Split each net between its driver and a buffer among the far loads
 # The loads fall into two groups about two centres, one started at the median of the selected loads and the
-# other at the median of the rest. The selected loads' group goes to a buffer at its median, or halfway along
-# the net if it holds a single load. The buffer is the one that leaves the fewest pins over the slew limit and
+# other at the median of the rest. The selected loads' group goes to a buffer at its median, at the point of
+# its bounding box nearest the driver if it holds three loads or fewer, where a tree from the driver would
+# branch, or halfway along the net if it holds a single load. Clock nets are left to the tree. The buffer is the one that leaves the fewest pins over the slew limit and
 # then the lowest setup shortfall, and a net without a slew miss takes it only if it lowers the shortfall.
 proc eco_split_far_loads {far_loads slew_nets limit prefix} {
   set_max_transition $limit [current_design]
   set index 0
   dict for {net seeds} $far_loads {
     set net_name [get_full_name $net]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      puts "eco: $net_name is a clock net, left to the tree"
+      continue
+    }
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {$driver eq "" || [get_property $driver is_port]} {
       puts "eco: $net_name has no cell driver, left"
@@ -653,8 +675,13 @@ proc eco_split_far_loads {far_loads slew_nets limit prefix} {
     if {![llength $group]} {
       continue
     }
-    set center [list [median [lmap load [lindex $groups 0] {lindex $load 1 0}]] \
-      [median [lmap load [lindex $groups 0] {lindex $load 1 1}]]]
+    set xs [lmap load [lindex $groups 0] {lindex $load 1 0}]
+    set ys [lmap load [lindex $groups 0] {lindex $load 1 1}]
+    set center [list [median $xs] [median $ys]]
+    if {[llength $group] <= 3} {
+      set center [list [expr {min(max([lindex $source 0], [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}] \
+        [expr {min(max([lindex $source 1], [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]]
+    }
     if {[llength $group] == 1} {
       set center [list [expr {([lindex $source 0] + [lindex $center 0]) / 2.0}] \
         [expr {([lindex $source 1] + [lindex $center 1]) / 2.0}]]

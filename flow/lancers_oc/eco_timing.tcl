@@ -189,7 +189,7 @@ eco_report "clock"
 # Repair setup, slew and hold
 eco_remove_delay_cells
 eco_report "delay cells"
-eco_resize_setup 2 60
+eco_resize_setup 2 40
 set slew_limit [expr {(1.0 - $::env(ECO_SLEW_MARGIN) / 100.0) * $max_slew}]
 set far_loads [eco_resize_slew $slew_limit]
 set slew_nets [dict keys $far_loads]
