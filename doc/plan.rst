@@ -802,6 +802,14 @@ the top: ten path exceptions in ``func``, six each in ``shift`` and ``capture``,
        paths with 3.0 ns of output delay.
      - No proof in the design, because the receiver is outside it. Without the multicycle, 2 of the 75 paths miss
        ``func`` setup at SS by 11.5 ps at worst on lancers_oc-8.
+   * - ``func`` in the collector: ``set_multicycle_path -setup 11`` and ``-hold 10`` to ``scan_out[*]``
+     - the last flop of each of the collector's 18 chains to its ``scan_out`` pins, inside ``clk``
+     - At the top each of these pins reaches only one of the top's ``scan_out`` ports, through buffers, and only the
+       tester samples those, as in the row above.
+     - ``make own-scan-out`` checks on the routed top that each pin reaches ``scan_out`` ports through buffers and
+       inverters alone; it passes on lancers_oc-14 and fails on a copy with a register's input on one such net.
+       Without the multicycle, 2 of the 18 paths miss ``func`` setup at SS by 28.9 ps at worst on
+       operand_collector-17 with its budgets of run 18.
    * - ``func`` with ``FLOW_TEST_CONTROLS_FREE`` set, in the flow only: ``set_multicycle_path -setup 11`` and
        ``-hold 10`` from ``test_mode`` and ``scan_en``
      - the test controls to every scan enable, clock gate and reset bypass, inside ``clk``

@@ -2,7 +2,7 @@
 
 OWN_CPUS ?= 8-10
 OWN_THREADS ?= 3
-OWN_CHECKS := reset-x scan-shift scan-proof slvt utilization channels monitor flat-timing
+OWN_CHECKS := reset-x scan-shift scan-proof scan-out slvt utilization channels monitor flat-timing
 
 # Run an OpenROAD script as a check: it passes with a zero exit, a PASS line and no FAIL line
 own_openroad = timeout 1800 taskset -c $(OWN_CPUS) openroad -no_init -no_splash -exit -threads 1 $(1) > $(2) 2>&1; \
@@ -120,6 +120,21 @@ own-channels-bad:
 	@echo "own-channels-bad: the check failed on the moved collector, as it must"
 
 # Monitor keep-out on the top's database and the drop at its supply pins in the sign-off voltage reports
+# Hold the collector's scan outputs to the top's scan_out ports
+# The collector's functional constraints give the paths to its scan_out pins the tester's strobe, which rests on
+# this check.
+own-scan-out:
+	@mkdir -p build/own/scan_out
+	@export OWN_ODB=build/lancers_oc/final.odb; $(call own_openroad,scripts/own/scan_out.tcl,build/own/scan_out/lancers_oc.log)
+
+own-scan-out-bad:
+	mkdir -p build/own/scan_out_bad
+	BAD_SOURCE=build/lancers_oc/final.odb BAD_ODB=build/own/scan_out_bad/lancers_oc.odb taskset -c $(OWN_CPUS) \
+	  openroad -no_init -no_splash -exit -threads 1 tests/cases/scan_out_bad_lancers_oc.tcl
+	! (export OWN_ODB=build/own/scan_out_bad/lancers_oc.odb; \
+	  $(call own_openroad,scripts/own/scan_out.tcl,build/own/scan_out_bad/lancers_oc.log))
+	grep -q "own-scan-out: FAIL 1 receivers" build/own/scan_out_bad/lancers_oc.log
+
 own-monitor:
 	@mkdir -p build/own/monitor
 	@$(call own_openroad,scripts/own/monitor.tcl,build/own/monitor/lancers_oc.log)

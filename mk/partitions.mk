@@ -142,10 +142,10 @@ early-$(1): build/$(1)/placed.odb
 endef
 
 # The collector's and the bank's final databases come from their timing ECOs
-# The collector's placed and routed ECO routed clean and, extracted, takes the worst setup at SS from -51.5 to
-# -41.9 ps, hold at FF from -3.2 to +2.2 ps and the dispatch control flops from 62.1 to 1.0 ps off the mean,
-# though 55 endpoints miss setup against 35 before.
-operand_collector_FINAL_VARIANT := eco3
+# The collector's second placed and routed ECO (eco4) closes its slew pins and takes the reset into the far
+# dispatch pairs within the 300 ps that the top leaves it, and its dispatch outputs within the 250 ps of their
+# re-split budget (run operand_collector-18).
+operand_collector_FINAL_VARIANT := eco4
 rf_bank_FINAL_VARIANT := eco2
 
 # Pictures of the routed levels
@@ -273,17 +273,16 @@ $(COLLECTOR_ECO3)/6_final.gds: $(COLLECTOR_ECO3)/6_1_fill.odb
 	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco3 do-6_report)
 	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco3 do-gds)
 
-# Second placed and routed timing ECO on the collector, from the eco3 route
+# Second placed and routed timing ECO on the collector, from the eco3 route, the collector's final variant
 # The eco3 route missed setup at SS by 40.6 ps on the reset into dispatch pairs 3 and 4 and by 40.9 ps on
 # dispatch outputs, and left two pins over the slew limit, where its plan had timed new buffers without the
-# wire from the original driver and resized drivers whose nets the route then lengthened. The planner now times
-# every changed net on its own extracted resistance and capacitance over a tree of its pins, splits long wires
-# and slow stages with buffers in rounds, may feed far loads from the net before their last buffers, and
-# resizes no cell on a net longer than 20 um (eco_timing_round2.tcl). The sessions are those of eco3, with 10 ps
-# of setup margin.
-# Routed and extracted, eco4 takes the reset from -39.7 to -16.1 ps and the slew pins to none, but its new
-# wires along the south edge came out twice the plan's capacitance and the dispatch outputs fell from -41.9 to
-# -60.0 ps (run operand_collector-17), so eco3 stays the final variant.
+# wire from the original driver and resized drivers whose nets the route then lengthened. The planner here
+# (eco_timing_round2.tcl) times every changed net on its own extracted resistance and capacitance over a tree of
+# its pins, splits long wires and slow stages with buffers in rounds, may feed far loads from the net before
+# their last buffers, and resizes no cell on a net longer than 20 um. The sessions are those of eco3, with 10 ps
+# of setup margin. Routed and extracted, eco4 takes the reset from -39.7 to -16.1 ps and the slew pins to none,
+# while its new wires along the south edge came out at twice the plan's capacitance and the dispatch outputs
+# fell from -41.9 to -60.0 ps against their first budget (run operand_collector-17).
 COLLECTOR_ECO4 := build/operand_collector/results/asap7/operand_collector/eco4
 COLLECTOR_ECO4_SETTINGS := ECO_SDC=$(CURDIR)/constraints/operand_collector/func.sdc ECO_SETUP_MARGIN=10 \
   ECO_SLEW_MARGIN=5 ECO_MAX_SLEW_PS=320 ECO_HOLD_MARGIN=4 ECO_RESIZE_MAX_WIRE=20 ECO_WIRE_DERATE=1.0

@@ -72,3 +72,8 @@ set_input_delay {*}$outside -max 400 $test_inputs
 set_input_delay {*}$outside -min $tester_min $test_inputs
 set_output_delay {*}$outside -max 659 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# At the top each scan_out pin reaches only a scan_out port, through buffers (make own-scan-out), and only the
+# tester samples those, on its 10 ns strobe. Give the paths 11 core cycles for setup, as the top's constraints
+# and the shift mode do, and keep the hold check on the launching edge.
+set_multicycle_path -setup 11 -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold 10 -to [get_ports {scan_out[*]}]
