@@ -34,11 +34,18 @@ sdc = ["constraints/operand_collector/capture.sdc"]
 
 # Port budgets of the one-cycle hops, in the functional mode
 # The dispatch bus leaves the collector's own register, so its budget holds the top's wire over bank 3 and the
-# top's own output delay.
+# top's own output delay. The routed top carried the bus in at most 224 ps of the 409 ps first given to it, so
+# the collector takes 250 ps and the top 309 ps (the plan, section "Port budgets"). The reset comes straight from
+# the top's reset register, with no partition output or channel, and the top gets 300 ps of it.
 [[timing.port]]
 name = "dsp_*"
 modes = ["func"]
-output_ns = [0.0, 0.729]
+output_ns = [0.0, 0.629]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.015, 0.300]
 
 [[timing.port]]
 name = "*"
