@@ -5,7 +5,8 @@ This run plans and routes a second round of timing changes on the collector's ec
 operand_collector-16) as flow variant eco4. Five threads on cores 0 to 4, commits 8cb991d to a76bf2a. The route
 is clean, and extracted it closes the slew misses and most of the reset's setup misses, but the dispatch outputs
 came out slower than eco3's on the worst of them. The full sign-off on eco4 ended SIGNOFF FAIL on a pending
-row that nothing fails any more, with slack open, and eco3 stays the final variant.
+row that nothing fails any more, with slack open, and eco3 stayed the final variant until the budgets were
+re-split (run operand_collector-18).
 
 Plan
 ----

@@ -19,7 +19,7 @@ lancers_oc,power_mw,415.196
 lancers_oc,setup_slack_ns,-0.19959
 lancers_oc,synth_cells,17974
 lancers_oc,timed_endpoints,44837
-lancers_oc,wire_length_um,1047120
+lancers_oc,wire_length_um,1.04712e+06
 operand_collector,bench_alarm_latency_cycles,2
 operand_collector,bench_dispatch_interval_cycles,2.8
 operand_collector,bench_partial_dispatch_interval_cycles,2.6
@@ -27,18 +27,19 @@ operand_collector,bench_partial_return_gbps,563.3
 operand_collector,bench_read_latency_cycles,6
 operand_collector,bench_release_latency_cycles,12
 operand_collector,bench_return_gbps,563.3
-operand_collector,cell_area_um2,5388.21
-operand_collector,core_area_um2,10031.1858
-operand_collector,die_area_um2,10535.6538
-operand_collector,excepted_endpoints,0
-operand_collector,exceptions,6
-operand_collector,hold_slack_ns,0.000567
+operand_collector,cell_area_um2,5392.19
+operand_collector,core_area_um2,10031.2
+operand_collector,die_area_um2,10535.7
+operand_collector,excepted_endpoints,36
+operand_collector,exceptions,8
+operand_collector,hold_slack_ns,0.0042
+operand_collector,multicycles,21
 operand_collector,period_ns,0.909
-operand_collector,power_mw,24.7273
-operand_collector,setup_slack_ns,-0.040931
+operand_collector,power_mw,24.7452
+operand_collector,setup_slack_ns,0.007458
 operand_collector,synth_cells,26070
 operand_collector,timed_endpoints,47397
-operand_collector,wire_length_um,489495
+operand_collector,wire_length_um,489592
 rf_bank,bench_alarm_latency_cycles,2
 rf_bank,bench_dispatch_interval_cycles,2.8
 rf_bank,bench_partial_dispatch_interval_cycles,2.6
