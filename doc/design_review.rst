@@ -406,3 +406,43 @@ testbench, and a flow run is named by its level and stage.
      - run lancers_oc-14: setup at TT and FF met (-78.2 ps at TT on lancers_oc-11); at SS the sign-off's worst
        paths are the reset into the banks and the issue interface, and the staging paths' own slack at SS was not
        listed
+   * - 47
+     - pdngen fills each M8 row over a bank or a staging SRAM with cuts, so every stack from the M5 straps up to
+       M8 has a single column of 20 (or 12) cuts, and its M6 landing stands 1.536 um (0.912 um) tall across M6,
+       where the kit allows 0.64 um (M6.W.2). The V7 array of 21 cuts also ends flush with its M7 landing
+       (V7.M7.EN.1). 1,920 stacks break the rule; the sign-off's DRC read 185 and 3 markers in the windows it ran
+       (run lancers_oc-14).
+     - serious
+     - The top's ECO cuts each such stack to eight rows, a 0.600 um landing, with the V7 array matching the V6
+       array, and trims the M6 fill to match (``flow/lancers_oc/grid_stacks.tcl``). On the routed copy and on a
+       grid rebuilt with eight rows the markers of both rules fell to 0 in every window tried, and no other rule
+       fired.
+     - run lancers_oc-15, sign-off DRC
+   * - 48
+     - The tree drives the partitions' clock pins from two BUFx24 over long wires (207 to 350 ps of slew at SS).
+       Inside a bank the clock port fans out to two branches, so the long wire's end is not common to launch and
+       capture, and its slow edge and its derate fall on one side only. Flat timing read hold -12.2 ps inside
+       bank 2 and 50 failing hold endpoints inside the banks at FF, where the bank alone reads +4.3 ps; the top's
+       sign-off, on the banks' timing views, cannot see it (run lancers_oc-14).
+     - serious
+     - The top's ECO gives each partition's clock pin a BUFx12f beside it. Flat timing with such buffers modelled
+       put the worst pair in each bank at +5.5 ps and no hold endpoint inside a bank below zero.
+     - run lancers_oc-15, flat timing
+   * - 49
+     - The tree builder put the branch buffer of three leaves of the issue interface 60 um from them, on the band's
+       north edge, so its long wires made the ``op_read_id`` registers 87 to 93 ps later than the registers' mean
+       (port skew 92.9 ps against 45.45 ps), and hold repair then loaded the issue interface's tail-to-head paths
+       with three delay cells each (setup -80.2 ps, run lancers_oc-14).
+     - serious
+     - The top's ECO moves such a branch buffer and its dummy load toward its leaves, to the fraction of the way
+       that leaves the port registers nearest the mean (40%, -36.6 ps in the plan), and takes delay cells off
+       failing setup paths where the hold shortfall on the paths through them does not grow.
+     - run lancers_oc-15, port skew and setup at SS
+   * - 50
+     - Hold repair put a 210 ps delay cell on the core reset's shared stem, for one path through its other
+       branch, and each pair of banks took its reset from one BUFx6f over 64 fF: setup -199.6 ps into bank 1
+       (run lancers_oc-14).
+     - serious
+     - The top's ECO replaces the delay cell with a buffer where no path through it then falls under the hold
+       margin, and buffers far loads whose slew or setup misses.
+     - run lancers_oc-15, setup at SS

@@ -3,7 +3,7 @@ Collector signed off on re-split budgets (operand_collector-18)
 
 This run signs off the collector's eco4 layout (run operand_collector-17) unchanged, under two budgets that the
 plan re-derived from the routed top, and with the tester's strobe on its paths to ``scan_out`` in func. Six threads
-on cores 0 to 5, commits bed89bc to 4b0e5a1.
+on cores 0 to 5, commits bed89bc to 533ad57.
 
 Budgets
 -------
