@@ -393,8 +393,8 @@ testbench, and a flow run is named by its level and stage.
      - After the tree, each leaf whose port registers lie more than 25 ps before the mean gets a BUFx4 after its
        driver, up to three rounds.
      - run lancers_oc-14: the load-return registers no longer lead the port-skew check, but on the routed clock
-       their delayed leaves stand later than the reference register and ``lr_data`` misses hold by 30.4 ps, and a
-       late leaf of the issue interface gives 92.9 ps of port skew. Open.
+       their delayed leaves stand later than the reference register and ``lr_data`` missed hold by 30.4 ps. Run
+       lancers_oc-15: the top's ECO slowed the input buffers of ``lr_data``, whose hold is met at SS and FF.
    * - 46
      - The staging SRAMs' read data cross the band to the east write-bus copy on wires of about 500 um, driven by an
        SRAM model with no drive resistance, so repair saw no slew miss and the estimates timed the wires at about
@@ -417,7 +417,8 @@ testbench, and a flow run is named by its level and stage.
        array, and trims the M6 fill to match (``flow/lancers_oc/grid_stacks.tcl``). On the routed copy and on a
        grid rebuilt with eight rows the markers of both rules fell to 0 in every window tried, and no other rule
        fired.
-     - run lancers_oc-15, sign-off DRC
+     - run lancers_oc-15: the sign-off's DRC passes; the stacks' fewer cuts raised the drop at the banks to 2.00%
+       (row open in the pending file)
    * - 48
      - The tree drives the partitions' clock pins from two BUFx24 over long wires (207 to 350 ps of slew at SS).
        Inside a bank the clock port fans out to two branches, so the long wire's end is not common to launch and
@@ -427,7 +428,7 @@ testbench, and a flow run is named by its level and stage.
      - serious
      - The top's ECO gives each partition's clock pin a BUFx12f beside it. Flat timing with such buffers modelled
        put the worst pair in each bank at +5.5 ps and no hold endpoint inside a bank below zero.
-     - run lancers_oc-15, flat timing
+     - run lancers_oc-15: flat timing finds no hold miss inside a bank at FF
    * - 49
      - The tree builder put the branch buffer of three leaves of the issue interface 60 um from them, on the band's
        north edge, so its long wires made the ``op_read_id`` registers 87 to 93 ps later than the registers' mean
@@ -437,7 +438,8 @@ testbench, and a flow run is named by its level and stage.
      - The top's ECO moves such a branch buffer and its dummy load toward its leaves, to the fraction of the way
        that leaves the port registers nearest the mean (40%, -36.6 ps in the plan), and takes delay cells off
        failing setup paths where the hold shortfall on the paths through them does not grow.
-     - run lancers_oc-15, port skew and setup at SS
+     - run lancers_oc-15: the issue interface's registers within the window, the tail-to-head paths met; port
+       skew 56.0 ps from one register on the moved branch. Open
    * - 50
      - Hold repair put a 210 ps delay cell on the core reset's shared stem, for one path through its other
        branch, and each pair of banks took its reset from one BUFx6f over 64 fF: setup -199.6 ps into bank 1
@@ -445,4 +447,15 @@ testbench, and a flow run is named by its level and stage.
      - serious
      - The top's ECO replaces the delay cell with a buffer where no path through it then falls under the hold
        margin, and buffers far loads whose slew or setup misses.
-     - run lancers_oc-15, setup at SS
+     - run lancers_oc-15: -73.7 ps into bank 3, the far-load buffer beside the banks' pins behind 160 um of wire.
+       Open
+   * - 51
+     - The collector's dispatch outputs had 150 ps from its clock to its pins. Three ECO rounds left them 41 to 59
+       ps short along the south edge (runs operand_collector-16 and -17), while the routed top carried the bus to
+       its south pins in at most 224 ps of the 409 ps left to it (run lancers_oc-14).
+     - minor
+     - The split moved 100 ps to the collector (output delay 629 ps), and the collector's ``rst_n``, driven straight
+       from the top's reset register, takes 300 ps of input delay. The top's own budgets are unchanged, and its
+       sign-off and the flat timing time both paths whole.
+     - run operand_collector-18: SIGNOFF PASS; run lancers_oc-15: the top's dispatch outputs and the reset into the
+       collector meet setup

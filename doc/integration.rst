@@ -59,7 +59,7 @@ Placing the block
 
 The block is a rectangle of 413.80 x 272.70 um. Instantiate ``lancers_oc`` with no parameter override. It holds
 its own SRAMs and the monitor, so it needs no other macro around it. Its signals use M2 to M7, and M8 and M9 carry
-its supply mesh (run lancers_oc-14). Route nothing of the chip across it.
+its supply mesh (run lancers_oc-15). Route nothing of the chip across it.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +273,7 @@ follow the power team's figures and have not been checked against its layout.
 Current figures
 ---------------
 
-Runs rf_bank-16, operand_collector-16 and lancers_oc-14 are the replanned design, routed and run through sign-off at every
+Runs rf_bank-16, operand_collector-18 and lancers_oc-15 are the replanned design, routed and run through sign-off at every
 level. Runs rf_bank-13, operand_collector-12 and lancers_oc-8 are the first full pass, on the floorplan before the
 replan; a figure from them stands only where the replanned design has not measured it yet. Each figure is taken
 from the run named beside it, as recorded in the project's run table and run notes.
@@ -293,11 +293,11 @@ from the run named beside it, as recorded in the project's run table and run not
    * - Power at the workload
      -
      - 415.2 mW, so about 593 mA at 0.70 V
-     - lancers_oc-14
+     - lancers_oc-15
    * - Static drop, VDD
      - 1.0% per partition, 1.5% top
-     - bank 0.25%, collector 0.51%, top 1.97% (13.8 mV) at its own cells by the monitor
-     - rf_bank-16, operand_collector-16, lancers_oc-14
+     - bank 0.25%, collector 0.51%, top 2.00% (14.0 mV) at bank 1's supply pins
+     - rf_bank-16, operand_collector-18, lancers_oc-15
    * - Static drop on the replanned grid, both rails
      - 1.5% top
      - 1.20% at the banks, 0.35% at the collector, 0.80% at the staging SRAMs, 0.09% at the monitor, on the floorplan
@@ -308,50 +308,50 @@ from the run named beside it, as recorded in the project's run table and run not
      - rf_bank-16
    * - Collector sign-off
      - SIGNOFF PASS
-     - OPEN: setup -40.6 ps at SS into the dispatch register, output setup -40.9 ps on ``dsp_data[1035]``, 2 slew
-       pins at SS; hold +0.6 ps, port skew 25.1 ps, drop 0.51%
-     - operand_collector-16
+     - SIGNOFF PASS: setup +7.5 ps at SS, hold +4.2 ps at FF, port skew 25.0 ps, drop 0.51%, on the budgets of
+       the plan's section "Port budgets" (dispatch outputs 629 ps, ``rst_n`` 300 ps)
+     - operand_collector-18
    * - Static drop, VSS
      - as VDD
-     - top 1.85% (12.9 mV) among the dispatch bus's output buffers below the collector
-     - lancers_oc-14
+     - top 2.03% (14.2 mV) at bank 2's supply pins
+     - lancers_oc-15
    * - Mean clock arrival at the registers
      -
-     - ``clk`` 559.5 ps at SS, 432.4 ps at TT, 362.0 ps at FF
-     - lancers_oc-14
+     - ``clk`` 557.0 ps at SS, 430.2 ps at TT, 360.1 ps at FF
+     - lancers_oc-15
    * - Port skew at the port registers
      - 45.5 ps
-     - 92.9 ps at SS at the issue interface's ``op_read_id`` registers, 13 of 661 over
-     - lancers_oc-14
+     - 56.0 ps at SS at ``u_control_registers.single_previous[48]``, 1 of 661 over
+     - lancers_oc-15
    * - Setup, ``func``
      - 0 ps or better
-     - -199.6 ps at SS from the core reset into bank 1 (89 of 13,251 endpoints); TT and FF met
-     - lancers_oc-14
+     - -73.7 ps at SS from the core reset into bank 3 (5 of 13,251 endpoints); TT and FF met
+     - lancers_oc-15
    * - Hold, every mode
      - 0 ps or better
-     - -30.4 ps at SS, -28.7 ps at FF, from ``lr_data`` (130 and 156 endpoints)
-     - lancers_oc-14
+     - met at SS; -15.5 ps at FF from the load-return registers into staging SRAM 0's write data (5 endpoints)
+     - lancers_oc-15
    * - Setup, ``shift`` and ``capture``
      - 0 ps or better
      - +234.2 ps at SS
      - lancers_oc-8
    * - Slew
      - 320 ps
-     - 365 pins over at SS in the top, 2 in the collector
-     - lancers_oc-14, operand_collector-16
+     - 170 pins over at SS in the top, none in the partitions
+     - lancers_oc-15, operand_collector-18, rf_bank-16
    * - Flat timing across the levels, ``func``
      - 0 ps or better
-     - setup -125.1 ps from the collector's dispatch select to ``dsp_data[1152]`` at SS, hold -16.0 ps into bank 2
-       at FF
-     - lancers_oc-8
+     - setup -172.1 ps at SS from ``u_control_registers.inject_bit1[6]`` into bank 3; hold -15.5 ps at FF on the
+       staging write data, -13.4 ps into the collector, none inside a bank
+     - lancers_oc-15
    * - Top route
      - no violation
      - 0 violations, signals on M2 to M7 only
-     - lancers_oc-14
+     - lancers_oc-15
    * - DRC and LVS of the top
      - clean
-     - LVS passes; 185 M6.W.2 and 3 V7.M7.EN.1 DRC markers beside the staging SRAMs, beyond a stock block's
-     - lancers_oc-14
+     - LVS passes; DRC none beyond a stock block's
+     - lancers_oc-15
    * - Monitor keep-out
      - no foreign cell or wire
      - no cell, 43 foreign nets on M3 to M5

@@ -634,8 +634,8 @@ south pins.
 
 The collector's ``rst_n`` comes straight from the top's reset register through buffers, with no partition's clock
 to output and no channel in between, so the top has 300 ps of the cycle for it and the collector the rest. The top
-reaches the pin within that after its ECO (run lancers_oc-15), and the collector's far dispatch pairs need the
-rest.
+reaches the pin 294 ps after the registers' mean clock arrival at SS after its ECO (run lancers_oc-15), and the
+collector's far dispatch pairs need the rest.
 
 .. list-table::
    :header-rows: 1

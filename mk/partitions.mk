@@ -155,7 +155,7 @@ rf_bank_PICTURE_NAME := bank
 rf_bank_PICTURE_RUN ?= rf_bank-16
 rf_bank_PICTURE_ARGS := --region 'data SRAMs=g_data_sram[*].u_sram.u_ram' --region 'check SRAM=u_check_sram.u_ram'
 operand_collector_PICTURE_NAME := collector
-operand_collector_PICTURE_RUN ?= operand_collector-16
+operand_collector_PICTURE_RUN ?= operand_collector-17
 operand_collector_PICTURE_ARGS := --mark 'dispatch registers=u_dispatch.*'
 
 $(eval $(call partition_stages,rf_bank,rtl/bank))

@@ -123,3 +123,5 @@ lancers_oc-14,lancers_oc,signoff,-0.200,-3.173,-0.030,0,188,3870.1,26648,78.91,9
 operand_collector-17,operand_collector,eco,-0.060,-0.427,0.004,,0,5392.2,31617,54.07,5.0,"placed and routed ECO eco4 from eco3: 14 resized on short nets, 21 far-load buffers on calibrated wire estimates (6 eco3 buffers removed), 9 hold cells; plan -13.9 ps; whole-layout route 1063 133 111 16 15 5 5 1 1 0 in 46 min; reset -16.1 ps, dsp_data[1037] -60.0 ps"
 operand_collector-17,operand_collector,signoff,-0.059,,0.004,,0,5392.2,31617,54.07,5.0,"eco4 signed off in place of eco3, then eco3 restored as final: SIGNOFF FAIL on the electrical pending row (no slew pin left); open on setup (-59.1 ps dsp_data[1037], -17.1 ps rst_n, 49 endpoints; -28.4 ps TT, -12.0 ps FF); port skew 25.0 ps; IR 0.51%"
 operand_collector-18,operand_collector,signoff,0.007,,0.004,,0,5392.2,31617,54.07,5.0,"eco4 under re-split budgets (dsp_* 629 ps, rst_n 300 ps) and the tester's strobe to scan_out in func: SIGNOFF PASS (26 checks); setup +7.5 ps SS, hold +4.2 ps FF, 0 slew pins, port skew 25.0 ps, drop 0.51%"
+lancers_oc-15,lancers_oc,eco,-0.074,,-0.016,0,0,3885.3,26784,78.93,9.8,"ECO on the routed top (variant eco): 468 changes (322 resizes, 140 buffers incl. a BUFx12f at each partition clock pin, 4 delay cells out, a clock branch moved); grid stacks M5-M8 cut to 8 rows; whole-layout route 7858 ... 1 0 in 44 min"
+lancers_oc-15,lancers_oc,signoff,-0.074,-0.207,-0.016,0,0,3885.3,26784,78.93,9.8,"SIGNOFF OPEN; reset into bank 3 -73.7 ps (5 endpoints); hold FF -15.5 ps staging write data; port skew 56.0 ps; clock slew 70.8 ps TT; 170 slew pins; drop 2.00%/2.03%; DRC and levels pass; flat timing fails (-172.1 ps inject_bit1 into bank 3)"

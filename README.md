@@ -8,31 +8,29 @@ instruction from the banks through a crossbar and dispatch 1,536 bits per half-w
 logic, the staging SRAMs and the droop and thermal monitor. The four banks (`rf_bank`) and the collector
 (`operand_collector`) are hardened partitions.
 
-![Placed top on the replanned floorplan (run lancers_oc-10): banks, collector, staging SRAMs s0 to s7, the monitor with its halo, standard cells (registers dark blue) and pins in red](runs/lancers_oc-10-placed.png)
+![Routed top after its ECO (run lancers_oc-15): the four banks, the collector, the eight staging SRAMs and the monitor as labelled boxes, the top's signal wires one colour a layer, no supply wiring](runs/lancers_oc-layout.png)
 
-The design is **not signed off**. After the first full pass (runs rf_bank-13, operand_collector-12, lancers_oc-8)
-showed that the top could not close on its floorplan, the design was replanned, and the figures below come from the
-replanned design at the commit that carries this text. What is closed and what is open:
+The design is **not signed off** as a whole. After the first full pass (runs rf_bank-13, operand_collector-12,
+lancers_oc-8) showed that the top could not close on its floorplan, the design was replanned, and the figures below
+come from the replanned design at the commit that carries this text. What is closed and what is open:
 
-- **Closed.** The bank is signed off: SIGNOFF PASS after a resize ECO on its two slowest read outputs, routed
-  in one detailed route of the whole layout (run rf_bank-16). The top routes its signals on M2 to M7 only, as the
-  requirements give them, with no router violation and no wire on M8, and its placement, grid, equivalence,
-  crossings, parasitics, LVS, routing, macros, constraints, power, bench, coverage and gate-level simulation checks
-  pass on the merged layout (run lancers_oc-14). The collector's dispatch port is registered at its boundary, with
-  `dsp_valid`, `dsp_id` and `dsp_half` ungated and reset and the 1,536 data flops clock-gated; its crossing strip
-  is thinned in placement and its dispatch controls held at their pins, and after its placed and routed ECO it
-  meets hold, port skew and drop (run operand_collector-16). The banks' write and control windows stand at their
-  outer ends, clear of the collector. The bench checks that every half-warp is dispatched exactly once and drives
-  the back-to-back read-modify-write order, which releases at 12 cycles, the bound. The monitor's keep-out is
-  closed on M1 to M5 except on its pins' own tracks, and its committed LEF is the one the layout is made with. The
-  partitions' timing views are written on extracted wires, one corner a session. One rule sets the partitions'
-  minimum input delays.
-- **Open.** The collector misses setup at SS on its reset and select trees into the dispatch register and on
-  eight dispatch outputs (-40.9 ps, run operand_collector-16). The routed top misses setup at SS on the reset into
-  the banks (-199.6 ps, a hold delay cell on the reset's stem and a weak driver on each bank's wire), hold on
-  `lr_data` (-30.4 ps), port skew at a late leaf of the issue interface (92.9 ps), slew (365 pins) and drop
-  (1.97% VDD, 1.85% VSS against 1.5%), run lancers_oc-14. None of these was repaired on the routed wires yet.
-  Every open item stands in `signoff/pending` with its figure and cause.
+- **Closed.** Both partitions are signed off. The bank: SIGNOFF PASS after a resize ECO on its two slowest read
+  outputs (run rf_bank-16). The collector: SIGNOFF PASS on its second placed and routed ECO (eco4), after its
+  dispatch outputs' budget was re-split from the routed top's measured wire and its paths to `scan_out` took the
+  tester's strobe as the top's do (run operand_collector-18). The top routes its signals on M2 to M7 only, with no
+  router violation and no wire on M8. After an ECO on its routed database (run lancers_oc-15) its placement, grid,
+  equivalence, crossings, parasitics, LVS, DRC, routing, macros, constraints, power, bench, coverage, gate-level
+  simulation and levels checks pass on the merged layout. The ECO gave each partition's clock pin a buffer of its
+  own, which closed the hold misses inside the banks that flat timing found, cut the grid's via stacks through M6 to
+  the width rule, and took the core reset into the banks from -199.6 to -73.7 ps and `lr_data` hold from -30.4 ps
+  to met. The collector's dispatch port is registered at its boundary, the banks' write windows stand at their outer
+  ends, the bench checks that every half-warp is dispatched exactly once, and the monitor's keep-out is closed on
+  M1 to M5 except on its pins' own tracks.
+- **Open.** The top misses setup at SS on the reset into banks 1 and 3 (-73.7 ps, 5 endpoints), hold at FF on the
+  staging SRAM's write data (-15.5 ps, 5 endpoints), port skew (56.0 ps, one register), clock slew at TT (70.8 ps),
+  the slew limit (170 pins) and drop (2.00% VDD, 2.03% VSS against 1.5%), run lancers_oc-15. Flat timing across
+  the levels fails on test-injection nets into banks 1 and 3 (-172.1 ps) and on hold at FF. Every open item stands
+  in `signoff/pending` with its figure and cause.
 
 The RTL was frozen at commit 18a40ee. Changes after the freeze need a reason from a report, a review finding or a
 failing test: the write bus registered once per column of banks (commit 0b26f03, design review row 26), and the
@@ -50,19 +48,19 @@ dispatch register at the collector's boundary with its scan chains (commits 7ed0
 | Last beat to scoreboard release | 12 cycles at most | 12 cycles (back-to-back read-modify-writes) | bench `+test=latency` |
 | Monitor alarm register to east pin | 3 cycles at most | 2 cycles | bench `+test=latency` |
 | Coverage, lines and branches | 90% | 100% lines and branches at every level | `make ci` on a clean clone of commit a4f445d |
-| Setup at SS, func | 0 ps or better | bank +5.2 ps, collector -40.9 ps routed, top -199.6 ps routed | rf_bank-16, operand_collector-16 and lancers_oc-14 sign-off |
-| Hold at FF | 0 ps or better | bank +1.0 ps, collector +0.6 ps routed, top -28.7 ps routed (-30.4 ps at SS) | same runs |
+| Setup at SS, func | 0 ps or better | bank +5.2 ps, collector +7.5 ps, top -73.7 ps (5 endpoints) | rf_bank-16, operand_collector-18 and lancers_oc-15 sign-off |
+| Hold at FF | 0 ps or better | bank +1.0 ps, collector +4.2 ps, top -15.5 ps (5 endpoints; met at SS) | same runs |
 | Bank utilization | 53% (51 to 55) | 54.90% routed | rf_bank-16 |
-| Collector utilization | 52% (50 to 54) | 54.03% routed (51.64% placed) | operand_collector-16 |
+| Collector utilization | 52% (50 to 54) | 54.07% routed (51.64% placed) | operand_collector-18 |
 | Channels between partitions | 12 um at most | 11.5 um | the top's floorplan (`TOP_CHANNEL`), lancers_oc-10 |
-| SLVT share | 25% at most per level | bank 3.9% routed, collector 4.8% routed, top 9.4% routed | rf_bank-16, operand_collector-16, lancers_oc-14 |
-| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%; collector 0.51%; top routed 1.97% VDD and 1.85% VSS | rf_bank-16, operand_collector-16 and lancers_oc-14 sign-off |
-| Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 and none beyond a stock block's; top 0 router violations, 188 DRC markers in two rules that stock blocks do not break (M6.W.2, V7.M7.EN.1) beside the staging SRAMs | rf_bank-16, operand_collector-16, lancers_oc-14 |
-| Top signal layers | M2 to M7, M8 and M9 for power | M2 to M7, no wire on M8 | lancers_oc-14 sign-off, routing check |
-| Sign-off at every level | SIGNOFF PASS | bank SIGNOFF PASS (27 checks); collector OPEN (25 checks pass; open on setup and slew); top open on slack, clocks, slew, drop, DRC and levels | rf_bank-16, operand_collector-16, lancers_oc-14 |
+| SLVT share | 25% at most per level | bank 3.9% routed, collector 5.0% routed, top 9.8% routed | rf_bank-16, operand_collector-18, lancers_oc-15 |
+| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%; collector 0.51%; top 2.00% VDD and 2.03% VSS | rf_bank-16, operand_collector-18 and lancers_oc-15 sign-off |
+| Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 and none beyond a stock block's; top 0 router violations and none beyond a stock block's | rf_bank-16, operand_collector-18, lancers_oc-15 |
+| Top signal layers | M2 to M7, M8 and M9 for power | M2 to M7, no wire on M8 | lancers_oc-15 sign-off, routing check |
+| Sign-off at every level | SIGNOFF PASS | bank SIGNOFF PASS (27 checks); collector SIGNOFF PASS (26 checks); top SIGNOFF OPEN, open on slack, clocks, slew and drop | rf_bank-16, operand_collector-18, lancers_oc-15 |
 
-Figures from the bench come from `signoff run --only bench` at the top. Cells: 19,921 in the routed bank, 31,593 in
-the routed collector and 26,648 in the routed top by the sign-off's count, about 138,000 in all, with 44 SRAMs (`NUM_CU` = 2).
+Figures from the bench come from `signoff run --only bench` at the top. Cells: 19,921 in the routed bank, 31,617 in
+the routed collector and 26,784 in the routed top by the sign-off's count, about 138,000 in all, with 44 SRAMs (`NUM_CU` = 2).
 The SRAMs have only a typical timing view, so every figure that involves them is an estimate.
 
 ## Using the repository
@@ -80,7 +78,7 @@ needs Debian's `rumur` package.
 | `make signoff` | every level to GDS, sign-off and the project's own checks |
 | `make handoff` | the hand-off views in `build/handoff`, each read by its tool |
 | `make handoff-bad` | shows the hand-off check rejecting a damaged collector timing view and a plan without a dispatch budget |
-| `make own-checks` | the project's own checks of what `signoff` does not measure: four-state reset simulation, scan shift through every chain, the proof that `scan_in` reaches nothing in the functional mode, SLVT share, utilization, channel widths, the monitor's keep-out and pin drop, and flat timing across the levels |
+| `make own-checks` | the project's own checks of what `signoff` does not measure: four-state reset simulation, scan shift through every chain, the proof that `scan_in` reaches nothing in the functional mode, the check that the collector's scan outputs reach only the top's `scan_out` ports, SLVT share, utilization, channel widths, the monitor's keep-out and pin drop, and flat timing across the levels |
 
 Build results go to `build/`. The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the design review (`doc/design_review.rst`), the protocol models and the integration note.
@@ -100,21 +98,20 @@ tells the chip team how to place, power, clock and drive the block.
 
 ## Open work
 
-- The top's ECO stage on the routed database (run lancers_oc-14): the reset into the banks (-199.6 ps at SS; the
-  hold delay cell on the reset's stem moves to the branch that needs it, and each bank's wire gets a stronger
-  driver), hold on `lr_data` (-30.4 ps; the load-return leaves' delay buffers, sized at the tree's estimate, came
-  out later than the reference register), the issue interface's late leaf (port skew 92.9 ps, clock slew 70.7 ps
-  at TT), and 365 slew pins on setup repair's rebuffers across the band.
-- The top's drop: 1.97% VDD and 1.85% VSS against 1.5% (run lancers_oc-14), mostly on the 18 nm M1 and M2 rails
-  between M7 pairs 10.8 um apart. Denser pairs cost the tracks that the channel below the collector needs
-  (run lancers_oc-13); spreading the dispatch bus's output buffers there is the next attempt.
-- The top's DRC: 185 M6.W.2 and 3 V7.M7.EN.1 markers beside the staging SRAMs, not traced yet.
-- The collector's setup at SS (-40.9 ps, run operand_collector-16): its ECO sized new repeaters on an estimate
-  that left out the wire ahead of them, and resized drivers' nets came back longer; a second round sized on the
-  extracted wire, keeping long nets' wires where their drivers' pins do not move.
-- Flat timing on the routed levels (`make own-flat-timing`, run lancers_oc-14) fails on the same reset into the
-  banks (-272.1 ps at SS) and `lr_data` hold (-28.0 ps), and at FF on a hold path inside bank 2 (-12.2 ps) and
-  the collector's `read_valid` into the issue interface (-6.0 ps). The monitor's check passes on the routed top:
-  no cell or foreign wire in its keep-out, 0.094% and 0.015% drop at its pins (`make own-monitor`).
-- The multicycle to `scan_out` has a written reason but no proof (the plan, section "Timing exceptions"). The
-  multicycle from `scan_in` is proved at each level by `make own-scan-proof`.
+- The top's second ECO round (run lancers_oc-15 left it): repeaters along the reset's wires into banks 1 and 3 and
+  along bank 1's error counts, where the first round put one buffer beside the banks' pins behind 160 um of wire
+  (-73.7 ps at SS); a delay cell at staging SRAM 0's write-data pins (-15.5 ps hold at FF); the early register on
+  the moved clock branch (port skew 56.0 ps); the 14 clock pins of the issue interface's head entries (70.8 ps at
+  TT); and the far-load buffers' long input wires (170 slew pins at SS).
+- The top's drop: 2.00% VDD and 2.03% VSS against 1.5% (run lancers_oc-15), now at the banks, since the via stacks
+  from M5 to M8 were cut to eight rows for the M6 width rule. Two arrays of eight cuts per M8 row would keep the rule
+  and more of the cuts. Before the cut, 1.97% and 1.85% fell on the 18 nm M1 and M2 rails between M7 pairs 10.8 um
+  apart, and denser pairs cost the tracks that the channel below the collector needs (run lancers_oc-13).
+- Flat timing on the routed levels (`make own-flat-timing`, run lancers_oc-15) fails on the test-injection nets into
+  banks 1 and 3 (-172.1 ps at SS), whose slew the banks' timing views do not limit, and on hold at FF on the staging
+  write data (-15.5 ps), the issue interface into the collector (-13.4 ps) and bank 1's read data (-3.1 ps). No
+  hold path inside a bank fails any more. The monitor's check passes on the routed top: no cell or foreign wire in
+  its keep-out, 0.094% and 0.015% drop at its pins (`make own-monitor`).
+- The top's multicycle to `scan_out` has a written reason but no proof, since its receiver, the tester, is outside
+  the design (the plan, section "Timing exceptions"). The collector's multicycle to its `scan_out` pins rests on
+  `make own-scan-out`, and the multicycle from `scan_in` is proved at each level by `make own-scan-proof`.
