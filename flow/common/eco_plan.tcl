@@ -59,6 +59,30 @@ proc exact {name} {
   return [string map {[ \\[ ] \\] * \\* ? \\?} $name]
 }
 
+# A pin by its full name
+# A flat instance name with brackets needs them escaped, while a bus bit of a macro's pin does not match an
+# escaped pattern. Returns an empty list where neither finds it.
+proc find_pin {name} {
+  foreach pattern [list [exact $name] $name] {
+    set pin [get_pins -quiet $pattern]
+    if {[llength $pin] == 1} {
+      return $pin
+    }
+  }
+  return {}
+}
+
+# A net by its full name, escaped or not, as find_pin
+proc find_net {name} {
+  foreach pattern [list [exact $name] $name] {
+    set net [get_nets -quiet $pattern]
+    if {[llength $net] == 1} {
+      return $net
+    }
+  }
+  return {}
+}
+
 proc db_inst {inst} {
   return [sta::sta_to_db_inst $inst]
 }
@@ -602,22 +626,28 @@ proc eco_resize_slew {limit} {
   return $far_loads
 }
 
+# The load at the end of a path's longest wire, with that wire's delay
+proc longest_wire {path} {
+  set longest 0.0
+  set load ""
+  set driven ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$driven ne "" && $arrival - $driven > $longest} {
+      set longest [expr {$arrival - $driven}]
+      set load $pin
+    }
+    set driven [expr {[get_property $pin is_port] || [get_property $pin direction] ne "output" ? "" : $arrival}]
+  }
+  return [list $load $longest]
+}
+
 # Add the loads at the end of each setup path's longest wire
 proc eco_setup_far_loads {far_loads} {
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $::setup_margin] {
-    set longest 0.0
-    set load ""
-    set driven ""
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      if {$driven ne "" && $arrival - $driven > $longest} {
-        set longest [expr {$arrival - $driven}]
-        set load $pin
-      }
-      set driven [expr {[get_property $pin is_port] || [get_property $pin direction] ne "output" ? "" : $arrival}]
-    }
+    lassign [longest_wire $path] load longest
     if {$load ne "" && $longest > 25.0 && ![get_property $load is_port]} {
       set net [get_nets -of_objects $load]
       if {![dict exists $far_loads $net] || [lsearch -exact [dict get $far_loads $net] $load] < 0} {
@@ -714,8 +744,9 @@ proc eco_split_far_loads {far_loads slew_nets limit prefix} {
 
 # Repair hold by slower buffers, then delay cells
 # Each endpoint under the hold margin takes a slower twin of the buffer that drives it alone, or else delay
-# cells beside its pin, each the smallest that reaches the margin, without a new setup shortfall.
-proc eco_repair_hold {limit prefix} {
+# cells beside its pin, each the smallest that reaches the margin, without a new setup shortfall. A pattern
+# limits the repair to the endpoints whose names match it.
+proc eco_repair_hold {limit prefix {pattern *}} {
   set_max_transition $limit [current_design]
   set delay_index 0
   set endpoints {}
@@ -730,7 +761,8 @@ proc eco_repair_hold {limit prefix} {
   }
   puts "eco: [llength $endpoints] endpoints under the hold margin"
   foreach endpoint $endpoints {
-    if {[get_property $endpoint is_port] || [endpoint_hold $endpoint] >= $::hold_margin} {
+    if {[get_property $endpoint is_port] || ![string match $pattern [get_full_name $endpoint]] ||
+        [endpoint_hold $endpoint] >= $::hold_margin} {
       continue
     }
     set ::eco_endpoint $endpoint
@@ -773,4 +805,263 @@ proc eco_write_plan {file} {
   }
   close $channel
   puts "eco: [llength $::plan] changes planned"
+}
+
+# Free places for new cells: inside the core, off every macro and its halo
+# Returns 1 where a cell can stand at a point in microns.
+proc free_place {x y} {
+  set core [$::eco_block getCoreArea]
+  set u $::eco_dbu
+  if {$x * $u < [$core xMin] + 2 * $u || $x * $u > [$core xMax] - 2 * $u ||
+      $y * $u < [$core yMin] + 2 * $u || $y * $u > [$core yMax] - 2 * $u} {
+    return 0
+  }
+  if {![info exists ::eco_macro_boxes]} {
+    set ::eco_macro_boxes {}
+    foreach inst [$::eco_block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [expr {[[$inst getMaster] getName] eq "droop_thermal_monitor" ? 5.0 : 1.0}]
+        lappend ::eco_macro_boxes [list [expr {[$box xMin] / $u - $halo}] [expr {[$box yMin] / $u - $halo}] \
+          [expr {[$box xMax] / $u + $halo}] [expr {[$box yMax] / $u + $halo}]]
+      }
+    }
+  }
+  foreach box $::eco_macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Places for a chain of repeaters from one point to another
+# The repeaters stand at equal shares of the way, on the straight line or else on one of the two Manhattan
+# routes, whichever first leaves every repeater on a free place. Returns the places, or an empty list.
+proc chain_places {source target count} {
+  lassign $source x0 y0
+  lassign $target x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set length [expr {abs($dx) + abs($dy)}]
+  foreach route {straight x_first y_first} {
+    set places {}
+    for {set k 1} {$k <= $count} {incr k} {
+      set share [expr {double($k) / ($count + 1)}]
+      set along [expr {$share * $length}]
+      switch $route {
+        straight {
+          set x [expr {$x0 + $share * $dx}]
+          set y [expr {$y0 + $share * $dy}]
+        }
+        x_first {
+          set x [expr {$along <= abs($dx) ? $x0 + ($dx < 0 ? -$along : $along) : $x1}]
+          set y [expr {$along <= abs($dx) ? $y0 : $y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+        }
+        y_first {
+          set y [expr {$along <= abs($dy) ? $y0 + ($dy < 0 ? -$along : $along) : $y1}]
+          set x [expr {$along <= abs($dy) ? $x0 : $x0 + ($dx < 0 ? -1 : 1) * ($along - abs($dy))}]
+        }
+      }
+      if {![free_place $x $y]} {
+        break
+      }
+      lappend places [list $x $y]
+    }
+    if {[llength $places] == $count} {
+      return $places
+    }
+  }
+  return {}
+}
+
+# Put a chain of repeaters between a net's driver and some of its loads
+# The repeaters stand about every ECO_REPEAT_SPACING um along the way to the loads' median, one at least on a
+# way of 1.5 spacings or more, the farthest placed first, each taking the one after it. A chain stays with the
+# master that leaves the fewest pins over the slew limit and then the lowest setup shortfall, and only if it
+# lowers the one or the other, without a new hold shortfall on the driver's paths unless judge_hold is 0 (the
+# slew repair leaves hold to the hold repair). Returns the number of repeaters kept.
+proc eco_repeat_net {net loads prefix {judge_hold 1}} {
+  set net_name [get_full_name $net]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq "" || [get_property $driver is_port] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    return 0
+  }
+  set source [pin_place $driver]
+  set places [lmap load $loads {pin_place $load}]
+  set target [list [median [lmap place $places {lindex $place 0}]] [median [lmap place $places {lindex $place 1}]]]
+  set length [distance $source $target]
+  set count [expr {max(1, int(round($length / $::env(ECO_REPEAT_SPACING))) - 1)}]
+  if {$length < 1.5 * $::env(ECO_REPEAT_SPACING)} {
+    return 0
+  }
+  set points [chain_places $source $target $count]
+  if {![llength $points]} {
+    puts [format "eco: %s has no free places for %d repeaters over %.0f um" $net_name $count $length]
+    return 0
+  }
+  set before [setup_shortfall]
+  set hold [hold_shortfall_through $driver]
+  set over [expr {[net_slew_over $net]}]
+  set best ""
+  foreach master {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} {
+    set names [chain_plan $prefix $master $net $points $loads]
+    set after_over 0
+    foreach name $names {
+      incr after_over [net_slew_over [get_nets ${name}_net]]
+    }
+    incr after_over [net_slew_over $net]
+    set score [list [setup_shortfall] $after_over [hold_shortfall_through $driver]]
+    foreach name [lreverse $names] {
+      remove_buffer $name
+    }
+    lassign $score shortfall slews held
+    if {$judge_hold && $held < $hold - 0.1} {
+      continue
+    }
+    if {$best eq "" || $slews < [lindex $best 2] || ($slews == [lindex $best 2] && $shortfall > [lindex $best 1] + 0.1)} {
+      set best [list $master $shortfall $slews]
+    }
+  }
+  if {$best eq "" || ([lindex $best 1] <= $before + 0.1 && [lindex $best 2] >= $over)} {
+    puts [format "eco: %s left, %d repeaters gain nothing (%.1f ps shortfall, %d pins over)" $net_name $count \
+      $before $over]
+    return 0
+  }
+  chain_plan $prefix [lindex $best 0] $net $points $loads
+  puts [format "eco: %s takes %d %s over %.0f um to %d loads, shortfall %.1f to %.1f ps, pins over %d to %d" \
+    $net_name $count [lindex $best 0] $length [llength $loads] $before [setup_shortfall] $over [lindex $best 2]]
+  return $count
+}
+
+# Plan a chain, the farthest repeater first; returns the repeaters' names from the driver's end
+proc chain_plan {prefix master net points loads} {
+  set names {}
+  set count [llength $points]
+  set taken $loads
+  for {set k $count} {$k >= 1} {incr k -1} {
+    set name ${prefix}_$k
+    lassign [lindex $points [expr {$k - 1}]] x y
+    plan_buffer $name $master $net $x $y $taken
+    set taken [list [get_pins $name/A]]
+    set names [linsert $names 0 $name]
+  }
+  return $names
+}
+
+# The loads of a net within some distance of one of them
+proc loads_near {net load reach} {
+  set place [pin_place $load]
+  set near {}
+  foreach other [get_pins -of_objects $net -filter "direction == input"] {
+    if {[distance $place [pin_place $other]] <= $reach} {
+      lappend near $other
+    }
+  }
+  return $near
+}
+
+# Repeat the longest wire of each setup path under the margin
+# A wire whose delay at the slow corner exceeds 35 ps and whose load stands more than 1.5 times the repeater
+# spacing from its driver takes a chain toward that load and the loads within 30 um of it.
+proc eco_repeat_setup {prefix} {
+  # Read every path before the first edit, which leaves the timer's paths behind
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $::setup_margin] {
+    lassign [longest_wire $path] load longest
+    if {$load eq "" || $longest < 35.0 || [get_property $load is_port]} {
+      continue
+    }
+    lappend candidates [get_full_name $load]
+  }
+  set index 0
+  set done {}
+  foreach name $candidates {
+    set load [find_pin $name]
+    set net [get_nets -of_objects $load]
+    if {[lsearch -exact $done [get_full_name $net]] >= 0} {
+      continue
+    }
+    lappend done [get_full_name $net]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[distance [pin_place $driver] [pin_place $load]] < 1.5 * $::env(ECO_REPEAT_SPACING)} {
+      continue
+    }
+    if {[eco_repeat_net $net [loads_near $net $load 30.0] ${prefix}_$index]} {
+      incr index
+    }
+  }
+}
+
+# Repair slew by larger drivers, wherever the pin over the limit stands
+# Each net with a pin over the limit less its margin, its driver's output or a port among them, takes the
+# driver that leaves the fewest pins over without a new setup shortfall. Hold is left to the hold repair that
+# follows, since a slow edge into a macro's pin often carries hold that the macro's own cells need.
+proc eco_resize_slew_drivers {limit} {
+  set done {}
+  foreach name [slew_violators $limit] {
+    # A port's net takes the port's name. The timer's report by net leaves the port out, so such a net is
+    # judged by its driver's own slew.
+    set pin [find_pin $name]
+    set port [expr {$pin eq ""}]
+    set net [expr {$port ? [find_net $name] : [get_nets -quiet -of_objects $pin]}]
+    if {$net eq "" || [lsearch -exact $done [get_full_name $net]] >= 0 ||
+        [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" || (!$port && ![net_slew_over $net])} {
+      continue
+    }
+    lappend done [get_full_name $net]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq "" || [get_property $driver is_port]} {
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    if {[[[db_inst $inst] getMaster] isBlock]} {
+      continue
+    }
+    set ::eco_net $net
+    set ::eco_driver $driver
+    set ::eco_limit $limit
+    set ::eco_shortfall [setup_shortfall]
+    if {$port} {
+      try_masters $inst [larger [get_property $inst ref_name]] {
+        expr {[setup_shortfall] >= $::eco_shortfall - 0.1 ?
+          -max([get_property $::eco_driver slew_max], $::eco_limit) : ""}}
+    } else {
+      try_masters $inst [larger [get_property $inst ref_name]] {
+        expr {[setup_shortfall] >= $::eco_shortfall - 0.1 ? -[net_slew_over $::eco_net] : ""}}
+    }
+  }
+}
+
+# Repeat the nets whose far loads stay over the slew limit
+# A net whose loads over the limit stand more than 1.5 times the repeater spacing from the driver takes a chain
+# toward them.
+proc eco_repeat_slew {limit prefix} {
+  set_max_transition $limit [current_design]
+  set index 0
+  set done {}
+  foreach name [slew_violators $limit] {
+    set pin [find_pin $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[lsearch -exact $done $name] >= 0 || ![net_slew_over $net]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq "" || [get_property $driver is_port] ||
+        [distance [pin_place $driver] [pin_place $pin]] < 1.5 * $::env(ECO_REPEAT_SPACING)} {
+      continue
+    }
+    set loads [loads_near $net $pin 30.0]
+    foreach load $loads {
+      lappend done [get_full_name $load]
+    }
+    if {[eco_repeat_net $net $loads ${prefix}_$index 0]} {
+      incr index
+    }
+  }
 }

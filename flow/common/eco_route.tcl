@@ -95,6 +95,41 @@ proc eco_buffer {name master net_name x y loads} {
   $inst setPlacementStatus PLACED
   lappend changed $inst
 }
+# A buffer whose input joins a net and whose output takes some loads, as the plan made it
+# Unlike eco_buffer, the driver keeps its net however many loads move, so that later commands of the plan
+# find every net under the name that the plan gave it.
+proc eco_insert {name master net_name x y loads} {
+  global block dbu changed touched
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "eco: no net $net_name"
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set other [odb::dbNet_create $block ${name}_net]
+  $other setSigType [$net getSigType]
+  foreach load $loads {
+    if {![regexp {^(.*)/([^/]+)$} $load -> inst_name pin]} {
+      error "eco: $name takes the port $load"
+    }
+    set term [[$block findInst $inst_name] findITerm $pin]
+    set old [$term getNet]
+    if {$old ne $net} {
+      error "eco: $load is on [$old getName], the plan expects $net_name"
+    }
+    $term disconnect
+    $term connect $other
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $other
+  if {[lsearch -exact $touched $net] < 0} {
+    lappend touched $net
+  }
+  $inst setLocation [expr {round($x * $dbu) - [[$inst getMaster] getWidth] / 2}] \
+    [expr {round($y * $dbu) - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  lappend changed $inst
+}
+
 # A buffer or delay cell taken out, its loads on its input net
 proc eco_remove {inst_name master} {
   global block touched

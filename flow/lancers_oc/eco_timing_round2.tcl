@@ -1,0 +1,177 @@
+# Top ECO timing and plan, second round
+# It starts from the routed result of the first round (variant eco) and plans what that round left: long wires
+# that one buffer at their far end did not mend, the clock leaves that sign-off's clock check still finds, the
+# pins over the slew limit whose driver stands far away, and hold at the macros' pins as their routed wires give
+# it.
+
+source $::env(TOP_FLOW_DIR)/eco_session.tcl
+set clock_window $::env(ECO_PORT_WINDOW)
+set clock_slew_limit $::env(ECO_CLOCK_SLEW_PS)
+
+# Registers on port paths, the scan ports included
+# The first round's list walks the top's own cells from its ports, the scan ports left out. Sign-off counts 13
+# more registers (661 against 648), such as u_control_registers.single_previous[48], which stood 56 ps before
+# the mean in run lancers_oc-15: the first and last registers of the top's own scan chains, which the scan ports
+# reach through buffers alone. The timer's fan-out of scan_in and fan-in of scan_out add them; only the
+# registers of clk count, as the window is clk's.
+set known [dict create]
+foreach pin $port_pins {
+  dict set known [get_full_name $pin] 1
+}
+set more {}
+foreach pin [concat [get_fanin -to [get_ports scan_out*] -startpoints_only -flat] \
+  [get_fanout -from [get_ports scan_in*] -endpoints_only -flat]] {
+  if {[get_property $pin is_port] || [set cell [get_cells -quiet -of_objects $pin]] eq "" ||
+      [[[db_inst $cell] getMaster] isBlock]} {
+    continue
+  }
+  foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
+    set name [get_full_name $clock_pin]
+    if {[dict exists $known $name]} {
+      continue
+    }
+    dict set known $name 1
+    sta::worst_slack_cmd max
+    if {[dict exists [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1] clk]} {
+      lappend more $clock_pin
+    }
+  }
+}
+puts "eco: [llength $port_pins] port registers from the top's ports, [llength $more] more through the timer"
+set wide_pins [concat $port_pins $more]
+
+# Farthest register of a list from the mean at the slow corner, in ps, with its pin
+proc farthest {pins} {
+  set mean [mean_clock_arrival clk slow]
+  set worst 0.0
+  set worst_pin ""
+  foreach pin $pins {
+    set offset [expr {[clock_arrival $pin slow] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list $worst $worst_pin]
+}
+lassign [farthest $wide_pins] offset pin
+puts [format "eco: farthest register on a port path %+.1f ps at %s" $offset $pin]
+
+# Repair setup: delay cells off failing paths, repeaters on their long wires, larger cells
+eco_remove_delay_cells
+eco_report "delay cells"
+eco_repeat_setup eco2_setup_repeater
+eco_repeat_setup eco2_setup_repeat2
+eco_report "setup repeaters"
+eco_resize_setup 2 40
+
+# Repair slew: larger drivers, repeaters toward far loads, then a buffer among the far loads
+set slew_limit [expr {(1.0 - $::env(ECO_SLEW_MARGIN) / 100.0) * $max_slew}]
+eco_resize_slew_drivers $slew_limit
+eco_report "slew drivers"
+eco_repeat_slew $slew_limit eco2_slew_repeater
+eco_report "slew repeaters"
+set far_loads [eco_resize_slew $slew_limit]
+eco_split_far_loads $far_loads [dict keys $far_loads] $slew_limit eco2_far_buffer
+eco_report "far loads"
+
+# Delay the clock of registers on port paths that stand early
+# This follows the setup repair, whose larger cells would otherwise be judged against a leaf that has lost
+# load. Each leaf net whose registers on port paths stand more than the window before the mean gets a BUFx4 beside
+# them, their clock pins on its output, as the tree step gives such leaves. It stays if they come within the
+# window without a lower worst setup slack or more than 2 ps of new setup shortfall: the leaf's other
+# registers, on the paths that fail, see a lighter net. The hold repair below mends the hold paths into them,
+# such as the scan path into single_previous[48]'s SI.
+set mean [mean_clock_arrival clk slow]
+set leaves [dict create]
+foreach pin $wide_pins {
+  if {[clock_arrival $pin slow] < $mean - $clock_window} {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set index 0
+dict for {leaf pins} $leaves {
+  set net [get_nets $leaf]
+  set places [lmap pin $pins {pin_place $pin}]
+  set x [median [lmap place $places {lindex $place 0}]]
+  set y [expr {[median [lmap place $places {lindex $place 1}]] + 0.6}]
+  set before [farthest $pins]
+  set setup [setup_shortfall]
+  set worst [worst_setup]
+  set name eco2_clock_delay_$index
+  plan_buffer $name BUFx4_ASAP7_75t_L $net $x $y $pins
+  set after [farthest $pins]
+  if {abs([lindex $after 0]) > $clock_window || [setup_shortfall] < $setup - 2.0 || [worst_setup] < $worst - 0.1} {
+    remove_buffer $name
+    puts [format "eco: %s left, a buffer takes its %d early registers from %+.1f to %+.1f ps" $leaf [llength $pins] \
+      [lindex $before 0] [lindex $after 0]]
+    continue
+  }
+  puts [format "eco: %s takes %d early registers from %+.1f to %+.1f ps" $name [llength $pins] [lindex $before 0] \
+    [lindex $after 0]]
+  incr index
+}
+eco_report "early registers"
+
+# Repair the clock slew at the leaves
+# Sign-off holds clock pins to 60 ps at the typical corner. The leaf whose sinks were over (70.8 ps at 14 pins
+# of the issue interface in run lancers_oc-15) was a port-register leaf driven by a BUFx4 across 78 um, where
+# the slow corner reads 94 ps. Each leaf driver with a sink over ECO_CLOCK_SLEW_PS at the slow corner takes the
+# smallest larger buffer that brings every sink under it, keeping the registers on port paths within the
+# window and the setup and hold shortfall where they were.
+set drivers {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $clock_slew_limit} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {$driver ne "" && [lsearch -exact $drivers [get_full_name $driver]] < 0} {
+    lappend drivers [get_full_name $driver]
+  }
+}
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+foreach name $drivers {
+  set driver [get_pins $name]
+  set inst [get_cells -of_objects $driver]
+  set ::eco_net [get_nets -of_objects $driver]
+  set ::eco_sinks [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects $::eco_net \
+    -filter "direction == input"]] -filter "direction != input || lib_pin_name != CLK"]
+  set ::eco_setup [setup_shortfall]
+  set ::eco_hold [hold_shortfall_through $::eco_sinks]
+  set ::eco_window [expr {max($clock_window, abs([lindex [farthest $wide_pins] 0]))}]
+  set before [leaf_slew $::eco_net]
+  set old [get_property $inst ref_name]
+  try_masters $inst {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+    expr {[setup_shortfall] >= $::eco_setup - 0.1 && [hold_shortfall_through $::eco_sinks] >= $::eco_hold - 0.1 &&
+      abs([lindex [farthest $::wide_pins] 0]) <= $::eco_window + 0.1 ?
+      -max([leaf_slew $::eco_net], $::clock_slew_limit) : ""}}
+  puts [format "eco: clock leaf %s (%s to %s) slew %.1f to %.1f ps" $name $old [get_property $inst ref_name] $before \
+    [leaf_slew $::eco_net]]
+}
+eco_report "clock slew"
+
+# Repair hold
+# The macros' pins take a margin of their own: flat timing read hold at the collector's pins up to 5 ps worse
+# than its view (-13.4 ps against -8.3 ps at req_warp[1], run lancers_oc-15), and a staging SRAM's write data
+# came out 15 ps short after the first round's route, where its plan had met the margin.
+eco_repair_hold $slew_limit eco2_hold_delay
+set hold_margin $::env(ECO_MACRO_HOLD_MARGIN)
+eco_repair_hold $slew_limit eco2_macro_hold_delay u_collector/*
+eco_repair_hold $slew_limit eco2_sram_hold_delay u_staging_buffer.*
+set hold_margin $::env(ECO_HOLD_MARGIN)
+eco_report "planned"
+lassign [farthest $wide_pins] offset pin
+puts [format "eco: farthest register on a port path %+.1f ps at %s" $offset $pin]
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -violators
+
+# Every buffer keeps the net that the plan gave it
+set ::plan [lmap command $::plan {expr {[lindex $command 0] eq "eco_buffer" ? [lreplace $command 0 0 eco_insert] : $command}}]
+eco_write_plan $::env(ECO_PLAN)
+exit
