@@ -109,7 +109,7 @@ $(lancers_oc_RESULTS)/6_final.gds: $(lancers_oc_RESULTS)/5_route.odb flow/lancer
 # wires and routes the whole layout in detail with every other net's guides and wires kept. A third extracts
 # the result and reports its timing. Extraction rewrites the wires of its own session, hence the separate
 # sessions.
-lancers_oc_FINAL_VARIANT := eco2
+lancers_oc_FINAL_VARIANT := eco3
 lancers_oc_FINAL_RESULTS := build/lancers_oc/results/asap7/lancers_oc/$(lancers_oc_FINAL_VARIANT)
 TOP_ECO := build/lancers_oc/results/asap7/lancers_oc/eco
 TOP_ECO_SETTINGS := ECO_SDC=$(CURDIR)/constraints/lancers_oc/func.sdc ECO_MAX_SLEW_PS=320 ECO_SETUP_MARGIN=10 \
@@ -148,8 +148,7 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb flow/lancers_oc/final_pre.tcl fl
 # the clock of early registers on port paths, mends the leaves over the clock slew limit, resizes drivers and
 # repeats nets over the slew limit, and repairs hold with a margin of its own at the macros' pins. The route
 # session replays it, gives the grid's stacks under the 1.6 um M8 rows a second array (grid_arrays.tcl) and six
-# V5 cuts to the rails' stacks (grid_cuts.tcl), copies the M7 straps of the channel below the collector halfway
-# to the next pair (grid_channel.tcl), and routes the whole layout in detail.
+# V5 cuts to the rails' stacks (grid_cuts.tcl), and routes the whole layout in detail.
 TOP_ECO2 := build/lancers_oc/results/asap7/lancers_oc/eco2
 TOP_ECO2_SETTINGS := ECO_SDC=$(CURDIR)/constraints/lancers_oc/func.sdc ECO_MAX_SLEW_PS=320 ECO_SETUP_MARGIN=10 \
   ECO_HOLD_MARGIN=5 ECO_MACRO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=5 ECO_PORT_WINDOW=40 ECO_CLOCK_SLEW_PS=75 \
@@ -167,8 +166,7 @@ $(TOP_ECO2)/eco_plan.tcl: $(TOP_ECO)/6_1_fill.odb flow/lancers_oc/eco_timing_rou
 	  ECO_SPEF=$(CURDIR)/$(TOP_ECO2)/eco_before.spef ECO_PLAN=$(CURDIR)/$@ $(TOP_ECO2_SETTINGS))
 
 $(TOP_ECO2)/6_1_fill.odb: $(TOP_ECO2)/eco_plan.tcl flow/common/eco_route.tcl flow/lancers_oc/grid_round2.tcl \
-  flow/lancers_oc/grid_arrays.tcl flow/lancers_oc/grid_cuts.tcl flow/lancers_oc/grid_channel.tcl \
-  flow/lancers_oc/grid_rails.tcl
+  flow/lancers_oc/grid_arrays.tcl flow/lancers_oc/grid_cuts.tcl
 	rm -f $(TOP_ECO2)/6_* $(TOP_ECO2)/eco_routed.odb $(TOP_ECO2)/eco_after.spef
 	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_1_fill.sdc
 	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_final.sdc
@@ -182,6 +180,37 @@ $(TOP_ECO2)/6_final.gds: $(TOP_ECO2)/6_1_fill.odb flow/lancers_oc/final_pre.tcl 
 	rm -f $(TOP_ECO2)/6_final.odb $(TOP_ECO2)/6_final.gds $(TOP_ECO2)/6_final.def
 	xvfb-run -a $(call top_route,FLOW_VARIANT=eco2 do-6_report)
 	$(call top_route,FLOW_VARIANT=eco2 do-gds)
+	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
+	  operand_collector=build/operand_collector/final.gds
+
+# Third ECO round (make eco3-lancers_oc), the top's final variant
+# The second round's setup repeaters come out again (eco_round3.tcl), since their routed nets took detours and
+# slowed the paths that they were to speed up. The route session replays the removals and routes the whole
+# layout in detail.
+TOP_ECO3 := build/lancers_oc/results/asap7/lancers_oc/eco3
+.PHONY: eco3-lancers_oc
+eco3-lancers_oc: $(TOP_ECO3)/6_final.gds
+
+$(TOP_ECO3)/eco_plan.tcl: $(TOP_ECO2)/6_1_fill.odb flow/lancers_oc/eco_round3.tcl
+	mkdir -p $(TOP_ECO3)
+	rm -f $(TOP_ECO3)/6_* $(TOP_ECO3)/eco_*
+	ECO_INPUT_ODB=$(TOP_ECO2)/6_1_fill.odb ECO_PLAN=$@ taskset -c $(TOP_CPUS) \
+	  openroad -no_init -no_splash -exit -threads 1 flow/lancers_oc/eco_round3.tcl
+
+$(TOP_ECO3)/6_1_fill.odb: $(TOP_ECO3)/eco_plan.tcl flow/common/eco_route.tcl
+	rm -f $(TOP_ECO3)/6_* $(TOP_ECO3)/eco_routed.odb $(TOP_ECO3)/eco_after.spef
+	cp $(TOP_ECO2)/6_final.sdc $(TOP_ECO3)/6_1_fill.sdc
+	cp $(TOP_ECO2)/6_final.sdc $(TOP_ECO3)/6_final.sdc
+	$(call top_route,run FLOW_VARIANT=eco3 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO2)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$< \
+	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl)
+	$(call top_route,run FLOW_VARIANT=eco3 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
+	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO3)/eco_after.spef $(TOP_ECO_SETTINGS))
+
+$(TOP_ECO3)/6_final.gds: $(TOP_ECO3)/6_1_fill.odb flow/lancers_oc/final_pre.tcl flow/lancers_oc/gds_single.py
+	rm -f $(TOP_ECO3)/6_final.odb $(TOP_ECO3)/6_final.gds $(TOP_ECO3)/6_final.def
+	xvfb-run -a $(call top_route,FLOW_VARIANT=eco3 do-6_report)
+	$(call top_route,FLOW_VARIANT=eco3 do-gds)
 	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
 	  operand_collector=build/operand_collector/final.gds
 

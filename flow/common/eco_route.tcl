@@ -148,6 +148,8 @@ proc eco_remove {inst_name master} {
   if {[lsearch -exact $touched $input] < 0} {
     lappend touched $input
   }
+  # A net that an earlier removal in a chain touched goes with this cell
+  set touched [lsearch -all -inline -not -exact $touched $output]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
 }
