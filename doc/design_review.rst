@@ -417,8 +417,9 @@ testbench, and a flow run is named by its level and stage.
        array, and trims the M6 fill to match (``flow/lancers_oc/grid_stacks.tcl``). On the routed copy and on a
        grid rebuilt with eight rows the markers of both rules fell to 0 in every window tried, and no other rule
        fired.
-     - run lancers_oc-15: the sign-off's DRC passes; the stacks' fewer cuts raised the drop at the banks to 2.00%
-       (row open in the pending file)
+     - run lancers_oc-15: the sign-off's DRC passes; the stacks' fewer cuts raised the drop at the banks to 2.00%.
+       Run lancers_oc-17: with two such arrays under each 1.6 um row (row 56) DRC still passes and the banks drop
+       1.44%
    * - 48
      - The tree drives the partitions' clock pins from two BUFx24 over long wires (207 to 350 ps of slew at SS).
        Inside a bank the clock port fans out to two branches, so the long wire's end is not common to launch and
@@ -439,7 +440,7 @@ testbench, and a flow run is named by its level and stage.
        that leaves the port registers nearest the mean (40%, -36.6 ps in the plan), and takes delay cells off
        failing setup paths where the hold shortfall on the paths through them does not grow.
      - run lancers_oc-15: the issue interface's registers within the window, the tail-to-head paths met; port
-       skew 56.0 ps from one register on the moved branch. Open
+       skew 56.0 ps from one register on the moved branch. Run lancers_oc-17: 40.8 ps, 0 of 661 over (row 53)
    * - 50
      - Hold repair put a 210 ps delay cell on the core reset's shared stem, for one path through its other
        branch, and each pair of banks took its reset from one BUFx6f over 64 fF: setup -199.6 ps into bank 1
@@ -448,7 +449,7 @@ testbench, and a flow run is named by its level and stage.
      - The top's ECO replaces the delay cell with a buffer where no path through it then falls under the hold
        margin, and buffers far loads whose slew or setup misses.
      - run lancers_oc-15: -73.7 ps into bank 3, the far-load buffer beside the banks' pins behind 160 um of wire.
-       Open
+       Run lancers_oc-17: -13.2 ps into bank 3 (row 52). Open
    * - 51
      - The collector's dispatch outputs had 150 ps from its clock to its pins. Three ECO rounds left them 41 to 59
        ps short along the south edge (runs operand_collector-16 and -17), while the routed top carried the bus to
@@ -459,3 +460,66 @@ testbench, and a flow run is named by its level and stage.
        sign-off and the flat timing time both paths whole.
      - run operand_collector-18: SIGNOFF PASS; run lancers_oc-15: the top's dispatch outputs and the reset into the
        collector meet setup
+   * - 52
+     - The first ECO round split each far net with one buffer where a tree from the driver would branch, beside
+       the loads, so the reset into banks 1 and 3 kept 160 um of wire ahead of that buffer (204 ps through
+       ``eco_far_buffer_8``, setup -73.7 ps at SS, run lancers_oc-15). Chains of repeaters along such wires, planned
+       on each new net's share of the old extracted wire, were routed with detours about twice their length and
+       made the reset slower (three stages of 104, 115 and 78 ps, setup -162.8 ps, run lancers_oc-16).
+     - serious
+     - The third round takes the chains out again, so that each wire is routed whole (``eco_round3.tcl``). A
+       chain that holds needs its nets' routes fixed with it, which the ECO's incremental route does not do.
+     - run lancers_oc-17: the reset into bank 3 at -13.2 ps and into bank 1 at -0.5 ps at SS (-73.7 and -60.3 ps
+       after the first round); the test-injection nets' slew repeaters detoured the same way, setup -67.2 ps. Open
+   * - 53
+     - The ECO and the tree step list the registers on port paths by walking the top's cells from its ports,
+       the scan ports left out. Sign-off counts 661 such registers, 13 more than that list: the first and last
+       registers of the top's own scan chains. One of them, ``u_control_registers.single_previous[48]``, stood
+       56.0 ps before the mean, where 45.45 ps is allowed, and no plan saw it (run lancers_oc-15).
+     - serious
+     - The second round adds the timer's fan-out of ``scan_in`` and fan-in of ``scan_out`` to the list (648 + 19),
+       and gives each leaf whose listed registers stand more than 40 ps early a BUFx4 beside them (three leaves;
+       ``single_previous[48]`` -56.0 to -26.8 ps in the plan).
+     - run lancers_oc-17: port skew 40.8 ps at SS, 0 of 661 registers over, at every corner
+   * - 54
+     - The ECO looked up pins by escaped names, which miss a macro pin's bus bit and a port's, so the first round's
+       slew repair never saw a bank pin or a dispatch port (found while probing why ``u_bank3/inject_bit1[6]`` kept
+       703 ps of slew). Flat timing read -172.1 ps on that net, since the bank's HB4 delay cell behind the pin took
+       314 ps with that slew (run lancers_oc-15).
+     - serious
+     - ``find_pin`` and ``find_net`` try the escaped name and then the plain one; the slew repair judges a port's net
+       by its driver's slew and leaves hold to the hold repair, and nets whose far pins stay over get repeaters (204
+       in the second round's plan).
+     - run lancers_oc-17: 38 slew pins at SS (170 after the first round); flat timing -141.3 ps on the same net
+       (-172.1 ps before). Open
+   * - 55
+     - When an ECO buffer takes every load of a net, the first round's replay keeps the loads on the old net and
+       moves the driver to the new one, while the plan keeps the driver. A later command on the same net then acts
+       on the wrong side, so a chain would be replayed as a loop. No first-round plan had such a pair (found by
+       reasoning before the chains were written).
+     - serious
+     - The second and third rounds replay insertions with ``eco_insert``, which keeps the driver's net as the plan
+       does and stops on a load that is not where the plan put it; a removal in a chain drops the removed cell's
+       net from the nets to reroute.
+     - runs lancers_oc-16 and -17: 234 insertions and 3 removals replayed, the routes clean; the sign-off's
+       equivalence check passes
+   * - 56
+     - The top's drop after the first round was 2.00% (VDD) and 2.03% (VSS) at the banks, whose middle rows' stacks
+       held eight cuts a level after the width fix, and 1.91% at the dispatch output buffers in the channel below
+       the collector, behind single-cut V5 stacks and rails 5.4 um from a strap; rails west of the collector and of
+       the staging SRAMs end just short of a strap (run lancers_oc-15, traced by ``scripts/ir_trace.py``).
+     - serious
+     - Two arrays of eight cuts under each 1.6 um M8 row and six V5 cuts in each rail stack (``grid_arrays.tcl``,
+       ``grid_cuts.tcl``): 1.69% and 1.53% on the regridded layout. Straps copied into the channels and extended
+       rails took it to 1.44% and 1.47% there, but their stacks stood in the dispatch wires' channels and the pin
+       corridors, and the detailed route stalled at about 1,160 violations (run lancers_oc-16). The drop stays
+       open after three grid attempts.
+     - run lancers_oc-17: 1.69% on VDD west of the collector, 1.52% on VSS in the channel below it, the banks
+       1.44%; DRC passes with the new arrays. Open
+   * - 57
+     - A port-register leaf of the issue interface was driven by the tree step's BUFx4 across 78 um of registers,
+       70.8 ps of clock slew at TT against 60 ps (run lancers_oc-15).
+     - minor
+     - The second round gives the leaf's driver the smallest larger buffer that brings every sink under 75 ps at
+       SS while the port registers stay in the window (BUFx6f: 93.6 to 70.3 ps at SS in the plan).
+     - run lancers_oc-17: 61.8 ps at TT at 4 pins (70.8 ps at 14 before). Open

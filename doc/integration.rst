@@ -59,7 +59,7 @@ Placing the block
 
 The block is a rectangle of 413.80 x 272.70 um. Instantiate ``lancers_oc`` with no parameter override. It holds
 its own SRAMs and the monitor, so it needs no other macro around it. Its signals use M2 to M7, and M8 and M9 carry
-its supply mesh (run lancers_oc-15). Route nothing of the chip across it.
+its supply mesh (run lancers_oc-17). Route nothing of the chip across it.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +273,7 @@ follow the power team's figures and have not been checked against its layout.
 Current figures
 ---------------
 
-Runs rf_bank-16, operand_collector-18 and lancers_oc-15 are the replanned design, routed and run through sign-off at every
+Runs rf_bank-16, operand_collector-18 and lancers_oc-17 are the replanned design, routed and run through sign-off at every
 level. Runs rf_bank-13, operand_collector-12 and lancers_oc-8 are the first full pass, on the floorplan before the
 replan; a figure from them stands only where the replanned design has not measured it yet. Each figure is taken
 from the run named beside it, as recorded in the project's run table and run notes.
@@ -292,12 +292,13 @@ from the run named beside it, as recorded in the project's run table and run not
      - lancers_oc-8, read by ``make handoff``
    * - Power at the workload
      -
-     - 415.2 mW, so about 593 mA at 0.70 V
-     - lancers_oc-15
+     - 415.4 mW, so about 593 mA at 0.70 V
+     - lancers_oc-17
    * - Static drop, VDD
      - 1.0% per partition, 1.5% top
-     - bank 0.25%, collector 0.51%, top 2.00% (14.0 mV) at bank 1's supply pins
-     - rf_bank-16, operand_collector-18, lancers_oc-15
+     - bank 0.25%, collector 0.51%, top 1.69% (11.8 mV) at the end of a row west of the collector; 1.44% at
+       the banks' supply pins
+     - rf_bank-16, operand_collector-18, lancers_oc-17
    * - Static drop on the replanned grid, both rails
      - 1.5% top
      - 1.20% at the banks, 0.35% at the collector, 0.80% at the staging SRAMs, 0.09% at the monitor, on the floorplan
@@ -313,45 +314,46 @@ from the run named beside it, as recorded in the project's run table and run not
      - operand_collector-18
    * - Static drop, VSS
      - as VDD
-     - top 2.03% (14.2 mV) at bank 2's supply pins
-     - lancers_oc-15
+     - top 1.52% (10.7 mV) among the dispatch output buffers below the collector; 1.47% at the banks' supply pins
+     - lancers_oc-17
    * - Mean clock arrival at the registers
      -
-     - ``clk`` 557.0 ps at SS, 430.2 ps at TT, 360.1 ps at FF
-     - lancers_oc-15
+     - ``clk`` 559.3 ps at SS, 432.4 ps at TT, 362.2 ps at FF
+     - lancers_oc-17
    * - Port skew at the port registers
      - 45.5 ps
-     - 56.0 ps at SS at ``u_control_registers.single_previous[48]``, 1 of 661 over
-     - lancers_oc-15
+     - 40.8 ps at SS at ``u_control_registers.double_previous[40]``, 0 of 661 over
+     - lancers_oc-17
    * - Setup, ``func``
      - 0 ps or better
-     - -73.7 ps at SS from the core reset into bank 3 (5 of 13,251 endpoints); TT and FF met
-     - lancers_oc-15
+     - -67.2 ps at SS from ``u_control_registers.inject_bit1[1]`` into bank 3 (9 of 13,251 endpoints, test
+       injection, write age, the core reset into bank 3 at -13.2 ps); TT and FF met
+     - lancers_oc-17
    * - Hold, every mode
      - 0 ps or better
-     - met at SS; -15.5 ps at FF from the load-return registers into staging SRAM 0's write data (5 endpoints)
-     - lancers_oc-15
+     - met at every corner in every mode, +2.7 ps at FF
+     - lancers_oc-17
    * - Setup, ``shift`` and ``capture``
      - 0 ps or better
      - +234.2 ps at SS
      - lancers_oc-8
    * - Slew
      - 320 ps
-     - 170 pins over at SS in the top, none in the partitions
-     - lancers_oc-15, operand_collector-18, rf_bank-16
+     - 38 pins over at SS in the top, none in the partitions
+     - lancers_oc-17, operand_collector-18, rf_bank-16
    * - Flat timing across the levels, ``func``
      - 0 ps or better
-     - setup -172.1 ps at SS from ``u_control_registers.inject_bit1[6]`` into bank 3; hold -15.5 ps at FF on the
-       staging write data, -13.4 ps into the collector, none inside a bank
-     - lancers_oc-15
+     - setup -141.3 ps at SS from ``u_control_registers.inject_bit1[1]`` into bank 1; hold -5.2 ps at FF from
+       bank 1's read data into the collector, none inside a bank; shift and capture met
+     - lancers_oc-17
    * - Top route
      - no violation
      - 0 violations, signals on M2 to M7 only
-     - lancers_oc-15
+     - lancers_oc-17
    * - DRC and LVS of the top
      - clean
      - LVS passes; DRC none beyond a stock block's
-     - lancers_oc-15
+     - lancers_oc-17
    * - Monitor keep-out
      - no foreign cell or wire
      - no cell, 43 foreign nets on M3 to M5

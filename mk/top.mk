@@ -242,7 +242,7 @@ signoff-lancers_oc: build/signoff_lancers_oc/report.json
 # and monitor as labelled boxes and the top's signal wires in one colour a layer. The supply mesh is special
 # wiring and stays out of the picture. TOP_PICTURE_ODB draws another database, and the caption names the run.
 TOP_PICTURE_ODB ?= build/lancers_oc/final.odb
-TOP_PICTURE_RUN ?= lancers_oc-15
+TOP_PICTURE_RUN ?= lancers_oc-17
 runs/lancers_oc-layout.png: build/lancers_oc/final.gds flow/common/picture.py
 	taskset -c $(TOP_CPUS) $(PYTHON_EXE) flow/common/picture.py --odb $(TOP_PICTURE_ODB) --png $@ \
 	  --title 'Routed top, run $(TOP_PICTURE_RUN)' \

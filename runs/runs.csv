@@ -125,3 +125,6 @@ operand_collector-17,operand_collector,signoff,-0.059,,0.004,,0,5392.2,31617,54.
 operand_collector-18,operand_collector,signoff,0.007,,0.004,,0,5392.2,31617,54.07,5.0,"eco4 under re-split budgets (dsp_* 629 ps, rst_n 300 ps) and the tester's strobe to scan_out in func: SIGNOFF PASS (26 checks); setup +7.5 ps SS, hold +4.2 ps FF, 0 slew pins, port skew 25.0 ps, drop 0.51%"
 lancers_oc-15,lancers_oc,eco,-0.074,,-0.016,0,0,3885.3,26784,78.93,9.8,"ECO on the routed top (variant eco): 468 changes (322 resizes, 140 buffers incl. a BUFx12f at each partition clock pin, 4 delay cells out, a clock branch moved); grid stacks M5-M8 cut to 8 rows; whole-layout route 7858 ... 1 0 in 44 min"
 lancers_oc-15,lancers_oc,signoff,-0.074,-0.207,-0.016,0,0,3885.3,26784,78.93,9.8,"SIGNOFF OPEN; reset into bank 3 -73.7 ps (5 endpoints); hold FF -15.5 ps staging write data; port skew 56.0 ps; clock slew 70.8 ps TT; 170 slew pins; drop 2.00%/2.03%; DRC and levels pass; flat timing fails (-172.1 ps inject_bit1 into bank 3)"
+lancers_oc-16,lancers_oc,eco,-0.163,,0.003,0,0,,,,,"second ECO round (variant eco2): 647 changes (411 resizes, 234 insertions incl. 3 setup and 204 slew repeaters, 3 clock buffers, 17 hold cells); grid with doubled M5-M8 stack arrays and six-cut V5 stacks; with straps copied into the channels and rails extended the detailed route stalled at about 1,160 violations (2 DRT-1231 stops), without them 12821 578 343 45 38 37 34 34 0 in 44 min; check session setup -162.8 ps (the routed repeater chains detoured), hold +2.6 ps; not signed off"
+lancers_oc-17,lancers_oc,eco,-0.067,,0.003,0,0,3912.3,27013,78.95,11.5,"third ECO round (variant eco3): the second round's 3 setup repeaters taken out; whole-layout route 149 17 4 0; check session setup -67.2 ps, hold +2.7 ps; cells, area and SLVT from the flow's final report"
+lancers_oc-17,lancers_oc,signoff,-0.067,-0.305,0.003,0,0,3912.3,27013,78.95,11.5,"SIGNOFF OPEN (25 passed; open: ir, slack, clocks, electrical); setup SS -67.2 ps on test-injection nets into bank 3 (9 endpoints), reset into bank 3 -13.2 ps; hold met in every mode and corner (+2.7 ps FF); port skew 40.8 ps; clock slew 61.8 ps TT (4 pins); 38 slew pins SS; drop 1.69%/1.52%, banks 1.44%; DRC and LVS pass; flat timing fails in func only (-141.3 ps setup SS, -5.2 ps hold FF)"

@@ -8,7 +8,7 @@ instruction from the banks through a crossbar and dispatch 1,536 bits per half-w
 logic, the staging SRAMs and the droop and thermal monitor. The four banks (`rf_bank`) and the collector
 (`operand_collector`) are hardened partitions.
 
-![Routed top after its ECO (run lancers_oc-15): the four banks, the collector, the eight staging SRAMs and the monitor as labelled boxes, the top's signal wires one colour a layer, no supply wiring](runs/lancers_oc-layout.png)
+![Routed top after its third ECO round (run lancers_oc-17): the four banks, the collector, the eight staging SRAMs and the monitor as labelled boxes, the top's signal wires one colour a layer, no supply wiring](runs/lancers_oc-layout.png)
 
 The design is **not signed off** as a whole. After the first full pass (runs rf_bank-13, operand_collector-12,
 lancers_oc-8) showed that the top could not close on its floorplan, the design was replanned, and the figures below
@@ -18,19 +18,20 @@ come from the replanned design at the commit that carries this text. What is clo
   outputs (run rf_bank-16). The collector: SIGNOFF PASS on its second placed and routed ECO (eco4), after its
   dispatch outputs' budget was re-split from the routed top's measured wire and its paths to `scan_out` took the
   tester's strobe as the top's do (run operand_collector-18). The top routes its signals on M2 to M7 only, with no
-  router violation and no wire on M8. After an ECO on its routed database (run lancers_oc-15) its placement, grid,
-  equivalence, crossings, parasitics, LVS, DRC, routing, macros, constraints, power, bench, coverage, gate-level
-  simulation and levels checks pass on the merged layout. The ECO gave each partition's clock pin a buffer of its
-  own, which closed the hold misses inside the banks that flat timing found, cut the grid's via stacks through M6 to
-  the width rule, and took the core reset into the banks from -199.6 to -73.7 ps and `lr_data` hold from -30.4 ps
-  to met. The collector's dispatch port is registered at its boundary, the banks' write windows stand at their outer
-  ends, the bench checks that every half-warp is dispatched exactly once, and the monitor's keep-out is closed on
-  M1 to M5 except on its pins' own tracks.
-- **Open.** The top misses setup at SS on the reset into banks 1 and 3 (-73.7 ps, 5 endpoints), hold at FF on the
-  staging SRAM's write data (-15.5 ps, 5 endpoints), port skew (56.0 ps, one register), clock slew at TT (70.8 ps),
-  the slew limit (170 pins) and drop (2.00% VDD, 2.03% VSS against 1.5%), run lancers_oc-15. Flat timing across
-  the levels fails on test-injection nets into banks 1 and 3 (-172.1 ps) and on hold at FF. Every open item stands
-  in `signoff/pending` with its figure and cause.
+  router violation and no wire on M8. After three ECO rounds on its routed database (runs lancers_oc-15 to -17)
+  hold is met at every corner in every mode, port skew is within the window (40.8 ps against 45.45 ps), and
+  its placement, grid, equivalence, crossings, parasitics, LVS, DRC, routing, macros, constraints, power, bench,
+  coverage, gate-level simulation and levels checks pass on the merged layout. The ECO gave each partition's clock pin a buffer of its own, which closed
+  the hold misses inside the banks that flat timing found, cut the grid's via stacks through M6 to the width rule
+  and then gave them a second array, and took the core reset into the banks from -199.6 to -13.2 ps. The
+  collector's dispatch port is registered at its boundary, the banks' write windows stand at their outer ends, the
+  bench checks that every half-warp is dispatched exactly once, and the monitor's keep-out is closed on M1 to M5
+  except on its pins' own tracks.
+- **Open.** The top misses setup at SS on test-injection nets into banks 3 and 1 (-67.2 ps, 9 endpoints), clock
+  slew at TT (61.8 ps at 4 pins against 60 ps), the slew limit (38 pins at SS) and drop (1.69% VDD, 1.52% VSS
+  against 1.5%), run lancers_oc-17. Flat timing across the levels fails in func only: setup -141.3 ps at
+  SS on the same test-injection nets into bank 1, hold -5.2 ps at FF from bank 1's read data into the collector;
+  shift and capture pass. The collector's routed utilization, 54.07%, is 0.07 points over its band. Every open item stands in `signoff/pending` with its figure and cause.
 
 The RTL was frozen at commit 18a40ee. Changes after the freeze need a reason from a report, a review finding or a
 failing test: the write bus registered once per column of banks (commit 0b26f03, design review row 26), and the
@@ -48,19 +49,19 @@ dispatch register at the collector's boundary with its scan chains (commits 7ed0
 | Last beat to scoreboard release | 12 cycles at most | 12 cycles (back-to-back read-modify-writes) | bench `+test=latency` |
 | Monitor alarm register to east pin | 3 cycles at most | 2 cycles | bench `+test=latency` |
 | Coverage, lines and branches | 90% | 100% lines and branches at every level | `make ci` on a clean clone of commit a4f445d |
-| Setup at SS, func | 0 ps or better | bank +5.2 ps, collector +7.5 ps, top -73.7 ps (5 endpoints) | rf_bank-16, operand_collector-18 and lancers_oc-15 sign-off |
-| Hold at FF | 0 ps or better | bank +1.0 ps, collector +4.2 ps, top -15.5 ps (5 endpoints; met at SS) | same runs |
+| Setup at SS, func | 0 ps or better | bank +5.2 ps, collector +7.5 ps, top -67.2 ps (9 endpoints) | rf_bank-16, operand_collector-18 and lancers_oc-17 sign-off |
+| Hold at FF | 0 ps or better | bank +1.0 ps, collector +4.2 ps, top +2.7 ps (met at every corner and mode) | same runs |
 | Bank utilization | 53% (51 to 55) | 54.90% routed | rf_bank-16 |
 | Collector utilization | 52% (50 to 54) | 54.07% routed (51.64% placed) | operand_collector-18 |
 | Channels between partitions | 12 um at most | 11.5 um | the top's floorplan (`TOP_CHANNEL`), lancers_oc-10 |
-| SLVT share | 25% at most per level | bank 3.9% routed, collector 5.0% routed, top 9.8% routed | rf_bank-16, operand_collector-18, lancers_oc-15 |
-| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%; collector 0.51%; top 2.00% VDD and 2.03% VSS | rf_bank-16, operand_collector-18 and lancers_oc-15 sign-off |
-| Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 and none beyond a stock block's; top 0 router violations and none beyond a stock block's | rf_bank-16, operand_collector-18, lancers_oc-15 |
-| Top signal layers | M2 to M7, M8 and M9 for power | M2 to M7, no wire on M8 | lancers_oc-15 sign-off, routing check |
-| Sign-off at every level | SIGNOFF PASS | bank SIGNOFF PASS (27 checks); collector SIGNOFF PASS (26 checks); top SIGNOFF OPEN, open on slack, clocks, slew and drop | rf_bank-16, operand_collector-18, lancers_oc-15 |
+| SLVT share | 25% at most per level | bank 3.9% routed, collector 5.0% routed, top 11.5% routed | rf_bank-16, operand_collector-18, lancers_oc-17 |
+| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%; collector 0.51%; top 1.69% VDD and 1.52% VSS | rf_bank-16, operand_collector-18 and lancers_oc-17 sign-off |
+| Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 and none beyond a stock block's; top 0 router violations and none beyond a stock block's | rf_bank-16, operand_collector-18, lancers_oc-17 |
+| Top signal layers | M2 to M7, M8 and M9 for power | M2 to M7, no wire on M8 | lancers_oc-17 sign-off, routing check |
+| Sign-off at every level | SIGNOFF PASS | bank SIGNOFF PASS (27 checks); collector SIGNOFF PASS (26 checks); top SIGNOFF OPEN (25 checks passed), open on slack, clocks, slew and drop | rf_bank-16, operand_collector-18, lancers_oc-17 |
 
 Figures from the bench come from `signoff run --only bench` at the top. Cells: 19,921 in the routed bank, 31,617 in
-the routed collector and 26,784 in the routed top by the sign-off's count, about 138,000 in all, with 44 SRAMs (`NUM_CU` = 2).
+the routed collector and 27,013 in the routed top by the sign-off's count, about 138,000 in all, with 44 SRAMs (`NUM_CU` = 2).
 The SRAMs have only a typical timing view, so every figure that involves them is an estimate.
 
 ## Using the repository
@@ -98,20 +99,26 @@ tells the chip team how to place, power, clock and drive the block.
 
 ## Open work
 
-- The top's second ECO round (run lancers_oc-15 left it): repeaters along the reset's wires into banks 1 and 3 and
-  along bank 1's error counts, where the first round put one buffer beside the banks' pins behind 160 um of wire
-  (-73.7 ps at SS); a delay cell at staging SRAM 0's write-data pins (-15.5 ps hold at FF); the early register on
-  the moved clock branch (port skew 56.0 ps); the 14 clock pins of the issue interface's head entries (70.8 ps at
-  TT); and the far-load buffers' long input wires (170 slew pins at SS).
-- The top's drop: 2.00% VDD and 2.03% VSS against 1.5% (run lancers_oc-15), now at the banks, since the via stacks
-  from M5 to M8 were cut to eight rows for the M6 width rule. Two arrays of eight cuts per M8 row would keep the rule
-  and more of the cuts. Before the cut, 1.97% and 1.85% fell on the 18 nm M1 and M2 rails between M7 pairs 10.8 um
-  apart, and denser pairs cost the tracks that the channel below the collector needs (run lancers_oc-13).
-- Flat timing on the routed levels (`make own-flat-timing`, run lancers_oc-15) fails on the test-injection nets into
-  banks 1 and 3 (-172.1 ps at SS), whose slew the banks' timing views do not limit, and on hold at FF on the staging
-  write data (-15.5 ps), the issue interface into the collector (-13.4 ps) and bank 1's read data (-3.1 ps). No
-  hold path inside a bank fails any more. The monitor's check passes on the routed top: no cell or foreign wire in
-  its keep-out, 0.094% and 0.015% drop at its pins (`make own-monitor`).
+- The top's setup at SS (-67.2 ps, run lancers_oc-17) on the test-injection and write-age nets into banks 3 and 1,
+  and its 38 slew pins: the second ECO round's repeaters on those nets were routed with detours about twice the
+  length they were planned on (run lancers_oc-16), as were its setup repeaters on the reset, which the third round
+  took out again. Chains need their routes drawn with them, on M5 to M7, or the single wire with a larger driver.
+- The clock leaf of the issue interface's head entries: 61.8 ps at TT against 60 ps at 4 pins after its driver
+  became a BUFx6f; one size more.
+- The top's drop: 1.69% VDD at the end of the rows west of the collector, whose rails stop 1 um short of the
+  strap, and 1.52% VSS among the dispatch output buffers in the channel below the collector (run lancers_oc-17).
+  Straps copied into the channels and rails extended to the straps took it to 1.44% and 1.47% on a regridded copy,
+  but their stacks stood in the dispatch wires' channels and the SRAMs' and collector's pin corridors, and the
+  detailed route did not finish (run lancers_oc-16). The banks now drop 1.44% after their stacks took a second
+  array of cuts.
+- Flat timing on the routed levels (`make own-flat-timing`, run lancers_oc-17) fails in func only: setup -141.3 ps
+  at SS from `u_control_registers.inject_bit1[1]` into bank 1 (the same nets and repeaters as the top's setup
+  miss; -172.1 ps after the first round), and hold -5.2 ps at FF from bank 1's read data into the collector. Hold
+  at SS (+4.0 ps) and every shift and capture path now pass, and no hold path inside a bank fails. The monitor's
+  check passes on the routed top: no cell or foreign wire in its keep-out, 0.094% and 0.015% drop at its pins
+  (`make own-monitor`).
+- The collector's routed utilization is 54.07% against 52% within 2 points (`make own-utilization`, run
+  operand_collector-18): its second ECO round added far-load buffers and hold cells to the 51.64% that it placed at.
 - The top's multicycle to `scan_out` has a written reason but no proof, since its receiver, the tester, is outside
   the design (the plan, section "Timing exceptions"). The collector's multicycle to its `scan_out` pins rests on
   `make own-scan-out`, and the multicycle from `scan_in` is proved at each level by `make own-scan-proof`.
