@@ -19,19 +19,20 @@ come from the replanned design at the commit that carries this text. What is clo
   dispatch outputs' budget was re-split from the routed top's measured wire and its paths to `scan_out` took the
   tester's strobe as the top's do (run operand_collector-18). The top routes its signals on M2 to M7 only, with no
   router violation and no wire on M8. After three ECO rounds on its routed database (runs lancers_oc-15 to -17)
-  hold is met at every corner in every mode, port skew is within the window (40.8 ps against 45.45 ps), and
-  its placement, grid, equivalence, crossings, parasitics, LVS, DRC, routing, macros, constraints, power, bench,
-  coverage, gate-level simulation and levels checks pass on the merged layout. The ECO gave each partition's clock pin a buffer of its own, which closed
-  the hold misses inside the banks that flat timing found, cut the grid's via stacks through M6 to the width rule
-  and then gave them a second array, and took the core reset into the banks from -199.6 to -13.2 ps. The
-  collector's dispatch port is registered at its boundary, the banks' write windows stand at their outer ends, the
-  bench checks that every half-warp is dispatched exactly once, and the monitor's keep-out is closed on M1 to M5
-  except on its pins' own tracks.
+  hold is met at every corner in every mode, port skew is within the window (40.8 ps against 45.45 ps), and its
+  placement, grid, equivalence, crossings, parasitics, LVS, DRC, routing, macros, constraints, power, bench,
+  coverage, gate-level simulation and levels checks pass on the merged layout. The ECO gave each partition's clock
+  pin a buffer of its own, which closed the hold misses inside the banks that flat timing found, cut the grid's
+  via stacks through M6 to the width rule and then gave them a second array, and took the core reset into the
+  banks from -199.6 to -13.2 ps. The collector's dispatch port is registered at its boundary, the banks' write
+  windows stand at their outer ends, the bench checks that every half-warp is dispatched exactly once, and the
+  monitor's keep-out is closed on M1 to M5 except on its pins' own tracks.
 - **Open.** The top misses setup at SS on test-injection nets into banks 3 and 1 (-67.2 ps, 9 endpoints), clock
   slew at TT (61.8 ps at 4 pins against 60 ps), the slew limit (38 pins at SS) and drop (1.69% VDD, 1.52% VSS
-  against 1.5%), run lancers_oc-17. Flat timing across the levels fails in func only: setup -141.3 ps at
-  SS on the same test-injection nets into bank 1, hold -5.2 ps at FF from bank 1's read data into the collector;
-  shift and capture pass. The collector's routed utilization, 54.07%, is 0.07 points over its band. Every open item stands in `signoff/pending` with its figure and cause.
+  against 1.5%), run lancers_oc-17. Flat timing across the levels fails in func only: setup -141.3 ps at SS on
+  the same test-injection nets into bank 1, hold -5.2 ps at FF from bank 1's read data into the collector; shift
+  and capture pass. The collector's routed utilization, 54.07%, is 0.07 points over its band. Every open item
+  stands in `signoff/pending` with its figure and cause.
 
 The RTL was frozen at commit 18a40ee. Changes after the freeze need a reason from a report, a review finding or a
 failing test: the write bus registered once per column of banks (commit 0b26f03, design review row 26), and the
