@@ -470,7 +470,9 @@ testbench, and a flow run is named by its level and stage.
      - The third round takes the chains out again, so that each wire is routed whole (``eco_round3.tcl``). A
        chain that holds needs its nets' routes fixed with it, which the ECO's incremental route does not do.
      - run lancers_oc-17: the reset into bank 3 at -13.2 ps and into bank 1 at -0.5 ps at SS (-73.7 and -60.3 ps
-       after the first round); the test-injection nets' slew repeaters detoured the same way, setup -67.2 ps. Open
+       after the first round); the test-injection nets' slew repeaters detoured the same way, setup -67.2 ps. Run
+       lancers_oc-18: with the routes of row 58 and the hold buffers of row 60 off, every endpoint meets setup
+       (+12.0 ps at SS)
    * - 53
      - The ECO and the tree step list the registers on port paths by walking the top's cells from its ports,
        the scan ports left out. Sign-off counts 661 such registers, 13 more than that list: the first and last
@@ -491,7 +493,7 @@ testbench, and a flow run is named by its level and stage.
        by its driver's slew and leaves hold to the hold repair, and nets whose far pins stay over get repeaters (204
        in the second round's plan).
      - run lancers_oc-17: 38 slew pins at SS (170 after the first round); flat timing -141.3 ps on the same net
-       (-172.1 ps before). Open
+       (-172.1 ps before). Run lancers_oc-18: no pin over the slew limit at any corner; the net meets flat timing
    * - 55
      - When an ECO buffer takes every load of a net, the first round's replay keeps the loads on the old net and
        moves the driver to the new one, while the plan keeps the driver. A later command on the same net then acts
@@ -515,11 +517,77 @@ testbench, and a flow run is named by its level and stage.
        corridors, and the detailed route stalled at about 1,160 violations (run lancers_oc-16). The drop stays
        open after three grid attempts.
      - run lancers_oc-17: 1.69% on VDD west of the collector, 1.52% on VSS in the channel below it, the banks
-       1.44%; DRC passes with the new arrays. Open
+       1.44%; DRC passes with the new arrays. Run lancers_oc-18: 1.68% and 1.52% on the final variant; the cell
+       moves of row 63 read 1.46% and 1.47% in a quick pass. Open
    * - 57
      - A port-register leaf of the issue interface was driven by the tree step's BUFx4 across 78 um of registers,
        70.8 ps of clock slew at TT against 60 ps (run lancers_oc-15).
      - minor
      - The second round gives the leaf's driver the smallest larger buffer that brings every sink under 75 ps at
        SS while the port registers stay in the window (BUFx6f: 93.6 to 70.3 ps at SS in the plan).
-     - run lancers_oc-17: 61.8 ps at TT at 4 pins (70.8 ps at 14 before). Open
+     - run lancers_oc-17: 61.8 ps at TT at 4 pins (70.8 ps at 14 before). Run lancers_oc-18: the fourth round's
+       BUFx10, sized to 64 ps at SS, gives 53.1 ps at TT; the clock check passes
+   * - 58
+     - Every net that an ECO round touched was routed again by the incremental global route, which gives a net
+       across a crowded channel whatever capacity is left there, and the detailed route followed it: a net of
+       130 um from a repeater to bank 1's ``inject_bit1[1]`` took 417 um of wire, 264 um of it on M7 up over bank 1
+       and back, and the far-load buffer ``eco2_far_buffer_1`` sat at the end of 485 um of wire for 90 um of
+       distance (0.80 ns of slew at SS, run lancers_oc-17).
+     - serious
+     - The route session gives the nets of failing paths and of pins over the slew limit guides of its own along
+       one Manhattan way (``eco_guides.tcl``: M4 to M7, seven global-route cells wide, the horizontal legs kept off
+       the collector), the plan times them on that wire before its repairs, and every other net that a plan
+       touches keeps the guides that it and the nets it was made from had (``ECO_KEEP_GUIDES``). On M6 and M7
+       alone and three cells wide, a trial's detailed route spent over 20 minutes on one pass at 87 violations.
+     - run lancers_oc-18: the 86 worst nets of run lancers_oc-17 routed at 92 to 143 um where they had taken 300
+       to 485 um (trial); the fourth round's route 3518 ... 0 in 18.6 min; setup at SS -67.2 to -24.4 ps and 38
+       slew pins to 5 after the fourth round, +12.0 ps and none after the fifth
+   * - 59
+     - The second round's far-load buffers were planned halfway along their nets, some of them over the collector,
+       and the legalizer put them in the channels up to 32 um away (``eco2_far_buffer_1`` planned at (277.2,
+       136.4) um, placed at (277.2, 168.6) um), so their input wires crossed from one channel to the other.
+       ``eco_split_far_loads`` does not check its places against the macros (found by reading run lancers_oc-17).
+     - minor
+     - The fourth and later rounds split no far loads: a buffer among the far loads stands at the end of the same
+       wire, and the guides of row 58 shorten the wire itself. The procedure keeps this weakness.
+     - run lancers_oc-18: ``eco2_far_buffer_1/A`` no longer over the slew limit (0.80 ns before)
+   * - 60
+     - Hold buffers of earlier repairs stayed on paths that later failed setup: ``hold14476`` (HB4xp67, 107 ps at
+       SS) on ``inject_bit1[1]``, and the flow's BUFx2 ``hold16441`` (84 ps) on the core reset into banks 1 and 3
+       (run lancers_oc-17). The delay-cell removal of the first two rounds judged only HB cells, and only on paths
+       under the margin at the time.
+     - serious
+     - The fourth round takes four HB cells off failing paths where hold over both corners keeps its margin
+       (setup shortfall -401.8 to -86.4 ps in the plan); the fifth takes buffers named ``hold*`` too
+       (``hold16441``: -83.5 to -17.7 ps).
+     - run lancers_oc-18: setup met at every corner, +12.0 ps at SS; hold +4.4 ps at TT the least
+   * - 61
+     - Delay cells drive large macro pins slowly: in trials of the fourth round's plan HB4xp67 reached 364 ps and
+       HB3xp67 499 ps at SS on a bank's write-data pin (16.7 fF) and a collector's read-data pin (23.2 fF), and the
+       hold repair took the largest cell when none of the others sufficed, whatever its slew.
+     - minor
+     - The fourth and fifth rounds repair hold with chains of HB1xp67 and HB2xp67 only, and the fifth puts a
+       BUFx4f after each delay cell whose output stays over the slew limit.
+     - run lancers_oc-18: the fourth round's two HB2xp67 chains at bank pins read 404 and 386 ps at SS; after the
+       fifth round's buffers no pin is over the limit
+   * - 62
+     - Flat timing reads hold at the collector's pins up to 21 ps below the collector's view (bank 1's
+       ``rd_data[469]`` into ``rd_data[981]``: +16.1 ps at the top, -5.2 ps flat, run lancers_oc-17). A margin
+       of 25 ps there would need delay cells on 36 pins at FF, whose outputs on those 23.2 fF pins reached 497 ps
+       at SS in a trial.
+     - serious
+     - The rounds keep 15 ps at the macros' pins. A delay cell ahead of a buffer, or a collector whose read-data
+       inputs are buffered inside it, would let the margin grow; neither is done.
+     - Open
+   * - 63
+     - The top's drop concentrates where many cells draw from one stretch of rail: four repeaters of 8 to 24 uW
+       at the end of a row west of the collector, fed from a stack 8 um away (1.68% VDD), and dispatch output
+       buffers halfway between rail stacks 10.6 um apart in the channels (1.52% VSS, 1.57% VDD) (run
+       lancers_oc-18, quick pass).
+     - serious
+     - The sixth round moves 20 of those cells to places beside the stacks, in their own rows, and guides the
+       repeaters' long output nets and the output buffers' port nets (``eco_round6.tcl``); without the port nets'
+       guides a first replay read setup -145.1 ps on three of them.
+     - run lancers_oc-18, quick pass on the sixth round: 1.46% VDD and 1.47% VSS, slack and clocks pass, four
+       output buffers at 321 to 339 ps of slew at SS (seventh round, ``eco_round7.tcl``). Open until the variant
+       is signed off whole

@@ -59,7 +59,7 @@ Placing the block
 
 The block is a rectangle of 413.80 x 272.70 um. Instantiate ``lancers_oc`` with no parameter override. It holds
 its own SRAMs and the monitor, so it needs no other macro around it. Its signals use M2 to M7, and M8 and M9 carry
-its supply mesh (run lancers_oc-17). Route nothing of the chip across it.
+its supply mesh (run lancers_oc-18). Route nothing of the chip across it.
 
 .. list-table::
    :header-rows: 1
@@ -273,10 +273,10 @@ follow the power team's figures and have not been checked against its layout.
 Current figures
 ---------------
 
-Runs rf_bank-16, operand_collector-18 and lancers_oc-17 are the replanned design, routed and run through sign-off at every
-level. Runs rf_bank-13, operand_collector-12 and lancers_oc-8 are the first full pass, on the floorplan before the
-replan; a figure from them stands only where the replanned design has not measured it yet. Each figure is taken
-from the run named beside it, as recorded in the project's run table and run notes.
+Runs rf_bank-16, operand_collector-18 and lancers_oc-18 are the replanned design, routed and run through
+sign-off at every level. Runs rf_bank-13, operand_collector-12 and lancers_oc-8 are the first full pass, on the
+floorplan before the replan; a figure from them stands only where the replanned design has not measured it yet.
+Each figure is taken from the run named beside it, as recorded in the project's run table and run notes.
 
 .. list-table::
    :header-rows: 1
@@ -292,13 +292,12 @@ from the run named beside it, as recorded in the project's run table and run not
      - lancers_oc-8, read by ``make handoff``
    * - Power at the workload
      -
-     - 415.4 mW, so about 593 mA at 0.70 V
-     - lancers_oc-17
+     - 415.3 mW, so about 593 mA at 0.70 V
+     - lancers_oc-18
    * - Static drop, VDD
      - 1.0% per partition, 1.5% top
-     - bank 0.25%, collector 0.51%, top 1.69% (11.8 mV) at the end of a row west of the collector; 1.44% at
-       the banks' supply pins
-     - rf_bank-16, operand_collector-18, lancers_oc-17
+     - bank 0.25%, collector 0.51%, top 1.68% (11.7 mV) at the end of a row west of the collector
+     - rf_bank-16, operand_collector-18, lancers_oc-18
    * - Static drop on the replanned grid, both rails
      - 1.5% top
      - 1.20% at the banks, 0.35% at the collector, 0.80% at the staging SRAMs, 0.09% at the monitor, on the floorplan
@@ -314,46 +313,46 @@ from the run named beside it, as recorded in the project's run table and run not
      - operand_collector-18
    * - Static drop, VSS
      - as VDD
-     - top 1.52% (10.7 mV) among the dispatch output buffers below the collector; 1.47% at the banks' supply pins
-     - lancers_oc-17
+     - top 1.52% (10.7 mV) among the dispatch output buffers below the collector
+     - lancers_oc-18
    * - Mean clock arrival at the registers
      -
-     - ``clk`` 559.3 ps at SS, 432.4 ps at TT, 362.2 ps at FF
-     - lancers_oc-17
+     - ``clk`` 558.9 ps at SS, 432.1 ps at TT, 361.9 ps at FF
+     - lancers_oc-18
    * - Port skew at the port registers
      - 45.5 ps
-     - 40.8 ps at SS at ``u_control_registers.double_previous[40]``, 0 of 661 over
-     - lancers_oc-17
+     - 40.7 ps at SS at ``u_control_registers.double_previous[40]``, 0 of 661 over
+     - lancers_oc-18
    * - Setup, ``func``
      - 0 ps or better
-     - -67.2 ps at SS from ``u_control_registers.inject_bit1[1]`` into bank 3 (9 of 13,251 endpoints, test
-       injection, write age, the core reset into bank 3 at -13.2 ps); TT and FF met
-     - lancers_oc-17
+     - met at every corner: +12.0 ps at SS (``u_writer.wr_data[772]`` into bank 1), +37.7 ps at TT, +47.6 ps
+       at FF
+     - lancers_oc-18
    * - Hold, every mode
      - 0 ps or better
-     - met at every corner in every mode, +2.7 ps at FF
-     - lancers_oc-17
+     - met at every corner in every mode, +4.4 ps at TT the least, +5.1 ps at FF
+     - lancers_oc-18
    * - Setup, ``shift`` and ``capture``
      - 0 ps or better
-     - +234.2 ps at SS
-     - lancers_oc-8
+     - +235.4 ps at SS
+     - lancers_oc-18
    * - Slew
      - 320 ps
-     - 38 pins over at SS in the top, none in the partitions
-     - lancers_oc-17, operand_collector-18, rf_bank-16
+     - none over at any corner, in the top and the partitions
+     - lancers_oc-18, operand_collector-18, rf_bank-16
    * - Flat timing across the levels, ``func``
      - 0 ps or better
-     - setup -141.3 ps at SS from ``u_control_registers.inject_bit1[1]`` into bank 1; hold -5.2 ps at FF from
-       bank 1's read data into the collector, none inside a bank; shift and capture met
-     - lancers_oc-17
+     - setup -76.4 ps at SS from ``u_writer.wr_data[772]`` into bank 1's input register; hold -7.0 ps at FF
+       from bank 1's read data into the collector; shift and capture met
+     - lancers_oc-18
    * - Top route
      - no violation
      - 0 violations, signals on M2 to M7 only
-     - lancers_oc-17
+     - lancers_oc-18
    * - DRC and LVS of the top
      - clean
      - LVS passes; DRC none beyond a stock block's
-     - lancers_oc-17
+     - lancers_oc-18
    * - Monitor keep-out
      - no foreign cell or wire
      - no cell, 43 foreign nets on M3 to M5

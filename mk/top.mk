@@ -109,7 +109,7 @@ $(lancers_oc_RESULTS)/6_final.gds: $(lancers_oc_RESULTS)/5_route.odb flow/lancer
 # wires and routes the whole layout in detail with every other net's guides and wires kept. A third extracts
 # the result and reports its timing. Extraction rewrites the wires of its own session, hence the separate
 # sessions.
-lancers_oc_FINAL_VARIANT := eco3
+lancers_oc_FINAL_VARIANT := eco5
 lancers_oc_FINAL_RESULTS := build/lancers_oc/results/asap7/lancers_oc/$(lancers_oc_FINAL_VARIANT)
 TOP_ECO := build/lancers_oc/results/asap7/lancers_oc/eco
 TOP_ECO_SETTINGS := ECO_SDC=$(CURDIR)/constraints/lancers_oc/func.sdc ECO_MAX_SLEW_PS=320 ECO_SETUP_MARGIN=10 \
@@ -183,7 +183,7 @@ $(TOP_ECO2)/6_final.gds: $(TOP_ECO2)/6_1_fill.odb flow/lancers_oc/final_pre.tcl 
 	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
 	  operand_collector=build/operand_collector/final.gds
 
-# Third ECO round (make eco3-lancers_oc), the top's final variant
+# Third ECO round (make eco3-lancers_oc)
 # The second round's setup repeaters come out again (eco_round3.tcl), since their routed nets took detours and
 # slowed the paths that they were to speed up. The route session replays the removals and routes the whole
 # layout in detail.
@@ -211,6 +211,139 @@ $(TOP_ECO3)/6_final.gds: $(TOP_ECO3)/6_1_fill.odb flow/lancers_oc/final_pre.tcl 
 	rm -f $(TOP_ECO3)/6_final.odb $(TOP_ECO3)/6_final.gds $(TOP_ECO3)/6_final.def
 	xvfb-run -a $(call top_route,FLOW_VARIANT=eco3 do-6_report)
 	$(call top_route,FLOW_VARIANT=eco3 do-gds)
+	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
+	  operand_collector=build/operand_collector/final.gds
+
+# Fourth ECO round on the third round's routed top (make eco4-lancers_oc)
+# The plan (eco_round4.tcl) takes hold buffers off the failing setup paths, names the long nets of failing
+# paths and slew misses for guides of their own and times them on those guides' wire, sizes cells for setup,
+# slew and the clock leaf (ECO_CLOCK_SLEW_PS at SS) and repairs hold, then names the long nets of its own changes
+# too. The route session gives the named nets guides on M4 to M7, seven global-route cells wide (eco_guides.tcl;
+# on M6 and M7 alone and three cells wide, a trial's detailed route spent over 20 minutes on one pass), their
+# horizontal legs kept off the collector, whose abstract blocks M1 to M6 (ECO_GUIDE_BLOCKED, in um); every other
+# net that the plan touches keeps the guides that it and the nets it was made from had before (ECO_KEEP_GUIDES).
+# It then routes the whole layout in detail.
+TOP_ECO4 := build/lancers_oc/results/asap7/lancers_oc/eco4
+TOP_ECO4_SETTINGS := ECO_SDC=$(CURDIR)/constraints/lancers_oc/func.sdc ECO_MAX_SLEW_PS=320 ECO_SETUP_MARGIN=10 \
+  ECO_HOLD_MARGIN=5 ECO_MACRO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=5 ECO_PORT_WINDOW=40 ECO_CLOCK_SLEW_PS=64 \
+  ECO_GUIDE_REACH=30 ECO_GUIDE_HOLD_ROOM=60 ECO_GUIDE_RC_SCALE=1.2 ECO_WIRE_R_SCALE=1.5 ECO_WIRE_C_SCALE=1.8
+TOP_ECO_GUIDE_BLOCKED := {166.8 106.3 342.7 166.4}
+TOP_ECO_GUIDE_LAYERS := {M4 M6} {M5 M7}
+.PHONY: eco4-plan-lancers_oc eco4-lancers_oc
+eco4-plan-lancers_oc: $(TOP_ECO4)/eco_plan.tcl
+eco4-lancers_oc: $(TOP_ECO4)/6_final.gds
+
+$(TOP_ECO4)/eco_plan.tcl: $(TOP_ECO3)/6_1_fill.odb flow/lancers_oc/eco_round4.tcl flow/lancers_oc/eco_session.tcl \
+  flow/lancers_oc/eco_clock.tcl flow/common/eco_plan.tcl
+	mkdir -p $(TOP_ECO4)
+	rm -f $(TOP_ECO4)/6_* $(TOP_ECO4)/eco_*
+	$(call top_route,run FLOW_VARIANT=eco4 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_round4.tcl \
+	  RUN_LOG_NAME_STEM=eco_plan ECO_LABEL=before ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO3)/6_1_fill.odb \
+	  ECO_SPEF=$(CURDIR)/$(TOP_ECO4)/eco_before.spef ECO_PLAN=$(CURDIR)/$@ $(TOP_ECO4_SETTINGS))
+
+$(TOP_ECO4)/6_1_fill.odb: $(TOP_ECO4)/eco_plan.tcl flow/common/eco_route.tcl flow/common/eco_guides.tcl
+	rm -f $(TOP_ECO4)/6_* $(TOP_ECO4)/eco_routed.odb $(TOP_ECO4)/eco_after.spef
+	cp $(TOP_ECO3)/6_final.sdc $(TOP_ECO4)/6_1_fill.sdc
+	cp $(TOP_ECO3)/6_final.sdc $(TOP_ECO4)/6_final.sdc
+	$(call top_route,run FLOW_VARIANT=eco4 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO3)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$< \
+	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl 'ECO_GUIDE_BLOCKED=$(TOP_ECO_GUIDE_BLOCKED)' \
+	  'ECO_GUIDE_LAYERS=$(TOP_ECO_GUIDE_LAYERS)' ECO_GUIDE_HALF_WIDTH=3 ECO_KEEP_GUIDES=1)
+	$(call top_route,run FLOW_VARIANT=eco4 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
+	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO4)/eco_after.spef $(TOP_ECO_SETTINGS))
+
+$(TOP_ECO4)/6_final.gds: $(TOP_ECO4)/6_1_fill.odb flow/lancers_oc/final_pre.tcl flow/lancers_oc/gds_single.py
+	rm -f $(TOP_ECO4)/6_final.odb $(TOP_ECO4)/6_final.gds $(TOP_ECO4)/6_final.def
+	xvfb-run -a $(call top_route,FLOW_VARIANT=eco4 do-6_report)
+	$(call top_route,FLOW_VARIANT=eco4 do-gds)
+	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
+	  operand_collector=build/operand_collector/final.gds
+
+# Fifth ECO round on the fourth round's routed top (make eco5-lancers_oc), the top's final variant
+# The plan (eco_round5.tcl) repairs what the fourth round's route left, on its extracted wires: the flow's hold
+# buffers and delay cells off failing setup paths, larger cells for setup, slew and the clock leaves, and hold
+# with chains of the two smaller delay cells. It adds no long net; every net that it touches keeps its guides.
+TOP_ECO5 := build/lancers_oc/results/asap7/lancers_oc/eco5
+TOP_ECO5_SETTINGS := $(TOP_ECO4_SETTINGS) ECO_REPEAT_SPACING=60
+.PHONY: eco5-plan-lancers_oc eco5-lancers_oc
+eco5-plan-lancers_oc: $(TOP_ECO5)/eco_plan.tcl
+eco5-lancers_oc: $(TOP_ECO5)/6_final.gds
+
+$(TOP_ECO5)/eco_plan.tcl: $(TOP_ECO4)/6_1_fill.odb flow/lancers_oc/eco_round5.tcl flow/lancers_oc/eco_session.tcl \
+  flow/lancers_oc/eco_clock.tcl flow/common/eco_plan.tcl
+	mkdir -p $(TOP_ECO5)
+	rm -f $(TOP_ECO5)/6_* $(TOP_ECO5)/eco_*
+	$(call top_route,run FLOW_VARIANT=eco5 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_round5.tcl \
+	  RUN_LOG_NAME_STEM=eco_plan ECO_LABEL=before ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO4)/6_1_fill.odb \
+	  ECO_SPEF=$(CURDIR)/$(TOP_ECO5)/eco_before.spef ECO_PLAN=$(CURDIR)/$@ $(TOP_ECO5_SETTINGS))
+
+$(TOP_ECO5)/6_1_fill.odb: $(TOP_ECO5)/eco_plan.tcl flow/common/eco_route.tcl
+	rm -f $(TOP_ECO5)/6_* $(TOP_ECO5)/eco_routed.odb $(TOP_ECO5)/eco_after.spef
+	cp $(TOP_ECO4)/6_final.sdc $(TOP_ECO5)/6_1_fill.sdc
+	cp $(TOP_ECO4)/6_final.sdc $(TOP_ECO5)/6_final.sdc
+	$(call top_route,run FLOW_VARIANT=eco5 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO4)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$< \
+	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl ECO_KEEP_GUIDES=1)
+	$(call top_route,run FLOW_VARIANT=eco5 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
+	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO5)/eco_after.spef $(TOP_ECO_SETTINGS))
+
+$(TOP_ECO5)/6_final.gds: $(TOP_ECO5)/6_1_fill.odb flow/lancers_oc/final_pre.tcl flow/lancers_oc/gds_single.py
+	rm -f $(TOP_ECO5)/6_final.odb $(TOP_ECO5)/6_final.gds $(TOP_ECO5)/6_final.def
+	xvfb-run -a $(call top_route,FLOW_VARIANT=eco5 do-6_report)
+	$(call top_route,FLOW_VARIANT=eco5 do-gds)
+	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
+	  operand_collector=build/operand_collector/final.gds
+
+# Sixth ECO round on the fifth round's routed top (make eco6-lancers_oc), a trial
+# Its plan (eco_round6.tcl) is written by hand from the drop maps of sign-off: it moves repeaters and dispatch
+# output buffers off the spots over the drop limit to places beside the rail stacks, and guides the repeaters'
+# long output nets.
+TOP_ECO6 := build/lancers_oc/results/asap7/lancers_oc/eco6
+.PHONY: eco6-lancers_oc
+eco6-lancers_oc: $(TOP_ECO6)/6_final.gds
+
+$(TOP_ECO6)/6_1_fill.odb: $(TOP_ECO5)/6_1_fill.odb flow/lancers_oc/eco_round6.tcl flow/common/eco_route.tcl \
+  flow/common/eco_guides.tcl
+	mkdir -p $(TOP_ECO6)
+	rm -f $(TOP_ECO6)/6_* $(TOP_ECO6)/eco_*
+	cp $(TOP_ECO5)/6_final.sdc $(TOP_ECO6)/6_1_fill.sdc
+	cp $(TOP_ECO5)/6_final.sdc $(TOP_ECO6)/6_final.sdc
+	$(call top_route,run FLOW_VARIANT=eco6 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO5)/6_1_fill.odb ECO_PLAN=$(CURDIR)/flow/lancers_oc/eco_round6.tcl \
+	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl 'ECO_GUIDE_BLOCKED=$(TOP_ECO_GUIDE_BLOCKED)' \
+	  'ECO_GUIDE_LAYERS=$(TOP_ECO_GUIDE_LAYERS)' ECO_GUIDE_HALF_WIDTH=3 ECO_KEEP_GUIDES=1)
+	$(call top_route,run FLOW_VARIANT=eco6 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
+	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO6)/eco_after.spef $(TOP_ECO_SETTINGS))
+
+$(TOP_ECO6)/6_final.gds: $(TOP_ECO6)/6_1_fill.odb flow/lancers_oc/final_pre.tcl flow/lancers_oc/gds_single.py
+	rm -f $(TOP_ECO6)/6_final.odb $(TOP_ECO6)/6_final.gds $(TOP_ECO6)/6_final.def
+	xvfb-run -a $(call top_route,FLOW_VARIANT=eco6 do-6_report)
+	$(call top_route,FLOW_VARIANT=eco6 do-gds)
+	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
+	  operand_collector=build/operand_collector/final.gds
+
+# Seventh ECO round on the sixth round's routed top (make eco7-lancers_oc), a trial
+# Its plan (eco_round7.tcl), written by hand from sign-off's slew report, gives four output buffers over the slew
+# limit their SLVT twins of the same footprint.
+TOP_ECO7 := build/lancers_oc/results/asap7/lancers_oc/eco7
+.PHONY: eco7-lancers_oc
+eco7-lancers_oc: $(TOP_ECO7)/6_final.gds
+
+$(TOP_ECO7)/6_1_fill.odb: $(TOP_ECO6)/6_1_fill.odb flow/lancers_oc/eco_round7.tcl flow/common/eco_route.tcl
+	mkdir -p $(TOP_ECO7)
+	rm -f $(TOP_ECO7)/6_* $(TOP_ECO7)/eco_*
+	cp $(TOP_ECO6)/6_final.sdc $(TOP_ECO7)/6_1_fill.sdc
+	cp $(TOP_ECO6)/6_final.sdc $(TOP_ECO7)/6_final.sdc
+	$(call top_route,run FLOW_VARIANT=eco7 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO6)/6_1_fill.odb ECO_PLAN=$(CURDIR)/flow/lancers_oc/eco_round7.tcl \
+	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl ECO_KEEP_GUIDES=1)
+	$(call top_route,run FLOW_VARIANT=eco7 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
+	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO7)/eco_after.spef $(TOP_ECO_SETTINGS))
+
+$(TOP_ECO7)/6_final.gds: $(TOP_ECO7)/6_1_fill.odb flow/lancers_oc/final_pre.tcl flow/lancers_oc/gds_single.py
+	rm -f $(TOP_ECO7)/6_final.odb $(TOP_ECO7)/6_final.gds $(TOP_ECO7)/6_final.def
+	xvfb-run -a $(call top_route,FLOW_VARIANT=eco7 do-6_report)
+	$(call top_route,FLOW_VARIANT=eco7 do-gds)
 	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
 	  operand_collector=build/operand_collector/final.gds
 
@@ -242,7 +375,7 @@ signoff-lancers_oc: build/signoff_lancers_oc/report.json
 # and monitor as labelled boxes and the top's signal wires in one colour a layer. The supply mesh is special
 # wiring and stays out of the picture. TOP_PICTURE_ODB draws another database, and the caption names the run.
 TOP_PICTURE_ODB ?= build/lancers_oc/final.odb
-TOP_PICTURE_RUN ?= lancers_oc-17
+TOP_PICTURE_RUN ?= lancers_oc-18
 runs/lancers_oc-layout.png: build/lancers_oc/final.gds flow/common/picture.py
 	taskset -c $(TOP_CPUS) $(PYTHON_EXE) flow/common/picture.py --odb $(TOP_PICTURE_ODB) --png $@ \
 	  --title 'Routed top, run $(TOP_PICTURE_RUN)' \

@@ -128,3 +128,7 @@ lancers_oc-15,lancers_oc,signoff,-0.074,-0.207,-0.016,0,0,3885.3,26784,78.93,9.8
 lancers_oc-16,lancers_oc,eco,-0.163,,0.003,0,0,,,,,"second ECO round (variant eco2): 647 changes (411 resizes, 234 insertions incl. 3 setup and 204 slew repeaters, 3 clock buffers, 17 hold cells); grid with doubled M5-M8 stack arrays and six-cut V5 stacks; with straps copied into the channels and rails extended the detailed route stalled at about 1,160 violations (2 DRT-1231 stops), without them 12821 578 343 45 38 37 34 34 0 in 44 min; check session setup -162.8 ps (the routed repeater chains detoured), hold +2.6 ps; not signed off"
 lancers_oc-17,lancers_oc,eco,-0.067,,0.003,0,0,3912.3,27013,78.95,11.5,"third ECO round (variant eco3): the second round's 3 setup repeaters taken out; whole-layout route 149 17 4 0; check session setup -67.2 ps, hold +2.7 ps; cells, area and SLVT from the flow's final report"
 lancers_oc-17,lancers_oc,signoff,-0.067,-0.305,0.003,0,0,3912.3,27013,78.95,11.5,"SIGNOFF OPEN (25 passed; open: ir, slack, clocks, electrical); setup SS -67.2 ps on test-injection nets into bank 3 (9 endpoints), reset into bank 3 -13.2 ps; hold met in every mode and corner (+2.7 ps FF); port skew 40.8 ps; clock slew 61.8 ps TT (4 pins); 38 slew pins SS; drop 1.69%/1.52%, banks 1.44%; DRC and LVS pass; flat timing fails in func only (-141.3 ps setup SS, -5.2 ps hold FF)"
+lancers_oc-18,lancers_oc,eco,-0.024,,0.005,0,0,,,,,"fourth ECO round (variant eco4): 4 hold buffers off failing paths, 16 resizes (head-entry clock leaf BUFx10), 11 hold insertions, 69 nets on guides of the ECO's own (M4 to M7, seven cells wide), 45 of 54 touched nets on their old guides; route 3518 233 116 30 1 1 0 in 18.6 min (14 threads); check session setup -24.4 ps, hold +4.9 ps; guide trials before it: M6-M7 three cells wide stalled (3899 522 347 87 53), M4-M7 seven cells wide 3528 ... 0 with the 86 worst nets at 92 to 143 um"
+lancers_oc-18,lancers_oc,eco,0.012,,0.005,0,0,3913.6,27027,78.95,11.5,"fifth ECO round (variant eco5, final): hold16441 off the reset, 11 resizes, 2 repeaters on the reset's 163 um wire, 3 hold cells, 3 buffers after delay cells; route 685 45 28 2 2 0 in 24.1 min; check session setup +12.0 ps, hold +5.1 ps; cells, area and SLVT from the flow's final report"
+lancers_oc-18,lancers_oc,signoff,0.012,0.000,0.005,0,0,3913.6,27027,78.95,11.5,"SIGNOFF OPEN (28 passed; open: ir); setup met at every corner (+12.0 ps SS); hold +4.4 ps TT the least; clock slew 53.1 ps TT; port skew 40.7 ps; no slew pin over; drop 1.68%/1.52%; DRC and LVS pass; flat timing fails in func (-76.4 ps setup SS into bank 1's input register, -7.0 ps hold FF into the collector)"
+lancers_oc-18,lancers_oc,eco,0.013,,0.005,0,0,,,,,"sixth ECO round (variant eco6, trial): 20 cells moved off the drop's spots beside rail stacks, their long nets and port nets guided (a first replay without the port guides read -145.1 ps); route 746 86 47 3 2 2 0 in 24.2 min; check session setup +12.6 ps; quick sign-off pass: drop 1.46%/1.47% passes, slack and clocks pass, 4 output buffers at 321 to 339 ps slew at SS"

@@ -524,13 +524,18 @@ proc plan_move {name x y} {
 
 # Repair setup by taking delay cells out of failing paths
 # Each hold buffer or delay cell on a path under the setup margin is bypassed, or else takes a faster stand-in,
-# where the hold shortfall over both corners does not grow and the setup shortfall falls.
-proc eco_remove_delay_cells {} {
+# where the hold shortfall over both corners does not grow and the setup shortfall falls. Buffers whose names
+# match one of the given patterns count as hold buffers too, such as the flow's own hold repair's.
+proc eco_remove_delay_cells {{names {}}} {
   set cells [dict create]
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
     -slack_max $::setup_margin] {
     foreach cell [path_cells $path] {
-      if {[regexp {^HB\d} [get_property $cell ref_name]]} {
+      set named 0
+      foreach pattern $names {
+        incr named [string match $pattern [get_full_name $cell]]
+      }
+      if {[regexp {^HB\d} [get_property $cell ref_name]] || $named} {
         dict set cells [get_full_name $cell] $cell
       }
     }
@@ -745,13 +750,16 @@ proc eco_split_far_loads {far_loads slew_nets limit prefix} {
 # Repair hold by slower buffers, then delay cells
 # Each endpoint under the hold margin takes a slower twin of the buffer that drives it alone, or else delay
 # cells beside its pin, each the smallest that reaches the margin, without a new setup shortfall. A pattern
-# limits the repair to the endpoints whose names match it.
-proc eco_repair_hold {limit prefix {pattern *}} {
+# limits the repair to the endpoints whose names match it, and the delay cells tried can be given.
+proc eco_repair_hold {limit prefix {pattern *} {masters {}}} {
+  if {![llength $masters]} {
+    set masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  }
   set_max_transition $limit [current_design]
   set delay_index 0
   set endpoints {}
   foreach corner {fast slow} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 -endpoint_path_count 1 \
       -slack_max $::hold_margin] {
       set endpoint [get_property $path endpoint]
       if {[lsearch -exact $endpoints $endpoint] < 0} {
@@ -780,10 +788,10 @@ proc eco_repair_hold {limit prefix {pattern *}} {
     for {set cell 0} {$cell < 3 && [endpoint_hold $endpoint] < $::hold_margin} {incr cell} {
       set name ${prefix}_$delay_index
       incr delay_index
-      foreach master {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
+      foreach master $masters {
         plan_buffer $name $master [get_nets -of_objects $endpoint] $x [expr {$y + 0.5}] [list $endpoint]
         if {([endpoint_hold $endpoint] >= $::hold_margin && ![net_slew_over [get_nets ${name}_net]]) ||
-            [setup_shortfall] < $::eco_shortfall - 0.1 || $master eq "HB4xp67_ASAP7_75t_R"} {
+            [setup_shortfall] < $::eco_shortfall - 0.1 || $master eq [lindex $masters end]} {
           break
         }
         remove_buffer $name
@@ -1063,5 +1071,232 @@ proc eco_repeat_slew {limit prefix} {
     if {[eco_repeat_net $net $loads ${prefix}_$index 0]} {
       incr index
     }
+  }
+}
+
+# Nets that the route should take on guides of the ECO's own (eco_guides.tcl)
+# A net with one driving cell, no port, at most four loads and pins more than `reach` um apart (half the
+# perimeter of their box) is named if it lies on a setup path under the margin at the slow corner, if a load
+# of it is over the slew limit, or if the plan made it: the incremental global route gives such nets detours
+# through crowded channels (run lancers_oc-17). eco_guide_timed names the first two kinds and gives them the
+# wire of their guides (eco_guided_model) before the repairs; eco_guide_nets adds the new nets of the plan and
+# writes the names into it. A net that the plan only resized or joined keeps its old guides in the route
+# session (ECO_KEEP_GUIDES).
+set ::eco_guided_names [dict create]
+proc eco_guide_filter {names reach} {
+  set kept {}
+  foreach name $names {
+    set net [$::eco_block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set drivers 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      incr drivers [$iterm isOutputSignal]
+      lassign [center [$iterm getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {$drivers != 1 || [llength $xs] < 2 || [llength $xs] > 5} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $reach} {
+      lappend kept $name
+    }
+  }
+  return $kept
+}
+
+# The wire of a guided net: from the driver to each load along the guide's Manhattan way, on M6 and M7 with the
+# platform's resistance and capacitance of those layers, scaled by ECO_GUIDE_RC_SCALE, as a star
+proc eco_guided_model {net} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return
+  }
+  # The extracted network of an unchanged net outranks a model set on its driver: the timer drops it once a pin
+  # of the net is connected again.
+  set db_net [sta::sta_to_db_net $net]
+  foreach iterm [$db_net getITerms] {
+    $iterm disconnect
+    $iterm connect $db_net
+  }
+  set scale $::env(ECO_GUIDE_RC_SCALE)
+  set r [expr {$scale * 0.5 * (1.18619e-02 + 1.25311e-02)}]
+  set c [expr {$scale * 0.5 * (1.76146e-01 + 1.47030e-01)}]
+  set source [pin_place $driver]
+  set total 0.0
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set length [distance $source [pin_place $load]]
+    set total [expr {$total + $length}]
+    lappend loads $load $length
+  }
+  set cap [expr {$c * $total}]
+  sta::set_pi_model $driver [expr {$cap / 6.0}] [expr {0.48 * $r * $total}] [expr {$cap * 5.0 / 6.0}]
+  foreach {load length} $loads {
+    sta::set_elmore $driver $load [expr {$r * $length * ($c * $length / 2.0 + 0.6)}]
+  }
+}
+
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Worst hold over both corners at the macros' inputs that a net, or a net that one of its loads drives, reaches
+proc macro_hold_near {net} {
+  set worst 1e9
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins $iterm
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        foreach next [[$out getNet] getITerms] {
+          if {![$next isOutputSignal] && [[[$next getInst] getMaster] isBlock]} {
+            lappend pins $next
+          }
+        }
+      }
+    }
+  }
+  foreach iterm $pins {
+    set pin [find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne ""} {
+      set worst [expr {min($worst, [endpoint_hold $pin])}]
+    }
+  }
+  return $worst
+}
+
+proc eco_guide_timed {limit reach} {
+  # Nets of failing setup paths, nets of paths under the margin, and nets of pins over the slew limit
+  set failing [dict create]
+  set names [dict create]
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::setup_margin] {
+    set fails [expr {[get_property $path slack] < 0.0}]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        set net_name [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+        dict set [expr {$fails ? "failing" : "names"}] $net_name 1
+      }
+    }
+  }
+  foreach name [slew_violators $limit] {
+    set pin [find_pin $name]
+    if {$pin ne ""} {
+      dict set names [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] 1
+    }
+  }
+
+  # A net off the failing paths is guided only where hold through its driver has ECO_GUIDE_HOLD_ROOM ps at both
+  # corners and at every macro's input that it reaches within two stages. In trials of the fourth round, the shorter
+  # wires of the write data into the west banks' pins (16.7 fF, 98 ps of hold at FF) and of the register outputs
+  # ahead of them took their hold below zero, which only delay cells over the slew limit could give back; and a
+  # net's extracted wire, once set aside, could not be put back as it was.
+  set kept {}
+  foreach name [eco_guide_filter [dict keys $failing] $reach] {
+    lappend kept $name
+  }
+  foreach name [eco_guide_filter [dict keys $names] $reach] {
+    if {[dict exists $failing $name]} {
+      continue
+    }
+    set driver [get_pins -of_objects [find_net $name] -filter "direction == output"]
+    set room 1e9
+    foreach corner {fast slow} {
+      foreach path [find_timing_paths -through $driver -path_delay min -corner $corner] {
+        set room [expr {min($room, [get_property $path slack])}]
+      }
+    }
+    if {$room < $::env(ECO_GUIDE_HOLD_ROOM)} {
+      puts [format "eco: %s left unguided, hold through its driver %.1f ps" $name $room]
+    } elseif {[set macro [macro_hold_near [$::eco_block findNet $name]]] < $::env(ECO_GUIDE_HOLD_ROOM)} {
+      puts [format "eco: %s left unguided, hold at a macro's input within two stages %.1f ps" $name $macro]
+    } else {
+      lappend kept $name
+    }
+  }
+  foreach name $kept {
+    dict set ::eco_guided_names $name 1
+    set net [find_net $name]
+    set before [net_worst_slew $net]
+    eco_guided_model $net
+    puts [format "eco: %s guided, worst slew %.1f to %.1f ps" $name $before [net_worst_slew $net]]
+  }
+  puts "eco: [llength $kept] nets of failing paths and slew misses to be routed on guides of their own"
+}
+
+proc eco_guide_nets {reach} {
+  set names [dict create]
+  foreach command $::plan {
+    switch [lindex $command 0] {
+      eco_buffer - eco_insert {
+        dict set names [lindex $command 1]_net 1
+      }
+    }
+  }
+  foreach name [eco_guide_filter [dict keys $names] $reach] {
+    dict set ::eco_guided_names $name 1
+  }
+  # A net that a later removal destroyed is gone
+  set guided [eco_guide_filter [dict keys $::eco_guided_names] 0]
+  foreach name $guided {
+    lappend ::plan [list eco_guide $name]
+  }
+  puts "eco: [llength $guided] nets to be routed on guides of their own"
+  return $guided
+}
+
+# Repair slew at delay cells' outputs by a buffer between the cell and its loads
+# A delay cell drives a macro's pin (16.7 fF at a bank's write data) at up to 404 ps at SS. A buffer beside it
+# takes its loads, and stays where the net's pins over the limit fall without a new setup or hold shortfall.
+proc eco_buffer_delay_outputs {limit prefix} {
+  set_max_transition $limit [current_design]
+  set index 0
+  set done {}
+  foreach name [slew_violators $limit] {
+    set pin [find_pin $name]
+    if {$pin eq "" || [get_property $pin is_port]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq "" || [get_property $driver is_port] || [lsearch -exact $done [get_full_name $net]] >= 0 ||
+        ![regexp {^HB\d} [get_property [get_cells -of_objects $driver] ref_name]]} {
+      continue
+    }
+    lappend done [get_full_name $net]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set over [net_slew_over $net]
+    set setup [setup_shortfall]
+    set hold [hold_shortfall_through $loads]
+    lassign [pin_place $driver] x y
+    set buffer ${prefix}_$index
+    plan_buffer $buffer BUFx4f_ASAP7_75t_SL $net $x [expr {$y + 0.5}] $loads
+    set after [expr {[net_slew_over $net] + [net_slew_over [get_nets ${buffer}_net]]}]
+    if {$after >= $over || [setup_shortfall] < $setup - 0.1 || [hold_shortfall_through $loads] < $hold - 0.1} {
+      remove_buffer $buffer
+      puts "eco: [get_full_name $net] left, a buffer after its delay cell gains nothing"
+      continue
+    }
+    puts "eco: $buffer takes the loads of [get_full_name $net]"
+    incr index
   }
 }

@@ -27,6 +27,29 @@ puts "eco: $guided nets have guides"
 # wires.
 global_route -start_incremental -allow_congestion
 
+# Keep the guides that every net has before the plan, where ECO_KEEP_GUIDES is set
+# A net that the plan splits, joins or resizes is routed again by the incremental global route, which gives a
+# net across a crowded channel whatever capacity is left there: a net of 130 um took 417 um of wire after the
+# second round (run lancers_oc-17). With ECO_KEEP_GUIDES, such a net takes instead the guides that its own net
+# and the nets it was made from had before the plan, wherever those reach each of its pins (eco_keep_guides
+# below). ::eco_origin names, for each net, the nets that it was made from.
+set eco_origin [dict create]
+set eco_old_guides [dict create]
+if {[info exists ::env(ECO_KEEP_GUIDES)] && $::env(ECO_KEEP_GUIDES)} {
+  foreach net [$block getNets] {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isConnectedToTerm]]
+    }
+    if {[llength $guides]} {
+      dict set eco_old_guides [$net getName] $guides
+    }
+  }
+  puts "eco: guides of [dict size $eco_old_guides] nets kept aside"
+}
+
 # Apply the plan
 set changed {}
 proc eco_resize {name old new} {
@@ -52,6 +75,7 @@ proc eco_buffer {name master net_name x y loads} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set other [odb::dbNet_create $block ${name}_net]
   $other setSigType [$net getSigType]
+  dict lappend ::eco_origin ${name}_net $net_name
   set terms {}
   foreach load $loads {
     if {[regexp {^(.*)/([^/]+)$} $load -> inst_name pin]} {
@@ -107,6 +131,7 @@ proc eco_insert {name master net_name x y loads} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set other [odb::dbNet_create $block ${name}_net]
   $other setSigType [$net getSigType]
+  dict lappend ::eco_origin ${name}_net $net_name
   foreach load $loads {
     if {![regexp {^(.*)/([^/]+)$} $load -> inst_name pin]} {
       error "eco: $name takes the port $load"
@@ -150,6 +175,7 @@ proc eco_remove {inst_name master} {
   }
   # A net that an earlier removal in a chain touched goes with this cell
   set touched [lsearch -all -inline -not -exact $touched $output]
+  dict lappend ::eco_origin [$input getName] [$output getName]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
 }
@@ -166,6 +192,7 @@ proc eco_move {name x y} {
   $inst setPlacementStatus PLACED
   lappend changed $inst
 }
+source [file dirname [info script]]/eco_guides.tcl
 source $::env(ECO_PLAN)
 puts "eco: [llength [lsort -unique $changed]] cells placed or resized"
 
@@ -209,6 +236,71 @@ foreach net $nets {
 }
 puts "eco: [llength $nets] nets lose their wires"
 global_route -end_incremental -allow_congestion
+# Give each touched net the guides that it and the nets it was made from had, where they reach all its pins
+proc eco_origins {name} {
+  set names [list $name]
+  if {[dict exists $::eco_origin $name]} {
+    foreach origin [dict get $::eco_origin $name] {
+      lappend names {*}[eco_origins $origin]
+    }
+  }
+  return [lsort -unique $names]
+}
+proc eco_keep_guides {nets} {
+  set margin 300
+  set kept 0
+  foreach net $nets {
+    set guides {}
+    foreach name [eco_origins [$net getName]] {
+      if {[dict exists $::eco_old_guides $name]} {
+        lappend guides {*}[dict get $::eco_old_guides $name]
+      }
+    }
+    if {![llength $guides]} {
+      continue
+    }
+    set reached 1
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      set found 0
+      foreach guide $guides {
+        lassign $guide layer via x0 y0 x1 y1
+        if {$x0 <= [$pin xMax] + $margin && $x1 >= [$pin xMin] - $margin &&
+            $y0 <= [$pin yMax] + $margin && $y1 >= [$pin yMin] - $margin} {
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        set reached 0
+        break
+      }
+    }
+    if {!$reached} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide [lsort -unique $guides] {
+      lassign $guide layer via x0 y0 x1 y1 term
+      set rect [odb::Rect]
+      $rect init $x0 $y0 $x1 $y1
+      set new [odb::dbGuide_create $net $layer $via $rect 0]
+      if {$term} {
+        $new setIsConnectedToTerm 1
+      }
+    }
+    incr kept
+  }
+  puts "eco: $kept of [llength $nets] nets keep the guides that they had before the plan"
+}
+if {[dict size $eco_old_guides]} {
+  eco_keep_guides $nets
+}
+if {[llength $eco_guided]} {
+  eco_apply_guides
+}
 foreach net $nets {
   if {![llength [$net getGuides]]} {
     error "eco: [$net getName] has no guides"
@@ -221,6 +313,10 @@ foreach net [$block getNets] {
   incr wired [expr {[$net getWire] ne "NULL"}]
 }
 puts "eco: $guided nets have guides and $wired have wires before detailed routing"
+# A trial of the plan and the guides stops here
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
+  exit
+}
 
 # Nets named in a detailed router's violation report
 proc violation_nets {file} {

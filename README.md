@@ -8,7 +8,7 @@ instruction from the banks through a crossbar and dispatch 1,536 bits per half-w
 logic, the staging SRAMs and the droop and thermal monitor. The four banks (`rf_bank`) and the collector
 (`operand_collector`) are hardened partitions.
 
-![Routed top after its third ECO round (run lancers_oc-17): the four banks, the collector, the eight staging SRAMs and the monitor as labelled boxes, the top's signal wires one colour a layer, no supply wiring](runs/lancers_oc-layout.png)
+![Routed top after its fifth ECO round (run lancers_oc-18): the four banks, the collector, the eight staging SRAMs and the monitor as labelled boxes, the top's signal wires one colour a layer, no supply wiring](runs/lancers_oc-layout.png)
 
 The design is **not signed off** as a whole. After the first full pass (runs rf_bank-13, operand_collector-12,
 lancers_oc-8) showed that the top could not close on its floorplan, the design was replanned, and the figures below
@@ -18,21 +18,23 @@ come from the replanned design at the commit that carries this text. What is clo
   outputs (run rf_bank-16). The collector: SIGNOFF PASS on its second placed and routed ECO (eco4), after its
   dispatch outputs' budget was re-split from the routed top's measured wire and its paths to `scan_out` took the
   tester's strobe as the top's do (run operand_collector-18). The top routes its signals on M2 to M7 only, with no
-  router violation and no wire on M8. After three ECO rounds on its routed database (runs lancers_oc-15 to -17)
-  hold is met at every corner in every mode, port skew is within the window (40.8 ps against 45.45 ps), and its
-  placement, grid, equivalence, crossings, parasitics, LVS, DRC, routing, macros, constraints, power, bench,
-  coverage, gate-level simulation and levels checks pass on the merged layout. The ECO gave each partition's clock
-  pin a buffer of its own, which closed the hold misses inside the banks that flat timing found, cut the grid's
-  via stacks through M6 to the width rule and then gave them a second array, and took the core reset into the
-  banks from -199.6 to -13.2 ps. The collector's dispatch port is registered at its boundary, the banks' write
-  windows stand at their outer ends, the bench checks that every half-warp is dispatched exactly once, and the
-  monitor's keep-out is closed on M1 to M5 except on its pins' own tracks.
-- **Open.** The top misses setup at SS on test-injection nets into banks 3 and 1 (-67.2 ps, 9 endpoints), clock
-  slew at TT (61.8 ps at 4 pins against 60 ps), the slew limit (38 pins at SS) and drop (1.69% VDD, 1.52% VSS
-  against 1.5%), run lancers_oc-17. Flat timing across the levels fails in func only: setup -141.3 ps at SS on
-  the same test-injection nets into bank 1, hold -5.2 ps at FF from bank 1's read data into the collector; shift
-  and capture pass. The collector's routed utilization, 54.07%, is 0.07 points over its band. Every open item
-  stands in `signoff/pending` with its figure and cause.
+  router violation and no wire on M8. After five ECO rounds on its routed database (runs lancers_oc-15 to -18)
+  every check of its sign-off but the drop passes on the merged layout: setup at every corner in every mode
+  (+12.0 ps at SS), hold (+4.4 ps at TT the least), clock slew (53.1 ps at TT) and port skew (40.7 ps against 45.45 ps),
+  slew with no pin over the limit, and the placement, grid, equivalence, crossings, parasitics, LVS, DRC, routing,
+  macros, constraints, power, bench, coverage, gate-level simulation and levels checks. The fourth round found the
+  common cause of the last timing and slew misses in the route, not the plan: every net that an ECO round touched
+  was routed again through whatever capacity the crowded channels had left, up to five times its length, so the
+  rounds now draw the long nets' guides themselves and keep every other touched net's old guides. The collector's
+  dispatch port is registered at its boundary, the banks' write windows stand at their outer ends, the bench
+  checks that every half-warp is dispatched exactly once, and the monitor's keep-out is closed on M1 to M5 except
+  on its pins' own tracks.
+- **Open.** The top's drop: 1.68% on VDD at the end of a row west of the collector and 1.52% on VSS among the
+  dispatch output buffers below it, against 1.5% (run lancers_oc-18). Flat timing across the levels fails in
+  func: setup -76.4 ps at SS from the write bus into bank 1's input register, where the top's sign-off on the
+  bank's view reads +12.0 ps, and hold -7.0 ps at FF from bank 1's read data into the collector; shift and capture
+  pass. The collector's routed utilization, 54.07%, is 0.07 points over its band. Every open item stands in
+  `signoff/pending` with its figure and cause.
 
 The RTL was frozen at commit 18a40ee. Changes after the freeze need a reason from a report, a review finding or a
 failing test: the write bus registered once per column of banks (commit 0b26f03, design review row 26), and the
@@ -50,19 +52,19 @@ dispatch register at the collector's boundary with its scan chains (commits 7ed0
 | Last beat to scoreboard release | 12 cycles at most | 12 cycles (back-to-back read-modify-writes) | bench `+test=latency` |
 | Monitor alarm register to east pin | 3 cycles at most | 2 cycles | bench `+test=latency` |
 | Coverage, lines and branches | 90% | 100% lines and branches at every level | `make ci` on a clean clone of commit a4f445d |
-| Setup at SS, func | 0 ps or better | bank +5.2 ps, collector +7.5 ps, top -67.2 ps (9 endpoints) | rf_bank-16, operand_collector-18 and lancers_oc-17 sign-off |
-| Hold at FF | 0 ps or better | bank +1.0 ps, collector +4.2 ps, top +2.7 ps (met at every corner and mode) | same runs |
+| Setup at SS, func | 0 ps or better | bank +5.2 ps, collector +7.5 ps, top +12.0 ps | rf_bank-16, operand_collector-18 and lancers_oc-18 sign-off |
+| Hold at FF | 0 ps or better | bank +1.0 ps, collector +4.2 ps, top +5.1 ps (met at every corner and mode, +4.4 ps at TT the least) | same runs |
 | Bank utilization | 53% (51 to 55) | 54.90% routed | rf_bank-16 |
 | Collector utilization | 52% (50 to 54) | 54.07% routed (51.64% placed) | operand_collector-18 |
 | Channels between partitions | 12 um at most | 11.5 um | the top's floorplan (`TOP_CHANNEL`), lancers_oc-10 |
-| SLVT share | 25% at most per level | bank 3.9% routed, collector 5.0% routed, top 11.5% routed | rf_bank-16, operand_collector-18, lancers_oc-17 |
-| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%; collector 0.51%; top 1.69% VDD and 1.52% VSS | rf_bank-16, operand_collector-18 and lancers_oc-17 sign-off |
-| Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 and none beyond a stock block's; top 0 router violations and none beyond a stock block's | rf_bank-16, operand_collector-18, lancers_oc-17 |
-| Top signal layers | M2 to M7, M8 and M9 for power | M2 to M7, no wire on M8 | lancers_oc-17 sign-off, routing check |
-| Sign-off at every level | SIGNOFF PASS | bank SIGNOFF PASS (27 checks); collector SIGNOFF PASS (26 checks); top SIGNOFF OPEN (25 checks passed), open on slack, clocks, slew and drop | rf_bank-16, operand_collector-18, lancers_oc-17 |
+| SLVT share | 25% at most per level | bank 3.9% routed, collector 5.0% routed, top 11.5% routed | rf_bank-16, operand_collector-18, lancers_oc-18 |
+| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%; collector 0.51%; top 1.68% VDD and 1.52% VSS | rf_bank-16, operand_collector-18 and lancers_oc-18 sign-off |
+| Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 and none beyond a stock block's; top 0 router violations and none beyond a stock block's | rf_bank-16, operand_collector-18, lancers_oc-18 |
+| Top signal layers | M2 to M7, M8 and M9 for power | M2 to M7, no wire on M8 | lancers_oc-18 sign-off, routing check |
+| Sign-off at every level | SIGNOFF PASS | bank SIGNOFF PASS (27 checks); collector SIGNOFF PASS (26 checks); top SIGNOFF OPEN (28 checks passed), open on the drop alone | rf_bank-16, operand_collector-18, lancers_oc-18 |
 
 Figures from the bench come from `signoff run --only bench` at the top. Cells: 19,921 in the routed bank, 31,617 in
-the routed collector and 27,013 in the routed top by the sign-off's count, about 138,000 in all, with 44 SRAMs (`NUM_CU` = 2).
+the routed collector and 27,027 in the routed top by the sign-off's count, about 138,000 in all, with 44 SRAMs (`NUM_CU` = 2).
 The SRAMs have only a typical timing view, so every figure that involves them is an estimate.
 
 ## Using the repository
@@ -100,24 +102,21 @@ tells the chip team how to place, power, clock and drive the block.
 
 ## Open work
 
-- The top's setup at SS (-67.2 ps, run lancers_oc-17) on the test-injection and write-age nets into banks 3 and 1,
-  and its 38 slew pins: the second ECO round's repeaters on those nets were routed with detours about twice the
-  length they were planned on (run lancers_oc-16), as were its setup repeaters on the reset, which the third round
-  took out again. Chains need their routes drawn with them, on M5 to M7, or the single wire with a larger driver.
-- The clock leaf of the issue interface's head entries: 61.8 ps at TT against 60 ps at 4 pins after its driver
-  became a BUFx6f; one size more.
-- The top's drop: 1.69% VDD at the end of the rows west of the collector, whose rails stop 1 um short of the
-  strap, and 1.52% VSS among the dispatch output buffers in the channel below the collector (run lancers_oc-17).
-  Straps copied into the channels and rails extended to the straps took it to 1.44% and 1.47% on a regridded copy,
-  but their stacks stood in the dispatch wires' channels and the SRAMs' and collector's pin corridors, and the
-  detailed route did not finish (run lancers_oc-16). The banks now drop 1.44% after their stacks took a second
-  array of cuts.
-- Flat timing on the routed levels (`make own-flat-timing`, run lancers_oc-17) fails in func only: setup -141.3 ps
-  at SS from `u_control_registers.inject_bit1[1]` into bank 1 (the same nets and repeaters as the top's setup
-  miss; -172.1 ps after the first round), and hold -5.2 ps at FF from bank 1's read data into the collector. Hold
-  at SS (+4.0 ps) and every shift and capture path now pass, and no hold path inside a bank fails. The monitor's
-  check passes on the routed top: no cell or foreign wire in its keep-out, 0.094% and 0.015% drop at its pins
-  (`make own-monitor`).
+- The top's drop: 1.68% VDD at the end of a row west of the collector, where four repeaters of 8 to 24 uW each
+  draw from the last rail stack 8 um away, and 1.52% VSS among the dispatch output buffers halfway between two
+  rail stacks in the channel below the collector (run lancers_oc-18). Straps copied into the channels and rails
+  extended to the straps took it to 1.44% and 1.47% on a regridded copy, but their stacks stood in the dispatch
+  wires' channels and the SRAMs' and collector's pin corridors, and the detailed route did not finish (run
+  lancers_oc-16). A sixth ECO round (`make eco6-lancers_oc`) moves those cells beside the stacks and guides their
+  nets: a quick sign-off pass on it reads 1.46% and 1.47%, with slack and clocks passing and four output buffers
+  at 321 to 339 ps of slew at SS, which a seventh round gives their SLVT twins (`make eco7-lancers_oc`). Neither is
+  the final variant yet (run lancers_oc-18).
+- Flat timing on the routed levels (`make own-flat-timing`, run lancers_oc-18) fails in func only: setup -76.4 ps
+  at SS from `u_writer.wr_data[772]` into bank 1's input register `u_input.beat_data[260]`, where the top's
+  sign-off on the bank's timing view reads +12.0 ps at the bank's pin, and hold -7.0 ps at FF from bank 1's read
+  data into the collector, where the top keeps 15 ps at the collector's pins on its view. The views stand 21 to 88
+  ps from the flat paths on these crossings; the test-injection nets, which failed flat by -141.3 ps before, now
+  pass.
 - The collector's routed utilization is 54.07% against 52% within 2 points (`make own-utilization`, run
   operand_collector-18): its second ECO round added far-load buffers and hold cells to the 51.64% that it placed at.
 - The top's multicycle to `scan_out` has a written reason but no proof, since its receiver, the tester, is outside
