@@ -517,8 +517,8 @@ testbench, and a flow run is named by its level and stage.
        corridors, and the detailed route stalled at about 1,160 violations (run lancers_oc-16). The drop stays
        open after three grid attempts.
      - run lancers_oc-17: 1.69% on VDD west of the collector, 1.52% on VSS in the channel below it, the banks
-       1.44%; DRC passes with the new arrays. Run lancers_oc-18: 1.68% and 1.52% on the final variant; the cell
-       moves of row 63 read 1.46% and 1.47% in a quick pass. Open
+       1.44%; DRC passes with the new arrays. Run lancers_oc-18: 1.68% and 1.52% after the fifth round; with the
+       cell moves of row 63, 1.46% and 1.47%, and the drop check passes
    * - 57
      - A port-register leaf of the issue interface was driven by the tree step's BUFx4 across 78 um of registers,
        70.8 ps of clock slew at TT against 60 ps (run lancers_oc-15).
@@ -588,6 +588,6 @@ testbench, and a flow run is named by its level and stage.
      - The sixth round moves 20 of those cells to places beside the stacks, in their own rows, and guides the
        repeaters' long output nets and the output buffers' port nets (``eco_round6.tcl``); without the port nets'
        guides a first replay read setup -145.1 ps on three of them.
-     - run lancers_oc-18, quick pass on the sixth round: 1.46% VDD and 1.47% VSS, slack and clocks pass, four
-       output buffers at 321 to 339 ps of slew at SS (seventh round, ``eco_round7.tcl``). Open until the variant
-       is signed off whole
+     - run lancers_oc-18: 1.46% VDD at ``output1918`` and 1.47% VSS at ``u_writer.wr_data[140]``; the sixth round
+       left four output buffers at 321 to 339 ps of slew at SS, which the seventh gave their SLVT twins
+       (``eco_round7.tcl``); the top signs off

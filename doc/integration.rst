@@ -296,7 +296,7 @@ Each figure is taken from the run named beside it, as recorded in the project's 
      - lancers_oc-18
    * - Static drop, VDD
      - 1.0% per partition, 1.5% top
-     - bank 0.25%, collector 0.51%, top 1.68% (11.7 mV) at the end of a row west of the collector
+     - bank 0.25%, collector 0.51%, top 1.46% (10.2 mV) at ``output1918`` in the channel below the collector
      - rf_bank-16, operand_collector-18, lancers_oc-18
    * - Static drop on the replanned grid, both rails
      - 1.5% top
@@ -313,11 +313,11 @@ Each figure is taken from the run named beside it, as recorded in the project's 
      - operand_collector-18
    * - Static drop, VSS
      - as VDD
-     - top 1.52% (10.7 mV) among the dispatch output buffers below the collector
+     - top 1.47% (10.3 mV) at ``u_writer.wr_data[140]`` at the end of a row west of the staging SRAMs
      - lancers_oc-18
    * - Mean clock arrival at the registers
      -
-     - ``clk`` 558.9 ps at SS, 432.1 ps at TT, 361.9 ps at FF
+     - ``clk`` 558.4 ps at SS, 431.7 ps at TT, 361.6 ps at FF
      - lancers_oc-18
    * - Port skew at the port registers
      - 45.5 ps
@@ -325,12 +325,11 @@ Each figure is taken from the run named beside it, as recorded in the project's 
      - lancers_oc-18
    * - Setup, ``func``
      - 0 ps or better
-     - met at every corner: +12.0 ps at SS (``u_writer.wr_data[772]`` into bank 1), +37.7 ps at TT, +47.6 ps
-       at FF
+     - met at every corner: +12.3 ps at SS, +38.0 ps at TT, +47.8 ps at FF
      - lancers_oc-18
    * - Hold, every mode
      - 0 ps or better
-     - met at every corner in every mode, +4.4 ps at TT the least, +5.1 ps at FF
+     - met at every corner in every mode, +4.4 ps at TT the least, +5.2 ps at FF
      - lancers_oc-18
    * - Setup, ``shift`` and ``capture``
      - 0 ps or better
@@ -342,7 +341,7 @@ Each figure is taken from the run named beside it, as recorded in the project's 
      - lancers_oc-18, operand_collector-18, rf_bank-16
    * - Flat timing across the levels, ``func``
      - 0 ps or better
-     - setup -76.4 ps at SS from ``u_writer.wr_data[772]`` into bank 1's input register; hold -7.0 ps at FF
+     - setup -76.1 ps at SS from ``u_writer.wr_data[772]`` into bank 1's input register; hold -7.0 ps at FF
        from bank 1's read data into the collector; shift and capture met
      - lancers_oc-18
    * - Top route

@@ -100,7 +100,7 @@ $(lancers_oc_RESULTS)/6_final.gds: $(lancers_oc_RESULTS)/5_route.odb flow/lancer
 	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
 	  operand_collector=build/operand_collector/final.gds
 
-# ECO on the routed top (make eco-lancers_oc), the top's final variant
+# ECO on the routed top (make eco-lancers_oc), the first of seven rounds; the seventh's result is final
 # The plan comes from the extracted layout, timed as sign-off does: branch buffers of the tree that stand far
 # from their leaves move toward them where that brings the port registers nearer the mean, delay cells leave
 # the setup paths where hold allows, larger cells take setup paths and slew misses, new buffers split the nets
@@ -109,7 +109,7 @@ $(lancers_oc_RESULTS)/6_final.gds: $(lancers_oc_RESULTS)/5_route.odb flow/lancer
 # wires and routes the whole layout in detail with every other net's guides and wires kept. A third extracts
 # the result and reports its timing. Extraction rewrites the wires of its own session, hence the separate
 # sessions.
-lancers_oc_FINAL_VARIANT := eco5
+lancers_oc_FINAL_VARIANT := eco7
 lancers_oc_FINAL_RESULTS := build/lancers_oc/results/asap7/lancers_oc/$(lancers_oc_FINAL_VARIANT)
 TOP_ECO := build/lancers_oc/results/asap7/lancers_oc/eco
 TOP_ECO_SETTINGS := ECO_SDC=$(CURDIR)/constraints/lancers_oc/func.sdc ECO_MAX_SLEW_PS=320 ECO_SETUP_MARGIN=10 \
@@ -143,7 +143,7 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb flow/lancers_oc/final_pre.tcl fl
 	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
 	  operand_collector=build/operand_collector/final.gds
 
-# Second ECO round on the first round's routed top (make eco2-lancers_oc), the top's final variant
+# Second ECO round on the first round's routed top (make eco2-lancers_oc)
 # The plan (eco_timing_round2.tcl) repeats the long wires that the first round's far-load buffers left, delays
 # the clock of early registers on port paths, mends the leaves over the clock slew limit, resizes drivers and
 # repeats nets over the slew limit, and repairs hold with a margin of its own at the macros' pins. The route
@@ -259,7 +259,7 @@ $(TOP_ECO4)/6_final.gds: $(TOP_ECO4)/6_1_fill.odb flow/lancers_oc/final_pre.tcl 
 	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
 	  operand_collector=build/operand_collector/final.gds
 
-# Fifth ECO round on the fourth round's routed top (make eco5-lancers_oc), the top's final variant
+# Fifth ECO round on the fourth round's routed top (make eco5-lancers_oc)
 # The plan (eco_round5.tcl) repairs what the fourth round's route left, on its extracted wires: the flow's hold
 # buffers and delay cells off failing setup paths, larger cells for setup, slew and the clock leaves, and hold
 # with chains of the two smaller delay cells. It adds no long net; every net that it touches keeps its guides.
@@ -294,7 +294,7 @@ $(TOP_ECO5)/6_final.gds: $(TOP_ECO5)/6_1_fill.odb flow/lancers_oc/final_pre.tcl 
 	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
 	  operand_collector=build/operand_collector/final.gds
 
-# Sixth ECO round on the fifth round's routed top (make eco6-lancers_oc), a trial
+# Sixth ECO round on the fifth round's routed top (make eco6-lancers_oc)
 # Its plan (eco_round6.tcl) is written by hand from the drop maps of sign-off: it moves repeaters and dispatch
 # output buffers off the spots over the drop limit to places beside the rail stacks, and guides the repeaters'
 # long output nets.
@@ -322,7 +322,7 @@ $(TOP_ECO6)/6_final.gds: $(TOP_ECO6)/6_1_fill.odb flow/lancers_oc/final_pre.tcl 
 	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
 	  operand_collector=build/operand_collector/final.gds
 
-# Seventh ECO round on the sixth round's routed top (make eco7-lancers_oc), a trial
+# Seventh ECO round on the sixth round's routed top (make eco7-lancers_oc), the top's final variant
 # Its plan (eco_round7.tcl), written by hand from sign-off's slew report, gives four output buffers over the slew
 # limit their SLVT twins of the same footprint.
 TOP_ECO7 := build/lancers_oc/results/asap7/lancers_oc/eco7

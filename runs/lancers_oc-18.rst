@@ -1,10 +1,10 @@
 Top run lancers_oc-18: ECO rounds four to six, with routes of their own, and sign-off
 =====================================================================================
 
-Run lancers_oc-18 starts from the routed result of run lancers_oc-17 (variant ``eco3``) and takes three more ECO
-rounds on the routed database: ``eco4`` (``make eco4-lancers_oc``), ``eco5`` and ``eco6``, each a plan, a replay
-with a whole-layout detailed route, a check session and the GDS. It is signed off on the bank's views of run
-rf_bank-16 and the collector's of run operand_collector-18.
+Run lancers_oc-18 starts from the routed result of run lancers_oc-17 (variant ``eco3``) and takes four more ECO
+rounds on the routed database: ``eco4`` (``make eco4-lancers_oc``) to ``eco7``, each a plan, a replay with a
+whole-layout detailed route, a check session and the GDS. The seventh round's result is the top's final variant.
+It is signed off on the bank's views of run rf_bank-16 and the collector's of run operand_collector-18.
 
 What run lancers_oc-17 left, and why
 ------------------------------------
@@ -126,6 +126,8 @@ The slack, clock and slew checks pass; their pending rows came out.
 Sign-off of the fifth round's layout
 ------------------------------------
 
+This was the landing point before the drop was closed (commit a9f9de5).
+
 ``signoff run signoff/lancers_oc.toml -j 5 --record`` on the merged GDS of variant ``eco5``:
 
 .. code-block:: text
@@ -165,4 +167,65 @@ read 1.48% on VDD and 1.47% on VSS. The first replay guided only the repeaters' 
 nets to their ports on the south edge were routed at 70 to 76 fF and setup at SS fell to -145.1 ps at
 ``dsp_data[787]``. ``eco_guides.tcl`` now takes an output port as a load, and the second replay, with the port
 nets guided too, routed 746, 86, 47, 3, 2, 2, 0 (24.2 min, 10 threads) and its check session read setup at SS
-+12.6 ps and hold +5.2 ps.
++12.6 ps and hold +5.2 ps. A quick sign-off pass (``--only slack,clocks,electrical,ir``) read the drop at 1.46% on
+VDD (``output1918``) and 1.47% on VSS (``u_writer.wr_data[140]``), slack and clocks passing, and four dispatch
+output buffers over the slew limit at SS: ``output2053`` 339.4 ps, ``output2060`` 326.6 ps, ``output1087`` (moved)
+325.6 ps and ``output1094`` 321.0 ps.
+
+Seventh round (variant eco7, final)
+-----------------------------------
+
+``flow/lancers_oc/eco_round7.tcl`` gives those four buffers the SLVT twin of their BUFx2, of the same footprint, so
+that no cell moves and the eight nets keep their guides. Route (14 threads): 73, 18, 18, 2, 0. Check session: setup
+at SS +12.3 ps, hold +5.1 ps.
+
+
+Sign-off of the final layout
+----------------------------
+
+``signoff run signoff/lancers_oc.toml -j 15 --record`` on the merged GDS of variant ``eco7``, with the drop's
+pending row taken out first (a run started with it read the drop passing and failed on the row that nothing failed
+under):
+
+.. code-block:: text
+
+   SIGNOFF PASS lancers_oc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lancers_oc-17
+     - lancers_oc-18, final (eco7)
+   * - Setup at SS, TT, FF (func)
+     - -67.2, +39.3, +49.0 ps
+     - +12.3, +38.0, +47.8 ps
+   * - Setup at SS, TT, FF (shift and capture)
+     - +235.6, met, +555.8 ps
+     - +235.4, +442.9, +555.7 ps
+   * - Hold at SS, TT, FF (every mode)
+     - +7.7, +4.5, +2.7 ps
+     - +5.1, +4.4, +5.2 ps
+   * - Clock slew at TT (limit 60 ps)
+     - 61.8 ps, 4 pins over
+     - 53.1 ps
+   * - Port skew at SS (limit 45.45 ps)
+     - 40.8 ps
+     - 40.7 ps, 0 of 661 registers over
+   * - Pins over the slew limit
+     - 38 at SS, 13 at TT, 12 at FF
+     - none
+   * - Drop VDD, VSS (limit 1.5%)
+     - 1.69%, 1.52%
+     - 1.46% at ``output1918``, 1.47% at ``u_writer.wr_data[140]``
+   * - DRC, LVS, routing
+     - pass
+     - none beyond a stock block's (258 rules); LVS passes; 0 violations, 0 opens and 0 shorts of 32,039 nets
+   * - Cells, power
+     - 27,013, 415.4 mW
+     - 27,027 (the sixth and seventh rounds add none), 415.3 mW; SLVT 11.6% (``make own-slvt``)
+
+Own checks on the final layout: ``make own-flat-timing`` fails in func only (setup -76.1 ps at SS from
+``u_writer.wr_data[772]`` into bank 1's ``u_input.beat_data[260]``; hold -7.0 ps at FF from bank 1's
+``rd_data[469]`` into the collector; shift and capture pass at both corners); ``own-utilization`` fails on the
+collector's 54.07% (run operand_collector-18).

@@ -132,3 +132,5 @@ lancers_oc-18,lancers_oc,eco,-0.024,,0.005,0,0,,,,,"fourth ECO round (variant ec
 lancers_oc-18,lancers_oc,eco,0.012,,0.005,0,0,3913.6,27027,78.95,11.5,"fifth ECO round (variant eco5, final): hold16441 off the reset, 11 resizes, 2 repeaters on the reset's 163 um wire, 3 hold cells, 3 buffers after delay cells; route 685 45 28 2 2 0 in 24.1 min; check session setup +12.0 ps, hold +5.1 ps; cells, area and SLVT from the flow's final report"
 lancers_oc-18,lancers_oc,signoff,0.012,0.000,0.005,0,0,3913.6,27027,78.95,11.5,"SIGNOFF OPEN (28 passed; open: ir); setup met at every corner (+12.0 ps SS); hold +4.4 ps TT the least; clock slew 53.1 ps TT; port skew 40.7 ps; no slew pin over; drop 1.68%/1.52%; DRC and LVS pass; flat timing fails in func (-76.4 ps setup SS into bank 1's input register, -7.0 ps hold FF into the collector)"
 lancers_oc-18,lancers_oc,eco,0.013,,0.005,0,0,,,,,"sixth ECO round (variant eco6, trial): 20 cells moved off the drop's spots beside rail stacks, their long nets and port nets guided (a first replay without the port guides read -145.1 ps); route 746 86 47 3 2 2 0 in 24.2 min; check session setup +12.6 ps; quick sign-off pass: drop 1.46%/1.47% passes, slack and clocks pass, 4 output buffers at 321 to 339 ps slew at SS"
+lancers_oc-18,lancers_oc,eco,0.012,,0.005,0,0,,27027,,,"seventh ECO round (variant eco7, final): four output buffers given their SLVT twins of the same footprint; route 73 18 18 2 0; check session setup +12.3 ps, hold +5.1 ps"
+lancers_oc-18,lancers_oc,signoff,0.012,0.000,0.005,0,0,3913.6,27027,78.95,11.6,"SIGNOFF PASS (29 passed); setup +12.3/+38.0/+47.8 ps SS/TT/FF; hold +5.1/+4.4/+5.2 ps; clock slew 53.1 ps TT; port skew 40.7 ps; no slew pin over; drop 1.46%/1.47%; DRC and LVS pass; own-flat-timing fails in func (-76.1 ps setup SS into bank 1's input register, -7.0 ps hold FF into the collector)"

@@ -11,15 +11,15 @@ lancers_oc,core_area_um2,112844
 lancers_oc,die_area_um2,112844
 lancers_oc,excepted_endpoints,1144
 lancers_oc,exceptions,28
-lancers_oc,hold_slack_ns,0.004409
+lancers_oc,hold_slack_ns,0.004442
 lancers_oc,max_delays_ns,0.9
 lancers_oc,multicycles,21
 lancers_oc,period_ns,0.909
-lancers_oc,power_mw,415.308
-lancers_oc,setup_slack_ns,0.012023
+lancers_oc,power_mw,415.31
+lancers_oc,setup_slack_ns,0.01232
 lancers_oc,synth_cells,17974
 lancers_oc,timed_endpoints,44837
-lancers_oc,wire_length_um,1.05182e+06
+lancers_oc,wire_length_um,1.05164e+06
 operand_collector,bench_alarm_latency_cycles,2
 operand_collector,bench_dispatch_interval_cycles,2.8
 operand_collector,bench_partial_dispatch_interval_cycles,2.6
