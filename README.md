@@ -31,7 +31,7 @@ carries this text. What is closed and what is open:
   write windows stand at their outer ends, the bench checks that every half-warp is dispatched exactly once, and
   the monitor's keep-out is closed on M1 to M5 except on its pins' own tracks.
 - **Open.** Flat timing across the levels fails in func: setup -76.1 ps at SS from the write bus into bank 1's
-  input register, where the top's sign-off on the bank's view reads a positive slack at the bank's pin, and hold
+  input register, where the top's sign-off on the bank's view meets setup at the bank's pin, and hold
   -7.0 ps at FF from bank 1's read data into the collector; shift and capture pass. The collector's routed
   utilization, 54.07%, is 0.07 points over its band. Both stand in `signoff/pending` with their figures and causes.
 
@@ -103,9 +103,9 @@ tells the chip team how to place, power, clock and drive the block.
 
 - Flat timing on the routed levels (`make own-flat-timing`, run lancers_oc-18) fails in func only: setup -76.1 ps
   at SS from `u_writer.wr_data[772]` into bank 1's input register `u_input.beat_data[260]`, where the top's
-  sign-off on the bank's timing view reads a positive slack at the bank's pin, and hold -7.0 ps at FF from bank 1's read
-  data into the collector, where the top keeps 15 ps at the collector's pins on its view. The views stand 21 to 88
-  ps from the flat paths on these crossings; the test-injection nets, which failed flat by -141.3 ps before, now
+  sign-off on the bank's timing view meets setup at the bank's pin, and hold -7.0 ps at FF from bank 1's read data
+  into the collector, where the top keeps 15 ps at the collector's pins on its view. The views stand 21 to 88 ps
+  from the flat paths on these crossings; the test-injection nets, which failed flat by -141.3 ps before, now
   pass.
 - The collector's routed utilization is 54.07% against 52% within 2 points (`make own-utilization`, run
   operand_collector-18): its second ECO round added far-load buffers and hold cells to the 51.64% that it placed at.
