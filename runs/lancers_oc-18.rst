@@ -162,8 +162,9 @@ Sixth round (variant eco6): cells off the drop's spots
 ``flow/lancers_oc/eco_round6.tcl`` is a hand-written plan from the quick pass's drop maps: it moves the four
 repeaters at the end of the row west of the collector to where that row read 0.3% to 0.45%, and twelve dispatch
 output buffers from halfway between rail stacks in the channels to within 1.5 um of a stack, and guides the moved
-cells' long nets. On a scratch copy of the fourth round's layout with the cells moved (not legalized), the drop
-read 1.48% on VDD and 1.47% on VSS. The first replay guided only the repeaters' nets: three moved output buffers'
+cells' long nets. As an estimate before the route, the drop script that the quick pass had generated was run
+again outside sign-off on a scratch copy of the fourth round's layout with the cells moved (not legalized): 1.48%
+on VDD and 1.47% on VSS. Only sign-off's own run below judges the result. The first replay guided only the repeaters' nets: three moved output buffers'
 nets to their ports on the south edge were routed at 70 to 76 fF and setup at SS fell to -145.1 ps at
 ``dsp_data[787]``. ``eco_guides.tcl`` now takes an output port as a load, and the second replay, with the port
 nets guided too, routed 746, 86, 47, 3, 2, 2, 0 (24.2 min, 10 threads) and its check session read setup at SS
