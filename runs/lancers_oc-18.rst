@@ -164,9 +164,9 @@ repeaters at the end of the row west of the collector to where that row read 0.3
 output buffers from halfway between rail stacks in the channels to within 1.5 um of a stack, and guides the moved
 cells' long nets. As an estimate before the route, the drop script that the quick pass had generated was run
 again outside sign-off on a scratch copy of the fourth round's layout with the cells moved (not legalized): 1.48%
-on VDD and 1.47% on VSS. Only sign-off's own run below judges the result. The first replay guided only the repeaters' nets: three moved output buffers'
-nets to their ports on the south edge were routed at 70 to 76 fF and setup at SS fell to -145.1 ps at
-``dsp_data[787]``. ``eco_guides.tcl`` now takes an output port as a load, and the second replay, with the port
+on VDD and 1.47% on VSS. Only sign-off's own run below judges the result. The first replay guided only the
+repeaters' nets: three moved output buffers' nets to their ports on the south edge were routed at 70 to 76 fF
+and setup at SS fell to -145.1 ps at ``dsp_data[787]``. ``eco_guides.tcl`` now takes an output port as a load, and the second replay, with the port
 nets guided too, routed 746, 86, 47, 3, 2, 2, 0 (24.2 min, 10 threads) and its check session read setup at SS
 +12.6 ps and hold +5.2 ps. A quick sign-off pass (``--only slack,clocks,electrical,ir``) read the drop at 1.46% on
 VDD (``output1918``) and 1.47% on VSS (``u_writer.wr_data[140]``), slack and clocks passing, and four dispatch
