@@ -144,8 +144,9 @@ endef
 # The collector's and the bank's final databases come from their timing ECOs
 # The collector's second placed and routed ECO (eco4) closes its slew pins and takes the reset into the far
 # dispatch pairs within the 300 ps that the top leaves it, and its dispatch outputs within the 250 ps of their
-# re-split budget (run operand_collector-18).
-operand_collector_FINAL_VARIANT := eco4
+# re-split budget (run operand_collector-18). The area ECO after it (eco5) brings the collector into its
+# utilization band.
+operand_collector_FINAL_VARIANT := eco5
 rf_bank_FINAL_VARIANT := eco2
 
 # Pictures of the routed levels
@@ -155,7 +156,7 @@ rf_bank_PICTURE_NAME := bank
 rf_bank_PICTURE_RUN ?= rf_bank-16
 rf_bank_PICTURE_ARGS := --region 'data SRAMs=g_data_sram[*].u_sram.u_ram' --region 'check SRAM=u_check_sram.u_ram'
 operand_collector_PICTURE_NAME := collector
-operand_collector_PICTURE_RUN ?= operand_collector-17
+operand_collector_PICTURE_RUN ?= operand_collector-19
 operand_collector_PICTURE_ARGS := --mark 'dispatch registers=u_dispatch.*'
 
 $(eval $(call partition_stages,rf_bank,rtl/bank))
@@ -273,7 +274,7 @@ $(COLLECTOR_ECO3)/6_final.gds: $(COLLECTOR_ECO3)/6_1_fill.odb
 	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco3 do-6_report)
 	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco3 do-gds)
 
-# Second placed and routed timing ECO on the collector, from the eco3 route, the collector's final variant
+# Second placed and routed timing ECO on the collector, from the eco3 route
 # The eco3 route missed setup at SS by 40.6 ps on the reset into dispatch pairs 3 and 4 and by 40.9 ps on
 # dispatch outputs, and left two pins over the slew limit, where its plan had timed new buffers without the
 # wire from the original driver and resized drivers whose nets the route then lengthened. The planner here
@@ -312,6 +313,42 @@ $(COLLECTOR_ECO4)/6_final.gds: $(COLLECTOR_ECO4)/6_1_fill.odb
 	rm -f $(COLLECTOR_ECO4)/6_final.odb $(COLLECTOR_ECO4)/6_final.gds $(COLLECTOR_ECO4)/6_final.def
 	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco4 do-6_report)
 	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco4 do-gds)
+
+# Area ECO on the collector, from the eco4 route, the collector's final variant
+# The eco4 route left the collector at 54.07% against its 52% within 2 points (run operand_collector-18). The
+# plan (eco_area.tcl) steps large data buffers down one drive where their outputs keep 120 ps of setup at SS
+# and 15 ps of hold at FF, gives back every swap that costs half of either or drives an edge over 200 ps, and
+# refuses a plan that loses slack or adds a slew or capacitance violator. The smaller cells keep their
+# origins, so only their nets are routed again.
+COLLECTOR_ECO5 := build/operand_collector/results/asap7/operand_collector/eco5
+COLLECTOR_ECO5_SETTINGS := ECO_SDC=$(CURDIR)/constraints/operand_collector/func.sdc ECO_AREA_SETUP=120 \
+  ECO_AREA_HOLD=15 ECO_AREA_MAX_SLEW=200
+.PHONY: eco5-plan-operand_collector
+eco5-plan-operand_collector: $(COLLECTOR_ECO5)/eco_plan.tcl
+
+$(COLLECTOR_ECO5)/eco_plan.tcl: $(COLLECTOR_ECO4)/6_1_fill.odb flow/operand_collector/eco_area.tcl
+	mkdir -p $(COLLECTOR_ECO5)
+	rm -f $(COLLECTOR_ECO5)/6_* $(COLLECTOR_ECO5)/eco_*
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco5 \
+	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_area.tcl RUN_LOG_NAME_STEM=eco_plan \
+	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO4)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(COLLECTOR_ECO5)/eco_before.spef \
+	  ECO_PLAN=$(CURDIR)/$@ $(COLLECTOR_ECO5_SETTINGS))
+
+$(COLLECTOR_ECO5)/6_1_fill.odb: $(COLLECTOR_ECO5)/eco_plan.tcl flow/operand_collector/eco_route.tcl
+	rm -f $(COLLECTOR_ECO5)/6_* $(COLLECTOR_ECO5)/eco_routed.odb $(COLLECTOR_ECO5)/eco_after.spef
+	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO5)/6_1_fill.sdc
+	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO5)/6_final.sdc
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco5 \
+	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO4)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$<)
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco5 \
+	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_timing_round2.tcl RUN_LOG_NAME_STEM=eco_check ECO_LABEL=after \
+	  ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(COLLECTOR_ECO5)/eco_after.spef $(COLLECTOR_ECO4_SETTINGS))
+
+$(COLLECTOR_ECO5)/6_final.gds: $(COLLECTOR_ECO5)/6_1_fill.odb
+	rm -f $(COLLECTOR_ECO5)/6_final.odb $(COLLECTOR_ECO5)/6_final.gds $(COLLECTOR_ECO5)/6_final.def
+	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco5 do-6_report)
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco5 do-gds)
 
 # Show that the floorplan check fails on a damaged bank
 check-bad-rf_bank: build/rf_bank/placed.odb

@@ -134,3 +134,5 @@ lancers_oc-18,lancers_oc,signoff,0.012,0.000,0.005,0,0,3913.6,27027,78.95,11.5,"
 lancers_oc-18,lancers_oc,eco,0.013,,0.005,0,0,,,,,"sixth ECO round (variant eco6, trial): 20 cells moved off the drop's spots beside rail stacks, their long nets and port nets guided (a first replay without the port guides read -145.1 ps); route 746 86 47 3 2 2 0 in 24.2 min; check session setup +12.6 ps; quick sign-off pass: drop 1.46%/1.47% passes, slack and clocks pass, 4 output buffers at 321 to 339 ps slew at SS"
 lancers_oc-18,lancers_oc,eco,0.012,,0.005,0,0,,27027,,,"seventh ECO round (variant eco7, final): four output buffers given their SLVT twins of the same footprint; route 73 18 18 2 0; check session setup +12.3 ps, hold +5.1 ps"
 lancers_oc-18,lancers_oc,signoff,0.012,0.000,0.005,0,0,3913.6,27027,78.95,11.6,"SIGNOFF PASS (29 passed); setup +12.3/+38.0/+47.8 ps SS/TT/FF; hold +5.1/+4.4/+5.2 ps; clock slew 53.1 ps TT; port skew 40.7 ps; no slew pin over; drop 1.46%/1.47%; DRC and LVS pass; own-flat-timing fails in func (-76.1 ps setup SS into bank 1's input register, -7.0 ps hold FF into the collector)"
+operand_collector-19,operand_collector,eco,0.008,,0.004,,0,5379.2,31617,53.94,5.0,"area ECO (variant eco5, final): 193 data buffers stepped down one drive where 120 ps of setup at SS and 15 ps of hold at FF stay (eco_area.tcl); 364 nets routed again, 0 violations; check session setup +8.0 ps, hold +4.2 ps, 0 slew pins"
+operand_collector-19,operand_collector,signoff,0.008,,0.004,,0,5379.2,31617,53.94,5.0,"eco5: SIGNOFF PASS (26 checks); setup +8.0/+172.9/+215.1 ps SS/TT/FF, hold +7.9/+7.4/+4.2 ps, 0 slew pins, port skew 25.0 ps, clock slew 51.9 ps TT, drop 0.51%/0.53%; own-utilization 53.94% passes"
