@@ -100,7 +100,7 @@ $(lancers_oc_RESULTS)/6_final.gds: $(lancers_oc_RESULTS)/5_route.odb flow/lancer
 	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
 	  operand_collector=build/operand_collector/final.gds
 
-# ECO on the routed top (make eco-lancers_oc), the first of seven rounds; the seventh's result is final
+# ECO on the routed top (make eco-lancers_oc), the first of eight rounds; the eighth's result is final
 # The plan comes from the extracted layout, timed as sign-off does: branch buffers of the tree that stand far
 # from their leaves move toward them where that brings the port registers nearer the mean, delay cells leave
 # the setup paths where hold allows, larger cells take setup paths and slew misses, new buffers split the nets
@@ -109,7 +109,7 @@ $(lancers_oc_RESULTS)/6_final.gds: $(lancers_oc_RESULTS)/5_route.odb flow/lancer
 # wires and routes the whole layout in detail with every other net's guides and wires kept. A third extracts
 # the result and reports its timing. Extraction rewrites the wires of its own session, hence the separate
 # sessions.
-lancers_oc_FINAL_VARIANT := eco7
+lancers_oc_FINAL_VARIANT := eco8
 lancers_oc_FINAL_RESULTS := build/lancers_oc/results/asap7/lancers_oc/$(lancers_oc_FINAL_VARIANT)
 TOP_ECO := build/lancers_oc/results/asap7/lancers_oc/eco
 TOP_ECO_SETTINGS := ECO_SDC=$(CURDIR)/constraints/lancers_oc/func.sdc ECO_MAX_SLEW_PS=320 ECO_SETUP_MARGIN=10 \
@@ -322,7 +322,7 @@ $(TOP_ECO6)/6_final.gds: $(TOP_ECO6)/6_1_fill.odb flow/lancers_oc/final_pre.tcl 
 	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
 	  operand_collector=build/operand_collector/final.gds
 
-# Seventh ECO round on the sixth round's routed top (make eco7-lancers_oc), the top's final variant
+# Seventh ECO round on the sixth round's routed top (make eco7-lancers_oc)
 # Its plan (eco_round7.tcl), written by hand from sign-off's slew report, gives four output buffers over the slew
 # limit their SLVT twins of the same footprint.
 TOP_ECO7 := build/lancers_oc/results/asap7/lancers_oc/eco7
@@ -344,6 +344,31 @@ $(TOP_ECO7)/6_final.gds: $(TOP_ECO7)/6_1_fill.odb flow/lancers_oc/final_pre.tcl 
 	rm -f $(TOP_ECO7)/6_final.odb $(TOP_ECO7)/6_final.gds $(TOP_ECO7)/6_final.def
 	xvfb-run -a $(call top_route,FLOW_VARIANT=eco7 do-6_report)
 	$(call top_route,FLOW_VARIANT=eco7 do-gds)
+	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
+	  operand_collector=build/operand_collector/final.gds
+
+# Eighth ECO round on the seventh round's routed top (make eco8-lancers_oc), the top's final variant
+# Its plan (eco_round8.tcl) is written by hand from the flat timing of the seventh round's layout: stronger
+# drivers on the write-data nets into banks 1 and 3, and delay cells on bank 1's read data into the collector.
+TOP_ECO8 := build/lancers_oc/results/asap7/lancers_oc/eco8
+.PHONY: eco8-lancers_oc
+eco8-lancers_oc: $(TOP_ECO8)/6_final.gds
+
+$(TOP_ECO8)/6_1_fill.odb: $(TOP_ECO7)/6_1_fill.odb flow/lancers_oc/eco_round8.tcl flow/common/eco_route.tcl
+	mkdir -p $(TOP_ECO8)
+	rm -f $(TOP_ECO8)/6_* $(TOP_ECO8)/eco_*
+	cp $(TOP_ECO7)/6_final.sdc $(TOP_ECO8)/6_1_fill.sdc
+	cp $(TOP_ECO7)/6_final.sdc $(TOP_ECO8)/6_final.sdc
+	$(call top_route,run FLOW_VARIANT=eco8 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO7)/6_1_fill.odb ECO_PLAN=$(CURDIR)/flow/lancers_oc/eco_round8.tcl \
+	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl ECO_KEEP_GUIDES=1)
+	$(call top_route,run FLOW_VARIANT=eco8 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
+	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO8)/eco_after.spef $(TOP_ECO_SETTINGS))
+
+$(TOP_ECO8)/6_final.gds: $(TOP_ECO8)/6_1_fill.odb flow/lancers_oc/final_pre.tcl flow/lancers_oc/gds_single.py
+	rm -f $(TOP_ECO8)/6_final.odb $(TOP_ECO8)/6_final.gds $(TOP_ECO8)/6_final.def
+	xvfb-run -a $(call top_route,FLOW_VARIANT=eco8 do-6_report)
+	$(call top_route,FLOW_VARIANT=eco8 do-gds)
 	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
 	  operand_collector=build/operand_collector/final.gds
 
@@ -375,7 +400,7 @@ signoff-lancers_oc: build/signoff_lancers_oc/report.json
 # and monitor as labelled boxes and the top's signal wires in one colour a layer. The supply mesh is special
 # wiring and stays out of the picture. TOP_PICTURE_ODB draws another database, and the caption names the run.
 TOP_PICTURE_ODB ?= build/lancers_oc/final.odb
-TOP_PICTURE_RUN ?= lancers_oc-18
+TOP_PICTURE_RUN ?= lancers_oc-19
 runs/lancers_oc-layout.png: build/lancers_oc/final.gds flow/common/picture.py
 	taskset -c $(TOP_CPUS) $(PYTHON_EXE) flow/common/picture.py --odb $(TOP_PICTURE_ODB) --png $@ \
 	  --title 'Routed top, run $(TOP_PICTURE_RUN)' \

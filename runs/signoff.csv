@@ -6,20 +6,20 @@ lancers_oc,bench_partial_return_gbps,563.3
 lancers_oc,bench_read_latency_cycles,6
 lancers_oc,bench_release_latency_cycles,12
 lancers_oc,bench_return_gbps,563.3
-lancers_oc,cell_area_um2,3913.62
+lancers_oc,cell_area_um2,3915.9
 lancers_oc,core_area_um2,112844
 lancers_oc,die_area_um2,112844
 lancers_oc,excepted_endpoints,1144
 lancers_oc,exceptions,28
-lancers_oc,hold_slack_ns,0.004442
+lancers_oc,hold_slack_ns,0.004502
 lancers_oc,max_delays_ns,0.9
 lancers_oc,multicycles,21
 lancers_oc,period_ns,0.909
-lancers_oc,power_mw,415.31
-lancers_oc,setup_slack_ns,0.01232
+lancers_oc,power_mw,415.247
+lancers_oc,setup_slack_ns,0.012753
 lancers_oc,synth_cells,17974
 lancers_oc,timed_endpoints,44837
-lancers_oc,wire_length_um,1.05164e+06
+lancers_oc,wire_length_um,1.05166e+06
 operand_collector,bench_alarm_latency_cycles,2
 operand_collector,bench_dispatch_interval_cycles,2.8
 operand_collector,bench_partial_dispatch_interval_cycles,2.6
@@ -27,19 +27,19 @@ operand_collector,bench_partial_return_gbps,563.3
 operand_collector,bench_read_latency_cycles,6
 operand_collector,bench_release_latency_cycles,12
 operand_collector,bench_return_gbps,563.3
-operand_collector,cell_area_um2,5392.19
+operand_collector,cell_area_um2,5379.16
 operand_collector,core_area_um2,10031.2
 operand_collector,die_area_um2,10535.7
 operand_collector,excepted_endpoints,36
 operand_collector,exceptions,8
-operand_collector,hold_slack_ns,0.0042
+operand_collector,hold_slack_ns,0.004155
 operand_collector,multicycles,21
 operand_collector,period_ns,0.909
-operand_collector,power_mw,24.7452
-operand_collector,setup_slack_ns,0.007458
+operand_collector,power_mw,24.6749
+operand_collector,setup_slack_ns,0.008018
 operand_collector,synth_cells,26070
 operand_collector,timed_endpoints,47397
-operand_collector,wire_length_um,489592
+operand_collector,wire_length_um,489678
 rf_bank,bench_alarm_latency_cycles,2
 rf_bank,bench_dispatch_interval_cycles,2.8
 rf_bank,bench_partial_dispatch_interval_cycles,2.6

@@ -180,6 +180,25 @@ proc eco_remove {inst_name master} {
   odb::dbNet_destroy $output
 }
 
+# An input pin moved onto another net, such as a load taken off a delay cell that only one of its loads needs
+proc eco_reconnect {load net_name} {
+  global block touched
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || ![regexp {^(.*)/([^/]+)$} $load -> inst_name pin]} {
+    error "eco: cannot move $load onto $net_name"
+  }
+  set term [[$block findInst $inst_name] findITerm $pin]
+  set old [$term getNet]
+  $term disconnect
+  $term connect $net
+  foreach other [list $old $net] {
+    if {[lsearch -exact $touched $other] < 0} {
+      lappend touched $other
+    }
+  }
+  dict lappend ::eco_origin $net_name [$old getName]
+}
+
 # A cell moved
 proc eco_move {name x y} {
   global block dbu changed
