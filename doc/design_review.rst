@@ -5,7 +5,8 @@ The plan of Lancers-OC was reviewed against its requirements before design work 
 through it. Rows 1 to 15 are the review's findings, and rows 16 to 19 are cases found later on the plan, and rows 20 to 25 were found by the testbench and the protocol models. Rows 26 to 30 review the replanned
 floorplan with its corner read windows and two write-bus copies, rows 31 to 39 the replan that followed the first
 full pass (runs rf_bank-13, operand_collector-12 and lancers_oc-8), and rows 40 to 43 what the routes of the
-replanned design found (runs operand_collector-15, rf_bank-15 and lancers_oc-11). Every fix is part of the current plan and the
+replanned design found (runs operand_collector-15, rf_bank-15 and lancers_oc-11). Rows 64 and 65 come from the
+flat timing and the area of the signed-off levels (runs lancers_oc-19 and operand_collector-19). Every fix is part of the current plan and the
 Lancers-OC interface, except where the row says open. A test named ``+test=NAME`` is a run of the top-level
 testbench, and a flow run is named by its level and stage.
 
@@ -576,9 +577,15 @@ testbench, and a flow run is named by its level and stage.
        of 25 ps there would need delay cells on 36 pins at FF, whose outputs on those 23.2 fF pins reached 497 ps
        at SS in a trial.
      - serious
-     - The rounds keep 15 ps at the macros' pins. A delay cell ahead of a buffer, or a collector whose read-data
-       inputs are buffered inside it, would let the margin grow; neither is done.
-     - Open
+     - The cause is in the views: the bank's fast view carries the late arrival on its outputs. ``rd_data[469]``
+       leaves the bank 202.6 ps after its clock pin in the view at the top's load (192.3 ps after the top's early
+       derate), where the bank alone at FF reads 177.1 ps early and 207.1 ps late; the collector's view is 3.7 ps
+       short of its flat hold at the pin. The eighth round puts an HB1xp67 beside the collector's pin on each of
+       the 26 read-data nets with under 5 ps of flat hold (``eco_round8.tcl``); ``rd_data[639]`` (+4.7 ps) keeps
+       its net, since its 15.9 fF pin would take the cell's edge over the slew limit. The views keep the late
+       arrival; flat timing is the check across the boundary.
+     - run lancers_oc-19: flat hold at FF +4.2 ps (inside the collector), +5.0 ps across its boundary (-7.0 ps
+       before); the top's sign-off holds +5.2 ps at FF
    * - 63
      - The top's drop concentrates where many cells draw from one stretch of rail: four repeaters of 8 to 24 uW
        at the end of a row west of the collector, fed from a stack 8 um away (1.68% VDD), and dispatch output
@@ -591,3 +598,26 @@ testbench, and a flow run is named by its level and stage.
      - run lancers_oc-18: 1.46% VDD at ``output1918`` and 1.47% VSS at ``u_writer.wr_data[140]``; the sixth round
        left four output buffers at 321 to 339 ps of slew at SS, which the seventh gave their SLVT twins
        (``eco_round7.tcl``); the top signs off
+   * - 64
+     - Flat timing read setup at SS down to -76.1 ps on 27 write-data inputs of banks 1 and 3, where the top's
+       sign-off on the bank's view met (run lancers_oc-18). The bank's view holds scalar setup checks made at an
+       ideal input edge (``wr_data[260]``: -3.0 ps in the view, 85 ps in the flat netlist), while a delay cell
+       (HB4xp67) behind each write-data pin takes 214 to 238 ps at SS at the 140 to 290 ps edges that the east
+       write-bus copy's INVx2 and INVx3 give over 84 um of M5 to two banks.
+     - serious
+     - The eighth and ninth rounds give those inverters INVx6 or INVx8, take out four repeaters that repair_design
+       had left beside each other, and guide one M3 net onto M4 to M7, each change chosen by a what-if on the
+       flat netlist (``eco_round8.tcl``, ``eco_round9.tcl``). The views keep their scalar checks; flat timing is
+       the check across the boundary.
+     - run lancers_oc-19: flat setup at SS -2.6 ps after the eighth round; after the ninth, the worst paths
+       across banks 1 and 3 are ``rd_hold`` at +5.0 ps and ``commit_tag[1]`` at +12.5 ps, neither a write-data
+       net, and ``make own-flat-timing`` passes
+   * - 65
+     - The collector routed at 54.07% against 52% within 2 points (run operand_collector-18): its second ECO round
+       added far-load buffers and hold cells to the 51.64% it placed at.
+     - minor
+     - An area ECO (``eco_area.tcl``, variant eco5) steps 193 data buffers down one drive where 120 ps of setup
+       at SS and 15 ps of hold at FF stay, keeps the ports' first and last stages and untimed nets as they are,
+       and refuses a plan that loses slack.
+     - run operand_collector-19: 53.94%, SIGNOFF PASS (setup +8.0 ps SS, hold +4.2 ps FF); ``make
+       own-utilization`` passes

@@ -11,8 +11,9 @@ This note gives what you need to place the block, power it, clock it and drive i
 once, in the table of the section `Current figures`_, with the run that made it. The other sections give fixed
 facts and bounds.
 
-The block is **not signed off**. Its top-level route, power grid and timing miss their targets, as listed in
-`What is not signed off`_.
+Every level of the block passes sign-off, and the project's own checks pass, flat timing across the levels among
+them. `What is not signed off`_ lists what stays open: release 1.0 has not been built from a clean checkout, and
+the block's timing views share the weaknesses that the partitions' views showed.
 
 Hand-off views
 --------------
@@ -59,7 +60,7 @@ Placing the block
 
 The block is a rectangle of 413.80 x 272.70 um. Instantiate ``lancers_oc`` with no parameter override. It holds
 its own SRAMs and the monitor, so it needs no other macro around it. Its signals use M2 to M7, and M8 and M9 carry
-its supply mesh (run lancers_oc-18). Route nothing of the chip across it.
+its supply mesh (run lancers_oc-19). Route nothing of the chip across it.
 
 .. list-table::
    :header-rows: 1
@@ -256,24 +257,24 @@ These bounds hold without contention and are fixed by the Lancers-OC interface. 
 What is not signed off
 ----------------------
 
-Each miss stands in the project's list of pending sign-off items with its figure. The figures are those of the
-table below.
+The project's list of pending sign-off items is empty. These points stay open:
 
-- The design was replanned after its first full pass. The collector, with its dispatch register, is placed but
-  not routed, since its global route keeps an overflow at the east end of its read windows.
-- The bank is routed and signed off except for two read-data outputs that miss setup by a few picoseconds.
-- The top is placed and its clock tree built on the replanned floorplan, with no global-route overflow, but the
-  tree is not balanced and the top is not routed. Its grid, drop, DRC, LVS, timing and the monitor's keep-out have
-  been judged on the floorplan only.
-- Flat timing across the levels has not run on the replanned design.
-
-Timing that involves the SRAMs rests on their typical-only views and stays an estimate. The monitor's views
-follow the power team's figures and have not been checked against its layout.
+- Release 1.0 has not been made. The figures below come from the working build, not from a build and sign-off
+  of one commit from a clean checkout.
+- The block's Liberty views, like its partitions' views, are written by ``write_timing_model``. Their setup and
+  hold checks are scalar, made at an ideal input edge, and their output arcs carry the late arrival at each
+  corner. Inside the block this made the top's sign-off on its partitions' views 88 ps optimistic for setup at a
+  pin behind a delay cell and 21 ps optimistic for hold at another (runs lancers_oc-18 and -19), which flat timing
+  found and the last two ECO rounds closed. Drive the block's inputs with an edge no slower than the budgets'
+  driving cell gives, and keep hold margin at the receivers of its outputs, until your flat timing has seen the
+  block's netlist and parasitics.
+- Timing that involves the SRAMs rests on their typical-only views and stays an estimate. The monitor's views
+  follow the power team's figures and have not been checked against its layout.
 
 Current figures
 ---------------
 
-Runs rf_bank-16, operand_collector-18 and lancers_oc-18 are the replanned design, routed and run through
+Runs rf_bank-16, operand_collector-19 and lancers_oc-19 are the replanned design, routed and run through
 sign-off at every level. Runs rf_bank-13, operand_collector-12 and lancers_oc-8 are the first full pass, on the
 floorplan before the replan; a figure from them stands only where the replanned design has not measured it yet.
 Each figure is taken from the run named beside it, as recorded in the project's run table and run notes.
@@ -293,11 +294,11 @@ Each figure is taken from the run named beside it, as recorded in the project's 
    * - Power at the workload
      -
      - 415.3 mW, so about 593 mA at 0.70 V
-     - lancers_oc-18
+     - lancers_oc-19
    * - Static drop, VDD
      - 1.0% per partition, 1.5% top
      - bank 0.25%, collector 0.51%, top 1.46% (10.2 mV) at ``output1918`` in the channel below the collector
-     - rf_bank-16, operand_collector-18, lancers_oc-18
+     - rf_bank-16, operand_collector-19, lancers_oc-19
    * - Static drop on the replanned grid, both rails
      - 1.5% top
      - 1.20% at the banks, 0.35% at the collector, 0.80% at the staging SRAMs, 0.09% at the monitor, on the floorplan
@@ -308,58 +309,60 @@ Each figure is taken from the run named beside it, as recorded in the project's 
      - rf_bank-16
    * - Collector sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS: setup +7.5 ps at SS, hold +4.2 ps at FF, port skew 25.0 ps, drop 0.51%, on the budgets of
-       the plan's section "Port budgets" (dispatch outputs 629 ps, ``rst_n`` 300 ps)
-     - operand_collector-18
+     - SIGNOFF PASS: setup +8.0 ps at SS, hold +4.2 ps at FF, port skew 25.0 ps, drop 0.51% VDD and 0.53% VSS,
+       utilization 53.94%, on the budgets of the plan's section "Port budgets" (dispatch outputs 629 ps,
+       ``rst_n`` 300 ps)
+     - operand_collector-19
    * - Static drop, VSS
      - as VDD
      - top 1.47% (10.3 mV) at ``u_writer.wr_data[140]`` at the end of a row west of the staging SRAMs
-     - lancers_oc-18
+     - lancers_oc-19
    * - Mean clock arrival at the registers
      -
-     - ``clk`` 558.4 ps at SS, 431.7 ps at TT, 361.6 ps at FF
-     - lancers_oc-18
+     - ``clk`` 558.5 ps at SS, 431.7 ps at TT, 361.7 ps at FF
+     - lancers_oc-19
    * - Port skew at the port registers
      - 45.5 ps
      - 40.7 ps at SS at ``u_control_registers.double_previous[40]``, 0 of 661 over
-     - lancers_oc-18
+     - lancers_oc-19
    * - Setup, ``func``
      - 0 ps or better
-     - met at every corner: +12.3 ps at SS, +38.0 ps at TT, +47.8 ps at FF
-     - lancers_oc-18
+     - met at every corner: +12.7 ps at SS, +38.2 ps at TT, +48.1 ps at FF
+     - lancers_oc-19
    * - Hold, every mode
      - 0 ps or better
      - met at every corner in every mode, +4.4 ps at TT the least, +5.2 ps at FF
-     - lancers_oc-18
+     - lancers_oc-19
    * - Setup, ``shift`` and ``capture``
      - 0 ps or better
      - +235.4 ps at SS
-     - lancers_oc-18
+     - lancers_oc-19
    * - Slew
      - 320 ps
      - none over at any corner, in the top and the partitions
-     - lancers_oc-18, operand_collector-18, rf_bank-16
+     - lancers_oc-19, operand_collector-19, rf_bank-16
    * - Flat timing across the levels, ``func``
      - 0 ps or better
-     - setup -76.1 ps at SS from ``u_writer.wr_data[772]`` into bank 1's input register; hold -7.0 ps at FF
-       from bank 1's read data into the collector; shift and capture met
-     - lancers_oc-18
+     - met in every mode at both corners: func setup +5.0 ps at SS (``u_control_registers.write_age[0]`` into
+       bank 1's ``rd_hold``), func hold +4.2 ps at FF (inside the collector), +5.0 ps across its boundary
+     - lancers_oc-19
    * - Top route
      - no violation
      - 0 violations, signals on M2 to M7 only
-     - lancers_oc-18
+     - lancers_oc-19
    * - DRC and LVS of the top
      - clean
      - LVS passes; DRC none beyond a stock block's
-     - lancers_oc-18
+     - lancers_oc-19
    * - Monitor keep-out
      - no foreign cell or wire
-     - no cell, 43 foreign nets on M3 to M5
-     - lancers_oc-8
+     - no cell in the monitor or its 4 um halo, no foreign wire on M1 to M5 over the keep-out (``make
+       own-monitor``)
+     - lancers_oc-19
    * - Drop at the monitor's VDD pins
      - 1.5%
-     - 0.094%
-     - lancers_oc-8
+     - 0.094% on VDD, 0.015% on VSS (``make own-monitor``)
+     - lancers_oc-19
    * - Read, release and alarm latency
      - 6, 12 and 3 cycles
      - 6, 12 and 2 cycles (bench ``+test=latency``, with the back-to-back read-modify-write order)

@@ -100,7 +100,7 @@ $(lancers_oc_RESULTS)/6_final.gds: $(lancers_oc_RESULTS)/5_route.odb flow/lancer
 	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
 	  operand_collector=build/operand_collector/final.gds
 
-# ECO on the routed top (make eco-lancers_oc), the first of eight rounds; the eighth's result is final
+# ECO on the routed top (make eco-lancers_oc), the first of nine rounds; the ninth's result is final
 # The plan comes from the extracted layout, timed as sign-off does: branch buffers of the tree that stand far
 # from their leaves move toward them where that brings the port registers nearer the mean, delay cells leave
 # the setup paths where hold allows, larger cells take setup paths and slew misses, new buffers split the nets
@@ -109,7 +109,7 @@ $(lancers_oc_RESULTS)/6_final.gds: $(lancers_oc_RESULTS)/5_route.odb flow/lancer
 # wires and routes the whole layout in detail with every other net's guides and wires kept. A third extracts
 # the result and reports its timing. Extraction rewrites the wires of its own session, hence the separate
 # sessions.
-lancers_oc_FINAL_VARIANT := eco8
+lancers_oc_FINAL_VARIANT := eco9
 lancers_oc_FINAL_RESULTS := build/lancers_oc/results/asap7/lancers_oc/$(lancers_oc_FINAL_VARIANT)
 TOP_ECO := build/lancers_oc/results/asap7/lancers_oc/eco
 TOP_ECO_SETTINGS := ECO_SDC=$(CURDIR)/constraints/lancers_oc/func.sdc ECO_MAX_SLEW_PS=320 ECO_SETUP_MARGIN=10 \
@@ -347,7 +347,7 @@ $(TOP_ECO7)/6_final.gds: $(TOP_ECO7)/6_1_fill.odb flow/lancers_oc/final_pre.tcl 
 	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
 	  operand_collector=build/operand_collector/final.gds
 
-# Eighth ECO round on the seventh round's routed top (make eco8-lancers_oc), the top's final variant
+# Eighth ECO round on the seventh round's routed top (make eco8-lancers_oc)
 # Its plan (eco_round8.tcl) is written by hand from the flat timing of the seventh round's layout: stronger
 # drivers on the write-data nets into banks 1 and 3, and delay cells on bank 1's read data into the collector.
 TOP_ECO8 := build/lancers_oc/results/asap7/lancers_oc/eco8
@@ -369,6 +369,33 @@ $(TOP_ECO8)/6_final.gds: $(TOP_ECO8)/6_1_fill.odb flow/lancers_oc/final_pre.tcl 
 	rm -f $(TOP_ECO8)/6_final.odb $(TOP_ECO8)/6_final.gds $(TOP_ECO8)/6_final.def
 	xvfb-run -a $(call top_route,FLOW_VARIANT=eco8 do-6_report)
 	$(call top_route,FLOW_VARIANT=eco8 do-gds)
+	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
+	  operand_collector=build/operand_collector/final.gds
+
+# Ninth ECO round on the eighth round's routed top (make eco9-lancers_oc), the top's final variant
+# Its plan (eco_round9.tcl), written by hand from the flat timing of the eighth round's layout, gives the rest of
+# the east write-bus copy's long nets stronger drivers, and one of them a guide of its own on M4 to M7.
+TOP_ECO9 := build/lancers_oc/results/asap7/lancers_oc/eco9
+.PHONY: eco9-lancers_oc
+eco9-lancers_oc: $(TOP_ECO9)/6_final.gds
+
+$(TOP_ECO9)/6_1_fill.odb: $(TOP_ECO8)/6_1_fill.odb flow/lancers_oc/eco_round9.tcl flow/common/eco_route.tcl \
+  flow/common/eco_guides.tcl
+	mkdir -p $(TOP_ECO9)
+	rm -f $(TOP_ECO9)/6_* $(TOP_ECO9)/eco_*
+	cp $(TOP_ECO8)/6_final.sdc $(TOP_ECO9)/6_1_fill.sdc
+	cp $(TOP_ECO8)/6_final.sdc $(TOP_ECO9)/6_final.sdc
+	$(call top_route,run FLOW_VARIANT=eco9 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO8)/6_1_fill.odb ECO_PLAN=$(CURDIR)/flow/lancers_oc/eco_round9.tcl \
+	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl 'ECO_GUIDE_BLOCKED=$(TOP_ECO_GUIDE_BLOCKED)' \
+	  'ECO_GUIDE_LAYERS=$(TOP_ECO_GUIDE_LAYERS)' ECO_GUIDE_HALF_WIDTH=3 ECO_KEEP_GUIDES=1)
+	$(call top_route,run FLOW_VARIANT=eco9 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
+	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO9)/eco_after.spef $(TOP_ECO_SETTINGS))
+
+$(TOP_ECO9)/6_final.gds: $(TOP_ECO9)/6_1_fill.odb flow/lancers_oc/final_pre.tcl flow/lancers_oc/gds_single.py
+	rm -f $(TOP_ECO9)/6_final.odb $(TOP_ECO9)/6_final.gds $(TOP_ECO9)/6_final.def
+	xvfb-run -a $(call top_route,FLOW_VARIANT=eco9 do-6_report)
+	$(call top_route,FLOW_VARIANT=eco9 do-gds)
 	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
 	  operand_collector=build/operand_collector/final.gds
 

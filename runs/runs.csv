@@ -136,3 +136,7 @@ lancers_oc-18,lancers_oc,eco,0.012,,0.005,0,0,,27027,,,"seventh ECO round (varia
 lancers_oc-18,lancers_oc,signoff,0.012,0.000,0.005,0,0,3913.6,27027,78.95,11.6,"SIGNOFF PASS (29 passed); setup +12.3/+38.0/+47.8 ps SS/TT/FF; hold +5.1/+4.4/+5.2 ps; clock slew 53.1 ps TT; port skew 40.7 ps; no slew pin over; drop 1.46%/1.47%; DRC and LVS pass; own-flat-timing fails in func (-76.1 ps setup SS into bank 1's input register, -7.0 ps hold FF into the collector)"
 operand_collector-19,operand_collector,eco,0.008,,0.004,,0,5379.2,31617,53.94,5.0,"area ECO (variant eco5, final): 193 data buffers stepped down one drive where 120 ps of setup at SS and 15 ps of hold at FF stay (eco_area.tcl); 364 nets routed again, 0 violations; check session setup +8.0 ps, hold +4.2 ps, 0 slew pins"
 operand_collector-19,operand_collector,signoff,0.008,,0.004,,0,5379.2,31617,53.94,5.0,"eco5: SIGNOFF PASS (26 checks); setup +8.0/+172.9/+215.1 ps SS/TT/FF, hold +7.9/+7.4/+4.2 ps, 0 slew pins, port skew 25.0 ps, clock slew 51.9 ps TT, drop 0.51%/0.53%; own-utilization 53.94% passes"
+lancers_oc-19,lancers_oc,eco,0.013,,0.005,0,0,3915.9,27050,78.95,11.5,"eighth ECO round (variant eco8), planned from flat timing: 22 east write-bus inverters to INVx6/INVx8, 3 adjacent repeaters out, inject_double far buffers larger, 26 HB1xp67 on bank 1's read data at the collector's pins; route 329 28 25 2 2 0 in 52 min (4 threads); check session setup +12.8 ps, hold +5.2 ps"
+lancers_oc-19,lancers_oc,signoff,0.013,0.000,0.005,0,0,3915.9,27050,78.95,11.5,"eco8: SIGNOFF PASS (29 passed); setup +12.8/+38.3/+48.2 ps SS/TT/FF, hold +5.2/+4.5/+5.2 ps; own-flat-timing fails in func at SS only (-2.6 ps into bank 1's beat_data[188]), hold passes"
+lancers_oc-19,lancers_oc,eco,0.013,,0.005,0,0,3916.5,27049,78.95,11.5,"ninth ECO round (variant eco9, final): 17 more east write-bus inverters larger, wire12353 out, net9966 guided on M4 to M7; route 121 15 14 3 3 0 in 43 min; check session setup +12.7 ps, hold +5.1 ps"
+lancers_oc-19,lancers_oc,signoff,0.013,0.000,0.005,0,0,3916.5,27049,78.95,11.5,"eco9: SIGNOFF PASS (29 passed); setup +12.7/+38.2/+48.1 ps SS/TT/FF, hold +5.1/+4.4/+5.2 ps, shift/capture setup +235.4 ps; clock slew 53.1 ps TT; port skew 40.7 ps; no slew pin; drop 1.46%/1.47%; DRC and LVS pass; own-flat-timing PASS (func setup +5.0 ps SS, hold +4.2 ps FF) and every own check passes"

@@ -6,20 +6,20 @@ lancers_oc,bench_partial_return_gbps,563.3
 lancers_oc,bench_read_latency_cycles,6
 lancers_oc,bench_release_latency_cycles,12
 lancers_oc,bench_return_gbps,563.3
-lancers_oc,cell_area_um2,3915.9
+lancers_oc,cell_area_um2,3916.51
 lancers_oc,core_area_um2,112844
 lancers_oc,die_area_um2,112844
 lancers_oc,excepted_endpoints,1144
 lancers_oc,exceptions,28
-lancers_oc,hold_slack_ns,0.004502
+lancers_oc,hold_slack_ns,0.004442
 lancers_oc,max_delays_ns,0.9
 lancers_oc,multicycles,21
 lancers_oc,period_ns,0.909
-lancers_oc,power_mw,415.247
-lancers_oc,setup_slack_ns,0.012753
+lancers_oc,power_mw,415.251
+lancers_oc,setup_slack_ns,0.012695
 lancers_oc,synth_cells,17974
 lancers_oc,timed_endpoints,44837
-lancers_oc,wire_length_um,1.05166e+06
+lancers_oc,wire_length_um,1.05167e+06
 operand_collector,bench_alarm_latency_cycles,2
 operand_collector,bench_dispatch_interval_cycles,2.8
 operand_collector,bench_partial_dispatch_interval_cycles,2.6
