@@ -326,13 +326,26 @@ COLLECTOR_ECO5_SETTINGS := ECO_SDC=$(CURDIR)/constraints/operand_collector/func.
 .PHONY: eco5-plan-operand_collector
 eco5-plan-operand_collector: $(COLLECTOR_ECO5)/eco_plan.tcl
 
-$(COLLECTOR_ECO5)/eco_plan.tcl: $(COLLECTOR_ECO4)/6_1_fill.odb flow/operand_collector/eco_area.tcl
+$(COLLECTOR_ECO5)/eco_plan.tcl: $(COLLECTOR_ECO4)/6_1_fill.odb flow/operand_collector/eco_area.tcl \
+  flow/common/eco_extract.tcl
 	mkdir -p $(COLLECTOR_ECO5)
 	rm -f $(COLLECTOR_ECO5)/6_* $(COLLECTOR_ECO5)/eco_*
 	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco5 \
 	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_area.tcl RUN_LOG_NAME_STEM=eco_plan \
 	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO4)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(COLLECTOR_ECO5)/eco_before.spef \
 	  ECO_PLAN=$(CURDIR)/$@ $(COLLECTOR_ECO5_SETTINGS))
+
+# Show that the area plan refuses to lose timing: with no margins it steps every buffer down
+.PHONY: eco5-plan-bad-operand_collector
+eco5-plan-bad-operand_collector: $(COLLECTOR_ECO4)/6_1_fill.odb
+	mkdir -p build/operand_collector/eco_area_bad
+	! taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco5 \
+	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_area.tcl RUN_LOG_NAME_STEM=eco_plan_bad \
+	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO4)/6_1_fill.odb ECO_SPEF=$(CURDIR)/build/operand_collector/eco_area_bad/before.spef \
+	  ECO_PLAN=$(CURDIR)/build/operand_collector/eco_area_bad/eco_plan.tcl ECO_SDC=$(CURDIR)/constraints/operand_collector/func.sdc \
+	  ECO_AREA_SETUP=0 ECO_AREA_HOLD=0 ECO_AREA_MAX_SLEW=1000) > build/operand_collector/eco_area_bad/log.txt 2>&1
+	grep -m 1 "eco area: the plan loses timing" build/operand_collector/eco_area_bad/log.txt
+	@echo "eco5-plan-bad-operand_collector: the area plan refused a plan that loses timing, as it must"
 
 $(COLLECTOR_ECO5)/6_1_fill.odb: $(COLLECTOR_ECO5)/eco_plan.tcl flow/operand_collector/eco_route.tcl
 	rm -f $(COLLECTOR_ECO5)/6_* $(COLLECTOR_ECO5)/eco_routed.odb $(COLLECTOR_ECO5)/eco_after.spef

@@ -114,6 +114,36 @@ lancers_oc_FINAL_RESULTS := build/lancers_oc/results/asap7/lancers_oc/$(lancers_
 TOP_ECO := build/lancers_oc/results/asap7/lancers_oc/eco
 TOP_ECO_SETTINGS := ECO_SDC=$(CURDIR)/constraints/lancers_oc/func.sdc ECO_MAX_SLEW_PS=320 ECO_SETUP_MARGIN=10 \
   ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5 ECO_PORT_WINDOW=30 ECO_WIRE_R_SCALE=1.5 ECO_WIRE_C_SCALE=1.8
+# A round planned by hand: its plan file is the route session's plan, and the check session times the result
+# $(1) is the round, $(2) the round before it, $(3) route settings beyond the route stage's layers.
+TOP_ECO_GUIDED = 'ECO_GUIDE_BLOCKED=$(TOP_ECO_GUIDE_BLOCKED)' 'ECO_GUIDE_LAYERS=$(TOP_ECO_GUIDE_LAYERS)' \
+  ECO_GUIDE_HALF_WIDTH=3
+define top_hand_round
+$$(TOP_ECO$(1))/6_1_fill.odb: $$(TOP_ECO$(2))/6_1_fill.odb flow/lancers_oc/eco_round$(1).tcl flow/common/eco_route.tcl \
+  flow/common/eco_guides.tcl
+	mkdir -p $$(TOP_ECO$(1))
+	rm -f $$(TOP_ECO$(1))/6_* $$(TOP_ECO$(1))/eco_*
+	cp $$(TOP_ECO$(2))/6_final.sdc $$(TOP_ECO$(1))/6_1_fill.sdc
+	cp $$(TOP_ECO$(2))/6_final.sdc $$(TOP_ECO$(1))/6_final.sdc
+	$$(call top_route,run FLOW_VARIANT=eco$(1) RUN_SCRIPT=$$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_INPUT_ODB=$$(CURDIR)/$$(TOP_ECO$(2))/6_1_fill.odb ECO_PLAN=$$(CURDIR)/flow/lancers_oc/eco_round$(1).tcl \
+	  ECO_GROUTE_TCL=$$(CURDIR)/flow/lancers_oc/groute_layers.tcl $(3) ECO_KEEP_GUIDES=1)
+	$$(call top_route,run FLOW_VARIANT=eco$(1) RUN_SCRIPT=$$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
+	  ECO_LABEL=after ECO_INPUT_ODB=$$(CURDIR)/$$@ ECO_SPEF=$$(CURDIR)/$$(TOP_ECO$(1))/eco_after.spef $$(TOP_ECO_SETTINGS))
+endef
+
+# Finish a round: the flow's final report and GDS, with the partitions' layouts merged in once
+# The merge draws the cells that the partitions share two or three times over, so they are drawn once again.
+# $(1) is the round, empty for the first.
+define top_eco_gds
+$$(TOP_ECO$(1))/6_final.gds: $$(TOP_ECO$(1))/6_1_fill.odb flow/lancers_oc/final_pre.tcl flow/lancers_oc/gds_single.py
+	rm -f $$(TOP_ECO$(1))/6_final.odb $$(TOP_ECO$(1))/6_final.gds $$(TOP_ECO$(1))/6_final.def
+	xvfb-run -a $$(call top_route,FLOW_VARIANT=eco$(1) do-6_report)
+	$$(call top_route,FLOW_VARIANT=eco$(1) do-gds)
+	$$(PYTHON_EXE) flow/lancers_oc/gds_single.py $$@ $$@ rf_bank=build/rf_bank/final.gds \
+	  operand_collector=build/operand_collector/final.gds
+endef
+
 .PHONY: eco-plan-lancers_oc eco-lancers_oc
 eco-plan-lancers_oc: $(TOP_ECO)/eco_plan.tcl
 eco-lancers_oc: $(TOP_ECO)/6_final.gds
@@ -135,13 +165,6 @@ $(TOP_ECO)/6_1_fill.odb: $(TOP_ECO)/eco_plan.tcl flow/common/eco_route.tcl flow/
 	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/lancers_oc/grid_stacks.tcl)
 	$(call top_route,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
 	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO)/eco_after.spef $(TOP_ECO_SETTINGS))
-
-$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb flow/lancers_oc/final_pre.tcl flow/lancers_oc/gds_single.py
-	rm -f $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_final.def
-	xvfb-run -a $(call top_route,FLOW_VARIANT=eco do-6_report)
-	$(call top_route,FLOW_VARIANT=eco do-gds)
-	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
-	  operand_collector=build/operand_collector/final.gds
 
 # Second ECO round on the first round's routed top (make eco2-lancers_oc)
 # The plan (eco_timing_round2.tcl) repeats the long wires that the first round's far-load buffers left, delays
@@ -176,13 +199,6 @@ $(TOP_ECO2)/6_1_fill.odb: $(TOP_ECO2)/eco_plan.tcl flow/common/eco_route.tcl flo
 	$(call top_route,run FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
 	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO2)/eco_after.spef $(TOP_ECO_SETTINGS))
 
-$(TOP_ECO2)/6_final.gds: $(TOP_ECO2)/6_1_fill.odb flow/lancers_oc/final_pre.tcl flow/lancers_oc/gds_single.py
-	rm -f $(TOP_ECO2)/6_final.odb $(TOP_ECO2)/6_final.gds $(TOP_ECO2)/6_final.def
-	xvfb-run -a $(call top_route,FLOW_VARIANT=eco2 do-6_report)
-	$(call top_route,FLOW_VARIANT=eco2 do-gds)
-	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
-	  operand_collector=build/operand_collector/final.gds
-
 # Third ECO round (make eco3-lancers_oc)
 # The second round's setup repeaters come out again (eco_round3.tcl), since their routed nets took detours and
 # slowed the paths that they were to speed up. The route session replays the removals and routes the whole
@@ -206,13 +222,6 @@ $(TOP_ECO3)/6_1_fill.odb: $(TOP_ECO3)/eco_plan.tcl flow/common/eco_route.tcl
 	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl)
 	$(call top_route,run FLOW_VARIANT=eco3 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
 	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO3)/eco_after.spef $(TOP_ECO_SETTINGS))
-
-$(TOP_ECO3)/6_final.gds: $(TOP_ECO3)/6_1_fill.odb flow/lancers_oc/final_pre.tcl flow/lancers_oc/gds_single.py
-	rm -f $(TOP_ECO3)/6_final.odb $(TOP_ECO3)/6_final.gds $(TOP_ECO3)/6_final.def
-	xvfb-run -a $(call top_route,FLOW_VARIANT=eco3 do-6_report)
-	$(call top_route,FLOW_VARIANT=eco3 do-gds)
-	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
-	  operand_collector=build/operand_collector/final.gds
 
 # Fourth ECO round on the third round's routed top (make eco4-lancers_oc)
 # The plan (eco_round4.tcl) takes hold buffers off the failing setup paths, names the long nets of failing
@@ -252,13 +261,6 @@ $(TOP_ECO4)/6_1_fill.odb: $(TOP_ECO4)/eco_plan.tcl flow/common/eco_route.tcl flo
 	$(call top_route,run FLOW_VARIANT=eco4 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
 	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO4)/eco_after.spef $(TOP_ECO_SETTINGS))
 
-$(TOP_ECO4)/6_final.gds: $(TOP_ECO4)/6_1_fill.odb flow/lancers_oc/final_pre.tcl flow/lancers_oc/gds_single.py
-	rm -f $(TOP_ECO4)/6_final.odb $(TOP_ECO4)/6_final.gds $(TOP_ECO4)/6_final.def
-	xvfb-run -a $(call top_route,FLOW_VARIANT=eco4 do-6_report)
-	$(call top_route,FLOW_VARIANT=eco4 do-gds)
-	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
-	  operand_collector=build/operand_collector/final.gds
-
 # Fifth ECO round on the fourth round's routed top (make eco5-lancers_oc)
 # The plan (eco_round5.tcl) repairs what the fourth round's route left, on its extracted wires: the flow's hold
 # buffers and delay cells off failing setup paths, larger cells for setup, slew and the clock leaves, and hold
@@ -287,13 +289,6 @@ $(TOP_ECO5)/6_1_fill.odb: $(TOP_ECO5)/eco_plan.tcl flow/common/eco_route.tcl
 	$(call top_route,run FLOW_VARIANT=eco5 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
 	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO5)/eco_after.spef $(TOP_ECO_SETTINGS))
 
-$(TOP_ECO5)/6_final.gds: $(TOP_ECO5)/6_1_fill.odb flow/lancers_oc/final_pre.tcl flow/lancers_oc/gds_single.py
-	rm -f $(TOP_ECO5)/6_final.odb $(TOP_ECO5)/6_final.gds $(TOP_ECO5)/6_final.def
-	xvfb-run -a $(call top_route,FLOW_VARIANT=eco5 do-6_report)
-	$(call top_route,FLOW_VARIANT=eco5 do-gds)
-	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
-	  operand_collector=build/operand_collector/final.gds
-
 # Sixth ECO round on the fifth round's routed top (make eco6-lancers_oc)
 # Its plan (eco_round6.tcl) is written by hand from the drop maps of sign-off: it moves repeaters and dispatch
 # output buffers off the spots over the drop limit to places beside the rail stacks, and guides the repeaters'
@@ -302,25 +297,7 @@ TOP_ECO6 := build/lancers_oc/results/asap7/lancers_oc/eco6
 .PHONY: eco6-lancers_oc
 eco6-lancers_oc: $(TOP_ECO6)/6_final.gds
 
-$(TOP_ECO6)/6_1_fill.odb: $(TOP_ECO5)/6_1_fill.odb flow/lancers_oc/eco_round6.tcl flow/common/eco_route.tcl \
-  flow/common/eco_guides.tcl
-	mkdir -p $(TOP_ECO6)
-	rm -f $(TOP_ECO6)/6_* $(TOP_ECO6)/eco_*
-	cp $(TOP_ECO5)/6_final.sdc $(TOP_ECO6)/6_1_fill.sdc
-	cp $(TOP_ECO5)/6_final.sdc $(TOP_ECO6)/6_final.sdc
-	$(call top_route,run FLOW_VARIANT=eco6 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO5)/6_1_fill.odb ECO_PLAN=$(CURDIR)/flow/lancers_oc/eco_round6.tcl \
-	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl 'ECO_GUIDE_BLOCKED=$(TOP_ECO_GUIDE_BLOCKED)' \
-	  'ECO_GUIDE_LAYERS=$(TOP_ECO_GUIDE_LAYERS)' ECO_GUIDE_HALF_WIDTH=3 ECO_KEEP_GUIDES=1)
-	$(call top_route,run FLOW_VARIANT=eco6 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
-	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO6)/eco_after.spef $(TOP_ECO_SETTINGS))
-
-$(TOP_ECO6)/6_final.gds: $(TOP_ECO6)/6_1_fill.odb flow/lancers_oc/final_pre.tcl flow/lancers_oc/gds_single.py
-	rm -f $(TOP_ECO6)/6_final.odb $(TOP_ECO6)/6_final.gds $(TOP_ECO6)/6_final.def
-	xvfb-run -a $(call top_route,FLOW_VARIANT=eco6 do-6_report)
-	$(call top_route,FLOW_VARIANT=eco6 do-gds)
-	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
-	  operand_collector=build/operand_collector/final.gds
+$(eval $(call top_hand_round,6,5,$(TOP_ECO_GUIDED)))
 
 # Seventh ECO round on the sixth round's routed top (make eco7-lancers_oc)
 # Its plan (eco_round7.tcl), written by hand from sign-off's slew report, gives four output buffers over the slew
@@ -329,23 +306,7 @@ TOP_ECO7 := build/lancers_oc/results/asap7/lancers_oc/eco7
 .PHONY: eco7-lancers_oc
 eco7-lancers_oc: $(TOP_ECO7)/6_final.gds
 
-$(TOP_ECO7)/6_1_fill.odb: $(TOP_ECO6)/6_1_fill.odb flow/lancers_oc/eco_round7.tcl flow/common/eco_route.tcl
-	mkdir -p $(TOP_ECO7)
-	rm -f $(TOP_ECO7)/6_* $(TOP_ECO7)/eco_*
-	cp $(TOP_ECO6)/6_final.sdc $(TOP_ECO7)/6_1_fill.sdc
-	cp $(TOP_ECO6)/6_final.sdc $(TOP_ECO7)/6_final.sdc
-	$(call top_route,run FLOW_VARIANT=eco7 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO6)/6_1_fill.odb ECO_PLAN=$(CURDIR)/flow/lancers_oc/eco_round7.tcl \
-	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl ECO_KEEP_GUIDES=1)
-	$(call top_route,run FLOW_VARIANT=eco7 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
-	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO7)/eco_after.spef $(TOP_ECO_SETTINGS))
-
-$(TOP_ECO7)/6_final.gds: $(TOP_ECO7)/6_1_fill.odb flow/lancers_oc/final_pre.tcl flow/lancers_oc/gds_single.py
-	rm -f $(TOP_ECO7)/6_final.odb $(TOP_ECO7)/6_final.gds $(TOP_ECO7)/6_final.def
-	xvfb-run -a $(call top_route,FLOW_VARIANT=eco7 do-6_report)
-	$(call top_route,FLOW_VARIANT=eco7 do-gds)
-	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
-	  operand_collector=build/operand_collector/final.gds
+$(eval $(call top_hand_round,7,6,))
 
 # Eighth ECO round on the seventh round's routed top (make eco8-lancers_oc)
 # Its plan (eco_round8.tcl) is written by hand from the flat timing of the seventh round's layout: stronger
@@ -354,23 +315,7 @@ TOP_ECO8 := build/lancers_oc/results/asap7/lancers_oc/eco8
 .PHONY: eco8-lancers_oc
 eco8-lancers_oc: $(TOP_ECO8)/6_final.gds
 
-$(TOP_ECO8)/6_1_fill.odb: $(TOP_ECO7)/6_1_fill.odb flow/lancers_oc/eco_round8.tcl flow/common/eco_route.tcl
-	mkdir -p $(TOP_ECO8)
-	rm -f $(TOP_ECO8)/6_* $(TOP_ECO8)/eco_*
-	cp $(TOP_ECO7)/6_final.sdc $(TOP_ECO8)/6_1_fill.sdc
-	cp $(TOP_ECO7)/6_final.sdc $(TOP_ECO8)/6_final.sdc
-	$(call top_route,run FLOW_VARIANT=eco8 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO7)/6_1_fill.odb ECO_PLAN=$(CURDIR)/flow/lancers_oc/eco_round8.tcl \
-	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl ECO_KEEP_GUIDES=1)
-	$(call top_route,run FLOW_VARIANT=eco8 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
-	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO8)/eco_after.spef $(TOP_ECO_SETTINGS))
-
-$(TOP_ECO8)/6_final.gds: $(TOP_ECO8)/6_1_fill.odb flow/lancers_oc/final_pre.tcl flow/lancers_oc/gds_single.py
-	rm -f $(TOP_ECO8)/6_final.odb $(TOP_ECO8)/6_final.gds $(TOP_ECO8)/6_final.def
-	xvfb-run -a $(call top_route,FLOW_VARIANT=eco8 do-6_report)
-	$(call top_route,FLOW_VARIANT=eco8 do-gds)
-	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
-	  operand_collector=build/operand_collector/final.gds
+$(eval $(call top_hand_round,8,7,))
 
 # Ninth ECO round on the eighth round's routed top (make eco9-lancers_oc), the top's final variant
 # Its plan (eco_round9.tcl), written by hand from the flat timing of the eighth round's layout, gives the rest of
@@ -379,25 +324,10 @@ TOP_ECO9 := build/lancers_oc/results/asap7/lancers_oc/eco9
 .PHONY: eco9-lancers_oc
 eco9-lancers_oc: $(TOP_ECO9)/6_final.gds
 
-$(TOP_ECO9)/6_1_fill.odb: $(TOP_ECO8)/6_1_fill.odb flow/lancers_oc/eco_round9.tcl flow/common/eco_route.tcl \
-  flow/common/eco_guides.tcl
-	mkdir -p $(TOP_ECO9)
-	rm -f $(TOP_ECO9)/6_* $(TOP_ECO9)/eco_*
-	cp $(TOP_ECO8)/6_final.sdc $(TOP_ECO9)/6_1_fill.sdc
-	cp $(TOP_ECO8)/6_final.sdc $(TOP_ECO9)/6_final.sdc
-	$(call top_route,run FLOW_VARIANT=eco9 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO8)/6_1_fill.odb ECO_PLAN=$(CURDIR)/flow/lancers_oc/eco_round9.tcl \
-	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl 'ECO_GUIDE_BLOCKED=$(TOP_ECO_GUIDE_BLOCKED)' \
-	  'ECO_GUIDE_LAYERS=$(TOP_ECO_GUIDE_LAYERS)' ECO_GUIDE_HALF_WIDTH=3 ECO_KEEP_GUIDES=1)
-	$(call top_route,run FLOW_VARIANT=eco9 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
-	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO9)/eco_after.spef $(TOP_ECO_SETTINGS))
+$(eval $(call top_hand_round,9,8,$(TOP_ECO_GUIDED)))
 
-$(TOP_ECO9)/6_final.gds: $(TOP_ECO9)/6_1_fill.odb flow/lancers_oc/final_pre.tcl flow/lancers_oc/gds_single.py
-	rm -f $(TOP_ECO9)/6_final.odb $(TOP_ECO9)/6_final.gds $(TOP_ECO9)/6_final.def
-	xvfb-run -a $(call top_route,FLOW_VARIANT=eco9 do-6_report)
-	$(call top_route,FLOW_VARIANT=eco9 do-gds)
-	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
-	  operand_collector=build/operand_collector/final.gds
+$(eval $(call top_eco_gds,))
+$(foreach round,2 3 4 5 6 7 8 9,$(eval $(call top_eco_gds,$(round))))
 
 build/lancers_oc/final.gds: $(lancers_oc_FINAL_RESULTS)/6_final.gds flow/common/report.tcl
 	cp $(lancers_oc_FINAL_RESULTS)/6_final.odb build/lancers_oc/final.odb

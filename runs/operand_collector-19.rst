@@ -16,7 +16,10 @@ dummy loads, untimed nets (the scan enable's tree in func) and the buffers on a 
 views' boundary arcs do not move. After swapping all candidates it gives back each swap whose output lost half of
 either margin or drives an edge over 200 ps, and it refuses a plan that loses worst slack or adds a slew or
 capacitance violator. A first what-if in a sign-off session, without the untimed-net rule, took 351 buffers and
-put 171 pins of the scan enable's tree over the slew limit; the rule keeps those buffers out.
+put 171 pins of the scan enable's tree over the slew limit; the rule keeps those buffers out. With both margins
+set to nothing (``make eco5-plan-bad-operand_collector``) the plan takes every candidate, and the session refuses
+it as it must: ``eco area: the plan loses timing (7.458... 3.910... 0 before, 0.016... 3.910... 65 after)``. A
+second plan session from the committed scripts wrote the same 193 lines.
 
 .. code-block:: text
 

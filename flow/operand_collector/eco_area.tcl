@@ -1,31 +1,6 @@
 # Collector area plan: smaller buffers where timing allows
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_INPUT_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-
-# Extract the routed layout as sign-off does
-# The extraction rules carry no via resistance, so the cuts take the platform's values (kilohms in setRC.tcl).
-# Extraction rewrites this session's wires, so this session writes no database.
-set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
-foreach {line via kilohms} [regexp -all -inline -line {set_layer_rc -via (V\d) -resistance (\S+)} [read $channel]] {
-  [$tech findLayer $via] setResistance [expr {$kilohms * 1000.0}]
-}
-close $channel
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_SPEF)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-
-# Time the functional mode as sign-off does
-unset -nocomplain ::env(FLOW_TEST_CONTROLS_FREE)
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
+source [file dirname [file dirname [info script]]]/common/eco_extract.tcl
 
 # Utilization as the floorplan check counts it
 proc utilization {} {
