@@ -33,9 +33,11 @@ model:
 	bash model/protocol/run.sh
 
 # Build every level to GDS, run sign-off at each, then the project's own checks
+# The top reads the partitions' final views, which the abstract rules write; it is built by a second make, which
+# finds them as it starts, and TOP_VIEWS=final makes it stop rather than take any other views.
 signoff:
-	$(MAKE) signoff-rf_bank signoff-operand_collector
-	$(MAKE) signoff-lancers_oc
+	$(MAKE) signoff-rf_bank signoff-operand_collector abstract-rf_bank abstract-operand_collector
+	$(MAKE) signoff-lancers_oc TOP_VIEWS=final
 	$(MAKE) own-checks
 
 clean:

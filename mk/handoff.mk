@@ -18,7 +18,7 @@ HANDOFF_MONITOR := droop_thermal_monitor
 handoff:
 ifeq ($(HANDOFF_SOURCE),build)
 	$(MAKE) signoff-rf_bank signoff-operand_collector abstract-rf_bank abstract-operand_collector
-	$(MAKE) signoff-lancers_oc
+	$(MAKE) signoff-lancers_oc TOP_VIEWS=final
 endif
 	$(MAKE) handoff-views
 	$(MAKE) handoff-check

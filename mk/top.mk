@@ -2,9 +2,10 @@
 
 include flow/common/orfs.mk
 
-# Four threads on four pinned cores
-TOP_CPUS ?= 11-14
-TOP_THREADS ?= 4
+# Twelve threads on twelve pinned cores: the top runs alone once the partitions are built, and its detailed
+# routes bind the build's time. Results repeat exactly at a fixed thread count, so the count is pinned here.
+TOP_CPUS ?= 3-14
+TOP_THREADS ?= 12
 
 # Partition views
 # TOP_VIEWS = placed takes the abstracts and timing views written from the placed partitions
@@ -20,6 +21,10 @@ TOP_BANK_VIEWS := $(CURDIR)/build/lancers_oc/abstract
 TOP_COLLECTOR_VIEWS := $(CURDIR)/build/lancers_oc/abstract
 endif
 TOP_PARTITION_GDS := $(wildcard $(CURDIR)/build/rf_bank/final.gds $(CURDIR)/build/operand_collector/final.gds)
+# With the final views, the top's synthesis waits for them (and make stops if they are missing)
+ifeq ($(TOP_VIEWS),final)
+TOP_VIEW_FILES := build/rf_bank/views/rf_bank.lef build/operand_collector/views/operand_collector.lef
+endif
 top_views = BANK_VIEWS=$(TOP_BANK_VIEWS) COLLECTOR_VIEWS=$(TOP_COLLECTOR_VIEWS) 'PARTITION_GDS=$(TOP_PARTITION_GDS)'
 
 top_orfs = taskset -c $(TOP_CPUS) $(call orfs,lancers_oc,$(TOP_THREADS),$(top_views) $(1))
@@ -36,7 +41,7 @@ lancers_oc_RESULTS := $(call orfs_results,lancers_oc)
 lancers_oc_VIEWS := $(wildcard $(TOP_BANK_VIEWS)/rf_bank* $(TOP_COLLECTOR_VIEWS)/operand_collector*) \
   views/droop_thermal_monitor.lef $(wildcard views/droop_thermal_monitor_*.lib)
 lancers_oc_SYNTH_INPUTS := $(wildcard rtl/common/*.sv rtl/top/*.sv) constraints/lancers_oc/func.sdc \
-  flow/lancers_oc/config.mk flow/common/asap7.mk $(lancers_oc_VIEWS)
+  flow/lancers_oc/config.mk flow/common/asap7.mk $(lancers_oc_VIEWS) $(TOP_VIEW_FILES)
 lancers_oc_FLOORPLAN_INPUTS := flow/lancers_oc/floorplan.mk flow/lancers_oc/fastroute.tcl flow/lancers_oc/set_rc.tcl flow/lancers_oc/outline.py flow/lancers_oc/macros.tcl \
   flow/lancers_oc/pdn.tcl flow/lancers_oc/pdn_pins.tcl flow/common/floorplan_scan.tcl flow/common/scan.tcl
 lancers_oc_PLACE_INPUTS := flow/lancers_oc/place.mk flow/lancers_oc/pins.tcl flow/lancers_oc/scan.tcl \
