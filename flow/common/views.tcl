@@ -64,10 +64,88 @@ report_clock_properties
 report_checks -path_delay max -group_path_count 1
 report_checks -path_delay min -group_path_count 1
 
-# Write the timing view
+# Write the timing view, its checks as tables over the input edge
 # The view carries no derate, since write_timing_model sets them aside while it writes.
+# write_timing_model makes each setup and hold check at the edge that the constraints give the input, one
+# value a check. The top drives the inputs over long wires with edges up to its 320 ps limit, and behind each
+# write-data input of the bank stands a delay cell whose delay at the slow corner grows from about 130 ps at
+# an ideal edge to over 210 ps at a 250 ps edge, so a check made at an ideal edge read up to 90 ps short of
+# flat timing. The model is therefore written once for each edge in view_slews (ps), with every data input
+# given that edge, and each check becomes a table over the constrained pin's transition, which the top's timer
+# interpolates at the edge that it computes. The tables end at the top's limit, which each data input gets as
+# its max_transition, so that no edge beyond them is timed. Everything but the checks is written at an ideal
+# edge, as before.
+set view_slews {0 40 80 160 240 320}
+set view_max_slew 320
 set view $::env(VIEW_DIR)/${level}_$corner.lib
-write_timing_model -library_name ${level}_$corner -cell_name $level $view
+set data_inputs [all_inputs -no_clocks]
+set constraint_pattern {(rise|fall)_constraint\(scalar\) \{\s*values\("([^"]*)"\);\s*\}}
+set texts {}
+foreach slew $view_slews {
+  set_input_transition $slew $data_inputs
+  set part $view.edge$slew
+  write_timing_model -library_name ${level}_$corner -cell_name $level $part
+  set channel [open $part]
+  lappend texts [read $channel]
+  close $channel
+  file delete $part
+}
+set_input_transition 0 $data_inputs
+set base [lindex $texts 0]
+set ranges [regexp -all -indices -inline $constraint_pattern $base]
+set count [expr {[llength $ranges] / 3}]
+if {$count == 0} {
+  error "views: no scalar check in the model of $level at $corner"
+}
+set values {}
+foreach text $texts slew $view_slews {
+  set found [regexp -all -inline $constraint_pattern $text]
+  if {[llength $found] / 3 != $count} {
+    error "views: the model at a $slew ps edge has [expr {[llength $found] / 3}] checks, at 0 ps $count"
+  }
+  set column {}
+  foreach {whole edge value} $found { lappend column $value }
+  lappend values $column
+}
+set index [join [lmap slew $view_slews {format %.5f $slew}] ", "]
+set merged ""
+set from 0
+for {set i 0} {$i < $count} {incr i} {
+  lassign [lindex $ranges [expr {3 * $i}]] start end
+  set edge [string range $base {*}[lindex $ranges [expr {3 * $i + 1}]]]
+  set row [join [lmap column $values {lindex $column $i}] ", "]
+  append merged [string range $base $from [expr {$start - 1}]]
+  append merged "${edge}_constraint(view_check_edge) \{\n          values(\"$row\");\n        \}"
+  set from [expr {$end + 1}]
+}
+append merged [string range $base $from end]
+set template "  lu_table_template(view_check_edge) \{\n    variable_1 : constrained_pin_transition;\n    index_1(\"$index\");\n  \}\n"
+if {![regsub {\n  lu_table_template\(} $merged "\n$template  lu_table_template(" merged]} {
+  error "views: no table template in the model of $level at $corner"
+}
+set limited [regsub -all "(\n    pin\\(\"\[^\"\]+\"\\) \\{\n      direction : input;\n)" $merged \
+  "\\1      max_transition : $view_max_slew;\n" merged]
+# The clock and the supply pins keep no limit
+set others [lmap port [all_inputs] {
+  if {[lsearch -exact $data_inputs $port] >= 0} continue
+  get_full_name $port
+}]
+foreach name [concat $others [lmap net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} continue
+    $net getName
+  }]] {
+  set pattern "(\n    pin\\(\"$name\"\\) \\x7b\n      direction : input;\n)      max_transition : $view_max_slew;\n"
+  if {[regsub $pattern $merged "\\1" merged]} {
+    incr limited -1
+  }
+}
+if {$limited != [llength $data_inputs]} {
+  error "views: $limited input pins limited in the model of $level at $corner, the layout has [llength $data_inputs]"
+}
+set channel [open $view w]
+puts -nonewline $channel $merged
+close $channel
+puts "views: $count checks tabled over edges of $view_slews ps, $limited inputs limited to $view_max_slew ps"
 puts "views: wrote $view"
 
 # Write the abstract once, allowing the flips in X and Y that the top's corners use
