@@ -142,6 +142,77 @@ foreach name [concat $others [lmap net [[ord::get_db_block] getNets] {
 if {$limited != [llength $data_inputs]} {
   error "views: $limited input pins limited in the model of $level at $corner, the layout has [llength $data_inputs]"
 }
+# Output arcs at the typical and fast corners carry the early arrival
+# write_timing_model gives each output's arc from the clock the late arrival (the bank's rd_data[469] at the
+# fast corner: 206.6 ps late, 177.1 ps early, 202.6 ps in the view at the top's load), so the top read hold
+# into the collector up to 30 ps better than flat timing. Setup binds at the slow corner, hold at the fast
+# one: the slow view keeps the late arrival, and the typical and fast views move each output's clocked arc by
+# its early arrival less its late one, rise and fall apart, so that the top's hold checks at those corners
+# count from the earliest data. Their setup then reads up to that much better than flat timing; flat timing
+# at both corners is the check across the boundary.
+proc view_arrival {side edge port} {
+  set path [find_timing_paths -path_delay $side -${edge}_to $port]
+  if {[llength $path] != 1} {
+    return ""
+  }
+  return [get_property [lindex [get_property $path points] end] arrival]
+}
+if {$corner ne "slow"} {
+  set shifts [dict create]
+  foreach port [all_outputs] {
+    foreach edge {rise fall} {
+      set early [view_arrival min $edge $port]
+      set late [view_arrival max $edge $port]
+      if {$early eq "" || $late eq ""} {
+        continue
+      }
+      dict set shifts [get_full_name $port] $edge [expr {$early - $late}]
+    }
+  }
+  set heads [regexp -all -indices -inline "\n    pin\\(\"(\[^\"\]+)\"\\) \\x7b\n      direction : " $merged]
+  set moved ""
+  set from 0
+  set shifted 0
+  set largest 0.0
+  for {set i 0} {$i < [llength $heads]} {incr i 2} {
+    set start [lindex $heads $i 0]
+    set name [string range $merged {*}[lindex $heads [expr {$i + 1}]]]
+    set end [expr {$i + 2 < [llength $heads] ? [lindex $heads [expr {$i + 2}] 0] - 1 : [string length $merged] - 1}]
+    set block [string range $merged $start $end]
+    append moved [string range $merged $from [expr {$start - 1}]]
+    set from [expr {$end + 1}]
+    if {![dict exists $shifts $name] || ![string match "*direction : output;*" $block]} {
+      append moved $block
+      continue
+    }
+    set arc [string first "timing_type : rising_edge;" $block]
+    if {$arc < 0 || [string first "timing_type : rising_edge;" $block [expr {$arc + 1}]] >= 0} {
+      error "views: output $name of $level has [expr {$arc < 0 ? {no} : {more than one}}] arc from the clock"
+    }
+    foreach edge {rise fall} {
+      if {![dict exists $shifts $name $edge]} continue
+      set shift [dict get $shifts $name $edge]
+      if {![regexp -indices -start $arc "cell_$edge\\(\[^)\]*\\) \\x7b\n\\s*index_1\\(\[^)\]*\\);\n\\s*values\\(\"(\[^\"\]*)\"" \
+          $block -> range]} {
+        error "views: no cell_$edge table on output $name of $level"
+      }
+      set row [join [lmap value [split [string range $block {*}$range] ,] {
+        format %.5f [expr {[string trim $value] + $shift}]
+      }] ,]
+      set block [string replace $block {*}$range $row]
+      set largest [expr {min($largest, $shift)}]
+    }
+    incr shifted
+    append moved $block
+  }
+  append moved [string range $merged $from end]
+  set merged $moved
+  if {$shifted != [dict size $shifts]} {
+    error "views: [dict size $shifts] outputs have early and late arrivals, $shifted arcs were moved"
+  }
+  puts [format "views: %d output arcs moved to the early arrival, the largest by %.1f ps" $shifted $largest]
+}
+
 set channel [open $view w]
 puts -nonewline $channel $merged
 close $channel
