@@ -105,7 +105,7 @@ $(lancers_oc_RESULTS)/6_final.gds: $(lancers_oc_RESULTS)/5_route.odb flow/lancer
 	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
 	  operand_collector=build/operand_collector/final.gds
 
-# ECO on the routed top (make eco-lancers_oc), the first of nine rounds; the ninth's result is final
+# ECO on the routed top (make eco-lancers_oc), the first of four rounds; the fourth's result (variant eco5) is final
 # The plan comes from the extracted layout, timed as sign-off does: branch buffers of the tree that stand far
 # from their leaves move toward them where that brings the port registers nearer the mean, delay cells leave
 # the setup paths where hold allows, larger cells take setup paths and slew misses, new buffers split the nets
@@ -114,29 +114,11 @@ $(lancers_oc_RESULTS)/6_final.gds: $(lancers_oc_RESULTS)/5_route.odb flow/lancer
 # wires and routes the whole layout in detail with every other net's guides and wires kept. A third extracts
 # the result and reports its timing. Extraction rewrites the wires of its own session, hence the separate
 # sessions.
-lancers_oc_FINAL_VARIANT := eco9
+lancers_oc_FINAL_VARIANT := eco5
 lancers_oc_FINAL_RESULTS := build/lancers_oc/results/asap7/lancers_oc/$(lancers_oc_FINAL_VARIANT)
 TOP_ECO := build/lancers_oc/results/asap7/lancers_oc/eco
 TOP_ECO_SETTINGS := ECO_SDC=$(CURDIR)/constraints/lancers_oc/func.sdc ECO_MAX_SLEW_PS=320 ECO_SETUP_MARGIN=10 \
   ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5 ECO_PORT_WINDOW=30 ECO_WIRE_R_SCALE=1.5 ECO_WIRE_C_SCALE=1.8
-# A round planned by hand: its plan file is the route session's plan, and the check session times the result
-# $(1) is the round, $(2) the round before it, $(3) route settings beyond the route stage's layers.
-TOP_ECO_GUIDED = 'ECO_GUIDE_BLOCKED=$(TOP_ECO_GUIDE_BLOCKED)' 'ECO_GUIDE_LAYERS=$(TOP_ECO_GUIDE_LAYERS)' \
-  ECO_GUIDE_HALF_WIDTH=3
-define top_hand_round
-$$(TOP_ECO$(1))/6_1_fill.odb: $$(TOP_ECO$(2))/6_1_fill.odb flow/lancers_oc/eco_round$(1).tcl flow/common/eco_route.tcl \
-  flow/common/eco_guides.tcl
-	mkdir -p $$(TOP_ECO$(1))
-	rm -f $$(TOP_ECO$(1))/6_* $$(TOP_ECO$(1))/eco_*
-	cp $$(TOP_ECO$(2))/6_final.sdc $$(TOP_ECO$(1))/6_1_fill.sdc
-	cp $$(TOP_ECO$(2))/6_final.sdc $$(TOP_ECO$(1))/6_final.sdc
-	$$(call top_route,run FLOW_VARIANT=eco$(1) RUN_SCRIPT=$$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  ECO_INPUT_ODB=$$(CURDIR)/$$(TOP_ECO$(2))/6_1_fill.odb ECO_PLAN=$$(CURDIR)/flow/lancers_oc/eco_round$(1).tcl \
-	  ECO_GROUTE_TCL=$$(CURDIR)/flow/lancers_oc/groute_layers.tcl $(3) ECO_KEEP_GUIDES=1)
-	$$(call top_route,run FLOW_VARIANT=eco$(1) RUN_SCRIPT=$$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
-	  ECO_LABEL=after ECO_INPUT_ODB=$$(CURDIR)/$$@ ECO_SPEF=$$(CURDIR)/$$(TOP_ECO$(1))/eco_after.spef $$(TOP_ECO_SETTINGS))
-endef
-
 # Finish a round: the flow's final report and GDS, with the partitions' layouts merged in once
 # The merge draws the cells that the partitions share two or three times over, so they are drawn once again.
 # $(1) is the round, empty for the first.
@@ -172,7 +154,7 @@ $(TOP_ECO)/6_1_fill.odb: $(TOP_ECO)/eco_plan.tcl flow/common/eco_route.tcl flow/
 	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO)/eco_after.spef $(TOP_ECO_SETTINGS))
 
 # Second ECO round on the first round's routed top (make eco2-lancers_oc)
-# The plan (eco_timing_round2.tcl) repeats the long wires that the first round's far-load buffers left, delays
+# The plan (eco_timing_round2.tcl) takes delay cells off failing setup paths and sizes their cells, delays
 # the clock of early registers on port paths, mends the leaves over the clock slew limit, resizes drivers and
 # repeats nets over the slew limit, and repairs hold with a margin of its own at the macros' pins. The route
 # session replays it, gives the grid's stacks under the 1.6 um M8 rows a second array (grid_arrays.tcl) and six
@@ -204,31 +186,7 @@ $(TOP_ECO2)/6_1_fill.odb: $(TOP_ECO2)/eco_plan.tcl flow/common/eco_route.tcl flo
 	$(call top_route,run FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
 	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO2)/eco_after.spef $(TOP_ECO_SETTINGS))
 
-# Third ECO round (make eco3-lancers_oc)
-# The second round's setup repeaters come out again (eco_round3.tcl), since their routed nets took detours and
-# slowed the paths that they were to speed up. The route session replays the removals and routes the whole
-# layout in detail.
-TOP_ECO3 := build/lancers_oc/results/asap7/lancers_oc/eco3
-.PHONY: eco3-lancers_oc
-eco3-lancers_oc: $(TOP_ECO3)/6_final.gds
-
-$(TOP_ECO3)/eco_plan.tcl: $(TOP_ECO2)/6_1_fill.odb flow/lancers_oc/eco_round3.tcl
-	mkdir -p $(TOP_ECO3)
-	rm -f $(TOP_ECO3)/6_* $(TOP_ECO3)/eco_*
-	ECO_INPUT_ODB=$(TOP_ECO2)/6_1_fill.odb ECO_PLAN=$@ taskset -c $(TOP_CPUS) \
-	  openroad -no_init -no_splash -exit -threads 1 flow/lancers_oc/eco_round3.tcl
-
-$(TOP_ECO3)/6_1_fill.odb: $(TOP_ECO3)/eco_plan.tcl flow/common/eco_route.tcl
-	rm -f $(TOP_ECO3)/6_* $(TOP_ECO3)/eco_routed.odb $(TOP_ECO3)/eco_after.spef
-	cp $(TOP_ECO2)/6_final.sdc $(TOP_ECO3)/6_1_fill.sdc
-	cp $(TOP_ECO2)/6_final.sdc $(TOP_ECO3)/6_final.sdc
-	$(call top_route,run FLOW_VARIANT=eco3 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO2)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$< \
-	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl)
-	$(call top_route,run FLOW_VARIANT=eco3 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
-	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO3)/eco_after.spef $(TOP_ECO_SETTINGS))
-
-# Fourth ECO round on the third round's routed top (make eco4-lancers_oc)
+# Third ECO round on the second round's routed top (make eco4-lancers_oc)
 # The plan (eco_round4.tcl) takes hold buffers off the failing setup paths, names the long nets of failing
 # paths and slew misses for guides of their own and times them on those guides' wire, sizes cells for setup,
 # slew and the clock leaf (ECO_CLOCK_SLEW_PS at SS) and repairs hold, then names the long nets of its own changes
@@ -247,27 +205,27 @@ TOP_ECO_GUIDE_LAYERS := {M4 M6} {M5 M7}
 eco4-plan-lancers_oc: $(TOP_ECO4)/eco_plan.tcl
 eco4-lancers_oc: $(TOP_ECO4)/6_final.gds
 
-$(TOP_ECO4)/eco_plan.tcl: $(TOP_ECO3)/6_1_fill.odb flow/lancers_oc/eco_round4.tcl flow/lancers_oc/eco_session.tcl \
+$(TOP_ECO4)/eco_plan.tcl: $(TOP_ECO2)/6_1_fill.odb flow/lancers_oc/eco_round4.tcl flow/lancers_oc/eco_session.tcl \
   flow/lancers_oc/eco_clock.tcl flow/common/eco_plan.tcl
 	mkdir -p $(TOP_ECO4)
 	rm -f $(TOP_ECO4)/6_* $(TOP_ECO4)/eco_*
 	$(call top_route,run FLOW_VARIANT=eco4 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_round4.tcl \
-	  RUN_LOG_NAME_STEM=eco_plan ECO_LABEL=before ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO3)/6_1_fill.odb \
+	  RUN_LOG_NAME_STEM=eco_plan ECO_LABEL=before ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO2)/6_1_fill.odb \
 	  ECO_SPEF=$(CURDIR)/$(TOP_ECO4)/eco_before.spef ECO_PLAN=$(CURDIR)/$@ $(TOP_ECO4_SETTINGS))
 
 $(TOP_ECO4)/6_1_fill.odb: $(TOP_ECO4)/eco_plan.tcl flow/common/eco_route.tcl flow/common/eco_guides.tcl
 	rm -f $(TOP_ECO4)/6_* $(TOP_ECO4)/eco_routed.odb $(TOP_ECO4)/eco_after.spef
-	cp $(TOP_ECO3)/6_final.sdc $(TOP_ECO4)/6_1_fill.sdc
-	cp $(TOP_ECO3)/6_final.sdc $(TOP_ECO4)/6_final.sdc
+	cp $(TOP_ECO2)/6_final.sdc $(TOP_ECO4)/6_1_fill.sdc
+	cp $(TOP_ECO2)/6_final.sdc $(TOP_ECO4)/6_final.sdc
 	$(call top_route,run FLOW_VARIANT=eco4 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO3)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$< \
+	  ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO2)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$< \
 	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl 'ECO_GUIDE_BLOCKED=$(TOP_ECO_GUIDE_BLOCKED)' \
 	  'ECO_GUIDE_LAYERS=$(TOP_ECO_GUIDE_LAYERS)' ECO_GUIDE_HALF_WIDTH=3 ECO_KEEP_GUIDES=1)
 	$(call top_route,run FLOW_VARIANT=eco4 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
 	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO4)/eco_after.spef $(TOP_ECO_SETTINGS))
 
-# Fifth ECO round on the fourth round's routed top (make eco5-lancers_oc)
-# The plan (eco_round5.tcl) repairs what the fourth round's route left, on its extracted wires: the flow's hold
+# Fourth ECO round on the third round's routed top (make eco5-lancers_oc), the top's final variant
+# The plan (eco_round5.tcl) repairs what the third round's route left, on its extracted wires: the flow's hold
 # buffers and delay cells off failing setup paths, larger cells for setup, slew and the clock leaves, and hold
 # with chains of the two smaller delay cells. It adds no long net; every net that it touches keeps its guides.
 TOP_ECO5 := build/lancers_oc/results/asap7/lancers_oc/eco5
@@ -294,45 +252,8 @@ $(TOP_ECO5)/6_1_fill.odb: $(TOP_ECO5)/eco_plan.tcl flow/common/eco_route.tcl
 	$(call top_route,run FLOW_VARIANT=eco5 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
 	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO5)/eco_after.spef $(TOP_ECO_SETTINGS))
 
-# Sixth ECO round on the fifth round's routed top (make eco6-lancers_oc)
-# Its plan (eco_round6.tcl) is written by hand from the drop maps of sign-off: it moves repeaters and dispatch
-# output buffers off the spots over the drop limit to places beside the rail stacks, and guides the repeaters'
-# long output nets.
-TOP_ECO6 := build/lancers_oc/results/asap7/lancers_oc/eco6
-.PHONY: eco6-lancers_oc
-eco6-lancers_oc: $(TOP_ECO6)/6_final.gds
-
-$(eval $(call top_hand_round,6,5,$(TOP_ECO_GUIDED)))
-
-# Seventh ECO round on the sixth round's routed top (make eco7-lancers_oc)
-# Its plan (eco_round7.tcl), written by hand from sign-off's slew report, gives four output buffers over the slew
-# limit their SLVT twins of the same footprint.
-TOP_ECO7 := build/lancers_oc/results/asap7/lancers_oc/eco7
-.PHONY: eco7-lancers_oc
-eco7-lancers_oc: $(TOP_ECO7)/6_final.gds
-
-$(eval $(call top_hand_round,7,6,))
-
-# Eighth ECO round on the seventh round's routed top (make eco8-lancers_oc)
-# Its plan (eco_round8.tcl) is written by hand from the flat timing of the seventh round's layout: stronger
-# drivers on the write-data nets into banks 1 and 3, and delay cells on bank 1's read data into the collector.
-TOP_ECO8 := build/lancers_oc/results/asap7/lancers_oc/eco8
-.PHONY: eco8-lancers_oc
-eco8-lancers_oc: $(TOP_ECO8)/6_final.gds
-
-$(eval $(call top_hand_round,8,7,))
-
-# Ninth ECO round on the eighth round's routed top (make eco9-lancers_oc), the top's final variant
-# Its plan (eco_round9.tcl), written by hand from the flat timing of the eighth round's layout, gives the rest of
-# the east write-bus copy's long nets stronger drivers, and one of them a guide of its own on M4 to M7.
-TOP_ECO9 := build/lancers_oc/results/asap7/lancers_oc/eco9
-.PHONY: eco9-lancers_oc
-eco9-lancers_oc: $(TOP_ECO9)/6_final.gds
-
-$(eval $(call top_hand_round,9,8,$(TOP_ECO_GUIDED)))
-
 $(eval $(call top_eco_gds,))
-$(foreach round,2 3 4 5 6 7 8 9,$(eval $(call top_eco_gds,$(round))))
+$(foreach round,2 4 5,$(eval $(call top_eco_gds,$(round))))
 
 build/lancers_oc/final.gds: $(lancers_oc_FINAL_RESULTS)/6_final.gds flow/common/report.tcl
 	cp $(lancers_oc_FINAL_RESULTS)/6_final.odb build/lancers_oc/final.odb

@@ -970,39 +970,6 @@ proc loads_near {net load reach} {
   return $near
 }
 
-# Repeat the longest wire of each setup path under the margin
-# A wire whose delay at the slow corner exceeds 35 ps and whose load stands more than 1.5 times the repeater
-# spacing from its driver takes a chain toward that load and the loads within 30 um of it.
-proc eco_repeat_setup {prefix} {
-  # Read every path before the first edit, which leaves the timer's paths behind
-  set candidates {}
-  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max $::setup_margin] {
-    lassign [longest_wire $path] load longest
-    if {$load eq "" || $longest < 35.0 || [get_property $load is_port]} {
-      continue
-    }
-    lappend candidates [get_full_name $load]
-  }
-  set index 0
-  set done {}
-  foreach name $candidates {
-    set load [find_pin $name]
-    set net [get_nets -of_objects $load]
-    if {[lsearch -exact $done [get_full_name $net]] >= 0} {
-      continue
-    }
-    lappend done [get_full_name $net]
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    if {[distance [pin_place $driver] [pin_place $load]] < 1.5 * $::env(ECO_REPEAT_SPACING)} {
-      continue
-    }
-    if {[eco_repeat_net $net [loads_near $net $load 30.0] ${prefix}_$index]} {
-      incr index
-    }
-  }
-}
-
 # Repair slew by larger drivers, wherever the pin over the limit stands
 # Each net with a pin over the limit less its margin, its driver's output or a port among them, takes the
 # driver that leaves the fewest pins over without a new setup shortfall. Hold is left to the hold repair that

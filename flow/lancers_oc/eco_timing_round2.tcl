@@ -13,12 +13,13 @@ set wide_pins [port_path_registers]
 lassign [farthest $wide_pins] offset pin
 puts [format "eco: farthest register on a port path %+.1f ps at %s" $offset $pin]
 
-# Repair setup: delay cells off failing paths, repeaters on their long wires, larger cells
+# Repair setup: delay cells off failing paths, then larger cells
+# No repeater goes on a setup path. On the first build the round put chains of them along the reset into banks
+# 1 and 3 and along a write-bus feedback wire, planned on the extracted wire that each replaced; routed, their
+# short nets took detours through the north channel, and setup at SS fell from -73.7 to -162.8 ps (run
+# lancers_oc-16), so that a third round had to take them out again (run lancers_oc-17).
 eco_remove_delay_cells
 eco_report "delay cells"
-eco_repeat_setup eco2_setup_repeater
-eco_repeat_setup eco2_setup_repeat2
-eco_report "setup repeaters"
 eco_resize_setup 2 40
 
 # Repair slew: larger drivers, repeaters toward far loads, then a buffer among the far loads
