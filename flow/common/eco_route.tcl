@@ -365,22 +365,10 @@ proc destroy_wires {nets} {
 # Every other net keeps its guides and wires, and the router may move them where the new wires need room. A net
 # that the router rips up with the wires it read from the database can find no access point at a pin
 # (DRT-1231), although it routes from scratch. That net and the nets of the last pass's violations then lose
-# their wires, and the route starts again, at most three times. The nets so named are kept in a list that a
-# later run reads first.
+# their wires, and the route starts again, at most ten times. The nets so named are listed in
+# eco_no_access.txt; each run starts that list anew, so that a clean build repeats the route.
 set no_access $::env(RESULTS_DIR)/eco_no_access.txt
-if {[file exists $no_access]} {
-  set channel [open $no_access]
-  set named {}
-  foreach name [split [string trim [read $channel]] \n] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      lappend named $net
-    }
-  }
-  close $channel
-  destroy_wires $named
-  puts "eco: [llength $named] nets that an earlier route found without an access point lose their wires"
-}
+file delete $no_access
 set report $::env(REPORTS_DIR)/eco_route_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   file delete {*}[glob -nocomplain $report $report-*.rpt]
@@ -391,7 +379,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin]} {
+  if {$attempt == 10 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin]} {
     error $message
   }
   set named [list [[[$block findInst $inst_name] findITerm $pin] getNet]]
