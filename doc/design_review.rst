@@ -582,10 +582,14 @@ testbench, and a flow run is named by its level and stage.
        derate), where the bank alone at FF reads 177.1 ps early and 207.1 ps late; the collector's view is 3.7 ps
        short of its flat hold at the pin. The eighth round puts an HB1xp67 beside the collector's pin on each of
        the 26 read-data nets with under 5 ps of flat hold (``eco_round8.tcl``); ``rd_data[639]`` (+4.7 ps) keeps
-       its net, since its 15.9 fF pin would take the cell's edge over the slew limit. The views keep the late
-       arrival; flat timing is the check across the boundary.
+       its net, since its 15.9 fF pin would take the cell's edge over the slew limit. Since commit 20acf8e the
+       typical and fast views move each output's clocked arc to its early arrival (``rd_data[469]`` at FF: 174.2
+       ps at 5.76 fF, 202.6 ps before), so that the top's hold checks see it; the slow view keeps the late
+       arrival for setup. The eighth round was planned by hand on the first build's cells and has left the flow
+       (row 66).
      - run lancers_oc-19: flat hold at FF +4.2 ps (inside the collector), +5.0 ps across its boundary (-7.0 ps
-       before); the top's sign-off holds +5.2 ps at FF
+       before); the top's sign-off holds +5.2 ps at FF. Both on the earlier views; no top has been signed off on
+       the new ones yet
    * - 63
      - The top's drop concentrates where many cells draw from one stretch of rail: four repeaters of 8 to 24 uW
        at the end of a row west of the collector, fed from a stack 8 um away (1.68% VDD), and dispatch output
@@ -607,11 +611,16 @@ testbench, and a flow run is named by its level and stage.
      - serious
      - The eighth and ninth rounds give those inverters INVx6 or INVx8, take out four repeaters that repair_design
        had left beside each other, and guide one M3 net onto M4 to M7, each change chosen by a what-if on the
-       flat netlist (``eco_round8.tcl``, ``eco_round9.tcl``). The views keep their scalar checks; flat timing is
-       the check across the boundary.
+       flat netlist (``eco_round8.tcl``, ``eco_round9.tcl``). Since commit dea3bc1 the views write every setup
+       and hold check as a table over the input edge, from one timing model for each of six edges from 0 to
+       320 ps, and limit each data input to 320 ps (``wr_data[260]`` setup at SS: -3.0 ps at an ideal edge,
+       +77.6 ps at 240 ps), so that the top's flow and sign-off time the edge that they drive. Those two rounds
+       were planned by hand on the first build's cells and have left the flow (row 66).
      - run lancers_oc-19: flat setup at SS -2.6 ps after the eighth round; after the ninth, the worst paths
        across banks 1 and 3 are ``rd_hold`` at +5.0 ps and ``commit_tag[1]`` at +12.5 ps, neither a write-data
-       net, and ``make own-flat-timing`` passes
+       net, and ``make own-flat-timing`` passes. That layout timed on the tabled bank view at SS meets setup
+       into every bank, worst +27.0 ps at bank 1's ``write_age[0]`` and +37.2 ps at a write-data pin (a session
+       on its sign-off parasitics); no top has been signed off on the new views yet
    * - 65
      - The collector routed at 54.07% against 52% within 2 points (run operand_collector-18): its second ECO round
        added far-load buffers and hold cells to the 51.64% it placed at.
@@ -621,3 +630,23 @@ testbench, and a flow run is named by its level and stage.
        and refuses a plan that loses slack.
      - run operand_collector-19: 53.94%, SIGNOFF PASS (setup +8.0 ps SS, hold +4.2 ps FF); ``make
        own-utilization`` passes
+   * - 66
+     - A clean build does not make the signed-off layouts. ``make signoff`` from an empty ``build/`` started the
+       top on partition views that no rule had written. The first build's collector was placed and routed under
+       earlier flow constraints (the reset's input delay 400 ps and the dispatch outputs' output delay 729 ps,
+       where the committed constraints give 300 and 629 ps), and its third ECO route had been run again by hand
+       with the nets that a failed run had listed. The top's base route came from a global route older than its
+       own, and its sixth to ninth ECO rounds were planned by hand and name cells (``rebuffer16182``,
+       ``place9978``, ``_16305_``) that the repair steps name afresh on another layout.
+     - serious
+     - ``make signoff`` writes the partitions' views before the top and builds the top on them alone (commit
+       d9ca5aa). The top's chain keeps only the rounds planned by script, the second without the setup repeaters
+       that a third round had taken out again, with the fifth round's result final (commit cb5b874). An ECO
+       route retries up to ten times after a pin without an access point and starts its list of such nets anew
+       each run (commit c20a583). A clean build runs every stage at the thread count that make pins, where the
+       first build's had varied by hand; the results then repeat: the bank's clean placement database is byte
+       for byte the first build's.
+     - clean build started at commit 33d7384 with an empty ``build/`` and carried on by make to commit c20a583,
+       which changed no input of the bank's stages: the bank reproduces run
+       rf_bank-16 (19,921 cells, 54.90%, setup +5.2 ps at SS, hold +1.0 ps at FF, SIGNOFF PASS with 27 checks,
+       the same abstract); the collector and the top are still being built, and release 1.0 waits for them

@@ -259,15 +259,17 @@ What is not signed off
 
 The project's list of pending sign-off items is empty. These points stay open:
 
-- Release 1.0 has not been made. The figures below come from the working build, not from a build and sign-off
-  of one commit from a clean checkout.
-- The block's Liberty views, like its partitions' views, are written by ``write_timing_model``. Their setup and
-  hold checks are scalar, made at an ideal input edge, and their output arcs carry the late arrival at each
-  corner. Inside the block this made the top's sign-off on its partitions' views 88 ps optimistic for setup at a
-  pin behind a delay cell and 21 ps optimistic for hold at another (runs lancers_oc-18 and -19), which flat timing
-  found and the last two ECO rounds closed. Drive the block's inputs with an edge no slower than the budgets'
-  driving cell gives, and keep hold margin at the receivers of its outputs, until your flat timing has seen the
-  block's netlist and parasitics.
+- Release 1.0 has not been made. The figures below come from the first build, made stage by stage in working
+  folders. A clean build of the committed flow makes the same bank with the same figures; its collector and top
+  are still being built, and their layouts will differ from the first build's (design review row 66).
+- The partitions' timing views are written by ``write_timing_model``, one model for each of six input edges from
+  0 to 320 ps, merged into setup and hold checks tabled over the edge, with 320 ps as each data input's limit;
+  their output arcs carry the late arrival at SS and the early arrival at TT and FF. The first build's top was
+  signed off on earlier views, whose scalar checks at an ideal edge and late arrivals read 88 ps optimistic for
+  setup at a pin behind a delay cell and 21 ps optimistic for hold at another (runs lancers_oc-18 and -19); flat
+  timing found both and the last two ECO rounds closed them. Views of the block written the same way would carry
+  the same limits: drive its inputs with an edge no slower than the budgets' driving cell gives, and keep hold
+  margin at the receivers of its outputs, until your flat timing has seen its netlist and parasitics.
 - Timing that involves the SRAMs rests on their typical-only views and stays an estimate. The monitor's views
   follow the power team's figures and have not been checked against its layout.
 

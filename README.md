@@ -10,12 +10,20 @@ logic, the staging SRAMs and the droop and thermal monitor. The four banks (`rf_
 
 ![Routed top after its ninth ECO round (run lancers_oc-19): the four banks, the collector, the eight staging SRAMs and the monitor as labelled boxes, the top's signal wires one colour a layer, no supply wiring](runs/lancers_oc-layout.png)
 
-All three levels are **signed off** (SIGNOFF PASS), and the project's own checks pass. After the first
-full pass (runs rf_bank-13, operand_collector-12, lancers_oc-8) showed that the top could not close on its
-floorplan, the design was replanned, and the figures below come from the replanned design at the commit that
-carries this text. What is closed and what is open:
+**Status.** The first build signed off all three levels (SIGNOFF PASS) and passed the project's own checks
+(runs rf_bank-16, operand_collector-19 and lancers_oc-19); the figures below come from it. That build was made
+stage by stage in working folders, and a clean build from a checkout does not make all of it again (design review
+row 66): `make signoff` had started the top on partition views that no rule had written; the collector had been
+placed and routed under earlier flow constraints; and the top's last four ECO rounds were planned by hand and name
+cells that the repair steps name afresh on any other layout. The flow now builds from an empty `build/` without a
+hand step, the top's chain keeps only the rounds planned by script, and the partitions' timing views table their
+checks over the input edge and give the early arrival at the typical and fast corners, so that the top's sign-off
+reads what flat timing reads. A clean build is under way: its bank is the first build's, cell for cell, and signs
+off with the same figures; its collector and top are still being built. Release 1.0 waits for them.
 
-- **Closed.** Every level is signed off. The bank: SIGNOFF PASS after a resize ECO on its two slowest read
+What the first build closed and how:
+
+- **Closed in the first build.** The bank: SIGNOFF PASS after a resize ECO on its two slowest read
   outputs (run rf_bank-16). The collector: SIGNOFF PASS on its second placed and routed ECO (eco4), after its
   dispatch outputs' budget was re-split from the routed top's measured wire and its paths to `scan_out` took the
   tester's strobe as the top's do (run operand_collector-18), and an area ECO (eco5) that brought it from 54.07%
@@ -31,15 +39,17 @@ carries this text. What is closed and what is open:
   after three grid attempts had missed. The collector's dispatch port is registered at its boundary, the banks'
   write windows stand at their outer ends, the bench checks that every half-warp is dispatched exactly once, and
   the monitor's keep-out is closed on M1 to M5 except on its pins' own tracks.
-  Flat timing across the levels (`make own-flat-timing`) passes in every mode at both corners after two more
-  rounds planned from it: the partitions' timing views hold scalar checks made at an ideal input edge and carry
-  the late arrival on their outputs, so the top met setup on the banks' views where flat timing read -76.1 ps at
-  their write-data pins, and hold on the collector's where it read -7.0 ps. The eighth and ninth rounds gave the
-  east write-bus copy's inverters larger drives and put delay cells on bank 1's read data (run lancers_oc-19).
-- **Open.** No sign-off item and no own check is pending (`signoff/pending` is empty). Release 1.0, built and
-  signed off from a clean checkout, has not been made: the figures here come from the working build at the
-  commit that carries this text. The views' weaknesses above stay in the views, with flat timing as the check
-  across the boundaries (design review rows 62 and 64).
+  Flat timing across the levels (`make own-flat-timing`) passed in every mode at both corners after two more
+  rounds planned from it: the partitions' timing views then held scalar checks made at an ideal input edge and
+  carried the late arrival on their outputs, so the top met setup on the banks' views where flat timing read
+  -76.1 ps at their write-data pins, and hold on the collector's where it read -7.0 ps. The eighth and ninth rounds
+  gave the east write-bus copy's inverters larger drives and put delay cells on bank 1's read data (run
+  lancers_oc-19). The views have since been rewritten to time those edges and arrivals themselves.
+- **Open.** No sign-off item and no own check is pending (`signoff/pending` is empty), but the figures are the
+  first build's. The top's layout from the committed flow, its sign-off and flat timing, and release 1.0 built and
+  signed off from a clean checkout, are open. The sixth and seventh rounds' fixes (cells moved beside rail stacks
+  for the drop, SLVT twins for four output buffers' slew) were planned by hand too; if the clean top needs them, they
+  have to be planned again on its layout.
 
 The RTL was frozen at commit 18a40ee. Changes after the freeze need a reason from a report, a review finding or a
 failing test: the write bus registered once per column of banks (commit 0b26f03, design review row 26), and the
@@ -47,6 +57,8 @@ dispatch register at the collector's boundary with its scan chains (commits 7ed0
 31 and 32). The die outline is fixed at 413.80 x 272.70 um (ratio 1.52).
 
 ## Targets and results
+
+Every figure is the first build's and names its run; the clean build has not been signed off at the top yet.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -108,11 +120,16 @@ tells the chip team how to place, power, clock and drive the block.
 
 ## Open work
 
-- The partitions' timing views, which the top's sign-off reads, are written by `write_timing_model`: their setup
-  and hold checks are scalar, made at an ideal input edge, and their output arcs carry the late arrival at each
-  corner. On this design that made the top's sign-off 88 ps optimistic for setup at a bank pin behind a delay cell
-  and 21 ps optimistic for hold at the collector's read-data pins (runs lancers_oc-18 and -19). Flat timing is the
-  check across the boundaries and passes; the views themselves are unchanged.
+- The clean build: the collector and the top from the committed flow, their sign-off, flat timing on them, and
+  release 1.0 (design review row 66).
+- The partitions' timing views come from `write_timing_model`, one model for each of six input edges from 0 to
+  320 ps, merged into checks tabled over the edge; their output arcs carry the late arrival at SS and the early one
+  at TT and FF. A Liberty arc has one value for both, so a TT or FF view reads setup from a partition's outputs up
+  to the spread between them (up to 50 ps on the bank and 58 ps on the collector) better than flat timing, and
+  the SS view reads hold up to that much better. Flat timing stays the check across the boundaries. The first build's top was signed
+  off on the earlier views, whose scalar checks at an ideal edge had read 88 ps optimistic for setup at a bank pin
+  behind a delay cell and 21 ps optimistic for hold at the collector's read-data pins (runs lancers_oc-18 and
+  -19).
 - The top's multicycle to `scan_out` has a written reason but no proof, since its receiver, the tester, is outside
   the design (the plan, section "Timing exceptions"). The collector's multicycle to its `scan_out` pins rests on
   `make own-scan-out`, and the multicycle from `scan_in` is proved at each level by `make own-scan-proof`.
