@@ -365,8 +365,11 @@ proc destroy_wires {nets} {
 # Every other net keeps its guides and wires, and the router may move them where the new wires need room. A net
 # that the router rips up with the wires it read from the database can find no access point at a pin
 # (DRT-1231), although it routes from scratch. That net and the nets of the last pass's violations then lose
-# their wires, and the route starts again, at most ten times. The nets so named are listed in
-# eco_no_access.txt; each run starts that list anew, so that a clean build repeats the route.
+# their wires, and the route starts again. A second stop makes every signal and clock net lose its wires and
+# keep its guides, and the third attempt routes them all afresh along their guides, as the flow's own detailed
+# route does: on the clean build's third collector round each attempt that only named nets stopped at another
+# pin, four in 80 minutes, after longer passes each time. The nets so named are listed in eco_no_access.txt;
+# each run starts that list anew, so that a clean build repeats the route.
 set no_access $::env(RESULTS_DIR)/eco_no_access.txt
 file delete $no_access
 set report $::env(REPORTS_DIR)/eco_route_drc.rpt
@@ -379,13 +382,20 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt == 10 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin]} {
+  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin]} {
     error $message
   }
-  set named [list [[[$block findInst $inst_name] findITerm $pin] getNet]]
-  set passes [lsort -dictionary [glob -nocomplain $report-*.rpt]]
-  if {[llength $passes]} {
-    set named [concat $named [violation_nets [lindex $passes end]]]
+  if {$attempt == 2} {
+    set named [lmap net [$block getNets] {
+      if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+      set net
+    }]
+  } else {
+    set named [list [[[$block findInst $inst_name] findITerm $pin] getNet]]
+    set passes [lsort -dictionary [glob -nocomplain $report-*.rpt]]
+    if {[llength $passes]} {
+      set named [concat $named [violation_nets [lindex $passes end]]]
+    }
   }
   destroy_wires $named
   set channel [open $no_access a]
