@@ -642,11 +642,12 @@ testbench, and a flow run is named by its level and stage.
      - ``make signoff`` writes the partitions' views before the top and builds the top on them alone (commit
        d9ca5aa). The top's chain keeps only the rounds planned by script, the second without the setup repeaters
        that a third round had taken out again, with the fifth round's result final (commit cb5b874). An ECO
-       route retries up to ten times after a pin without an access point and starts its list of such nets anew
-       each run (commit c20a583). A clean build runs every stage at the thread count that make pins, where the
-       first build's had varied by hand; the results then repeat: the bank's clean placement database is byte
-       for byte the first build's.
-     - clean build started at commit 33d7384 with an empty ``build/`` and carried on by make to commit c20a583,
-       which changed no input of the bank's stages: the bank reproduces run
-       rf_bank-16 (19,921 cells, 54.90%, setup +5.2 ps at SS, hold +1.0 ps at FF, SIGNOFF PASS with 27 checks,
-       the same abstract); the collector and the top are still being built, and release 1.0 waits for them
+       route that stops at a pin without an access point routes again with that net's wires removed, and after a
+       second stop with every net's wires removed and its guides kept; each run starts its list of such nets
+       anew (commits c20a583, 21e2114). A clean build runs every stage at the thread count that make pins,
+       where the first build's had varied by hand; the results then repeat: the bank's clean placement database
+       is byte for byte the first build's.
+     - clean build started at commit 33d7384 with an empty ``build/`` and carried on by make to commit 21e2114,
+       which changed no input of the bank's stages: the bank reproduces run rf_bank-16 (19,921 cells, 54.90%,
+       setup +5.2 ps at SS, hold +1.0 ps at FF, SIGNOFF PASS with 27 checks, the same abstract); the collector
+       and the top are still being built, and release 1.0 waits for them
