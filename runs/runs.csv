@@ -140,3 +140,6 @@ lancers_oc-19,lancers_oc,eco,0.013,,0.005,0,0,3915.9,27050,78.95,11.5,"eighth EC
 lancers_oc-19,lancers_oc,signoff,0.013,0.000,0.005,0,0,3915.9,27050,78.95,11.5,"eco8: SIGNOFF PASS (29 passed); setup +12.8/+38.3/+48.2 ps SS/TT/FF, hold +5.2/+4.5/+5.2 ps; own-flat-timing fails in func at SS only (-2.6 ps into bank 1's beat_data[188]), hold passes"
 lancers_oc-19,lancers_oc,eco,0.013,,0.005,0,0,3916.5,27049,78.95,11.5,"ninth ECO round (variant eco9, final): 17 more east write-bus inverters larger, wire12353 out, net9966 guided on M4 to M7; route 121 15 14 3 3 0 in 43 min; check session setup +12.7 ps, hold +5.1 ps"
 lancers_oc-19,lancers_oc,signoff,0.013,0.000,0.005,0,0,3916.5,27049,78.95,11.5,"eco9: SIGNOFF PASS (29 passed); setup +12.7/+38.2/+48.1 ps SS/TT/FF, hold +5.1/+4.4/+5.2 ps, shift/capture setup +235.4 ps; clock slew 53.1 ps TT; port skew 40.7 ps; no slew pin; drop 1.46%/1.47%; DRC and LVS pass; own-flat-timing PASS (func setup +5.0 ps SS, hold +4.2 ps FF) and every own check passes"
+rf_bank-17,rf_bank,signoff,0.005,,0.001,,0,3254.5,19921,54.90,3.9,"clean build from an empty build/ (commit 33d7384, carried by make to 21e2114): the same netlist and placement database as rf_bank-16, SIGNOFF PASS (27 checks), setup +5.2 ps SS, hold +1.0 ps FF, IR 0.25%; also SIGNOFF PASS with the release bars (trial)"
+operand_collector-20,operand_collector,eco,0.009,,-0.005,,,,,53.55,,"clean build: base route 1 h 10 min; first ECO -48.6 -> +9.1 ps setup SS, hold -5.0 ps FF, 104 slew pins; third round stopped at DRT-1231 in four attempts, now routed again with the fresh-route fallback"
+lancers_oc-20,lancers_oc,groute,-0.046,,-0.011,0,,,,,,"trial on the rewritten views (6 threads, first build's collector layout): tree -1.9/-6.4 ps after repair; 0 overflow after 26 extra iterations, 1130723 um; setup -46.1 ps, hold -11.2 ps after the global route's repair; stopped at detailed route"

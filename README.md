@@ -19,7 +19,9 @@ cells that the repair steps name afresh on any other layout. The flow now builds
 hand step, the top's chain keeps only the rounds planned by script, and the partitions' timing views table their
 checks over the input edge and give the early arrival at the typical and fast corners, so that the top's sign-off
 reads what flat timing reads. A clean build is under way: its bank is the first build's, cell for cell, and signs
-off with the same figures; its collector and top are still being built. Release 1.0 waits for them.
+off with the same figures (run rf_bank-17); its collector and top are still being built (run operand_collector-20),
+and a trial of the top's placement and global route on the rewritten views repaired as the first build's had
+(run lancers_oc-20). Release 1.0 waits for them.
 
 What the first build closed and how:
 
