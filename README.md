@@ -15,9 +15,9 @@ logic, the staging SRAMs and the droop and thermal monitor. The four banks (`rf_
 stage by stage in working folders, and a clean build from a checkout does not make all of it again (design review
 row 66): `make signoff` had started the top on partition views that no rule had written; the collector had been
 placed and routed under earlier flow constraints; and the top's last four ECO rounds were planned by hand and name
-cells that the repair steps name afresh on any other layout. Those three are mended: `make signoff` writes the views
-before the top, the top's chain keeps only the rounds planned by script, and ECO routes no longer need a rerun by
-hand. The partitions' timing views now table their checks over the input edge and give the early arrival at the
+cells that the repair steps name afresh on any other layout. The flow is mended where it was at fault: `make signoff`
+writes the views before the top, the top's chain keeps only the rounds planned by script, and ECO routes no longer
+need a rerun by hand; the collector is built again under the committed constraints. The partitions' timing views now table their checks over the input edge and give the early arrival at the
 typical and fast corners, so that the top's flow and sign-off see the slow edges and early arrivals that only flat
 timing saw before. A clean build is under way: its bank is the first build's, cell for cell, and signs
 off with the same figures (run rf_bank-17); its collector and top are still being built (run operand_collector-20),
