@@ -641,7 +641,9 @@ testbench, and a flow run is named by its level and stage.
      - serious
      - ``make signoff`` writes the partitions' views before the top and builds the top on them alone (commit
        d9ca5aa). The top's chain keeps only the rounds planned by script, the second without the setup repeaters
-       that a third round had taken out again, with the fifth round's result final (commit cb5b874). An ECO
+       that a third round had taken out again, with the fifth round's result final (commit cb5b874; the
+       removed rounds' plans, ``eco_round3.tcl`` and ``eco_round6.tcl`` to ``eco_round9.tcl``, which rows 52 to
+       64 cite, stay in the history before it). An ECO
        route that stops at a pin without an access point routes again with that net's wires removed, and after a
        second stop with every net's wires removed and its guides kept; each run starts its list of such nets
        anew (commits c20a583, 21e2114). A clean build runs every stage at the thread count that make pins,
