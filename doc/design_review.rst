@@ -652,4 +652,7 @@ testbench, and a flow run is named by its level and stage.
      - clean build started at commit 33d7384 with an empty ``build/`` and carried on by make to commit 21e2114,
        which changed no input of the bank's stages: the bank reproduces run rf_bank-16 (19,921 cells, 54.90%,
        setup +5.2 ps at SS, hold +1.0 ps at FF, SIGNOFF PASS with 27 checks, the same abstract); the collector
-       and the top are still being built, and release 1.0 waits for them
+       and the top are still being built, and release 1.0 waits for them. The collector's third round stopped
+       twice again and then stalled in its fresh route at 1,830 violations from the tenth pass on (811 shorts,
+       570 end-of-line keep-outs, 250 spacing, mostly between signal nets on M3 and M5), where the base route of
+       the same layout had reached 0: the fallback does not serve yet, and the round is open

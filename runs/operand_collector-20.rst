@@ -19,5 +19,19 @@ point (DRT-1231) in each of four attempts, on scan-enable and data pins of untou
 ``u_dispatch.g_pair[0].pair_inverted[63]/D``, ``g_bank[0].u_port.operand[308]/SE``), each attempt after longer
 passes (the fourth after 20 minutes, with 1,114 nets without their wires), where the first build had needed one
 attempt and a rerun by hand. The route now falls back to a fresh detailed route of every net along its guides
-after a second stop (commit 21e2114), and the round is being routed again that way. The collector's sign-off from
-the clean build is still to come.
+after a second stop (commit 21e2114). Run again that way, it stopped twice at the same first two pins and then
+routed all 33,400 signal and clock nets afresh, but stalled:
+
+.. code-block:: text
+
+   eco: attempt 2 stopped at g_bank\[1\].u_port.operand\[253\]$_DFF_P_/SE, 33400 nets lose their wires
+   [INFO DRT-0199]   Number of violations = 31289.
+   [INFO DRT-0199]   Number of violations = 9945.
+   [INFO DRT-0199]   Number of violations = 8770.
+   [INFO DRT-0199]   Number of violations = 1836.      (tenth pass)
+   [INFO DRT-0199]   Number of violations = 1830.      (twelfth to sixteenth passes)
+
+The sixteenth pass's report holds 811 shorts, 570 end-of-line keep-outs, 250 spacing and 115 end-of-line
+spacing violations and 84 on cuts, mostly between two signal nets on M3 and M5 (``net60`` and ``net74`` every
+4 um along x = 3.55 um on M5), where the flow's own route of the same layout went from 29,131 to 0. The cause is
+not found yet; the round, and with it the collector's sign-off from the clean build, is open.

@@ -124,7 +124,7 @@ operand_collector-17,operand_collector,eco,-0.060,-0.427,0.004,,0,5392.2,31617,5
 operand_collector-17,operand_collector,signoff,-0.059,,0.004,,0,5392.2,31617,54.07,5.0,"eco4 signed off in place of eco3, then eco3 restored as final: SIGNOFF FAIL on the electrical pending row (no slew pin left); open on setup (-59.1 ps dsp_data[1037], -17.1 ps rst_n, 49 endpoints; -28.4 ps TT, -12.0 ps FF); port skew 25.0 ps; IR 0.51%"
 operand_collector-18,operand_collector,signoff,0.007,,0.004,,0,5392.2,31617,54.07,5.0,"eco4 under re-split budgets (dsp_* 629 ps, rst_n 300 ps) and the tester's strobe to scan_out in func: SIGNOFF PASS (26 checks); setup +7.5 ps SS, hold +4.2 ps FF, 0 slew pins, port skew 25.0 ps, drop 0.51%"
 lancers_oc-15,lancers_oc,eco,-0.074,,-0.016,0,0,3885.3,26784,78.93,9.8,"ECO on the routed top (variant eco): 468 changes (322 resizes, 140 buffers incl. a BUFx12f at each partition clock pin, 4 delay cells out, a clock branch moved); grid stacks M5-M8 cut to 8 rows; whole-layout route 7858 ... 1 0 in 44 min"
-lancers_oc-15,lancers_oc,signoff,-0.074,-0.207,-0.016,0,0,3885.3,26784,78.93,9.8,"SIGNOFF OPEN; reset into bank 3 -73.7 ps (5 endpoints); hold FF -15.5 ps staging write data; port skew 56.0 ps; clock slew 70.8 ps TT; 170 slew pins; drop 2.00%/2.03%; DRC and levels pass; flat timing fails (-172.1 ps inject_bit1 into bank 3)"
+lancers_oc-15,lancers_oc,signoff,-0.074,-0.207,-0.016,0,0,3885.3,26784,78.93,9.8,SIGNOFF OPEN; reset into bank 3 -73.7 ps (5 endpoints); hold FF -15.5 ps staging write data; port skew 56.0 ps; clock slew 70.8 ps TT; 170 slew pins; drop 2.00%/2.03%; DRC and levels pass; flat timing fails (-172.1 ps inject_bit1 into bank 3)
 lancers_oc-16,lancers_oc,eco,-0.163,,0.003,0,0,,,,,"second ECO round (variant eco2): 647 changes (411 resizes, 234 insertions incl. 3 setup and 204 slew repeaters, 3 clock buffers, 17 hold cells); grid with doubled M5-M8 stack arrays and six-cut V5 stacks; with straps copied into the channels and rails extended the detailed route stalled at about 1,160 violations (2 DRT-1231 stops), without them 12821 578 343 45 38 37 34 34 0 in 44 min; check session setup -162.8 ps (the routed repeater chains detoured), hold +2.6 ps; not signed off"
 lancers_oc-17,lancers_oc,eco,-0.067,,0.003,0,0,3912.3,27013,78.95,11.5,"third ECO round (variant eco3): the second round's 3 setup repeaters taken out; whole-layout route 149 17 4 0; check session setup -67.2 ps, hold +2.7 ps; cells, area and SLVT from the flow's final report"
 lancers_oc-17,lancers_oc,signoff,-0.067,-0.305,0.003,0,0,3912.3,27013,78.95,11.5,"SIGNOFF OPEN (25 passed; open: ir, slack, clocks, electrical); setup SS -67.2 ps on test-injection nets into bank 3 (9 endpoints), reset into bank 3 -13.2 ps; hold met in every mode and corner (+2.7 ps FF); port skew 40.8 ps; clock slew 61.8 ps TT (4 pins); 38 slew pins SS; drop 1.69%/1.52%, banks 1.44%; DRC and LVS pass; flat timing fails in func only (-141.3 ps setup SS, -5.2 ps hold FF)"
@@ -141,5 +141,5 @@ lancers_oc-19,lancers_oc,signoff,0.013,0.000,0.005,0,0,3915.9,27050,78.95,11.5,"
 lancers_oc-19,lancers_oc,eco,0.013,,0.005,0,0,3916.5,27049,78.95,11.5,"ninth ECO round (variant eco9, final): 17 more east write-bus inverters larger, wire12353 out, net9966 guided on M4 to M7; route 121 15 14 3 3 0 in 43 min; check session setup +12.7 ps, hold +5.1 ps"
 lancers_oc-19,lancers_oc,signoff,0.013,0.000,0.005,0,0,3916.5,27049,78.95,11.5,"eco9: SIGNOFF PASS (29 passed); setup +12.7/+38.2/+48.1 ps SS/TT/FF, hold +5.1/+4.4/+5.2 ps, shift/capture setup +235.4 ps; clock slew 53.1 ps TT; port skew 40.7 ps; no slew pin; drop 1.46%/1.47%; DRC and LVS pass; own-flat-timing PASS (func setup +5.0 ps SS, hold +4.2 ps FF) and every own check passes"
 rf_bank-17,rf_bank,signoff,0.005,,0.001,,0,3254.5,19921,54.90,3.9,"clean build from an empty build/ (commit 33d7384, carried by make to 21e2114): the same netlist and placement database as rf_bank-16, SIGNOFF PASS (27 checks), setup +5.2 ps SS, hold +1.0 ps FF, IR 0.25%; also SIGNOFF PASS with the release bars (trial)"
-operand_collector-20,operand_collector,eco,0.009,,-0.005,,,,,53.55,,"clean build: base route 1 h 10 min; first ECO -48.6 -> +9.1 ps setup SS, hold -5.0 ps FF, 104 slew pins; third round stopped at DRT-1231 in four attempts, now routed again with the fresh-route fallback"
+operand_collector-20,operand_collector,eco,0.009,,-0.005,,,,,53.55,,"clean build: base route 1 h 10 min; first ECO -48.6 -> +9.1 ps setup SS, hold -5.0 ps FF, 104 slew pins; third round stopped at DRT-1231 in four attempts, and with the fresh-route fallback stalled at 1,830 violations (open)"
 lancers_oc-20,lancers_oc,groute,-0.046,,-0.011,0,,,,,,"trial on the rewritten views (6 threads, first build's collector layout): tree -1.9/-6.4 ps after repair; 0 overflow after 26 extra iterations, 1130723 um; setup -46.1 ps, hold -11.2 ps after the global route's repair; stopped at detailed route"
