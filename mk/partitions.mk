@@ -262,9 +262,9 @@ $(COLLECTOR_ECO3)/6_1_fill.odb: $(COLLECTOR_ECO3)/eco_plan.tcl flow/operand_coll
 	rm -f $(COLLECTOR_ECO3)/6_* $(COLLECTOR_ECO3)/eco_routed.odb $(COLLECTOR_ECO3)/eco_after.spef
 	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO3)/6_1_fill.sdc
 	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO3)/6_final.sdc
-	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco3 \
+	$(call eco_route_attempts,$(COLLECTOR_ECO3),taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco3 \
 	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$<)
+	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$<))
 	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco3 \
 	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check ECO_LABEL=after \
 	  ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(COLLECTOR_ECO3)/eco_after.spef $(COLLECTOR_ECO_SETTINGS))
@@ -302,9 +302,9 @@ $(COLLECTOR_ECO4)/6_1_fill.odb: $(COLLECTOR_ECO4)/eco_plan.tcl flow/operand_coll
 	rm -f $(COLLECTOR_ECO4)/6_* $(COLLECTOR_ECO4)/eco_routed.odb $(COLLECTOR_ECO4)/eco_after.spef
 	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO4)/6_1_fill.sdc
 	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO4)/6_final.sdc
-	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco4 \
+	$(call eco_route_attempts,$(COLLECTOR_ECO4),taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco4 \
 	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO3)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$<)
+	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO3)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$<))
 	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco4 \
 	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_timing_round2.tcl RUN_LOG_NAME_STEM=eco_check ECO_LABEL=after \
 	  ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(COLLECTOR_ECO4)/eco_after.spef $(COLLECTOR_ECO4_SETTINGS))
@@ -351,9 +351,9 @@ $(COLLECTOR_ECO5)/6_1_fill.odb: $(COLLECTOR_ECO5)/eco_plan.tcl flow/operand_coll
 	rm -f $(COLLECTOR_ECO5)/6_* $(COLLECTOR_ECO5)/eco_routed.odb $(COLLECTOR_ECO5)/eco_after.spef
 	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO5)/6_1_fill.sdc
 	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO5)/6_final.sdc
-	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco5 \
+	$(call eco_route_attempts,$(COLLECTOR_ECO5),taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco5 \
 	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO4)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$<)
+	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO4)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$<))
 	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco5 \
 	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_timing_round2.tcl RUN_LOG_NAME_STEM=eco_check ECO_LABEL=after \
 	  ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(COLLECTOR_ECO5)/eco_after.spef $(COLLECTOR_ECO4_SETTINGS))

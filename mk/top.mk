@@ -147,9 +147,9 @@ $(TOP_ECO)/6_1_fill.odb: $(TOP_ECO)/eco_plan.tcl flow/common/eco_route.tcl flow/
 	rm -f $(TOP_ECO)/6_* $(TOP_ECO)/eco_routed.odb $(TOP_ECO)/eco_after.spef
 	cp $(lancers_oc_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
 	cp $(lancers_oc_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc
-	$(call top_route,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	$(call eco_route_attempts,$(TOP_ECO),$(call top_route,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	  ECO_INPUT_ODB=$(CURDIR)/$(lancers_oc_RESULTS)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$< \
-	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/lancers_oc/grid_stacks.tcl)
+	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/lancers_oc/grid_stacks.tcl))
 	$(call top_route,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
 	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO)/eco_after.spef $(TOP_ECO_SETTINGS))
 
@@ -180,9 +180,9 @@ $(TOP_ECO2)/6_1_fill.odb: $(TOP_ECO2)/eco_plan.tcl flow/common/eco_route.tcl flo
 	rm -f $(TOP_ECO2)/6_* $(TOP_ECO2)/eco_routed.odb $(TOP_ECO2)/eco_after.spef
 	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_1_fill.sdc
 	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_final.sdc
-	$(call top_route,run FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	$(call eco_route_attempts,$(TOP_ECO2),$(call top_route,run FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	  ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$< \
-	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/lancers_oc/grid_round2.tcl)
+	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/lancers_oc/grid_round2.tcl))
 	$(call top_route,run FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
 	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO2)/eco_after.spef $(TOP_ECO_SETTINGS))
 
@@ -217,10 +217,10 @@ $(TOP_ECO4)/6_1_fill.odb: $(TOP_ECO4)/eco_plan.tcl flow/common/eco_route.tcl flo
 	rm -f $(TOP_ECO4)/6_* $(TOP_ECO4)/eco_routed.odb $(TOP_ECO4)/eco_after.spef
 	cp $(TOP_ECO2)/6_final.sdc $(TOP_ECO4)/6_1_fill.sdc
 	cp $(TOP_ECO2)/6_final.sdc $(TOP_ECO4)/6_final.sdc
-	$(call top_route,run FLOW_VARIANT=eco4 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	$(call eco_route_attempts,$(TOP_ECO4),$(call top_route,run FLOW_VARIANT=eco4 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	  ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO2)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$< \
 	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl 'ECO_GUIDE_BLOCKED=$(TOP_ECO_GUIDE_BLOCKED)' \
-	  'ECO_GUIDE_LAYERS=$(TOP_ECO_GUIDE_LAYERS)' ECO_GUIDE_HALF_WIDTH=3 ECO_KEEP_GUIDES=1)
+	  'ECO_GUIDE_LAYERS=$(TOP_ECO_GUIDE_LAYERS)' ECO_GUIDE_HALF_WIDTH=3 ECO_KEEP_GUIDES=1))
 	$(call top_route,run FLOW_VARIANT=eco4 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
 	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO4)/eco_after.spef $(TOP_ECO_SETTINGS))
 
@@ -246,9 +246,9 @@ $(TOP_ECO5)/6_1_fill.odb: $(TOP_ECO5)/eco_plan.tcl flow/common/eco_route.tcl
 	rm -f $(TOP_ECO5)/6_* $(TOP_ECO5)/eco_routed.odb $(TOP_ECO5)/eco_after.spef
 	cp $(TOP_ECO4)/6_final.sdc $(TOP_ECO5)/6_1_fill.sdc
 	cp $(TOP_ECO4)/6_final.sdc $(TOP_ECO5)/6_final.sdc
-	$(call top_route,run FLOW_VARIANT=eco5 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	$(call eco_route_attempts,$(TOP_ECO5),$(call top_route,run FLOW_VARIANT=eco5 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	  ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO4)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$< \
-	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl ECO_KEEP_GUIDES=1)
+	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl ECO_KEEP_GUIDES=1))
 	$(call top_route,run FLOW_VARIANT=eco5 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
 	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO5)/eco_after.spef $(TOP_ECO_SETTINGS))
 

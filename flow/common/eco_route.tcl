@@ -364,46 +364,48 @@ proc destroy_wires {nets} {
 # Route the whole layout in detail
 # Every other net keeps its guides and wires, and the router may move them where the new wires need room. A net
 # that the router rips up with the wires it read from the database can find no access point at a pin
-# (DRT-1231), although it routes from scratch. That net and the nets of the last pass's violations then lose
-# their wires, and the route starts again. A second stop makes every signal and clock net lose its wires and
-# keep its guides, and the third attempt routes them all afresh along their guides, as the flow's own detailed
-# route does: on the clean build's third collector round each attempt that only named nets stopped at another
-# pin, four in 80 minutes, after longer passes each time. The nets so named are listed in eco_no_access.txt;
-# each run starts that list anew, so that a clean build repeats the route.
+# (DRT-1231), although it routes from scratch. The session then adds that net and the nets of the last pass's
+# violations to eco_no_access.txt, leaves eco_retry beside it and stops, and the make rule starts a new session,
+# which takes the listed nets' wires away before it routes. A retry in the same session does not serve: the
+# router keeps the stopped attempt's state, and on the clean build's third collector round such retries stopped
+# at four more pins and then stalled at 1,830 violations where the flow's own route of the layout reached none.
 set no_access $::env(RESULTS_DIR)/eco_no_access.txt
-file delete $no_access
-set report $::env(REPORTS_DIR)/eco_route_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  file delete {*}[glob -nocomplain $report $report-*.rpt]
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
+if {[file exists $no_access]} {
+  set channel [open $no_access]
+  set named {}
+  foreach name [split [string trim [read $channel]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: $no_access names $name, which is not a net"
+    }
+    lappend named $net
   }
-  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin]} {
+  close $channel
+  destroy_wires $named
+  puts "eco: [llength $named] nets that earlier attempts named lose their wires"
+}
+set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+file delete {*}[glob -nocomplain $report $report-*.rpt]
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin]} {
     error $message
   }
-  if {$attempt == 2} {
-    set named [lmap net [$block getNets] {
-      if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-      set net
-    }]
-  } else {
-    set named [list [[[$block findInst $inst_name] findITerm $pin] getNet]]
-    set passes [lsort -dictionary [glob -nocomplain $report-*.rpt]]
-    if {[llength $passes]} {
-      set named [concat $named [violation_nets [lindex $passes end]]]
-    }
+  set named [list [[[$block findInst $inst_name] findITerm $pin] getNet]]
+  set passes [lsort -dictionary [glob -nocomplain $report-*.rpt]]
+  if {[llength $passes]} {
+    set named [concat $named [violation_nets [lindex $passes end]]]
   }
-  destroy_wires $named
   set channel [open $no_access a]
-  foreach net $named {
+  foreach net [lsort -unique $named] {
     puts $channel [$net getName]
   }
   close $channel
-  puts "eco: attempt $attempt stopped at $inst_name/$pin, [llength $named] nets lose their wires"
+  close [open $::env(RESULTS_DIR)/eco_retry w]
+  error "eco: the route stopped at $inst_name/$pin; [llength [lsort -unique $named]] nets are listed for the next attempt"
 }
 write_db $::env(RESULTS_DIR)/eco_routed.odb
 set channel [open $report]
