@@ -365,12 +365,23 @@ proc destroy_wires {nets} {
 # Every other net keeps its guides and wires, and the router may move them where the new wires need room. A net
 # that the router rips up with the wires it read from the database can find no access point at a pin
 # (DRT-1231), although it routes from scratch. The session then adds that net and the nets of the last pass's
-# violations to eco_no_access.txt, leaves eco_retry beside it and stops, and the make rule starts a new session,
-# which takes the listed nets' wires away before it routes. A retry in the same session does not serve: the
-# router keeps the stopped attempt's state, and on the clean build's third collector round such retries stopped
-# at four more pins and then stalled at 1,830 violations where the flow's own route of the layout reached none.
+# violations to eco_no_access.txt, leaves eco_retry beside it and stops, and the make rule starts the next
+# attempt (ECO_ATTEMPT) in a new session. The second takes the listed nets' wires away before it routes; the
+# third routes every signal and clock net afresh along its guides, as the flow's own detailed route does, and
+# a stop there ends the rule. A retry inside the stopped session does not serve, since the router keeps that
+# attempt's state: on the clean build's third collector round such retries stopped at four more pins and then
+# stalled at 1,830 violations where the flow's own route of the layout reached none. Fresh sessions that only
+# named nets stopped at another scan-enable pin each time.
+set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
 set no_access $::env(RESULTS_DIR)/eco_no_access.txt
-if {[file exists $no_access]} {
+if {$attempt >= 3} {
+  set named [lmap net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set net
+  }]
+  destroy_wires $named
+  puts "eco: attempt $attempt, [llength $named] signal and clock nets lose their wires"
+} elseif {$attempt == 2} {
   set channel [open $no_access]
   set named {}
   foreach name [split [string trim [read $channel]] \n] {
@@ -382,7 +393,7 @@ if {[file exists $no_access]} {
   }
   close $channel
   destroy_wires $named
-  puts "eco: [llength $named] nets that earlier attempts named lose their wires"
+  puts "eco: attempt $attempt, [llength $named] nets that the first attempt named lose their wires"
 }
 set report $::env(REPORTS_DIR)/eco_route_drc.rpt
 file delete {*}[glob -nocomplain $report $report-*.rpt]
@@ -391,7 +402,7 @@ set failed [catch {detailed_route -output_drc $report -output_maze $::env(RESULT
   -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1} message]
 set text [utl::teeStringEnd]
 if {$failed} {
-  if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin]} {
+  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin]} {
     error $message
   }
   set named [list [[[$block findInst $inst_name] findITerm $pin] getNet]]
