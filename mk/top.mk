@@ -105,7 +105,7 @@ $(lancers_oc_RESULTS)/6_final.gds: $(lancers_oc_RESULTS)/5_route.odb flow/lancer
 	$(PYTHON_EXE) flow/lancers_oc/gds_single.py $@ $@ rf_bank=build/rf_bank/final.gds \
 	  operand_collector=build/operand_collector/final.gds
 
-# ECO on the routed top (make eco-lancers_oc), the first of four rounds; the fourth's result (variant eco5) is final
+# ECO on the routed top (make eco-lancers_oc), the first of five rounds; the fifth's result (variant eco6) is final
 # The plan comes from the extracted layout, timed as sign-off does: branch buffers of the tree that stand far
 # from their leaves move toward them where that brings the port registers nearer the mean, delay cells leave
 # the setup paths where hold allows, larger cells take setup paths and slew misses, new buffers split the nets
@@ -114,7 +114,7 @@ $(lancers_oc_RESULTS)/6_final.gds: $(lancers_oc_RESULTS)/5_route.odb flow/lancer
 # wires and routes the whole layout in detail with every other net's guides and wires kept. A third extracts
 # the result and reports its timing. Extraction rewrites the wires of its own session, hence the separate
 # sessions.
-lancers_oc_FINAL_VARIANT := eco5
+lancers_oc_FINAL_VARIANT := eco6
 lancers_oc_FINAL_RESULTS := build/lancers_oc/results/asap7/lancers_oc/$(lancers_oc_FINAL_VARIANT)
 TOP_ECO := build/lancers_oc/results/asap7/lancers_oc/eco
 TOP_ECO_SETTINGS := ECO_SDC=$(CURDIR)/constraints/lancers_oc/func.sdc ECO_MAX_SLEW_PS=320 ECO_SETUP_MARGIN=10 \
@@ -224,7 +224,7 @@ $(TOP_ECO4)/6_1_fill.odb: $(TOP_ECO4)/eco_plan.tcl flow/common/eco_route.tcl flo
 	$(call top_route,run FLOW_VARIANT=eco4 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
 	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO4)/eco_after.spef $(TOP_ECO_SETTINGS))
 
-# Fourth ECO round on the third round's routed top (make eco5-lancers_oc), the top's final variant
+# Fourth ECO round on the third round's routed top (make eco5-lancers_oc)
 # The plan (eco_round5.tcl) repairs what the third round's route left, on its extracted wires: the flow's hold
 # buffers and delay cells off failing setup paths, larger cells for setup, slew and the clock leaves, and hold
 # with chains of the two smaller delay cells. It adds no long net; every net that it touches keeps its guides.
@@ -252,8 +252,51 @@ $(TOP_ECO5)/6_1_fill.odb: $(TOP_ECO5)/eco_plan.tcl flow/common/eco_route.tcl
 	$(call top_route,run FLOW_VARIANT=eco5 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
 	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO5)/eco_after.spef $(TOP_ECO_SETTINGS))
 
+# Drop ECO round on the fourth round's routed top (make eco6-lancers_oc), the top's final variant
+# Sign-off's power and drop analysis of the fourth round's layout, in a folder of its own, gives the plan
+# (eco_drop.tcl) each cell's supply voltage and power; the plan moves cells off the rail segments over the drop
+# target to places beside the grid's stacks. The route session legalizes each moved cell at the nearest free
+# site and routes its nets again, the long ones on guides of their own, and every other touched net on the
+# guides that it had.
+TOP_ECO6 := build/lancers_oc/results/asap7/lancers_oc/eco6
+TOP_DROP := build/lancers_oc/drop_eco5
+TOP_ECO6_SETTINGS := $(TOP_ECO_SETTINGS) ECO_DROP_DIR=$(CURDIR)/$(TOP_DROP) ECO_DROP_TARGET=1.4 ECO_DROP_MARGIN=0.05 \
+  ECO_DROP_MIN_UW=1.0 ECO_DROP_REACH=10 ECO_DROP_SLACK=30 ECO_GUIDE_REACH=30 ECO_GUIDE_RC_SCALE=1.2
+.PHONY: eco6-plan-lancers_oc eco6-lancers_oc
+eco6-plan-lancers_oc: $(TOP_ECO6)/eco_plan.tcl
+eco6-lancers_oc: $(TOP_ECO6)/6_final.gds
+
+# The analysis counts each partition with its own sign-off run's power, so it waits for those runs. Its verdict
+# may be FAIL (exit 1), since the drop is what the round repairs; any other exit, or a missing map, stops make.
+$(TOP_DROP)/report.json: $(TOP_ECO5)/6_final.gds $(if $(TOP_VIEW_FILES),build/signoff_rf_bank/report.json \
+  build/signoff_operand_collector/report.json)
+	cp $(lancers_oc_RESULTS)/1_2_yosys.v build/lancers_oc/synth.v
+	taskset -c $(TOP_CPUS) signoff run signoff/lancers_oc.toml --only power,ir -j $(TOP_THREADS) --out $(TOP_DROP) \
+	  -D layout=$(TOP_ECO5)/6_final \
+	  -D bank_views=$(TOP_BANK_VIEWS:$(CURDIR)/%=%) -D collector_views=$(TOP_COLLECTOR_VIEWS:$(CURDIR)/%=%) || test $$? = 1
+	test -s $(TOP_DROP)/ir/VDD.voltage.csv && test -s $(TOP_DROP)/ir/VSS.voltage.csv && test -s $(TOP_DROP)/power/instances.tsv
+
+$(TOP_ECO6)/eco_plan.tcl: $(TOP_DROP)/report.json $(TOP_ECO5)/6_1_fill.odb flow/lancers_oc/eco_drop.tcl \
+  flow/lancers_oc/eco_session.tcl flow/common/eco_plan.tcl
+	mkdir -p $(TOP_ECO6)
+	rm -f $(TOP_ECO6)/6_* $(TOP_ECO6)/eco_*
+	$(call top_route,run FLOW_VARIANT=eco6 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_drop.tcl \
+	  RUN_LOG_NAME_STEM=eco_plan ECO_LABEL=before ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO5)/6_1_fill.odb \
+	  ECO_SPEF=$(CURDIR)/$(TOP_ECO6)/eco_before.spef ECO_PLAN=$(CURDIR)/$@ $(TOP_ECO6_SETTINGS))
+
+$(TOP_ECO6)/6_1_fill.odb: $(TOP_ECO6)/eco_plan.tcl flow/common/eco_route.tcl flow/common/eco_guides.tcl
+	rm -f $(TOP_ECO6)/6_* $(TOP_ECO6)/eco_routed.odb $(TOP_ECO6)/eco_after.spef
+	cp $(TOP_ECO5)/6_final.sdc $(TOP_ECO6)/6_1_fill.sdc
+	cp $(TOP_ECO5)/6_final.sdc $(TOP_ECO6)/6_final.sdc
+	$(call eco_route_attempts,$(TOP_ECO6),$(call top_route,run FLOW_VARIANT=eco6 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO5)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$< \
+	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl 'ECO_GUIDE_BLOCKED=$(TOP_ECO_GUIDE_BLOCKED)' \
+	  'ECO_GUIDE_LAYERS=$(TOP_ECO_GUIDE_LAYERS)' ECO_GUIDE_HALF_WIDTH=3 ECO_KEEP_GUIDES=1))
+	$(call top_route,run FLOW_VARIANT=eco6 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
+	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO6)/eco_after.spef $(TOP_ECO_SETTINGS))
+
 $(eval $(call top_eco_gds,))
-$(foreach round,2 4 5,$(eval $(call top_eco_gds,$(round))))
+$(foreach round,2 4 5 6,$(eval $(call top_eco_gds,$(round))))
 
 build/lancers_oc/final.gds: $(lancers_oc_FINAL_RESULTS)/6_final.gds flow/common/report.tcl
 	cp $(lancers_oc_FINAL_RESULTS)/6_final.odb build/lancers_oc/final.odb

@@ -6,11 +6,13 @@ design = "designs/lancers_oc.json"
 [vars]
 bank_views = "build/lancers_oc/abstract"
 collector_views = "build/lancers_oc/abstract"
+# The layout judged, without its extension: the final one, or an ECO round's for its drop analysis
+layout = "build/lancers_oc/final"
 
 [files]
 synth = "build/lancers_oc/synth.v"
-odb = "build/lancers_oc/final.odb"
-gds = "build/lancers_oc/final.gds"
+odb = "$layout.odb"
+gds = "$layout.gds"
 
 # Modes
 [[mode]]

@@ -299,7 +299,7 @@ proc estimate_net {net} {
     lappend loads $load $length
   }
   foreach port [get_ports -quiet -of_objects $net] {
-    set length [distance $source [pin_place $port]]
+    set length [distance $source [center [[$::eco_block findBTerm [get_full_name $port]] getBBox]]]
     set total [expr {$total + $length}]
   }
   set cap [expr {$::wire_c * $total}]
