@@ -643,10 +643,12 @@ testbench, and a flow run is named by its level and stage.
        d9ca5aa). The top's chain keeps only the rounds planned by script, the second without the setup repeaters
        that a third round had taken out again, with the fifth round's result final (commit cb5b874; the
        removed rounds' plans, ``eco_round3.tcl`` and ``eco_round6.tcl`` to ``eco_round9.tcl``, which rows 52 to
-       64 cite, stay in the history before it). An ECO
-       route that stops at a pin without an access point routes again with that net's wires removed, and after a
-       second stop with every net's wires removed and its guides kept; each run starts its list of such nets
-       anew (commits c20a583, 21e2114). A clean build runs every stage at the thread count that make pins,
+       64 cite, stay in the history before it). The hand round that moved cells off the drop's worst spots has a
+       scripted successor, a fifth round planned from sign-off's drop map of the fourth (``eco_drop.tcl``, commit
+       36dcf36), whose result is final. An ECO route that stops at a pin without an access point ends its
+       session; the make rule routes again in a new session with that net's and the last pass's violating nets'
+       wires removed, and at a third attempt with every signal and clock net's wires removed and its guides kept;
+       each run starts its list of such nets anew (commits 8dceef9, 4be9ef3). A clean build runs every stage at the thread count that make pins,
        where the first build's had varied by hand; the results then repeat: the bank's clean placement database
        is byte for byte the first build's.
      - clean build started at commit 33d7384 with an empty ``build/`` and carried on by make to commit 21e2114,
@@ -655,4 +657,9 @@ testbench, and a flow run is named by its level and stage.
        and the top are still being built, and release 1.0 waits for them. The collector's third round stopped
        twice again and then stalled in its fresh route at 1,830 violations from the tenth pass on (811 shorts,
        570 end-of-line keep-outs, 250 spacing, mostly between signal nets on M3 and M5), where the base route of
-       the same layout had reached 0: the fallback does not serve yet, and the round is open
+       the same layout had reached 0; those retries ran in the stopped session, whose router kept its state. In
+       fresh sessions (run operand_collector-21) the first two attempts stopped at scan-enable pins of untouched
+       flops as before, and the third, which routes every net afresh, went 29,460, 8,116, 6,941, 773, 247, 121,
+       88 violations over its first passes. The scripted drop round, tried on the first build's fourth round
+       (run lancers_oc-21), took the drop from 1.68% to 1.44% on VDD and from 1.52% to 1.47% on VSS with setup
+       and hold kept

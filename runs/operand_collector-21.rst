@@ -1,0 +1,42 @@
+Collector from a clean build: the third round routed in fresh sessions (operand_collector-21)
+=========================================================================================
+
+Run operand_collector-20 left the clean build's third round (variant ``eco3``) stalled at 1,830 violations. Its
+retries had run inside the session whose detailed route had stopped at a pin without an access point
+(DRT-1231): the fresh route of every net started from the stopped attempt's count (1,829 violations at its first
+10%) and ended with shorts between signal nets on the same tracks, so the router had kept that attempt's state.
+
+The ECO route now ends its session at such a stop and lists the pin's net and the last pass's violating nets; the
+make rule starts the next attempt in a new session (commits 8dceef9 and 4be9ef3). The second attempt takes the
+listed nets' wires away first, and the third every signal and clock net's, keeping their guides. The clean build
+went on from its first ECO (``make signoff-operand_collector``, cores 0 to 5, six threads):
+
+.. code-block:: text
+
+   eco route: attempt 1
+   [ERROR DRT-1231] Pin g_unit\[1\].u_unit.g_slot\[0\].u_slot.value\[48\]$_DFF_P_/SE does not have access point
+   eco route: attempt 2
+   eco: attempt 2, 1 nets that the first attempt named lose their wires
+   [ERROR DRT-1231] Pin g_bank\[1\].u_port.operand\[253\]$_DFF_P_/SE does not have access point
+   eco route: attempt 3
+   eco: attempt 3, 33400 signal and clock nets lose their wires
+   Number of violations = 29460, 8116, 6941, 773, 247, 121, 88, 56, 25, 25, 15, 15, 0     (1 h 54 min)
+   eco: 0 violations after detailed routing
+
+The fresh sessions stopped at the same two scan-enable pins as the retries in one session had, so naming nets does
+not serve on this layout; the fresh route of every net converges as the flow's own route of the base layout does
+(29,131 to 0). Neither pin's flop is changed by the plan; the nearest changes are resized cells about 10 um away (``place9018``
+from ``value[48]`` at x 46.7, y 27.8 um; ``input1608`` from ``operand[253]`` at x 103.5, y 54.0 um), and both
+pins have their preferred access points in the input database. Why the router finds none after it rips up a net read with its wires is not known.
+
+The check session on the routed round:
+
+.. code-block:: text
+
+   eco after: setup at slow -20.3 ps (14 endpoints under 8 ps), hold at fast 2.2 ps, 48 pins over 320 ps,
+              utilization 53.590%
+   -20.3  g_bank[1].u_port.arrival[2] -> u_dispatch.g_pair[5].pair_inverted[141]   (three buffers of a 17-load tree)
+
+The fourth round's plan (``eco_timing_round2.tcl``) reads the routed round and plans 28 changes, which it
+estimates at setup +13.3 ps, hold +4.0 ps and 3 pins over the slew limit; its route, the fifth (area) round, the
+sign-off and the views follow in the same make.
