@@ -16,11 +16,14 @@ stage by stage in working folders, and a clean build from a checkout does not ma
 row 66): `make signoff` had started the top on partition views that no rule had written; the collector had been
 placed and routed under earlier flow constraints; and the top's last four ECO rounds were planned by hand and name
 cells that the repair steps name afresh on any other layout. The flow is mended where it was at fault: `make signoff`
-writes the views before the top, the top's chain keeps only the rounds planned by script, and ECO routes no longer
-need a rerun by hand; the collector is built again under the committed constraints. The partitions' timing views now table their checks over the input edge and give the early arrival at the
+writes the views before the top, the top's chain keeps only the rounds planned by script, with a scripted round in
+place of the hand moves off the drop's worst spots (tried on the first build's layout, run lancers_oc-21), and an
+ECO route that stops at a pin without an access point goes on in fresh sessions, the last of which routes every
+net afresh; the collector is built again under the committed constraints. The partitions' timing views now table their checks over the input edge and give the early arrival at the
 typical and fast corners, so that the top's flow and sign-off see the slow edges and early arrivals that only flat
 timing saw before. A clean build is under way: its bank is the first build's, cell for cell, and signs
-off with the same figures (run rf_bank-17); its collector and top are still being built (run operand_collector-20),
+off with the same figures (run rf_bank-17); its collector and top are still being built (runs operand_collector-20 and -21: the third ECO round is routed,
+the fourth under way),
 and a trial of the top's placement and global route on the rewritten views repaired as the first build's had
 (run lancers_oc-20). Release 1.0 waits for them.
 
@@ -124,7 +127,9 @@ tells the chip team how to place, power, clock and drive the block.
 ## Open work
 
 - The clean build: the collector and the top from the committed flow, their sign-off, flat timing on them, and
-  release 1.0 (design review row 66).
+  release 1.0 (design review row 66). On the clean collector, each ECO route has so far stopped twice at a
+  scan-enable pin without an access point before the full re-route of its third session, which takes about two
+  hours; the cause is not known (run operand_collector-21).
 - The partitions' timing views come from `write_timing_model`, one model for each of six input edges from 0 to
   320 ps, merged into checks tabled over the edge; their output arcs carry the late arrival at SS and the early one
   at TT and FF. A Liberty arc has one value for both, so a TT or FF view reads setup from a partition's outputs up
