@@ -7,8 +7,9 @@
 # the nearer stack. The plan moves the cells of the largest shares beside that stack, in their own row, until
 # the segment's share falls by the part of its rise over the target, with ECO_DROP_MARGIN percent to spare. It
 # leaves the clock tree, the cells under ECO_DROP_MIN_UW, those more than ECO_DROP_REACH um from a stack and
-# those with less than ECO_DROP_SLACK ps of setup at the slow corner where they stand. A moved cell's nets that span more than ECO_GUIDE_REACH um take guides of
-# their own, since the incremental global route gave such nets detours (run lancers_oc-18).
+# those with less than ECO_DROP_SLACK ps of setup at the slow corner where they stand. A moved cell's nets that
+# span more than ECO_GUIDE_REACH um take guides of their own, since the incremental global route gave such nets
+# detours (run lancers_oc-18).
 
 source $::env(TOP_FLOW_DIR)/eco_session.tcl
 set target $::env(ECO_DROP_TARGET)
@@ -34,8 +35,9 @@ close $channel
 puts "eco drop: power of [dict size $power] instances"
 
 # Read each cell's drop on both nets, in percent of the supply
-# The supply is the highest voltage on VDD, at its feed points.
-proc read_voltages {file} {
+# A cell keeps the worst of its terminals: the lowest voltage on VDD, the highest on VSS. The supply is the
+# highest voltage on VDD, at its feed points.
+proc read_voltages {file worst} {
   set channel [open $file]
   gets $channel header
   if {$header ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
@@ -47,13 +49,16 @@ proc read_voltages {file} {
     if {[llength $fields] != 6} {
       error "eco drop: $file has the line '$line'"
     }
-    dict set voltages [lindex $fields 0] [lindex $fields 5]
+    lassign [list [lindex $fields 0] [lindex $fields 5]] name volts
+    if {![dict exists $voltages $name] || [tcl::mathfunc::$worst $volts [dict get $voltages $name]] == $volts} {
+      dict set voltages $name $volts
+    }
   }
   close $channel
   return $voltages
 }
-set vdd [read_voltages $::env(ECO_DROP_DIR)/ir/VDD.voltage.csv]
-set vss [read_voltages $::env(ECO_DROP_DIR)/ir/VSS.voltage.csv]
+set vdd [read_voltages $::env(ECO_DROP_DIR)/ir/VDD.voltage.csv min]
+set vss [read_voltages $::env(ECO_DROP_DIR)/ir/VSS.voltage.csv max]
 set supply [tcl::mathfunc::max {*}[dict values $vdd]]
 set drop [dict create VDD [dict create] VSS [dict create]]
 dict for {name volts} $vdd {
@@ -179,7 +184,8 @@ foreach inst [$::eco_block getInsts] {
     }
     lassign [segment $net $rail [expr {round($x * $dbu)}]] left right
     set key [list $net $rail $left $right]
-    set distance [expr {min($left eq "" ? 1e9 : $x - $left / double($dbu), $right eq "" ? 1e9 : $right / double($dbu) - $x)}]
+    set distance [expr {min($left eq "" ? 1e9 : $x - $left / double($dbu),
+      $right eq "" ? 1e9 : $right / double($dbu) - $x)}]
     dict lappend members $key [list $inst $watts $distance]
     if {[dict exists $drop $net $name] && [dict get $drop $net $name] > $target} {
       set worst [dict get $drop $net $name]
@@ -212,7 +218,8 @@ foreach key [lsort -command {apply {{a b} {
     set total [expr {$total + $watts * $distance}]
   }
   if {$worst - $least <= 0 || $total <= 0} {
-    puts [format "eco drop: %s rail at %.3f um, %s to %s: %.3f%% with no rise along it" $net [expr {$rail / double($dbu)}] $left $right $worst]
+    puts [format "eco drop: %s rail at %.3f um, %s to %s: %.3f%% with no rise along it" $net \
+      [expr {$rail / double($dbu)}] $left $right $worst]
     continue
   }
   set share [expr {min(1.0, ($worst - $target + $margin) / ($worst - $least))}]
@@ -230,8 +237,8 @@ foreach key [lsort -command {apply {{a b} {
     }
     lassign $candidate part inst watts distance
     set name [$inst getName]
-    if {[dict exists $moved $name] || $watts < $min_power || $distance < 1.0 || $distance > $max_move || ![movable $inst] ||
-        [cell_slack $inst] < $min_slack} {
+    if {[dict exists $moved $name] || $watts < $min_power || $distance < 1.0 || $distance > $max_move ||
+        ![movable $inst] || [cell_slack $inst] < $min_slack} {
       continue
     }
 
