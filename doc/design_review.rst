@@ -659,7 +659,9 @@ testbench, and a flow run is named by its level and stage.
        570 end-of-line keep-outs, 250 spacing, mostly between signal nets on M3 and M5), where the base route of
        the same layout had reached 0; those retries ran in the stopped session, whose router kept its state. In
        fresh sessions (run operand_collector-21) the first two attempts stopped at scan-enable pins of untouched
-       flops as before, and the third, which routes every net afresh, went 29,460, 8,116, 6,941, 773, 247, 121,
-       88 violations over its first passes. The scripted drop round, tried on the first build's fourth round
+       flops as before, and the third, which routes every net afresh, reached 0 violations in 1 h 54 min
+       (setup -20.3 ps at SS). The fourth round stopped twice the same way; its full re-route reached 0 but left
+       setup at -30.7 ps where its plan had estimated +13.3 ps, since it moves every wire: the fallback closes
+       the route and not the timing, and the collector's clean build is open at its fourth round. The scripted drop round, tried on the first build's fourth round
        (run lancers_oc-21), took the drop from 1.68% to 1.44% on VDD and from 1.52% to 1.47% on VSS with setup
        and hold kept

@@ -38,5 +38,25 @@ The check session on the routed round:
    -20.3  g_bank[1].u_port.arrival[2] -> u_dispatch.g_pair[5].pair_inverted[141]   (three buffers of a 17-load tree)
 
 The fourth round's plan (``eco_timing_round2.tcl``) reads the routed round and plans 28 changes, which it
-estimates at setup +13.3 ps, hold +4.0 ps and 3 pins over the slew limit; its route, the fifth (area) round, the
-sign-off and the views follow in the same make.
+estimates at setup +13.3 ps, hold +4.0 ps and 3 pins over the slew limit. Its route went the same way:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_unit\[1\].u_unit.g_slot\[0\].u_slot.value\[48\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin g_unit\[1\].u_unit.g_slot\[0\].u_slot.value\[464\]$_DFF_P_/SE does not have access point
+   eco: attempt 3, 33424 signal and clock nets lose their wires
+   Number of violations = 29103, 8251, 7224, 863, 211, 128, 46, 37, 37, 4, 4, 0             (1 h 34 min)
+   eco after: setup at slow -30.7 ps (26 endpoints under 10 ps), hold at fast 2.9 ps, 14 pins over 320 ps,
+              utilization 53.612%
+   -30.7  g_bank[0].u_port.arrival[3] -> u_dispatch.g_pair[3].pair_inverted[31]
+
+The full re-route of every net moves every wire, so a round's plan, made on the wires before it, no longer holds
+after it: the fourth round's planned +13.3 ps came out at -30.7 ps, worse than the round before. The fallback
+therefore closes the route but not the timing, and a clean collector cannot close by rounds whose routes all
+fall back. The make was stopped there; the fifth round and the collector's sign-off are open.
+
+Three trials on the third round's case (fresh sessions, six threads) looked for the stop's cause. The failing pin,
+``SE`` of an ``SDFHx1``, has shapes on M1, V1 and M2, and the input layout reaches it with an M2 wire; its
+preferred access point is in the database. ``detailed_route -no_pin_access`` aborts in
+``GuideProcessor::coverPins``; an explicit ``pin_access`` before the route, and ``-min_access_points 6``, both
+stop at the same pin at the same point of the first pass (30% of it, 554 to 556 violations).

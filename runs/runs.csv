@@ -145,3 +145,4 @@ operand_collector-20,operand_collector,eco,0.009,,-0.005,,,,,53.55,,"clean build
 lancers_oc-20,lancers_oc,groute,-0.046,,-0.011,0,,,,,,"trial on the rewritten views (6 threads, first build's collector layout): tree -1.9/-6.4 ps after repair; 0 overflow after 26 extra iterations, 1130723 um; setup -46.1 ps, hold -11.2 ps after the global route's repair; stopped at detailed route"
 lancers_oc-21,lancers_oc,eco,0.0126,,0.0048,,0,,,,,"trial of the scripted drop round (eco6) on the first build's fourth round, four threads: 36 cells moved, 47 nets guided, 0 violations in 1 h 01 min; drop 1.68% -> 1.44% VDD, 1.52% -> 1.47% VSS (power and ir only, 415.2 mW), setup +12.6 ps SS, hold +4.8 ps"
 operand_collector-21,operand_collector,eco,-0.0203,,0.0022,,0,,,53.59,,"clean build, third round (eco3) in fresh sessions: two DRT-1231 stops at scan-enable pins, then every net routed afresh, 29,460 -> 0 violations in 1 h 54 min; setup -20.3 ps SS, hold +2.2 ps FF, 48 slew pins; fourth round planned at +13.3 ps"
+operand_collector-21,operand_collector,eco,-0.0307,,0.0029,,0,,,53.61,,"clean build, fourth round (eco4): two DRT-1231 stops at scan-enable pins, every net routed afresh, 0 violations in 1 h 34 min; setup -30.7 ps SS where the plan estimated +13.3 ps (the full re-route moves every wire); make stopped"

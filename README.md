@@ -22,8 +22,8 @@ ECO route that stops at a pin without an access point goes on in fresh sessions,
 net afresh; the collector is built again under the committed constraints. The partitions' timing views now table their checks over the input edge and give the early arrival at the
 typical and fast corners, so that the top's flow and sign-off see the slow edges and early arrivals that only flat
 timing saw before. A clean build is under way: its bank is the first build's, cell for cell, and signs
-off with the same figures (run rf_bank-17); its collector and top are still being built (runs operand_collector-20 and -21: the third ECO round is routed,
-the fourth under way),
+off with the same figures (run rf_bank-17); its collector and top are still being built (runs operand_collector-20 and -21: the third and fourth ECO
+rounds are routed, but only by a full re-route, which left setup at -30.7 ps),
 and a trial of the top's placement and global route on the rewritten views repaired as the first build's had
 (run lancers_oc-20). Release 1.0 waits for them.
 
@@ -128,8 +128,9 @@ tells the chip team how to place, power, clock and drive the block.
 
 - The clean build: the collector and the top from the committed flow, their sign-off, flat timing on them, and
   release 1.0 (design review row 66). On the clean collector, each ECO route has so far stopped twice at a
-  scan-enable pin without an access point before the full re-route of its third session, which takes about two
-  hours; the cause is not known (run operand_collector-21).
+  scan-enable pin without an access point, and only the full re-route of its third session finished; that route
+  moves every wire, so the fourth round's planned +13.3 ps came out at -30.7 ps. The stop's cause is not known
+  (run operand_collector-21).
 - The partitions' timing views come from `write_timing_model`, one model for each of six input edges from 0 to
   320 ps, merged into checks tabled over the edge; their output arcs carry the late arrival at SS and the early one
   at TT and FF. A Liberty arc has one value for both, so a TT or FF view reads setup from a partition's outputs up
