@@ -59,4 +59,8 @@ Three trials on the third round's case (fresh sessions, six threads) looked for 
 ``SE`` of an ``SDFHx1``, has shapes on M1, V1 and M2, and the input layout reaches it with an M2 wire; its
 preferred access point is in the database. ``detailed_route -no_pin_access`` aborts in
 ``GuideProcessor::coverPins``; an explicit ``pin_access`` before the route, and ``-min_access_points 6``, both
-stop at the same pin at the same point of the first pass (30% of it, 554 to 556 violations).
+stop at the same pin at the same point of the first pass (30% of it, 554 to 556 violations). A fourth trial, on
+the fourth round's case, took away the wires of every net on a scan-enable pin (254 nets) with the plan's 60:
+its first pass ended without a stop (6,999 violations) and the route went on. The second attempt of an ECO route
+now does the same for the stopped pin's name (every net on such a pin of a sequential cell); whether that route
+converges and keeps the plan's timing is not known yet.

@@ -201,14 +201,14 @@ proc destroy_wires {nets} {
 # Route the whole layout in detail
 # Every other net keeps its guides and wires, and the router may move them where the new wires need room. A net
 # that the router rips up with the wires it read from the database can find no access point at a pin
-# (DRT-1231), although it routes from scratch. The session then adds that net and the nets of the last pass's
-# violations to eco_no_access.txt, leaves eco_retry beside it and stops, and the make rule starts the next
-# attempt (ECO_ATTEMPT) in a new session. The second takes the listed nets' wires away before it routes; the
-# third routes every signal and clock net afresh along its guides, as the flow's own detailed route does, and
-# a stop there ends the rule. A retry inside the stopped session does not serve, since the router keeps that
-# attempt's state: on the clean build's third collector round such retries stopped at four more pins and then
-# stalled at 1,830 violations where the flow's own route of the layout reached none. Fresh sessions that only
-# named nets stopped at another scan-enable pin each time.
+# (DRT-1231), although it routes from scratch. The session then lists that pin, its net and the nets of the last
+# pass's violations in eco_no_access.txt, leaves eco_retry beside it and stops, and the make rule starts the next
+# attempt (ECO_ATTEMPT) in a new session. The second takes away the wires of the listed nets and of every net
+# that reaches a pin of the same name on a sequential cell; the third routes every signal and clock net afresh
+# along its guides, and a stop there ends the rule. On the clean collector each stop was at the scan-enable pin
+# of a flop, a new one after each retry that named nets alone, and the full re-route moved every wire and lost
+# the round's timing (run operand_collector-21). A retry inside the stopped session does not serve either, since
+# the router keeps that attempt's state.
 set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
 set no_access $::env(RESULTS_DIR)/eco_no_access.txt
 if {$attempt >= 3} {
@@ -220,17 +220,33 @@ if {$attempt >= 3} {
   puts "eco: attempt $attempt, [llength $named] signal and clock nets lose their wires"
 } elseif {$attempt == 2} {
   set channel [open $no_access]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set pin [lindex $lines 0]
   set named {}
-  foreach name [split [string trim [read $channel]] \n] {
+  foreach name [lrange $lines 1 end] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "eco: $no_access names $name, which is not a net"
     }
     lappend named $net
   }
-  close $channel
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq $pin && [[$iterm getInst] getMaster] ne "NULL" &&
+          [[[$iterm getInst] getMaster] isSequential]} {
+        lappend named $net
+        break
+      }
+    }
+  }
+  set named [lsort -unique $named]
   destroy_wires $named
-  puts "eco: attempt $attempt, [llength $named] nets that the first attempt named lose their wires"
+  puts "eco: attempt $attempt, [llength $named] nets lose their wires: those that the first attempt named and those\
+    on a sequential cell's $pin pin"
 }
 set report $::env(REPORTS_DIR)/eco_route_drc.rpt
 file delete {*}[glob -nocomplain $report $report-*.rpt]
@@ -247,7 +263,8 @@ if {$failed} {
   if {[llength $passes]} {
     set named [concat $named [violation_nets [lindex $passes end]]]
   }
-  set channel [open $no_access a]
+  set channel [open $no_access w]
+  puts $channel $pin
   foreach net [lsort -unique $named] {
     puts $channel [$net getName]
   }
