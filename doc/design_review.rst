@@ -646,9 +646,10 @@ testbench, and a flow run is named by its level and stage.
        64 cite, stay in the history before it). The hand round that moved cells off the drop's worst spots has a
        scripted successor, a fifth round planned from sign-off's drop map of the fourth (``eco_drop.tcl``, commit
        36dcf36), whose result is final. An ECO route that stops at a pin without an access point ends its
-       session; the make rule routes again in a new session with that net's and the last pass's violating nets'
-       wires removed, and at a third attempt with every signal and clock net's wires removed and its guides kept;
-       each run starts its list of such nets anew (commits 8dceef9, 4be9ef3). A clean build runs every stage at the thread count that make pins,
+       session; the make rule routes again in a new session with the wires removed from that net, the last pass's
+       violating nets and every net on a pin of the same name on a sequential cell, and at a third attempt with
+       every signal and clock net's wires removed and its guides kept; each run starts its list of such nets anew
+       (commits 8dceef9, 4be9ef3, c573575). A clean build runs every stage at the thread count that make pins,
        where the first build's had varied by hand; the results then repeat: the bank's clean placement database
        is byte for byte the first build's.
      - clean build started at commit 33d7384 with an empty ``build/`` and carried on by make to commit 21e2114,
