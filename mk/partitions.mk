@@ -258,7 +258,7 @@ $(COLLECTOR_ECO3)/eco_plan.tcl: $(COLLECTOR_ECO)/6_1_fill.odb flow/operand_colle
 	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(COLLECTOR_ECO3)/eco_before.spef \
 	  ECO_PLAN=$(CURDIR)/$@ $(COLLECTOR_ECO_SETTINGS))
 
-$(COLLECTOR_ECO3)/6_1_fill.odb: $(COLLECTOR_ECO3)/eco_plan.tcl flow/operand_collector/eco_route.tcl
+$(COLLECTOR_ECO3)/6_1_fill.odb: $(COLLECTOR_ECO3)/eco_plan.tcl flow/operand_collector/eco_route.tcl flow/common/eco_detail_route.tcl
 	rm -f $(COLLECTOR_ECO3)/6_* $(COLLECTOR_ECO3)/eco_routed.odb $(COLLECTOR_ECO3)/eco_after.spef
 	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO3)/6_1_fill.sdc
 	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO3)/6_final.sdc
@@ -298,7 +298,7 @@ $(COLLECTOR_ECO4)/eco_plan.tcl: $(COLLECTOR_ECO3)/6_1_fill.odb flow/operand_coll
 	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO3)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(COLLECTOR_ECO4)/eco_before.spef \
 	  ECO_PLAN=$(CURDIR)/$@ $(COLLECTOR_ECO4_SETTINGS))
 
-$(COLLECTOR_ECO4)/6_1_fill.odb: $(COLLECTOR_ECO4)/eco_plan.tcl flow/operand_collector/eco_route.tcl
+$(COLLECTOR_ECO4)/6_1_fill.odb: $(COLLECTOR_ECO4)/eco_plan.tcl flow/operand_collector/eco_route.tcl flow/common/eco_detail_route.tcl
 	rm -f $(COLLECTOR_ECO4)/6_* $(COLLECTOR_ECO4)/eco_routed.odb $(COLLECTOR_ECO4)/eco_after.spef
 	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO4)/6_1_fill.sdc
 	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO4)/6_final.sdc
@@ -347,7 +347,7 @@ eco5-plan-bad-operand_collector: $(COLLECTOR_ECO4)/6_1_fill.odb
 	grep -m 1 "eco area: the plan loses timing" build/operand_collector/eco_area_bad/log.txt
 	@echo "eco5-plan-bad-operand_collector: the area plan refused a plan that loses timing, as it must"
 
-$(COLLECTOR_ECO5)/6_1_fill.odb: $(COLLECTOR_ECO5)/eco_plan.tcl flow/operand_collector/eco_route.tcl
+$(COLLECTOR_ECO5)/6_1_fill.odb: $(COLLECTOR_ECO5)/eco_plan.tcl flow/operand_collector/eco_route.tcl flow/common/eco_detail_route.tcl
 	rm -f $(COLLECTOR_ECO5)/6_* $(COLLECTOR_ECO5)/eco_routed.odb $(COLLECTOR_ECO5)/eco_after.spef
 	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO5)/6_1_fill.sdc
 	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO5)/6_final.sdc

@@ -143,7 +143,7 @@ $(TOP_ECO)/eco_plan.tcl: $(lancers_oc_RESULTS)/6_final.gds flow/lancers_oc/eco_t
 	  ECO_LABEL=before ECO_INPUT_ODB=$(CURDIR)/$(lancers_oc_RESULTS)/6_1_fill.odb \
 	  ECO_SPEF=$(CURDIR)/$(TOP_ECO)/eco_before.spef ECO_PLAN=$(CURDIR)/$@ $(TOP_ECO_SETTINGS))
 
-$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO)/eco_plan.tcl flow/common/eco_route.tcl flow/lancers_oc/grid_stacks.tcl
+$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO)/eco_plan.tcl flow/common/eco_route.tcl flow/common/eco_detail_route.tcl flow/lancers_oc/grid_stacks.tcl
 	rm -f $(TOP_ECO)/6_* $(TOP_ECO)/eco_routed.odb $(TOP_ECO)/eco_after.spef
 	cp $(lancers_oc_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
 	cp $(lancers_oc_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc
@@ -175,7 +175,7 @@ $(TOP_ECO2)/eco_plan.tcl: $(TOP_ECO)/6_1_fill.odb flow/lancers_oc/eco_timing_rou
 	  RUN_LOG_NAME_STEM=eco_plan ECO_LABEL=before ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO)/6_1_fill.odb \
 	  ECO_SPEF=$(CURDIR)/$(TOP_ECO2)/eco_before.spef ECO_PLAN=$(CURDIR)/$@ $(TOP_ECO2_SETTINGS))
 
-$(TOP_ECO2)/6_1_fill.odb: $(TOP_ECO2)/eco_plan.tcl flow/common/eco_route.tcl flow/lancers_oc/grid_round2.tcl \
+$(TOP_ECO2)/6_1_fill.odb: $(TOP_ECO2)/eco_plan.tcl flow/common/eco_route.tcl flow/common/eco_detail_route.tcl flow/lancers_oc/grid_round2.tcl \
   flow/lancers_oc/grid_arrays.tcl flow/lancers_oc/grid_cuts.tcl
 	rm -f $(TOP_ECO2)/6_* $(TOP_ECO2)/eco_routed.odb $(TOP_ECO2)/eco_after.spef
 	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_1_fill.sdc
@@ -213,7 +213,7 @@ $(TOP_ECO4)/eco_plan.tcl: $(TOP_ECO2)/6_1_fill.odb flow/lancers_oc/eco_round4.tc
 	  RUN_LOG_NAME_STEM=eco_plan ECO_LABEL=before ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO2)/6_1_fill.odb \
 	  ECO_SPEF=$(CURDIR)/$(TOP_ECO4)/eco_before.spef ECO_PLAN=$(CURDIR)/$@ $(TOP_ECO4_SETTINGS))
 
-$(TOP_ECO4)/6_1_fill.odb: $(TOP_ECO4)/eco_plan.tcl flow/common/eco_route.tcl flow/common/eco_guides.tcl
+$(TOP_ECO4)/6_1_fill.odb: $(TOP_ECO4)/eco_plan.tcl flow/common/eco_route.tcl flow/common/eco_detail_route.tcl flow/common/eco_guides.tcl
 	rm -f $(TOP_ECO4)/6_* $(TOP_ECO4)/eco_routed.odb $(TOP_ECO4)/eco_after.spef
 	cp $(TOP_ECO2)/6_final.sdc $(TOP_ECO4)/6_1_fill.sdc
 	cp $(TOP_ECO2)/6_final.sdc $(TOP_ECO4)/6_final.sdc
@@ -242,7 +242,7 @@ $(TOP_ECO5)/eco_plan.tcl: $(TOP_ECO4)/6_1_fill.odb flow/lancers_oc/eco_round5.tc
 	  RUN_LOG_NAME_STEM=eco_plan ECO_LABEL=before ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO4)/6_1_fill.odb \
 	  ECO_SPEF=$(CURDIR)/$(TOP_ECO5)/eco_before.spef ECO_PLAN=$(CURDIR)/$@ $(TOP_ECO5_SETTINGS))
 
-$(TOP_ECO5)/6_1_fill.odb: $(TOP_ECO5)/eco_plan.tcl flow/common/eco_route.tcl
+$(TOP_ECO5)/6_1_fill.odb: $(TOP_ECO5)/eco_plan.tcl flow/common/eco_route.tcl flow/common/eco_detail_route.tcl
 	rm -f $(TOP_ECO5)/6_* $(TOP_ECO5)/eco_routed.odb $(TOP_ECO5)/eco_after.spef
 	cp $(TOP_ECO4)/6_final.sdc $(TOP_ECO5)/6_1_fill.sdc
 	cp $(TOP_ECO4)/6_final.sdc $(TOP_ECO5)/6_final.sdc
@@ -284,7 +284,7 @@ $(TOP_ECO6)/eco_plan.tcl: $(TOP_DROP)/report.json $(TOP_ECO5)/6_1_fill.odb flow/
 	  RUN_LOG_NAME_STEM=eco_plan ECO_LABEL=before ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO5)/6_1_fill.odb \
 	  ECO_SPEF=$(CURDIR)/$(TOP_ECO6)/eco_before.spef ECO_PLAN=$(CURDIR)/$@ $(TOP_ECO6_SETTINGS))
 
-$(TOP_ECO6)/6_1_fill.odb: $(TOP_ECO6)/eco_plan.tcl flow/common/eco_route.tcl flow/common/eco_guides.tcl
+$(TOP_ECO6)/6_1_fill.odb: $(TOP_ECO6)/eco_plan.tcl flow/common/eco_route.tcl flow/common/eco_detail_route.tcl flow/common/eco_guides.tcl
 	rm -f $(TOP_ECO6)/6_* $(TOP_ECO6)/eco_routed.odb $(TOP_ECO6)/eco_after.spef
 	cp $(TOP_ECO5)/6_final.sdc $(TOP_ECO6)/6_1_fill.sdc
 	cp $(TOP_ECO5)/6_final.sdc $(TOP_ECO6)/6_final.sdc

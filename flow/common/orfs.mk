@@ -22,17 +22,18 @@ ROUTE_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7*
 orfs_route = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/route.mk \
   WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(2) 'DONT_USE_CELLS=$(ROUTE_DONT_USE)' $(3)
 
-# Route an ECO in up to three sessions: $(call eco_route_attempts,RESULTS,COMMAND)
+# Route an ECO in up to five sessions: $(call eco_route_attempts,RESULTS,COMMAND)
 # A session whose detailed route stops at a pin without an access point leaves eco_retry in its results folder,
-# and the next session (ECO_ATTEMPT) takes the nets that it listed in eco_no_access.txt away first, or at the
-# third attempt every net's wires. Each run of the rule starts that list anew, so that a clean build repeats the
-# same attempts.
+# and the next session (ECO_ATTEMPT) first takes away the wires of the nets, and of the pins' kinds, that all
+# earlier sessions listed in eco_no_access.txt, or at the fifth attempt every net's wires
+# (flow/common/eco_detail_route.tcl). Each run of the rule starts that list anew, so that a clean build repeats
+# the same attempts.
 eco_route_attempts = rm -f $(1)/eco_no_access.txt; \
-  for attempt in 1 2 3; do \
+  for attempt in 1 2 3 4 5; do \
     rm -f $(1)/eco_retry; \
     echo "eco route: attempt $$attempt"; \
     if $(2) ECO_ATTEMPT=$$attempt; then break; fi; \
-    if [ ! -f $(1)/eco_retry ] || [ $$attempt = 3 ]; then exit 1; fi; \
+    if [ ! -f $(1)/eco_retry ] || [ $$attempt = 5 ]; then exit 1; fi; \
   done
 
 # Synthesise a level: $(call orfs_synth,LEVEL,THREADS)
