@@ -170,6 +170,11 @@ proc median {values} {
 # derate of 1.2 slowed the reset's 107 ps trunk so far that 1,400 endpoints fell under the margin before any
 # change, so the margin, not the derate, covers new wires that route worse than their estimate (the wire from
 # eco_far_buffer_8 to the output buffer of dsp_data[1035] read 81 ohms a micron against 50 before it).
+# A net whose tree grows past its length when it was calibrated, and every new net, takes at least the 48 ohms
+# a micron of the default, since the route gives new wire the tracks that are left, often on M2 and M3.
+# Calibrated on the 20 ohms a micron of its old wire on the upper layers, the input net of eco_far_buffer_15 on
+# the clean build's fourth round read a 37 ps Elmore delay over 125 um, and its routed wire made the buffer's
+# stage 93 ps slower than planned (setup +39.2 ps planned, -52.3 ps routed; run operand_collector-22).
 set wire_derate $::env(ECO_WIRE_DERATE)
 set wire_calibration [dict create]
 
@@ -302,7 +307,7 @@ proc calibrate_net {net} {
   if {$elmore <= 0.0} {
     return
   }
-  dict set ::wire_calibration $name [list [expr {$elmore / [lindex $delays $far]}] $wire_c]
+  dict set ::wire_calibration $name [list [expr {$elmore / [lindex $delays $far]}] $wire_c $length]
 }
 
 proc estimate_net {net} {
@@ -312,8 +317,12 @@ proc estimate_net {net} {
   }
   set name [get_full_name $net]
   lassign {0.0485 0.31} wire_r wire_c
+  set calibrated_length 0.0
   if {[dict exists $::wire_calibration $name]} {
-    lassign [dict get $::wire_calibration $name] wire_r wire_c
+    lassign [dict get $::wire_calibration $name] wire_r wire_c calibrated_length
+  }
+  if {[net_length $net] > $calibrated_length + 1.0} {
+    set wire_r [expr {max($wire_r, 0.0485)}]
   }
   set wire_r [expr {$wire_r * $::wire_derate}]
   set wire_c [expr {$wire_c * $::wire_derate}]
@@ -629,7 +638,7 @@ proc plan_buffer {name master net x y loads} {
   [$inst findITerm Y] connect $other
   set net_name [get_full_name $net]
   if {[dict exists $::wire_calibration $net_name]} {
-    dict set ::wire_calibration ${name}_net [dict get $::wire_calibration $net_name]
+    dict set ::wire_calibration ${name}_net [lreplace [dict get $::wire_calibration $net_name] 2 2 0.0]
   }
   estimate_net [get_nets ${name}_net]
   estimate_net $net
