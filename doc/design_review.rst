@@ -665,4 +665,11 @@ testbench, and a flow run is named by its level and stage.
        setup at -30.7 ps where its plan had estimated +13.3 ps, since it moves every wire: the fallback closes
        the route and not the timing, and the collector's clean build is open at its fourth round. The scripted drop round, tried on the first build's fourth round
        (run lancers_oc-21), took the drop from 1.68% to 1.44% on VDD and from 1.52% to 1.47% on VSS with setup
-       and hold kept
+       and hold kept. With the ECO route's attempts taking away one more kind of stopped pin's nets per session (run
+       operand_collector-22, commit ef53c0e), the third round routed on its third attempt (the ``SE`` and ``D``
+       nets, 7,509) and the fourth on its second (``SE``), without the full re-route; their routed setup was
+       -38.9 and -52.3 ps at SS against +10.8 and +12.9 ps planned. The fourth round's miss came from a far-load
+       buffer whose new input wire the plan had estimated at its old wire's 20 ohms a micron; new and grown nets
+       now take at least 48 (commit 293fcb6). A lookahead of the top's base route (run lancers_oc-22) stood at
+       625 violations after 15 passes, nearly all in the strip under bank 0's write window that the global
+       route's hold repair had filled with 256 delay cells.

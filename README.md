@@ -127,10 +127,16 @@ tells the chip team how to place, power, clock and drive the block.
 ## Open work
 
 - The clean build: the collector and the top from the committed flow, their sign-off, flat timing on them, and
-  release 1.0 (design review row 66). On the clean collector, each ECO route has so far stopped twice at a
-  scan-enable pin without an access point, and only the full re-route of its third session finished; that route
-  moves every wire, so the fourth round's planned +13.3 ps came out at -30.7 ps. The stop's cause is not known
-  (run operand_collector-21).
+  release 1.0 (design review row 66). On the clean collector every ECO route stops at a pin without an access
+  point (DRT-1231), always an input of an `SDFHx1` flop (`SE`, `SI` or `D`, the cell's pins with M2 shapes) next
+  to the round's new wire; the cause inside the router is not known. The ECO route now takes away the wires of
+  the stopped pins' kinds of nets, one kind more a session, and the third and fourth rounds so routed; the
+  rounds' routed setup still missed their plans (-38.9 and -52.3 ps at SS against +10.8 and +12.9 ps), the
+  fourth by a far-load buffer whose new input wire the plan had estimated at the upper layers' resistance
+  (run operand_collector-22). A lookahead of the top's base route on the rewritten views converged slowly
+  (625 violations at pass 15), nearly all of them in the strip between staging SRAMs 0 and 1 and bank 0's write
+  window, where the global route's hold repair had put 256 delay cells on bank 0's write pins (run
+  lancers_oc-22).
 - The partitions' timing views come from `write_timing_model`, one model for each of six input edges from 0 to
   320 ps, merged into checks tabled over the edge; their output arcs carry the late arrival at SS and the early one
   at TT and FF. A Liberty arc has one value for both, so a TT or FF view reads setup from a partition's outputs up
