@@ -17,13 +17,24 @@ at pass 43. Here 996 of the 1,081 violations of pass 10 lie in one patch, x 32 t
 south edge of bank 0, under the west end of its write window (the bank's write pins sit on M5 at its south edge,
 one every 0.096 um). The router used about 1.7 of its eight threads there (23 min of CPU in a 13 min pass).
 
-The global route's repair filled that strip. In the 20 x 12 um box at x 30 to 50 um, y 166 to 178 um the layout
-had 661 cells after the tree in the first build and 774 here; after the global route's repair it has 1,109,
-among them 256 ``hold*`` delay cells (HB4xp67) and 165 ``place*`` and 181 ``input*`` buffers, 138 um2 of logic
-in 240 um2. The delay cells drive 223 ``wr_data`` pins of bank 0: the hold repair at global route (setup -46.1 ps
-and hold -11.2 ps after it, run lancers_oc-20) pads the write bus into bank 0 where there is no room for it.
+The strip is crowded from placement on. In the 20 x 12 um box at x 30 to 50 um, y 166 to 178 um:
 
-Open: the route did not finish in this session. The next step is at the cause: give the write bus's hold
-margin to bank 0 where it does not need delay cells (the registers that drive the banks' write pins clocked
-with the banks' own latency in view), or room for the cells that it does need, and judge it at global route by
-the cell count in that strip before any detailed route.
+.. code-block:: text
+
+   stage           cells   in it                                                         driving
+   placed            -     116 input* and 112 place* BUFx2                               177 wr_data pins of bank 0
+   tree built       774    the same, and 95 hold* delay cells (HB4xp67)                  175 wr_data pins of bank 0
+   global route    1,109   181 input*, 165 place* BUFx2, 256 hold* HB4xp67, 138 um2      223 wr_data pins of bank 0
+   first build     1,112   45 input* cells, none driving a pin of bank 0 (final layout;  (666 without the fill)
+                           the tree stage had 661 cells there)
+
+The rewritten bank view asks 31 to 90 ps of hold at ``wr_data[0]`` at FF over the clock's edge, where the earlier
+view kept from December 24 had -18.3 ps, and the new view carries the bank's clock insertion delay (251.4 ps at
+SS) as a clock-tree arc, which the top's tree now balances (bank 0's flops at 575.2 ps against the registers' mean
+of 552.8 ps). The tree stage's hold repair inserted 76 delay cells and the global route's 5 more, but the count in
+the strip rose from 95 to 256 between those stages, so legalisation after the global route's setup repair (193
+buffers inserted, 24 removed) also moved cells into it. Which of these fills the strip is not settled.
+
+Open: the route did not finish in this session. The next step is at the cause: find why the placer puts bank 0's
+write drivers and their delay cells into the strip above the staging SRAMs rather than beside the window, and
+judge a fix at global route by the cell count there before any detailed route.
