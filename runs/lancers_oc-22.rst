@@ -9,7 +9,7 @@ the kernel had ended when memory ran out). ``make eco6-lancers_oc TOP_VIEWS=fina
 .. code-block:: text
 
    Number of violations = 23996, 8804, 8259, 3785, 2907, 2558, 2373, 2196, 1609, 1389, 1081, 864, 754, 699, 625
-   (passes 0 to 14, 13 to 15 minutes a pass from pass 10 on, 19.0 GB peak)
+   (passes 0 to 14, 13 to 15 minutes a pass from pass 10 on)
 
 The first build's base route on the same floorplan had 723 violations at pass 3 and 70 at pass 13, and reached 0
 at pass 43. Here 996 of the 1,081 violations of pass 10 lie in one patch, x 32 to 48 um and y 168 to 176 um
@@ -35,6 +35,10 @@ of 552.8 ps). The tree stage's hold repair inserted 76 delay cells and the globa
 the strip rose from 95 to 256 between those stages, so legalisation after the global route's setup repair (193
 buffers inserted, 24 removed) also moved cells into it. Which of these fills the strip is not settled.
 
-Open: the route did not finish in this session. The next step is at the cause: find why the placer puts bank 0's
-write drivers and their delay cells into the strip above the staging SRAMs rather than beside the window, and
-judge a fix at global route by the cell count there before any detailed route.
+The kernel ended the route in pass 15, after 2 h 45 min, when memory ran out (19.6 GB peak, beside the
+collector's clean build and a two-thread trial of its ECO route), so the route did not finish.
+
+Open: the next step is at the cause. The strip is the channel that the floorplan keeps free above the staging
+SRAMs for the write bus's registers (11.5 um, under the 12 um limit on channels); find why bank 0's write
+drivers and delay cells crowd its west end rather than spread along the window, and judge a fix at global
+route by the cell count there before any detailed route.
