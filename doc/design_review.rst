@@ -670,6 +670,7 @@ testbench, and a flow run is named by its level and stage.
        nets, 7,509) and the fourth on its second (``SE``), without the full re-route; their routed setup was
        -38.9 and -52.3 ps at SS against +10.8 and +12.9 ps planned. The fourth round's miss came from a far-load
        buffer whose new input wire the plan had estimated at its old wire's 20 ohms a micron; new and grown nets
-       now take at least 48 (commit 293fcb6). A lookahead of the top's base route (run lancers_oc-22) stood at
+       now take at least 48 (commit 293fcb6), and the fourth round planned again routed at -7.1 ps (+12.5 ps
+       planned, hold +4.0 ps), so one more timing round is due before the area round. A lookahead of the top's base route (run lancers_oc-22) stood at
        625 violations after 15 passes, nearly all in the strip under bank 0's write window that the global
        route's hold repair had filled with 256 delay cells.

@@ -62,8 +62,22 @@ the upper layers at about 20 ohms a micron (Elmore 37 ps to the buffer). The rou
 The plan's wire estimate now gives a net whose tree grows past its length when it was calibrated, and every new
 net, at least the default 48 ohms a micron (commit 293fcb6). Planned again on the same layout, the round chose a
 buffer at the path's last stage instead (``eco_far_buffer_15`` on ``_00697_``, for
-``pair_inverted[3]/D``) and estimated setup at +12.5 ps, hold +4.0 ps, 3 slew pins; its route and check are
-in the record below.
+``pair_inverted[3]/D``) and estimated setup at +12.5 ps, hold +4.0 ps, 3 slew pins (commit 293fcb6):
+
+.. code-block:: text
+
+   eco route: attempt 1
+   [ERROR DRT-1231] Pin g_unit\[0\].u_unit.g_slot\[0\].u_slot.value\[145\]$_DFF_P_/SE does not have access point
+   eco route: attempt 2   (the scan-enable nets)
+   Number of violations = 6288, 770, 444, 22, 5, 5, 9, 0                    (detailed route 36 min)
+   eco after: setup at slow -7.1 ps (7 endpoints under 10 ps), hold at fast 4.0 ps, 3 pins over 320 ps,
+              utilization 53.602%
+   -7.1  g_bank[1].u_port.arrival[2] -> u_dispatch.g_pair[3].pair_inverted[168]
+
+The routed round came within 19.6 ps of its plan, against 65.2 ps before the change. The area round (``eco5``)
+then planned 42 buffers one size down (setup -6.4 ps, utilization 53.575%) and started its route; the
+collector's chain ends there, so its sign-off would read about -7 ps of setup: a further timing round on the
+routed fourth round is the next step. The fifth round's route had not finished when this record was written.
 
 The access-point stops
 ----------------------

@@ -132,8 +132,10 @@ tells the chip team how to place, power, clock and drive the block.
   to the round's new wire; the cause inside the router is not known. The ECO route now takes away the wires of
   the stopped pins' kinds of nets, one kind more a session, and the third and fourth rounds so routed; the
   rounds' routed setup still missed their plans (-38.9 and -52.3 ps at SS against +10.8 and +12.9 ps), the
-  fourth by a far-load buffer whose new input wire the plan had estimated at the upper layers' resistance
-  (run operand_collector-22). A lookahead of the top's base route on the rewritten views converged slowly
+  fourth by a far-load buffer whose new input wire the plan had estimated at the upper layers' resistance.
+  With new and grown nets estimated at 48 ohms a micron at least, the fourth round planned again came out at
+  -7.1 ps (+12.5 ps planned), hold +4.0 ps; the collector needs one more timing round before its area round
+  and sign-off (run operand_collector-22). A lookahead of the top's base route on the rewritten views converged slowly
   (625 violations at pass 15), nearly all of them in the strip between staging SRAMs 0 and 1 and bank 0's write
   window, where the global route's hold repair had put 256 delay cells on bank 0's write pins (run
   lancers_oc-22).
