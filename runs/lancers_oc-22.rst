@@ -35,7 +35,7 @@ of 552.8 ps). The tree stage's hold repair inserted 76 delay cells and the globa
 the strip rose from 95 to 256 between those stages, so legalisation after the global route's setup repair (193
 buffers inserted, 24 removed) also moved cells into it. Which of these fills the strip is not settled. The drivers of bank 0's write pins stand where the first build's
 stood (half near bank 0's window, half near bank 2's, about 75 um away, in both layouts; 90th percentile 73.4 um
-here and 75.7 um there), but there they were 400 inverters and 100 buffers, here 512 buffers of which 383 are
+here and 75.7 um there), but there they were 400 inverters and 128 buffers, here 512 buffers of which 383 are
 BUFx2, and no delay cell stood in the strip.
 
 The kernel ended the route in pass 15, after 2 h 45 min, when memory ran out (19.6 GB peak, beside the
