@@ -369,11 +369,16 @@ that both edges of each reset are timed.
   low during a core reset, and ``hreadyout`` is high with OKAY during a fabric reset.
 
 Each reset must be held low for at least 16 cycles of ``hclk`` (32 ns). That covers the two-flop synchronizer and
-the two further flops in its own domain, and the same four flops in the other domain. The first access after a reset
-can come in the first cycle after the reset's port rises. The AHB-Lite slave leaves its own reset four ``hclk``
-edges after ``hresetn`` rises, and an access whose address phase comes earlier gets wait states until then and is
-carried out as usual. A core-domain access that arrives before the core has left reset gets ERROR. The ready
-outputs ``lr_ready``, ``ld_ready`` and ``op_ready`` fall three ``clk`` edges after ``rst_n`` falls, because the
-core reset reaches them through the synchronizer and its two further flops.
+the two further flops in its own domain, and the same four flops in the other domain. The ready outputs
+``lr_ready``, ``ld_ready`` and ``op_ready`` fall three ``clk`` edges after ``rst_n`` falls, because the core reset
+reaches them through the synchronizer and its two further flops.
+
+The AHB-Lite slave sees ``hresetn`` only through its synchronizer, so its own reset starts at the second ``hclk``
+edge after ``hresetn`` falls. From the third edge on, ``hreadyout`` is high with OKAY and no transfer is carried
+out. After ``hresetn`` rises, count as the first edge the first ``hclk`` edge at which ``hresetn`` is high with the
+synchronizer's setup time. The address phase at the fourth edge is the first one carried out. It gets one wait
+state, so a fabric-domain register answers at the sixth edge and a core-domain register at the tenth or eleventh.
+Address phases at the first three edges get OKAY with no wait state and are not carried out. A core-domain access
+gets ERROR until ``STATUS`` bit 0 reads 1.
 
 In ``test_mode`` the synchronizers are bypassed and the ports drive the resets directly.

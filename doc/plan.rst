@@ -392,10 +392,16 @@ Bank partition
      - in
      - 1
      - also invert ``inject_bit1``
+   * - ``inject_renew``
+     - in
+     - 1
+     - one-cycle pulse in the cycle after an ``ECC_INJECT`` write. The bank may inject again while ``inject_arm``
+       stays high.
    * - ``inject_done``
      - out
      - 1
-     - one-cycle pulse when the injection was stored. The top then clears ``ECC_INJECT.ARM``.
+     - one-cycle pulse when the injection was stored. The top then clears ``ECC_INJECT.ARM``, unless the register
+       was written in either of the two cycles before, when the done belongs to the earlier arming.
    * - ``count_clear``
      - in
      - 1
@@ -404,6 +410,11 @@ Bank partition
      - out
      - 16 each
      - saturating error counters
+   * - ``single_hit``, ``double_hit``
+     - out
+     - 1 each
+     - one-cycle pulse for every access that finds a single or a double error, in the cycle in which the counter
+       would count it. The top sets ``ERROR_STATUS`` from these, so a clear or a saturated count loses no error.
    * - ``write_age``
      - in
      - 4
@@ -811,12 +822,14 @@ the top: ten path exceptions in ``func``, six each in ``shift`` and ``capture``,
        Without the multicycle, 2 of the 18 paths miss ``func`` setup at SS by 28.9 ps at worst on
        operand_collector-17 with its budgets of run 18.
    * - ``func`` with ``FLOW_TEST_CONTROLS_FREE`` set, in the flow only: ``set_multicycle_path -setup 11`` and
-       ``-hold 10`` from ``test_mode`` and ``scan_en``
-     - the test controls to every scan enable, clock gate and reset bypass, inside ``clk``
+       ``-hold 10`` from ``test_mode`` and ``scan_en``, and ``set_false_path -setup`` from them to ``hclk``
+     - the test controls to every scan enable, clock gate and reset bypass, inside ``clk``, and to the ``hclk``
+       registers, where the 900 ps crossing bound would otherwise take precedence over the multicycle
      - Both are held at 0 in operation. The tester changes them only between shift and capture, with the clocks
        at 10 ns.
-     - Reason only. Sign-off never reads these lines, since its ``func`` holds both controls at 0 by case analysis
-       and its test modes hold them at their test values.
+     - Reason only. Sign-off never reads these lines, since every one of its modes holds both controls by case
+       analysis (at 0 in ``func``, at their test values in ``shift`` and ``capture``), so no timed mode has a
+       transition of either port. Hold stays checked in the flow, so that its repair covers these pins.
    * - every mode: ``set_max_delay 900 -ignore_clock_latency`` and ``set_false_path -hold`` from ``rst_n`` and
        ``hresetn``
      - the reset ports to the reset synchronizers, and in the test modes through their bypass, from no clock

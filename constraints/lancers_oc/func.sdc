@@ -88,9 +88,9 @@ if {[info exists ::env(FLOW_TEST_CONTROLS_FREE)]} {
   set_multicycle_path -setup 11 -from [get_ports {test_mode scan_en}]
   set_multicycle_path -hold 10 -from [get_ports {test_mode scan_en}]
   # Into the hclk registers the crossing bound below (900 ps) would take precedence over that multicycle, and
-  # repair chased the scan enables of the far hclk registers (-133.7 ps) on a path that no mode has: the
-  # functional mode holds both ports constant, and shift.sdc times the scan enable into both clocks' registers.
-  # Only setup is dropped here, so that hold repair still covers these pins.
+  # repair chased the scan enables of the far hclk registers (-133.7 ps). No sign-off mode times these paths,
+  # because every mode holds test_mode and scan_en by case analysis, so neither port ever switches in a timed
+  # mode. Only setup is dropped here, so that hold repair still covers these pins.
   set_false_path -setup -from [get_ports {test_mode scan_en}] -to [get_clocks hclk]
 }
 set_input_delay {*}$fabric -max 350 [get_ports {scan_in[74]}]

@@ -57,10 +57,10 @@ set_output_delay {*}$outside -max 659 $read_outputs
 set_output_delay {*}$outside -min 0 $read_outputs
 
 # Control and status with the top's registers
-set control_inputs [get_ports {rst_n inject_arm inject_pair[*] inject_bit0[*] inject_bit1[*] inject_double count_clear write_age[*]}]
+set control_inputs [get_ports {rst_n inject_arm inject_pair[*] inject_bit0[*] inject_bit1[*] inject_double inject_renew count_clear write_age[*]}]
 set_input_delay {*}$outside -max 400 $control_inputs
 set_input_delay {*}$outside -min $hop_min $control_inputs
-set status_outputs [get_ports {ready inject_done single_count[*] double_count[*]}]
+set status_outputs [get_ports {ready inject_done single_count[*] double_count[*] single_hit double_hit}]
 set_output_delay {*}$outside -max 659 $status_outputs
 set_output_delay {*}$outside -min 0 $status_outputs
 

@@ -18,9 +18,9 @@ for {set pair 0} {$pair < 8} {incr pair} {
     [pins_bits wr_data [expr {64 * $pair}] [expr {64 * $pair + 63}]]]
 }
 set controls [concat wr_valid [pins_bits wr_row 0 7] [pins_bits wr_tag 0 2] wr_credit commit_valid [pins_bits commit_tag 0 2] \
-  ready inject_arm [pins_bits inject_pair 0 2] [pins_bits inject_bit0 0 6] [pins_bits inject_bit1 0 6] inject_double inject_done \
+  ready inject_arm [pins_bits inject_pair 0 2] [pins_bits inject_bit0 0 6] [pins_bits inject_bit1 0 6] inject_double inject_renew inject_done \
   rst_n clk test_mode scan_en \
-  count_clear [pins_bits single_count 0 15] [pins_bits double_count 0 15] [pins_bits write_age 0 3] \
+  count_clear [pins_bits single_count 0 15] [pins_bits double_count 0 15] single_hit double_hit [pins_bits write_age 0 3] \
   [pins_bits scan_in 0 11] [pins_bits scan_out 0 11]]
 set write_pins [concat {*}$pairs $controls]
 

@@ -25,10 +25,13 @@ module rf_bank (
   input  logic [6:0]   inject_bit0,
   input  logic [6:0]   inject_bit1,
   input  logic         inject_double,
+  input  logic         inject_renew,
   output logic         inject_done,
   input  logic         count_clear,
   output logic [15:0]  single_count,
   output logic [15:0]  double_count,
+  output logic         single_hit,
+  output logic         double_hit,
   input  logic [3:0]   write_age
 );
 
@@ -113,6 +116,7 @@ module rf_bank (
 
   logic         inject_armed;
   logic         inject_used;
+  logic         inject_renewed;
   logic [2:0]   inject_pair_setting;
   logic [6:0]   inject_bit0_setting;
   logic [6:0]   inject_bit1_setting;
@@ -280,17 +284,21 @@ module rf_bank (
   end
 
   // Inject once per arming, into a full-mask write
-  assign inject_now = inject_armed && !inject_used && entry_waiting && entry_full;
+  // A renewal comes with a new arming that follows the last one without a gap in the arm level, and opens the
+  // injection again.
+  assign inject_now = inject_armed && (!inject_used || inject_renewed) && entry_waiting && entry_full;
   assign inject_apply = inject_now && !rd_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inject_armed <= 1'b0;
+      inject_renewed <= 1'b0;
       inject_used <= 1'b0;
       inject_done <= 1'b0;
     end else begin
       inject_armed <= inject_arm;
-      inject_used <= inject_armed && (inject_used || inject_apply);
+      inject_renewed <= inject_renew;
+      inject_used <= inject_armed && ((inject_used && !inject_renewed) || inject_apply);
       inject_done <= inject_apply;
     end
   end
@@ -455,5 +463,16 @@ module rf_bank (
     .hits  (double_hits),
     .count (double_count)
   );
+
+  // Report every access with an error, also when its count is cleared or saturated
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      single_hit <= 1'b0;
+      double_hit <= 1'b0;
+    end else begin
+      single_hit <= |single_hits;
+      double_hit <= |double_hits;
+    end
+  end
 
 endmodule

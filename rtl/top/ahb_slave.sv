@@ -36,7 +36,6 @@ module ahb_slave (
   logic        response_ready;
   logic        acknowledge_sync;
   logic        held;
-  logic [2:0]  taken;
   logic [11:0] held_address;
   logic        held_write;
   logic [2:0]  held_size;
@@ -58,32 +57,21 @@ module ahb_slave (
     .data_out (acknowledge_sync)
   );
 
-  // Hold an address phase that comes while the slave leaves reset.
-  // These registers have no reset, because they keep the transfer across the
-  // end of the slave's reset.
+  // Hold an address phase that comes at the edge that ends the slave's reset
+  // Only the synchronized release is seen here, so every earlier address phase after the rise of hresetn gets OKAY
+  // and is dropped. These registers have no reset, because they keep the transfer across the end of the reset.
   always_ff @(posedge hclk) begin
+    held <= hready & hsel & htrans[1] & released & ~reset_n;
     if (hready) begin
-      held <= hsel & htrans[1] & ~reset_n;
       held_address <= haddr;
       held_write <= hwrite;
       held_size <= hsize;
       held_core_running <= core_running;
-    end else if (reset_n) begin
-      held <= 1'b0;
     end
   end
 
-  // Mark an address phase taken at any of the last three edges
-  always_ff @(posedge hclk) begin
-    taken <= {taken[1:0], hsel & htrans[1] & hready};
-  end
-
-  // Insert wait states until the slave takes the held transfer.
-  // An address phase that comes with the rise of hresetn is taken two edges
-  // before released rises, or three when the synchronizer's first stage
-  // resolves late, so the taken flags cover those edges. While hresetn is low,
-  // both are low and the idle bus clears held.
-  assign hreadyout = response_ready & ~(held & (|taken | released));
+  // Insert one wait state for the held transfer
+  assign hreadyout = response_ready & ~held;
 
   // Decode the address phase, the held one first
   assign transfer = (held | (hsel & htrans[1] & hready)) & (state == IDLE);

@@ -12,6 +12,8 @@ module control_registers (
   output logic [31:0]     read_data,
   input  logic [63:0]     single_count,
   input  logic [63:0]     double_count,
+  input  logic [3:0]      single_hit,
+  input  logic [3:0]      double_hit,
   input  logic [3:0]      inject_done,
   input  logic            beat_unallocated,
   input  logic            lane_unexpected,
@@ -26,6 +28,7 @@ module control_registers (
   output logic [6:0]      inject_bit0,
   output logic [6:0]      inject_bit1,
   output logic            inject_double,
+  output logic            inject_renew,
   output logic [3:0]      count_clear,
   output logic            monitor_enable,
   output logic [7:0]      droop_limit,
@@ -44,11 +47,8 @@ module control_registers (
   logic             access;
   logic             write_access;
   logic [1:0]       inject_bank;
+  logic [1:0]       inject_written;
   logic [12:0]      error_status;
-  logic [63:0]      single_previous;
-  logic [63:0]      double_previous;
-  logic [3:0]       single_seen;
-  logic [3:0]       double_seen;
   logic [12:0]      error_set;
   logic [12:0]      error_clear;
   logic [31:0]      register_value;
@@ -127,16 +127,25 @@ module control_registers (
     end
   end
 
-  // Arm one bank, disarm it when its injection is applied
+  // Arm one bank, disarm it when it reports the arming applied
+  // A done in the two cycles after a write belongs to the arming before it, which the bank takes up to the write's
+  // own cycle, so it must not clear the new arming.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       inject_arm <= 4'd0;
-    end else if (write_access && request_address == ECC_INJECT) begin
-      inject_arm <= request_data[0] ? 4'd1 << request_data[3:2] : 4'd0;
+      inject_written <= 2'd0;
     end else begin
-      inject_arm <= inject_arm & ~inject_done;
+      inject_written <= {inject_written[0], write_access && request_address == ECC_INJECT};
+      if (write_access && request_address == ECC_INJECT) begin
+        inject_arm <= request_data[0] ? 4'd1 << request_data[3:2] : 4'd0;
+      end else if (inject_written == 2'd0) begin
+        inject_arm <= inject_arm & ~inject_done;
+      end
     end
   end
+
+  // Open the bank's injection again for the new arming
+  assign inject_renew = inject_written[0];
 
   // Pulse a counter clear on a write
   always_ff @(posedge clk) begin
@@ -149,21 +158,8 @@ module control_registers (
     end
   end
 
-  // Detect counters that moved to a non-zero value
-  always_ff @(posedge clk) begin
-    single_previous <= single_count;
-    double_previous <= double_count;
-  end
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      single_seen[b] = (single_count[16 * b +: 16] != single_previous[16 * b +: 16]) & (single_count[16 * b +: 16] != 16'd0);
-      double_seen[b] = (double_count[16 * b +: 16] != double_previous[16 * b +: 16]) & (double_count[16 * b +: 16] != 16'd0);
-    end
-  end
-
   // Sticky error bits, cleared by writing ones
-  assign error_set = {tag_in_use, lane_repeated, lane_unexpected, beat_unallocated, alarm_seen, double_seen, single_seen};
+  assign error_set = {tag_in_use, lane_repeated, lane_unexpected, beat_unallocated, alarm_seen, double_hit, single_hit};
   assign error_clear = (write_access && request_address == ERROR_STATUS) ? request_data[12:0] : 13'd0;
 
   always_ff @(posedge clk) begin

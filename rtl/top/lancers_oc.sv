@@ -133,10 +133,13 @@ module lancers_oc (
   logic [6:0]       inject_bit0;
   logic [6:0]       inject_bit1;
   logic             inject_double;
+  logic             inject_renew;
   logic [3:0]       inject_done;
   logic [3:0]       count_clear;
   logic [63:0]      single_count;
   logic [63:0]      double_count;
+  logic [3:0]       single_hit;
+  logic [3:0]       double_hit;
 
   logic             monitor_enable;
   logic [7:0]       droop_limit;
@@ -289,10 +292,13 @@ module lancers_oc (
     .inject_bit0   (inject_bit0),
     .inject_bit1   (inject_bit1),
     .inject_double (inject_double),
+    .inject_renew  (inject_renew),
     .inject_done   (inject_done[0]),
     .count_clear   (count_clear[0]),
     .single_count  (single_count[15:0]),
     .double_count  (double_count[15:0]),
+    .single_hit    (single_hit[0]),
+    .double_hit    (double_hit[0]),
     .write_age     (write_age)
   );
 
@@ -321,10 +327,13 @@ module lancers_oc (
     .inject_bit0   (inject_bit0),
     .inject_bit1   (inject_bit1),
     .inject_double (inject_double),
+    .inject_renew  (inject_renew),
     .inject_done   (inject_done[1]),
     .count_clear   (count_clear[1]),
     .single_count  (single_count[31:16]),
     .double_count  (double_count[31:16]),
+    .single_hit    (single_hit[1]),
+    .double_hit    (double_hit[1]),
     .write_age     (write_age)
   );
 
@@ -353,10 +362,13 @@ module lancers_oc (
     .inject_bit0   (inject_bit0),
     .inject_bit1   (inject_bit1),
     .inject_double (inject_double),
+    .inject_renew  (inject_renew),
     .inject_done   (inject_done[2]),
     .count_clear   (count_clear[2]),
     .single_count  (single_count[47:32]),
     .double_count  (double_count[47:32]),
+    .single_hit    (single_hit[2]),
+    .double_hit    (double_hit[2]),
     .write_age     (write_age)
   );
 
@@ -385,10 +397,13 @@ module lancers_oc (
     .inject_bit0   (inject_bit0),
     .inject_bit1   (inject_bit1),
     .inject_double (inject_double),
+    .inject_renew  (inject_renew),
     .inject_done   (inject_done[3]),
     .count_clear   (count_clear[3]),
     .single_count  (single_count[63:48]),
     .double_count  (double_count[63:48]),
+    .single_hit    (single_hit[3]),
+    .double_hit    (double_hit[3]),
     .write_age     (write_age)
   );
 
@@ -486,6 +501,8 @@ module lancers_oc (
     .read_data        (acknowledge_data),
     .single_count     (single_count),
     .double_count     (double_count),
+    .single_hit       (single_hit),
+    .double_hit       (double_hit),
     .inject_done      (inject_done),
     .beat_unallocated (beat_unallocated),
     .lane_unexpected  (lane_unexpected),
@@ -500,6 +517,7 @@ module lancers_oc (
     .inject_bit0      (inject_bit0),
     .inject_bit1      (inject_bit1),
     .inject_double    (inject_double),
+    .inject_renew     (inject_renew),
     .count_clear      (count_clear),
     .monitor_enable   (monitor_enable),
     .droop_limit      (droop_limit),
