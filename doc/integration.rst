@@ -150,8 +150,9 @@ Modes and scan
      - stuck-at capture
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, and the tester drives the resets from the ports.
-The block has 75 scan chains between ``scan_in[74:0]`` and ``scan_out[74:0]``. Every chain but bit 74 is clocked
-by ``clk``. The SRAMs and the monitor are not scanned.
+The block has 77 scan chains, one from each bit of ``scan_in[76:0]`` to the same bit of ``scan_out[76:0]``. Every
+chain but bit 74 is clocked by ``clk``. The SRAMs and the monitor are not scanned. The chains' lengths, and the
+chains that come out inverted, are given in `Current figures`_.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +161,7 @@ by ``clk``. The SRAMs and the monitor are not scanned.
      - Chains through
    * - ``12b+11`` to ``12b``
      - bank ``b``
-   * - 63 to 48
+   * - 63 to 48, 75 and 76
      - the collector
    * - 73 to 64
      - the top's own ``clk`` flops
@@ -205,11 +206,11 @@ monitor. Inputs are driven by ``BUFx4_ASAP7_75t_R``, outputs drive 5 fF, and eve
      - ``hclk``
      - 1.0 ns
      - 1.0 ns
-   * - ``test_mode``, ``scan_en``, ``scan_in[73:0]`` in ``func``
+   * - ``test_mode``, ``scan_en``, ``scan_in`` but bit 74, in ``func``
      - ``clk``
      - 350 ps
      -
-   * - ``scan_out[73:0]`` in ``func``
+   * - ``scan_out`` but bit 74, in ``func``
      - ``clk``
      -
      - 410 ps
@@ -279,7 +280,8 @@ Current figures
 Runs rf_bank-16, operand_collector-19 and lancers_oc-19 are the replanned design, routed and run through
 sign-off at every level. Runs rf_bank-13, operand_collector-12 and lancers_oc-8 are the first full pass, on the
 floorplan before the replan; a figure from them stands only where the replanned design has not measured it yet.
-Each figure is taken from the run named beside it, as recorded in the project's run table and run notes.
+Each figure is taken from the run named beside it, as recorded in the project's run table and run notes, or from
+the check named there.
 
 .. list-table::
    :header-rows: 1
@@ -371,10 +373,10 @@ Each figure is taken from the run named beside it, as recorded in the project's 
      - the bench on the replanned RTL
    * - Scan chain lengths
      - 400 flops
-     - bank 316 or 317, collector 347, top 372 or 373 on ``clk`` and 94 on ``hclk``, traced by the scan-shift
-       check's netlist step
-     - rf_bank-13, operand_collector-12, lancers_oc-8
+     - bank 316 or 317, collector 393 or 394, top 360 or 361 on ``clk`` and 91 on ``hclk``
+     - netlist step of the scan-shift check on the placed databases of commit d255abc
    * - Inverting scan chains
      -
-     - bits 5, 11, 17, 23, 29, 35, 41, 47, 48 to 63 and 65 to 73 come out inverted
-     - rf_bank-13, operand_collector-12, lancers_oc-8
+     - bits 2, 4, 7, 9, 11, 14, 16, 19, 21, 23, 26, 28, 31, 33, 35, 38, 40, 43, 45, 47, 48, 50, 52, 54, 56, 58, 60,
+       62, 67, 70, 73, 74 and 75 come out inverted
+     - netlist step of the scan-shift check on the placed databases of commit d255abc

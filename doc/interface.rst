@@ -48,7 +48,7 @@ zero in every cycle in which their valid signal is low.
    * - ``hclk``
      - in
      - 1
-     - fabric clock, 500 MHz, asynchronous to ``clk``
+     - fabric clock, 500 MHz, asynchronous to ``clk``. ``hclk`` may stop between transfers, outside a reset.
    * - ``hresetn``
      - in
      - 1
@@ -176,11 +176,12 @@ Load allocation
 A load is allocated in a cycle with ``ld_valid`` and ``ld_ready`` both high. ``ld_ready`` comes from a register. It
 is low while the core is in reset and until every bank has finished its initialization, and high otherwise.
 
-The scheduler must obey these rules. The block does not check them, except where an error bit is named.
+The scheduler must obey these rules. The block does not check them, except where an error bit is named. For these
+rules, a read-granted report or a release counts from the cycle after the one that shows it.
 
-- It allocates only a tag that is free. A tag is free after reset, and again from the cycle after its release is
-  shown on ``sb_valid``. An allocation of a tag that is in use, including one offered in the cycle that shows the
-  tag's release, is ignored and sets ``ERROR_STATUS.TAG_IN_USE``.
+- It allocates only a tag that is free. A tag is free after reset and after its release on ``sb_valid``. An
+  allocation of a tag that is in use, including one offered in the cycle that shows the tag's release, is ignored
+  and sets ``ERROR_STATUS.TAG_IN_USE``.
 - It allocates no load to a quad that a pending load will write (write after write). Two loads to one register with
   divergent lane masks are therefore never pending together.
 - It allocates no load whose quad holds a source register of an instruction that has not yet had both of its
@@ -230,19 +231,24 @@ load has committed, the load is released on the ``sb_`` port with its tag, warp 
 per cycle, and loads that complete in one cycle are released in the order of their tags, lowest first. A tag is
 released exactly once per allocation.
 
+Without contention, a load is released at most 12 cycles after its last beat is accepted. Contention is another
+load that completes in the same cycle or writes the same bank at the same time, or a write that waits for reads.
+The two half-rows of each register share a bank, and a load's own half-rows stay within the bound.
+
 Operand requests and dispatch
 -----------------------------
 
 An instruction is accepted in a cycle with ``op_valid`` and ``op_ready`` both high. ``op_ready`` comes from a
 register. It is low while the core is in reset and until the banks are initialized, and otherwise only while the
-collector has no room for another instruction. The collector has two units. An
-accepted instruction is assigned to a free unit (unit 0 when both are free), which reads the used sources of half 0,
-then those of half 1, and dispatches each half-warp on the ``dsp_`` port.
+collector has no room for another instruction. The collector has two units. An accepted instruction goes to the
+lowest-numbered unit with room, and each unit holds one instruction in service and one waiting. The unit reads the
+used sources of half 0, then those of half 1, and dispatches each half-warp on the ``dsp_`` port. Each used source
+is read on its own, also when two sources name one register.
 
 A read is granted in the cycle in which the collector's arbiter for that bank chooses it. Each bank's arbiter grants
-one read per cycle, alternating between the units when both want the bank (round robin, unit 0 first after reset).
-An arbiter grants nothing in a cycle that its bank holds for a write. A unit can be granted reads in all four banks
-in one cycle.
+one read per cycle. The turn passes to the other unit after each cycle in which both units want the bank and it is
+not held. Unit 0 has the first turn after reset. An arbiter grants nothing in a cycle that its bank holds for a
+write. A unit can be granted reads in all four banks in one cycle.
 
 When the last read of a half-warp is granted in cycle G, the unit's ``op_read_valid`` bit is high in cycle G+2, with
 the instruction's ``op_id`` and the half. Both half-warps of an instruction are reported, so two reports per
@@ -251,9 +257,10 @@ reads were granted in the cycle the unit starts it.
 
 The unit dispatches the half-warp in cycle D, the first cycle at or after G+5 in which the dispatch bus belongs to
 it and that follows its previous dispatch. The bus belongs to unit 0 in even cycles and unit 1 in odd cycles of the
-collector's phase counter, which starts at 0 in the first cycle after reset. So D is G+5 or G+6, and the read latency,
-from grant to operand at the port, is at most 6 cycles. The next half-warp's reads are granted no earlier than D-4.
-Dispatches of one unit keep the order of its half-warps (half 0 before half 1, instructions in accepted order).
+collector's phase counter, which is 0 in the cycle before ``lr_ready`` first reads high after a reset. So D is G+5
+or G+6, and the read latency, from grant to operand at the port, is at most 6 cycles. The next half-warp's reads are
+granted no earlier than D-4. Dispatches of one unit keep the order of its half-warps (half 0 before half 1,
+instructions in accepted order).
 
 Banks
 -----
@@ -281,7 +288,9 @@ pairs that it merges (partly written pairs).
 
 Error injection: while ``ECC_INJECT.ARM`` is set, the next write to bank ``ECC_INJECT.BANK`` whose lane mask is all
 ones stores lane pair ``ECC_INJECT.PAIR`` with code bit ``ECC_INJECT.BIT0`` inverted, and also bit ``ECC_INJECT.BIT1``
-when ``ECC_INJECT.DOUBLE`` is set. ``ARM`` then clears itself. Partial writes leave the injection armed.
+when ``ECC_INJECT.DOUBLE`` is set. ``ARM`` then clears itself. Partial writes leave the injection armed. The
+initialization writes never take an injection. A ``BIT0`` or ``BIT1`` above 71 inverts nothing, and ``BIT1`` equal
+to ``BIT0`` inverts that bit once.
 
 Alarm
 -----
@@ -294,10 +303,12 @@ Control registers
 -----------------
 
 The AHB-Lite slave runs on ``hclk``. It takes 32-bit single transfers (``hsize`` = 2, word aligned) and answers any
-other size, and any address outside the map, with the two-cycle ERROR response. Registers in the core domain are
-reached through a four-phase request and acknowledge handshake between the clocks, so an access to them takes wait
-states. An access to a core-domain register while the core is in reset, or while its handshake is cleared by that
-reset, gets the two-cycle ERROR response. Writes to read-only registers are ignored with an OKAY response.
+other size, and any address outside the map, with the two-cycle ERROR response. Each beat of a burst is answered as
+a single transfer. Registers in the core domain are reached through a four-phase request and acknowledge handshake
+between the clocks, so an access to them takes wait states. An access to a core-domain register while the core is in
+reset, or while its handshake is cleared by that reset, gets the two-cycle ERROR response. Writes to read-only
+registers are ignored with an OKAY response. Bits that the table does not name read as zero, and writes to them are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -327,6 +338,7 @@ reset, gets the two-cycle ERROR response. Writes to read-only registers are igno
      - core
      - RW
      - bit 0 ``ARM``, bits 3:2 ``BANK``, bits 6:4 ``PAIR``, bits 14:8 ``BIT0``, bits 22:16 ``BIT1``, bit 24 ``DOUBLE``
+       (reset 0). When ``ARM`` clears itself, the other fields keep their values.
    * - 0x010 to 0x01C
      - ``ECC_COUNT0`` to ``ECC_COUNT3``
      - core

@@ -251,8 +251,8 @@ Write path
      - ``sb_valid``
 
 A read-modify-write reads the row at L+6, holds the bank's reads for L+8 and writes then, so the release is seen at
-L+11. Both are within the bound of 12 cycles. Two tags completing in one cycle, or a write that waits for reads,
-count as contention.
+L+11. Both are within the bound of 12 cycles. The bound, and what counts as contention, are given in the Write to
+the banks and release section of the Lancers-OC interface.
 
 Alarm path
 ~~~~~~~~~~
