@@ -288,7 +288,9 @@ pairs that it merges (partly written pairs).
 
 Error injection: while ``ECC_INJECT.ARM`` is set, the next write to bank ``ECC_INJECT.BANK`` whose lane mask is all
 ones stores lane pair ``ECC_INJECT.PAIR`` with code bit ``ECC_INJECT.BIT0`` inverted, and also bit ``ECC_INJECT.BIT1``
-when ``ECC_INJECT.DOUBLE`` is set. ``ARM`` then clears itself. Partial writes leave the injection armed. The
+when ``ECC_INJECT.DOUBLE`` is set. ``ARM`` then clears itself. Partial writes leave the injection armed. When
+``ECC_INJECT`` is written again while the bank stores the previous arming, that bank write takes either the new
+fields, and ``ARM`` then reads 0, or the old fields, and the new arming stays set for the next all-ones write. The
 initialization writes never take an injection. A ``BIT0`` or ``BIT1`` above 71 inverts nothing, and ``BIT1`` equal
 to ``BIT0`` inverts that bit once.
 
@@ -305,8 +307,8 @@ Control registers
 The AHB-Lite slave runs on ``hclk``. It takes 32-bit single transfers (``hsize`` = 2, word aligned) and answers any
 other size, and any address outside the map, with the two-cycle ERROR response. Each beat of a burst is answered as
 a single transfer. Registers in the core domain are reached through a four-phase request and acknowledge handshake
-between the clocks, so an access to them takes wait states. An access to a core-domain register while the core is in
-reset, or while its handshake is cleared by that reset, gets the two-cycle ERROR response. Writes to read-only
+between the clocks, so an access to them takes wait states. An access to a core-domain register around a core reset
+gets the two-cycle ERROR response, as the Resets section states. Writes to read-only
 registers are ignored with an OKAY response. Bits that the table does not name read as zero, and writes to them are
 ignored.
 

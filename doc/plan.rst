@@ -872,28 +872,28 @@ replaces the flops by scan flops and stitches the chains. The SRAMs and the moni
    * - Level
      - Chains
      - Top port bits
-     - Flops (estimate)
+     - Scan flops
      - Room at 400 per chain
    * - ``u_bank0`` to ``u_bank3``
      - 12 each
      - ``12b+11`` to ``12b`` for bank ``b``
-     - 3,400 each
+     - 3,797 each
      - 4,800
    * - ``u_collector``
      - 18
      - 63 to 48, then 75 and 76
-     - 7,082 (synthesized)
+     - 7,083
      - 7,200
    * - top's own logic
      - 11, bit 74 for the ``hclk`` flops
      - 74 to 64
-     - 3,729 ``clk`` and 94 ``hclk`` (placed, lancers_oc-7)
+     - 3,603 ``clk`` and 91 ``hclk``
      - 4,000 ``clk`` on bits 64 to 73, 400 ``hclk``
 
 The 77 chains are the top's ``scan_in`` and ``scan_out`` ports. The collector's last two chains hold its dispatch
-register's share and take the bits after the top's own, so that those keep bits 64 to 74. The estimates count the
-write queue, output and encode registers in a bank, the input and slot registers in the collector, and the input,
-write-bus and tracker registers at the top.
+register's share and take the bits after the top's own, so that those keep bits 64 to 74. The flop counts are
+traced by the netlist step of the scan-shift check on the placed databases of the RTL with the bank's error-hit
+ports (commit d255abc).
 
 Floorplan
 ---------
