@@ -173,6 +173,7 @@ module lancers_oc_tb;
   longint accepted_count = 0;
   longint last_completion = -100;
   bit [5:0] next_id = 0;
+  operands_t last_dispatch_data [2];
   longint allocation_cycle [8] = '{default: 0};
   longint release_cycle [8] = '{default: 0};
   int last_release_latency = 0;
@@ -208,6 +209,9 @@ module lancers_oc_tb;
   bit op_ready_seen = 0;
   int fabric_edges = 0;
   int fabric_up_edges = 0;
+  int fabric_busy_edges = 0;
+  int fabric_first_busy = 0;
+  realtime hclk_rise = 0;
 
   // Alarm tracking
   bit alarm_checking = 1;
@@ -587,6 +591,7 @@ module lancers_oc_tb;
       fail($sformatf("id %0d half %0d dispatched again, first in cycle %0d", dsp_id, dsp_half,
                      entry.instruction.dispatch_cycle[dsp_half]));
     entry.instruction.dispatch_cycle[dsp_half] = cycle;
+    last_dispatch_data[dsp_half] = dsp_data;
     halves_dispatched++;
     if (verbose) $display("[%s] cycle %0d: unit %0d dispatches id %0d half %0d", test, cycle, unit, dsp_id, dsp_half);
     latency = int'(cycle - entry.granted);
@@ -836,13 +841,21 @@ module lancers_oc_tb;
                releases, dispatches, errors);
   end
 
-  // Fabric clock edge
+  // Fabric clock edge, which reports a fabric reset's wait states and errors once, at the first edge after it
   always @(posedge hclk) begin
+    hclk_rise = $realtime;
+    if (hresetn && fabric_busy_edges > 0)
+      fail($sformatf("hreadyout low or ERROR at %0d of %0d hclk edges of the fabric reset, the first at edge %0d",
+                     fabric_busy_edges, fabric_edges, fabric_first_busy));
+    if (hresetn) fabric_busy_edges = 0;
     if (hresetn) fabric_edges = 0;
     else fabric_edges++;
     if (hresetn) fabric_up_edges++;
     else fabric_up_edges = 0;
-    if (fabric_edges >= 4 && (!hreadyout || hresp)) fail("hreadyout low or ERROR during the fabric reset");
+    if (fabric_edges >= 4 && (!hreadyout || hresp)) begin
+      if (fabric_busy_edges == 0) fabric_first_busy = fabric_edges;
+      fabric_busy_edges++;
+    end
   end
 
   // AHB-Lite master
@@ -912,14 +925,31 @@ module lancers_oc_tb;
                write ? data : read_data, waits, result_name(result));
   endtask
 
-  // Check that an access begun as hresetn rose waited until the slave left its reset
-  function automatic void check_leaving_reset(bit [11:0] address, ahb_result_t result);
+  // Check an access whose address phase came at one of the first four hclk edges after hresetn rose, and tell whether
+  // it was carried out
+  // The first three get OKAY with no wait state and are dropped. The fourth takes one wait state, so a fabric-domain
+  // register answers at the sixth edge and a core-domain register at the tenth or eleventh. The edges in test mode are
+  // not stated, so there only the fourth is judged, as an access like any other.
+  function automatic bit carried_after_rise(bit [11:0] address, ahb_result_t result);
+    if (last_address_edge < 1 || last_address_edge > 4 || result == AHB_ABORTED) return 1;
+    if (test_mode) return last_address_edge == 4;
+    if (last_address_edge < 4) begin
+      if (result != AHB_OKAY || last_end_edge != last_address_edge + 1)
+        fail($sformatf("address phase of %h at hclk edge %0d after hresetn rose answered %s at edge %0d, expected OKAY at edge %0d",
+                       address, last_address_edge, result_name(result), last_end_edge, last_address_edge + 1));
+      return 0;
+    end
+    if (result == AHB_OKAY && (core_register(address) ? last_end_edge < 10 || last_end_edge > 11 : last_end_edge != 6))
+      fail($sformatf("access to %h at hclk edge 4 after hresetn rose answered at edge %0d, expected %0s", address,
+                     last_end_edge, core_register(address) ? "10 or 11" : "6"));
+    return 1;
+  endfunction
+
+  // Check that the address phase of an access offered as hresetn rose was taken at the first edge
+  function automatic void check_first_edge(bit [11:0] address);
     if (last_address_edge != 1)
       fail($sformatf("address phase of %h offered as hresetn rose was taken at hclk edge %0d, not the first", address,
                      last_address_edge));
-    else if (!test_mode && result != AHB_ABORTED && last_end_edge < 4)
-      fail($sformatf("access to %h in the first cycle after hresetn rose ended at hclk edge %0d, before the slave left its reset",
-                     address, last_end_edge));
   endfunction
 
   // Read a register and compare it with the model
@@ -928,8 +958,9 @@ module lancers_oc_tb;
     ahb_result_t result;
     bit fabric_rose = at_once && fabric_up_edges == 0;
     ahb_transfer(0, address, '0, size, data, result, at_once);
-    if (fabric_rose) check_leaving_reset(address, result);
+    if (fabric_rose) check_first_edge(address);
     if (result == AHB_ABORTED && !hresetn) return;
+    if (!carried_after_rise(address, result)) return;
     if (result != expected)
       fail($sformatf("read of %h answered %s, expected %s", address, result_name(result), result_name(expected)));
     else if (result == AHB_OKAY && data != model.read_register(address, readings()))
@@ -942,11 +973,20 @@ module lancers_oc_tb;
     ahb_result_t result;
     bit fabric_rose = at_once && fabric_up_edges == 0;
     ahb_transfer(1, address, data, size, ignored, result, at_once);
-    if (fabric_rose) check_leaving_reset(address, result);
+    if (fabric_rose) check_first_edge(address);
     if (result == AHB_ABORTED && !hresetn) return;
+    if (!carried_after_rise(address, result)) return;
     if (result != expected)
       fail($sformatf("write of %h answered %s, expected %s", address, result_name(result), result_name(expected)));
     if (result == AHB_OKAY) model.write_register(address, data);
+  endtask
+
+  // Read a register back to back from the first edge after hresetn rises, up to the first read carried out
+  task automatic expect_read_after_rise(bit [11:0] address, ahb_result_t expected = AHB_OKAY);
+    for (int i = 0; i < 4 && hresetn; i++) begin
+      expect_read(address, expected, 3'd2, 1);
+      if (last_address_edge >= 4) break;
+    end
   endtask
 
   task automatic expect_value(bit [11:0] address, bit [31:0] value);
@@ -1087,17 +1127,18 @@ module lancers_oc_tb;
   task automatic ahb_background();
     background_done = 0;
     while (!background_stop) begin
-      // Access in the first cycle after a fabric reset
+      // Access back to back from the first cycle after a fabric reset, up to the first one carried out
       if (!hresetn) begin
         wait (hresetn);
-        case (random.below(3))
-          0: expect_read(CONTROL_ADDRESS, AHB_OKAY, 3'd2, 1);
-          1: expect_read(ID_ADDRESS, AHB_OKAY, 3'd2, 1);
-          default: begin
-            expect_write(CONTROL_ADDRESS, random.below(16), AHB_OKAY, 3'd2, 1);
-            expect_read(CONTROL_ADDRESS);
-          end
-        endcase
+        for (int i = 0; i < 4 && hresetn; i++) begin
+          case (random.below(3))
+            0: expect_read(CONTROL_ADDRESS, AHB_OKAY, 3'd2, 1);
+            1: expect_read(ID_ADDRESS, AHB_OKAY, 3'd2, 1);
+            default: expect_write(CONTROL_ADDRESS, random.below(16), AHB_OKAY, 3'd2, 1);
+          endcase
+          if (last_address_edge >= 4) break;
+        end
+        expect_read(CONTROL_ADDRESS);
         continue;
       end
       case (random.below(background_kinds))
@@ -1453,6 +1494,133 @@ module lancers_oc_tb;
     check_counters();
     if (model.single_count[bank] != '1 || model.double_count[(bank + 1) % 4] != '1 || model.double_count[(bank + 2) % 4] != '1)
       fail("bench did not saturate the error counters");
+
+    // Clear the sticky bits, then read the rows once more while their counters stay at all ones
+    $display("[%s] case saturated_sticky", test);
+    expect_write(ERROR_ADDRESS, '1);
+    expect_read(ERROR_ADDRESS);
+    request_instruction(warp, source[0], source[1], source[2], 3'b111);
+    drain();
+    begin
+      bit [31:0] status;
+      bit [31:0] flagged = 32'h1 << bank | 32'h1 << 4 + (bank + 1) % 4 | 32'h1 << 4 + (bank + 2) % 4;
+      ahb_result_t result;
+      ahb_transfer(0, ERROR_ADDRESS, '0, 3'd2, status, result);
+      if (result != AHB_OKAY || (status & flagged) != flagged)
+        fail($sformatf("ERROR_STATUS reads %h %s after errors that saturated counters saw, expected bits %h set",
+                       status, result_name(result), flagged));
+    end
+    check_counters();
+    clear_counters();
+  endtask
+
+  // Wait for a falling clk edge at a given delay after a rising hclk edge
+  // A sweep in clk cycles against a crossing covers every cycle only while the phase between the clocks stays put.
+  task automatic align_to_hclk(real delay_ns);
+    for (int i = 0; i < 40; i++) begin
+      @(negedge clk);
+      if ($realtime - hclk_rise >= delay_ns && $realtime - hclk_rise < delay_ns + 0.25) break;
+    end
+  endtask
+
+  // Describe the injection that a row read by the last instruction shows in lane pairs first and second
+  function automatic string injection_seen(bit [3:0] warp, bit [4:0] register, int first, int second,
+                                           bit [63:0] first_flips, bit [63:0] second_flips);
+    half_row_t data = last_dispatch_data[0][511:0];
+    bit [63:0] first_clean = {model.value[warp][register][2 * first + 1], model.value[warp][register][2 * first]};
+    bit [63:0] second_clean = {model.value[warp][register][2 * second + 1], model.value[warp][register][2 * second]};
+    bit first_seen = data[64 * first +: 64] == (first_clean ^ first_flips);
+    bit second_seen = data[64 * second +: 64] == (second_clean ^ second_flips);
+    if (first_seen && second_seen) return "both armings";
+    if (first_seen) return "the first arming";
+    if (second_seen) return "the second arming";
+    if (data[64 * first +: 64] == first_clean && data[64 * second +: 64] == second_clean) return "no injection";
+    return "other data";
+  endfunction
+
+  // Count an error in each cycle around a clear of its bank's counters, found by a collector read or a merge
+  // The count may lose an error found in the clear's own cycle, so it must read 0 or 1, but the sticky bit must be set
+  // in every trial. Both counts must be seen, so that the sweep is known to straddle the clear.
+  task automatic clear_race(bit [3:0] warp, bit [4:0] base, int bank, int pair, bit double_error, bit merge);
+    int offset = (bank + 16 - int'(warp)) % 4;
+    bit [4:0] register = base + 5'(offset);
+    int status_bit = double_error ? 4 + bank : bank;
+    int lane = 2 * pair + random.below(2);
+    bit [11:0] count_address = COUNT_ADDRESS + 12'(4 * bank);
+    string kind = $sformatf("%0s error %0s", double_error ? "double" : "single", merge ? "merged by a partial write" :
+                            "read by the collector");
+    int counted [2] = '{0, 0};
+    int misses = 0;
+    int trials = 0;
+    $display("[%s] case clear_race: %0s around a clear of ECC_COUNT%0d", test, kind, bank);
+    load_and_wait(warp, base, '1);
+    for (int phase = 0; phase < 3; phase++)
+      for (int step = -4; step <= 6; step++) begin
+        bit [2:0] tag;
+        bit [31:0] ignored;
+        bit [31:0] count;
+        bit [31:0] status;
+        bit [15:0] found;
+        bit [15:0] other;
+        ahb_result_t result;
+
+        // Store the error, again after a merge has corrected a single one
+        if (trials == 0 || merge && !double_error) begin
+          int bit0 = double_error ? random.below(32) : random.below(72);
+          expect_write(INJECT_ADDRESS, injection(bank, pair, bit0, double_error ? 32 + random.below(32) : 0, double_error));
+          load_and_wait(warp, base, 32'h0000_FFFF);
+        end
+        expect_write(ERROR_ADDRESS, 32'h1FFF);
+        if (merge) begin
+          request_load(warp, base, 32'h1 << lane, 0, tag);
+          for (int o = 0; o < 4; o++) if (o != offset) push_beat(tag, 3'(2 * o), 16'h1 << lane);
+          wait_for_beats(tag);
+        end
+
+        // Offer the error step cycles after the write that clears the counters begins
+        align_to_hclk(0.65 * phase);
+        fork
+          begin
+            cycles(4);
+            ahb_transfer(1, count_address, random.next(), 3'd2, ignored, result);
+          end
+          begin
+            cycles(4 + step);
+            if (merge) push_beat(tag, 3'(2 * offset), 16'h1 << lane);
+            else request_instruction(warp, register, register, register, 3'b001);
+          end
+        join
+        drain();
+        if (result != AHB_OKAY) fail($sformatf("write of ECC_COUNT%0d answered %s", bank, result_name(result)));
+
+        // Take the count as read, then check the sticky bit
+        ahb_transfer(0, count_address, '0, 3'd2, count, result);
+        found = double_error ? count[31:16] : count[15:0];
+        other = double_error ? count[15:0] : count[31:16];
+        if (result != AHB_OKAY || found > 1 || other != 0)
+          fail($sformatf("ECC_COUNT%0d reads %h %s after its clear and one %0s, expected a count of 0 or 1", bank, count,
+                         result_name(result), kind));
+        else counted[found]++;
+        model.single_count[bank] = count[15:0];
+        model.double_count[bank] = count[31:16];
+        ahb_transfer(0, ERROR_ADDRESS, '0, 3'd2, status, result);
+        if (verbose)
+          $display("[%s] cycle %0d: %0s offered %0d cycles after the ECC_COUNT%0d write began, phase %0d, count %h, ERROR_STATUS %h",
+                   test, cycle, kind, step, bank, phase, count, status);
+        if (result != AHB_OKAY || !status[status_bit]) begin
+          misses++;
+          fail($sformatf("%0s offered %0d cycles after the ECC_COUNT%0d write began: ERROR_STATUS reads %h, bit %0d clear, count %h",
+                         kind, step, bank, status, status_bit, count));
+        end else if (status != model.error_status) begin
+          fail($sformatf("ERROR_STATUS reads %h after a %0s, expected %h", status, kind, model.error_status));
+        end
+        trials++;
+      end
+    $display("[%s] %0d trials: %0d counted after the clear, %0d before it or in its cycle, %0d without bit %0d", test,
+             trials, counted[1], counted[0], misses, status_bit);
+    if (counted[0] == 0 || counted[1] == 0) fail($sformatf("%0s never met the ECC_COUNT%0d clear", kind, bank));
+    load_and_wait(warp, base, '1);
+    check_counters();
     clear_counters();
   endtask
 
@@ -1550,6 +1718,10 @@ module lancers_oc_tb;
     check_counters();
     expect_write(COUNT_ADDRESS + 12'(4 * ((bank + 1) % 4)), '0);
     check_counters();
+    clear_counters();
+
+    // Errors found in each cycle around a counter clear, in bank 0 with one seed parity
+    for (int kind = 0; kind < 4; kind++) clear_race(warp, base, seed % 2 ? 1 + seed % 3 : 0, pair, kind[0], kind[1]);
 
     // Every code bit of two banks, the others in the run with the other seed parity
     ecc_sweep(seed % 2);
@@ -1567,6 +1739,98 @@ module lancers_oc_tb;
     cycles(1500);
     drain();
     check_counters();
+  endtask
+
+  // Write a second arming of ECC_INJECT in each cycle around the bank's store of the first
+  // The store takes either arming. ARM reads 0 when it took the second one, and otherwise the second arming stays set
+  // until the next all-ones write to the bank, which takes it and clears ARM.
+  task automatic rearm_sweep(int bank);
+    bit [3:0] warp = 4'(random.below(16));
+    bit [4:0] base = 5'(4 * random.below(8));
+    int offset = (bank + 16 - int'(warp)) % 4;
+    bit [4:0] register = base + 5'(offset);
+    int first_pair = random.below(8);
+    int second_pair = (first_pair + 1 + random.below(7)) % 8;
+    bit [31:0] first = injection(bank, first_pair, 3, 9, 1);
+    bit [31:0] second = injection(bank, second_pair, 40, 50, 1);
+    bit [71:0] first_flips = 72'h1 << 3 | 72'h1 << 9;
+    bit [71:0] second_flips = 72'h1 << 40 | 72'h1 << 50;
+    int orders [2] = '{0, 0};
+    $display("[%s] case rearm_in_store: bank %0d, warp %0d register %0d, pairs %0d then %0d", test, bank, warp, register,
+             first_pair, second_pair);
+    for (int phase = 0; phase < 3; phase++)
+      for (int step = -6; step <= 6; step++) begin
+        bit [2:0] tag;
+        bit [31:0] ignored;
+        bit [31:0] inject;
+        ahb_result_t result;
+        string seen;
+        int errors_before;
+
+        // Disarm, arm, then send the other banks' half-rows of a full half 0
+        expect_write(INJECT_ADDRESS, '0);
+        expect_write(INJECT_ADDRESS, first);
+        request_load(warp, base, 32'h0000_FFFF, 0, tag);
+        for (int o = 0; o < 4; o++) if (o != offset) push_beat(tag, 3'(2 * o), 16'hFFFF);
+        wait_for_beats(tag);
+
+        // Arm again step cycles before the bank's beat
+        align_to_hclk(0.65 * phase);
+        fork
+          begin
+            cycles(6);
+            ahb_transfer(1, INJECT_ADDRESS, second, 3'd2, ignored, result);
+          end
+          begin
+            cycles(6 + step);
+            push_beat(tag, 3'(2 * offset), 16'hFFFF);
+          end
+        join
+        drain();
+        if (result != AHB_OKAY) fail($sformatf("second arming of ECC_INJECT answered %s", result_name(result)));
+
+        // Take the order that ARM shows, and check the row against it
+        ahb_transfer(0, INJECT_ADDRESS, '0, 3'd2, inject, result);
+        if (result != AHB_OKAY || (inject & ~32'h1) != (second & ~32'h1))
+          fail($sformatf("ECC_INJECT reads %h %s after the second arming %h", inject, result_name(result), second));
+        orders[inject[0]]++;
+        model.inject = inject[0] ? second : second & ~32'h1;
+        if (!inject[0]) begin
+          model.flips[warp][register][0][first_pair] = '0;
+          model.flips[warp][register][0][second_pair] = second_flips;
+        end
+        errors_before = errors;
+        request_instruction(warp, register, register, register, 3'b001);
+        drain();
+        seen = injection_seen(warp, register, first_pair, second_pair, first_flips[63:0], second_flips[63:0]);
+        if (verbose)
+          $display("[%s] cycle %0d: beat %0d cycles after the second arming began, phase %0d, ARM reads %0d, the row holds %0s",
+                   test, cycle, step, phase, inject[0], seen);
+        if (errors != errors_before)
+          fail($sformatf("beat %0d cycles after the second arming began: ARM reads %0d, and the row holds %0s", step,
+                         inject[0], seen));
+
+        // Let the next all-ones write take a pending arming
+        if (inject[0]) begin
+          load_and_wait(warp, base, 32'h0000_FFFF);
+          ahb_transfer(0, INJECT_ADDRESS, '0, 3'd2, inject, result);
+          if (result != AHB_OKAY || inject != (second & ~32'h1))
+            fail($sformatf("beat %0d cycles after the second arming began: ECC_INJECT reads %h %s after the next all-ones write, expected %h",
+                           step, inject, result_name(result), second & ~32'h1));
+          errors_before = errors;
+          request_instruction(warp, register, register, register, 3'b001);
+          drain();
+          seen = injection_seen(warp, register, first_pair, second_pair, first_flips[63:0], second_flips[63:0]);
+          if (errors != errors_before)
+            fail($sformatf("beat %0d cycles after the second arming began: the next all-ones write stored %0s", step, seen));
+        end
+      end
+    $display("[%s] %0d trials took the second arming at once, %0d after the next write", test, orders[0], orders[1]);
+    if (orders[0] == 0 || orders[1] == 0) fail("the second armings did not straddle the bank's store");
+    expect_write(INJECT_ADDRESS, '0);
+    load_and_wait(warp, base, '1);
+    check_counters();
+    clear_counters();
   endtask
 
   // Register map, errors and accesses in a core reset
@@ -1592,6 +1856,8 @@ module lancers_oc_tb;
     expect_read(INJECT_ADDRESS);
     expect_write(LIMIT_ADDRESS, LIMIT_RESET);
     clear_counters();
+    rearm_sweep(0);
+    rearm_sweep(1 + random.below(3));
 
     // Read-only registers ignore writes
     repeat (2) begin
@@ -1656,7 +1922,7 @@ module lancers_oc_tb;
       #(20.0);
       rst_n = 1;
       hresetn = 1;
-      expect_read(ID_ADDRESS, AHB_OKAY, 3'd2, 1);
+      expect_read_after_rise(ID_ADDRESS);
       poll_core_register(LIMIT_ADDRESS);
       wait_core_up();
       expect_write(CONTROL_ADDRESS, random.next());
@@ -2155,6 +2421,58 @@ module lancers_oc_tb;
     check_counters();
   endtask
 
+  // Offer a transfer at every hclk edge of a fabric reset, from its fourth edge to three cycles before it ends
+  task automatic offer_in_fabric_reset(real hold_ns);
+    bit [11:0] targets [3] = '{CONTROL_ADDRESS, LIMIT_ADDRESS, ERROR_ADDRESS};
+    realtime rise;
+    int offers = 0;
+    int busy = 0;
+    int edges = 0;
+    bit taken = 0;
+    @(negedge hclk);
+    pause_fraction();
+    hresetn = 0;
+    rise = $realtime + hold_ns;
+    fork
+      begin
+        #(hold_ns);
+        hresetn = 1;
+      end
+      begin
+        repeat (3) @(posedge hclk);
+        @(negedge hclk);
+
+        // Drive the data phase of a write that the last edge took, and a new address phase unless the last waits
+        while ($realtime + 7.0 <= rise) begin
+          hwdata = taken && hwrite ? (haddr == ERROR_ADDRESS ? '1 : random.next()) : '0;
+          if (!hsel || taken) begin
+            hsel = 1;
+            htrans = 2'b10;
+            hsize = 3'd2;
+            hburst = '0;
+            hprot = 4'b0011;
+            haddr = targets[random.below(3)];
+            hwrite = random.below(2);
+            offers++;
+          end
+          taken = hreadyout;
+          busy += !hreadyout || hresp;
+          edges++;
+          @(negedge hclk);
+        end
+        hwdata = taken && hwrite ? (haddr == ERROR_ADDRESS ? '1 : random.next()) : '0;
+        hsel = 0;
+        htrans = '0;
+        hwrite = 0;
+        @(negedge hclk);
+        hwdata = '0;
+      end
+    join
+    $display("[%s] fabric reset of %.2f ns: %0d transfers offered at %0d edges, %0d of them with hreadyout low or hresp high",
+             test, hold_ns, offers, edges, busy);
+    if (edges < 8) fail($sformatf("bench offered transfers at only %0d edges of a fabric reset", edges));
+  endtask
+
   task automatic fabric_reset_test();
     int length;
     power_up();
@@ -2193,10 +2511,13 @@ module lancers_oc_tb;
           hresetn = 1;
         end
       join
-      ahb_transfer(0, INJECT_ADDRESS, '0, 3'd2, data, reply, 1);
-      check_leaving_reset(INJECT_ADDRESS, reply);
+      for (int i = 0; i < 4 && hresetn; i++) begin
+        ahb_transfer(0, INJECT_ADDRESS, '0, 3'd2, data, reply, 1);
+        if (i == 0) check_first_edge(INJECT_ADDRESS);
+        if (carried_after_rise(INJECT_ADDRESS, reply)) break;
+      end
       if (reply != AHB_OKAY || data != after && (data != previous || result == AHB_OKAY))
-        fail($sformatf("first read after a fabric reset answered %s with %h, write %s %h over %h", result_name(reply), data,
+        fail($sformatf("first read carried out after a fabric reset answered %s with %h, write %s %h over %h", result_name(reply), data,
                        result_name(result), after, previous));
       model.inject = data;
       expect_write(INJECT_ADDRESS, random.next() & ~32'h1);
@@ -2205,21 +2526,39 @@ module lancers_oc_tb;
     cycles(200);
     drain();
     check_counters();
+
+    // Transfers offered in a fabric reset while the core runs, none of which may change a register
+    $display("[%s] case transfers_in_fabric_reset", test);
+    for (int round = 0; round < 6; round++) begin
+      expect_write(CONTROL_ADDRESS, 1 + random.below(15));
+      alarm_pulse();
+      expect_read(ERROR_ADDRESS);
+      start_traffic();
+      cycles(40 + random.below(100));
+      offer_in_fabric_reset(32.0 + 0.01 * random.below(401));
+      cycles(4);
+      expect_read(CONTROL_ADDRESS);
+      expect_read(LIMIT_ADDRESS);
+      expect_read(ERROR_ADDRESS);
+      expect_write(ERROR_ADDRESS, 32'h1 << ALARM);
+    end
+    drain();
+    check_counters();
   endtask
 
   task automatic both_resets_test();
     // Minimum-length resets from a random start, first with the power-up state
     #(20.0);
     both_resets(32.0);
-    expect_read(CONTROL_ADDRESS, AHB_ERROR, 3'd2, 1);
+    expect_read_after_rise(CONTROL_ADDRESS, AHB_ERROR);
     poll_core_register(CONTROL_ADDRESS);
     wait_core_up();
     for (int round = 0; round < 4; round++) begin
       start_traffic();
       cycles(300 + random.below(500));
       both_resets(32.0);
-      if (round % 2) expect_read(ID_ADDRESS, AHB_OKAY, 3'd2, 1);
-      else expect_read(CONTROL_ADDRESS, AHB_ERROR, 3'd2, 1);
+      if (round % 2) expect_read_after_rise(ID_ADDRESS);
+      else expect_read_after_rise(CONTROL_ADDRESS, AHB_ERROR);
       poll_core_register(CONTROL_ADDRESS);
       wait_core_up();
     end
