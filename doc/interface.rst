@@ -388,11 +388,12 @@ the two further flops in its own domain, and the same four flops in the other do
 reaches them through the synchronizer and its two further flops.
 
 The AHB-Lite slave sees ``hresetn`` only through its synchronizer, so its own reset starts at the second ``hclk``
-edge after ``hresetn`` falls. From the third edge on, ``hreadyout`` is high with OKAY and no transfer is carried
-out. After ``hresetn`` rises, count as the first edge the first ``hclk`` edge at which ``hresetn`` is high with the
-synchronizer's setup time. The address phase at the fourth edge is the first one carried out. It gets one wait
+edge after ``hresetn`` falls. A transfer in progress is cut off at the third edge, and every edge from the fourth
+on sees ``hreadyout`` high with OKAY and carries out no transfer. After ``hresetn`` rises, count as the first edge
+the first ``hclk`` edge at which ``hresetn`` is high with the synchronizer's setup time. The address phase at the fourth edge is the first one carried out. It gets one wait
 state, so a fabric-domain register answers at the sixth edge and a core-domain register at the tenth or eleventh.
 Address phases at the first three edges get OKAY with no wait state and are not carried out. A core-domain access
 gets ERROR until ``STATUS`` bit 0 reads 1.
 
-In ``test_mode`` the synchronizers are bypassed and the ports drive the resets directly.
+In ``test_mode`` the synchronizers are bypassed and the ports drive the resets directly. The AHB-Lite slave then
+carries out the address phase at the second ``hclk`` edge after ``hresetn`` rises, and drops the one at the first.
