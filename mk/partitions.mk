@@ -218,7 +218,8 @@ BANK_ECO2 := build/rf_bank/results/asap7/rf_bank/eco2
 .PHONY: eco-resize-rf_bank
 eco-resize-rf_bank: $(BANK_ECO2)/6_final.gds
 
-$(BANK_ECO2)/6_1_fill.odb: $(BANK_ECO)/6_1_fill.odb flow/common/eco_resize_plan.tcl flow/common/eco_resize.tcl
+$(BANK_ECO2)/6_1_fill.odb: $(BANK_ECO)/6_1_fill.odb flow/common/eco_resize_plan.tcl flow/common/eco_resize.tcl \
+  flow/common/eco_detail_route.tcl
 	mkdir -p $(BANK_ECO2)
 	rm -f $(BANK_ECO2)/6_* $(BANK_ECO2)/eco_*
 	cp $(BANK_BASE)/6_final.sdc $(BANK_ECO2)/6_1_fill.sdc
@@ -227,9 +228,9 @@ $(BANK_ECO2)/6_1_fill.odb: $(BANK_ECO)/6_1_fill.odb flow/common/eco_resize_plan.
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_resize_plan.tcl RUN_LOG_NAME_STEM=eco_plan \
 	  ECO_INPUT_ODB=$(CURDIR)/$(BANK_ECO)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(BANK_ECO2)/eco_before.spef \
 	  ECO_PLAN=$(CURDIR)/$(BANK_ECO2)/eco_plan.tcl ECO_SDC=$(CURDIR)/constraints/rf_bank/func.sdc ECO_SETUP_MARGIN=10)
-	taskset -c $(PARTITION_CPUS) $(call orfs_route,rf_bank,$(PARTITION_THREADS),run FLOW_VARIANT=eco2 \
+	$(call eco_route_attempts,$(BANK_ECO2),taskset -c $(PARTITION_CPUS) $(call orfs_route,rf_bank,$(PARTITION_THREADS),run FLOW_VARIANT=eco2 \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_resize.tcl RUN_LOG_NAME_STEM=eco_resize \
-	  ECO_INPUT_ODB=$(CURDIR)/$(BANK_ECO)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$(BANK_ECO2)/eco_plan.tcl)
+	  ECO_INPUT_ODB=$(CURDIR)/$(BANK_ECO)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$(BANK_ECO2)/eco_plan.tcl))
 
 $(BANK_ECO2)/6_final.gds: $(BANK_ECO2)/6_1_fill.odb
 	rm -f $(BANK_ECO2)/6_final.odb $(BANK_ECO2)/6_final.gds $(BANK_ECO2)/6_final.def

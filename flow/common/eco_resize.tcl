@@ -20,7 +20,11 @@ global_route -start_incremental -allow_congestion
 set resized {}
 proc eco_resize {name old new} {
   global block resized
+  # Look the name up as timing reports give it, then with its bus brackets escaped as the database keeps them
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\[ \] \\]} $name]]
+  }
   if {$inst eq "NULL"} {
     error "eco: no instance $name"
   }
@@ -65,60 +69,16 @@ proc signal_nets {insts} {
   return $nets
 }
 
-# Nets named in a detailed router's violation report
-proc violation_nets {file} {
-  global block
-  set nets {}
-  if {![file exists $file]} {
-    return $nets
-  }
-  set channel [open $file]
-  foreach {match sources} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $channel]] {
-    foreach {item name} [regexp -all -inline {net:(\S+)} $sources] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $nets $net] < 0} {
-        lappend nets $net
-      }
-    }
-  }
-  close $channel
-  return $nets
-}
-
 # Route the changed nets again in detail, with every other net's guides and wires in place
 # Routed alone against wires that it could not move, the changed nets kept 57 violations after three rounds
 # (run rf_bank-15). The whole layout's detailed route, which may move the neighbours' wires and runs to its own
 # end, starts from the incremental global route's guides for the changed nets.
 set nets [signal_nets $resized]
-set report $::env(REPORTS_DIR)/eco_resize_drc.rpt
-file delete $report
 foreach net $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $report -verbose 1
-set left [llength [violation_nets $report]]
-if {$left} {
-  error "eco: the detailed router leaves violations on $left nets"
-}
-
-# Every signal net with two or more pins has wires
-set open 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    puts "eco: [$net getName] has no wires"
-    incr open
-  }
-}
-if {$open} {
-  error "eco: $open nets without wires"
-}
-
-# Fill the rows and connect the supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+source [file dirname [info script]]/eco_detail_route.tcl
 puts "eco: [llength $resized] cells resized, [llength $nets] nets routed again"
