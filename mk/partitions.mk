@@ -153,7 +153,7 @@ rf_bank_FINAL_VARIANT := eco2
 # The caption names the run that made the final database. The bank's SRAMs are labelled, and the collector's
 # dispatch registers are marked, along its east and south edges.
 rf_bank_PICTURE_NAME := bank
-rf_bank_PICTURE_RUN ?= rf_bank-16
+rf_bank_PICTURE_RUN ?= rf_bank-18
 rf_bank_PICTURE_ARGS := --region 'data SRAMs=g_data_sram[*].u_sram.u_ram' --region 'check SRAM=u_check_sram.u_ram'
 operand_collector_PICTURE_NAME := collector
 operand_collector_PICTURE_RUN ?= operand_collector-19

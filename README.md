@@ -11,21 +11,29 @@ logic, the staging SRAMs and the droop and thermal monitor. The four banks (`rf_
 ![Routed top after its ninth ECO round (run lancers_oc-19): the four banks, the collector, the eight staging SRAMs and the monitor as labelled boxes, the top's signal wires one colour a layer, no supply wiring](runs/lancers_oc-layout.png)
 
 **Status.** The first build signed off all three levels (SIGNOFF PASS) and passed the project's own checks
-(runs rf_bank-16, operand_collector-19 and lancers_oc-19); the figures below come from it. That build was made
-stage by stage in working folders, and a clean build from a checkout does not make all of it again (design review
-row 66): `make signoff` had started the top on partition views that no rule had written; the collector had been
-placed and routed under earlier flow constraints; and the top's last four ECO rounds were planned by hand and name
-cells that the repair steps name afresh on any other layout. The flow is mended where it was at fault: `make signoff`
-writes the views before the top, the top's chain keeps only the rounds planned by script, with a scripted round in
-place of the hand moves off the drop's worst spots (tried on the first build's layout, run lancers_oc-21), and an
-ECO route that stops at a pin without an access point goes on in fresh sessions, the last of which routes every
-net afresh; the collector is built again under the committed constraints. The partitions' timing views now table their checks over the input edge and give the early arrival at the
-typical and fast corners, so that the top's flow and sign-off see the slow edges and early arrivals that only flat
-timing saw before. A clean build is under way: its bank is the first build's, cell for cell, and signs
-off with the same figures (run rf_bank-17); its collector and top are still being built (runs operand_collector-20 and -21: the third and fourth ECO
-rounds are routed, but only by a full re-route, which left setup at -30.7 ps),
-and a trial of the top's placement and global route on the rewritten views repaired as the first build's had
-(run lancers_oc-20). Release 1.0 waits for them.
+(runs rf_bank-16, operand_collector-19 and lancers_oc-19). The figures below come from it, and they are of the RTL
+before commit d255abc. That commit mends three faults that directed tests at the ports found: `ERROR_STATUS` lost
+errors that met a counter clear or a saturated counter, an `ECC_INJECT` arming written while a bank took the
+previous one was lost or never taken, and the AHB slave inserted wait states while `hresetn` was low. The bank has
+three new ports (`single_hit`, `double_hit` and `inject_renew`), and the top's control registers and AHB slave
+changed. The collector's RTL did not change. The bank was laid out again from the new RTL and signs off (SIGNOFF
+PASS, run rf_bank-18), but its utilization of 55.20% misses the band by 0.20 points (`signoff/pending`). The top is
+not signed off on the new RTL, because it has not been laid out again. It needs the collector's final views, and the
+collector's chain from a clean build folder is still being built.
+
+The first build was made stage by stage in working folders, and a clean build from a checkout does not make all of
+it again (design review row 66): `make signoff` had started the top on partition views that no rule had written;
+the collector had been placed and routed under earlier flow constraints; and the top's last four ECO rounds were
+planned by hand and name cells that the repair steps name afresh on any other layout. The flow is mended where it
+was at fault: `make signoff` writes the views before the top, the top's chain keeps only the rounds planned by
+script, with a scripted round in place of the hand moves off the drop's worst spots (tried on the first build's
+layout, run lancers_oc-21), and an ECO route that stops at a pin without an access point goes on in fresh sessions,
+the last of which routes every net afresh. The partitions' timing views now table their checks over the input edge
+and give the early arrival at the typical and fast corners, so that the top's flow and sign-off see the slow edges
+and early arrivals that only flat timing saw before. The clean collector's fourth ECO round came out at -7.1 ps at
+SS and its area round at -5.0 ps (run operand_collector-22), so it needs one more timing round, and a lookahead of
+the top's base route converged slowly in the strip under bank 0's write window (run lancers_oc-22). Release 1.0
+waits for them.
 
 What the first build closed and how:
 
@@ -51,44 +59,46 @@ What the first build closed and how:
   -76.1 ps at their write-data pins, and hold on the collector's where it read -7.0 ps. The eighth and ninth rounds
   gave the east write-bus copy's inverters larger drives and put delay cells on bank 1's read data (run
   lancers_oc-19). The views have since been rewritten to time those edges and arrivals themselves.
-- **Open.** No sign-off item and no own check is pending (`signoff/pending` is empty), but the figures are the
-  first build's. The top's layout from the committed flow, its sign-off and flat timing, and release 1.0 built and
+- **Open.** The bank's utilization is pending (run rf_bank-18). The top's layout of the current RTL from the
+  committed flow, its sign-off and flat timing, and release 1.0 built and
   signed off from a clean checkout, are open. The sixth and seventh rounds' fixes (cells moved beside rail stacks
   for the drop, SLVT twins for four output buffers' slew) were planned by hand too; if the clean top needs them, they
   have to be planned again on its layout.
 
 The RTL was frozen at commit 18a40ee. Changes after the freeze need a reason from a report, a review finding or a
-failing test: the write bus registered once per column of banks (commit 0b26f03, design review row 26), and the
+failing test: the write bus registered once per column of banks (commit 0b26f03, design review row 26), the
 dispatch register at the collector's boundary with its scan chains (commits 7ed0612 to b3a6173, design review rows
-31 and 32). The die outline is fixed at 413.80 x 272.70 um (ratio 1.52).
+31 and 32), and the mends of `ERROR_STATUS`, `ECC_INJECT` and the AHB slave in a fabric reset (commit d255abc), each
+with a bench case that failed before it (commit 3582067). The die outline is fixed at 413.80 x 272.70 um (ratio 1.52).
 
 ## Targets and results
 
-Every figure is the first build's and names its run; the clean build has not been signed off at the top yet.
+Each figure names its run. The bank's come from its layout of the current RTL (rf_bank-18), and the collector's and
+the top's from the first build, whose top had the RTL before commit d255abc.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Load-return throughput | 563 Gb/s | 563.3 Gb/s | bench `+test=workload` |
-| Mutants caught, all and control | 85% and 70% | top 97% and 100%, bank 90% and 95%, collector 97% and 90% | `make ci` on a clean clone of commit a4f445d |
+| Mutants caught, all and control | 85% and 70% | top 97% and 100%, bank 93% and 95%, collector 97% and 90% | `make ci` on a clean clone of commit 7033fac |
 | Dispatch interval per collector unit | 4 cycles at most | 2.8 cycles (2.6 with inactive lanes) | bench `+test=workload`, `+test=partial` |
 | Granted read to operand in its slot | 6 cycles at most | 6 cycles | bench `+test=latency` |
 | Last beat to scoreboard release | 12 cycles at most | 12 cycles (back-to-back read-modify-writes) | bench `+test=latency` |
 | Monitor alarm register to east pin | 3 cycles at most | 2 cycles | bench `+test=latency` |
-| Coverage, lines and branches | 90% | 100% lines and branches at every level | `make ci` on a clean clone of commit a4f445d |
-| Setup at SS, func | 0 ps or better | bank +5.2 ps, collector +8.0 ps, top +12.7 ps | rf_bank-16, operand_collector-19 and lancers_oc-19 sign-off |
-| Hold at FF | 0 ps or better | bank +1.0 ps, collector +4.2 ps, top +5.2 ps (met at every corner and mode, +4.4 ps the least) | same runs |
+| Coverage, lines and branches | 90% | 100% lines and branches at every level | `make ci` on a clean clone of commit 7033fac |
+| Setup at SS, func | 0 ps or better | bank +9.9 ps, collector +8.0 ps, top +12.7 ps | rf_bank-18, operand_collector-19 and lancers_oc-19 sign-off |
+| Hold at FF | 0 ps or better | bank +3.6 ps, collector +4.2 ps, top +5.2 ps (met at every corner and mode, +4.4 ps the least) | same runs |
 | Flat timing across the levels | 0 ps or better in every mode at SS and FF | setup +5.0 ps at SS, hold +4.2 ps at FF (func); shift and capture met | `make own-flat-timing` on lancers_oc-19 |
-| Bank utilization | 53% (51 to 55) | 54.90% routed | rf_bank-16 |
+| Bank utilization | 53% (51 to 55) | **55.20% routed, missed** (pending) | rf_bank-18 |
 | Collector utilization | 52% (50 to 54) | 53.94% routed (51.64% placed) | operand_collector-19 |
 | Channels between partitions | 12 um at most | 11.5 um | the top's floorplan (`TOP_CHANNEL`), lancers_oc-10 |
-| SLVT share | 25% at most per level | bank 3.9% routed, collector 5.0% routed, top 11.6% routed | rf_bank-16, operand_collector-19, lancers_oc-19 |
-| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%; collector 0.53%; top 1.46% VDD and 1.47% VSS | rf_bank-16, operand_collector-19 and lancers_oc-19 sign-off |
-| Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 and none beyond a stock block's; top 0 router violations and none beyond a stock block's | rf_bank-16, operand_collector-19, lancers_oc-19 |
+| SLVT share | 25% at most per level | bank 5.5% routed, collector 5.0% routed, top 11.6% routed | rf_bank-18, operand_collector-19, lancers_oc-19 |
+| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%; collector 0.53%; top 1.46% VDD and 1.47% VSS | rf_bank-18, operand_collector-19 and lancers_oc-19 sign-off |
+| Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 and none beyond a stock block's; top 0 router violations and none beyond a stock block's | rf_bank-18, operand_collector-19, lancers_oc-19 |
 | Top signal layers | M2 to M7, M8 and M9 for power | M2 to M7, no wire on M8 | lancers_oc-19 sign-off, routing check |
-| Sign-off at every level | SIGNOFF PASS | bank SIGNOFF PASS (27 checks); collector SIGNOFF PASS (26 checks); top SIGNOFF PASS (29 checks) | rf_bank-16, operand_collector-19, lancers_oc-19 |
+| Sign-off at every level | SIGNOFF PASS | bank SIGNOFF PASS (28 checks); collector SIGNOFF PASS (26 checks); top SIGNOFF PASS (29 checks) on the RTL before d255abc, **not signed off on the current RTL** | rf_bank-18, operand_collector-19, lancers_oc-19 |
 
-Figures from the bench come from `signoff run --only bench` at the top. Cells: 19,921 in the routed bank, 31,617 in
-the routed collector and 27,049 in the routed top by the sign-off's count, about 138,000 in all, with 44 SRAMs (`NUM_CU` = 2).
+Figures from the bench come from `signoff run --only bench` at the top. Cells: 20,186 in the routed bank, 31,617 in
+the routed collector and 27,049 in the routed top by the sign-off's count, about 139,000 in all, with 44 SRAMs (`NUM_CU` = 2).
 The SRAMs have only a typical timing view, so every figure that involves them is an estimate.
 
 ## Using the repository
@@ -126,6 +136,10 @@ tells the chip team how to place, power, clock and drive the block.
 
 ## Open work
 
+- The top on the current RTL: its layout, sign-off and flat timing, with the bank of run rf_bank-18. Until then
+  the top is not signed off. The first build's top ECO scripts that name cells stay in the tree for the RTL before
+  commit d255abc.
+- The bank's utilization, 55.20% against 53% within 2 points (run rf_bank-18, pending).
 - The clean build: the collector and the top from the committed flow, their sign-off, flat timing on them, and
   release 1.0 (design review row 66). On the clean collector every ECO route stops at a pin without an access
   point (DRT-1231), always an input of an `SDFHx1` flop (`SE`, `SI` or `D`, the cell's pins with M2 shapes) next
