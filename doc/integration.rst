@@ -277,8 +277,10 @@ The project's list of pending sign-off items is empty. These points stay open:
 Current figures
 ---------------
 
-Runs rf_bank-16, operand_collector-19 and lancers_oc-19 are the replanned design, routed and run through
-sign-off at every level. Runs rf_bank-13, operand_collector-12 and lancers_oc-8 are the first full pass, on the
+Runs rf_bank-18, operand_collector-19 and lancers_oc-19 are the replanned design, routed and run through
+sign-off at every level. The collector's and the top's runs are of the RTL before commit d255abc, which gave the
+bank its error-hit and renewal ports and changed the top's control registers and AHB slave. The top has not been
+laid out on the current RTL, so its figures describe that earlier top. Runs rf_bank-13, operand_collector-12 and lancers_oc-8 are the first full pass, on the
 floorplan before the replan; a figure from them stands only where the replanned design has not measured it yet.
 Each figure is taken from the run named beside it, as recorded in the project's run table and run notes, or from
 the check named there.
@@ -302,15 +304,16 @@ the check named there.
    * - Static drop, VDD
      - 1.0% per partition, 1.5% top
      - bank 0.25%, collector 0.51%, top 1.46% (10.2 mV) at ``output1918`` in the channel below the collector
-     - rf_bank-16, operand_collector-19, lancers_oc-19
+     - rf_bank-18, operand_collector-19, lancers_oc-19
    * - Static drop on the replanned grid, both rails
      - 1.5% top
      - 1.20% at the banks, 0.35% at the collector, 0.80% at the staging SRAMs, 0.09% at the monitor, on the floorplan
      - lancers_oc-grid
    * - Bank sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS: setup +5.2 ps at SS, hold +1.0 ps at FF, drop 0.25%
-     - rf_bank-16
+     - SIGNOFF PASS: setup +9.9 ps at SS, hold +3.6 ps at FF, drop 0.25%. Utilization 55.20% misses its band of
+       53% within 2 points.
+     - rf_bank-18
    * - Collector sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS: setup +8.0 ps at SS, hold +4.2 ps at FF, port skew 25.0 ps, drop 0.51% VDD and 0.53% VSS,
@@ -344,7 +347,7 @@ the check named there.
    * - Slew
      - 320 ps
      - none over at any corner, in the top and the partitions
-     - lancers_oc-19, operand_collector-19, rf_bank-16
+     - lancers_oc-19, operand_collector-19, rf_bank-18
    * - Flat timing across the levels, ``func``
      - 0 ps or better
      - met in every mode at both corners: func setup +5.0 ps at SS (``u_control_registers.write_age[0]`` into
