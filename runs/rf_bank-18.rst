@@ -84,7 +84,11 @@ margins of 120 ps setup and 15 ps hold), run as a third variant on eco2, found 2
    eco area: 20 buffers keep the smaller cell
    eco area planned: setup at slow -354.6 ps, hold at fast 3.6 ps, 0 slew or capacitance violators, utilization 55.191%
 
-The output buffers are outside that plan, because the partition's timing views characterize the ports' first and
-last stages. The variant is not in the make chain. The utilization miss stands in ``signoff/pending`` under
+With margins of 30 ps setup and 10 ps hold, the same plan stepped 152 buffers down for 0.055 points (55.143%),
+and was refused the same way. The output buffers are outside that plan, because the partition's timing views
+characterize the ports' first and last stages, and only 79 of the 200 ``BUFx24`` output drivers have more than
+30 ps of setup at SS (0.08 points if every one of them took ``BUFx12f``). Stepping every cell of the layout down
+to the smallest master of its function would free 141.7 um2 at most, 120.9 um2 of it in buffers, so the 35 um2
+that the band needs would take most of the timing-critical output drivers. Neither plan is in the make chain. The utilization miss stands in ``signoff/pending`` under
 ``own-utilization``. Not run: the project's own checks other than utilization and SLVT share, and flat timing,
 which needs the top.
