@@ -364,6 +364,42 @@ $(COLLECTOR_ECO5)/6_final.gds: $(COLLECTOR_ECO5)/6_1_fill.odb
 	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco5 do-6_report)
 	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco5 do-gds)
 
+# Third timing round on the collector, from the area round's route (make eco6-operand_collector)
+# The area round of the clean build left setup at SS -5.0 ps and input616/A, the port buffer of rd_data[1538],
+# 96 um from its port with a 561 ps edge (run operand_collector-22). The round-two planner runs again with the
+# fourth round's settings and also puts a repeater halfway between each input port and its loads where the port's
+# net is over the slew limit (ECO_PORT_BUFFERS). The plan was tried on the third round's layout only, where it put
+# one BUFx2 on rd_data[1538] and planned the rest as the fourth round did; the round is not routed yet, so the
+# final variant stays eco5.
+COLLECTOR_ECO6 := build/operand_collector/results/asap7/operand_collector/eco6
+.PHONY: eco6-plan-operand_collector eco6-operand_collector
+eco6-plan-operand_collector: $(COLLECTOR_ECO6)/eco_plan.tcl
+eco6-operand_collector: $(COLLECTOR_ECO6)/6_final.gds
+
+$(COLLECTOR_ECO6)/eco_plan.tcl: $(COLLECTOR_ECO5)/6_1_fill.odb flow/operand_collector/eco_timing_round2.tcl
+	mkdir -p $(COLLECTOR_ECO6)
+	rm -f $(COLLECTOR_ECO6)/6_* $(COLLECTOR_ECO6)/eco_*
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco6 \
+	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_timing_round2.tcl RUN_LOG_NAME_STEM=eco_plan ECO_LABEL=before \
+	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO5)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(COLLECTOR_ECO6)/eco_before.spef \
+	  ECO_PLAN=$(CURDIR)/$@ $(COLLECTOR_ECO4_SETTINGS) ECO_PORT_BUFFERS=1)
+
+$(COLLECTOR_ECO6)/6_1_fill.odb: $(COLLECTOR_ECO6)/eco_plan.tcl flow/operand_collector/eco_route.tcl flow/common/eco_detail_route.tcl
+	rm -f $(COLLECTOR_ECO6)/6_* $(COLLECTOR_ECO6)/eco_routed.odb $(COLLECTOR_ECO6)/eco_after.spef
+	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO6)/6_1_fill.sdc
+	cp $(COLLECTOR_BASE)/6_final.sdc $(COLLECTOR_ECO6)/6_final.sdc
+	$(call eco_route_attempts,$(COLLECTOR_ECO6),taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco6 \
+	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_INPUT_ODB=$(CURDIR)/$(COLLECTOR_ECO5)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$<))
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),run FLOW_VARIANT=eco6 \
+	  RUN_SCRIPT=$(CURDIR)/flow/operand_collector/eco_timing_round2.tcl RUN_LOG_NAME_STEM=eco_check ECO_LABEL=after \
+	  ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(COLLECTOR_ECO6)/eco_after.spef $(COLLECTOR_ECO4_SETTINGS) ECO_PORT_BUFFERS=1)
+
+$(COLLECTOR_ECO6)/6_final.gds: $(COLLECTOR_ECO6)/6_1_fill.odb
+	rm -f $(COLLECTOR_ECO6)/6_final.odb $(COLLECTOR_ECO6)/6_final.gds $(COLLECTOR_ECO6)/6_final.def
+	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco6 do-6_report)
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,operand_collector,$(PARTITION_THREADS),FLOW_VARIANT=eco6 do-gds)
+
 # Show that the floorplan check fails on a damaged bank
 check-bad-rf_bank: build/rf_bank/placed.odb
 	BAD_SOURCE=build/rf_bank/placed.odb BAD_ODB=build/rf_bank/bad_placed.odb \

@@ -179,9 +179,14 @@ set wire_derate $::env(ECO_WIRE_DERATE)
 set wire_calibration [dict create]
 
 # Tree over a net's pins, each joined to the nearest pin already on it, from the driver
+# An input port's net has a tree only once a buffer beside the port is planned on it (port_nets).
+set port_nets {}
 proc net_tree {net} {
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {$driver eq "" || [get_property $driver is_port]} {
+  if {$driver eq "" && [lsearch -exact $::port_nets [get_full_name $net]] >= 0} {
+    set driver [sta::get_port_pin [get_ports -of_objects $net -filter "direction == input"]]
+  }
+  if {$driver eq ""} {
     return {}
   }
   set pins [list $driver]
@@ -633,7 +638,7 @@ proc plan_buffer {name master net x y loads} {
     $iterm disconnect
     $iterm connect $other
   }
-  dict set ::buffer_origins $name [list $origins $left]
+  dict set ::buffer_origins $name [list $origins $left $net]
   [$inst findITerm A] connect $db_net
   [$inst findITerm Y] connect $other
   set net_name [get_full_name $net]
@@ -655,8 +660,7 @@ proc remove_buffer {name} {
   global block
   set inst [$block findInst $name]
   set other [$block findNet ${name}_net]
-  set net [[$inst findITerm A] getNet]
-  lassign [dict get $::buffer_origins $name] origins left
+  lassign [dict get $::buffer_origins $name] origins left net
   foreach {iterm old} $origins {
     $iterm disconnect
     $iterm connect $old
@@ -664,10 +668,70 @@ proc remove_buffer {name} {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $other
   set ::plan [lrange $::plan 0 end-1]
-  estimate_net [sta_net $net]
+  estimate_net $net
   foreach old $left {
     estimate_net [sta_net $old]
   }
+}
+
+# Buffer each input port's net that is over the slew limit beside its port
+# A port buffer can stand far from its port, and the port then drives the whole wire with the driving cell that
+# the constraints give it (input616 of rd_data[1538], 96 um from its port, 561 ps at the sign-off of the area
+# round). A repeater halfway between the port and its loads takes the loads, since a buffer beside the port
+# still drove the whole wire over the limit. It is the smallest that clears the slew without a new setup
+# shortfall. Hold is left to the repair below, since the faster edge takes hold from the port's flops. Only rounds
+# that set ECO_PORT_BUFFERS take this step.
+set port_buffers [expr {[info exists ::env(ECO_PORT_BUFFERS)] && $::env(ECO_PORT_BUFFERS)}]
+foreach name [expr {$port_buffers ? [slew_violators $slew_limit] : {}}] {
+  set pin [get_pins -quiet [exact $name]]
+  if {$pin eq "" || [get_property $pin direction] ne "input" || [get_property $pin is_port]} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set port ""
+  foreach bterm [[sta::sta_to_db_net $net] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set port $bterm
+    }
+  }
+  if {$port eq "" || ![net_slew_over $net]} {
+    continue
+  }
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {![get_property $load is_port]} {
+      lappend loads $load
+    }
+  }
+  lassign [center [$port getBBox]] port_x port_y
+  set xs [lmap load $loads {lindex [pin_place $load] 0}]
+  set ys [lmap load $loads {lindex [pin_place $load] 1}]
+  set x [expr {($port_x + [median $xs]) / 2.0}]
+  set y [expr {($port_y + [median $ys]) / 2.0}]
+  set buffer [free_name eco_port_buffer]
+  lappend port_nets [get_full_name $net]
+  calibrate_net $net
+  set shortfall [setup_shortfall]
+  set kept ""
+  foreach master {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
+    plan_buffer $buffer $master $net $x $y $loads
+    set over [expr {[net_slew_over $net] + [net_slew_over [get_nets ${buffer}_net]]}]
+    puts [format "eco: %s with %s: %d pins over the slew limit, setup shortfall %.1f ps, hold %.1f ps" \
+      $buffer $master $over [setup_shortfall] [worst_hold]]
+    if {!$over && [setup_shortfall] >= $shortfall - 0.1} {
+      set kept $master
+      break
+    }
+    remove_buffer $buffer
+  }
+  if {$kept eq ""} {
+    puts "eco: $name on port [$port getName] left, no buffer clears its slew"
+  } else {
+    puts "eco: $buffer ($kept) between port [$port getName] and its loads"
+  }
+}
+if {$port_buffers} {
+  eco_report "port nets"
 }
 
 # Split each net between its driver and a buffer among the far loads
