@@ -148,8 +148,10 @@ tells the chip team how to place, power, clock and drive the block.
   rounds' routed setup still missed their plans (-38.9 and -52.3 ps at SS against +10.8 and +12.9 ps), the
   fourth by a far-load buffer whose new input wire the plan had estimated at the upper layers' resistance.
   With new and grown nets estimated at 48 ohms a micron at least, the fourth round planned again came out at
-  -7.1 ps (+12.5 ps planned), hold +4.0 ps; the collector needs one more timing round before its area round
-  and sign-off (run operand_collector-22). A lookahead of the top's base route on the rewritten views converged slowly
+  -7.1 ps (+12.5 ps planned), hold +4.0 ps, and its area round at -5.0 ps with one port buffer's input over the
+  slew limit (run operand_collector-22). A third timing round after the area round, with a repeater on that
+  port's net, is in the flow as `make eco6-operand_collector`; it has been planned on the third round's layout
+  only and is not routed yet, so eco5 stays the collector's final variant. A lookahead of the top's base route on the rewritten views converged slowly
   (625 violations at pass 15), nearly all of them in the strip between staging SRAMs 0 and 1 and bank 0's write
   window, where the global route's hold repair had put 256 delay cells on bank 0's write pins (run
   lancers_oc-22).
