@@ -151,3 +151,4 @@ operand_collector-22,operand_collector,eco,-0.0523,,0.0040,,0,,,53.60,,"clean bu
 lancers_oc-22,lancers_oc,route,,,,,625,,,,,"lookahead, base detailed route on the rewritten views (8 threads, first build's collector): 23,996 -> 625 violations after 15 passes, 996 of pass 10's 1,081 under bank 0's write window where 256 hold delay cells stand; killed in pass 15 when memory ran out"
 operand_collector-22,operand_collector,eco,-0.0071,,0.0040,,0,,,53.60,,"clean build, fourth round planned again with the grown-net wire floor (+12.5 ps planned): DRT-1231 at value[145]/SE, second attempt without the SE nets 6,288 -> 0 in 36 min; setup -7.1 ps SS, hold +4.0 ps FF, 3 slew pins"
 rf_bank-18,rf_bank,signoff,0.0099,,0.0036,,0,3306.9,20186,55.20,5.5,"RTL with single_hit, double_hit and inject_renew (commit d255abc), laid out from an empty build/: SIGNOFF PASS (28 checks) after --record; utilization 55.20% misses 53% within 2 points; the area plan on eco2 (at most 0.055 points) refused on timing"
+lancers_oc-23,lancers_oc,groute,,,,,,,,,,"trial on the RTL of d255abc with the bank of rf_bank-18 and the collector's first-ECO views, six threads: global route without overflow, then the repair's incremental route stopped with congestion (GRT-0116); earlier passes congested over the collector, x 200 to 320 um, y 96 to 156 um"
