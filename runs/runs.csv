@@ -152,3 +152,4 @@ lancers_oc-22,lancers_oc,route,,,,,625,,,,,"lookahead, base detailed route on th
 operand_collector-22,operand_collector,eco,-0.0071,,0.0040,,0,,,53.60,,"clean build, fourth round planned again with the grown-net wire floor (+12.5 ps planned): DRT-1231 at value[145]/SE, second attempt without the SE nets 6,288 -> 0 in 36 min; setup -7.1 ps SS, hold +4.0 ps FF, 3 slew pins"
 rf_bank-18,rf_bank,signoff,0.0099,,0.0036,,0,3306.9,20186,55.20,5.5,"RTL with single_hit, double_hit and inject_renew (commit d255abc), laid out from an empty build/: SIGNOFF PASS (28 checks) after --record; utilization 55.20% misses 53% within 2 points; the area plan on eco2 (at most 0.055 points) refused on timing"
 lancers_oc-23,lancers_oc,groute,,,,,,,,,,"trial on the RTL of d255abc with the bank of rf_bank-18 and the collector's first-ECO views, six threads: global route without overflow, then the repair's incremental route stopped with congestion (GRT-0116); earlier passes congested over the collector, x 200 to 320 um, y 96 to 156 um"
+lancers_oc-24,lancers_oc,groute,-0.036,,,0,,,,,,"lancers_oc-23 repeated from its clock tree with every M7 track kept (adjustment 0.0 for 0.10): first route 0 overflow after 18 extra iterations, repair 172 setup and 17 hold buffers, incremental route without congestion; setup -36.0 ps SS after repair; 733 cells in the strip under bank 0's west write window (1,109 in lancers_oc-22)"
