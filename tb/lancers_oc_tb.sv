@@ -925,20 +925,28 @@ module lancers_oc_tb;
                write ? data : read_data, waits, result_name(result));
   endtask
 
+  // First hclk edge after hresetn rises whose address phase is carried out
+  function automatic int first_carried_edge();
+    return test_mode ? 2 : 4;
+  endfunction
+
   // Check an access whose address phase came at one of the first four hclk edges after hresetn rose, and tell whether
   // it was carried out
   // The first three get OKAY with no wait state and are dropped. The fourth takes one wait state, so a fabric-domain
-  // register answers at the sixth edge and a core-domain register at the tenth or eleventh. The edges in test mode are
-  // not stated, so there only the fourth is judged, as an access like any other.
+  // register answers at the sixth edge and a core-domain register at the tenth or eleventh. In test mode only the first
+  // is dropped, and the second is carried out. Its wait states are not stated, so there the caller judges only its
+  // response and its effect.
   function automatic bit carried_after_rise(bit [11:0] address, ahb_result_t result);
-    if (last_address_edge < 1 || last_address_edge > 4 || result == AHB_ABORTED) return 1;
-    if (test_mode) return last_address_edge == 4;
-    if (last_address_edge < 4) begin
+    int first = first_carried_edge();
+    if (last_address_edge < 1 || last_address_edge > first || result == AHB_ABORTED) return 1;
+    if (last_address_edge < first) begin
       if (result != AHB_OKAY || last_end_edge != last_address_edge + 1)
-        fail($sformatf("address phase of %h at hclk edge %0d after hresetn rose answered %s at edge %0d, expected OKAY at edge %0d",
-                       address, last_address_edge, result_name(result), last_end_edge, last_address_edge + 1));
+        fail($sformatf("address phase of %h at hclk edge %0d after hresetn rose%s answered %s at edge %0d, expected OKAY at edge %0d",
+                       address, last_address_edge, test_mode ? " in test mode" : "", result_name(result), last_end_edge,
+                       last_address_edge + 1));
       return 0;
     end
+    if (test_mode) return 1;
     if (result == AHB_OKAY && (core_register(address) ? last_end_edge < 10 || last_end_edge > 11 : last_end_edge != 6))
       fail($sformatf("access to %h at hclk edge 4 after hresetn rose answered at edge %0d, expected %0s", address,
                      last_end_edge, core_register(address) ? "10 or 11" : "6"));
@@ -985,7 +993,7 @@ module lancers_oc_tb;
   task automatic expect_read_after_rise(bit [11:0] address, ahb_result_t expected = AHB_OKAY);
     for (int i = 0; i < 4 && hresetn; i++) begin
       expect_read(address, expected, 3'd2, 1);
-      if (last_address_edge >= 4) break;
+      if (last_address_edge >= first_carried_edge()) break;
     end
   endtask
 
@@ -1136,7 +1144,7 @@ module lancers_oc_tb;
             1: expect_read(ID_ADDRESS, AHB_OKAY, 3'd2, 1);
             default: expect_write(CONTROL_ADDRESS, random.below(16), AHB_OKAY, 3'd2, 1);
           endcase
-          if (last_address_edge >= 4) break;
+          if (last_address_edge >= first_carried_edge()) break;
         end
         expect_read(CONTROL_ADDRESS);
         continue;
@@ -2473,6 +2481,51 @@ module lancers_oc_tb;
     if (edges < 8) fail($sformatf("bench offered transfers at only %0d edges of a fabric reset", edges));
   endtask
 
+  // Switch test mode while both resets are held
+  task automatic set_test_mode(bit mode);
+    pause_fraction();
+    rst_n = 0;
+    hresetn = 0;
+    #(12.0);
+    test_mode = mode;
+    #(20.0);
+    rst_n = 1;
+    hresetn = 1;
+    expect_read_after_rise(ID_ADDRESS);
+    poll_core_register(CONTROL_ADDRESS);
+    wait_core_up();
+  endtask
+
+  // Write or read a core-domain register at the first two hclk edges after each fabric reset in test mode
+  // The core stays idle, because test mode opens the partitions' clock gates.
+  task automatic test_mode_rises();
+    $display("[%s] case test_mode_rises", test);
+    set_test_mode(1);
+    for (int round = 0; round < 6; round++) begin
+      bit [11:0] address = round % 2 ? LIMIT_ADDRESS : CONTROL_ADDRESS;
+      bit [31:0] previous = model.read_register(address, readings());
+      int order = round / 2;
+      cycles(20 + random.below(40));
+      @(negedge hclk);
+      pause_fraction();
+      hresetn = 0;
+      #(32.0 + 0.01 * random.below(401));
+      hresetn = 1;
+
+      // Offer the first access at the first edge and the second at once behind it
+      if (order == 2) expect_read(address, AHB_OKAY, 3'd2, 1);
+      else expect_write(address, previous ^ 32'h15, AHB_OKAY, 3'd2, 1);
+      if (order == 1) expect_read(address, AHB_OKAY, 3'd2, 1);
+      else expect_write(address, previous ^ 32'h2A, AHB_OKAY, 3'd2, 1);
+      if (last_address_edge != 2)
+        fail($sformatf("second access to %h after hresetn rose in test mode was taken at hclk edge %0d, not the second",
+                       address, last_address_edge));
+      expect_read(address);
+    end
+    set_test_mode(0);
+    check_counters();
+  endtask
+
   task automatic fabric_reset_test();
     int length;
     power_up();
@@ -2544,6 +2597,7 @@ module lancers_oc_tb;
     end
     drain();
     check_counters();
+    test_mode_rises();
   endtask
 
   task automatic both_resets_test();
