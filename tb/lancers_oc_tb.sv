@@ -1453,15 +1453,31 @@ module lancers_oc_tb;
     check_counters();
   endtask
 
+  // Data column of the bank's code: the 56 weight-3 bytes in ascending order, then 8'h1F rotated left by 0 to 7
+  function automatic bit [7:0] code_column(int position);
+    int found = 0;
+    if (position >= 56) return 8'({8'h1F, 8'h1F} << (position - 56) >> 8);
+    for (int value = 0; value < 256; value++)
+      if ($countones(value) == 3) begin
+        if (found == position) return 8'(value);
+        found++;
+      end
+    return '0;
+  endfunction
+
   // Sweep single errors over every code bit of every lane pair of a bank, with doubles of every two check bits and of
   // data and check bits
-  // The doubles of two check bits give every syndrome of weight two whatever the code's columns are.
+  // The doubles of two check bits give every syndrome of weight two whatever the code's columns are. A data bit and a
+  // check bit give a syndrome one bit away from the data bit's column, which the corrector must not take for that
+  // column. Each such syndrome of weight four or six is swept once. The merge beside it keeps the data bit's lane, so
+  // a wrong correction is stored and then read.
   task automatic ecc_sweep(int bank);
     int batch = 0;
     $display("[%s] sweeping errors over every code bit of bank %0d", test, bank);
     for (int pair = 0; pair < 8; pair++) begin
       int bit0 [$];
       int bit1 [$];
+      bit [255:0] near_column = '0;
       for (int position = 0; position < 72; position++) begin
         bit0.push_back(position);
         bit1.push_back(-1);
@@ -1475,6 +1491,14 @@ module lancers_oc_tb;
         bit0.push_back(random.below(64));
         bit1.push_back(64 + i % 8);
       end
+      for (int position = 0; position < 64; position++)
+        for (int check = 0; check < 8; check++) begin
+          bit [7:0] syndrome = code_column(position) ^ 8'(1 << check);
+          if ($countones(syndrome) < 4 || near_column[syndrome]) continue;
+          near_column[syndrome] = 1;
+          bit0.push_back(position);
+          bit1.push_back(64 + check);
+        end
       for (int first = 0; first < bit0.size(); first += 24) ecc_batch(bank, pair, bit0, bit1, first, batch++);
     end
   endtask
