@@ -145,8 +145,9 @@ endef
 # The collector's second placed and routed ECO (eco4) closes its slew pins and takes the reset into the far
 # dispatch pairs within the 300 ps that the top leaves it, and its dispatch outputs within the 250 ps of their
 # re-split budget (run operand_collector-18). The area ECO after it (eco5) brings the collector into its
-# utilization band.
-operand_collector_FINAL_VARIANT := eco5
+# utilization band, and a last timing round (eco6) takes back the setup and the port slew that the clean build
+# left after it.
+operand_collector_FINAL_VARIANT := eco6
 rf_bank_FINAL_VARIANT := eco2
 
 # Pictures of the routed levels
@@ -369,8 +370,7 @@ $(COLLECTOR_ECO5)/6_final.gds: $(COLLECTOR_ECO5)/6_1_fill.odb
 # 96 um from its port with a 561 ps edge (run operand_collector-22). The round-two planner runs again with the
 # fourth round's settings and also puts a repeater halfway between each input port and its loads where the port's
 # net is over the slew limit (ECO_PORT_BUFFERS). The plan was tried on the third round's layout only, where it put
-# one BUFx2 on rd_data[1538] and planned the rest as the fourth round did; the round is not routed yet, so the
-# final variant stays eco5.
+# one BUFx2 on rd_data[1538] and planned the rest as the fourth round did.
 COLLECTOR_ECO6 := build/operand_collector/results/asap7/operand_collector/eco6
 .PHONY: eco6-plan-operand_collector eco6-operand_collector
 eco6-plan-operand_collector: $(COLLECTOR_ECO6)/eco_plan.tcl
