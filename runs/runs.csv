@@ -153,3 +153,6 @@ operand_collector-22,operand_collector,eco,-0.0071,,0.0040,,0,,,53.60,,"clean bu
 rf_bank-18,rf_bank,signoff,0.0099,,0.0036,,0,3306.9,20186,55.20,5.5,"RTL with single_hit, double_hit and inject_renew (commit d255abc), laid out from an empty build/: SIGNOFF PASS (28 checks) after --record; utilization 55.20% misses 53% within 2 points; the area plan on eco2 (at most 0.055 points) refused on timing"
 lancers_oc-23,lancers_oc,groute,,,,,,,,,,"trial on the RTL of d255abc with the bank of rf_bank-18 and the collector's first-ECO views, six threads: global route without overflow, then the repair's incremental route stopped with congestion (GRT-0116); earlier passes congested over the collector, x 200 to 320 um, y 96 to 156 um"
 lancers_oc-24,lancers_oc,groute,-0.036,,,0,,,,,,"lancers_oc-23 repeated from its clock tree with every M7 track kept (adjustment 0.0 for 0.10): first route 0 overflow after 18 extra iterations, repair 172 setup and 17 hold buffers, incremental route without congestion; setup -36.0 ps SS after repair; 733 cells in the strip under bank 0's west write window (1,109 in lancers_oc-22)"
+operand_collector-23,operand_collector,eco,0.0048,,0.0040,,0,,,53.58,,"clean build, area round (eco5) -5.0 ps SS with 3 pins over 320 ps; third timing round (eco6) with a repeater on rd_data[1538]: DRT-1231 at value[135]/SE, second attempt routed to 0; setup +4.8 ps SS, hold +4.0 ps FF"
+operand_collector-23,operand_collector,signoff,0.0048,,0.0040,,0,5343.2,31474,53.58,,"eco6: SIGNOFF PASS (26 checks) after --record; setup +4.8/+68.5/+92.9 ps SS/TT/FF, hold +9.6/+8.0/+4.0 ps, clock slew 54.6 ps, port skew 31.4 ps, drop 0.55%, 24.1 mW"
+lancers_oc-25,lancers_oc,groute,0.0008,,,0,,,,,,"flow build on the final views (bank rf_bank-18, collector operand_collector-23), 12 threads: first global route put the staging read data to the east write-bus copy on M2 to M4, setup -337.9 ps before repair and -309.2 ps after; with resistance-aware layer assignment (ENABLE_RESISTANCE_AWARE) the stage ends at +0.8 ps setup SS, hold met, no overflow"

@@ -27,19 +27,19 @@ operand_collector,bench_partial_return_gbps,563.3
 operand_collector,bench_read_latency_cycles,6
 operand_collector,bench_release_latency_cycles,12
 operand_collector,bench_return_gbps,563.3
-operand_collector,cell_area_um2,5379.16
+operand_collector,cell_area_um2,5343.22
 operand_collector,core_area_um2,10031.2
 operand_collector,die_area_um2,10535.7
 operand_collector,excepted_endpoints,36
 operand_collector,exceptions,8
-operand_collector,hold_slack_ns,0.004155
+operand_collector,hold_slack_ns,0.003955
 operand_collector,multicycles,21
 operand_collector,period_ns,0.909
-operand_collector,power_mw,24.6749
-operand_collector,setup_slack_ns,0.008018
+operand_collector,power_mw,24.0852
+operand_collector,setup_slack_ns,0.004775
 operand_collector,synth_cells,26070
 operand_collector,timed_endpoints,47397
-operand_collector,wire_length_um,489678
+operand_collector,wire_length_um,490453
 rf_bank,bench_alarm_latency_cycles,2
 rf_bank,bench_dispatch_interval_cycles,2.8
 rf_bank,bench_partial_dispatch_interval_cycles,2.6

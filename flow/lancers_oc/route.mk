@@ -42,3 +42,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/groute_layers.tcl
 # routes the changes incrementally. It stops on any overflow, which the floorplan must leave none of. With
 # signals up to M7 the band's crossing converged after 47 extra iterations.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+# Route timing-critical nets on low-resistance layers
+# Layer assignment follows congestion alone otherwise. The staging SRAMs' read data runs 350 um to the east
+# write-bus copy from an output that no buffer splits, and one route put it on M2 to M4 (1.14 ns of wire at
+# SS, setup -338 ps before repair) where another had it on M6. Resistance-aware, the stage read +0.8 ps after
+# repair (run lancers_oc-25).
+export ENABLE_RESISTANCE_AWARE = 1

@@ -11,15 +11,17 @@ logic, the staging SRAMs and the droop and thermal monitor. The four banks (`rf_
 ![Routed top after its ninth ECO round (run lancers_oc-19): the four banks, the collector, the eight staging SRAMs and the monitor as labelled boxes, the top's signal wires one colour a layer, no supply wiring](runs/lancers_oc-layout.png)
 
 **Status.** The first build signed off all three levels (SIGNOFF PASS) and passed the project's own checks
-(runs rf_bank-16, operand_collector-19 and lancers_oc-19). The figures below come from it, and they are of the RTL
+(runs rf_bank-16, operand_collector-19 and lancers_oc-19). The top's figures below come from it, and they are of the RTL
 before commit d255abc. That commit mends three faults that directed tests at the ports found: `ERROR_STATUS` lost
 errors that met a counter clear or a saturated counter, an `ECC_INJECT` arming written while a bank took the
 previous one was lost or never taken, and the AHB slave inserted wait states while `hresetn` was low. The bank has
 three new ports (`single_hit`, `double_hit` and `inject_renew`), and the top's control registers and AHB slave
 changed. The collector's RTL did not change. The bank was laid out again from the new RTL and signs off (SIGNOFF
-PASS, run rf_bank-18), but its utilization of 55.20% misses the band by 0.20 points (`signoff/pending`). The top is
-not signed off on the new RTL, because it has not been laid out again. It needs the collector's final views, and the
-collector's chain from a clean build folder is still being built.
+PASS, run rf_bank-18), but its utilization of 55.20% misses the band by 0.20 points (`signoff/pending`). The
+collector, unchanged, was built again from a clean build folder and signs off on its third timing round (SIGNOFF
+PASS, run operand_collector-23). The top is not signed off on the new RTL: its build on both partitions' final
+views reaches the global route with setup met (+0.8 ps at SS, run lancers_oc-25), and its detailed route, ECO
+rounds, sign-off and flat timing are still to run.
 
 The first build was made stage by stage in working folders, and a clean build from a checkout does not make all of
 it again (design review row 66): `make signoff` had started the top on partition views that no rule had written;
@@ -31,9 +33,10 @@ layout, run lancers_oc-21), and an ECO route that stops at a pin without an acce
 the last of which routes every net afresh. The partitions' timing views now table their checks over the input edge
 and give the early arrival at the typical and fast corners, so that the top's flow and sign-off see the slow edges
 and early arrivals that only flat timing saw before. The clean collector's fourth ECO round came out at -7.1 ps at
-SS and its area round at -5.0 ps (run operand_collector-22), so it needs one more timing round, and a lookahead of
-the top's base route converged slowly in the strip under bank 0's write window (run lancers_oc-22). Release 1.0
-waits for them.
+SS and its area round at -5.0 ps (run operand_collector-22); a third timing round closed it (run
+operand_collector-23). The top's global route now keeps every M7 track, which the nets that cross the collector
+need (run lancers_oc-24), and assigns layers by resistance on critical nets (run lancers_oc-25). Release 1.0
+waits for the top.
 
 What the first build closed and how:
 
@@ -73,8 +76,8 @@ with a bench case that failed before it (commit 3582067). The die outline is fix
 
 ## Targets and results
 
-Each figure names its run. The bank's come from its layout of the current RTL (rf_bank-18), and the collector's and
-the top's from the first build, whose top had the RTL before commit d255abc.
+Each figure names its run. The bank's and the collector's come from their layouts of the current RTL (rf_bank-18,
+operand_collector-23), and the top's from the first build, whose top had the RTL before commit d255abc.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -85,19 +88,19 @@ the top's from the first build, whose top had the RTL before commit d255abc.
 | Last beat to scoreboard release | 12 cycles at most | 12 cycles (back-to-back read-modify-writes) | bench `+test=latency` |
 | Monitor alarm register to east pin | 3 cycles at most | 2 cycles | bench `+test=latency` |
 | Coverage, lines and branches | 90% | 100% lines and branches at every level | `make ci` on a clean clone of commit 7033fac |
-| Setup at SS, func | 0 ps or better | bank +9.9 ps, collector +8.0 ps, top +12.7 ps | rf_bank-18, operand_collector-19 and lancers_oc-19 sign-off |
-| Hold at FF | 0 ps or better | bank +3.6 ps, collector +4.2 ps, top +5.2 ps (met at every corner and mode, +4.4 ps the least) | same runs |
+| Setup at SS, func | 0 ps or better | bank +9.9 ps, collector +4.8 ps, top +12.7 ps | rf_bank-18, operand_collector-23 and lancers_oc-19 sign-off |
+| Hold at FF | 0 ps or better | bank +3.6 ps, collector +4.0 ps, top +5.2 ps (met at every corner and mode, +4.4 ps the least) | same runs |
 | Flat timing across the levels | 0 ps or better in every mode at SS and FF | setup +5.0 ps at SS, hold +4.2 ps at FF (func); shift and capture met | `make own-flat-timing` on lancers_oc-19 |
 | Bank utilization | 53% (51 to 55) | **55.20% routed, missed** (pending) | rf_bank-18 |
-| Collector utilization | 52% (50 to 54) | 53.94% routed (51.64% placed) | operand_collector-19 |
+| Collector utilization | 52% (50 to 54) | 53.58% routed | operand_collector-23 |
 | Channels between partitions | 12 um at most | 11.5 um | the top's floorplan (`TOP_CHANNEL`), lancers_oc-10 |
 | SLVT share | 25% at most per level | bank 5.5% routed, collector 5.0% routed, top 11.6% routed | rf_bank-18, operand_collector-19, lancers_oc-19 |
-| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%; collector 0.53%; top 1.46% VDD and 1.47% VSS | rf_bank-18, operand_collector-19 and lancers_oc-19 sign-off |
+| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%; collector 0.55%; top 1.46% VDD and 1.47% VSS | rf_bank-18, operand_collector-23 and lancers_oc-19 sign-off |
 | Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 and none beyond a stock block's; top 0 router violations and none beyond a stock block's | rf_bank-18, operand_collector-19, lancers_oc-19 |
 | Top signal layers | M2 to M7, M8 and M9 for power | M2 to M7, no wire on M8 | lancers_oc-19 sign-off, routing check |
-| Sign-off at every level | SIGNOFF PASS | bank SIGNOFF PASS (28 checks); collector SIGNOFF PASS (26 checks); top SIGNOFF PASS (29 checks) on the RTL before d255abc, **not signed off on the current RTL** | rf_bank-18, operand_collector-19, lancers_oc-19 |
+| Sign-off at every level | SIGNOFF PASS | bank SIGNOFF PASS (28 checks); collector SIGNOFF PASS (26 checks); top SIGNOFF PASS (29 checks) on the RTL before d255abc, **not signed off on the current RTL** | rf_bank-18, operand_collector-23, lancers_oc-19 |
 
-Figures from the bench come from `signoff run --only bench` at the top. Cells: 20,186 in the routed bank, 31,617 in
+Figures from the bench come from `signoff run --only bench` at the top. Cells: 20,186 in the routed bank, 31,474 in
 the routed collector and 27,049 in the routed top by the sign-off's count, about 139,000 in all, with 44 SRAMs (`NUM_CU` = 2).
 The SRAMs have only a typical timing view, so every figure that involves them is an estimate.
 
@@ -150,11 +153,12 @@ tells the chip team how to place, power, clock and drive the block.
   With new and grown nets estimated at 48 ohms a micron at least, the fourth round planned again came out at
   -7.1 ps (+12.5 ps planned), hold +4.0 ps, and its area round at -5.0 ps with one port buffer's input over the
   slew limit (run operand_collector-22). A third timing round after the area round, with a repeater on that
-  port's net, is in the flow as `make eco6-operand_collector`; it has been planned on the third round's layout
-  only and is not routed yet, so eco5 stays the collector's final variant. A lookahead of the top's base route on the rewritten views converged slowly
+  port's net, is now the collector's final variant (eco6): setup +4.8 ps at SS, hold +4.0 ps at FF, SIGNOFF PASS
+  (run operand_collector-23). A lookahead of the top's base route on the rewritten views converged slowly
   (625 violations at pass 15), nearly all of them in the strip between staging SRAMs 0 and 1 and bank 0's write
   window, where the global route's hold repair had put 256 delay cells on bank 0's write pins (run
-  lancers_oc-22).
+  lancers_oc-22). A trial of the top's base route after the M7 change, on the collector's first-ECO views, had
+  117 violations at pass 11 and 57 delay cells in that strip (run lancers_oc-24); it was stopped to free the cores.
 - The partitions' timing views come from `write_timing_model`, one model for each of six input edges from 0 to
   320 ps, merged into checks tabled over the edge; their output arcs carry the late arrival at SS and the early one
   at TT and FF. A Liberty arc has one value for both, so a TT or FF view reads setup from a partition's outputs up
@@ -166,3 +170,16 @@ tells the chip team how to place, power, clock and drive the block.
 - The top's multicycle to `scan_out` has a written reason but no proof, since its receiver, the tester, is outside
   the design (the plan, section "Timing exceptions"). The collector's multicycle to its `scan_out` pins rests on
   `make own-scan-out`, and the multicycle from `scan_in` is proved at each level by `make own-scan-proof`.
+- Mutant survivors. The top's bench catches all 30 drawn top-level mutants since the ECC sweep injects every
+  syndrome one bit away from a data column (commit c77047f). Six survivors at the partitions have no test, because
+  no legal use of the ports shows them. The reasons below come from reading the RTL, not from a proof, since the
+  sign-off's own analysis stopped at its limits on each:
+  - bank 0 and 100 (`bank_write_queue.sv` line 66, `bank_write_input.sv` line 39), and collector 90 and 102
+    (`collector_unit.sv` line 190): a lost reset of `entry_select`, `beat_valid` or `stage_valid`. Each register
+    takes its reset value, or drains to it within six edges, from the other registers' reset, and the interface
+    holds `rst_n` low for at least 16 `hclk` cycles, so only a reset of one or two cycles would show them.
+  - bank 9 (`clock_gate.sv` line 10): the test enable of a write-queue entry's clock gate stuck at 0. It differs
+    only while `scan_en` or `test_mode` is high, which the interface holds at 0 in operation.
+  - collector 6 (`clock_gate.sv` line 10): the test enable of bank 1's read-port clock gate inverted, so the gate
+    is open every cycle. The extra loads of `operand` are never read, since a slot takes it only in the cycle after
+    an enabled load.
