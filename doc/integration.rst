@@ -11,9 +11,10 @@ This note gives what you need to place the block, power it, clock it and drive i
 once, in the table of the section `Current figures`_, with the run that made it. The other sections give fixed
 facts and bounds.
 
-Every level of the block passes sign-off, and the project's own checks pass, flat timing across the levels among
-them. `What is not signed off`_ lists what stays open: release 1.0 has not been built from a clean checkout, and
-the block's timing views share the weaknesses that the partitions' views showed.
+The bank and the collector are laid out from the current RTL and pass sign-off (runs rf_bank-18 and
+operand_collector-23), the bank with one pending item. The top has not been laid out or signed off on the current
+RTL: its figures below, flat timing among them, come from the first build's top (run lancers_oc-19), whose RTL
+predates commit d255abc. `What is not signed off`_ lists the pending item and what else stays open.
 
 Hand-off views
 --------------
@@ -258,11 +259,15 @@ These bounds hold without contention and are fixed by the Lancers-OC interface. 
 What is not signed off
 ----------------------
 
-The project's list of pending sign-off items is empty. These points stay open:
+The project's list of pending sign-off items holds one row:
 
-- Release 1.0 has not been made. The figures below come from the first build, made stage by stage in working
-  folders. A clean build of the committed flow makes the same bank with the same figures; its collector and top
-  are still being built, and their layouts will differ from the first build's (design review row 66).
+- ``own-utilization``: the bank's routed utilization is 55.20% against 53% within 2 points (run rf_bank-18).
+
+These points stay open:
+
+- The top's layout of the current RTL, its sign-off and flat timing across the levels, and release 1.0 built from a
+  clean checkout. The top's build on the partitions' final views has reached its global route with setup met (run
+  lancers_oc-25).
 - The partitions' timing views are written by ``write_timing_model``, one model for each of six input edges from
   0 to 320 ps, merged into setup and hold checks tabled over the edge, with 320 ps as each data input's limit;
   their output arcs carry the late arrival at SS and the early arrival at TT and FF. The first build's top was
@@ -277,11 +282,11 @@ The project's list of pending sign-off items is empty. These points stay open:
 Current figures
 ---------------
 
-Runs rf_bank-18, operand_collector-19 and lancers_oc-19 are the replanned design, routed and run through
-sign-off at every level. The collector's and the top's runs are of the RTL before commit d255abc, which gave the
-bank its error-hit and renewal ports and changed the top's control registers and AHB slave. The top has not been
-laid out on the current RTL, so its figures describe that earlier top. Runs rf_bank-13, operand_collector-12 and lancers_oc-8 are the first full pass, on the
-floorplan before the replan; a figure from them stands only where the replanned design has not measured it yet.
+Runs rf_bank-18 and operand_collector-23 are the partitions on the current RTL, routed and run through sign-off.
+The top's figures come from run lancers_oc-19, the first build's top on the RTL before commit d255abc, which gave
+the bank its error-hit and renewal ports and changed the top's control registers and AHB slave. Runs rf_bank-13,
+operand_collector-12 and lancers_oc-8 are the first full pass, on the floorplan before the replan; a figure from
+them stands only where the replanned design has not measured it yet.
 Each figure is taken from the run named beside it, as recorded in the project's run table and run notes, or from
 the check named there.
 
@@ -303,8 +308,8 @@ the check named there.
      - lancers_oc-19
    * - Static drop, VDD
      - 1.0% per partition, 1.5% top
-     - bank 0.25%, collector 0.51%, top 1.46% (10.2 mV) at ``output1918`` in the channel below the collector
-     - rf_bank-18, operand_collector-19, lancers_oc-19
+     - bank 0.25%, collector 0.55%, top 1.46% (10.2 mV) at ``output1918`` in the channel below the collector
+     - rf_bank-18, operand_collector-23, lancers_oc-19
    * - Static drop on the replanned grid, both rails
      - 1.5% top
      - 1.20% at the banks, 0.35% at the collector, 0.80% at the staging SRAMs, 0.09% at the monitor, on the floorplan
@@ -316,10 +321,9 @@ the check named there.
      - rf_bank-18
    * - Collector sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS: setup +8.0 ps at SS, hold +4.2 ps at FF, port skew 25.0 ps, drop 0.51% VDD and 0.53% VSS,
-       utilization 53.94%, on the budgets of the plan's section "Port budgets" (dispatch outputs 629 ps,
-       ``rst_n`` 300 ps)
-     - operand_collector-19
+     - SIGNOFF PASS: setup +4.8 ps at SS, hold +4.0 ps at FF, port skew 31.4 ps, drop 0.55%, utilization
+       53.58%, on the budgets of the plan's section "Port budgets" (dispatch outputs 629 ps, ``rst_n`` 300 ps)
+     - operand_collector-23
    * - Static drop, VSS
      - as VDD
      - top 1.47% (10.3 mV) at ``u_writer.wr_data[140]`` at the end of a row west of the staging SRAMs
@@ -347,7 +351,7 @@ the check named there.
    * - Slew
      - 320 ps
      - none over at any corner, in the top and the partitions
-     - lancers_oc-19, operand_collector-19, rf_bank-18
+     - lancers_oc-19, operand_collector-23, rf_bank-18
    * - Flat timing across the levels, ``func``
      - 0 ps or better
      - met in every mode at both corners: func setup +5.0 ps at SS (``u_control_registers.write_age[0]`` into

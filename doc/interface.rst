@@ -239,11 +239,12 @@ Operand requests and dispatch
 -----------------------------
 
 An instruction is accepted in a cycle with ``op_valid`` and ``op_ready`` both high. ``op_ready`` comes from a
-register. It is low while the core is in reset and until the banks are initialized, and otherwise only while the
-collector has no room for another instruction. The collector has two units. An accepted instruction goes to the
-lowest-numbered unit with room, and each unit holds one instruction in service and one waiting. The unit reads the
-used sources of half 0, then those of half 1, and dispatches each half-warp on the ``dsp_`` port. Each used source
-is read on its own, also when two sources name one register.
+register. It is low while the core is in reset and until the banks are initialized. The collector has two units.
+Accepted instructions wait in order in three places ahead of the units, and ``op_ready`` is low, apart from reset
+and initialization, only while all three are taken. Each instruction leaves them for the lowest-numbered unit with
+room, and each unit holds one instruction in service and one waiting. The unit reads the used sources of half 0,
+then those of half 1, and dispatches each half-warp on the ``dsp_`` port. Each used source is read on its own, also
+when two sources name one register.
 
 A read is granted in the cycle in which the collector's arbiter for that bank chooses it. Each bank's arbiter grants
 one read per cycle. The turn passes to the other unit after each cycle in which both units want the bank and it is
