@@ -397,4 +397,6 @@ Address phases at the first three edges get OKAY with no wait state and are not 
 gets ERROR until ``STATUS`` bit 0 reads 1.
 
 In ``test_mode`` the synchronizers are bypassed and the ports drive the resets directly. The AHB-Lite slave then
-carries out the address phase at the second ``hclk`` edge after ``hresetn`` rises, and drops the one at the first.
+drops the address phase at the first ``hclk`` edge after ``hresetn`` rises with OKAY and no wait state, and carries
+out the one at the second with one wait state, so a fabric-domain register answers at the fourth edge and a
+core-domain register at the eighth or ninth.

@@ -934,8 +934,8 @@ module lancers_oc_tb;
   // it was carried out
   // The first three get OKAY with no wait state and are dropped. The fourth takes one wait state, so a fabric-domain
   // register answers at the sixth edge and a core-domain register at the tenth or eleventh. In test mode only the first
-  // is dropped, and the second is carried out. Its wait states are not stated, so there the caller judges only its
-  // response and its effect.
+  // is dropped, and the second is carried out with one wait state, so a fabric-domain register answers at the fourth
+  // edge and a core-domain register at the eighth or ninth.
   function automatic bit carried_after_rise(bit [11:0] address, ahb_result_t result);
     int first = first_carried_edge();
     if (last_address_edge < 1 || last_address_edge > first || result == AHB_ABORTED) return 1;
@@ -946,10 +946,11 @@ module lancers_oc_tb;
                        last_address_edge + 1));
       return 0;
     end
-    if (test_mode) return 1;
-    if (result == AHB_OKAY && (core_register(address) ? last_end_edge < 10 || last_end_edge > 11 : last_end_edge != 6))
-      fail($sformatf("access to %h at hclk edge 4 after hresetn rose answered at edge %0d, expected %0s", address,
-                     last_end_edge, core_register(address) ? "10 or 11" : "6"));
+    if (result == AHB_OKAY &&
+        (core_register(address) ? last_end_edge < first + 6 || last_end_edge > first + 7 : last_end_edge != first + 2))
+      fail($sformatf("access to %h at hclk edge %0d after hresetn rose%s answered at edge %0d, expected %0s", address,
+                     first, test_mode ? " in test mode" : "", last_end_edge,
+                     core_register(address) ? $sformatf("%0d or %0d", first + 6, first + 7) : $sformatf("%0d", first + 2)));
     return 1;
   endfunction
 
