@@ -11,10 +11,10 @@ This note gives what you need to place the block, power it, clock it and drive i
 once, in the table of the section `Current figures`_, with the run that made it. The other sections give fixed
 facts and bounds.
 
-The bank and the collector are laid out from the current RTL and pass sign-off (runs rf_bank-18 and
-operand_collector-23), the bank with one pending item. The top has not been laid out or signed off on the current
-RTL: its figures below, flat timing among them, come from the first build's top (run lancers_oc-19), whose RTL
-predates commit d255abc. `What is not signed off`_ lists the pending item and what else stays open.
+The bank and the collector are laid out from the current RTL and pass sign-off (runs rf_bank-19 and
+operand_collector-23). The top has not been laid out or signed off on the current RTL: its figures below, flat
+timing among them, come from the first build's top (run lancers_oc-19), whose RTL predates commit d255abc.
+`What is not signed off`_ lists what stays open.
 
 Hand-off views
 --------------
@@ -259,15 +259,10 @@ These bounds hold without contention and are fixed by the Lancers-OC interface. 
 What is not signed off
 ----------------------
 
-The project's list of pending sign-off items holds one row:
-
-- ``own-utilization``: the bank's routed utilization is 55.20% against 53% within 2 points (run rf_bank-18).
-
-These points stay open:
+The project's list of pending sign-off items is empty. These points stay open:
 
 - The top's layout of the current RTL, its sign-off and flat timing across the levels, and release 1.0 built from a
-  clean checkout. The top's build on the partitions' final views has reached its global route with setup met (run
-  lancers_oc-25).
+  clean checkout. The top is being laid out on the partitions' final views (run lancers_oc-26).
 - The partitions' timing views are written by ``write_timing_model``, one model for each of six input edges from
   0 to 320 ps, merged into setup and hold checks tabled over the edge, with 320 ps as each data input's limit;
   their output arcs carry the late arrival at SS and the early arrival at TT and FF. The first build's top was
@@ -282,7 +277,7 @@ These points stay open:
 Current figures
 ---------------
 
-Runs rf_bank-18 and operand_collector-23 are the partitions on the current RTL, routed and run through sign-off.
+Runs rf_bank-19 and operand_collector-23 are the partitions on the current RTL, routed and run through sign-off.
 The top's figures come from run lancers_oc-19, the first build's top on the RTL before commit d255abc, which gave
 the bank its error-hit and renewal ports and changed the top's control registers and AHB slave. Runs rf_bank-13,
 operand_collector-12 and lancers_oc-8 are the first full pass, on the floorplan before the replan; a figure from
@@ -309,16 +304,15 @@ the check named there.
    * - Static drop, VDD
      - 1.0% per partition, 1.5% top
      - bank 0.25%, collector 0.55%, top 1.46% (10.2 mV) at ``output1918`` in the channel below the collector
-     - rf_bank-18, operand_collector-23, lancers_oc-19
+     - rf_bank-19, operand_collector-23, lancers_oc-19
    * - Static drop on the replanned grid, both rails
      - 1.5% top
      - 1.20% at the banks, 0.35% at the collector, 0.80% at the staging SRAMs, 0.09% at the monitor, on the floorplan
      - lancers_oc-grid
    * - Bank sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS: setup +9.9 ps at SS, hold +3.6 ps at FF, drop 0.25%. Utilization 55.20% misses its band of
-       53% within 2 points.
-     - rf_bank-18
+     - SIGNOFF PASS: setup +9.9 ps at SS, hold +3.5 ps at FF, drop 0.25%, utilization 54.61%
+     - rf_bank-19
    * - Collector sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS: setup +4.8 ps at SS, hold +4.0 ps at FF, port skew 31.4 ps, drop 0.55%, utilization
@@ -351,7 +345,7 @@ the check named there.
    * - Slew
      - 320 ps
      - none over at any corner, in the top and the partitions
-     - lancers_oc-19, operand_collector-23, rf_bank-18
+     - lancers_oc-19, operand_collector-23, rf_bank-19
    * - Flat timing across the levels, ``func``
      - 0 ps or better
      - met in every mode at both corners: func setup +5.0 ps at SS (``u_control_registers.write_age[0]`` into

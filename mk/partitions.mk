@@ -148,16 +148,16 @@ endef
 # utilization band, and a last timing round (eco6) takes back the setup and the port slew that the clean build
 # left after it.
 operand_collector_FINAL_VARIANT := eco6
-rf_bank_FINAL_VARIANT := eco2
+rf_bank_FINAL_VARIANT := eco3
 
 # Pictures of the routed levels
 # The caption names the run that made the final database. The bank's SRAMs are labelled, and the collector's
 # dispatch registers are marked, along its east and south edges.
 rf_bank_PICTURE_NAME := bank
-rf_bank_PICTURE_RUN ?= rf_bank-18
+rf_bank_PICTURE_RUN ?= rf_bank-19
 rf_bank_PICTURE_ARGS := --region 'data SRAMs=g_data_sram[*].u_sram.u_ram' --region 'check SRAM=u_check_sram.u_ram'
 operand_collector_PICTURE_NAME := collector
-operand_collector_PICTURE_RUN ?= operand_collector-19
+operand_collector_PICTURE_RUN ?= operand_collector-23
 operand_collector_PICTURE_ARGS := --mark 'dispatch registers=u_dispatch.*'
 
 $(eval $(call partition_stages,rf_bank,rtl/bank))
@@ -209,7 +209,7 @@ $(BANK_ECO)/6_final.gds: $(BANK_ECO)/6_1_fill.odb
 	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs_route,rf_bank,$(PARTITION_THREADS),FLOW_VARIANT=eco do-6_report)
 	taskset -c $(PARTITION_CPUS) $(call orfs_route,rf_bank,$(PARTITION_THREADS),FLOW_VARIANT=eco do-gds)
 
-# Resize ECO on the routed bank (make eco-resize-rf_bank), the bank's final variant
+# Resize ECO on the routed bank (make eco-resize-rf_bank)
 # Two read data outputs still missed setup at SS by up to 4.6 ps after the same-footprint swaps (run rf_bank-14),
 # on paths whose cells were all SLVT already: a flop's inverted output through a one-finger inverter and the
 # output buffer. Larger cells of the same function take the rest; they are placed and routed again
@@ -237,6 +237,35 @@ $(BANK_ECO2)/6_final.gds: $(BANK_ECO2)/6_1_fill.odb
 	rm -f $(BANK_ECO2)/6_final.odb $(BANK_ECO2)/6_final.gds $(BANK_ECO2)/6_final.def
 	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs_route,rf_bank,$(PARTITION_THREADS),FLOW_VARIANT=eco2 do-6_report)
 	taskset -c $(PARTITION_CPUS) $(call orfs_route,rf_bank,$(PARTITION_THREADS),FLOW_VARIANT=eco2 do-gds)
+
+# Area ECO on the resized bank (make eco-hold-area-rf_bank), the bank's final variant
+# The flow's hold repair left an HB4xp67 before 2,434 of the scan chains' SI pins, 250 um2 of cell area, where
+# a smaller delay cell keeps the flow's hold margin. The plan (flow/rf_bank/eco_hold_area.tcl) gives each the
+# smallest that does, timed on the extracted layout with the test controls free; flow/common/eco_resize.tcl
+# places and routes it, and the flow's final report and GDS steps finish the variant. No delay cell that a port
+# feeds or that drives a port's net is changed, and no pin of the abstract moves.
+BANK_ECO3 := build/rf_bank/results/asap7/rf_bank/eco3
+.PHONY: eco-hold-area-rf_bank
+eco-hold-area-rf_bank: $(BANK_ECO3)/6_final.gds
+
+$(BANK_ECO3)/6_1_fill.odb: $(BANK_ECO2)/6_1_fill.odb flow/rf_bank/eco_hold_area.tcl flow/common/eco_extract.tcl \
+  flow/common/eco_resize.tcl flow/common/eco_detail_route.tcl
+	mkdir -p $(BANK_ECO3)
+	rm -f $(BANK_ECO3)/6_* $(BANK_ECO3)/eco_*
+	cp $(BANK_BASE)/6_final.sdc $(BANK_ECO3)/6_1_fill.sdc
+	cp $(BANK_BASE)/6_final.sdc $(BANK_ECO3)/6_final.sdc
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,rf_bank,$(PARTITION_THREADS),run FLOW_VARIANT=eco3 \
+	  RUN_SCRIPT=$(CURDIR)/flow/rf_bank/eco_hold_area.tcl RUN_LOG_NAME_STEM=eco_plan \
+	  ECO_INPUT_ODB=$(CURDIR)/$(BANK_ECO2)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(BANK_ECO3)/eco_before.spef \
+	  ECO_PLAN=$(CURDIR)/$(BANK_ECO3)/eco_plan.tcl ECO_SDC=$(CURDIR)/constraints/rf_bank/func.sdc)
+	$(call eco_route_attempts,$(BANK_ECO3),taskset -c $(PARTITION_CPUS) $(call orfs_route,rf_bank,$(PARTITION_THREADS),run FLOW_VARIANT=eco3 \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_resize.tcl RUN_LOG_NAME_STEM=eco_resize \
+	  ECO_INPUT_ODB=$(CURDIR)/$(BANK_ECO2)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$(BANK_ECO3)/eco_plan.tcl))
+
+$(BANK_ECO3)/6_final.gds: $(BANK_ECO3)/6_1_fill.odb
+	rm -f $(BANK_ECO3)/6_final.odb $(BANK_ECO3)/6_final.gds $(BANK_ECO3)/6_final.def
+	taskset -c $(PARTITION_CPUS) xvfb-run -a $(call orfs_route,rf_bank,$(PARTITION_THREADS),FLOW_VARIANT=eco3 do-6_report)
+	taskset -c $(PARTITION_CPUS) $(call orfs_route,rf_bank,$(PARTITION_THREADS),FLOW_VARIANT=eco3 do-gds)
 
 # Placed and routed timing ECO on the collector
 # The plan comes from the extracted layout of the first ECO, timed as sign-off does. Larger cells take the

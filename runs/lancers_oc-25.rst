@@ -44,3 +44,18 @@ leaves free. The stage was stopped after the first passes of its detailed route.
 
 The detailed route of this database was started at once as the stage's next step. It is not finished at the
 time of this record, so the top's routed timing, ECO rounds, sign-off and flat timing are open.
+
+Base detailed route
+-------------------
+
+The first route session was ended by the end of its working session at pass 17. It was started again from the
+saved ``5_1_grt.odb`` (``make gds-lancers_oc TOP_VIEWS=final``, cores 3 to 14, twelve threads) and took the same
+course:
+
+.. code-block:: text
+
+   Number of violations = 20868, 6018, 5179, 1807, 1205, 817, 657, 522, 424, 358, 286, 217, 153, 147, 134, 127,
+                          116, 408, 155, 133   (passes 0 to 19, 1 h 45 min)
+
+It was stopped after pass 19, because the bank's area round (run rf_bank-19) rewrote the bank's views, which
+are inputs of every stage of the top. The top was laid out again on them (run lancers_oc-26).

@@ -156,3 +156,7 @@ lancers_oc-24,lancers_oc,groute,-0.036,,,0,,,,,,"lancers_oc-23 repeated from its
 operand_collector-23,operand_collector,eco,0.0048,,0.0040,,0,,,53.58,,"clean build, area round (eco5) -5.0 ps SS with 3 pins over 320 ps; third timing round (eco6) with a repeater on rd_data[1538]: DRT-1231 at value[135]/SE, second attempt routed to 0; setup +4.8 ps SS, hold +4.0 ps FF"
 operand_collector-23,operand_collector,signoff,0.0048,,0.0040,,0,5343.2,31474,53.58,,"eco6: SIGNOFF PASS (26 checks) after --record; setup +4.8/+68.5/+92.9 ps SS/TT/FF, hold +9.6/+8.0/+4.0 ps, clock slew 54.6 ps, port skew 31.4 ps, drop 0.55%, 24.1 mW"
 lancers_oc-25,lancers_oc,groute,0.0008,,,0,,,,,,"flow build on the final views (bank rf_bank-18, collector operand_collector-23), 12 threads: first global route put the staging read data to the east write-bus copy on M2 to M4, setup -337.9 ps before repair and -309.2 ps after; with resistance-aware layer assignment (ENABLE_RESISTANCE_AWARE) the stage ends at +0.8 ps setup SS, hold met, no overflow"
+rf_bank-19,rf_bank,eco,0.0094,,0.0035,,0,3204.0,20186,54.61,5.5,"area round (eco3) on eco2: 2,429 of the 2,434 delay cells between a flop and one SI pin take the smallest delay cell that keeps 10 ps of hold at slow and fast (2,219 HB1xp67, 193 HB2xp67, 17 HB3xp67), 102.9 um2 less; route 1,513 -> 0 violations in six passes, one attempt"
+rf_bank-19,rf_bank,signoff,0.0099,,0.0035,,0,3204.0,20186,54.61,5.5,"eco3: first run failed only record (cell area 3,204.0 against 3,306.9 um2 recorded); setup +9.9/+52.6/+69.1 ps SS/TT/FF, hold +12.9/+12.7/+3.5 ps, clock slew 57.0 ps, port skew 21.5 ps, drop 0.25%, 72.2 mW; own-utilization passes at 54.61%"
+lancers_oc-25,lancers_oc,route,,,,,133,,,,,"base detailed route restarted from the saved 5_1_grt.odb, 12 threads: 20868 6018 5179 1807 1205 817 657 522 424 358 286 217 153 147 134 127 116 408 155 133 violations in passes 0 to 19; stopped when the bank took its area round (rf_bank-19), whose views change the top's inputs"
+lancers_oc-26,lancers_oc,groute,0.0102,,,0,,,,,,"flow build on the final views of rf_bank-19 and operand_collector-23, 12 threads: tree setup +0.05 ps, hold +10.0 ps after repair; global route 0 overflow, 1,072,205 um; setup -36.6 ps before repair and +10.2 ps after, 3 hold buffers"

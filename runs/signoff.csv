@@ -47,15 +47,15 @@ rf_bank,bench_partial_return_gbps,563.3
 rf_bank,bench_read_latency_cycles,6
 rf_bank,bench_release_latency_cycles,12
 rf_bank,bench_return_gbps,563.3
-rf_bank,cell_area_um2,3306.92
+rf_bank,cell_area_um2,3203.98
 rf_bank,core_area_um2,17493.3
 rf_bank,die_area_um2,18106
 rf_bank,excepted_endpoints,0
 rf_bank,exceptions,6
-rf_bank,hold_slack_ns,0.003587
+rf_bank,hold_slack_ns,0.00353
 rf_bank,period_ns,0.909
-rf_bank,power_mw,72.2108
-rf_bank,setup_slack_ns,0.009927
+rf_bank,power_mw,72.1978
+rf_bank,setup_slack_ns,0.009864
 rf_bank,synth_cells,15030
 rf_bank,timed_endpoints,26499
-rf_bank,wire_length_um,273059
+rf_bank,wire_length_um,272767

@@ -10,33 +10,20 @@ logic, the staging SRAMs and the droop and thermal monitor. The four banks (`rf_
 
 ![Routed top after its ninth ECO round (run lancers_oc-19): the four banks, the collector, the eight staging SRAMs and the monitor as labelled boxes, the top's signal wires one colour a layer, no supply wiring](runs/lancers_oc-layout.png)
 
-**Status.** The first build signed off all three levels (SIGNOFF PASS) and passed the project's own checks
-(runs rf_bank-16, operand_collector-19 and lancers_oc-19). The top's figures below come from it, and they are of the RTL
-before commit d255abc. That commit mends three faults that directed tests at the ports found: `ERROR_STATUS` lost
-errors that met a counter clear or a saturated counter, an `ECC_INJECT` arming written while a bank took the
-previous one was lost or never taken, and the AHB slave inserted wait states while `hresetn` was low. The bank has
-three new ports (`single_hit`, `double_hit` and `inject_renew`), and the top's control registers and AHB slave
-changed. The collector's RTL did not change. The bank was laid out again from the new RTL and signs off (SIGNOFF
-PASS, run rf_bank-18), but its utilization of 55.20% misses the band by 0.20 points (`signoff/pending`). The
-collector, unchanged, was built again from a clean build folder and signs off on its third timing round (SIGNOFF
-PASS, run operand_collector-23). The top is not signed off on the new RTL: its build on both partitions' final
-views reaches the global route with setup met (+0.8 ps at SS, run lancers_oc-25), and its detailed route, ECO
-rounds, sign-off and flat timing are still to run.
+**Status.** The bank and the collector are laid out from the current RTL and pass sign-off (SIGNOFF PASS, runs
+rf_bank-19 and operand_collector-23), each inside its utilization band, and the list of pending sign-off items
+(`signoff/pending`) is empty. The top is not signed off on the current RTL: it is being laid out again on both
+partitions' final views (run lancers_oc-26), and the top's figures below come from the first build's top (run
+lancers_oc-19), whose RTL predates commit d255abc. Release 1.0 waits for the top.
 
-The first build was made stage by stage in working folders, and a clean build from a checkout does not make all of
-it again (design review row 66): `make signoff` had started the top on partition views that no rule had written;
-the collector had been placed and routed under earlier flow constraints; and the top's last four ECO rounds were
-planned by hand and name cells that the repair steps name afresh on any other layout. The flow is mended where it
-was at fault: `make signoff` writes the views before the top, the top's chain keeps only the rounds planned by
-script, with a scripted round in place of the hand moves off the drop's worst spots (tried on the first build's
-layout, run lancers_oc-21), and an ECO route that stops at a pin without an access point goes on in fresh sessions,
-the last of which routes every net afresh. The partitions' timing views now table their checks over the input edge
-and give the early arrival at the typical and fast corners, so that the top's flow and sign-off see the slow edges
-and early arrivals that only flat timing saw before. The clean collector's fourth ECO round came out at -7.1 ps at
-SS and its area round at -5.0 ps (run operand_collector-22); a third timing round closed it (run
-operand_collector-23). The top's global route now keeps every M7 track, which the nets that cross the collector
-need (run lancers_oc-24), and assigns layers by resistance on critical nets (run lancers_oc-25). Release 1.0
-waits for the top.
+The committed flow builds every level from an empty build folder. `make signoff` writes the partitions' views
+before the top; every ECO round is planned by script from the extracted layout; and an ECO route that stops at a
+pin without an access point goes on in fresh sessions, the last of which routes every net afresh. The
+partitions' timing views table their checks over the input edge and give the early arrival at the typical and
+fast corners. The bank's final round (eco3) gives 2,429 of the delay cells that the flow's hold repair put before
+scan inputs the smallest delay cell that keeps the flow's hold margin, 102.9 um2 less cell area. The collector's
+final round (eco6) is a timing round after its area round. The top's global route keeps every M7 track, which the
+nets that cross the collector need, and assigns layers by resistance on critical nets.
 
 What the first build closed and how:
 
@@ -62,11 +49,10 @@ What the first build closed and how:
   -76.1 ps at their write-data pins, and hold on the collector's where it read -7.0 ps. The eighth and ninth rounds
   gave the east write-bus copy's inverters larger drives and put delay cells on bank 1's read data (run
   lancers_oc-19). The views have since been rewritten to time those edges and arrivals themselves.
-- **Open.** The bank's utilization is pending (run rf_bank-18). The top's layout of the current RTL from the
-  committed flow, its sign-off and flat timing, and release 1.0 built and
-  signed off from a clean checkout, are open. The sixth and seventh rounds' fixes (cells moved beside rail stacks
-  for the drop, SLVT twins for four output buffers' slew) were planned by hand too; if the clean top needs them, they
-  have to be planned again on its layout.
+- **Open.** The top's layout of the current RTL from the committed flow, its sign-off and flat timing, and release
+  1.0 built and signed off from a clean checkout. The first build's sixth and seventh rounds' fixes (cells moved
+  beside rail stacks for the drop, SLVT twins for four output buffers' slew) were planned by hand; the committed
+  chain has a scripted drop round in their place.
 
 The RTL was frozen at commit 18a40ee. Changes after the freeze need a reason from a report, a review finding or a
 failing test: the write bus registered once per column of banks (commit 0b26f03, design review row 26), the
@@ -76,29 +62,29 @@ with a bench case that failed before it (commit 3582067). The die outline is fix
 
 ## Targets and results
 
-Each figure names its run. The bank's and the collector's come from their layouts of the current RTL (rf_bank-18,
+Each figure names its run. The bank's and the collector's come from their layouts of the current RTL (rf_bank-19,
 operand_collector-23), and the top's from the first build, whose top had the RTL before commit d255abc.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Load-return throughput | 563 Gb/s | 563.3 Gb/s | bench `+test=workload` |
-| Mutants caught, all and control | 85% and 70% | top 97% and 100%, bank 93% and 95%, collector 97% and 90% | `make ci` on a clean clone of commit 7033fac |
+| Mutants caught, all and control | 85% and 70% | top 100% and 100%, bank 93% and 95%, collector 97% and 90% | `make ci` on a clean clone of commit 487830b |
 | Dispatch interval per collector unit | 4 cycles at most | 2.8 cycles (2.6 with inactive lanes) | bench `+test=workload`, `+test=partial` |
 | Granted read to operand in its slot | 6 cycles at most | 6 cycles | bench `+test=latency` |
 | Last beat to scoreboard release | 12 cycles at most | 12 cycles (back-to-back read-modify-writes) | bench `+test=latency` |
 | Monitor alarm register to east pin | 3 cycles at most | 2 cycles | bench `+test=latency` |
-| Coverage, lines and branches | 90% | 100% lines and branches at every level | `make ci` on a clean clone of commit 7033fac |
-| Setup at SS, func | 0 ps or better | bank +9.9 ps, collector +4.8 ps, top +12.7 ps | rf_bank-18, operand_collector-23 and lancers_oc-19 sign-off |
-| Hold at FF | 0 ps or better | bank +3.6 ps, collector +4.0 ps, top +5.2 ps (met at every corner and mode, +4.4 ps the least) | same runs |
+| Coverage, lines and branches | 90% | 100% lines and branches at every level | `make ci` on a clean clone of commit 487830b |
+| Setup at SS, func | 0 ps or better | bank +9.9 ps, collector +4.8 ps, top +12.7 ps | rf_bank-19, operand_collector-23 and lancers_oc-19 sign-off |
+| Hold at FF | 0 ps or better | bank +3.5 ps, collector +4.0 ps, top +5.2 ps (met at every corner and mode, +4.4 ps the least) | same runs |
 | Flat timing across the levels | 0 ps or better in every mode at SS and FF | setup +5.0 ps at SS, hold +4.2 ps at FF (func); shift and capture met | `make own-flat-timing` on lancers_oc-19 |
-| Bank utilization | 53% (51 to 55) | **55.20% routed, missed** (pending) | rf_bank-18 |
+| Bank utilization | 53% (51 to 55) | 54.61% routed | rf_bank-19 (`make own-utilization`) |
 | Collector utilization | 52% (50 to 54) | 53.58% routed | operand_collector-23 |
 | Channels between partitions | 12 um at most | 11.5 um | the top's floorplan (`TOP_CHANNEL`), lancers_oc-10 |
-| SLVT share | 25% at most per level | bank 5.5% routed, collector 5.0% routed, top 11.6% routed | rf_bank-18, operand_collector-19, lancers_oc-19 |
-| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%; collector 0.55%; top 1.46% VDD and 1.47% VSS | rf_bank-18, operand_collector-23 and lancers_oc-19 sign-off |
-| Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 and none beyond a stock block's; top 0 router violations and none beyond a stock block's | rf_bank-18, operand_collector-19, lancers_oc-19 |
+| SLVT share | 25% at most per level | bank 5.5% routed, collector 1.1% routed, top 11.6% routed | `make own-slvt` on rf_bank-19 and operand_collector-23; lancers_oc-19 |
+| Static IR drop | 1.0% per partition, 1.5% top | bank 0.25%; collector 0.55%; top 1.46% VDD and 1.47% VSS | rf_bank-19, operand_collector-23 and lancers_oc-19 sign-off |
+| Router and DRC markers | none beyond a stock block's | bank 0 and 0; collector 0 and none beyond a stock block's; top 0 router violations and none beyond a stock block's | rf_bank-19, operand_collector-23, lancers_oc-19 |
 | Top signal layers | M2 to M7, M8 and M9 for power | M2 to M7, no wire on M8 | lancers_oc-19 sign-off, routing check |
-| Sign-off at every level | SIGNOFF PASS | bank SIGNOFF PASS (28 checks); collector SIGNOFF PASS (26 checks); top SIGNOFF PASS (29 checks) on the RTL before d255abc, **not signed off on the current RTL** | rf_bank-18, operand_collector-23, lancers_oc-19 |
+| Sign-off at every level | SIGNOFF PASS | bank SIGNOFF PASS (27 checks, run with `--record`); collector SIGNOFF PASS (26 checks); top SIGNOFF PASS (29 checks) on the RTL before d255abc, **not signed off on the current RTL** | rf_bank-19, operand_collector-23, lancers_oc-19 |
 
 Figures from the bench come from `signoff run --only bench` at the top. Cells: 20,186 in the routed bank, 31,474 in
 the routed collector and 27,049 in the routed top by the sign-off's count, about 139,000 in all, with 44 SRAMs (`NUM_CU` = 2).
@@ -139,26 +125,15 @@ tells the chip team how to place, power, clock and drive the block.
 
 ## Open work
 
-- The top on the current RTL: its layout, sign-off and flat timing, with the bank of run rf_bank-18. Until then
-  the top is not signed off. The first build's top ECO scripts that name cells stay in the tree for the RTL before
-  commit d255abc.
-- The bank's utilization, 55.20% against 53% within 2 points (run rf_bank-18, pending).
-- The clean build: the collector and the top from the committed flow, their sign-off, flat timing on them, and
-  release 1.0 (design review row 66). On the clean collector every ECO route stops at a pin without an access
-  point (DRT-1231), always an input of an `SDFHx1` flop (`SE`, `SI` or `D`, the cell's pins with M2 shapes) next
-  to the round's new wire; the cause inside the router is not known. The ECO route now takes away the wires of
-  the stopped pins' kinds of nets, one kind more a session, and the third and fourth rounds so routed; the
-  rounds' routed setup still missed their plans (-38.9 and -52.3 ps at SS against +10.8 and +12.9 ps), the
-  fourth by a far-load buffer whose new input wire the plan had estimated at the upper layers' resistance.
-  With new and grown nets estimated at 48 ohms a micron at least, the fourth round planned again came out at
-  -7.1 ps (+12.5 ps planned), hold +4.0 ps, and its area round at -5.0 ps with one port buffer's input over the
-  slew limit (run operand_collector-22). A third timing round after the area round, with a repeater on that
-  port's net, is now the collector's final variant (eco6): setup +4.8 ps at SS, hold +4.0 ps at FF, SIGNOFF PASS
-  (run operand_collector-23). A lookahead of the top's base route on the rewritten views converged slowly
-  (625 violations at pass 15), nearly all of them in the strip between staging SRAMs 0 and 1 and bank 0's write
-  window, where the global route's hold repair had put 256 delay cells on bank 0's write pins (run
-  lancers_oc-22). A trial of the top's base route after the M7 change, on the collector's first-ECO views, had
-  117 violations at pass 11 and 57 delay cells in that strip (run lancers_oc-24); it was stopped to free the cores.
+- The top on the current RTL: its layout, sign-off and flat timing, with the bank of run rf_bank-19 and the
+  collector of run operand_collector-23, and release 1.0 from a clean checkout (design review row 66). The top's
+  base detailed route on the bank of rf_bank-18 went from 20,868 violations to 116 in 17 passes, rose to 408 at
+  the next and stood at 133 after 20, when it was stopped for the bank's area round (run lancers_oc-25). The first build's top ECO scripts that name cells stay in the tree for
+  the RTL before commit d255abc.
+- On the collector, every ECO route of the clean build stopped at a pin without an access point (DRT-1231),
+  always an input of an `SDFHx1` flop (`SE`, `SI` or `D`, the cell's pins with M2 shapes) next to the round's
+  new wire; the cause inside the router is not known. The ECO route takes away the wires of the stopped pins'
+  kinds of nets, one kind more a session, and so routes (run operand_collector-23).
 - The partitions' timing views come from `write_timing_model`, one model for each of six input edges from 0 to
   320 ps, merged into checks tabled over the edge; their output arcs carry the late arrival at SS and the early one
   at TT and FF. A Liberty arc has one value for both, so a TT or FF view reads setup from a partition's outputs up
