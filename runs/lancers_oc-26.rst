@@ -21,3 +21,18 @@ d255abc with the flow of run lancers_oc-25 (every M7 track kept, resistance-awar
 
 The global route ends at +10.2 ps of setup at SS, where run lancers_oc-25 ended at +0.8 ps on the bank of
 rf_bank-18. The base detailed route started from it at once.
+
+Base detailed route
+-------------------
+
+At the time of this record the base detailed route had run 20 passes in 2 h 15 min:
+
+.. code-block:: text
+
+   Number of violations = 19872, 6142, 5233, 1984, 1289, 888, 800, 720, 616, 520, 401, 292, 213, 182, 166, 155,
+                          152, 538, 326, 249   (passes 0 to 19)
+
+It takes the course of lancers_oc-25's route on the earlier bank views: down to about 150, up at pass 17, down
+again. Of pass 15's 155 violations, 151 lie on M3 and 134 are shorts, most of them between a signal and VDD or
+VSS, and 102 lie in two 20 um boxes at x 20 to 60 um, y 100 to 120 um. The route goes on; the ECO rounds, sign-off
+and flat timing follow it.

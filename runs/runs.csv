@@ -160,3 +160,4 @@ rf_bank-19,rf_bank,eco,0.0094,,0.0035,,0,3204.0,20186,54.61,5.5,"area round (eco
 rf_bank-19,rf_bank,signoff,0.0099,,0.0035,,0,3204.0,20186,54.61,5.5,"eco3: first run failed only record (cell area 3,204.0 against 3,306.9 um2 recorded); setup +9.9/+52.6/+69.1 ps SS/TT/FF, hold +12.9/+12.7/+3.5 ps, clock slew 57.0 ps, port skew 21.5 ps, drop 0.25%, 72.2 mW; own-utilization passes at 54.61%"
 lancers_oc-25,lancers_oc,route,,,,,133,,,,,"base detailed route restarted from the saved 5_1_grt.odb, 12 threads: 20868 6018 5179 1807 1205 817 657 522 424 358 286 217 153 147 134 127 116 408 155 133 violations in passes 0 to 19; stopped when the bank took its area round (rf_bank-19), whose views change the top's inputs"
 lancers_oc-26,lancers_oc,groute,0.0102,,,0,,,,,,"flow build on the final views of rf_bank-19 and operand_collector-23, 12 threads: tree setup +0.05 ps, hold +10.0 ps after repair; global route 0 overflow, 1,072,205 um; setup -36.6 ps before repair and +10.2 ps after, 3 hold buffers"
+lancers_oc-26,lancers_oc,route,,,,,249,,,,,"base detailed route, 12 threads, passes 0 to 19 at the time of the record: 19872 6142 5233 1984 1289 888 800 720 616 520 401 292 213 182 166 155 152 538 326 249; pass 15: 151 of 155 on M3, 134 shorts mostly with VDD or VSS, 102 at x 20 to 60 um, y 100 to 120 um; still running"
