@@ -2,10 +2,10 @@
 
 include flow/common/orfs.mk
 
-# Twelve threads on twelve pinned cores: the top runs alone once the partitions are built, and its detailed
+# Fourteen threads on fourteen pinned cores: the top runs alone once the partitions are built, and its detailed
 # routes bind the build's time. Results repeat exactly at a fixed thread count, so the count is pinned here.
-TOP_CPUS ?= 3-14
-TOP_THREADS ?= 12
+TOP_CPUS ?= 1-14
+TOP_THREADS ?= 14
 
 # Partition views
 # TOP_VIEWS = placed takes the abstracts and timing views written from the placed partitions
@@ -43,7 +43,7 @@ lancers_oc_VIEWS := $(wildcard $(TOP_BANK_VIEWS)/rf_bank* $(TOP_COLLECTOR_VIEWS)
 lancers_oc_SYNTH_INPUTS := $(wildcard rtl/common/*.sv rtl/top/*.sv) constraints/lancers_oc/func.sdc \
   flow/lancers_oc/config.mk flow/common/asap7.mk $(lancers_oc_VIEWS) $(TOP_VIEW_FILES)
 lancers_oc_FLOORPLAN_INPUTS := flow/lancers_oc/floorplan.mk flow/lancers_oc/fastroute.tcl flow/lancers_oc/set_rc.tcl flow/lancers_oc/outline.py flow/lancers_oc/macros.tcl \
-  flow/lancers_oc/pdn.tcl flow/lancers_oc/pdn_pins.tcl flow/common/floorplan_scan.tcl flow/common/scan.tcl
+  flow/lancers_oc/pdn.tcl flow/lancers_oc/pdn_pins.tcl flow/lancers_oc/stack_keepout.tcl flow/common/floorplan_scan.tcl flow/common/scan.tcl
 lancers_oc_PLACE_INPUTS := flow/lancers_oc/place.mk flow/lancers_oc/pins.tcl flow/lancers_oc/scan.tcl \
   flow/lancers_oc/legalize.tcl flow/lancers_oc/off_macros.tcl flow/lancers_oc/repair.tcl flow/lancers_oc/resize.tcl \
   flow/lancers_oc/supply.tcl flow/lancers_oc/derate.tcl \
@@ -78,7 +78,7 @@ groute-lancers_oc: build/lancers_oc/groute.odb
 
 # Clock tree, with timing repair on the built tree
 lancers_oc_CTS_INPUTS := flow/lancers_oc/route.mk flow/lancers_oc/cts_pre.tcl flow/lancers_oc/cts_post.tcl flow/lancers_oc/off_macros.tcl \
-  flow/lancers_oc/clock_tree.tcl flow/common/route.mk flow/common/clock_tree.tcl
+  flow/lancers_oc/clock_tree.tcl flow/lancers_oc/route_supply.tcl flow/common/route.mk flow/common/clock_tree.tcl
 $(lancers_oc_RESULTS)/4_cts.odb: $(lancers_oc_RESULTS)/3_place.odb $(lancers_oc_CTS_INPUTS)
 	rm -f $(lancers_oc_RESULTS)/4_* $(lancers_oc_RESULTS)/5_* $(lancers_oc_RESULTS)/6_*
 	$(call top_route,do-cts)

@@ -36,3 +36,11 @@ It takes the course of lancers_oc-25's route on the earlier bank views: down to 
 again. Of pass 15's 155 violations, 151 lie on M3 and 134 are shorts, most of them between a signal and VDD or
 VSS, and 102 lie in two 20 um boxes at x 20 to 60 um, y 100 to 120 um. The route goes on; the ECO rounds, sign-off
 and flat timing follow it.
+
+The route ran on, past this record, until the session that ran it stopped, without finishing: pass 30 left 74
+violations, pass 40 left 5, and from pass 51 one short stayed, between the net of an AO21's pin (``_05700_``) and
+the VSS pads of the rails' via stack under an M7 strap at x 44.96 um, y 108.5 um. Pass 53 alone took 1 h 33 min on
+it. Of the violations in the router's reports at passes 15, 20 and 30 (138, 142 and 74), 134, 137 and 69 lay within
+0.4 um of the via-stack column under an M7 strap; the columns and that margin cover a quarter of the band's width.
+The same global route, detailed-routed again with fourteen threads, repeated the first passes' counts exactly
+(19,872 and 6,142) and was stopped. Run lancers_oc-27 keeps the cells off those columns.

@@ -161,3 +161,5 @@ rf_bank-19,rf_bank,signoff,0.0099,,0.0035,,0,3204.0,20186,54.61,5.5,"eco3: first
 lancers_oc-25,lancers_oc,route,,,,,133,,,,,"base detailed route restarted from the saved 5_1_grt.odb, 12 threads: 20868 6018 5179 1807 1205 817 657 522 424 358 286 217 153 147 134 127 116 408 155 133 violations in passes 0 to 19; stopped when the bank took its area round (rf_bank-19), whose views change the top's inputs"
 lancers_oc-26,lancers_oc,groute,0.0102,,,0,,,,,,"flow build on the final views of rf_bank-19 and operand_collector-23, 12 threads: tree setup +0.05 ps, hold +10.0 ps after repair; global route 0 overflow, 1,072,205 um; setup -36.6 ps before repair and +10.2 ps after, 3 hold buffers"
 lancers_oc-26,lancers_oc,route,,,,,249,,,,,"base detailed route, 12 threads, passes 0 to 19 at the time of the record: 19872 6142 5233 1984 1289 888 800 720 616 520 401 292 213 182 166 155 152 538 326 249; pass 15: 151 of 155 on M3, 134 shorts mostly with VDD or VSS, 102 at x 20 to 60 um, y 100 to 120 um; still running"
+lancers_oc-26,lancers_oc,route,,,,,1,,,,,"base detailed route ran to pass 58 without finishing: 74 violations at pass 30, 5 at 40, one M3 short with the VSS pads of a rail via stack from pass 51 (pass 53 took 1 h 33 min); ended by the session's stop; 134 of 138 violations at pass 15 within 0.4 um of a via-stack column"
+lancers_oc-27,lancers_oc,groute,0.0002,,0.0082,0,,,,,,"cells kept 0.162 um clear of the M7 straps' rail via stacks (502 placement blockages, 3,816 um2), 14 threads: tree setup -9.4 ps, hold +8.0 ps; global route 0 overflow, 1,114,574 um; setup -24.4 ps before repair and +0.2 ps after at SS, hold +8.2 ps"

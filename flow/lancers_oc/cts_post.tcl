@@ -36,3 +36,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# No cell on the via stacks' blockages
+source $::env(TOP_FLOW_DIR)/stack_keepout.tcl
+stack_keepout_check

@@ -38,3 +38,7 @@ export MACRO_ROWS_HALO_Y = $(TOP_ROWS_HALO_Y)
 # Power grid
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/pdn_pins.tcl
+# Cells stay 0.162 um (three sites) clear of each M7 strap's via stacks to the rails (stack_keepout.tcl, sourced
+# at the end of pdn_pins.tcl): a pin that close to the stacks' pads reaches M3 only on the far side of the
+# column. The blockages take 3,816 um2 of the top's rows.
+export STACK_KEEPOUT_MARGIN = 0.162

@@ -130,3 +130,7 @@ foreach inst [$block getInsts] {
   puts [format "grid: %s middle rows break at %.3f um, %d shapes moved east of it" [$inst getName] \
     [expr {$split / double($micron)}] $moved]
 }
+
+# Placement blockages over the rails' via stacks
+source $::env(TOP_FLOW_DIR)/stack_keepout.tcl
+stack_keepout_create

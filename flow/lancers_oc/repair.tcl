@@ -23,3 +23,7 @@ source $::env(TOP_FLOW_DIR)/supply.tcl
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+
+# No cell on the via stacks' blockages
+source $::env(TOP_FLOW_DIR)/stack_keepout.tcl
+stack_keepout_check

@@ -24,8 +24,8 @@ export CLOCK_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER = M5
 
 # Supplies of the cells that each stage adds
-export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/supply.tcl
-export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/supply.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_supply.tcl
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_supply.tcl
 
 # Final report
 # M8 and M9 carry only the grid, and the platform gives them no resistance.

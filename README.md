@@ -13,7 +13,7 @@ logic, the staging SRAMs and the droop and thermal monitor. The four banks (`rf_
 **Status.** The bank and the collector are laid out from the current RTL and pass sign-off (SIGNOFF PASS, runs
 rf_bank-19 and operand_collector-23), each inside its utilization band, and the list of pending sign-off items
 (`signoff/pending`) is empty. The top is not signed off on the current RTL: it is being laid out again on both
-partitions' final views (run lancers_oc-26), and the top's figures below come from the first build's top (run
+partitions' final views (run lancers_oc-27), and the top's figures below come from the first build's top (run
 lancers_oc-19), whose RTL predates commit d255abc. Release 1.0 waits for the top.
 
 The committed flow builds every level from an empty build folder. `make signoff` writes the partitions' views
@@ -23,7 +23,9 @@ partitions' timing views table their checks over the input edge and give the ear
 fast corners. The bank's final round (eco3) gives 2,429 of the delay cells that the flow's hold repair put before
 scan inputs the smallest delay cell that keeps the flow's hold margin, 102.9 um2 less cell area. The collector's
 final round (eco6) is a timing round after its area round. The top's global route keeps every M7 track, which the
-nets that cross the collector need, and assigns layers by resistance on critical nets.
+nets that cross the collector need, and assigns layers by resistance on critical nets. The top's cells stay 0.162 um
+clear of the via stacks that join each M7 strap to the rails, where the detailed routes of runs lancers_oc-25 and
+-26 spent their last passes on M3 shorts with the stacks' pads.
 
 What the first build closed and how:
 
