@@ -40,4 +40,23 @@ Built from the floorplan on the final views of rf_bank-19 and operand_collector-
 Base detailed route
 -------------------
 
-Started from this global route at once, fourteen threads.
+Started from this global route at once, fourteen threads; 64 passes in 2 h 22 min (lancers_oc-26's had run 58
+passes in more than 7 h and still had its stack short):
+
+.. code-block:: text
+
+   Number of violations = 19676, 5162, 4075, 1200, 684, 427, 313, 275, 237, 203, 199, 94, 94, 24, 23, 23, 14, 13,
+                          13, 10, 10, 7, ... 3 at pass 36, 2 at pass 39, 1 from pass 43 to pass 63
+
+No violation is left at the via stacks under the M7 straps. At pass 20 the ten left were four M3 shorts at the
+straps' stacks at x 23.8 and 24.6 um and six M6 spacing violations with the supply at x 39 to 43.5 um, y 152 to 161
+um, beside the M5-to-M8 stacks of the staging SRAMs' grid; from pass 43 one violation moved between two signals
+(``u_writer.wr_data[350]`` and ``net12415``, an M6 short at x 43.2 um, y 154.5 um) and the VSS stack there, and the
+route ended with one M6 spacing violation between ``net12415`` and VSS at x 43.36 um, y 153.80 um. The stage wrote
+its database with it (the flow's route stage does not stop on violations); the first ECO round's route, which
+routes the whole layout again and stops unless it ends with none, is where it must go.
+
+A fresh session that took away the wires of ``net12415`` alone and routed the layout again stopped at once with
+DRT-1231 (no access point at ``u_completion_tracker.tag_mask[239]``'s D pin), the router's failure that the ECO
+route's later attempts answer by taking away the wires of the listed pins' nets; that step was tried by hand, not
+kept in the flow.

@@ -163,3 +163,4 @@ lancers_oc-26,lancers_oc,groute,0.0102,,,0,,,,,,"flow build on the final views o
 lancers_oc-26,lancers_oc,route,,,,,249,,,,,"base detailed route, 12 threads, passes 0 to 19 at the time of the record: 19872 6142 5233 1984 1289 888 800 720 616 520 401 292 213 182 166 155 152 538 326 249; pass 15: 151 of 155 on M3, 134 shorts mostly with VDD or VSS, 102 at x 20 to 60 um, y 100 to 120 um; still running"
 lancers_oc-26,lancers_oc,route,,,,,1,,,,,"base detailed route ran to pass 58 without finishing: 74 violations at pass 30, 5 at 40, one M3 short with the VSS pads of a rail via stack from pass 51 (pass 53 took 1 h 33 min); ended by the session's stop; 134 of 138 violations at pass 15 within 0.4 um of a via-stack column"
 lancers_oc-27,lancers_oc,groute,0.0002,,0.0082,0,,,,,,"cells kept 0.162 um clear of the M7 straps' rail via stacks (502 placement blockages, 3,816 um2), 14 threads: tree setup -9.4 ps, hold +8.0 ps; global route 0 overflow, 1,114,574 um; setup -24.4 ps before repair and +0.2 ps after at SS, hold +8.2 ps"
+lancers_oc-27,lancers_oc,route,,,,,1,,,,,"base detailed route, 14 threads, 64 passes in 2 h 22 min: 19676 5162 4075 1200 684 427 313 275 237 203 199 94 94 24 ... 7 at pass 21, 1 from pass 43; none left at the M7 straps' via stacks; ends with one M6 spacing violation between net12415 and VSS beside a staging SRAM's grid stack at x 43.36 um, y 153.80 um, which the first ECO round's route must clear"
