@@ -398,5 +398,5 @@ gets ERROR until ``STATUS`` bit 0 reads 1.
 
 In ``test_mode`` the synchronizers are bypassed and the ports drive the resets directly. The AHB-Lite slave then
 drops the address phase at the first ``hclk`` edge after ``hresetn`` rises with OKAY and no wait state, and carries
-out the one at the second with one wait state, so a fabric-domain register answers at the fourth edge and a
-core-domain register at the eighth or ninth.
+out the one at the second with one wait state, so a fabric-domain register answers at the fourth edge and,
+with both clocks at 10 ns as in ``shift`` and ``capture``, a core-domain register at the tenth.

@@ -935,7 +935,9 @@ module lancers_oc_tb;
   // The first three get OKAY with no wait state and are dropped. The fourth takes one wait state, so a fabric-domain
   // register answers at the sixth edge and a core-domain register at the tenth or eleventh. In test mode only the first
   // is dropped, and the second is carried out with one wait state, so a fabric-domain register answers at the fourth
-  // edge and a core-domain register at the eighth or ninth.
+  // edge and a core-domain register at the eighth or ninth. The core-domain figures hold for this bench's clocks in
+  // every mode, clk at its default 0.909 ns and hclk at 2.0 ns; with both clocks at 10 ns, as in shift and capture, a
+  // core-domain register answers at the tenth edge in test mode.
   function automatic bit carried_after_rise(bit [11:0] address, ahb_result_t result);
     int first = first_carried_edge();
     if (last_address_edge < 1 || last_address_edge > first || result == AHB_ABORTED) return 1;
