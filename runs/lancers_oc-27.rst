@@ -60,3 +60,35 @@ A fresh session that took away the wires of ``net12415`` alone and routed the la
 DRT-1231 (no access point at ``u_completion_tracker.tag_mask[239]``'s D pin), the router's failure that the ECO
 route's later attempts answer by taking away the wires of the listed pins' nets; that step was tried by hand, not
 kept in the flow.
+
+First ECO round
+---------------
+
+The base layout was finished through fill and GDS (``6_final``) with that one violation in it. The first round's
+plan, made on that layout's extracted wires (``flow/lancers_oc/eco_timing.tcl``, 190 changes), read before the
+round: setup at SS -101.0 ps with 262 endpoints under the 10 ps margin, hold -4.8 ps (three endpoints under 0),
+379 pins over the 320 ps slew limit (the worst on ``dsp_data`` outputs), port skew +53.3 ps. The plan's clock step put each
+partition's clock buffer beside it, with arrivals of 195 to 293 ps at the partitions' clock sinks.
+
+Its route stopped once at DRT-1231 on ``u_completion_tracker.tag_mask[239]``'s D pin (attempt 1); attempt 2 took
+away the wires of 3,704 nets on sequential cells' D pins and routed the layout in 9 passes (9,620, 950, 696, 216,
+102, 85, 7, 7, 0 violations), so the base layout's M6 violation is gone. The check session then read setup at SS
+-182.0 ps (90 endpoints under 10 ps), hold -80.9 ps (137 endpoints under 0), 213 pins over 320 ps and port skew
++137.5 ps at ``u_load_return_input.beat_data[7]``, against the plan's own -31.3 ps, +5.0 ps and +85.8 ps.
+
+Two causes, read on the base and the routed layouts with their extracted wires:
+
+- The plan's clock step moved the branch buffer ``wire18235`` (BUFx16f) 32 um west toward its eleven leaf
+  buffers, for a modelled gain of 11 ps of port skew (+96.8 to +85.8 ps). That model, the star estimate put on the
+  moved cell's nets, already read +96.8 ps at the buffer's own place, where the extracted wires gave +53.3 ps.
+  Routed, the buffer's input net came out three times as long and its output net twice as long as before; its
+  delay rose from 37.1 to 77.6 ps and the leaf ``clkbuf_leaf_119_clk_regs`` from 94.8 to 155.4 ps (input wire
+  included, SS), so the load-return registers' clock came 99 ps later at SS. Their hold from the ``lr_data``
+  ports then failed (-80.9 ps at FF on ``lr_data[30]``).
+- The plan took the hold buffer ``hold18750`` off ``lr_data[89]`` and gave ``input612`` an HB3xp67 in place of
+  its BUFx2 for the hold that was left. Routed again among the 3,704 nets of attempt 2, its 21 um net to
+  ``beat_data[89]`` carried 24.4 fF where it had 6.3 fF, and the delay cell's edge reached 430 ps at SS (-182.0 ps).
+
+The round was stopped during the second round's route and planned again with the clock step changed
+(``flow/lancers_oc/eco_timing.tcl``): a branch buffer moves only if the modelled gain exceeds the estimate's
+error at its own place, and a buffer that stays keeps its nets' extracted models for the rest of the plan.

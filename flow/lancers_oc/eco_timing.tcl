@@ -76,13 +76,30 @@ foreach name $branches {
   # Move the buffer and the tree's dummy loads on its net
   # It stops at the fraction of the way that leaves the port registers nearest the mean. The moved cells' nets
   # take the star estimate at every place, the first one too.
+  # The star estimate can miss the extracted port skew at the buffer's own place by more than a move gains. A
+  # move must gain more than that error, and a buffer that stays keeps its nets' extracted models.
   set cells [concat [list $name] $dummies]
+  set measured [lindex [port_skew] 0]
+  set models {}
+  foreach cell $cells {
+    foreach iterm [[$block findInst $cell] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set model [net_model [get_nets [$net getName]]]
+      if {[llength $model]} {
+        lappend models $model
+      }
+    }
+  }
   set origins [lmap cell $cells {center [[$block findInst $cell] getBBox]}]
   foreach cell $cells origin $origins {
     plan_move $cell {*}$origin
   }
   set ::plan [lrange $::plan 0 end-[llength $cells]]
   set before [port_skew]
+  set model_error [expr {abs([lindex $before 0] - $measured)}]
   set best 0.0
   set best_skew [lindex $before 0]
   foreach fraction {0.2 0.4 0.6 0.8 1.0} {
@@ -102,6 +119,18 @@ foreach name $branches {
     plan_move $cell {*}$origin
   }
   set ::plan [lrange $::plan 0 end-[expr {6 * [llength $cells]}]]
+  set gain [expr {abs([lindex $before 0]) - abs($best_skew)}]
+  if {$best > 0.0 && $gain <= $model_error} {
+    puts [format "eco: %s stays at (%.1f, %.1f): its move gains %.1f ps in the estimate, which misses the extracted\
+      port skew at its place by %.1f ps (%+.1f against %+.1f ps)" $name $old_x $old_y $gain $model_error \
+      [lindex $before 0] $measured]
+    set best 0.0
+  }
+  if {$best == 0.0} {
+    foreach model $models {
+      apply_model $model
+    }
+  }
   if {$best > 0.0} {
     set x [expr {$old_x + $best * ([lindex $target 0] - $old_x)}]
     set y [expr {$old_y + $best * ([lindex $target 1] - $old_y)}]
