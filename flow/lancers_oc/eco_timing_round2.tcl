@@ -70,6 +70,77 @@ dict for {leaf pins} $leaves {
 }
 eco_report "early registers"
 
+# Bring the clock of registers on port paths that stand late forward
+# A leaf buffer whose registers on port paths stand more than the window after the mean, and whose branch
+# buffer stands 30 um or more away, takes a BUFx12f on the branch net at a share of the way to it, placed off
+# the macros, the leaf buffer its only load. Both nets keep their shares of the extracted wire (plan_buffer). The
+# share that leaves the leaf's registers nearest the mean stays if it brings them 5 ps or more nearer, without a
+# lower worst setup slack or more than 2 ps of new setup shortfall. The branch buffer itself stays in place: a
+# moved branch buffer's nets take the star estimate, which can miss the extracted arrivals by more than a move
+# gains.
+set mean [mean_clock_arrival clk slow]
+set leaves [dict create]
+foreach pin $wide_pins {
+  if {[clock_arrival $pin slow] > $mean + $clock_window} {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set index 0
+dict for {leaf pins} $leaves {
+  set leaf_driver [get_pins -quiet -of_objects [get_nets $leaf] -filter "direction == output"]
+  if {[llength $leaf_driver] != 1 || [get_property $leaf_driver is_port]} {
+    continue
+  }
+  set leaf_input [get_pins -quiet -of_objects [get_cells -of_objects $leaf_driver] -filter "direction == input"]
+  if {[llength $leaf_input] != 1} {
+    continue
+  }
+  set branch_net [get_nets -of_objects $leaf_input]
+  set branch [get_pins -quiet -of_objects $branch_net -filter "direction == output"]
+  if {[llength $branch] != 1 || [get_property $branch is_port]} {
+    continue
+  }
+  set source [pin_place $branch]
+  set target [pin_place $leaf_input]
+  if {[distance $source $target] < 30.0} {
+    puts [format "eco: %s stands late (%+.1f ps) with its branch buffer %.1f um away" $leaf \
+      [lindex [farthest $pins] 0] [distance $source $target]]
+    continue
+  }
+  set before [farthest $pins]
+  set setup [setup_shortfall]
+  set worst [worst_setup]
+  set name eco2_clock_repeater_$index
+  set best ""
+  foreach share {0.3 0.5 0.7} {
+    set x [expr {[lindex $source 0] + $share * ([lindex $target 0] - [lindex $source 0])}]
+    set y [expr {[lindex $source 1] + $share * ([lindex $target 1] - [lindex $source 1])}]
+    if {![free_place $x $y]} {
+      continue
+    }
+    plan_buffer $name BUFx12f_ASAP7_75t_L $branch_net $x $y [list $leaf_input]
+    set after [farthest $pins]
+    if {abs([lindex $after 0]) <= abs([lindex $before 0]) - 5.0 && [setup_shortfall] >= $setup - 2.0 &&
+        [worst_setup] >= $worst - 0.1 && ($best eq "" || abs([lindex $after 0]) < abs([lindex $best 1]))} {
+      set best [list $share [lindex $after 0] $x $y]
+    }
+    puts [format "eco: %s at %.0f%% of the way to %s, its registers %+.1f ps" $name [expr {100 * $share}] \
+      [get_full_name $leaf_driver] [lindex $after 0]]
+    remove_buffer $name
+  }
+  if {$best eq ""} {
+    puts [format "eco: %s left, no repeater on its branch brings its %d late registers 5 ps nearer than %+.1f ps\
+      without a setup loss" $leaf [llength $pins] [lindex $before 0]]
+    continue
+  }
+  lassign $best share offset x y
+  plan_buffer $name BUFx12f_ASAP7_75t_L $branch_net $x $y [list $leaf_input]
+  puts [format "eco: %s at (%.1f, %.1f) takes %d late registers from %+.1f to %+.1f ps" $name $x $y [llength $pins] \
+    [lindex $before 0] [lindex [farthest $pins] 0]]
+  incr index
+}
+eco_report "late registers"
+
 eco_clock_leaf_slew $clock_slew_limit $clock_window \
   {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 eco_report "clock slew"
