@@ -154,15 +154,21 @@ $(TOP_ECO)/6_1_fill.odb: $(TOP_ECO)/eco_plan.tcl flow/common/eco_route.tcl flow/
 	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO)/eco_after.spef $(TOP_ECO_SETTINGS))
 
 # Second ECO round on the first round's routed top (make eco2-lancers_oc)
-# The plan (eco_timing_round2.tcl) takes delay cells off failing setup paths and sizes their cells, delays
-# the clock of early registers on port paths, mends the leaves over the clock slew limit, resizes drivers and
-# repeats nets over the slew limit, and repairs hold with a margin of its own at the macros' pins. The route
-# session replays it, gives the grid's stacks under the 1.6 um M8 rows a second array (grid_arrays.tcl) and six
-# V5 cuts to the rails' stacks (grid_cuts.tcl), and routes the whole layout in detail.
+# The plan (eco_timing_round2.tcl) takes delay cells off failing setup paths, names the long nets of failing
+# paths and slew misses for guides of their own and times them on those guides' wire, sizes cells, delays the
+# clock of early registers on port paths and brings late ones forward, mends the leaves over the clock slew
+# limit, resizes drivers and repeats nets over the slew limit, repairs hold with a margin of its own at the
+# macros' pins, and names the long nets of its own changes for guides too. The route session replays it, gives
+# the named nets guides on M4 to M7 as the third round does, keeps every other touched net's guides, gives the
+# grid's stacks under the 1.6 um M8 rows a second array (grid_arrays.tcl) and six V5 cuts to the rails' stacks
+# (grid_cuts.tcl), and routes the whole layout in detail.
 TOP_ECO2 := build/lancers_oc/results/asap7/lancers_oc/eco2
 TOP_ECO2_SETTINGS := ECO_SDC=$(CURDIR)/constraints/lancers_oc/func.sdc ECO_MAX_SLEW_PS=320 ECO_SETUP_MARGIN=10 \
   ECO_HOLD_MARGIN=5 ECO_MACRO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=5 ECO_PORT_WINDOW=40 ECO_CLOCK_SLEW_PS=75 \
-  ECO_REPEAT_SPACING=60 ECO_WIRE_R_SCALE=1.5 ECO_WIRE_C_SCALE=1.8
+  ECO_REPEAT_SPACING=60 ECO_GUIDE_REACH=30 ECO_GUIDE_HOLD_ROOM=60 ECO_GUIDE_RC_SCALE=1.2 ECO_WIRE_R_SCALE=1.5 \
+  ECO_WIRE_C_SCALE=1.8
+TOP_ECO_GUIDE_BLOCKED := {166.8 106.3 342.7 166.4}
+TOP_ECO_GUIDE_LAYERS := {M4 M6} {M5 M7}
 .PHONY: eco2-plan-lancers_oc eco2-lancers_oc
 eco2-plan-lancers_oc: $(TOP_ECO2)/eco_plan.tcl
 eco2-lancers_oc: $(TOP_ECO2)/6_final.gds
@@ -176,13 +182,15 @@ $(TOP_ECO2)/eco_plan.tcl: $(TOP_ECO)/6_1_fill.odb flow/lancers_oc/eco_timing_rou
 	  ECO_SPEF=$(CURDIR)/$(TOP_ECO2)/eco_before.spef ECO_PLAN=$(CURDIR)/$@ $(TOP_ECO2_SETTINGS))
 
 $(TOP_ECO2)/6_1_fill.odb: $(TOP_ECO2)/eco_plan.tcl flow/common/eco_route.tcl flow/common/eco_detail_route.tcl flow/lancers_oc/grid_round2.tcl \
-  flow/lancers_oc/grid_arrays.tcl flow/lancers_oc/grid_cuts.tcl
+  flow/lancers_oc/grid_arrays.tcl flow/lancers_oc/grid_cuts.tcl flow/common/eco_guides.tcl
 	rm -f $(TOP_ECO2)/6_* $(TOP_ECO2)/eco_routed.odb $(TOP_ECO2)/eco_after.spef
 	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_1_fill.sdc
 	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_final.sdc
 	$(call eco_route_attempts,$(TOP_ECO2),$(call top_route,run FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	  ECO_INPUT_ODB=$(CURDIR)/$(TOP_ECO)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$< \
-	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/lancers_oc/grid_round2.tcl))
+	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/lancers_oc/grid_round2.tcl \
+	  'ECO_GUIDE_BLOCKED=$(TOP_ECO_GUIDE_BLOCKED)' 'ECO_GUIDE_LAYERS=$(TOP_ECO_GUIDE_LAYERS)' ECO_GUIDE_HALF_WIDTH=3 \
+	  ECO_KEEP_GUIDES=1))
 	$(call top_route,run FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
 	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO2)/eco_after.spef $(TOP_ECO_SETTINGS))
 
@@ -199,8 +207,6 @@ TOP_ECO4 := build/lancers_oc/results/asap7/lancers_oc/eco4
 TOP_ECO4_SETTINGS := ECO_SDC=$(CURDIR)/constraints/lancers_oc/func.sdc ECO_MAX_SLEW_PS=320 ECO_SETUP_MARGIN=10 \
   ECO_HOLD_MARGIN=5 ECO_MACRO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=5 ECO_PORT_WINDOW=40 ECO_CLOCK_SLEW_PS=64 \
   ECO_GUIDE_REACH=30 ECO_GUIDE_HOLD_ROOM=60 ECO_GUIDE_RC_SCALE=1.2 ECO_WIRE_R_SCALE=1.5 ECO_WIRE_C_SCALE=1.8
-TOP_ECO_GUIDE_BLOCKED := {166.8 106.3 342.7 166.4}
-TOP_ECO_GUIDE_LAYERS := {M4 M6} {M5 M7}
 .PHONY: eco4-plan-lancers_oc eco4-lancers_oc
 eco4-plan-lancers_oc: $(TOP_ECO4)/eco_plan.tcl
 eco4-lancers_oc: $(TOP_ECO4)/6_final.gds

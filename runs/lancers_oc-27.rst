@@ -92,3 +92,23 @@ Two causes, read on the base and the routed layouts with their extracted wires:
 The round was stopped during the second round's route and planned again with the clock step changed
 (``flow/lancers_oc/eco_timing.tcl``): a branch buffer moves only if the modelled gain exceeds the estimate's
 error at its own place, and a buffer that stays keeps its nets' extracted models for the rest of the plan.
+
+First round, planned again
+--------------------------
+
+The plan (194 lines) left ``wire18235`` in place (its move would have gained 11.0 ps in the estimate, which read
++96.8 ps at its place against +53.3 ps extracted) and ended at setup -31.3 ps, hold +5.0 ps, 154 pins over the
+slew limit and port skew +54.6 ps in its own model. Its route stopped again at DRT-1231 on the same D pin;
+attempt 2 (3,704 nets afresh) ran 12 passes (9,830, 1,071, 781, 309, 157, 143, 65, 42, 42, 1, 1, 0).
+
+The check session: setup at SS **-643.5 ps** (103 endpoints under 10 ps), hold +4.6 ps (none under 0), 221 pins
+over 320 ps, port skew +48.7 ps at ``u_load_return_input.lr_ready``. Hold and the load-return registers' clock
+came back; setup did not. The worst paths run through two of the plan's far-load buffers, ``eco_far_buffer_61``
+and ``eco_far_buffer_52`` (BUFx4f), whose new output nets of about 80 um (``wire17477`` in the write path from
+``u_writer.picked_bank[1]``, and ``wire16068`` into ``u_control_registers.read_data[6]``) took guides on M2 and M3
+alone from the incremental global route (135 M2 and 45 M3 guide boxes for the first, where the net it replaced
+had its guides on M4 to M7) and 741.5 and 503.4 ps of wire and cell delay at SS. The third round's answer to
+such nets, guides of the ECO's own on M4 to M7, now runs in the second round too: its plan names the long nets
+of failing paths and slew misses and of its own buffers, times them on the guides' wire, and its route keeps
+every other touched net's guides (``mk/top.mk``, ``flow/lancers_oc/eco_timing_round2.tcl``). The first round
+still routes its new nets on the incremental global route's guides.

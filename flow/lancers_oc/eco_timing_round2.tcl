@@ -7,6 +7,7 @@
 source $::env(TOP_FLOW_DIR)/eco_session.tcl
 set clock_window $::env(ECO_PORT_WINDOW)
 set clock_slew_limit $::env(ECO_CLOCK_SLEW_PS)
+set slew_limit [expr {(1.0 - $::env(ECO_SLEW_MARGIN) / 100.0) * $max_slew}]
 
 source $::env(TOP_FLOW_DIR)/eco_clock.tcl
 set wide_pins [port_path_registers]
@@ -20,10 +21,16 @@ puts [format "eco: farthest register on a port path %+.1f ps at %s" $offset $pin
 # lancers_oc-16), so that a third round had to take them out again (run lancers_oc-17).
 eco_remove_delay_cells
 eco_report "delay cells"
+
+# Name the long nets of failing paths and slew misses for guides of their own, timed on the guides' wire
+# The incremental global route gives a new or changed net whatever capacity is left on its way: after the
+# first round, far-load buffers' nets of 80 um took guides on M2 and M3 alone and 500 to 740 ps of wire delay
+# at SS.
+eco_guide_timed $slew_limit $::env(ECO_GUIDE_REACH)
+eco_report "guided"
 eco_resize_setup 2 40
 
 # Repair slew: larger drivers, repeaters toward far loads, then a buffer among the far loads
-set slew_limit [expr {(1.0 - $::env(ECO_SLEW_MARGIN) / 100.0) * $max_slew}]
 eco_resize_slew_drivers $slew_limit
 eco_report "slew drivers"
 eco_repeat_slew $slew_limit eco2_slew_repeater
@@ -159,6 +166,9 @@ lassign [farthest $wide_pins] offset pin
 puts [format "eco: farthest register on a port path %+.1f ps at %s" $offset $pin]
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -violators
+
+# Name the long nets of this plan's own buffers for guides too
+eco_guide_nets $::env(ECO_GUIDE_REACH)
 
 # Every buffer keeps the net that the plan gave it
 set ::plan [lmap command $::plan {expr {[lindex $command 0] eq "eco_buffer" ? [lreplace $command 0 0 eco_insert] : $command}}]
