@@ -112,3 +112,48 @@ such nets, guides of the ECO's own on M4 to M7, now runs in the second round too
 of failing paths and slew misses and of its own buffers, times them on the guides' wire, and its route keeps
 every other touched net's guides (``mk/top.mk``, ``flow/lancers_oc/eco_timing_round2.tcl``). The first round
 still routes its new nets on the incremental global route's guides.
+
+Second round
+------------
+
+The plan (``flow/lancers_oc/eco_timing_round2.tcl``, 318 changes) on the first round's routed layout, in its own
+model at each step:
+
+.. code-block:: text
+
+   eco before:          setup at slow -643.5 ps (103 endpoints under 10 ps), hold +4.6 ps, 221 pins over 320 ps, port skew +48.7 ps
+   eco delay cells:     setup at slow -643.5 ps (90 under 10 ps), hold -104.5 ps (11 under 0)
+   eco guided:          setup at slow -40.6 ps (45 under 10 ps), 173 pins over 320 ps (119 nets guided)
+   eco slew drivers:    setup at slow +10.3 ps (0 under 10 ps), 146 pins over 320 ps
+   eco far loads:       119 pins over 320 ps
+   eco late registers:  five BUFx12f on branch nets, the late leaves from +43.3, +41.8, +42.6, +48.9 and +58.6 ps
+                        to +33.1, +30.6, +31.2, +40.8 and +52.1 ps; port skew +40.9 ps
+   eco planned:         setup at slow +10.3 ps, hold +5.0 ps (0 under 0), 119 pins over 320 ps, port skew +40.9 ps
+
+120 nets are to be routed on guides of their own: the 119 nets of failing paths and slew misses that the plan
+kept (it left ``inject_bit0[6]`` and ``inject_pair[2]`` unguided, with 51.2 and 54.5 ps of hold through their
+drivers, under the 60 ps asked) and those of its own buffers that span more than 30 um, less any that a later
+step took away again.
+
+The route gave 120 nets guides of their own and kept the guides of 239 of the 348 nets that lost their wires; it
+stopped at no pin this time and ran 17 passes (9,366, 1,252, 877, 420, 351, 305, 207, 185, 149, 104, 81, 13, 12,
+12, 13, 3, 0). The check session read setup at SS **-578.0 ps** (40 endpoints under 10 ps), hold -28.5 ps
+(10 endpoints under 0), 165 pins over 320 ps, port skew +60.4 ps at ``u_load_return_input.beat_data[112]``,
+against the plan's +10.3 ps, +5.0 ps, 119 pins and +40.9 ps. Read on its extracted wires:
+
+- ``lr_data[92]`` and ``lr_data[119]`` (-578.0 and -424.1 ps): the plan's first step took the hold buffers
+  beside these ports out of their setup paths, which were under the margin, so that each port now drives its
+  own wire of about 100 um from the north edge (x 48.9 and 52.4 um) to its input buffer at x 31, y 174 um:
+  52.8 and 51.5 fF, 196 and 185 ps at the port. The hold repair then made ``input616`` and ``input134`` HB4xp67
+  and put an HB1xp67 (``eco2_hold_delay_0``) behind the first; ``input134`` drives 25.0 fF at 601 ps of slew
+  and ``eco2_hold_delay_0`` 32.7 fF at 784 ps. The plan judged these changes on the wire models it keeps for a bypassed cell, which gave neither
+  load.
+- Of the 35 endpoints under 0 in ``clk``'s group, 27 are write-data and write-mask registers of ``u_writer``
+  at -3.3 to -82.9 ps, four are load-return registers, and the others are ``u_writer.wr_row[14]``,
+  ``u_bank1/inject_bit1[5]`` (-45.2 ps) and the write data into banks 2 and 0 at bit 236 (-38.8, -19.6 ps). Two
+  crossings to ``hclk``'s registers miss their 900 ps by 13.6 and 7.4 ps.
+- The late leaves' clock repeaters did not bring them forward in the route: ``eco2_clock_repeater_1`` alone
+  takes 58.0 ps with its input wire at SS, and ``beat_data[112]``'s clock pin stands 60.4 ps after the port
+  registers' mean.
+
+The third round (``flow/lancers_oc/eco_round4.tcl``) was started on this layout.

@@ -164,3 +164,5 @@ lancers_oc-26,lancers_oc,route,,,,,249,,,,,"base detailed route, 12 threads, pas
 lancers_oc-26,lancers_oc,route,,,,,1,,,,,"base detailed route ran to pass 58 without finishing: 74 violations at pass 30, 5 at 40, one M3 short with the VSS pads of a rail via stack from pass 51 (pass 53 took 1 h 33 min); ended by the session's stop; 134 of 138 violations at pass 15 within 0.4 um of a via-stack column"
 lancers_oc-27,lancers_oc,groute,0.0002,,0.0082,0,,,,,,"cells kept 0.162 um clear of the M7 straps' rail via stacks (502 placement blockages, 3,816 um2), 14 threads: tree setup -9.4 ps, hold +8.0 ps; global route 0 overflow, 1,114,574 um; setup -24.4 ps before repair and +0.2 ps after at SS, hold +8.2 ps"
 lancers_oc-27,lancers_oc,route,,,,,1,,,,,"base detailed route, 14 threads, 64 passes in 2 h 22 min: 19676 5162 4075 1200 684 427 313 275 237 203 199 94 94 24 ... 7 at pass 21, 1 from pass 43; none left at the M7 straps' via stacks; ends with one M6 spacing violation between net12415 and VSS beside a staging SRAM's grid stack at x 43.36 um, y 153.80 um, which the first ECO round's route must clear"
+lancers_oc-27,lancers_oc,eco,-0.6435,,0.0046,,0,,,14.322,,"first ECO round (plan with wire18235 kept in place; an earlier plan that moved it routed port skew +137.5 ps and hold -80.9 ps): route attempt 2 after DRT-1231, 0 violations; setup -643.5 ps at SS through far-load buffers whose 80 um nets took M2 and M3 guides; 221 pins over 320 ps; port skew +48.7 ps"
+lancers_oc-27,lancers_oc,eco2,-0.5780,,-0.0285,,0,,,14.348,,"second ECO round (120 nets on guides of their own, five clock repeaters for late port registers; planned +10.3 ps setup, +5.0 ps hold, port skew +40.9 ps): route 17 passes to 0 violations; setup -578.0 ps at SS on lr_data[92] and [119], whose port nets carried 52.8 and 51.5 fF after their hold buffers came out; 165 pins over 320 ps; port skew +60.4 ps"

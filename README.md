@@ -13,8 +13,10 @@ logic, the staging SRAMs and the droop and thermal monitor. The four banks (`rf_
 **Status.** The bank and the collector are laid out from the current RTL and pass sign-off (SIGNOFF PASS, runs
 rf_bank-19 and operand_collector-23), each inside its utilization band, and the list of pending sign-off items
 (`signoff/pending`) is empty. The top is not signed off on the current RTL: it is being laid out again on both
-partitions' final views (run lancers_oc-27), and the top's figures below come from the first build's top (run
-lancers_oc-19), whose RTL predates commit d255abc. Release 1.0 waits for the top.
+partitions' final views (run lancers_oc-27), whose ECO rounds have not closed it (after the second, setup at SS
+-578.0 ps, hold -28.5 ps and port skew +60.4 ps in the check session, on nets that the rounds' routes lengthened),
+and the top's figures below come from the first build's top (run lancers_oc-19), whose RTL predates commit
+d255abc. Release 1.0 waits for the top.
 
 The committed flow builds every level from an empty build folder. `make signoff` writes the partitions' views
 before the top; every ECO round is planned by script from the extracted layout; and an ECO route that stops at a
