@@ -107,18 +107,21 @@ $(lancers_oc_RESULTS)/6_final.gds: $(lancers_oc_RESULTS)/5_route.odb flow/lancer
 
 # ECO on the routed top (make eco-lancers_oc), the first of five rounds; the fifth's result (variant eco6) is final
 # The plan comes from the extracted layout, timed as sign-off does: branch buffers of the tree that stand far
-# from their leaves move toward them where that brings the port registers nearer the mean, delay cells leave
-# the setup paths where hold allows, larger cells take setup paths and slew misses, new buffers split the nets
-# whose far loads still miss, and hold misses take slower buffers or delay cells. A second session places the
-# changes, cuts the grid's via stacks from M5 to M8 to eight rows (grid_stacks.tcl), removes the changed nets'
-# wires and routes the whole layout in detail with every other net's guides and wires kept. A third extracts
-# the result and reports its timing. Extraction rewrites the wires of its own session, hence the separate
+# from their leaves move toward them where that brings the port registers nearer the mean by more than the
+# estimate's own error, delay cells whose nets reach no port leave the setup paths where hold allows, larger
+# cells take setup paths and slew misses, new buffers split the nets whose far loads still miss, and hold
+# misses take slower buffers or delay cells; the long nets of its new buffers are named for guides of their
+# own. A second session
+# places the changes, cuts the grid's via stacks from M5 to M8 to eight rows (grid_stacks.tcl), gives the named
+# nets guides on M4 to M7 and every other touched net the guides it had, removes the changed nets' wires and
+# routes the whole layout in detail with every other net's guides and wires kept. A third extracts the result
+# and reports its timing. Extraction rewrites the wires of its own session, hence the separate
 # sessions.
 lancers_oc_FINAL_VARIANT := eco6
 lancers_oc_FINAL_RESULTS := build/lancers_oc/results/asap7/lancers_oc/$(lancers_oc_FINAL_VARIANT)
 TOP_ECO := build/lancers_oc/results/asap7/lancers_oc/eco
 TOP_ECO_SETTINGS := ECO_SDC=$(CURDIR)/constraints/lancers_oc/func.sdc ECO_MAX_SLEW_PS=320 ECO_SETUP_MARGIN=10 \
-  ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5 ECO_PORT_WINDOW=30 ECO_WIRE_R_SCALE=1.5 ECO_WIRE_C_SCALE=1.8
+  ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5 ECO_PORT_WINDOW=30 ECO_GUIDE_REACH=30 ECO_WIRE_R_SCALE=1.5 ECO_WIRE_C_SCALE=1.8
 # Finish a round: the flow's final report and GDS, with the partitions' layouts merged in once
 # The merge draws the cells that the partitions share two or three times over, so they are drawn once again.
 # $(1) is the round, empty for the first.
@@ -143,13 +146,16 @@ $(TOP_ECO)/eco_plan.tcl: $(lancers_oc_RESULTS)/6_final.gds flow/lancers_oc/eco_t
 	  ECO_LABEL=before ECO_INPUT_ODB=$(CURDIR)/$(lancers_oc_RESULTS)/6_1_fill.odb \
 	  ECO_SPEF=$(CURDIR)/$(TOP_ECO)/eco_before.spef ECO_PLAN=$(CURDIR)/$@ $(TOP_ECO_SETTINGS))
 
-$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO)/eco_plan.tcl flow/common/eco_route.tcl flow/common/eco_detail_route.tcl flow/lancers_oc/grid_stacks.tcl
+$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO)/eco_plan.tcl flow/common/eco_route.tcl flow/common/eco_detail_route.tcl flow/lancers_oc/grid_stacks.tcl \
+  flow/common/eco_guides.tcl
 	rm -f $(TOP_ECO)/6_* $(TOP_ECO)/eco_routed.odb $(TOP_ECO)/eco_after.spef
 	cp $(lancers_oc_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
 	cp $(lancers_oc_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc
 	$(call eco_route_attempts,$(TOP_ECO),$(call top_route,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	  ECO_INPUT_ODB=$(CURDIR)/$(lancers_oc_RESULTS)/6_1_fill.odb ECO_PLAN=$(CURDIR)/$< \
-	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/lancers_oc/grid_stacks.tcl))
+	  ECO_GROUTE_TCL=$(CURDIR)/flow/lancers_oc/groute_layers.tcl ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/lancers_oc/grid_stacks.tcl \
+	  'ECO_GUIDE_BLOCKED=$(TOP_ECO_GUIDE_BLOCKED)' 'ECO_GUIDE_LAYERS=$(TOP_ECO_GUIDE_LAYERS)' ECO_GUIDE_HALF_WIDTH=3 \
+	  ECO_KEEP_GUIDES=1))
 	$(call top_route,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing.tcl RUN_LOG_NAME_STEM=eco_check \
 	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO)/eco_after.spef $(TOP_ECO_SETTINGS))
 

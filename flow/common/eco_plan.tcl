@@ -439,12 +439,14 @@ proc remove_buffer {name} {
 }
 
 # Take a buffer or delay cell out of its net, its loads onto its input net
-# Returns what bypass_undo needs, or an empty list where the output drives a port.
+# Returns what bypass_undo needs, or an empty list where either net reaches a port. A port's net has no wire
+# model here (net_model and estimate_net need a driving pin), so a joined net that a port drives would be timed
+# without its wire.
 proc bypass {cell} {
   set inst [db_inst $cell]
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
-  if {[llength [$output getBTerms]]} {
+  if {[llength [$output getBTerms]] || [llength [$input getBTerms]]} {
     return {}
   }
   set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]

@@ -158,4 +158,9 @@ eco_repair_hold $slew_limit eco_hold_delay
 eco_report "planned"
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -violators
+
+# Name the long nets of this plan's own buffers for guides of their own on M4 to M7
+# The incremental global route gives a new net whatever capacity is left on its way, which on this top's crowded
+# west and north can be M2 and M3 alone.
+eco_guide_nets $::env(ECO_GUIDE_REACH)
 eco_write_plan $::env(ECO_PLAN)
