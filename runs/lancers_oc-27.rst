@@ -156,10 +156,11 @@ against the plan's +10.3 ps, +5.0 ps, 119 pins and +40.9 ps. Read on its extract
   takes 58.0 ps with its input wire at SS, and ``beat_data[112]``'s clock pin stands 60.4 ps after the port
   registers' mean.
 
-The third round's plan (``flow/lancers_oc/eco_round4.tcl``) on this layout read setup at SS +10.6 ps, hold
-+5.0 ps, 140 pins over 320 ps and port skew still +60.4 ps in its model; its route was stopped. The lr_data
-misses come from the plan, not the route: ``bypass`` in ``flow/common/eco_plan.tcl`` joined a port's net with a
-delay cell's output net, and since neither ``net_model`` nor ``estimate_net`` models a net that a port drives, the
-joined net was timed without a model of the wire it gained. Delay cells on a port's net now stay (they may still take a faster master).
-The first round also names its new buffers' long nets for guides of their own, and its route keeps every other
-touched net's guides, as the second round's does. With both, the chain starts again from the first round.
+The third round's plan (``flow/lancers_oc/eco_round4.tcl``) on this layout read setup at SS +10.6 ps, hold +5.0
+ps, 140 pins over 320 ps and port skew still +60.4 ps in its model; its route was stopped. The lr_data misses come
+from the plan, not the route: ``bypass`` in ``flow/common/eco_plan.tcl`` joined a port's net with a delay cell's
+output net, and since neither ``net_model`` nor ``estimate_net`` models a net that a port drives, the joined net
+was timed without a model of the wire it gained. Delay cells on a port's net now stay (they may still take a
+faster master). The first round also names its new buffers' long nets for guides of their own, and its route keeps
+every other touched net's guides, as the second round's does. With both, the chain starts again from the first
+round.
