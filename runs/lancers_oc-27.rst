@@ -164,3 +164,11 @@ was timed without a model of the wire it gained. Delay cells on a port's net now
 faster master). The first round also names its new buffers' long nets for guides of their own, and its route keeps
 every other touched net's guides, as the second round's does. With both, the chain starts again from the first
 round.
+
+First round, third plan
+-----------------------
+
+With both fixes the plan holds 248 changes, 67 of them nets named for guides of their own, and reads in its
+model setup at SS -31.3 ps (193 endpoints under 10 ps), hold +5.0 ps, 154 pins over 320 ps and port skew +54.6 ps
+(``wire18235`` stays). Its route gave 67 nets guides of their own and kept the guides of 206 of the 349 nets that
+lost their wires.
