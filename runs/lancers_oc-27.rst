@@ -171,4 +171,6 @@ First round, third plan
 With both fixes the plan holds 248 changes, 67 of them nets named for guides of their own, and reads in its
 model setup at SS -31.3 ps (193 endpoints under 10 ps), hold +5.0 ps, 154 pins over 320 ps and port skew +54.6 ps
 (``wire18235`` stays). Its route gave 67 nets guides of their own and kept the guides of 206 of the 349 nets that
-lost their wires.
+lost their wires. Attempt 1 stopped again at DRT-1231 on ``u_completion_tracker.tag_mask[239]``'s D pin; attempt 2
+(3,704 nets afresh) read 10,141, 1,587, 1,261, 888, 733, 725, 608 violations in its first seven passes, slower
+than the unguided attempts (309 at the fourth pass), and was still running when this record was written.
