@@ -180,7 +180,7 @@ eco2-plan-lancers_oc: $(TOP_ECO2)/eco_plan.tcl
 eco2-lancers_oc: $(TOP_ECO2)/6_final.gds
 
 $(TOP_ECO2)/eco_plan.tcl: $(TOP_ECO)/6_1_fill.odb flow/lancers_oc/eco_timing_round2.tcl flow/lancers_oc/eco_session.tcl \
-  flow/common/eco_plan.tcl
+  flow/lancers_oc/eco_clock.tcl flow/common/eco_plan.tcl
 	mkdir -p $(TOP_ECO2)
 	rm -f $(TOP_ECO2)/6_* $(TOP_ECO2)/eco_*
 	$(call top_route,run FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_timing_round2.tcl \
@@ -201,7 +201,8 @@ $(TOP_ECO2)/6_1_fill.odb: $(TOP_ECO2)/eco_plan.tcl flow/common/eco_route.tcl flo
 	  ECO_LABEL=after ECO_INPUT_ODB=$(CURDIR)/$@ ECO_SPEF=$(CURDIR)/$(TOP_ECO2)/eco_after.spef $(TOP_ECO_SETTINGS))
 
 # Third ECO round on the second round's routed top (make eco4-lancers_oc)
-# The plan (eco_round4.tcl) takes hold buffers off the failing setup paths, names the long nets of failing
+# The plan (eco_round4.tcl) first takes the late port registers' branch of the tree off its detour and sizes
+# their leaves (eco_tree.tcl), then takes hold buffers off the failing setup paths, names the long nets of failing
 # paths and slew misses for guides of their own and times them on those guides' wire, sizes cells for setup,
 # slew and the clock leaf (ECO_CLOCK_SLEW_PS at SS) and repairs hold, then names the long nets of its own changes
 # too. The route session gives the named nets guides on M4 to M7, seven global-route cells wide (eco_guides.tcl;
@@ -218,7 +219,7 @@ eco4-plan-lancers_oc: $(TOP_ECO4)/eco_plan.tcl
 eco4-lancers_oc: $(TOP_ECO4)/6_final.gds
 
 $(TOP_ECO4)/eco_plan.tcl: $(TOP_ECO2)/6_1_fill.odb flow/lancers_oc/eco_round4.tcl flow/lancers_oc/eco_session.tcl \
-  flow/lancers_oc/eco_clock.tcl flow/common/eco_plan.tcl
+  flow/lancers_oc/eco_clock.tcl flow/lancers_oc/eco_tree.tcl flow/common/eco_plan.tcl
 	mkdir -p $(TOP_ECO4)
 	rm -f $(TOP_ECO4)/6_* $(TOP_ECO4)/eco_*
 	$(call top_route,run FLOW_VARIANT=eco4 RUN_SCRIPT=$(CURDIR)/flow/lancers_oc/eco_round4.tcl \

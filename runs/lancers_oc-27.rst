@@ -172,5 +172,51 @@ With both fixes the plan holds 248 changes, 67 of them nets named for guides of 
 model setup at SS -31.3 ps (193 endpoints under 10 ps), hold +5.0 ps, 154 pins over 320 ps and port skew +54.6 ps
 (``wire18235`` stays). Its route gave 67 nets guides of their own and kept the guides of 206 of the 349 nets that
 lost their wires. Attempt 1 stopped again at DRT-1231 on ``u_completion_tracker.tag_mask[239]``'s D pin; attempt 2
-(3,704 nets afresh) read 10,141, 1,587, 1,261, 888, 733, 725, 608 violations in its first seven passes, slower
-than the unguided attempts (309 at the fourth pass), and was still running when this record was written.
+(3,704 nets afresh) ran 30 passes to 0 violations (10,141, 1,587, 1,261, 888, 733, 725, 608, 497, 493, 466, 465,
+393, 351, 330, 131, ... 4 from pass 22 to 26, 1, 1, 0), every violation from the eighth pass on at x 20 to 40 um,
+y 160 to 180 um, among the load-return input buffers. The check session read setup at SS **-343.8 ps** (78
+endpoints under 10 ps), hold +4.5 ps (none under 0), 177 pins over 320 ps and port skew +50.4 ps at
+``u_load_return_input.lr_ready``: hold and the port registers' clock held to the plan, setup and slew did not.
+
+Second round on the third plan
+------------------------------
+
+The second round's plan (``flow/lancers_oc/eco_timing_round2.tcl``, 231 changes) on that layout, in its own model:
+
+.. code-block:: text
+
+   eco before:          setup at slow -343.8 ps (78 endpoints under 10 ps), hold +4.5 ps, 177 pins over 320 ps, port skew +50.4 ps
+   eco guided:          setup at slow -19.1 ps (41 under 10 ps), hold -26.5 ps, 147 pins over 320 ps
+   eco slew drivers:    setup at slow +10.1 ps (0 under 10 ps), 119 pins over 320 ps
+   eco early registers: eco2_clock_delay_0 takes u_completion_tracker.commit_hit[6] from -49.4 to -19.7 ps
+   eco late registers:  four BUFx12f on branch nets (leaves 118, 115, 119, 82) and one toward leaf 165; port skew +42.0 ps
+   eco planned:         setup at slow +10.1 ps, hold +5.0 ps (0 under 0), 119 pins over 320 ps, port skew +42.0 ps
+
+105 nets are to be routed on guides of their own. Its route (attempt 1, no stop at a pin this time) read 8,851,
+1,387, 1,066, 880, 814, 751, 600, 576, 486, 446, 390 violations in its first eleven passes.
+
+The branch of the late port registers
+-------------------------------------
+
+Read on the base layout's extracted wires (a probe session at SS, outside the flow): the registers on port paths
+that stand late (``lr_ready``, ``beat_data``, +47 to +53 ps) hang on leaves of the branch buffer ``wire18235``
+(BUFx16f at x 135.3, y 173.2 um), whose eleven leaves span x 37 to 108 um. Its one driver,
+``clkbuf_5_21_0_clk_regs``, stands 55 um east of it at x 190.1 um, behind ``clkbuf_3_5_0_clk_regs`` at x 171.2 um,
+which ``clkbuf_2_2_0_clk_regs`` at x 130.7, y 175.6 um drives: the branch's clock runs east and back again, and
+arrives at ``wire18235`` at 471.7 ps where ``clkbuf_2_2_0``'s output stands at 388.3 ps. Sized in place, neither
+the leaves nor ``wire18235`` moves the branch (BUFx24 on ``wire18235``: +62.0 ps at ``lr_ready``); the wire is the
+delay. ``u_writer.wr_mask[25]`` (+58.8 ps, a register that the scan ports reach) hangs on a BUFx8 leaf at the end
+of a 150 um branch, and a BUFx12f there reads +43.6 ps.
+
+The third round (``flow/lancers_oc/eco_round4.tcl``) therefore starts with two steps (``flow/lancers_oc/eco_tree.tcl``):
+a single-load driver of a late branch that stands 30 um or more from its load moves beside it and takes its
+input from its own input net or one of the two tree nets above it whose driver stands within 30 um, judged on
+the extracted models with a star wire for the few microns added; then a leaf of late port registers takes the
+larger master that brings them nearest the mean. On the base layout in the probe session, ``clkbuf_5_21_0``
+beside ``wire18235`` on ``clknet_2_2_0_clk_regs`` (7 um) took the branch's 72 registers beyond the 40 ps window from
++53.3 to -16.9 ps (``lr_ready`` -5.4 ps), setup at SS -99.2 ps (-101.0 before) and hold -7.7 ps (-4.8 before,
+left to the round's hold repair); on its own input net the driver would stand 37.3 um from its source and is not
+tried, and one net higher (``clknet_1_1_1_clk_regs``) took them to -42.0 ps. ``clkbuf_leaf_165_clk_regs`` as a
+BUFx12f then took ``wr_mask[25]`` from +61.8 (the mean had moved 2.4 ps earlier) to +45.9 ps. Larger leaves tried
+before the branch moved loaded the net that they share and left hold at -17.1 ps, so the branch goes first.
+

@@ -16,6 +16,7 @@
 
 source $::env(TOP_FLOW_DIR)/eco_session.tcl
 source $::env(TOP_FLOW_DIR)/eco_clock.tcl
+source $::env(TOP_FLOW_DIR)/eco_tree.tcl
 set clock_window $::env(ECO_PORT_WINDOW)
 set clock_slew_limit $::env(ECO_CLOCK_SLEW_PS)
 set slew_limit [expr {(1.0 - $::env(ECO_SLEW_MARGIN) / 100.0) * $max_slew}]
@@ -23,6 +24,16 @@ set wide_pins [port_path_registers]
 lassign [farthest $wide_pins] offset pin
 puts [format "eco: farthest register on a port path %+.1f ps at %s" $offset $pin]
 eco_report "before"
+
+# Bring late registers on port paths toward the mean, ahead of the setup and hold repairs that see the moved clock
+# The second round's clock repeaters on the branch of the load-return registers, modelled on shares of the
+# extracted wire, did not bring those registers forward in its route (run lancers_oc-27); this step shortens
+# the branch's own detour instead, on nets of a few microns, and sizes the leaves in place.
+# The branch goes first: larger leaves on its net, tried first in a trial, load the net that the others share,
+# and left hold at -17.1 ps where it had been -4.8 ps on the base layout.
+eco_tree_shortcut $wide_pins $clock_window
+eco_late_leaf_resize $wide_pins $clock_window {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+eco_report "late registers"
 
 # Take the hold buffers off the failing setup paths, judged on the extracted wires
 eco_remove_delay_cells
