@@ -193,7 +193,9 @@ The second round's plan (``flow/lancers_oc/eco_timing_round2.tcl``, 231 changes)
    eco planned:         setup at slow +10.1 ps, hold +5.0 ps (0 under 0), 119 pins over 320 ps, port skew +42.0 ps
 
 105 nets are to be routed on guides of their own. Its route (attempt 1, no stop at a pin this time) read 8,851,
-1,387, 1,066, 880, 814, 751, 600, 576, 486, 446, 390 violations in its first eleven passes.
+1,387, 1,066, 880, 814, 751, 600, 576, 486, 446, 390, 373, 363, 338 violations in its first fourteen passes, the
+later ones taking 10 to 15 minutes each, with 93 of the 338 on M2, 93 on M4 and 78 on M3 at x 20 to 40 um, y 160 to
+180 um (the twelfth pass's report), the corner where the first round's route spent its last passes too.
 
 The branch of the late port registers
 -------------------------------------

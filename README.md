@@ -13,9 +13,9 @@ logic, the staging SRAMs and the droop and thermal monitor. The four banks (`rf_
 **Status.** The bank and the collector are laid out from the current RTL and pass sign-off (SIGNOFF PASS, runs
 rf_bank-19 and operand_collector-23), each inside its utilization band, and the list of pending sign-off items
 (`signoff/pending`) is empty. The top is not signed off on the current RTL: it is being laid out again on both
-partitions' final views (run lancers_oc-27), whose ECO rounds have not closed it (after the second, setup at SS
--578.0 ps, hold -28.5 ps and port skew +60.4 ps in the check session, on nets that the rounds' routes lengthened),
-and the top's figures below come from the first build's top (run lancers_oc-19), whose RTL predates commit
+partitions' final views (run lancers_oc-27), whose ECO rounds have not closed it (after the first round's third
+plan, setup at SS -343.8 ps, hold +4.5 ps and port skew +50.4 ps in the check session; no route of the second
+round on it has finished), and the top's figures below come from the first build's top (run lancers_oc-19), whose RTL predates commit
 d255abc. Release 1.0 waits for the top.
 
 The committed flow builds every level from an empty build folder. `make signoff` writes the partitions' views
@@ -134,6 +134,9 @@ tells the chip team how to place, power, clock and drive the block.
   base detailed route on the bank of rf_bank-18 went from 20,868 violations to 116 in 17 passes, rose to 408 at
   the next and stood at 133 after 20, when it was stopped for the bank's area round (run lancers_oc-25). The first build's top ECO scripts that name cells stay in the tree for
   the RTL before commit d255abc.
+- Every ECO route of the top spends most of its passes among the load-return input buffers and registers at x 20
+  to 40 um, y 160 to 180 um, below the `lr_data` ports: the first round's third route took 30 passes, every
+  violation from the eighth on in that corner (run lancers_oc-27). Room there would take a new base run.
 - On the collector, every ECO route of the clean build stopped at a pin without an access point (DRT-1231),
   always an input of an `SDFHx1` flop (`SE`, `SI` or `D`, the cell's pins with M2 shapes) next to the round's
   new wire; the cause inside the router is not known. The ECO route takes away the wires of the stopped pins'
