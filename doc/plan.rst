@@ -1262,7 +1262,10 @@ runs together take less than 40 seconds.
    * - ``+test=core_reset``
      - core reset alone in mid-traffic at the minimum length, from a random state, with an access in the first
        cycle after it. Ready within 270 cycles, and reads of rows never written return zeros and count no
-       error.
+       error. Then two loads that complete in one cycle, a zero-mask load and a load with one half active, with
+       ``rst_n`` falling in each cycle from six before the second release to the release itself: one of these
+       resets reaches the tracker while the second load waits for its release, and no release of a load that a
+       reset cuts off may appear after it.
      -
    * - ``+test=fabric_reset``
      - fabric reset alone in mid-traffic, in each cycle of a transfer between the clocks

@@ -2453,7 +2453,93 @@ module lancers_oc_tb;
     end
     cycles(300);
     drain();
+    reset_behind_release();
     check_counters();
+  endtask
+
+  // A load with lanes in half 0 whose first three half-rows have arrived, and a zero-mask load. Counted in cycles from
+  // the returned start, the load's last beat is pushed at beat_at, the zero-mask load at zero_at and rst_n falls at
+  // reset_at; a negative offset leaves that step out. The zero-mask load is allocated while the other one is in use, so
+  // it takes the higher tag.
+  task automatic pair_of_loads(bit [3:0] warp, int beat_at, int zero_at, int reset_at, output bit [2:0] loaded,
+                               output bit [2:0] empty, output longint start);
+    int last = beat_at > zero_at ? beat_at : zero_at;
+    if (reset_at > last) last = reset_at;
+    loaded = 0;
+    empty = 0;
+    if (beat_at >= 0) begin
+      request_load(warp, 5'd0, 32'h0000_FFFF, 0, loaded);
+      for (int h = 2; h < 8; h += 2) push_beat(loaded, 3'(h), 16'hFFFF);
+      wait_for_beats(loaded);
+      cycles(30);
+    end
+    start = cycle;
+    for (int offset = 0; offset <= last; offset++) begin
+      if (offset == beat_at) push_beat(loaded, 3'd0, 16'hFFFF);
+      if (offset == zero_at) request_load(4'(warp + 1), 5'd0, '0, 0, empty);
+      if (offset == reset_at) rst_n = 0;
+      @(negedge clk);
+    end
+  endtask
+
+  // A core reset that reaches the tracker while a load that completed in the same cycle as a lower tag waits for its
+  // release. The interface makes no release for a load that the reset cuts off, so none may appear after the reset.
+  task automatic reset_behind_release();
+    bit [3:0] warp = 4'(random.below(15));
+    bit [2:0] loaded;
+    bit [2:0] empty;
+    longint start;
+    int loaded_release;
+    int empty_release;
+    int beat_at;
+    int zero_at;
+    int finish;
+    int hits = 0;
+    $display("[%s] case reset_behind_release", test);
+
+    // Cycles from each push to its release, with the other load absent
+    pair_of_loads(warp, 0, -1, -1, loaded, empty, start);
+    drain();
+    loaded_release = int'(release_cycle[loaded] - start);
+    pair_of_loads(warp, -1, 0, -1, loaded, empty, start);
+    drain();
+    empty_release = int'(release_cycle[empty] - start);
+    finish = loaded_release > empty_release ? loaded_release : empty_release;
+    beat_at = finish - loaded_release;
+    zero_at = finish - empty_release;
+
+    // Both complete in one cycle: the lower tag leaves first and the other one a cycle later
+    pair_of_loads(warp, beat_at, zero_at, -1, loaded, empty, start);
+    drain();
+    if (loaded >= empty) fail($sformatf("bench gave the zero-mask load tag %0d, not above tag %0d", empty, loaded));
+    if (release_cycle[loaded] != start + finish || release_cycle[empty] != start + finish + 1)
+      fail($sformatf("tags %0d and %0d, complete in one cycle, released %0d and %0d cycles after the start, expected %0d and %0d",
+                     loaded, empty, release_cycle[loaded] - start, release_cycle[empty] - start, finish, finish + 1));
+
+    // rst_n falls in each cycle from six before the second release to the release itself. One of these resets reaches
+    // the tracker in the cycle that would register the second release, after the first release has been shown.
+    // A reset that falls more than two cycles before the last push would leave that push queued after the reset.
+    for (int reset_at = finish - 5; reset_at <= finish + 1; reset_at++) begin
+      bit first_seen;
+      bit second_seen;
+      if (reset_at < (beat_at > zero_at ? beat_at : zero_at) - 2) begin
+        $display("[%s] no core reset %0d cycles after the start, before the last push", test, reset_at);
+        continue;
+      end
+      pair_of_loads(warp, beat_at, zero_at, reset_at, loaded, empty, start);
+      #(32.0);
+      first_seen = release_cycle[loaded] > start;
+      second_seen = release_cycle[empty] > start;
+      rst_n = 1;
+      wait_core_up();
+      if (verbose)
+        $display("[%s] rst_n falls %0d cycles after the start: tag %0d %0s, tag %0d %0s", test, reset_at, loaded,
+                 first_seen ? "released" : "lost", empty, second_seen ? "released" : "lost");
+      if (first_seen && !second_seen) hits++;
+    end
+    $display("[%s] %0d core resets fell while the second of two loads waited for its release", test, hits);
+    if (hits == 0) fail("no core reset in the sweep fell while the second of two loads waited for its release");
+    drain();
   endtask
 
   // Offer a transfer at every hclk edge of a fabric reset, from its fourth edge to three cycles before it ends

@@ -160,8 +160,18 @@ tells the chip team how to place, power, clock and drive the block.
     (`collector_unit.sv` line 190): a lost reset of `entry_select`, `beat_valid` or `stage_valid`. Each register
     takes its reset value, or drains to it within six edges, from the other registers' reset, and the interface
     holds `rst_n` low for at least 16 `hclk` cycles, so only a reset of one or two cycles would show them.
+    This reason holds for a register that keeps taking its next value while `rst_n` is low. A lost reset written
+    as an empty reset branch instead holds the register's value through the reset, and then shows only when a reset
+    meets the register set, as for the tracker's release queue below. No bench case aims a reset at the cycles in
+    which these three registers are set, so in that form they are open.
   - bank 9 (`clock_gate.sv` line 10): the test enable of a write-queue entry's clock gate stuck at 0. It differs
     only while `scan_en` or `test_mode` is high, which the interface holds at 0 in operation.
   - collector 6 (`clock_gate.sv` line 10): the test enable of bank 1's read-port clock gate inverted, so the gate
     is open every cycle. The extra loads of `operand` are never read, since a slot takes it only in the cycle after
     an enabled load.
+- A lost reset of the tracker's release queue (`completion_tracker.sv`, the reset of `release_pending` left
+  empty) is caught only by the `+test=core_reset` case `reset_behind_release`: two loads complete in one
+  cycle, and `rst_n` falls in each cycle from six before the second release to the release itself. One of these
+  resets reaches the tracker while the second load waits; the fault then releases that tag after the reset, and
+  the run fails with "release of tag 1, which is not allocated" (the fault applied to a copy of the tree, `signoff
+  run signoff/lancers_oc.toml --only design,bench`, 2026-12-30; the unchanged tree passes all 16 bench items).
