@@ -361,14 +361,8 @@ proc top_clock_port_registers {} {
   return $pins
 }
 
-# Delay the leaves whose port registers are clocked well before the mean
-# Sign-off holds the registers on port paths within 5% of the period of the registers' mean arrival. The tree
-# builder balances the partitions' insertion delay against the registers and leaves some leaves of port
-# registers tens of picoseconds early. Each such leaf net gets a buffer between its driver and its sinks, in
-# up to three rounds, until its port registers lie within the window below the mean. Late registers are only
-# reported.
-proc top_clock_delay_port_leaves {clock_name window buffer_name} {
-  set block [ord::get_db_block]
+# List the clock pins of the registers on port paths that a clock reaches
+proc top_clock_port_pins {clock_name} {
   set pins {}
   foreach pin [top_clock_port_registers] {
     sta::worst_slack_cmd max
@@ -377,6 +371,18 @@ proc top_clock_delay_port_leaves {clock_name window buffer_name} {
     }
   }
   puts "clock tree: [llength $pins] clock pins of port registers on $clock_name"
+  return $pins
+}
+
+# Delay the leaves whose port registers are clocked well before the mean
+# Sign-off holds the registers on port paths within 5% of the period of the registers' mean arrival. The tree
+# builder balances the partitions' insertion delay against the registers and leaves some leaves of port
+# registers tens of picoseconds early. Each such leaf net gets a buffer between its driver and its sinks, in
+# up to three rounds, until its port registers lie within the window below the mean. Late registers are only
+# reported.
+proc top_clock_delay_port_leaves {clock_name window buffer_name} {
+  set block [ord::get_db_block]
+  set pins [top_clock_port_pins $clock_name]
   set added 0
   for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
@@ -412,4 +418,189 @@ proc top_clock_delay_port_leaves {clock_name window buffer_name} {
     }
   }
   puts "clock tree: $added buffers put on early port-register leaves"
+}
+
+# The buffer that drives a net of the tree, or "" where a port, a gate or no cell drives it
+proc top_clock_driver {net} {
+  if {$net eq "NULL" || $net eq ""} {
+    return ""
+  }
+  set outputs {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend outputs [$iterm getInst]
+    }
+  }
+  if {[llength $outputs] != 1 || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  set inst [lindex $outputs 0]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
+# The number of cell inputs on a net
+proc top_clock_net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The Manhattan distance in um between an instance's centre and a point in database units
+proc top_clock_distance {inst x y} {
+  set box [$inst getBBox]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($units)}]
+}
+
+# The register among pins farthest from the registers' mean at the slow corner, as {offset_ps pin_name}
+proc top_clock_farthest {clock_name pins} {
+  set mean [mean_clock_arrival $clock_name slow]
+  set best [list 0.0 ""]
+  foreach pin $pins {
+    set offset [expr {[clock_tree_arrival $pin slow] - $mean}]
+    if {abs($offset) > abs([lindex $best 0])} {
+      set best [list $offset [get_full_name $pin]]
+    }
+  }
+  return $best
+}
+
+proc top_clock_worst_setup {} {
+  return [expr {[sta::worst_slack_cmd max] * 1e12}]
+}
+
+# Move a driver of the tree to a place and its input onto a net
+proc top_clock_shortcut_apply {driver net x y} {
+  set input [$driver findITerm A]
+  if {[$input getNet] ne $net} {
+    $input disconnect
+    $input connect $net
+  }
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+}
+
+# Take branches of the tree with late port registers off their detours
+# The tree builder can drive a branch buffer through a buffer of one load that stands tens of microns away,
+# while a net of the tree above passes beside the branch. In run lancers_oc-27 the load-return registers' branch
+# buffer was driven by a buffer 55 um east of it, which a tree buffer 19 um farther west fed, so that their clock
+# ran east and back again: those registers, which the load-return ports reach, stood 47 to 53 ps after the
+# registers' mean at sign-off's port-skew check, against its window of 45.45 ps. Each such driver above a leaf of
+# late port registers that stands at least the reach (um) from its one load moves beside that load and takes its
+# input from its own input net or from one of the two nets of the tree above it whose driver stands within the
+# reach of the new place, whichever brings the branch's late port registers nearest the mean, without taking any
+# port register farther from the mean than the window or the farthest before (give or take the mean's own
+# shift), and without lowering the worst setup slack by more than 10 ps. The choice is judged on placement
+# estimates, before the SRAMs and the monitor join the tree, so that their branches see the moved clock.
+proc top_clock_shortcut_detours {clock_name window reach} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set pins [top_clock_port_pins $clock_name]
+  set mean [mean_clock_arrival $clock_name slow]
+
+  set drivers [dict create]
+  foreach pin $pins {
+    if {[clock_tree_arrival $pin slow] <= $mean + $window} {
+      continue
+    }
+    set leaf [top_clock_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$leaf eq ""} {
+      continue
+    }
+    set branch [top_clock_driver [[$leaf findITerm A] getNet]]
+    if {$branch eq ""} {
+      continue
+    }
+    set input [[$branch findITerm A] getNet]
+    set driver [top_clock_driver $input]
+    if {$driver eq "" || [top_clock_net_loads $input] != 1} {
+      continue
+    }
+    set box [$branch getBBox]
+    if {[top_clock_distance $driver [expr {([$box xMin] + [$box xMax]) / 2}] \
+          [expr {([$box yMin] + [$box yMax]) / 2}]] < $reach} {
+      continue
+    }
+    dict lappend drivers [list [$driver getName] [$branch getName]] $pin
+  }
+  puts "clock tree: [dict size $drivers] drivers of late port registers' branches stand $reach um or more from their load"
+
+  set moved 0
+  dict for {key late} $drivers {
+    lassign $key driver_name branch_name
+    set driver [$block findInst $driver_name]
+    set branch [$block findInst $branch_name]
+    set own [[$driver findITerm A] getNet]
+    set candidates [list $own]
+    set net $own
+    for {set level 0} {$level < 2} {incr level} {
+      set above [top_clock_driver $net]
+      if {$above eq ""} {
+        break
+      }
+      set net [[$above findITerm A] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+      lappend candidates $net
+    }
+
+    # The place one row above the branch buffer, which the legalizer settles
+    set box [$branch getBBox]
+    set x [$box xMin]
+    set y [expr {[$box yMin] + [[$branch getMaster] getHeight]}]
+    set origin [$driver getLocation]
+    set status [$driver getPlacementStatus]
+    set before [top_clock_farthest $clock_name $late]
+    set all_before [top_clock_farthest $clock_name $pins]
+    set limit [expr {max($window, abs([lindex $all_before 0]))}]
+    set worst [top_clock_worst_setup]
+    set best ""
+    foreach candidate $candidates {
+      set source [top_clock_driver $candidate]
+      set from [expr {$source eq "" ? 1e9 : [top_clock_distance $source $x $y]}]
+      if {$from > $reach} {
+        puts [format "clock tree: %s not on %s, whose driver stands %.1f um from the place beside %s" \
+          $driver_name [$candidate getName] $from $branch_name]
+        continue
+      }
+      top_clock_shortcut_apply $driver $candidate $x $y
+      estimate_parasitics -placement
+      set after [top_clock_farthest $clock_name $late]
+      set all [top_clock_farthest $clock_name $pins]
+      set setup [top_clock_worst_setup]
+      set shift [expr {abs([mean_clock_arrival $clock_name slow] - $mean)}]
+      puts [format "clock tree: %s beside %s on %s: its %d late port registers %+.1f ps, all port registers %+.1f ps at %s, setup at slow %.1f ps" \
+        $driver_name $branch_name [$candidate getName] [llength $late] [lindex $after 0] [lindex $all 0] \
+        [lindex $all 1] $setup]
+      if {$setup >= $worst - 10.0 && abs([lindex $after 0]) < abs([lindex $before 0]) - 1.0 &&
+          abs([lindex $all 0]) <= $limit + $shift + 0.5 &&
+          ($best eq "" || abs([lindex $after 0]) < abs([lindex $best 1]))} {
+        set best [list $candidate [lindex $after 0]]
+      }
+      top_clock_shortcut_apply $driver $own {*}$origin
+      $driver setPlacementStatus $status
+      estimate_parasitics -placement
+    }
+    if {$best eq ""} {
+      puts [format "clock tree: %s stays, no net brings its %d late port registers nearer than %+.1f ps" \
+        $driver_name [llength $late] [lindex $before 0]]
+      continue
+    }
+    lassign $best candidate offset
+    top_clock_shortcut_apply $driver $candidate $x $y
+    estimate_parasitics -placement
+    incr moved
+    puts [format "clock tree: %s moves beside %s and takes its input from %s, its %d late port registers %+.1f to %+.1f ps" \
+      $driver_name $branch_name [$candidate getName] [llength $late] [lindex $before 0] $offset]
+  }
+  puts "clock tree: $moved drivers moved off detours"
 }

@@ -6,6 +6,10 @@ source $::env(TOP_FLOW_DIR)/clock_tree.tcl
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC_FILE)
 
+# Take the branches of late port registers off their detours, before the SRAMs and the monitor choose their nets
+top_clock_shortcut_detours clk $::env(CLOCK_PORT_WINDOW) $::env(CLOCK_DETOUR_REACH)
+detailed_placement
+
 top_clock_attach_macros clk
 
 # Bring the early port registers toward the mean

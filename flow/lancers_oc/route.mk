@@ -17,6 +17,9 @@ export CLOCK_PARTITION_BUFFER = BUFx12f_ASAP7_75t_L
 # corner, which leaves them within 45.45 ps of it after routing.
 export CLOCK_PORT_WINDOW = 25
 export CLOCK_PORT_BUFFER = BUFx4_ASAP7_75t_L
+# A tree buffer of one load that stands 30 um or more from it, above a leaf of port registers later than the
+# window, moves beside its load onto a net of the tree whose driver stands within 30 um (cts_post.tcl).
+export CLOCK_DETOUR_REACH = 30
 
 # Clock wires
 # Clock nets route on M5 to M7. M2 to M4 stay free for the band's signal wiring, and the trunks to the
@@ -24,7 +27,7 @@ export CLOCK_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER = M5
 
 # Supplies of the cells that each stage adds
-export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_supply.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/groute_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_supply.tcl
 
 # Final report
@@ -38,9 +41,11 @@ export GDS_ALLOW_EMPTY = (fakeregfile_64x64|droop_thermal_monitor|fakeram_256x64
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/groute_layers.tcl
-# The top takes the flow's own stage, which repairs slew, capacitance, setup and hold on the global routes and
-# routes the changes incrementally. It stops on any overflow, which the floorplan must leave none of. With
-# signals up to M7 the band's crossing converged after 47 extra iterations.
+# The stage stops on any overflow, which the floorplan must leave none of. With signals up to M7 the band's
+# crossing converged after 47 extra iterations. Its repair on the global routes keeps a setup margin for
+# detailed routing (groute_post.tcl), in place of the flow's own, which keeps none.
+export SKIP_INCREMENTAL_REPAIR = 1
+export GROUTE_SETUP_MARGIN = 40
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 # Route timing-critical nets on low-resistance layers
 # Layer assignment follows congestion alone otherwise. The staging SRAMs' read data runs 350 um to the east
