@@ -262,7 +262,8 @@ What is not signed off
 The project's list of pending sign-off items is empty. These points stay open:
 
 - The top's layout of the current RTL, its sign-off and flat timing across the levels, and release 1.0 built from a
-  clean checkout. The top is being laid out on the partitions' final views (run lancers_oc-27).
+  clean checkout. No top layout of the current RTL has finished; the last finished one is run lancers_oc-19
+  (commit 7ac0ee9), on the RTL before commit d255abc.
 - The partitions' timing views are written by ``write_timing_model``, one model for each of six input edges from
   0 to 320 ps, merged into setup and hold checks tabled over the edge, with 320 ps as each data input's limit;
   their output arcs carry the late arrival at SS and the early arrival at TT and FF. The first build's top was

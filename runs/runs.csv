@@ -167,3 +167,5 @@ lancers_oc-27,lancers_oc,route,,,,,1,,,,,"base detailed route, 14 threads, 64 pa
 lancers_oc-27,lancers_oc,eco,-0.6435,,0.0046,,0,,,14.322,,"first ECO round (plan with wire18235 kept in place; an earlier plan that moved it routed port skew +137.5 ps and hold -80.9 ps): route attempt 2 after DRT-1231, 0 violations; setup -643.5 ps at SS through far-load buffers whose 80 um nets took M2 and M3 guides; 221 pins over 320 ps; port skew +48.7 ps"
 lancers_oc-27,lancers_oc,eco2,-0.5780,,-0.0285,,0,,,14.348,,"second ECO round (120 nets on guides of their own, five clock repeaters for late port registers; planned +10.3 ps setup, +5.0 ps hold, port skew +40.9 ps): route 17 passes to 0 violations; setup -578.0 ps at SS on lr_data[92] and [119], whose port nets carried 52.8 and 51.5 fF after their hold buffers came out; 165 pins over 320 ps; port skew +60.4 ps"
 lancers_oc-27,lancers_oc,eco,-0.3438,,0.0045,,0,,,14.324,,"first ECO round, third plan (248 changes, 67 nets on guides of their own; planned -31.3 ps setup, +5.0 ps hold, port skew +54.6 ps): route attempt 2 after DRT-1231, 30 passes to 0 violations, every one from pass 8 at x 20 to 40 um, y 160 to 180 um; check setup -343.8 ps at SS (78 endpoints under 10 ps), hold +4.5 ps, 177 pins over 320 ps, port skew +50.4 ps at lr_ready"
+rf_bank-20,rf_bank,signoff,0.0099,,0.0035,,0,3204.0,20186,54.61,5.5,"built again from an empty build folder (commit 869f4a3's flow, six threads): same cells, area, utilization and 2,429 resized delay cells as rf_bank-19; SIGNOFF PASS (28 checks), setup +9.9 ps SS, hold +3.5 ps FF"
+lancers_oc-28,lancers_oc,groute,-0.122,,-0.019,0,,,,,,"trial on the partitions' clock-tree views, 3 threads: detour step found no driver; global route 0 overflow, 1,103,618 um, setup -122.1 ps before repair; repair_design stopped with GRT-0183 with the new repair, with slew margins, without clock NDRs and with the stock repair alike"

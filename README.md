@@ -12,51 +12,34 @@ logic, the staging SRAMs and the droop and thermal monitor. The four banks (`rf_
 
 **Status.** The bank and the collector are laid out from the current RTL and pass sign-off (SIGNOFF PASS, runs
 rf_bank-19 and operand_collector-23), each inside its utilization band, and the list of pending sign-off items
-(`signoff/pending`) is empty. The top is not signed off on the current RTL: it is being laid out again on both
-partitions' final views (run lancers_oc-27), whose ECO rounds have not closed it (after the first round's third
-plan, setup at SS -343.8 ps, hold +4.5 ps and port skew +50.4 ps in the check session; no route of the second
-round on it has finished), and the top's figures below come from the first build's top (run lancers_oc-19), whose RTL predates commit
-d255abc. Release 1.0 waits for the top.
+(`signoff/pending`) is empty. The bank was built again from an empty build folder with the committed flow (run
+rf_bank-20): the same 20,186 cells, 3,204.0 um2 and 54.61%, and SIGNOFF PASS (28 checks) with the same figures.
+The collector's rebuild has not finished.
 
-The committed flow builds every level from an empty build folder. `make signoff` writes the partitions' views
-before the top; every ECO round is planned by script from the extracted layout; and an ECO route that stops at a
-pin without an access point goes on in fresh sessions, the last of which routes every net afresh. The
-partitions' timing views table their checks over the input edge and give the early arrival at the typical and
-fast corners. The bank's final round (eco3) gives 2,429 of the delay cells that the flow's hold repair put before
-scan inputs the smallest delay cell that keeps the flow's hold margin, 102.9 um2 less cell area. The collector's
-final round (eco6) is a timing round after its area round. The top's global route keeps every M7 track, which the
-nets that cross the collector need, and assigns layers by resistance on critical nets. The top's cells stay 0.162 um
-clear of the via stacks that join each M7 strap to the rails, where the detailed routes of runs lancers_oc-25 and
--26 spent their last passes on M3 shorts with the stacks' pads.
+**The top has no finished layout of the current RTL.** It is not signed off on it, and flat timing across the
+levels has not been run on it. The last finished top layout is run lancers_oc-19, recorded in commit 7ac0ee9, on
+the RTL before commit d255abc, which still has the faults that d255abc mends in `ERROR_STATUS`, `ECC_INJECT` and
+the AHB slave during a fabric reset; the top's figures in the table below come from that run. The last check of a
+top layout on the current RTL (run lancers_oc-27, its first ECO round's third plan, routed to 0 violations) read
+setup at SS -343.8 ps, hold +4.5 ps, 177 pins over the 320 ps slew limit and port skew +50.4 ps against 45.45 ps;
+no later round on that layout finished. Release 1.0 waits for the top.
 
-What the first build closed and how:
+The committed flow builds every level from an empty build folder. `make signoff` writes the partitions' views,
+one corner a session, before the top; every ECO round is planned by script from the extracted layout; and an ECO
+route that stops at a pin without an access point goes on in fresh sessions, the last of which routes every net
+afresh. The partitions' timing views table their checks over the input edge and give the early arrival at the
+typical and fast corners. The bank's final round (eco3) gives 2,429 of the delay cells that the flow's hold
+repair put before scan inputs the smallest delay cell that keeps the flow's hold margin. The collector's final
+round (eco6) is a timing round after its area round. The top's clock tree takes a branch of late port registers
+off a detour through a distant buffer (`flow/lancers_oc/cts_post.tcl`), and its global route's repair keeps 40 ps
+of setup for detailed routing (`flow/lancers_oc/groute_post.tcl`); neither has yet run on the partitions' final
+views. The top's global route keeps every M7 track, which the nets that cross the collector need, and assigns
+layers by resistance on critical nets. The top's cells stay 0.162 um clear of the via stacks that join each M7
+strap to the rails.
 
-- **Closed in the first build.** The bank: SIGNOFF PASS after a resize ECO on its two slowest read
-  outputs (run rf_bank-16). The collector: SIGNOFF PASS on its second placed and routed ECO (eco4), after its
-  dispatch outputs' budget was re-split from the routed top's measured wire and its paths to `scan_out` took the
-  tester's strobe as the top's do (run operand_collector-18), and an area ECO (eco5) that brought it from 54.07%
-  into its utilization band at 53.94% (run operand_collector-19). The top: SIGNOFF PASS (29 checks) after nine
-  ECO rounds on its routed database (runs lancers_oc-15 to -19): setup at every corner in every mode (+12.7 ps
-  at SS), hold (+4.4 ps the least), clock slew 53.1 ps at TT, port skew 40.7 ps against 45.45 ps, no pin
-  over the slew limit, drop 1.46% on VDD and 1.47% on VSS against 1.5%, DRC none beyond a stock block's, LVS,
-  routing with no violation and signals on M2 to M7 only. The fourth round found the common cause of the last
-  timing and slew misses in the route, not the plan: every net that an ECO round touched was routed again through
-  whatever capacity the crowded channels had left, up to five times its length, so the rounds now draw the long
-  nets' guides themselves and keep every other touched net's old guides. The drop closed by moving 20 repeaters and
-  dispatch output buffers from halfway between rail stacks to beside them, with their nets guided (sixth round),
-  after three grid attempts had missed. The collector's dispatch port is registered at its boundary, the banks'
-  write windows stand at their outer ends, the bench checks that every half-warp is dispatched exactly once, and
-  the monitor's keep-out is closed on M1 to M5 except on its pins' own tracks.
-  Flat timing across the levels (`make own-flat-timing`) passed in every mode at both corners after two more
-  rounds planned from it: the partitions' timing views then held scalar checks made at an ideal input edge and
-  carried the late arrival on their outputs, so the top met setup on the banks' views where flat timing read
-  -76.1 ps at their write-data pins, and hold on the collector's where it read -7.0 ps. The eighth and ninth rounds
-  gave the east write-bus copy's inverters larger drives and put delay cells on bank 1's read data (run
-  lancers_oc-19). The views have since been rewritten to time those edges and arrivals themselves.
-- **Open.** The top's layout of the current RTL from the committed flow, its sign-off and flat timing, and release
-  1.0 built and signed off from a clean checkout. The first build's sixth and seventh rounds' fixes (cells moved
-  beside rail stacks for the drop, SLVT twins for four output buffers' slew) were planned by hand; the committed
-  chain has a scripted drop round in their place.
+The first build (runs rf_bank-16, operand_collector-18 and -19, lancers_oc-15 to -19) is described in its run
+records. The plans of its top's third and sixth to ninth ECO rounds name that build's cells: they stay in
+`flow/lancers_oc/first_build`, outside the build and CI, and run at commit 7ac0ee9.
 
 The RTL was frozen at commit 18a40ee. Changes after the freeze need a reason from a report, a review finding or a
 failing test: the write bus registered once per column of banks (commit 0b26f03, design review row 26), the
@@ -67,7 +50,8 @@ with a bench case that failed before it (commit 3582067). The die outline is fix
 ## Targets and results
 
 Each figure names its run. The bank's and the collector's come from their layouts of the current RTL (rf_bank-19,
-operand_collector-23), and the top's from the first build, whose top had the RTL before commit d255abc.
+operand_collector-23), and the top's from the first build's top (lancers_oc-19, commit 7ac0ee9), whose RTL
+predates commit d255abc: none of the top's layout figures is measured on the current RTL.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -129,11 +113,15 @@ tells the chip team how to place, power, clock and drive the block.
 
 ## Open work
 
-- The top on the current RTL: its layout, sign-off and flat timing, with the bank of run rf_bank-19 and the
-  collector of run operand_collector-23, and release 1.0 from a clean checkout (design review row 66). The top's
-  base detailed route on the bank of rf_bank-18 went from 20,868 violations to 116 in 17 passes, rose to 408 at
-  the next and stood at 133 after 20, when it was stopped for the bank's area round (run lancers_oc-25). The first build's top ECO scripts that name cells stay in the tree for
-  the RTL before commit d255abc.
+- The top on the current RTL: its layout, sign-off and flat timing in every mode at SS and FF, with the final
+  views of the bank and the collector, and release 1.0 from a clean checkout (design review row 66). Its base run
+  waits for the collector's rebuild. The top's ECO rounds on lancers_oc-27 did not converge: each route that
+  stopped at a pin without an access point routed thousands of nets afresh in its next attempt (3,704 at the first
+  round), and setup at SS fell from -101.0 ps on the base layout to -343.8 ps.
+- On the partitions' clock-tree views (trial lancers_oc-28), the top's global route stage stopped in
+  `repair_design` with GRT-0183 (heap underflow in the router's 3D maze) on a net of the repair's own, with the
+  flow's stock repair and with `groute_post.tcl` alike, and with the clock tree's non-default rules taken off.
+  On the final views, run lancers_oc-27's stock repair had passed.
 - Every ECO route of the top spends most of its passes among the load-return input buffers and registers at x 20
   to 40 um, y 160 to 180 um, below the `lr_data` ports: the first round's third route took 30 passes, every
   violation from the eighth on in that corner (run lancers_oc-27). Room there would take a new base run.
