@@ -21,7 +21,7 @@ The detour step ran and found no driver to move on this tree; the tree of lancer
 one (port skew +53.3 ps).
 
 Global route: the route itself ended without overflow (1,103,618 um, 43 minutes). Setup before repair read
--122.1 ps and hold -19.4 ps. The repair then stopped in ``repair_design``'s incremental route, each time about 22,000
+-122.1 ps and hold -19.4 ps. The repair then stopped in ``repair_design``'s incremental route, in each trial after about 22,000
 nets into it:
 
 .. list-table::
