@@ -85,7 +85,7 @@ $(lancers_oc_RESULTS)/4_cts.odb: $(lancers_oc_RESULTS)/3_place.odb $(lancers_oc_
 
 # Global route with repair on its parasitics
 $(lancers_oc_RESULTS)/5_1_grt.odb: $(lancers_oc_RESULTS)/4_cts.odb flow/lancers_oc/fastroute.tcl flow/lancers_oc/groute_layers.tcl \
-  flow/lancers_oc/groute_post.tcl flow/common/groute_repair.tcl flow/lancers_oc/route_supply.tcl
+  flow/lancers_oc/groute_post.tcl flow/lancers_oc/set_rc.tcl flow/lancers_oc/route_supply.tcl
 	rm -f $(lancers_oc_RESULTS)/5_* $(lancers_oc_RESULTS)/6_*
 	$(call top_route,do-5_1_grt)
 

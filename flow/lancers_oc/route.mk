@@ -43,9 +43,12 @@ export GDS_ALLOW_EMPTY = (fakeregfile_64x64|droop_thermal_monitor|fakeram_256x64
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/groute_layers.tcl
 # The stage stops on any overflow, which the floorplan must leave none of. With signals up to M7 the band's
 # crossing converged after 47 extra iterations. Its repair on the global routes keeps a setup margin for
-# detailed routing (groute_post.tcl), in place of the flow's own, which keeps none.
+# detailed routing and repairs slew before the routes see its buffers (groute_post.tcl), in place of the
+# flow's own, which keeps no margin and whose incremental route stopped on a buffer over a macro.
 export SKIP_INCREMENTAL_REPAIR = 1
 export GROUTE_SETUP_MARGIN = 40
+# A hold cell this far (um) or farther from its loads moves beside them (groute_post.tcl)
+export GROUTE_HOLD_REACH = 20
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 # Route timing-critical nets on low-resistance layers
 # Layer assignment follows congestion alone otherwise. The staging SRAMs' read data runs 350 um to the east
