@@ -18,8 +18,10 @@
 # Each new hold cell that stands 20 um or more from its loads then moves beside them. Hold repair put delay cells
 # beside the input ports, whose nets run up to 130 um over a bank to their input buffers, and a delay cell's slow
 # edge on such a net broke the slew limit and cost its path's setup: one trial read +40.5 ps after setup repair
-# and -196.8 ps once the hold cells were routed. Beside their loads, a stronger driver carries the length.
-# A second setup and hold pass then repairs on the routes of the first pass's changes.
+# and -196.8 ps once the hold cells were routed. Beside their loads, a stronger driver carries the length: the
+# stage then ended at +29.6 ps of setup, -1.2 ps of hold and 31 slew violations (trial lancers_oc-29). A second
+# pass of setup, hold and the move, timed on the first pass's routes, ended at -29.1 ps once its own changes were
+# routed, so the repair makes one pass.
 
 set ::groute_res_aware {}
 if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) == 1} {
@@ -90,14 +92,11 @@ source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -global_routing
 groute_state "slew repair routed"
 
-# Setup with the margin, then hold, the hold cells beside their loads, and a second pass
-foreach pass {1 2} {
-  repair_timing_helper -setup -setup_margin $::env(GROUTE_SETUP_MARGIN)
-  repair_timing_helper -hold -setup_margin 0 -max_buffer_percent 40
-  groute_state "pass $pass repaired"
-  groute_hold_cells_to_loads $::env(GROUTE_HOLD_REACH)
-  groute_state "pass $pass routed"
-}
+# Setup with the margin, then hold, and the hold cells beside their loads
+repair_timing_helper -setup -setup_margin $::env(GROUTE_SETUP_MARGIN)
+repair_timing_helper -hold -setup_margin 0 -max_buffer_percent 40
+groute_state "repaired"
+groute_hold_cells_to_loads $::env(GROUTE_HOLD_REACH)
 write_guides $::env(RESULTS_DIR)/route.guide
 groute_state "final"
 report_tns
