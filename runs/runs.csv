@@ -169,3 +169,7 @@ lancers_oc-27,lancers_oc,eco2,-0.5780,,-0.0285,,0,,,14.348,,"second ECO round (1
 lancers_oc-27,lancers_oc,eco,-0.3438,,0.0045,,0,,,14.324,,"first ECO round, third plan (248 changes, 67 nets on guides of their own; planned -31.3 ps setup, +5.0 ps hold, port skew +54.6 ps): route attempt 2 after DRT-1231, 30 passes to 0 violations, every one from pass 8 at x 20 to 40 um, y 160 to 180 um; check setup -343.8 ps at SS (78 endpoints under 10 ps), hold +4.5 ps, 177 pins over 320 ps, port skew +50.4 ps at lr_ready"
 rf_bank-20,rf_bank,signoff,0.0099,,0.0035,,0,3204.0,20186,54.61,5.5,"built again from an empty build folder (commit 869f4a3's flow, six threads): same cells, area, utilization and 2,429 resized delay cells as rf_bank-19; SIGNOFF PASS (28 checks), setup +9.9 ps SS, hold +3.5 ps FF"
 lancers_oc-28,lancers_oc,groute,-0.122,,-0.019,0,,,,,,"trial on the partitions' clock-tree views, 3 threads: detour step found no driver; global route 0 overflow, 1,103,618 um, setup -122.1 ps before repair; repair_design stopped with GRT-0183 with the new repair, with slew margins, without clock NDRs and with the stock repair alike"
+rf_bank-21,rf_bank,signoff,0.0099,,0.0035,,0,3204.0,20186,54.61,5.5,"built again from an empty build folder on a new machine (commit bad4b44's flow, six threads): the same cells, area, utilization and SLVT share as rf_bank-20; SIGNOFF PASS (28 checks), setup +9.9 ps SS, hold +3.5 ps FF"
+lancers_oc-29,lancers_oc,groute,-0.1968,,0.0104,0,,,,,,"trial on the partitions' clock-tree views, 3 threads: the repair's GRT-0183 comes from its own buffers over macros (22 at the stop); slew repair on the platform's star estimate inside an incremental route ran, but hold cells beside the lr_data ports then drove 132 um nets: setup +40.5 ps after setup repair, -196.8 ps after hold repair and its route"
+lancers_oc-29,lancers_oc,groute,0.0279,,-0.0012,0,,,,,,"trial: slew repair on the star estimate scaled 1.5 x R and 1.8 x C (1,241 buffers; 7 slew violations on the global routes), setup +40.2 ps, hold repair, 359 hold cells moved beside their loads: setup +27.9 ps, hold -1.2 ps, 6 slew violations after the route"
+lancers_oc-29,lancers_oc,groute,0.0296,,-0.0012,0,,,,,,"trial of the repair's steps as a two-pass script: after the first pass (413 hold cells moved) setup +29.6 ps, hold -1.2 ps, 31 slew violations on the global routes; the second pass ended at -29.1 ps once its changes were routed, so the committed repair makes one pass"

@@ -12,9 +12,10 @@ logic, the staging SRAMs and the droop and thermal monitor. The four banks (`rf_
 
 **Status.** The bank and the collector are laid out from the current RTL and pass sign-off (SIGNOFF PASS, runs
 rf_bank-19 and operand_collector-23), each inside its utilization band, and the list of pending sign-off items
-(`signoff/pending`) is empty. The bank was built again from an empty build folder with the committed flow (run
-rf_bank-20): the same 20,186 cells, 3,204.0 um2 and 54.61%, and SIGNOFF PASS (28 checks) with the same figures.
-The collector's rebuild has not finished.
+(`signoff/pending`) is empty. The bank was built again from an empty build folder with the committed flow, twice
+(runs rf_bank-20 and rf_bank-21): the same 20,186 cells, 3,204.0 um2 and 54.61%, and SIGNOFF PASS (28 checks) with
+the same figures. The collector's rebuild from an empty build folder (run operand_collector-24) has not finished
+its ECO rounds, so the top has not yet run on both partitions' final views.
 
 **The top has no finished layout of the current RTL.** It is not signed off on it, and flat timing across the
 levels has not been run on it. The last finished top layout is run lancers_oc-19, recorded in commit 7ac0ee9, on
@@ -31,9 +32,10 @@ afresh. The partitions' timing views table their checks over the input edge and 
 typical and fast corners. The bank's final round (eco3) gives 2,429 of the delay cells that the flow's hold
 repair put before scan inputs the smallest delay cell that keeps the flow's hold margin. The collector's final
 round (eco6) is a timing round after its area round. The top's clock tree takes a branch of late port registers
-off a detour through a distant buffer (`flow/lancers_oc/cts_post.tcl`), and its global route's repair keeps 40 ps
-of setup for detailed routing (`flow/lancers_oc/groute_post.tcl`); neither has yet run on the partitions' final
-views. The top's global route keeps every M7 track, which the nets that cross the collector need, and assigns
+off a detour through a distant buffer (`flow/lancers_oc/cts_post.tcl`). Its global route's repair
+(`flow/lancers_oc/groute_post.tcl`) repairs slew inside an incremental route, so that no buffer of its own stands
+over a macro when the router sees it, keeps 40 ps of setup for detailed routing, and moves each hold cell beside
+its loads; neither step has yet run on the partitions' final views. The top's global route keeps every M7 track, which the nets that cross the collector need, and assigns
 layers by resistance on critical nets. The top's cells stay 0.162 um clear of the via stacks that join each M7
 strap to the rails.
 
@@ -118,10 +120,13 @@ tells the chip team how to place, power, clock and drive the block.
   waits for the collector's rebuild. The top's ECO rounds on lancers_oc-27 did not converge: each route that
   stopped at a pin without an access point routed thousands of nets afresh in its next attempt (3,704 at the first
   round), and setup at SS fell from -101.0 ps on the base layout to -343.8 ps.
-- On the partitions' clock-tree views (trial lancers_oc-28), the top's global route stage stopped in
-  `repair_design` with GRT-0183 (heap underflow in the router's 3D maze) on a net of the repair's own, with the
-  flow's stock repair and with `groute_post.tcl` alike, and with the clock tree's non-default rules taken off.
-  On the final views, run lancers_oc-27's stock repair had passed.
+- The top's global-route repair is judged only on the partitions' clock-tree views (trials lancers_oc-28 and
+  -29). There the flow's stock repair stopped with GRT-0183 (heap underflow in the router's 3D maze) on a net of
+  a buffer that the repair had put over a macro; the committed repair's steps avoid that stop and ended the
+  stage at setup +29.6 ps, hold -1.2 ps and 31 slew violations on the global routes, 25 of them at outputs of
+  hold cells. A second pass of the same steps lost 48 ps, so the repair makes one. Its slew step puts
+  about 1,240 buffers, on a star estimate scaled to the extraction; that estimate is pessimistic where a net runs
+  on M6 or M7, so some of them may not be needed.
 - Every ECO route of the top spends most of its passes among the load-return input buffers and registers at x 20
   to 40 um, y 160 to 180 um, below the `lr_data` ports: the first round's third route took 30 passes, every
   violation from the eighth on in that corner (run lancers_oc-27). Room there would take a new base run.
