@@ -33,8 +33,10 @@ Where the stop comes from
        the session that stopped
 
 The repair on the global routes' parasitics places each buffer at a Steiner point of the wire and routes it
-there, before any legalization, so a buffer may stand over a partition or an SRAM, where no cell can stand, and
-its route then stops.
+there, before any legalization, so a buffer may stand over a partition or an SRAM, where no cell can stand. Both
+stops came with such buffers in place; whether the stopped nets' own pins stood over a macro was read for
+``net16413`` only (its pins did not, but the net crosses the collector). No stop came in any trial below, where
+the new buffers are legalized before the router sees them. The cause inside the router is not known.
 
 Repair inside an incremental route
 ----------------------------------

@@ -35,8 +35,8 @@ round (eco6) is a timing round after its area round. The top's clock tree takes 
 off a detour through a distant buffer (`flow/lancers_oc/cts_post.tcl`). Its global route's repair
 (`flow/lancers_oc/groute_post.tcl`) repairs slew inside an incremental route, so that no buffer of its own stands
 over a macro when the router sees it, keeps 40 ps of setup for detailed routing, and moves each hold cell beside
-its loads; neither step has yet run on the partitions' final views. The top's global route keeps every M7 track, which the nets that cross the collector need, and assigns
-layers by resistance on critical nets. The top's cells stay 0.162 um clear of the via stacks that join each M7
+its loads; none of these steps has yet run on the partitions' final views. The top's global route keeps every M7
+track, which the nets that cross the collector need, and assigns layers by resistance on critical nets. The top's cells stay 0.162 um clear of the via stacks that join each M7
 strap to the rails.
 
 The first build (runs rf_bank-16, operand_collector-18 and -19, lancers_oc-15 to -19) is described in its run
@@ -122,7 +122,8 @@ tells the chip team how to place, power, clock and drive the block.
   round), and setup at SS fell from -101.0 ps on the base layout to -343.8 ps.
 - The top's global-route repair is judged only on the partitions' clock-tree views (trials lancers_oc-28 and
   -29). There the flow's stock repair stopped with GRT-0183 (heap underflow in the router's 3D maze) on a net of
-  a buffer that the repair had put over a macro; the committed repair's steps avoid that stop and ended the
+  one of its own buffers, while 22 of them stood over macros; inside an incremental route, where the new buffers
+  are legalized before the router sees them, no stop came. The committed repair's steps ended the
   stage at setup +29.6 ps, hold -1.2 ps and 31 slew violations on the global routes, 25 of them at outputs of
   hold cells. A second pass of the same steps lost 48 ps, so the repair makes one. Its slew step puts
   about 1,240 buffers, on a star estimate scaled to the extraction; that estimate is pessimistic where a net runs
