@@ -23,9 +23,17 @@ operand_collector-22's and -23's:
      - DRT-1231 at ``value[145]/SE``; second attempt, 0 violations
      - setup -5.0 ps SS, hold +4.0 ps FF, 3 pins over 320 ps
    * - eco6 (third timing round, final; planned at +12.2 ps)
-     - DRT-1231 at ``value[135]/SE``; the second attempt was routing when this record was written
-     - not yet run
+     - DRT-1231 at ``value[135]/SE``; second attempt without the 253 SE nets' wires, 0 violations
+     - setup +4.8 ps SS, hold +4.0 ps FF, 2 pins over 320 ps
 
-The base route, the first round and the bank's build ran on the same machine at the same time. The chain's
-remaining steps (eco6's route and check, the final report, GDS and views) and the collector's sign-off have not
-run; make resumes the chain at the step that was cut off.
+The chain then wrote the final GDS and the views, one corner a session:
+
+.. code-block:: text
+
+   cells 31474 (5343.2 um2), macros 0 (0.0 um2), taps 31.4 um2
+   core 173.61 x 57.78 um, utilization 53.58%
+   threshold voltages: LVT 12409, RVT 18709, SLVT 356 (1.1%)
+
+These equal operand_collector-23's cells, area and utilization. The base route, the first round and the bank's
+build ran on the same machine at the same time. The collector's sign-off (``make signoff-operand_collector``) has
+not been run on this build.

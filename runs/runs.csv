@@ -173,4 +173,4 @@ rf_bank-21,rf_bank,signoff,0.0099,,0.0035,,0,3204.0,20186,54.61,5.5,"built again
 lancers_oc-29,lancers_oc,groute,-0.1968,,0.0104,0,,,,,,"trial on the partitions' clock-tree views, 3 threads: the repair's GRT-0183 comes from its own buffers over macros (22 at the stop); slew repair on the platform's star estimate inside an incremental route ran, but hold cells beside the lr_data ports then drove 132 um nets: setup +40.5 ps after setup repair, -196.8 ps after hold repair and its route"
 lancers_oc-29,lancers_oc,groute,0.0279,,-0.0012,0,,,,,,"trial: slew repair on the star estimate scaled 1.5 x R and 1.8 x C (1,241 buffers; 7 slew violations on the global routes), setup +40.2 ps, hold repair, 359 hold cells moved beside their loads: setup +27.9 ps, hold -1.2 ps, 6 slew violations after the route"
 lancers_oc-29,lancers_oc,groute,0.0296,,-0.0012,0,,,,,,"trial of the repair's steps as a two-pass script: after the first pass (413 hold cells moved) setup +29.6 ps, hold -1.2 ps, 31 slew violations on the global routes; the second pass ended at -29.1 ps once its changes were routed, so the committed repair makes one pass"
-operand_collector-24,operand_collector,eco,-0.0050,,0.0040,,0,,,53.58,,"built again from an empty build folder on a new machine (commit bad4b44's flow, six threads): eco3 -38.9 ps, eco4 -7.1 ps and eco5 -5.0 ps setup SS with hold +4.0 ps FF, each equal to operand_collector-22/23; eco6's route, the views and sign-off not yet run"
+operand_collector-24,operand_collector,eco,0.0048,,0.0040,,0,5343.2,31474,53.58,1.1,"built again from an empty build folder on a new machine (commit bad4b44's flow, six threads): eco3 -38.9 ps, eco4 -7.1 ps, eco5 -5.0 ps and eco6 +4.8 ps setup SS with hold +4.0 ps FF, each equal to operand_collector-22/23; views written; sign-off not run on this build"

@@ -14,8 +14,10 @@ logic, the staging SRAMs and the droop and thermal monitor. The four banks (`rf_
 rf_bank-19 and operand_collector-23), each inside its utilization band, and the list of pending sign-off items
 (`signoff/pending`) is empty. The bank was built again from an empty build folder with the committed flow, twice
 (runs rf_bank-20 and rf_bank-21): the same 20,186 cells, 3,204.0 um2 and 54.61%, and SIGNOFF PASS (28 checks) with
-the same figures. The collector's rebuild from an empty build folder (run operand_collector-24) has not finished
-its ECO rounds, so the top has not yet run on both partitions' final views.
+the same figures. The collector was built again from an empty build folder too (run operand_collector-24): each
+ECO round's check and the final cells, area and utilization equal operand_collector-23's, and its views are
+written, but its sign-off has not been run on that build. The top has not yet run on both partitions' views of
+these builds.
 
 **The top has no finished layout of the current RTL.** It is not signed off on it, and flat timing across the
 levels has not been run on it. The last finished top layout is run lancers_oc-19, recorded in commit 7ac0ee9, on
@@ -117,7 +119,7 @@ tells the chip team how to place, power, clock and drive the block.
 
 - The top on the current RTL: its layout, sign-off and flat timing in every mode at SS and FF, with the final
   views of the bank and the collector, and release 1.0 from a clean checkout (design review row 66). Its base run
-  waits for the collector's rebuild. The top's ECO rounds on lancers_oc-27 did not converge: each route that
+  is next, on the views of rf_bank-21 and operand_collector-24. The top's ECO rounds on lancers_oc-27 did not converge: each route that
   stopped at a pin without an access point routed thousands of nets afresh in its next attempt (3,704 at the first
   round), and setup at SS fell from -101.0 ps on the base layout to -343.8 ps.
 - The top's global-route repair is judged only on the partitions' clock-tree views (trials lancers_oc-28 and
